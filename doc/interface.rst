@@ -1,0 +1,325 @@
+Selection board interface
+=========================
+
+This note gives what is seen at the ports and registers of the board, in
+enough detail to verify it. The formats of the link words, the message and
+the readout words are in the specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - standard
+     - function
+   * - ``link_rx_p``
+     - in
+     - 28
+     - LVDS
+     - link ``k`` pair ``p`` is bit ``2k + p``; links 0 to 6 on the left, 7 to 13 on the right
+   * - ``msg_tx_p``
+     - out
+     - 9
+     - LVDS
+     - decision message, pair ``k`` carries message bits ``125 - 14k`` to ``112 - 14k``
+   * - ``ro_tx_p``
+     - out
+     - 2
+     - LVDS
+     - readout link, word bits 27:14 on pair 0 and 13:0 on pair 1
+   * - ``ttc_clk``
+     - in
+     - 1
+     - LVCMOS25
+     - 40.08 MHz TTC clock
+   * - ``osc_clk``
+     - in
+     - 1
+     - LVCMOS25
+     - 40.08 MHz board oscillator
+   * - ``ttc_cmd``
+     - in
+     - 4
+     - LVCMOS25
+     - fast commands, one crossing wide, changing after the ttc rising edge: bit 0 L0 accept, 1 BC reset, 2 event counter reset, 3 spare
+   * - ``board_addr``
+     - in
+     - 4
+     - LVCMOS25
+     - slot address, read in ``BOARD_ID``
+   * - ``led``
+     - out
+     - 4
+     - LVCMOS25
+     - 0 ttc present, 1 all PLLs locked, 2 all enabled links locked, 3 outputs sending data
+   * - ``eth_clk125``
+     - in
+     - 1
+     - LVCMOS25
+     - PHY 125 MHz clock
+   * - ``eth_rxc``, ``eth_rxd``, ``eth_rx_ctl``
+     - in
+     - 1, 4, 1
+     - LVCMOS25
+     - RGMII receive
+   * - ``eth_txc``, ``eth_txd``, ``eth_tx_ctl``
+     - out
+     - 1, 4, 1
+     - LVCMOS25
+     - RGMII transmit
+   * - ``eth_mdc``, ``eth_mdio``, ``eth_rst_n``
+     - out, inout, out
+     - 1 each
+     - LVCMOS25
+     - PHY management and reset
+   * - ``flash_cs_n``, ``flash_mosi``, ``flash_miso``, ``flash_wp_n``, ``flash_hold_n``
+     - out, out, in, out, out
+     - 1 each
+     - LVCMOS33
+     - SPI flash, clock through USRMCLK
+
+Units that are not built in this image hold their outputs safe: the readout
+pairs send the readout IDLE word, the RGMII outputs are idle (``eth_tx_ctl``
+low, ``eth_txc`` running from eth_tx), ``eth_rst_n`` is low, ``eth_mdio`` is
+released, and the flash select is high.
+
+Register bus
+------------
+
+The register bus is a single-master bus in core. The Ethernet bridge will be
+its master. Until it is built, the testbench drives the bus through the host
+port ``u_host`` of ``board_top`` (signals ``sim_req``, ``sim_we``,
+``sim_addr``, ``sim_wdata`` forced by the testbench, ``sim_ack``, ``sim_err``,
+``sim_rdata`` read back). In the built image these inputs are tied low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``req``
+     - 1
+     - request, held with ``we``, ``addr``, ``wdata`` until the cycle of ``ack``
+   * - ``we``
+     - 1
+     - 1 write, 0 read
+   * - ``addr``
+     - 20
+     - word address
+   * - ``wdata``
+     - 32
+     - write data
+   * - ``ack``
+     - 1
+     - one-cycle completion; ``rdata`` and ``err`` are valid in this cycle
+   * - ``err``
+     - 1
+     - the access was not executed (unmapped address, read-only write, target domain in reset)
+   * - ``rdata``
+     - 32
+     - read data, 0 on error
+
+A transfer completes in the cycle with ``req`` and ``ack`` both high. The
+master may start the next transfer in the following cycle. ``ack`` comes at
+most 16 cycles after ``req``. The host port is reset by power-on only. While
+core is in reset it answers every request with ``err`` two cycles after
+``req``, and the first request in the cycle after the core reset ends is
+executed.
+
+Register map
+------------
+
+Addresses are word addresses. Reserved bits read 0 and ignore writes.
+Configuration registers (RW) are cleared by power-on only, not by a reset of
+core. Counters are 32 bits and wrap.
+
+Global
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - bits
+   * - 0x00000
+     - ``BOARD_ID``
+     - RO
+     - 31:8 0x4C3053 ("L0S"), 7:4 0, 3:0 ``board_addr``
+   * - 0x00001
+     - ``VERSION``
+     - RO
+     - 31:16 firmware version, 0 image type (0 field, 1 fallback)
+   * - 0x00002
+     - ``RESET``
+     - RW
+     - 0 core (pulse, reads 0), 1 frame_l, 2 frame_r, 3 eth (levels)
+   * - 0x00003
+     - ``STATUS``
+     - RO
+     - 0 ttc lost, 1 running on osc, 2 to 5 PLL L, R, C, E locked, 6 ``core_phase_ok``, 7 and 8 ``frame_phase_ok`` left and right, 9 ``bcr_seen``, 10 outputs sending data
+   * - 0x00004
+     - ``READ_DELAY``
+     - RW
+     - 5:0 ``D`` in core cycles (default 30)
+   * - 0x00005
+     - ``TTC_PHASE``
+     - RW
+     - 1:0 phase at which ``ttc_cmd`` is sampled (default 2; 3 is treated as 2)
+   * - 0x00006
+     - ``BCID_PRESET``
+     - RW
+     - 11:0 BCID loaded into the crossing after a BC reset (default 0)
+   * - 0x00007
+     - ``BCID``
+     - RO
+     - 11:0 local BCID at the read
+   * - 0x00008
+     - ``LINK_ENABLE``
+     - RW
+     - 13:0 one bit per link (default all 1); a disabled link is flagged
+   * - 0x00009
+     - ``TTC_STABLE``
+     - RW
+     - 15:0 osc cycles of regular ttc before switching back (default 256)
+   * - 0x0000A
+     - ``SNAPSHOT``
+     - WO
+     - write any value to take a counter snapshot
+   * - 0x0000B
+     - ``SNAP_STATUS``
+     - RO
+     - 0 busy, 8 to 12 ``valid`` for core, frame_l, frame_r, eth, osc
+   * - 0x00010
+     - ``BCR_COUNT``
+     - RO, snapshot
+     - BC resets taken
+   * - 0x00011
+     - ``BCR_ERRORS``
+     - RO, snapshot
+     - BC resets that found the local BCID other than 3,563
+   * - 0x00012
+     - ``PHASE_ERRORS``
+     - RO, snapshot
+     - core phase calibration errors
+   * - 0x00013
+     - ``TTC_LOSSES``
+     - RO, snapshot
+     - ttc losses seen by the monitor
+   * - 0x00014 to 0x00017
+     - ``LOCK_LOSSES_L``, ``_R``, ``_C``, ``_E``
+     - RO, snapshot
+     - lock losses of each PLL
+   * - 0x00018
+     - ``L0_DEPTH``
+     - RW
+     - 7:0 L0 buffer depth (default 160), used by readout (not built)
+
+Per link
+~~~~~~~~
+
+Link ``n`` (0 to 13) has its block at ``0x01000 + 0x40 * n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - bits
+   * - 0x00
+     - ``LINK_CTRL``
+     - RW
+     - 7:0 expected label, 8 PRBS mode, 9 retrain (write 1 to start a retrain, reads 0)
+   * - 0x01
+     - ``LAG_WINDOW``
+     - RW
+     - 2:0 ``lag_lo``, 6:4 ``lag_hi`` (default 0 and 7)
+   * - 0x02
+     - ``LINK_STATUS``
+     - RO
+     - 3:0 receiver state, 4 locked, 5 label error, 6 PRBS mode, 7 orbit position known, 14:8 tap of pair 0, 22:16 tap of pair 1, 26:24 slip of pair 0, 27 frame of pair 0, 30:28 slip of pair 1, 31 frame of pair 1
+   * - 0x03
+     - ``LABEL_SEEN``
+     - RO
+     - 7:0 last label received
+   * - 0x08
+     - ``PARITY_ERRORS``
+     - RO, snapshot
+     - words failing parity
+   * - 0x09
+     - ``TYPE_ERRORS``
+     - RO, snapshot
+     - IDLE words with wrong content
+   * - 0x0A
+     - ``BCID_ERRORS``
+     - RO, snapshot
+     - words failing the BCID sequence
+   * - 0x0B
+     - ``LABEL_ERRORS``
+     - RO, snapshot
+     - label words with a wrong label
+   * - 0x0C
+     - ``LOCK_LOSSES``
+     - RO, snapshot
+     - losses of lock
+   * - 0x0D
+     - ``PRBS_ERRORS``
+     - RO, snapshot
+     - PRBS bit errors
+   * - 0x0E
+     - ``READ_MISMATCHES``
+     - RO, snapshot
+     - target reads whose BCID byte differed (counted only while ``good``)
+   * - 0x0F
+     - ``LAG_ERRORS``
+     - RO, snapshot
+     - crossings outside the lag window (counted only while ``good``)
+   * - 0x10
+     - ``WORDS``
+     - RO, snapshot
+     - words received while locked
+
+The receiver states are 0 reset, 1 wait for calibration, 2 slip search,
+3 eye scan, 4 word check, 5 label check, 6 locked, 7 label error, 8 PRBS.
+
+Address tables
+~~~~~~~~~~~~~~
+
+The table of link ``n`` is at ``0x10000 + 0x200 * n``. Entry ``e`` takes two
+words: ``2e`` holds entry bits 31:0 and ``2e + 1`` holds bits 35:32 in bits
+3:0. A write of ``2e`` stages the low word, and a write of ``2e + 1`` commits
+the whole 36-bit entry in one table write. A read of ``2e`` returns the low
+word of the entry and latches its high bits for a following read of
+``2e + 1``.
+
+Ordering on shared resources
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - meeting
+     - outcome
+   * - table write and lookup of the same entry
+     - the lookup in cycle R+1 sees a write committed in or before that cycle (bypass), and the old entry otherwise
+   * - table control read and lookup
+     - never meet: the lookup owns the read port in cycle R+1, control reads wait for another cycle
+   * - histogram read or clear and update (not built)
+     - the update read, the control read and the update write take one core cycle each in every crossing, and a write that meets a read of the same bin is bypassed
+   * - spy read and capture (not built)
+     - a read of the spy memory while it captures returns 0 with ``err``
+   * - counter snapshot and counting
+     - every count made before the domain's copy is in the snapshot, every later one is not; the copy is taken in one cycle
+   * - register access to a domain in reset
+     - ``err``, no effect, including the first cycle of the reset
+   * - ``LINK_CTRL`` write while the link trains
+     - the new label and mode take effect at the next crossing; a retrain starts from step 1
+   * - ``READ_DELAY`` write
+     - takes effect at the next crossing start; the crossing in which it changes may be read twice or skipped, and is flagged on every link

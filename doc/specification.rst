@@ -1,0 +1,786 @@
+Selection board specification
+=============================
+
+The board receives one validated cluster per crossing on each of 14 front-end
+links, aligns the 14 words on their BCID, translates each local address to a
+14-bit cell address, selects the highest-energy electron, photon and local
+pi0 candidate, sums the transverse energy and the SPD hits, and sends a
+126-bit decision message at a fixed latency. Every crossing is also kept in
+an L0 buffer for readout on an L0 accept. The device is an LFE5U-85F, speed
+grade 8, CABGA381.
+
+This note fixes the formats, timing and rules that the RTL, the reference
+model and the testbench share. The ports and registers are in the interface
+note, the pins in the pin plan.
+
+Clock and time units
+--------------------
+
+We count time in three units that all divide one crossing exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - value
+     - use
+   * - crossing (T)
+     - 24.95 ns (40.08 MHz); 24.9501 ns in simulation
+     - BCID, latency
+   * - bit time (UI)
+     - T/14 = 1.782 ns (561.12 Mb/s)
+     - serial links, edge clock half period
+   * - frame cycle
+     - T/2 = 7 UI = 12.475 ns (80.16 MHz)
+     - frame_l, frame_r
+   * - core cycle
+     - T/3 = 8.317 ns (120.24 MHz)
+     - core
+
+The simulation crossing of 24.9501 ns divides by 2, 3, 7, 14 and 15 in
+femtoseconds, so no clock of the testbench accumulates rounding drift. It is
+0.04 ppm off 40.08 MHz.
+
+Every domain marks the first cycle of a crossing. In core the crossing phase
+``ph`` is 0, 1 or 2; ``E0`` is the core edge that starts a crossing, and it
+is the core edge nearest after the reference edge that PLL C locks to. In a
+frame domain the two frames of a crossing are called A (first) and B.
+
+Link word
+---------
+
+Each link is two LVDS pairs at 561.12 Mb/s. A pair carries 14 bits a
+crossing, in two 7-bit frames. Pair 0 carries word bits 27 to 14 and pair 1
+bits 13 to 0. Within a pair the most significant bit is sent first, so the
+first frame of pair 0 is bits 27 to 21 and its second frame bits 20 to 14.
+
+.. list-table:: Data word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 27:20
+     - transverse energy ``E``
+   * - 19:18
+     - type: 0 electron, 1 photon, 2 local pi0, 3 IDLE
+   * - 17:14
+     - BCID low byte, bits 7:4
+   * - 13:6
+     - local address ``A``
+   * - 5:2
+     - BCID low byte, bits 3:0
+   * - 1
+     - SPD hit
+   * - 0
+     - parity, even over the 28 bits (the XOR of all 28 bits is 0)
+
+The energy and the local address each open a frame (pair 0 frame A is
+``E[7:1]``, pair 1 frame A is ``A[7:1]``). An IDLE word uses these two fields
+for the alignment pattern and the cable label, and its kind follows the
+parity of its own BCID byte:
+
+.. list-table:: IDLE words (type 3, SPD bit 0)
+   :header-rows: 1
+
+   * - kind
+     - BCID byte
+     - ``E`` (27:20)
+     - ``A`` (13:6)
+   * - alignment
+     - odd
+     - ``K_E`` = 0xE4
+     - ``K_A`` = 0x1B
+   * - label
+     - even
+     - cable label ``L``
+     - ``~L``
+
+``K_E[7:1]`` is the 7-bit Barker sequence 1110010 and ``K_A[7:1]`` its
+complement, so each pair opens every alignment IDLE with a fixed 7-bit frame
+that matches none of its own shifts in more than four places. A type-3 word
+with any other content is a type error.
+
+Every word carries its BCID byte. The BCID counts 0 to 3,563, so the byte
+steps from 235 to 0 at the orbit wrap. The validation card sends IDLE in
+every crossing without a cluster and for the whole abort gap (the last 119
+crossings of the orbit), and sends only IDLE for 4,096 crossings after any
+restart of its transmitter.
+
+PRBS mode
+~~~~~~~~~
+
+For qualification the front end replaces the words with a PRBS-7
+(x\ :sup:`7` + x\ :sup:`6` + 1) stream on each pair. The checker synchronizes
+on seven received bits and then counts every bit that differs from the
+sequence it predicts. A link in PRBS mode is flagged lost and leaves the mode
+only through a fresh training from IDLE.
+
+Link receiver
+-------------
+
+Capture
+~~~~~~~
+
+Each pair passes a DELAYF (128 taps, about 25 ps each) into an IDDR71B on
+the edge clock of its side. The IDDR71B delivers 7 bits every frame cycle.
+ALIGNWD on the IDDR71B moves the word boundary by one bit.
+
+Training
+~~~~~~~~
+
+Training starts after the frame domain of the side has been calibrated (see
+Clocks) and runs for each pair on its own, then for the link as a whole:
+
+#. Set the delay tap to 64.
+#. Slip search. For each of the 7 bit positions and each of the 2 frames,
+   watch the candidate frame A for 64 crossings. The candidate is taken when
+   it shows the pair's alignment frame (``K_E[7:1]`` on pair 0, ``K_A[7:1]``
+   on pair 1) in at least 8 crossings and never in two consecutive crossings
+   (alignment IDLE words only fall on odd BCIDs). When all 14 candidates
+   fail, the tap moves by 32 (64, 96, 32, 0 in turn) and the search repeats.
+#. Eye scan. From the tap of the found candidate, step the tap up by 4 taps
+   at a time, counting over 16 crossings the alignment IDLE words whose
+   frame A differs from the pattern. The first step that shows an error, or
+   tap 127, is the upper edge. Then the same downwards for the lower edge, or
+   tap 0. Set the tap to the middle of the two edges, rounded down.
+#. Word check. With both pairs placed, the 28-bit words must pass the parity,
+   type and BCID sequence checks in 32 consecutive crossings, and at least 4
+   of them must be label IDLE words. Any failure restarts the slip search
+   from the next candidate of the pair whose frame A last failed, or from
+   pair 0.
+#. Label check. A label IDLE word whose ``L`` differs from the link's
+   expected label (register ``LINK_CTRL.label``) moves the link to the
+   ``label_error`` state, in which it stays flagged and keeps checking. The
+   link locks once 4 consecutive label words carry the expected label.
+
+The two pairs of one cable must be skewed by less than half a frame
+(3.5 UI). Training completes within 4,096 crossings of a stream in which at
+least a quarter of the crossings are alignment IDLE words.
+
+Checks when locked
+~~~~~~~~~~~~~~~~~~
+
+Every word of a locked link is checked for parity, type code and BCID
+sequence. The receiver keeps a 12-bit BCID count. Until it has seen an orbit
+wrap it accepts a byte equal to the previous byte plus 1 modulo 256, or 0
+after 235, which sets the count to 0. From then on the expected byte is the
+low byte of the count plus 1 modulo 3,564. A word that fails a check is
+flagged at once and counted by kind, and the expected count still advances
+by one, so one bad word never resynchronizes the count to garbage.
+
+Lock is lost after 4 consecutive failing words, after 32 failing words
+within any 256 crossings, or on a label error. After the loss every entry is
+flagged and the link retrains from step 1 without affecting any other link.
+A dead or noisy link therefore reads as zero energy from its first failing
+word. The only leak is a random word that passes parity and the BCID check
+by chance (about 1 in 512), and it cannot last past lock loss.
+
+Realignment buffer
+------------------
+
+Each link has a 16-entry buffer in distributed RAM, written in its frame
+domain once per crossing and read in core. An entry holds the 28-bit word
+and a ``good`` bit (link enabled, locked, not in PRBS mode, word passed its
+checks). A locked link writes the entry of every crossing at the slot of
+its expected BCID count (``count mod 16``), whether the word passed its
+checks or not, so a garbage BCID byte never overwrites a slot that is still
+to be read. After a loss of lock the address keeps counting and every entry
+has ``good`` = 0, so every slot is rewritten within 16 crossings.
+
+Read
+~~~~
+
+Core reads all 14 buffers at the target crossing ``t``, one read per core
+cycle in the order below. The read delay register ``D`` (core cycles) places
+the first read at core cycle ``3t + D`` of the local count, where cycle
+``3b + ph`` is phase ``ph`` of local crossing ``b``. So ``t = b - floor(D/3)``
+at phase ``D mod 3``. All BCID arithmetic is modulo 3,564, and the byte
+compared is the low byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - slot read
+     - result
+   * - R
+     - ``t mod 16``
+     - entry of crossing ``t``, valid when ``good`` = 1 and its BCID byte is the byte of ``t``
+   * - R+1
+     - ``(t + lag_lo) mod 16``
+     - ``ahead_lo``: the entry's BCID byte is the byte of ``t + lag_lo``
+   * - R+2
+     - ``(t + lag_hi + 1) mod 16``
+     - ``ahead_hi``: the entry's BCID byte is the byte of ``t + lag_hi + 1``
+
+The link is inside its lag window when ``ahead_lo`` = 1 and ``ahead_hi`` = 0,
+which says that the newest crossing written lies between ``t + lag_lo`` and
+``t + lag_hi``. Commissioning sets ``lag_lo`` = ``lag_hi`` to the measured
+lag of each link (0 to 7). A link outside its window, as a front end that
+took the BC reset a crossing early, is flagged for that crossing and its lag
+error counter increments. A BCID mismatch at the target read is flagged and
+counted as a read mismatch.
+
+Side status
+~~~~~~~~~~~
+
+Core keeps, for each side, a ``side_ok`` bit synchronized from that frame
+domain's reset and its PLL lock. While it is 0, and for 32 crossings after it
+returns to 1, every link of that side reads as flagged. This covers the case
+of a stopped domain whose buffer still holds unflagged entries: their BCID
+bytes repeat every 256 crossings and would otherwise pass both checks.
+
+Read delay and lag
+~~~~~~~~~~~~~~~~~~
+
+The slot of crossing ``t`` is rewritten no sooner than 12 crossings after its
+write (3,564 mod 16 is 12, at the orbit wrap). The write must be readable at
+the read of cycle R, so ``D`` and the link delays must satisfy
+
+  write of the latest link + 4.5 ns <= read at R < write of the earliest link + 12 T.
+
+Commissioning finds the smallest ``D`` at which no link shows a read
+mismatch and sets ``D`` one core cycle higher, which leaves at least one core
+cycle (8.3 ns) for the write-to-read path in the routed design. It then
+steps ``lag_lo`` = ``lag_hi`` from 0 to 7 and keeps, for each link, the value
+at which its lag error counter stays still.
+
+Cell path
+---------
+
+Each link has an address table of 256 entries by 36 bits in one PDPW16KD
+(one write port, one read port):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 13:0
+     - cell address
+   * - 14
+     - enable
+   * - 35:15
+     - neighbour data, reserved for the field upgrade, zero in this image
+
+An entry is used only when its enable bit is set, so an unloaded table masks
+every cell. The read port serves the lookup of the crossing in cycle R+1
+(address latched) and control reads in the other cycles. A control write
+goes through the write port. A lookup and a write of the same entry in the
+same core cycle return the new value (write bypass), so the order between a
+table write and a lookup is fixed by the cycle of the write commit.
+
+The occupancy histogram (256 bins by 32 bits per link, counted before the
+mask) shares the same schedule. It is not built in this image.
+
+Selection
+---------
+
+A link's word for crossing ``t`` falls in exactly one class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - condition
+   * - flagged
+     - ``good`` = 0, read mismatch, outside the lag window, side not ok, or link disabled
+   * - idle
+     - not flagged and type 3
+   * - masked
+     - not flagged, not IDLE, and the table entry's enable bit is 0
+   * - cluster
+     - otherwise
+
+Only cluster words take part in the selection. For each type (electron,
+photon, local pi0) a tree reduces the 14 candidates of that type to one by
+energy, and on equal energy the lower link wins. A word of another type, or
+not a cluster, enters the tree as energy 0. A winner of energy 0 is reported
+as an all-zero candidate field. Each of the four tree levels (14, 7, 4, 2, 1)
+has its own register stage.
+
+The energy sum adds the energies of all cluster words of any type. If any of
+them has energy 255 the sum is 4,095, otherwise it is the plain sum (at most
+14 x 254 = 3,556, which fits in 12 bits). The SPD count is the number of
+cluster words with the SPD bit set. IDLE, masked and flagged words never
+contribute to the sum, to the 255 test or to the SPD count, whatever their
+type. The lost count is the number of flagged links.
+
+Decision message
+----------------
+
+The message is 126 bits, sent on 9 pairs with the same electrical format as
+the links. Pair ``k`` carries message bits ``125 - 14k`` down to
+``112 - 14k``, most significant first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 125:124
+     - frame code: 2'b10 data, 2'b01 IDLE
+   * - 123:116
+     - BCID low byte of crossing ``t``
+   * - 115:94
+     - electron: energy (115:108), cell address (107:94)
+   * - 93:72
+     - photon, same layout
+   * - 71:50
+     - local pi0, same layout
+   * - 49:28
+     - global pi0, reserved for the field upgrade, zero in this image
+   * - 27:16
+     - energy sum
+   * - 15:12
+     - SPD count
+   * - 11:8
+     - lost count
+   * - 7:0
+     - CRC-8 over bits 125:8
+
+The CRC uses the polynomial x\ :sup:`8` + x\ :sup:`2` + x + 1 (0x07), an
+initial value of 0, no reflection and no final XOR, taken over bits 125 down
+to 8 in that order. The IDLE message is frame code 2'b01 with every other
+field 0 and its CRC, a constant.
+
+The board sends the IDLE message:
+
+* while the clock monitor reports ttc lost,
+* after a reset of core until a BC reset has been taken, for every crossing
+  read before that BC reset,
+* after a reset of frame_l until core has passed it the marker of a BC reset,
+* while frame_l is not calibrated.
+
+The output register that selects the IDLE message is not cleared by the
+lock-driven reset, so the pins carry IDLE whenever frame_l runs. While PLL L
+is out of lock the frame clock stops and the pins hold their last state.
+This window is undefined. It lasts from the loss of lock until the lock time
+of the PLL plus the calibration of frame_l (under 1,024 crossings after lock).
+
+Timing of the trigger path
+--------------------------
+
+Pipeline
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - domain
+     - edge
+   * - bit 13 of the pair's word sampled, frame B leaves the IDDR71B
+     - frame
+     - S
+   * - word register, checks
+     - frame
+     - S + 1 frame
+   * - buffer write
+     - frame
+     - S + 2 frames (W)
+   * - buffer read of crossing ``t``
+     - core
+     - R = cycle ``3t + D``
+   * - table address, BCID compare, lag low read
+     - core
+     - R+1
+   * - table data, lag high read
+     - core
+     - R+2
+   * - candidates
+     - core
+     - R+3
+   * - tree levels, sums
+     - core
+     - R+4 to R+7
+   * - message fields
+     - core
+     - R+8
+   * - CRC
+     - core
+     - R+9
+   * - upgrade crossing (plain delay in this image)
+     - core
+     - R+10 to R+12
+   * - hand-off register
+     - core
+     - first ``E0`` at or after R+12
+   * - captured by frame_l, frame A bits to the ODDR71B inputs
+     - frame_l
+     - ``E0`` + 8 UI (frame B edge)
+   * - first message bit at the pins
+     - frame_l
+     - ``E0`` + 22 UI
+
+The upgrade crossing is a real delay of three core cycles in the shipping
+and the fallback image. The global pi0 selection replaces it with its own
+logic, so every image sends its message on the same crossing.
+
+Latency
+~~~~~~~
+
+Arrival is the first bit of a word at the input pins and departure the first
+bit of the message at the output pins. The worst case takes the latest link
+4 crossings after the earliest one, the largest delay tap, and the arrival
+phase that just misses a frame edge and then a core edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - UI, worst
+   * - last bit sampled and frame B out (S), from the latest link's first bit
+     - 22.3 (13.5 bits, 1.8 delay taps, 7 frame quantization)
+   * - to the buffer write W
+     - 14
+   * - to a clean read plus one core cycle of margin
+     - 9.3
+   * - read to message ready (12 core cycles)
+     - 56
+   * - to the hand-off edge ``E0``
+     - 9.3 (worst together with the read quantization: at most 14 from W plus margin)
+   * - to the first bit at the pins
+     - 22
+   * - total from the latest link
+     - 131 UI = 9.4 T
+   * - total from the earliest link (4 crossings of skew)
+     - 13.4 T
+
+The limit is 14 crossings, so the worst case leaves about 0.6 crossing. The
+best arrival phase saves up to one crossing of quantization (about 12.4 T).
+The testbench measures both. Because the departure is a fixed time after
+``E0`` of a fixed local crossing, the latency depends only on ``D``, the link
+delays and the BCID preset, never on reset or lock history.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - source
+   * - ttc
+     - 40.08 MHz
+     - TTC receiver, bank 0 clock pin
+   * - osc
+     - 40.08 MHz
+     - board oscillator, bank 0 clock pin, always running
+   * - ref
+     - 40.08 MHz
+     - DCSC of ttc (CLK0) and osc (CLK1)
+   * - edge_l, edge_r
+     - 280.56 MHz
+     - PLL L, PLL R CLKOP
+   * - frame_l, frame_r
+     - 80.16 MHz
+     - CLKDIVF (DIV 3.5) of each edge clock
+   * - core
+     - 120.24 MHz
+     - PLL C CLKOP
+   * - eth_tx, eth_rx
+     - 125 MHz
+     - PLL E from the PHY's 125 MHz clock, and the PHY's receive clock
+
+PLL settings
+~~~~~~~~~~~~
+
+Every PLL on ref has CLKI_DIV 1 and takes its feedback from an unshifted
+40.08 MHz output (CLKOS2) with CLKFB_DIV 1. The loop then pins that output,
+and with it every output of the PLL, to the reference edge at every lock. A
+feedback taken from the core clock with CLKFB_DIV 3 would let the lock settle
+on any of three core edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - PLL
+     - VCO
+     - CLKOP
+     - CLKOS (phase reference)
+     - CLKOS2 (feedback)
+   * - L, R
+     - 561.12 MHz
+     - /2, 280.56 MHz
+     - /14, 40.08 MHz, shifted by 4.5 UI
+     - /14, 40.08 MHz
+   * - C
+     - 601.2 MHz
+     - /5, 120.24 MHz
+     - /15, 40.08 MHz, shifted by a quarter core cycle (2.08 ns)
+     - /15, 40.08 MHz
+
+Crossing phase of core
+~~~~~~~~~~~~~~~~~~~~~~
+
+The phase reference of PLL C rises 2.08 ns after ``E0`` and falls 12.475 ns
+later, so it is sampled as 0, 1, 0 at phases 0, 1, 2 with 2.08 ns of margin
+on each side. After every lock, and after every core reset, core samples it
+for 8 crossings, loads ``ph`` from the single 1 (phase 1), and asserts
+``core_phase_ok``. A sample pattern other than one 1 in three is an error
+that restarts the calibration and is counted.
+
+Phase of the frame clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+CLKDIVF starts at any of seven positions of the edge-clock half period (1 UI
+apart), and the frame domain does not know which frame is A. Sampling the
+side's phase reference at every frame edge always gives 0, 1, 0, 1, because
+the frame edges are exactly half a reference period apart, so the samples
+alone cannot show the position. We therefore slip the divider and watch how
+the sample of the frame labelled A changes.
+
+Let ``k`` be the position of the A edge after ``E0`` in UI (0 to 13). The
+phase reference of the side rises at 4.5 UI and falls at 11.5 UI, so the A
+sample is 1 exactly when ``k`` is 5 to 11, and every sample is at least
+0.5 UI from a transition. One CLKDIVF ALIGNWD slip moves ``k`` by 2.
+Swapping the A and B labels moves ``k`` by 7. The calibration:
+
+#. After lock, wait 64 frame cycles, then take the A sample after each of 7
+   slips (each sample after 8 frame cycles of settling). Seven slips visit
+   all positions of one parity class. The odd class gives four ones, the
+   even class three.
+#. For the even class, swap the A and B labels, which makes the class odd.
+#. Slip until the A sample turns from 0 to 1. Then ``k`` is 5.
+#. Slip 5 more times. Then ``k`` is 1, the stated phase: A edges at
+   ``E0`` + 1 UI and B edges at ``E0`` + 8 UI, 1 UI away from the nearest
+   core edge.
+#. Check that the A samples read 0 for 16 frame cycles, assert
+   ``frame_phase_ok`` and release the link receivers of the side.
+
+The calibration runs after every lock and every reset of the frame domain.
+Any later change of the A sample clears ``frame_phase_ok`` and restarts it.
+
+Clock monitor and DCSC
+~~~~~~~~~~~~~~~~~~~~~~
+
+The monitor runs on osc. It counts ttc in a Gray-coded counter clocked by
+ttc and samples it every osc cycle. When the count has not moved for 4 osc
+cycles, ttc is lost: the monitor sets ``ttc_lost`` and switches the DCSC to
+osc as a plain multiplexer (MODESEL 1), because a glitch-free switch waits for
+an edge of the outgoing clock and a stopped ttc gives none. When ttc has
+counted regularly (39 to 41 counts in every 40 osc cycles) for the time in
+``TTC_STABLE`` (default 256 osc cycles), the monitor switches back to ttc
+glitch-free (MODESEL 0) and clears ``ttc_lost`` once PLL C is locked again.
+The monitor also counts the lock losses of every PLL and measures the
+Ethernet clocks.
+
+Resets
+------
+
+Every domain has its own reset, asserted asynchronously and released
+synchronously to its own clock, from power-on, from the lock of the PLL that
+clocks it, and from the ``RESET`` register. The osc domain is reset by
+power-on only and holds the reset controller. A register reset of core is a
+pulse of 16 osc cycles, the others are levels held while their bit is 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - a reset of this domain alone
+   * - core
+     - Clears the data path, the crossing phase, the BCID counter and the
+       ``bcr_seen`` flag. Configuration registers and tables keep their
+       contents (they are cleared by power-on only). The outputs send IDLE
+       until a BC reset has been taken. The event counter and the count of
+       refused accepts are not cleared. The register bus returns an error for
+       every access while core is in reset, and accepts the first access in
+       the cycle after the reset ends.
+   * - frame_l
+     - Clears the link receivers 0 to 6, the frame calibration of the left
+       side and the output serializers' data registers. The outputs send
+       IDLE until calibration and a BC reset marker from core. Core flags
+       links 0 to 6 until 32 crossings after the side returns.
+   * - frame_r
+     - The same for links 7 to 13 and the readout serializer.
+   * - eth
+     - Clears the MAC and the register protocol. The boot number changes.
+   * - osc
+     - Power-on only.
+
+No port accepts a transfer while the logic behind it is in reset: the
+register bus answers with an error, the buffers of a side in reset read as
+flagged, and the hand-off to a frame domain in reset is ignored.
+
+Clock crossings
+---------------
+
+Every flip-flop that receives a signal from another clock domain is named
+with a suffix that gives its method. The crossing check lists every routed
+path that ends on such a flip-flop, or on the read register of a realignment
+buffer, and checks it against the bound of its method. A path between two
+domains that ends on any other flip-flop fails the check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - method and suffix
+     - bound on the routed path
+   * - frame_l, frame_r
+     - core
+     - realignment buffer, read register ``*_rbuf``
+     - write clock to read register at most 1 core cycle (8.3 ns) minus setup
+   * - core
+     - frame_l, frame_r
+     - hand-off register, held for one crossing, captured at ``E0`` + 8 UI, ``*_xfer``
+     - at most 13.5 ns (14.26 ns less setup and skew); the next launch comes 10.7 ns after the capture, so hold needs no bound
+   * - core
+     - frame, eth
+     - configuration held static while used, two-flop synchronizer ``*_meta``
+     - at most 1 destination cycle
+   * - core
+     - frame, eth
+     - snapshot request toggle and done toggle back, ``*_meta``
+     - at most 1 destination cycle
+   * - frame
+     - core
+     - lock state, side status, two-flop synchronizer ``*_meta``
+     - at most 1 destination cycle
+   * - eth_rx
+     - eth_tx
+     - asynchronous FIFO, Gray pointers ``*_meta``
+     - at most 1 source cycle of skew between pointer bits
+   * - eth_tx
+     - core
+     - register bridge, four-phase handshake, data held stable, ``*_meta`` and ``*_hold``
+     - control at most 1 destination cycle, data at most 2
+   * - ttc, PLL locks
+     - osc
+     - Gray-coded count and lock levels, ``*_meta``
+     - at most 1 osc cycle (24.95 ns)
+   * - osc
+     - core, eth
+     - monitor status and DCSC select, ``*_meta``
+     - at most 1 destination cycle
+   * - phase references
+     - core, frame
+     - sampled at a stated edge, ``*_phase``
+     - the sample window of the phase reference: within 2.08 ns (core) and 0.89 ns (frame) of the nominal edge after insertion delays
+   * - TTC pins
+     - core
+     - input register at the selected phase, ``*_cmd``
+     - setup and hold against the ttc clock-to-out of the TTC receiver (assumed 2 to 10 ns)
+
+nextpnr does not time paths between unrelated clocks and its
+``set_false_path`` does nothing. The crossing check therefore reads the
+routed delays from the detailed timing report.
+
+Readout
+-------
+
+The L0 buffer, the derandomizer and the readout serializer are specified
+here for the model and the test plan. They are not built in this image, and
+the readout pairs send the readout IDLE word.
+
+L0 buffer
+~~~~~~~~~
+
+Each link has a 1,024-entry ring of its aligned words and classes, and a
+control ring holds the message fields of each crossing. Both are written
+every crossing at the address of the target crossing count. An accept taken
+in local crossing ``u`` selects the crossing read ``L0_DEPTH`` crossings
+earlier (register, 1 to 160).
+
+Derandomizer
+~~~~~~~~~~~~
+
+The derandomizer queues ring addresses, 32 events deep. An event takes 18
+words and at least one readout IDLE word, 19 crossings in all, so the link
+carries at most 2.1 MHz of accepts. The ring holds an event until it is sent:
+160 + 32 x 19 = 768 crossings, within the 1,024 entries. An accept that finds
+the queue full is refused, counted, and leaves a marker. After a core reset
+accepts are refused, each with a marker, until a BC reset has been taken and
+the ring has been rewritten for ``L0_DEPTH`` crossings.
+
+Readout words
+~~~~~~~~~~~~~
+
+The readout link carries one 28-bit word a crossing on 2 pairs, with the
+link word's bit order. No link word has odd parity, so the header is the
+only odd-parity word a receiver needs to look for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - content
+   * - readout IDLE
+     - the alignment IDLE word with BCID byte 0xFF (even parity)
+   * - header (control word 0)
+     - bits 27:26 = 2'b11, bit 25 marker flag, bits 24:1 event number, bit 0 odd parity
+   * - control word 1
+     - bits 27:16 BCID of the crossing, bits 15:8 derandomizer occupancy, bits 7:0 refused accepts (low byte)
+   * - control word 2
+     - two bits per link (link ``n`` at bits ``2n+1:2n``): 0 cluster, 1 idle, 2 masked, 3 flagged
+   * - control word 3
+     - bits 27:16 energy sum, 15:12 SPD count, 11:8 lost count, 7:0 CRC-8 of the event's 18 words
+   * - cluster word ``n`` (14 of them)
+     - the link word of a cluster, else the empty word (type 3, ``E`` = 0, ``A`` = 0, BCID byte of the crossing, even parity), which is not an IDLE word
+
+A marker is a header with the marker flag set and the number of the refused
+event, followed by a readout IDLE. A receiver frames events by the header and
+the word count, and the event numbers stay consecutive across refused
+accepts.
+
+Counters and snapshot
+---------------------
+
+Each unit keeps its counters in its own domain, 32 bits wide, wrapping. A
+snapshot command copies all of them to snapshot registers. Core sends the
+request to each domain as a toggle and the domain copies its counters and
+toggles back. The command completes when every domain that is running has
+answered. A domain that is in reset or unlocked at the request, or that goes
+down before it answers, is left out, and its bit in ``SNAP_STATUS.valid`` is
+0. A domain toggles its request and done flags back into step while it is
+held in reset, so it rejoins the next snapshot. The snapshot registers are
+static from completion until the next command.
+
+Register protocol
+-----------------
+
+The control system reaches the register bus over UDP. Each request carries
+a 32-bit sequence number and the boot number of the board as last seen. The
+board keeps its last response with a valid bit, and every response carries
+the boot number, which changes at every Ethernet reset. The Ethernet MAC and
+the protocol are not built in this image. The rules below were checked with
+the two Murphi models in ``formal/`` (``make model``) before any RTL:
+
+* A request whose boot number is not the current one is refused with the
+  current boot number, and nothing is executed.
+* A request whose sequence number equals the cached one, with the cache
+  valid, is answered from the cache and not executed again. Without the
+  valid bit, the first request after power-on (sequence 0) would receive
+  the empty cache as its answer.
+* A request is executed only when the cache is invalid or its sequence
+  number is the cached one plus 1. Any other request is an old duplicate
+  that arrived after its successor, and it is dropped unanswered. The
+  sequence number never wraps within one boot.
+* After a refusal for a stale boot number the client must not resend a
+  command that changes state. It reads back the state to learn whether the
+  command ran before the reset, because the access may have reached the
+  register bus while its response was lost.
+* The board has one request in flight from the cache lookup to the
+  write-back. The next lookup waits, otherwise a duplicate that follows its
+  original closely reads the cache before the original has filled it, and
+  runs twice.
+* The write-back fills the cache and sends the response only for a request
+  looked up in the current boot. An access that was executing at an
+  Ethernet reset still completes on the register bus, but it must not fill
+  the cache of the new boot.
+
+The message model covers one client with two commands in order, two
+places in each direction with loss, duplication and reordering, and up to
+two Ethernet resets (and three commands with three places, which takes
+about two minutes). The pipeline model covers the lookup, a one- or
+two-cycle register access and the write-back, up to six arriving requests
+with current or stale boot numbers, and two resets. Neither model covers
+idempotent reads (they are treated as commands), several clients, packet
+corruption (the MAC drops a bad frame, which is a loss), or the register
+bus behind the bridge. Each rule has a model variant without it that ``make
+model`` requires to fail, and each such counterexample is a directed test
+for the protocol RTL when it is built.
