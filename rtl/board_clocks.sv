@@ -1,0 +1,205 @@
+// Clock generation, reference selection, frame calibration and resets of the board.
+module board_clocks (
+  input  logic        ttc_clk,
+  input  logic        osc_clk,
+  input  logic        eth_clk125,
+  input  logic        eth_rx_clk,
+
+  // core configuration and requests
+  input  logic        reset_core_toggle,
+  input  logic        cfg_reset_frame_l,
+  input  logic        cfg_reset_frame_r,
+  input  logic        cfg_reset_eth,
+  input  logic [15:0] cfg_ttc_stable,
+  input  logic        snap_req_toggle,
+
+  // clocks
+  output logic        edge_bank7_clk,     // left
+  output logic        edge_bank6_clk,
+  output logic        edge_bank2_clk,     // right
+  output logic        edge_bank3_clk,
+  output logic        frame_l_clk,
+  output logic        frame_r_clk,
+  output logic        core_clk,
+  output logic        eth_tx_clk,
+
+  // phase of each domain in the crossing
+  output logic        phase_ref_c,        // to core, rises a quarter core cycle after E0
+  output logic        frame_a_l,
+  output logic        phase_ok_l,
+  output logic        frame_a_r,
+  output logic        phase_ok_r,
+
+  // status, osc domain except the raw lock levels
+  output logic [3:0]  pll_lock,           // L, R, C, E, unsynchronized
+  output logic        ttc_lost,
+  output logic        on_osc,
+  output logic        snap_done_toggle,
+  output logic [31:0] snap_ttc_losses,
+  output logic [31:0] snap_lock_losses [4],
+
+  // resets
+  output logic        rst_osc,
+  output logic        rst_por,
+  output logic        rst_core,
+  output logic        rst_frame_l,
+  output logic        rst_frame_r,
+  output logic        rst_eth_tx,
+  output logic        rst_eth_rx
+);
+
+  // REFERENCE SELECT
+  // The DCSC output must stay a net of this module and keep the global
+  // attribute, or nextpnr leaves it off the global network and fails to
+  // route it into the PLLs.
+  logic dcs_modesel;
+  logic dcs_sel;
+  (* ECP5_IS_GLOBAL = 1 *) logic ref_clk;
+
+  DCSC #(.DCSMODE("POS")) u_ref_select (
+    .CLK0(ttc_clk), .CLK1(osc_clk), .SEL0(dcs_sel), .SEL1(1'b0), .MODESEL(dcs_modesel),
+    .DCSOUT(ref_clk)
+  );
+
+  /* verilator lint_off PINCONNECTEMPTY */  // unused PLL outputs stay open
+
+  // PLL L AND R
+  // VCO 561.12 MHz. CLKOP is the edge clock, CLKOS2 the unshifted feedback at
+  // 40.08 MHz, and CLKOS the phase reference, 4.5 VCO cycles (4.5 UI) late.
+  logic edge_l_pll;
+  logic feedback_l;
+  logic phase_ref_l;
+  logic edge_r_pll;
+  logic feedback_r;
+  logic phase_ref_r;
+
+  (* BEL = "X2/Y94/EHXPLL_LL" *)
+  EHXPLLL #(
+    .CLKI_DIV(1), .CLKFB_DIV(1), .FEEDBK_PATH("INT_OS2"),
+    .CLKOP_ENABLE("ENABLED"),  .CLKOP_DIV(2),   .CLKOP_CPHASE(1),   .CLKOP_FPHASE(0),
+    .CLKOS_ENABLE("ENABLED"),  .CLKOS_DIV(14),  .CLKOS_CPHASE(17),  .CLKOS_FPHASE(4),
+    .CLKOS2_ENABLE("ENABLED"), .CLKOS2_DIV(14), .CLKOS2_CPHASE(13), .CLKOS2_FPHASE(0)
+  ) u_pll_l (
+    .CLKI(ref_clk), .CLKFB(feedback_l), .CLKINTFB(feedback_l),
+    .CLKOP(edge_l_pll), .CLKOS(phase_ref_l), .CLKOS2(), .CLKOS3(),
+    .LOCK(pll_lock[0]), .INTLOCK(), .REFCLK(),
+    .RST(1'b0), .STDBY(1'b0), .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b0),
+    .PHASESTEP(1'b0), .PHASELOADREG(1'b0), .PLLWAKESYNC(1'b0),
+    .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0)
+  );
+
+  (* BEL = "X124/Y94/EHXPLL_LR" *)
+  EHXPLLL #(
+    .CLKI_DIV(1), .CLKFB_DIV(1), .FEEDBK_PATH("INT_OS2"),
+    .CLKOP_ENABLE("ENABLED"),  .CLKOP_DIV(2),   .CLKOP_CPHASE(1),   .CLKOP_FPHASE(0),
+    .CLKOS_ENABLE("ENABLED"),  .CLKOS_DIV(14),  .CLKOS_CPHASE(17),  .CLKOS_FPHASE(4),
+    .CLKOS2_ENABLE("ENABLED"), .CLKOS2_DIV(14), .CLKOS2_CPHASE(13), .CLKOS2_FPHASE(0)
+  ) u_pll_r (
+    .CLKI(ref_clk), .CLKFB(feedback_r), .CLKINTFB(feedback_r),
+    .CLKOP(edge_r_pll), .CLKOS(phase_ref_r), .CLKOS2(), .CLKOS3(),
+    .LOCK(pll_lock[1]), .INTLOCK(), .REFCLK(),
+    .RST(1'b0), .STDBY(1'b0), .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b0),
+    .PHASESTEP(1'b0), .PHASELOADREG(1'b0), .PLLWAKESYNC(1'b0),
+    .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0)
+  );
+
+  // PLL C
+  // VCO 601.2 MHz. CLKOS is 1.25 VCO cycles late, a quarter core cycle.
+  logic feedback_c;
+
+  (* BEL = "X1/Y4/EHXPLL_UL" *)
+  EHXPLLL #(
+    .CLKI_DIV(1), .CLKFB_DIV(1), .FEEDBK_PATH("INT_OS2"),
+    .CLKOP_ENABLE("ENABLED"),  .CLKOP_DIV(5),   .CLKOP_CPHASE(4),   .CLKOP_FPHASE(0),
+    .CLKOS_ENABLE("ENABLED"),  .CLKOS_DIV(15),  .CLKOS_CPHASE(15),  .CLKOS_FPHASE(2),
+    .CLKOS2_ENABLE("ENABLED"), .CLKOS2_DIV(15), .CLKOS2_CPHASE(14), .CLKOS2_FPHASE(0)
+  ) u_pll_c (
+    .CLKI(ref_clk), .CLKFB(feedback_c), .CLKINTFB(feedback_c),
+    .CLKOP(core_clk), .CLKOS(phase_ref_c), .CLKOS2(), .CLKOS3(),
+    .LOCK(pll_lock[2]), .INTLOCK(), .REFCLK(),
+    .RST(1'b0), .STDBY(1'b0), .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b0),
+    .PHASESTEP(1'b0), .PHASELOADREG(1'b0), .PLLWAKESYNC(1'b0),
+    .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0)
+  );
+
+  // PLL E
+  // VCO 625 MHz, 125 MHz out with feedback from CLKOP.
+  (* BEL = "X125/Y4/EHXPLL_UR" *)
+  EHXPLLL #(
+    .CLKI_DIV(1), .CLKFB_DIV(1), .FEEDBK_PATH("CLKOP"),
+    .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(5), .CLKOP_CPHASE(4), .CLKOP_FPHASE(0)
+  ) u_pll_e (
+    .CLKI(eth_clk125), .CLKFB(eth_tx_clk), .CLKINTFB(),
+    .CLKOP(eth_tx_clk), .CLKOS(), .CLKOS2(), .CLKOS3(),
+    .LOCK(pll_lock[3]), .INTLOCK(), .REFCLK(),
+    .RST(1'b0), .STDBY(1'b0), .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b0),
+    .PHASESTEP(1'b0), .PHASELOADREG(1'b0), .PLLWAKESYNC(1'b0),
+    .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0)
+  );
+
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // EDGE CLOCKS
+  // The edge clock of a bank reaches only the I/O logic of that bank, so every
+  // bank has its own ECLKSYNCB. The divider of each side hangs on one of them.
+  ECLKSYNCB u_eclk_bank7 (.ECLKI(edge_l_pll), .STOP(1'b0), .ECLKO(edge_bank7_clk));
+  ECLKSYNCB u_eclk_bank6 (.ECLKI(edge_l_pll), .STOP(1'b0), .ECLKO(edge_bank6_clk));
+  ECLKSYNCB u_eclk_bank2 (.ECLKI(edge_r_pll), .STOP(1'b0), .ECLKO(edge_bank2_clk));
+  ECLKSYNCB u_eclk_bank3 (.ECLKI(edge_r_pll), .STOP(1'b0), .ECLKO(edge_bank3_clk));
+
+  // FRAME CLOCKS
+  logic clkdiv_rst_l;
+  logic clkdiv_rst_r;
+  logic clkdiv_alignwd_l;
+  logic clkdiv_alignwd_r;
+
+  CLKDIVF #(.DIV("3.5")) u_frame_l_div (
+    .CLKI(edge_bank7_clk), .RST(clkdiv_rst_l), .ALIGNWD(clkdiv_alignwd_l), .CDIVX(frame_l_clk)
+  );
+
+  CLKDIVF #(.DIV("3.5")) u_frame_r_div (
+    .CLKI(edge_bank2_clk), .RST(clkdiv_rst_r), .ALIGNWD(clkdiv_alignwd_r), .CDIVX(frame_r_clk)
+  );
+
+  // LOCK LEVELS
+  logic [3:0] lock_osc;
+
+  sync_bit #(.WIDTH(4)) u_lock_sync (.clk(osc_clk), .rst(rst_osc), .in(pll_lock), .out(lock_osc));
+
+  // RESETS
+  logic rst_ttc;
+
+  reset_ctrl u_reset (
+    .clk(osc_clk), .lock_osc(lock_osc),
+    .reset_core_toggle(reset_core_toggle), .reset_frame_l(cfg_reset_frame_l),
+    .reset_frame_r(cfg_reset_frame_r), .reset_eth(cfg_reset_eth),
+    .core_clk(core_clk), .frame_l_clk(frame_l_clk), .frame_r_clk(frame_r_clk),
+    .eth_tx_clk(eth_tx_clk), .eth_rx_clk(eth_rx_clk), .ttc_clk(ttc_clk),
+    .rst_osc(rst_osc), .rst_por(rst_por), .rst_core(rst_core),
+    .rst_frame_l(rst_frame_l), .rst_frame_r(rst_frame_r),
+    .rst_eth_tx(rst_eth_tx), .rst_eth_rx(rst_eth_rx), .rst_ttc(rst_ttc),
+    .clkdiv_rst_l(clkdiv_rst_l), .clkdiv_rst_r(clkdiv_rst_r)
+  );
+
+  // CLOCK MONITOR
+  clock_monitor u_monitor (
+    .clk(osc_clk), .rst(rst_osc), .ttc_clk(ttc_clk), .ttc_rst(rst_ttc),
+    .lock_osc(lock_osc), .cfg_ttc_stable(cfg_ttc_stable),
+    .snap_req_toggle(snap_req_toggle), .snap_done_toggle(snap_done_toggle),
+    .snap_ttc_losses(snap_ttc_losses), .snap_lock_losses(snap_lock_losses),
+    .dcs_modesel(dcs_modesel), .dcs_sel(dcs_sel),
+    .ttc_lost(ttc_lost), .on_osc(on_osc)
+  );
+
+  // FRAME CALIBRATION
+  frame_phase_cal u_cal_l (
+    .clk(frame_l_clk), .rst(rst_frame_l), .phase_ref(phase_ref_l),
+    .frame_a(frame_a_l), .phase_ok(phase_ok_l), .clkdiv_alignwd(clkdiv_alignwd_l)
+  );
+
+  frame_phase_cal u_cal_r (
+    .clk(frame_r_clk), .rst(rst_frame_r), .phase_ref(phase_ref_r),
+    .frame_a(frame_a_r), .phase_ok(phase_ok_r), .clkdiv_alignwd(clkdiv_alignwd_r)
+  );
+
+endmodule
