@@ -1,0 +1,197 @@
+// Crossing phase, TTC fast commands and BCID counter of core.
+module ttc_unit
+  import board_pkg::*;
+(
+  input  logic        clk,                // core
+  input  logic        rst,
+  input  logic        rst_por,
+
+  input  logic        phase_ref,          // PLL C phase reference, sampled as data
+  input  logic [2:0]  ttc_cmd,            // pins, ttc clock
+  input  logic [1:0]  ttc_phase,          // TTC_PHASE
+  input  logic [11:0] bcid_preset,        // BCID_PRESET
+
+  output logic [1:0]  ph,
+  output logic        crossing_start,     // 1 exactly when ph is 0
+  output logic [11:0] bcid,
+  output logic        core_phase_ok,
+  output logic        bcr_seen,
+
+  output logic        l0_accept,
+  output logic        bc_reset,
+  output logic        ec_reset,
+
+  output logic [31:0] bcr_count,
+  output logic [31:0] bcr_errors,
+  output logic [31:0] phase_errors
+);
+
+  // PHASE REFERENCE SAMPLE
+  // Neither flop is reset, so the samples are already real when a core reset
+  // ends (sync_reset holds the reset for three running clock edges).
+  logic ref_phase;
+  logic ref_sample;                       // sample of the previous cycle's phase
+
+  always_ff @(posedge clk) begin
+    ref_phase  <= phase_ref;
+    ref_sample <= ref_phase;
+  end
+
+  // CALIBRATION WINDOW
+  // The samples of 8 crossings are gathered by the free-running value of ph.
+  // A good window has one ph value that always sampled 1 and two that always
+  // sampled 0. That value is where ph must read 2, because ref_sample lags
+  // the phase-1 sample by one cycle.
+  localparam int WINDOW_CYCLES = 24;
+
+  logic [4:0] window_count;
+  logic [2:0] seen_one;
+  logic [2:0] seen_zero;
+  logic [2:0] ph_onehot;
+  logic [2:0] window_one;
+  logic [2:0] window_zero;
+  logic       window_done;
+  logic       window_good;
+  logic [1:0] one_slot;
+  logic       phase_mismatch;
+  logic       phase_error;
+
+  assign ph_onehot   = 3'b001 << ph;
+  assign window_one  = seen_one  | (ref_sample ? ph_onehot : 3'b000);
+  assign window_zero = seen_zero | (ref_sample ? 3'b000 : ph_onehot);
+  assign window_done = !core_phase_ok && window_count == 5'(WINDOW_CYCLES - 1);
+
+  always_comb begin
+    window_good = (window_one ^ window_zero) == 3'b111;
+    one_slot    = 2'd0;
+    case (window_one)
+      3'b001:  one_slot = 2'd0;
+      3'b010:  one_slot = 2'd1;
+      3'b100:  one_slot = 2'd2;
+      default: window_good = 1'b0;
+    endcase
+  end
+
+  assign phase_mismatch = core_phase_ok && (ref_sample != (ph == 2'd2));
+  assign phase_error    = phase_mismatch || (window_done && !window_good);
+
+  // CROSSING PHASE
+  logic [1:0] ph_next;
+
+  always_comb begin
+    ph_next = (ph == 2'd2) ? 2'd0 : ph + 2'd1;
+    if (window_done && window_good) begin
+      case (one_slot)
+        2'd0:    ph_next = ph;
+        2'd1:    ph_next = (ph == 2'd0) ? 2'd2 : ph - 2'd1;
+        default: ph_next = (ph == 2'd2) ? 2'd0 : ph + 2'd1;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      ph             <= 2'd0;
+      crossing_start <= 1'b1;
+      core_phase_ok  <= 1'b0;
+      window_count   <= '0;
+      seen_one       <= '0;
+      seen_zero      <= '0;
+    end else begin
+      ph             <= ph_next;
+      crossing_start <= ph_next == 2'd0;
+
+      if (phase_mismatch) begin
+        core_phase_ok <= 1'b0;
+        window_count  <= '0;
+        seen_one      <= '0;
+        seen_zero     <= '0;
+      end else if (!core_phase_ok) begin
+        if (window_done) begin
+          core_phase_ok <= window_good;
+          window_count  <= '0;
+          seen_one      <= '0;
+          seen_zero     <= '0;
+        end else begin
+          window_count <= window_count + 5'd1;
+          seen_one     <= window_one;
+          seen_zero    <= window_zero;
+        end
+      end
+    end
+  end
+
+  // FAST COMMANDS
+  // A command register loads at the edge that starts the cycle with
+  // ph == ttc_phase, so it is enabled in the cycle before.
+  logic [1:0] load_ph;
+  logic       command_load;
+  logic [2:0] ttc_sample_cmd;
+  logic       command_fresh;
+
+  always_comb begin
+    case (ttc_phase)
+      2'd0:    load_ph = 2'd2;
+      2'd1:    load_ph = 2'd0;
+      default: load_ph = 2'd1;
+    endcase
+  end
+
+  assign command_load = core_phase_ok && ph == load_ph;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      ttc_sample_cmd <= '0;
+      command_fresh  <= 1'b0;
+    end else begin
+      command_fresh <= command_load;
+      if (command_load) ttc_sample_cmd <= ttc_cmd;
+    end
+  end
+
+  assign l0_accept = command_fresh && ttc_sample_cmd[0];
+  assign bc_reset  = command_fresh && ttc_sample_cmd[1];
+  assign ec_reset  = command_fresh && ttc_sample_cmd[2];
+
+  // BCID COUNTER
+  logic crossing_end;
+  logic bcr_pending;
+  logic load_preset;
+
+  assign crossing_end = ph == 2'd2;
+  assign load_preset  = crossing_end && (bc_reset || bcr_pending);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      bcid        <= '0;
+      bcr_pending <= 1'b0;
+      bcr_seen    <= 1'b0;
+    end else begin
+      if (crossing_end)  bcr_pending <= 1'b0;
+      else if (bc_reset) bcr_pending <= 1'b1;
+
+      if (load_preset)       bcid <= bcid_preset;
+      else if (crossing_end) bcid <= (bcid == 12'(ORBIT - 1)) ? '0 : bcid + 12'd1;
+
+      // A phase loss may move the crossing boundary, so the BCID is not
+      // trusted again until the next BC reset.
+      if (phase_mismatch)   bcr_seen <= 1'b0;
+      else if (load_preset) bcr_seen <= 1'b1;
+    end
+  end
+
+  // COUNTERS
+  // Cleared by power-on only, so they keep the history across relocks.
+  always_ff @(posedge clk or posedge rst_por) begin
+    if (rst_por) begin
+      bcr_count    <= '0;
+      bcr_errors   <= '0;
+      phase_errors <= '0;
+    end else begin
+      if (bc_reset) bcr_count <= bcr_count + 32'd1;
+      if (bc_reset && bcr_seen && bcid != 12'(ORBIT - 1)) bcr_errors <= bcr_errors + 32'd1;
+      if (phase_error) phase_errors <= phase_errors + 32'd1;
+    end
+  end
+
+endmodule
