@@ -203,7 +203,7 @@ Global
    * - 0x00011
      - ``BCR_ERRORS``
      - RO, snapshot
-     - BC resets that found the local BCID other than 3,563
+     - BC resets after the first that found the local BCID other than ``BCID_PRESET - 1`` (modulo 3,564), that is, where the counter would not have reached the preset by itself
    * - 0x00012
      - ``PHASE_ERRORS``
      - RO, snapshot

@@ -353,7 +353,10 @@ The board sends the IDLE message:
 * while frame_l is not calibrated.
 
 The output register that selects the IDLE message is not cleared by the
-lock-driven reset, so the pins carry IDLE whenever frame_l runs. While PLL L
+lock-driven reset, so the pins carry IDLE whenever frame_l runs and is
+calibrated. While frame_l is held in reset with its clock running, every
+pair repeats frame A of the IDLE message, which carries the IDLE frame code
+in every frame and never forms a data message. While PLL L
 is out of lock the frame clock stops and the pins hold their last state.
 This window is undefined. It lasts from the loss of lock until the lock time
 of the PLL plus the calibration of frame_l (under 1,024 crossings after lock).

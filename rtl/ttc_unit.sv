@@ -180,6 +180,10 @@ module ttc_unit
     end
   end
 
+  // An in-step BC reset finds the crossing just before the preset
+  logic [11:0] preset_previous;
+  assign preset_previous = (bcid_preset == '0) ? 12'(ORBIT - 1) : bcid_preset - 12'd1;
+
   // COUNTERS
   // Cleared by power-on only, so they keep the history across relocks.
   always_ff @(posedge clk or posedge rst_por) begin
@@ -189,7 +193,7 @@ module ttc_unit
       phase_errors <= '0;
     end else begin
       if (bc_reset) bcr_count <= bcr_count + 32'd1;
-      if (bc_reset && bcr_seen && bcid != 12'(ORBIT - 1)) bcr_errors <= bcr_errors + 32'd1;
+      if (bc_reset && bcr_seen && bcid != preset_previous) bcr_errors <= bcr_errors + 32'd1;
       if (phase_error) phase_errors <= phase_errors + 32'd1;
     end
   end

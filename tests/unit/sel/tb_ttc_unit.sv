@@ -129,7 +129,7 @@ module tb_ttc_unit;
       // counters show a pulse from the next cycle on
       if (want[1]) begin
         model_bcr_count++;
-        if (model_seen && model_bcid != ORBIT - 1) model_bcr_errors++;
+        if (model_seen && model_bcid != (bcid_preset == '0 ? ORBIT - 1 : int'(bcid_preset) - 1)) model_bcr_errors++;
         model_pending = 1;
       end
 
@@ -215,12 +215,13 @@ module tb_ttc_unit;
     check(bcr_seen === 1'b1, "BC reset taken");
     bcid_preset = 12'd100;
     wait_crossing(start + 2 * ORBIT + 20);
-    check(bcr_errors == 0, "no BC reset error in step");
+    // the first BC reset after the preset change moves the count, once
+    check(bcr_errors == 1, "one BC reset error at the preset change");
 
     // no BC reset for more than an orbit, so the counter wraps by itself
     start = crossing + 2;
     wait_crossing(start + ORBIT + 400);
-    check(bcr_errors == 0 && bcr_seen === 1'b1, "free-running wrap");
+    check(bcr_errors == 1 && bcr_seen === 1'b1, "free-running wrap");
 
     // a BC reset out of step, and the next one in step, are both errors
     bcid_preset = 12'd0;
@@ -228,7 +229,7 @@ module tb_ttc_unit;
     send_bcr(start);
     schedule_orbit_bcr(start + 1, start + ORBIT + 10);
     wait_crossing(start + ORBIT + 20);
-    check(bcr_errors == 2, $sformatf("two BC reset errors (%0d)", bcr_errors));
+    check(bcr_errors == 3, $sformatf("two more BC reset errors (%0d)", bcr_errors));
 
     // core resets at random phases; counters survive, BCID and flags do not
     for (int trial = 0; trial < 12; trial++) begin
