@@ -7,6 +7,9 @@ SystemVerilog) drives the pins of ``board_top`` bit by bit from files that
 the model writes, decodes the message pairs at the pins, and compares every
 message with the model's expectation. Generated files go to ``build/``; the
 scenarios that the project writes by hand are in ``tests/cases/``.
+``make tb-stimulus CASE=name`` writes the files of one scenario to
+``build/tb/name/``, and ``SIZES="body=600 training=2000"`` overrides the
+scenario's sizes.
 
 Time line
 ---------
@@ -16,10 +19,21 @@ rising edge). ``ttc_cmd`` changes 2 ns after that edge. The front end of link
 ``k`` sends the word of crossing ``n`` with its first bit at
 ``t0 + n T + delay_k(n)`` on both pairs, where ``delay_k`` is the link's
 delay in the scenario (skew, phase and drift) plus each pair's own offset.
-The testbench sends BC reset in the crossing of TTC BCID 3,563 of every orbit,
-so the board's local BCID equals the TTC BCID after the first one when
-``BCID_PRESET`` is 0. The TTC BCID of crossing ``n`` is ``(n + bcid0) mod
-3564``.
+The TTC BCID of crossing ``n`` is ``(n + bcid0) mod 3564``, and ``ttc.hex``
+carries a BC reset in the crossing of TTC BCID 3,563 of every orbit, so the
+board's local BCID equals the TTC BCID after the first one when
+``BCID_PRESET`` is 0.
+
+After ``ttc start PHASE_PS`` the ttc edges and the front-end words move
+together by ``PHASE_PS``, as front ends that take their clock from the TTC
+would. The model's expectations assume this.
+
+Every scenario starts the same way. The front ends send IDLE only for the
+``training`` size, while the testbench loads labels and tables and waits for
+every link to lock (``wait_lock``). The first BC reset after the training
+stretch is followed by the commissioning of the read delay and the lag
+windows, and the scenario's own events are placed after the commissioning,
+in the ``body``.
 
 File formats
 ------------
@@ -29,20 +43,38 @@ numbers in hexadecimal without prefix unless noted. Lines starting with ``#``
 are comments.
 
 ``scenario.json`` (input to the model)
-  Seed, number of crossings, ``bcid0``, the link delays (skew in crossings,
-  phase in ps, drift in ps per 1,000 crossings, per-pair offset in ps), the
-  cluster occupancy, the configuration (expected labels, tables, lag windows,
-  read delay, link enables) and the list of events with their crossing. The
-  model fills in whatever the scenario leaves open from the seed.
+  Seed, sizes (``training``, ``commission``, ``body``, in crossings), the
+  link delays (skew in crossings, phase in ps, drift in ps per 1,000
+  crossings, per-pair offset in ps), the cluster traffic (occupancy, ties,
+  full-scale and zero energies), the tables, the configuration (read delay,
+  link enables, BCID preset, L0 depth) and the list of events, each placed
+  either a number of crossings into the body or at a TTC BCID of a given
+  orbit of the body. A value ``"random LOW HIGH"`` is drawn from the seed.
+  The model copies the values it used to ``scenario.json`` in the output
+  folder.
 
 ``links.hex`` (model to testbench)
   One line per crossing: ``n`` (decimal) then 14 fields, one per link: the
   7-digit hexadecimal word, ``Z`` for a link that drives constant 0 (cable
-  pulled) or ``P`` for PRBS-7 on both pairs.
+  pulled), ``P`` for PRBS-7 on both pairs, or ``P`` followed by 7 hexadecimal
+  digits, a mask in the word's bit order of the bits to invert in that
+  crossing. Every error, dead stretch and PRBS stretch of a scenario is
+  already in this file.
+
+  The PRBS-7 (x\ :sup:`7` + x\ :sup:`6` + 1) generator of each pair starts
+  with all seven state bits at 1 at crossing 0 and advances one bit per UI
+  for the whole run, whether or not the link sends it. Each new bit is the
+  XOR of the two oldest state bits, and it is the bit sent. Both pairs carry
+  the same sequence, so the first 14 bits of crossing 0 are
+  ``00000010000011`` on each pair.
+
+``delays.txt`` (model to testbench)
+  One line per link, decimal: ``k skew phase_ps drift pair0_ps pair1_ps``,
+  with the skew in crossings and the drift in ps per 1,000 crossings.
 
 ``ttc.hex``
   One line per crossing: ``n`` (decimal) and one hexadecimal digit of
-  ``ttc_cmd``.
+  ``ttc_cmd``. While ttc is stopped the digit is 0.
 
 ``regs.txt``
   Register writes the testbench makes through the host port, in order, each
@@ -50,32 +82,92 @@ are comments.
   crossing). A line ``crossing wait_lock mask`` waits until every link in the
   hexadecimal mask reports locked. A line ``crossing commission`` runs the
   commissioning of the read delay and the lag windows given in the
-  specification.
+  specification. The testbench fails the run when a wait or the
+  commissioning is still going on at the crossing of the next line, or, for
+  the commissioning, at the end of the ``commission`` size.
 
 ``events.txt``
   Events the testbench applies at a crossing (decimal) and a random
-  sub-crossing time: ``reset core``, ``reset frame_l``, ``reset frame_r``,
-  ``ttc stop``, ``ttc start PHASE_PS``, ``link_dead K``, ``link_back K``,
-  ``error parity K``, ``error type K``, ``error bcid K``, ``snapshot``.
+  sub-crossing time: ``reset core`` (one pulse of the ``RESET`` register),
+  ``reset frame_l CROSSINGS`` and ``reset frame_r CROSSINGS`` (held for that
+  many crossings), ``ttc stop``, ``ttc start PHASE_PS``, ``osc_ppm PPM``
+  (the oscillator runs that many parts per million fast from then on) and
+  ``snapshot``. The link events of the scenario (``link_dead K``,
+  ``link_back K``, ``error parity K``, ``error type K``, ``error bcid K`` and
+  the PRBS stretches) are listed as comments only, because ``links.hex``
+  already carries them.
 
 ``expected.txt`` (model to testbench)
   One line per crossing ``n`` (decimal) of the TTC time line:
-  ``n kind message [alternative]``. ``message`` is 32 hexadecimal digits (126
-  bits, right-aligned). ``kind`` is ``D`` (the message for crossing ``n`` must
-  be sent and equal ``message``), ``A`` (it must equal ``message`` or
-  ``alternative``), ``I`` (the board must send the IDLE message in its slot),
-  or ``X`` (IDLE or ``message``, during a transition the specification leaves
-  open).
+  ``n kind message [alternative ...]``. ``message`` is 32 hexadecimal digits
+  (126 bits, right-aligned). ``kind`` is one of:
+
+  * ``D``: the message for crossing ``n`` must be sent and equal ``message``.
+  * ``A``: it must equal ``message`` or one of the alternatives that follow.
+    A link that retrains may be included or flagged until it locks, so each
+    combination is listed (at most 32).
+  * ``I``: the board must send the IDLE message in the slot of crossing ``n``.
+  * ``X``: the slot is not compared. It may carry the IDLE message, the
+    message given, or no valid message at all (the undefined window while a
+    PLL relocks), and a CRC error in it is not counted.
+
+  The comment lines at the top give the IDLE message and every ``X`` window
+  with its reason.
+
+``counters.txt`` (model to testbench)
+  For every ``snapshot`` event, one line per counter:
+  ``crossing name link low high`` (decimal, ``-`` as the link of a board
+  counter). The snapshot must read a value from ``low`` to ``high``. Where the
+  exact count depends on the training time, on the commissioned lag or on
+  whether a reset clears the counter, the range covers every case.
+
+``readout.txt`` (model, for when the readout is built)
+  The readout frames in order: ``number M`` for a marker, ``number U`` for an
+  event whose crossing has no fixed message, and ``number E bcid`` followed
+  by the 18 words of the event. The first comment line gives the read delay
+  the model assumed to pick each event's crossing.
 
 ``captured.txt`` (testbench output)
   One line per message slot at the pins: departure time (ps, decimal), the
   slot's crossing ``n`` (decimal) and the 126 bits in hexadecimal.
+
+Model timing assumptions
+------------------------
+
+The model does not know the pipeline latency or the read delay that the
+commissioning will choose. Where the specification ties a boundary to them,
+the window is widened to cover every value:
+
+* A reset or a stop of ttc turns the output to IDLE for the slots that leave
+  after it, so the 14 crossings before it (the latency limit) are ``X``.
+* Data resume with the crossing read after a BC reset, which is
+  ``floor(D/3)`` crossings before it. ``D`` may be 0 to 63, so these
+  boundaries are ``X`` from 21 crossings before the BC reset to 2 after it
+  (``timing.read_delay_crossings`` in a scenario narrows them).
+* A PLL relock is undefined until the PLL's lock time
+  (``timing.pll_lock``, 128 crossings, at least the testbench PLL model's
+  ``+pll_lock_cycles``) plus 1,024 crossings of frame calibration. A reset
+  of frame_l is ``X`` from the reset until 1,024 crossings after its
+  release, because the pairs repeat frame A while it is held and the
+  calibration slips the divider.
+* A link that retrains locks within 4,096 crossings of a clean stream, after
+  the calibration of its side. The scenarios keep retraining links IDLE
+  only, so that the alternatives differ only in the lost count.
+* A word with a wrong BCID byte (BCID error, dead link, PRBS) fails the lag
+  check of an earlier crossing of its link, ``lag_lo`` crossings before it.
+  The model does not know ``lag_lo``, so the link may be flagged in the
+  8 crossings before such a word.
 
 Checks
 ------
 
 The testbench counts one check per expected line and per latency and
 register check, and ends with the line ``N passed, N failed``. It fails on
-any message that differs from its expectation, on a CRC error, on a message
-outside its slot, and on a latency that differs from the first measured one
-by more than 10 ps.
+any message that differs from its expectation, on a CRC error outside an
+``X`` window, on a message outside its slot, and on a latency that differs
+from the first measured one by more than 10 ps.
+
+The model's own tests run with ``make model-test``. Every expected value in
+them is written by hand from the specification, and ``make model-flipcheck``
+runs each test once more with its first such value perturbed, which must
+make it fail.

@@ -1,0 +1,202 @@
+from collections import deque
+
+from .message import crc8_bits
+from .selection import CLUSTER
+from .words import NUM_LINKS, READOUT_IDLE, WORD_BITS, empty_word, parity28
+
+RING_ENTRIES = 1024
+DERANDOMIZER_DEPTH = 32
+EVENT_WORDS = 18
+EVENT_CROSSINGS = 19
+MAX_L0_DEPTH = 160
+EVENT_NUMBER_MASK = (1 << 24) - 1
+
+
+# READOUT WORDS
+def header_word(event_number, marker=False):
+    body = (0b11 << 26) | (int(marker) << 25) | ((event_number & EVENT_NUMBER_MASK) << 1)
+    return body | (parity28(body) ^ 1)
+
+
+def is_header(word):
+    return (word >> 26) == 0b11 and parity28(word) == 1
+
+
+def event_words(record, event_number, occupancy, refused):
+    """The 18 words of one event.
+
+    record holds the crossing's 12-bit BCID, the class and word of each link,
+    and the message's energy sum, SPD count and lost count. The CRC-8 of
+    control word 3 covers the 18 words in sending order without its own 8 bits.
+    """
+    classes = record["classes"]
+    if len(classes) != NUM_LINKS:
+        raise ValueError("an event has 14 links")
+    bcid = record["bcid"]
+    control1 = ((bcid & 0xFFF) << 16) | ((occupancy & 0xFF) << 8) | (refused & 0xFF)
+    control2 = 0
+    for link, word_class in enumerate(classes):
+        control2 |= word_class << (2 * link)
+    clusters = [word if word_class == CLUSTER else empty_word(bcid & 0xFF)
+                for word_class, word in zip(classes, record["words"])]
+    control3_top = ((record["energy_sum"] & 0xFFF) << 8) | ((record["spd_count"] & 0xF) << 4) | (record["lost_count"] & 0xF)
+    header = header_word(event_number)
+    bits = []
+    for word in (header, control1, control2):
+        bits += _bits(word, WORD_BITS)
+    bits += _bits(control3_top, 20)
+    for word in clusters:
+        bits += _bits(word, WORD_BITS)
+    crc = crc8_bits(bits)
+    return [header, control1, control2, (control3_top << 8) | crc] + clusters
+
+
+def _bits(value, width):
+    return [(value >> (width - 1 - i)) & 1 for i in range(width)]
+
+
+def event_crc_ok(words):
+    bits = []
+    for word in words[:3]:
+        bits += _bits(word, WORD_BITS)
+    bits += _bits(words[3] >> 8, 20)
+    for word in words[4:]:
+        bits += _bits(word, WORD_BITS)
+    return crc8_bits(bits) == words[3] & 0xFF
+
+
+def marker_words(event_number):
+    return [header_word(event_number, marker=True), READOUT_IDLE]
+
+
+def decode_stream(words):
+    """Frames of a readout word stream, found by the header and the word count."""
+    frames = []
+    index = 0
+    while index < len(words):
+        word = words[index]
+        if word == READOUT_IDLE:
+            index += 1
+            continue
+        if not is_header(word):
+            raise ValueError(f"word {index} ({word:07x}) is neither a header nor the readout IDLE")
+        number = (word >> 1) & EVENT_NUMBER_MASK
+        if (word >> 25) & 1:
+            frames.append({"marker": True, "number": number})
+            index += 1
+            continue
+        body = words[index:index + EVENT_WORDS]
+        if len(body) < EVENT_WORDS:
+            raise ValueError(f"event {number} is cut short")
+        control1, control2, control3 = body[1], body[2], body[3]
+        frames.append({
+            "marker": False,
+            "number": number,
+            "bcid": control1 >> 16,
+            "occupancy": (control1 >> 8) & 0xFF,
+            "refused": control1 & 0xFF,
+            "classes": [(control2 >> (2 * link)) & 3 for link in range(NUM_LINKS)],
+            "energy_sum": control3 >> 16,
+            "spd_count": (control3 >> 12) & 0xF,
+            "lost_count": (control3 >> 8) & 0xF,
+            "crc_ok": event_crc_ok(body),
+            "clusters": body[4:],
+            "words": body,
+        })
+        index += EVENT_WORDS
+    return frames
+
+
+# L0 BUFFER, DERANDOMIZER AND SERIALIZER
+class Readout:
+    """Ring, derandomizer and readout serializer, stepped once a crossing.
+
+    An accept in crossing u is judged after the serializer's step of u: the
+    event that sends its IDLE word in u has already left the queue. An event
+    accepted into an empty queue starts in u + 1, sends 18 words and one
+    readout IDLE, and the next event starts right after. A refused accept
+    leaves a marker behind the newest queued event, or at once when the queue
+    is empty.
+    """
+
+    def __init__(self, depth=DERANDOMIZER_DEPTH, l0_depth=MAX_L0_DEPTH):
+        if not 1 <= l0_depth <= MAX_L0_DEPTH:
+            raise ValueError("L0_DEPTH is 1 to 160")
+        self.depth = depth
+        self.l0_depth = l0_depth
+        self.ring = {}
+        self.queue = deque()
+        self.sending = deque()
+        self.events_queued = 0
+        self.sending_event = False
+        self.event_counter = 0
+        self.refused = 0
+        self.crossing = 0
+        self.bcr_seen = True
+        self.rewritten = l0_depth
+
+    def core_reset(self):
+        """Queued events that have not started are sent as markers, so numbering stays aligned."""
+        for item in self.queue:
+            if item[0] == "event":
+                self.events_queued -= 1
+            item[:] = ["marker", item[1]]
+        self.ring.clear()
+        self.bcr_seen = False
+        self.rewritten = 0
+
+    def ec_reset(self):
+        self.event_counter = 0
+
+    def step(self, record=None, accept=False, bc_reset=False):
+        """One crossing: store the record read in it, send one word, take the accept."""
+        if record is not None:
+            self.ring[self.crossing % RING_ENTRIES] = (self.crossing, record)
+        if self.bcr_seen and self.rewritten < self.l0_depth:
+            self.rewritten += 1
+
+        word = self._send()
+
+        if accept:
+            self._accept()
+        if bc_reset and not self.bcr_seen:
+            self.bcr_seen = True
+        self.crossing += 1
+        return word
+
+    def _send(self):
+        if not self.sending:
+            if not self.queue:
+                return READOUT_IDLE
+            kind, number, *rest = self.queue.popleft()
+            if kind == "event":
+                self.sending.extend(rest[0])
+                self.sending.append(READOUT_IDLE)
+                self.sending_event = True
+            else:
+                self.sending.extend(marker_words(number))
+                self.sending_event = False
+        word = self.sending.popleft()
+        if not self.sending and self.sending_event:
+            self.events_queued -= 1
+        return word
+
+    def occupancy(self):
+        """Events accepted and not yet sent to their readout IDLE word, the one being sent included."""
+        return self.events_queued
+
+    def _accept(self):
+        number = self.event_counter
+        self.event_counter = (self.event_counter + 1) & 0xFFFFFFFF
+        selected = self.crossing - self.l0_depth
+        stored = self.ring.get(selected % RING_ENTRIES)
+        ready = self.bcr_seen and self.rewritten >= self.l0_depth and stored is not None and stored[0] == selected
+        if not ready or self.occupancy() >= self.depth:
+            self.refused = (self.refused + 1) & 0xFFFFFFFF
+            self.queue.append(["marker", number])
+            return False
+        self.events_queued += 1
+        occupancy = self.occupancy()
+        words = event_words(stored[1], number, occupancy, self.refused)
+        self.queue.append(["event", number, words])
+        return True

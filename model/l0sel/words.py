@@ -1,0 +1,184 @@
+# SIZES
+NUM_LINKS = 14
+LINKS_PER_SIDE = 7
+ORBIT = 3564
+ABORT_GAP = 119
+WORD_BITS = 28
+BUFFER_DEPTH = 16
+
+# TYPE CODES
+ELECTRON = 0
+PHOTON = 1
+PI0 = 2
+IDLE = 3
+CLUSTER_TYPES = (ELECTRON, PHOTON, PI0)
+
+# Frame A of each pair in an alignment IDLE is the Barker-7 sequence or its complement
+K_E = 0xE4
+K_A = 0x1B
+
+WORD_MASK = (1 << WORD_BITS) - 1
+
+
+class WordError(ValueError):
+    pass
+
+
+def parity28(value):
+    return bin(value & WORD_MASK).count("1") & 1
+
+
+def bcid_byte(bcid):
+    return bcid % ORBIT & 0xFF
+
+
+def encode_word(energy, kind, bcid, address, spd=0, parity=None):
+    for name, field, width in (("energy", energy, 8), ("type", kind, 2), ("BCID byte", bcid, 8),
+                               ("address", address, 8), ("SPD", spd, 1)):
+        if not 0 <= field < (1 << width):
+            raise WordError(f"{name} {field} does not fit in {width} bits")
+    word = (energy << 20) | (kind << 18) | ((bcid >> 4) << 14) | (address << 6) | ((bcid & 0xF) << 2) | (spd << 1)
+    if parity is None:
+        parity = parity28(word)
+    return word | parity
+
+
+def decode_word(word):
+    if not 0 <= word <= WORD_MASK:
+        raise WordError(f"word {word:#x} is wider than 28 bits")
+    return {
+        "energy": (word >> 20) & 0xFF,
+        "type": (word >> 18) & 0x3,
+        "bcid": (((word >> 14) & 0xF) << 4) | ((word >> 2) & 0xF),
+        "address": (word >> 6) & 0xFF,
+        "spd": (word >> 1) & 1,
+        "parity": word & 1,
+    }
+
+
+def word_bcid(word):
+    return (((word >> 14) & 0xF) << 4) | ((word >> 2) & 0xF)
+
+
+def word_type(word):
+    return (word >> 18) & 0x3
+
+
+# IDLE WORDS
+def alignment_idle(byte):
+    return encode_word(K_E, IDLE, byte, K_A)
+
+
+def label_idle(byte, label):
+    return encode_word(label, IDLE, byte, ~label & 0xFF)
+
+
+def idle_word(byte, label):
+    """IDLE word of a front end: its kind follows the parity of its own BCID byte."""
+    return alignment_idle(byte) if byte & 1 else label_idle(byte, label)
+
+
+def cluster_word(energy, kind, byte, address, spd):
+    if kind not in CLUSTER_TYPES:
+        raise WordError(f"cluster type {kind} is not 0, 1 or 2")
+    return encode_word(energy, kind, byte, address, spd)
+
+
+def idle_content_ok(word):
+    """Type check of a type-3 word: alignment on an odd byte, label on an even byte."""
+    fields = decode_word(word)
+    if fields["spd"]:
+        return False
+    if fields["bcid"] & 1:
+        return fields["energy"] == K_E and fields["address"] == K_A
+    return fields["address"] == (~fields["energy"] & 0xFF)
+
+
+def is_label_word(word):
+    return word_type(word) == IDLE and not word_bcid(word) & 1 and idle_content_ok(word)
+
+
+def is_alignment_word(word):
+    return word_type(word) == IDLE and word_bcid(word) & 1 and idle_content_ok(word)
+
+
+# READOUT WORDS
+READOUT_IDLE = alignment_idle(0xFF)
+
+
+def empty_word(byte):
+    """Readout stand-in for a link without a cluster; type 3 with zero fields is no IDLE word."""
+    return encode_word(0, IDLE, byte, 0)
+
+
+# PAIR BIT ORDER
+def word_bits(word):
+    """The 28 bits of a word in the order they leave the pins: pair 0 then pair 1, MSB first."""
+    return [(word >> (WORD_BITS - 1 - i)) & 1 for i in range(WORD_BITS)]
+
+
+def pair_frames(word):
+    """Frames A and B of pair 0 and pair 1, 7 bits each."""
+    pair0 = (word >> 14) & 0x3FFF
+    pair1 = word & 0x3FFF
+    return (pair0 >> 7, pair0 & 0x7F), (pair1 >> 7, pair1 & 0x7F)
+
+
+# PRBS-7
+class Prbs7:
+    """x^7 + x^6 + 1 generator, one bit per UI; the state is the last seven bits sent."""
+
+    def __init__(self, state=0x7F):
+        if not 0 < state < 0x80:
+            raise ValueError("PRBS-7 state must be 7 bits and not zero")
+        self.state = state
+
+    def next_bit(self):
+        bit = ((self.state >> 6) ^ (self.state >> 5)) & 1
+        self.state = ((self.state << 1) | bit) & 0x7F
+        return bit
+
+    def bits(self, count):
+        return [self.next_bit() for _ in range(count)]
+
+
+def prbs_crossing_word(crossing):
+    """The 28 bits sent in one crossing by a link in PRBS mode, read as a word.
+
+    Both pairs send the same sequence, which starts in state 0x7F at crossing 0
+    and advances 14 bits every crossing of the run.
+    """
+    generator = Prbs7()
+    if crossing:
+        skip = (14 * crossing) % 127
+        generator.bits(skip)
+    pair = 0
+    for bit in generator.bits(14):
+        pair = (pair << 1) | bit
+    return (pair << 14) | pair
+
+
+class PrbsChecker:
+    """Free-running checker: locks on seven received bits, then counts every bit that differs."""
+
+    def __init__(self):
+        self.history = []
+        self.generator = None
+        self.errors = 0
+
+    def feed(self, bits):
+        for bit in bits:
+            if self.generator is None:
+                self.history.append(bit)
+                if len(self.history) == 7:
+                    state = 0
+                    for value in self.history:
+                        state = (state << 1) | value
+                    if state == 0:
+                        self.history.pop(0)
+                        continue
+                    self.generator = Prbs7(state)
+                continue
+            if self.generator.next_bit() != bit:
+                self.errors += 1
+        return self.errors

@@ -1,0 +1,96 @@
+from handcheck import HandTestCase
+
+from l0sel.readout import (Readout, decode_stream, event_crc_ok, event_words, header_word, is_header)
+from l0sel.selection import CLUSTER, FLAGGED, IDLE_CLASS, MASKED
+from l0sel.words import READOUT_IDLE, cluster_word
+
+
+def record(bcid=0x234, classes=None, words=None):
+    return {"bcid": bcid, "classes": classes or [IDLE_CLASS] * 14, "words": words or [0] * 14,
+            "energy_sum": 0, "spd_count": 0, "lost_count": 0}
+
+
+def run(unit, accepts, crossings, bc_resets=()):
+    stream = []
+    for crossing in range(crossings):
+        stream.append(unit.step(record(bcid=crossing), crossing in accepts, crossing in bc_resets))
+    return stream
+
+
+class FrameTests(HandTestCase):
+    def test_header_words(self):
+        self.assertEqual(header_word(5), self.hand(0xC00000B))
+        self.assertEqual(header_word(5, marker=True), self.hand(0xE00000A))
+        self.assertEqual(is_header(READOUT_IDLE), self.hand(False))
+
+    def test_event_with_all_links_empty(self):
+        words = event_words(record(bcid=0x034), 7, 3, 0x1FE)
+        self.assertEqual(words[4:], self.hand([0xCC011] * 14))
+        self.assertEqual(words[1], self.hand((0x034 << 16) | (3 << 8) | 0xFE))
+        frames = decode_stream([READOUT_IDLE] + words + [READOUT_IDLE])
+        self.assertEqual((len(frames), frames[0]["number"], frames[0]["crc_ok"]), self.hand((1, 7, True)))
+
+    def test_class_control_word(self):
+        classes = [CLUSTER, IDLE_CLASS, MASKED, FLAGGED] + [IDLE_CLASS] * 10
+        words = [cluster_word(9, 0, 0x10, 1, 0)] + [0] * 13
+        control2 = event_words(record(bcid=0x10, classes=classes, words=words), 0, 1, 0)[2]
+        self.assertEqual(control2, self.hand(0x55555E4))
+
+    def test_cluster_words_pass_unchanged(self):
+        word = cluster_word(200, 2, 0x10, 0x33, 1)
+        body = event_words(record(bcid=0x10, classes=[CLUSTER] + [MASKED] * 13, words=[word] * 14), 0, 1, 0)
+        self.assertEqual((body[4], body[5]), self.hand((word, 0xC4001)))
+
+    def test_crc_covers_every_word(self):
+        words = event_words(record(), 1, 1, 0)
+        self.assertEqual(event_crc_ok(words), self.hand(True))
+        words[10] ^= 1 << 13
+        self.assertEqual(event_crc_ok(words), self.hand(False))
+
+
+class DerandomizerTests(HandTestCase):
+    def test_event_timing_on_the_link(self):
+        stream = run(Readout(depth=4, l0_depth=1), {5}, 30)
+        busy = [crossing for crossing, word in enumerate(stream) if word != READOUT_IDLE]
+        self.assertEqual((busy[0], busy[-1], len(busy)), self.hand((6, 23, 18)))
+
+    def test_refused_accept_leaves_a_marker(self):
+        stream = run(Readout(depth=1, l0_depth=1), {5, 6, 24}, 70)
+        frames = decode_stream(stream)
+        self.assertEqual([(frame["marker"], frame["number"]) for frame in frames],
+                         self.hand([(False, 0), (True, 1), (False, 2)]))
+        self.assertEqual(frames[2]["refused"], self.hand(1))
+
+    def test_queue_frees_its_place_in_the_idle_crossing(self):
+        accepted = decode_stream(run(Readout(depth=1, l0_depth=1), {5, 24}, 70))
+        refused = decode_stream(run(Readout(depth=1, l0_depth=1), {5, 23}, 70))
+        self.assertEqual(([frame["marker"] for frame in accepted], [frame["marker"] for frame in refused]),
+                         self.hand(([False, False], [False, True])))
+
+    def test_occupancy_field(self):
+        frames = decode_stream(run(Readout(depth=32, l0_depth=1), {5, 6, 7}, 120))
+        self.assertEqual([frame["occupancy"] for frame in frames], self.hand([1, 2, 3]))
+
+    def test_accepts_refused_after_core_reset_until_ring_rewritten(self):
+        unit = Readout(depth=32, l0_depth=10)
+        unit.core_reset()
+        accepts = {3, 25, 30, 31}
+        frames = decode_stream(run(unit, accepts, 120, bc_resets={20}))
+        self.assertEqual([(frame["marker"], frame["number"]) for frame in frames],
+                         self.hand([(True, 0), (True, 1), (False, 2), (False, 3)]))
+
+    def test_queued_events_become_markers_at_core_reset(self):
+        unit = Readout(depth=32, l0_depth=1)
+        stream = [unit.step(record(), crossing in (2, 3)) for crossing in range(5)]
+        unit.core_reset()
+        stream += [unit.step(record()) for _ in range(40)]
+        frames = decode_stream(stream)
+        self.assertEqual([(frame["marker"], frame["number"]) for frame in frames],
+                         self.hand([(False, 0), (True, 1)]))
+
+    def test_event_counter_reset(self):
+        unit = Readout(depth=32, l0_depth=1)
+        stream = run(unit, {2}, 25)
+        unit.ec_reset()
+        stream += [unit.step(record(), crossing == 0) for crossing in range(25)]
+        self.assertEqual([frame["number"] for frame in decode_stream(stream)], self.hand([0, 0]))

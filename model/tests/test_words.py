@@ -1,0 +1,68 @@
+from handcheck import HandTestCase
+
+from l0sel.words import (K_A, K_E, READOUT_IDLE, PrbsChecker, Prbs7, alignment_idle, decode_word, empty_word,
+                         encode_word, idle_content_ok, idle_word, label_idle, pair_frames, parity28,
+                         prbs_crossing_word)
+
+
+class LinkWordTests(HandTestCase):
+    def test_cluster_word_layout(self):
+        word = encode_word(energy=0xA5, kind=1, bcid=0x3C, address=0x5A, spd=1)
+        self.assertEqual(word, self.hand(0xA54D6B2))
+
+    def test_decode_fields(self):
+        fields = decode_word(0xA54D6B2)
+        self.assertEqual((fields["energy"], fields["type"], fields["bcid"], fields["address"], fields["spd"]),
+                         self.hand((0xA5, 1, 0x3C, 0x5A, 1)))
+
+    def test_parity_is_even_over_28_bits(self):
+        self.assertEqual(parity28(0xA54D6B2), self.hand(0))
+        self.assertEqual(parity28(0xA54D6B3), self.hand(1))
+
+    def test_alignment_idle_on_odd_byte(self):
+        self.assertEqual(alignment_idle(0x01), self.hand(0xE4C06C5))
+        self.assertEqual(idle_word(0x01, 0x5C), self.hand(0xE4C06C5))
+
+    def test_label_idle_on_even_byte(self):
+        self.assertEqual(label_idle(0x02, 0x5C), self.hand(0x5CC28C9))
+        self.assertEqual(idle_word(0x02, 0x5C), self.hand(0x5CC28C9))
+
+    def test_alignment_frames_are_barker_and_complement(self):
+        (pair0_a, _), (pair1_a, _) = pair_frames(alignment_idle(0x33))
+        self.assertEqual((pair0_a, pair1_a), self.hand((0b1110010, 0b0001101)))
+        self.assertEqual((K_E >> 1, K_A >> 1), self.hand((0b1110010, 0b0001101)))
+
+    def test_type_check_of_idle_content(self):
+        self.assertEqual(idle_content_ok(alignment_idle(0x07)), self.hand(True))
+        self.assertEqual(idle_content_ok(alignment_idle(0x07) ^ (0x3 << 20)), self.hand(False))
+        self.assertEqual(idle_content_ok(label_idle(0x08, 0x11) ^ (0x3 << 6)), self.hand(False))
+        # Label content on an odd byte is a type error.
+        self.assertEqual(idle_content_ok(encode_word(0x11, 3, 0x09, 0xEE)), self.hand(False))
+        # K_A is the complement of K_E, so alignment content on an even byte reads as label 0xE4.
+        self.assertEqual(idle_content_ok(encode_word(K_E, 3, 0x08, K_A)), self.hand(True))
+
+    def test_empty_and_readout_idle_words(self):
+        self.assertEqual(empty_word(0x10), self.hand(0xC4001))
+        self.assertEqual(empty_word(0x34), self.hand(0xCC011))
+        self.assertEqual(READOUT_IDLE, self.hand(0xE4FC6FC))
+
+
+class PrbsTests(HandTestCase):
+    def test_first_bits_from_all_ones(self):
+        self.assertEqual(Prbs7().bits(14), self.hand([0, 0, 0, 0, 0, 0, 1, 0, 0, 0, 0, 0, 1, 1]))
+
+    def test_period_and_balance(self):
+        generator = Prbs7()
+        bits = generator.bits(127)
+        self.assertEqual(generator.state, self.hand(0x7F))
+        self.assertEqual(sum(bits), self.hand(64))
+
+    def test_crossing_word(self):
+        self.assertEqual(prbs_crossing_word(0), self.hand(0x20C083))
+
+    def test_checker_counts_each_flipped_bit_once(self):
+        bits = Prbs7(0x35).bits(300)
+        for position in (20, 100, 101):
+            bits[position] ^= 1
+        checker = PrbsChecker()
+        self.assertEqual(checker.feed(bits), self.hand(3))
