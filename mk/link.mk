@@ -1,0 +1,57 @@
+LINK_BUILD := $(BUILD)/link
+LINK_RTL   := rtl/board_pkg.sv rtl/cdc.sv rtl/prbs7_check.sv rtl/link_tap.sv \
+              rtl/link_pair.sv rtl/link_counters.sv rtl/link_rx.sv
+LINK_OWN   := rtl/(prbs7_check|link_tap|link_pair|link_counters|link_rx)\.sv
+LINK_TB    := tests/unit/link_rx/tb_link_rx.sv
+LINK_FREQ  := 107
+LINK_SEED  := 1
+
+# A run passes only on its own closing line with no failure.
+LINK_SUMMARY_OK = grep -qE '^[0-9]+ passed, 0 failed$$'
+
+.PHONY: unit-link_rx unit-link_rx-verilator unit-link_rx-icarus lint-link ooc-link
+
+test: unit-link_rx
+lint: lint-link
+
+unit-link_rx: unit-link_rx-verilator unit-link_rx-icarus
+
+unit-link_rx-verilator:
+	rm -rf $(LINK_BUILD)/verilator && mkdir -p $(LINK_BUILD)/verilator
+	verilator --binary --timing -j 3 --timescale 1ps/1ps --top-module tb_link_rx \
+	  -Mdir $(LINK_BUILD)/verilator -o tb_link_rx $(LINK_RTL) $(LINK_TB)
+	set -o pipefail; timeout 600 $(LINK_BUILD)/verilator/tb_link_rx | tee $(LINK_BUILD)/unit_verilator.log
+	$(LINK_SUMMARY_OK) $(LINK_BUILD)/unit_verilator.log
+
+unit-link_rx-icarus:
+	mkdir -p $(LINK_BUILD)/icarus
+	iverilog -g2012 -s tb_link_rx -o $(LINK_BUILD)/icarus/tb_link_rx.vvp $(LINK_RTL) $(LINK_TB)
+	set -o pipefail; timeout 900 vvp -n $(LINK_BUILD)/icarus/tb_link_rx.vvp | tee $(LINK_BUILD)/unit_icarus.log
+	$(LINK_SUMMARY_OK) $(LINK_BUILD)/unit_icarus.log
+
+# Warnings in the package and the crossing cells are left to the board lint.
+# Any warning in a link file fails, and so does an exit that warnings do not
+# explain. A latch that slang turns into a logic loop is caught by the check
+# after proc.
+lint-link:
+	mkdir -p $(LINK_BUILD)
+	verilator --lint-only -Wall --top-module link_rx $(LINK_RTL) > $(LINK_BUILD)/lint.log 2>&1 \
+	  || grep -qE '^%Error: Exiting due to [0-9]+ warning' $(LINK_BUILD)/lint.log
+	! grep -E '^%(Warning|Error)' $(LINK_BUILD)/lint.log | grep -vE '^%Error: Exiting due to [0-9]+ warning' \
+	  | grep -E '$(LINK_OWN)|^%Error'
+	yosys -q -l $(LINK_BUILD)/synth_check.log \
+	  -p "read_slang $(LINK_RTL) --top link_rx; proc; check -assert; synth_ecp5 -top link_rx -noflatten; tee -o $(LINK_BUILD)/synth_check_stat.txt stat"
+	grep -q 'TRELLIS_FF' $(LINK_BUILD)/synth_check_stat.txt
+
+# One link_rx on its own at a third above the frame clock.
+ooc-link:
+	mkdir -p $(LINK_BUILD)
+	yosys -q -l $(LINK_BUILD)/synth.log \
+	  -p "read_slang $(LINK_RTL) --top link_rx; synth_ecp5 -top link_rx -json $(LINK_BUILD)/link_rx.json"
+	nextpnr-ecp5 --out-of-context --85k --package CABGA381 --speed 8 --freq $(LINK_FREQ) \
+	  --seed $(LINK_SEED) --json $(LINK_BUILD)/link_rx.json --report $(LINK_BUILD)/link_rx_report.json \
+	  -l $(LINK_BUILD)/pnr.log > /dev/null 2>&1
+	grep -E 'Max frequency for clock' $(LINK_BUILD)/pnr.log | tail -1 \
+	  | grep -qE 'PASS at $(LINK_FREQ)\.00 MHz'
+	grep -E 'Max frequency for clock|Total LUT4s|logic LUTs|carry LUTs|Total DFFs|TRELLIS_COMB' $(LINK_BUILD)/pnr.log \
+	  | tee $(LINK_BUILD)/ooc_summary.txt
