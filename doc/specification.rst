@@ -98,7 +98,10 @@ parity of its own BCID byte:
 ``K_E[7:1]`` is the 7-bit Barker sequence 1110010 and ``K_A[7:1]`` its
 complement, so each pair opens every alignment IDLE with a fixed 7-bit frame
 that matches none of its own shifts in more than four places. A type-3 word
-with any other content is a type error.
+with any other content is a type error. Cable labels 0xE4 and 0xE5 are
+never assigned, because their label words would open with the alignment
+frame in every crossing and the slip search would reject the right
+candidate.
 
 Every word carries its BCID byte. The BCID counts 0 to 3,563, so the byte
 steps from 235 to 0 at the orbit wrap. The validation card sends IDLE in
