@@ -1,0 +1,3 @@
+`verilator_config
+lint_off -rule WIDTH -file "*tb/*"
+lint_off -rule ZERODLY -file "*tb/*"

@@ -1,0 +1,1726 @@
+// Self-checking top-level testbench of board_top, driven by the reference model's files.
+`timescale 1ns/1fs
+`include "tb_paths.svh"
+
+module tb_top;
+
+  import board_pkg::*;
+  import tb_pkg::*;
+
+`ifdef VERILATOR
+  import "DPI-C" function void tb_exit(input int code);
+`define TB_EXIT(code) tb_exit(code)
+`else
+`define TB_EXIT(code) $tb_exit(code)
+`endif
+
+  // PINS
+  wire  [27:0] link_rx_p;
+  wire  [8:0]  msg_tx_p;
+  wire  [1:0]  ro_tx_p;
+  logic        ttc_clk    = 1'b0;
+  logic        osc_clk    = 1'b0;
+  logic [3:0]  ttc_cmd    = 4'h0;
+  logic [3:0]  board_addr = 4'h3;
+  wire  [3:0]  led;
+  logic        eth_clk125 = 1'b0;
+  logic        eth_rxc    = 1'b0;
+  logic [3:0]  eth_rxd    = 4'h0;
+  logic        eth_rx_ctl = 1'b0;
+  wire         eth_txc;
+  wire  [3:0]  eth_txd;
+  wire         eth_tx_ctl;
+  wire         eth_mdc;
+  wire         eth_mdio;
+  wire         eth_rst_n;
+  wire         flash_cs_n;
+  wire         flash_mosi;
+  logic        flash_miso = 1'b0;
+  wire         flash_wp_n;
+  wire         flash_hold_n;
+
+  board_top dut (
+    .link_rx_p    (link_rx_p),
+    .msg_tx_p     (msg_tx_p),
+    .ro_tx_p      (ro_tx_p),
+    .ttc_clk      (ttc_clk),
+    .osc_clk      (osc_clk),
+    .ttc_cmd      (ttc_cmd),
+    .board_addr   (board_addr),
+    .led          (led),
+    .eth_clk125   (eth_clk125),
+    .eth_rxc      (eth_rxc),
+    .eth_rxd      (eth_rxd),
+    .eth_rx_ctl   (eth_rx_ctl),
+    .eth_txc      (eth_txc),
+    .eth_txd      (eth_txd),
+    .eth_tx_ctl   (eth_tx_ctl),
+    .eth_mdc      (eth_mdc),
+    .eth_mdio     (eth_mdio),
+    .eth_rst_n    (eth_rst_n),
+    .flash_cs_n   (flash_cs_n),
+    .flash_mosi   (flash_mosi),
+    .flash_miso   (flash_miso),
+    .flash_wp_n   (flash_wp_n),
+    .flash_hold_n (flash_hold_n)
+  );
+
+  for (genvar pair = 0; pair < 2 * NUM_LINKS; pair++) begin : g_tx
+    pair_tx #(.LINK(pair / 2), .PAIR(pair % 2)) u_tx (.pin(link_rx_p[pair]));
+  end
+
+  message_rx u_rx (.pins(msg_tx_p));
+
+  // CHECKS
+  int passed;
+  int failed;
+  int reported;
+  int report_limit;
+
+  task automatic check(bit ok, string what);
+    if (ok) begin
+      passed++;
+    end else begin
+      failed++;
+      reported++;
+      if (reported <= report_limit) $display("FAIL %s", what);
+      else if (reported == report_limit + 1) $display("FAIL ... further failures not listed");
+    end
+  endtask
+
+  function automatic longint now_fs();
+    real now;
+    now = $realtime;
+    return longint'(now * 1e6);
+  endfunction
+
+  task automatic wait_until(longint target_fs);
+    real delay;
+    longint now;
+    now = now_fs();
+    if (target_fs > now) begin
+      delay = real'(target_fs - now) * 1e-6;
+      #(delay);
+    end
+  endtask
+
+  function automatic longint current_crossing();
+    longint n;
+    n = nearest_crossing(now_fs());
+    if (timeline_fs(n) > now_fs()) n--;
+    return n;
+  endfunction
+
+  function automatic string ps_text(longint time_fs);
+    longint magnitude;
+    string  sign;
+    sign = time_fs < 0 ? "-" : "";
+    magnitude = time_fs < 0 ? -time_fs : time_fs;
+    return $sformatf("%s%0d.%03d", sign, magnitude / 1000, magnitude % 1000);
+  endfunction
+
+  // SETTINGS
+  longint unsigned seed;
+  string           stimulus_dir;
+  string           output_dir;
+  real             osc_ppm;
+  int              tail;
+  int              xcheck_from;
+  bit              verbose;
+
+  // SCENARIO TABLES
+  byte          expected_kind [];
+  logic [125:0] expected_message [];
+  int           alternative_first [];
+  int           alternative_count [];
+  logic [125:0] alternatives [$];
+  int           expected_lines;
+  longint       expected_first;
+  longint       expected_last;
+
+  longint       ppm_crossing [$];
+  real          ppm_value [$];
+  longint       commission_end;
+  longint       stop_crossing [$];
+  longint       stop_fraction_fs [$];
+  longint       start_crossing [$];
+
+  longint       counter_crossing [$];
+  logic [19:0]  counter_address [$];
+  logic [31:0]  counter_low [$];
+  logic [31:0]  counter_high [$];
+  string        counter_name [$];
+
+  // Reset and ttc events, for the latency check after each of them
+  longint       disturbance_crossing [$];
+  string        disturbance_name [$];
+
+  // Injected word errors, by link and kind (parity, type, bcid)
+  int           injected_count [NUM_LINKS][3];
+  longint       injected_last [NUM_LINKS];
+  bit           link_disturbed [NUM_LINKS];
+
+  // Host sequence
+  localparam int ITEM_RESET_CORE    = 0;
+  localparam int ITEM_RESET_FRAME_L = 1;
+  localparam int ITEM_RESET_FRAME_R = 2;
+  localparam int ITEM_SNAPSHOT      = 3;
+  localparam int ITEM_WRITE         = 4;
+  localparam int ITEM_WAIT_LOCK     = 5;
+  localparam int ITEM_COMMISSION    = 6;
+  localparam int ITEM_COUNTERS      = 7;
+  localparam int ITEM_FALLBACK      = 8;
+
+  longint item_crossing [$];
+  int     item_kind [$];
+  longint item_a [$];
+  longint item_b [$];
+  longint item_fraction_fs [$];
+  int     item_order [];
+
+  bit     load_ok;
+
+  task automatic load_error(string what);
+    check(0, what);
+    load_ok = 0;
+  endtask
+
+  function automatic int item_priority(int kind);
+    if (kind <= ITEM_SNAPSHOT) return 0;
+    if (kind <= ITEM_COMMISSION) return 1;
+    return 2;
+  endfunction
+
+  task automatic add_item(longint crossing, int kind, longint a, longint b, longint fraction_fs);
+    item_crossing.push_back(crossing);
+    item_kind.push_back(kind);
+    item_a.push_back(a);
+    item_b.push_back(b);
+    item_fraction_fs.push_back(fraction_fs);
+  endtask
+
+  // STIMULUS FILES
+  task automatic open_file(string name, output int fd);
+    fd = $fopen({stimulus_dir, "/", name}, "r");
+    if (fd == 0) load_error($sformatf("cannot open %s/%s", stimulus_dir, name));
+  endtask
+
+  task automatic load_links();
+    int          fd, line_number, code;
+    string       line, field;
+    logic [64:0] decimal;
+    logic [128:0] hex;
+    logic [31:0] value;
+    logic [31:0] fields [$];
+
+    open_file("links.hex", fd);
+    if (fd == 0) return;
+    crossings = 0;
+    line_number = 0;
+    while (!$feof(fd)) begin
+      code = $fgets(line, fd);
+      if (code == 0) break;
+      line_number++;
+      if (split(line) == 0) continue;
+      decimal = parse_decimal(tokens[0]);
+      if (tokens.size() != NUM_LINKS + 1 || !decimal[64] || decimal[63:0] != crossings) begin
+        load_error($sformatf("links.hex line %0d: expected crossing %0d and 14 fields", line_number, crossings));
+        $fclose(fd);
+        return;
+      end
+      for (int link = 0; link < NUM_LINKS; link++) begin
+        field = tokens[link + 1];
+        value = '0;
+        if (field == "Z") begin
+          value[FIELD_ZERO] = 1'b1;
+        end else if (field.len() >= 1 && (field[0] == "P")) begin
+          value[FIELD_PRBS] = 1'b1;
+          if (field.len() > 1) begin
+            hex = parse_hex(field.substr(1, field.len() - 1));
+            if (!hex[128] || hex[127:28] != 0) begin
+              load_error($sformatf("links.hex line %0d: bad PRBS field %s", line_number, field));
+              $fclose(fd);
+              return;
+            end
+            value[27:0] = hex[27:0];
+          end
+        end else begin
+          hex = parse_hex(field);
+          if (!hex[128] || field.len() != 7 || hex[127:28] != 0) begin
+            load_error($sformatf("links.hex line %0d: bad word %s", line_number, field));
+            $fclose(fd);
+            return;
+          end
+          value[27:0] = hex[27:0];
+        end
+        fields.push_back(value);
+      end
+      crossings++;
+    end
+    $fclose(fd);
+    if (crossings == 0) begin
+      load_error("links.hex has no crossing");
+      return;
+    end
+    link_field = new[crossings * NUM_LINKS];
+    foreach (fields[i]) link_field[i] = fields[i];
+  endtask
+
+  task automatic load_ttc();
+    int           fd, line_number, code, n;
+    string        line;
+    logic [64:0]  decimal;
+    logic [128:0] hex;
+
+    ttc_command = new[crossings];
+    foreach (ttc_command[i]) ttc_command[i] = 4'h0;
+    open_file("ttc.hex", fd);
+    if (fd == 0) return;
+    n = 0;
+    line_number = 0;
+    while (!$feof(fd)) begin
+      code = $fgets(line, fd);
+      if (code == 0) break;
+      line_number++;
+      if (split(line) == 0) continue;
+      decimal = parse_decimal(tokens[0]);
+      hex = tokens.size() == 2 ? parse_hex(tokens[1]) : '0;
+      if (tokens.size() != 2 || !decimal[64] || decimal[63:0] != n || !hex[128] || hex[127:4] != 0) begin
+        load_error($sformatf("ttc.hex line %0d: expected crossing %0d and one digit", line_number, n));
+        $fclose(fd);
+        return;
+      end
+      if (n < crossings) ttc_command[n] = hex[3:0];
+      n++;
+    end
+    $fclose(fd);
+    if (n != crossings) load_error($sformatf("ttc.hex has %0d crossings, links.hex %0d", n, crossings));
+  endtask
+
+  task automatic load_delays();
+    int          fd, line_number, code, link;
+    string       line;
+    logic [64:0] decimal;
+    bit          seen [NUM_LINKS];
+    real         skew, phase, drift, offset0, offset1;
+
+    foreach (seen[i]) seen[i] = 0;
+    open_file("delays.txt", fd);
+    if (fd == 0) return;
+    line_number = 0;
+    while (!$feof(fd)) begin
+      code = $fgets(line, fd);
+      if (code == 0) break;
+      line_number++;
+      if (split(line) == 0) continue;
+      decimal = parse_decimal(tokens[0]);
+      link = int'(decimal[63:0]);
+      if (tokens.size() != 6 || !decimal[64] || link < 0 || link >= NUM_LINKS || seen[link] ||
+          !is_real(tokens[1]) || !is_real(tokens[2]) || !is_real(tokens[3]) || !is_real(tokens[4]) ||
+          !is_real(tokens[5])) begin
+        load_error($sformatf("delays.txt line %0d: expected link skew phase drift offset0 offset1", line_number));
+        $fclose(fd);
+        return;
+      end
+      skew = tokens[1].atoreal();
+      phase = tokens[2].atoreal();
+      drift = tokens[3].atoreal();
+      offset0 = tokens[4].atoreal();
+      offset1 = tokens[5].atoreal();
+      if (skew < 0.0 || skew > 4.0 || skew != real'(int'(skew)))
+        load_error($sformatf("delays.txt line %0d: skew must be 0 to 4 crossings", line_number));
+      seen[link] = 1;
+      pair_base_ps[2 * link]     = skew * real'(CROSSING_FS) / 1000.0 + phase + offset0;
+      pair_base_ps[2 * link + 1] = skew * real'(CROSSING_FS) / 1000.0 + phase + offset1;
+      drift_ps[link] = drift;
+      if (pair_base_ps[2 * link] < 0.0 || pair_base_ps[2 * link + 1] < 0.0)
+        load_error($sformatf("delays.txt line %0d: negative delay", line_number));
+    end
+    $fclose(fd);
+    foreach (seen[i]) if (!seen[i]) load_error($sformatf("delays.txt has no line for link %0d", i));
+  endtask
+
+  // A word error in events.txt is applied only when links.hex does not
+  // already carry it, so the model may write the corrupted word itself.
+  function automatic logic [7:0] field_bcid(longint n, int link);
+    logic [31:0] field;
+    field = link_field[n * NUM_LINKS + link];
+    return {field[17:14], field[5:2]};
+  endfunction
+
+  function automatic bit plain_word(longint n, int link);
+    logic [31:0] field;
+    if (n < 0 || n >= crossings) return 0;
+    field = link_field[n * NUM_LINKS + link];
+    return !field[FIELD_ZERO] && !field[FIELD_PRBS];
+  endfunction
+
+  function automatic bit idle_content_ok(logic [27:0] word);
+    if (word[SPD_BIT]) return 0;
+    if (word[BCLO_LSB]) return word[E_MSB:E_LSB] == K_E && word[A_MSB:A_LSB] == K_A;
+    return word[A_MSB:A_LSB] == ~word[E_MSB:E_LSB];
+  endfunction
+
+  function automatic bit bcid_follows(logic [7:0] previous, logic [7:0] next);
+    return next == previous + 8'd1 || next == 8'd0;
+  endfunction
+
+  task automatic apply_error(longint n, int link, string kind, int line_number);
+    logic [31:0] field;
+    logic [27:0] word;
+    int          index;
+    bit          present;
+    index = int'(n) * NUM_LINKS + link;
+    if (!plain_word(n, link)) begin
+      load_error($sformatf("events.txt line %0d: error on a Z or P crossing", line_number));
+      return;
+    end
+    field = link_field[index];
+    word = field[27:0];
+    if (kind == "parity") begin
+      present = ^word;
+      if (!present) word = parity_error(word);
+      injected_count[link][0]++;
+    end else if (kind == "type") begin
+      present = word[TYPE_MSB:TYPE_LSB] == TYPE_IDLE && !idle_content_ok(word);
+      if (!present) word = type_error(word);
+      injected_count[link][1]++;
+    end else if (kind == "bcid") begin
+      present = 0;
+      if (plain_word(n - 1, link) && !bcid_follows(field_bcid(n - 1, link), word_bcid(word))) present = 1;
+      if (plain_word(n + 1, link) && !bcid_follows(word_bcid(word), field_bcid(n + 1, link))) present = 1;
+      if (!present) word = bcid_error(word);
+      injected_count[link][2]++;
+    end else begin
+      load_error($sformatf("events.txt line %0d: unknown error kind %s", line_number, kind));
+      return;
+    end
+    field[27:0] = word;
+    link_field[index] = field;
+    if (n > injected_last[link]) injected_last[link] = n;
+  endtask
+
+  task automatic load_events();
+    int          fd, line_number, code, link;
+    longint      n, fraction, length;
+    string       line, what, word;
+    logic [64:0] decimal, argument;
+    longint      dead_crossing [$];
+    longint      dead_fraction [$];
+
+    open_file("events.txt", fd);
+    if (fd == 0) return;
+    line_number = 0;
+    while (!$feof(fd)) begin
+      code = $fgets(line, fd);
+      if (code == 0) break;
+      line_number++;
+      if (split(line) == 0) continue;
+      decimal = parse_decimal(tokens[0]);
+      n = decimal[63:0];
+      if (tokens.size() < 2 || !decimal[64] || n < 0 || n >= crossings) begin
+        load_error($sformatf("events.txt line %0d: expected a crossing inside the run and an event", line_number));
+        continue;
+      end
+      what = tokens[1];
+      argument = tokens.size() >= 3 ? parse_decimal(tokens[2]) : '0;
+      fraction = random_below(CROSSING_FS);
+
+      if (what == "reset" && tokens.size() >= 3 && tokens[2] == "core" && tokens.size() == 3) begin
+        add_item(n, ITEM_RESET_CORE, 0, 0, fraction);
+        disturbance_crossing.push_back(n);
+        disturbance_name.push_back("reset core");
+      end else if (what == "reset" && tokens.size() >= 3 && (tokens[2] == "frame_l" || tokens[2] == "frame_r")) begin
+        length = 20;
+        if (tokens.size() == 4) begin
+          argument = parse_decimal(tokens[3]);
+          if (!argument[64] || argument[63:0] < 1) load_error($sformatf("events.txt line %0d: bad length", line_number));
+          length = argument[63:0];
+        end else if (tokens.size() != 3) begin
+          load_error($sformatf("events.txt line %0d: reset takes a domain and an optional length", line_number));
+        end
+        add_item(n, tokens[2] == "frame_l" ? ITEM_RESET_FRAME_L : ITEM_RESET_FRAME_R, length, 0, fraction);
+        disturbance_crossing.push_back(n);
+        disturbance_name.push_back({"reset ", tokens[2]});
+        for (int k = 0; k < LINKS_PER_SIDE; k++)
+          link_disturbed[tokens[2] == "frame_l" ? k : k + LINKS_PER_SIDE] = 1;
+      end else if (what == "ttc" && tokens.size() == 3 && tokens[2] == "stop") begin
+        stop_crossing.push_back(n);
+        stop_fraction_fs.push_back(fraction);
+        foreach (link_disturbed[k]) link_disturbed[k] = 1;
+      end else if (what == "ttc" && tokens.size() == 4 && tokens[2] == "start") begin
+        argument = parse_decimal(tokens[3]);
+        if (!argument[64]) load_error($sformatf("events.txt line %0d: bad phase", line_number));
+        start_crossing.push_back(n);
+        shift_crossing.push_back(n);
+        shift_fs.push_back(longint'(argument[63:0]) * 1000);
+        disturbance_crossing.push_back(n);
+        disturbance_name.push_back("ttc start");
+      end else if ((what == "link_dead" || what == "link_back") && tokens.size() == 3 &&
+                   argument[64] && argument[63:0] < NUM_LINKS) begin
+        link = int'(argument[63:0]);
+        link_disturbed[link] = 1;
+        if (what == "link_dead") begin
+          dead_link.push_back(link);
+          dead_crossing.push_back(n);
+          dead_fraction.push_back(fraction);
+          dead_until.push_back(-1);
+        end else begin
+          code = -1;
+          foreach (dead_link[i]) if (dead_link[i] == link && dead_until[i] < 0) code = i;
+          if (code < 0) load_error($sformatf("events.txt line %0d: link_back without link_dead", line_number));
+          else dead_until[code] = int'(n);
+        end
+      end else if (what == "error" && tokens.size() == 4) begin
+        argument = parse_decimal(tokens[3]);
+        if (!argument[64] || argument[63:0] >= NUM_LINKS)
+          load_error($sformatf("events.txt line %0d: bad link", line_number));
+        else apply_error(n, int'(argument[63:0]), tokens[2], line_number);
+      end else if (what == "osc_ppm" && tokens.size() == 3 && is_real(tokens[2])) begin
+        word = tokens[2];
+        ppm_crossing.push_back(n);
+        ppm_value.push_back(word.atoreal());
+      end else if (what == "snapshot" && tokens.size() == 2) begin
+        add_item(n, ITEM_SNAPSHOT, 0, 0, fraction);
+      end else begin
+        load_error($sformatf("events.txt line %0d: cannot read '%s'", line_number, line));
+      end
+    end
+    $fclose(fd);
+
+    for (int i = 1; i < stop_crossing.size(); i++)
+      if (stop_crossing[i] <= stop_crossing[i - 1]) load_error("events.txt: ttc stops out of order");
+    foreach (start_crossing[i])
+      if (i >= stop_crossing.size() || start_crossing[i] <= stop_crossing[i] ||
+          (i + 1 < stop_crossing.size() && start_crossing[i] > stop_crossing[i + 1]))
+        load_error("events.txt: every ttc start must follow its own ttc stop");
+
+    // The cut of a dead link falls inside the word of its crossing.
+    foreach (dead_link[i])
+      dead_from_fs.push_back(word_start_fs(2 * dead_link[i], dead_crossing[i]) + dead_fraction[i]);
+  endtask
+
+  task automatic load_regs();
+    int           fd, line_number, code;
+    longint       n;
+    string        line;
+    logic [64:0]  decimal;
+    logic [128:0] address, data;
+
+    open_file("regs.txt", fd);
+    if (fd == 0) return;
+    line_number = 0;
+    while (!$feof(fd)) begin
+      code = $fgets(line, fd);
+      if (code == 0) break;
+      line_number++;
+      if (split(line) == 0) continue;
+      decimal = parse_decimal(tokens[0]);
+      n = decimal[63:0];
+      if (!decimal[64] || n < 0) begin
+        load_error($sformatf("regs.txt line %0d: bad crossing", line_number));
+        continue;
+      end
+      if (tokens.size() == 2 && tokens[1] == "commission") begin
+        add_item(n, ITEM_COMMISSION, 0, 0, 0);
+      end else if (tokens.size() == 3 && tokens[1] == "wait_lock") begin
+        data = parse_hex(tokens[2]);
+        if (!data[128] || data[127:NUM_LINKS] != 0) load_error($sformatf("regs.txt line %0d: bad mask", line_number));
+        else add_item(n, ITEM_WAIT_LOCK, data[NUM_LINKS-1:0], 0, 0);
+      end else if (tokens.size() == 3) begin
+        address = parse_hex(tokens[1]);
+        data = parse_hex(tokens[2]);
+        if (!address[128] || !data[128] || address[127:20] != 0 || data[127:32] != 0)
+          load_error($sformatf("regs.txt line %0d: bad address or data", line_number));
+        else add_item(n, ITEM_WRITE, address[19:0], data[31:0], 0);
+      end else begin
+        load_error($sformatf("regs.txt line %0d: cannot read '%s'", line_number, line));
+      end
+    end
+    $fclose(fd);
+  endtask
+
+  task automatic load_expected();
+    int           fd, line_number, code;
+    longint       n;
+    string        line, word;
+    logic [64:0]  decimal;
+    logic [128:0] message, alternative;
+    byte          kind;
+    bit           ok;
+
+    expected_kind = new[crossings + tail];
+    expected_message = new[crossings + tail];
+    alternative_first = new[crossings + tail];
+    alternative_count = new[crossings + tail];
+    foreach (expected_kind[i]) begin
+      expected_kind[i] = 0;
+      alternative_count[i] = 0;
+    end
+    expected_lines = 0;
+    expected_first = -1;
+    expected_last = -1;
+    open_file("expected.txt", fd);
+    if (fd == 0) return;
+    line_number = 0;
+    while (!$feof(fd)) begin
+      code = $fgets(line, fd);
+      if (code == 0) break;
+      line_number++;
+      if (split(line) == 0) continue;
+      decimal = parse_decimal(tokens[0]);
+      n = decimal[63:0];
+      kind = 0;
+      if (tokens.size() >= 2) begin
+        word = tokens[1];
+        if (word.len() == 1) kind = word[0];
+      end
+      ok = decimal[64] && n >= 0 && n < crossings + tail && tokens.size() >= 3 &&
+           (kind == "D" || kind == "A" || kind == "I" || kind == "X") &&
+           ((kind == "A") ? tokens.size() >= 4 && tokens.size() <= 35 : tokens.size() == 3);
+      for (int i = 2; ok && i < tokens.size(); i++) begin
+        word = tokens[i];
+        message = parse_hex(word);
+        if (word.len() != 32 || !message[128] || message[127:126] != 0) ok = 0;
+      end
+      if (!ok) begin
+        load_error($sformatf("expected.txt line %0d: cannot read '%s'", line_number, line));
+        continue;
+      end
+      if (expected_kind[n] != 0) begin
+        load_error($sformatf("expected.txt line %0d: crossing %0d given twice", line_number, n));
+        continue;
+      end
+      message = parse_hex(tokens[2]);
+      expected_kind[n] = kind;
+      expected_message[n] = message[125:0];
+      alternative_first[n] = alternatives.size();
+      for (int i = 3; i < tokens.size(); i++) begin
+        alternative = parse_hex(tokens[i]);
+        alternatives.push_back(alternative[125:0]);
+        alternative_count[n]++;
+      end
+      expected_lines++;
+      if (expected_first < 0 || n < expected_first) expected_first = n;
+      if (n > expected_last) expected_last = n;
+    end
+    $fclose(fd);
+    if (expected_lines == 0) load_error("expected.txt has no line");
+  endtask
+
+  function automatic bit matches_expected(longint n, logic [125:0] message);
+    if (message == expected_message[n]) return 1;
+    for (int i = 0; i < alternative_count[n]; i++)
+      if (alternatives[alternative_first[n] + i] == message) return 1;
+    return 0;
+  endfunction
+
+  bit counters_given;
+
+  // Returns {known, link counter, offset or address}
+  function automatic logic [21:0] counter_register(string name);
+    if (name == "BCR_COUNT") return {2'b10, 20'h00010};
+    if (name == "BCR_ERRORS") return {2'b10, 20'h00011};
+    if (name == "PHASE_ERRORS") return {2'b10, 20'h00012};
+    if (name == "TTC_LOSSES") return {2'b10, 20'h00013};
+    if (name == "LOCK_LOSSES_L") return {2'b10, 20'h00014};
+    if (name == "LOCK_LOSSES_R") return {2'b10, 20'h00015};
+    if (name == "LOCK_LOSSES_C") return {2'b10, 20'h00016};
+    if (name == "LOCK_LOSSES_E") return {2'b10, 20'h00017};
+    if (name == "PARITY_ERRORS") return {2'b11, 20'h00008};
+    if (name == "TYPE_ERRORS") return {2'b11, 20'h00009};
+    if (name == "BCID_ERRORS") return {2'b11, 20'h0000A};
+    if (name == "LABEL_ERRORS") return {2'b11, 20'h0000B};
+    if (name == "LOCK_LOSSES") return {2'b11, 20'h0000C};
+    if (name == "PRBS_ERRORS") return {2'b11, 20'h0000D};
+    if (name == "READ_MISMATCHES") return {2'b11, 20'h0000E};
+    if (name == "LAG_ERRORS") return {2'b11, 20'h0000F};
+    if (name == "WORDS") return {2'b11, 20'h00010};
+    return '0;
+  endfunction
+
+  // Counter lines are read right after the snapshot event of their
+  // crossing, or after a snapshot of their own when there is none.
+  task automatic load_counters();
+    int          fd, line_number, code, link, attached;
+    longint      n, last_group;
+    string       line, name, link_text;
+    logic [64:0] decimal, low, high, link_number;
+    logic [21:0] register;
+
+    counters_given = 0;
+    fd = $fopen({stimulus_dir, "/counters.txt"}, "r");
+    if (fd == 0) return;
+    counters_given = 1;
+    line_number = 0;
+    last_group = -1;
+    while (!$feof(fd)) begin
+      code = $fgets(line, fd);
+      if (code == 0) break;
+      line_number++;
+      if (split(line) == 0) continue;
+      if (tokens.size() != 5) begin
+        load_error($sformatf("counters.txt line %0d: cannot read '%s'", line_number, line));
+        continue;
+      end
+      decimal = parse_decimal(tokens[0]);
+      name = tokens[1];
+      link_text = tokens[2];
+      low = parse_decimal(tokens[3]);
+      high = parse_decimal(tokens[4]);
+      register = counter_register(name);
+      link_number = link_text == "-" ? {1'b1, 64'd0} : parse_decimal(link_text);
+      n = decimal[63:0];
+      if (!decimal[64] || !low[64] || !high[64] || !link_number[64] || !register[21] ||
+          register[20] != (link_text != "-") || link_number[63:0] >= NUM_LINKS || n < last_group) begin
+        load_error($sformatf("counters.txt line %0d: cannot read '%s'", line_number, line));
+        continue;
+      end
+      if (n != last_group) begin
+        attached = 0;
+        foreach (item_kind[i])
+          if (item_kind[i] == ITEM_SNAPSHOT && item_crossing[i] == n) begin
+            item_a[i] = counter_crossing.size() + 1;
+            attached = 1;
+          end
+        if (!attached) add_item(n, ITEM_COUNTERS, counter_crossing.size(), 0, 0);
+      end
+      last_group = n;
+      link = int'(link_number[63:0]);
+      counter_crossing.push_back(n);
+      counter_address.push_back(register[20] ? link_register(link, register[5:0]) : register[19:0]);
+      counter_name.push_back(register[20] ? $sformatf("%s of link %0d", name, link) : name);
+      counter_low.push_back(low[31:0]);
+      counter_high.push_back(high[31:0]);
+    end
+    $fclose(fd);
+  endtask
+
+  // The resolved scenario gives the crossing by which commissioning must be
+  // done, as the second number after its "commission" key.
+  task automatic load_commission_end();
+    int          fd, code, found, count, position;
+    string       line, text, key;
+    longint      value;
+    bit          digits;
+    byte         c;
+    commission_end = -1;
+    fd = $fopen({stimulus_dir, "/scenario.json"}, "r");
+    if (fd == 0) return;
+    text = "";
+    while (!$feof(fd)) begin
+      code = $fgets(line, fd);
+      if (code == 0) break;
+      text = {text, line};
+    end
+    $fclose(fd);
+    key = "\"commission\":";
+    found = -1;
+    for (int i = 0; i + key.len() <= text.len() && found < 0; i++)
+      if (text.substr(i, i + key.len() - 1) == key) found = i + key.len();
+    while (found >= 0 && found < text.len() && (text[found] == 8'd32 || text[found] == 8'd10)) found++;
+    if (found < 0 || found >= text.len() || text[found] != "[") return;
+    count = 0;
+    value = 0;
+    digits = 0;
+    for (position = found; position < text.len() && count < 2; position++) begin
+      c = text[position];
+      if (c >= "0" && c <= "9") begin
+        value = value * 10 + longint'(c - "0");
+        digits = 1;
+      end else if (digits) begin
+        count++;
+        if (count == 2) commission_end = value;
+        value = 0;
+        digits = 0;
+      end else if (c == "]") begin
+        break;
+      end
+    end
+  endtask
+
+  task automatic order_items();
+    int     index, j;
+    longint key_i, key_j;
+    item_order = new[item_kind.size()];
+    foreach (item_order[i]) begin
+      item_order[i] = i;
+      j = i;
+      while (j > 0) begin
+        key_i = item_crossing[item_order[j]] * 4 + item_priority(item_kind[item_order[j]]);
+        key_j = item_crossing[item_order[j - 1]] * 4 + item_priority(item_kind[item_order[j - 1]]);
+        if (key_j <= key_i) break;
+        index = item_order[j];
+        item_order[j] = item_order[j - 1];
+        item_order[j - 1] = index;
+        j--;
+      end
+    end
+  endtask
+
+  task automatic load_stimulus();
+    load_ok = 1;
+    load_links();
+    if (!load_ok) return;
+    load_ttc();
+    load_delays();
+    load_events();
+    load_regs();
+    load_expected();
+    load_counters();
+    foreach (link_disturbed[k])
+      for (longint n = 0; n < crossings; n++)
+        if (!plain_word(n, k)) link_disturbed[k] = 1;
+    if (!counters_given) add_item(crossings > 64 ? crossings - 64 : 0, ITEM_FALLBACK, 0, 0, 0);
+    order_items();
+    set_deadlines();
+  endtask
+
+  // A wait or the commissioning must be over by the crossing of the next
+  // register line, and the commissioning also by the end of its size.
+  task automatic set_deadlines();
+    int     item, later;
+    longint deadline;
+    load_commission_end();
+    foreach (item_order[i]) begin
+      item = item_order[i];
+      if (item_kind[item] != ITEM_WAIT_LOCK && item_kind[item] != ITEM_COMMISSION) continue;
+      deadline = crossings;
+      for (int j = i + 1; j < item_order.size(); j++) begin
+        later = item_order[j];
+        if (item_kind[later] >= ITEM_WRITE && item_kind[later] <= ITEM_COMMISSION &&
+            item_crossing[later] > item_crossing[item]) begin
+          deadline = item_crossing[later];
+          break;
+        end
+      end
+      if (item_kind[item] == ITEM_COMMISSION) begin
+        if (commission_end < 0) load_error("scenario.json gives no commission end for the commission line");
+        else if (commission_end < deadline) deadline = commission_end;
+      end
+      item_b[item] = deadline;
+    end
+  endtask
+
+  // CLOCKS
+  function automatic bit ttc_stopped(longint n);
+    bit stopped;
+    stopped = 0;
+    foreach (stop_crossing[i]) if (n >= stop_crossing[i]) stopped = 1;
+    foreach (start_crossing[i]) if (n >= start_crossing[i]) stopped = 0;
+    return stopped;
+  endfunction
+
+  task automatic run_ttc_clock();
+    longint n, rise, fall, stop_fs;
+    int     next_stop, next_start;
+
+    n = 0;
+    next_stop = 0;
+    next_start = 0;
+    forever begin
+      if (next_stop < stop_crossing.size() && n == stop_crossing[next_stop]) begin
+        stop_fs = timeline_fs(n) + stop_fraction_fs[next_stop];
+        rise = timeline_fs(n);
+        fall = rise + CROSSING_FS / 2;
+        if (rise < stop_fs) begin
+          wait_until(rise);
+          ttc_clk = 1'b1;
+        end
+        if (fall < stop_fs) begin
+          wait_until(fall);
+          ttc_clk = 1'b0;
+        end
+        next_stop++;
+        if (next_start >= start_crossing.size()) begin
+          wait_until(stop_fs);
+          return;
+        end
+        n = start_crossing[next_start];
+        next_start++;
+        if (ttc_clk) begin
+          wait_until(timeline_fs(n) - CROSSING_FS / 2);
+          ttc_clk = 1'b0;
+        end
+      end
+      rise = timeline_fs(n);
+      wait_until(rise);
+      ttc_clk = 1'b1;
+      wait_until(rise + CROSSING_FS / 2);
+      ttc_clk = 1'b0;
+      n++;
+    end
+  endtask
+
+  task automatic run_ttc_commands();
+    for (longint n = 0; n < crossings; n++) begin
+      wait_until(timeline_fs(n) + 64'd2_000_000);
+      ttc_cmd = ttc_command[n];
+    end
+    wait_until(timeline_fs(crossings) + 64'd2_000_000);
+    ttc_cmd = 4'h0;
+  endtask
+
+  task automatic run_osc_clock();
+    real half_fs, edge_fs;
+    int  next_change;
+    half_fs = real'(CROSSING_FS) / (1.0 + osc_ppm * 1e-6) / 2.0;
+    edge_fs = real'(random_below(CROSSING_FS));
+    next_change = 0;
+    forever begin
+      wait_until(longint'(edge_fs));
+      osc_clk = ~osc_clk;
+      if (next_change < ppm_crossing.size() && current_crossing() >= ppm_crossing[next_change]) begin
+        half_fs = real'(CROSSING_FS) / (1.0 + ppm_value[next_change] * 1e-6) / 2.0;
+        next_change++;
+      end
+      edge_fs += half_fs;
+    end
+  endtask
+
+  task automatic run_eth_clocks();
+    longint phase_tx, phase_rx;
+    phase_tx = random_below(64'd8_000_000);
+    phase_rx = random_below(64'd8_000_000);
+    fork
+      begin
+        wait_until(phase_tx);
+        forever #4 eth_clk125 = ~eth_clk125;
+      end
+      begin
+        wait_until(phase_rx);
+        forever #4 eth_rxc = ~eth_rxc;
+      end
+    join_none
+  endtask
+
+  // REGISTERS
+  localparam logic [19:0] REG_RESET       = 20'h00002;
+  localparam logic [19:0] REG_STATUS      = 20'h00003;
+  localparam logic [19:0] REG_READ_DELAY  = 20'h00004;
+  localparam logic [19:0] REG_LINK_ENABLE = 20'h00008;
+  localparam logic [19:0] REG_SNAPSHOT    = 20'h0000A;
+  localparam logic [19:0] REG_SNAP_STATUS = 20'h0000B;
+  localparam logic [19:0] REG_L0_DEPTH    = 20'h00018;
+  localparam logic [19:0] LINK_BASE       = 20'h01000;
+  localparam logic [5:0]  LINK_LAG_WINDOW = 6'h01;
+  localparam logic [5:0]  LINK_STATUS     = 6'h02;
+  localparam logic [5:0]  LINK_PARITY     = 6'h08;
+  localparam logic [5:0]  LINK_TYPE       = 6'h09;
+  localparam logic [5:0]  LINK_BCID       = 6'h0A;
+  localparam logic [5:0]  LINK_MISMATCH   = 6'h0E;
+  localparam logic [5:0]  LINK_LAG_ERRORS = 6'h0F;
+  localparam logic [5:0]  LINK_WORDS      = 6'h10;
+
+  function automatic logic [19:0] link_register(int link, logic [5:0] offset);
+    return LINK_BASE + 20'h40 * link + offset;
+  endfunction
+
+  // HOST PORT
+  logic        host_req   = 1'b0;
+  logic        host_we    = 1'b0;
+  logic [19:0] host_addr  = '0;
+  logic [31:0] host_wdata = '0;
+
+  initial begin
+    force `TB_HOST.sim_req   = host_req;
+    force `TB_HOST.sim_we    = host_we;
+    force `TB_HOST.sim_addr  = host_addr;
+    force `TB_HOST.sim_wdata = host_wdata;
+  end
+
+  // Requests change 100 ps after a core edge and answers are read at the
+  // falling edge, away from every core edge.
+  localparam real DRIVE_DELAY = 0.1;
+
+  // A transfer ends just after a core edge, so the next one may start at
+  // once without waiting for another edge.
+  longint aligned_fs = -1;
+
+  task automatic host_align();
+    if (aligned_fs == now_fs()) return;
+    @(posedge `TB_HOST_CLK);
+    #(DRIVE_DELAY);
+  endtask
+
+  // Starts in a cycle where the port may take a request, ends in the cycle
+  // after the completion with the request low.
+  task automatic host_transfer(input bit write, input logic [19:0] address, input logic [31:0] data,
+                               output logic [31:0] read_data, output bit error, output bit acked);
+    host_req = 1'b1;
+    host_we = write;
+    host_addr = address;
+    host_wdata = data;
+    acked = 0;
+    error = 1;
+    read_data = '0;
+    for (int cycle = 0; cycle <= 16 && !acked; cycle++) begin
+      @(negedge `TB_HOST_CLK);
+      if (`TB_HOST.sim_ack === 1'b1) begin
+        acked = 1;
+        error = `TB_HOST.sim_err !== 1'b0;
+        read_data = `TB_HOST.sim_rdata;
+      end
+    end
+    aligned_fs = -1;
+    host_align();
+    host_req = 1'b0;
+    host_we = 1'b0;
+    aligned_fs = now_fs();
+  endtask
+
+  // Messages that leave before the last READ_DELAY change has settled are
+  // not compared, because their latency belongs to the old setting.
+  longint delay_change_fs = 0;
+
+  task automatic host_write(input logic [19:0] address, input logic [31:0] data, output bit ok);
+    logic [31:0] unused;
+    bit          error, acked;
+    host_align();
+    host_transfer(1, address, data, unused, error, acked);
+    ok = acked && !error;
+    if (ok && address == REG_READ_DELAY) delay_change_fs = now_fs();
+  endtask
+
+  task automatic host_read(input logic [19:0] address, output logic [31:0] data, output bit ok);
+    bit error, acked;
+    host_align();
+    host_transfer(0, address, '0, data, error, acked);
+    ok = acked && !error;
+  endtask
+
+  // Register contents the sequence must restore or keep
+  logic [31:0] reset_levels = '0;
+  logic [13:0] link_enable  = 14'h3FFF;
+  logic [31:0] lag_window [NUM_LINKS];
+  logic [31:0] l0_depth     = 32'd160;
+  logic [5:0]  read_delay   = 6'd30;
+
+  task automatic track_write(logic [19:0] address, logic [31:0] data);
+    if (address == REG_RESET) reset_levels = data & 32'hE;
+    if (address == REG_LINK_ENABLE) link_enable = data[13:0];
+    if (address == REG_L0_DEPTH) l0_depth = data;
+    if (address == REG_READ_DELAY) read_delay = data[5:0];
+    for (int link = 0; link < NUM_LINKS; link++)
+      if (address == link_register(link, LINK_LAG_WINDOW)) lag_window[link] = data;
+  endtask
+
+  // HOST SEQUENCE
+  longint next_poll;
+  int     outage_polls;
+  int     pending [$];          // counter lines still to be read
+
+  // Waits for a crossing and, while ttc is stopped, reads STATUS every 128
+  // crossings to show that the register bus keeps answering.
+  longint refused_at = -1;
+
+  function automatic bit refused_in(longint n);
+    return refused_at == n;
+  endfunction
+
+  task automatic wait_crossing(longint n);
+    logic [31:0] data;
+    bit          error, acked, taken;
+    longint      now;
+    forever begin
+      now = current_crossing();
+      if (now >= n) return;
+      if (ttc_stopped(now) && now >= next_poll) begin
+        host_align();
+        host_transfer(0, REG_STATUS, '0, data, error, acked);
+        check(acked, $sformatf("register bus answers during the ttc outage (crossing %0d)", now));
+        outage_polls++;
+        next_poll = now + 128;
+      end else if (pending.size() > 0 && n - now > 8 && !refused_in(now)) begin
+        read_pending(taken);
+        if (!taken) refused_at = now;
+      end else begin
+        wait_until(timeline_fs(now + 1));
+      end
+    end
+  endtask
+
+  task automatic snapshot(output bit ok, output logic [31:0] status);
+    bit done;
+    flush_pending();
+    ok = 0;
+    status = '0;
+    host_write(REG_SNAPSHOT, 32'h1, done);
+    if (!done) return;
+    for (int poll = 0; poll < 64; poll++) begin
+      host_read(REG_SNAP_STATUS, status, done);
+      if (done && !status[0]) begin
+        ok = 1;
+        return;
+      end
+    end
+  endtask
+
+  // Registers of a domain in reset answer with an error, so a write of the
+  // sequence that is refused is repeated every 16 crossings until it is taken.
+  task automatic do_write(longint n, logic [19:0] address, logic [31:0] data);
+    bit     ok;
+    longint deadline;
+    deadline = n + 4096;
+    forever begin
+      host_write(address, data, ok);
+      if (ok || current_crossing() >= deadline) break;
+      wait_crossing(current_crossing() + 16);
+    end
+    check(ok, $sformatf("write %05h = %08h from crossing %0d", address, data, n));
+    if (ok) track_write(address, data);
+  endtask
+
+  // A pass that reads every link of the mask as locked counts from the
+  // crossing in which it started.
+  task automatic do_wait_lock(longint n, logic [13:0] mask, longint deadline);
+    logic [31:0] status;
+    bit          ok, all;
+    longint      pass;
+    forever begin
+      pass = current_crossing();
+      all = 1;
+      for (int link = 0; link < NUM_LINKS && all; link++) begin
+        if (!mask[link]) continue;
+        host_read(link_register(link, LINK_STATUS), status, ok);
+        if (!ok || !status[4]) all = 0;
+      end
+      if (all || current_crossing() >= deadline) break;
+      wait_crossing(current_crossing() + 16);
+    end
+    check(all && pass < deadline,
+          $sformatf("links %04h locked between crossings %0d and %0d (at %0d)", mask, n, deadline, pass));
+    if (all) $display("links %04h locked at crossing %0d", mask, pass);
+  endtask
+
+  logic [31:0] link_values [NUM_LINKS];
+
+  task automatic read_link_counters(input logic [5:0] offset, output bit ok);
+    logic [31:0] status, value;
+    bit          done;
+    snapshot(ok, status);
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      link_values[link] = '0;
+      if (!link_enable[link]) continue;
+      host_read(link_register(link, offset), value, done);
+      link_values[link] = value;
+      if (!done) ok = 0;
+    end
+  endtask
+
+  // A commissioning step starts after the writes of its setting. It takes a
+  // snapshot 8 crossings later and another 32 crossings after the first has
+  // been read, and compares the counters of the enabled links between the two.
+  bit link_still [NUM_LINKS];
+
+  task automatic commission_step(input logic [5:0] offset, output bit still, output bit ok);
+    logic [31:0] counts_before [NUM_LINKS];
+    bit          ok_before, ok_after;
+    wait_crossing(current_crossing() + 8);
+    read_link_counters(offset, ok_before);
+    foreach (link_values[link]) counts_before[link] = link_values[link];
+    wait_crossing(current_crossing() + 32);
+    read_link_counters(offset, ok_after);
+    ok = ok_before && ok_after;
+    still = 1;
+    foreach (link_values[link]) begin
+      link_still[link] = link_values[link] == counts_before[link];
+      if (link_enable[link] && !link_still[link]) still = 0;
+    end
+    if (verbose) begin
+      $write("  step at crossing %0d, counter %02h:", current_crossing(), offset);
+      foreach (link_values[link]) $write(" %0d", link_values[link] - counts_before[link]);
+      $write("\n");
+    end
+  endtask
+
+  function automatic logic [31:0] lag_setting(int low, int high);
+    return {25'd0, 3'(high), 1'b0, 3'(low)};
+  endfunction
+
+  // The smallest READ_DELAY without read mismatches is searched by halving
+  // below the current setting when that one is clean, else upwards from 0,
+  // and the delay is set one core cycle higher. Then lag_lo = lag_hi steps
+  // from 0 to 7 on all links at once, and each link keeps the first value at
+  // which its lag error counter stays still.
+  task automatic do_commission(longint n, longint deadline);
+    int     lag [NUM_LINKS];
+    bit     ok, still, complete;
+    int     delay_low, delay_high, delay;
+
+    complete = 1;
+    delay_high = -1;
+    host_write(REG_READ_DELAY, read_delay, ok);
+    commission_step(LINK_MISMATCH, still, ok);
+    if (!ok) complete = 0;
+    if (still) begin
+      delay_high = read_delay;
+      delay_low = 0;
+      while (delay_low < delay_high) begin
+        delay = (delay_low + delay_high) / 2;
+            host_write(REG_READ_DELAY, delay, ok);
+        if (verbose) $display("  READ_DELAY %0d", delay);
+        commission_step(LINK_MISMATCH, still, ok);
+        if (!ok) complete = 0;
+        if (still) delay_high = delay;
+        else delay_low = delay + 1;
+      end
+    end else begin
+      for (delay = 0; delay < 63 && delay_high < 0; delay++) begin
+            host_write(REG_READ_DELAY, delay, ok);
+        commission_step(LINK_MISMATCH, still, ok);
+        if (!ok) complete = 0;
+        if (still) delay_high = delay;
+      end
+    end
+    check(delay_high >= 0 && complete, $sformatf("commissioning finds a read delay (from crossing %0d)", n));
+    if (delay_high < 0) return;
+    host_write(REG_READ_DELAY, delay_high + 1, ok);
+    if (ok) read_delay = 6'(delay_high + 1);
+    else complete = 0;
+
+    foreach (lag[link]) lag[link] = -1;
+    for (int value = 0; value < 8; value++) begin
+      for (int link = 0; link < NUM_LINKS; link++) begin
+        if (!link_enable[link]) continue;
+        host_write(link_register(link, LINK_LAG_WINDOW), lag_setting(value, value), ok);
+        if (!ok) complete = 0;
+      end
+      commission_step(LINK_LAG_ERRORS, still, ok);
+      if (!ok) complete = 0;
+      foreach (lag[link])
+        if (link_enable[link] && lag[link] < 0 && link_still[link]) lag[link] = value;
+    end
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      if (!link_enable[link]) continue;
+      if (lag[link] < 0) begin
+        complete = 0;
+        continue;
+      end
+      host_write(link_register(link, LINK_LAG_WINDOW), lag_setting(lag[link], lag[link]), ok);
+      if (ok) lag_window[link] = lag_setting(lag[link], lag[link]);
+      else complete = 0;
+    end
+    check(complete, $sformatf("commissioning sets every lag window (from crossing %0d)", n));
+    check(current_crossing() < deadline,
+          $sformatf("commissioning from crossing %0d done by crossing %0d (at %0d)", n, deadline, current_crossing()));
+    $write("commissioned at crossing %0d: READ_DELAY %0d, lags", current_crossing(), delay_high + 1);
+    foreach (lag[link]) $write(" %0d", lag[link]);
+    $write("\n");
+  endtask
+
+  // The access that follows a reset is made in the first core cycle after
+  // the reset signal falls: a write, then a read of the same register.
+  int resets_checked;
+
+  task automatic access_after_reset(string domain, logic [19:0] address, logic [31:0] data, longint n);
+    logic [31:0] read_back;
+    bit          error, acked, ok_write, ok_read;
+    #(DRIVE_DELAY);
+    host_transfer(1, address, data, read_back, error, acked);
+    ok_write = acked && !error;
+    host_transfer(0, address, '0, read_back, error, acked);
+    ok_read = acked && !error && read_back == data;
+    check(ok_write && ok_read,
+          $sformatf("access in the first cycle after the %s reset of crossing %0d (read %08h)", domain, n, read_back));
+    resets_checked++;
+  endtask
+
+  task automatic do_reset_core(longint n, longint fraction_fs);
+    bit     ok, seen;
+    longint limit;
+    limit = 64 * CROSSING_FS;
+    check(current_crossing() <= n, $sformatf("core reset of crossing %0d applied in time", n));
+    wait_until(timeline_fs(n) + fraction_fs);
+    host_write(REG_RESET, reset_levels | 32'h1, ok);
+    check(ok, $sformatf("RESET write for the core reset of crossing %0d", n));
+    while (`TB_CORE_RESET !== 1'b1 && now_fs() < timeline_fs(n) + limit) #1;
+    if (`TB_CORE_RESET !== 1'b1) begin
+      check(0, $sformatf("core reset of crossing %0d seen", n));
+      return;
+    end
+    @(negedge `TB_CORE_RESET);
+    access_after_reset("core", REG_L0_DEPTH, {24'd0, l0_depth[7:0] ^ 8'h5A}, n);
+    host_write(REG_L0_DEPTH, l0_depth, ok);
+    check(ok, $sformatf("L0_DEPTH restored after the core reset of crossing %0d", n));
+  endtask
+
+  task automatic do_reset_frame(bit right, longint n, longint length, longint fraction_fs);
+    logic [31:0] bit_mask;
+    bit          ok;
+    int          link;
+    string       domain;
+    longint      release_fs;
+    bit_mask = right ? 32'h4 : 32'h2;
+    link = right ? LINKS_PER_SIDE : 0;
+    domain = right ? "frame_r" : "frame_l";
+    check(current_crossing() <= n, $sformatf("%s reset of crossing %0d applied in time", domain, n));
+    wait_until(timeline_fs(n) + fraction_fs);
+    host_write(REG_RESET, reset_levels | bit_mask, ok);
+    if (ok) reset_levels |= bit_mask;
+    check(ok, $sformatf("RESET write for the %s reset of crossing %0d", domain, n));
+    release_fs = timeline_fs(n + length) + random_below(CROSSING_FS);
+    wait_until(release_fs);
+    host_write(REG_RESET, reset_levels & ~bit_mask, ok);
+    if (ok) reset_levels &= ~bit_mask;
+    check(ok, $sformatf("RESET release for the %s reset of crossing %0d", domain, n));
+    if (right) begin
+      if (`TB_FRAME_R_RESET !== 1'b0) @(negedge `TB_FRAME_R_RESET);
+    end else begin
+      if (`TB_FRAME_L_RESET !== 1'b0) @(negedge `TB_FRAME_L_RESET);
+    end
+    @(posedge `TB_HOST_CLK);
+    access_after_reset(domain, link_register(link, LINK_LAG_WINDOW), lag_window[link], n);
+  endtask
+
+  // Counter reads after a snapshot are queued and made while the sequence
+  // waits for its next item, because the snapshot registers hold still until
+  // the next SNAPSHOT. A read refused while a domain is in reset is tried
+  // again a crossing later. The queue is emptied before every snapshot.
+
+  task automatic queue_counters(int first);
+    int index;
+    index = first;
+    while (index < counter_crossing.size() && counter_crossing[index] == counter_crossing[first]) begin
+      pending.push_back(index);
+      index++;
+    end
+  endtask
+
+  // Returns 0 when the read was refused and stays queued.
+  task automatic read_pending(output bit taken);
+    bit          done;
+    logic [31:0] value;
+    int          index;
+    index = pending.pop_front();
+    host_read(counter_address[index], value, done);
+    taken = done;
+    if (!done) begin
+      pending.push_front(index);
+      return;
+    end
+    check(value >= counter_low[index] && value <= counter_high[index],
+          $sformatf("%s at crossing %0d reads %0d, expected %0d to %0d", counter_name[index],
+                    counter_crossing[index], value, counter_low[index], counter_high[index]));
+  endtask
+
+  task automatic flush_pending();
+    bit     taken;
+    longint deadline;
+    deadline = current_crossing() + 4096;
+    while (pending.size() > 0 && current_crossing() < deadline) begin
+      read_pending(taken);
+      if (!taken) wait_until(timeline_fs(current_crossing() + 1));
+    end
+    while (pending.size() > 0) begin
+      void'(pending.pop_front());
+      check(0, "a counter of a snapshot could not be read before the next one");
+    end
+  endtask
+
+  // A snapshot event with counter lines takes item_a - 1 as its first line.
+  task automatic do_snapshot_event(longint n, longint fraction_fs, longint first);
+    bit          ok;
+    logic [31:0] status;
+    check(current_crossing() <= n, $sformatf("snapshot of crossing %0d applied in time", n));
+    wait_until(timeline_fs(n) + fraction_fs);
+    snapshot(ok, status);
+    check(ok, $sformatf("snapshot of crossing %0d completes (SNAP_STATUS %08h)", n, status));
+    if (first > 0) queue_counters(int'(first - 1));
+  endtask
+
+  task automatic do_counters(int first);
+    bit          ok;
+    logic [31:0] status;
+    snapshot(ok, status);
+    check(ok, $sformatf("snapshot for the counters of crossing %0d (SNAP_STATUS %08h)", counter_crossing[first], status));
+    queue_counters(first);
+  endtask
+
+  // Without a counters file from the model, every link that no event or
+  // field disturbed must count exactly the word errors injected into it.
+  task automatic do_fallback(longint n);
+    bit          ok, done, any;
+    logic [31:0] status, value;
+    logic [5:0]  offsets [3];
+    string       names [3];
+    offsets[0] = LINK_PARITY;
+    offsets[1] = LINK_TYPE;
+    offsets[2] = LINK_BCID;
+    names[0] = "PARITY_ERRORS";
+    names[1] = "TYPE_ERRORS";
+    names[2] = "BCID_ERRORS";
+    snapshot(ok, status);
+    check(ok, $sformatf("snapshot for the final counters at crossing %0d", n));
+    any = 0;
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      if (link_disturbed[link] || !link_enable[link]) continue;
+      if (injected_last[link] > n - 16) continue;
+      any = 1;
+      for (int kind = 0; kind < 3; kind++) begin
+        host_read(link_register(link, offsets[kind]), value, done);
+        check(done && value == injected_count[link][kind],
+              $sformatf("link %0d %s reads %0d, injected %0d", link, names[kind], value, injected_count[link][kind]));
+      end
+      host_read(link_register(link, LINK_WORDS), value, done);
+      check(done && value != 0, $sformatf("link %0d WORDS counts (%0d)", link, value));
+    end
+    if (!any) begin
+      for (int link = 0; link < NUM_LINKS; link++)
+        if (injected_count[link][0] + injected_count[link][1] + injected_count[link][2] != 0) any = 1;
+      check(!any, "injected word errors fall on a link whose counters can be checked");
+      $display("note: no undisturbed link, final counters not compared");
+    end
+  endtask
+
+  bit host_done;
+
+  task automatic run_host_sequence();
+    int     item;
+    longint n;
+    next_poll = 0;
+    outage_polls = 0;
+    resets_checked = 0;
+    foreach (item_order[i]) begin
+      item = item_order[i];
+      n = item_crossing[item];
+      wait_crossing(n);
+      case (item_kind[item])
+        ITEM_RESET_CORE:    do_reset_core(n, item_fraction_fs[item]);
+        ITEM_RESET_FRAME_L: do_reset_frame(0, n, item_a[item], item_fraction_fs[item]);
+        ITEM_RESET_FRAME_R: do_reset_frame(1, n, item_a[item], item_fraction_fs[item]);
+        ITEM_SNAPSHOT:      do_snapshot_event(n, item_fraction_fs[item], item_a[item]);
+        ITEM_WRITE:         do_write(n, item_a[item], item_b[item]);
+        ITEM_WAIT_LOCK:     do_wait_lock(n, item_a[item], item_b[item]);
+        ITEM_COMMISSION:    do_commission(n, item_b[item]);
+        ITEM_COUNTERS:      do_counters(int'(item_a[item]));
+        ITEM_FALLBACK:      do_fallback(n);
+        default:            check(0, "unknown host item");
+      endcase
+    end
+    flush_pending();
+    host_done = 1;
+  endtask
+
+  // UNKNOWN OUTPUTS
+  // Four-state simulators only: no output other than the released MDIO line
+  // may be unknown once the board has had time to come up.
+  int  unknown_outputs;
+  longint first_unknown;
+
+  task automatic watch_outputs();
+    logic [31:0] outputs;
+    unknown_outputs = 0;
+    first_unknown = -1;
+    for (longint n = xcheck_from; n < crossings; n++) begin
+      wait_until(timeline_fs(n) + CROSSING_FS / 2);
+      outputs = {msg_tx_p, ro_tx_p, led, eth_txd, eth_tx_ctl, eth_mdc, eth_rst_n,
+                 flash_cs_n, flash_mosi, flash_wp_n, flash_hold_n};
+      if ($isunknown(outputs)) begin
+        unknown_outputs++;
+        if (first_unknown < 0) first_unknown = n;
+      end
+    end
+  endtask
+
+  // MESSAGE CHECKS
+  longint slot_crossing [];
+  bit     slot_data [];
+  bit     slot_crc [];
+  bit     slot_settled [];
+  int     unsettled;
+  int     slot_of [];
+  bit     latency_known;
+  longint latency_fs;
+
+  // All messages of a line carry the BCID byte of its crossing.
+  function automatic bit bcid_matches(longint n, logic [125:0] message);
+    logic [125:0] expected;
+    if (n < 0 || n >= crossings + tail) return 0;
+    if (expected_kind[n] != "D" && expected_kind[n] != "A") return 0;
+    expected = expected_message[n];
+    return expected[123:116] == message[123:116];
+  endfunction
+
+  // The latency is taken from the first data message whose BCID byte
+  // matches a D or A line within 15 crossings before its departure.
+  task automatic find_latency();
+    longint first, last;
+    latency_known = 0;
+    foreach (slot_time_fs[i]) begin
+      if (!slot_data[i] || !slot_crc[i] || !slot_settled[i]) continue;
+      first = nearest_crossing(slot_time_fs[i] - 15 * CROSSING_FS);
+      last = nearest_crossing(slot_time_fs[i]);
+      for (longint n = last; n >= first; n--) begin
+        if (timeline_fs(n) > slot_time_fs[i]) continue;
+        if (bcid_matches(n, slot_message[i])) begin
+          latency_fs = slot_time_fs[i] - timeline_fs(n);
+          latency_known = 1;
+          return;
+        end
+      end
+    end
+  endtask
+
+  function automatic longint absolute(longint value);
+    return value < 0 ? -value : value;
+  endfunction
+
+  task automatic map_slots();
+    logic [125:0] message;
+    longint n, offset;
+    int     size;
+    size = crossings + tail;
+    slot_crossing = new[slot_time_fs.size()];
+    slot_data = new[slot_time_fs.size()];
+    slot_crc = new[slot_time_fs.size()];
+    slot_settled = new[slot_time_fs.size()];
+    slot_of = new[size];
+    unsettled = 0;
+    foreach (slot_of[i]) slot_of[i] = -1;
+    foreach (slot_time_fs[i]) begin
+      message = slot_message[i];
+      slot_data[i] = message[125:124] == FRAME_DATA;
+      slot_crc[i] = message_crc_ok(slot_message[i]);
+      slot_settled[i] = !slot_data[i] || slot_time_fs[i] >= delay_change_fs + 16 * CROSSING_FS;
+      if (!slot_settled[i]) unsettled++;
+    end
+    find_latency();
+
+    // Without any data message, IDLE slots are placed 12 crossings after
+    // their crossing, on the phase of the first slot.
+    offset = latency_known ? latency_fs : 12 * CROSSING_FS;
+    if (!latency_known && slot_time_fs.size() > 0)
+      offset = slot_time_fs[0] - timeline_fs(nearest_crossing(slot_time_fs[0] - 12 * CROSSING_FS));
+
+    foreach (slot_time_fs[i]) begin
+      n = nearest_crossing(slot_time_fs[i] - offset);
+      slot_crossing[i] = n;
+      if (n < 0 || n >= size || !slot_settled[i]) continue;
+      if (slot_of[n] >= 0) begin
+        if (!ttc_stopped(n))
+          check(expected_kind[n] == "X" || expected_kind[n] == 0, $sformatf("two message slots for crossing %0d", n));
+        continue;
+      end
+      slot_of[n] = i;
+    end
+  endtask
+
+  // While ttc is stopped the slots follow osc, which drifts against the TTC
+  // time line, so a slot may fall to the neighbouring crossing. An I line
+  // then takes an IDLE slot of either neighbour, and a second slot on one
+  // crossing is not an error.
+  function automatic bit idle_beside(longint n);
+    logic [125:0] idle_bits;
+    idle_bits = idle_message_bits();
+    if (!ttc_stopped(n)) return 0;
+    if (n > 0 && slot_of[n - 1] >= 0 && slot_message[slot_of[n - 1]] == idle_bits) return 1;
+    if (n + 1 < slot_of.size() && slot_of[n + 1] >= 0 && slot_message[slot_of[n + 1]] == idle_bits) return 1;
+    return 0;
+  endfunction
+
+  int lines_seen [4];
+  int lines_failed [4];
+
+  function automatic int kind_index(byte kind);
+    if (kind == "D") return 0;
+    if (kind == "A") return 1;
+    if (kind == "I") return 2;
+    return 3;
+  endfunction
+
+  task automatic check_messages();
+    logic [125:0] idle_bits;
+    int           slot;
+    bit           ok;
+    string        seen;
+    idle_bits = idle_message_bits();
+    foreach (lines_seen[i]) begin
+      lines_seen[i] = 0;
+      lines_failed[i] = 0;
+    end
+
+    for (longint n = 0; n < crossings + tail; n++) begin
+      slot = slot_of[n];
+      if (slot < 0) seen = "no slot";
+      else seen = $sformatf("%032h", slot_message[slot]);
+      case (expected_kind[n])
+        "D": ok = slot >= 0 && slot_crc[slot] && slot_message[slot] == expected_message[n];
+        "A": ok = slot >= 0 && slot_crc[slot] && matches_expected(n, slot_message[slot]);
+        "I": ok = slot >= 0 ? slot_message[slot] == idle_bits : idle_beside(n);
+        "X": ok = 1;
+        default: ok = 1;
+      endcase
+      if (expected_kind[n] != 0) begin
+        check(ok, $sformatf("crossing %0d %c: expected %032h, seen %s", n, expected_kind[n],
+                            expected_message[n], seen));
+        lines_seen[kind_index(expected_kind[n])]++;
+        if (!ok) lines_failed[kind_index(expected_kind[n])]++;
+      end
+    end
+
+    $display("expected lines failed: D %0d of %0d, A %0d of %0d, I %0d of %0d, X %0d of %0d",
+             lines_failed[0], lines_seen[0], lines_failed[1], lines_seen[1], lines_failed[2], lines_seen[2],
+             lines_failed[3], lines_seen[3]);
+
+    foreach (slot_time_fs[i]) begin
+      if (slot_crc[i]) continue;
+      if (slot_crossing[i] >= 0 && slot_crossing[i] < crossings + tail && expected_kind[slot_crossing[i]] == "X")
+        continue;
+      if (slot_crossing[i] < expected_first || slot_crossing[i] > expected_last) continue;
+      check(0, $sformatf("CRC error in the slot of crossing %0d at %s ps", slot_crossing[i], ps_text(slot_time_fs[i])));
+    end
+  endtask
+
+  // Two data messages k crossings apart carry BCID bytes k apart, or k + 20
+  // apart when an orbit wrap (3,563 to 0) lies between them.
+  function automatic bit bcid_follows_crossings(logic [7:0] first, logic [7:0] second, longint distance);
+    logic [7:0] step;
+    if (distance <= 0 || distance >= ORBIT) return 0;
+    step = second - first;
+    return step == 8'(distance) || step == 8'(distance + 20);
+  endfunction
+
+  task automatic check_latency();
+    longint error, worst_error, from_link, link_min, link_max, count;
+    longint n;
+    logic [125:0] message;
+    logic [7:0]   previous_byte;
+    longint       previous_crossing;
+    int           bcid_breaks;
+    int     worst_slot;
+    bit     found;
+
+    check(latency_known, "a data message gives the latency");
+    if (!latency_known) return;
+
+    worst_error = 0;
+    bcid_breaks = 0;
+    worst_slot = -1;
+    link_min = -1;
+    link_max = -1;
+    count = 0;
+    foreach (slot_time_fs[i]) begin
+      if (!slot_data[i] || !slot_crc[i] || !slot_settled[i]) continue;
+      n = slot_crossing[i];
+      message = slot_message[i];
+      if (count > 0 && !bcid_follows_crossings(previous_byte, message[123:116], n - previous_crossing))
+        bcid_breaks++;
+      previous_byte = message[123:116];
+      previous_crossing = n;
+      error = absolute(slot_time_fs[i] - timeline_fs(n) - latency_fs);
+      if (error > worst_error) begin
+        worst_error = error;
+        worst_slot = i;
+      end
+      from_link = slot_time_fs[i] - earliest_word_fs(n);
+      if (link_min < 0 || from_link < link_min) link_min = from_link;
+      if (from_link > link_max) link_max = from_link;
+      count++;
+    end
+    check(bcid_breaks == 0, $sformatf("BCID byte of every data message follows its crossing (%0d do not)", bcid_breaks));
+    check(worst_error <= TOLERANCE_FS,
+          $sformatf("latency of %0d data messages within 10 ps (worst %s ps off, crossing %0d)", count,
+                    ps_text(worst_error), worst_slot >= 0 ? slot_crossing[worst_slot] : -1));
+    check(link_max <= 14 * CROSSING_FS,
+          $sformatf("latency from the earliest link at most 14 crossings (largest %s ps)", ps_text(link_max)));
+
+    foreach (disturbance_crossing[e]) begin
+      found = 0;
+      foreach (slot_time_fs[i]) begin
+        if (found || !slot_data[i] || !slot_crc[i] || !slot_settled[i] || slot_crossing[i] <= disturbance_crossing[e])
+          continue;
+        found = 1;
+        error = absolute(slot_time_fs[i] - timeline_fs(slot_crossing[i]) - latency_fs);
+        check(error <= TOLERANCE_FS,
+              $sformatf("latency after the %s of crossing %0d (first data crossing %0d, %s ps off)",
+                        disturbance_name[e], disturbance_crossing[e], slot_crossing[i], ps_text(error)));
+      end
+      if (!found)
+        check(0, $sformatf("a data message follows the %s of crossing %0d", disturbance_name[e],
+                           disturbance_crossing[e]));
+    end
+
+    $display("latency %s ps (%0.4f crossings) from the ttc_clk edge of the crossing", ps_text(latency_fs),
+             real'(latency_fs) / real'(CROSSING_FS));
+    $display("latency from the first bit of the earliest link: %s to %s ps (%0.4f to %0.4f crossings)",
+             ps_text(link_min), ps_text(link_max), real'(link_min) / real'(CROSSING_FS),
+             real'(link_max) / real'(CROSSING_FS));
+  endtask
+
+  task automatic write_captured();
+    int fd;
+    fd = $fopen({output_dir, "/captured.txt"}, "w");
+    if (fd == 0) begin
+      check(0, $sformatf("cannot write %s/captured.txt", output_dir));
+      return;
+    end
+    foreach (slot_time_fs[i])
+      $fwrite(fd, "%s %0d %032h\n", ps_text(slot_time_fs[i]), slot_crossing[i], slot_message[i]);
+    $fclose(fd);
+  endtask
+
+  // MAIN
+  initial begin
+    longint end_fs, limit_fs;
+    logic [63:0] value;
+
+    passed = 0;
+    failed = 0;
+    reported = 0;
+    host_done = 0;
+    foreach (lag_window[link]) lag_window[link] = 32'h70;
+    foreach (injected_last[link]) injected_last[link] = -1;
+    foreach (link_disturbed[link]) link_disturbed[link] = 0;
+    for (int link = 0; link < NUM_LINKS; link++)
+      for (int kind = 0; kind < 3; kind++) injected_count[link][kind] = 0;
+
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("stimulus=%s", stimulus_dir)) stimulus_dir = ".";
+    if (!$value$plusargs("out=%s", output_dir)) output_dir = stimulus_dir;
+    if (!$value$plusargs("osc_ppm=%f", osc_ppm)) osc_ppm = 0.0;
+    if (!$value$plusargs("tail=%d", tail)) tail = 20;
+    if (!$value$plusargs("xcheck_from=%d", xcheck_from)) xcheck_from = 2048;
+    if (!$value$plusargs("report_limit=%d", report_limit)) report_limit = 40;
+    if ($value$plusargs("board_addr=%h", value)) board_addr = value[3:0];
+    verbose = $test$plusargs("tb_verbose");
+    $display("seed %0d", seed);
+    $display("stimulus %s, osc offset %0.3f ppm", stimulus_dir, osc_ppm);
+    seed_random(seed);
+
+    load_stimulus();
+    if (load_ok) begin
+      $display("%0d crossings, %0d expected lines, %0d host items", crossings, expected_lines, item_kind.size());
+      stimulus_loaded = 1;
+      fork
+        run_ttc_clock();
+        run_ttc_commands();
+        run_osc_clock();
+        run_eth_clocks();
+        run_host_sequence();
+        watch_outputs();
+      join_none
+
+      end_fs = timeline_fs(crossings + tail);
+      wait_until(end_fs);
+      limit_fs = end_fs + 4096 * CROSSING_FS;
+      while (!host_done && now_fs() < limit_fs) wait_until(now_fs() + 1000 * CROSSING_FS / 10);
+      check(host_done, "register sequence completes");
+
+      map_slots();
+      write_captured();
+      check_messages();
+      check_latency();
+      check(unknown_outputs == 0, $sformatf("no unknown output from crossing %0d (%0d crossings, first %0d)",
+                                            xcheck_from, unknown_outputs, first_unknown));
+      $display("%0d message slots (%0d before the last READ_DELAY change), %0d framings, %0d framing losses",
+               slot_time_fs.size(), unsettled, u_rx.framings, u_rx.lost_framings);
+      $display("%0d register reads during ttc outages, %0d accesses after resets", outage_polls, resets_checked);
+    end
+
+    if (passed + failed == 0) $display("no check ran");
+    $display("%0d passed, %0d failed", passed, failed);
+    `TB_EXIT((failed > 0 || passed == 0) ? 1 : 0);
+  end
+
+endmodule

@@ -1,0 +1,622 @@
+// Behavioural stand-in for board_top that loops the link words to the message pins.
+`timescale 1ns/1fs
+
+// HOST PORT
+// The answer comes from board_top, two cycles after the request.
+module mock_host (
+  input  logic        clk,
+  input  logic        core_rst,
+  input  logic        ack_in,
+  input  logic        err_in,
+  input  logic [31:0] rdata_in
+);
+
+  logic        sim_req;
+  logic        sim_we;
+  logic [19:0] sim_addr;
+  logic [31:0] sim_wdata;
+  logic        sim_ack;
+  logic        sim_err;
+  logic [31:0] sim_rdata;
+
+  assign sim_req   = 1'b0;
+  assign sim_we    = 1'b0;
+  assign sim_addr  = '0;
+  assign sim_wdata = '0;
+  assign sim_ack   = ack_in;
+  assign sim_err   = err_in;
+  assign sim_rdata = rdata_in;
+
+endmodule
+
+module mock_clocks (
+  input  logic frame_l_in,
+  input  logic frame_r_in,
+  output logic rst_frame_l,
+  output logic rst_frame_r
+);
+  assign rst_frame_l = frame_l_in;
+  assign rst_frame_r = frame_r_in;
+endmodule
+
+// PAIR RECEIVER
+// Edge-tracking sampler; the 14-bit boundary is taken from the head of the
+// alignment IDLE word.
+module mock_pair_rx #(
+  parameter int PAIR = 0
+) (
+  input  logic        pin,
+  input  logic        rst,
+  input  logic        unlock,        // flips to restart the search
+  output logic [13:0] segment,
+  output longint      segment_fs,
+  output int          segments,
+  output logic        locked
+);
+
+  localparam longint UI_FS = 64'd1_782_150;
+
+  longint edge_fs = 0;
+  logic [13:0] shift = '0;
+  longint count = 0;
+  int     phase;
+  int     hits [14];
+
+  function automatic longint now_fs();
+    real now;
+    now = $realtime;
+    return longint'(now * 1e6);
+  endfunction
+
+  task automatic wait_until(longint target_fs);
+    real delay;
+    longint now;
+    now = now_fs();
+    if (target_fs > now) begin
+      delay = real'(target_fs - now) * 1e-6;
+      #(delay);
+    end
+  endtask
+
+  function automatic bit head_match(logic [13:0] bits);
+    if (PAIR == 0) return bits[13:4] == 10'b1110010011;
+    return bits[13:6] == 8'b00011011;
+  endfunction
+
+  always @(posedge pin or negedge pin) edge_fs = now_fs();
+
+  always @(posedge rst or unlock) begin
+    locked = 0;
+    foreach (hits[i]) hits[i] = 0;
+  end
+
+  initial begin
+    longint sample_fs, previous_fs, since;
+    locked = 0;
+    segments = 0;
+    foreach (hits[i]) hits[i] = 0;
+    @(pin);
+    previous_fs = now_fs();
+    sample_fs = previous_fs + UI_FS / 2;
+    forever begin
+      wait_until(sample_fs);
+      since = -1;
+      if (edge_fs > previous_fs) since = (sample_fs - edge_fs) / UI_FS;
+      shift = {shift[12:0], pin};
+      count++;
+      if (!rst) begin
+        if (locked && count % 14 == phase) begin
+          segment = shift;
+          segment_fs = sample_fs;
+          segments++;
+        end else if (!locked && head_match(shift)) begin
+          hits[count % 14]++;
+          if (hits[count % 14] >= 8) begin
+            locked = 1;
+            phase = int'(count % 14);
+          end
+        end
+      end
+      previous_fs = sample_fs;
+      sample_fs = since >= 0 ? edge_fs + (since + 1) * UI_FS + UI_FS / 2 : sample_fs + UI_FS;
+    end
+  end
+
+endmodule
+
+module board_top (
+  input  logic [27:0] link_rx_p,
+  output logic [8:0]  msg_tx_p,
+  output logic [1:0]  ro_tx_p,
+  input  logic        ttc_clk,
+  input  logic        osc_clk,
+  input  logic [3:0]  ttc_cmd,
+  input  logic [3:0]  board_addr,
+  output logic [3:0]  led,
+  input  logic        eth_clk125,
+  input  logic        eth_rxc,
+  input  logic [3:0]  eth_rxd,
+  input  logic        eth_rx_ctl,
+  output logic        eth_txc,
+  output logic [3:0]  eth_txd,
+  output logic        eth_tx_ctl,
+  output logic        eth_mdc,
+  inout  wire         eth_mdio,
+  output logic        eth_rst_n,
+  output logic        flash_cs_n,
+  output logic        flash_mosi,
+  input  logic        flash_miso,
+  output logic        flash_wp_n,
+  output logic        flash_hold_n
+);
+
+  import board_pkg::*;
+
+  localparam longint CROSSING_FS = 64'd24_950_100;
+  localparam longint UI_FS       = CROSSING_FS / 14;
+  localparam longint CORE_FS     = CROSSING_FS / 3;
+  localparam longint CORE_PHASE_FS = 64'd500_000;
+  localparam int     RELOCK      = 20;
+
+  // Faults for the negative tests of the testbench
+  string  bug;
+  longint bug_crossing;
+  int     pipeline = 2;         // crossings from the read to the serializer
+  logic   unknown_led = 1'b0;
+
+  function automatic longint now_fs();
+    real now;
+    now = $realtime;
+    return longint'(now * 1e6);
+  endfunction
+
+  task automatic wait_until(longint target_fs);
+    real delay;
+    longint now;
+    now = now_fs();
+    if (target_fs > now) begin
+      delay = real'(target_fs - now) * 1e-6;
+      #(delay);
+    end
+  endtask
+
+  assign ro_tx_p = 2'b00;
+  assign led = unknown_led ? 4'bxxxx : 4'h0;
+  assign eth_txc = eth_clk125;
+  assign eth_txd = 4'h0;
+  assign eth_tx_ctl = 1'b0;
+  assign eth_mdc = 1'b0;
+  assign eth_mdio = 1'bz;
+  assign eth_rst_n = 1'b0;
+  assign flash_cs_n = 1'b1;
+  assign flash_mosi = 1'b0;
+  assign flash_wp_n = 1'b1;
+  assign flash_hold_n = 1'b1;
+
+  // CLOCKS AND RESETS
+  logic   core_clk = 1'b0;
+  logic   core_rst = 1'b1;
+  logic   core_pulse = 1'b0;
+  logic   ttc_lost = 1'b0;
+  int     relock = RELOCK;
+  logic   frame_l_reset = 1'b0;
+  logic   frame_r_reset = 1'b0;
+  longint last_ttc_fs = 0;
+  int     good_ttc = 0;
+  int     osc_since_ttc = 0;
+  longint core_shift_fs = 0;
+
+  mock_clocks u_clocks (
+    .frame_l_in(frame_l_reset), .frame_r_in(frame_r_reset),
+    .rst_frame_l(), .rst_frame_r()
+  );
+
+  always @(posedge ttc_clk) begin
+    longint now;
+    now = now_fs();
+    if (now - last_ttc_fs > CROSSING_FS - 1000 && now - last_ttc_fs < CROSSING_FS + 1000) good_ttc++;
+    else good_ttc = 0;
+    last_ttc_fs = now;
+    osc_since_ttc = 0;
+  end
+
+  always @(posedge osc_clk) begin
+    osc_since_ttc++;
+    if (!ttc_lost && osc_since_ttc > 4) begin
+      ttc_lost = 1;
+      good_ttc = 0;
+      relock = RELOCK;
+    end else if (ttc_lost && good_ttc >= 64) begin
+      ttc_lost = 0;
+      relock = RELOCK;
+    end
+  end
+
+  event crossing_start;
+  longint crossing_fs;
+  longint crossing_count = 0;
+
+  always @(posedge ttc_clk) if (!ttc_lost) begin
+    crossing_fs = now_fs();
+    -> crossing_start;
+  end
+
+  always @(posedge osc_clk) if (ttc_lost) begin
+    crossing_fs = now_fs();
+    -> crossing_start;
+  end
+
+  // CONFIGURATION
+  logic [31:0] reset_levels = '0;
+  logic [5:0]  read_delay = 6'd30;
+  logic [11:0] bcid_preset = '0;
+  logic [13:0] link_enable = 14'h3FFF;
+  logic [7:0]  l0_depth = 8'd160;
+  logic [6:0]  lag_window [NUM_LINKS];
+  logic [9:0]  link_ctrl [NUM_LINKS];
+  logic [31:0] snap_status = 32'h0;
+
+  // LINKS
+  logic [13:0] segment [2*NUM_LINKS];
+  longint      segment_fs [2*NUM_LINKS];
+  int          segments [2*NUM_LINKS];
+  logic        pair_locked [2*NUM_LINKS];
+  logic        pair_reset [2*NUM_LINKS];
+  logic [NUM_LINKS-1:0] link_unlock = '0;
+
+  for (genvar pair = 0; pair < 2 * NUM_LINKS; pair++) begin : g_pair
+    assign pair_reset[pair] = (pair < 2 * LINKS_PER_SIDE) ? frame_l_reset : frame_r_reset;
+    mock_pair_rx #(.PAIR(pair % 2)) u_rx (
+      .pin(link_rx_p[pair]), .rst(pair_reset[pair]), .unlock(link_unlock[pair / 2]),
+      .segment(segment[pair]), .segment_fs(segment_fs[pair]), .segments(segments[pair]),
+      .locked(pair_locked[pair])
+    );
+  end
+
+  logic [27:0] buffer_word [NUM_LINKS][16];
+  logic        buffer_good [NUM_LINKS][16];
+  logic [7:0]  expected_byte [NUM_LINKS];
+  logic [7:0]  newest_byte [NUM_LINKS];
+  bit          link_locked [NUM_LINKS];
+  int          fail_run [NUM_LINKS];
+  logic [31:0] counter [NUM_LINKS][8];     // parity, type, bcid, -, -, -, mismatches, lag errors
+  logic [31:0] words [NUM_LINKS];
+  logic [31:0] snap_counter [NUM_LINKS][8];
+  logic [31:0] snap_words [NUM_LINKS];
+
+  function automatic bit type_ok(logic [27:0] word);
+    if (word[19:18] != 2'd3) return 1;
+    if (word[1]) return 0;
+    if (word[2]) return word[27:20] == K_E && word[13:6] == K_A;
+    return word[13:6] == ~word[27:20];
+  endfunction
+
+  task automatic take_word(int link, logic [27:0] word);
+    logic [7:0] byte_seen;
+    logic [3:0] slot;
+    bit         parity_ok, kind_ok, sequence_ok;
+    byte_seen = {word[17:14], word[5:2]};
+    if (!link_locked[link]) begin
+      if (^word == 1'b0 && type_ok(word)) begin
+        link_locked[link] = 1;
+        expected_byte[link] = byte_seen;
+        fail_run[link] = 0;
+      end else begin
+        return;
+      end
+    end
+    parity_ok = ^word == 1'b0;
+    kind_ok = type_ok(word);
+    sequence_ok = byte_seen == expected_byte[link] || (byte_seen == 8'd0 && expected_byte[link] == 8'd236);
+    if (!parity_ok) counter[link][0]++;
+    else if (!kind_ok) counter[link][1]++;
+    else if (!sequence_ok) counter[link][2]++;
+    if (bug == "counter" && link == 0 && !parity_ok && counter[link][0] == 1) counter[link][0]++;
+    words[link]++;
+    if (sequence_ok) expected_byte[link] = byte_seen;
+    slot = expected_byte[link][3:0];
+    buffer_word[link][slot] = word;
+    buffer_good[link][slot] = parity_ok && kind_ok && sequence_ok;
+    newest_byte[link] = expected_byte[link];
+    expected_byte[link] = expected_byte[link] == 8'd235 ? 8'd236 : expected_byte[link] + 8'd1;
+    if (parity_ok && kind_ok && sequence_ok) fail_run[link] = 0;
+    else fail_run[link]++;
+    if (fail_run[link] >= 4) begin
+      link_locked[link] = 0;
+      link_unlock[link] = ~link_unlock[link];
+    end
+  endtask
+
+  // Words are assembled when both pairs have delivered a segment within a
+  // quarter crossing of each other.
+  for (genvar link = 0; link < NUM_LINKS; link++) begin : g_link
+    int taken0 = 0;
+    int taken1 = 0;
+    always @(segments[2 * link] or segments[2 * link + 1]) begin
+      if (segments[2 * link] != taken0 && segments[2 * link + 1] != taken1) begin
+        if (segment_fs[2 * link] - segment_fs[2 * link + 1] < CROSSING_FS / 4 &&
+            segment_fs[2 * link + 1] - segment_fs[2 * link] < CROSSING_FS / 4)
+          take_word(link, {segment[2 * link], segment[2 * link + 1]});
+        taken0 = segments[2 * link];
+        taken1 = segments[2 * link + 1];
+      end
+      if (!pair_locked[2 * link] || !pair_locked[2 * link + 1]) link_locked[link] = 0;
+    end
+  end
+
+  always @(posedge frame_l_reset) for (int k = 0; k < LINKS_PER_SIDE; k++) link_locked[k] = 0;
+  always @(posedge frame_r_reset) for (int k = LINKS_PER_SIDE; k < NUM_LINKS; k++) link_locked[k] = 0;
+
+  // CORE
+  logic [11:0]  bcid_now = '0;
+  logic [11:0]  bcid_next = '0;
+  bit           bcr_seen = 0;
+  logic [125:0] out_message [8];
+  bit           out_valid [8];
+  bit           shifted = 0;
+
+  function automatic logic [7:0] low_byte(logic [11:0] bcid);
+    return bcid[7:0];
+  endfunction
+
+  task automatic read_crossing();
+    logic [11:0]  target;
+    logic [7:0]   target_byte, lag;
+    logic [27:0]  fold, word, chosen;
+    logic [11:0]  sum;
+    logic [3:0]   spd, lost;
+    bit           valid;
+    message_t     message;
+    target = 12'((int'(bcid_now) + ORBIT - int'(read_delay) / 3) % ORBIT);
+    target_byte = low_byte(target);
+    fold = '0;
+    chosen = '0;
+    sum = '0;
+    spd = '0;
+    lost = '0;
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      word = buffer_word[link][target_byte[3:0]];
+      lag = 8'hFF;
+      for (int ahead = -8; ahead <= 16; ahead++)
+        if (low_byte(12'((int'(target) + ORBIT + ahead) % ORBIT)) == newest_byte[link]) lag = 8'(ahead);
+      valid = link_enable[link] && link_locked[link] && buffer_good[link][target_byte[3:0]] &&
+              {word[17:14], word[5:2]} == target_byte;
+      if (link_locked[link] && buffer_good[link][target_byte[3:0]] && {word[17:14], word[5:2]} != target_byte)
+        counter[link][6]++;
+      if (bug == "lag") counter[link][7]++;
+      if (valid && !(lag >= lag_window[link][2:0] && lag <= lag_window[link][6:4])) begin
+        counter[link][7]++;
+        valid = 0;
+      end
+      if (valid) begin
+        fold ^= word;
+        if (link == int'(target) % NUM_LINKS) chosen = word;
+        if (word[19:18] != 2'd3) begin
+          sum += word[27:20];
+          if (word[1]) spd++;
+        end
+      end else begin
+        lost++;
+      end
+    end
+    message = '0;
+    message.frame_code = bcr_seen ? FRAME_DATA : FRAME_IDLE;
+    if (bcr_seen) begin
+      message.bcid = target_byte;
+      message[115:88] = fold;
+      message[87:60] = chosen;
+      message.energy_sum = sum;
+      message.spd_count = spd;
+      message.lost_count = lost;
+    end
+    if (bug == "bcid" && bcr_seen && target == bug_crossing) message.bcid = message.bcid + 8'd1;
+    message.crc = crc8(message[125:8]);
+    if (bug == "crc" && bcr_seen && target == bug_crossing) message.crc = ~message.crc;
+    out_message[(crossing_count + pipeline) % 8] = message;
+    out_valid[(crossing_count + pipeline) % 8] = 1;
+  endtask
+
+  // Core edges follow the reference edge by a fixed phase, three a crossing.
+  logic [125:0] send_message [$];
+  longint       send_fs [$];
+  event         send_ready;
+
+  initial begin
+    longint   start;
+    message_t idle;
+    idle = idle_message();
+    forever begin
+      @(crossing_start);
+      start = crossing_fs + CORE_PHASE_FS;
+      crossing_count++;
+      if (bug == "unknown" && crossing_count > 200) unknown_led = 1'bx;
+      if (relock > 0) relock--;
+      if (relock > 0) begin
+        core_rst = 1;
+        bcr_seen = 0;
+        for (int i = 0; i < 8; i++) out_valid[i] = 0;
+        continue;
+      end
+
+      send_fs.push_back(crossing_fs + 22 * UI_FS + core_shift_fs);
+      if (!ttc_lost && out_valid[crossing_count % 8]) send_message.push_back(out_message[crossing_count % 8]);
+      else send_message.push_back(idle);
+      out_valid[crossing_count % 8] = 0;
+      -> send_ready;
+
+      for (int edge_index = 0; edge_index < 3; edge_index++) begin
+        wait_until(start + edge_index * CORE_FS);
+        core_clk = 1'b1;
+        if (edge_index == 0) begin
+          if (!core_pulse) core_rst = 0;
+          bcid_now = bcid_next;
+          bcid_next = bcid_now == 12'(ORBIT - 1) ? 12'd0 : bcid_now + 12'd1;
+        end
+        if (!core_rst && edge_index == int'(read_delay % 3)) read_crossing();
+        if (!core_rst && edge_index == 2 && ttc_cmd[1] && !ttc_lost) begin
+          bcid_next = bcid_preset;
+          bcr_seen = 1;
+        end
+        host_cycle();
+        wait_until(start + edge_index * CORE_FS + CORE_FS / 2);
+        core_clk = 1'b0;
+      end
+    end
+  end
+
+  // A register reset of core is a pulse of 16 osc cycles.
+  task automatic pulse_core_reset();
+    repeat (3) @(posedge osc_clk);
+    core_pulse = 1;
+    core_rst = 1;
+    bcr_seen = 0;
+    if (bug == "latency") core_shift_fs = CORE_FS;
+    repeat (16) @(posedge osc_clk);
+    core_pulse = 0;
+    @(posedge core_clk);
+    core_rst = 0;
+  endtask
+
+  // SERIALIZER
+  initial begin
+    logic [125:0] message;
+    longint       start;
+    msg_tx_p = '0;
+    forever begin
+      while (send_fs.size() == 0) @(send_ready);
+      start = send_fs.pop_front();
+      message = send_message.pop_front();
+      for (int i = 0; i < 14; i++) begin
+        wait_until(start + i * UI_FS);
+        for (int k = 0; k < 9; k++) msg_tx_p[k] = message[125 - 14 * k - i];
+      end
+    end
+  end
+
+  // REGISTERS
+  logic        host_ack = 1'b0;
+  logic        host_err = 1'b0;
+  logic [31:0] host_rdata = '0;
+  int          host_state = 0;
+  bit          first_after_reset = 0;
+  int          snap_busy = 0;
+
+  mock_host u_host (
+    .clk(core_clk), .core_rst(core_rst), .ack_in(host_ack), .err_in(host_err), .rdata_in(host_rdata)
+  );
+
+  always @(negedge core_rst) first_after_reset = 1;
+
+  function automatic logic [32:0] read_register(logic [19:0] address);
+    int link;
+    if (address >= 20'h01000 && address < 20'h01000 + 20'h40 * NUM_LINKS) begin
+      link = int'((address - 20'h01000) / 20'h40);
+      case (address[5:0])
+        6'h00: return {1'b0, 22'd0, link_ctrl[link]};
+        6'h01: return {1'b0, 25'd0, lag_window[link]};
+        6'h02: return {1'b0, 27'd0, link_locked[link], 4'd6};
+        6'h08: return {1'b0, snap_counter[link][0]};
+        6'h09: return {1'b0, snap_counter[link][1]};
+        6'h0A: return {1'b0, snap_counter[link][2]};
+        6'h0E: return {1'b0, snap_counter[link][6]};
+        6'h0F: return {1'b0, snap_counter[link][7]};
+        6'h10: return {1'b0, snap_words[link]};
+        default: return {1'b1, 32'd0};
+      endcase
+    end
+    case (address)
+      20'h00000: return {1'b0, 24'h4C3053, 4'd0, board_addr};
+      20'h00002: return {1'b0, reset_levels};
+      20'h00003: return {1'b0, 21'd0, 1'b0, bcr_seen, 8'd0, ttc_lost};
+      20'h00004: return {1'b0, 26'd0, read_delay};
+      20'h00006: return {1'b0, 20'd0, bcid_preset};
+      20'h00008: return {1'b0, 18'd0, link_enable};
+      20'h0000A: return {1'b0, 32'd0};
+      20'h0000B: return {1'b0, snap_status};
+      20'h00018: return {1'b0, 24'd0, l0_depth};
+      default:   return {1'b1, 32'd0};
+    endcase
+  endfunction
+
+  task automatic write_register(logic [19:0] address, logic [31:0] data);
+    int link;
+    link = int'((address - 20'h01000) / 20'h40);
+    case (address)
+      20'h00002: begin
+        reset_levels = data & 32'hE;
+        frame_l_reset = data[1];
+        frame_r_reset = data[2];
+        if (data[0]) fork pulse_core_reset(); join_none
+      end
+      20'h00004: read_delay = data[5:0];
+      20'h00006: bcid_preset = data[11:0];
+      20'h00008: link_enable = data[13:0];
+      20'h0000A: begin
+        for (int k = 0; k < NUM_LINKS; k++) begin
+          snap_words[k] = words[k];
+          for (int c = 0; c < 8; c++) snap_counter[k][c] = counter[k][c];
+        end
+        snap_status = 32'h701;
+        snap_busy = 4;
+      end
+      20'h00018: l0_depth = data[7:0];
+      default: begin
+        if (address >= 20'h01000 && address[5:0] == 6'h00) link_ctrl[link] = data[9:0];
+        if (address >= 20'h01000 && address[5:0] == 6'h01) lag_window[link] = data[6:0];
+      end
+    endcase
+  endtask
+
+  // One step of the host port at each core edge: request seen, wait, answer.
+  task automatic host_cycle();
+    logic [32:0] result;
+    bit          refuse;
+    if (snap_busy > 0) begin
+      snap_busy--;
+      if (snap_busy == 0 && bug != "snapshot") snap_status = 32'h700;
+    end
+    host_ack = 1'b0;
+    host_err = 1'b0;
+    host_rdata = '0;
+    case (host_state)
+      0: if (u_host.sim_req === 1'b1) host_state = 1;
+      1: if (!(bug == "outage" && ttc_lost)) host_state = 2;
+      2: begin
+        result = read_register(u_host.sim_addr);
+        refuse = core_rst || result[32] || (bug == "host" && first_after_reset) ||
+                 (bug == "write" && u_host.sim_we && u_host.sim_addr == 20'h00004);
+        if (!core_rst) first_after_reset = 0;
+        if (!refuse && u_host.sim_we) write_register(u_host.sim_addr, u_host.sim_wdata);
+        host_ack = 1'b1;
+        host_err = refuse;
+        host_rdata = refuse || u_host.sim_we ? 32'd0 : result[31:0];
+        host_state = 3;
+      end
+      default: host_state = 0;
+    endcase
+  endtask
+
+  initial begin
+    if (!$value$plusargs("mock_bug=%s", bug)) bug = "";
+    if (!$value$plusargs("mock_bug_crossing=%d", bug_crossing)) bug_crossing = -1;
+    if (bug == "slow") pipeline = 6;
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      lag_window[k] = 7'h70;
+      link_ctrl[k] = '0;
+      link_locked[k] = 0;
+      words[k] = '0;
+      snap_words[k] = '0;
+      newest_byte[k] = '0;
+      for (int c = 0; c < 8; c++) begin
+        counter[k][c] = '0;
+        snap_counter[k][c] = '0;
+      end
+      for (int s = 0; s < 16; s++) begin
+        buffer_word[k][s] = '0;
+        buffer_good[k][s] = 0;
+      end
+    end
+    for (int i = 0; i < 8; i++) out_valid[i] = 0;
+  end
+
+endmodule
