@@ -1,0 +1,1 @@
+flow/selftest/selftest_top.sv

@@ -1,0 +1,23 @@
+yosys -import
+
+# INPUTS
+set top $::env(FLOW_TOP)
+set file_list $::env(FLOW_FILES)
+set out_dir $::env(FLOW_OUT)
+set cells_bb [file join [exec yosys-config --datdir] ecp5 cells_bb.v]
+
+# READ
+# The primitives come in as a library so that read_slang sees their parameters.
+read_slang --top $top -f $file_list -v $cells_bb --empty-blackboxes
+hierarchy -check -top $top
+
+# KEEP THE CROSSING REGISTERS
+# The crossing check finds these registers by the suffixes of the specification.
+# Without keep, a register that drives a port or merges with a twin loses its name.
+setattr -set keep 1 w:*_meta w:*_xfer w:*_rbuf w:*_hold w:*_phase w:*_cmd
+
+# SYNTHESIZE
+synth_ecp5 -top $top -json [file join $out_dir $top.json]
+
+# REPORT
+tee -q -o [file join $out_dir utilisation.txt] stat

@@ -1,0 +1,151 @@
+# FLOW
+# A stage reruns when the content key of its inputs changes, never on dates alone.
+
+FLOW_DIR    := $(BUILD)/flow
+FLOW_TOP    ?= board_top
+FLOW_FILES  ?= rtl/files.f
+FLOW_LPF    ?= constraints/board.lpf
+FLOW_CLOCKS := flow/clocks.tsv
+FLOW_PY     := python3
+FLOW_DEVICE := --85k --package CABGA381 --speed 8
+FLOW_KEY     = $(FLOW_PY) scripts/flow_key.py
+
+YOSYS_VERSION   := $(shell yosys -V 2>/dev/null)
+NEXTPNR_VERSION := $(subst ",,$(shell nextpnr-ecp5 --version 2>&1))
+
+.PHONY: synth pack pnr pnr-seeds signoff cdc-check ooc bitstream ci-synth flow-full pins pins-check flow-selftest FORCE
+FORCE:
+
+# PINS
+pins:
+	$(FLOW_PY) scripts/pinplan.py
+
+pins-check:
+	$(FLOW_PY) scripts/pinplan.py --verify
+
+# SYNTHESIS
+SYNTH_DIR  := $(FLOW_DIR)/synth
+SYNTH_JSON := $(SYNTH_DIR)/$(FLOW_TOP).json
+
+$(SYNTH_DIR)/key: FORCE
+	@test -f $(FLOW_FILES) || { echo "synth: $(FLOW_FILES) is missing"; exit 1; }
+	@$(FLOW_KEY) $@ --file-list $(FLOW_FILES) --files flow/synth.tcl \
+	  --settings "$(FLOW_TOP) | $(YOSYS_VERSION)"
+
+$(SYNTH_JSON): $(SYNTH_DIR)/key
+	@rm -f $@
+	FLOW_TOP=$(FLOW_TOP) FLOW_FILES=$(FLOW_FILES) FLOW_OUT=$(SYNTH_DIR) \
+	  yosys -q -l $(SYNTH_DIR)/synth.log -c flow/synth.tcl
+	$(FLOW_PY) scripts/report_flow.py synth --netlist $@ --out $(SYNTH_DIR)/summary.txt
+
+synth: $(SYNTH_JSON)
+
+# PACKING
+PACK_DIR := $(FLOW_DIR)/pack
+
+$(PACK_DIR)/key: $(SYNTH_JSON) FORCE
+	@$(FLOW_KEY) $@ --files $(SYNTH_JSON) $(FLOW_LPF) --settings "$(FLOW_DEVICE) | $(NEXTPNR_VERSION)"
+
+$(PACK_DIR)/pack.json: $(PACK_DIR)/key
+	@rm -f $@
+	nextpnr-ecp5 $(FLOW_DEVICE) --json $(SYNTH_JSON) --lpf $(FLOW_LPF) --pack-only \
+	  --report $@ -l $(PACK_DIR)/pack.log --quiet
+	$(FLOW_PY) scripts/report_flow.py pack --log $(PACK_DIR)/pack.log --report $@ \
+	  --out $(PACK_DIR)/summary.txt
+
+pack: $(PACK_DIR)/pack.json
+
+ci-synth: pins-check pack
+
+# PLACE AND ROUTE
+# The first seed is the committed one. nextpnr runs on one thread, so the four
+# seeds run side by side. The static placer routes a full-size netlist in half the
+# time of the default one or less (runs/prototype-full-size.md).
+PNR_SEED        := 1
+PNR_OTHER_SEEDS := 2 3 4
+PNR_SEEDS       := $(PNR_SEED) $(PNR_OTHER_SEEDS)
+PNR_OPTIONS     := --placer static
+PNR_TIMEOUT     := 4h
+PNR_DIR         := $(FLOW_DIR)/pnr
+
+# Regions for the placer, applied by flow/floorplan.py before placement; set
+# PNR_FLOORPLAN empty to place without them.
+PNR_FLOORPLAN   ?= flow/floorplan.tsv
+PNR_PRE_PLACE    = $(if $(PNR_FLOORPLAN),--pre-place $(abspath flow/floorplan.py))
+
+$(PNR_DIR)/seed%/key: $(SYNTH_JSON) FORCE
+	@$(FLOW_KEY) $@ --files $(SYNTH_JSON) $(FLOW_LPF) $(if $(PNR_FLOORPLAN),flow/floorplan.py $(PNR_FLOORPLAN)) \
+	  --settings "$(FLOW_DEVICE) $(PNR_OPTIONS) --seed $* | $(NEXTPNR_VERSION)"
+
+# A seed that fails timing or crashes still leaves its log and exit status; the
+# sign-off report judges it, so this rule does not stop the other seeds.
+$(PNR_DIR)/seed%/status: $(PNR_DIR)/seed%/key
+	@cd $(@D) && rm -f status report.json routed.json routed.sdf board.config placement.png
+	@echo "pnr: seed $* in $(@D)"
+	@cd $(@D) && export FLOW_FLOORPLAN=$(abspath $(PNR_FLOORPLAN)) && TIMEFORMAT=%R; \
+	  { time timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(FLOW_DEVICE) \
+	  --json $(abspath $(SYNTH_JSON)) --lpf $(abspath $(FLOW_LPF)) --seed $* $(PNR_OPTIONS) $(PNR_PRE_PLACE) \
+	  --report report.json --detailed-timing-report --sdf routed.sdf --write routed.json \
+	  --textcfg board.config -l pnr.log --quiet > nextpnr.out 2>&1; echo $$? > exit_code; } 2> runtime
+	@mv $(@D)/exit_code $@
+
+PNR_STATUS := $(addprefix $(PNR_DIR)/seed,$(addsuffix /status,$(PNR_SEEDS)))
+
+pnr-seeds: $(PNR_STATUS)
+
+# The sign-off report comes first so that it is written even when the picture fails.
+pnr:
+	+$(MAKE) --no-print-directory -j$(words $(PNR_SEEDS)) pnr-seeds
+	$(FLOW_PY) scripts/report_flow.py pnr --clocks $(FLOW_CLOCKS) --committed $(PNR_SEED) \
+	  --out $(PNR_DIR)/signoff.md $(addprefix $(PNR_DIR)/seed,$(PNR_SEEDS)); verdict=$$?; \
+	$(FLOW_PY) scripts/report_placement.py --routed $(PNR_DIR)/seed$(PNR_SEED)/routed.json \
+	  --out $(PNR_DIR)/seed$(PNR_SEED)/placement.png --title "$(FLOW_TOP), seed $(PNR_SEED)" || verdict=1; \
+	exit $$verdict
+
+signoff: pnr
+
+# CLOCK CROSSINGS
+cdc-check: $(PNR_DIR)/seed$(PNR_SEED)/status
+	$(FLOW_PY) scripts/cdc_check.py --routed $(PNR_DIR)/seed$(PNR_SEED)/routed.json \
+	  --sdf $(PNR_DIR)/seed$(PNR_SEED)/routed.sdf --report $(PNR_DIR)/seed$(PNR_SEED)/report.json \
+	  --netlist $(SYNTH_JSON) --clocks $(FLOW_CLOCKS) --out $(FLOW_DIR)/cdc
+
+# OUT OF CONTEXT
+# unit:MHz, about a third above the unit's clock (core 120.24, frame 80.16)
+OOC_UNITS := selection:160 link_rx:107
+OOC_DIR   := $(FLOW_DIR)/ooc
+ooc_mhz    = $(word 2,$(subst :, ,$(filter $(1):%,$(OOC_UNITS))))
+
+$(OOC_DIR)/%/key: FORCE
+	@test -n "$(call ooc_mhz,$*)" || { echo "ooc: no unit $* (units: $(OOC_UNITS))"; exit 1; }
+	@$(FLOW_KEY) $@ --file-list $(FLOW_FILES) --files flow/synth.tcl \
+	  --settings "$* $(call ooc_mhz,$*) $(FLOW_DEVICE) $(PNR_OPTIONS) --seed $(PNR_SEED) | $(YOSYS_VERSION) | $(NEXTPNR_VERSION)"
+
+$(OOC_DIR)/%/summary.txt: $(OOC_DIR)/%/key
+	@rm -f $@ $(@D)/report.json
+	FLOW_TOP=$* FLOW_FILES=$(FLOW_FILES) FLOW_OUT=$(@D) yosys -q -l $(@D)/synth.log -c flow/synth.tcl
+	cd $(@D) && TIMEFORMAT=%R; { time timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(FLOW_DEVICE) --out-of-context --json $*.json \
+	  --freq $(call ooc_mhz,$*) --seed $(PNR_SEED) $(PNR_OPTIONS) --report report.json -l pnr.log --quiet \
+	  > nextpnr.out 2>&1; echo $$? > exit_code; } 2> runtime
+	$(FLOW_PY) scripts/report_flow.py ooc --dir $(@D) --unit $* --target $(call ooc_mhz,$*) --out $@
+
+ooc-%: $(OOC_DIR)/%/summary.txt
+	@cat $<
+
+ooc: $(addprefix ooc-,$(foreach unit,$(OOC_UNITS),$(firstword $(subst :, ,$(unit)))))
+
+# BITSTREAM
+BITSTREAM_DIR := $(FLOW_DIR)/bitstream
+
+bitstream: $(PNR_DIR)/seed$(PNR_SEED)/status
+	@test "$$(cat $<)" = 0 || { echo "bitstream: seed $(PNR_SEED) did not route cleanly"; exit 1; }
+	@mkdir -p $(BITSTREAM_DIR)
+	ecppack --compress --input $(PNR_DIR)/seed$(PNR_SEED)/board.config --bit $(BITSTREAM_DIR)/$(FLOW_TOP).bit
+
+flow-full: pnr cdc-check ooc bitstream
+
+.PRECIOUS: $(PNR_DIR)/seed%/key $(PNR_DIR)/seed%/status $(OOC_DIR)/%/key $(OOC_DIR)/%/summary.txt
+
+# SELF TEST
+flow-selftest:
+	bash scripts/flow_selftest.sh $(FLOW_DIR)/selftest

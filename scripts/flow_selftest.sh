@@ -1,0 +1,159 @@
+#!/usr/bin/env bash
+set -u
+out=${1:?usage: flow_selftest.sh OUTPUT_FOLDER}
+rm -rf "$out"
+mkdir -p "$out"
+passed=0
+failed=0
+
+# expect pass|fail|error|stop NAME COMMAND...: fail is exit code 1, error exit code 2
+# (the check could not run), stop any non-zero code (make reports every failure as 2)
+expect() {
+    local want=$1 name=$2
+    shift 2
+    "$@" > "$out/$name.log" 2>&1
+    local code=$?
+    local got=pass
+    if [ $code -eq 1 ]; then got=fail; elif [ $code -ne 0 ]; then got=error; fi
+    if [ "$want" = stop ] && [ $code -ne 0 ]; then got=stop; fi
+    if [ "$got" = "$want" ]; then
+        passed=$((passed + 1))
+        echo "ok      $name ($got)"
+    else
+        failed=$((failed + 1))
+        echo "FAILED  $name: expected $want, got $got (exit $code), see $out/$name.log"
+    fi
+}
+
+flow_make() {
+    make --no-print-directory FLOW_FILES=flow/selftest/files.f FLOW_DIR="$out/$1" \
+      PNR_FLOORPLAN=flow/selftest/floorplan.tsv "${@:2}"
+}
+
+# PIN PLAN
+lpf=constraints/board.lpf
+expect pass pins_committed python3 scripts/pinplan.py --verify
+sed 's/SITE "C4";/SITE "P3";/' $lpf > "$out/output_on_c_site.lpf"
+sed 's/SITE "E4";/SITE "C4";/' $lpf > "$out/ball_twice.lpf"
+sed 's/"led\[0\]" IO_TYPE=LVCMOS25/"led[0]" IO_TYPE=LVCMOS33/' $lpf > "$out/wrong_vccio.lpf"
+grep -v '"eth_rst_n"' $lpf > "$out/port_missing.lpf"
+sed 's/"link_rx_p\[3\]" SITE "E5"/"link_rx_p[3]" SITE "P1"/' $lpf > "$out/input_on_a_site.lpf"
+sed 's/ DIFFRESISTOR=100//' $lpf > "$out/no_termination.lpf"
+sed 's/"eth_clk125" 125 MHz/"eth_clk125" 25 MHz/' $lpf > "$out/wrong_frequency.lpf"
+sed 's/^FREQUENCY PORT "ttc_clk".*$/BANK 0 VCCIO 2.5 V;/' $lpf > "$out/unknown_statement.lpf"
+for fault in output_on_c_site ball_twice wrong_vccio port_missing input_on_a_site no_termination wrong_frequency; do
+    expect fail "pins_$fault" python3 scripts/pinplan.py --check "$out/$fault.lpf"
+done
+expect error pins_unknown_statement python3 scripts/pinplan.py --check "$out/unknown_statement.lpf"
+expect error pins_no_database env TRELLIS_DB=/nonexistent python3 scripts/pinplan.py --verify
+
+# CONTENT KEY
+expect error key_list_missing python3 scripts/flow_key.py "$out/key" --file-list "$out/no_such_files.f"
+
+# FLOW ON THE SELF-TEST DESIGN
+expect pass flow_pack flow_make good pack
+expect pass flow_signoff flow_make good pnr
+expect pass flow_cdc flow_make good cdc-check
+good="$out/good/pnr"
+
+# A floorplan region that catches no cell stops place and route
+sed 's/(gray|lock)_/nothing_here_/' flow/selftest/floorplan.tsv > "$out/stale_floorplan.tsv"
+expect stop flow_stale_floorplan flow_make stale pnr PNR_FLOORPLAN="$out/stale_floorplan.tsv"
+
+# A slower ttc FREQUENCY lowers every derived clock, which the sign-off compares with flow/clocks.tsv
+sed 's/"ttc_clk" 40.08 MHz/"ttc_clk" 30 MHz/' $lpf > "$out/slow_reference.lpf"
+expect stop flow_slow_reference flow_make slow pnr FLOW_LPF="$out/slow_reference.lpf"
+
+# SIGN-OFF REPORT
+seeds() { echo "$1/seed1 $1/seed2 $1/seed3 $1/seed4"; }
+signoff() { python3 scripts/report_flow.py pnr --clocks "${2:-flow/clocks.tsv}" --committed 1 --out "$1/signoff.md" $(seeds "$1"); }
+mutant() { rm -rf "$out/$1"; cp -r "$good" "$out/$1"; echo "$out/$1"; }
+
+dir=$(mutant no_fmax)
+python3 -c "import json,sys; p=sys.argv[1]; r=json.load(open(p)); del r['fmax']; json.dump(r, open(p,'w'))" "$dir/seed1/report.json"
+expect fail signoff_no_fmax_section signoff "$dir"
+
+dir=$(mutant three_seeds)
+rm -rf "$dir/seed4"
+expect fail signoff_seed_missing signoff "$dir"
+
+dir=$(mutant crashed)
+echo 139 > "$dir/seed1/status"
+expect fail signoff_committed_crashed signoff "$dir"
+
+dir=$(mutant others_timed_out)
+for seed in 2 3 4; do echo 124 > "$dir/seed$seed/status"; done
+expect fail signoff_only_committed_passes signoff "$dir"
+
+dir=$(mutant hold)
+python3 - "$dir/seed1/routed.sdf" <<'EOF'
+import re, sys
+text = open(sys.argv[1]).read()
+# a register of the core counter, whose data comes from core itself
+cell = re.search(r"\(INSTANCE count_TRELLIS_FF_Q[_0-9]*\)", text)
+assert cell, "no counter register in the SDF"
+head, tail = text[:cell.end()], text[cell.end():]
+tail = re.sub(r"(\(SETUPHOLD \(posedge \w+\) \(posedge CLK\) \(\d+:\d+:\d+\) )\(\d+:\d+:\d+\)",
+              r"\1(9000:9000:9000)", tail, count=1)
+text = head + tail
+open(sys.argv[1], "w").write(text)
+EOF
+expect fail signoff_hold_violation signoff "$dir"
+
+sed 's/^core .*$/core       *\/EHXPLL_UL:CLKOP           150/' flow/clocks.tsv > "$out/fast_core.tsv"
+expect fail signoff_clock_table_mismatch signoff "$good" "$out/fast_core.tsv"
+
+# CROSSING CHECK
+cdc() {
+    python3 scripts/cdc_check.py --routed "$1/seed1/routed.json" --sdf "$1/seed1/routed.sdf" \
+      --report "$1/seed1/report.json" --netlist "${4:-$out/good/synth/board_top.json}" --out "$1/cdc" \
+      --spec "${2:-doc/specification.rst}" --clocks "${3:-flow/clocks.tsv}"
+}
+spec=doc/specification.rst
+python3 - "$spec" "$out/no_cmd_row.rst" <<'EOF'
+import re, sys
+text = open(sys.argv[1]).read()
+text = re.sub(r"   \* - TTC pins\n(     - .*\n|       .*\n)+", "", text)
+open(sys.argv[2], "w").write(text)
+EOF
+expect fail cdc_method_missing cdc "$good" "$out/no_cmd_row.rst"
+python3 - "$spec" "$out/tight_bound.rst" <<'EOF'
+import sys
+text = open(sys.argv[1]).read()
+marker = "     - monitor status and DCSC select, ``*_meta``\n     - at most 1 destination cycle"
+assert marker in text, "osc row not found"
+text = text.replace(marker, marker.replace("at most 1 destination cycle", "at most 0 destination cycles"))
+open(sys.argv[2], "w").write(text)
+EOF
+expect fail cdc_bound_exceeded cdc "$good" "$out/tight_bound.rst"
+sed 's/at most 1 osc cycle (24.95 ns)/about one osc cycle/' $spec > "$out/vague_bound.rst"
+expect error cdc_bound_unreadable cdc "$good" "$out/vague_bound.rst"
+
+dir=$(mutant renamed)
+sed -i 's/status_meta/status_first/g' "$dir/seed1/routed.json" "$dir/seed1/routed.sdf" "$dir/seed1/report.json"
+sed 's/status_meta/status_first/g' "$out/good/synth/board_top.json" > "$dir/renamed.json"
+expect fail cdc_register_without_suffix cdc "$dir" "$spec" flow/clocks.tsv "$dir/renamed.json"
+
+dir=$(mutant no_detail)
+python3 -c "import json,sys; p=sys.argv[1]; r=json.load(open(p)); del r['detailed_net_timings']; json.dump(r, open(p,'w'))" "$dir/seed1/report.json"
+expect error cdc_report_without_detail cdc "$dir"
+
+dir=$(mutant garbled_sdf)
+sed -i '0,/INTERCONNECT/s/INTERCONNECT/INTERCONECT/' "$dir/seed1/routed.sdf"
+expect error cdc_sdf_unreadable cdc "$dir"
+
+dir=$(mutant other_run)
+cp "$out/slow/pnr/seed1/routed.sdf" "$dir/seed1/routed.sdf"
+sed -i 's/ttc_gray/ttc_code/g' "$dir/seed1/routed.sdf"
+expect error cdc_sdf_of_another_run cdc "$dir"
+
+grep -v '^osc ' flow/clocks.tsv > "$out/no_osc.tsv"
+expect error cdc_clock_not_in_table cdc "$good" "$spec" "$out/no_osc.tsv"
+
+# OUT OF CONTEXT REPORT
+mkdir -p "$out/ooc_empty"
+echo 0 > "$out/ooc_empty/exit_code"
+expect error ooc_report_missing python3 scripts/report_flow.py ooc --dir "$out/ooc_empty" --unit none --target 100 --out "$out/ooc_empty/summary.txt"
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
