@@ -193,8 +193,9 @@ has ``good`` = 0, so every slot is rewritten within 16 crossings.
 Read
 ~~~~
 
-Core reads all 14 buffers at the target crossing ``t``, one read per core
-cycle in the order below. The read delay register ``D`` (core cycles) places
+Core reads all 14 buffers at the target crossing ``t`` in the order below.
+Each buffer has a second read port on a copy of the BCID bytes, so that both
+bounds of the lag window are judged at the same core edge. The read delay register ``D`` (core cycles) places
 the first read at core cycle ``3t + D`` of the local count, where cycle
 ``3b + ph`` is phase ``ph`` of local crossing ``b``. So ``t = b - floor(D/3)``
 at phase ``D mod 3``. All BCID arithmetic is modulo 3,564, and the byte
@@ -212,9 +213,14 @@ compared is the low byte.
    * - R+1
      - ``(t + lag_lo) mod 16``
      - ``ahead_lo``: the entry's BCID byte is the byte of ``t + lag_lo``
-   * - R+2
+   * - R+1, byte port
      - ``(t + lag_hi + 1) mod 16``
-     - ``ahead_hi``: the entry's BCID byte is the byte of ``t + lag_hi + 1``
+     - ``ahead_hi``: the slot's BCID byte is the byte of ``t + lag_hi + 1``
+
+With the two bounds read at different edges, a link whose write lands
+between them would show a lag of ``n`` to the first read and ``n + 1`` to the
+second, and no one-wide window would hold it. A simulation of the first
+integrated board showed exactly this on every link.
 
 The link is inside its lag window when ``ahead_lo`` = 1 and ``ahead_hi`` = 0,
 which says that the newest crossing written lies between ``t + lag_lo`` and
@@ -388,10 +394,10 @@ Pipeline
    * - buffer read of crossing ``t``
      - core
      - R = cycle ``3t + D``
-   * - table address, BCID compare, lag low read
+   * - table address, BCID compare, lag window reads
      - core
      - R+1
-   * - table data, lag high read
+   * - table data
      - core
      - R+2
    * - candidates
@@ -660,9 +666,33 @@ domains that ends on any other flip-flop fails the check.
      - Gray-coded count and lock levels, ``*_meta``
      - at most 1 osc cycle (24.95 ns)
    * - osc
-     - core, eth
-     - monitor status and DCSC select, ``*_meta``
+     - core, frame, eth
+     - monitor status (``ttc_lost``) and DCSC select, ``*_meta``
      - at most 1 destination cycle
+   * - osc
+     - every domain
+     - reset release, ``sync_reset`` (``*_meta``), asserted asynchronously
+     - release at most 1 destination cycle
+   * - frame_l, frame_r
+     - osc
+     - link lock summary for the LEDs, ``*_meta``
+     - at most 1 osc cycle
+   * - PLL locks
+     - core, frame
+     - lock levels for the side status, ``*_meta``
+     - at most 1 destination cycle
+   * - ``board_addr`` pins
+     - core
+     - static pins, ``*_meta``
+     - at most 1 core cycle
+   * - JTCK
+     - core
+     - JTAG register bridge, request toggle ``*_meta`` with the request held stable, ``*_hold``
+     - control at most 1 core cycle, data at most 2
+   * - core
+     - JTCK
+     - JTAG register bridge, done toggle ``*_meta`` with the answer held stable, ``*_hold``
+     - control at most 1 JTCK cycle, data at most 2
    * - phase references
      - core, frame
      - sampled at a stated edge, ``*_phase``

@@ -1108,6 +1108,23 @@ module tb_top;
     end
   endtask
 
+  // The commissioning scan itself makes read mismatches and lag errors, which
+  // the model cannot know, so these two counters are compared from the values
+  // read once the final settings have taken effect.
+  logic [31:0] counter_base [logic [19:0]];
+
+  task automatic take_counter_base(output bit ok);
+    bit ok_mismatch, ok_lag;
+    wait_crossing(current_crossing() + 8);
+    read_link_counters(LINK_MISMATCH, ok_mismatch);
+    foreach (link_values[link])
+      if (link_enable[link]) counter_base[link_register(link, LINK_MISMATCH)] = link_values[link];
+    read_link_counters(LINK_LAG_ERRORS, ok_lag);
+    foreach (link_values[link])
+      if (link_enable[link]) counter_base[link_register(link, LINK_LAG_ERRORS)] = link_values[link];
+    ok = ok_mismatch && ok_lag;
+  endtask
+
   // A commissioning step starts after the writes of its setting. It takes a
   // snapshot 8 crossings later and another 32 crossings after the first has
   // been read, and compares the counters of the enabled links between the two.
@@ -1201,6 +1218,8 @@ module tb_top;
       if (ok) lag_window[link] = lag_setting(lag[link], lag[link]);
       else complete = 0;
     end
+    take_counter_base(ok);
+    if (!ok) complete = 0;
     check(complete, $sformatf("commissioning sets every lag window (from crossing %0d)", n));
     check(current_crossing() < deadline,
           $sformatf("commissioning from crossing %0d done by crossing %0d (at %0d)", n, deadline, current_crossing()));
@@ -1299,9 +1318,12 @@ module tb_top;
       pending.push_front(index);
       return;
     end
+    if (counter_base.exists(counter_address[index])) value = value - counter_base[counter_address[index]];
     check(value >= counter_low[index] && value <= counter_high[index],
-          $sformatf("%s at crossing %0d reads %0d, expected %0d to %0d", counter_name[index],
-                    counter_crossing[index], value, counter_low[index], counter_high[index]));
+          $sformatf("%s at crossing %0d reads %0d%s, expected %0d to %0d", counter_name[index],
+                    counter_crossing[index], value,
+                    counter_base.exists(counter_address[index]) ? " since commissioning" : "",
+                    counter_low[index], counter_high[index]));
   endtask
 
   task automatic flush_pending();

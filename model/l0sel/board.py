@@ -247,6 +247,8 @@ class BoardModel:
         self.window(0, first + 1 - self.dmax - 1, "I", "power-on, before the first BC reset")
         self.window(first + 1 - self.dmax - 1, plan.commission_end + 1, "X",
                     "first BC reset, training and commissioning of READ_DELAY and the lag windows")
+        # The lag window of the last crossings reads slots of crossings that are never sent
+        self.window(self.count - 12, self.count, "X", "end of the run, lag window beyond the last crossing sent")
 
         for reset in plan.resets:
             start, end = reset["start"], reset["end"]
