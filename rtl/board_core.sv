@@ -1,0 +1,286 @@
+// Core of the board: realignment, cell path, selection, message and registers on the core clock.
+module board_core
+  import board_pkg::*;
+#(
+  parameter logic [15:0] FIRMWARE_VERSION = 16'h0001,
+  parameter logic        IMAGE_FALLBACK   = 1'b0
+) (
+  // CORE CLOCK AND RESETS
+  input  logic                    clk,                    // core, 120.24 MHz
+  input  logic                    rst,                    // data path
+  input  logic                    rst_por,                // configuration, power-on only
+
+  // FRAME CLOCKS AND RESETS
+  input  logic                    frame_l_clk,
+  input  logic                    frame_l_rst,
+  input  logic                    frame_r_clk,
+  input  logic                    frame_r_rst,
+
+  // BUFFER WRITE PORTS, frame clock of the link's side
+  input  logic [NUM_LINKS-1:0]    buf_we,
+  input  logic [3:0]              buf_addr [NUM_LINKS],
+  input  entry_t                  buf_data [NUM_LINKS],
+
+  // LINK RECEIVERS, frame clock
+  input  logic [31:0]             link_status [NUM_LINKS],   // LINK_STATUS
+  input  logic [7:0]              label_seen [NUM_LINKS],
+  output logic [NUM_LINKS-1:0]    snap_req_toggle,
+  input  logic [NUM_LINKS-1:0]    snap_done_toggle,
+  input  logic [6:0][31:0]        snap_counters [NUM_LINKS], // offsets 0x08 to 0x0D, then 0x10
+
+  // LINK CONFIGURATION, static while used
+  output logic [7:0]              cfg_label [NUM_LINKS],
+  output logic [NUM_LINKS-1:0]    cfg_prbs,
+  output logic [NUM_LINKS-1:0]    cfg_enable,
+  output logic [NUM_LINKS-1:0]    retrain_toggle,
+
+  // SIDE STATUS
+  input  logic [3:0]              pll_lock,               // L, R, C, E, unsynchronized
+  input  logic                    frame_phase_ok_l,       // frame_l
+  input  logic                    frame_phase_ok_r,       // frame_r
+
+  // CLOCK MONITOR, osc
+  input  logic                    ttc_lost,
+  input  logic                    on_osc,
+  output logic                    osc_snap_req_toggle,
+  input  logic                    osc_snap_done_toggle,
+  input  logic [31:0]             osc_ttc_losses,
+  input  logic [31:0]             osc_lock_losses [4],
+  output logic [15:0]             cfg_ttc_stable,
+
+  // TTC
+  input  logic [2:0]              ttc_cmd,                // pins: L0 accept, BC reset, EC reset
+  input  logic                    phase_ref_c,            // PLL C phase reference
+
+  // REGISTER BUS, from host_port
+  input  logic                    bus_req,
+  input  logic                    bus_we,
+  input  logic [19:0]             bus_addr,
+  input  logic [31:0]             bus_wdata,
+  output logic                    bus_ack,
+  output logic                    bus_err,
+  output logic [31:0]             bus_rdata,
+
+  // RESET REGISTER, to the reset controller in osc
+  output logic                    reset_core_toggle,
+  output logic                    cfg_reset_frame_l,
+  output logic                    cfg_reset_frame_r,
+  output logic                    cfg_reset_eth,
+
+  // BOARD
+  input  logic [3:0]              board_addr,             // pins
+  input  logic                    sending_data,           // frame_l, from message_tx
+
+  // MESSAGE HAND-OFF, to message_tx in frame_l
+  output logic [MESSAGE_BITS-1:0] handoff_message,
+  output logic                    handoff_data,
+  output logic                    handoff_bcr
+);
+
+  // STATUS SYNCHRONIZERS
+  logic [3:0] lock_synced;
+  logic [1:0] frame_running;        // left, right: out of reset
+  logic [1:0] phase_ok_synced;
+  logic       ttc_lost_synced;
+  logic       on_osc_synced;
+  logic       sending_synced;
+
+  sync_bit #(.WIDTH(11)) u_status_sync (
+    .clk(clk), .rst(rst),
+    .in({sending_data, on_osc, ttc_lost, frame_phase_ok_r, frame_phase_ok_l,
+         !frame_r_rst, !frame_l_rst, pll_lock}),
+    .out({sending_synced, on_osc_synced, ttc_lost_synced, phase_ok_synced,
+          frame_running, lock_synced})
+  );
+
+  // A frame domain runs when its PLL is locked and it is out of reset. Its
+  // buffer entries are trusted only once its phase is calibrated as well,
+  // because the receivers write nothing before.
+  logic [1:0] frame_up;
+  logic [1:0] side_up;
+
+  assign frame_up = lock_synced[1:0] & frame_running;
+  assign side_up  = frame_up & phase_ok_synced;
+
+  // TTC
+  logic [1:0]  ph;
+  logic [11:0] bcid;
+  logic        core_phase_ok;
+  logic        bcr_seen;
+  logic        bc_reset;
+  logic [31:0] bcr_count;
+  logic [31:0] bcr_errors;
+  logic [31:0] phase_errors;
+  logic [1:0]  ttc_phase;
+  logic [11:0] bcid_preset;
+
+  // Accepts and event counter resets are for the readout, which is not built.
+  /* verilator lint_off PINCONNECTEMPTY */
+  ttc_unit u_ttc (
+    .clk(clk), .rst(rst), .rst_por(rst_por),
+    .phase_ref(phase_ref_c), .ttc_cmd(ttc_cmd), .ttc_phase(ttc_phase), .bcid_preset(bcid_preset),
+    .ph(ph), .crossing_start(), .bcid(bcid), .core_phase_ok(core_phase_ok), .bcr_seen(bcr_seen),
+    .l0_accept(), .bc_reset(bc_reset), .ec_reset(),
+    .bcr_count(bcr_count), .bcr_errors(bcr_errors), .phase_errors(phase_errors)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // REALIGNMENT
+  logic [5:0]           read_delay;
+  logic [2:0]           lag_lo [NUM_LINKS];
+  logic [2:0]           lag_hi [NUM_LINKS];
+  logic [NUM_LINKS-1:0] link_enable;
+  logic                 lookup_strobe;
+  logic [7:0]           lookup_address [NUM_LINKS];
+  logic                 form_strobe;
+  logic [11:0]          form_bcid;
+  logic                 form_synced;
+  link_word_t           form_word [NUM_LINKS];
+  logic [NUM_LINKS-1:0] form_flagged;
+  logic [11:0]          read_bcid;
+  logic                 core_copy;
+  logic [31:0]          mismatch_snapshot [NUM_LINKS];
+  logic [31:0]          lag_error_snapshot [NUM_LINKS];
+
+  realign u_realign (
+    .clk(clk), .rst(rst), .rst_por(rst_por),
+    .frame_l_clk(frame_l_clk), .frame_r_clk(frame_r_clk),
+    .buf_we(buf_we), .buf_addr(buf_addr), .buf_data(buf_data),
+    .ph(ph), .bcid(bcid), .core_phase_ok(core_phase_ok), .bcr_seen(bcr_seen),
+    .read_delay(read_delay), .lag_lo(lag_lo), .lag_hi(lag_hi), .link_enable(link_enable),
+    .side_up(side_up),
+    .lookup_strobe(lookup_strobe), .lookup_address(lookup_address),
+    .form_strobe(form_strobe), .form_bcid(form_bcid), .form_synced(form_synced),
+    .form_word(form_word), .form_flagged(form_flagged),
+    .read_bcid(read_bcid), .snap_pulse(core_copy),
+    .mismatch_snapshot(mismatch_snapshot), .lag_error_snapshot(lag_error_snapshot)
+  );
+
+  // CELL PATH
+  candidate_t  candidates [NUM_LINKS];
+  logic        candidates_valid;
+  logic [11:0] target_bcid;
+  logic        target_synced;
+  logic [3:0]  control_link;
+  logic [7:0]  control_entry;
+  logic        control_read;
+  logic        control_read_done;
+  logic [35:0] control_read_data;
+  logic        control_write;
+  logic [35:0] control_write_data;
+
+  cell_path u_cell_path (
+    .clk(clk), .rst(rst),
+    .lookup_strobe(lookup_strobe), .lookup_address(lookup_address),
+    .form_strobe(form_strobe), .form_bcid(form_bcid), .form_synced(form_synced),
+    .form_word(form_word), .form_flagged(form_flagged),
+    .candidates(candidates), .candidates_valid(candidates_valid),
+    .target_bcid(target_bcid), .target_synced(target_synced),
+    .control_link(control_link), .control_entry(control_entry),
+    .control_read(control_read), .control_read_done(control_read_done),
+    .control_read_data(control_read_data),
+    .control_write(control_write), .control_write_data(control_write_data)
+  );
+
+  // SELECTION
+  winner_t     electron;
+  winner_t     photon;
+  winner_t     pi0;
+  logic [11:0] energy_sum;
+  logic [3:0]  spd_count;
+  logic [3:0]  lost_count;
+  logic        result_valid;
+  logic [11:0] result_bcid;
+  logic        result_synced;
+
+  selection u_selection (
+    .clk(clk), .rst(rst),
+    .candidates(candidates), .candidates_valid(candidates_valid),
+    .target_bcid(target_bcid), .target_synced(target_synced),
+    .electron(electron), .photon(photon), .pi0(pi0),
+    .energy_sum(energy_sum), .spd_count(spd_count), .lost_count(lost_count),
+    .result_valid(result_valid), .result_bcid(result_bcid), .result_synced(result_synced)
+  );
+
+  // MESSAGE
+  message_build u_message (
+    .clk(clk), .rst(rst),
+    .ph(ph), .core_phase_ok(core_phase_ok), .ttc_lost(ttc_lost), .bc_reset(bc_reset),
+    .bcid_preset(bcid_preset),
+    .electron(electron), .photon(photon), .pi0(pi0),
+    .energy_sum(energy_sum), .spd_count(spd_count), .lost_count(lost_count),
+    .result_valid(result_valid), .result_bcid(result_bcid), .result_synced(result_synced),
+    .handoff_message(handoff_message), .handoff_data(handoff_data), .handoff_bcr(handoff_bcr)
+  );
+
+  // SNAPSHOT
+  // Domains in order frame_l, frame_r, eth, osc. The Ethernet domain is not
+  // built and never answers. The osc domain runs from power-on.
+  logic       snapshot_start;
+  logic       snap_busy;
+  logic [4:0] snap_valid;
+  logic [3:0] request_toggle;
+
+  snapshot_ctrl u_snapshot (
+    .clk(clk), .rst(rst), .rst_por(rst_por),
+    .start(snapshot_start), .core_copy(core_copy),
+    .domain_up({1'b1, 1'b0, frame_up}),
+    .request_toggle(request_toggle),
+    .done_frame_l(snap_done_toggle[LINKS_PER_SIDE-1:0]),
+    .done_frame_r(snap_done_toggle[NUM_LINKS-1:LINKS_PER_SIDE]),
+    .done_eth(1'b0), .done_osc(osc_snap_done_toggle),
+    .busy(snap_busy), .valid(snap_valid)
+  );
+
+  assign snap_req_toggle     = {{LINKS_PER_SIDE{request_toggle[1]}}, {LINKS_PER_SIDE{request_toggle[0]}}};
+  assign osc_snap_req_toggle = request_toggle[3];
+
+  // The request toggle of the Ethernet domain has no receiver yet.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic eth_request_unused;
+  assign eth_request_unused = request_toggle[2];
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // REGISTERS
+  logic [10:0] status;
+
+  assign status = {sending_synced, bcr_seen, phase_ok_synced, core_phase_ok,
+                   lock_synced, on_osc_synced, ttc_lost_synced};
+
+  logic [7:0] l0_depth;
+
+  core_regs #(
+    .FIRMWARE_VERSION(FIRMWARE_VERSION), .IMAGE_FALLBACK(IMAGE_FALLBACK)
+  ) u_regs (
+    .clk(clk), .rst(rst), .rst_por(rst_por),
+    .bus_req(bus_req), .bus_we(bus_we), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
+    .bus_ack(bus_ack), .bus_err(bus_err), .bus_rdata(bus_rdata),
+    .board_addr(board_addr), .status(status), .frame_up(frame_up), .read_bcid(read_bcid),
+    .link_status(link_status), .label_seen(label_seen),
+    .bcr_count(bcr_count), .bcr_errors(bcr_errors), .phase_errors(phase_errors),
+    .mismatch_snapshot(mismatch_snapshot), .lag_error_snapshot(lag_error_snapshot),
+    .link_counters(snap_counters),
+    .osc_ttc_losses(osc_ttc_losses), .osc_lock_losses(osc_lock_losses),
+    .snapshot_start(snapshot_start), .core_copy(core_copy),
+    .snap_busy(snap_busy), .snap_valid(snap_valid),
+    .read_delay(read_delay), .ttc_phase(ttc_phase), .bcid_preset(bcid_preset),
+    .link_enable(link_enable), .ttc_stable(cfg_ttc_stable), .l0_depth(l0_depth),
+    .reset_core_toggle(reset_core_toggle), .reset_frame_l(cfg_reset_frame_l),
+    .reset_frame_r(cfg_reset_frame_r), .reset_eth(cfg_reset_eth),
+    .cfg_label(cfg_label), .cfg_prbs(cfg_prbs), .retrain_toggle(retrain_toggle),
+    .lag_lo(lag_lo), .lag_hi(lag_hi),
+    .control_link(control_link), .control_entry(control_entry),
+    .control_read(control_read), .control_read_done(control_read_done),
+    .control_read_data(control_read_data),
+    .control_write(control_write), .control_write_data(control_write_data)
+  );
+
+  assign cfg_enable = link_enable;
+
+  // The L0 depth is kept for the readout, which is not built.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [7:0] l0_depth_unused;
+  assign l0_depth_unused = l0_depth;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+endmodule
