@@ -19,9 +19,6 @@ CORE_SUMMARY_OK = grep -qE '^[0-9]+ passed, 0 failed$$'
 
 .PHONY: unit-core unit-core-verilator unit-core-icarus unit-core-mutants lint-core synth-core ooc-core
 
-test: unit-core synth-core
-lint: lint-core
-full: ooc-core
 
 unit-core: unit-core-verilator unit-core-icarus
 

@@ -11,8 +11,6 @@ LINK_SUMMARY_OK = grep -qE '^[0-9]+ passed, 0 failed$$'
 
 .PHONY: unit-link_rx unit-link_rx-verilator unit-link_rx-icarus lint-link ooc-link
 
-test: unit-link_rx
-lint: lint-link
 
 unit-link_rx: unit-link_rx-verilator unit-link_rx-icarus
 

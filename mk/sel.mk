@@ -12,8 +12,6 @@ SEL_RTL_message := rtl/message_build.sv rtl/message_tx.sv rtl/readout_tx.sv
 SEL_RTL_four_state := $(SEL_RTL)
 
 .PHONY: unit-sel lint-sel synth-sel ooc-sel
-test: unit-sel
-full: ooc-sel
 
 # UNIT TESTS
 # Every testbench runs in Verilator, and the four-state smoke test in Icarus too.

@@ -176,6 +176,32 @@ module tb_board_clocks;
     if (frame_a_r && phase_ok_r && pll_lock[1] && !rst_frame_r) measure_a_edge(1, offset);
   end
 
+  // CHECK PERIOD
+  // frame_phase_ok may rise only after 16 frame cycles of A samples at 0
+  // that follow the last slip.
+  realtime last_slip [2];
+  int      early_ok [2];
+  int      ok_rises [2];
+
+  initial begin
+    last_slip = '{0.0, 0.0};
+    early_ok  = '{0, 0};
+    ok_rises  = '{0, 0};
+  end
+
+  always @(posedge dut.clkdiv_alignwd_l) last_slip[0] = $realtime;
+  always @(posedge dut.clkdiv_alignwd_r) last_slip[1] = $realtime;
+
+  always @(posedge phase_ok_l) begin
+    ok_rises[0]++;
+    if ($realtime - last_slip[0] < 16.0 * T / 2.0) early_ok[0]++;
+  end
+
+  always @(posedge phase_ok_r) begin
+    ok_rises[1]++;
+    if ($realtime - last_slip[1] < 16.0 * T / 2.0) early_ok[1]++;
+  end
+
   // PLAIN SAMPLES
   // Before the first slip of each calibration the samples of the phase
   // reference must alternate. A calibration that only picked the frame whose
@@ -343,6 +369,9 @@ module tb_board_clocks;
     check(core_reset_length > 15.0 * osc_period && core_reset_length < 16.0 * osc_period + 4.0 * CORE_T,
           $sformatf("core reset lasts 16 osc cycles (%0.1f ns)", core_reset_length));
     check(phase_ok_l && phase_ok_r, "frame calibration kept through a core reset");
+    check(ok_rises[0] > 0 && ok_rises[1] > 0 && early_ok[0] == 0 && early_ok[1] == 0,
+          $sformatf("phase_ok rises at least 16 frame cycles after the last slip (early: %0d, %0d of %0d, %0d)",
+                    early_ok[0], early_ok[1], ok_rises[0], ok_rises[1]));
 
     // Register reset of eth
     cfg_reset_eth = 1'b1;
