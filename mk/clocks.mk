@@ -6,7 +6,7 @@ CLOCKS_BUILD   := $(BUILD)/clocks
 CLOCKS_RTL     := rtl/cdc.sv rtl/reset_ctrl.sv rtl/clock_monitor.sv rtl/frame_phase_cal.sv \
                   rtl/board_clocks.sv
 CLOCKS_IO_RTL  := rtl/link_io.sv rtl/eth_stub.sv rtl/flash_stub.sv
-CLOCKS_MODELS  := sim/ecp5/EHXPLLL.sv sim/ecp5/DCSC.sv sim/ecp5/ECLKSYNCB.sv sim/ecp5/CLKDIVF.sv
+CLOCKS_MODELS  := sim/ecp5/EHXPLLL.sv sim/ecp5/DCSC.sv sim/ecp5/DCCA.sv sim/ecp5/ECLKSYNCB.sv sim/ecp5/CLKDIVF.sv
 CLOCKS_TB      := tests/unit/clocks/tb_board_clocks.sv
 CLOCKS_SEEDS   ?= $(shell seq 1 24)
 CLOCKS_ICARUS_SEEDS ?= 1 2

@@ -68,9 +68,11 @@ module board_clocks (
   // 40.08 MHz, and CLKOS the phase reference, 4.5 VCO cycles (4.5 UI) late.
   logic edge_l_pll;
   logic feedback_l;
+  logic phase_ref_l_pll;
   logic phase_ref_l;
   logic edge_r_pll;
   logic feedback_r;
+  logic phase_ref_r_pll;
   logic phase_ref_r;
 
   (* BEL = "X2/Y94/EHXPLL_LL" *)
@@ -81,7 +83,7 @@ module board_clocks (
     .CLKOS2_ENABLE("ENABLED"), .CLKOS2_DIV(14), .CLKOS2_CPHASE(13), .CLKOS2_FPHASE(0)
   ) u_pll_l (
     .CLKI(ref_clk), .CLKFB(feedback_l), .CLKINTFB(feedback_l),
-    .CLKOP(edge_l_pll), .CLKOS(phase_ref_l), .CLKOS2(), .CLKOS3(),
+    .CLKOP(edge_l_pll), .CLKOS(phase_ref_l_pll), .CLKOS2(), .CLKOS3(),
     .LOCK(pll_lock[0]), .INTLOCK(), .REFCLK(),
     .RST(1'b0), .STDBY(1'b0), .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b0),
     .PHASESTEP(1'b0), .PHASELOADREG(1'b0), .PLLWAKESYNC(1'b0),
@@ -96,7 +98,7 @@ module board_clocks (
     .CLKOS2_ENABLE("ENABLED"), .CLKOS2_DIV(14), .CLKOS2_CPHASE(13), .CLKOS2_FPHASE(0)
   ) u_pll_r (
     .CLKI(ref_clk), .CLKFB(feedback_r), .CLKINTFB(feedback_r),
-    .CLKOP(edge_r_pll), .CLKOS(phase_ref_r), .CLKOS2(), .CLKOS3(),
+    .CLKOP(edge_r_pll), .CLKOS(phase_ref_r_pll), .CLKOS2(), .CLKOS3(),
     .LOCK(pll_lock[1]), .INTLOCK(), .REFCLK(),
     .RST(1'b0), .STDBY(1'b0), .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b0),
     .PHASESTEP(1'b0), .PHASELOADREG(1'b0), .PLLWAKESYNC(1'b0),
@@ -106,6 +108,7 @@ module board_clocks (
   // PLL C
   // VCO 601.2 MHz. CLKOS is 1.25 VCO cycles late, a quarter core cycle.
   logic feedback_c;
+  logic phase_ref_c_pll;
 
   (* BEL = "X1/Y4/EHXPLL_UL" *)
   EHXPLLL #(
@@ -115,12 +118,20 @@ module board_clocks (
     .CLKOS2_ENABLE("ENABLED"), .CLKOS2_DIV(15), .CLKOS2_CPHASE(14), .CLKOS2_FPHASE(0)
   ) u_pll_c (
     .CLKI(ref_clk), .CLKFB(feedback_c), .CLKINTFB(feedback_c),
-    .CLKOP(core_clk), .CLKOS(phase_ref_c), .CLKOS2(), .CLKOS3(),
+    .CLKOP(core_clk), .CLKOS(phase_ref_c_pll), .CLKOS2(), .CLKOS3(),
     .LOCK(pll_lock[2]), .INTLOCK(), .REFCLK(),
     .RST(1'b0), .STDBY(1'b0), .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b0),
     .PHASESTEP(1'b0), .PHASELOADREG(1'b0), .PLLWAKESYNC(1'b0),
     .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0)
   );
+
+  // PHASE REFERENCES
+  // Each reference reaches its sampling register on a global, like the clock
+  // that samples it. Through general routing it arrived 1.5 to 4.4 ns late,
+  // outside the sampling window of the frame sides.
+  DCCA u_phase_l (.CLKI(phase_ref_l_pll), .CE(1'b1), .CLKO(phase_ref_l));
+  DCCA u_phase_r (.CLKI(phase_ref_r_pll), .CE(1'b1), .CLKO(phase_ref_r));
+  DCCA u_phase_c (.CLKI(phase_ref_c_pll), .CE(1'b1), .CLKO(phase_ref_c));
 
   // PLL E
   // VCO 625 MHz, 125 MHz out with feedback from CLKOP.
