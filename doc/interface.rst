@@ -323,3 +323,73 @@ Ordering on shared resources
      - the new label and mode take effect at the next crossing; a retrain starts from step 1
    * - ``READ_DELAY`` write
      - takes effect at the next crossing start; the crossing in which it changes may be read twice or skipped, and is flagged on every link
+
+JTAG register access
+--------------------
+
+Until the Ethernet bridge is built, the register bus master is a bridge on the
+user data register ER1 of the device JTAG port (``u_jtag_bridge`` behind
+JTAGG). The port uses the dedicated configuration pins, so it needs no user
+pin. The instruction register is 8 bits long and ER1 is instruction 0x32.
+Every scan of ER1 is 54 bits, shifted least significant bit first, and TCK may
+run at up to 25 MHz.
+
+A scan shifts a request in and, at the same time, shifts out the reply that
+was loaded at Capture-DR.
+
+.. list-table:: Request, shifted in
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:0
+     - ``wdata``
+   * - 51:32
+     - ``addr``
+   * - 52
+     - ``we``
+   * - 53
+     - ``start``, 1 to run the access at Update-DR
+
+.. list-table:: Reply, loaded at Capture-DR
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:0
+     - ``rdata`` of the last completed access, 0 while ``busy``
+   * - 32
+     - ``err`` of the last completed access, 0 while ``busy``
+   * - 33
+     - ``busy``, an access has been started and has not completed
+   * - 41:34
+     - done count, accesses completed since the last Test-Logic-Reset, modulo 256
+   * - 53:42
+     - 0
+
+An access is one request scan with ``start`` = 1, followed by polls with
+``start`` = 0 until ``busy`` reads 0:
+
+* The access starts at Update-DR only when exactly 54 bits were shifted since
+  Capture-DR, ``start`` is 1 and the bridge is not busy. Any other scan starts
+  nothing, including a scan under ER2 or another instruction.
+* ``busy`` is set by the Update-DR that starts the access, so the first poll
+  after a request always reads ``busy`` = 1. While core runs and TCK is at most
+  25 MHz, the second poll reads the answer.
+* When ``busy`` clears, ``rdata`` and ``err`` hold the answer of the register
+  bus and the done count has moved on by exactly one. A host compares the done
+  count with its value before the request to tell its own answer from an
+  older one.
+* A request scan that finds the bridge busy, in Shift-DR or at Update-DR, is
+  dropped and the done count does not move.
+* The access is one transfer on the register bus. It answers ``err`` with no
+  effect while core is in reset, and a request that reaches the host port in
+  the first cycle after the core reset ends is executed.
+* Test-Logic-Reset clears the done count and the scan in progress, but not an
+  access already started. That access still runs exactly once and ``busy``
+  stays set until it completes.
+* The core side of the bridge is reset by power-on only, like the host port.
+  While the core clock is stopped an access waits, and ``busy`` stays set.
+
+The testbench forces the ``sim_*`` wires of ``u_host`` and so overrides the
+JTAG bridge. It must not do so while a JTAG access is in flight.

@@ -456,3 +456,57 @@ testbench of the project:
 
 Icarus in turn changes the seed argument of ``$urandom`` and Verilator does
 not, which is why every model and test steps its own seed.
+
+JTAGG
+-----
+
+JTAGG passes the user data registers ER1 and ER2 of the device JTAG port to
+the fabric. The model is an IEEE 1149.1 TAP controller on the TCK pin with an
+8-bit instruction register. The TAP state changes on the rising edge of TCK,
+and the instruction and TDO change on the falling edge. After power-up and in
+Test-Logic-Reset the instruction is IDCODE (0xE0), which reads 0x41113043, the
+code of the LFE5U-85F. Capture-IR loads 0x01 (assumed beyond the two low bits
+that IEEE 1149.1 fixes). ER1 is instruction 0x32 and ER2 is 0x38. Every other
+instruction selects a one-bit bypass register, and so does an ER1 or ER2 that
+is set to "DISABLED" (both assumed, because the configuration instructions of
+the device are not modelled).
+
+.. list-table:: Fabric side
+   :header-rows: 1
+
+   * - pin
+     - behaviour
+   * - ``JTCK``
+     - TCK
+   * - ``JTDI``
+     - TDI sampled on the rising edge of TCK, one edge behind the pin (assumed)
+   * - ``JSHIFT``, ``JUPDATE``
+     - Shift-DR and Update-DR, under ER1 or ER2
+   * - ``JCE1``, ``JCE2``
+     - Capture-DR or Shift-DR, under ER1 and ER2 respectively
+   * - ``JRTI1``, ``JRTI2``
+     - Run-Test/Idle, under ER1 and ER2 respectively
+   * - ``JRSTN``
+     - low in Test-Logic-Reset, updated on the falling edge of TCK (assumed)
+   * - ``TDO``
+     - ``JTDO1`` or ``JTDO2`` taken on the falling edge in Shift-DR under ER1 or
+       ER2, otherwise the instruction, IDCODE or bypass bit, and high impedance
+       outside Shift-IR and Shift-DR
+
+The library guide names these pins but gives no edges. The registered JTDI and
+JRSTN follow published measurements of the primitive by its users, not a
+Lattice document. They matter to the RTL, because a fabric register clocked by
+JTCK would race a JTDI that changes on the same edge. ``jtag_bridge`` therefore
+samples every JTAGG output on the falling edge. The other outputs are decoded
+from the TAP state and change just after the rising edge.
+
+The dedicated pins have pull-ups, so an open TMS or TDI reads 1. An open TCK
+never rises and the TAP stays in Test-Logic-Reset with ``JRSTN`` low, which is
+what the top-level testbench sees, because ``board_top`` has no port for these
+pins. ER1 and ER2 take "ENABLED" or "DISABLED", and any other value stops the
+simulation.
+
+The model is tested with the bridge in ``tests/unit/jtag`` (``make
+unit-jtag``), which checks IDCODE, the instruction capture, bypass, ``JRSTN``,
+and ``JRTI`` and ``JCE`` under both user instructions. There is no test of it
+in ``tests/prim``, but ``check_names.py`` covers its ports and parameters.

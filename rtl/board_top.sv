@@ -152,20 +152,35 @@ module board_top
   end
 
   // REGISTER BUS
-  // The Ethernet bridge is not built. The testbench forces the sim_* inputs
-  // and reads the answer back, and in the image they are tied low.
-  logic        sim_req;
-  logic        sim_we;
-  logic [19:0] sim_addr;
-  logic [31:0] sim_wdata;
+  // The Ethernet bridge is not built, so the master is the JTAG bridge on the
+  // user register ER1. The testbench forces the sim_* wires inside u_host,
+  // which override the JTAG bridge, and reads the answer there.
+  logic        jtck, jtdi, jshift, jupdate, jrstn, jce1, jtdo1;
+  logic        jtag_req;
+  logic        jtag_we;
+  logic [19:0] jtag_addr;
+  logic [31:0] jtag_wdata;
   logic        sim_ack;
   logic        sim_err;
   logic [31:0] sim_rdata;
 
-  assign sim_req   = 1'b0;
-  assign sim_we    = 1'b0;
-  assign sim_addr  = '0;
-  assign sim_wdata = '0;
+  // TCK, TMS, TDI and TDO are the dedicated configuration pins and have no
+  // port here.
+  /* verilator lint_off PINCONNECTEMPTY */
+  JTAGG u_jtag (
+    .TCK(), .TMS(), .TDI(), .TDO(),
+    .JTDO1(jtdo1), .JTDO2(1'b0), .JTDI(jtdi), .JTCK(jtck), .JSHIFT(jshift), .JUPDATE(jupdate),
+    .JRSTN(jrstn), .JCE1(jce1), .JCE2(), .JRTI1(), .JRTI2()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  jtag_bridge u_jtag_bridge (
+    .clk(core_clk), .rst(rst_por),
+    .jtck(jtck), .jtdi(jtdi), .jshift(jshift), .jupdate(jupdate), .jrstn(jrstn), .jce1(jce1),
+    .jtdo1(jtdo1),
+    .bridge_req(jtag_req), .bridge_we(jtag_we), .bridge_addr(jtag_addr), .bridge_wdata(jtag_wdata),
+    .bridge_ack(sim_ack), .bridge_err(sim_err), .bridge_rdata(sim_rdata)
+  );
 
   logic        bus_req, bus_we, bus_ack, bus_err;
   logic [19:0] bus_addr;
@@ -173,7 +188,7 @@ module board_top
 
   host_port u_host (
     .clk(core_clk), .rst(rst_por), .core_rst(rst_core),
-    .bridge_req(sim_req), .bridge_we(sim_we), .bridge_addr(sim_addr), .bridge_wdata(sim_wdata),
+    .bridge_req(jtag_req), .bridge_we(jtag_we), .bridge_addr(jtag_addr), .bridge_wdata(jtag_wdata),
     .bridge_ack(sim_ack), .bridge_err(sim_err), .bridge_rdata(sim_rdata),
     .bus_req(bus_req), .bus_we(bus_we), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
     .bus_ack(bus_ack), .bus_err(bus_err), .bus_rdata(bus_rdata)

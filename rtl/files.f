@@ -24,4 +24,5 @@ rtl/message_tx.sv
 rtl/readout_tx.sv
 rtl/eth_stub.sv
 rtl/flash_stub.sv
+rtl/jtag_bridge.sv
 rtl/board_top.sv
