@@ -94,7 +94,7 @@ The register bus is a single-master bus in core. The Ethernet bridge will be
 its master. Until it is built, the testbench drives the bus through the host
 port ``u_host`` of ``board_top`` (signals ``sim_req``, ``sim_we``,
 ``sim_addr``, ``sim_wdata`` forced by the testbench, ``sim_ack``, ``sim_err``,
-``sim_rdata`` read back). In the built image these inputs are tied low.
+``sim_rdata`` read back). In the built image the master is the JTAG register bridge (see "JTAG register access"), which the forced signals override.
 
 .. list-table::
    :header-rows: 1

@@ -495,6 +495,9 @@ Clocks
    * - eth_tx, eth_rx
      - 125 MHz
      - PLL E from the PHY's 125 MHz clock, and the PHY's receive clock
+   * - jtck
+     - up to 25 MHz
+     - JTCK of the user JTAG (JTAGG), for the JTAG register bridge
 
 PLL settings
 ~~~~~~~~~~~~

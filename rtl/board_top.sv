@@ -300,7 +300,7 @@ module board_top
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;
-  assign unused = ^{ttc_cmd[3], sim_ack, sim_err, sim_rdata, rst_eth_rx};  // spare command, testbench answers, MAC not built
+  assign unused = ^{ttc_cmd[3], rst_eth_rx};  // spare command, MAC not built
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

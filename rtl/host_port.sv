@@ -25,7 +25,7 @@ module host_port (
 
   // SIMULATION ACCESS
   // The testbench forces the request side and reads the answer here. In the
-  // built image the bridge inputs are tied low and these are plain wires.
+  // built image these are plain wires from the JTAG bridge.
   wire         sim_req   /*verilator public_flat_rw*/;
   wire         sim_we    /*verilator public_flat_rw*/;
   wire  [19:0] sim_addr  /*verilator public_flat_rw*/;

@@ -477,7 +477,15 @@ def write_lpf(pins, plan, frequencies):
             if item in frequencies:
                 lines.append('FREQUENCY PORT "%s" %s MHz;' % (item, format_mhz(frequencies[item])))
         lines.append("")
+    lines.append("# INTERNAL CLOCKS")
+    for net, mhz in INTERNAL_CLOCKS:
+        lines.append('FREQUENCY NET "%s" %s MHz;' % (net, format_mhz(mhz)))
+    lines.append("")
     return "\n".join(lines)
+
+
+# Clocks made inside the device that nextpnr cannot derive: the user JTAG clock
+INTERNAL_CLOCKS = [("jtck", 25.0)]
 
 
 def format_mhz(value):
@@ -499,6 +507,9 @@ def read_lpf(path):
             plan.setdefault(names[2], {"ball": None, "attributes": []})["attributes"] += words[3:]
         elif words[0] == "FREQUENCY" and len(words) == 5 and words[1] == "PORT" and words[4].upper() == "MHZ":
             frequencies[names[2]] = float(words[3])
+        elif words[0] == "FREQUENCY" and len(words) == 5 and words[1] == "NET" and words[4].upper() == "MHZ":
+            if (names[2], float(words[3])) not in INTERNAL_CLOCKS:
+                raise PlanError("%s: unexpected internal clock '%s'" % (path, " ".join(words)))
         else:
             raise PlanError("%s: cannot read statement '%s'" % (path, " ".join(words)))
     for bit, entry in plan.items():
