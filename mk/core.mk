@@ -50,8 +50,8 @@ unit-core-icarus:
 # PLANTED FAULTS
 # Each mutant is a copy of the RTL with one fault, which the unit test must
 # catch on the first phase pair.
-CORE_MUTANTS ?= no_side_hold high_slot wrap_room no_bypass port_clash early_refuse frame_err no_request \
-                delay_flag
+CORE_MUTANTS ?= no_side_hold high_slot wrap_room no_enable no_bypass port_clash early_refuse frame_err \
+                no_request delay_flag
 
 unit-core-mutants:
 	@rm -rf $(CORE_BUILD)/mutants
@@ -61,6 +61,7 @@ unit-core-mutants:
 	    no_side_hold) sed -i "s/HOLD_CYCLES = 32 \* 3;/HOLD_CYCLES = 0;/" $$dir/rtl/realign.sv ;; \
 	    high_slot)    sed -i "s/offset_high          = {1'b0, lag_hi\[link\]} + 4'd1;/offset_high = {1'b0, lag_hi[link]};/" $$dir/rtl/realign.sv ;; \
 	    wrap_room)    sed -i "s/4'd11 - target\[3:0\]/4'd12 - target[3:0]/" $$dir/rtl/realign.sv ;; \
+	    no_enable)    sed -i "s/assign link_ok   = link_enable\[link\] \&\& /assign link_ok   = /" $$dir/rtl/realign.sv ;; \
 	    no_bypass)    sed -i "s/bypass_hit  <= lookup_strobe \&\& write_enable/bypass_hit  <= 1'b0 \&\& write_enable/" $$dir/rtl/cell_path.sv ;; \
 	    port_clash)   sed -i "s/control_read \&\& !control_pending \&\& !lookup_strobe;/control_read \&\& !control_pending;/" $$dir/rtl/cell_path.sv ;; \
 	    early_refuse) sed -i "s/if (sim_req \&\& in_reset) port_state <= PORT_REFUSE;/if (sim_req \&\& in_reset) port_state <= PORT_ERROR;/" $$dir/rtl/host_port.sv ;; \

@@ -242,21 +242,42 @@ module board_top
     .clk(frame_r_clk), .rst(rst_frame_r), .frame_a(frame_a_r), .pair_frames(ro_frames)
   );
 
-  for (genvar k = 0; k < MESSAGE_PAIRS; k++) begin : g_msg_pair
+  // The serializers drive nets, which are then copied to the ports, because
+  // Icarus does not take port bits of a variable from a generate loop.
+  wire [MESSAGE_PAIRS-1:0] msg_serial;
+  wire [1:0]               ro_serial;
+
+  // Pairs 0 to 4 sit in bank 7, the rest in bank 6
+  localparam logic [MESSAGE_PAIRS-1:0] MSG_IN_BANK7 = (1 << MSG_BANK7_PAIRS) - 1;
+
+  for (genvar pair = 0; pair < MESSAGE_PAIRS; pair++) begin : g_msg_pair
+    wire [6:0] frame = msg_frames[pair];
+    wire       serial;
+
     ODDR71B u_oddr (
-      .SCLK(frame_l_clk), .ECLK((k < MSG_BANK7_PAIRS) ? edge_bank7_clk : edge_bank6_clk), .RST(1'b0),
-      .D0(msg_frames[k][6]), .D1(msg_frames[k][5]), .D2(msg_frames[k][4]), .D3(msg_frames[k][3]),
-      .D4(msg_frames[k][2]), .D5(msg_frames[k][1]), .D6(msg_frames[k][0]), .Q(msg_tx_p[k])
+      .SCLK(frame_l_clk), .ECLK(MSG_IN_BANK7[pair] ? edge_bank7_clk : edge_bank6_clk), .RST(1'b0),
+      .D0(frame[6]), .D1(frame[5]), .D2(frame[4]), .D3(frame[3]),
+      .D4(frame[2]), .D5(frame[1]), .D6(frame[0]), .Q(serial)
     );
+
+    assign msg_serial[pair] = serial;
   end
 
   for (genvar k = 0; k < 2; k++) begin : g_ro_pair
+    wire [6:0] frame = ro_frames[k];
+    wire       serial;
+
     ODDR71B u_oddr (
       .SCLK(frame_r_clk), .ECLK(edge_bank2_clk), .RST(1'b0),
-      .D0(ro_frames[k][6]), .D1(ro_frames[k][5]), .D2(ro_frames[k][4]), .D3(ro_frames[k][3]),
-      .D4(ro_frames[k][2]), .D5(ro_frames[k][1]), .D6(ro_frames[k][0]), .Q(ro_tx_p[k])
+      .D0(frame[6]), .D1(frame[5]), .D2(frame[4]), .D3(frame[3]),
+      .D4(frame[2]), .D5(frame[1]), .D6(frame[0]), .Q(serial)
     );
+
+    assign ro_serial[k] = serial;
   end
+
+  assign msg_tx_p = msg_serial;
+  assign ro_tx_p  = ro_serial;
 
   // STUBS
   eth_stub u_eth (

@@ -1111,19 +1111,30 @@ module tb_top;
   // The commissioning scan itself makes read mismatches and lag errors, which
   // the model cannot know, so these two counters are compared from the values
   // read once the final settings have taken effect.
-  logic [31:0] counter_base [logic [19:0]];
+  logic [31:0] mismatch_base [NUM_LINKS];
+  logic [31:0] lag_base [NUM_LINKS];
+  bit          base_taken = 0;
 
   task automatic take_counter_base(output bit ok);
     bit ok_mismatch, ok_lag;
     wait_crossing(current_crossing() + 8);
     read_link_counters(LINK_MISMATCH, ok_mismatch);
-    foreach (link_values[link])
-      if (link_enable[link]) counter_base[link_register(link, LINK_MISMATCH)] = link_values[link];
+    foreach (link_values[link]) mismatch_base[link] = link_values[link];
     read_link_counters(LINK_LAG_ERRORS, ok_lag);
-    foreach (link_values[link])
-      if (link_enable[link]) counter_base[link_register(link, LINK_LAG_ERRORS)] = link_values[link];
+    foreach (link_values[link]) lag_base[link] = link_values[link];
+    base_taken = 1;
     ok = ok_mismatch && ok_lag;
   endtask
+
+  // Value to subtract from a counter read at this address, and whether there is one
+  function automatic logic [32:0] counter_base(logic [19:0] address);
+    if (base_taken)
+      for (int link = 0; link < NUM_LINKS; link++) begin
+        if (address == link_register(link, LINK_MISMATCH)) return {1'b1, mismatch_base[link]};
+        if (address == link_register(link, LINK_LAG_ERRORS)) return {1'b1, lag_base[link]};
+      end
+    return '0;
+  endfunction
 
   // A commissioning step starts after the writes of its setting. It takes a
   // snapshot 8 crossings later and another 32 crossings after the first has
@@ -1310,6 +1321,7 @@ module tb_top;
   task automatic read_pending(output bit taken);
     bit          done;
     logic [31:0] value;
+    logic [32:0] base;
     int          index;
     index = pending.pop_front();
     host_read(counter_address[index], value, done);
@@ -1318,11 +1330,11 @@ module tb_top;
       pending.push_front(index);
       return;
     end
-    if (counter_base.exists(counter_address[index])) value = value - counter_base[counter_address[index]];
+    base = counter_base(counter_address[index]);
+    if (base[32]) value = value - base[31:0];
     check(value >= counter_low[index] && value <= counter_high[index],
           $sformatf("%s at crossing %0d reads %0d%s, expected %0d to %0d", counter_name[index],
-                    counter_crossing[index], value,
-                    counter_base.exists(counter_address[index]) ? " since commissioning" : "",
+                    counter_crossing[index], value, base[32] ? " since commissioning" : "",
                     counter_low[index], counter_high[index]));
   endtask
 

@@ -426,9 +426,10 @@ module tb_core;
   endtask
 
   // READ MODEL
-  // The reads of crossing t happen at core edges R = 3t + D, R+1 and R+2,
-  // counted on the local crossing count of ttc_unit. The model evaluates the
-  // buffers as the links wrote them before each of these edges.
+  // The target of crossing t is read at core edge R = 3t + D and both lag
+  // window bounds at R+1, counted on the local crossing count of ttc_unit.
+  // The model evaluates the buffers as the links wrote them before each of
+  // these edges.
   bit          rec_valid [64];
   int          rec_target [64];
   bit          rec_synced [64];
@@ -563,7 +564,7 @@ module tb_core;
             word  = rec_word[slot][link];
             rec_ahead_low[slot][link] = byte_is(shadow[link][ahead % BUFFER_DEPTH], ahead);
             rec_table[slot][link]     = table_model[link][word.address];
-            // both window bounds are read at the same edge
+            // upper bound, on the byte port at the same edge
             ahead = wrap(target + int'(lag_hi_model[link]) + 1, ORBIT);
             rec_ahead_high[slot][link] = byte_is(shadow[link][ahead % BUFFER_DEPTH], ahead);
           end
@@ -752,6 +753,8 @@ module tb_core;
       check(lag_error_model[link] == 0 && mismatch_model[link] == 0,
             $sformatf("link %0d reads clean at the commissioned values", link));
 
+    if (debug) $display("%0t: disabled and bad links", $time);
+    run_disabled_links();
     if (debug) $display("%0t: lag offsets", $time);
     run_lag_offsets();
     if (debug) $display("%0t: read mismatch", $time);
@@ -833,6 +836,26 @@ module tb_core;
     expect_reg(20'h00002, 32'h0000_000C);
     check(!cfg_reset_frame_l && cfg_reset_frame_r && cfg_reset_eth, "RESET levels");
     write_reg(20'h00002, 32'h0000_0000);
+  endtask
+
+  // DISABLED AND BAD LINKS
+  // A disabled link and a link writing entries with good = 0 read flagged,
+  // and neither is counted.
+  task automatic run_disabled_links();
+    int flagged_before;
+    int counted_before;
+    flagged_before = class_counts[CLASS_FLAGGED];
+    counted_before = mismatch_model[12] + lag_error_model[12];
+    write_reg(20'h00008, 32'h0000_3FDF);
+    link_good[12] = 1'b0;
+    wait_crossings(20);
+    write_reg(20'h00008, 32'h0000_3FFF);
+    link_good[12] = 1'b1;
+    wait_crossings(20);
+    check(class_counts[CLASS_FLAGGED] - flagged_before >= 30,
+          $sformatf("disabled link 5 and bad link 12 read flagged (%0d words)",
+                    class_counts[CLASS_FLAGGED] - flagged_before));
+    check(mismatch_model[12] + lag_error_model[12] == counted_before, "entries with good = 0 are not counted");
   endtask
 
   // LAG WINDOW
