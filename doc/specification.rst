@@ -656,6 +656,10 @@ domains that ends on any other flip-flop fails the check.
      - core
      - lock state, side status, two-flop synchronizer ``*_meta``
      - at most 1 destination cycle
+   * - frame, osc
+     - core
+     - snapshot counters, static from the done toggle until the next request, ``*_hold``
+     - at most 2 core cycles
    * - eth_rx
      - eth_tx
      - asynchronous FIFO, Gray pointers ``*_meta``
