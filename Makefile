@@ -6,7 +6,7 @@ BUILD := build
 
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: help test tb-smoke tb-cases mutation full
+.PHONY: help test tb-smoke tb-smoke-icarus tb-cases mutation full
 
 help:
 	@echo "make test      the CI checks: lint, model, units, top-level smoke test, synthesis and packing, planted faults"
@@ -19,6 +19,10 @@ test:
 
 tb-smoke:
 	$(MAKE) tb-verilator CASE=smoke
+
+# The four-state run: Icarus, with the unknown-output check of the testbench
+tb-smoke-icarus:
+	$(MAKE) tb-icarus CASE=smoke
 
 TB_CASES := smoke orbit errors resets ttc_loss no_tables
 

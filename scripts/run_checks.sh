@@ -19,6 +19,7 @@ checks=(
   unit-jtag
   tb-selftest
   tb-smoke
+  tb-smoke-icarus
   ci-synth
   flow-selftest
   mutation
