@@ -113,10 +113,16 @@ PRBS mode
 ~~~~~~~~~
 
 For qualification the front end replaces the words with a PRBS-7
-(x\ :sup:`7` + x\ :sup:`6` + 1) stream on each pair. The checker synchronizes
-on seven received bits and then counts every bit that differs from the
-sequence it predicts. A link in PRBS mode is flagged lost and leaves the mode
-only through a fresh training from IDLE.
+(x\ :sup:`7` + x\ :sup:`6` + 1) stream on each pair. In PRBS mode each pair
+returns to the delay tap of its last eye scan (64 if it has none). Once the
+tap is still, the checker synchronizes when four consecutive frames follow the
+sequence predicted from the frame before, and then counts every bit that
+differs from the sequence it predicts. Four consecutive frames with errors
+mean a lost sequence (a slipped bit or a restarted front end). They are not
+counted, and the checker synchronizes again. It counts nothing while
+unsynchronized, so a pair that receives no sequence counts nothing. A link
+in PRBS mode is flagged lost and leaves the mode only through a fresh
+training from IDLE.
 
 Link receiver
 -------------
@@ -683,7 +689,7 @@ domains that ends on any other flip-flop fails the check.
    * - frame_l, frame_r
      - osc
      - link lock summary for the LEDs, ``*_meta``
-     - at most 1 osc cycle
+     - at most 1 osc cycle (24.95 ns)
    * - PLL locks
      - core, frame
      - lock levels for the side status, ``*_meta``
@@ -692,14 +698,14 @@ domains that ends on any other flip-flop fails the check.
      - core
      - static pins, ``*_meta``
      - at most 1 core cycle
-   * - JTCK
+   * - jtck
      - core
      - JTAG register bridge, request toggle ``*_meta`` with the request held stable, ``*_hold``
-     - control at most 1 core cycle, data at most 2
+     - control at most 1 destination cycle, data at most 2
    * - core
-     - JTCK
+     - jtck
      - JTAG register bridge, done toggle ``*_meta`` with the answer held stable, ``*_hold``
-     - control at most 1 JTCK cycle, data at most 2
+     - control at most 1 destination cycle, data at most 2
    * - phase references
      - core, frame
      - sampled at a stated edge, ``*_phase``

@@ -21,6 +21,8 @@ DOMAIN_GROUPS = {
     "phase references": ["phase_l", "phase_r", "phase_c"],
     "pll locks": ["lock:*"],
     "ttc pins": ["pin:ttc_cmd*"],
+    "board_addr pins": ["pin:board_addr*"],
+    "every domain": ["ttc", "osc", "core", "frame_l", "frame_r", "eth_tx", "eth_rx", "jtck"],
 }
 
 
@@ -65,7 +67,7 @@ def read_list_table(text, section):
 
 def parse_domains(cell):
     domains = []
-    for token in [t.strip() for t in cell.split(",")]:
+    for token in [t.strip().replace("``", "") for t in cell.split(",")]:
         key = token.lower()
         if key in DOMAIN_GROUPS:
             domains += DOMAIN_GROUPS[key]

@@ -119,8 +119,14 @@ def same_domain_checks(design):
         period = design.period_ps(domain)
         if endpoint["edge"] == "negedge":
             period /= 2
-        setup = period - (launch_insertion[1] + value["max"] + endpoint["setup"][1]) + capture_insertion[0]
-        hold = (launch_insertion[0] + value["min"]) - (capture_insertion[1] + endpoint["hold"][1])
+        # Two clock pins on one net share every delay up to that net, so the
+        # spread of that common path is not a skew between them.
+        common = 0
+        if design.net_of(launch_pin) == design.net_of(endpoint["clock_pin"]):
+            common = min(launch_insertion[1] - launch_insertion[0],
+                         capture_insertion[1] - capture_insertion[0])
+        setup = period - (launch_insertion[1] + value["max"] + endpoint["setup"][1]) + capture_insertion[0] + common
+        hold = (launch_insertion[0] + value["min"]) - (capture_insertion[1] + endpoint["hold"][1]) + common
         entry = worst.setdefault(domain, {"setup": setup, "hold": hold, "endpoints": 0,
                                           "hold_at": endpoint["pin"]})
         entry["endpoints"] += 1
