@@ -23,15 +23,15 @@ Hierarchy
    * - ``u_clocks``
      - ``board_clocks``
      - osc, ref, all PLL outputs
-     - DCSC, four EHXPLLL, ECLKSYNCB, CLKDIVF, clock monitor, reset controller, frame calibration of each side
-   * - ``u_link_io[k]``
+     - DCSC, four EHXPLLL, four ECLKSYNCB (one per bank), two CLKDIVF, DCCA of the phase references, clock monitor (``u_monitor``), reset controller (``u_reset``), frame calibration of each side (``u_cal_l``, ``u_cal_r``)
+   * - ``g_link[k].u_link_io``
      - ``link_io``
      - edge, frame
      - DELAYF and IDDR71B of the two pairs of link ``k``
-   * - ``u_link[k]``
+   * - ``g_link[k].u_link``
      - ``link_rx``
      - frame of its side
-     - training, checks, lock, counters, buffer write port
+     - training (``link_pair``, ``link_tap``), checks, lock, counters (``link_counters``), PRBS check (``prbs7_check``), buffer write port
    * - ``u_core``
      - ``board_core``
      - core (buffer write ports on the frame clocks)
@@ -40,10 +40,14 @@ Hierarchy
      - ``message_tx``
      - frame_l
      - hand-off capture, IDLE selection, ODDR71B data
+   * - ``u_jtag``, ``u_jtag_bridge``
+     - ``JTAGG``, ``jtag_bridge``
+     - jtck, core
+     - user JTAG register access, the bus master until the Ethernet bridge is built
    * - ``u_host``
      - ``host_port``
      - core
-     - register bus master port (Ethernet bridge not built)
+     - register bus master port; answers with an error while core is in reset
 
 Internal interfaces
 -------------------
