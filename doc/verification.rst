@@ -111,15 +111,20 @@ are comments.
     message given, or no valid message at all (the undefined window while a
     PLL relocks), and a CRC error in it is not counted.
 
-  The comment lines at the top give the IDLE message and every ``X`` window
-  with its reason.
+  The comment lines at the top give the IDLE message, every ``X`` window
+  with its reason, and every ``A`` window in which the links of a reset side
+  may read as flagged or not.
 
 ``counters.txt`` (model to testbench)
   For every ``snapshot`` event, one line per counter:
   ``crossing name link low high`` (decimal, ``-`` as the link of a board
   counter). The snapshot must read a value from ``low`` to ``high``. Where the
   exact count depends on the training time, on the commissioned lag or on
-  whether a reset clears the counter, the range covers every case.
+  whether a reset clears the counter, the range covers every case. The
+  counters of one snapshot take about 400 crossings to read, and the
+  snapshot registers must hold still until the last read, so the model
+  refuses two snapshots closer than that and ends a run at least 400
+  crossings after its last snapshot event.
 
 ``readout.txt`` (model, for when the readout is built)
   The readout frames in order: ``number M`` for a marker, ``number U`` for an
@@ -150,6 +155,14 @@ the window is widened to cover every value:
   of frame_l is ``X`` from the reset until 1,024 crossings after its
   release, because the pairs repeat frame A while it is held and the
   calibration slips the divider.
+* A frame reset reaches ``side_ok`` in core at most 12 crossings after the
+  crossing of its event (the event instant, the ``RESET`` write of at most
+  16 core cycles, the synchronizer and request register in osc, and the
+  synchronizer in core). The links of the side may read as flagged or not
+  from ``dmax + 2`` crossings before the event to ``12 - dmin`` crossings
+  after it, where ``dmin`` and ``dmax`` bound ``floor(D/3)``, and each may
+  count one read mismatch and one lag error in a read that falls between the
+  receiver reset and ``side_ok``.
 * A link that retrains locks within 4,096 crossings of a clean stream, after
   the calibration of its side. The scenarios keep retraining links IDLE
   only, so that the alternatives differ only in the lost count.
@@ -157,6 +170,11 @@ the window is widened to cover every value:
   check of an earlier crossing of its link, ``lag_lo`` crossings before it.
   The model does not know ``lag_lo``, so the link may be flagged in the
   8 crossings before such a word.
+* A PRBS stream that starts before the PRBS mode write breaks the lock, and
+  the training it restarts moves the delay tap, which the checker waits for.
+  Bit errors of a PRBS stretch are therefore placed no earlier than
+  96 crossings after the later of the stream start and the mode write, and
+  no later than 16 crossings before the mode ends.
 
 Checks
 ------

@@ -4,6 +4,7 @@ module link_pair (
   input  logic       rst,
 
   input  logic       start,            // training from step 1
+  input  logic       prbs_start,       // PRBS mode: back to the last eye centre
   input  logic       restart,          // go on from the next candidate
   input  logic       searching,        // link is in the slip search
   input  logic       crossing,         // one checked crossing
@@ -55,6 +56,7 @@ module link_pair (
   logic [2:0] slips_done;
   logic [1:0] next_round;
   logic [6:0] tap_target;
+  logic [6:0] trained_tap;             // centre of the last eye scan
   logic       tap_load;
   logic       tap_slip;
   logic       take_frame0;
@@ -87,6 +89,7 @@ module link_pair (
       slips_done   <= '0;
       slip         <= '0;
       tap_target   <= '0;
+      trained_tap  <= 7'd64;
       tap_load     <= 1'b0;
       tap_slip     <= 1'b0;
     end else begin
@@ -147,7 +150,11 @@ module link_pair (
           tap_target  <= {search_step(next_round), 2'b00};
         end
 
-        if (centre_load) tap_target <= centre;
+        if (centre_load) begin
+          tap_target  <= centre;
+          trained_tap <= centre;
+        end
+        if (prbs_start) tap_target <= trained_tap;
       end
     end
   end

@@ -368,7 +368,7 @@ module link_rx
   for (genvar p = 0; p < 2; p++) begin : g_pair
     link_pair u_pair (
       .clk(clk), .rst(rst),
-      .start(begin_training), .restart(restart_pair[p]), .searching(searching),
+      .start(begin_training), .prbs_start(begin_prbs), .restart(restart_pair[p]), .searching(searching),
       .crossing(checked_valid), .hit(hit[p]), .crossing_parity(checked_parity),
       .scan_drive(scan_drive[p]), .scan_step(scan_step),
       .centre_load(centre_load[p]), .centre(centre),
@@ -567,12 +567,16 @@ module link_rx
   end
 
   // PRBS CHECK
+  // A checker starts only once its pair's delay tap is still. PRBS mode
+  // returns the tap to the last eye centre, and a training that the mode cut
+  // short may have left it anywhere, so the sample point would otherwise
+  // sweep across a bit edge while the errors are counted.
   logic [1:0][2:0] prbs_pair_errors;
   logic [3:0] prbs_errors;
 
   for (genvar p = 0; p < 2; p++) begin : g_prbs
     prbs7_check u_prbs (
-      .clk(clk), .rst(rst), .run(state == STATE_PRBS && !mode_change),
+      .clk(clk), .rst(rst), .run(state == STATE_PRBS && !mode_change && !pair_busy[p]),
       .bits(pair_bits[p]), .error_count(prbs_pair_errors[p])
     );
   end

@@ -1353,9 +1353,12 @@ module tb_top;
   endtask
 
   // A snapshot event with counter lines takes item_a - 1 as its first line.
+  // The counters of the previous snapshot are read first, so a snapshot that
+  // they hold up past its crossing fails here and not on its counter ranges.
   task automatic do_snapshot_event(longint n, longint fraction_fs, longint first);
     bit          ok;
     logic [31:0] status;
+    flush_pending();
     check(current_crossing() <= n, $sformatf("snapshot of crossing %0d applied in time", n));
     wait_until(timeline_fs(n) + fraction_fs);
     snapshot(ok, status);
@@ -1366,6 +1369,9 @@ module tb_top;
   task automatic do_counters(int first);
     bit          ok;
     logic [31:0] status;
+    flush_pending();
+    check(current_crossing() <= counter_crossing[first],
+          $sformatf("snapshot for the counters of crossing %0d taken in time", counter_crossing[first]));
     snapshot(ok, status);
     check(ok, $sformatf("snapshot for the counters of crossing %0d (SNAP_STATUS %08h)", counter_crossing[first], status));
     queue_counters(first);

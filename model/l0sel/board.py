@@ -6,12 +6,12 @@ from .message import IDLE_MESSAGE, data_message
 from .readout import Readout
 from .realign import RealignmentBuffer, SideStatus, read_status
 from .receiver import (BcidSequence, LinkCounters, LockedReceiver, UnknownOrbitSequence, check_word)
-from .scenario import (CALIBRATION_BOUND, MAX_LATENCY, MONITOR_DETECT, PHASE_CALIBRATION, TRAINING_BOUND,
-                       CORE_RESET_PULSE, ScenarioError)
+from .scenario import (CALIBRATION_BOUND, MAX_LATENCY, MONITOR_DETECT, PHASE_CALIBRATION, SIDE_DOWN_BOUND,
+                       TRAINING_BOUND, CORE_RESET_PULSE, ScenarioError)
 from .selection import CLUSTER, FLAGGED, IDLE_CLASS, AddressTable, classify, select
 from .ttc import CMD_BC_RESET, CMD_L0_ACCEPT
-from .words import (BUFFER_DEPTH, LINKS_PER_SIDE, NUM_LINKS, ORBIT, is_alignment_word, is_label_word,
-                    word_bcid)
+from .words import (BUFFER_DEPTH, LINKS_PER_SIDE, NUM_LINKS, ORBIT, PrbsChecker, is_alignment_word,
+                    is_label_word, pair_frames, word_bcid)
 
 READ_LAG = 7
 MAX_ALTERNATIVES = 32
@@ -67,6 +67,8 @@ class LinkModel:
         return not failures and not label_error
 
     def _leave(self, crossing, state):
+        if self.state == "prbs":
+            self._stop_prbs(crossing)
         if self.state == "locked":
             self.count("LOCK_LOSSES", crossing, certain=False)
         if self.state == "maybe":
@@ -87,11 +89,12 @@ class LinkModel:
         if forced == "prbs":
             if self.state != "prbs":
                 self._leave(crossing, "prbs")
-            item = plan.wire[self.link][crossing]
-            if isinstance(item, tuple) and item[1]:
-                self.count("PRBS_ERRORS", crossing, amount=bin(item[1]).count("1"))
+                self.checkers = [PrbsChecker(), PrbsChecker()]
+            self._check_prbs(crossing, word)
             self.slot = (self.slot + 1) % BUFFER_DEPTH
             return True, self.slot, False, word, in_phase
+        if self.state == "prbs":
+            self._stop_prbs(crossing)
         if self.state in ("reset", "prbs"):
             self.state = "train"
             self.pending_bound = resume_bound
@@ -157,6 +160,21 @@ class LinkModel:
             self.state = "locked"
         return True, self.slot, None, word, label & 0xFF
 
+    def _check_prbs(self, crossing, word):
+        before = sum(checker.errors for checker in self.checkers)
+        for checker, frames in zip(self.checkers, pair_frames(word)):
+            for frame in frames:
+                checker.feed_frame(frame)
+        found = sum(checker.errors for checker in self.checkers) - before
+        if found:
+            self.count("PRBS_ERRORS", crossing, amount=found)
+
+    def _stop_prbs(self, crossing):
+        before = sum(checker.errors for checker in self.checkers)
+        found = sum(checker.stop() for checker in self.checkers) - before
+        if found:
+            self.count("PRBS_ERRORS", crossing, amount=found)
+
     def _merge_counters(self, crossing):
         for name, amount in self.receiver.take_counts().items():
             self.count(name, crossing, amount=amount)
@@ -206,6 +224,8 @@ class BoardModel:
         self.enable = plan.scenario["config"]["link_enable"]
         self.windows = []
         self.link_uncertain = [[False] * count for _ in range(NUM_LINKS)]
+        self.side_unsure = [[False] * count for _ in range(NUM_LINKS)]
+        self.side_windows = []
         self.lo = np.zeros((NUM_LINKS, len(LINK_COUNTERS), count + 1), dtype=np.int64)
         self.hi = np.zeros((NUM_LINKS, len(LINK_COUNTERS), count + 1), dtype=np.int64)
         self.clears = {link: {"frame": [], "core": []} for link in range(NUM_LINKS)}
@@ -264,11 +284,9 @@ class BoardModel:
                 bcr = self._resume_at_bcr(end, ready, f"the frame_l reset at {start}")
                 self.window(ready + MAX_LATENCY, bcr + 1 - self.dmax - 1, "I",
                             f"frame_l reset at {start} until a BC reset marker")
-                for link in plan.side_links("frame_l"):
-                    self._uncertain(link, start - self.dmax - 2, start + 2)
+                self._side_change(reset, "frame_l")
             else:
-                for link in plan.side_links("frame_r"):
-                    self._uncertain(link, start - self.dmax - 2, start + 2)
+                self._side_change(reset, "frame_r")
 
         for loss in plan.ttc_losses:
             start, end = loss["start"], loss["end"]
@@ -282,6 +300,32 @@ class BoardModel:
             self.window(ready, bcr + 1 - self.dmax - 1, "I", f"after the return of ttc at {end} until a BC reset")
             for link in range(NUM_LINKS):
                 self._uncertain(link, start - MAX_LATENCY, start + 2)
+
+    def _side_change(self, reset, side):
+        """The reads that may fall on either side of the side status change of a frame reset.
+
+        A read of crossing t takes the side status between t + dmin and t + dmax + 1, and the
+        status falls within SIDE_DOWN_BOUND of the event crossing, so the links of the side may
+        read as flagged or not in between.
+        """
+        start = reset["start"]
+        first, end = start - self.dmax - 2, start + SIDE_DOWN_BOUND - self.dmin
+        first, end = max(first, 0), min(end, self.count)
+        if first >= end:
+            return
+        links = self.plan.side_links(side)
+        window = Window(first, end, "A", f"{side} reset at {start}, links {links[0]} to {links[-1]} flagged or not "
+                                         f"until the side status has fallen in core")
+        window.side = side
+        self.side_windows.append(window)
+        # One read may fall between the receiver reset and the side status, which is
+        # synchronized into core within a crossing, and count a read mismatch or a lag error.
+        for link in self.plan.side_links(side):
+            self._uncertain(link, first, end)
+            for crossing in range(first, end):
+                self.side_unsure[link][crossing] = True
+            for name in CORE_COUNTERS:
+                self.hi[link, LINK_COUNTERS.index(name), first] += 1
 
     def _uncertain(self, link, start, end):
         for crossing in range(max(start, 0), min(end, self.count)):
@@ -318,9 +362,12 @@ class BoardModel:
                     self.clears[link]["core"].append(reset["start"])
                 continue
             self.side_down[reset["domain"]].append((reset["start"], reset["end"]))
+            # The receivers go on writing until the reset reaches them, at the latest
+            # SIDE_DOWN_BOUND after the event. The reads of the crossings in between are
+            # covered by the side change window.
+            late_start, late_end = reset["start"] + SIDE_DOWN_BOUND, reset["end"] + SIDE_DOWN_BOUND
             for link in plan.side_links(reset["domain"]):
-                force(link, reset["start"], reset["end"], "reset",
-                      reset["end"] + CALIBRATION_BOUND + TRAINING_BOUND)
+                force(link, late_start, late_end, "reset", late_end + CALIBRATION_BOUND + TRAINING_BOUND)
                 self.clears[link]["frame"].append(reset["start"] - plan.skew[link])
         for loss in plan.ttc_losses:
             down_end = loss["end"] + plan.ttc_stable + plan.pll_lock + CALIBRATION_BOUND
@@ -393,7 +440,15 @@ class BoardModel:
                 shaky = unsure or self.link_uncertain[link][crossing] or plan.offset[link][crossing] != 0
                 if unsure:
                     read = dict(read, inside=True)
-                flag, counts = read_status(read, enabled, side_flagged)
+                if self.side_unsure[link][crossing]:
+                    # The lag window entry may be missing as well, because the receivers
+                    # stop writing as the side status falls. Only a missing target entry
+                    # is flagged for certain.
+                    flag, counts = read_status(dict(read, inside=True), enabled, False)
+                    if flag is not True:
+                        flag = None
+                else:
+                    flag, counts = read_status(read, enabled, side_flagged)
                 for name, certain in counts:
                     index = LINK_COUNTERS.index(name)
                     self.hi[link, index, crossing] += 1

@@ -20,6 +20,16 @@ MONITOR_DETECT = 4
 CORE_RESET_PULSE = 16
 PHASE_CALIBRATION = 8
 READ_DELAY_CROSSINGS = (0, 21)
+# From a frame reset event to side_ok falling in core: the event's own crossing, the RESET
+# write (16 core cycles), the osc synchronizer and request register (4 osc cycles) and the
+# synchronizer in core (3 core cycles).
+SIDE_DOWN_BOUND = 12
+
+# MODEL MARGINS (crossings)
+PRBS_SETTLE = 96
+# The testbench reads the 133 counters of a snapshot at about 2.5 crossings each, and the
+# snapshot registers must hold still until the last one is read.
+SNAPSHOT_READ = 400
 
 DEFAULTS = {
     "seed": 1,
@@ -191,9 +201,14 @@ class Plan:
                 self._event_ends.append(at + length)
             elif kind == "snapshot":
                 self.snapshots.append(at)
-                self._event_ends.append(at + 16)
+                self._event_ends.append(at + SNAPSHOT_READ)
             else:
                 raise ScenarioError(f"unknown event {kind!r}")
+        self.snapshots.sort()
+        for earlier, later in zip(self.snapshots, self.snapshots[1:]):
+            if later - earlier < SNAPSHOT_READ:
+                raise ScenarioError(f"snapshots at {earlier} and {later} are closer than the {SNAPSHOT_READ} "
+                                    f"crossings that reading the first one takes")
 
     # LINK TIMING AND LABELS
     def _resolve_links(self):
@@ -315,7 +330,10 @@ class Plan:
         for prbs in self.prbs:
             link = prbs["link"]
             flips = {}
-            inner = range(prbs["mode_on"] + 64, prbs["mode_off"] - 16)
+            # A stream that turns to PRBS before the mode write breaks the lock, and the
+            # training it restarts walks the delay tap from 0 to 64 before the checker
+            # may start, so no bit error is placed that early.
+            inner = range(max(prbs["mode_on"], prbs["start"]) + PRBS_SETTLE, prbs["mode_off"] - 16)
             for crossing in self.rng.sample(inner, prbs["flips"]):
                 flips[crossing] = 1 << self.rng.randrange(28)
             prbs["flip_crossings"] = flips

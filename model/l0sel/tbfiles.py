@@ -102,13 +102,17 @@ def _expected(plan, model, lines, directory):
     out = [f"# idle message {to_hex(IDLE_MESSAGE)}"]
     for window in model.x_windows():
         out.append(f"# X {window.start} to {window.end - 1}: {window.reason}")
+    for window in model.side_windows:
+        out.append(f"# A {window.start} to {window.end - 1}: {window.reason}")
     for crossing, kind, messages in lines:
         out.append(f"{crossing} {kind} " + " ".join(to_hex(message) for message in messages))
     _write(directory, "expected.txt", out)
 
 
 def _counters(plan, model, directory):
-    out = []
+    out = [f"# READ_MISMATCHES and LAG_ERRORS may count one more on each link of the {window.side} "
+           f"side from crossing {window.start}, in a read between the receiver reset and side_ok"
+           for window in model.side_windows]
     for snapshot in plan.snapshots + [_final_snapshot(plan)]:
         if snapshot is None:
             continue

@@ -159,26 +159,81 @@ def prbs_crossing_word(crossing):
 
 
 class PrbsChecker:
-    """Free-running checker: locks on seven received bits, then counts every bit that differs."""
+    """Checker of one pair, fed 7-bit frames.
+
+    Unsynchronized, each frame predicts the next, and four consecutive nonzero
+    frames that follow their prediction synchronize it. Synchronized, the
+    prediction runs on its own and every differing bit is an error. Four
+    consecutive frames with errors lose the sequence and their errors are
+    dropped, which is why every count waits three frames before it is released.
+    """
+
+    SYNC_FRAMES = 4
+    LOSS_FRAMES = 4
 
     def __init__(self):
-        self.history = []
-        self.generator = None
+        self.synced = False
+        self.expected = None
+        self.match_run = 0
+        self.error_run = 0
+        self.waiting = []
         self.errors = 0
+        self.pending_bits = []
+
+    @staticmethod
+    def next_frame(frame):
+        generator = Prbs7(frame) if frame else None
+        if generator is None:
+            return 0
+        value = 0
+        for bit in generator.bits(7):
+            value = (value << 1) | bit
+        return value
+
+    def feed_frame(self, frame):
+        """One frame, first bit in bit 6; returns the errors released so far."""
+        if not self.synced:
+            follows = self.expected == frame and frame != 0
+            self.match_run = self.match_run + 1 if follows else 0
+            self.synced = follows and self.match_run == self.SYNC_FRAMES
+            self.expected = self.next_frame(frame)
+            self._release(0)
+            return self.errors
+        wrong = bin(self.expected ^ frame).count("1")
+        self.error_run = self.error_run + 1 if wrong else 0
+        if self.error_run == self.LOSS_FRAMES:
+            self.synced = False
+            self.match_run = 0
+            self.error_run = 0
+            self.waiting = []
+            self.expected = self.next_frame(frame)
+            return self.errors
+        self.expected = self.next_frame(self.expected)
+        self._release(wrong)
+        return self.errors
+
+    def _release(self, count):
+        self.waiting.append(count)
+        if len(self.waiting) == self.LOSS_FRAMES:
+            self.errors += self.waiting.pop(0)
+
+    def stop(self):
+        """Leaving PRBS mode: the waiting counts drain into the total."""
+        self.errors += sum(self.waiting)
+        self.waiting = []
+        self.synced = False
+        self.expected = None
+        self.match_run = 0
+        self.error_run = 0
+        return self.errors
 
     def feed(self, bits):
-        for bit in bits:
-            if self.generator is None:
-                self.history.append(bit)
-                if len(self.history) == 7:
-                    state = 0
-                    for value in self.history:
-                        state = (state << 1) | value
-                    if state == 0:
-                        self.history.pop(0)
-                        continue
-                    self.generator = Prbs7(state)
-                continue
-            if self.generator.next_bit() != bit:
-                self.errors += 1
+        """Bits in the order received, taken as consecutive frames."""
+        self.pending_bits.extend(bits)
+        while len(self.pending_bits) >= 7:
+            frame = 0
+            for bit in self.pending_bits[:7]:
+                frame = (frame << 1) | bit
+            del self.pending_bits[:7]
+            self.feed_frame(frame)
         return self.errors

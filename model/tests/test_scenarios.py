@@ -7,7 +7,7 @@ from handcheck import HandTestCase
 
 from l0sel.board import BoardModel
 from l0sel.message import IDLE_MESSAGE, crc_ok, data_message, disassemble
-from l0sel.scenario import Plan, load
+from l0sel.scenario import Plan, ScenarioError, load
 from l0sel.selection import FLAGGED, classify, select
 from l0sel.tbfiles import write_all
 from l0sel.ttc import CMD_BC_RESET
@@ -175,8 +175,39 @@ class ResetTests(HandTestCase):
     def test_frame_r_reset_keeps_the_message_flowing(self):
         reset = [item for item in self.plan.resets if item["domain"] == "frame_r"][0]["start"]
         self.assertEqual(set(self.runs(reset - 100, reset + 200)) - {"D", "A"}, self.hand(set()))
-        kind, messages = self.expected[reset + 10]
+        kind, messages = self.expected[reset + 12]
         self.assertEqual({disassemble(message)["lost_count"] for message in messages}, self.hand({7}))
+
+    def test_frame_r_links_may_read_either_way_until_the_side_status_falls(self):
+        # Read 7 crossings after its crossing, the crossing before the event may see either status
+        reset = [item for item in self.plan.resets if item["domain"] == "frame_r"][0]["start"]
+        kind, messages = self.expected[reset - 7]
+        self.assertEqual(kind, self.hand("A"))
+        self.assertEqual({disassemble(message)["lost_count"] for message in messages}, self.hand(set(range(8))))
+        kind, messages = self.expected[reset - 24]
+        self.assertEqual((kind, len(messages)), self.hand(("D", 1)))
+
+
+class SnapshotSpacingTests(HandTestCase):
+    def scenario(self, *offsets):
+        scenario = load(os.path.join(CASES, "smoke.json"), SHORT)
+        scenario["events"] = [{"at": offset, "do": "snapshot"} for offset in offsets]
+        return scenario
+
+    def accepted(self, spacing):
+        try:
+            Plan(self.scenario(100, 100 + spacing))
+        except ScenarioError:
+            return False
+        return True
+
+    def test_snapshots_closer_than_their_reads_are_refused(self):
+        self.assertEqual((self.accepted(399), self.accepted(400)), self.hand((False, True)))
+
+    def test_run_ends_after_the_reads_of_the_last_snapshot(self):
+        plan = Plan(self.scenario(100, 500))
+        final = plan.crossings - 30
+        self.assertEqual(final - plan.snapshots[-1] >= 400, self.hand(True))
 
 
 class NoTablesTests(HandTestCase):

@@ -62,7 +62,37 @@ class PrbsTests(HandTestCase):
 
     def test_checker_counts_each_flipped_bit_once(self):
         bits = Prbs7(0x35).bits(300)
-        for position in (20, 100, 101):
+        for position in (60, 100, 101):
             bits[position] ^= 1
         checker = PrbsChecker()
         self.assertEqual(checker.feed(bits), self.hand(3))
+
+    def test_checker_counts_nothing_before_it_is_synchronized(self):
+        # Frame 0 seeds and frames 1 to 4 must follow, with errors in frames 0 and 2
+        bits = Prbs7(0x35).bits(300)
+        for position in (3, 20):
+            bits[position] ^= 1
+        checker = PrbsChecker()
+        self.assertEqual(checker.feed(bits), self.hand(0))
+        self.assertEqual(checker.synced, self.hand(True))
+
+    def test_checker_drops_a_slipped_bit_and_synchronizes_again(self):
+        bits = Prbs7(0x11).bits(600)
+        for position in (80, 400):
+            bits[position] ^= 1
+        del bits[200]
+        checker = PrbsChecker()
+        self.assertEqual(checker.feed(bits), self.hand(2))
+        self.assertEqual(checker.synced, self.hand(True))
+
+    def test_checker_never_synchronizes_on_zeros(self):
+        checker = PrbsChecker()
+        self.assertEqual(checker.feed([0] * 210), self.hand(0))
+        self.assertEqual(checker.synced, self.hand(False))
+
+    def test_waiting_errors_are_counted_when_the_mode_ends(self):
+        bits = Prbs7(0x35).bits(140)
+        bits[138] ^= 1
+        checker = PrbsChecker()
+        self.assertEqual(checker.feed(bits), self.hand(0))
+        self.assertEqual(checker.stop(), self.hand(1))

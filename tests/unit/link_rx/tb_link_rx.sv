@@ -435,6 +435,7 @@ module tb_link_rx;
   int         prbs_count;
   logic [31:0] prbs_base;
   int         delayed [2];
+  int         trained_taps [2];
 
   initial begin
     verbose = $test$plusargs("verbose");
@@ -631,6 +632,49 @@ module tb_link_rx;
     crossings(10);
     check(int'(link_status[3:0]) == 2, "leaving PRBS starts a training");
     start_link(4096, "training after PRBS");
+
+    // PRBS stream ahead of PRBS mode: the lock is lost and the training that
+    // restarts moves the taps, so the checkers wait for the trained taps
+    stop_tracking();
+    trained_taps[0] = tap_now[0];
+    trained_taps[1] = tap_now[1];
+    snapshot();
+    prbs_base = snap_prbs_errors;
+    prbs_tx   = 1'b1;
+    crossings(20);
+    check(int'(link_status[3:0]) == 2, "PRBS stream before the mode restarts the training");
+    cfg_prbs = 1'b1;
+    wait_state(8, 50, taken);
+    check(int'(link_status[3:0]) == 8, "PRBS state after a lost lock");
+    crossings(100);
+    check(tap_now[0] == trained_taps[0] && tap_now[1] == trained_taps[1],
+          $sformatf("PRBS mode returns to the trained taps (%0d/%0d, trained %0d/%0d)",
+                    tap_now[0], tap_now[1], trained_taps[0], trained_taps[1]));
+    prbs_start = 14 * (cycle / 2 + 20);
+    flip(1, prbs_start);
+    flip(0, prbs_start + 500);
+    crossings(100);
+    snapshot();
+    check(snap_prbs_errors - prbs_base == 32'd2,
+          $sformatf("PRBS errors exact after a lost lock (%0d of 2)", snap_prbs_errors - prbs_base));
+
+    // A slipped bit loses the sequence, its errors are dropped and the
+    // checker synchronizes again
+    prbs_base = snap_prbs_errors;
+    phase[0]  = phase[0] + UI;
+    crossings(20);
+    prbs_start = 14 * (cycle / 2 + 20);
+    flip(0, prbs_start);
+    flip(1, prbs_start + 300);
+    crossings(100);
+    snapshot();
+    check(snap_prbs_errors - prbs_base == 32'd2,
+          $sformatf("slipped bit not counted, later errors counted (%0d of 2)", snap_prbs_errors - prbs_base));
+    phase[0] = phase[0] - UI;
+    prbs_tx  = 1'b0;
+    cfg_prbs = 1'b0;
+    crossings(10);
+    start_link(4096, "training after the second PRBS stretch");
 
     // Disabled link keeps its lock but flags its entries
     expect_locked = 1'b0;
