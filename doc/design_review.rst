@@ -6,7 +6,8 @@ with every finding shown by a concrete failing case. A second set of cases
 came from a later reading of the plan. The table keeps each finding, its
 fix, and the test or run that covers it. A finding is closed when that test
 or run exists and passes; the status column gives the state at the commit
-named in the README.
+named in the README. The testbench cases named here passed on seeds 1, 2
+and 3 in Verilator, and ``smoke`` also in Icarus.
 
 Architecture review
 -------------------
@@ -30,7 +31,7 @@ Architecture review
      - testbench case ``resets`` and ``ttc_loss`` (latency identical after
        each relock and core reset); unit test ``unit-sel`` (phase
        calibration from random starts)
-     - open
+     - closed
    * - R2
      - The frame_l read slot of the message started at frame_l reset
        release, so the core to frame_l distance changed across relocks, and
@@ -42,7 +43,7 @@ Architecture review
      - testbench case ``resets`` (frame_l reset alone); unit test
        ``unit-clocks`` (calibration from every start position); crossing
        check of the hand-off path in the routed design
-     - open
+     - closed in simulation; routed hand-off bound in the crossing check run
    * - R3
      - A front end that took the BC reset one crossing early merged its
        clusters into the wrong crossing with no flag.
@@ -51,7 +52,7 @@ Architecture review
        ``t + lag_lo`` and ``t + lag_hi + 1``.
      - testbench case ``errors`` (BCID offsets of +1 and -1); unit test
        ``unit-core``
-     - open
+     - closed
    * - R4
      - A core reset alone restarted the BCID, lost queued events without
        markers and served stale ring entries.
@@ -62,7 +63,7 @@ Architecture review
      - testbench case ``resets`` (IDLE until BC reset, access in the first
        cycle after the reset); readout part: model tests only, the readout
        is not built
-     - open
+     - closed for the trigger path; readout not built
    * - R5
      - A stopped ttc left PLLs unlocked, serializers static and the
        glitch-free DCSC stuck waiting for an edge.
@@ -71,7 +72,7 @@ Architecture review
        held by logic the lock reset does not clear; undefined window
        stated.
      - testbench case ``ttc_loss``; unit test ``unit-clocks``
-     - open
+     - closed
    * - R6
      - The message fields did not leave room for flags and check bits.
      - moderate
@@ -79,14 +80,14 @@ Architecture review
        in readout and registers.
      - model tests (message layout, CRC); testbench compares every message
        bit
-     - open
+     - closed
    * - R7
      - The latency table counted best-case phases.
      - moderate
      - Worst-phase budget in cycles, read delay in core cycles.
      - testbench latency measurement at the scenario's arrival phases, figure
        in the README
-     - open
+     - closed at the scenarios' phases (12.13 to 13.46 crossings); no constructed worst-phase case
    * - R8
      - The histogram needed a true dual-port 36-bit RAM, and control reads
        raced the update.
@@ -96,26 +97,26 @@ Architecture review
        bypass.
      - table part: unit test ``unit-core`` (write meeting the lookup);
        histogram: not built
-     - open
+     - table closed; histogram not built
    * - R9
      - Readout frames could not be found: empty links looked like IDLE.
      - moderate
      - Header with odd parity, control words, empty words that are not IDLE.
      - model tests (frames with all links empty); readout not built
-     - open
+     - model only; readout not built
    * - R10
      - With 16 places about 10 events an hour were lost at 1.1 MHz.
      - moderate
      - 1,024-entry rings and a 32-event derandomizer.
      - model occupancy study (``make model-occupancy``), record in ``runs/``
-     - open
+     - closed in the model; burst test waits for the readout
    * - R11
      - In PRBS mode random words reached the trees.
      - moderate
      - A link in PRBS mode is flagged lost and leaves it only through a
        fresh training.
      - testbench case ``errors`` (PRBS link); unit test ``unit-link_rx``
-     - open
+     - closed
    * - R12
      - An Ethernet reset cleared the response cache, so a retried command
        ran twice; after power-on sequence 0 got the empty cache.
@@ -124,7 +125,7 @@ Architecture review
        refused.
      - ``make model`` (Murphi models and their failing variants); protocol
        RTL not built
-     - open
+     - protocol model closed; RTL not built
    * - R13
      - A one-cycle snapshot pulse could be missed; the crossing table was
        incomplete.
@@ -132,14 +133,14 @@ Architecture review
      - Snapshot by toggle and done toggle; crossing table completed.
      - unit test ``unit-core`` (snapshot with a side in reset); crossing
        check
-     - open
+     - snapshot closed; crossing list in the crossing check run
    * - R14
      - Block RAM tables read 0 after power-on, which is cell 0 and not
        masked.
      - minor
      - Enable bit in every entry.
      - testbench case ``no_tables``
-     - open
+     - closed
    * - R15
      - Validity taken from a synchronized lock level zeroed good crossings
        and passed stale ones.
@@ -147,13 +148,13 @@ Architecture review
      - Validity only from the entry flags; flagged entries every crossing
        while unlocked.
      - testbench case ``errors`` (dead link and retrain)
-     - open
+     - closed
    * - R16
      - A BCID tracker modulo 256 mislabelled IDLE words at the orbit wrap.
      - minor
      - IDLE words keep their BCID byte; the check counts modulo 3,564.
      - testbench case ``orbit`` (two wraps, no BCID error)
-     - open
+     - closed
 
 Second review
 -------------
@@ -179,7 +180,7 @@ Second review
        model aligns at random among the CLKFB_DIV edges.
      - primitive unit test ``prim-test`` (CLKFB_DIV 3 random, 1 fixed);
        testbench case ``ttc_loss`` (latency after relock)
-     - open
+     - closed
    * - S2
      - Frame edges are half a reference period apart, so sampling the
        40.08 MHz reference reads 0, 1, 0, 1 at all seven CLKDIVF phases and
@@ -189,7 +190,7 @@ Second review
        count of ones over seven slips, swap labels if needed, take the 0 to 1
        turn as origin, then slip a fixed count.
      - unit test ``unit-clocks`` (every start position, many seeds)
-     - open
+     - closed
    * - S3
      - While a frame domain is stopped or in reset its buffer keeps
        unflagged entries whose BCID bytes pass both checks again 256
@@ -199,16 +200,16 @@ Second review
        flagged reads after the side returns.
      - unit test ``unit-core`` (stopped side after 256 crossings); testbench
        case ``resets`` (frame_r reset)
-     - open
+     - closed
    * - S4
      - The field upgrade would send the message one crossing later than the
        shipping and fallback images.
      - serious
      - One departure time for every image: the upgrade crossing is a real
        three-cycle delay in the shipping and fallback images.
-     - testbench latency figure; the image-type parameter changes only
-       ``VERSION`` (lint of ``message_build``)
-     - open
+     - testbench latency figure; the upgrade crossing is a fixed delay in
+       ``message_build``, which no image parameter selects
+     - closed for the shipping image; the fallback image is not simulated
    * - S5
      - A counter snapshot never completes while one domain is down, and
        could block the write that releases it.
@@ -218,7 +219,7 @@ Second review
        never holds the bus.
      - unit test ``unit-core`` (snapshot with frame_r in reset and going
        down midway)
-     - open
+     - closed
    * - S6
      - The plan did not say whether masked clusters count in the energy
        sum, where a masked hot cell at 255 could force full scale.
@@ -227,7 +228,7 @@ Second review
        the SPD count.
      - model test; testbench case ``smoke`` (masked hot cell at 255 on link
        3 every crossing)
-     - open
+     - closed
 
 Protocol model findings
 -----------------------
