@@ -110,7 +110,7 @@ synth-core:
 # OUT-OF-CONTEXT TIMING
 # Core alone at its own frequency. Paths from the frame clocks are crossings,
 # which nextpnr does not time.
-CORE_OOC_FREQ := 120.24
+CORE_OOC_FREQ := 160
 
 ooc-core:
 	@mkdir -p $(CORE_BUILD)/ooc

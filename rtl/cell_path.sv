@@ -23,16 +23,44 @@ module cell_path
   output logic                 target_synced,
 
   // CONTROL PORT
-  input  logic [3:0]           control_link,
+  input  logic [3:0]           control_link,        // stable from the cycle before control_read or control_write
   input  logic [7:0]           control_entry,
   input  logic                 control_read,        // held until control_read_done
   output logic                 control_read_done,
   output logic [35:0]          control_read_data,
-  input  logic                 control_write,       // the entry is written at the end of this cycle
+  input  logic                 control_write,       // the entry is written at the end of the next cycle
   input  logic [35:0]          control_write_data
 );
 
   localparam int ENABLE_BIT = 14;
+
+  // CONTROL REGISTERS
+  // The link select and the whole table write are registered here, next to
+  // the tables, so that no path runs from the register decode to the 14
+  // block RAMs in one cycle.
+  logic [NUM_LINKS-1:0] control_hit;
+  logic [NUM_LINKS-1:0] write_select;
+  logic [7:0]           write_entry;
+  logic [35:0]          write_data;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      control_hit  <= '0;
+      write_select <= '0;
+    end else begin
+      for (int link = 0; link < NUM_LINKS; link++) begin
+        control_hit[link]  <= (control_link == 4'(link));
+        write_select[link] <= control_write && (control_link == 4'(link));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (control_write) begin
+      write_entry <= control_entry;
+      write_data  <= control_write_data;
+    end
+  end
 
   // CONTROL READ SLOT
   // The lookup owns the read port in cycle R. A control read is issued in any
@@ -102,13 +130,13 @@ module cell_path
     logic       read_clear;
     logic [7:0] read_address;
 
-    assign write_enable = control_write && (control_link == 4'(link));
-    assign read_enable  = lookup_strobe || (control_issue && control_link == 4'(link));
-    assign read_clear   = control_issue && control_link != 4'(link);
+    assign write_enable = write_select[link];
+    assign read_enable  = lookup_strobe || (control_issue && control_hit[link]);
+    assign read_clear   = control_issue && !control_hit[link];
     assign read_address = lookup_strobe ? lookup_address[link] : control_entry;
 
     always_ff @(posedge clk) begin
-      if (write_enable) table_memory[control_entry] <= control_write_data;
+      if (write_enable) table_memory[write_entry] <= write_data;
     end
 
     always_ff @(posedge clk) begin
@@ -123,8 +151,8 @@ module cell_path
     logic [14:0] bypass_data;
 
     always_ff @(posedge clk) begin
-      bypass_hit  <= lookup_strobe && write_enable && (control_entry == lookup_address[link]);
-      bypass_data <= control_write_data[14:0];
+      bypass_hit  <= lookup_strobe && write_enable && (write_entry == lookup_address[link]);
+      bypass_data <= write_data[14:0];
       if (lookup_latched) lookup_data[link] <= bypass_hit ? bypass_data : table_data[link][14:0];
     end
   end

@@ -145,10 +145,13 @@ module core_regs
   end
 
   // BUS STATE
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     BUS_IDLE,
+    BUS_DECODE,
     BUS_SELECT,
+    BUS_WRITE,
     BUS_GATHER,
+    BUS_MERGE,
     BUS_COLLECT,
     BUS_STEADY,
     BUS_TABLE,
@@ -161,20 +164,18 @@ module core_regs
   logic [31:0] access_wdata;
   logic        access_error;
 
-  // DECODE
+  // ADDRESS FIELDS
   logic       is_global;
   logic       is_link;
   logic       is_table;
   logic [4:0] global_index;
   logic [3:0] link_index;
   logic [5:0] link_offset;
-  logic       link_side;
   logic       table_high_word;
 
   assign global_index    = access_addr[4:0];
   assign link_index      = access_addr[9:6];
   assign link_offset     = access_addr[5:0];
-  assign link_side       = (link_index >= 4'(LINKS_PER_SIDE));
   assign table_high_word = access_addr[0];
 
   assign is_global = (access_addr[19:5] == '0);
@@ -191,7 +192,7 @@ module core_regs
   logic global_writable;
   logic link_mapped;
   logic link_writable;
-  logic link_in_frame;
+  logic offset_in_frame;
 
   always_comb begin
     case (global_index)
@@ -212,41 +213,88 @@ module core_regs
       end
     endcase
 
-    link_mapped   = 1'b1;
-    link_writable = 1'b0;
-    link_in_frame = 1'b0;
+    link_mapped     = 1'b1;
+    link_writable   = 1'b0;
+    offset_in_frame = 1'b0;
     case (link_offset)
-      LINK_CTRL, LAG_WINDOW:         link_writable = 1'b1;
-      LINK_STATUS, LABEL_SEEN, WORDS: link_in_frame = 1'b1;
-      READ_MISMATCHES, LAG_ERRORS:   ;
+      LINK_CTRL, LAG_WINDOW:          link_writable   = 1'b1;
+      LINK_STATUS, LABEL_SEEN, WORDS: offset_in_frame = 1'b1;
+      READ_MISMATCHES, LAG_ERRORS:    ;
       default: begin
-        link_in_frame = 1'b1;
-        link_mapped   = (link_offset >= COUNTER_FIRST) && (link_offset <= COUNTER_LAST);
+        offset_in_frame = 1'b1;
+        link_mapped     = (link_offset >= COUNTER_FIRST) && (link_offset <= COUNTER_LAST);
       end
     endcase
+  end
+
+  logic address_error;
+
+  always_comb begin
+    if (is_global)     address_error = !global_mapped || (access_we && !global_writable);
+    else if (is_link)  address_error = !link_mapped || (access_we && !link_writable);
+    else if (is_table) address_error = 1'b0;
+    else               address_error = 1'b1;
+  end
+
+  // Offsets of the link terms: control, window, status, label, the six
+  // receiver counters, the two core counters, WORDS.
+  localparam int GLOBAL_TERMS = 21;
+  localparam int LINK_TERMS   = 13;
+
+  function automatic logic [5:0] link_term_offset(int term);
+    if (term < 4)   return 6'(term);
+    if (term < 12)  return COUNTER_FIRST + 6'(term - 4);
+    return WORDS;
+  endfunction
+
+  // DECODE REGISTERS
+  // The address is decoded into one-hot registers in the decode cycle. The
+  // selects of the 14 tables, the readback terms and the write enables are
+  // formed from these in the next cycle, one LUT deep, because the address
+  // decode and the fan-out across the device do not fit in one core cycle.
+  logic [31:0]           global_hit;        // one bit per global address
+  logic [NUM_LINKS-1:0]  link_hit;
+  logic [LINK_TERMS-1:0] offset_hit;        // one bit per link term
+  logic                  table_hit;
+  logic                  static_error;      // unmapped or read-only
+  logic                  link_in_frame;
+  logic                  link_side;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      global_hit    <= '0;
+      link_hit      <= '0;
+      offset_hit    <= '0;
+      table_hit     <= 1'b0;
+      static_error  <= 1'b0;
+      link_in_frame <= 1'b0;
+      link_side     <= 1'b0;
+    end else if (bus_state == BUS_DECODE) begin
+      global_hit    <= is_global ? (32'd1 << global_index) : '0;
+      link_hit      <= is_link ? NUM_LINKS'(1 << link_index) : '0;
+      for (int word = 0; word < LINK_TERMS; word++)
+        offset_hit[word] <= (link_offset == link_term_offset(word));
+      table_hit     <= is_table;
+      static_error  <= address_error;
+      link_in_frame <= is_link && offset_in_frame;
+      link_side     <= (link_index >= 4'(LINKS_PER_SIDE));
+    end
   end
 
   // An access to a receiver register of a frame domain that is down is refused.
   logic decode_error;
 
-  always_comb begin
-    if (is_global)     decode_error = !global_mapped || (access_we && !global_writable);
-    else if (is_link)  decode_error = !link_mapped || (access_we && !link_writable)
-                                      || (link_in_frame && !frame_up[link_side]);
-    else if (is_table) decode_error = 1'b0;
-    else               decode_error = 1'b1;
-  end
+  assign decode_error = static_error
+                        || (link_in_frame && !frame_up[link_side]);
 
   // READ DATA
   // Every readable word is one term with its own select bit, registered from
   // the decode. The terms are ANDed with their selects in pairs and the pairs
   // ORed together. keep holds each pair in one LUT4, because abc otherwise
   // folds the whole multiplexer into 2:1 trees of about one LUT per input bit.
-  localparam int GLOBAL_TERMS = 21;
-  localparam int LINK_TERMS   = 13;
-  localparam int TERMS        = GLOBAL_TERMS + NUM_LINKS * LINK_TERMS + 1;
-  localparam int PAIRS        = (TERMS + 1) / 2;
-  localparam int TABLE_TERM   = TERMS - 1;
+  localparam int TERMS      = GLOBAL_TERMS + NUM_LINKS * LINK_TERMS + 1;
+  localparam int PAIRS      = (TERMS + 1) / 2;
+  localparam int TABLE_TERM = TERMS - 1;
 
   function automatic logic [4:0] global_address(int term);
     case (term)
@@ -274,14 +322,6 @@ module core_regs
     endcase
   endfunction
 
-  // Offsets of the link terms: control, window, status, label, the six
-  // receiver counters, the two core counters, WORDS.
-  function automatic logic [5:0] link_term_offset(int term);
-    if (term < 4)   return 6'(term);
-    if (term < 12)  return COUNTER_FIRST + 6'(term - 4);
-    return WORDS;
-  endfunction
-
   logic [3:0] table_high;           // high bits of the last entry read
 
   logic [TERMS-1:0]       decode_select;
@@ -291,12 +331,11 @@ module core_regs
   always_comb begin
     decode_select = '0;
     for (int term = 0; term < GLOBAL_TERMS; term++)
-      decode_select[term] = is_global && (global_index == global_address(term));
+      decode_select[term] = global_hit[global_address(term)];
     for (int link = 0; link < NUM_LINKS; link++)
       for (int word = 0; word < LINK_TERMS; word++)
-        decode_select[GLOBAL_TERMS + link * LINK_TERMS + word] =
-          is_link && (link_index == 4'(link)) && (link_offset == link_term_offset(word));
-    decode_select[TABLE_TERM] = is_table;
+        decode_select[GLOBAL_TERMS + link * LINK_TERMS + word] = link_hit[link] && offset_hit[word];
+    decode_select[TABLE_TERM] = table_hit;
   end
 
   always_comb begin
@@ -347,26 +386,34 @@ module core_regs
     end
   end
 
-  // The pairs are ORed in groups of 7 into gather_hold, and the groups in the
-  // next cycle, because the terms are spread over the whole device.
+  // The pairs are ORed in groups of 7 into gather_hold, the groups in fours
+  // into merge_hold, and the last four into read_hold, one register stage
+  // each, because the terms are spread over the whole device.
   // gather_hold is the first core flop on the receiver and osc snapshot
   // counters, which are static while they are read.
-  localparam int GROUP_PAIRS = 7;
-  localparam int GROUPS      = (PAIRS + GROUP_PAIRS - 1) / GROUP_PAIRS;
+  localparam int GROUP_PAIRS  = 7;
+  localparam int GROUPS       = (PAIRS + GROUP_PAIRS - 1) / GROUP_PAIRS;
+  localparam int MERGE_GROUPS = 4;
+  localparam int MERGES       = (GROUPS + MERGE_GROUPS - 1) / MERGE_GROUPS;
 
   logic [GROUPS-1:0][31:0] group_or;
   logic [GROUPS-1:0][31:0] gather_hold;
+  logic [MERGES-1:0][31:0] merge_or;
+  logic [MERGES-1:0][31:0] merge_hold;
   logic [31:0]             gathered;
 
   always_comb begin
     group_or = '0;
     for (int pair = 0; pair < PAIRS; pair++) group_or[pair / GROUP_PAIRS] |= pairs[pair];
+    merge_or = '0;
+    for (int group = 0; group < GROUPS; group++) merge_or[group / MERGE_GROUPS] |= gather_hold[group];
     gathered = '0;
-    for (int group = 0; group < GROUPS; group++) gathered |= gather_hold[group];
+    for (int merge = 0; merge < MERGES; merge++) gathered |= merge_hold[merge];
   end
 
   always_ff @(posedge clk) begin
     gather_hold <= group_or;
+    merge_hold  <= merge_or;
   end
 
   // BUS SEQUENCE
@@ -378,9 +425,6 @@ module core_regs
   logic [1:0]  steady_count;
   logic [3:0]  steady_tries;
   logic        commit;
-
-  assign commit       = (bus_state == BUS_ACK) && access_we && !access_error;
-  assign control_read = (bus_state == BUS_TABLE);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -395,32 +439,55 @@ module core_regs
       table_high    <= '0;
       steady_count  <= '0;
       steady_tries  <= '0;
+      commit        <= 1'b0;
+      control_read  <= 1'b0;
+      control_write <= 1'b0;
     end else begin
+      commit <= 1'b0;
       case (bus_state)
         BUS_IDLE: begin
           if (bus_req) begin
             access_we    <= bus_we;
             access_addr  <= bus_addr;
             access_wdata <= bus_wdata;
-            bus_state    <= BUS_SELECT;
+            bus_state    <= BUS_DECODE;
           end
+        end
+        BUS_DECODE: begin
+          bus_state <= BUS_SELECT;
         end
         BUS_SELECT: begin
           access_error <= decode_error;
           term_select  <= decode_select;
-          if (decode_error || access_we) bus_state <= BUS_ACK;
-          else                           bus_state <= BUS_GATHER;
+          if (decode_error) begin
+            bus_state <= BUS_ACK;
+          end else if (access_we) begin
+            control_write <= table_hit && table_high_word;
+            bus_state     <= BUS_WRITE;
+          end else if (table_hit && !table_high_word) begin
+            control_read <= 1'b1;
+            bus_state    <= BUS_TABLE;
+          end else begin
+            bus_state <= BUS_GATHER;
+          end
+        end
+        BUS_WRITE: begin
+          control_write <= 1'b0;
+          commit        <= 1'b1;
+          bus_state     <= BUS_ACK;
         end
         BUS_GATHER: begin
+          bus_state <= BUS_MERGE;
+        end
+        BUS_MERGE: begin
           bus_state <= BUS_COLLECT;
         end
         BUS_COLLECT: begin
           read_hold    <= gathered;
           steady_count <= '0;
           steady_tries <= '0;
-          if (is_table && !table_high_word)  bus_state <= BUS_TABLE;
-          else if (is_link && link_in_frame) bus_state <= BUS_STEADY;
-          else                               bus_state <= BUS_ACK;
+          if (link_in_frame) bus_state <= BUS_STEADY;
+          else               bus_state <= BUS_ACK;
         end
         BUS_STEADY: begin
           steady_tries <= steady_tries + 4'd1;
@@ -437,9 +504,10 @@ module core_regs
         end
         BUS_TABLE: begin
           if (control_read_done) begin
-            read_hold  <= control_read_data[31:0];
-            table_high <= control_read_data[35:32];
-            bus_state  <= BUS_ACK;
+            control_read <= 1'b0;
+            read_hold    <= control_read_data[31:0];
+            table_high   <= control_read_data[35:32];
+            bus_state    <= BUS_ACK;
           end
         end
         default: bus_state <= BUS_IDLE;
@@ -452,37 +520,21 @@ module core_regs
   assign bus_rdata = (bus_ack && !access_error && !access_we) ? read_hold : '0;
 
   // WRITES
-  // Every write takes effect at the end of its ack cycle. The ack state is
-  // cleared at once by a core reset, so an access caught by the reset has no
-  // effect. The target is decoded into registers in the select cycle.
-  logic [31:0]          write_global;       // one bit per global address
-  logic [NUM_LINKS-1:0] write_link;
-  logic                 write_control;
-  logic                 write_window;
-  logic                 write_stage;
-  logic                 write_entry;
-  logic [31:0]          table_stage;        // low word of the next entry written
+  // Every write takes effect at the end of its ack cycle. commit is set for
+  // the ack cycle only and cleared at once by a core reset, so an access
+  // caught by the reset has no effect. A table entry write leaves here in the
+  // cycle before the ack, and cell_path registers it once, so the table is
+  // written at the same edge.
+  logic write_control;
+  logic write_window;
+  logic write_stage;
+  logic [31:0] table_stage;         // low word of the next entry written
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      write_global  <= '0;
-      write_link    <= '0;
-      write_control <= 1'b0;
-      write_window  <= 1'b0;
-      write_stage   <= 1'b0;
-      write_entry   <= 1'b0;
-    end else if (bus_state == BUS_SELECT) begin
-      write_global  <= is_global ? (32'd1 << global_index) : '0;
-      write_link    <= is_link ? NUM_LINKS'(1 << link_index) : '0;
-      write_control <= (link_offset == LINK_CTRL);
-      write_window  <= (link_offset == LAG_WINDOW);
-      write_stage   <= is_table && !table_high_word;
-      write_entry   <= is_table && table_high_word;
-    end
-  end
+  assign write_control = offset_hit[0];   // LINK_CTRL
+  assign write_window  = offset_hit[1];   // LAG_WINDOW
+  assign write_stage   = table_hit && !table_high_word;
 
-  assign snapshot_start     = commit && write_global[ADDR_SNAPSHOT];
-  assign control_write      = commit && write_entry;
+  assign snapshot_start     = commit && global_hit[ADDR_SNAPSHOT];
   assign control_write_data = {access_wdata[3:0], table_stage};
 
   always_ff @(posedge clk or posedge rst_por) begin
@@ -499,19 +551,19 @@ module core_regs
       reset_eth         <= 1'b0;
       table_stage       <= '0;
     end else if (commit) begin
-      if (write_global[ADDR_RESET]) begin
+      if (global_hit[ADDR_RESET]) begin
         if (access_wdata[0]) reset_core_toggle <= !reset_core_toggle;
         reset_frame_l <= access_wdata[1];
         reset_frame_r <= access_wdata[2];
         reset_eth     <= access_wdata[3];
       end
-      if (write_global[ADDR_READ_DELAY])  read_delay  <= access_wdata[5:0];
-      if (write_global[ADDR_TTC_PHASE])   ttc_phase   <= access_wdata[1:0];
-      if (write_global[ADDR_BCID_PRESET]) bcid_preset <= access_wdata[11:0];
-      if (write_global[ADDR_LINK_ENABLE]) link_enable <= access_wdata[NUM_LINKS-1:0];
-      if (write_global[ADDR_TTC_STABLE])  ttc_stable  <= access_wdata[15:0];
-      if (write_global[ADDR_L0_DEPTH])    l0_depth    <= access_wdata[7:0];
-      if (write_stage)                    table_stage <= access_wdata;
+      if (global_hit[ADDR_READ_DELAY])  read_delay  <= access_wdata[5:0];
+      if (global_hit[ADDR_TTC_PHASE])   ttc_phase   <= access_wdata[1:0];
+      if (global_hit[ADDR_BCID_PRESET]) bcid_preset <= access_wdata[11:0];
+      if (global_hit[ADDR_LINK_ENABLE]) link_enable <= access_wdata[NUM_LINKS-1:0];
+      if (global_hit[ADDR_TTC_STABLE])  ttc_stable  <= access_wdata[15:0];
+      if (global_hit[ADDR_L0_DEPTH])    l0_depth    <= access_wdata[7:0];
+      if (write_stage)                  table_stage <= access_wdata;
     end
   end
 
@@ -523,7 +575,7 @@ module core_regs
         retrain_toggle[link] <= 1'b0;
         lag_lo[link]         <= 3'd0;
         lag_hi[link]         <= 3'd7;
-      end else if (commit && write_link[link]) begin
+      end else if (commit && link_hit[link]) begin
         if (write_control) begin
           cfg_label[link] <= access_wdata[7:0];
           cfg_prbs[link]  <= access_wdata[8];

@@ -27,13 +27,13 @@ SIDE_DOWN_BOUND = 12
 
 # MODEL MARGINS (crossings)
 PRBS_SETTLE = 96
-# The testbench reads the 133 counters of a snapshot at about 2.5 crossings each, and the
-# snapshot registers must hold still until the last one is read.
-SNAPSHOT_READ = 400
+# The testbench reads the 133 counters of a snapshot at 2.5 to 4 crossings each (the register
+# bus is pipelined), and the snapshot registers must hold still until the last one is read.
+SNAPSHOT_READ = 600
 
 DEFAULTS = {
     "seed": 1,
-    "sizes": {"training": None, "commission": 2000, "body": 300},
+    "sizes": {"training": None, "commission": 2400, "body": 300},
     "timing": {"pll_lock": 128, "ttc_stable": 256, "read_delay_crossings": list(READ_DELAY_CROSSINGS),
                "first_bcr_after_training": 10, "commission_after_bcr": 30, "tail": 40},
     "links": {"skew": "random 0 4", "phase_ps": "random 0 24950", "drift_ps_per_1000": 0,

@@ -948,20 +948,25 @@ module tb_core;
       low   = 32'h0000_4000 | 32'('h2E00 + variant * 16 + entry % 16);
       write_reg(table_reg(2, entry, 0), low);
       bypass_target[variant] = target;
-      // A write requested in cycle X commits at edge X + 3.
-      commit_cycle = wrap(3 * target + D_TEST + variant - 3, ORBIT_CYCLES);
+      // A write requested in cycle X is acknowledged in cycle X + 4 and
+      // commits at edge X + 5.
+      commit_cycle = wrap(3 * target + D_TEST + variant - 5, ORBIT_CYCLES);
       if (debug) $display("bypass variant %0d target %0d entry %02h commit cycle %0d", variant, target, entry, commit_cycle);
       wait_edge(commit_cycle / 3, commit_cycle % 3);
       write_reg(table_reg(2, entry, 1), 32'h0000_0000);
+      check(access_cycles == 4, $sformatf("table write acknowledged after %0d cycles, expected 4", access_cycles));
       wait_crossings(8);
     end
     // Control reads share the read port with the lookups, which the candidate
-    // check watches meanwhile.
+    // check watches meanwhile. The reads start at each crossing phase in turn,
+    // so that some of them meet a lookup whatever the access latency.
     for (int read = 0; read < 40; read++) begin
       int link;
       int entry;
       link  = (read * 5) % NUM_LINKS;
       entry = 'h40 + (read * 7) % 24;
+      start_access();
+      while (int'(u_core.u_ttc.ph) != read % 3) start_access();
       expect_reg(table_reg(link, entry, 0), table_model[link][entry][31:0]);
       expect_reg(table_reg(link, entry, 1), {28'd0, table_model[link][entry][35:32]});
     end
