@@ -651,11 +651,11 @@ domains that ends on any other flip-flop fails the check.
      - hand-off register, held for one crossing, captured at ``E0`` + 8 UI, ``*_xfer``
      - at most 13.5 ns (14.26 ns less setup and skew); the next launch comes 10.7 ns after the capture, so hold needs no bound
    * - core
-     - frame, eth
-     - configuration held static while used, two-flop synchronizer ``*_meta``
+     - frame, eth, osc
+     - configuration held static while used (``TTC_STABLE`` and the ``RESET`` bits into osc), two-flop synchronizer ``*_meta``
      - at most 1 destination cycle
    * - core
-     - frame, eth
+     - frame, eth, osc
      - snapshot request toggle and done toggle back, ``*_meta``
      - at most 1 destination cycle
    * - frame

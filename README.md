@@ -45,3 +45,101 @@ which must be caught by its check.
 
 Build products go to `build/`, which may be a link to a cache folder. Every
 stage is keyed on the content of its inputs.
+
+## Status
+
+The figures below are for commit `1119ec5` unless a line names another;
+each names the run record in `runs/` that holds it.
+
+### Met
+
+- **Trigger path at full width, end to end in simulation.** All six
+  testbench cases (`smoke`, `orbit`, `errors`, `resets`, `ttc_loss`,
+  `no_tables`) pass on seed 1 at `1119ec5` and on seeds 1, 2 and 3 at
+  `c8fd09e`, every message bit compared with the reference model; `smoke`
+  passes in Icarus with no unknown output from crossing 2,048 on
+  (`runs/tb-cases.md`).
+- **Full device, place and route.** Sign-off passes: every clock meets
+  setup and hold on the committed seed 1 (core 122.53 MHz against 120.25)
+  and on seed 4 (123.87 MHz); seeds 2 and 3 miss core at 115.83 and
+  114.40 MHz; all four are reported. 28,032 LUT4, 26,703 flip-flops, 14
+  block RAMs, 4 PLLs, 1 DCSC. The crossing check lists 2,010 crossing end
+  points of the routed design, all within their bounds, and the bitstream
+  packs (`runs/full-device-2.md`, placement in `runs/full-device-2.png`).
+- **Latency.** 13.4555 crossings at most from the first bit of the earliest
+  link to the first message bit, 12.1275 at least, over the arrival phases
+  of the six cases, with 4 crossings of link skew in `smoke` and `errors`;
+  identical on every data message of a run, across core, frame_l and
+  frame_r resets (`resets`) and a ttc stop and return (`ttc_loss`). The
+  limit is 14 (`runs/tb-cases.md`).
+- **Out-of-context timing.** `selection` 215.6 to 227.4 MHz against
+  160 MHz; `link_rx` 128.2 to 139.8 MHz against 107 MHz
+  (`runs/first-rtl-run.md`, `runs/full-device-1.md`).
+- **Derandomizer** (reference model, not RTL): loss 6.1e-18 per accept with
+  32 places at 1.1 MHz, against 2.55e-9 (10.1 an hour) with 16
+  (`runs/derandomizer_occupancy.md`).
+- **Register protocol** model-checked: both Murphi models pass, and each of
+  the five variants that drops one rule fails (`make model`).
+- **Pins.** Every port has its pin and I/O standard, checked by
+  `scripts/pinplan.py` against the Trellis package data (`doc/pins.rst`).
+- **CI** (`.ci/run` from a fresh clone with an empty HOME): 15 checks pass
+  in about 10 minutes, including four planted faults, one of them in the
+  constraints, each caught by its check.
+
+### Open and known issues
+
+- **Core clock margin.** Core passes on two of four seeds with 0.156 and
+  0.244 ns of slack; seeds 2 and 3 miss by 0.32 and 0.42 ns in the register
+  decode and the realignment slot address. `board_core` alone reaches
+  130.86 MHz out of context against the team's 160 MHz rule, limited in
+  `ttc_unit` (`runs/full-device-2.md`).
+- **Crossing bounds rest on nextpnr's model.** Global clock routing counts
+  as 0 ns, so the insertion delays of the clocks on each side of a crossing
+  are not in the figures of the crossing check.
+- **Units not built.** The Ethernet MAC, ARP/IP/UDP and the register
+  protocol RTL (the protocol is specified and model-checked; the JTAG
+  register bridge on the user JTAG is the bus master meanwhile, and the
+  testbench drives the host port directly); spy capture and playback; the
+  occupancy histograms; the L0 buffers, derandomizer and readout serializer
+  (the readout pairs send the readout IDLE word; the model implements and
+  tests them); the output spy; the flash access through USRMCLK and the
+  fallback image with `ecpmulti` (the flash pins are held idle); the clock
+  monitor's measurement of the Ethernet clocks, which has no register yet.
+- **Utilisation.** 28,032 LUT4 and 26,703 flip-flops placed (33% of the
+  device) with the units above missing. `core_regs` alone takes 4,606 LUT4
+  for a readback multiplexer of about 4,900 bits, 3,136 of them snapshot
+  counters of the receivers; counters in block RAM would cost far less but
+  change the receiver and core. The link receiver is 1,125 LUT4, 2% over
+  its share of the estimate.
+- **Training time.** In the link receiver's unit test (100 seeds, about
+  3,000 trainings) three trainings took longer than the specification's
+  4,096 crossings (5,630 at most). Their cable labels place the alignment
+  frame at another bit position, which makes false candidates that the word
+  check must reject. Labels 0xE4 and 0xE5 cannot train at all and are
+  reserved.
+- **Phase-reference margins in silicon.** nextpnr models global clock
+  routing as 0 ns, so the sampling windows of the phase references (0.89 ns
+  on the frame sides, 2.08 ns in core) are checked against a model in which
+  the reference and the sampling clock both have no insertion delay. Real
+  insertion delays can only be measured on the board.
+- **Assumed primitive behaviour.** The ECP5 models were written without the
+  vendor documents at hand: the IDDR71B and ODDR71B bit order and latency,
+  the CLKDIVF slip, the DCSC select encoding, the DELAYF tap of 25 ps, the
+  JTAGG output timing (the JTAG bridge samples on the falling JTCK edge and
+  mis-shifts by one bit if JTDI is a plain copy of TDI) and a PLL lock time
+  of 64 reference cycles. Each is marked assumed in
+  `doc/primitive_models.rst`.
+- **Not yet run.** Line coverage of the RTL by the testbench (the release
+  needs 90%); the smoke case on the synthesized netlist; a constructed
+  worst arrival phase (latency is measured at the six cases' phases); the
+  fallback image; register reads during a ttc outage (the `ttc_loss` case
+  makes none); links that retrain under cluster traffic (the scenarios keep
+  a retraining link on IDLE, so the alternatives stay few).
+- **Checks with known gaps.** The snapshot's four-cycle guard is not
+  exercised by any failing case. A pair in PRBS mode that never finds the
+  sequence (a dead cable) counts no errors and has no status bit for it.
+  The crossing check adds an assumed 1.0 ns for a distributed RAM write to
+  its output, because the SDF has no such arc.
+- **Defined but unusual behaviour.** A change of `BCID_PRESET` counts one
+  BC reset error at the next BC reset. While frame_l is held in reset with
+  its clock running, the message pairs repeat frame A of the IDLE message.
