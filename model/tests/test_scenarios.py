@@ -202,12 +202,12 @@ class SnapshotSpacingTests(HandTestCase):
         return True
 
     def test_snapshots_closer_than_their_reads_are_refused(self):
-        self.assertEqual((self.accepted(399), self.accepted(400)), self.hand((False, True)))
+        self.assertEqual((self.accepted(599), self.accepted(600)), self.hand((False, True)))
 
     def test_run_ends_after_the_reads_of_the_last_snapshot(self):
-        plan = Plan(self.scenario(100, 500))
+        plan = Plan(self.scenario(100, 700))
         final = plan.crossings - 30
-        self.assertEqual(final - plan.snapshots[-1] >= 400, self.hand(True))
+        self.assertEqual(final - plan.snapshots[-1] >= 600, self.hand(True))
 
 
 class NoTablesTests(HandTestCase):
