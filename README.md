@@ -72,9 +72,10 @@ each names the run record in `runs/` that holds it.
   identical on every data message of a run, across core, frame_l and
   frame_r resets (`resets`) and a ttc stop and return (`ttc_loss`). The
   limit is 14 (`runs/tb-cases.md`).
-- **Out-of-context timing.** `selection` 215.6 to 227.4 MHz against
-  160 MHz; `link_rx` 128.2 to 139.8 MHz against 107 MHz
-  (`runs/first-rtl-run.md`, `runs/full-device-1.md`).
+- **Out-of-context timing.** `selection` 227.38 MHz against 160 MHz and
+  `link_rx` 128.24 MHz against 107 MHz, a third above their clocks, on the
+  RTL of `runs/first-rtl-run.md` (the receiver has grown by 78 LUT4 since,
+  for the PRBS checker).
 - **Derandomizer** (reference model, not RTL): loss 6.1e-18 per accept with
   32 places at 1.1 MHz, against 2.55e-9 (10.1 an hour) with 16
   (`runs/derandomizer_occupancy.md`).
