@@ -95,8 +95,8 @@ module realign
 
   // SEQUENCE
   // The trigger comes in cycle R-3, the cycle of phase D mod 3 in crossing
-  // t + floor(D/3) - 1. The three addresses are computed in R-2, R-1 and R,
-  // and the buffers are read into the _rbuf registers at edges R, R+1, R+2.
+  // t + floor(D/3) - 1. The target and both window slots are read into the
+  // _rbuf registers at edges R and R+1; the step at R+2 only forms the result.
   logic [12:0] target_sum;
   logic [12:0] target_wrapped;
   logic [11:0] target_next;
