@@ -66,6 +66,25 @@ package board_pkg;
     logic [13:0] cell_address;
   } winner_t;
 
+  // REGISTER BUS NODES
+  // The request fields stay stable from valid until the access is answered,
+  // and a response is all zero outside its ack cycle, so responses of the
+  // nodes are combined by OR.
+  localparam int NODE_LATENCY_MAX = 24;   // core cycles from valid at a node to its ack
+
+  typedef struct packed {
+    logic        valid;                   // one cycle per access
+    logic        we;
+    logic [19:0] addr;
+    logic [31:0] wdata;
+  } reg_req_t;
+
+  typedef struct packed {
+    logic        ack;                     // one cycle, once per access in the node's window
+    logic        err;
+    logic [31:0] rdata;
+  } reg_rsp_t;
+
   // MESSAGE FIELDS
   localparam logic [1:0] FRAME_DATA = 2'b10;
   localparam logic [1:0] FRAME_IDLE = 2'b01;
