@@ -144,9 +144,12 @@ Clocks) and runs for each pair on its own, then for the link as a whole:
 #. Slip search. For each of the 7 bit positions and each of the 2 frames,
    watch the candidate frame A for 64 crossings. The candidate is taken when
    it shows the pair's alignment frame (``K_E[7:1]`` on pair 0, ``K_A[7:1]``
-   on pair 1) in at least 8 crossings and never in two consecutive crossings
-   (alignment IDLE words only fall on odd BCIDs). When all 14 candidates
-   fail, the tap moves by 32 (64, 96, 32, 0 in turn) and the search repeats.
+   on pair 1) in at least 8 crossings and in two consecutive crossings at
+   most once (alignment IDLE words only fall on odd BCIDs, and a cluster next
+   to one repeats the frame by chance once in 128). A slip whose two frames
+   have each shown the pattern less than twice in the first 32 crossings is
+   dropped there. When all 14 candidates fail, the tap moves by 32 (64, 96,
+   32, 0 in turn) and the search repeats.
 #. Eye scan. From the tap of the found candidate, step the tap up by 4 taps
    at a time, counting over 16 crossings the alignment IDLE words whose
    frame A differs from the pattern. The first step that shows an error, or
@@ -156,7 +159,10 @@ Clocks) and runs for each pair on its own, then for the link as a whole:
    type and BCID sequence checks in 32 consecutive crossings, and at least 4
    of them must be label IDLE words. Any failure restarts the slip search
    from the next candidate of the pair whose frame A last failed, or from
-   pair 0.
+   pair 0. After two restarts of the same pair in a row the other pair is
+   restarted instead. A label that mimics the alignment frame at another
+   slip puts one pair on the wrong crossing parity, and the evidence then
+   points at the good pair at every failure.
 #. Label check. A label IDLE word whose ``L`` differs from the link's
    expected label (register ``LINK_CTRL.label``) moves the link to the
    ``label_error`` state, in which it stays flagged and keeps checking. The

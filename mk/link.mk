@@ -53,3 +53,17 @@ ooc-link:
 	  | grep -qE 'PASS at $(LINK_FREQ)\.00 MHz'
 	grep -E 'Max frequency for clock|Total LUT4s|logic LUTs|carry LUTs|Total DFFs|TRELLIS_COMB' $(LINK_BUILD)/pnr.log \
 	  | tee $(LINK_BUILD)/ooc_summary.txt
+
+# TRAINING STATISTICS
+# Random trainings from reset against the specification's 4,096 crossings.
+# Outside CI: it takes about two minutes, and each training over the bound is
+# listed with its conditions.
+LINK_TRAININGS ?= 10000
+LINK_TRAINING_SEED ?= 1
+
+.PHONY: link-training
+
+link-training: unit-link_rx-verilator
+	set -o pipefail; timeout 1800 $(LINK_BUILD)/verilator/tb_link_rx +trainings=$(LINK_TRAININGS) \
+	  +seed=$(LINK_TRAINING_SEED) | tee $(LINK_BUILD)/training.log | grep -E 'slow training|lock time|trainings:'
+	$(LINK_SUMMARY_OK) $(LINK_BUILD)/training.log

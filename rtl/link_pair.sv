@@ -49,7 +49,8 @@ module link_pair (
   logic [3:0] hits_frame0;
   logic [3:0] hits_frame1;
   logic [1:0] last_hit;
-  logic [1:0] double_hit;
+  logic [1:0] double_hit;               // second hit in consecutive crossings seen
+  logic [1:0] single_double;            // first one seen
   logic [1:0] hit_parity;
   logic       frame_first;             // frame 0 of this slip was already taken
   logic [1:0] round;
@@ -64,6 +65,12 @@ module link_pair (
   logic       advance;
 
   // CANDIDATE DECISION
+  // A slip that has shown the alignment frame less than twice in the first 32
+  // crossings is dropped there. The right slip shows it about 8 times by then
+  // at the lowest IDLE density, so the search takes half as long.
+  // One pair of hits in consecutive crossings is forgiven, because a cluster
+  // next to an alignment IDLE word repeats the frame by chance (1 in 128).
+  // A pattern that appears in every crossing shows many such pairs.
   assign take_frame0 = hits_frame0[3] && !double_hit[0] && !frame_first;
   assign take_frame1 = !take_frame0 && hits_frame1[3] && !double_hit[1];
   assign advance     = (searching && phase == SEARCH_DECIDE && !take_frame0 && !take_frame1)
@@ -81,6 +88,7 @@ module link_pair (
       hits_frame1  <= '0;
       last_hit     <= '0;
       double_hit   <= '0;
+      single_double <= '0;
       hit_parity   <= '0;
       frame_first  <= 1'b0;
       frame_late   <= 1'b0;
@@ -113,6 +121,7 @@ module link_pair (
               hits_frame1 <= '0;
               last_hit    <= '0;
               double_hit  <= '0;
+              single_double <= '0;
               phase       <= SEARCH_WATCH;
             end
             SEARCH_WATCH: if (crossing) begin
@@ -120,10 +129,12 @@ module link_pair (
               if (hit[1] && !hits_frame1[3]) hits_frame1 <= hits_frame1 + 4'd1;
               if (hit[0]) hit_parity[0] <= crossing_parity;
               if (hit[1]) hit_parity[1] <= crossing_parity;
-              double_hit <= double_hit | (hit & last_hit);
+              single_double <= single_double | (hit & last_hit);
+              double_hit    <= double_hit | (hit & last_hit & single_double);
               last_hit   <= hit;
               window     <= window + 6'd1;
-              if (window == 6'd63) phase <= SEARCH_DECIDE;
+              if (window == 6'd63 || (window == 6'd31 && hits_frame0 < 4'd2 && hits_frame1 < 4'd2))
+                phase <= SEARCH_DECIDE;
             end
             SEARCH_DECIDE: if (take_frame0 || take_frame1) begin
               frame_late   <= take_frame1;

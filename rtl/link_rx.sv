@@ -295,6 +295,9 @@ module link_rx
   logic       begin_training;
   logic       begin_prbs;
   logic       blame_pair;
+  logic       blame_evidence;
+  logic       last_blamed;
+  logic [1:0] blame_repeats;
   logic       blame;
   logic [1:0] restart_pair;
   logic [1:0] pair_found;
@@ -326,9 +329,15 @@ module link_rx
     // eye scan. Without either the default is pair 0 after a full training
     // and then the pair not restarted last time, so a word check that fails
     // at once cannot retry the same good pair forever.
-    if (checked_valid && eye_error[0])      blame_pair = 1'b0;
-    else if (checked_valid && eye_error[1]) blame_pair = 1'b1;
-    else                                    blame_pair = blame;
+    if (checked_valid && eye_error[0])      blame_evidence = 1'b0;
+    else if (checked_valid && eye_error[1]) blame_evidence = 1'b1;
+    else                                    blame_evidence = blame;
+
+    // A label that mimics the alignment frame at another slip places one
+    // pair on the wrong crossing parity, and the evidence then blames the
+    // good pair at every failure. After two restarts of one pair in a row
+    // the other pair is restarted, so both candidate lists are searched.
+    blame_pair = blame_repeats == 2'd2 && blame_evidence == last_blamed ? !blame_evidence : blame_evidence;
 
     restart_pair[0] = !calibration_lost && !mode_change && training_failed && !blame_pair;
     restart_pair[1] = !calibration_lost && !mode_change && training_failed && blame_pair;
@@ -400,6 +409,8 @@ module link_rx
       label_count    <= '0;
       label_run      <= '0;
       blame          <= 1'b0;
+      last_blamed    <= 1'b0;
+      blame_repeats  <= '0;
       load_pending   <= 1'b0;
       bcid_count     <= '0;
       orbit_known    <= 1'b0;
@@ -436,6 +447,7 @@ module link_rx
         scan_pair    <= 1'b0;
         scan_both    <= 1'b1;
         blame        <= 1'b0;
+        blame_repeats <= '0;
       end else if (begin_prbs) begin
         state <= STATE_PRBS;
       end else if (restart_pair != 2'b00) begin
@@ -445,6 +457,8 @@ module link_rx
         scan_pair <= 1'b0;
         scan_both <= 1'b1;
         blame     <= !blame_pair;
+        last_blamed   <= blame_pair;
+        blame_repeats <= blame_pair != last_blamed ? 2'd1 : blame_repeats == 2'd2 ? 2'd2 : blame_repeats + 2'd1;
       end else begin
         case (state)
           STATE_RESET: begin

@@ -424,6 +424,93 @@ module tb_link_rx;
     check(write_errors == errors_before, $sformatf("%s: writes in order", name));
   endtask
 
+  // TRAINING TRACE
+  int trace_scans;
+  bit trace_on;
+  int trace_from = -1;
+  int trace_restarts;
+  int trace_cycles [9];
+  logic [3:0] trace_last_state;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      trace_scans    <= 0;
+      trace_restarts <= 0;
+      for (int i = 0; i < 9; i++) trace_cycles[i] <= 0;
+    end else begin
+      if (dut.state == 4'd3 && trace_last_state != 4'd3) trace_scans <= trace_scans + 1;
+      if (dut.restart_pair != 2'b00) trace_restarts <= trace_restarts + 1;
+      if (trace_on && dut.restart_pair != 2'b00)
+        $display("  restart %b at %0t: slips %0d/%0d late %b taps %0d/%0d word %h state %0d", dut.restart_pair, $time,
+                 dut.slip[0], dut.slip[1], dut.frame_late, dut.tap[0], dut.tap[1], dut.word, dut.state);
+      if (trace_on && dut.state == 4'd2 && dut.g_pair[0].u_pair.phase == 2'd2)
+        $display("  pair 0 decide at %0t: slip %0d tap %0d hits %0d/%0d double %b found %b", $time,
+                 dut.slip[0], dut.tap[0], dut.g_pair[0].u_pair.hits_frame0, dut.g_pair[0].u_pair.hits_frame1,
+                 dut.g_pair[0].u_pair.double_hit, dut.pair_found);
+      if (trace_on && dut.state == 4'd2 && dut.g_pair[1].u_pair.phase == 2'd2)
+        $display("  pair 1 decide at %0t: slip %0d tap %0d hits %0d/%0d double %b found %b", $time,
+                 dut.slip[1], dut.tap[1], dut.g_pair[1].u_pair.hits_frame0, dut.g_pair[1].u_pair.hits_frame1,
+                 dut.g_pair[1].u_pair.double_hit, dut.pair_found);
+      if (trace_on && dut.state == 4'd3 && trace_last_state != 4'd3)
+        $display("  scan at %0t: slips %0d/%0d late %b taps %0d/%0d", $time,
+                 dut.slip[0], dut.slip[1], dut.frame_late, dut.tap[0], dut.tap[1]);
+      trace_cycles[dut.state] <= trace_cycles[dut.state] + 1;
+    end
+    trace_last_state <= dut.state;
+  end
+
+  // TRAINING STATISTICS
+  // Random trainings from reset: pair phases, skew, frame parity, eye width,
+  // occupancy and any label but the two reserved ones. Each lock time is
+  // recorded, and every training over the specification's 4096 crossings is
+  // listed with its conditions.
+  task automatic training_statistics(input int count);
+    int taken;
+    int slowest;
+    int over;
+    int buckets [8];
+    slowest = 0;
+    over    = 0;
+    for (int i = 0; i < 8; i++) buckets[i] = 0;
+    for (int trial = 0; trial < count; trial++) begin
+      hold_reset();
+      phase[0]  = longint'($urandom_range(3 * 1782, 17 * 1782 - 1));
+      phase[1]  = phase[0] + longint'($urandom_range(0, 2 * 3 * 1782)) - 3 * UI;
+      a_phase   = int'($urandom_range(0, 1));
+      eye_width = 0.45 + 0.05 * real'($urandom_range(0, 5));
+      occupancy = int'($urandom_range(0, 50));
+      do label_tx = 8'($urandom_range(0, 255)); while (label_tx[7:1] == K_E[7:1]);
+      cfg_label = label_tx;
+      bcid0     = int'($urandom_range(0, 3563));
+      trace_on = trial == trace_from;
+      release_reset(int'($urandom_range(2, 30)));
+      wait_state(6, 16384, taken);
+      buckets[taken >= 16384 ? 7 : taken / 1024 > 6 ? 6 : taken / 1024]++;
+      if (taken > slowest) slowest = taken;
+      if (taken >= 4096) begin
+        over++;
+        $display("slow training %0d: %0d crossings, phases %0d/%0d ps, frame %0d, eye %0.2f, occupancy %0d, label %h, bcid0 %0d, slips %0d/%0d, taps %0d/%0d",
+                 trial, taken, phase[0], phase[1], a_phase, eye_width, occupancy, label_tx, bcid0,
+                 link_status[26:24], link_status[30:28], link_status[14:8], link_status[22:16]);
+        $display("  eye scans %0d, restarts %0d, crossings in search %0d, scan %0d, word check %0d, label check %0d",
+                 trace_scans, trace_restarts, trace_cycles[2] / 2, trace_cycles[3] / 2, trace_cycles[4] / 2,
+                 trace_cycles[5] / 2);
+      end
+      check(taken < 16384, $sformatf("training %0d locks (%0d crossings)", trial, taken));
+      if (taken < 16384) begin
+        crossings(4);
+        check(eye_margin(0) >= 0 && eye_margin(1) >= 0,
+              $sformatf("training %0d: sampling inside the eye (%0d, %0d taps from its edges)", trial,
+                        eye_margin(0), eye_margin(1)));
+      end
+    end
+    $display("lock time in crossings: %0d under 1024, %0d to 2047, %0d to 3071, %0d to 4095, %0d to 5119, %0d to 6143, %0d to 16383, %0d never",
+             buckets[0], buckets[1], buckets[2], buckets[3], buckets[4], buckets[5], buckets[6], buckets[7]);
+    $display("trainings: %0d, slowest %0d crossings, over 4096: %0d", count, slowest, over);
+    check(over == 0, $sformatf("every training within 4096 crossings (%0d of %0d over, slowest %0d)",
+                               over, count, slowest));
+  endtask
+
   // SCENARIO
   int         taken;
   int         losses;
@@ -436,11 +523,22 @@ module tb_link_rx;
   logic [31:0] prbs_base;
   int         delayed [2];
   int         trained_taps [2];
+  int         seed;
+  int         training_count;
 
   initial begin
     verbose = $test$plusargs("verbose");
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    void'($value$plusargs("trace=%d", trace_from));
 
     for (int i = 0; i < 127; i++) prbs_seq[i] = i == 0 ? 1'b1 : i < 7 ? 1'b0 : prbs_seq[i - 6] ^ prbs_seq[i - 7];
+
+    if ($value$plusargs("trainings=%d", training_count)) begin
+      training_statistics(training_count);
+      $display("%0d passed, %0d failed", passed, failed);
+      if (failed != 0) $fatal(1, "link_rx training statistics failed");
+      $finish;
+    end
 
     // Training from reset with a skew of 2.3 bits between the pairs
     hold_reset();
@@ -743,7 +841,9 @@ module tb_link_rx;
 
   // WATCHDOG
   initial begin
-    #(64'd5_000_000_000);
+    int count;
+    if ($value$plusargs("trainings=%d", count)) repeat (count + 1) #(64'd16500 * 2 * FRAME);
+    else #(64'd5_000_000_000);
     $display("timeout");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $fatal(1, "link_rx unit test timed out");
