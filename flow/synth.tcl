@@ -8,7 +8,9 @@ set cells_bb [file join [exec yosys-config --datdir] ecp5 cells_bb.v]
 
 # READ
 # The primitives come in as a library so that read_slang sees their parameters.
-read_slang --top $top -f $file_list -v $cells_bb --empty-blackboxes
+# FLOW_PARAMS sets parameters of the top, such as -G IMAGE_FALLBACK=1 for the fallback image.
+set params [expr {[info exists ::env(FLOW_PARAMS)] ? $::env(FLOW_PARAMS) : ""}]
+read_slang --top $top -f $file_list -v $cells_bb --empty-blackboxes {*}$params
 hierarchy -check -top $top
 
 # KEEP THE CROSSING REGISTERS

@@ -1,8 +1,9 @@
 # FLOW
 # A stage reruns when the content key of its inputs changes, never on dates alone.
 
-FLOW_DIR    := $(BUILD)/flow
+FLOW_DIR    ?= $(BUILD)/flow
 FLOW_TOP    ?= board_top
+FLOW_PARAMS ?=
 FLOW_FILES  ?= rtl/files.f
 FLOW_LPF    ?= constraints/board.lpf
 FLOW_CLOCKS := flow/clocks.tsv
@@ -30,11 +31,11 @@ SYNTH_JSON := $(SYNTH_DIR)/$(FLOW_TOP).json
 $(SYNTH_DIR)/key: FORCE
 	@test -f $(FLOW_FILES) || { echo "synth: $(FLOW_FILES) is missing"; exit 1; }
 	@$(FLOW_KEY) $@ --file-list $(FLOW_FILES) --files flow/synth.tcl \
-	  --settings "$(FLOW_TOP) | $(YOSYS_VERSION)"
+	  --settings "$(FLOW_TOP) $(FLOW_PARAMS) | $(YOSYS_VERSION)"
 
 $(SYNTH_JSON): $(SYNTH_DIR)/key
 	@rm -f $@
-	FLOW_TOP=$(FLOW_TOP) FLOW_FILES=$(FLOW_FILES) FLOW_OUT=$(SYNTH_DIR) \
+	FLOW_TOP=$(FLOW_TOP) FLOW_FILES=$(FLOW_FILES) FLOW_OUT=$(SYNTH_DIR) FLOW_PARAMS="$(FLOW_PARAMS)" \
 	  yosys -q -l $(SYNTH_DIR)/synth.log -c flow/synth.tcl
 	$(FLOW_PY) scripts/report_flow.py synth --netlist $@ --out $(SYNTH_DIR)/summary.txt
 
@@ -62,7 +63,7 @@ ci-synth: pins-check pack
 # seeds run side by side. The static placer routes a full-size netlist in half the
 # time of the default one or less (runs/prototype-full-size.md).
 PNR_SEED        := 1
-PNR_OTHER_SEEDS := 2 3 4
+PNR_OTHER_SEEDS ?= 2 3 4
 PNR_SEEDS       := $(PNR_SEED) $(PNR_OTHER_SEEDS)
 PNR_OPTIONS     := --placer static
 PNR_TIMEOUT     := 4h
@@ -142,7 +143,32 @@ bitstream: $(PNR_DIR)/seed$(PNR_SEED)/status
 	@mkdir -p $(BITSTREAM_DIR)
 	ecppack --compress --input $(PNR_DIR)/seed$(PNR_SEED)/board.config --bit $(BITSTREAM_DIR)/$(FLOW_TOP).bit
 
-flow-full: pnr cdc-check ooc bitstream
+# FALLBACK IMAGE AND FLASH FILE
+# The fallback image is the same design with IMAGE_FALLBACK set, placed and
+# routed on the committed seed alone in a folder of its own (nextpnr fails the
+# seed unless every clock meets timing, and the bitstream needs a clean seed).
+# The flash file has
+# the field image at the boot address, the fallback image at the golden
+# address and the jump to it at the end of the flash.
+FALLBACK_DIR   := $(BUILD)/flow-fallback
+FLASH_MBIT     := 128
+FLASH_GOLDEN   := 0x400000
+FLASH_SPARE    := 0x800000
+
+.PHONY: fallback flash-image
+
+fallback:
+	+$(MAKE) --no-print-directory FLOW_DIR=$(FALLBACK_DIR) FLOW_PARAMS="-G IMAGE_FALLBACK=1" \
+	  PNR_OTHER_SEEDS= pnr-seeds bitstream
+
+flash-image: bitstream fallback
+	@mkdir -p $(FLOW_DIR)/flash
+	$(FLOW_PY) scripts/flash_image.py --field $(BITSTREAM_DIR)/$(FLOW_TOP).bit \
+	  --fallback $(FALLBACK_DIR)/bitstream/$(FLOW_TOP).bit --flash-mbit $(FLASH_MBIT) \
+	  --golden $(FLASH_GOLDEN) --spare $(FLASH_SPARE) --out $(FLOW_DIR)/flash/board_flash.bin \
+	  | tee $(FLOW_DIR)/flash/layout.txt
+
+flow-full: pnr cdc-check ooc bitstream flash-image
 
 .PRECIOUS: $(PNR_DIR)/seed%/key $(PNR_DIR)/seed%/status $(OOC_DIR)/%/key $(OOC_DIR)/%/summary.txt
 
