@@ -418,3 +418,99 @@ one still cycle) and fails unless the unit test catches each one.
 The unit test does not cover the routed delays of the phase references, the
 real PLL lock time or a ttc that returns within 1 ns of the oscillator's
 phase, where the model PLL keeps its lock and follows the step.
+
+Phase scan
+~~~~~~~~~~
+
+``tests/unit/clocks/tb_phase_scan.sv`` runs ``board_clocks`` on the primitive
+models with an insertion offset on all three phase references (the DCCA
+offset below). Each run powers up, reads the crossing phase (the A edge of
+each side in UI after the reference edge, and the core edge that samples 1),
+checks the register node (one ack within ``NODE_LATENCY_MAX``, ``err`` on
+unmapped and read-only addresses, refused starts, no answer outside the
+window), checks both Ethernet counts within 2 of their expected values (the
+test receive clock runs at 126.6 MHz), scans all three references, and checks:
+
+* that each scan ends centred and stores the halfway setting,
+* that the sampling margin is at least 0.36 UI on the sides and at least
+  2.08 ns less 1.2 steps in core,
+* that the crossing phase after the scans equals the one before them,
+* that a written setting moves the core reference by exactly its steps,
+* that after each of six relocks (three ttc outages) the crossing phase is
+  the same and the margins are still centred.
+
+``make unit-clocks-scan`` runs it at offsets of −1,800, −1,350, −950, −500,
+0, 500, 950, 1,350 and 1,800 ps (more than 1 UI either side), once at
+700 ps with ``+pll_keep_dynamic_phase``, and once in Icarus at −950 ps with
+two relocks. ``make unit-clocks-mutants`` now also
+plants four faults for this test (the setting taken at the low edge, no
+re-apply after a lock, no calibration hold during a scan, an Ethernet count
+that ignores its previous value) and all ten faults are caught.
+
+.. list-table:: Results
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``make unit-clocks-scan``, 10 runs
+     - 1,644 passed, 0 failed (11 runs with the Icarus one), about 2 minutes with the builds
+   * - ``make unit-clocks``, 24 + 2 seeds
+     - 4,838 passed, 0 failed, all seven start positions drawn on each side
+   * - ``make unit-clocks-mutants``
+     - all ten faults caught, about 5 minutes
+   * - ``make prim-test``
+     - 84 passed, 0 failed, about 6 minutes
+   * - ``make flash-model-test``
+     - 26 passed in each simulator, the planted fault caught
+   * - ``make clocks-synth``
+     - 745 LUT4, 239 CCU2C, 1,083 flip-flops for ``board_clocks``
+   * - ``make clocks-ooc`` (``phase_scan`` alone, seed 1)
+     - 161.3 MHz against 160 MHz
+
+.. list-table:: Margins before and after the scans (ns, left side and core)
+   :header-rows: 1
+
+   * - offset (ps)
+     - side before
+     - side after
+     - core before
+     - core after
+     - A edge (UI)
+   * - −1,800
+     - 0.873
+     - 0.873
+     - 0.279
+     - 1.943
+     - 0
+   * - −950
+     - 0.059
+     - 0.832
+     - 1.129
+     - 1.961
+     - 0
+   * - 0
+     - 0.891
+     - 0.891
+     - 2.079
+     - 2.079
+     - 1
+   * - 950
+     - 0.059
+     - 0.727
+     - 1.129
+     - 1.961
+     - 2
+   * - 1,800
+     - 0.873
+     - 0.873
+     - 0.279
+     - 2.008
+     - 2
+
+The unit test has no ``ttc_unit``, so it reads the core phase from the
+samples of the reference itself. The disturbance of a core scan to
+``core_phase_ok`` is not simulated, and nothing here has run on a board.
+
+``PHASEDIR``, ``PHASESTEP`` and ``PHASELOADREG`` are asynchronous inputs of
+the PLLs. Only their pulse widths and the order of their edges matter, and
+these are whole core cycles.

@@ -299,6 +299,61 @@ the whole 36-bit entry in one table write. A read of ``2e`` returns the low
 word of the entry and latches its high bits for a following read of
 ``2e + 1``.
 
+Clocks
+~~~~~~
+
+The clock node answers at ``0x00280`` to ``0x002BF``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - bits
+   * - 0x00280
+     - ``PHASE_SCAN``
+     - RW
+     - write: 1:0 reference to scan (0 left, 1 right, 2 core). A write of 3 or a
+       write while a scan runs gives ``err``. Read: 0 busy, 1 done (centred), 2
+       failed, 5:4 reference of the last scan, 9:8 failure cause (1 reference
+       not calibrated, 2 no edge within 63 steps, 3 aborted), 18:16 stored setting
+       in force and no scan running (L, R, C), 22:20 stored setting applied since
+       the last lock (L, R, C)
+   * - 0x00281
+     - ``PHASE_EDGES``
+     - RO
+     - 7:0 low edge, 15:8 high edge of the last scan, signed steps
+   * - 0x00282
+     - ``PHASE_SETTING_L``
+     - RW
+     - 7:0 signed steps of CLKOS of PLL L (0 after power-on). A write while a
+       scan runs gives ``err``
+   * - 0x00283
+     - ``PHASE_SETTING_R``
+     - RW
+     - the same for PLL R
+   * - 0x00284
+     - ``PHASE_SETTING_C``
+     - RW
+     - the same for PLL C
+   * - 0x00288
+     - ``ETH_TX_FREQ``
+     - RO
+     - 23:0 eth_tx cycles in the last gate
+   * - 0x00289
+     - ``ETH_RX_FREQ``
+     - RO
+     - 23:0 eth_rx cycles in the last gate
+   * - 0x0028A
+     - ``ETH_GATE``
+     - RO
+     - gate length in osc cycles (65,536)
+
+Every other address of the window answers ``err``. The node answers three
+core cycles after it sees ``valid``, because the window decode has its own
+register stage.
+
 Ordering on shared resources
 ----------------------------
 

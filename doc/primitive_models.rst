@@ -179,6 +179,44 @@ are ignored. DPHASE_SOURCE "ENABLED", an OUTDIVIDER_MUX other than DIVA to
 DIVD, an unknown FEEDBK_PATH and a divider outside 1 to 128 stop the
 simulation.
 
+Dynamic phase
+~~~~~~~~~~~~~
+
+With ``DPHASE_SOURCE "ENABLED"`` the model takes the dynamic phase ports.
+With "DISABLED" they are ignored, as before, and any other value stops the
+simulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - effect
+   * - ``PHASESEL1``, ``PHASESEL0``
+     - 0 CLKOS, 1 CLKOS2, 2 CLKOS3, 3 CLKOP
+   * - falling edge of ``PHASESTEP``
+     - the selected output moves by an eighth of a VCO cycle, later for
+       ``PHASEDIR`` 0 and earlier for 1
+   * - falling edge of ``PHASELOADREG``
+     - the selected output returns to its CPHASE and FPHASE
+
+The encoding of ``PHASESEL`` and ``PHASEDIR``, the step size, the falling
+edge and the minimum widths (``PHASESTEP`` high 5 ns, ``PHASELOADREG`` high
+10 ns, select and direction stable 5 ns before the falling edge) follow the
+wrapper that the installed ``ecppll --dynamic`` writes. A shorter pulse, a
+select or direction that changed too late or is unknown, and a step of the
+feedback output stop the simulation.
+
+The following are assumed:
+
+* ``PHASELOADREG`` returns the selected output to its static phase.
+* A new lock and ``RST`` drop every dynamic offset, so the outputs start from
+  their static phases. ``+pll_keep_dynamic_phase`` keeps the offsets through
+  a lock instead.
+* A change is taken at the next edge of any output of the PLL, and the
+  output moves from its next edge. A step earlier that reaches an edge
+  already due gives that edge at once, so one pulse can be shorter by up to
+  an eighth of a VCO cycle.
+
 Clock switches and buffers
 --------------------------
 
@@ -222,6 +260,31 @@ DCSMODE values stop the simulation.
    * - ECLKBRIDGECS
      - ECSOUT = CLK0 when SEL is 0 and CLK1 when SEL is 1, switching at once
        (assumed).
+
+DCCA insertion offset
+~~~~~~~~~~~~~~~~~~~~~
+
+``+clock_insertion_ps=N`` delays the output of every DCCA by N ps, and
+``+clock_insertion_ps_<instance>=N`` sets one instance (for example
+``+clock_insertion_ps_u_phase_c=-900``). It stands for the insertion of the
+global network that nextpnr counts as 0 ns, and lets the testbenches move the
+phase references against the clocks that sample them. A negative offset is
+made as a delay of one input period less the offset, so it holds for a
+periodic input only. The edges in flight keep their order. Without the
+plusarg the output follows the input at once, as before.
+
+``tb_ehxplll_phase`` checks the steps (5 later, 3 and 12 earlier), the load,
+the return to the static phase after a relock, that CLKOP keeps its phase,
+and a DCCA offset of +350 and −1,000 ps. ``tests/prim/run.sh`` gives it the
+two offsets.
+
+USRMCLK
+~~~~~~~
+
+The dedicated MCLK pin has no port, so the model carries it on an internal
+net ``MCLK``, which is ``USRMCLKI`` while ``USRMCLKTS`` is 0 and released
+otherwise (assumed). The top-level testbench takes the flash clock from this
+net by its hierarchical name.
 
 CLKDIVF
 -------

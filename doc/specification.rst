@@ -580,6 +580,118 @@ Swapping the A and B labels moves ``k`` by 7. The calibration:
 The calibration runs after every lock and every reset of the frame domain.
 Any later change of the A sample clears ``frame_phase_ok`` and restarts it.
 
+Phase adjust of the references
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The samples of the phase references are only as good as the match between
+the route of each CLKOS and the insertion of the clock that samples it.
+nextpnr counts every global as 0 ns, so the real offset is known only once a
+board is measured. We therefore move each reference at run time with the
+dynamic phase ports of its PLL and find the sampling window on the board
+with a commissioning scan.
+
+Each of PLL L, R and C has ``DPHASE_SOURCE "ENABLED"`` and ``PHASESEL`` tied
+to 0, which selects CLKOS. One step moves CLKOS by an eighth of a VCO cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - PLL
+     - step
+     - sampling window of the scan
+   * - L, R
+     - 0.223 ns (UI / 8)
+     - 7 UI, 56 steps
+   * - C
+     - 0.208 ns
+     - half a core cycle (4.158 ns), 20 steps
+
+A stored setting per reference (``PHASE_SETTING_L``, ``_R``, ``_C``) gives the
+offset from the static CPHASE and FPHASE in signed steps, positive for later.
+The settings are cleared by power-on only, so the control system writes the
+commissioned values after every power-up.
+
+Normal operation
+^^^^^^^^^^^^^^^^
+
+A stepper per PLL runs on core and drives ``PHASEDIR``, ``PHASESTEP`` and
+``PHASELOADREG``. Every step takes 4 core cycles: ``PHASEDIR`` is set, two
+cycles later ``PHASESTEP`` rises, and it falls after two more, so the pulse is
+16.6 ns high and the direction has been stable for 25 ns when it is taken.
+
+When a PLL loses lock (seen in osc), its stepper is held in reset. After the
+lock returns it pulses ``PHASELOADREG`` for two cycles, which returns CLKOS to
+its static phase, and then steps to the stored setting. This holds whether or
+not the PLL keeps a dynamic phase through a lock. While the stored setting is
+not in force:
+
+* the frame calibration of the side does not leave its start wait, and
+* core stays in reset, so the crossing phase of core is only taken from an
+  adjusted reference.
+
+A core reset now releases one core cycle after ``sync_reset`` of core, and
+after a lock of PLL C only once its setting is in force (4 core cycles per
+step plus 3 for the load).
+
+A write of a setting moves the reference at once. While a side's reference
+moves, its frame calibration neither starts nor checks its A samples. A
+written setting that puts a sample on the other side of a transition
+restarts the calibration of that side, or makes the core phase check fail,
+and can change the latency. Only settings found by a scan, or settings that
+lie inside the same window, should be written.
+
+Commissioning scan
+^^^^^^^^^^^^^^^^^^
+
+A write of the reference number (0 left, 1 right, 2 core) to ``PHASE_SCAN``
+starts a scan. It needs a calibrated reference: a side with
+``frame_phase_ok`` and its A sample 0 and B sample 1, or a core sample pattern
+with exactly one 1 in three. The scan then:
+
+#. Records the samples at the setting in force.
+#. Steps down by one step at a time. After each step it waits 32 core cycles
+   and watches the samples for 64 core cycles. The first setting where any
+   sample differs from the record ends the walk, and the setting above it is
+   the low edge.
+#. Returns to the start and walks up in the same way to the high edge.
+#. Stores the setting halfway between the two edges. When the sum is odd,
+   the half step is rounded toward the start setting.
+
+On a side the A and B samples sit 3.5 UI from both transitions when the
+reference is centred, so the window is 7 UI wide and its centre puts every
+transition halfway between two frame edges, 0.5 UI from the samples of a
+calibration. In core the lower edge is reached when the rising edge of the
+reference passes the phase-0 core edge, and the upper one when the falling
+edge passes the phase-2 core edge. The centre gives 2.08 ns on both sides.
+
+A scan of a side takes about 53 us and a scan of core about 21 us. A scan
+gives up after 63 steps from its start without an edge. It is aborted when
+the PLL loses lock, when a side loses ``frame_phase_ok`` or when core is
+reset. The setting is then left as it was.
+
+The scan never changes the latency when it ends at a centred setting:
+
+* It moves only CLKOS. The edge clocks, the core clock, the CLKDIVF and the
+  frame labels are never touched, and the A-sample check of a side is held
+  while its reference moves.
+* It starts from a setting that the calibration used and ends halfway between
+  the last settings that still gave the same samples. Every setting on the
+  way back lies inside that window, so each sample that placed the frame
+  clock (``k``) or the core phase (``ph``) reads the same at the end, and any
+  later calibration or relock lands on the same edge.
+
+The scan cannot see a whole-UI part of the offset, because no sample tells
+the reference edge from the frame edges. A side whose reference arrives
+0.9 UI late calibrates to ``k`` = 2, and the scan centres it there. That
+position is repeatable after every relock, but its distance to the core edges
+is 1 UI less on one side, which the crossing check must cover.
+
+A scan of core moves the reference outside its window for one setting at
+each edge. The core phase check then clears ``core_phase_ok`` and
+``bcr_seen`` and counts phase errors. Core recalibrates from the same window,
+so ``ph`` does not change, but the outputs send IDLE until the next BC
+reset. The core reference must therefore be scanned without beam.
+
 Clock monitor and DCSC
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -593,6 +705,18 @@ counted regularly (39 to 41 counts in every 40 osc cycles) for the time in
 glitch-free (MODESEL 0) and clears ``ttc_lost`` once PLL C is locked again.
 The monitor also counts the lock losses of every PLL and measures the
 Ethernet clocks.
+
+Ethernet clock measurement
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock monitor counts ``eth_tx`` (PLL E CLKOP, the cleaned PHY clock) and
+``eth_rx`` (the PHY's receive clock) against osc. Each clock runs a 6-bit Gray
+counter in its own domain, osc samples it through ``sync_bit`` and adds up
+the steps over a gate of 65,536 osc cycles (1.635 ms). At the end of a gate
+the totals are copied, a toggle tells core, and core copies them into the
+registers. A clock at 125 MHz reads 204,391, one count is 611 Hz (4.9 ppm), and
+a clock that is stopped or held in reset reads 0. The first gate ends 1.6 ms
+after the osc reset, and the registers read 0 until then.
 
 Resets
 ------
@@ -712,6 +836,30 @@ domains that ends on any other flip-flop fails the check.
      - jtck
      - JTAG register bridge, done toggle ``*_meta`` with the answer held stable, ``*_hold``
      - control at most 1 destination cycle, data at most 2
+   * - phase reference of PLL C
+     - core
+     - sampled at every core edge for the scan, ``*_phase`` (``ref_c_phase``)
+     - as the core sample of ``ttc_unit``
+   * - frame_l, frame_r
+     - core
+     - A and B samples and ``frame_phase_ok``, two-flop synchronizer ``*_meta``
+     - at most 1 core cycle
+   * - core
+     - frame_l, frame_r
+     - calibration hold while the reference moves, ``*_meta``
+     - at most 1 frame cycle
+   * - PLL locks (osc)
+     - core
+     - stepper reset, ``sync_reset`` (``*_meta``), asserted asynchronously
+     - release at most 1 core cycle
+   * - eth_tx, eth_rx
+     - osc
+     - Gray-coded count, ``*_meta``
+     - at most 1 osc cycle
+   * - osc
+     - core
+     - Ethernet counts static for a gate after the toggle, toggle ``*_meta``, counts ``*_hold``
+     - at most 2 core cycles
    * - phase references
      - core, frame
      - sampled at a stated edge, ``*_phase``
@@ -720,6 +868,10 @@ domains that ends on any other flip-flop fails the check.
      - core
      - input register at the selected phase, ``*_cmd``
      - setup and hold against the ttc clock-to-out of the TTC receiver (assumed 2 to 10 ns)
+
+``PHASEDIR``, ``PHASESTEP`` and ``PHASELOADREG`` are asynchronous inputs of
+the PLLs. Only their pulse widths and the order of their edges matter, and
+these are whole core cycles.
 
 nextpnr does not time paths between unrelated clocks and its
 ``set_false_path`` does nothing. The crossing check therefore reads the

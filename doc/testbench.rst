@@ -254,6 +254,63 @@ in about four minutes on three cores:
    * - a register line one crossing after ``wait_lock``, a snapshot at crossing 2
      - fail the lock wait, or the snapshot as late
 
+SPI flash model
+---------------
+
+``tb/flash_model.sv`` is a 128 Mbit SPI NOR flash with the common JEDEC
+command set. It is written from that command set alone, not from the flash
+controller. It is connected to ``flash_cs_n``, ``flash_mosi``, ``flash_miso``,
+``flash_wp_n`` and ``flash_hold_n`` of ``board_top``, and its clock is the
+``MCLK`` net of the USRMCLK model inside the flash controller.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - behaviour
+   * - 0x9F read ID
+     - 0xEF, 0x40, 0x18 (``JEDEC_ID``), repeated while the clock runs
+   * - 0x03 read
+     - 24-bit address, then data from incrementing addresses, wrapping at the
+       end of the array
+   * - 0x06, 0x04
+     - set and clear WEL, when the select rises after exactly 8 bits
+   * - 0x05 read status
+     - bit 0 WIP, bit 1 WEL, repeated, live while busy
+   * - 0x20 sector erase
+     - the 4 KB sector of the address reads 0xFF, after exactly 32 bits
+   * - 0x02 page program
+     - 1 or more data bytes, the address wraps within its 256-byte page so
+       the last 256 bytes stay, and every bit can only go from 1 to 0
+
+An erase or program sets WIP for its busy time (``ERASE_NS`` 10 us and
+``PROGRAM_NS`` 2 us, against typical 45 ms and 0.4 ms of a real part), and
+WEL clears when it ends. The contents change at once. The clock is taken
+in SPI mode 0: MOSI on the rising edge, MISO changed on the falling edge and
+released while the select is high.
+
+The model counts a protocol error and stops the simulation
+(``STOP_ON_ERROR``) on:
+
+* any command but 0x05 while WIP is set,
+* a program or erase without WEL,
+* an unknown command,
+* a write command whose select rises off its byte boundary or, for 0x06,
+  0x04 and 0x20, after another length, and a select that rises inside the
+  command byte,
+* a select with the clock high, or HOLD low during a transfer.
+
+``errors``, ``programs`` and ``erases`` can be read by the testbench, and
+``peek`` and ``poke`` read and preload bytes. Untouched memory reads 0xFF. A
+sector takes room in a pool of 512 sectors (2 MB) at its first write, because
+Icarus cannot hold the whole array. Status register writes and write
+protection are not modelled.
+
+``make flash-model-test`` runs ``tests/tb/tb_flash_model.sv`` in Verilator and
+Icarus (26 checks each, every command above, the page wrap with 300 bytes,
+each protocol error), and must fail on a copy of the model whose program sets
+bits as well as clearing them.
+
 What the testbench does not check
 ---------------------------------
 

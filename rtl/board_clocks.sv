@@ -1,5 +1,9 @@
 // Clock generation, reference selection, frame calibration and resets of the board.
-module board_clocks (
+module board_clocks
+  import board_pkg::*;
+#(
+  parameter int ETH_GATE_LOG2 = 16   // osc cycles of the Ethernet clock gate, log2
+) (
   input  logic        ttc_clk,
   input  logic        osc_clk,
   input  logic        eth_clk125,
@@ -12,6 +16,10 @@ module board_clocks (
   input  logic        cfg_reset_eth,
   input  logic [15:0] cfg_ttc_stable,
   input  logic        snap_req_toggle,
+
+  // clock registers, core
+  input  reg_req_t    node_req,
+  output reg_rsp_t    node_rsp,
 
   // clocks
   output logic        edge_bank7_clk,     // left
@@ -61,6 +69,12 @@ module board_clocks (
     .DCSOUT(ref_clk)
   );
 
+  // PHASE STEPS
+  // PHASESEL 0 picks CLKOS, the phase reference, on PLL L, R and C.
+  logic [2:0] phase_dir;
+  logic [2:0] phase_step;
+  logic [2:0] phase_load;
+
   /* verilator lint_off PINCONNECTEMPTY */  // unused PLL outputs stay open
 
   // PLL L AND R
@@ -77,7 +91,7 @@ module board_clocks (
 
   (* BEL = "X2/Y94/EHXPLL_LL" *)
   EHXPLLL #(
-    .CLKI_DIV(1), .CLKFB_DIV(1), .FEEDBK_PATH("INT_OS2"),
+    .CLKI_DIV(1), .CLKFB_DIV(1), .FEEDBK_PATH("INT_OS2"), .DPHASE_SOURCE("ENABLED"),
     .CLKOP_ENABLE("ENABLED"),  .CLKOP_DIV(2),   .CLKOP_CPHASE(1),   .CLKOP_FPHASE(0),
     .CLKOS_ENABLE("ENABLED"),  .CLKOS_DIV(14),  .CLKOS_CPHASE(17),  .CLKOS_FPHASE(4),
     .CLKOS2_ENABLE("ENABLED"), .CLKOS2_DIV(14), .CLKOS2_CPHASE(13), .CLKOS2_FPHASE(0)
@@ -85,14 +99,14 @@ module board_clocks (
     .CLKI(ref_clk), .CLKFB(feedback_l), .CLKINTFB(feedback_l),
     .CLKOP(edge_l_pll), .CLKOS(phase_ref_l_pll), .CLKOS2(), .CLKOS3(),
     .LOCK(pll_lock[0]), .INTLOCK(), .REFCLK(),
-    .RST(1'b0), .STDBY(1'b0), .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b0),
-    .PHASESTEP(1'b0), .PHASELOADREG(1'b0), .PLLWAKESYNC(1'b0),
+    .RST(1'b0), .STDBY(1'b0), .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(phase_dir[0]),
+    .PHASESTEP(phase_step[0]), .PHASELOADREG(phase_load[0]), .PLLWAKESYNC(1'b0),
     .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0)
   );
 
   (* BEL = "X124/Y94/EHXPLL_LR" *)
   EHXPLLL #(
-    .CLKI_DIV(1), .CLKFB_DIV(1), .FEEDBK_PATH("INT_OS2"),
+    .CLKI_DIV(1), .CLKFB_DIV(1), .FEEDBK_PATH("INT_OS2"), .DPHASE_SOURCE("ENABLED"),
     .CLKOP_ENABLE("ENABLED"),  .CLKOP_DIV(2),   .CLKOP_CPHASE(1),   .CLKOP_FPHASE(0),
     .CLKOS_ENABLE("ENABLED"),  .CLKOS_DIV(14),  .CLKOS_CPHASE(17),  .CLKOS_FPHASE(4),
     .CLKOS2_ENABLE("ENABLED"), .CLKOS2_DIV(14), .CLKOS2_CPHASE(13), .CLKOS2_FPHASE(0)
@@ -100,8 +114,8 @@ module board_clocks (
     .CLKI(ref_clk), .CLKFB(feedback_r), .CLKINTFB(feedback_r),
     .CLKOP(edge_r_pll), .CLKOS(phase_ref_r_pll), .CLKOS2(), .CLKOS3(),
     .LOCK(pll_lock[1]), .INTLOCK(), .REFCLK(),
-    .RST(1'b0), .STDBY(1'b0), .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b0),
-    .PHASESTEP(1'b0), .PHASELOADREG(1'b0), .PLLWAKESYNC(1'b0),
+    .RST(1'b0), .STDBY(1'b0), .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(phase_dir[1]),
+    .PHASESTEP(phase_step[1]), .PHASELOADREG(phase_load[1]), .PLLWAKESYNC(1'b0),
     .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0)
   );
 
@@ -112,7 +126,7 @@ module board_clocks (
 
   (* BEL = "X1/Y4/EHXPLL_UL" *)
   EHXPLLL #(
-    .CLKI_DIV(1), .CLKFB_DIV(1), .FEEDBK_PATH("INT_OS2"),
+    .CLKI_DIV(1), .CLKFB_DIV(1), .FEEDBK_PATH("INT_OS2"), .DPHASE_SOURCE("ENABLED"),
     .CLKOP_ENABLE("ENABLED"),  .CLKOP_DIV(5),   .CLKOP_CPHASE(4),   .CLKOP_FPHASE(0),
     .CLKOS_ENABLE("ENABLED"),  .CLKOS_DIV(15),  .CLKOS_CPHASE(15),  .CLKOS_FPHASE(2),
     .CLKOS2_ENABLE("ENABLED"), .CLKOS2_DIV(15), .CLKOS2_CPHASE(14), .CLKOS2_FPHASE(0)
@@ -120,8 +134,8 @@ module board_clocks (
     .CLKI(ref_clk), .CLKFB(feedback_c), .CLKINTFB(feedback_c),
     .CLKOP(core_clk), .CLKOS(phase_ref_c_pll), .CLKOS2(), .CLKOS3(),
     .LOCK(pll_lock[2]), .INTLOCK(), .REFCLK(),
-    .RST(1'b0), .STDBY(1'b0), .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b0),
-    .PHASESTEP(1'b0), .PHASELOADREG(1'b0), .PLLWAKESYNC(1'b0),
+    .RST(1'b0), .STDBY(1'b0), .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(phase_dir[2]),
+    .PHASESTEP(phase_step[2]), .PHASELOADREG(phase_load[2]), .PLLWAKESYNC(1'b0),
     .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0)
   );
 
@@ -179,6 +193,7 @@ module board_clocks (
 
   // RESETS
   logic rst_ttc;
+  logic rst_core_request;
 
   reset_ctrl u_reset (
     .clk(osc_clk), .lock_osc(lock_osc),
@@ -186,31 +201,86 @@ module board_clocks (
     .reset_frame_r(cfg_reset_frame_r), .reset_eth(cfg_reset_eth),
     .core_clk(core_clk), .frame_l_clk(frame_l_clk), .frame_r_clk(frame_r_clk),
     .eth_tx_clk(eth_tx_clk), .eth_rx_clk(eth_rx_clk), .ttc_clk(ttc_clk),
-    .rst_osc(rst_osc), .rst_por(rst_por), .rst_core(rst_core),
+    .rst_osc(rst_osc), .rst_por(rst_por), .rst_core(rst_core_request),
     .rst_frame_l(rst_frame_l), .rst_frame_r(rst_frame_r),
     .rst_eth_tx(rst_eth_tx), .rst_eth_rx(rst_eth_rx), .rst_ttc(rst_ttc),
     .clkdiv_rst_l(clkdiv_rst_l), .clkdiv_rst_r(clkdiv_rst_r)
   );
 
   // CLOCK MONITOR
-  clock_monitor u_monitor (
+  logic        eth_count_toggle;
+  logic [23:0] eth_tx_count;
+  logic [23:0] eth_rx_count;
+
+  clock_monitor #(.ETH_GATE_LOG2(ETH_GATE_LOG2)) u_monitor (
     .clk(osc_clk), .rst(rst_osc), .ttc_clk(ttc_clk), .ttc_rst(rst_ttc),
     .lock_osc(lock_osc), .cfg_ttc_stable(cfg_ttc_stable),
     .snap_req_toggle(snap_req_toggle), .snap_done_toggle(snap_done_toggle),
     .snap_ttc_losses(snap_ttc_losses), .snap_lock_losses(snap_lock_losses),
     .dcs_modesel(dcs_modesel), .dcs_sel(dcs_sel),
-    .ttc_lost(ttc_lost), .on_osc(on_osc)
+    .ttc_lost(ttc_lost), .on_osc(on_osc),
+    .eth_tx_clk(eth_tx_clk), .eth_tx_rst(rst_eth_tx), .eth_rx_clk(eth_rx_clk), .eth_rx_rst(rst_eth_rx),
+    .eth_count_toggle(eth_count_toggle), .eth_tx_count(eth_tx_count), .eth_rx_count(eth_rx_count)
   );
 
+  // REFERENCE PHASE ADJUST
+  // Each stepper restarts when its PLL loses lock, seen in osc, and loads the
+  // stored setting again after the lock.
+  logic [2:0] step_rst;
+  /* verilator lint_off UNUSEDSIGNAL */  // core checks its own samples
+  logic [2:0] ref_settled;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic       applied_c;
+  logic [1:0] samples_l;
+  logic [1:0] samples_r;
+
+  for (genvar p = 0; p < 3; p++) begin : g_step_reset
+    sync_reset u_step_reset (.clk(core_clk), .in(!lock_osc[p]), .out(step_rst[p]));
+  end
+
+  phase_scan #(.ETH_GATE_LOG2(ETH_GATE_LOG2)) u_phase_scan (
+    .clk(core_clk), .rst(rst_core), .rst_por(rst_por),
+    .node_req(node_req), .node_rsp(node_rsp),
+    .step_rst(step_rst), .phase_dir(phase_dir), .phase_step(phase_step), .phase_load(phase_load),
+    .ref_settled(ref_settled), .applied_c(applied_c),
+    .phase_ref_c(phase_ref_c), .samples_l(samples_l), .samples_r(samples_r),
+    .phase_ok_l(phase_ok_l), .phase_ok_r(phase_ok_r),
+    .eth_count_toggle(eth_count_toggle), .eth_tx_count(eth_tx_count), .eth_rx_count(eth_rx_count)
+  );
+
+  // CORE RESET
+  // Core leaves reset only once the stored setting of PLL C is in force after
+  // its lock, so the crossing phase is never taken from an unadjusted
+  // reference. The register is set at once and clears on core.
+  always_ff @(posedge core_clk or posedge rst_core_request) begin
+    if (rst_core_request) rst_core <= 1'b1;
+    else                  rst_core <= !applied_c;
+  end
+
   // FRAME CALIBRATION
+  // While its reference moves, a side neither starts a calibration nor
+  // checks its A samples.
+  logic hold_l;
+  logic hold_r;
+
+  sync_bit #(.RESET_VALUE(1'b1)) u_hold_l (
+    .clk(frame_l_clk), .rst(rst_frame_l), .in(!ref_settled[0]), .out(hold_l)
+  );
+
+  sync_bit #(.RESET_VALUE(1'b1)) u_hold_r (
+    .clk(frame_r_clk), .rst(rst_frame_r), .in(!ref_settled[1]), .out(hold_r)
+  );
+
   frame_phase_cal u_cal_l (
-    .clk(frame_l_clk), .rst(rst_frame_l), .phase_ref(phase_ref_l),
-    .frame_a(frame_a_l), .phase_ok(phase_ok_l), .clkdiv_alignwd(clkdiv_alignwd_l)
+    .clk(frame_l_clk), .rst(rst_frame_l), .phase_ref(phase_ref_l), .hold(hold_l),
+    .frame_a(frame_a_l), .phase_ok(phase_ok_l), .clkdiv_alignwd(clkdiv_alignwd_l),
+    .ref_samples(samples_l)
   );
 
   frame_phase_cal u_cal_r (
-    .clk(frame_r_clk), .rst(rst_frame_r), .phase_ref(phase_ref_r),
-    .frame_a(frame_a_r), .phase_ok(phase_ok_r), .clkdiv_alignwd(clkdiv_alignwd_r)
+    .clk(frame_r_clk), .rst(rst_frame_r), .phase_ref(phase_ref_r), .hold(hold_r),
+    .frame_a(frame_a_r), .phase_ok(phase_ok_r), .clkdiv_alignwd(clkdiv_alignwd_r),
+    .ref_samples(samples_r)
   );
 
 endmodule

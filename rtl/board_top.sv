@@ -64,6 +64,11 @@ module board_top
   logic        osc_snap_req_toggle, osc_snap_done_toggle;
   logic [31:0] osc_ttc_losses;
   logic [31:0] osc_lock_losses [4];
+  reg_req_t    clocks_req;
+  reg_rsp_t    clocks_rsp;
+
+  // The clock node joins the register bus with the node fabric of core.
+  assign clocks_req = '0;
 
   board_clocks u_clocks (
     .ttc_clk(ttc_clk), .osc_clk(osc_clk), .eth_clk125(eth_clk125), .eth_rx_clk(eth_rxc),
@@ -80,7 +85,8 @@ module board_top
     .snap_lock_losses(osc_lock_losses),
     .rst_osc(rst_osc), .rst_por(rst_por), .rst_core(rst_core),
     .rst_frame_l(rst_frame_l), .rst_frame_r(rst_frame_r),
-    .rst_eth_tx(rst_eth_tx), .rst_eth_rx(rst_eth_rx)
+    .rst_eth_tx(rst_eth_tx), .rst_eth_rx(rst_eth_rx),
+    .node_req(clocks_req), .node_rsp(clocks_rsp)
   );
 
   // LINK RECEIVERS
@@ -321,7 +327,7 @@ module board_top
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;
-  assign unused = ^{ttc_cmd[3], rst_eth_rx};  // spare command, MAC not built
+  assign unused = ^{ttc_cmd[3], rst_eth_rx, clocks_rsp};  // spare command, MAC not built
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

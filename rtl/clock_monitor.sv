@@ -1,6 +1,7 @@
-// Watches the TTC clock from the oscillator, steers the reference select and counts lock losses.
+// Watches ttc from the oscillator, steers the reference select, counts lock losses and measures the Ethernet clocks.
 module clock_monitor #(
-  parameter int SWITCH_SETTLE = 64  // osc cycles between the return to ttc and the lock check
+  parameter int SWITCH_SETTLE = 64, // osc cycles between the return to ttc and the lock check
+  parameter int ETH_GATE_LOG2 = 16  // osc cycles of the Ethernet clock gate, log2
 ) (
   input  logic        clk,                // osc
   input  logic        rst,
@@ -21,7 +22,16 @@ module clock_monitor #(
   output logic        dcs_sel,            // 1 selects osc
 
   output logic        ttc_lost,
-  output logic        on_osc
+  output logic        on_osc,
+
+  // Ethernet clock counts per gate
+  input  logic        eth_tx_clk,
+  input  logic        eth_tx_rst,
+  input  logic        eth_rx_clk,
+  input  logic        eth_rx_rst,
+  output logic        eth_count_toggle,
+  output logic [23:0] eth_tx_count,
+  output logic [23:0] eth_rx_count
 );
 
   // TTC COUNT
@@ -233,6 +243,91 @@ module clock_monitor #(
       snap_done_toggle <= snap_level;
       snap_ttc_losses  <= ttc_losses;
       for (int p = 0; p < 4; p++) snap_lock_losses[p] <= lock_losses[p];
+    end
+  end
+
+  // ETHERNET CLOCKS
+  // Each clock runs a Gray count in its own domain, and osc adds up the
+  // steps over a gate of 2^ETH_GATE_LOG2 osc cycles. A clock held in reset
+  // counts 0.
+  logic [5:0] eth_tx_binary_count;
+  logic [5:0] eth_tx_gray;
+  logic [5:0] eth_rx_binary_count;
+  logic [5:0] eth_rx_gray;
+
+  always_ff @(posedge eth_tx_clk or posedge eth_tx_rst) begin
+    if (eth_tx_rst) begin
+      eth_tx_binary_count <= '0;
+      eth_tx_gray         <= '0;
+    end else begin
+      eth_tx_binary_count <= eth_tx_binary_count + 6'd1;
+      eth_tx_gray         <= (eth_tx_binary_count + 6'd1) ^ ((eth_tx_binary_count + 6'd1) >> 1);
+    end
+  end
+
+  always_ff @(posedge eth_rx_clk or posedge eth_rx_rst) begin
+    if (eth_rx_rst) begin
+      eth_rx_binary_count <= '0;
+      eth_rx_gray         <= '0;
+    end else begin
+      eth_rx_binary_count <= eth_rx_binary_count + 6'd1;
+      eth_rx_gray         <= (eth_rx_binary_count + 6'd1) ^ ((eth_rx_binary_count + 6'd1) >> 1);
+    end
+  end
+
+  logic [5:0] eth_tx_gray_osc;
+  logic [5:0] eth_rx_gray_osc;
+
+  sync_bit #(.WIDTH(12)) u_eth_sync (
+    .clk(clk), .rst(rst), .in({eth_rx_gray, eth_tx_gray}), .out({eth_rx_gray_osc, eth_tx_gray_osc})
+  );
+
+  logic [5:0] eth_tx_binary;
+  logic [5:0] eth_rx_binary;
+
+  always_comb begin
+    for (int i = 0; i < 6; i++) begin
+      eth_tx_binary[i] = ^(eth_tx_gray_osc >> i);
+      eth_rx_binary[i] = ^(eth_rx_gray_osc >> i);
+    end
+  end
+
+  // GATE
+  logic [5:0]               eth_tx_previous;
+  logic [5:0]               eth_rx_previous;
+  logic [23:0]              eth_tx_sum;
+  logic [23:0]              eth_rx_sum;
+  logic [ETH_GATE_LOG2-1:0] gate_cycle;
+  logic [23:0]              eth_tx_total;
+  logic [23:0]              eth_rx_total;
+
+  assign eth_tx_total = eth_tx_sum + {18'd0, eth_tx_binary - eth_tx_previous};
+  assign eth_rx_total = eth_rx_sum + {18'd0, eth_rx_binary - eth_rx_previous};
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      eth_tx_previous  <= '0;
+      eth_rx_previous  <= '0;
+      eth_tx_sum       <= '0;
+      eth_rx_sum       <= '0;
+      gate_cycle       <= '0;
+      eth_count_toggle <= 1'b0;
+      eth_tx_count     <= '0;
+      eth_rx_count     <= '0;
+    end else begin
+      eth_tx_previous <= eth_tx_binary;
+      eth_rx_previous <= eth_rx_binary;
+      gate_cycle      <= gate_cycle + 1'b1;
+      if (&gate_cycle) begin
+        eth_tx_count     <= eth_tx_total;
+        eth_rx_count     <= eth_rx_total;
+        eth_count_toggle <= ~eth_count_toggle;
+        eth_tx_sum       <= '0;
+        eth_rx_sum       <= '0;
+      end else begin
+        eth_tx_sum <= eth_tx_total;
+        eth_rx_sum <= eth_rx_total;
+      end
     end
   end
 

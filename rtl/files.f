@@ -3,6 +3,7 @@ rtl/cdc.sv
 rtl/reset_ctrl.sv
 rtl/clock_monitor.sv
 rtl/frame_phase_cal.sv
+rtl/phase_scan.sv
 rtl/board_clocks.sv
 rtl/link_io.sv
 rtl/link_tap.sv

@@ -7,15 +7,16 @@ module frame_phase_cal #(
   input  logic clk,                // frame clock of the side
   input  logic rst,
   input  logic phase_ref,          // CLKOS of the side's PLL, 40.08 MHz
+  input  logic hold,               // reference phase moving, no start and no check
 
   output logic frame_a,            // 1 in the frame cycle that starts at an A edge
   output logic phase_ok,
-  output logic clkdiv_alignwd
+  output logic clkdiv_alignwd,
+  output logic [1:0] ref_samples   // last B and A sample
 );
 
   // PHASE SAMPLE
-  // The reference is sampled at every frame edge. In a cycle with frame_a
-  // set, sample_phase holds the sample of the A edge that started it.
+  // In a cycle with frame_a set, sample_phase holds the A edge sample.
   logic sample_phase;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -63,10 +64,9 @@ module frame_phase_cal #(
       if (wait_cycles != '0) wait_cycles <= wait_cycles - 7'd1;
 
       case (cal_state)
-        // Wait for the divider to settle after lock or a restart
         WAIT_START: begin
           phase_ok <= 1'b0;
-          if (wait_cycles == '0) begin
+          if (wait_cycles == '0 && !hold) begin
             slips          <= '0;
             ones           <= '0;
             clkdiv_alignwd <= 1'b1;
@@ -155,7 +155,7 @@ module frame_phase_cal #(
         end
 
         LOCKED: begin
-          if (frame_a && a_sample) begin
+          if (frame_a && a_sample && !hold) begin
             phase_ok    <= 1'b0;
             wait_cycles <= 7'(START_WAIT);
             cal_state   <= WAIT_START;
@@ -168,6 +168,13 @@ module frame_phase_cal #(
         end
       endcase
     end
+  end
+
+  // SAMPLES FOR THE PHASE SCAN
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)          ref_samples <= 2'b00;
+    else if (frame_a) ref_samples[0] <= sample_phase;
+    else              ref_samples[1] <= sample_phase;
   end
 
   // FRAME LABELS

@@ -16,6 +16,8 @@ checks=(
   unit-link_rx
   unit-core
   unit-clocks
+  unit-clocks-scan
+  flash-model-test
   unit-jtag
   tb-selftest
   tb-smoke

@@ -120,8 +120,8 @@ module EHXPLLL #(
     for (int index = 0; index < 4; index++)
       if (output_divider(index) < 1 || output_divider(index) > 128)
         $fatal(1, "%m: output divider %0d is %0d, outside 1 to 128", index, output_divider(index));
-    if (128'(DPHASE_SOURCE) == 128'("ENABLED"))
-      $fatal(1, "%m: dynamic phase adjustment is not modelled");
+    if (128'(DPHASE_SOURCE) != 128'("ENABLED") && 128'(DPHASE_SOURCE) != 128'("DISABLED"))
+      $fatal(1, "%m: DPHASE_SOURCE \"%0s\" is not modelled", DPHASE_SOURCE);
     if (128'(OUTDIVIDER_MUXA) != 128'("DIVA") || 128'(OUTDIVIDER_MUXB) != 128'("DIVB") ||
         128'(OUTDIVIDER_MUXC) != 128'("DIVC") || 128'(OUTDIVIDER_MUXD) != 128'("DIVD"))
       $fatal(1, "%m: only the DIVA to DIVD output multiplexer settings are modelled");
@@ -222,6 +222,26 @@ module EHXPLLL #(
   longint anchor_phase;             // which of CLKI_DIV edges the PFD compares
   longint alignment16;              // position of the compared feedback edge in an epoch
 
+  // DYNAMIC PHASE
+  // Offsets of each output in VCO sixteenths, as requested by the phase
+  // ports and as taken by the divider engine at its next edge.
+  localparam bit DYNAMIC_ENABLED = 128'(DPHASE_SOURCE) == 128'("ENABLED");
+  localparam real STEP_MIN_NS = 5.0;
+  localparam real LOAD_MIN_NS = 10.0;
+
+  bit     keep_dynamic = 1'b0;
+  longint requested16 [4] = '{0, 0, 0, 0};
+  longint dynamic16 [4] = '{0, 0, 0, 0};
+  bit     dynamic_pending = 1'b0;
+
+  initial keep_dynamic = $test$plusargs("pll_keep_dynamic_phase");
+
+  function automatic void clear_dynamic();
+    for (int index = 0; index < 4; index++)
+      requested16[index] = 0;
+    dynamic_pending = 1'b1;
+  endfunction
+
   function automatic longint absolute(input longint value);
     return (value < 0) ? -value : value;
   endfunction
@@ -252,6 +272,9 @@ module EHXPLLL #(
     anchor_phase = longint'(choice);
     feedback_edge16 = phase16(FEEDBACK_OUTPUT) + 16 * alignment * FEEDBACK_DIVIDER;
     alignment16 = feedback_edge16 % EPOCH16;
+
+    if (!keep_dynamic)
+      clear_dynamic();
 
     schedule_id = schedule_id + 1;
     pending_id = schedule_id;
@@ -335,8 +358,64 @@ module EHXPLLL #(
       schedule_id = schedule_id + 1;
       lose_lock();
       have_previous = 1'b0;
+      clear_dynamic();
     end else begin
       in_reset = 1'b0;
+    end
+  end
+
+  // PHASE PORTS
+  // PHASESEL 0 to 3 picks CLKOS, CLKOS2, CLKOS3 or CLKOP. The falling edge of
+  // PHASESTEP moves that output by an eighth of a VCO cycle, later for
+  // PHASEDIR 0, and the falling edge of PHASELOADREG returns it to its
+  // CPHASE and FPHASE. Both need a high time and a settled select.
+  real select_change = -1.0e9;
+  real step_rise = -1.0;
+  real load_rise = -1.0;
+
+  function automatic integer selected_output();
+    case ({PHASESEL1, PHASESEL0})
+      2'd0:    return 1;
+      2'd1:    return 2;
+      2'd2:    return 3;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic void check_phase_pulse(input string name, input real rise, input real high_min);
+    real now;
+    now = $realtime;
+    if (now - rise < high_min)
+      $fatal(1, "%m: %0s high for %0.3f ns, less than %0.1f ns", name, now - rise, high_min);
+    if (now - select_change < STEP_MIN_NS)
+      $fatal(1, "%m: PHASESEL or PHASEDIR changed %0.3f ns before the falling edge of %0s",
+             now - select_change, name);
+    if (^{PHASESEL1, PHASESEL0, PHASEDIR} === 1'bx)
+      $fatal(1, "%m: PHASESEL or PHASEDIR unknown at the falling edge of %0s", name);
+    if (selected_output() == FEEDBACK_OUTPUT)
+      $fatal(1, "%m: a dynamic phase change of the feedback output is not modelled");
+  endfunction
+
+  always @(PHASESEL0 or PHASESEL1 or PHASEDIR) select_change = $realtime;
+
+  always @(posedge PHASESTEP) if (PHASESTEP === 1'b1) step_rise = $realtime;
+  always @(posedge PHASELOADREG) if (PHASELOADREG === 1'b1) load_rise = $realtime;
+
+  always @(negedge PHASESTEP) begin
+    if (DYNAMIC_ENABLED && PHASESTEP === 1'b0 && step_rise >= 0.0) begin
+      check_phase_pulse("PHASESTEP", step_rise, STEP_MIN_NS);
+      requested16[selected_output()] = requested16[selected_output()] + (PHASEDIR ? -2 : 2);
+      dynamic_pending = 1'b1;
+      step_rise = -1.0;
+    end
+  end
+
+  always @(negedge PHASELOADREG) begin
+    if (DYNAMIC_ENABLED && PHASELOADREG === 1'b0 && load_rise >= 0.0) begin
+      check_phase_pulse("PHASELOADREG", load_rise, LOAD_MIN_NS);
+      requested16[selected_output()] = 0;
+      dynamic_pending = 1'b1;
+      load_rise = -1.0;
     end
   end
 
@@ -370,11 +449,26 @@ module EHXPLLL #(
     return epoch_start + offset_fs(cycle16 - epoch_base16);
   endfunction
 
+  function automatic longint current_phase16(input integer index);
+    return phase16(index) + dynamic16[index];
+  endfunction
+
+  function automatic void apply_dynamic();
+    for (int index = 0; index < 4; index++) begin
+      next16[index] = next16[index] + requested16[index] - dynamic16[index];
+      dynamic16[index] = requested16[index];
+    end
+    dynamic_pending = 1'b0;
+  endfunction
+
   function automatic void start_schedule(input longint now);
     longint epoch_length;
     longint half16;
     longint steps;
     longint elapsed16;
+    for (int index = 0; index < 4; index++)
+      dynamic16[index] = requested16[index];
+    dynamic_pending = 1'b0;
     engine_id = pending_id;
     engine_origin = pending_origin;
     vco_period = pending_vco;
@@ -388,10 +482,10 @@ module EHXPLLL #(
     // n. Take the first toggle at or after now.
     for (int index = 0; index < 4; index++) begin
       half16 = 8 * output_divider(index);
-      steps = floor_divide(epoch_base16 + elapsed16 - phase16(index), half16);
-      while (toggle_time(phase16(index) + steps * half16) < now)
+      steps = floor_divide(epoch_base16 + elapsed16 - current_phase16(index), half16);
+      while (toggle_time(current_phase16(index) + steps * half16) < now)
         steps = steps + 1;
-      next16[index] = phase16(index) + steps * half16;
+      next16[index] = current_phase16(index) + steps * half16;
       next_value[index] = floor_divide(steps, 2) * 2 == steps;
     end
   endfunction
@@ -442,7 +536,11 @@ module EHXPLLL #(
           wait_until(next_time);
           if (engine_id != schedule_id)
             break;
-          if (index >= 0) begin
+          // A phase change is taken at the first engine event after it, and
+          // the schedule is then looked at again.
+          if (dynamic_pending) begin
+            apply_dynamic();
+          end else if (index >= 0) begin
             level[index] = next_value[index];
             next_value[index] = !next_value[index];
             next16[index] = next16[index] + 8 * output_divider(index);

@@ -11,13 +11,20 @@ simulators="verilator icarus"
 tests=$(ls tests/prim/tb_*.sv | sed -e 's|tests/prim/||' -e 's|\.sv$||' | grep -v '_fatal$')
 summary_pattern='^[0-9]+ passed, [0-9]+ failed$'
 
+# The phase test expects the insertion offsets of its two clock buffers.
+test_args() {
+  case $1 in
+    tb_ehxplll_phase) echo "+clock_insertion_ps_late=350 +clock_insertion_ps_early=-1000" ;;
+  esac
+}
+
 simulate() {
   local simulator=$1 test=$2
   shift 2
   if [ "$simulator" = verilator ]; then
-    timeout 600 "$build/verilator/$test" "$@"
+    timeout 600 "$build/verilator/$test" "$@" $(test_args "$test")
   else
-    timeout 600 vvp -n "$build/icarus/$test.vvp" "$@"
+    timeout 600 vvp -n "$build/icarus/$test.vvp" "$@" $(test_args "$test")
   fi
 }
 

@@ -26,6 +26,8 @@ def read_log(path):
 
 
 def main(paths):
+    closing_only = "--closing-only" in paths
+    paths = [path for path in paths if path != "--closing-only"]
     if not paths:
         print("summarize: no logs given")
         print("0 passed, 1 failed")
@@ -52,6 +54,8 @@ def main(paths):
         failed += closing[1]
         if closing[1]:
             print(f"{name}: {closing[1]} failed")
+        if closing_only:
+            continue
         for side in (0, 1):
             if side not in run_starts or side not in run_decisions:
                 print(f"{name}: start positions of side {side} missing")
@@ -61,7 +65,7 @@ def main(paths):
             decisions[side] = [a + b for a, b in zip(decisions[side], run_decisions[side])]
 
     # COVERAGE OF THE DIVIDER START POSITIONS
-    for side in (0, 1):
+    for side in (() if closing_only else (0, 1)):
         missing = [position for position, count in enumerate(starts[side]) if count == 0]
         total = sum(starts[side])
         print(f"side {side}: {total} calibration starts, by start position {starts[side]}")

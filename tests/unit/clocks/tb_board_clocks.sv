@@ -9,6 +9,7 @@
   end
 
 module tb_board_clocks;
+  import board_pkg::*;
 
   localparam real T       = 24.9501;         // crossing, ns
   localparam real UI      = T / 14.0;
@@ -100,6 +101,8 @@ module tb_board_clocks;
   logic        cfg_reset_eth = 1'b0;
   logic [15:0] cfg_ttc_stable = 16'd256;
   logic        snap_req_toggle = 1'b0;
+  reg_req_t    node_req = '0;
+  reg_rsp_t    node_rsp;
 
   logic        edge_bank7_clk, edge_bank6_clk, edge_bank2_clk, edge_bank3_clk;
   logic        frame_l_clk, frame_r_clk, core_clk, eth_tx_clk;
