@@ -126,10 +126,146 @@ port ``u_host`` of ``board_top`` (signals ``sim_req``, ``sim_we``,
 
 A transfer completes in the cycle with ``req`` and ``ack`` both high. The
 master may start the next transfer in the following cycle. ``ack`` comes at
-most 16 cycles after ``req``. The host port is reset by power-on only. While
+most 32 cycles after ``req``. The host port is reset by power-on only. While
 core is in reset it answers every request with ``err`` two cycles after
 ``req``, and the first request in the cycle after the core reset ends is
 executed.
+
+Register bus fabric
+-------------------
+
+The register bus in core is a pipelined fabric. The host port hands each
+transfer to a root in ``core_regs``, which issues it to the register nodes as
+a one-cycle ``reg_req_t`` strobe through a registered fan-out tree. Each node
+decodes its own window beside the logic it serves and answers with a
+``reg_rsp_t``, which is all zero outside its ack cycle. The answers come back
+through a registered OR tree. No wide multiplexer crosses the device, because
+every readback multiplexer is local to its node.
+
+We keep one access in flight on the whole bus. The root accepts a request
+only when it has answered the previous one, so the request fields stay
+stable at every node from the strobe until the answer.
+
+Structure
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - branch
+     - nodes
+     - windows
+   * - local
+     - global (``u_global``, ``reg_global``), table (``u_table``, ``reg_table``), readout, histograms, spy, output spy
+     - 0x00000 to 0x000FF, 0x10000 to 0x1FFFF, and the units' own windows
+   * - left
+     - link nodes 0 to 6 (``g_link_regs[n].u_node``, ``reg_link``)
+     - 0x01000 + 0x40 ``n``
+   * - right
+     - link nodes 7 to 13
+     - 0x01000 + 0x40 ``n``
+   * - board_top (``ext_req``, ``ext_rsp[0..2]``)
+     - Ethernet, flash, clocks
+     - their windows of the address map
+
+Every branch has one request register and one response register. The root
+loads only the branch register whose windows hold the address (left and
+right take 0x01000 to 0x011BF and 0x011C0 to 0x01FFF, board_top takes
+0x00200 to 0x002FF and 0x03000 to 0x030FF, local takes the rest). A node
+registers the request on entry, only when the address is in its own window,
+and registers its response on exit. A node therefore sees the strobe in the
+cycle after the host port takes the request, and its answer reaches the
+host port in the cycle after the node raises its ack. Because every copy of
+the request loads under its own enable, synthesis cannot merge the copies
+back into one register with a device-wide fan-out. The table node owns
+0x10000 to 0x1FFFF and refuses the words beyond the table of link 13
+itself. The responses of the units that are not built yet are tied
+to zero, so their windows answer ``err`` at the time-out.
+
+The receiver words of a link (``LINK_STATUS``, ``LABEL_SEEN``, the six
+receiver counters and ``WORDS``) are read in the link's own node, as are the
+link's two realignment counters. A read of a receiver word samples it again
+until three samples in a row agree, at most eight samples, so a value that
+changes during the read never mixes two states. The first core flop on the
+receiver snapshot counters is the node's ``read_hold`` register, and in the
+global node it is ``read_hold`` for the osc counters.
+
+Latency
+~~~~~~~
+
+The host port still completes a transfer in the cycle with ``req`` and
+``ack`` both high. The bound of the interface note changes: ``ack`` comes at
+most 32 cycles after ``req``. The table gives the latency of each kind of
+access, counted from the cycle in which ``req`` is first high to the cycle of
+``ack``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - cycles
+   * - global register, read or write
+     - 5
+   * - ``LINK_CTRL``, ``LAG_WINDOW``, ``READ_MISMATCHES``, ``LAG_ERRORS``, read or write
+     - 5
+   * - receiver word of a link, read
+     - 8 to 12
+   * - table entry, low word read
+     - 8, or 9 when the lookup holds the read port
+   * - table entry, high word read, and every table write
+     - 5
+   * - access refused by a core node (unmapped word, read-only write, side down at the decode)
+     - 5
+   * - node of another unit that answers ``L`` cycles after its strobe (``L`` at most ``NODE_LATENCY_MAX`` = 24)
+     - ``L`` + 2, at most 26
+   * - address that no node answers
+     - 32, with ``err``
+   * - any access while core is in reset
+     - 2, with ``err``
+
+The root gives ``err`` when no answer has reached it 32 cycles after the
+host port took the request. A node that keeps to ``NODE_LATENCY_MAX`` is
+answered after 26 cycles, which leaves 6 cycles of margin before the
+time-out. The root drives ``ack``, ``err`` and ``rdata`` of the host port
+from the branch response registers through one OR, without a register of
+its own.
+
+Writes and core reset
+~~~~~~~~~~~~~~~~~~~~~
+
+A write takes effect at the edge that raises the ack of its node. For the
+core nodes this is the edge that ends cycle 3 of the transfer (counted from
+0 in the cycle where ``req`` is first high), one cycle before the host
+port's ack. A table entry write leaves the table node in the cycle before,
+and the cell path registers it once, so the entry is written at that same
+edge.
+
+The root, the response registers of the tree and the exit register of every
+node are reset by power-on only. Everything else in the fabric and the
+nodes is reset by core. An access that meets a core reset therefore ends in
+exactly one of two ways:
+
+* The reset reaches the node before its ack. The node drops the access with
+  no effect, no answer comes back, and the host port answers ``err`` once it
+  sees the reset.
+* The node has raised its ack before the reset. The answer still travels to
+  the host port, which takes an answer from the bus before its own reset
+  check, and the transfer completes without ``err``.
+
+A node of another unit must reset its exit register by power-on only as
+well, or an access it has executed just before a core reset is answered
+with ``err``. The root drops its own wait once it sees the core reset, so an
+access that was dropped never produces a late time-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - meeting
+     - outcome
+   * - write and core reset
+     - ``err`` and no effect when the reset is asserted before the edge that ends cycle 3 of the transfer, executed and answered without ``err`` otherwise
+   * - request in the first cycle after a core reset ends
+     - executed
 
 Register map
 ------------

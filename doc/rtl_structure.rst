@@ -145,3 +145,22 @@ Crossing phase and TTC (core, from ``ttc_unit``)
      - a BC reset has been taken since the core reset
    * - ``l0_accept``, ``bc_reset``, ``ec_reset``
      - one-cycle pulses at the sampling phase
+
+Counters and snapshot
+---------------------
+
+``ttc_unit`` and ``realign`` register each counted event before it enables
+its 32-bit counter, so every count lands one cycle after its event. Their
+snapshot copies are taken one cycle after the core copy pulse of
+``snapshot_ctrl`` to match. An event is therefore in a snapshot exactly
+when it happened before the copy pulse, as before.
+
+Core timing
+-----------
+
+The realignment compares each window offset with the room left before the
+orbit end. We register the nine compare results (``beyond[k]`` is
+``k > room``) one cycle after the target is loaded. Only the lag window reads
+use them, in the cycles after the target step, and the target read has an
+offset of 0, which is never beyond. The slot address is then a 3-bit select
+and the byte adder, and no cycle of the data path changes.

@@ -5,11 +5,12 @@
 CORE_BUILD := $(BUILD)/core
 CORE_PKG   := rtl/board_pkg.sv rtl/cdc.sv
 CORE_OWN   := rtl/realign_buffer.sv rtl/realign.sv rtl/cell_path.sv rtl/snapshot_ctrl.sv \
-              rtl/core_regs.sv rtl/host_port.sv rtl/board_core.sv
+              rtl/reg_global.sv rtl/reg_link.sv rtl/reg_table.sv rtl/core_regs.sv rtl/host_port.sv \
+              rtl/board_core.sv
 CORE_UNITS := rtl/ttc_unit.sv rtl/selection.sv rtl/message_build.sv
 CORE_RTL   := $(CORE_PKG) $(CORE_UNITS) $(CORE_OWN)
 CORE_TB    := tests/unit/core/tb_core.sv
-CORE_MODULES := realign cell_path snapshot_ctrl core_regs host_port board_core
+CORE_MODULES := realign cell_path snapshot_ctrl reg_global reg_link reg_table core_regs host_port board_core
 
 # Frame clock phases against core, in ps after the first core edge. Each
 # pair keeps every frame edge at least 0.5 ns from a core edge.
@@ -25,7 +26,7 @@ unit-core: unit-core-verilator unit-core-icarus
 # UNIT TEST
 $(CORE_BUILD)/verilator/tb_core: $(CORE_RTL) $(CORE_TB)
 	rm -rf $(CORE_BUILD)/verilator && mkdir -p $(CORE_BUILD)/verilator
-	verilator --binary --timing -j 3 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+	verilator --binary --timing -j 2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
 	  --top-module tb_core --Mdir $(CORE_BUILD)/verilator -o tb_core $(CORE_RTL) $(CORE_TB) \
 	  > $(CORE_BUILD)/verilator_build.log 2>&1 || { tail -20 $(CORE_BUILD)/verilator_build.log; exit 1; }
 
@@ -51,7 +52,7 @@ unit-core-icarus:
 # Each mutant is a copy of the RTL with one fault, which the unit test must
 # catch on the first phase pair.
 CORE_MUTANTS ?= no_side_hold high_slot wrap_room no_enable no_bypass port_clash early_refuse frame_err \
-                no_request delay_flag
+                no_request delay_flag no_timeout reset_drop
 
 unit-core-mutants:
 	@rm -rf $(CORE_BUILD)/mutants
@@ -65,14 +66,16 @@ unit-core-mutants:
 	    no_bypass)    sed -i "s/bypass_hit  <= lookup_strobe \&\& write_enable/bypass_hit  <= 1'b0 \&\& write_enable/" $$dir/rtl/cell_path.sv ;; \
 	    port_clash)   sed -i "s/control_read \&\& !control_pending \&\& !lookup_strobe;/control_read \&\& !control_pending;/" $$dir/rtl/cell_path.sv ;; \
 	    early_refuse) sed -i "s/if (sim_req \&\& in_reset) port_state <= PORT_REFUSE;/if (sim_req \&\& in_reset) port_state <= PORT_ERROR;/" $$dir/rtl/host_port.sv ;; \
-	    frame_err)    sed -i -e "s/|| (link_in_frame \&\& !frame_up\[link_side\]);/;/" \
-	                    -e "s/if (!frame_up\[link_side\]) access_error <= 1'b1;//" $$dir/rtl/core_regs.sv ;; \
+	    frame_err)    sed -i -e "s/ || (in_frame \&\& !frame_up);/;/" \
+	                    -e "s/finish ? finish_error : !frame_up;/finish ? finish_error : 1'b0;/" $$dir/rtl/reg_link.sv ;; \
 	    no_request)   sed -i "s/request_toggle <= request_toggle ^ joining;/request_toggle <= request_toggle;/" $$dir/rtl/snapshot_ctrl.sv ;; \
 	    delay_flag)   sed -i "s/else if (trigger)  /if (trigger)  /" $$dir/rtl/realign.sv ;; \
+	    no_timeout)   sed -i "s/assign timed_out = wait_cycles == 6'(TIMEOUT_CYCLES - 1);/assign timed_out = 1'b0;/" $$dir/rtl/core_regs.sv ;; \
+	    reset_drop)   sed -i "s/      local_or <= local_any;/      local_or <= rst ? '0 : local_any;/" $$dir/rtl/core_regs.sv ;; \
 	  esac; \
 	  changed=0; for file in $(CORE_RTL); do cmp -s $$file $$dir/$$file || changed=1; done; \
 	  test $$changed -eq 1 || { echo "mutant $$mutant: the fault was not planted"; exit 1; }; \
-	  verilator --binary --timing -j 3 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+	  verilator --binary --timing -j 2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
 	    --top-module tb_core --Mdir $$dir/obj -o tb_core $(addprefix $$dir/,$(CORE_RTL)) $(CORE_TB) \
 	    > $$dir/build.log 2>&1 || { echo "mutant $$mutant: does not build"; tail -20 $$dir/build.log; exit 1; }; \
 	  if timeout 600 $$dir/obj/tb_core > $$dir/run.log 2>&1 && $(CORE_SUMMARY_OK) $$dir/run.log; then \
@@ -117,7 +120,8 @@ ooc-core:
 	yosys -q -l $(CORE_BUILD)/ooc/synth.log \
 	  -p "read_slang $(CORE_RTL) --top board_core; synth_ecp5 -top board_core -json $(CORE_BUILD)/ooc/board_core.json" \
 	  > /dev/null
-	nextpnr-ecp5 --out-of-context --85k --package CABGA381 --speed 8 --freq $(CORE_OOC_FREQ) --seed 1 --threads 3 \
+	nextpnr-ecp5 --out-of-context --85k --package CABGA381 --speed 8 --freq $(CORE_OOC_FREQ) --seed 1 \
+	  --placer static --threads 1 \
 	  --json $(CORE_BUILD)/ooc/board_core.json --report $(CORE_BUILD)/ooc/report.json \
 	  -l $(CORE_BUILD)/ooc/pnr.log > /dev/null 2>&1 \
 	  || { grep -E "ERROR|Max frequency" $(CORE_BUILD)/ooc/pnr.log | tail -4; exit 1; }

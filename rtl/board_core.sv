@@ -61,6 +61,10 @@ module board_core
   output logic                    bus_err,
   output logic [31:0]             bus_rdata,
 
+  // REGISTER NODES OF BOARD_TOP: Ethernet, flash, clocks
+  output reg_req_t                ext_req,
+  input  reg_rsp_t                ext_rsp [3],
+
   // RESET REGISTER, to the reset controller in osc
   output logic                    reset_core_toggle,
   output logic                    cfg_reset_frame_l,
@@ -241,39 +245,106 @@ module board_core
   assign eth_request_unused = request_toggle[2];
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // REGISTERS
+  // REGISTER BUS
+  // Node order on the local branch: global, table, readout, histograms, spy,
+  // output spy. The units not built yet leave their responses at zero, so
+  // their windows answer err at the root's timeout.
+  localparam int LOCAL_NODES = 6;
+
+  reg_req_t unit_req;
+  reg_req_t left_req;
+  reg_req_t right_req;
+  reg_rsp_t local_rsp [LOCAL_NODES];
+  reg_rsp_t left_rsp  [LINKS_PER_SIDE];
+  reg_rsp_t right_rsp [LINKS_PER_SIDE];
+  reg_rsp_t global_rsp;
+  reg_rsp_t table_rsp;
+  reg_rsp_t readout_rsp;
+  reg_rsp_t histogram_rsp;
+  reg_rsp_t spy_rsp;
+  reg_rsp_t output_spy_rsp;
+
+  assign readout_rsp    = '0;
+  assign histogram_rsp  = '0;
+  assign spy_rsp        = '0;
+  assign output_spy_rsp = '0;
+
+  assign local_rsp[0] = global_rsp;
+  assign local_rsp[1] = table_rsp;
+  assign local_rsp[2] = readout_rsp;
+  assign local_rsp[3] = histogram_rsp;
+  assign local_rsp[4] = spy_rsp;
+  assign local_rsp[5] = output_spy_rsp;
+
+  core_regs #(.LOCAL_NODES(LOCAL_NODES), .EXT_NODES(3)) u_regs (
+    .clk(clk), .rst(rst), .rst_por(rst_por),
+    .bus_req(bus_req), .bus_we(bus_we), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
+    .bus_ack(bus_ack), .bus_err(bus_err), .bus_rdata(bus_rdata),
+    .local_req(unit_req), .local_rsp(local_rsp),
+    .left_req(left_req), .left_rsp(left_rsp),
+    .right_req(right_req), .right_rsp(right_rsp),
+    .ext_req(ext_req), .ext_rsp(ext_rsp)
+  );
+
+  // Global node
   logic [10:0] status;
+  logic [7:0]  l0_depth;
 
   assign status = {sending_synced, bcr_seen, phase_ok_synced, core_phase_ok,
                    lock_synced, on_osc_synced, ttc_lost_synced};
 
-  logic [7:0] l0_depth;
-
-  core_regs #(
+  reg_global #(
     .FIRMWARE_VERSION(FIRMWARE_VERSION), .IMAGE_FALLBACK(IMAGE_FALLBACK)
-  ) u_regs (
+  ) u_global (
     .clk(clk), .rst(rst), .rst_por(rst_por),
-    .bus_req(bus_req), .bus_we(bus_we), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
-    .bus_ack(bus_ack), .bus_err(bus_err), .bus_rdata(bus_rdata),
-    .board_addr(board_addr), .status(status), .frame_up(frame_up), .read_bcid(read_bcid),
-    .link_status(link_status), .label_seen(label_seen),
+    .node_req(unit_req), .node_rsp(global_rsp),
+    .board_addr(board_addr), .status(status), .read_bcid(read_bcid),
     .bcr_count(bcr_count), .bcr_errors(bcr_errors), .phase_errors(phase_errors),
-    .mismatch_snapshot(mismatch_snapshot), .lag_error_snapshot(lag_error_snapshot),
-    .link_counters(snap_counters),
     .osc_ttc_losses(osc_ttc_losses), .osc_lock_losses(osc_lock_losses),
     .snapshot_start(snapshot_start), .core_copy(core_copy),
     .snap_busy(snap_busy), .snap_valid(snap_valid),
     .read_delay(read_delay), .ttc_phase(ttc_phase), .bcid_preset(bcid_preset),
     .link_enable(link_enable), .ttc_stable(cfg_ttc_stable), .l0_depth(l0_depth),
     .reset_core_toggle(reset_core_toggle), .reset_frame_l(cfg_reset_frame_l),
-    .reset_frame_r(cfg_reset_frame_r), .reset_eth(cfg_reset_eth),
-    .cfg_label(cfg_label), .cfg_prbs(cfg_prbs), .retrain_toggle(retrain_toggle),
-    .lag_lo(lag_lo), .lag_hi(lag_hi),
+    .reset_frame_r(cfg_reset_frame_r), .reset_eth(cfg_reset_eth)
+  );
+
+  // Table node
+  reg_table u_table (
+    .clk(clk), .rst(rst), .rst_por(rst_por),
+    .node_req(unit_req), .node_rsp(table_rsp),
     .control_link(control_link), .control_entry(control_entry),
     .control_read(control_read), .control_read_done(control_read_done),
     .control_read_data(control_read_data),
     .control_write(control_write), .control_write_data(control_write_data)
   );
+
+  // Link nodes
+  for (genvar link = 0; link < NUM_LINKS; link++) begin : g_link_regs
+    localparam int SIDE = link / LINKS_PER_SIDE;
+    localparam int SLOT = link % LINKS_PER_SIDE;
+
+    reg_req_t node_req;
+    reg_rsp_t node_rsp;
+
+    if (SIDE == 0) begin : g_left
+      assign node_req       = left_req;
+      assign left_rsp[SLOT] = node_rsp;
+    end else begin : g_right
+      assign node_req        = right_req;
+      assign right_rsp[SLOT] = node_rsp;
+    end
+
+    reg_link #(.LINK(link)) u_node (
+      .clk(clk), .rst(rst), .rst_por(rst_por),
+      .node_req(node_req), .node_rsp(node_rsp),
+      .frame_up(frame_up[SIDE]), .link_status(link_status[link]), .label_seen(label_seen[link]),
+      .counters(snap_counters[link]),
+      .mismatch_snapshot(mismatch_snapshot[link]), .lag_error_snapshot(lag_error_snapshot[link]),
+      .cfg_label(cfg_label[link]), .cfg_prbs(cfg_prbs[link]), .retrain_toggle(retrain_toggle[link]),
+      .lag_lo(lag_lo[link]), .lag_hi(lag_hi[link])
+    );
+  end
 
   assign cfg_enable = link_enable;
 

@@ -64,11 +64,8 @@ module board_top
   logic        osc_snap_req_toggle, osc_snap_done_toggle;
   logic [31:0] osc_ttc_losses;
   logic [31:0] osc_lock_losses [4];
-  reg_req_t    clocks_req;
-  reg_rsp_t    clocks_rsp;
-
-  // The clock node joins the register bus with the node fabric of core.
-  assign clocks_req = '0;
+  reg_req_t    ext_req;                // register nodes outside core: Ethernet, flash, clocks
+  reg_rsp_t    ext_rsp [3];
 
   board_clocks u_clocks (
     .ttc_clk(ttc_clk), .osc_clk(osc_clk), .eth_clk125(eth_clk125), .eth_rx_clk(eth_rxc),
@@ -86,7 +83,7 @@ module board_top
     .rst_osc(rst_osc), .rst_por(rst_por), .rst_core(rst_core),
     .rst_frame_l(rst_frame_l), .rst_frame_r(rst_frame_r),
     .rst_eth_tx(rst_eth_tx), .rst_eth_rx(rst_eth_rx),
-    .node_req(clocks_req), .node_rsp(clocks_rsp)
+    .node_req(ext_req), .node_rsp(ext_rsp[2])
   );
 
   // LINK RECEIVERS
@@ -200,6 +197,11 @@ module board_top
     .bus_ack(bus_ack), .bus_err(bus_err), .bus_rdata(bus_rdata)
   );
 
+  // The Ethernet and flash nodes are not built yet, so their windows answer
+  // err at the bus time-out.
+  assign ext_rsp[0] = '0;
+  assign ext_rsp[1] = '0;
+
   // CORE
   logic [MESSAGE_BITS-1:0] handoff_message;
   logic                    handoff_data;
@@ -224,6 +226,7 @@ module board_top
     .ttc_cmd(ttc_cmd[2:0]), .phase_ref_c(phase_ref_c),
     .bus_req(bus_req), .bus_we(bus_we), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
     .bus_ack(bus_ack), .bus_err(bus_err), .bus_rdata(bus_rdata),
+    .ext_req(ext_req), .ext_rsp(ext_rsp),
     .reset_core_toggle(reset_core_toggle), .cfg_reset_frame_l(cfg_reset_frame_l),
     .cfg_reset_frame_r(cfg_reset_frame_r), .cfg_reset_eth(cfg_reset_eth),
     .board_addr(board_addr), .sending_data(sending_data),
@@ -327,7 +330,7 @@ module board_top
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;
-  assign unused = ^{ttc_cmd[3], rst_eth_rx, clocks_rsp};  // spare command, MAC not built
+  assign unused = ^{ttc_cmd[3], rst_eth_rx};  // spare command, MAC not built
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

@@ -18,6 +18,9 @@ rtl/ttc_unit.sv
 rtl/selection.sv
 rtl/message_build.sv
 rtl/snapshot_ctrl.sv
+rtl/reg_global.sv
+rtl/reg_link.sv
+rtl/reg_table.sv
 rtl/core_regs.sv
 rtl/host_port.sv
 rtl/board_core.sv

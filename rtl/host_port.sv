@@ -57,6 +57,9 @@ module host_port (
   assign in_reset = core_rst && core_rst_synced;
 
   // TRANSFER
+  // An answer from the bus wins over a reset seen in the same cycle. The
+  // register node acted on the access before the reset reached it, and the
+  // bus drops every access that no node has answered yet.
   typedef enum logic [1:0] {
     PORT_IDLE,
     PORT_PASS,
@@ -76,8 +79,8 @@ module host_port (
           else if (sim_req)        port_state <= PORT_PASS;
         end
         PORT_PASS: begin
-          if (in_reset)     port_state <= PORT_REFUSE;
-          else if (bus_ack) port_state <= PORT_IDLE;
+          if (bus_ack)       port_state <= PORT_IDLE;
+          else if (in_reset) port_state <= PORT_REFUSE;
         end
         PORT_REFUSE: port_state <= PORT_ERROR;
         default:     port_state <= PORT_IDLE;
@@ -97,7 +100,7 @@ module host_port (
     if (port_state == PORT_ERROR) begin
       sim_ack = 1'b1;
       sim_err = 1'b1;
-    end else if (port_state == PORT_PASS && !in_reset && bus_ack) begin
+    end else if (port_state == PORT_PASS && bus_ack) begin
       sim_ack   = 1'b1;
       sim_err   = bus_err;
       sim_rdata = bus_rdata;

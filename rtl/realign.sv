@@ -140,12 +140,20 @@ module realign
   // WRAP AT THE ORBIT END
   // room is 3,563 - t when t is within 15 of the orbit end, else 15. An offset
   // beyond it crosses the wrap, and 3,564 mod 256 (0xEC) is taken off the byte
-  // by adding 0x14.
+  // by adding 0x14. beyond[k] = (k > room) is registered from the target one
+  // cycle after the trigger edge, because only the window steps that follow
+  // use it. In the target step the offset is 0, which is never beyond.
   logic       near_end;
   logic [3:0] room;
+  logic [8:0] beyond;
 
   assign near_end = (target[11:4] == 8'hDE) || (target[11:4] == 8'hDD && target[3:2] == 2'b11);
   assign room     = near_end ? 4'd11 - target[3:0] : 4'd15;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) beyond <= '0;
+    else     for (int k = 0; k < 9; k++) beyond[k] <= 4'(k) > room;
+  end
 
   // Crossing of the sequence in R+1 to R+3
   logic [11:0] hold_bcid;
@@ -209,8 +217,8 @@ module realign
         default:  offset = 4'd0;
       endcase
       offset_high          = {1'b0, lag_hi[link]} + 4'd1;
-      offset_adjusted      = (offset > room) ? {1'b1, offset + 4'd4} : {1'b0, offset};
-      offset_high_adjusted = (offset_high > room) ? {1'b1, offset_high + 4'd4} : {1'b0, offset_high};
+      offset_adjusted      = beyond[offset] ? {1'b1, offset + 4'd4} : {1'b0, offset};
+      offset_high_adjusted = beyond[offset_high] ? {1'b1, offset_high + 4'd4} : {1'b0, offset_high};
     end
 
     always_ff @(posedge clk or posedge rst) begin
@@ -277,7 +285,12 @@ module realign
 
     // Counters
     // Cleared by power-on only, so they keep their history across relocks.
+    // Each count is registered before it enables its counter and lands one
+    // cycle late, so the copy into the snapshot is one cycle late as well.
     logic        count_enable;
+    logic        mismatch_seen;
+    logic        lag_error_seen;
+    logic        snap_late;
     logic [31:0] mismatch_count;
     logic [31:0] lag_error_count;
 
@@ -285,14 +298,20 @@ module realign
 
     always_ff @(posedge clk or posedge rst_por) begin
       if (rst_por) begin
+        mismatch_seen            <= 1'b0;
+        lag_error_seen           <= 1'b0;
+        snap_late                <= 1'b0;
         mismatch_count           <= '0;
         lag_error_count          <= '0;
         mismatch_snapshot[link]  <= '0;
         lag_error_snapshot[link] <= '0;
       end else begin
-        if (count_enable && !target_match) mismatch_count  <= mismatch_count + 32'd1;
-        if (count_enable && !in_window)    lag_error_count <= lag_error_count + 32'd1;
-        if (snap_pulse) begin
+        mismatch_seen  <= count_enable && !target_match;
+        lag_error_seen <= count_enable && !in_window;
+        snap_late      <= snap_pulse;
+        if (mismatch_seen)  mismatch_count  <= mismatch_count + 32'd1;
+        if (lag_error_seen) lag_error_count <= lag_error_count + 32'd1;
+        if (snap_late) begin
           mismatch_snapshot[link]  <= mismatch_count;
           lag_error_snapshot[link] <= lag_error_count;
         end

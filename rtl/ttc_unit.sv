@@ -185,16 +185,30 @@ module ttc_unit
   assign preset_previous = (bcid_preset == '0) ? 12'(ORBIT - 1) : bcid_preset - 12'd1;
 
   // COUNTERS
-  // Cleared by power-on only, so they keep the history across relocks.
+  // Cleared by power-on only, so they keep the history across relocks. The
+  // events are registered before they enable the counters, because the phase
+  // check and the BCID compare are too deep to also drive 32 clock enables in
+  // one cycle. Every count is therefore one cycle late, and the core snapshot
+  // copies one cycle after its request to match.
+  logic bcr_seen_event;
+  logic bcr_error_seen;
+  logic phase_error_seen;
+
   always_ff @(posedge clk or posedge rst_por) begin
     if (rst_por) begin
-      bcr_count    <= '0;
-      bcr_errors   <= '0;
-      phase_errors <= '0;
+      bcr_seen_event   <= 1'b0;
+      bcr_error_seen   <= 1'b0;
+      phase_error_seen <= 1'b0;
+      bcr_count        <= '0;
+      bcr_errors       <= '0;
+      phase_errors     <= '0;
     end else begin
-      if (bc_reset) bcr_count <= bcr_count + 32'd1;
-      if (bc_reset && bcr_seen && bcid != preset_previous) bcr_errors <= bcr_errors + 32'd1;
-      if (phase_error) phase_errors <= phase_errors + 32'd1;
+      bcr_seen_event   <= bc_reset;
+      bcr_error_seen   <= bc_reset && bcr_seen && bcid != preset_previous;
+      phase_error_seen <= phase_error;
+      if (bcr_seen_event)   bcr_count    <= bcr_count + 32'd1;
+      if (bcr_error_seen)   bcr_errors   <= bcr_errors + 32'd1;
+      if (phase_error_seen) phase_errors <= phase_errors + 32'd1;
     end
   end
 

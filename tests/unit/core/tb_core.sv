@@ -118,6 +118,8 @@ module tb_core;
   logic [MESSAGE_BITS-1:0] handoff_message;
   logic                 handoff_data, handoff_bcr;
 
+  reg_req_t    ext_req;
+  reg_rsp_t    ext_rsp [3];
   logic        bus_req, bus_we, bus_ack, bus_err;
   logic [19:0] bus_addr;
   logic [31:0] bus_wdata, bus_rdata;
@@ -150,6 +152,7 @@ module tb_core;
     .ttc_cmd(ttc_cmd), .phase_ref_c(phase_ref_c),
     .bus_req(bus_req), .bus_we(bus_we), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
     .bus_ack(bus_ack), .bus_err(bus_err), .bus_rdata(bus_rdata),
+    .ext_req(ext_req), .ext_rsp(ext_rsp),
     .reset_core_toggle(reset_core_toggle), .cfg_reset_frame_l(cfg_reset_frame_l),
     .cfg_reset_frame_r(cfg_reset_frame_r), .cfg_reset_eth(cfg_reset_eth),
     .board_addr(4'hA), .sending_data(1'b1),
@@ -247,6 +250,32 @@ module tb_core;
     end
   end
 
+  // NODES OF BOARD_TOP
+  // The Ethernet node is modelled at the window 0x00200 and answers every
+  // access exactly NODE_LATENCY_MAX cycles after it sees valid. Flash and
+  // clocks are absent and answer nothing.
+  int ext_countdown = 0;
+  reg_req_t ext_seen;
+
+  initial for (int node = 0; node < 3; node++) ext_rsp[node] = '0;
+
+  always @(posedge clk) begin
+    reg_rsp_t answer;
+    answer = '0;
+    if (ext_countdown > 0) begin
+      ext_countdown--;
+      if (ext_countdown == 0) begin
+        answer.ack   = 1'b1;
+        answer.rdata = ext_seen.we ? 32'd0 : {12'hE7E, ext_seen.addr};
+      end
+    end
+    if (ext_req.valid && ext_req.addr[19:6] == 14'h0008) begin
+      ext_seen      = ext_req;
+      ext_countdown = NODE_LATENCY_MAX - 1;
+    end
+    ext_rsp[0] <= answer;
+  end
+
   // SNAPSHOT MODELS
   // Each receiver copies its counters when the synchronized request differs
   // from its done toggle and it is out of reset. In reset the done toggle
@@ -313,8 +342,18 @@ module tb_core;
 
   // REGISTER ACCESS
   // A request is raised just after an edge and held until the cycle of ack.
-  // The answer is sampled in the middle of each cycle.
+  // The answer is sampled in the middle of each cycle. Every access is
+  // answered within ACK_LIMIT cycles (the root's time-out), a write of a core
+  // node is answered after WRITE_CYCLES and takes effect at the edge that ends
+  // cycle COMMIT_CYCLE of the access.
+  localparam int ACK_LIMIT    = 32;
+  localparam int WRITE_CYCLES = 5;
+  localparam int COMMIT_CYCLE = 3;
+
   int          access_cycles;
+  logic        commit_pending = 1'b0;
+  logic [19:0] commit_address;
+  logic [31:0] commit_data;
   logic        access_we;
   logic [19:0] access_address;
   logic [31:0] access_data;
@@ -332,7 +371,12 @@ module tb_core;
     force u_host.sim_req   = 1'b1;
     access_cycles = 0;
     @(negedge clk);
-    while (!u_host.sim_ack && access_cycles <= 16) begin
+    while (!u_host.sim_ack && access_cycles <= ACK_LIMIT + 4) begin
+      if (access_cycles == COMMIT_CYCLE && write) begin
+        commit_pending = 1'b1;
+        commit_address = address;
+        commit_data    = data;
+      end
       access_cycles++;
       @(negedge clk);
     end
@@ -352,13 +396,16 @@ module tb_core;
     logic [31:0] rdata;
     logic        error;
     access(1'b1, address, data, rdata, error);
-    check(access_cycles <= 16, $sformatf("write %05h acknowledged within 16 cycles", address));
+    check(access_cycles <= ACK_LIMIT, $sformatf("write %05h acknowledged after %0d cycles", address, access_cycles));
     check(error == expect_error, $sformatf("write %05h err %0b, expected %0b", address, error, expect_error));
+    if (!error)
+      check(access_cycles == WRITE_CYCLES,
+            $sformatf("write %05h acknowledged after %0d cycles, expected %0d", address, access_cycles, WRITE_CYCLES));
   endtask
 
   task automatic read_reg(input logic [19:0] address, output logic [31:0] rdata, output logic error);
     access(1'b0, address, 32'd0, rdata, error);
-    check(access_cycles <= 16, $sformatf("read %05h acknowledged within 16 cycles", address));
+    check(access_cycles <= ACK_LIMIT, $sformatf("read %05h acknowledged after %0d cycles", address, access_cycles));
   endtask
 
   task automatic expect_reg(input logic [19:0] address, input logic [31:0] expected, input bit expect_error = 0);
@@ -397,18 +444,9 @@ module tb_core;
     end
   end
 
-  // The commit happens at the end of the ack cycle. The model takes it at the
-  // same edge, before the lookups of that edge.
-  logic        commit_pending = 1'b0;
-  logic [19:0] commit_address;
-  logic [31:0] commit_data;
+  // The model takes a write at the edge where the node commits it, before
+  // the lookups of that edge.
   logic [31:0] table_stage_model = '0;
-
-  always @(negedge clk) begin
-    commit_pending = u_host.sim_ack && !u_host.sim_err && u_host.sim_we;
-    commit_address = u_host.sim_addr;
-    commit_data    = u_host.sim_wdata;
-  end
 
   task automatic apply_commit();
     if (!commit_pending) return;
@@ -769,6 +807,10 @@ module tb_core;
     run_orbit_wrap();
     if (debug) $display("%0t: core reset", $time);
     run_core_reset();
+    if (debug) $display("%0t: register map", $time);
+    run_register_map();
+    if (debug) $display("%0t: windows", $time);
+    run_windows();
 
     $display("candidate sets checked %0d: %0d cluster, %0d idle, %0d masked, %0d flagged words",
              read_checks, class_counts[CLASS_CLUSTER], class_counts[CLASS_IDLE], class_counts[CLASS_MASKED],
@@ -780,8 +822,121 @@ module tb_core;
     $finish;
   end
 
+  // REGISTER MAP
+  // Every word of the global window, of the windows of links 0 and 13, and
+  // every register of the other links, read and written back with its own
+  // value, gives err exactly where the map has no register or the register
+  // is read-only. A core word is read in 5 cycles, a receiver word in 8
+  // to 12.
+  function automatic bit global_mapped(int index);
+    return index <= 'h0B || (index >= 'h10 && index <= 'h18);
+  endfunction
+
+  function automatic bit global_writable(int index);
+    return index == 'h02 || index == 'h04 || index == 'h05 || index == 'h06 || index == 'h08
+        || index == 'h09 || index == 'h0A || index == 'h18;
+  endfunction
+
+  function automatic bit link_mapped(int offset);
+    return offset <= 'h03 || (offset >= 'h08 && offset <= 'h10);
+  endfunction
+
+  task automatic run_register_map();
+    logic [31:0] value;
+    logic        error;
+    int          frame_cycles_min = 99;
+    int          frame_cycles_max = 0;
+
+    for (int index = 0; index < 'h100; index++) begin
+      read_reg(20'(index), value, error);
+      check(error == !global_mapped(index), $sformatf("global %02h read err %0b", index, error));
+      if (!error) check(access_cycles == 5, $sformatf("global %02h read after %0d cycles", index, access_cycles));
+      if (index == 'h0A) continue;      // a write starts a snapshot
+      if (index == 'h02) value[0] = 1'b0;
+      write_reg(20'(index), value, !global_writable(index));
+    end
+
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      if (debug) $display("%0t: map of link %0d", $time, link);
+      for (int offset = 0; offset < 'h40; offset++) begin
+        bit frame_word;
+        if (link != 0 && link != NUM_LINKS - 1 && offset > 'h11 && offset != 'h3F) continue;
+        frame_word = offset == 'h02 || offset == 'h03 || (offset >= 'h08 && offset <= 'h0D) || offset == 'h10;
+        read_reg(link_reg(link, offset), value, error);
+        check(error == !link_mapped(offset), $sformatf("link %0d offset %02h read err %0b", link, offset, error));
+        if (!error && frame_word) begin
+          if (access_cycles < frame_cycles_min) frame_cycles_min = access_cycles;
+          if (access_cycles > frame_cycles_max) frame_cycles_max = access_cycles;
+        end else if (!error) begin
+          check(access_cycles == 5, $sformatf("link %0d offset %02h read after %0d cycles", link, offset, access_cycles));
+        end
+        if (!error && offset == 'h00) value[9] = 1'b0;
+        write_reg(link_reg(link, offset), value, !(offset <= 'h01));
+      end
+      expect_reg(link_reg(link, 'h02), link_status[link]);
+      expect_reg(link_reg(link, 'h03), {24'd0, label_seen[link]});
+      expect_reg(link_reg(link, 'h01), {25'd0, lag_hi_model[link], 1'b0, lag_lo_model[link]});
+    end
+    check(frame_cycles_min >= 8 && frame_cycles_max <= 12,
+          $sformatf("frame-domain reads after %0d to %0d cycles", frame_cycles_min, frame_cycles_max));
+  endtask
+
+  // WINDOWS WITHOUT A NODE
+  // The units not built leave their windows unanswered, and the root gives
+  // err at its time-out. The modelled Ethernet node answers at its limit.
+  task automatic run_windows();
+    logic [31:0] value;
+    logic        error;
+
+    for (int window = 0; window < 13; window++) begin
+      logic [19:0] address;
+      case (window)
+        0:       address = 20'h00100;       // readout
+        1:       address = 20'h00140;       // histograms
+        2:       address = 20'h00180;       // spy
+        3:       address = 20'h001C0;       // output spy
+        4:       address = 20'h00240;       // flash
+        5:       address = 20'h00280;       // clocks
+        6:       address = 20'h002C0;
+        7:       address = 20'h01380;       // link 14
+        8:       address = 20'h03000;       // flash page
+        9:       address = 20'h20000;       // histogram memories
+        10:      address = 20'h40000;       // spy memories
+        11:      address = 20'h50000;       // output spy memory
+        default: address = 20'hFFFFF;
+      endcase
+      read_reg(address, value, error);
+      check(error && value == 32'd0 && access_cycles == ACK_LIMIT,
+            $sformatf("read %05h without a node: err %0b after %0d cycles", address, error, access_cycles));
+      write_reg(address, 32'hFFFF_FFFF, 1);
+      check(access_cycles == ACK_LIMIT, $sformatf("write %05h without a node answered after %0d cycles",
+                                                   address, access_cycles));
+    end
+    expect_reg(20'h00000, 32'h4C30_530A);
+
+    read_reg(20'h00213, value, error);
+    check(!error && value == 32'hE7E0_0213 && access_cycles == NODE_LATENCY_MAX + 2,
+          $sformatf("node at its latency limit: %08h err %0b after %0d cycles", value, error, access_cycles));
+    access(1'b1, 20'h00201, 32'h1234_5678, value, error);
+    check(!error && access_cycles == NODE_LATENCY_MAX + 2, "write to the node at its latency limit");
+
+    // Table entries: low word through the read port, high word latched
+    read_reg(table_reg(6, 'h44, 0), value, error);
+    check(!error && (access_cycles == 8 || access_cycles == 9),
+          $sformatf("table low word read after %0d cycles", access_cycles));
+    read_reg(table_reg(6, 'h44, 1), value, error);
+    check(!error && access_cycles == 5, $sformatf("table high word read after %0d cycles", access_cycles));
+
+    // Table words beyond link 13 are refused by the table node itself
+    read_reg(table_reg(15, 3, 0), value, error);
+    check(error && access_cycles == 5, $sformatf("table of link 15: err %0b after %0d cycles", error, access_cycles));
+    read_reg(20'h1E000, value, error);
+    check(error && access_cycles == 5, "table window above the tables: err");
+  endtask
+
   // REGISTERS
   task automatic run_registers();
+
     expect_reg(20'h00000, 32'h4C30_530A);
     expect_reg(20'h00001, 32'h0001_0000);
     expect_reg(20'h00004, 32'd30);
@@ -948,13 +1103,11 @@ module tb_core;
       low   = 32'h0000_4000 | 32'('h2E00 + variant * 16 + entry % 16);
       write_reg(table_reg(2, entry, 0), low);
       bypass_target[variant] = target;
-      // A write requested in cycle X is acknowledged in cycle X + 4 and
-      // commits at edge X + 5.
-      commit_cycle = wrap(3 * target + D_TEST + variant - 5, ORBIT_CYCLES);
+      // A write requested in cycle X commits at edge X + COMMIT_CYCLE + 1.
+      commit_cycle = wrap(3 * target + D_TEST + variant - COMMIT_CYCLE - 1, ORBIT_CYCLES);
       if (debug) $display("bypass variant %0d target %0d entry %02h commit cycle %0d", variant, target, entry, commit_cycle);
       wait_edge(commit_cycle / 3, commit_cycle % 3);
       write_reg(table_reg(2, entry, 1), 32'h0000_0000);
-      check(access_cycles == 4, $sformatf("table write acknowledged after %0d cycles, expected 4", access_cycles));
       wait_crossings(8);
     end
     // Control reads share the read port with the lookups, which the candidate
@@ -1142,7 +1295,7 @@ module tb_core;
     start_access();
     access(1'b0, 20'h00000, 32'h0, value, value_error);
     check(value_error && value == 32'h0 && access_cycles == 2, "read in reset: err, rdata 0");
-    check(u_core.u_regs.bcid_preset == 12'h000, "write during the core reset had no effect");
+    check(u_core.u_global.bcid_preset == 12'h000, "write during the core reset had no effect");
 
     // Release on an edge and request in the same cycle
     @(posedge clk);
@@ -1166,7 +1319,7 @@ module tb_core;
     rst = 1'b1;
     cycles = 1;
     @(negedge clk);
-    while (!u_host.sim_ack && cycles <= 16) begin
+    while (!u_host.sim_ack && cycles <= ACK_LIMIT + 4) begin
       cycles++;
       @(negedge clk);
     end
@@ -1178,12 +1331,61 @@ module tb_core;
     #1;
     rst = 1'b0;
     expect_reg(20'h00006, 32'h0000_0077);
+
+    // A read in the first cycle after the release
+    rst = 1'b1;
+    wait_crossings(2);
+    @(posedge clk);
+    #1;
+    rst = 1'b0;
+    access(1'b0, 20'h00000, 32'h0, value, value_error);
+    check(!value_error && value == 32'h4C30_530A, "read in the first cycle after the core reset is executed");
+
+    // A reset that meets a write after its node has committed it gives no
+    // err, one that comes before the commit gives err and no effect.
+    write_with_reset(32'h0000_0011, COMMIT_CYCLE + 1, value_error);
+    check(!value_error, "write committed before the reset is answered without err");
+    expect_reg(20'h00006, 32'h0000_0011);
+    write_with_reset(32'h0000_0022, COMMIT_CYCLE, value_error);
+    check(value_error, "write caught by the reset before its commit ends with err");
+    expect_reg(20'h00006, 32'h0000_0011);
+    write_with_reset(32'h0000_0033, 1, value_error);
+    check(value_error, "write caught by the reset in the root ends with err");
+    expect_reg(20'h00006, 32'h0000_0011);
     write_reg(20'h00006, 32'h0000_0000);
+  endtask
+
+  // Core reset asserted in the middle of the given cycle of a BCID_PRESET
+  // write, released four cycles after the answer.
+  task automatic write_with_reset(input logic [31:0] data, input int reset_cycle, output logic error);
+    int cycles;
+    access_we      = 1'b1;
+    access_address = 20'h00006;
+    access_data    = data;
+    force u_host.sim_we    = access_we;
+    force u_host.sim_addr  = access_address;
+    force u_host.sim_wdata = access_data;
+    force u_host.sim_req   = 1'b1;
+    cycles = 0;
+    @(negedge clk);
+    while (!u_host.sim_ack && cycles <= ACK_LIMIT + 4) begin
+      if (cycles == reset_cycle) rst = 1'b1;
+      cycles++;
+      @(negedge clk);
+    end
+    check(u_host.sim_ack === 1'b1, $sformatf("write with a reset in cycle %0d is answered", reset_cycle));
+    error = u_host.sim_err;
+    @(posedge clk);
+    #1;
+    force u_host.sim_req = 1'b0;
+    repeat (4) @(posedge clk);
+    #1;
+    rst = 1'b0;
   endtask
 
   // WATCHDOG
   initial begin
-    #(200_000_000);
+    #(400_000_000);
     $display("FAIL: time-out");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $fatal(1, "time-out");
