@@ -355,7 +355,62 @@ Global
    * - 0x00018
      - ``L0_DEPTH``
      - RW
-     - 7:0 L0 buffer depth (default 160), used by readout (not built)
+     - 7:0 L0 buffer depth (default 160)
+
+
+Readout
+~~~~~~~
+
+The readout node answers 0x00100 to 0x0013F. An address in this window that
+is not listed, and a write to a read-only register, return ``err``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - bits
+   * - 0x00100
+     - ``READOUT_STATUS``
+     - RO
+     - 5:0 occupancy (0 to 32), 13:8 occupancy maximum, 23:16 items waiting (0 to 128), 24 ring ready for an accept in the current crossing, 25 BC reset taken since the last core reset, 26 a marker was lost
+   * - 0x00101
+     - ``READOUT_CLEAR``
+     - WO
+     - write any value to clear the occupancy maximum and bit 26 of ``READOUT_STATUS``
+   * - 0x00102
+     - ``EVENT_COUNT``
+     - RO, snapshot
+     - accepts since power-on or the last event-counter reset, the number of the next event
+   * - 0x00103
+     - ``REFUSED_ACCEPTS``
+     - RO, snapshot
+     - refused accepts since power-on or the last event-counter reset
+   * - 0x00104
+     - ``ACCEPTS_TAKEN``
+     - RO, snapshot
+     - accepts queued as events since the last core reset
+   * - 0x00105
+     - ``EVENTS_SENT``
+     - RO, snapshot
+     - events started on the readout link since the last core reset
+   * - 0x00106
+     - ``MARKERS_SENT``
+     - RO, snapshot
+     - markers started on the readout link since the last core reset
+   * - 0x00107
+     - ``MARKERS_LOST``
+     - RO, snapshot
+     - refused accepts that found 128 items waiting and left no marker, since the last core reset
+   * - 0x00108
+     - ``L0_DEPTH_USED``
+     - RO
+     - 7:0 depth applied to accepts (1 to 160)
+
+The occupancy maximum and bit 26 are cleared by power-on and by
+``READOUT_CLEAR`` only. ``EVENT_COUNT`` and ``REFUSED_ACCEPTS`` are not
+cleared by a core reset.
 
 Per link
 ~~~~~~~~
@@ -514,6 +569,18 @@ Ordering on shared resources
      - the new label and mode take effect at the next crossing; a retrain starts from step 1
    * - ``READ_DELAY`` write
      - takes effect at the next crossing start; the crossing in which it changes may be read twice or skipped, and is flagged on every link
+   * - ``L0_DEPTH`` write and an accept
+     - an accept uses the value that ``L0_DEPTH`` held in the last core cycle of the crossing before it, so a write takes effect for accepts from the crossing after the one in which it commits
+   * - readout counter read and counting
+     - the counters are read through the snapshot and follow the rule of the counter snapshot; a step's counts are in a copy taken in any later cycle
+   * - ``READOUT_STATUS`` read and a step
+     - the status is live; the occupancy and the items waiting read after the step, the maximum one cycle later
+   * - ``READOUT_CLEAR`` and a new maximum
+     - the clear wins in its cycle, and the maximum follows the occupancy again from the next cycle
+   * - event-counter reset and accept in one crossing
+     - the reset acts first, and the accept takes event number 0
+   * - BC reset and accept in one crossing
+     - the accept is judged before the BC reset is noted
 
 JTAG register access
 --------------------

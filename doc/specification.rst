@@ -880,36 +880,85 @@ routed delays from the detailed timing report.
 Readout
 -------
 
-The L0 buffer, the derandomizer and the readout serializer are specified
-here for the model and the test plan. They are not built in this image, and
-the readout pairs send the readout IDLE word.
+Every crossing read in core is kept in an L0 buffer. An L0 accept selects
+one of them, the derandomizer queues it, and core forms the event one word a
+crossing and hands each word to frame_r, which sends it on the two readout
+pairs in the bit order of a link word. The ring, the derandomizer and the
+event assembly run in core. Only the serializer runs on frame_r.
 
 L0 buffer
 ~~~~~~~~~
 
-Each link has a 1,024-entry ring of its aligned words and classes, and a
-control ring holds the message fields of each crossing. Both are written
-every crossing at the address of the target crossing count. An accept taken
-in local crossing ``u`` selects the crossing read ``L0_DEPTH`` crossings
-earlier (register, 1 to 160).
+Each link has a ring of 1,024 entries in two DP16KD, and a control ring of
+the same depth takes two more. The entry of a crossing is named by the local
+crossing in which its read R falls, counted modulo 1,024. We write it in
+three steps as the pipeline delivers the fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - written
+   * - R+2
+     - link word bits 27:10 of each link
+   * - R+3
+     - link word bits 9:0 and the word class of each link
+   * - R+8
+     - BCID of the crossing, energy sum, SPD count, lost count (control ring)
+
+An accept taken in local crossing ``u`` selects the entry of crossing
+``u - L0_DEPTH``. The ring is written in every crossing and is never
+cleared.
 
 Derandomizer
 ~~~~~~~~~~~~
 
-The derandomizer queues ring addresses, 32 events deep. An event takes 18
-words and at least one readout IDLE word, 19 crossings in all, so the link
-carries at most 2.1 MHz of accepts. The ring holds an event until it is sent:
-160 + 32 x 19 = 768 crossings, within the 1,024 entries. An accept that finds
-the queue full is refused, counted, and leaves a marker. After a core reset
-accepts are refused, each with a marker, until a BC reset has been taken and
-the ring has been rewritten for ``L0_DEPTH`` crossings.
+The derandomizer is a queue of up to 128 items of 49 bits in two block RAMs.
+An item is an event (event number, ring entry, occupancy and refused-accept
+byte at its accept) or a marker (event number only). The occupancy counts
+the events accepted and not yet sent to their readout IDLE word, the one
+being sent included, and it never exceeds 32.
+
+Core acts on the commands of a crossing in one step, in the first core cycle
+of the next crossing, in the order of the reference model:
+
+#. The serializer gives the word of the crossing. When no item is being
+   sent, the oldest item starts. An event sends 18 words and one readout IDLE,
+   a marker its header and one readout IDLE, and the next item starts right
+   after.
+#. An event-counter reset clears the event counter and the refused-accept
+   count.
+#. An accept takes the next event number and increments the event counter.
+   It is queued as an event when the ring is ready, the occupancy is below 32
+   and fewer than 128 items wait. Otherwise it is refused, the refused-accept
+   count increments, and a marker is queued behind the newest item.
+#. The first BC reset after a core reset is noted.
+
+The ring is ready for an accept when its selected crossing was read after
+the first BC reset that followed the last core reset, that is when the accept
+comes more than ``L0_DEPTH`` crossings after that BC reset.
+
+An accept that finds 128 items waiting is refused and counted, but its
+marker is lost and the event numbers seen by a receiver jump. At least 96
+markers must then be waiting, which takes accepts well above the 2.1 MHz the
+link can carry for several hundred crossings. The ``MARKERS_LOST`` counter
+and ``READOUT_STATUS`` bit 26 show it.
+
+The ring holds an entry for 1,024 crossings. An event is read from the ring
+in the last core cycle of the crossing that holds its header step, and with
+at most 31 events and 97 markers ahead of it that is at most
+160 + 31 x 19 + 97 x 2 + 3 = 946 crossings after its selected crossing was
+written, within the 1,024. The 128-item limit is what bounds the markers in
+this sum. The read also comes after the control ring write of the newest
+crossing an accept can select (``L0_DEPTH`` 1, read at phase 2), which is
+written in the cycle before.
 
 Readout words
 ~~~~~~~~~~~~~
 
-The readout link carries one 28-bit word a crossing on 2 pairs, with the
-link word's bit order. No link word has odd parity, so the header is the
-only odd-parity word a receiver needs to look for.
+The readout link carries one 28-bit word a crossing. Every link word has
+even parity, so the header is the only odd-parity word a receiver needs to
+look for.
 
 .. list-table::
    :header-rows: 1
@@ -917,22 +966,70 @@ only odd-parity word a receiver needs to look for.
    * - word
      - content
    * - readout IDLE
-     - the alignment IDLE word with BCID byte 0xFF (even parity)
+     - the alignment IDLE word with BCID byte 0xFF (0xE4FC6FC)
    * - header (control word 0)
      - bits 27:26 = 2'b11, bit 25 marker flag, bits 24:1 event number, bit 0 odd parity
    * - control word 1
-     - bits 27:16 BCID of the crossing, bits 15:8 derandomizer occupancy, bits 7:0 refused accepts (low byte)
+     - bits 27:16 BCID of the crossing, 15:8 occupancy after the accept, 7:0 refused accepts at the accept (low byte)
    * - control word 2
      - two bits per link (link ``n`` at bits ``2n+1:2n``): 0 cluster, 1 idle, 2 masked, 3 flagged
    * - control word 3
-     - bits 27:16 energy sum, 15:12 SPD count, 11:8 lost count, 7:0 CRC-8 of the event's 18 words
+     - bits 27:16 energy sum, 15:12 SPD count, 11:8 lost count, 7:0 CRC-8
    * - cluster word ``n`` (14 of them)
      - the link word of a cluster, else the empty word (type 3, ``E`` = 0, ``A`` = 0, BCID byte of the crossing, even parity), which is not an IDLE word
 
-A marker is a header with the marker flag set and the number of the refused
-event, followed by a readout IDLE. A receiver frames events by the header and
-the word count, and the event numbers stay consecutive across refused
+The CRC-8 is the message CRC (polynomial 0x07, initial value 0, no
+reflection, no final XOR) over the 496 bits of the header, control words 1
+and 2, bits 27:8 of control word 3 and the 14 cluster words, each most
+significant bit first in sending order. A marker is a header with the marker
+flag set, followed by a readout IDLE. A receiver frames events by the header
+and the word count, and the event numbers stay consecutive across refused
 accepts.
+
+Hand-off and serializer
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The word of a step is loaded into the hand-off register at the end of the
+crossing that holds the step, so it changes only at ``E0`` and is held for a
+whole crossing. frame_r captures it at ``E0`` + 8 UI into the ``*_xfer``
+registers that feed the ODDR71B, exactly as the message is captured by
+frame_l. Pair 0 carries word bits 27:14 and pair 1 bits 13:0, most
+significant first.
+
+frame_r sends the readout IDLE instead of the word while its phase is not
+calibrated or the clock monitor reports ttc lost. Core marks the word as
+not valid from a ttc loss or a PLL C unlock until the crossing phase is
+calibrated again, because the hand-off edge is then unknown.
+
+Latency
+~~~~~~~
+
+The first bit of the word of local crossing ``k`` (the word the reference
+model gives in its step ``k``) leaves the pins at ``E0`` of crossing ``k + 2``
+plus 22 UI. An accept in local crossing ``u`` that finds the derandomizer
+empty therefore puts the first bit of its header on the pins at ``E0`` of
+crossing ``u + 3`` plus 22 UI, 3 T + 22 UI = 4.57 T after the start of its
+crossing. The latency does not depend on the read delay, the TTC phase or
+the reset history.
+
+Resets and lost clocks
+~~~~~~~~~~~~~~~~~~~~~~
+
+* A reset of core cuts the event being sent, which is followed by readout
+  IDLE words, and turns every queued event into a marker. The readout sends
+  IDLE and takes no command while core is in reset and until its crossing
+  phase is calibrated again. The markers and new items follow. The event
+  counter and the refused-accept count are kept. Accepts are then refused
+  with markers until the ring is ready.
+* An event-counter reset clears the event counter and the refused-accept
+  count and acts before an accept of the same crossing, which takes event
+  number 0.
+* A reset of frame_r alone repeats frame A of the readout IDLE on both pairs
+  while it lasts, and IDLE follows until its phase is calibrated. Core does
+  not stop, so the words of those crossings are lost and an event can be cut.
+* While ttc is lost both sides send IDLE and the words are lost.
+
+``L0_DEPTH`` values of 0 are used as 1 and values above 160 as 160.
 
 Counters and snapshot
 ---------------------

@@ -189,3 +189,52 @@ The model's own tests run with ``make model-test``. Every expected value in
 them is written by hand from the specification, and ``make model-flipcheck``
 runs each test once more with its first such value perturbed, which must
 make it fail.
+
+
+Readout unit test
+-----------------
+
+``make unit-readout`` drives the core side of the readout from a stimulus
+written by the reference model and compares every word at the readout pairs
+with the model, with the fixed delay of two crossings from step to hand-off.
+The short form runs 8,200 crossings at read phases 0, 1 and 2 in Verilator
+and once in Icarus. It covers random accepts at 1.1 MHz at ``L0_DEPTH`` 80, 1
+and 160 with changes while running, accepts before the ring is ready, bursts
+of 45 and 60 back-to-back accepts that fill the derandomizer, a burst of 320
+that overflows the 128 items, two event-counter resets, a core reset with 32
+events queued and one being sent, a frame_r reset and a ttc loss in
+mid-traffic, three counter snapshots, and a register access in the first
+cycle after each core reset. ``make unit-readout-long`` runs 200,000
+crossings of random accepts at 1.1 MHz at ``L0_DEPTH`` 160.
+
+The unit test drives the pipeline, the crossing phase and the TTC pulses
+directly. The reset and phase calibration of ttc_unit and the board's own
+read timing are covered only by the top-level testbench.
+``make unit-readout-mutants`` plants ten faults in copies of the RTL (ring
+readiness one crossing early, no marker conversion at a core reset, no cut,
+a wrong CRC polynomial, the depth of the current crossing, the refused count
+kept through an event-counter reset, the parity of the empty word, the frame
+order of pair 1, a swapped snapshot register, the control ring address of
+the wrong crossing) and requires the short test to fail on each.
+
+.. list-table:: Readout results
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``unit-readout``, Verilator, read phases 0, 1, 2
+     - 8,229 checks each, 0 failed (8,200 words with 252 events, 179 markers, 1 cut event and 175 lost markers)
+   * - ``unit-readout``, Icarus, read phase 1
+     - 8,229 checks, 0 failed
+   * - ``unit-readout-long``
+     - 200,022 checks, 0 failed (200,000 words with 5,460 events and 6 markers)
+   * - ``unit-readout-mutants``
+     - 10 of 10 faults caught
+   * - out of context, readout_core at 160 MHz
+     - 165.2 MHz (seed 1), 1,787 LUT4 and 148 CCU2C (2,165 logic cells placed), 2,095 flip-flops, 32 DP16KD
+   * - out of context, readout_tx at 107 MHz
+     - 518.7 MHz, 70 LUT4, 30 flip-flops
+
+The core part closes by 3 % only. Its worst paths start at a DP16KD output
+without its output register (4.3 ns clock to output), so the next margin
+would come from enabling that register.

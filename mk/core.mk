@@ -7,7 +7,7 @@ CORE_PKG   := rtl/board_pkg.sv rtl/cdc.sv
 CORE_OWN   := rtl/realign_buffer.sv rtl/realign.sv rtl/cell_path.sv rtl/snapshot_ctrl.sv \
               rtl/reg_global.sv rtl/reg_link.sv rtl/reg_table.sv rtl/core_regs.sv rtl/host_port.sv \
               rtl/board_core.sv
-CORE_UNITS := rtl/ttc_unit.sv rtl/selection.sv rtl/message_build.sv
+CORE_UNITS := rtl/ttc_unit.sv rtl/selection.sv rtl/message_build.sv rtl/readout_core.sv
 CORE_RTL   := $(CORE_PKG) $(CORE_UNITS) $(CORE_OWN)
 CORE_TB    := tests/unit/core/tb_core.sv
 CORE_MODULES := realign cell_path snapshot_ctrl reg_global reg_link reg_table core_regs host_port board_core

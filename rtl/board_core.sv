@@ -78,7 +78,11 @@ module board_core
   // MESSAGE HAND-OFF, to message_tx in frame_l
   output logic [MESSAGE_BITS-1:0] handoff_message,
   output logic                    handoff_data,
-  output logic                    handoff_bcr
+  output logic                    handoff_bcr,
+
+  // READOUT HAND-OFF, to readout_tx in frame_r
+  output logic [WORD_BITS-1:0]    handoff_readout_word,
+  output logic                    handoff_readout_valid
 );
 
   // STATUS SYNCHRONIZERS
@@ -112,6 +116,8 @@ module board_core
   logic        core_phase_ok;
   logic        bcr_seen;
   logic        bc_reset;
+  logic        l0_accept;
+  logic        ec_reset;
   logic [31:0] bcr_count;
   logic [31:0] bcr_errors;
   logic [31:0] phase_errors;
@@ -124,7 +130,7 @@ module board_core
     .clk(clk), .rst(rst), .rst_por(rst_por),
     .phase_ref(phase_ref_c), .ttc_cmd(ttc_cmd), .ttc_phase(ttc_phase), .bcid_preset(bcid_preset),
     .ph(ph), .crossing_start(), .bcid(bcid), .core_phase_ok(core_phase_ok), .bcr_seen(bcr_seen),
-    .l0_accept(), .bc_reset(bc_reset), .ec_reset(),
+    .l0_accept(l0_accept), .bc_reset(bc_reset), .ec_reset(ec_reset),
     .bcr_count(bcr_count), .bcr_errors(bcr_errors), .phase_errors(phase_errors)
   );
   /* verilator lint_on PINCONNECTEMPTY */
@@ -264,7 +270,6 @@ module board_core
   reg_rsp_t spy_rsp;
   reg_rsp_t output_spy_rsp;
 
-  assign readout_rsp    = '0;
   assign histogram_rsp  = '0;
   assign spy_rsp        = '0;
   assign output_spy_rsp = '0;
@@ -348,10 +353,19 @@ module board_core
 
   assign cfg_enable = link_enable;
 
-  // The L0 depth is kept for the readout, which is not built.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [7:0] l0_depth_unused;
-  assign l0_depth_unused = l0_depth;
-  /* verilator lint_on UNUSEDSIGNAL */
+  // READOUT
+  readout_core u_readout (
+    .clk(clk), .rst(rst), .rst_por(rst_por),
+    .ph(ph), .core_phase_ok(core_phase_ok),
+    .l0_accept(l0_accept), .bc_reset(bc_reset), .ec_reset(ec_reset),
+    .l0_depth(l0_depth), .ttc_lost(ttc_lost), .pll_lock_c(pll_lock[2]),
+    .lookup_strobe(lookup_strobe), .form_strobe(form_strobe), .form_word(form_word),
+    .candidates_valid(candidates_valid), .candidates(candidates),
+    .result_valid(result_valid), .result_bcid(result_bcid),
+    .energy_sum(energy_sum), .spd_count(spd_count), .lost_count(lost_count),
+    .snap_pulse(core_copy),
+    .node_req(unit_req), .node_rsp(readout_rsp),
+    .handoff_word(handoff_readout_word), .handoff_valid(handoff_readout_valid)
+  );
 
 endmodule

@@ -207,6 +207,8 @@ module board_top
   logic                    handoff_data;
   logic                    handoff_bcr;
   logic                    sending_data;
+  logic [WORD_BITS-1:0]    handoff_readout_word;
+  logic                    handoff_readout_valid;
 
   board_core #(.FIRMWARE_VERSION(FIRMWARE_VERSION), .IMAGE_FALLBACK(IMAGE_FALLBACK)) u_core (
     .clk(core_clk), .rst(rst_core), .rst_por(rst_por),
@@ -230,7 +232,8 @@ module board_top
     .reset_core_toggle(reset_core_toggle), .cfg_reset_frame_l(cfg_reset_frame_l),
     .cfg_reset_frame_r(cfg_reset_frame_r), .cfg_reset_eth(cfg_reset_eth),
     .board_addr(board_addr), .sending_data(sending_data),
-    .handoff_message(handoff_message), .handoff_data(handoff_data), .handoff_bcr(handoff_bcr)
+    .handoff_message(handoff_message), .handoff_data(handoff_data), .handoff_bcr(handoff_bcr),
+    .handoff_readout_word(handoff_readout_word), .handoff_readout_valid(handoff_readout_valid)
   );
 
   // OUTPUT SERIALIZERS
@@ -248,7 +251,8 @@ module board_top
   );
 
   readout_tx u_readout_tx (
-    .clk(frame_r_clk), .rst(rst_frame_r), .frame_a(frame_a_r), .pair_frames(ro_frames)
+    .clk(frame_r_clk), .rst(rst_frame_r), .frame_a(frame_a_r), .phase_ok(phase_ok_r), .ttc_lost(ttc_lost),
+    .handoff_word(handoff_readout_word), .handoff_valid(handoff_readout_valid), .pair_frames(ro_frames)
   );
 
   // The serializers drive nets, which are then copied to the ports, because

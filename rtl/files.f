@@ -17,6 +17,7 @@ rtl/cell_path.sv
 rtl/ttc_unit.sv
 rtl/selection.sv
 rtl/message_build.sv
+rtl/readout_core.sv
 rtl/snapshot_ctrl.sv
 rtl/reg_global.sv
 rtl/reg_link.sv

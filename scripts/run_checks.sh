@@ -15,6 +15,7 @@ checks=(
   unit-sel
   unit-link_rx
   unit-core
+  unit-readout
   unit-clocks
   unit-clocks-scan
   flash-model-test

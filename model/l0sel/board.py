@@ -1,15 +1,18 @@
+import functools
 import itertools
 
 import numpy as np
 
 from .message import IDLE_MESSAGE, data_message
-from .readout import Readout
+from .readout import EVENT_WORDS, Readout, decode_stream
 from .realign import RealignmentBuffer, SideStatus, read_status
 from .receiver import (BcidSequence, LinkCounters, LockedReceiver, UnknownOrbitSequence, check_word)
-from .scenario import (CALIBRATION_BOUND, MAX_LATENCY, MONITOR_DETECT, PHASE_CALIBRATION, SIDE_DOWN_BOUND,
-                       TRAINING_BOUND, CORE_RESET_PULSE, ScenarioError)
+from .scenario import (CALIBRATION_BOUND, CORE_RESET_PULSE, CORE_RESET_SPREAD, FRAME_RESET_DELAY, MAX_LATENCY,
+                       MONITOR_DETECT, PHASE_CALIBRATION, REGISTER_SETTLE, SIDE_DOWN_BOUND, TRAINING_BOUND,
+                       WRITE_AFTER_WORD, ScenarioError)
 from .selection import CLUSTER, FLAGGED, IDLE_CLASS, AddressTable, classify, select
-from .ttc import CMD_BC_RESET, CMD_L0_ACCEPT
+from .spy import CellPlan
+from .ttc import CMD_BC_RESET, CMD_EC_RESET, CMD_L0_ACCEPT
 from .words import (BUFFER_DEPTH, LINKS_PER_SIDE, NUM_LINKS, ORBIT, PrbsChecker, is_alignment_word,
                     is_label_word, pair_frames, word_bcid)
 
@@ -225,12 +228,15 @@ class BoardModel:
         self.windows = []
         self.link_uncertain = [[False] * count for _ in range(NUM_LINKS)]
         self.side_unsure = [[False] * count for _ in range(NUM_LINKS)]
+        self.never_written = [[False] * count for _ in range(NUM_LINKS)]
         self.side_windows = []
         self.lo = np.zeros((NUM_LINKS, len(LINK_COUNTERS), count + 1), dtype=np.int64)
         self.hi = np.zeros((NUM_LINKS, len(LINK_COUNTERS), count + 1), dtype=np.int64)
         self.clears = {link: {"frame": [], "core": []} for link in range(NUM_LINKS)}
         self._output_windows()
         self._run()
+        self.cells = CellPlan(self)
+        self.cells.apply()
 
     # OUTPUT WINDOWS
     def window(self, start, end, kind, reason):
@@ -305,25 +311,33 @@ class BoardModel:
         """The reads that may fall on either side of the side status change of a frame reset.
 
         A read of crossing t takes the side status between t + dmin and t + dmax + 1, and the
-        status falls within SIDE_DOWN_BOUND of the event crossing, so the links of the side may
-        read as flagged or not in between.
+        status falls within SIDE_DOWN_BOUND of the event crossing. A link's crossing whose word
+        reaches the buffer only after the reset can have reached the receivers is never
+        written, so its target read mismatches and it is flagged for certain.
         """
+        plan = self.plan
         start = reset["start"]
-        first, end = start - self.dmax - 2, start + SIDE_DOWN_BOUND - self.dmin
-        first, end = max(first, 0), min(end, self.count)
-        if first >= end:
+        first, side_end = start - self.dmax - 1, start + SIDE_DOWN_BOUND - self.dmin
+        first, side_end = max(first, 0), min(side_end, self.count)
+        if first >= side_end:
             return
-        links = self.plan.side_links(side)
-        window = Window(first, end, "A", f"{side} reset at {start}, links {links[0]} to {links[-1]} flagged or not "
-                                         f"until the side status has fallen in core")
+        links = plan.side_links(side)
+        ends = {link: min(side_end, start + FRAME_RESET_DELAY - WRITE_AFTER_WORD - plan.skew[link]) for link in links}
+        window = Window(first, max(ends.values()), "A",
+                        f"{side} reset at {start}, links {links[0]} to {links[-1]} flagged or not until the side "
+                        f"status has fallen in core or their words are no longer written (link k up to crossing "
+                        f"{start + FRAME_RESET_DELAY - WRITE_AFTER_WORD - 1} less its skew)")
         window.side = side
         self.side_windows.append(window)
-        # One read may fall between the receiver reset and the side status, which is
-        # synchronized into core within a crossing, and count a read mismatch or a lag error.
-        for link in self.plan.side_links(side):
-            self._uncertain(link, first, end)
-            for crossing in range(first, end):
-                self.side_unsure[link][crossing] = True
+        for link in links:
+            self._uncertain(link, first, side_end)
+            for crossing in range(first, side_end):
+                if crossing < ends[link]:
+                    self.side_unsure[link][crossing] = True
+                else:
+                    self.never_written[link][crossing] = True
+            # One read may fall between the receiver reset and the side status, which is
+            # synchronized into core within a crossing, and count a read mismatch or a lag error.
             for name in CORE_COUNTERS:
                 self.hi[link, LINK_COUNTERS.index(name), first] += 1
 
@@ -440,7 +454,10 @@ class BoardModel:
                 shaky = unsure or self.link_uncertain[link][crossing] or plan.offset[link][crossing] != 0
                 if unsure:
                     read = dict(read, inside=True)
-                if self.side_unsure[link][crossing]:
+                if self.never_written[link][crossing]:
+                    flag, counts = read_status(dict(read, inside=True), enabled, False)
+                    flag = True
+                elif self.side_unsure[link][crossing]:
                     # The lag window entry may be missing as well, because the receivers
                     # stop writing as the side status falls. Only a missing target entry
                     # is flagged for certain.
@@ -561,33 +578,98 @@ class BoardModel:
 
     # READOUT
     def readout(self, read_delay_crossings):
-        """Readout frames from the accepts, with the crossing of each event read floor(D/3) after it."""
+        """Readout frames in order, each with its kind, words and send span, and the windows of unknown frames.
+
+        The crossing of each event is read floor(D/3) after it. A core reset
+        reaches the readout somewhere in CORE_RESET_SPREAD crossings after its
+        event, so the stream is run with the earliest and the latest instant,
+        and a frame that differs between the two, or is cut, is unknown. So is
+        a frame sent while the readout pairs are undefined (frame_r reset and
+        calibration, ttc loss).
+        """
+        early = self._readout_run(read_delay_crossings, 0)
+        late = self._readout_run(read_delay_crossings, CORE_RESET_SPREAD)
+        if len(early) != len(late):
+            raise ScenarioError("the readout frames depend on the instant of a core reset; keep accepts away from it")
+        windows = self.readout_windows()
+        frames = []
+        for first, second in zip(early, late):
+            frame = dict(first)
+            if first["kind"] == "cut" or second["kind"] == "cut":
+                frame["kind"], frame["reason"] = "lost", "cut or sent as a marker by a core reset"
+            elif (first["kind"], first.get("words")) != (second["kind"], second.get("words")):
+                frame["kind"], frame["reason"] = "lost", "sent, cut or turned into a marker depending on the core reset instant"
+            else:
+                for start, end, reason in windows:
+                    if any(run["first"] <= end and run["last"] >= start for run in (first, second)):
+                        frame["kind"], frame["reason"] = "lost", reason
+                        break
+            frames.append(frame)
+        return frames
+
+    def readout_windows(self):
+        """Crossings in which the readout pairs may send anything (pin time, widened by the hand-off)."""
+        plan = self.plan
+        windows = []
+        for reset in plan.resets:
+            if reset["domain"] == "core":
+                windows.append((reset["start"], reset["start"] + CORE_RESET_SPREAD + 2,
+                                f"core reset at {reset['start']}, the frame on the link is cut"))
+            if reset["domain"] == "frame_r":
+                windows.append((reset["start"] - 4, reset["end"] + SIDE_DOWN_BOUND + CALIBRATION_BOUND + 8,
+                                f"frame_r reset at {reset['start']}, readout serializer in reset and calibrating"))
+        for loss in plan.ttc_losses:
+            windows.append((loss["start"] - 4, loss["end"] + plan.ttc_stable + plan.pll_lock + CALIBRATION_BOUND + 8,
+                            f"ttc loss at {loss['start']}, readout pairs undefined until relock and calibration"))
+        return windows
+
+    def _readout_run(self, read_delay_crossings, delay):
         plan = self.plan
         unit = Readout(l0_depth=plan.scenario["config"]["l0_depth"])
         unit.core_reset()
-        core_resets = {reset["start"] for reset in plan.resets if reset["domain"] == "core"}
-        core_resets |= {loss["start"] for loss in plan.ttc_losses}
+        resets = {}
+        for reset in plan.resets:
+            if reset["domain"] == "core":
+                resets[reset["start"] + delay] = reset["end"] - reset["start"] + PHASE_CALIBRATION
+        for loss in plan.ttc_losses:
+            ready = loss["end"] + plan.ttc_stable + plan.pll_lock + CALIBRATION_BOUND
+            at = loss["start"] + (MONITOR_DETECT if delay else 0)
+            resets[at] = ready - at
+        depths = {crossing + REGISTER_SETTLE: value for crossing, value in plan.depth_changes}
         words = []
-        unknown = set()
         for local in range(self.count):
-            if local in core_resets:
-                unit.core_reset()
+            if local in resets:
+                unit.core_reset(resets[local])
+            if local in depths:
+                unit.set_l0_depth(depths[local])
             crossing = local - read_delay_crossings
             record = None
             if 0 <= crossing < self.count:
-                record = self._readout_record(crossing)
-            accept = bool(plan.ttc[local] & CMD_L0_ACCEPT)
-            bc_reset = bool(plan.ttc[local] & CMD_BC_RESET)
-            before = unit.event_counter
-            words.append(unit.step(record, accept, bc_reset))
-            if accept and unit.queue and unit.queue[-1][0] == "event":
-                selected = local - unit.l0_depth - read_delay_crossings
-                if not 0 <= selected < self.count or self._readout_record(selected).get("unknown"):
-                    unknown.add(before)
+                record = functools.partial(self._readout_record, crossing)
+            command = plan.ttc[local]
+            words.append(unit.step(record, bool(command & CMD_L0_ACCEPT), bool(command & CMD_BC_RESET),
+                                   bool(command & CMD_EC_RESET)))
         while unit.queue or unit.sending:
             words.append(unit.step())
-        return words, unknown
 
+        frames = []
+        for frame in decode_stream(words):
+            item = {"number": frame["number"], "first": frame["start"]}
+            if frame["marker"]:
+                item.update(kind="marker", words=[words[frame["start"]]], last=frame["start"] + 1)
+            elif frame["cut"]:
+                item.update(kind="cut", words=frame["words"], last=frame["start"] + len(frame["words"]))
+            else:
+                selected = unit.selected[frame["start"]] - read_delay_crossings
+                unknown = not 0 <= selected < self.count or self._readout_record(selected).get("unknown")
+                item.update(kind="unknown" if unknown else "event", words=frame["words"], bcid=frame["bcid"],
+                            crossing=selected, last=frame["start"] + EVENT_WORDS)
+                if unknown:
+                    item["reason"] = "the message of its crossing is not fixed"
+            frames.append(item)
+        return frames
+
+    @functools.lru_cache(maxsize=None)
     def _readout_record(self, crossing):
         """Ring record of one crossing; unknown where the message itself is not fixed."""
         plan = self.plan

@@ -5,8 +5,27 @@ FRAME_IDLE = 0b01
 CRC_POLY = 0x07
 
 
+def _byte_table():
+    table = []
+    for byte in range(256):
+        crc = byte
+        for _ in range(8):
+            crc = ((crc << 1) & 0xFF) ^ (CRC_POLY if crc & 0x80 else 0)
+        table.append(crc)
+    return table
+
+
+CRC_TABLE = _byte_table()
+
+
 def crc8(value, width, crc=0):
     """CRC-8 (0x07), no reflection, no final XOR, over width bits of value, MSB first."""
+    if crc == 0:
+        value &= (1 << width) - 1
+        # Leading zero bits leave a zero register unchanged, so the value is taken a byte at a time
+        for shift in range((width + 7) // 8 * 8 - 8, -8, -8):
+            crc = CRC_TABLE[crc ^ ((value >> shift) & 0xFF)]
+        return crc
     for i in range(width - 1, -1, -1):
         feedback = ((crc >> 7) ^ (value >> i)) & 1
         crc = ((crc << 1) & 0xFF) ^ (CRC_POLY if feedback else 0)

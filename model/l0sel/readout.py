@@ -70,7 +70,12 @@ def marker_words(event_number):
 
 
 def decode_stream(words):
-    """Frames of a readout word stream, found by the header and the word count."""
+    """Frames of a readout word stream, found by the header and the word count.
+
+    A readout IDLE word inside an event ends it as cut by a core reset. Control
+    word 2 is the only event word that can equal the readout IDLE, so an IDLE
+    there ends the frame only when the next word is an IDLE too.
+    """
     frames = []
     index = 0
     while index < len(words):
@@ -82,16 +87,22 @@ def decode_stream(words):
             raise ValueError(f"word {index} ({word:07x}) is neither a header nor the readout IDLE")
         number = (word >> 1) & EVENT_NUMBER_MASK
         if (word >> 25) & 1:
-            frames.append({"marker": True, "number": number})
+            frames.append({"marker": True, "cut": False, "number": number, "start": index})
             index += 1
             continue
+        length = _frame_length(words, index)
+        if length < EVENT_WORDS:
+            frames.append({"marker": False, "cut": True, "number": number, "start": index,
+                           "words": words[index:index + length]})
+            index += length
+            continue
         body = words[index:index + EVENT_WORDS]
-        if len(body) < EVENT_WORDS:
-            raise ValueError(f"event {number} is cut short")
         control1, control2, control3 = body[1], body[2], body[3]
         frames.append({
             "marker": False,
+            "cut": False,
             "number": number,
+            "start": index,
             "bcid": control1 >> 16,
             "occupancy": (control1 >> 8) & 0xFF,
             "refused": control1 & 0xFF,
@@ -107,6 +118,19 @@ def decode_stream(words):
     return frames
 
 
+def _frame_length(words, start):
+    for position in range(1, EVENT_WORDS):
+        if start + position >= len(words):
+            return position
+        if words[start + position] != READOUT_IDLE:
+            continue
+        if position != 2:
+            return position
+        if start + 3 >= len(words) or words[start + 3] == READOUT_IDLE:
+            return position
+    return EVENT_WORDS
+
+
 # L0 BUFFER, DERANDOMIZER AND SERIALIZER
 class Readout:
     """Ring, derandomizer and readout serializer, stepped once a crossing.
@@ -120,10 +144,9 @@ class Readout:
     """
 
     def __init__(self, depth=DERANDOMIZER_DEPTH, l0_depth=MAX_L0_DEPTH):
-        if not 1 <= l0_depth <= MAX_L0_DEPTH:
-            raise ValueError("L0_DEPTH is 1 to 160")
         self.depth = depth
-        self.l0_depth = l0_depth
+        self.l0_depth = used_depth(l0_depth)
+        self.pending_depth = None
         self.ring = {}
         self.queue = deque()
         self.sending = deque()
@@ -133,34 +156,56 @@ class Readout:
         self.refused = 0
         self.crossing = 0
         self.bcr_seen = True
-        self.rewritten = l0_depth
+        self.valid_after = None
+        self.held = 0
+        self.selected = {}
 
-    def core_reset(self):
-        """Queued events that have not started are sent as markers, so numbering stays aligned."""
+    def core_reset(self, held=0):
+        """Queued events leave as markers, so numbering stays aligned, and the event being sent is cut.
+
+        For held crossings afterwards (reset pulse and phase calibration) the
+        unit sends readout IDLE words and takes no command.
+        """
         for item in self.queue:
             if item[0] == "event":
-                self.events_queued -= 1
-            item[:] = ["marker", item[1]]
+                item[:] = ["marker", item[1]]
+        self.events_queued = 0
+        self.sending.clear()
+        self.sending_event = False
         self.ring.clear()
         self.bcr_seen = False
-        self.rewritten = 0
+        self.valid_after = None
+        self.held = held
 
     def ec_reset(self):
         self.event_counter = 0
+        self.refused = 0
 
-    def step(self, record=None, accept=False, bc_reset=False):
-        """One crossing: store the record read in it, send one word, take the accept."""
+    def set_l0_depth(self, value):
+        """A register write; accepts use the new depth from the next crossing on."""
+        self.pending_depth = used_depth(value)
+
+    def step(self, record=None, accept=False, bc_reset=False, ec_reset=False):
+        """One crossing: store the record read in it, send one word, take the commands."""
+        if self.held:
+            self.held -= 1
+            self.crossing += 1
+            return READOUT_IDLE
+
         if record is not None:
             self.ring[self.crossing % RING_ENTRIES] = (self.crossing, record)
-        if self.bcr_seen and self.rewritten < self.l0_depth:
-            self.rewritten += 1
 
         word = self._send()
 
+        if ec_reset:
+            self.ec_reset()
         if accept:
             self._accept()
         if bc_reset and not self.bcr_seen:
             self.bcr_seen = True
+            self.valid_after = self.crossing
+        if self.pending_depth is not None:
+            self.l0_depth, self.pending_depth = self.pending_depth, None
         self.crossing += 1
         return word
 
@@ -170,6 +215,7 @@ class Readout:
                 return READOUT_IDLE
             kind, number, *rest = self.queue.popleft()
             if kind == "event":
+                self.selected[self.crossing] = rest[1]
                 self.sending.extend(rest[0])
                 self.sending.append(READOUT_IDLE)
                 self.sending_event = True
@@ -179,24 +225,37 @@ class Readout:
         word = self.sending.popleft()
         if not self.sending and self.sending_event:
             self.events_queued -= 1
+            self.sending_event = False
         return word
 
     def occupancy(self):
         """Events accepted and not yet sent to their readout IDLE word, the one being sent included."""
         return self.events_queued
 
+    def ready(self, selected):
+        """After a core reset only crossings read after the first BC reset are served."""
+        if not self.bcr_seen:
+            return False
+        return self.valid_after is None or selected > self.valid_after
+
     def _accept(self):
         number = self.event_counter
         self.event_counter = (self.event_counter + 1) & 0xFFFFFFFF
         selected = self.crossing - self.l0_depth
         stored = self.ring.get(selected % RING_ENTRIES)
-        ready = self.bcr_seen and self.rewritten >= self.l0_depth and stored is not None and stored[0] == selected
+        ready = self.ready(selected) and stored is not None and stored[0] == selected
         if not ready or self.occupancy() >= self.depth:
             self.refused = (self.refused + 1) & 0xFFFFFFFF
             self.queue.append(["marker", number])
             return False
         self.events_queued += 1
         occupancy = self.occupancy()
-        words = event_words(stored[1], number, occupancy, self.refused)
-        self.queue.append(["event", number, words])
+        record = stored[1]() if callable(stored[1]) else stored[1]
+        words = event_words(record, number, occupancy, self.refused)
+        self.queue.append(["event", number, words, selected])
         return True
+
+
+def used_depth(value):
+    """L0_DEPTH as the readout uses it: 0 counts as 1 and values above 160 as 160."""
+    return min(max(int(value), 1), MAX_L0_DEPTH)

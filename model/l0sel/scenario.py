@@ -20,10 +20,23 @@ MONITOR_DETECT = 4
 CORE_RESET_PULSE = 16
 PHASE_CALIBRATION = 8
 READ_DELAY_CROSSINGS = (0, 21)
-# From a frame reset event to side_ok falling in core: the event's own crossing, the RESET
-# write (16 core cycles), the osc synchronizer and request register (4 osc cycles) and the
-# synchronizer in core (3 core cycles).
-SIDE_DOWN_BOUND = 12
+# The RESET write of a reset event is issued in the event's crossing, after at most one
+# transfer in flight (15 core cycles, a receiver word read), and a global register write takes
+# effect 6 core cycles after its request: 21 core cycles, 7 crossings.
+RESET_WRITE = 7
+# From a frame reset event to rst_frame in the frame domain: the event's own crossing, the
+# write, and the synchronizer and request register in osc with its sampling phase (4 osc cycles).
+FRAME_RESET_DELAY = 1 + RESET_WRITE + 4
+# side_ok falls in core one crossing later: the two-flop synchronizer and the side flag taken
+# at R+2.
+SIDE_DOWN_BOUND = FRAME_RESET_DELAY + 1
+# A word's buffer write comes at least 13 UI and two frame cycles after its first bit.
+WRITE_AFTER_WORD = 1
+# From a core reset event to rst_core: the event's own crossing, the write, and the toggle
+# synchronizer, pulse counter and request register in osc (5 osc cycles).
+CORE_RESET_SPREAD = 1 + RESET_WRITE + 5
+# An L0_DEPTH write lands within the same bound; accepts are kept out of a wider stretch.
+REGISTER_SETTLE = 12
 
 # MODEL MARGINS (crossings)
 PRBS_SETTLE = 96
@@ -43,11 +56,12 @@ DEFAULTS = {
                 "addresses_per_link": 12, "unloaded_per_link": 2},
     "tables": {"load": True, "masked_fraction": 0.2},
     "hot_cell": None,
-    "accepts": {"rate_hz": 0.0},
+    "accepts": {"rate_hz": 0.0, "read_delay": 24},
     "config": {"read_delay": "commission", "link_enable": 0x3FFF, "bcid_preset": 0, "l0_depth": 160},
     "osc_ppm": 0,
     "events": [],
     "snapshot_at_end": True,
+    "readout_check": False,
 }
 
 REG_READ_DELAY = 0x00004
@@ -61,6 +75,11 @@ TABLE_BASE = 0x10000
 TABLE_STRIDE = 0x200
 PRBS_BIT = 1 << 8
 RETRAIN_BIT = 1 << 9
+
+
+# Events of the histograms and spy memories, resolved by the spy module once the reads are known
+CELL_EVENTS = ("histogram_clear", "histogram_ctrl", "histogram_write", "histogram_read", "histogram_check",
+               "spy_capture", "spy_read", "spy_load", "spy_playback", "spy_stop", "output_spy")
 
 
 class ScenarioError(ValueError):
@@ -119,12 +138,22 @@ class Plan:
         self.prbs = []
         self.snapshots = []
         self.quiet_requests = []
+        self.accept_bursts = []
+        self.ec_resets = []
+        self.depth_changes = []
+        self.reg_lines = []
+        self.cell_events = []
         self.errors = []
         self.deaths = []
         self.offsets = []
         self._resolve_events(scenario["events"])
         self.crossings = max([self.body + int(sizes["body"])] + [end for end in self._event_ends]) \
             + int(self.timing["tail"])
+        for event in self.cell_events + [{"at": at} for at, _ in self.reg_lines]:
+            latest = max(event["at"], self._at(event["read_at"]) if "read_at" in event else 0)
+            if latest > self.crossings - 200:
+                raise ScenarioError(f"an event at {latest} falls too close to the end of the run at {self.crossings}; "
+                                    f"make the body longer")
         self._resolve_links()
         self._resolve_tables()
         self._build_streams()
@@ -151,6 +180,11 @@ class Plan:
     def _at(self, value):
         if isinstance(value, int):
             return self.body + value
+        if isinstance(value, dict) and "whole_orbit" in value:
+            # Orbits counted from the first BCID 0 of the body, so that the order of the events
+            # follows their numbers whatever BCID the body starts at
+            start = self.body + (-self.bcid(self.body)) % ORBIT
+            return start + int(value["whole_orbit"]) * ORBIT + int(value["bcid"])
         if isinstance(value, dict):
             orbit = int(value.get("orbit", 0))
             bcid = int(value["bcid"])
@@ -196,14 +230,44 @@ class Plan:
                 self._event_ends.append(at + length + self.ttc_stable + self.pll_lock + CALIBRATION_BOUND
                                         + TRAINING_BOUND + 64)
             elif kind == "idle_only":
+                links = list(event.get("links", range(NUM_LINKS)))
+                if event["length"] == "end":
+                    self.quiet_requests.append((at, None, links))
+                    continue
                 length = int(self.draw(event["length"]))
-                self.quiet_requests.append((at, at + length, list(event.get("links", range(NUM_LINKS)))))
+                self.quiet_requests.append((at, at + length, links))
                 self._event_ends.append(at + length)
             elif kind == "snapshot":
                 self.snapshots.append(at)
                 self._event_ends.append(at + SNAPSHOT_READ)
+            elif kind == "accepts":
+                count, every = int(event.get("count", 1)), int(event.get("every", 1))
+                if every < 1:
+                    raise ScenarioError("accepts are at most one a crossing")
+                self.accept_bursts.append([at + every * index for index in range(count)])
+                self._event_ends.append(at + every * count + 64)
+            elif kind == "ec_reset":
+                self.ec_resets.append(at)
+            elif kind == "l0_depth":
+                value = int(event["value"])
+                if not 0 <= value <= 0xFF:
+                    raise ScenarioError("L0_DEPTH is an 8-bit register")
+                self.depth_changes.append((at, value))
+                self.reg_lines.append((at, f"{REG_L0_DEPTH:05x} {value:08x}"))
+            elif kind == "write":
+                self.reg_lines.append((at, f"{int(event['address']):05x} {int(event['data']):08x}"))
+            elif kind == "read":
+                line = f"read {int(event['address']):05x} {int(event['expect']):08x}"
+                if "mask" in event:
+                    line += f" {int(event['mask']):08x}"
+                self.reg_lines.append((at, line))
+            elif kind == "readerr":
+                self.reg_lines.append((at, f"readerr {int(event['address']):05x}"))
+            elif kind in CELL_EVENTS:
+                self.cell_events.append(dict(event, at=at))
             else:
                 raise ScenarioError(f"unknown event {kind!r}")
+        self.depth_changes.sort()
         self.snapshots.sort()
         for earlier, later in zip(self.snapshots, self.snapshots[1:]):
             if later - earlier < SNAPSHOT_READ:
@@ -275,7 +339,7 @@ class Plan:
         self._quiet = [[crossing < self.training for crossing in range(count)] for _ in range(NUM_LINKS)]
         for start, end, links in self.quiet_requests:
             for link in links:
-                self._mark_quiet(link, start, end)
+                self._mark_quiet(link, start, count if end is None else end)
         for reset in self.resets:
             if reset["domain"] != "core" and reset["quiet"]:
                 side = range(LINKS_PER_SIDE) if reset["domain"] == "frame_l" else range(LINKS_PER_SIDE, NUM_LINKS)
@@ -405,15 +469,48 @@ class Plan:
         for crossing in range(count):
             if self.bcid(crossing) == ORBIT - 1:
                 self.ttc[crossing] |= CMD_BC_RESET
+        guards = self.accept_guards()
         rate = self.scenario["accepts"]["rate_hz"]
         if rate:
             probability = rate * CROSSING_PS * 1e-12
             for crossing in range(self.body, count):
-                if self.rng.random() < probability:
+                if self.rng.random() < probability and not self._guarded(crossing, guards):
                     self.ttc[crossing] |= CMD_L0_ACCEPT
+        for burst in self.accept_bursts:
+            for crossing in burst:
+                if not 0 <= crossing < count:
+                    continue
+                reason = self._guarded(crossing, guards)
+                if reason:
+                    raise ScenarioError(f"accept at {crossing} falls {reason}; move it")
+                self.ttc[crossing] |= CMD_L0_ACCEPT
+        for crossing in self.ec_resets:
+            if 0 <= crossing < count:
+                self.ttc[crossing] |= CMD_EC_RESET
         for crossing in range(count):
             if not self.ttc_running[crossing]:
                 self.ttc[crossing] = 0
+
+    def accept_guards(self):
+        """Stretches in which an accept would be taken or lost depending on sub-crossing timing."""
+        guards = []
+        for reset in self.resets:
+            if reset["domain"] == "core":
+                guards.append((reset["start"] - 2, reset["end"] + CORE_RESET_SPREAD + PHASE_CALIBRATION + 4,
+                               f"around the core reset at {reset['start']}"))
+        for loss in self.ttc_losses:
+            guards.append((loss["start"] - 2, loss["end"] + self.ttc_stable + self.pll_lock + CALIBRATION_BOUND
+                           + MAX_LATENCY, f"around the ttc loss at {loss['start']}"))
+        for crossing, _ in self.depth_changes:
+            guards.append((crossing - 2, crossing + REGISTER_SETTLE + 2, f"around the L0_DEPTH write at {crossing}"))
+        return guards
+
+    @staticmethod
+    def _guarded(crossing, guards):
+        for start, end, reason in guards:
+            if start <= crossing <= end:
+                return reason
+        return None
 
     # REGISTER WRITES
     def _build_regs(self):
@@ -439,6 +536,10 @@ class Plan:
             self.regs.append((self.commission_at, "commission"))
         else:
             self.regs.append((self.commission_at, f"{REG_READ_DELAY:05x} {int(config['read_delay']):08x}"))
+        for crossing, line in self.reg_lines:
+            if crossing <= self.commission_end:
+                raise ScenarioError(f"register line at {crossing} falls before the body")
+            self.regs.append((crossing, line))
         for prbs in self.prbs:
             link = prbs["link"]
             address = LINK_BASE + LINK_STRIDE * link

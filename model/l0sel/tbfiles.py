@@ -3,7 +3,7 @@ import os
 
 from .board import LINK_COUNTERS, BoardModel
 from .message import IDLE_MESSAGE, to_hex
-from .readout import decode_stream
+from .readout import EVENT_NUMBER_MASK
 from .scenario import Plan
 from .words import NUM_LINKS
 
@@ -12,6 +12,9 @@ def write_all(scenario, directory):
     plan = Plan(scenario)
     model = BoardModel(plan)
     os.makedirs(directory, exist_ok=True)
+    model.cells.histogram_lines()
+    model.cells.output_spy_reads()
+    plan.regs = sorted(plan.regs + model.cells.lines, key=lambda item: item[0])
     lines = model.expectations()
     _links(plan, directory)
     _ttc(plan, directory)
@@ -127,18 +130,26 @@ def _counters(plan, model, directory):
 
 def _readout(plan, model, directory):
     config = plan.scenario["config"]
-    delay = config["read_delay"] if isinstance(config["read_delay"], int) else 30
-    words, unknown = model.readout(delay // 3)
-    frames = decode_stream(words)
-    out = [f"# readout frames for READ_DELAY {delay} (the readout is not built in this image)"]
+    if isinstance(config["read_delay"], int):
+        delay = config["read_delay"]
+    else:
+        delay = int(plan.scenario["accepts"]["read_delay"])
+    frames = model.readout(delay // 3)
+    out = [f"# readout frames for READ_DELAY {delay}"]
+    for start, end, reason in model.readout_windows():
+        out.append(f"# L {start} to {end}: {reason}")
     for frame in frames:
-        if frame["marker"]:
-            out.append(f"{frame['number']:06x} M")
-        elif frame["number"] in unknown:
-            out.append(f"{frame['number']:06x} U")
+        number = f"{frame['number'] & EVENT_NUMBER_MASK:06x}"
+        if frame["kind"] == "marker":
+            out.append(f"{number} M")
+        elif frame["kind"] == "lost":
+            out.append(f"# {number} sent from crossing {frame['first']}: {frame['reason']}")
+            out.append(f"{number} L")
+        elif frame["kind"] == "unknown":
+            out.append(f"# {number} crossing {frame['crossing']}: {frame['reason']}")
+            out.append(f"{number} U")
         else:
-            out.append(f"{frame['number']:06x} E {frame['bcid']:03x} " +
-                       " ".join(f"{word:07x}" for word in frame["words"]))
+            out.append(f"{number} E {frame['bcid']:03x} " + " ".join(f"{word:07x}" for word in frame["words"]))
     _write(directory, "readout.txt", out)
 
 
@@ -163,4 +174,5 @@ def _resolved(plan):
         "prbs": [{key: value for key, value in prbs.items() if key != "flip_crossings"} for prbs in plan.prbs],
         "sizes": plan.scenario["sizes"],
         "timing": plan.scenario["timing"],
+        "readout_check": plan.scenario["readout_check"],
     }

@@ -1,6 +1,6 @@
 from handcheck import HandTestCase
 
-from l0sel.readout import (Readout, decode_stream, event_crc_ok, event_words, header_word, is_header)
+from l0sel.readout import (Readout, decode_stream, event_crc_ok, event_words, header_word, is_header, used_depth)
 from l0sel.selection import CLUSTER, FLAGGED, IDLE_CLASS, MASKED
 from l0sel.words import READOUT_IDLE, cluster_word
 
@@ -10,11 +10,19 @@ def record(bcid=0x234, classes=None, words=None):
             "energy_sum": 0, "spd_count": 0, "lost_count": 0}
 
 
+def header_word_list(number):
+    return [header_word(number, marker=True), READOUT_IDLE]
+
+
 def run(unit, accepts, crossings, bc_resets=()):
     stream = []
     for crossing in range(crossings):
         stream.append(unit.step(record(bcid=crossing), crossing in accepts, crossing in bc_resets))
     return stream
+
+
+def kind(frame):
+    return "marker" if frame["marker"] else "cut" if frame["cut"] else "event"
 
 
 class FrameTests(HandTestCase):
@@ -76,17 +84,78 @@ class DerandomizerTests(HandTestCase):
         unit.core_reset()
         accepts = {3, 25, 30, 31}
         frames = decode_stream(run(unit, accepts, 120, bc_resets={20}))
+        # The accept of 30 selects crossing 20, read before the BC reset was taken
         self.assertEqual([(frame["marker"], frame["number"]) for frame in frames],
-                         self.hand([(True, 0), (True, 1), (False, 2), (False, 3)]))
+                         self.hand([(True, 0), (True, 1), (True, 2), (False, 3)]))
+        self.assertEqual(frames[3]["bcid"], self.hand(21))
 
     def test_queued_events_become_markers_at_core_reset(self):
         unit = Readout(depth=32, l0_depth=1)
         stream = [unit.step(record(), crossing in (2, 3)) for crossing in range(5)]
-        unit.core_reset()
+        unit.core_reset(held=24)
         stream += [unit.step(record()) for _ in range(40)]
         frames = decode_stream(stream)
-        self.assertEqual([(frame["marker"], frame["number"]) for frame in frames],
-                         self.hand([(False, 0), (True, 1)]))
+        self.assertEqual([(kind(frame), frame["number"]) for frame in frames],
+                         self.hand([("cut", 0), ("marker", 1)]))
+        self.assertEqual((len(frames[0]["words"]), frames[1]["start"]), self.hand((2, 29)))
+
+    def test_event_counter_reset_clears_the_refused_count(self):
+        unit = Readout(depth=1, l0_depth=1)
+        stream = run(unit, {5, 6}, 30)
+        stream += [unit.step(record(bcid=0x100 + crossing), crossing == 2, ec_reset=crossing == 2)
+                   for crossing in range(30)]
+        frames = decode_stream(stream)
+        # The accept in the crossing of the EC reset takes number 0
+        self.assertEqual([(kind(frame), frame["number"]) for frame in frames],
+                         self.hand([("event", 0), ("marker", 1), ("event", 0)]))
+        self.assertEqual((frames[0]["refused"], frames[2]["refused"], frames[2]["bcid"]), self.hand((0, 0, 0x101)))
+
+    def test_burst_fills_the_derandomizer(self):
+        unit = Readout(depth=32, l0_depth=1)
+        frames = decode_stream(run(unit, set(range(10, 60)), 1100))
+        markers = [frame["number"] for frame in frames if frame["marker"]]
+        self.assertEqual(markers, self.hand([33, 34, 35, 36, 37] + list(range(39, 50))))
+        self.assertEqual((frames[38]["refused"], frames[38]["occupancy"], frames[32]["occupancy"]),
+                         self.hand((5, 32, 32)))
+        self.assertEqual([frame["number"] for frame in frames], self.hand(list(range(50))))
+
+    def test_depth_change_applies_from_the_next_crossing(self):
+        unit = Readout(depth=32, l0_depth=1)
+        stream = run(unit, {50}, 100)
+        unit.set_l0_depth(80)
+        stream += [unit.step(record(bcid=100 + crossing), crossing in (0, 1)) for crossing in range(100)]
+        self.assertEqual([frame["bcid"] for frame in decode_stream(stream)], self.hand([49, 99, 21]))
+
+    def test_depth_increase_after_core_reset_refuses_crossings_before_the_bc_reset(self):
+        frames = []
+        for new_depth in (None, 30):
+            unit = Readout(depth=32, l0_depth=10)
+            unit.core_reset()
+            stream = run(unit, {}, 40, bc_resets={20})
+            if new_depth:
+                unit.set_l0_depth(new_depth)
+            stream += [unit.step(record(bcid=40 + crossing), crossing == 5) for crossing in range(40)]
+            frames.append(kind(decode_stream(stream)[0]))
+        self.assertEqual(frames, self.hand(["event", "marker"]))
+
+    def test_depth_register_values(self):
+        self.assertEqual([used_depth(value) for value in (0, 1, 80, 160, 161, 255)],
+                         self.hand([1, 1, 80, 160, 160, 160]))
+
+    def test_readout_idle_ends_a_cut_frame(self):
+        words = event_words(record(), 4, 1, 0)
+        frames = decode_stream(words[:6] + [READOUT_IDLE] * 3 + header_word_list(5))
+        self.assertEqual([(kind(frame), frame["number"]) for frame in frames],
+                         self.hand([("cut", 4), ("marker", 5)]))
+        self.assertEqual(len(frames[0]["words"]), self.hand(6))
+
+    def test_control_word_2_may_equal_the_readout_idle(self):
+        classes = [(READOUT_IDLE >> (2 * link)) & 3 for link in range(14)]
+        words = event_words(record(classes=classes, words=[cluster_word(7, 1, 0x34, 2, 0)] * 14), 9, 1, 0)
+        frames = decode_stream(words + [READOUT_IDLE])
+        self.assertEqual((words[2], kind(frames[0]), frames[0]["crc_ok"]), self.hand((0xE4FC6FC, "event", True)))
+        cut = decode_stream(words[:2] + [READOUT_IDLE] * 4)
+        self.assertEqual((kind(cut[0]), len(cut[0]["words"])), self.hand(("cut", 2)))
 
     def test_event_counter_reset(self):
         unit = Readout(depth=32, l0_depth=1)

@@ -175,8 +175,18 @@ class ResetTests(HandTestCase):
     def test_frame_r_reset_keeps_the_message_flowing(self):
         reset = [item for item in self.plan.resets if item["domain"] == "frame_r"][0]["start"]
         self.assertEqual(set(self.runs(reset - 100, reset + 200)) - {"D", "A"}, self.hand(set()))
-        kind, messages = self.expected[reset + 12]
+        # The reset reaches frame_r within 12 crossings, and a word is written at least a crossing
+        # after its own crossing plus the link skew, so from reset + 11 no word of the side is written.
+        kind, messages = self.expected[reset + 11]
         self.assertEqual({disassemble(message)["lost_count"] for message in messages}, self.hand({7}))
+
+    def test_frame_r_link_is_either_way_only_while_its_word_may_be_written(self):
+        reset = [item for item in self.plan.resets if item["domain"] == "frame_r"][0]["start"]
+        for link in range(7, 14):
+            last = reset + 10 - self.plan.skew[link]
+            with self.subTest(link=link):
+                self.assertEqual((self.model.reads[last][link][0], self.model.reads[last + 1][link][0]),
+                                 self.hand((None, True)))
 
     def test_frame_r_links_may_read_either_way_until_the_side_status_falls(self):
         # Read 7 crossings after its crossing, the crossing before the event may see either status
@@ -225,7 +235,9 @@ class NoTablesTests(HandTestCase):
 class ScenarioFileTests(HandTestCase):
     def test_every_case_loads(self):
         names = sorted(name[:-5] for name in os.listdir(CASES) if name.endswith(".json"))
-        self.assertEqual(names, self.hand(["errors", "no_tables", "orbit", "resets", "smoke", "ttc_loss"]))
+        self.assertEqual(names, self.hand(["burst", "depth", "errors", "histogram", "no_tables", "orbit", "readout",
+                                        "readout_reset", "readout_short", "resets", "smoke", "spy", "spy_full",
+                                        "ttc_loss"]))
         for name in names:
             with open(os.path.join(CASES, f"{name}.json")) as handle:
                 self.assertIn("purpose", json.load(handle))

@@ -891,7 +891,7 @@ module tb_core;
     for (int window = 0; window < 13; window++) begin
       logic [19:0] address;
       case (window)
-        0:       address = 20'h00100;       // readout
+        0:       address = 20'h00300;       // unassigned
         1:       address = 20'h00140;       // histograms
         2:       address = 20'h00180;       // spy
         3:       address = 20'h001C0;       // output spy

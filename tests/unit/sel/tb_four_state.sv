@@ -121,7 +121,8 @@ module tb_four_state;
   );
 
   readout_tx u_readout (
-    .clk(frame_clk), .rst(frame_rst), .frame_a, .pair_frames(readout_frames)
+    .clk(frame_clk), .rst(frame_rst), .frame_a, .phase_ok(1'b0), .ttc_lost(1'b1),
+    .handoff_word('0), .handoff_valid(1'b0), .pair_frames(readout_frames)
   );
 
   always @(posedge frame_clk) begin

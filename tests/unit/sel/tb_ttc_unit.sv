@@ -88,6 +88,8 @@ module tb_ttc_unit;
   int   model_bcid = 0;
   bit   model_pending = 0;
   int   model_bcr_count = 0;
+  int   shown_bcr_count = 0;
+  int   shown_bcr_errors = 0;
   int   model_bcr_errors = 0;
   bit   checking = 0;                     // compare every cycle
 
@@ -123,10 +125,13 @@ module tb_ttc_unit;
 
       check(bcr_seen === model_seen && (!model_seen || bcid === 12'(model_bcid)),
             $sformatf("bcid %0d seen %b, expected %0d seen %b", bcid, bcr_seen, model_bcid, model_seen));
-      check(bcr_count == 32'(model_bcr_count) && bcr_errors == 32'(model_bcr_errors),
-            $sformatf("bcr count %0d errors %0d, expected %0d %0d", bcr_count, bcr_errors, model_bcr_count, model_bcr_errors));
+      check(bcr_count == 32'(shown_bcr_count) && bcr_errors == 32'(shown_bcr_errors),
+            $sformatf("bcr count %0d errors %0d, expected %0d %0d", bcr_count, bcr_errors, shown_bcr_count, shown_bcr_errors));
 
-      // counters show a pulse from the next cycle on
+      // counters show a pulse from the second cycle on, because the event is
+      // registered before it enables the counter
+      shown_bcr_count  = model_bcr_count;
+      shown_bcr_errors = model_bcr_errors;
       if (want[1]) begin
         model_bcr_count++;
         if (model_seen && model_bcid != (bcid_preset == '0 ? ORBIT - 1 : int'(bcid_preset) - 1)) model_bcr_errors++;

@@ -1,0 +1,234 @@
+#!/usr/bin/env python3
+import argparse
+import random
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[3] / "model"))
+
+from l0sel.readout import MAX_L0_DEPTH, Readout, decode_stream  # noqa: E402
+from l0sel.words import NUM_LINKS, READOUT_IDLE  # noqa: E402
+
+CROSSING_MHZ = 40.08
+RESET_CROSSINGS = 16          # register reset of core, 16 osc cycles
+CALIBRATION_CROSSINGS = 8
+QUEUE_ITEMS = 128
+
+FLAG_RESET = 1
+FLAG_PHASE_OK = 2
+FLAG_READ = 4
+FLAG_ACCEPT = 8
+FLAG_BC_RESET = 16
+FLAG_EC_RESET = 32
+FLAG_SNAPSHOT = 64
+FLAG_FRAME_RESET = 128       # readout_tx alone, the model does not see it
+FLAG_TTC_LOST = 256
+
+
+# MODEL WITH THE QUEUE BOUND OF THE BUILT READOUT
+class BoardReadout(Readout):
+    """Readout with at most 128 waiting items; a refused accept that finds them all taken leaves no marker."""
+
+    def __init__(self, l0_depth):
+        super().__init__(l0_depth=l0_depth)
+        self.lost = 0
+        self.taken = False
+        self.started = None
+
+    def step(self, record=None, accept=False, bc_reset=False, ec_reset=False):
+        """One crossing; started tells whether it opened an event or a marker."""
+        self.taken = False
+        between = not self.held and not self.sending
+        word = super().step(record, accept, bc_reset, ec_reset)
+        self.started = None
+        if between and word != READOUT_IDLE:
+            self.started = "marker" if (word >> 25) & 1 else "event"
+        return word
+
+    def _accept(self):
+        if len(self.queue) >= QUEUE_ITEMS:
+            self.event_counter = (self.event_counter + 1) & 0xFFFFFFFF
+            self.refused = (self.refused + 1) & 0xFFFFFFFF
+            self.lost += 1
+            return False
+        self.taken = super()._accept()
+        return self.taken
+
+
+# SCENARIOS
+class Plan:
+    def __init__(self, crossings, seed):
+        self.crossings = crossings
+        self.random = random.Random(seed)
+        self.flags = [FLAG_PHASE_OK | FLAG_READ] * crossings
+        self.depth = [MAX_L0_DEPTH] * crossings
+        self.reset_starts = []
+
+    def set(self, crossing, flag):
+        self.flags[crossing] |= flag
+
+    def clear(self, crossing, flag):
+        self.flags[crossing] &= ~flag
+
+    def core_reset(self, start):
+        """Reset for 16 crossings, calibration for 8, and no read whose pipeline meets the reset."""
+        self.reset_starts.append(start)
+        for crossing in range(max(start - 2, 0), min(start + RESET_CROSSINGS + CALIBRATION_CROSSINGS, self.crossings)):
+            self.clear(crossing, FLAG_READ | FLAG_ACCEPT | FLAG_BC_RESET | FLAG_EC_RESET)
+            if crossing >= start:
+                self.clear(crossing, FLAG_PHASE_OK)
+            if start <= crossing < start + RESET_CROSSINGS:
+                self.set(crossing, FLAG_RESET)
+
+    def depth_from(self, start, depth):
+        for crossing in range(start, self.crossings):
+            self.depth[crossing] = depth
+
+    def random_accepts(self, start, end, rate_mhz=1.1):
+        for crossing in range(start, end):
+            if self.flags[crossing] & FLAG_PHASE_OK and self.random.random() < rate_mhz / CROSSING_MHZ:
+                self.set(crossing, FLAG_ACCEPT)
+
+    def burst(self, start, length):
+        for crossing in range(start, start + length):
+            self.set(crossing, FLAG_ACCEPT)
+
+    def quiet(self, start):
+        for crossing in range(start, self.crossings):
+            self.clear(crossing, FLAG_ACCEPT)
+
+
+def short_plan(seed):
+    plan = Plan(8200, seed)
+    plan.core_reset(0)
+    plan.depth_from(0, 80)
+    plan.set(40, FLAG_BC_RESET)
+    plan.random_accepts(41, 1400)
+    plan.burst(100, 3)                       # refused before the ring is ready
+    plan.burst(120, 2)                       # the last refused and the first served at depth 80
+    plan.burst(1400, 45)                     # full derandomizer and markers
+    plan.random_accepts(1445, 2400)
+    plan.set(2000, FLAG_EC_RESET | FLAG_ACCEPT)
+    plan.set(2200, FLAG_EC_RESET)
+    plan.depth_from(2400, 1)
+    plan.random_accepts(2400, 3400)
+    plan.burst(2400, 2)
+    plan.set(3000, FLAG_SNAPSHOT)
+    for crossing in range(3500, 3508):
+        plan.set(crossing, FLAG_FRAME_RESET)
+    plan.depth_from(3400, 160)
+    plan.random_accepts(3400, 4400)
+    plan.burst(4400, 60)
+    plan.core_reset(4470)                    # events queued
+    plan.set(4520, FLAG_BC_RESET | FLAG_ACCEPT)
+    plan.random_accepts(4495, 5600)
+    plan.burst(4600, 4)
+    plan.burst(4680, 2)                      # the last refused and the first served at depth 160
+    plan.set(5000, FLAG_SNAPSHOT)
+    plan.depth_from(5600, 80)
+    plan.burst(5600, 320)                    # more items than the queue holds
+    plan.random_accepts(5920, 6500)
+    for crossing in range(6100, 6110):
+        plan.set(crossing, FLAG_TTC_LOST)
+    plan.quiet(6500)
+    plan.set(plan.crossings - 40, FLAG_SNAPSHOT)
+    return plan
+
+
+def long_plan(seed):
+    plan = Plan(200000, seed)
+    plan.core_reset(0)
+    plan.set(40, FLAG_BC_RESET)
+    plan.random_accepts(41, 198800)
+    for crossing in (50000, 150000):
+        plan.set(crossing, FLAG_EC_RESET)
+    plan.set(100000, FLAG_SNAPSHOT)
+    plan.quiet(198800)
+    plan.set(plan.crossings - 40, FLAG_SNAPSHOT)
+    return plan
+
+
+# RECORDS
+CLASS_WEIGHTS = (4, 4, 1, 1)                 # cluster, idle, masked, flagged
+
+
+def make_record(rng, crossing):
+    return {
+        "bcid": (crossing * 7 + 11) % 3564,
+        "classes": rng.choices(range(4), weights=CLASS_WEIGHTS, k=NUM_LINKS),
+        "words": [rng.getrandbits(28) for _ in range(NUM_LINKS)],
+        "energy_sum": rng.getrandbits(12),
+        "spd_count": rng.getrandbits(4),
+        "lost_count": rng.getrandbits(4),
+    }
+
+
+# RUN
+def run(plan, seed):
+    rng = random.Random(seed + 1)
+    unit = BoardReadout(plan.depth[0])
+    counters = dict.fromkeys(("accepts", "sent", "markers", "lost"), 0)
+    stimulus, words, snapshots = [], [], []
+    occupancy_max = 0
+    for crossing in range(plan.crossings):
+        flags = plan.flags[crossing]
+        if crossing in plan.reset_starts:
+            unit.core_reset(RESET_CROSSINGS + CALIBRATION_CROSSINGS)
+            counters = dict.fromkeys(counters, 0)
+        if flags & FLAG_SNAPSHOT:
+            snapshots.append((crossing, [unit.event_counter, unit.refused, counters["accepts"], counters["sent"],
+                                         counters["markers"], counters["lost"]]))
+        if crossing and plan.depth[crossing] != plan.depth[crossing - 1]:
+            unit.set_l0_depth(plan.depth[crossing])
+        record = make_record(rng, crossing)
+        lost_before = unit.lost
+        word = unit.step(record if flags & FLAG_READ else None, bool(flags & FLAG_ACCEPT),
+                         bool(flags & FLAG_BC_RESET), bool(flags & FLAG_EC_RESET))
+        words.append(word)
+        occupancy_max = max(occupancy_max, unit.occupancy())
+        counters["accepts"] += unit.taken
+        counters["lost"] += unit.lost - lost_before
+        if unit.started:
+            counters["markers" if unit.started == "marker" else "sent"] += 1
+        classes = sum(value << (2 * link) for link, value in enumerate(record["classes"]))
+        stimulus.append(f"{flags:03x} {plan.depth[crossing]:02x} {record['bcid']:03x} {record['energy_sum']:03x} "
+                        f"{record['spd_count']:x} {record['lost_count']:x} {classes:07x} "
+                        + " ".join(f"{value:07x}" for value in record["words"]))
+    if unit.queue or unit.sending:
+        raise SystemExit("the plan ends before the derandomizer has drained")
+    ready = unit.ready(unit.crossing - unit.l0_depth)
+    status = (int(unit.lost > 0) << 26) | (int(unit.bcr_seen) << 25) | (int(ready) << 24) | (occupancy_max << 8)
+    return stimulus, words, snapshots, status, unit
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("form", choices=("short", "long"))
+    parser.add_argument("directory")
+    parser.add_argument("--seed", type=int, default=7)
+    args = parser.parse_args()
+    plan = short_plan(args.seed) if args.form == "short" else long_plan(args.seed)
+    stimulus, words, snapshots, status, unit = run(plan, args.seed)
+
+    frames = decode_stream(words)
+    events = sum(1 for frame in frames if not frame["marker"] and not frame["cut"])
+    cut = sum(1 for frame in frames if frame["cut"])
+    markers = len(frames) - events - cut
+    if not all(frame["crc_ok"] for frame in frames if not frame["marker"] and not frame["cut"]):
+        raise SystemExit("the model wrote an event with a bad CRC")
+
+    directory = Path(args.directory)
+    directory.mkdir(parents=True, exist_ok=True)
+    (directory / "stimulus.txt").write_text(f"{plan.crossings}\n" + "\n".join(stimulus) + "\n")
+    (directory / "expected.txt").write_text("\n".join(f"{word:07x}" for word in words) + "\n")
+    lines = [f"{len(snapshots)} {status:08x}"]
+    lines += [f"{crossing} " + " ".join(f"{value & 0xFFFFFFFF:08x}" for value in values)
+              for crossing, values in snapshots]
+    (directory / "registers.txt").write_text("\n".join(lines) + "\n")
+    busy = sum(1 for word in words if word != READOUT_IDLE)
+    print(f"{args.form}: {plan.crossings} crossings, {events} events, {markers} markers, {cut} cut, "
+          f"{unit.refused} refused, {unit.lost} markers lost, {busy} busy crossings")
+
+
+if __name__ == "__main__":
+    main()
