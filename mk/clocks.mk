@@ -5,7 +5,7 @@
 CLOCKS_BUILD   := $(BUILD)/clocks
 CLOCKS_RTL     := rtl/board_pkg.sv rtl/cdc.sv rtl/reset_ctrl.sv rtl/clock_monitor.sv rtl/frame_phase_cal.sv \
                   rtl/phase_scan.sv rtl/board_clocks.sv
-CLOCKS_IO_RTL  := rtl/link_io.sv rtl/eth_stub.sv rtl/flash_stub.sv
+CLOCKS_IO_RTL  := rtl/link_io.sv
 CLOCKS_MODELS  := sim/ecp5/EHXPLLL.sv sim/ecp5/DCSC.sv sim/ecp5/DCCA.sv sim/ecp5/ECLKSYNCB.sv sim/ecp5/CLKDIVF.sv
 CLOCKS_TB      := tests/unit/clocks/tb_board_clocks.sv
 CLOCKS_SEEDS   ?= $(shell seq 1 24)
@@ -16,8 +16,9 @@ CLOCKS_BB       = $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
 
 CLOCKS_SCAN_TB := tests/unit/clocks/tb_phase_scan.sv
 # Insertion offsets of the phase references in ps, one run each, more than
-# one UI (1,782 ps) on either side
-CLOCKS_OFFSETS ?= -1800 -1350 -950 -500 0 500 950 1350 1800
+# one UI (1,782 ps) on either side. Beyond 2,079 ps the core reference starts
+# outside its window.
+CLOCKS_OFFSETS ?= -3500 -2500 -1800 -1350 -950 -500 0 500 950 1350 1800 2500 3500
 
 .PHONY: unit-clocks unit-clocks-scan unit-clocks-mutants clocks-lint clocks-synth
 
@@ -47,7 +48,9 @@ $(CLOCKS_BUILD)/scan/tb_phase_scan.vvp: $(CLOCKS_SCAN_TB) $(CLOCKS_RTL) $(CLOCKS
 
 # PHASE SCAN
 # One run per insertion offset, one with the PLL keeping its dynamic phase
-# through a lock, and a short one in Icarus.
+# through a lock, one with side settings written instead of scanned at an
+# offset where the power-on calibration sits at the A edge boundary, and a
+# short one in Icarus.
 unit-clocks-scan: $(CLOCKS_BUILD)/scan/Vtb_phase_scan $(CLOCKS_BUILD)/scan/tb_phase_scan.vvp
 	@rm -f $(CLOCKS_BUILD)/logs/scan_*.log
 	@mkdir -p $(CLOCKS_BUILD)/logs
@@ -57,11 +60,13 @@ unit-clocks-scan: $(CLOCKS_BUILD)/scan/Vtb_phase_scan $(CLOCKS_BUILD)/scan/tb_ph
 	done
 	@timeout $(CLOCKS_TIMEOUT) $(CLOCKS_BUILD)/scan/Vtb_phase_scan +seed=77 +clock_insertion_ps=700 \
 	  +pll_keep_dynamic_phase > $(CLOCKS_BUILD)/logs/scan_keep.log 2>&1
+	@timeout $(CLOCKS_TIMEOUT) $(CLOCKS_BUILD)/scan/Vtb_phase_scan +seed=4120 +clock_insertion_ps=-880 \
+	  +write_sides=-3 > $(CLOCKS_BUILD)/logs/scan_written.log 2>&1
 	@timeout $(CLOCKS_TIMEOUT) vvp -n $(CLOCKS_BUILD)/scan/tb_phase_scan.vvp +seed=3 +clock_insertion_ps=-950 \
 	  +relocks=2 > $(CLOCKS_BUILD)/logs/scan_icarus.log 2>&1
 	python3 tests/unit/clocks/summarize.py --closing-only \
 	  $(foreach offset,$(CLOCKS_OFFSETS),$(CLOCKS_BUILD)/logs/scan_$(offset).log) \
-	  $(CLOCKS_BUILD)/logs/scan_keep.log $(CLOCKS_BUILD)/logs/scan_icarus.log
+	  $(CLOCKS_BUILD)/logs/scan_keep.log $(CLOCKS_BUILD)/logs/scan_written.log $(CLOCKS_BUILD)/logs/scan_icarus.log
 
 # Every seed runs to its end and the summary judges all of them, so a failing
 # seed never hides the others.
@@ -83,9 +88,10 @@ unit-clocks: $(CLOCKS_BUILD)/verilator/Vtb_board_clocks $(CLOCKS_BUILD)/icarus/t
 # PLANTED FAULTS
 # Each mutant is a copy of the RTL with one fault. The unit test must fail on
 # every one of them on the first seed. The scan mutants run the phase scan
-# test at an offset of 950 ps.
+# test at an offset of 950 ps unless named below.
 CLOCKS_MUTANTS := final_slips no_swap glitch_free_loss short_core_pulse early_return early_loss \
-                  scan_low_edge scan_no_reload scan_no_hold eth_no_step
+                  scan_low_edge scan_no_reload scan_no_hold eth_no_step \
+                  scan_seek_down scan_no_restart scan_restart_core_reset scan_answer_core_reset
 
 unit-clocks-mutants:
 	@rm -rf $(CLOCKS_BUILD)/mutants
@@ -103,8 +109,16 @@ unit-clocks-mutants:
 	    scan_no_reload)   sed -i "s/.in(!lock_osc\[p\])/.in(1'b0)/" $$dir/rtl/board_clocks.sv ;; \
 	    scan_no_hold)     sed -i "s/if (frame_a \&\& a_sample \&\& !hold) begin/if (frame_a \&\& a_sample) begin/" $$dir/rtl/frame_phase_cal.sv ;; \
 	    eth_no_step)      sed -i "s/eth_tx_previous <= eth_tx_binary;/eth_tx_previous <= eth_tx_previous;/" $$dir/rtl/clock_monitor.sv ;; \
+	    scan_seek_down)   sed -i "s/scan_position <= (scan_position < 0) ? -scan_position : -scan_position - 8'sd1;/scan_position <= scan_position - 8'sd1;/" $$dir/rtl/phase_scan.sv ;; \
+	    scan_no_restart)  sed -i "s/assign restart_cal  = restart_pending;/assign restart_cal  = 2'b00;/" $$dir/rtl/phase_scan.sv ;; \
+	    scan_restart_core_reset) sed -i "/begin : g_restart/,/if (rst_por) begin/s/rst_por/rst/g" $$dir/rtl/phase_scan.sv ;; \
+	    scan_answer_core_reset)  sed -i "/answer is kept through a core reset/,/node_rsp <= '0;/s/rst_por/rst/g" $$dir/rtl/phase_scan.sv ;; \
 	  esac; \
 	  case $$mutant in scan_*|eth_*) top=tb_phase_scan; bench=$(CLOCKS_SCAN_TB); args="+clock_insertion_ps=950" ;; esac; \
+	  case $$mutant in \
+	    scan_seek_down)  args="+clock_insertion_ps=-3500" ;; \
+	    scan_no_restart) args="+clock_insertion_ps=-880 +write_sides=-3" ;; \
+	  esac; \
 	  planted=0; \
 	  for file in $(CLOCKS_RTL); do cmp -s $$dir/$$file $$file || planted=1; done; \
 	  if [ $$planted = 0 ]; then echo "mutant $$mutant: the fault was not planted"; exit 1; fi; \
@@ -124,7 +138,7 @@ clocks-lint:
 	@test -f "$(CLOCKS_BB)" || { echo "clocks-lint: ECP5 black boxes not found"; exit 1; }
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module board_clocks tests/lint/waivers.vlt \
 	  $(CLOCKS_BB) $(CLOCKS_RTL)
-	for top in link_io eth_stub flash_stub; do \
+	for top in link_io; do \
 	  verilator --lint-only -Wall --top-module $$top tests/lint/waivers.vlt $(CLOCKS_BB) \
 	    rtl/$$top.sv || exit 1; \
 	done

@@ -82,7 +82,12 @@ module board_core
 
   // READOUT HAND-OFF, to readout_tx in frame_r
   output logic [WORD_BITS-1:0]    handoff_readout_word,
-  output logic                    handoff_readout_valid
+  output logic                    handoff_readout_valid,
+
+  // ETHERNET SNAPSHOT
+  output logic                    eth_snap_req_toggle,
+  input  logic                    eth_snap_done_toggle,   // eth_tx
+  input  logic                    eth_running             // core, synchronized
 );
 
   // STATUS SYNCHRONIZERS
@@ -234,22 +239,18 @@ module board_core
   snapshot_ctrl u_snapshot (
     .clk(clk), .rst(rst), .rst_por(rst_por),
     .start(snapshot_start), .core_copy(core_copy),
-    .domain_up({1'b1, 1'b0, frame_up}),
+    .domain_up({1'b1, eth_running, frame_up}),
     .request_toggle(request_toggle),
     .done_frame_l(snap_done_toggle[LINKS_PER_SIDE-1:0]),
     .done_frame_r(snap_done_toggle[NUM_LINKS-1:LINKS_PER_SIDE]),
-    .done_eth(1'b0), .done_osc(osc_snap_done_toggle),
+    .done_eth(eth_snap_done_toggle), .done_osc(osc_snap_done_toggle),
     .busy(snap_busy), .valid(snap_valid)
   );
 
   assign snap_req_toggle     = {{LINKS_PER_SIDE{request_toggle[1]}}, {LINKS_PER_SIDE{request_toggle[0]}}};
   assign osc_snap_req_toggle = request_toggle[3];
 
-  // The request toggle of the Ethernet domain has no receiver yet.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic eth_request_unused;
-  assign eth_request_unused = request_toggle[2];
-  /* verilator lint_on UNUSEDSIGNAL */
+  assign eth_snap_req_toggle = request_toggle[2];
 
   // REGISTER BUS
   // Node order on the local branch: global, table, readout, histograms, spy,

@@ -154,18 +154,63 @@ module board_top
     );
   end
 
-  // REGISTER BUS
-  // The Ethernet bridge is not built, so the master is the JTAG bridge on the
-  // user register ER1. The testbench forces the sim_* wires inside u_host,
-  // which override the JTAG bridge, and reads the answer there.
+  // REGISTER PROTOCOL, eth_tx
+  logic        udp_rx_valid, udp_rx_ready, udp_rx_last;
+  logic [7:0]  udp_rx_data;
+  logic [47:0] udp_rx_src_mac;
+  logic [31:0] udp_rx_src_ip;
+  logic [15:0] udp_rx_src_port;
+  logic        udp_tx_valid, udp_tx_ready, udp_tx_last;
+  logic [7:0]  udp_tx_data;
+  logic [15:0] udp_tx_length;
+  logic [47:0] udp_tx_dst_mac;
+  logic [31:0] udp_tx_dst_ip;
+  logic [15:0] udp_tx_dst_port;
+  logic [15:0] boot_number;
+  logic        eth_snap_req_toggle, eth_snap_done_toggle, eth_running;
+
+  logic        access_start, access_we, access_ready, access_done, access_err;
+  logic [19:0] access_addr;
+  logic [31:0] access_wdata, access_rdata;
+
+  reg_protocol u_reg_protocol (
+    .clk(eth_tx_clk), .rst(rst_eth_tx), .rst_por(rst_por),
+    .udp_rx_valid(udp_rx_valid), .udp_rx_ready(udp_rx_ready), .udp_rx_data(udp_rx_data),
+    .udp_rx_last(udp_rx_last), .udp_rx_src_mac(udp_rx_src_mac), .udp_rx_src_ip(udp_rx_src_ip),
+    .udp_rx_src_port(udp_rx_src_port),
+    .udp_tx_valid(udp_tx_valid), .udp_tx_ready(udp_tx_ready), .udp_tx_data(udp_tx_data),
+    .udp_tx_last(udp_tx_last), .udp_tx_length(udp_tx_length), .udp_tx_dst_mac(udp_tx_dst_mac),
+    .udp_tx_dst_ip(udp_tx_dst_ip), .udp_tx_dst_port(udp_tx_dst_port),
+    .access_start(access_start), .access_we(access_we), .access_addr(access_addr),
+    .access_wdata(access_wdata), .access_ready(access_ready), .access_done(access_done),
+    .access_err(access_err), .access_rdata(access_rdata),
+    .boot_number(boot_number)
+  );
+
+  // REGISTER BUS MASTERS
+  // The Ethernet bridge and the JTAG bridge on the user register ER1 share
+  // the host port through the arbiter. The testbench can also force the
+  // sim_* wires inside u_host, which override both masters, and read the
+  // answer there.
+  logic        eth_bus_req, eth_bus_we, eth_bus_ack, eth_bus_err;
+  logic [19:0] eth_bus_addr;
+  logic [31:0] eth_bus_wdata, eth_bus_rdata;
+
+  reg_bridge u_reg_bridge (
+    .eth_clk(eth_tx_clk), .eth_rst(rst_eth_tx),
+    .access_start(access_start), .access_we(access_we), .access_addr(access_addr),
+    .access_wdata(access_wdata), .access_ready(access_ready), .access_done(access_done),
+    .access_err(access_err), .access_rdata(access_rdata),
+    .core_clk(core_clk), .core_rst(rst_por),
+    .bridge_req(eth_bus_req), .bridge_we(eth_bus_we), .bridge_addr(eth_bus_addr),
+    .bridge_wdata(eth_bus_wdata), .bridge_ack(eth_bus_ack), .bridge_err(eth_bus_err),
+    .bridge_rdata(eth_bus_rdata)
+  );
+
   logic        jtck, jtdi, jshift, jupdate, jrstn, jce1, jtdo1;
-  logic        jtag_req;
-  logic        jtag_we;
+  logic        jtag_req, jtag_we, jtag_ack, jtag_err;
   logic [19:0] jtag_addr;
-  logic [31:0] jtag_wdata;
-  logic        sim_ack;
-  logic        sim_err;
-  logic [31:0] sim_rdata;
+  logic [31:0] jtag_wdata, jtag_rdata;
 
   // TCK, TMS, TDI and TDO are the dedicated configuration pins and have no
   // port here.
@@ -182,7 +227,23 @@ module board_top
     .jtck(jtck), .jtdi(jtdi), .jshift(jshift), .jupdate(jupdate), .jrstn(jrstn), .jce1(jce1),
     .jtdo1(jtdo1),
     .bridge_req(jtag_req), .bridge_we(jtag_we), .bridge_addr(jtag_addr), .bridge_wdata(jtag_wdata),
-    .bridge_ack(sim_ack), .bridge_err(sim_err), .bridge_rdata(sim_rdata)
+    .bridge_ack(jtag_ack), .bridge_err(jtag_err), .bridge_rdata(jtag_rdata)
+  );
+
+  logic        host_req, host_we;
+  logic [19:0] host_addr;
+  logic [31:0] host_wdata;
+  logic        sim_ack, sim_err;
+  logic [31:0] sim_rdata;
+
+  bus_arbiter u_bus_arbiter (
+    .clk(core_clk), .rst(rst_por),
+    .eth_req(eth_bus_req), .eth_we(eth_bus_we), .eth_addr(eth_bus_addr), .eth_wdata(eth_bus_wdata),
+    .eth_ack(eth_bus_ack), .eth_err(eth_bus_err), .eth_rdata(eth_bus_rdata),
+    .jtag_req(jtag_req), .jtag_we(jtag_we), .jtag_addr(jtag_addr), .jtag_wdata(jtag_wdata),
+    .jtag_ack(jtag_ack), .jtag_err(jtag_err), .jtag_rdata(jtag_rdata),
+    .host_req(host_req), .host_we(host_we), .host_addr(host_addr), .host_wdata(host_wdata),
+    .host_ack(sim_ack), .host_err(sim_err), .host_rdata(sim_rdata)
   );
 
   logic        bus_req, bus_we, bus_ack, bus_err;
@@ -191,16 +252,11 @@ module board_top
 
   host_port u_host (
     .clk(core_clk), .rst(rst_por), .core_rst(rst_core),
-    .bridge_req(jtag_req), .bridge_we(jtag_we), .bridge_addr(jtag_addr), .bridge_wdata(jtag_wdata),
+    .bridge_req(host_req), .bridge_we(host_we), .bridge_addr(host_addr), .bridge_wdata(host_wdata),
     .bridge_ack(sim_ack), .bridge_err(sim_err), .bridge_rdata(sim_rdata),
     .bus_req(bus_req), .bus_we(bus_we), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
     .bus_ack(bus_ack), .bus_err(bus_err), .bus_rdata(bus_rdata)
   );
-
-  // The Ethernet and flash nodes are not built yet, so their windows answer
-  // err at the bus time-out.
-  assign ext_rsp[0] = '0;
-  assign ext_rsp[1] = '0;
 
   // CORE
   logic [MESSAGE_BITS-1:0] handoff_message;
@@ -233,7 +289,9 @@ module board_top
     .cfg_reset_frame_r(cfg_reset_frame_r), .cfg_reset_eth(cfg_reset_eth),
     .board_addr(board_addr), .sending_data(sending_data),
     .handoff_message(handoff_message), .handoff_data(handoff_data), .handoff_bcr(handoff_bcr),
-    .handoff_readout_word(handoff_readout_word), .handoff_readout_valid(handoff_readout_valid)
+    .handoff_readout_word(handoff_readout_word), .handoff_readout_valid(handoff_readout_valid),
+    .eth_snap_req_toggle(eth_snap_req_toggle), .eth_snap_done_toggle(eth_snap_done_toggle),
+    .eth_running(eth_running)
   );
 
   // OUTPUT SERIALIZERS
@@ -292,15 +350,28 @@ module board_top
   assign msg_tx_p = msg_serial;
   assign ro_tx_p  = ro_serial;
 
-  // STUBS
-  eth_stub u_eth (
-    .clk(eth_tx_clk), .rst(rst_eth_tx),
+  // ETHERNET
+  eth_port u_eth (
+    .tx_clk(eth_tx_clk), .rst_tx(rst_eth_tx), .rst_rx(rst_eth_rx),
+    .core_clk(core_clk), .rst_core(rst_core), .rst_por(rst_por), .board_addr(board_addr),
+    .node_req(ext_req), .node_rsp(ext_rsp[0]),
+    .snap_req_toggle(eth_snap_req_toggle), .snap_done_toggle(eth_snap_done_toggle),
+    .eth_running(eth_running), .boot_number(boot_number),
+    .udp_rx_valid(udp_rx_valid), .udp_rx_ready(udp_rx_ready), .udp_rx_data(udp_rx_data),
+    .udp_rx_last(udp_rx_last), .udp_rx_src_mac(udp_rx_src_mac), .udp_rx_src_ip(udp_rx_src_ip),
+    .udp_rx_src_port(udp_rx_src_port),
+    .udp_tx_valid(udp_tx_valid), .udp_tx_ready(udp_tx_ready), .udp_tx_data(udp_tx_data),
+    .udp_tx_last(udp_tx_last), .udp_tx_length(udp_tx_length), .udp_tx_dst_mac(udp_tx_dst_mac),
+    .udp_tx_dst_ip(udp_tx_dst_ip), .udp_tx_dst_port(udp_tx_dst_port),
     .eth_rxc(eth_rxc), .eth_rxd(eth_rxd), .eth_rx_ctl(eth_rx_ctl),
     .eth_txc(eth_txc), .eth_txd(eth_txd), .eth_tx_ctl(eth_tx_ctl),
     .eth_mdc(eth_mdc), .eth_mdio(eth_mdio), .eth_rst_n(eth_rst_n)
   );
 
-  flash_stub u_flash (
+  // CONFIGURATION FLASH
+  flash_ctrl u_flash (
+    .clk(core_clk), .rst(rst_core), .rst_por(rst_por),
+    .node_req(ext_req), .node_rsp(ext_rsp[1]),
     .flash_cs_n(flash_cs_n), .flash_mosi(flash_mosi), .flash_miso(flash_miso),
     .flash_wp_n(flash_wp_n), .flash_hold_n(flash_hold_n)
   );
@@ -334,7 +405,7 @@ module board_top
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;
-  assign unused = ^{ttc_cmd[3], rst_eth_rx};  // spare command, MAC not built
+  assign unused = ttc_cmd[3];  // spare command
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

@@ -1,4 +1,5 @@
 rtl/board_pkg.sv
+rtl/eth_pkg.sv
 rtl/cdc.sv
 rtl/reset_ctrl.sv
 rtl/clock_monitor.sv
@@ -27,7 +28,20 @@ rtl/host_port.sv
 rtl/board_core.sv
 rtl/message_tx.sv
 rtl/readout_tx.sv
-rtl/eth_stub.sv
-rtl/flash_stub.sv
+rtl/eth_rgmii_rx.sv
+rtl/eth_rgmii_tx.sv
+rtl/eth_rx_check.sv
+rtl/eth_read_ahead.sv
+rtl/eth_frame_fifo.sv
+rtl/eth_stack.sv
+rtl/eth_mac_tx.sv
+rtl/eth_mdio.sv
+rtl/eth_regs.sv
+rtl/eth_mac.sv
+rtl/eth_port.sv
+rtl/flash_ctrl.sv
 rtl/jtag_bridge.sv
+rtl/reg_protocol.sv
+rtl/reg_bridge.sv
+rtl/bus_arbiter.sv
 rtl/board_top.sv

@@ -156,7 +156,9 @@ module tb_core;
     .reset_core_toggle(reset_core_toggle), .cfg_reset_frame_l(cfg_reset_frame_l),
     .cfg_reset_frame_r(cfg_reset_frame_r), .cfg_reset_eth(cfg_reset_eth),
     .board_addr(4'hA), .sending_data(1'b1),
-    .handoff_message(handoff_message), .handoff_data(handoff_data), .handoff_bcr(handoff_bcr)
+    .handoff_message(handoff_message), .handoff_data(handoff_data), .handoff_bcr(handoff_bcr),
+    .handoff_readout_word(), .handoff_readout_valid(),
+    .eth_snap_req_toggle(), .eth_snap_done_toggle(1'b0), .eth_running(1'b0)
   );
 
   // TTC COMMANDS
