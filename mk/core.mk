@@ -7,7 +7,8 @@ CORE_PKG   := rtl/board_pkg.sv rtl/cdc.sv
 CORE_OWN   := rtl/realign_buffer.sv rtl/realign.sv rtl/cell_path.sv rtl/snapshot_ctrl.sv \
               rtl/reg_global.sv rtl/reg_link.sv rtl/reg_table.sv rtl/core_regs.sv rtl/host_port.sv \
               rtl/board_core.sv
-CORE_UNITS := rtl/ttc_unit.sv rtl/selection.sv rtl/message_build.sv rtl/readout_core.sv
+CORE_UNITS := rtl/ttc_unit.sv rtl/selection.sv rtl/message_build.sv rtl/readout_core.sv \
+              rtl/histogram.sv rtl/spy.sv rtl/output_spy.sv
 CORE_RTL   := $(CORE_PKG) $(CORE_UNITS) $(CORE_OWN)
 CORE_TB    := tests/unit/core/tb_core.sv
 CORE_MODULES := realign cell_path snapshot_ctrl reg_global reg_link reg_table core_regs host_port board_core
@@ -105,7 +106,7 @@ synth-core:
 	yosys -q -l $(CORE_BUILD)/synth/board_core.log \
 	  -p "read_slang $(CORE_RTL) --top board_core; synth_ecp5 -top board_core; tee -o $(CORE_BUILD)/synth/board_core.stat stat" \
 	  > /dev/null
-	@grep -qE "^ +14 +DP16KD$$" $(CORE_BUILD)/synth/board_core.stat || { echo "synth-core: not 14 DP16KD"; exit 1; }
+	@grep -qE "^ +130 +DP16KD$$" $(CORE_BUILD)/synth/board_core.stat || { echo "synth-core: not 130 DP16KD (tables 14, readout 32, histograms 14, spy 56, output spy 14)"; exit 1; }
 	@grep -qE "^ +140 +TRELLIS_DPR16X4$$" $(CORE_BUILD)/synth/board_core.stat || { echo "synth-core: not 140 TRELLIS_DPR16X4"; exit 1; }
 	@! grep -qiE "latch" $(CORE_BUILD)/synth/board_core.stat || { echo "synth-core: latch inferred"; exit 1; }
 	@grep -E "^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|DP16KD|TRELLIS_DPR16X4|PFUMX|L6MUX21)$$" $(CORE_BUILD)/synth/board_core.stat

@@ -184,17 +184,38 @@ module board_core
   logic        control_write;
   logic [35:0] control_write_data;
 
-  cell_path u_cell_path (
-    .clk(clk), .rst(rst),
+  // SPY
+  // The request of the local register branch is declared here, because the
+  // spy and the cell path take their nodes from it.
+  reg_req_t             unit_req;
+  reg_rsp_t             histogram_rsp;
+  reg_rsp_t             spy_rsp;
+  reg_rsp_t             output_spy_rsp;
+  logic [7:0]           cell_lookup_address [NUM_LINKS];
+  link_word_t           cell_word [NUM_LINKS];
+  logic [NUM_LINKS-1:0] cell_flagged;
+
+  spy u_spy (
+    .clk(clk), .rst(rst), .rst_por(rst_por),
     .lookup_strobe(lookup_strobe), .lookup_address(lookup_address),
     .form_strobe(form_strobe), .form_bcid(form_bcid), .form_synced(form_synced),
     .form_word(form_word), .form_flagged(form_flagged),
+    .cell_lookup_address(cell_lookup_address), .cell_word(cell_word), .cell_flagged(cell_flagged),
+    .node_req(unit_req), .node_rsp(spy_rsp)
+  );
+
+  cell_path u_cell_path (
+    .clk(clk), .rst(rst), .rst_por(rst_por),
+    .lookup_strobe(lookup_strobe), .lookup_address(cell_lookup_address),
+    .form_strobe(form_strobe), .form_bcid(form_bcid), .form_synced(form_synced),
+    .form_word(cell_word), .form_flagged(cell_flagged),
     .candidates(candidates), .candidates_valid(candidates_valid),
     .target_bcid(target_bcid), .target_synced(target_synced),
     .control_link(control_link), .control_entry(control_entry),
     .control_read(control_read), .control_read_done(control_read_done),
     .control_read_data(control_read_data),
-    .control_write(control_write), .control_write_data(control_write_data)
+    .control_write(control_write), .control_write_data(control_write_data),
+    .hist_req(unit_req), .hist_rsp(histogram_rsp)
   );
 
   // SELECTION
@@ -228,9 +249,18 @@ module board_core
     .handoff_message(handoff_message), .handoff_data(handoff_data), .handoff_bcr(handoff_bcr)
   );
 
+  // OUTPUT SPY
+  output_spy u_output_spy (
+    .clk(clk), .rst(rst), .rst_por(rst_por),
+    .ph(ph), .core_phase_ok(core_phase_ok),
+    .result_valid(result_valid), .result_bcid(result_bcid), .result_synced(result_synced),
+    .handoff_message(handoff_message),
+    .node_req(unit_req), .node_rsp(output_spy_rsp)
+  );
+
   // SNAPSHOT
-  // Domains in order frame_l, frame_r, eth, osc. The Ethernet domain is not
-  // built and never answers. The osc domain runs from power-on.
+  // Domains in order frame_l, frame_r, eth, osc. The osc domain runs from
+  // power-on.
   logic       snapshot_start;
   logic       snap_busy;
   logic [4:0] snap_valid;
@@ -254,11 +284,9 @@ module board_core
 
   // REGISTER BUS
   // Node order on the local branch: global, table, readout, histograms, spy,
-  // output spy. The units not built yet leave their responses at zero, so
-  // their windows answer err at the root's timeout.
+  // output spy.
   localparam int LOCAL_NODES = 6;
 
-  reg_req_t unit_req;
   reg_req_t left_req;
   reg_req_t right_req;
   reg_rsp_t local_rsp [LOCAL_NODES];
@@ -267,13 +295,6 @@ module board_core
   reg_rsp_t global_rsp;
   reg_rsp_t table_rsp;
   reg_rsp_t readout_rsp;
-  reg_rsp_t histogram_rsp;
-  reg_rsp_t spy_rsp;
-  reg_rsp_t output_spy_rsp;
-
-  assign histogram_rsp  = '0;
-  assign spy_rsp        = '0;
-  assign output_spy_rsp = '0;
 
   assign local_rsp[0] = global_rsp;
   assign local_rsp[1] = table_rsp;
@@ -360,7 +381,7 @@ module board_core
     .ph(ph), .core_phase_ok(core_phase_ok),
     .l0_accept(l0_accept), .bc_reset(bc_reset), .ec_reset(ec_reset),
     .l0_depth(l0_depth), .ttc_lost(ttc_lost), .pll_lock_c(pll_lock[2]),
-    .lookup_strobe(lookup_strobe), .form_strobe(form_strobe), .form_word(form_word),
+    .lookup_strobe(lookup_strobe), .form_strobe(form_strobe), .form_word(cell_word),
     .candidates_valid(candidates_valid), .candidates(candidates),
     .result_valid(result_valid), .result_bcid(result_bcid),
     .energy_sum(energy_sum), .spd_count(spd_count), .lost_count(lost_count),

@@ -1,9 +1,10 @@
-// Address tables of the 14 links, the cell lookup of each crossing and the word classes.
+// Address tables and occupancy histograms of the 14 links, the cell lookup of each crossing and the word classes.
 module cell_path
   import board_pkg::*;
 (
   input  logic                 clk,                 // core
   input  logic                 rst,
+  input  logic                 rst_por,
 
   // LOOKUP, cycle R
   input  logic                 lookup_strobe,
@@ -29,7 +30,11 @@ module cell_path
   output logic                 control_read_done,
   output logic [35:0]          control_read_data,
   input  logic                 control_write,       // the entry is written at the end of the next cycle
-  input  logic [35:0]          control_write_data
+  input  logic [35:0]          control_write_data,
+
+  // HISTOGRAM REGISTER NODE
+  input  reg_req_t             hist_req,
+  output reg_rsp_t             hist_rsp
 );
 
   localparam int ENABLE_BIT = 14;
@@ -89,7 +94,7 @@ module cell_path
 
   logic                             lookup_latched;   // cycle R+1, the read port shows the lookup
   logic [NUM_LINKS-1:0][35:0]       table_data;
-  logic [NUM_LINKS-1:0][14:0]       lookup_data;      // enable and cell address, valid from R+2
+  logic [NUM_LINKS-1:0][14:0]       lookup_data;      // enable and cell address, valid in R+2
   candidate_t [NUM_LINKS-1:0]       candidate_regs;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -99,8 +104,9 @@ module cell_path
 
   // The tables that a control read does not address clear their outputs in
   // the same edge (block RAM output reset), so the read data is the OR of all
-  // outputs. The lookup has already taken its data by then. The outputs are
-  // registered before the OR, because the block RAM output is slow.
+  // outputs. The lookup has already taken its data by then. Every block RAM
+  // output goes to one register only, table_capture, because it is slow, and
+  // both the lookup and the control read take their data from there.
   logic [NUM_LINKS-1:0][35:0] table_capture;
   logic [35:0]                read_or;
 
@@ -110,7 +116,7 @@ module cell_path
   end
 
   always_ff @(posedge clk) begin
-    if (control_issued)   table_capture     <= table_data;
+    table_capture <= table_data;
     if (control_captured) control_read_data <= read_or;
   end
 
@@ -149,13 +155,27 @@ module cell_path
     // seen by the block RAM read, so its entry is taken from the write data.
     logic        bypass_hit;
     logic [14:0] bypass_data;
+    logic        lookup_bypass;
+    logic [14:0] lookup_bypass_data;
 
     always_ff @(posedge clk) begin
       bypass_hit  <= lookup_strobe && write_enable && (write_entry == lookup_address[link]);
       bypass_data <= write_data[14:0];
-      if (lookup_latched) lookup_data[link] <= bypass_hit ? bypass_data : table_data[link][14:0];
+      if (lookup_latched) begin
+        lookup_bypass      <= bypass_hit;
+        lookup_bypass_data <= bypass_data;
+      end
     end
+
+    assign lookup_data[link] = lookup_bypass ? lookup_bypass_data : table_capture[link][14:0];
   end
+
+  // OCCUPANCY HISTOGRAMS
+  histogram u_histogram (
+    .clk(clk), .rst(rst), .rst_por(rst_por),
+    .form_strobe(form_strobe), .form_word(form_word), .form_flagged(form_flagged),
+    .node_req(hist_req), .node_rsp(hist_rsp)
+  );
 
   // WORD CLASSES
   localparam candidate_t FLAGGED_CANDIDATE = {CLASS_FLAGGED, {($bits(candidate_t) - 2){1'b0}}};

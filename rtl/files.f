@@ -14,6 +14,7 @@ rtl/link_pair.sv
 rtl/link_rx.sv
 rtl/realign_buffer.sv
 rtl/realign.sv
+rtl/histogram.sv
 rtl/cell_path.sv
 rtl/ttc_unit.sv
 rtl/selection.sv
@@ -25,6 +26,8 @@ rtl/reg_link.sv
 rtl/reg_table.sv
 rtl/core_regs.sv
 rtl/host_port.sv
+rtl/spy.sv
+rtl/output_spy.sv
 rtl/board_core.sv
 rtl/message_tx.sv
 rtl/readout_tx.sv

@@ -16,6 +16,8 @@ checks=(
   unit-link_rx
   unit-core
   unit-readout
+  unit-spy
+  unit-eth
   unit-clocks
   unit-clocks-scan
   flash-model-test

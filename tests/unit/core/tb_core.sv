@@ -894,17 +894,17 @@ module tb_core;
       logic [19:0] address;
       case (window)
         0:       address = 20'h00300;       // unassigned
-        1:       address = 20'h00140;       // histograms
-        2:       address = 20'h00180;       // spy
-        3:       address = 20'h001C0;       // output spy
+        1:       address = 20'h20E00;       // histogram of link 14
+        2:       address = 20'h4E000;       // spy memory of link 14
+        3:       address = 20'h52000;       // above the output spy memory
         4:       address = 20'h00240;       // flash
         5:       address = 20'h00280;       // clocks
         6:       address = 20'h002C0;
         7:       address = 20'h01380;       // link 14
         8:       address = 20'h03000;       // flash page
-        9:       address = 20'h20000;       // histogram memories
-        10:      address = 20'h40000;       // spy memories
-        11:      address = 20'h50000;       // output spy memory
+        9:       address = 20'h20F00;       // histogram of link 15
+        10:      address = 20'h4F000;       // spy memory of link 15
+        11:      address = 20'h60000;
         default: address = 20'hFFFFF;
       endcase
       read_reg(address, value, error);
@@ -971,7 +971,7 @@ module tb_core;
     expect_reg(link_reg(4, 'h11), 32'h0, 1);
     expect_reg(link_reg(14, 'h00), 32'h0, 1);
     expect_reg(table_reg(14, 0, 0), 32'h0, 1);
-    expect_reg(20'h20000, 32'h0, 1);
+    expect_reg(20'h20E00, 32'h0, 1);
     expect_reg(20'h0000A, 32'h0);
 
     // Link control and status

@@ -1,0 +1,119 @@
+# OCCUPANCY HISTOGRAMS, SPY AND OUTPUT SPY
+
+SPY_BUILD   := $(BUILD)/spy
+SPY_PKG     := rtl/board_pkg.sv
+SPY_RTL     := rtl/histogram.sv rtl/cell_path.sv rtl/spy.sv rtl/output_spy.sv
+SPY_TB      := tests/unit/spy/tb_spy.sv
+SPY_MODULES := histogram cell_path spy output_spy
+SPY_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs 2
+
+SPY_SUMMARY_OK = grep -qE '^[0-9]+ passed, 0 failed$$'
+
+.PHONY: unit-spy unit-spy-verilator unit-spy-icarus unit-spy-mutants lint-spy synth-spy ooc-spy
+
+unit-spy: unit-spy-verilator unit-spy-icarus
+
+# UNIT TEST
+# Verilator runs the whole test, Icarus the short form with four-state values.
+$(SPY_BUILD)/verilator/tb_spy: $(SPY_PKG) $(SPY_RTL) $(SPY_TB)
+	rm -rf $(SPY_BUILD)/verilator && mkdir -p $(SPY_BUILD)/verilator
+	$(SPY_VERILATOR) --top-module tb_spy --Mdir $(SPY_BUILD)/verilator -o tb_spy \
+	  $(SPY_PKG) $(SPY_RTL) $(SPY_TB) > $(SPY_BUILD)/verilator_build.log 2>&1 \
+	  || { tail -20 $(SPY_BUILD)/verilator_build.log; exit 1; }
+
+unit-spy-verilator: $(SPY_BUILD)/verilator/tb_spy
+	timeout 600 $(SPY_BUILD)/verilator/tb_spy > $(SPY_BUILD)/unit_verilator.log 2>&1; \
+	  status=$$?; grep -E "^[0-9]+ passed|FAIL|largest" $(SPY_BUILD)/unit_verilator.log | head -20; test $$status -eq 0
+	$(SPY_SUMMARY_OK) $(SPY_BUILD)/unit_verilator.log
+
+unit-spy-icarus:
+	mkdir -p $(SPY_BUILD)/icarus
+	iverilog -g2012 -s tb_spy -P tb_spy.MAX_CROSSINGS=16384 -o $(SPY_BUILD)/icarus/tb_spy.vvp $(SPY_PKG) $(SPY_RTL) $(SPY_TB) \
+	  > $(SPY_BUILD)/icarus_build.log 2>&1 || { grep -v "sorry: constant selects" $(SPY_BUILD)/icarus_build.log; exit 1; }
+	timeout 900 vvp -n $(SPY_BUILD)/icarus/tb_spy.vvp +short > $(SPY_BUILD)/unit_icarus.log 2>&1; \
+	  status=$$?; grep -E "^[0-9]+ passed|FAIL" $(SPY_BUILD)/unit_icarus.log | head -20; test $$status -eq 0
+	$(SPY_SUMMARY_OK) $(SPY_BUILD)/unit_icarus.log
+
+# LINT
+lint-spy:
+	@mkdir -p $(SPY_BUILD)/lint
+	printf '`verilator_config\nlint_off -file "*rtl/board_pkg.sv"\n' > $(SPY_BUILD)/lint/common.vlt
+	for module in $(SPY_MODULES); do \
+	  verilator --lint-only -Wall --top-module $$module $(SPY_BUILD)/lint/common.vlt $(SPY_PKG) $(SPY_RTL) \
+	    > $(SPY_BUILD)/lint/$$module.log 2>&1 || { cat $(SPY_BUILD)/lint/$$module.log; exit 1; }; \
+	done
+
+# SYNTHESIS
+# Block RAMs: two per link in the cell path (table and histogram), four per
+# link in the spy, fourteen in the output spy. No latch anywhere.
+SPY_BRAMS_cell_path  := 28
+SPY_BRAMS_spy        := 56
+SPY_BRAMS_output_spy := 14
+
+synth-spy:
+	@mkdir -p $(SPY_BUILD)/synth
+	@for module in cell_path spy output_spy; do \
+	  TMPDIR=/tmp yosys -q -l $(SPY_BUILD)/synth/$$module.log \
+	    -p "read_slang $(SPY_PKG) $(SPY_RTL) --top $$module; synth_ecp5 -top $$module; tee -o $(SPY_BUILD)/synth/$$module.stat stat" \
+	    > /dev/null || exit 1; \
+	  case $$module in cell_path) brams=$(SPY_BRAMS_cell_path) ;; spy) brams=$(SPY_BRAMS_spy) ;; *) brams=$(SPY_BRAMS_output_spy) ;; esac; \
+	  grep -qE "^ +$$brams +DP16KD$$" $(SPY_BUILD)/synth/$$module.stat || { echo "synth-spy: $$module is not $$brams DP16KD"; exit 1; }; \
+	  ! grep -qiE "latch" $(SPY_BUILD)/synth/$$module.stat || { echo "synth-spy: latch in $$module"; exit 1; }; \
+	  luts=$$(grep -E '^ +[0-9]+ +LUT4$$' $(SPY_BUILD)/synth/$$module.stat | awk '{print $$1}'); \
+	  test -n "$$luts" || { echo "synth-spy: no LUT4 count for $$module"; exit 1; }; \
+	  echo "$$module: $$luts LUT4, $$brams DP16KD"; \
+	done
+
+# OUT-OF-CONTEXT TIMING
+# Each unit alone a third above the core clock. Two threads, one unit at a time.
+SPY_OOC_FREQ := 160
+
+ooc-spy:
+	@mkdir -p $(SPY_BUILD)/ooc
+	@for module in cell_path spy output_spy; do \
+	  TMPDIR=/tmp yosys -q -l $(SPY_BUILD)/ooc/$$module.synth.log \
+	    -p "read_slang $(SPY_PKG) $(SPY_RTL) --top $$module; synth_ecp5 -top $$module -json $(SPY_BUILD)/ooc/$$module.json" \
+	    > /dev/null || exit 1; \
+	  nextpnr-ecp5 --out-of-context --85k --package CABGA381 --speed 8 --freq $(SPY_OOC_FREQ) --seed 1 --threads 2 \
+	    --json $(SPY_BUILD)/ooc/$$module.json -l $(SPY_BUILD)/ooc/$$module.pnr.log > /dev/null 2>&1 \
+	    || { grep -E "ERROR|Max frequency" $(SPY_BUILD)/ooc/$$module.pnr.log | tail -4; exit 1; }; \
+	  line=$$(grep -E 'Max frequency for clock' $(SPY_BUILD)/ooc/$$module.pnr.log | tail -1); \
+	  mhz=$$(echo "$$line" | sed -nE 's/.*: ([0-9.]+) MHz.*/\1/p'); \
+	  test -n "$$mhz" || { echo "ooc-spy: no frequency reported for $$module"; exit 1; }; \
+	  echo "$$module: $$line"; \
+	  awk -v mhz="$$mhz" -v target=$(SPY_OOC_FREQ) 'BEGIN { exit !(mhz >= target) }' \
+	    || { echo "ooc-spy: $$module below $(SPY_OOC_FREQ) MHz"; exit 1; }; \
+	done
+
+# PLANTED FAULTS
+# Each mutant is a copy of the RTL with one fault, which the Verilator test
+# must catch.
+SPY_MUTANTS ?= no_bypass near_bypass middle_bypass plus_value no_saturate count_idle read_while_capture live_lookup high_word bcid_any
+
+unit-spy-mutants:
+	@rm -rf $(SPY_BUILD)/mutants
+	@for mutant in $(SPY_MUTANTS); do \
+	  dir=$(SPY_BUILD)/mutants/$$mutant; mkdir -p $$dir/rtl; cp $(SPY_PKG) $(SPY_RTL) $$dir/rtl/; \
+	  case $$mutant in \
+	    no_bypass)          sed -i "s/take_2   <= take_next;/take_2   <= 4'b0001;/" $$dir/rtl/histogram.sv ;; \
+	    near_bypass)        sed -i "s/take_3   <= write_3 \&\& bin_3 == bin_2;/take_3   <= 1'b0;/" $$dir/rtl/histogram.sv ;; \
+	    middle_bypass)      sed -i "s/assign hit_2 = write_3 \&\& bin_3 == bin_1;/assign hit_2 = 1'b0;/" $$dir/rtl/histogram.sv ;; \
+	    plus_value)         sed -i "s/set_value_plus : 32'd1;/set_value_plus : 32'd0;/" $$dir/rtl/histogram.sv ;; \
+	    no_saturate)        sed -i "s/else if (incremented\[32\]) counted = merged_3;/else if (1'b0) counted = merged_3;/" $$dir/rtl/histogram.sv ;; \
+	    count_idle)         sed -i "s/ \&\& (word.kind != TYPE_IDLE);/;/" $$dir/rtl/histogram.sv ;; \
+	    read_while_capture) sed -i "s/(request.we ? busy : (busy \&\& mode == MODE_CAPTURE));/(request.we \&\& busy);/" $$dir/rtl/spy.sv ;; \
+	    live_lookup)        sed -i "s/assign cell_lookup_address\[link\] = played ? fetched\[A_MSB:A_LSB\] : lookup_address\[link\];/assign cell_lookup_address[link] = lookup_address[link];/" $$dir/rtl/spy.sv ;; \
+	    high_word)          sed -i "s/respond_data = access_high ? {28'd0, access_or\[35:32\]} : access_or\[31:0\];/respond_data = access_high ? {28'd0, access_or[31:28]} : access_or[31:0];/" $$dir/rtl/spy.sv ;; \
+	    bcid_any)           sed -i "s/bcid == start_bcid \&\& bcid\[7:0\] == message_byte;/bcid == start_bcid;/" $$dir/rtl/output_spy.sv ;; \
+	  esac; \
+	  changed=0; for file in $(SPY_PKG) $(SPY_RTL); do cmp -s $$file $$dir/$$file || changed=1; done; \
+	  test $$changed -eq 1 || { echo "mutant $$mutant: the fault was not planted"; exit 1; }; \
+	  $(SPY_VERILATOR) --top-module tb_spy --Mdir $$dir/obj -o tb_spy \
+	    $(addprefix $$dir/,$(SPY_PKG) $(SPY_RTL)) $(SPY_TB) > $$dir/build.log 2>&1 \
+	    || { echo "mutant $$mutant: does not build"; tail -20 $$dir/build.log; exit 1; }; \
+	  if timeout 600 $$dir/obj/tb_spy > $$dir/run.log 2>&1 && $(SPY_SUMMARY_OK) $$dir/run.log; then \
+	    echo "mutant $$mutant: not caught"; exit 1; \
+	  else \
+	    echo "mutant $$mutant: caught, $$(grep -m1 FAIL $$dir/run.log)"; \
+	  fi; \
+	done
