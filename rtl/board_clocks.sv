@@ -231,6 +231,7 @@ module board_clocks
   logic [2:0] ref_settled;
   /* verilator lint_on UNUSEDSIGNAL */
   logic       applied_c;
+  logic [1:0] restart_cal;
   logic [1:0] samples_l;
   logic [1:0] samples_r;
 
@@ -242,7 +243,7 @@ module board_clocks
     .clk(core_clk), .rst(rst_core), .rst_por(rst_por),
     .node_req(node_req), .node_rsp(node_rsp),
     .step_rst(step_rst), .phase_dir(phase_dir), .phase_step(phase_step), .phase_load(phase_load),
-    .ref_settled(ref_settled), .applied_c(applied_c),
+    .ref_settled(ref_settled), .restart_cal(restart_cal), .applied_c(applied_c),
     .phase_ref_c(phase_ref_c), .samples_l(samples_l), .samples_r(samples_r),
     .phase_ok_l(phase_ok_l), .phase_ok_r(phase_ok_r),
     .eth_count_toggle(eth_count_toggle), .eth_tx_count(eth_tx_count), .eth_rx_count(eth_rx_count)
@@ -259,9 +260,11 @@ module board_clocks
 
   // FRAME CALIBRATION
   // While its reference moves, a side neither starts a calibration nor
-  // checks its A samples.
+  // checks its A samples. A written setting also restarts it.
   logic hold_l;
   logic hold_r;
+  logic restart_l;
+  logic restart_r;
 
   sync_bit #(.RESET_VALUE(1'b1)) u_hold_l (
     .clk(frame_l_clk), .rst(rst_frame_l), .in(!ref_settled[0]), .out(hold_l)
@@ -271,14 +274,17 @@ module board_clocks
     .clk(frame_r_clk), .rst(rst_frame_r), .in(!ref_settled[1]), .out(hold_r)
   );
 
+  sync_bit u_restart_l (.clk(frame_l_clk), .rst(rst_frame_l), .in(restart_cal[0]), .out(restart_l));
+  sync_bit u_restart_r (.clk(frame_r_clk), .rst(rst_frame_r), .in(restart_cal[1]), .out(restart_r));
+
   frame_phase_cal u_cal_l (
-    .clk(frame_l_clk), .rst(rst_frame_l), .phase_ref(phase_ref_l), .hold(hold_l),
+    .clk(frame_l_clk), .rst(rst_frame_l), .phase_ref(phase_ref_l), .hold(hold_l), .restart(restart_l),
     .frame_a(frame_a_l), .phase_ok(phase_ok_l), .clkdiv_alignwd(clkdiv_alignwd_l),
     .ref_samples(samples_l)
   );
 
   frame_phase_cal u_cal_r (
-    .clk(frame_r_clk), .rst(rst_frame_r), .phase_ref(phase_ref_r), .hold(hold_r),
+    .clk(frame_r_clk), .rst(rst_frame_r), .phase_ref(phase_ref_r), .hold(hold_r), .restart(restart_r),
     .frame_a(frame_a_r), .phase_ok(phase_ok_r), .clkdiv_alignwd(clkdiv_alignwd_r),
     .ref_samples(samples_r)
   );

@@ -8,6 +8,7 @@ module frame_phase_cal #(
   input  logic rst,
   input  logic phase_ref,          // CLKOS of the side's PLL, 40.08 MHz
   input  logic hold,               // reference phase moving, no start and no check
+  input  logic restart,            // setting written, calibrate again
 
   output logic frame_a,            // 1 in the frame cycle that starts at an A edge
   output logic phase_ok,
@@ -167,6 +168,12 @@ module frame_phase_cal #(
           cal_state   <= WAIT_START;
         end
       endcase
+
+      if (restart) begin
+        phase_ok    <= 1'b0;
+        wait_cycles <= 7'(START_WAIT);
+        cal_state   <= WAIT_START;
+      end
     end
   end
 

@@ -20,6 +20,7 @@ module phase_scan
   output logic [2:0]  phase_step,
   output logic [2:0]  phase_load,
   output logic [2:0]  ref_settled,        // stored setting in force and no scan running
+  output logic [1:0]  restart_cal,        // L, R, calibration restart after a written setting
   output logic        applied_c,          // stored setting of PLL C in force since its lock
 
   // phase references
@@ -71,6 +72,9 @@ module phase_scan
   logic signed [7:0] scan_position;
   logic [1:0]        scan_ref;
   logic              scanning;
+  logic              write_setting;
+  logic [1:0]        write_ref;
+  logic [7:0]        write_value;
 
   // STEPPERS
   // After every lock the output is loaded back to its static phase and then
@@ -89,6 +93,8 @@ module phase_scan
 
   logic [2:0] applied;
   logic [2:0] at_target;
+  logic [1:0] restart_pending;
+  logic [2:0] restart_hold;
 
   for (genvar p = 0; p < 3; p++) begin : g_stepper
     step_state_t       state;
@@ -153,8 +159,35 @@ module phase_scan
     assign applied[p]    = done;
 
     assign at_target[p]   = (state == STEP_IDLE) && (position == target_q);
-    assign ref_settled[p] = at_target[p] && !(scanning && scan_ref == 2'(p));
+    assign ref_settled[p] = at_target[p] && !(scanning && scan_ref == 2'(p)) && !restart_hold[p];
   end
+
+  // CALIBRATION RESTART
+  // A written side setting restarts the calibration of that side once the
+  // move is done, so that every calibration is taken at the stored setting
+  // and a later relock lands on the same A edge. The request is held for 16
+  // cycles after the move so that the frame clock sees it. It is cleared by
+  // power-on only because the write is acked before the request ends, and a
+  // core reset must not drop it.
+  logic [3:0] restart_count [2];
+
+  for (genvar p = 0; p < 2; p++) begin : g_restart
+    always_ff @(posedge clk or posedge rst_por) begin
+      if (rst_por) begin
+        restart_pending[p] <= 1'b0;
+        restart_count[p]   <= '0;
+      end else if (write_setting && write_ref == 2'(p)) begin
+        restart_pending[p] <= 1'b1;
+        restart_count[p]   <= '0;
+      end else if (restart_pending[p] && at_target[p]) begin
+        restart_count[p] <= restart_count[p] + 4'd1;
+        if (restart_count[p] == 4'd15) restart_pending[p] <= 1'b0;
+      end
+    end
+  end
+
+  assign restart_hold = {1'b0, restart_pending};
+  assign restart_cal  = restart_pending;
 
   assign applied_c = applied[2];
 
@@ -180,6 +213,8 @@ module phase_scan
   // then up, and settles halfway between the last good settings. Only CLKOS
   // moves, and the halfway setting lies within the window of the start
   // setting, so every sample keeps its side of each transition.
+  // A core reference outside its window is first sought from setting 0 in
+  // both directions (0, -1, +1, -2, ...), so the nearest window is taken.
   typedef enum logic [2:0] {
     SCAN_IDLE,
     SCAN_STEP,
@@ -201,6 +236,7 @@ module phase_scan
   logic signed [7:0] high_edge;
   logic [2:0]        expected;
   logic              going_up;
+  logic              seeking;
   logic              deviation;
   logic [6:0]        scan_timer;
   logic              scan_done;
@@ -208,9 +244,6 @@ module phase_scan
   logic [1:0]        fail_cause;
   logic              start_scan;
   logic [1:0]        start_ref;
-  logic              write_setting;
-  logic [1:0]        write_ref;
-  logic [7:0]        write_value;
   logic              scan_lost;
   logic [6:0]        scan_steps;
   logic signed [8:0] edge_sum;
@@ -238,6 +271,7 @@ module phase_scan
       scan_steps    <= '0;
       expected      <= '0;
       going_up      <= 1'b0;
+      seeking       <= 1'b0;
       deviation     <= 1'b0;
       scan_timer    <= '0;
       scan_done     <= 1'b0;
@@ -263,10 +297,14 @@ module phase_scan
         // samples of the new reference.
         SCAN_STEP: begin
           if (!scanning) begin
-            if (!ref_settled[scan_ref] || !calibrated) begin
+            if (!ref_settled[scan_ref] || (!calibrated && scan_ref != 2'd2)) begin
               scan_failed <= 1'b1;
               fail_cause  <= CAUSE_NOT_READY;
               scan_state  <= SCAN_IDLE;
+            end else if (!calibrated) begin
+              scanning      <= 1'b1;
+              seeking       <= 1'b1;
+              scan_position <= '0;
             end else begin
               scanning      <= 1'b1;
               scan_steps    <= '0;
@@ -276,7 +314,7 @@ module phase_scan
               scan_position <= setting[scan_ref] - 8'sd1;
               scan_state    <= SCAN_MOVE;
             end
-          end else if (scan_steps == 7'(RANGE)) begin
+          end else if (!seeking && scan_steps == 7'(RANGE)) begin
             scanning    <= 1'b0;
             scan_failed <= 1'b1;
             fail_cause  <= CAUSE_NO_EDGE;
@@ -302,9 +340,28 @@ module phase_scan
         end
 
         SCAN_OBSERVE: begin
-          if (observed != expected) deviation <= 1'b1;
+          if (seeking ? !calibrated : observed != expected) deviation <= 1'b1;
           if (scan_timer == '0) begin
-            if (!deviation && observed == expected) begin
+            if (seeking) begin
+              if (!deviation && calibrated) begin
+                seeking       <= 1'b0;
+                going_up      <= 1'b0;
+                expected      <= observed;
+                scan_origin   <= scan_position;
+                scan_position <= scan_position - 8'sd1;
+                scan_steps    <= '0;
+                scan_state    <= SCAN_STEP;
+              end else if (scan_position == 8'(RANGE)) begin
+                scanning    <= 1'b0;
+                seeking     <= 1'b0;
+                scan_failed <= 1'b1;
+                fail_cause  <= CAUSE_NO_EDGE;
+                scan_state  <= SCAN_IDLE;
+              end else begin
+                scan_position <= (scan_position < 0) ? -scan_position : -scan_position - 8'sd1;
+                scan_state    <= SCAN_STEP;
+              end
+            end else if (!deviation && observed == expected) begin
               scan_position <= going_up ? scan_position + 8'sd1 : scan_position - 8'sd1;
               scan_steps    <= scan_steps + 7'd1;
               scan_state    <= SCAN_STEP;
@@ -345,6 +402,7 @@ module phase_scan
 
       if (scanning && scan_lost) begin
         scanning    <= 1'b0;
+        seeking     <= 1'b0;
         scan_failed <= 1'b1;
         fail_cause  <= CAUSE_ABORTED;
         scan_state  <= SCAN_IDLE;
@@ -431,8 +489,8 @@ module phase_scan
           if (scan_busy || access_wdata[1:0] == 2'd3) access_err = 1'b1;
           else start_scan = in_window;
         end
-        access_data = {9'd0, applied, 1'b0, ref_settled, 6'd0, fail_cause, 2'd0, scan_ref, 1'b0, scan_failed, scan_done,
-                       scan_busy};
+        access_data = {5'd0, pattern, 1'b0, applied, 1'b0, ref_settled, 6'd0, fail_cause, 2'd0, scan_ref, 1'b0,
+                       scan_failed, scan_done, scan_busy};
       end
       6'h01: begin
         access_err  = access_we;
@@ -463,8 +521,10 @@ module phase_scan
     if (access_err || access_we) access_data = '0;
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  // The bus fabric takes the answer one cycle after the ack edge, so the
+  // answer is kept through a core reset that starts in between.
+  always_ff @(posedge clk or posedge rst_por) begin
+    if (rst_por) begin
       node_rsp <= '0;
     end else begin
       node_rsp.ack   <= in_window;

@@ -23,6 +23,8 @@ module tb_phase_scan;
 
   int offset_ps = 0;
   int relocks = 6;
+  int side_setting = 0;
+  bit write_sides = 1'b0;                    // sides written with side_setting instead of scanned
 
   // RANDOM STREAM
   int unsigned seed = 1;
@@ -72,6 +74,7 @@ module tb_phase_scan;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("clock_insertion_ps=%d", offset_ps));
     void'($value$plusargs("relocks=%d", relocks));
+    write_sides = $value$plusargs("write_sides=%d", side_setting);
     random_state = 32'h5bd1_e995 ^ (seed * 32'h9e37_79b9);
     if (random_state == 0) random_state = 1;
     osc_period = T * (1.0 + draw_real(-50.0e-6, 50.0e-6));
@@ -198,6 +201,7 @@ module tb_phase_scan;
 
   int  view_side [3][2];
   int  view_core [3];
+  int  view_core_ones [3];                  // core edges that always sample 1, -1 if any is mixed
   real view_margin [3][3];
 
   // Watches 64 crossings. A position or phase that is not the same in every
@@ -225,6 +229,12 @@ module tb_phase_scan;
       if (used != 1) view_side[view][side] = -1;
     end
     view_core[view] = -1;
+    view_core_ones[view] = 0;
+    for (int p = 0; p < 3; p++) begin
+      if (core_ones[p] != 0 && core_zeros[p] == 0) view_core_ones[view]++;
+      else if (core_ones[p] != 0) view_core_ones[view] = -4;
+    end
+    if (view_core_ones[view] < 0) view_core_ones[view] = -1;
     for (int p = 0; p < 3; p++)
       if (core_ones[p] != 0 && core_zeros[p] == 0 && core_ones[(p + 1) % 3] == 0 && core_ones[(p + 2) % 3] == 0)
         view_core[view] = p;
@@ -240,10 +250,21 @@ module tb_phase_scan;
            && view_core[view] == view_core[AFTER];
   endfunction
 
+  // Written side settings are not centred, so only core is judged then
   function automatic bit centred(input int view);
-    return view_margin[view][0] > 0.36 * UI && view_margin[view][1] > 0.36 * UI
+    return (write_sides || (view_margin[view][0] > 0.36 * UI && view_margin[view][1] > 0.36 * UI))
            && view_margin[view][2] > 0.25 * CORE_T - 1.2 * STEP_C;
   endfunction
+
+  // The core sample pattern of PHASE_SCAN holds as many ones as the core
+  // edges of a crossing that sample 1.
+  task automatic check_pattern(input int view);
+    logic [31:0] status;
+    reg_read(BASE + 20'h0, status, 1'b0, "status for the core sample pattern");
+    check(view_core_ones[view] >= 1 && $countones(status[26:24]) == view_core_ones[view],
+          $sformatf("core sample pattern %03b reads %0d ones, %0d seen", status[26:24],
+                    $countones(status[26:24]), view_core_ones[view]));
+  endtask
 
   // REGISTER ACCESS
   // The request is driven 1 ns after a core edge, and the answer is taken
@@ -271,6 +292,43 @@ module tb_phase_scan;
         error = node_rsp.err;
       end else if (node_rsp !== '0) begin
         acks += 100;
+      end
+      @(posedge core_clk);
+      #1;
+    end
+  endtask
+
+  // BUS FABRIC BRANCH
+  // The branch OR register that takes node_rsp is reset by power-on only.
+  reg_rsp_t branch_rsp;
+
+  always_ff @(posedge core_clk or posedge rst_por) begin
+    if (rst_por) branch_rsp <= '0;
+    else         branch_rsp <= node_rsp;
+  end
+
+  // A write with core reset forced from 1 ns after the edge of the given
+  // cycle (the ack edge is cycle 3) for 4 cycles. The answer is taken from
+  // the branch register.
+  task automatic write_around_reset(input logic [19:0] address, input logic [31:0] data, input int reset_cycle,
+                                    output int acks, output bit error);
+    @(posedge core_clk);
+    #1;
+    node_req.valid = 1'b1;
+    node_req.we    = 1'b1;
+    node_req.addr  = address;
+    node_req.wdata = data;
+    @(posedge core_clk);
+    #1;
+    node_req.valid = 1'b0;
+    acks = 0;
+    error = 1'b0;
+    for (int cycle = 1; cycle <= 32; cycle++) begin
+      if (cycle == reset_cycle) force dut.rst_core = 1'b1;
+      if (cycle == reset_cycle + 4) release dut.rst_core;
+      if (branch_rsp.ack) begin
+        acks++;
+        error = branch_rsp.err;
       end
       @(posedge core_clk);
       #1;
@@ -343,8 +401,15 @@ module tb_phase_scan;
     // Power-on at the static phases
     wait_calibrated("after power-on");
     observe(BEFORE);
-    check(view_side[BEFORE][0] >= 0 && view_side[BEFORE][1] >= 0 && view_core[BEFORE] >= 0,
-          "one crossing phase on every clock before the scans");
+    check(view_side[BEFORE][0] >= 0 && view_side[BEFORE][1] >= 0, "one crossing phase on each side before the scans");
+
+    // The core window spans 2,079 ps either side of the static phase
+    if (offset_ps > -2000 && offset_ps < 2000)
+      check(view_core[BEFORE] >= 0, "a core phase before the scans");
+    else if (offset_ps < -2160 || offset_ps > 2160)
+      check(view_core[BEFORE] < 0 && view_core_ones[BEFORE] == 2,
+            $sformatf("core reference outside its window before the scans (%0d ones)", view_core_ones[BEFORE]));
+    check_pattern(BEFORE);
 
     // Register node
     for (int p = 0; p < 3; p++) begin
@@ -384,8 +449,13 @@ module tb_phase_scan;
       reg_write(BASE + 20'h08, 32'h0, 1'b1, "write to ETH_TX_FREQ");
     end
 
-    // Commissioning scans
-    for (int reference = 0; reference < 3; reference++) begin
+    // Commissioning scans, or stored side settings written as after a power-up
+    if (write_sides) begin
+      reg_write(BASE + 20'h02, 32'(side_setting), 1'b0, "left setting written");
+      reg_write(BASE + 20'h03, 32'(side_setting), 1'b0, "right setting written");
+      `WAIT_FOR(phase_ok_l === 1'b0 && phase_ok_r === 1'b0, 2000.0, "a written setting restarts both calibrations")
+    end
+    for (int reference = (write_sides ? 2 : 0); reference < 3; reference++) begin
       scan(reference, low[reference], high[reference]);
       reg_read(BASE + 20'(2 + reference), value, 1'b0, "setting after the scan");
       check(2 * int'($signed(value[7:0])) - int'(low[reference]) - int'(high[reference]) <= 1
@@ -395,15 +465,32 @@ module tb_phase_scan;
 
     wait_calibrated("after the scans");
     observe(AFTER);
-    check(same_phase(BEFORE), "the scans keep the crossing phase of every clock");
-    check(view_margin[AFTER][0] > 0.36 * UI && view_margin[AFTER][1] > 0.36 * UI,
-          $sformatf("side samples centred (%0.3f and %0.3f ns of %0.3f)", view_margin[AFTER][0],
-                    view_margin[AFTER][1], 0.5 * UI));
+    if (!write_sides) begin
+      check(view_side[AFTER][0] == view_side[BEFORE][0] && view_side[AFTER][1] == view_side[BEFORE][1],
+            "the scans keep the crossing phase of each side");
+      check(view_margin[AFTER][0] > 0.36 * UI && view_margin[AFTER][1] > 0.36 * UI,
+            $sformatf("side samples centred (%0.3f and %0.3f ns of %0.3f)", view_margin[AFTER][0],
+                      view_margin[AFTER][1], 0.5 * UI));
+      check(high[0] - low[0] >= 54 && high[0] - low[0] <= 56 && high[1] - low[1] >= 54 && high[1] - low[1] <= 56,
+            "side windows 7 UI wide");
+    end
+    check(view_core[AFTER] >= 0, "a core phase after the scans");
+    if (view_core[BEFORE] >= 0)
+      check(view_core[AFTER] == view_core[BEFORE], "the scan keeps the core phase");
     check(view_margin[AFTER][2] > 0.25 * CORE_T - 1.2 * STEP_C,
           $sformatf("core samples centred (%0.3f ns of %0.3f)", view_margin[AFTER][2], 0.25 * CORE_T));
-    check(high[0] - low[0] >= 54 && high[0] - low[0] <= 56 && high[1] - low[1] >= 54 && high[1] - low[1] <= 56,
-          "side windows 7 UI wide");
     check(high[2] - low[2] >= 18 && high[2] - low[2] <= 20, "core window half a core cycle wide");
+    check_pattern(AFTER);
+
+    // The nearest window is the one of the static phase, so the core setting
+    // cancels the offset.
+    reg_read(BASE + 20'h04, value, 1'b0, "core setting after the scan");
+    begin
+      real residue;
+      residue = real'(offset_ps) / 1000.0 + real'($signed(value[7:0])) * STEP_C;
+      check(residue > -1.2 * STEP_C && residue < 1.2 * STEP_C,
+            $sformatf("core setting %0d cancels the offset within %0.3f ns", $signed(value[7:0]), residue));
+    end
 
     // A written setting moves the reference by whole steps
     begin
@@ -421,6 +508,30 @@ module tb_phase_scan;
             $sformatf("three steps move the core reference by %0.3f ns", shift_seen));
       reg_write(BASE + 20'h04, setting_c, 1'b0, "core setting restored");
       #(4.0 * T);
+    end
+
+    // Core reset around the ack of a write. Asserted in the cycle after the
+    // ack edge, the write is done and answered without err, and the left
+    // calibration still restarts. One cycle earlier, nothing is answered and
+    // nothing changes.
+    begin
+      logic [31:0] setting_l;
+      logic [31:0] setting_c;
+      int          acks;
+      bit          error;
+      reg_read(BASE + 20'h02, setting_l, 1'b0, "left setting");
+      reg_read(BASE + 20'h04, setting_c, 1'b0, "core setting");
+      write_around_reset(BASE + 20'h02, setting_l, 3, acks, error);
+      check(acks == 1 && !error, $sformatf("write acked before a core reset answered once without err (%0d acks, err %0d)",
+                                           acks, error));
+      `WAIT_FOR(phase_ok_l === 1'b0, 2000.0, "the left calibration restarts through the core reset")
+      `WAIT_FOR(rst_core === 1'b0, 1000.0, "core reset ends")
+      write_around_reset(BASE + 20'h04, 32'(8'($signed(setting_c[7:0]) + 8'sd2)), 2, acks, error);
+      check(acks == 0, $sformatf("write cut by a core reset before its ack is not answered (%0d acks)", acks));
+      `WAIT_FOR(rst_core === 1'b0, 1000.0, "core reset ends")
+      reg_read(BASE + 20'h04, value, 1'b0, "core setting after the cut write");
+      check(value == setting_c, $sformatf("write cut by a core reset has no effect (%0h)", value));
+      wait_calibrated("after the core resets");
     end
 
     // Relocks: every outage costs a lock at the stop and one at the return
