@@ -61,7 +61,8 @@ unit-readout-long: $(RO_BUILD)/obj/tb_readout $(RO_BUILD)/long/expected.txt
 # PLANTED FAULTS
 # Each mutant is a copy of the RTL with one fault, which the short test must
 # catch at read phase 2.
-RO_MUTANTS ?= ready_early no_stale no_cut crc_poly late_depth refused_reset idle_parity frame_order snap_swap ring_tag
+RO_MUTANTS ?= ready_early no_stale no_cut crc_poly late_depth refused_reset idle_parity frame_order snap_swap ring_tag \
+              reset_blind doubt_ttc doubt_kept
 
 unit-readout-mutants: $(RO_BUILD)/short/expected.txt
 	@rm -rf $(RO_BUILD)/mutants
@@ -78,6 +79,9 @@ unit-readout-mutants: $(RO_BUILD)/short/expected.txt
 	    snap_swap)     sed -i "s/      snap_markers <= markers_sent;/      snap_markers <= events_sent;/" $$dir/rtl/readout_core.sv ;; \
 	    ring_tag)      sed -i "s/    control_addr <= tag_delay\[4\];/    control_addr <= tag_delay[1];/" $$dir/rtl/readout_core.sv ;; \
 	    idle_parity)   sed -i "s/    return {body, ^body};/    return {body, ~^body};/" $$dir/rtl/readout_core.sv ;; \
+	    reset_blind)   sed -i "s/      step           <= core_phase_ok;/      step           <= core_phase_ok \&\& !core_in_reset;/" $$dir/rtl/readout_core.sv ;; \
+	    doubt_ttc)     sed -i "s/    else if (!core_phase_ok || ttc_lost_core || !lock_c_core)/    else if (!core_phase_ok || !lock_c_core)/" $$dir/rtl/readout_core.sv ;; \
+	    doubt_kept)    sed -i "s/    else if (step \&\& ecr_step)  /    else if (1'b0)  /" $$dir/rtl/readout_core.sv ;; \
 	  esac; \
 	  changed=0; for file in $(RO_RTL); do cmp -s $$file $$dir/$$file || changed=1; done; \
 	  test $$changed -eq 1 || { echo "mutant $$mutant: the fault was not planted"; exit 1; }; \

@@ -132,7 +132,7 @@ module board_core
   // Accepts and event counter resets are for the readout, which is not built.
   /* verilator lint_off PINCONNECTEMPTY */
   ttc_unit u_ttc (
-    .clk(clk), .rst(rst), .rst_por(rst_por),
+    .clk(clk), .rst(rst), .rst_por(rst_por), .pll_lock_c(pll_lock[2]),
     .phase_ref(phase_ref_c), .ttc_cmd(ttc_cmd), .ttc_phase(ttc_phase), .bcid_preset(bcid_preset),
     .ph(ph), .crossing_start(), .bcid(bcid), .core_phase_ok(core_phase_ok), .bcr_seen(bcr_seen),
     .l0_accept(l0_accept), .bc_reset(bc_reset), .ec_reset(ec_reset),

@@ -109,9 +109,10 @@ module readout_core
 
   // COMMANDS OF THE CROSSING
   // The pulses of a crossing are gathered and acted on in the step, the
-  // first cycle of the next crossing. A crossing that was not calibrated
-  // from start to end has no step, as during a core reset and its phase
-  // calibration. An accept uses the L0_DEPTH of the crossing before it.
+  // first cycle of the next crossing. Every calibrated crossing has a step,
+  // also during a register reset of core, so that an accept then takes its
+  // number and leaves a marker. A step in reset sends nothing. An accept
+  // uses the L0_DEPTH of the crossing before it.
   logic       accept_pending, bcr_pending, ecr_pending;
   logic       accept_step, bcr_step, ecr_step;
   logic       step;
@@ -140,7 +141,7 @@ module readout_core
       bcr_step       <= bcr_pending || bc_reset;
       ecr_step       <= ecr_pending || ec_reset;
       crossing_start <= 1'b1;
-      step           <= core_phase_ok && !core_in_reset;
+      step           <= core_phase_ok;
       depth_next     <= depth_clamped;
       depth_step     <= depth_next;
       selected       <= crossing - RING_BITS'(depth_next);
@@ -314,7 +315,7 @@ module readout_core
 
   // The occupancy changes only when an event is taken or sends its IDLE
   // word, so the accept does not wait for the head of the queue.
-  assign start_item    = step && remaining == 5'd0 && item_count != '0;
+  assign start_item    = step && !core_in_reset && remaining == 5'd0 && item_count != '0;
   assign start_marker  = head.marker || stale_count != '0;
   assign pop           = start_item;
   assign finishing     = step && remaining == 5'd1 && in_event;
@@ -412,7 +413,7 @@ module readout_core
       send_marker   <= 1'b0;
       send_number   <= '0;
       fetch_pending <= 1'b0;
-    end else if (step) begin
+    end else if (step && !core_in_reset) begin
       if (start_item) begin
         send_kind     <= SEND_HEADER;
         send_index    <= '0;
@@ -570,6 +571,18 @@ module readout_core
     end
   end
 
+  // EVENT NUMBERS IN DOUBT
+  // Set in every cycle in which an accept could go unseen, and cleared only
+  // by an event-counter reset, which realigns the numbers. A register reset
+  // of core alone does not set it.
+  logic numbers_doubtful;
+
+  always_ff @(posedge clk or posedge rst_por) begin
+    if (rst_por)                                              numbers_doubtful <= 1'b1;
+    else if (!core_phase_ok || ttc_lost_core || !lock_c_core) numbers_doubtful <= 1'b1;
+    else if (step && ecr_step)                                numbers_doubtful <= 1'b0;
+  end
+
   // COUNTERS
   // The event counter and the refused accepts live through a core reset.
   // The others are cleared by it.
@@ -640,7 +653,7 @@ module readout_core
 
   assign offset           = request.addr[5:0];
   assign in_window        = request.valid && request.addr[19:6] == WINDOW_BASE[19:6];
-  assign status           = {5'd0, lost_seen, bcr_taken, ring_ready, item_count,
+  assign status           = {4'd0, numbers_doubtful, lost_seen, bcr_taken, ring_ready, item_count,
                              2'd0, occupancy_max, 2'd0, occupancy};
 
   always_ff @(posedge clk or posedge rst) begin

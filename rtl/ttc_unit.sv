@@ -7,6 +7,7 @@ module ttc_unit
   input  logic        rst_por,
 
   input  logic        phase_ref,          // PLL C phase reference, sampled as data
+  input  logic        pll_lock_c,         // unsynchronized
   input  logic [2:0]  ttc_cmd,            // pins, ttc clock
   input  logic [1:0]  ttc_phase,          // TTC_PHASE
   input  logic [11:0] bcid_preset,        // BCID_PRESET
@@ -27,8 +28,8 @@ module ttc_unit
 );
 
   // PHASE REFERENCE SAMPLE
-  // Neither flop is reset, so the samples are already real when a core reset
-  // ends (sync_reset holds the reset for three running clock edges).
+  // Neither flop is reset, so the samples are already real when the power-on
+  // reset ends (sync_reset holds the reset for three running clock edges).
   logic ref_phase;
   logic ref_sample;                       // sample of the previous cycle's phase
 
@@ -36,6 +37,13 @@ module ttc_unit
     ref_phase  <= phase_ref;
     ref_sample <= ref_phase;
   end
+
+  // PLL C LOCK
+  // The crossing phase and the command sampling outlive a register reset of
+  // core, because PLL C keeps its edges. Only a loss of lock restarts them.
+  logic lock_c_core;
+
+  sync_bit u_lock_sync (.clk(clk), .rst(rst_por), .in(pll_lock_c), .out(lock_c_core));
 
   // CALIBRATION WINDOW
   // The samples of 8 crossings are gathered by the free-running value of ph.
@@ -89,8 +97,8 @@ module ttc_unit
     end
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_por) begin
+    if (rst_por) begin
       ph             <= 2'd0;
       crossing_start <= 1'b1;
       core_phase_ok  <= 1'b0;
@@ -101,7 +109,12 @@ module ttc_unit
       ph             <= ph_next;
       crossing_start <= ph_next == 2'd0;
 
-      if (phase_mismatch) begin
+      if (!lock_c_core) begin
+        core_phase_ok <= 1'b0;
+        window_count  <= '0;
+        seen_one      <= '0;
+        seen_zero     <= '0;
+      end else if (phase_mismatch) begin
         core_phase_ok <= 1'b0;
         window_count  <= '0;
         seen_one      <= '0;
@@ -139,8 +152,8 @@ module ttc_unit
 
   assign command_load = core_phase_ok && ph == load_ph;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_por) begin
+    if (rst_por) begin
       ttc_sample_cmd <= '0;
       command_fresh  <= 1'b0;
     end else begin
@@ -194,17 +207,25 @@ module ttc_unit
   logic bcr_error_seen;
   logic phase_error_seen;
 
+  // A BC reset that meets a core reset is not taken, so its event register
+  // is held by the core reset.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      bcr_seen_event <= 1'b0;
+      bcr_error_seen <= 1'b0;
+    end else begin
+      bcr_seen_event <= bc_reset;
+      bcr_error_seen <= bc_reset && bcr_seen && bcid != preset_previous;
+    end
+  end
+
   always_ff @(posedge clk or posedge rst_por) begin
     if (rst_por) begin
-      bcr_seen_event   <= 1'b0;
-      bcr_error_seen   <= 1'b0;
       phase_error_seen <= 1'b0;
       bcr_count        <= '0;
       bcr_errors       <= '0;
       phase_errors     <= '0;
     end else begin
-      bcr_seen_event   <= bc_reset;
-      bcr_error_seen   <= bc_reset && bcr_seen && bcid != preset_previous;
       phase_error_seen <= phase_error;
       if (bcr_seen_event)   bcr_count    <= bcr_count + 32'd1;
       if (bcr_error_seen)   bcr_errors   <= bcr_errors + 32'd1;

@@ -627,19 +627,21 @@ class BoardModel:
         plan = self.plan
         unit = Readout(l0_depth=plan.scenario["config"]["l0_depth"])
         unit.core_reset()
+        # A register reset of core keeps the crossing phase, so commands are taken while it lasts. A ttc
+        # loss relocks PLL C, and no command is seen until the phase is calibrated again.
         resets = {}
         for reset in plan.resets:
             if reset["domain"] == "core":
-                resets[reset["start"] + delay] = reset["end"] - reset["start"] + PHASE_CALIBRATION
+                resets[reset["start"] + delay] = (reset["end"] - reset["start"], 0)
         for loss in plan.ttc_losses:
             ready = loss["end"] + plan.ttc_stable + plan.pll_lock + CALIBRATION_BOUND
             at = loss["start"] + (MONITOR_DETECT if delay else 0)
-            resets[at] = ready - at
+            resets[at] = (ready - at, ready - at)
         depths = {crossing + REGISTER_SETTLE: value for crossing, value in plan.depth_changes}
         words = []
         for local in range(self.count):
             if local in resets:
-                unit.core_reset(resets[local])
+                unit.core_reset(*resets[local])
             if local in depths:
                 unit.set_l0_depth(depths[local])
             crossing = local - read_delay_crossings

@@ -6,6 +6,7 @@ from .words import NUM_LINKS, READOUT_IDLE, WORD_BITS, empty_word, parity28
 
 RING_ENTRIES = 1024
 DERANDOMIZER_DEPTH = 32
+QUEUE_ITEMS = 128
 EVENT_WORDS = 18
 EVENT_CROSSINGS = 19
 MAX_L0_DEPTH = 160
@@ -69,34 +70,44 @@ def marker_words(event_number):
     return [header_word(event_number, marker=True), READOUT_IDLE]
 
 
-def decode_stream(words):
-    """Frames of a readout word stream, found by the header and the word count.
+def decode_stream(words, synced=True):
+    """Frames of a readout word stream, as a receiver finds them.
 
-    A readout IDLE word inside an event ends it as cut by a core reset. Control
-    word 2 is the only event word that can equal the readout IDLE, so an IDLE
-    there ends the frame only when the next word is an IDLE too.
+    A header is a candidate only right after a readout IDLE word. A marker is
+    kept when a readout IDLE follows it, and an event when its 18 words pass
+    the CRC-8 and a readout IDLE follows them. A candidate that fails is
+    reported as cut and the search goes on from the word after it. With
+    synced set the stream starts at a frame boundary, as after power-on.
     """
     frames = []
     index = 0
+    after_idle = synced
     while index < len(words):
         word = words[index]
         if word == READOUT_IDLE:
+            after_idle = True
             index += 1
             continue
-        if not is_header(word):
-            raise ValueError(f"word {index} ({word:07x}) is neither a header nor the readout IDLE")
+        if not after_idle or not is_header(word):
+            after_idle = False
+            index += 1
+            continue
+        after_idle = False
         number = (word >> 1) & EVENT_NUMBER_MASK
         if (word >> 25) & 1:
-            frames.append({"marker": True, "cut": False, "number": number, "start": index})
+            if index + 1 < len(words) and words[index + 1] == READOUT_IDLE:
+                frames.append({"marker": True, "cut": False, "number": number, "start": index})
+            else:
+                frames.append({"marker": True, "cut": True, "number": number, "start": index, "words": [word]})
             index += 1
             continue
-        length = _frame_length(words, index)
-        if length < EVENT_WORDS:
-            frames.append({"marker": False, "cut": True, "number": number, "start": index,
-                           "words": words[index:index + length]})
-            index += length
-            continue
         body = words[index:index + EVENT_WORDS]
+        closed = index + EVENT_WORDS < len(words) and words[index + EVENT_WORDS] == READOUT_IDLE
+        if len(body) < EVENT_WORDS or not closed or not event_crc_ok(body):
+            frames.append({"marker": False, "cut": True, "number": number, "start": index,
+                           "words": _cut_words(body)})
+            index += 1
+            continue
         control1, control2, control3 = body[1], body[2], body[3]
         frames.append({
             "marker": False,
@@ -110,7 +121,7 @@ def decode_stream(words):
             "energy_sum": control3 >> 16,
             "spd_count": (control3 >> 12) & 0xF,
             "lost_count": (control3 >> 8) & 0xF,
-            "crc_ok": event_crc_ok(body),
+            "crc_ok": True,
             "clusters": body[4:],
             "words": body,
         })
@@ -118,17 +129,12 @@ def decode_stream(words):
     return frames
 
 
-def _frame_length(words, start):
-    for position in range(1, EVENT_WORDS):
-        if start + position >= len(words):
-            return position
-        if words[start + position] != READOUT_IDLE:
-            continue
-        if position != 2:
-            return position
-        if start + 3 >= len(words) or words[start + 3] == READOUT_IDLE:
-            return position
-    return EVENT_WORDS
+def _cut_words(body):
+    """The words of a failed candidate up to the first readout IDLE."""
+    for position, word in enumerate(body):
+        if word == READOUT_IDLE:
+            return body[:position]
+    return body
 
 
 # L0 BUFFER, DERANDOMIZER AND SERIALIZER
@@ -139,8 +145,9 @@ class Readout:
     event that sends its IDLE word in u has already left the queue. An event
     accepted into an empty queue starts in u + 1, sends 18 words and one
     readout IDLE, and the next event starts right after. A refused accept
-    leaves a marker behind the newest queued event, or at once when the queue
-    is empty.
+    leaves a marker behind the newest queued item, or at once when the queue
+    is empty. An accept that finds 128 items waiting is refused and its
+    marker is lost.
     """
 
     def __init__(self, depth=DERANDOMIZER_DEPTH, l0_depth=MAX_L0_DEPTH):
@@ -154,17 +161,23 @@ class Readout:
         self.sending_event = False
         self.event_counter = 0
         self.refused = 0
+        self.lost = 0
+        self.numbers_doubtful = True
         self.crossing = 0
         self.bcr_seen = True
         self.valid_after = None
         self.held = 0
+        self.blind = 0
         self.selected = {}
 
-    def core_reset(self, held=0):
+    def core_reset(self, held=0, blind=0):
         """Queued events leave as markers, so numbering stays aligned, and the event being sent is cut.
 
-        For held crossings afterwards (reset pulse and phase calibration) the
-        unit sends readout IDLE words and takes no command.
+        For held crossings afterwards the unit sends readout IDLE words and
+        ignores BC resets. It still takes accepts, which are refused with
+        their markers, and event-counter resets. In the first blind of them
+        no command is seen at all (PLL C relock, ttc loss), and the event
+        numbers are in doubt until the next event-counter reset.
         """
         for item in self.queue:
             if item[0] == "event":
@@ -175,11 +188,17 @@ class Readout:
         self.ring.clear()
         self.bcr_seen = False
         self.valid_after = None
-        self.held = held
+        self.held = max(held, blind)
+        self.blind = blind
+
+    def doubt_numbers(self):
+        """A crossing in which accepts may have gone unseen without a reset, such as a ttc loss."""
+        self.numbers_doubtful = True
 
     def ec_reset(self):
         self.event_counter = 0
         self.refused = 0
+        self.numbers_doubtful = False
 
     def set_l0_depth(self, value):
         """A register write; accepts use the new depth from the next crossing on."""
@@ -187,23 +206,26 @@ class Readout:
 
     def step(self, record=None, accept=False, bc_reset=False, ec_reset=False):
         """One crossing: store the record read in it, send one word, take the commands."""
-        if self.held:
-            self.held -= 1
-            self.crossing += 1
-            return READOUT_IDLE
+        held = self.held > 0
+        blind = self.blind > 0
+        self.held -= held
+        self.blind -= blind
 
-        if record is not None:
+        if record is not None and not held:
             self.ring[self.crossing % RING_ENTRIES] = (self.crossing, record)
 
-        word = self._send()
+        word = READOUT_IDLE if held else self._send()
 
-        if ec_reset:
-            self.ec_reset()
-        if accept:
-            self._accept()
-        if bc_reset and not self.bcr_seen:
-            self.bcr_seen = True
-            self.valid_after = self.crossing
+        if blind:
+            self.numbers_doubtful = True
+        else:
+            if ec_reset:
+                self.ec_reset()
+            if accept:
+                self._accept()
+            if bc_reset and not held and not self.bcr_seen:
+                self.bcr_seen = True
+                self.valid_after = self.crossing
         if self.pending_depth is not None:
             self.l0_depth, self.pending_depth = self.pending_depth, None
         self.crossing += 1
@@ -241,6 +263,10 @@ class Readout:
     def _accept(self):
         number = self.event_counter
         self.event_counter = (self.event_counter + 1) & 0xFFFFFFFF
+        if len(self.queue) >= QUEUE_ITEMS:
+            self.refused = (self.refused + 1) & 0xFFFFFFFF
+            self.lost += 1
+            return False
         selected = self.crossing - self.l0_depth
         stored = self.ring.get(selected % RING_ENTRIES)
         ready = self.ready(selected) and stored is not None and stored[0] == selected

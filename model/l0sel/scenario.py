@@ -20,10 +20,13 @@ MONITOR_DETECT = 4
 CORE_RESET_PULSE = 16
 PHASE_CALIBRATION = 8
 READ_DELAY_CROSSINGS = (0, 21)
-# The RESET write of a reset event is issued in the event's crossing, after at most one
-# transfer in flight (15 core cycles, a receiver word read), and a global register write takes
-# effect 6 core cycles after its request: 21 core cycles, 7 crossings.
-RESET_WRITE = 7
+# The RESET write of a reset event is issued in the event's crossing, behind at most one
+# transfer in flight. That transfer ends at the latest when the root answers err for an address
+# that no node owns, 32 core cycles after its request. The write starts in the next cycle, and a
+# global register takes it at the edge that ends the write's cycle 3.
+BUS_TIMEOUT_CYCLES = 32
+GLOBAL_WRITE_CYCLES = 4
+RESET_WRITE = -(-(BUS_TIMEOUT_CYCLES + 1 + GLOBAL_WRITE_CYCLES) // 3)        # 37 core cycles, 13 crossings
 # From a frame reset event to rst_frame in the frame domain: the event's own crossing, the
 # write, and the synchronizer and request register in osc with its sampling phase (4 osc cycles).
 FRAME_RESET_DELAY = 1 + RESET_WRITE + 4
@@ -36,7 +39,7 @@ WRITE_AFTER_WORD = 1
 # synchronizer, pulse counter and request register in osc (5 osc cycles).
 CORE_RESET_SPREAD = 1 + RESET_WRITE + 5
 # An L0_DEPTH write lands within the same bound; accepts are kept out of a wider stretch.
-REGISTER_SETTLE = 12
+REGISTER_SETTLE = RESET_WRITE
 
 # MODEL MARGINS (crossings)
 PRBS_SETTLE = 96

@@ -1,6 +1,7 @@
 from handcheck import HandTestCase
 
-from l0sel.readout import (Readout, decode_stream, event_crc_ok, event_words, header_word, is_header, used_depth)
+from l0sel.readout import (Readout, decode_stream, event_crc_ok, event_words, header_word, is_header, marker_words,
+                           used_depth)
 from l0sel.selection import CLUSTER, FLAGGED, IDLE_CLASS, MASKED
 from l0sel.words import READOUT_IDLE, cluster_word
 
@@ -163,3 +164,129 @@ class DerandomizerTests(HandTestCase):
         unit.ec_reset()
         stream += [unit.step(record(), crossing == 0) for crossing in range(25)]
         self.assertEqual([frame["number"] for frame in decode_stream(stream)], self.hand([0, 0]))
+
+
+class CoreResetNumberingTests(HandTestCase):
+    def test_accept_in_every_crossing_of_a_core_reset_is_numbered(self):
+        unit = Readout(depth=32, l0_depth=1)
+        stream = [unit.step(record(), crossing in (5, 6)) for crossing in range(10)]
+        unit.core_reset(held=16)
+        stream += [unit.step(record(), True) for _ in range(20)]
+        stream += [unit.step(record()) for _ in range(90)]
+        frames = decode_stream(stream)
+        # Event 0 is cut, queued event 1 leaves as a marker, and accepts 2 to 21 are refused
+        self.assertEqual([(kind(frame), frame["number"]) for frame in frames[:3]],
+                         self.hand([("cut", 0), ("marker", 1), ("marker", 2)]))
+        self.assertEqual([frame["number"] for frame in frames], self.hand(list(range(22))))
+        self.assertEqual((unit.event_counter, unit.refused, frames[1]["start"]), self.hand((22, 20, 26)))
+
+    def test_event_counter_reset_inside_a_core_reset_is_taken(self):
+        unit = Readout(depth=32, l0_depth=1)
+        stream = [unit.step(record(), crossing == 2) for crossing in range(25)]
+        unit.core_reset(held=16)
+        stream += [unit.step(record(), crossing in (3, 9), ec_reset=crossing == 5) for crossing in range(40)]
+        frames = decode_stream(stream)
+        self.assertEqual([(kind(frame), frame["number"]) for frame in frames],
+                         self.hand([("event", 0), ("marker", 1), ("marker", 0)]))
+        self.assertEqual((unit.event_counter, unit.refused, unit.numbers_doubtful), self.hand((1, 1, False)))
+
+    def test_blind_crossings_take_no_command_and_put_the_numbers_in_doubt(self):
+        unit = Readout(depth=32, l0_depth=1)
+        unit.step(record(), ec_reset=True)
+        certain = unit.numbers_doubtful
+        unit.core_reset(held=24, blind=24)
+        stream = [unit.step(record(), True, ec_reset=crossing == 3) for crossing in range(24)]
+        self.assertEqual((certain, unit.numbers_doubtful, unit.event_counter, stream.count(READOUT_IDLE)),
+                         self.hand((False, True, 0, 24)))
+        unit.step(record(), ec_reset=True)
+        self.assertEqual(unit.numbers_doubtful, self.hand(False))
+
+    def test_register_reset_leaves_the_numbers_certain(self):
+        unit = Readout(depth=32, l0_depth=1)
+        unit.step(record(), ec_reset=True)
+        unit.core_reset(held=16)
+        for crossing in range(30):
+            unit.step(record(), crossing % 4 == 0)
+        self.assertEqual((unit.numbers_doubtful, unit.event_counter), self.hand((False, 8)))
+
+    def test_power_on_puts_the_numbers_in_doubt(self):
+        self.assertEqual(Readout().numbers_doubtful, self.hand(True))
+
+
+class QueueBoundTests(HandTestCase):
+    def test_back_to_back_accepts_lose_markers_at_128_items(self):
+        # After 136 accepts 8 events have started and 128 items wait. From then on only the
+        # accept in the crossing where an event starts finds a place: 9 events start in the
+        # remaining 184 crossings, so 175 markers are lost.
+        unit = Readout(depth=32, l0_depth=1)
+        stream = [unit.step(record(), 10 <= crossing < 330) for crossing in range(8000)]
+        frames = decode_stream(stream)
+        numbers = [frame["number"] for frame in frames]
+        missing = [number for number in range(320) if number not in numbers]
+        self.assertEqual((unit.lost, len(frames), missing[0]), self.hand((175, 145, 136)))
+        # 32 events fill the derandomizer, 7 more enter as events finish before the queue is
+        # full, and each of the 9 later starts lets one event in.
+        self.assertEqual((unit.event_counter, unit.refused), self.hand((320, 320 - 48)))
+
+    def test_queue_never_holds_more_than_128_items(self):
+        unit = Readout(depth=32, l0_depth=1)
+        largest = 0
+        for crossing in range(400):
+            unit.step(record(), True)
+            largest = max(largest, len(unit.queue))
+        self.assertEqual(largest, self.hand(128))
+
+
+def framing_stream():
+    """Events at BCIDs above 3,072 with link 13 flagged, one whose control word 2 equals the readout IDLE."""
+    flagged = [IDLE_CLASS] * 13 + [FLAGGED]
+    idle_classes = [(READOUT_IDLE >> (2 * link)) & 3 for link in range(14)]
+    stream = [READOUT_IDLE] * 3
+    truth = []
+
+    def add(words):
+        truth.append((len(stream), "marker" if len(words) == 2 else "event", (words[0] >> 1) & 0xFFFFFF))
+        stream.extend(words)
+
+    add(event_words(record(bcid=3100, classes=flagged), 917887, 3, 0) + [READOUT_IDLE])
+    add(marker_words(917888))
+    for spd in range(16):
+        # Control word 3 after the IDLE-like control word 2 then looks like an event header
+        special = dict(record(bcid=3300, classes=idle_classes), energy_sum=0xD00, spd_count=spd)
+        words = event_words(special, 917889, 1, 1)
+        if is_header(words[3]) and not (words[3] >> 25) & 1:
+            break
+    add(words + [READOUT_IDLE])
+    # A readout IDLE also closes the 18 words from control word 3, so only the CRC-8 rejects them
+    stream.extend([READOUT_IDLE] * 3)
+    for number, bcid in ((917890, 3500), (917892, 3563)):
+        add(event_words(record(bcid=bcid, classes=flagged, words=[0] * 14), number, 2, 1) + [READOUT_IDLE])
+        add(marker_words(number + 1))
+    stream.extend([READOUT_IDLE] * 4)
+    return stream, truth, words
+
+
+class FramingTests(HandTestCase):
+    def test_control_word_1_above_bcid_3072_looks_like_a_header(self):
+        words = event_words(record(bcid=3100, classes=[IDLE_CLASS] * 13 + [FLAGGED]), 917887, 3, 0)
+        self.assertEqual((words[1], is_header(words[1])), self.hand((0xC1C0300, True)))
+
+    def test_receiver_starting_at_every_word_frames_the_next_events(self):
+        stream, truth, special = framing_stream()
+        self.assertEqual((is_header(special[3]), special[2] == READOUT_IDLE), self.hand((True, True)))
+        misses = []
+        for start in range(len(stream)):
+            frames = decode_stream(stream[start:], synced=False)
+            kept = [(frame["start"] + start, kind(frame), frame["number"]) for frame in frames if not frame["cut"]]
+            wanted = [item for item in truth if item[0] - 1 >= start]
+            if kept != wanted:
+                misses.append(start)
+        self.assertEqual(len(misses), self.hand(0), f"starts framed wrongly: {misses}")
+        self.assertEqual(len(truth), self.hand(7))
+
+    def test_false_candidate_after_idle_control_word_is_rejected_by_its_crc(self):
+        stream, truth, _ = framing_stream()
+        header = truth[2][0]
+        frames = decode_stream(stream[header:], synced=False)
+        self.assertEqual([(kind(frame), frame["start"] + header) for frame in frames][:2],
+                         self.hand([("cut", header + 3), ("event", truth[3][0])]))

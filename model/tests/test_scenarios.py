@@ -175,15 +175,16 @@ class ResetTests(HandTestCase):
     def test_frame_r_reset_keeps_the_message_flowing(self):
         reset = [item for item in self.plan.resets if item["domain"] == "frame_r"][0]["start"]
         self.assertEqual(set(self.runs(reset - 100, reset + 200)) - {"D", "A"}, self.hand(set()))
-        # The reset reaches frame_r within 12 crossings, and a word is written at least a crossing
-        # after its own crossing plus the link skew, so from reset + 11 no word of the side is written.
-        kind, messages = self.expected[reset + 11]
+        # The reset reaches frame_r within 18 crossings (13 of them for a RESET write behind a bus
+        # time-out), and a word is written at least a crossing after its own crossing plus the link
+        # skew, so from reset + 17 no word of the side is written.
+        kind, messages = self.expected[reset + 17]
         self.assertEqual({disassemble(message)["lost_count"] for message in messages}, self.hand({7}))
 
     def test_frame_r_link_is_either_way_only_while_its_word_may_be_written(self):
         reset = [item for item in self.plan.resets if item["domain"] == "frame_r"][0]["start"]
         for link in range(7, 14):
-            last = reset + 10 - self.plan.skew[link]
+            last = reset + 16 - self.plan.skew[link]
             with self.subTest(link=link):
                 self.assertEqual((self.model.reads[last][link][0], self.model.reads[last + 1][link][0]),
                                  self.hand((None, True)))

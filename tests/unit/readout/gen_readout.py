@@ -6,13 +6,14 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[3] / "model"))
 
-from l0sel.readout import MAX_L0_DEPTH, Readout, decode_stream  # noqa: E402
+from l0sel.readout import MAX_L0_DEPTH, Readout, decode_stream, is_header  # noqa: E402
 from l0sel.words import NUM_LINKS, READOUT_IDLE  # noqa: E402
 
 CROSSING_MHZ = 40.08
 RESET_CROSSINGS = 16          # register reset of core, 16 osc cycles
 CALIBRATION_CROSSINGS = 8
-QUEUE_ITEMS = 128
+
+CUT_AFTER_HEADER = 702        # core reset right after an event header of the short plan
 
 FLAG_RESET = 1
 FLAG_PHASE_OK = 2
@@ -25,13 +26,12 @@ FLAG_FRAME_RESET = 128       # readout_tx alone, the model does not see it
 FLAG_TTC_LOST = 256
 
 
-# MODEL WITH THE QUEUE BOUND OF THE BUILT READOUT
+# MODEL WITH THE COUNTS OF THE REGISTERS
 class BoardReadout(Readout):
-    """Readout with at most 128 waiting items; a refused accept that finds them all taken leaves no marker."""
+    """Readout that tells what each crossing took and started, for ACCEPTS_TAKEN, EVENTS_SENT and MARKERS_SENT."""
 
     def __init__(self, l0_depth):
         super().__init__(l0_depth=l0_depth)
-        self.lost = 0
         self.taken = False
         self.started = None
 
@@ -46,11 +46,6 @@ class BoardReadout(Readout):
         return word
 
     def _accept(self):
-        if len(self.queue) >= QUEUE_ITEMS:
-            self.event_counter = (self.event_counter + 1) & 0xFFFFFFFF
-            self.refused = (self.refused + 1) & 0xFFFFFFFF
-            self.lost += 1
-            return False
         self.taken = super()._accept()
         return self.taken
 
@@ -62,7 +57,7 @@ class Plan:
         self.random = random.Random(seed)
         self.flags = [FLAG_PHASE_OK | FLAG_READ] * crossings
         self.depth = [MAX_L0_DEPTH] * crossings
-        self.reset_starts = []
+        self.reset_starts = {}
 
     def set(self, crossing, flag):
         self.flags[crossing] |= flag
@@ -70,13 +65,19 @@ class Plan:
     def clear(self, crossing, flag):
         self.flags[crossing] &= ~flag
 
-    def core_reset(self, start):
-        """Reset for 16 crossings, calibration for 8, and no read whose pipeline meets the reset."""
-        self.reset_starts.append(start)
+    def core_reset(self, start, power_on=False):
+        """Reset for 16 crossings and no read whose pipeline meets it.
+
+        A register reset leaves the phase calibrated, so commands go on. At
+        power-on the phase is calibrated in the 8 crossings after the reset,
+        and no command is seen before.
+        """
+        blind = RESET_CROSSINGS + CALIBRATION_CROSSINGS if power_on else 0
+        self.reset_starts[start] = blind
         for crossing in range(max(start - 2, 0), min(start + RESET_CROSSINGS + CALIBRATION_CROSSINGS, self.crossings)):
-            self.clear(crossing, FLAG_READ | FLAG_ACCEPT | FLAG_BC_RESET | FLAG_EC_RESET)
-            if crossing >= start:
-                self.clear(crossing, FLAG_PHASE_OK)
+            self.clear(crossing, FLAG_READ)
+            if start <= crossing < start + blind:
+                self.clear(crossing, FLAG_PHASE_OK | FLAG_ACCEPT | FLAG_BC_RESET | FLAG_EC_RESET)
             if start <= crossing < start + RESET_CROSSINGS:
                 self.set(crossing, FLAG_RESET)
 
@@ -94,18 +95,26 @@ class Plan:
             self.set(crossing, FLAG_ACCEPT)
 
     def quiet(self, start):
-        for crossing in range(start, self.crossings):
+        self.clear_accepts(start, self.crossings)
+
+    def clear_accepts(self, start, end):
+        for crossing in range(start, end):
             self.clear(crossing, FLAG_ACCEPT)
 
 
 def short_plan(seed):
     plan = Plan(8200, seed)
-    plan.core_reset(0)
+    plan.core_reset(0, power_on=True)
+    plan.set(1000, FLAG_SNAPSHOT)
     plan.depth_from(0, 80)
     plan.set(40, FLAG_BC_RESET)
     plan.random_accepts(41, 1400)
     plan.burst(100, 3)                       # refused before the ring is ready
     plan.burst(120, 2)                       # the last refused and the first served at depth 80
+    plan.clear_accepts(600, 700)
+    plan.set(700, FLAG_ACCEPT)               # its header goes out in 701, the reset cuts the rest
+    plan.core_reset(CUT_AFTER_HEADER)
+    plan.set(730, FLAG_BC_RESET)
     plan.burst(1400, 45)                     # full derandomizer and markers
     plan.random_accepts(1445, 2400)
     plan.set(2000, FLAG_EC_RESET | FLAG_ACCEPT)
@@ -120,6 +129,7 @@ def short_plan(seed):
     plan.random_accepts(3400, 4400)
     plan.burst(4400, 60)
     plan.core_reset(4470)                    # events queued
+    plan.burst(4460, 40)                     # an accept in every crossing of the reset
     plan.set(4520, FLAG_BC_RESET | FLAG_ACCEPT)
     plan.random_accepts(4495, 5600)
     plan.burst(4600, 4)
@@ -130,6 +140,11 @@ def short_plan(seed):
     plan.random_accepts(5920, 6500)
     for crossing in range(6100, 6110):
         plan.set(crossing, FLAG_TTC_LOST)
+    plan.set(6200, FLAG_SNAPSHOT)
+    plan.core_reset(6300)
+    plan.burst(6290, 40)
+    plan.set(6310, FLAG_EC_RESET)            # inside the reset, with an accept
+    plan.set(6400, FLAG_BC_RESET)
     plan.quiet(6500)
     plan.set(plan.crossings - 40, FLAG_SNAPSHOT)
     return plan
@@ -137,7 +152,7 @@ def short_plan(seed):
 
 def long_plan(seed):
     plan = Plan(200000, seed)
-    plan.core_reset(0)
+    plan.core_reset(0, power_on=True)
     plan.set(40, FLAG_BC_RESET)
     plan.random_accepts(41, 198800)
     for crossing in (50000, 150000):
@@ -170,14 +185,25 @@ def run(plan, seed):
     counters = dict.fromkeys(("accepts", "sent", "markers", "lost"), 0)
     stimulus, words, snapshots = [], [], []
     occupancy_max = 0
+    accepts_since_ecr = 0
     for crossing in range(plan.crossings):
         flags = plan.flags[crossing]
         if crossing in plan.reset_starts:
-            unit.core_reset(RESET_CROSSINGS + CALIBRATION_CROSSINGS)
+            blind = plan.reset_starts[crossing]
+            unit.core_reset(RESET_CROSSINGS, blind)
             counters = dict.fromkeys(counters, 0)
         if flags & FLAG_SNAPSHOT:
+            # Every accept since the last event-counter reset has its number, reset or not.
+            if unit.event_counter != accepts_since_ecr:
+                raise SystemExit(f"crossing {crossing}: the model counts {unit.event_counter} events, "
+                                 f"the plan {accepts_since_ecr} accepts")
             snapshots.append((crossing, [unit.event_counter, unit.refused, counters["accepts"], counters["sent"],
-                                         counters["markers"], counters["lost"]]))
+                                         counters["markers"], counters["lost"], int(unit.numbers_doubtful)]))
+        if flags & FLAG_EC_RESET:
+            accepts_since_ecr = 0
+        accepts_since_ecr += bool(flags & FLAG_ACCEPT)
+        if flags & FLAG_TTC_LOST:
+            unit.doubt_numbers()
         if crossing and plan.depth[crossing] != plan.depth[crossing - 1]:
             unit.set_l0_depth(plan.depth[crossing])
         record = make_record(rng, crossing)
@@ -196,8 +222,13 @@ def run(plan, seed):
                         + " ".join(f"{value:07x}" for value in record["words"]))
     if unit.queue or unit.sending:
         raise SystemExit("the plan ends before the derandomizer has drained")
+    header = words[CUT_AFTER_HEADER - 1]
+    if CUT_AFTER_HEADER in plan.reset_starts and not (words[CUT_AFTER_HEADER - 2] == READOUT_IDLE and is_header(header)
+                                                      and not header >> 25 & 1 and words[CUT_AFTER_HEADER] == READOUT_IDLE):
+        raise SystemExit(f"no event header right before the core reset at {CUT_AFTER_HEADER}")
     ready = unit.ready(unit.crossing - unit.l0_depth)
-    status = (int(unit.lost > 0) << 26) | (int(unit.bcr_seen) << 25) | (int(ready) << 24) | (occupancy_max << 8)
+    status = (int(unit.numbers_doubtful) << 27) | (int(unit.lost > 0) << 26) | (int(unit.bcr_seen) << 25) \
+        | (int(ready) << 24) | (occupancy_max << 8)
     return stimulus, words, snapshots, status, unit
 
 
@@ -214,8 +245,9 @@ def main():
     events = sum(1 for frame in frames if not frame["marker"] and not frame["cut"])
     cut = sum(1 for frame in frames if frame["cut"])
     markers = len(frames) - events - cut
-    if not all(frame["crc_ok"] for frame in frames if not frame["marker"] and not frame["cut"]):
-        raise SystemExit("the model wrote an event with a bad CRC")
+    numbers = len(frames) + unit.lost
+    if numbers != sum(1 for flags in plan.flags if flags & FLAG_ACCEPT):
+        raise SystemExit(f"{numbers} frames and lost markers for {sum(1 for flags in plan.flags if flags & FLAG_ACCEPT)} accepts")
 
     directory = Path(args.directory)
     directory.mkdir(parents=True, exist_ok=True)

@@ -104,7 +104,7 @@ module tb_readout;
   int                   snapshot_count;
   logic [31:0]          status_expected;
   int                   snapshot_at [8];
-  logic [31:0]          snapshot_values [8][6];
+  logic [31:0]          snapshot_values [8][7];   // six counters and READOUT_STATUS bit 27
   int                   read_phase;
   int                   command_phase;
 
@@ -138,11 +138,11 @@ module tb_readout;
     if ($fscanf(file, "%d %h\n", snapshot_count, status_expected) != 2) $fatal(1, "register header unparsed");
     for (int index = 0; index < snapshot_count; index++) begin
       items = $fscanf(file, "%d", snapshot_at[index]);
-      for (int value = 0; value < 6; value++) begin
+      for (int value = 0; value < 7; value++) begin
         items += $fscanf(file, " %h", value_read);
         snapshot_values[index][value] = value_read;
       end
-      if (items != 7) $fatal(1, "snapshot line %0d unparsed", index);
+      if (items != 8) $fatal(1, "snapshot line %0d unparsed", index);
     end
     $fclose(file);
   endtask
@@ -175,7 +175,8 @@ module tb_readout;
     phase    = cycle % 3;
     rst_por  = cycle < 2;
     core_rst = cycle < 1 || flag((cycle - 1) / 3, F_RESET);
-    core_phase_ok = flag(crossing, F_OK);
+    // The phase stays calibrated after the last crossing of the plan, where the status is read
+    core_phase_ok = crossing >= crossings || flag(crossing, F_OK);
     ph = core_phase_ok ? 2'(phase) : 2'd0;
     if (crossing < crossings) l0_depth = phase == 0 && crossing > 0 ? depth_of[crossing - 1] : depth_of[crossing];
 
@@ -308,7 +309,13 @@ module tb_readout;
 
   task automatic snapshot_checks(int index);
     string names [6] = '{"EVENT_COUNT", "REFUSED", "ACCEPTS", "EVENTS_SENT", "MARKERS_SENT", "MARKERS_LOST"};
+    bit acked, error;
+    logic [31:0] value_read;
     wait (cycle >= 3 * snapshot_at[index] + 3);
+    access(0, 20'h00100, '0, acked, error, value_read);
+    check(acked && !error && value_read[27] == snapshot_values[index][6][0],
+          $sformatf("READOUT_STATUS bit 27 (event numbers in doubt) after crossing %0d: ack %0d err %0d data %08h, want %0d",
+                    snapshot_at[index], acked, error, value_read, snapshot_values[index][6][0]));
     for (int value = 0; value < 6; value++)
       read_check(20'h00102 + 20'(value), snapshot_values[index][value],
                  $sformatf("%s of the snapshot in crossing %0d", names[value], snapshot_at[index]));

@@ -16,6 +16,7 @@ module tb_ttc_unit;
   logic rst = 1'b1;
   logic rst_por = 1'b1;
   logic phase_ref = 1'b0;
+  logic pll_lock_c = 1'b1;
   logic [2:0] ttc_cmd = '0;
   logic [1:0] ttc_phase = 2'd2;
   logic [11:0] bcid_preset = '0;
@@ -113,15 +114,22 @@ module tb_ttc_unit;
     end
   endtask
 
+  // The pulses of a cycle are compared at its falling edge, and the model
+  // takes them at the next rising edge, where the core reset is settled.
+  logic [2:0] model_want = '0;
+  int         model_phase = 0;
+  bit         model_step = 0;
+
   always @(negedge clk) begin
+    model_step = 0;
     if (checking) begin
       logic [2:0] pulses;
       logic [2:0] want;
       pulses = {ec_reset, bc_reset, l0_accept};
       want   = (phase_now == effective_phase()) ? sampled_command(crossing, phase_now) : 3'b000;
       check(core_phase_ok === 1'b1 && ph === 2'(phase_now) && crossing_start === (phase_now == 0),
-            $sformatf("ph %0d ok %b start %b", ph, core_phase_ok, crossing_start));
-      check(pulses === want, $sformatf("pulses %b, expected %b", pulses, want));
+            $sformatf("ph %0d ok %b start %b rst %b", ph, core_phase_ok, crossing_start, rst));
+      check(pulses === want, $sformatf("pulses %b, expected %b, rst %b", pulses, want, rst));
 
       check(bcr_seen === model_seen && (!model_seen || bcid === 12'(model_bcid)),
             $sformatf("bcid %0d seen %b, expected %0d seen %b", bcid, bcr_seen, model_bcid, model_seen));
@@ -132,13 +140,26 @@ module tb_ttc_unit;
       // registered before it enables the counter
       shown_bcr_count  = model_bcr_count;
       shown_bcr_errors = model_bcr_errors;
-      if (want[1]) begin
+      model_want  = want;
+      model_phase = phase_now;
+      model_step  = 1;
+    end
+  end
+
+  // A BC reset that meets a core reset is not taken, and the BCID stays 0
+  always @(posedge clk) begin
+    if (model_step && rst) begin
+      model_seen    = 0;
+      model_pending = 0;
+      model_bcid    = 0;
+    end else if (model_step) begin
+      if (model_want[1]) begin
         model_bcr_count++;
         if (model_seen && model_bcid != (bcid_preset == '0 ? ORBIT - 1 : int'(bcid_preset) - 1)) model_bcr_errors++;
         model_pending = 1;
       end
 
-      if (phase_now == 2) begin
+      if (model_phase == 2) begin
         if (model_pending) begin
           model_bcid = int'(bcid_preset);
           model_seen = 1;
@@ -151,13 +172,14 @@ module tb_ttc_unit;
   end
 
   // STEPS
-  task automatic core_reset_at_random();
-    int hold;
-    hold = $urandom_range(1, 40);
+  // The reset changes just after a falling edge, so the checker of that edge
+  // still sees the old level.
+  task automatic core_reset_at_random(int hold);
     @(negedge clk);
-    checking = 0;
+    #(1ps);
     rst = 1'b1;
     repeat (hold) @(negedge clk);
+    #(1ps);
     rst = 1'b0;
   endtask
 
@@ -236,14 +258,42 @@ module tb_ttc_unit;
     wait_crossing(start + ORBIT + 20);
     check(bcr_errors == 3, $sformatf("two more BC reset errors (%0d)", bcr_errors));
 
-    // core resets at random phases; counters survive, BCID and flags do not
-    for (int trial = 0; trial < 12; trial++) begin
+    // Register resets of core at random phases, with random commands in every
+    // crossing around them. The phase and the command sampling run on, and
+    // every pulse is compared in every cycle. The BCID and its flag are
+    // cleared, and the counters are kept.
+    for (int trial = 0; trial < 24; trial++) begin
+      int hold;
       errors_before = int'(phase_errors);
-      core_reset_at_random();
-      check(bcr_seen === 1'b0 && bcid === 12'd0 && core_phase_ok === 1'b0, "core reset clears BCID and flags");
+      start = crossing + 2;
+      for (int n = start; n < start + 40; n++) command[n] = 3'($urandom_range(0, 7));
+      wait_crossing(start + 2 + trial % 3);
+      hold = trial < 12 ? 48 + $urandom_range(0, 2) : $urandom_range(1, 40);
+      core_reset_at_random(hold);
+      check(bcr_seen === 1'b0 && bcid === 12'd0, "core reset clears BCID and flag");
       check(bcr_count != 0, "counters kept through core reset");
-      wait_calibration(30);
+      wait_crossing(start + 45);
       check(int'(phase_errors) == errors_before, "no phase error after core reset");
+    end
+
+    // A loss of PLL C lock holds the core reset and restarts the calibration
+    for (int trial = 0; trial < 4; trial++) begin
+      errors_before = int'(phase_errors);
+      @(negedge clk);
+      checking = 0;
+      #(1ps);
+      rst = 1'b1;
+      pll_lock_c = 1'b0;
+      repeat (3) @(negedge clk);
+      check(core_phase_ok === 1'b0, "lock loss clears core_phase_ok");
+      repeat ($urandom_range(10, 200)) @(negedge clk);
+      #(1ps);
+      pll_lock_c = 1'b1;
+      repeat ($urandom_range(3, 9)) @(negedge clk);
+      #(1ps);
+      rst = 1'b0;
+      wait_calibration(40);
+      check(int'(phase_errors) == errors_before, "no phase error across a relock");
       start = crossing + 2;
       for (int n = start; n < start + 20; n++) command[n] = 3'($urandom_range(0, 7));
       wait_crossing(start + 25);
