@@ -61,9 +61,10 @@ Architecture review
        rewrite; event and refused-accept counts kept; a marker per refused
        accept.
      - testbench case ``resets`` (IDLE until BC reset, access in the first
-       cycle after the reset); readout part: model tests only, the readout
-       is not built
-     - closed for the trigger path; readout not built
+       cycle after the reset); readout part: unit test ``unit-readout`` (core
+       reset with 32 events queued and one being sent), testbench case
+       ``readout_reset``
+     - closed for the trigger path and in the readout unit test
    * - R5
      - A stopped ttc left PLLs unlocked, serializers static and the
        glitch-free DCSC stuck waiting for an edge.
@@ -96,20 +97,23 @@ Architecture review
        core cycles, control accesses through the update pipeline with a
        bypass.
      - table part: unit test ``unit-core`` (write meeting the lookup);
-       histogram: not built
-     - table closed; histogram not built
+       histogram: unit test ``unit-spy``, testbench case ``histogram``
+     - table closed; histogram built, its results not reviewed here
    * - R9
      - Readout frames could not be found: empty links looked like IDLE.
      - moderate
      - Header with odd parity, control words, empty words that are not IDLE.
-     - model tests (frames with all links empty); readout not built
-     - model only; readout not built
+     - model tests (frames with all links empty); unit test ``unit-readout``
+       (every readout word compared with the model); testbench case
+       ``readout_short`` (crossings with every link IDLE)
+     - closed in the model and in the readout unit test
    * - R10
      - With 16 places about 10 events an hour were lost at 1.1 MHz.
      - moderate
      - 1,024-entry rings and a 32-event derandomizer.
      - model occupancy study (``make model-occupancy``), record in ``runs/``
-     - closed in the model; burst test waits for the readout
+     - closed in the model; bursts of 45, 60 and 320 accepts in the readout
+       unit test
    * - R11
      - In PRBS mode random words reached the trees.
      - moderate
@@ -124,8 +128,9 @@ Architecture review
      - Boot number in every response, cache valid bit, stale requests
        refused.
      - ``make model`` (Murphi models and their failing variants); protocol
-       RTL not built
-     - protocol model closed; RTL not built
+       RTL: unit test ``unit-regproto``, protocol tests of the testbench over
+       Ethernet
+     - protocol model closed; RTL built, its results not reviewed here
    * - R13
      - A one-cycle snapshot pulse could be missed; the crossing table was
        incomplete.

@@ -82,19 +82,15 @@ Ports
      - LVCMOS33
      - SPI flash, clock through USRMCLK
 
-Units that are not built in this image hold their outputs safe: the readout
-pairs send the readout IDLE word, the RGMII outputs are idle (``eth_tx_ctl``
-low, ``eth_txc`` running from eth_tx), ``eth_rst_n`` is low, ``eth_mdio`` is
-released, and the flash select is high.
-
 Register bus
 ------------
 
-The register bus is a single-master bus in core. The Ethernet bridge will be
-its master. Until it is built, the testbench drives the bus through the host
-port ``u_host`` of ``board_top`` (signals ``sim_req``, ``sim_we``,
-``sim_addr``, ``sim_wdata`` forced by the testbench, ``sim_ack``, ``sim_err``,
-``sim_rdata`` read back). In the built image the master is the JTAG register bridge (see "JTAG register access"), which the forced signals override.
+The register bus is a single-master bus in core behind the host port
+``u_host`` of ``board_top``. Two bridges share the host port through the
+arbiter: the Ethernet bridge (``u_reg_bridge``) and the JTAG bridge
+(``u_jtag_bridge``). The testbench may still force the ``sim_*`` wires of
+``u_host``, which override both, but not while either bridge has a transfer
+in flight.
 
 .. list-table::
    :header-rows: 1
@@ -179,8 +175,7 @@ host port in the cycle after the node raises its ack. Because every copy of
 the request loads under its own enable, synthesis cannot merge the copies
 back into one register with a device-wide fan-out. The table node owns
 0x10000 to 0x1FFFF and refuses the words beyond the table of link 13
-itself. The responses of the units that are not built yet are tied
-to zero, so their windows answer ``err`` at the time-out.
+itself.
 
 The receiver words of a link (``LINK_STATUS``, ``LABEL_SEEN``, the six
 receiver counters and ``WORDS``) are read in the link's own node, as are the
@@ -357,7 +352,6 @@ Global
      - RW
      - 7:0 L0 buffer depth (default 160)
 
-
 Readout
 ~~~~~~~
 
@@ -411,6 +405,312 @@ is not listed, and a write to a read-only register, return ``err``.
 The occupancy maximum and bit 26 are cleared by power-on and by
 ``READOUT_CLEAR`` only. ``EVENT_COUNT`` and ``REFUSED_ACCEPTS`` are not
 cleared by a core reset.
+
+Histograms
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - bits
+   * - 0x00140
+     - ``HIST_CTRL``
+     - RW
+     - 0 enable (default 1), 1 read clears (default 0)
+   * - 0x00141
+     - ``HIST_CLEAR``
+     - WO
+     - write any value to clear every bin of every link (reads 0)
+   * - 0x00142
+     - ``HIST_STATUS``
+     - RO
+     - 0 clearing
+   * - 0x20000 + 0x100 n + b
+     - bin ``b`` of link ``n``
+     - RW
+     - count; a read clears the bin when ``HIST_CTRL.read_clears`` is set, a write sets it
+
+Other addresses from 0x00143 to 0x0017F answer ``err``.
+
+Spy
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - bits
+   * - 0x00180
+     - ``SPY_MODE``
+     - RW
+     - 1:0 mode (0 live, 1 capture, 2 playback, 3 reads as 0), 4 ``at_bcid``, 5 ``loop``; a write ends any run
+   * - 0x00181
+     - ``SPY_START``
+     - WO
+     - write any value to arm a capture or playback (no effect in live mode, reads 0)
+   * - 0x00182
+     - ``SPY_BCID``
+     - RW
+     - 11:0 start BCID (default 0)
+   * - 0x00183
+     - ``SPY_LINKS``
+     - RW
+     - 13:0 links replaced in playback (default all 1)
+   * - 0x00184
+     - ``SPY_STATUS``
+     - RO
+     - 1:0 state (0 idle, 1 armed, 2 running, 3 done), 27:16 entries captured or played in the current pass (0 to 2,048)
+   * - 0x40000 + 0x1000 n + 2e
+     - entry ``e`` of link ``n``, low
+     - RW
+     - entry bits 31:0; a write stages them
+   * - 0x40000 + 0x1000 n + 2e + 1
+     - entry ``e`` of link ``n``, high
+     - RW
+     - 3:0 entry bits 35:32; a write writes the entry
+
+Other addresses from 0x00185 to 0x001BF answer ``err``.
+
+Output spy
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - bits
+   * - 0x001C0
+     - ``OSPY_CTRL``
+     - RW
+     - 4 ``at_bcid``; a write ends any capture
+   * - 0x001C1
+     - ``OSPY_START``
+     - WO
+     - write any value to arm a capture (reads 0)
+   * - 0x001C2
+     - ``OSPY_BCID``
+     - RW
+     - 11:0 start BCID (default 0)
+   * - 0x001C3
+     - ``OSPY_STATUS``
+     - RO
+     - 1:0 state (0 idle, 1 armed, 2 running, 3 done), 27:16 messages captured (0 to 2,048)
+   * - 0x50000 + 4m + w
+     - message ``m``, word ``w``
+     - RO
+     - message bits ``32w + 31`` to ``32w`` (bits 125:96 for ``w`` = 3)
+
+Other addresses from 0x001C4 to 0x001FF answer ``err``.
+
+Every configuration register of the three units is cleared by power-on only.
+Run states, the histogram pipeline and the capture positions are cleared by
+a core reset. A node answers a register access 2 core cycles after it sees
+the request, and a bin or memory access within 8.
+
+The exit register of each of the three nodes is cleared by power-on only, as
+"Writes and core reset" requires. A write whose ack was raised before a core
+reset has taken effect and is answered without ``err``. This includes a spy
+entry write, which reaches the block RAM one cycle after its ack, because its
+write strobe is also cleared by power-on only. A write that the reset meets
+before its ack has no effect and is not answered, so the host port answers
+``err``. A bin write lands at its ack edge, but the sweep that the core reset
+starts clears it again.
+
+Ethernet
+~~~~~~~~
+
+The node at 0x00200 to 0x0023F answers every address of its window. An
+unmapped address, a write to a read-only register and a write to
+``MDIO_COMMAND`` while an access runs return ``err``. The counters are
+snapshot registers: they read the values copied by the last ``SNAPSHOT``
+command and wrap at 2^32.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - content
+   * - 0x00200
+     - ``ETH_MAC_HIGH``
+     - RO
+     - 15:0 MAC bytes 0 and 1 (0x024C)
+   * - 0x00201
+     - ``ETH_MAC_LOW``
+     - RO
+     - 31:0 MAC bytes 2 to 5 (0x3053000b, b = ``board_addr``)
+   * - 0x00202
+     - ``ETH_IP``
+     - RO
+     - 31:0 IPv4 address, 10.76.48.(16 + b)
+   * - 0x00203
+     - ``ETH_PORT``
+     - RO
+     - 15:0 UDP port of the register protocol (50,000)
+   * - 0x00204
+     - ``BOOT_NUMBER``
+     - RO
+     - 15:0 current boot number of the register protocol
+   * - 0x00205
+     - ``PHY_RESET``
+     - RW
+     - 0 ``pulse``, a write of 1 drives ``eth_rst_n`` low for 2^21 core cycles (17.4 ms) and the bit reads 1 while that pulse runs, a write of 0 has no effect, 1 ``eth_rst_n`` is low (read-only bit)
+   * - 0x00206
+     - ``MDIO_COMMAND``
+     - RW
+     - 15:0 write data, 20:16 register, 25:21 PHY address, 26 read (1) or write (0). A write starts an access, and a read returns the last command
+   * - 0x00207
+     - ``MDIO_STATUS``
+     - RO
+     - 15:0 data of the last read, 16 busy
+   * - 0x00208
+     - ``ETH_SNAP_STATUS``
+     - RO, snapshot
+     - 0 ``rx_stale``, the receive counters were not copied by the last snapshot
+   * - 0x00210
+     - ``RX_FRAMES``
+     - RO, snapshot
+     - frames committed to the frame buffer
+   * - 0x00211 to 0x00216
+     - ``RX_DROP_FCS``, ``_LENGTH``, ``_ADDRESS``, ``_HEADER``, ``_PROTOCOL``, ``_OVERFLOW``
+     - RO, snapshot
+     - frames dropped by reason (see the specification, "Ethernet port")
+   * - 0x00218
+     - ``UDP_RX``
+     - RO, snapshot
+     - datagrams delivered to the protocol engine
+   * - 0x00219
+     - ``UDP_TX``
+     - RO, snapshot
+     - datagrams sent
+   * - 0x0021A
+     - ``ARP_REPLIES``
+     - RO, snapshot
+     - ARP replies sent
+   * - 0x0021B
+     - ``ICMP_REPLIES``
+     - RO, snapshot
+     - echo replies sent
+   * - 0x0021C
+     - ``UDP_TX_DROPS``
+     - RO, snapshot
+     - datagrams from the engine dropped (length field disagrees, or longer than 1,472 bytes)
+   * - 0x0021D
+     - ``TX_UNDERRUNS``
+     - RO, snapshot
+     - frames sent with a broken FCS because the source ran dry
+
+Flash
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - bits
+   * - 0x00240
+     - ``FLASH_COMMAND``
+     - RW
+     - 7:0 opcode; a write starts the command, a read returns the last opcode written
+   * - 0x00241
+     - ``FLASH_ADDRESS``
+     - RW
+     - 23:0 byte address in the flash
+   * - 0x00242
+     - ``FLASH_LENGTH``
+     - RW
+     - 7:0 bytes of a read or program, 0 means 256
+   * - 0x00243
+     - ``FLASH_STATUS``
+     - RO
+     - 0 busy, 1 last erase or program refused by the protection, 2 status reads ran out, 3 unlocked, 4 write enable not latched, 15:8 last flash status byte
+   * - 0x00244
+     - ``FLASH_DATA``
+     - RO
+     - 23:0 ID after 0x9F, 7:0 status after 0x05
+   * - 0x00245
+     - ``FLASH_UNLOCK``
+     - RW
+     - write the two keys to unlock, any other value locks; reads 0 unlocked
+   * - 0x03000 to 0x0303F
+     - page buffer
+     - RW
+     - buffer byte 4w in bits 31:24 of word w, byte 4w + 3 in bits 7:0
+
+``FLASH_ADDRESS``, ``FLASH_LENGTH`` and ``FLASH_COMMAND`` are cleared by
+power-on only. The unlock state, the status bits and the controller are
+cleared by a core reset, which also ends a command at once with the select
+high. The node answer is cleared by power-on only, so a write answered in
+the cycle before a core reset is answered without ``err`` and has taken
+effect. For a write of ``FLASH_COMMAND`` that means the command was started
+and then ended by the reset. The rest of the windows (0x00246 to 0x0027F
+and 0x03040 to 0x030FF) answer ``err``. A read of the flash into the buffer
+sets the unused bytes of its last word to 0.
+
+Clocks
+~~~~~~
+
+The clock node answers at ``0x00280`` to ``0x002BF``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - bits
+   * - 0x00280
+     - ``PHASE_SCAN``
+     - RW
+     - write: 1:0 reference to scan (0 left, 1 right, 2 core). A write of 3 or a
+       write while a scan runs gives ``err``. Read: 0 busy, 1 done (centred), 2
+       failed, 5:4 reference of the last scan, 9:8 failure cause (1 reference
+       not calibrated, 2 no edge within 63 steps, 3 aborted), 18:16 stored setting
+       in force and no scan running (L, R, C), 22:20 stored setting applied since
+       the last lock (L, R, C)
+   * - 0x00281
+     - ``PHASE_EDGES``
+     - RO
+     - 7:0 low edge, 15:8 high edge of the last scan, signed steps
+   * - 0x00282
+     - ``PHASE_SETTING_L``
+     - RW
+     - 7:0 signed steps of CLKOS of PLL L (0 after power-on). A write while a
+       scan runs gives ``err``
+   * - 0x00283
+     - ``PHASE_SETTING_R``
+     - RW
+     - the same for PLL R
+   * - 0x00284
+     - ``PHASE_SETTING_C``
+     - RW
+     - the same for PLL C
+   * - 0x00288
+     - ``ETH_TX_FREQ``
+     - RO
+     - 23:0 eth_tx cycles in the last gate
+   * - 0x00289
+     - ``ETH_RX_FREQ``
+     - RO
+     - 23:0 eth_rx cycles in the last gate
+   * - 0x0028A
+     - ``ETH_GATE``
+     - RO
+     - gate length in osc cycles (65,536)
+
+Every other address of the window answers ``err``. The node answers three
+core cycles after it sees ``valid``, because the window decode has its own
+register stage.
 
 Per link
 ~~~~~~~~
@@ -490,61 +790,6 @@ the whole 36-bit entry in one table write. A read of ``2e`` returns the low
 word of the entry and latches its high bits for a following read of
 ``2e + 1``.
 
-Clocks
-~~~~~~
-
-The clock node answers at ``0x00280`` to ``0x002BF``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - address
-     - name
-     - access
-     - bits
-   * - 0x00280
-     - ``PHASE_SCAN``
-     - RW
-     - write: 1:0 reference to scan (0 left, 1 right, 2 core). A write of 3 or a
-       write while a scan runs gives ``err``. Read: 0 busy, 1 done (centred), 2
-       failed, 5:4 reference of the last scan, 9:8 failure cause (1 reference
-       not calibrated, 2 no edge within 63 steps, 3 aborted), 18:16 stored setting
-       in force and no scan running (L, R, C), 22:20 stored setting applied since
-       the last lock (L, R, C)
-   * - 0x00281
-     - ``PHASE_EDGES``
-     - RO
-     - 7:0 low edge, 15:8 high edge of the last scan, signed steps
-   * - 0x00282
-     - ``PHASE_SETTING_L``
-     - RW
-     - 7:0 signed steps of CLKOS of PLL L (0 after power-on). A write while a
-       scan runs gives ``err``
-   * - 0x00283
-     - ``PHASE_SETTING_R``
-     - RW
-     - the same for PLL R
-   * - 0x00284
-     - ``PHASE_SETTING_C``
-     - RW
-     - the same for PLL C
-   * - 0x00288
-     - ``ETH_TX_FREQ``
-     - RO
-     - 23:0 eth_tx cycles in the last gate
-   * - 0x00289
-     - ``ETH_RX_FREQ``
-     - RO
-     - 23:0 eth_rx cycles in the last gate
-   * - 0x0028A
-     - ``ETH_GATE``
-     - RO
-     - gate length in osc cycles (65,536)
-
-Every other address of the window answers ``err``. The node answers three
-core cycles after it sees ``valid``, because the window decode has its own
-register stage.
-
 Ordering on shared resources
 ----------------------------
 
@@ -557,10 +802,26 @@ Ordering on shared resources
      - the lookup in cycle R+1 sees a write committed in or before that cycle (bypass), and the old entry otherwise
    * - table control read and lookup
      - never meet: the lookup owns the read port in cycle R+1, control reads wait for another cycle
-   * - histogram read or clear and update (not built)
-     - the update read, the control read and the update write take one core cycle each in every crossing, and a write that meets a read of the same bin is bypassed
-   * - spy read and capture (not built)
-     - a read of the spy memory while it captures returns 0 with ``err``
+   * - histogram read, write or clear and count update
+     - one pipeline per link, one operation per core cycle (update in R+2, register access in another cycle, sweep in the free ones); each operation sees every operation that entered before it, through the bypass
+   * - histogram clearing read and count update
+     - the count and its clear are one operation; the sum of the clearing reads and the final count equals the counted words
+   * - histogram clear sweep and count update
+     - a count made before the sweep passes its bin is cleared, a later one is kept
+   * - spy read and capture
+     - a read while the capture is armed or running answers ``err``
+   * - spy write and a run
+     - a write while a capture or playback is armed or running answers ``err``
+   * - spy read and playback
+     - playback reads in cycle R, the register read waits for another cycle
+   * - spy mode change, start or end of a pass
+     - at a crossing boundary; each crossing of a link is played or live as a whole, with no flagged window
+   * - output spy read and capture
+     - a read while the capture is armed or running answers ``err``
+   * - core reset in the cycle after the ack edge of a histogram, spy or output spy write (for example ``HIST_CTRL``, ``SPY_MODE``, a spy entry high word, ``OSPY_BCID``)
+     - the write has taken effect and is answered without ``err``; one cycle earlier the access has no effect and the host port answers ``err``
+   * - core reset during a spy capture or playback
+     - the run ends at once and ``SPY_STATUS`` reads 0; the entries captured before the reset are kept, and every crossing looked up after the reset is asserted is live
    * - counter snapshot and counting
      - every count made before the domain's copy is in the snapshot, every later one is not; the copy is taken in one cycle
    * - register access to a domain in reset
@@ -581,16 +842,249 @@ Ordering on shared resources
      - the reset acts first, and the accept takes event number 0
    * - BC reset and accept in one crossing
      - the accept is judged before the BC reset is noted
+   * - a write to ``MDIO_COMMAND`` while an access runs
+     - refused with ``err``, and the running access is not disturbed
+   * - a PHY reset pulse started while an MDIO access runs
+     - the access completes on the pins, and the data of a read is undefined
+   * - a write of 1 to ``PHY_RESET.pulse`` while a pulse runs
+     - the pulse starts again and ends 2^21 core cycles after this write
+   * - a core reset asserted in any cycle after the node's ack edge of a write
+     - the write is executed, its ack reaches the branch register without
+       ``err``, and an MDIO frame it started runs to its end
+   * - a core reset asserted in the cycle before the node's ack edge of a write, or earlier
+     - the write has no effect and the node does not answer, so the access
+       ends with ``err`` from the host port or the root
+   * - an eth_tx reset while a frame is received
+     - the frame is dropped and counted once as ``RX_DROP_OVERFLOW``, and
+       the next frame is delivered normally
+   * - frames arrive while the protocol engine holds ``udp_rx_ready`` low
+     - they wait in the frame buffer in order, and a frame that does not fit is dropped and counted as overflow
+   * - an ARP or echo reply and a datagram from the engine wait together
+     - they are sent in turn, the reply first if the last frame sent was a datagram
+   * - a snapshot during traffic
+     - each domain copies its counters when the request reaches it, so a frame may be counted as received in the snapshot and its reply counted only in the next one
+   * - an Ethernet reset during a frame
+     - the frame is lost and not counted, and the counters restart at zero
+   * - two UDP requests arrive together
+     - handled in arrival order; the second is not taken before the response of the first has been sent
+   * - a request and its duplicate arrive back to back
+     - executed once; both are answered with the same bytes
+   * - a copy of a request arrives after its successor ran
+     - answered with status 3 and the last sequence number, nothing executed
+   * - a client restarts while the cache holds the request of its previous run
+     - its boot 0 request is refused with the last sequence number, and it goes on after that number
+   * - two clients send at the same time
+     - not supported; each request is judged against the one cache, so a client can get status 3 or the cached response of the other
+   * - Ethernet write of ``RESET`` with bit 3 set
+     - ``err`` from the arbiter, no effect; JTAG writes of the bit take effect
+   * - Ethernet and JTAG transfers on the same register
+     - one transfer at a time in grant order; with both waiting, the master that did not have the last transfer goes first; a JTAG transfer can fall between two operations of one UDP request
+   * - both masters on the low and high words of table or spy entries
+     - a high-word access whose low-word access of the same kind was not the last one, by the same master to the same entry, gets ``err`` from the arbiter and has no effect; an entry never pairs halves from two masters or two entries
+   * - the other master accesses the page buffer, or writes ``FLASH_COMMAND``, ``FLASH_ADDRESS`` or ``FLASH_LENGTH``, between the page buffer writes of one master and its ``FLASH_COMMAND``
+     - ``err`` from the arbiter, no effect, until the claim lapses 1.1 s after the owner's last flash access
+   * - a read of the flash into the buffer (0x03) and its read-back by one master, with the other master writing the buffer between them
+     - the order is free; the read-back returns the other master's words, because the claim starts only with a page buffer write
+   * - core reset in the cycle after the flash node's ack edge
+     - the write has taken effect and is answered without ``err``; one cycle earlier the access has no effect and the host port answers ``err``
+   * - eth_tx reset during a request
+     - the access on the bus completes, the rest of the request does not run, nothing is answered, and the cache of the new boot is empty
+   * - access while the core clock is stopped
+     - bus error after 4.1 us, word reads 0; a write may still take effect when the clock returns
+   * - flash register write or command while a command runs
+     - ``err``, no effect (reads of the registers are answered)
+   * - page buffer access while a command runs
+     - ``err``, no effect
+   * - another flash register write between the two unlock keys
+     - the sequence is cancelled and the flash stays locked
+
+Ethernet
+--------
+
+The behaviour of the port is given in the specification, "Ethernet port",
+and its registers under "Register map". This section gives its data
+interfaces and the timing at the PHY.
+
+Data interfaces
+~~~~~~~~~~~~~~~
+
+``eth_port`` and the protocol engine exchange UDP payloads on eth_tx, one byte
+a cycle with a valid and ready handshake.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``udp_rx_valid``, ``udp_rx_ready``
+     - 1, 1
+     - received payload byte handshake, MAC to engine
+   * - ``udp_rx_data``, ``udp_rx_last``
+     - 8, 1
+     - payload byte, last byte of the datagram
+   * - ``udp_rx_src_mac``, ``udp_rx_src_ip``, ``udp_rx_src_port``
+     - 48, 32, 16
+     - sender of the datagram
+   * - ``udp_tx_valid``, ``udp_tx_ready``
+     - 1, 1
+     - payload byte handshake, engine to MAC
+   * - ``udp_tx_data``, ``udp_tx_last``
+     - 8, 1
+     - payload byte, last byte of the datagram
+   * - ``udp_tx_length``
+     - 16
+     - payload bytes of the datagram
+   * - ``udp_tx_dst_mac``, ``udp_tx_dst_ip``, ``udp_tx_dst_port``
+     - 48, 32, 16
+     - destination of the datagram
+
+The interfaces follow these rules beside the handshake:
+
+* ``udp_rx_*`` offers only payloads of frames that passed every check, in
+  the order the frames arrived. The sender fields are stable from the first
+  byte to the last.
+* ``udp_tx_length`` and the destination fields are taken with the first byte
+  of a datagram. A datagram is sent only after its last byte.
+* Neither interface moves while eth_tx is in reset.
+
+RGMII timing
+~~~~~~~~~~~~
+
+The PHY runs in RGMII mode with its internal delay on the transmit clock and
+without a delay on the receive clock. On receive the board's own clock
+insertion delay moves the sampling point into the data eye. Figures marked
+assumed are not from this design's reports and must be checked against the
+routed design and the PHY's data sheet.
+
+.. list-table:: Transmit, board to PHY, skew at the PHY pins
+   :header-rows: 1
+
+   * - item
+     - value
+   * - launch of ``eth_txc`` and the data from ODDRX1F cells on the same eth_tx edge, bank 1
+     - skew ±0.3 ns (assumed, output paths of the I/O cells)
+   * - board traces, matched
+     - ±0.1 ns (assumed)
+   * - skew at the PHY pins
+     - ±0.4 ns
+   * - PHY requirement with internal delay (RGMII 2.0, TskewT)
+     - ±0.5 ns
+   * - margin
+     - 0.1 ns
+
+.. list-table:: Receive, PHY to board, at the IDDRX1F
+   :header-rows: 1
+
+   * - item
+     - value
+   * - PHY output skew of data to ``eth_rxc`` (RGMII 2.0, TskewT)
+     - ±0.5 ns (assumed PHY figure)
+   * - board traces, matched
+     - ±0.1 ns (assumed)
+   * - shortest half period (45 % duty cycle at 125 MHz)
+     - 3.6 ns
+   * - clock insertion, pin D11 through the primary clock network to the IDDRX1F, less the data input delay
+     - 1.5 to 2.3 ns (assumed, to be read from the routed design)
+   * - IDDRX1F setup and hold
+     - 0.2 ns each (assumed)
+   * - setup margin (1.5 - 0.6 - 0.2)
+     - 0.7 ns
+   * - hold margin (3.6 - 2.3 - 0.6 - 0.2)
+     - 0.5 ns
+
+MDIO and MDC are slow enough (MDC period 416 ns, MDIO changes 8 ns after the
+falling edge and read data is sampled 416 ns after the edge that launched it)
+that their budget is met by construction for any clause 22 PHY.
+
+Configuration flash
+-------------------
+
+The flash controller is given in the specification,
+"Configuration flash", and its registers under "Register map".
+
+SPI flash timing
+~~~~~~~~~~~~~~~~
+
+The flash clock is ``flash_clock`` (a core register) through USRMCLK to the
+MCLK pin, four core cycles a bit. The flash launches a MISO bit at the
+falling clock edge, and the controller registers it 3 core cycles later,
+one core cycle after the rising edge. The next bit is launched 4 core cycles
+after the first, so hold is met by a whole core cycle whatever the minimum
+delays are. Setup is the budget below. Figures marked assumed are not from
+this design's reports. nextpnr does not time the USRMCLK path, and the MISO
+input path comes from the routed crossing check.
+
+.. list-table:: Read data, flash to the ``sample_miso`` register
+   :header-rows: 1
+
+   * - item
+     - value
+   * - internal falling edge to the register that samples (3 core cycles at 120.24 MHz)
+     - 24.95 ns
+   * - ``flash_clock`` clock-to-out, route to USRMCLK and MCLK output pad
+     - 8.0 ns (assumed)
+   * - board trace to the flash and back, 0.5 ns each way
+     - 1.0 ns (assumed)
+   * - flash clock low to output valid (tCLQV, common 128 Mbit parts at 30 pF)
+     - 7.0 ns (assumed)
+   * - MISO input pad and route to the register, with its setup
+     - 3.2 ns (assumed)
+   * - setup margin (24.95 - 8.0 - 1.0 - 7.0 - 3.2)
+     - 5.75 ns
+
+The sampling point stays where it is while the USRMCLK path and the MISO
+input path together stay below 16.9 ns. Above that it moves one core cycle
+later, to the internal falling edge, which leaves a hold margin of only the
+minimum of those paths and of the flash output hold.
+
+Register protocol
+-----------------
+
+The board answers on UDP port 50,000 at 10.76.48.(16 + ``board_addr``).
+All fields are big-endian. The response goes to the source MAC, IP address
+and port of the request.
+
+.. list-table:: Request
+   :header-rows: 1
+
+   * - bytes
+     - field
+   * - 0 to 3
+     - sequence number
+   * - 4 to 5
+     - boot number as last seen by the client (0 if not known)
+   * - 6 to 7
+     - number of operations n, 1 to 64
+   * - then per operation
+     - header: 31:28 opcode (1 read, 2 write, 3 block read), 27:20 block read count (1 to 255, 0 means 256), 19:0 address; a write is followed by its data word
+
+.. list-table:: Response
+   :header-rows: 1
+
+   * - bytes
+     - field
+   * - 0 to 3
+     - sequence number of the request
+   * - 4 to 5
+     - current boot number
+   * - 6
+     - status: 0 executed, 1 refused (stale boot number), 2 malformed, 3 out of sequence
+   * - 7
+     - 0
+   * - 8 to 11, status 1 and 3 only
+     - last sequence number taken (the cached one, or the request's minus 1 while the cache is empty)
+   * - then per operation, if executed
+     - the header as sent, a status word (0 ok, 1 at least one bus error), then one data word for a read and ``count`` words for a block read at incrementing addresses; a word with a bus error reads 0
 
 JTAG register access
 --------------------
 
-Until the Ethernet bridge is built, the register bus master is a bridge on the
-user data register ER1 of the device JTAG port (``u_jtag_bridge`` behind
-JTAGG). The port uses the dedicated configuration pins, so it needs no user
-pin. The instruction register is 8 bits long and ER1 is instruction 0x32.
-Every scan of ER1 is 54 bits, shifted least significant bit first, and TCK may
-run at up to 25 MHz.
+The second register bus master is a bridge on the user data register ER1 of
+the device JTAG port (``u_jtag_bridge`` behind JTAGG). The port uses the
+dedicated configuration pins, so it needs no user pin. The instruction
+register is 8 bits long and ER1 is instruction 0x32. Every scan of ER1 is 54
+bits, shifted least significant bit first, and TCK may run at up to 25 MHz.
 
 A scan shifts a request in and, at the same time, shifts out the reply that
 was loaded at Capture-DR.

@@ -183,8 +183,7 @@ Dynamic phase
 ~~~~~~~~~~~~~
 
 With ``DPHASE_SOURCE "ENABLED"`` the model takes the dynamic phase ports.
-With "DISABLED" they are ignored, as before, and any other value stops the
-simulation.
+With "DISABLED" they are ignored, and any other value stops the simulation.
 
 .. list-table::
    :header-rows: 1
@@ -271,7 +270,7 @@ global network that nextpnr counts as 0 ns, and lets the testbenches move the
 phase references against the clocks that sample them. A negative offset is
 made as a delay of one input period less the offset, so it holds for a
 periodic input only. The edges in flight keep their order. Without the
-plusarg the output follows the input at once, as before.
+plusarg the output follows the input at once.
 
 ``tb_ehxplll_phase`` checks the steps (5 later, 3 and 12 earlier), the load,
 the return to the static phase after a relock, that CLKOP keeps its phase,
@@ -376,6 +375,17 @@ edges (rising and falling) that follow. The serial latency is exactly one
 SCLK period from capture to the first bit (assumed). The model expects SCLK
 edges to fall on ECLK edges, as CLKDIVF makes them. RST high drives Q low at
 once and clears the word in flight, so the first word after release is 0.
+
+IDDRX1F
+-------
+
+``sim/ecp5/IDDRX1F.sv`` samples D at the rising edge of SCLK and at the
+falling edge that follows, and presents both after the next rising edge, Q0
+the rising sample and Q1 the falling one. The order and the one-cycle
+latency are assumed from the documented behaviour of the generic DDR input
+and have not been compared with the device. The model has no setup and hold
+window. The RGMII receiver depends only on Q0 and Q1 of one cycle belonging
+to the same clock period, which the model gives.
 
 Block RAMs
 ----------

@@ -19,11 +19,11 @@ Hierarchy
    * - ``board_top``
      - ``board_top``
      - all
-     - pins, I/O primitives, stubs of the units not built
+     - pins, I/O primitives, ODDR71B of the message and readout pairs, LED drivers
    * - ``u_clocks``
      - ``board_clocks``
      - osc, ref, all PLL outputs
-     - DCSC, four EHXPLLL, four ECLKSYNCB (one per bank), two CLKDIVF, DCCA of the phase references, clock monitor (``u_monitor``), reset controller (``u_reset``), frame calibration of each side (``u_cal_l``, ``u_cal_r``)
+     - DCSC, four EHXPLLL, four ECLKSYNCB (one per bank), two CLKDIVF, DCCA of the phase references, clock monitor (``u_monitor``), reset controller (``u_reset``), frame calibration of each side (``u_cal_l``, ``u_cal_r``), phase steppers and commissioning scan with the clock register node (``u_phase_scan``, ``phase_scan``, on core)
    * - ``g_link[k].u_link_io``
      - ``link_io``
      - edge, frame
@@ -35,19 +35,43 @@ Hierarchy
    * - ``u_core``
      - ``board_core``
      - core (buffer write ports on the frame clocks)
-     - ``ttc_unit``, ``realign``, ``cell_path``, ``selection``, ``message_build``, ``core_regs``
+     - ``ttc_unit`` (``u_ttc``), ``realign`` (``u_realign``), ``spy`` (``u_spy``), ``cell_path`` (``u_cell_path``, with the occupancy histograms in ``u_histogram``), ``selection`` (``u_selection``), ``message_build`` (``u_message``), ``output_spy`` (``u_output_spy``), ``snapshot_ctrl`` (``u_snapshot``), ``readout_core`` (``u_readout``), the register fabric ``core_regs`` (``u_regs``) with the nodes ``reg_global`` (``u_global``), ``reg_table`` (``u_table``) and ``reg_link`` (``g_link_regs[n].u_node``)
    * - ``u_message_tx``
      - ``message_tx``
      - frame_l
      - hand-off capture, IDLE selection, ODDR71B data
+   * - ``u_readout_tx``
+     - ``readout_tx``
+     - frame_r
+     - hand-off capture, readout IDLE selection, ODDR71B data of the two readout pairs
+   * - ``u_eth``
+     - ``eth_port``
+     - eth_rx, eth_tx, core
+     - RGMII cells (``u_rgmii_rx``, ``eth_rgmii_rx``, and ``u_rgmii_tx``, ``eth_rgmii_tx``) and ``eth_mac`` (``u_mac``) with the receive checks (``u_rx_check``, ``eth_rx_check``), the frame buffer (``u_fifo``, ``eth_frame_fifo``), the stack (``u_stack``, ``eth_stack``), the transmit MAC (``u_mac_tx``, ``eth_mac_tx``) and the register node with MDIO (``u_regs``, ``eth_regs``, with ``eth_mdio``)
+   * - ``u_reg_protocol``
+     - ``reg_protocol``
+     - eth_tx
+     - register protocol engine, request and response cache
+   * - ``u_reg_bridge``
+     - ``reg_bridge``
+     - eth_tx, core
+     - register accesses of the protocol engine carried to the core register bus
    * - ``u_jtag``, ``u_jtag_bridge``
      - ``JTAGG``, ``jtag_bridge``
      - jtck, core
-     - user JTAG register access, the bus master until the Ethernet bridge is built
+     - user JTAG register access
+   * - ``u_bus_arbiter``
+     - ``bus_arbiter``
+     - core
+     - shares the host port between the Ethernet and JTAG bridges, round robin per transfer
    * - ``u_host``
      - ``host_port``
      - core
      - register bus master port; answers with an error while core is in reset
+   * - ``u_flash``
+     - ``flash_ctrl``
+     - core
+     - SPI master of the configuration flash, page buffer and register node, flash clock through USRMCLK (``u_mclk``)
 
 Internal interfaces
 -------------------
@@ -146,6 +170,36 @@ Crossing phase and TTC (core, from ``ttc_unit``)
    * - ``l0_accept``, ``bc_reset``, ``ec_reset``
      - one-cycle pulses at the sampling phase
 
+Protocol engine and Ethernet port (eth_tx)
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - meaning
+   * - ``udp_rx_*``
+     - payload of each request datagram, from ``u_eth`` to ``u_reg_protocol``
+   * - ``udp_tx_*``
+     - payload of each response datagram, from ``u_reg_protocol`` to ``u_eth``
+   * - ``boot_number``
+     - current boot number, from ``u_reg_protocol`` to the Ethernet register node
+
+Register bus masters (core)
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - meaning
+   * - ``eth_bus_*``
+     - transfers of ``u_reg_bridge`` to ``u_bus_arbiter``
+   * - ``jtag_*``
+     - transfers of ``u_jtag_bridge`` to ``u_bus_arbiter``
+   * - ``host_*``, ``sim_ack``, ``sim_err``, ``sim_rdata``
+     - the granted transfer, from ``u_bus_arbiter`` to ``u_host``, and its answer
+   * - ``ext_req``, ``ext_rsp[0..2]``
+     - register fabric branch of ``board_top``: ``u_eth``, ``u_flash`` and ``u_clocks``
+
 Counters and snapshot
 ---------------------
 
@@ -153,7 +207,7 @@ Counters and snapshot
 its 32-bit counter, so every count lands one cycle after its event. Their
 snapshot copies are taken one cycle after the core copy pulse of
 ``snapshot_ctrl`` to match. An event is therefore in a snapshot exactly
-when it happened before the copy pulse, as before.
+when it happened before the copy pulse.
 
 Core timing
 -----------

@@ -251,6 +251,40 @@ returns to 1, every link of that side reads as flagged. This covers the case
 of a stopped domain whose buffer still holds unflagged entries: their BCID
 bytes repeat every 256 crossings and would otherwise pass both checks.
 
+A reset of one frame domain alone reaches its receivers within 12 crossings
+of the crossing in which the ``RESET`` write is issued: one crossing for the
+instant within it, 7 crossings for one register transfer that may be in
+flight (at most 15 core cycles) and the write itself (6 core cycles), and 4
+osc cycles for the synchronizer and request register in osc. The receivers
+stop writing at once, and ``side_ok`` falls in core one crossing later (two
+core cycles of synchronizer, taken with the side flag at R+2), 13 crossings
+after the write was issued.
+
+A word reaches its buffer at least one crossing after the start of its
+crossing plus the link's skew (13 UI of the word and two frame cycles). For
+a frame reset issued in crossing ``s``, crossing ``t`` of link ``k`` on that
+side is therefore read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossings
+     - result
+   * - ``t <= s - dmax - 2``
+     - as without the reset, because the three reads and the side flag of
+       ``t`` end by local crossing ``t + dmax + 1``
+   * - ``s - dmax - 1 <= t <= s + 10 - skew_k``
+     - flagged or not: the word may have been written before the receivers
+       stopped, and ``side_ok`` may not have fallen yet
+   * - ``t >= s + 11 - skew_k``
+     - flagged: the word is never written, so the target read finds an older
+       crossing in its slot, and from ``s + 13 - dmin`` on the side is
+       flagged as well
+
+Here ``dmin`` and ``dmax`` bound ``floor(D/3)``. The links of the other side
+are not affected. A read that falls between the receiver reset and
+``side_ok`` may count one read mismatch and one lag error.
+
 Read delay and lag
 ~~~~~~~~~~~~~~~~~~
 
@@ -291,8 +325,54 @@ goes through the write port. A lookup and a write of the same entry in the
 same core cycle return the new value (write bypass), so the order between a
 table write and a lookup is fixed by the cycle of the write commit.
 
-The occupancy histogram (256 bins by 32 bits per link, counted before the
-mask) shares the same schedule. It is not built in this image.
+Occupancy histogram
+~~~~~~~~~~~~~~~~~~~
+
+Each link has a histogram of 256 bins by 32 bits in one PDPW16KD beside its
+address table. The bins are counted at the cell path input, before the mask,
+so a hot cell shows even when its table entry is disabled. In each crossing a
+link adds one to the bin of its local address ``A`` when its word is neither
+flagged nor IDLE and ``HIST_CTRL.enable`` is set. Masked words count, and
+IDLE and flagged words never count. In playback the played words are the
+cell path input and count like live ones. A bin saturates at 0xFFFFFFFF.
+
+The block RAM has one read and one write port, so every access to a bin is an
+operation in one pipeline per link, and operations enter it at most one per
+core cycle:
+
+* the count update of the crossing in cycle R+2, on every link at once,
+* a register read or write of a bin in either of the two other cycles,
+* the clear sweep in cycles that neither of them uses.
+
+An operation reads its bin in the cycle it enters, forms the new value three
+cycles later and writes it in the fourth cycle. An operation that reads a bin
+which one of the four operations before it is still writing takes that
+operation's new value (bypass). Every operation therefore sees the effect of
+every operation that entered before it, and the outcome of any mix of counts,
+reads, writes and clears is fixed by the order in which they enter.
+
+The new value of a count is formed without an adder in the bypass, because
+the operation just ahead of a count is never a count. This holds only while
+the count updates of one link come at least 3 core cycles apart, which the
+crossing gives (one update in cycle R+2 of every crossing). In simulation the
+histogram stops the run with an error when two updates of one link come
+closer. The check is left out of synthesis.
+
+A register read returns the count with every update that entered before it.
+With ``HIST_CTRL.read_clears`` set, the same operation also sets the bin to 0,
+so no count is lost or counted twice between a read and its clear. The values
+returned by successive clearing reads, plus the count left at the end, add up
+to the number of counted words exactly. A register write sets the bin to the
+written value.
+
+A write of ``HIST_CLEAR`` starts a sweep that sets bin 0 to 255 of all 14
+links to 0, one bin per free cycle. It takes at least 256 core cycles, and
+about 384 while crossings run. ``HIST_STATUS.clearing`` reads 1 until it
+ends. A count made after the sweep has passed a bin is kept, and one made
+before is cleared. A register access during the sweep is executed in order,
+and a bin that the sweep has not reached yet still holds its old count. A
+core reset starts the same sweep, and ``HIST_CTRL`` keeps its value (it is
+cleared by power-on only).
 
 Selection
 ---------
@@ -326,6 +406,126 @@ them has energy 255 the sum is 4,095, otherwise it is the plain sum (at most
 cluster words with the SPD bit set. IDLE, masked and flagged words never
 contribute to the sum, to the 255 test or to the SPD count, whatever their
 type. The lost count is the number of flagged links.
+
+Spy memories
+------------
+
+Each link has a spy memory of 2,048 entries by 36 bits (four block RAMs)
+between the realignment and the cell path. It sees the word of each crossing
+and its flag as the realignment reports them, after the BCID, lag window,
+side and link-enable checks.
+
+.. list-table:: Spy entry
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 27:0
+     - link word
+   * - 28
+     - flagged
+   * - 35:29
+     - 0 in a capture, ignored in playback
+
+``SPY_MODE`` selects live, capture or playback for the whole unit, and a
+write of ``SPY_START`` arms the run. A run then starts either at once or at a
+BCID (``SPY_MODE.at_bcid``):
+
+* On a command, the run starts with the first crossing whose words are formed
+  after the start has been executed. This is a crossing formed between the
+  write and the crossing after its acknowledgement.
+* At a BCID, a capture starts with the crossing whose target BCID equals
+  ``SPY_BCID``, and a playback places entry 0 in that crossing and entry
+  ``e`` in crossing ``SPY_BCID + e``. Only crossings read after a BC reset
+  (synced) match, so a playback is aligned to the BC reset.
+
+A capture writes the words and flags of all 14 links into entries 0 to 2,047
+in 2,048 consecutive crossings and then stops (state done).
+
+A playback replaces, on the links set in ``SPY_LINKS``, the realigned word and
+flag by entry ``e`` for 2,048 consecutive crossings. The table lookup uses
+the played word's local address, and the link's own state is ignored, so a
+played word with bit 28 = 0 is a valid word even on a dead link. The other
+links stay live. At the end of the 2,048 crossings:
+
+* without ``SPY_MODE.loop`` the links return to live words (state done),
+* with loop and a command start, entry 0 follows entry 2,047 in the next
+  crossing, without a gap,
+* with loop and a BCID start, the run is armed again and plays the pattern
+  from the next crossing with BCID ``SPY_BCID``, once every orbit. The
+  crossings between two passes are live.
+
+Mode changes
+~~~~~~~~~~~~
+
+A start, the end of a pass and a write of ``SPY_MODE`` take effect at a
+crossing boundary (cycle R+2 of the crossing before). Each crossing of a link
+is therefore played or live as a whole, from its table lookup in cycle R to
+its word class in cycle R+2. There is no window in which words are flagged
+or mixed when the mode changes. The unit test compares every crossing around
+each start and stop with either the live or the played word.
+
+A write of ``SPY_MODE`` ends any run at the next crossing boundary and
+returns the state to idle. A write of ``SPY_START`` during a run starts it
+again. ``SPY_LINKS`` is taken at every crossing boundary.
+
+Memory access
+~~~~~~~~~~~~~
+
+Entry ``e`` of link ``n`` takes two words at ``0x40000 + 0x1000 n``, like the
+tables: ``2e`` holds bits 31:0 and ``2e + 1`` bits 35:32 in bits 3:0. A
+write of ``2e`` stages the low word, and a write of ``2e + 1`` writes the
+whole entry. Every read reads the memory itself, so ``2e + 1`` can be read
+alone. Playback owns the read port in cycle R, where it fetches the entry of
+the next crossing, so a register read waits for another cycle.
+
+* A read while a capture is armed or running answers ``err``.
+* A write while any run is armed or running answers ``err``, so a pattern
+  never changes under a playback and the capture owns the write port.
+
+Core reset
+~~~~~~~~~~
+
+A core reset ends any capture or playback at once. ``SPY_STATUS`` reads 0
+(idle, no entries) from the first access after the reset, and the run does
+not resume. ``SPY_MODE``, ``SPY_BCID`` and ``SPY_LINKS`` keep their values,
+so a write of ``SPY_START`` is enough to run again.
+
+* A capture cut by the reset leaves entries 0 to ``k - 1`` with the words of
+  its first ``k`` crossings, where ``k`` is at least the count that
+  ``SPY_STATUS`` showed before the reset. The entry of the crossing formed in
+  the cycle just before the reset may be lost. Every later entry keeps what
+  it held before the capture.
+* A playback cut by the reset returns every link to live words. Every
+  crossing whose lookup (cycle R) comes after the reset is asserted is live
+  from its lookup to its word class. The pattern in the memories is
+  unchanged.
+
+The output spy behaves in the same way: its capture returns to idle with no
+messages, the messages written before the reset are kept, and ``OSPY_CTRL``
+and ``OSPY_BCID`` keep their values.
+
+Output spy
+----------
+
+The output spy keeps 2,048 messages of 126 bits in 14 block RAMs of 2,048 by
+9 bits. From its start it writes the content of the hand-off register
+(``handoff_message``) in every crossing, in the core cycle after the
+hand-off edge, and it stops after 2,048 messages. It records the message
+register as it is handed to frame_l. Whether frame_l sends it or the IDLE
+message is decided in frame_l and is not recorded.
+
+A write of ``OSPY_START`` arms the capture. With ``OSPY_CTRL.at_bcid`` = 0
+the first message is the first one handed off after the start has been
+executed. With ``at_bcid`` = 1 it is the message of the synced crossing
+whose BCID is ``OSPY_BCID``. The message carries only the low byte of its
+BCID, so the unit keeps the BCIDs of the last four selection results and
+takes the one with the message's byte. The message handed off and every
+result after it are among those four, and their low bytes differ.
+
+Message ``m`` reads at ``0x50000 + 4m`` (bits 31:0) to ``0x50000 + 4m + 3``
+(bits 125:96 in bits 29:0). A read while the capture is armed or running,
+and every write to the memory, answer ``err``.
 
 Decision message
 ----------------
@@ -804,13 +1004,41 @@ domains that ends on any other flip-flop fails the check.
      - core
      - register bridge, four-phase handshake, data held stable, ``*_meta`` and ``*_hold``
      - control at most 1 destination cycle, data at most 2
+   * - core
+     - eth_tx
+     - register bridge, ack, idle and heartbeat levels ``*_meta`` with the answer held stable from the ack until the request falls, ``*_hold``
+     - control at most 1 destination cycle, data at most 2
+   * - eth_tx
+     - eth_rx
+     - asynchronous FIFO, Gray read pointer ``*_meta``
+     - at most 1 source cycle of skew between pointer bits
+   * - eth_rx
+     - eth_tx
+     - snapshot done toggle of the receive side, ``*_meta``
+     - at most 1 destination cycle
+   * - eth_rx, eth_tx
+     - core
+     - snapshot counters, static from the done toggle until the next request, ``*_hold``
+     - at most 2 core cycles
+   * - eth_tx
+     - core
+     - boot number (static between Ethernet resets) and the eth_tx reset level, ``*_meta``
+     - at most 1 destination cycle
+   * - eth_rx, eth_tx
+     - eth_tx, eth_rx
+     - reset of the other side of the frame buffer, ``sync_reset`` (``*_meta``), asserted asynchronously
+     - release at most 1 destination cycle
+   * - ``board_addr`` pins
+     - eth_rx, eth_tx
+     - static pins, ``*_meta``
+     - at most 1 destination cycle
    * - ttc, PLL locks
      - osc
      - Gray-coded count and lock levels, ``*_meta``
      - at most 1 osc cycle (24.95 ns)
    * - osc
      - core, frame, eth
-     - monitor status (``ttc_lost``) and DCSC select, ``*_meta``
+     - monitor status and DCSC select, ``*_meta``
      - at most 1 destination cycle
    * - osc
      - every domain
@@ -836,10 +1064,10 @@ domains that ends on any other flip-flop fails the check.
      - jtck
      - JTAG register bridge, done toggle ``*_meta`` with the answer held stable, ``*_hold``
      - control at most 1 destination cycle, data at most 2
-   * - phase reference of PLL C
+   * - phase_c
      - core
-     - sampled at every core edge for the scan, ``*_phase`` (``ref_c_phase``)
-     - as the core sample of ``ttc_unit``
+     - phase reference of PLL C, sampled at every core edge for the scan, ``*_phase`` (``ref_c_phase``)
+     - as the core sample of ``ttc_unit``, within 2.08 ns (core) and 0.89 ns (frame) of the nominal edge after insertion delays
    * - frame_l, frame_r
      - core
      - A and B samples and ``frame_phase_ok``, two-flop synchronizer ``*_meta``
@@ -847,10 +1075,10 @@ domains that ends on any other flip-flop fails the check.
    * - core
      - frame_l, frame_r
      - calibration hold while the reference moves, ``*_meta``
-     - at most 1 frame cycle
-   * - PLL locks (osc)
+     - at most 1 destination cycle
+   * - osc
      - core
-     - stepper reset, ``sync_reset`` (``*_meta``), asserted asynchronously
+     - stepper reset from the PLL locks seen in osc, ``sync_reset`` (``*_meta``), asserted asynchronously
      - release at most 1 core cycle
    * - eth_tx, eth_rx
      - osc
@@ -864,10 +1092,18 @@ domains that ends on any other flip-flop fails the check.
      - core, frame
      - sampled at a stated edge, ``*_phase``
      - the sample window of the phase reference: within 2.08 ns (core) and 0.89 ns (frame) of the nominal edge after insertion delays
+   * - ``flash_miso``
+     - core
+     - flash read data, launched at the falling flash clock edge and registered 3 core cycles (24.9 ns) after the internal falling edge, ``*_miso``
+     - MISO input path within the SPI flash timing budget, at most 3.2 ns as assumed there
    * - TTC pins
      - core
      - input register at the selected phase, ``*_cmd``
      - setup and hold against the ttc clock-to-out of the TTC receiver (assumed 2 to 10 ns)
+
+The eth_rx to eth_tx row covers the committed write pointer of the
+Ethernet frame buffer, and the core to eth rows cover the snapshot request
+toggle into both Ethernet domains.
 
 ``PHASEDIR``, ``PHASESTEP`` and ``PHASELOADREG`` are asynchronous inputs of
 the PLLs. Only their pulse widths and the order of their edges matter, and
@@ -909,6 +1145,19 @@ three steps as the pipeline delivers the fields:
 An accept taken in local crossing ``u`` selects the entry of crossing
 ``u - L0_DEPTH``. The ring is written in every crossing and is never
 cleared.
+
+The ring of each link holds its aligned words and classes, and the control
+ring the message fields of each crossing. Both are written every crossing at
+the address of the target crossing count. An accept taken
+in local crossing ``u`` selects the crossing read in local crossing
+``u - L0_DEPTH``, which is target crossing ``u - L0_DEPTH - floor(D/3)``.
+
+The readout uses ``L0_DEPTH`` as 1 to 160. A value of 0 is used as 1 and a
+value above 160 as 160, and the register reads back what was written. A
+write of ``L0_DEPTH`` applies to the accepts from the crossing after the one
+in which the write takes effect. No ring rewrite is waited for after such a
+change, because every crossing read since the last BC reset is valid in the
+ring whatever the depth.
 
 Derandomizer
 ~~~~~~~~~~~~
@@ -953,6 +1202,43 @@ this sum. The read also comes after the control ring write of the newest
 crossing an accept can select (``L0_DEPTH`` 1, read at phase 2), which is
 written in the cycle before.
 
+The derandomizer queues ring addresses, 32 events deep. An event takes 18
+words and one readout IDLE word, 19 crossings in all, so the link carries at
+most 2.1 MHz of accepts. The ring holds an event until it is sent:
+160 + 32 x 19 = 768 crossings, within the 1,024 entries.
+
+The queue is judged once a crossing, after the serializer has taken the word
+of that crossing:
+
+* An event accepted into an empty queue sends its header in the next
+  crossing, and the next event starts right after the readout IDLE word of
+  the one before.
+* The occupancy counts the events accepted and not yet sent up to their
+  readout IDLE word, the one being sent included. An event leaves it in the
+  crossing of its readout IDLE word, before the accept of that crossing is
+  judged.
+* An accept that finds an occupancy of 32 is refused. It increments the
+  refused count and queues a marker behind the newest queued entry, or sends
+  the marker at once when nothing is queued. A marker is the header with the
+  marker flag and the refused event's number, followed by one readout IDLE
+  word.
+* Control word 1 of an event carries the occupancy with the event itself
+  included and the low byte of the refused count, both as they are when the
+  event is accepted.
+
+The event counter is 32 bits and the header carries its low 24 bits. The
+event counter and the refused count are cleared by power-on and by the event
+counter reset, and by nothing else. An event counter reset and an accept in
+the same crossing give that accept number 0 and a refused count of 0 in its
+control word 1.
+
+After a core reset every accept is refused, with a marker, until the
+crossing it selects was read after the first BC reset taken since the reset.
+With ``L0_DEPTH`` unchanged this is the same as a ring rewritten for
+``L0_DEPTH`` crossings after the crossing that takes the BC reset. The
+crossing read in the crossing of the BC reset itself still uses the count
+from before the reset, so it is never served.
+
 Readout words
 ~~~~~~~~~~~~~
 
@@ -985,6 +1271,32 @@ significant bit first in sending order. A marker is a header with the marker
 flag set, followed by a readout IDLE. A receiver frames events by the header
 and the word count, and the event numbers stay consecutive across refused
 accepts.
+
+Core reset and readout
+~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset alone affects the readout as follows:
+
+* The event being sent is cut. The hand-off word resets to the readout IDLE
+  word, so the frame ends early and the link carries readout IDLE words until
+  the unit runs again. A marker whose header has gone out is complete.
+* Every queued event whose header has not gone out is sent as a marker with
+  its own number once core runs again, in number order and ahead of the
+  markers of later refused accepts. These markers are not counted as refused
+  accepts.
+* Accepts are not sampled while core is in reset and during the phase
+  calibration that follows, so they take no event number.
+
+A receiver finds a cut frame by a readout IDLE word inside it. Cluster words,
+empty words and control words 1 and 3 never equal the readout IDLE word
+(0xE4FC6FC), because its BCID field (0xE4F) and its energy-sum field (3,663)
+are values that no event carries. Control word 2 equals it for one pattern of
+link classes, so a readout IDLE word in position 2 ends the frame only when
+position 3 holds one too.
+
+A reset of frame_r alone clears the readout serializer. The words handed off
+while frame_r is in reset or calibrating are lost, and the derandomizer and
+the event numbering in core are not affected.
 
 Hand-off and serializer
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1029,8 +1341,6 @@ Resets and lost clocks
   not stop, so the words of those crossings are lost and an event can be cut.
 * While ttc is lost both sides send IDLE and the words are lost.
 
-``L0_DEPTH`` values of 0 are used as 1 and values above 160 as 160.
-
 Counters and snapshot
 ---------------------
 
@@ -1044,47 +1354,558 @@ down before it answers, is left out, and its bit in ``SNAP_STATUS.valid`` is
 held in reset, so it rejoins the next snapshot. The snapshot registers are
 static from completion until the next command.
 
+Ethernet port
+-------------
+
+The Ethernet port (``eth_port``) connects the PHY over RGMII at 1 Gb/s. It
+answers ARP requests and ICMP echo requests for the board's own addresses,
+passes the payload of UDP datagrams to port 50,000 to the register protocol
+engine, and sends the datagrams that the engine hands back. It has three
+clock domains:
+
+* eth_rx, the PHY's receive clock ``eth_rxc``, for the input cells, the
+  receive checks and the write side of the frame buffer;
+* eth_tx, PLL E, for the read side of the frame buffer, the stack, the
+  transmit MAC and the output cells;
+* core, for the register node, the MDIO master and the PHY reset.
+
+The board answers to MAC 02:4C:30:53:00:0b and IPv4 10.76.48.(16 + b), where
+b is ``board_addr``. Each Ethernet domain takes ``board_addr`` from the pins
+through its own synchronizer, so the addresses need no configuration.
+
+Receive
+~~~~~~~
+
+``eth_rgmii_rx`` samples ``eth_rxd`` and ``eth_rx_ctl`` in IDDRX1F cells on
+``eth_rxc`` and forms one byte a cycle with RX_DV and RX_ER. ``eth_rx_check``
+strips the preamble up to the SFD and checks every frame while it is written
+into the frame buffer. It writes the bytes from the destination address to
+the end of the ARP body or of the IP datagram, so padding and FCS are never
+stored, and marks the last stored byte. When RX_DV falls it judges the frame,
+and three cycles later it either commits the frame to the buffer or rewinds
+the write pointer. Only committed frames become visible to eth_tx, so the
+stack never sees a frame that failed a check.
+
+A frame is committed when all of the following hold:
+
+* the FCS is correct, no byte carried RX_ER, and the preamble held only
+  0x55 up to the SFD;
+* it is 64 to 1,518 bytes long with its FCS;
+* its destination is the board's MAC or broadcast;
+* it is an ARP request for IPv4 over Ethernet whose target is the board's
+  IP, or an IPv4 datagram to the board's IP with version 4, a 20-byte header,
+  a correct header checksum, no fragment bit or offset, and a total length
+  of at least 28 that fits in the frame;
+* an IPv4 datagram is an ICMP echo request (type 8, code 0) with a correct
+  ICMP checksum, or a UDP datagram to port 50,000 whose length equals the
+  total length less 20, whose payload is at least one byte, and whose
+  checksum is correct or zero;
+* the buffer had room for the whole frame.
+
+Every frame is counted once, as received or under the first reason that
+applies in this order: FCS, length, destination MAC, protocol (neither ARP
+nor IPv4), IPv4 or UDP header, IP address or ARP target, protocol (ARP
+operation or format, IP protocol, ICMP type, UDP port), buffer overflow. A
+burst that starts without a valid preamble counts as an FCS error.
+
+Frame buffer
+~~~~~~~~~~~~
+
+The frame buffer (``eth_frame_fifo``) is a 2,048 x 9 bit DP16KD written on
+eth_rx and read on eth_tx. Its full flag is registered one word early, so it
+holds 2,047 bytes, which is one largest frame (1,514 stored bytes) and
+some more. The write side keeps a write pointer and a committed pointer.
+A third pointer follows the committed one a step per cycle and is the one
+that crosses in Gray code, because a commit moves the committed pointer by a
+whole frame and its Gray code would change in many bits at once. The read
+pointer crosses back in Gray code.
+A reset of either domain holds both sides in reset (each side synchronizes
+the other's reset), so the pointers always restart together and a reset of
+one side alone empties the buffer. The receive checks keep running through a
+reset of eth_tx alone, and the write side leaves its reset up to three eth_rx
+cycles after eth_tx does. While the write side is in reset the buffer reads
+full, so a frame that is being received is dropped as overflow and rewound.
+Without this the tail written after the release would be committed as a
+frame of its own.
+
+The read side passes each word through a short queue (``eth_read_ahead``),
+because the clock-to-out of the DP16KD leaves too little of an eth_tx cycle
+for logic behind it.
+
+Stack
+~~~~~
+
+``eth_stack`` reads one frame at a time from the buffer. It takes the
+sender's MAC, IP address and UDP port from the headers and then
+
+* for an ARP request, queues an ARP reply and waits until it has been sent;
+* for an ICMP echo request, queues an echo reply and waits until the
+  transmit MAC has read the rest of the request (identifier, sequence number
+  and data) out of the buffer as the payload of the reply;
+* for a UDP datagram, hands the payload to the protocol engine on
+  ``udp_rx_*``, with the sender fields held from the first byte to the last.
+
+A datagram from the engine on ``udp_tx_*`` is stored whole in a send buffer
+(a second DP16KD) before it is sent, because the engine may pause between
+bytes and the MAC must not. The send buffer takes one datagram at a time and
+``udp_tx_ready`` stays low from its last byte until its frame has left. A
+datagram whose byte count differs from ``udp_tx_length``, or that is longer
+than 1,472 bytes, is dropped and counted. When a reply and a datagram both
+wait, they take turns.
+
+The headers of every frame sent are generated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - frame
+     - content
+   * - ARP reply
+     - to the requester's Ethernet source address, operation 2, sender the
+       board's MAC and IP, target the requester's MAC and IP, padded to 60
+       bytes
+   * - ICMP echo reply
+     - IPv4 header with TOS 0, the request's total length, the board's
+       identification count, DF set, TTL 64, protocol 1 and a new header
+       checksum, then type 0, code 0, the request's checksum updated for the
+       type change, and the request's identifier, sequence number and data
+   * - UDP datagram
+     - IPv4 header as above with protocol 17, then source port 50,000, the
+       engine's destination port, the UDP length and a zero checksum (no
+       checksum, as IPv4 allows), then the payload
+
+The identification count increments at every IPv4 frame sent. The header
+checksum is summed over twelve cycles before the frame starts, and the ICMP
+checksum is updated by the incremental rule of RFC 1624 (equation 3).
+
+Transmit
+~~~~~~~~
+
+``eth_mac_tx`` sends 7 bytes of 0x55 and the SFD, the frame, zero padding up
+to 60 bytes, and the FCS, then holds TX_EN low for at least 13 cycles. If
+its source ever runs dry inside a frame it sends zero bytes until the source
+resumes, and the frame then leaves with an inverted FCS, so the far end
+drops it. The underrun is counted. The send buffer holds its whole
+datagram before the frame starts. An echo request has been committed whole,
+and its published pointer runs about 50 bytes ahead of the reply's
+payload (12 cycles of preparation, 8 of preamble and 38 header bytes, less
+the pointer synchronizer), at the same rate as the transmitter reads. An
+underrun therefore needs the receive clock to stop while an echo request is
+still being published.
+
+``eth_rgmii_tx`` sends the byte through ODDRX1F cells, the low nibble and
+TX_EN on the rising edge of eth_tx and the high nibble and TX_EN again (no
+TX_ER) on the falling edge. ``eth_txc`` leaves through its own ODDRX1F (1 on
+the rising half, 0 on the falling half), so the clock and the data leave
+aligned. The PHY adds the 2 ns clock delay with its internal transmit delay,
+so PLL E needs no second output. The clock cell is never reset, so
+``eth_txc`` runs whenever PLL E runs.
+
+PHY management
+~~~~~~~~~~~~~~
+
+``eth_mdio`` in core runs clause 22 frames (32 preamble bits, start,
+operation, PHY and register address, turnaround, 16 data bits) with MDC at
+120.24 MHz / 50 = 2.405 MHz. MDIO changes one core cycle after the falling
+edge of MDC. Read data is sampled as MDC rises, one full MDC period after
+the edge that launched it, which covers the 300 ns clock-to-out that clause
+22 allows the PHY. An access takes 64 MDC periods (26.6 us).
+
+``eth_rst_n`` is low from power-on until 2^21 core cycles (17.4 ms) after
+``rst_por`` is released. A write of 1 to ``PHY_RESET.pulse`` drives it low
+again for exactly 2^21 core cycles (17.4 ms) from the write, after which it
+is released without any further access. A write during a pulse starts the
+count again. We use a pulse and never a level because the register is
+reached over the same Ethernet port, so a level that held the PHY in reset
+could only be cleared through JTAG or by power-on.
+
+The MDIO master, the stored command and the PHY reset count are cleared by
+power-on only. A core reset therefore never cuts an MDIO frame or a PHY
+reset pulse, and a write that the node has answered is always carried out.
+
+Resets and snapshot
+~~~~~~~~~~~~~~~~~~~
+
+An Ethernet reset clears the MAC, the stack and both frame buffers and the
+counters of both Ethernet domains. A frame in flight is lost uncounted.
+While eth_tx is in reset ``udp_tx_ready`` and ``udp_rx_valid`` are low. A
+reset of eth_tx alone (PLL E out of lock) also empties the frame buffer. A
+frame that is on the wire while the write side of the buffer is held by that
+reset is counted once as ``RX_DROP_OVERFLOW`` and nothing of it reaches the
+stack.
+
+A core reset clears the request and decode stages of the register node, but
+not its response register, which is on ``rst_por``. The write strobes of
+``PHY_RESET`` and ``MDIO_COMMAND`` take effect on the same edge as the ack,
+and the MDIO start strobe and the MDIO master, which act after that edge, are
+on ``rst_por`` as well. A write is therefore executed and answered without
+``err`` when the core reset is asserted after its ack edge, and it has no
+effect and no answer from the node when the reset is asserted before it.
+
+The counters live in their own domains. The snapshot request toggle from
+core is synchronized into both Ethernet domains. eth_rx copies its counters
+and toggles its done flag, eth_tx copies its own counters, waits for the
+eth_rx done flag, and then toggles the done flag to core. If eth_rx does not
+answer within 128 eth_tx cycles (no receive clock from the PHY), eth_tx
+answers anyway and sets ``ETH_SNAP_STATUS.rx_stale``, and the receive
+counters then keep their previous snapshot. ``eth_running`` (eth_tx out of
+reset, synchronized into core) is the domain status of the snapshot.
+
 Register protocol
 -----------------
 
-The control system reaches the register bus over UDP. Each request carries
-a 32-bit sequence number and the boot number of the board as last seen. The
-board keeps its last response with a valid bit, and every response carries
-the boot number, which changes at every Ethernet reset. The Ethernet MAC and
-the protocol are not built in this image. The rules below were checked with
-the two Murphi models in ``formal/`` (``make model``) before any RTL:
+The control system reaches the register bus over UDP port 50,000. The
+protocol engine (``reg_protocol``) runs on eth_tx and takes the payload of
+each request from the MAC, which has already dropped every frame that failed
+a check. The engine handles one request at a time. It holds ``udp_rx_ready``
+low from the last byte of a request until the last byte of its response has
+been sent, so the MAC queues or drops what arrives meanwhile. The request
+format and the response format are given in the interface note.
 
-* A request whose boot number is not the current one is refused with the
-  current boot number, and nothing is executed.
-* A request whose sequence number equals the cached one, with the cache
-  valid, is answered from the cache and not executed again. Without the
-  valid bit, the first request after power-on (sequence 0) would receive
-  the empty cache as its answer.
-* A request is executed only when the cache is invalid or its sequence
-  number is the cached one plus 1. Any other request is an old duplicate
-  that arrived after its successor, and it is dropped unanswered. The
-  sequence number never wraps within one boot.
-* After a refusal for a stale boot number the client must not resend a
-  command that changes state. It reads back the state to learn whether the
-  command ran before the reset, because the access may have reached the
-  register bus while its response was lost.
-* The board has one request in flight from the cache lookup to the
-  write-back. The next lookup waits, otherwise a duplicate that follows its
-  original closely reads the cache before the original has filled it, and
-  runs twice.
-* The write-back fills the cache and sends the response only for a request
-  looked up in the current boot. An access that was executing at an
-  Ethernet reset still completes on the register bus, but it must not fill
-  the cache of the new boot.
+Each request goes through four steps:
 
-The message model covers one client with two commands in order, two
-places in each direction with loss, duplication and reordering, and up to
-two Ethernet resets (and three commands with three places, which takes
-about two minutes). The pipeline model covers the lookup, a one- or
-two-cycle register access and the write-back, up to six arriving requests
-with current or stale boot numbers, and two resets. Neither model covers
-idempotent reads (they are treated as commands), several clients, packet
-corruption (the MAC drops a bad frame, which is a loss), or the register
-bus behind the bridge. Each rule has a model variant without it that ``make
-model`` requires to fail, and each such counterexample is a directed test
-for the protocol RTL when it is built.
+* Receive. The bytes are checked as they arrive, and the operation words are
+  stored in the request area of the engine's block RAM.
+* Lookup. The request is classified by the first rule that applies in the
+  table below.
+* Execute. The operations run in order, one register access at a time, and
+  the response is written into the cache area of the same block RAM.
+* Write-back and send. The cache is marked valid with the sequence number
+  and length, and the response is sent from the cache.
+
+.. list-table:: Lookup
+   :header-rows: 1
+
+   * - condition, first match
+     - outcome
+   * - the request is malformed
+     - answered with status 2, nothing executed, cache unchanged
+   * - boot number differs from the current one
+     - answered with status 1 and the current boot number, nothing executed, cache unchanged
+   * - cache valid and sequence number equal to the cached one
+     - answered with the cached response, byte for byte, nothing executed
+   * - cache valid and sequence number other than the cached one plus 1
+     - answered with status 3 (out of sequence) and the last sequence number, nothing executed, cache unchanged
+   * - cache invalid, or sequence number equal to the cached one plus 1
+     - executed, answered with status 0, and cached
+
+A refusal (status 1) and an out-of-sequence answer (status 3) carry a third
+word, the last sequence number taken. That is the cached sequence number
+while the cache is valid, and the sequence number of the request minus 1
+while it is empty, so the client can always go on with that word plus 1.
+An old duplicate that arrives after its successor gets status 3 and runs
+nothing.
+
+A request is malformed when any of the following holds:
+
+* it is shorter than 8 bytes, or its length is not a multiple of 4;
+* its operation count is 0 or above 64;
+* it carries more or fewer operations than its count, or a write lacks its data word;
+* an opcode is other than 1, 2 or 3;
+* its response would exceed 1,472 bytes (368 words).
+
+A malformed request shorter than 8 bytes is answered with the bytes that
+arrived in the sequence field and zero for the rest. The count field of a
+read or a write is ignored and echoed in the header.
+
+The boot number is cleared by the power-on reset only and moves on at every
+release of the eth_tx reset, so the first boot is 1. It goes from 65,535 to
+1, never to 0. The engine takes no request before the power-on reset of core
+has ended and the boot number has moved on, so no request is ever checked
+against boot 0.
+
+Clients
+~~~~~~~
+
+The engine keeps one cached response, so it serves one client at a time.
+A client that starts, or restarts, follows these steps:
+
+#. It waits until the requests of its previous run can no longer arrive
+   (a restart takes seconds, a datagram on the control network lives for
+   milliseconds), and reads back the state that its last command would have
+   changed.
+#. It sends its first request with boot number 0. The refusal gives the
+   current boot number and the last sequence number taken.
+#. It goes on with that sequence number plus 1.
+
+The first request cannot run, because boot 0 is always refused, so none of
+its copies can run later either. A client that skips the second step and
+sends a command with a sequence number that the board does not expect gets
+status 3 instead of silence, but a copy of that command could still run
+later, when the sequence numbers reach it. A second client that follows the
+steps while the first one is idle is served. Two clients sending at the same
+time can take each other's sequence numbers, and a client can then receive
+the cached response of the other, so the control system must keep to one
+client.
+
+The eth_tx reset also clears the cache valid bit and ends the request in
+progress. An access that is on the register bus at that moment completes
+there, but the rest of the request does not run, nothing is answered, and
+the cache of the new boot stays invalid. The write-back therefore always
+belongs to the boot of its own lookup. After a refusal with a new boot
+number the client reads back the state that a lost command would have
+changed before it resends the command.
+
+Block RAM
+~~~~~~~~~
+
+One 512 x 32 block RAM holds both areas. Words 0 to 367 are the cache (the
+whole last response of up to 1,472 bytes) and words 384 to 511 are the
+request (up to 64 writes with their data). Receiving a request writes only
+the request area, so a cached response survives every request that is not
+executed.
+
+Register bridge
+~~~~~~~~~~~~~~~
+
+Each access crosses from eth_tx to core as a held request and a four-phase
+handshake (``reg_bridge``). The eth_tx side writes ``we``, ``addr`` and
+``wdata`` and then raises the request. The core side sees the synchronized
+request, copies the held fields, and makes one transfer on the JTAG/Ethernet
+arbiter in front of the host port. It returns the ack level with ``err`` and
+``rdata`` held stable until the request falls, and drops the ack when it sees
+the request low. The eth_tx side starts the next access only when the ack is
+low again.
+
+An access that gets no ack within 512 eth_tx cycles (4.1 us) is answered
+with a bus error, and its word reads 0. This covers a stopped core clock
+(TTC outage without the oscillator, PLL C unlocked). A core reset does not
+time out, because the host port answers ``err`` itself within two core
+cycles.
+
+After a timeout, and after every eth_tx reset, the eth_tx side cannot know
+whether core still holds the old request or is about to raise a late ack.
+It waits in a lost state with the request low until core has been seen
+running and idle:
+
+* core toggles a heartbeat level every two core cycles, and 15 changes of
+  it must arrive after the lost state was entered (30 core cycles, 250 ns);
+* core then reports idle with the request low, and the ack is low.
+
+Only then does the next request go out, so a late ack can never be taken
+for a later access. An access started in the lost state waits there for at
+most 512 eth_tx cycles and is answered with a bus error if core does not
+appear. Note that an access that timed out may still be executed when the
+core clock returns, if core had already taken it. The client must treat a
+bus error on a write as "not known" and read the register back.
+
+Payload rate
+~~~~~~~~~~~~
+
+A block read moves one word per round trip of the handshake. With the
+register bus answering within 9 core cycles of the host port request, a
+block read carries at least 5 million words per second (20 Mbyte/s of
+payload). Each core cycle of bus latency adds 8.3 ns per word. The unit test
+measures the rate between the first and the last bus access of a 256-word
+block read.
+
+Size
+~~~~
+
+Out of context, the engine takes 567 LUT4, 113 CCU2C, 604 flip-flops and
+one DP16KD, the bridge 94 LUT4, 5 CCU2C and 210 flip-flops, and the arbiter
+69 LUT4. With a CCU2C counted as two LUT4, the register protocol takes about
+1,000 LUT4 and one of the four block RAMs of the Ethernet share.
+
+Register bus masters
+~~~~~~~~~~~~~~~~~~~~
+
+The Ethernet bridge and the JTAG bridge share the host port through
+``bus_arbiter``. Arbitration is round robin per transfer:
+
+* a master owns the host port from its grant until the ack of its transfer,
+  so a transfer is never interrupted;
+* with both masters requesting, the one that did not have the last transfer
+  is granted;
+* the grant takes one core cycle, so a master waits at most for one transfer
+  of the other master.
+
+The operations of one UDP request are separate transfers, so JTAG transfers
+can fall between them. A request is not atomic against JTAG.
+
+The arbiter answers ``err`` itself, without a transfer on the host port, in
+three cases:
+
+* An Ethernet write of ``RESET`` (0x00002) with bit 3 set. The Ethernet
+  reset would cut off the response and every later request, and nothing but
+  JTAG could release it. JTAG writes of the bit are passed on.
+* A high-word access (odd address) of an address table (0x10000 to 0x1FFFF)
+  or a spy memory (0x40000 to 0x4FFFF) whose low word was not the last
+  low-word access of the same kind (write or read) by the same master to
+  the same entry. The nodes keep one staged low word for writes and one
+  latched high word for reads, shared by both masters, and without this
+  check an entry could be written with, or read as, halves from two masters
+  or two entries.
+* An access of the other master to the flash page buffer, or its write of
+  ``FLASH_COMMAND``, ``FLASH_ADDRESS`` or ``FLASH_LENGTH``, while one master
+  holds the page buffer claim. A master takes the claim with a page buffer
+  write and gives it up with its write of ``FLASH_COMMAND``, after which the
+  flash controller itself refuses the buffer until the command ends. The
+  claim lapses after 2^27 core cycles (1.1 s) without a flash access of its
+  master, so that a stopped client cannot lock out JTAG.
+
+Low words, reads of every other register and writes of ``RESET`` without
+bit 3 are never refused. When both masters access two-word entries at full
+rate, a high-word access can be refused often (17 of 32 in the unit test
+with JTAG issuing a transfer every few cycles). The client retries the pair
+as a whole.
+
+Message model
+~~~~~~~~~~~~~
+
+The messages model (``formal/regproto_messages.m``) has one client that
+issues two commands in order, requests and responses that can be lost,
+copied and reordered in two places each way, two Ethernet resets, and one
+client restart from any sequence number. Sequence numbers count modulo 4.
+It checks that no command runs twice, that a command the client takes as
+done has run, and that the client can always finish. The restarted client
+waits until its old requests have left the network, as the client steps
+require, because without time the model cannot bound their life.
+
+Each rule has a variant that removes it and must fail:
+
+* without the cache valid bit, the first request after power-on is answered
+  from the empty cache;
+* without the read-back after a refusal, a retry runs a command twice;
+* if any sequence number other than the cached one runs, an old copy runs
+  twice;
+* if out-of-sequence requests are dropped and the refusal carries no
+  sequence number, the restarted client takes the cached answer of its old
+  run for a new command.
+
+The larger runs are cut to stay under five minutes each: three commands
+with two places each way, and three places each way with one Ethernet
+reset. Neither checks a second client.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+The pipeline model (``formal/regproto_pipeline.m``) covers the lookup, a
+one- or two-cycle register access and the write-back, up to six arriving
+requests with current or stale boot numbers, and two Ethernet resets. Its
+variants must fail when a lookup may start before the write-back of the
+request ahead of it, because a duplicate that follows its original closely
+then reads the cache before the original has filled it and runs twice, and
+when a request looked up before an Ethernet reset fills the cache of the
+new boot. Neither model covers packet corruption (the MAC drops a bad
+frame, which is a loss) or the register bus behind the bridge, and both
+treat reads as commands. ``make model`` runs both models and their
+variants.
+
+Configuration flash
+-------------------
+
+The flash controller (``flash_ctrl``) is an SPI master on core with its
+register node at 0x00240 and a 256-byte page buffer at 0x03000. The flash is
+a 128 Mbit SPI NOR with the common JEDEC command set. The flash clock pin is
+reached only through USRMCLK.
+
+* SPI mode 0 at a quarter of the core clock (30.06 MHz).
+* MOSI changes as the clock falls. MISO is registered one core cycle
+  (8.3 ns) after the rising edge and one core cycle before the falling edge,
+  about 25 ns after the falling edge that launched it.
+* Select stays high for 16 core cycles (133 ns) between commands.
+* ``flash_wp_n`` and ``flash_hold_n`` are held high.
+
+A write of an opcode to ``FLASH_COMMAND`` runs one command:
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - command
+     - sequence on the flash
+   * - 0x9F
+     - read ID
+     - 0x9F, three ID bytes into ``FLASH_DATA`` 23:0
+   * - 0x05
+     - read status
+     - 0x05, one status byte into ``FLASH_DATA`` 7:0 and ``FLASH_STATUS`` 15:8
+   * - 0x06
+     - write enable
+     - 0x06
+   * - 0x03
+     - read
+     - 0x03, address, ``FLASH_LENGTH`` bytes into the page buffer from byte 0
+   * - 0x20
+     - erase 4 KB sector
+     - 0x05 until bit 0 of the status is 0; 0x06; 0x05, bit 1 must be 1; 0x20, address; 0x05 until bit 0 is 0
+   * - 0x02
+     - program page
+     - 0x05 until bit 0 is 0; 0x06; 0x05, bit 1 must be 1; 0x02, address, ``FLASH_LENGTH`` bytes from byte 0 of the page buffer; 0x05 until bit 0 is 0
+
+The flash ignores every command but 0x05 while it is busy, which it still
+is after a core reset or a status time-out in an erase. Erase and program
+therefore wait for the flash first. When bit 1 (write enable latch) reads 0
+after the write enable, the command ends there with bit 4 of
+``FLASH_STATUS`` set, and the erase or program is not sent.
+
+The controller takes 749 LUT4, 36 CCU2C, 392 flip-flops and 32
+TRELLIS_DPR16X4 for the page buffer, and no block RAM.
+
+Each of the two status loops of an erase or program gives up after
+2,097,152 reads (about 1.5 s) and sets the time-out bit. A page program
+wraps within its 256-byte page, as the flash does.
+
+Flash layout
+~~~~~~~~~~~~
+
+The ECP5 configures from address 0 after power-up. When that image fails its
+check, the device reads the jump command in the last 256 bytes of the flash
+and configures from the fallback image it points to. The field image
+therefore sits at address 0 and the fallback image above it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bytes
+     - contents
+     - register bus
+   * - 0x000000 to 0x3FFFFF
+     - field image
+     - erase and program
+   * - 0x400000 to 0x7FFFFF
+     - fallback image
+     - protected
+   * - 0x800000 to 0xFFEFFF
+     - spare
+     - protected
+   * - 0xFFF000 to 0xFFFFFF
+     - sector with the jump to 0x400000 in its last 256 bytes
+     - protected
+
+The uncompressed LFE5U-85 bitstream is 1,960,177 bytes, so each image region
+of 4 MB has room for it with or without compression. A protected erase or
+program is refused with ``err``, sets the refused bit and sends nothing to
+the flash. Reads are allowed everywhere.
+
+Unlock sequence
+~~~~~~~~~~~~~~~
+
+The protection is lifted by two consecutive writes to ``FLASH_UNLOCK``:
+first 0x4C305346, then 0x46414C42. A write of any other flash register
+between them, or any other value, cancels the sequence. The flash stays
+unlocked until ``FLASH_UNLOCK`` is written with any other value, or until a
+core reset. We use it only to write the fallback image and the jump sector
+at production.
+
+Field upgrade and recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The control system writes a new field image as follows:
+
+#. Read the ID (0x9F) and check it against the fitted flash.
+#. Erase every 4 KB sector of the field region that the new image covers
+   (0x20 with ``FLASH_ADDRESS`` in the sector), polling ``FLASH_STATUS``
+   until bit 0 reads 0, and check that bits 1 and 2 read 0.
+#. For each 256-byte page, write the 64 buffer words in one request, then
+   ``FLASH_ADDRESS``, ``FLASH_LENGTH`` = 0 (256 bytes) and 0x02 in a second
+   request, and poll until bit 0 reads 0.
+#. Verify every page with 0x03 and a 64-word block read of the buffer.
+#. Configure the device again (power cycle) and read ``VERSION``. Bit 0
+   reads 0 when the field image runs and 1 when the fallback image runs.
+
+If the new field image is incomplete or corrupt, for example after a power
+loss during the upgrade, the device configures from the fallback image. The
+fallback image contains the same register bus and flash controller, so the
+control system repeats the upgrade from step 2.

@@ -6,8 +6,8 @@ bit from the files that the reference model writes for a scenario, with the
 behavioural ECP5 models of ``sim/ecp5/`` in place of the primitives. It
 decodes the nine message pairs at the pins, compares every message slot with
 the model's expectation, measures the latency, and does the register work of
-the scenario through the host port. The file formats are those of the
-verification note. The same sources run in Verilator 5.046 and Icarus 13.
+the scenario through the host port or over Ethernet. The file formats are
+those of the verification note. The same sources run in Verilator 5.046 and Icarus 13.
 
 Running it
 ----------
@@ -62,6 +62,90 @@ with 1 when a check failed or when no check ran.
      - off
      - prints the counter differences of every commissioning step
 
+Case options
+------------
+
+Three options select what a case exercises. Each is a plusarg, and the same
+key in the ``scenario.json`` of the stimulus folder is used when the plusarg
+is absent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusarg
+     - ``scenario.json`` key
+     - default
+     - meaning
+   * - ``+host=eth`` or ``+host=port``
+     - ``"host": "eth"``
+     - port
+     - register accesses over the RGMII pins instead of the forced host port
+   * - ``+readout=check`` or ``+readout=skip``
+     - ``"readout_check": true``
+     - skip
+     - compare the readout pairs with ``readout.txt``
+   * - ``+eth_tests=N``
+     - ``"eth_tests": N``
+     - none
+     - run the directed protocol tests at crossing ``N`` (needs the Ethernet host)
+   * - ``+eth_timeout_us=N``
+     -
+     - 10
+     - first response timeout of the register client, plus 0.4 us per word
+   * - ``+eth_tries=N``
+     -
+     - 6
+     - tries of one request before it fails
+   * - ``+eth_sample_ns=R``
+     -
+     - 1.0
+     - delay after each ``eth_txc`` edge at which the board's data is sampled
+   * - ``+eth_bringup_us=N``
+     -
+     - 1000
+     - time allowed for the first ARP reply
+
+Cases
+-----
+
+The cases in ``tests/cases/`` that exercise the readout, the histograms and
+the spy memories are these.
+
+.. list-table:: Readout, histogram and spy cases
+   :header-rows: 1
+
+   * - case
+     - crossings
+     - what it checks
+   * - ``readout_short``
+     - 18,000
+     - random accepts at 1.1 MHz, and 12 events of crossings in which every link is IDLE (all 14 words empty, control word 2 all idle)
+   * - ``readout``
+     - 208,000
+     - the same at full length, outside CI
+   * - ``burst``
+     - 14,000
+     - 60 accepts back to back (35 taken, 25 refused with markers), 80 at every other crossing, an event counter reset meeting an accept
+   * - ``depth``
+     - 20,000
+     - ``L0_DEPTH`` 1, 80, 160, 0 (used as 1) and 200 (used as 160) written while accepts arrive at 1.1 MHz, the register and ``L0_DEPTH_USED`` read back, a masked ``STATUS`` read and an unmapped read that answers ``err``
+   * - ``readout_reset``
+     - 16,000
+     - a core reset while the derandomizer is full: one frame lost, 29 queued entries as markers, 81 accepts refused until the ring holds crossings read after the BC reset
+   * - ``histogram``
+     - 38,000
+     - a clear while every link is quiet, a hot masked cell read while it counts, clearing reads, a bin that saturates, and all 3,584 bins compared after the run
+   * - ``spy``
+     - 36,000
+     - a capture on all 14 links at a BCID (first and last 8 entries of each link read back), a read during the capture that answers ``err``, a pattern played once on links 2 and 9, a loop on links 2, 9 and 13 stopped between passes, an output spy capture
+   * - ``spy_full``
+     - 383,000
+     - every spy entry of every link read back, a 2,048-entry pattern, all 2,048 output spy messages, outside CI
+
+The readout cases compare every readout frame only when the testbench
+readout check is on and the commissioned ``READ_DELAY`` gives the model's
+``floor(D/3)``.
+
 Stimulus
 --------
 
@@ -71,8 +155,8 @@ are kept in femtoseconds as 64-bit integers, so no clock drifts by rounding.
 ``ttc_cmd`` takes the digit of ``ttc.hex`` 2 ns after the edge. ``osc_clk``
 runs at ``T / (1 + ppm 1e-6)`` from a random phase and changes its rate at
 each ``osc_ppm`` event. ``eth_clk125`` and ``eth_rxc`` run at 8 ns, each from
-its own random phase. The RGMII inputs and ``flash_miso`` are held low, and
-``board_addr`` is 3.
+its own random phase. ``flash_miso`` is held low, the RGMII inputs come from
+the Ethernet host, and ``board_addr`` is 3.
 
 Each of the 28 pairs has its own transmitter. The word of crossing ``n``
 leaves pair ``p`` of link ``k`` with its first bit at
@@ -138,18 +222,171 @@ first within a crossing:
 * After every reset event the first access is made in the first core cycle
   after the reset signal falls (``dut.u_host.core_rst`` for core,
   ``dut.u_clocks.rst_frame_l`` or ``rst_frame_r`` for a side): a write and a
-  read-back. After a core reset this is ``L0_DEPTH`` with its low byte
-  inverted, which is then restored, because no unit of this image uses it.
-  After a frame reset it is ``LAG_WINDOW`` of the first link of the side,
-  written with its current value.
-* While ttc is stopped, ``STATUS`` is read every 128 crossings and must be
-  answered, with or without ``err``.
+  read-back. After a core reset this is ``TTC_STABLE`` (see "Access after a
+  reset"). After a frame reset it is ``LAG_WINDOW`` of the first link of the
+  side, written with its current value.
+* While ttc is stopped, the register bus is polled as given in "Register
+  traffic around a ttc outage".
 
 Without ``counters.txt`` the testbench takes a snapshot 64 crossings before
 the end and checks, on every enabled link that no reset, ttc stop, dead
 stretch, ``Z`` or ``P`` field touched, that ``PARITY_ERRORS``,
 ``TYPE_ERRORS`` and ``BCID_ERRORS`` equal the errors of ``events.txt`` on it
 and that ``WORDS`` is not 0.
+
+Register lines
+--------------
+
+Besides writes, ``wait_lock`` and ``commission``, ``regs.txt`` may hold reads,
+which run in file order with the writes of their crossing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - passes when
+   * - ``N read ADDR VALUE``
+     - the read is answered without ``err`` and returns ``VALUE``
+   * - ``N read ADDR VALUE MASK``
+     - the same for the bits set in ``MASK``
+   * - ``N readerr ADDR``
+     - the read is answered with ``err``
+
+A failure names the line of ``regs.txt``. The read lines of one crossing are
+read as one batch. Over Ethernet a run of consecutive addresses in that batch
+becomes one block read of up to 256 words, and a request carries as many
+operations as a response of 1,472 bytes can hold. A full link spy (4,096
+words) is therefore written by the model as 4,096 read lines of one crossing
+and read in 16 blocks. A block with a bus error on any word fails every read
+line of that block.
+
+Access after a reset
+--------------------
+
+After a core reset the first access writes ``TTC_STABLE`` with its low byte
+inverted and reads it back, and the value is restored at once.
+``L0_DEPTH`` is no longer used for this, because the readout now depends on
+it. ``TTC_STABLE`` matters only while ttc is stopped. The edges of the core
+reset are recorded as they happen, because over Ethernet the 16-cycle reset
+pulse can be over before the answer to its ``RESET`` write arrives.
+
+Register traffic around a ttc outage
+------------------------------------
+
+While ttc is stopped, and for 512 crossings after it starts again, the
+sequence polls the register bus every 128 crossings. A poll reads ``STATUS``
+and ``TTC_STABLE`` and writes ``TTC_STABLE``. The bus runs on core, which
+stops while PLL C relocks, and core answers ``err`` while it is in reset, so
+the board either makes an access wait or refuses it:
+
+* over the host port a transfer waits for the stopped core clock and is then
+  answered, with or without ``err``,
+* over Ethernet the request waits in the bridge, the client times out and
+  sends it again, and the retry waits behind it and is answered from the
+  cache.
+
+Every poll must be answered. A read without ``err`` must return the value of
+the last write that was answered without ``err``, so a lost or repeated
+command fails. The written value toggles the low bit of ``TTC_STABLE`` only
+while ttc is stopped and more than 192 crossings before its start, so the
+switch back counts the configured value, which is written again after the
+window.
+
+Ethernet host
+-------------
+
+The module ``eth_host`` is the PHY and the control host. It drives
+``eth_rxd`` and ``eth_rx_ctl`` on ``eth_rxc`` at 1 Gb/s, low nibble and
+``RX_DV`` at the rising edge, high nibble and ``RX_DV`` xor ``RX_ER`` at the
+falling edge. Its data changes 2 ns after each edge, midway between them, as
+from a PHY with its receive clock delay on. Every frame has seven preamble
+bytes, the SFD, a padded body, the FCS and 12 idle bytes after it.
+
+The host is MAC 02:00:4C:30:53:FE and IPv4 10.76.48.2, UDP port 50,001. It
+addresses the board at the MAC and IPv4 address that ``board_addr`` gives.
+Before its first request it sends an ARP request every 10 us until one is
+answered, then one ICMP echo request of 56 bytes, whose reply must carry the
+same payload.
+
+It samples ``eth_txd`` and ``eth_tx_ctl`` 1 ns after each ``eth_txc`` edge,
+which is inside the data eye both for edge-aligned data and for data centred
+2 ns around the clock. Every frame from the board is checked:
+
+* exactly seven preamble bytes 0x55 and the SFD, ``TX_ER`` never asserted,
+  no unknown nibble, at least 12 idle bytes before the next frame,
+* 64 to 1,518 bytes and a good FCS,
+* source MAC of the board, destination MAC of the host or broadcast,
+* ARP: a reply from the board's addresses to the host's,
+* IPv4: version and header length, total length (padding only in a
+  minimum-size frame), header checksum, no fragment, addresses of the board
+  and the host,
+* ICMP: an echo reply with a good checksum,
+* UDP: from port 50,000 to the host's port, length, checksum when it is not
+  0, a payload of at most 1,472 bytes,
+* any other ethertype or IP protocol fails.
+
+Register client
+~~~~~~~~~~~~~~~
+
+The client sends the requests of the register protocol. Sequence numbers
+start at 0 and increase by one for every new request, and the boot number
+starts unknown (0), so the first request is refused and teaches the client
+the boot number. A request without an answer is sent again with the same
+sequence number after a timeout of 10 us plus 0.4 us per word, which doubles
+up to four times its first value, at most six tries in all. A refusal makes
+the client take the boot number of the answer and send the operations again
+under a new sequence number. When an earlier try of a request with writes
+went unanswered under a known boot number, the command may have run before
+the Ethernet reset, so the client does not resend it. It reads every written
+register back and sends the write again only when the register does not hold
+the value.
+
+Every executed answer must carry the sequence number of the request, the
+boot number it was sent with, byte 7 equal to 0, each operation header
+exactly as sent, a status word of 0 or 1, the right number of data words,
+and 0 for a read with a bus error. An answer to any other sequence number is
+a late answer to an earlier try and is counted, not failed.
+
+With ``+host=eth`` the testbench's register accesses go through the client:
+a single read or write is one request, the writes of one crossing share
+requests of up to 60 writes, and the counter reads after a snapshot, the
+lock polls and the commissioning reads are batched. The forced host port
+then passes the board's own bridge through, and is taken only to set and
+clear ``RESET`` bit 3, which the Ethernet cannot carry itself, between two
+requests. The access after a reset is sent in the first core cycle after the
+reset falls, and reaches the register bus later.
+
+Protocol tests
+~~~~~~~~~~~~~~
+
+The directed tests probe ``TTC_STABLE`` with requests that read it and then
+write a new value. A response whose read does not return the value before
+the probe shows a command that ran twice, and the read that follows each
+test shows one that was lost. ``TTC_STABLE`` is restored at the end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - passes when
+   * - lost request
+     - the retry executes the command once
+   * - lost response
+     - the retry is answered from the cache, with the read of the first execution
+   * - duplicated request
+     - both copies are answered, both with the read of the one execution
+   * - old duplicate after its successor
+     - it is dropped unanswered and changes nothing
+   * - stale boot number
+     - refused with the current boot number, nothing executed
+   * - oversized request
+     - refused as malformed, nothing executed
+   * - Ethernet reset between a request and its retry
+     - the retry is refused with the boot number one higher, and the read-back
+       shows that the first try ran once
+   * - block reads
+     - one block of 256 words (count 0), four blocks of 64 and 32 single reads
+       of the address table of link 0 agree
 
 Message checks
 --------------
@@ -203,6 +440,32 @@ the earliest link at the scenario's arrival phases and drift. In a
 four-state simulator no output except ``eth_mdio`` may be unknown in the
 middle of any crossing from ``+xcheck_from`` on.
 
+Readout check
+-------------
+
+The module ``readout_rx`` samples the two readout pairs like the message
+pairs, re-centring on the edges of either pair. It takes the word boundary
+where two readout IDLE words follow each other. From there every word must
+be a readout IDLE or a header, a marker must be followed by a readout IDLE,
+and an event must have its 18 words, with a readout IDLE after them. An
+event is framed by its header and the word count. Control words 1 to 3 may
+have odd parity and read like a header, so only a header or a readout IDLE
+among the 14 cluster words shows an event cut short. Two stray words in a
+row drop the framing, which is found again on IDLE words. Faults count only
+after the pairs have once carried 64 readout IDLE words in a row, because
+the serializer output is not defined before frame_r has calibrated after
+power-on.
+
+With the check on, the frames are compared in order with ``readout.txt``.
+An ``E`` line must be an event of that number, equal in all 18 words, an
+``M`` line a marker of that number, and a ``U`` line a frame of that number
+of either kind. A missing, extra or reordered frame fails, and so does every
+framing fault outside a frame_r reset or a ttc outage (with 64 crossings of
+margin before, and 512 after a ttc start). The log gives the numbers of
+framings, events, markers and IDLE words. With the check off these figures
+are printed and nothing is compared, which suits the image whose readout
+pairs send only the readout IDLE word.
+
 Self-tests
 ----------
 
@@ -253,6 +516,30 @@ in about four minutes on three cores:
      - fail on loading
    * - a register line one crossing after ``wait_lock``, a snapshot at crossing 2
      - fail the lock wait, or the snapshot as late
+   * - ``basic`` with the readout compared
+     - pass
+   * - mock that flips one bit of event 5
+     - fail on word 7 of that event
+   * - ``readout.txt`` without its last event, or a mock that sends one frame less
+     - fail on the extra frame, or on the frame not received
+   * - a read line with a wrong value, a ``readerr`` line on a readable register
+     - fail on that line
+   * - ``basic`` over Ethernet with the protocol tests and the readout, in Verilator and Icarus; ``ttc`` over Ethernet
+     - pass
+   * - mock that ignores ``TTC_STABLE`` writes while ttc is lost, but answers them
+     - fail the read of the next outage poll
+   * - mock that spoils the FCS of its third answer
+     - fail on the FCS
+   * - mock that never answers request 5
+     - fail after the retries
+   * - mock that executes every retry again
+     - fail the lost-response test
+
+The mock board also sends a readout stream when ``+mock_readout=N`` is given
+(one frame every 50 crossings from crossing 300 on, every fifth a marker),
+and ``mock_case.py`` writes the matching ``readout.txt`` for ``basic``. The
+mock has a behavioural MAC and register protocol with the cache, the boot
+number and the refusal, and ``basic`` carries read lines.
 
 SPI flash model
 ---------------
@@ -314,8 +601,12 @@ bits as well as clearing them.
 What the testbench does not check
 ---------------------------------
 
-* The readout pairs, the RGMII and the flash pins are only checked for
-  unknown values. ``readout.txt`` is not read.
+* The flash pins are only checked for unknown values. The readout pairs are
+  compared only in cases that ask for it.
+* Over Ethernet the access after a reset is not made in the first core cycle
+  after it, and the protocol tests do not cover a retry that arrives while
+  the original is still executing on the register bus.
+* The RGMII timing is checked only at the sampling instants of the host.
 * Messages that leave before ``READ_DELAY`` has settled are not compared.
   Crossings without a line in ``expected.txt`` are not compared.
 * The slots of ``X`` lines are not compared, and the sampler may lose and

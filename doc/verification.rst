@@ -53,6 +53,54 @@ are comments.
   The model copies the values it used to ``scenario.json`` in the output
   folder.
 
+``scenario.json`` events
+  Besides the events above a scenario may place:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - event
+       - fields
+       - effect
+     * - ``accepts``
+       - ``count``, ``every`` (crossings, at least 1)
+       - L0 accepts from the event's crossing on
+     * - ``ec_reset``
+       -
+       - event counter reset command in that crossing
+     * - ``l0_depth``
+       - ``value``
+       - ``L0_DEPTH`` write, with the accepts around it dropped
+     * - ``write``, ``read``, ``readerr``
+       - ``address``, ``data`` or ``expect`` and ``mask``
+       - a register line as written
+     * - ``histogram_clear``, ``histogram_ctrl``, ``histogram_write``
+       - ``value``, ``link``, ``bin``
+       - ``HIST_CLEAR``, ``HIST_CTRL`` or a bin write
+     * - ``histogram_read``
+       - ``link``, ``bin``, ``check`` (default true)
+       - a read of one bin, exact or with mask 0
+     * - ``histogram_check``
+       - ``links`` (default all)
+       - exact reads of every bin of the links, which must be quiet from then on
+     * - ``spy_capture``, ``spy_playback``, ``spy_stop``
+       - ``bcid``, ``links``, ``loop``
+       - a run started at a BCID, or a ``SPY_MODE`` write that ends a looping playback
+     * - ``spy_load``, ``spy_read``
+       - ``links``, ``entries``
+       - a model-made pattern written, or entries read with their expected values
+     * - ``output_spy``
+       - ``bcid``, ``read_at``, ``read``
+       - an output spy capture at a BCID and reads of its messages
+
+  ``bin`` may be a number, ``hot`` (the hot cell of the scenario) or
+  ``busiest`` (the bin of the link that counts most often after the
+  event). An event may be placed at ``{"whole_orbit": k, "bcid": b}``, BCID
+  ``b`` of the ``k``-th orbit that starts in the body, and ``idle_only`` takes
+  ``"length": "end"``. A model-made spy pattern holds, per entry, a flagged
+  random word (10 %), an IDLE word (25 %) or a cluster of the link on a
+  loaded, masked or unloaded cell, with a random BCID byte.
+
 ``links.hex`` (model to testbench)
   One line per crossing: ``n`` (decimal) then 14 fields, one per link: the
   7-digit hexadecimal word, ``Z`` for a link that drives constant 0 (cable
@@ -77,14 +125,24 @@ are comments.
   ``ttc_cmd``. While ttc is stopped the digit is 0.
 
 ``regs.txt``
-  Register writes the testbench makes through the host port, in order, each
-  ``crossing addr data`` (crossing decimal, the write is made at or after that
-  crossing). A line ``crossing wait_lock mask`` waits until every link in the
-  hexadecimal mask reports locked. A line ``crossing commission`` runs the
-  commissioning of the read delay and the lag windows given in the
-  specification. The testbench fails the run when a wait or the
-  commissioning is still going on at the crossing of the next line, or, for
-  the commissioning, at the end of the ``commission`` size.
+  Register accesses the testbench makes through the host port, in file
+  order, each at or after its crossing (decimal):
+
+  * ``crossing addr data``: a write.
+  * ``crossing read addr expected``: a read that must answer without
+    ``err`` and return exactly ``expected``.
+  * ``crossing read addr expected mask``: the same, comparing only the bits
+    set in ``mask``. A mask of 0 checks only that the read answers without
+    ``err``.
+  * ``crossing readerr addr``: a read that must answer ``err``.
+  * ``crossing wait_lock mask``: waits until every link in the hexadecimal
+    mask reports locked.
+  * ``crossing commission``: runs the commissioning of the read delay and
+    the lag windows given in the specification.
+
+  The testbench fails the run when a wait or the commissioning is still going
+  on at the crossing of the next line, or, for the commissioning, at the end
+  of the ``commission`` size.
 
 ``events.txt``
   Events the testbench applies at a crossing (decimal) and a random
@@ -126,11 +184,26 @@ are comments.
   refuses two snapshots closer than that and ends a run at least 400
   crossings after its last snapshot event.
 
-``readout.txt`` (model, for when the readout is built)
-  The readout frames in order: ``number M`` for a marker, ``number U`` for an
-  event whose crossing has no fixed message, and ``number E bcid`` followed
-  by the 18 words of the event. The first comment line gives the read delay
-  the model assumed to pick each event's crossing.
+``readout.txt`` (model to testbench)
+  The readout frames in order, one per accept:
+
+  * ``number E bcid`` and the 18 words of the event (hexadecimal).
+  * ``number M``: a marker.
+  * ``number U``: an event whose words are not compared, because the message
+    of its crossing is not fixed. The header and the framing are compared.
+  * ``number L``: a frame that may be missing, a marker, a complete event or
+    an event cut short, because a reset or the undefined readout pairs meet
+    it. Nothing of it is compared, and the receiver takes up the next frame
+    that is not ``L`` by its header and number.
+
+  A comment line before each ``U`` and ``L`` line gives the reason. The first
+  line is ``# readout frames for READ_DELAY d``. Every window in which a
+  frame may be cut or lost (a core reset, a frame_r reset with its
+  calibration, a ttc loss) is given as ``# L first to last: reason``, in
+  crossings, and a framing fault inside one is not an error. A scenario
+  with ``"readout_check": true`` asks the testbench to compare the readout,
+  and the model copies the key to the ``scenario.json`` of the stimulus
+  folder.
 
 ``captured.txt`` (testbench output)
   One line per message slot at the pins: departure time (ps, decimal), the
@@ -155,14 +228,13 @@ the window is widened to cover every value:
   of frame_l is ``X`` from the reset until 1,024 crossings after its
   release, because the pairs repeat frame A while it is held and the
   calibration slips the divider.
-* A frame reset reaches ``side_ok`` in core at most 12 crossings after the
-  crossing of its event (the event instant, the ``RESET`` write of at most
-  16 core cycles, the synchronizer and request register in osc, and the
-  synchronizer in core). The links of the side may read as flagged or not
-  from ``dmax + 2`` crossings before the event to ``12 - dmin`` crossings
-  after it, where ``dmin`` and ``dmax`` bound ``floor(D/3)``, and each may
-  count one read mismatch and one lag error in a read that falls between the
-  receiver reset and ``side_ok``.
+* A frame reset reaches the receivers of its side at most 12 crossings
+  after the crossing of its event, and ``side_ok`` in core one crossing
+  later (specification, "Side status"). A link of the side may read as
+  flagged or not from ``dmax + 1`` crossings before the event to 10
+  crossings after it less the link's skew, and is flagged from then on. Each
+  link may count one read mismatch and one lag error in a read that falls
+  between the receiver reset and ``side_ok``.
 * A link that retrains locks within 4,096 crossings of a clean stream, after
   the calibration of its side. The scenarios keep retraining links IDLE
   only, so that the alternatives differ only in the lost count.
@@ -175,6 +247,36 @@ the window is widened to cover every value:
   Bit errors of a PRBS stretch are therefore placed no earlier than
   96 crossings after the later of the stream start and the mode write, and
   no later than 16 crossings before the mode ends.
+* A core reset reaches core within 13 crossings of its event (the event
+  crossing, the ``RESET`` write of 7 crossings and 5 osc cycles for the
+  toggle synchronizer, pulse counter and request register). The model runs
+  the readout with the reset at the earliest and at the latest instant, and
+  a frame that differs between the two runs, or that either run cuts, is
+  written as lost (``L``).
+* No accept is placed from 2 crossings before a core reset to 25 crossings
+  after its pulse ends, during a ttc loss until the board is ready again, or
+  from 2 crossings before to 14 crossings after an ``L0_DEPTH`` write. The
+  model drops the random accepts of these stretches and refuses a scenario
+  that places an accept there.
+* A register line of the histograms and spy memories takes effect within 12
+  crossings of its crossing. A histogram clear sweeps for at most 256 more
+  crossings, one bin in each crossing at worst. The model writes an exact
+  expected value only where no counted word can fall in that uncertainty,
+  writes a read with mask 0 (it must answer without ``err``) where the case
+  asks for an unchecked read, and refuses a scenario that asks for an exact
+  read of a bin that may still count.
+* A spy capture, playback or output spy capture started at a BCID begins at
+  the first crossing with that BCID at least 13 crossings after its line.
+  The crossing of that BCID an orbit earlier must lie more than
+  ``dmax + 6`` crossings before the line, because a crossing is read
+  ``floor(D/3)`` after it and its message handed off 4 crossings later. A
+  looping playback is stopped only between two passes.
+* The event of each accept is the crossing read ``floor(D/3)`` after it.
+  The model assumes ``READ_DELAY`` 24 (``accepts.read_delay`` in a scenario,
+  or ``config.read_delay`` when it is fixed), which is the value the
+  commissioning has chosen in every testbench run. The first line of
+  ``readout.txt`` states it, and the readout check is valid only when the
+  commissioned ``READ_DELAY`` gives the same ``floor(D/3)``.
 
 Checks
 ------
@@ -238,3 +340,170 @@ the wrong crossing) and requires the short test to fail on each.
 The core part closes by 3 % only. Its worst paths start at a DP16KD output
 without its output register (4.3 ns clock to output), so the next margin
 would come from enabling that register.
+
+Histogram and spy unit test
+---------------------------
+
+``make unit-spy`` runs the unit test of the histograms, the spy memories
+and the output spy. Besides every crossing around each start and stop of a
+run (specification, "Mode changes"), it covers these cases:
+
+* a write of ``HIST_CTRL``, ``SPY_MODE``, a spy entry high word and
+  ``OSPY_BCID`` with the core reset asserted in the cycle after the node's
+  ack edge (answered without ``err``, value written) and one cycle earlier
+  (no answer, value unchanged),
+* a core reset in the middle of a capture and of a looping playback, each
+  followed by an access in the first cycle after the reset ends,
+* the count spacing check of the histogram, run alone with updates 1, 2 and
+  3 cycles apart (``make unit-spy-spacing``). It must stop the run at 1 and 2
+  cycles and stay quiet at 3.
+
+Three planted faults cover these cases: the output spy exit register on
+the core reset (``response_core_reset``), the spy entry write strobe on the
+core reset (``write_core_reset``) and a spy run state that survives the core
+reset (``run_state_kept``).
+
+Ethernet unit test
+------------------
+
+``tests/unit/eth/tb_eth.sv`` drives ``eth_port`` with its own frame builder
+(Ethernet, IPv4, UDP, ICMP and ARP, with FCS and checksums computed in the
+testbench) through a PHY model whose receive clock runs 125 ppm fast against
+PLL E. A monitor on the RGMII outputs checks the preamble and FCS of every
+frame sent and the gap between frames. A model of the protocol engine takes
+payloads with a random ``udp_rx_ready`` and sends datagrams with random
+gaps, and a clause 22 PHY model answers MDIO. The cases are:
+
+* good datagrams (1, 40 and 1,472 bytes, with and without UDP checksum, to
+  the board's MAC and to broadcast);
+* drops: bad FCS, RX_ER, wrong MAC, wrong IP, other port, IPv6 and TCP, bad
+  header checksum, fragments (MF and offset), bad UDP checksum, ARP for
+  another IP, an ARP reply, an ICMP type other than echo, a 63-byte frame, a
+  1,519-byte frame and a 2,118-byte frame longer than the buffer, each
+  counted under its reason and none delivered;
+* broadcast ARP request and ICMP echo requests of 4 and 1,000 bytes, with
+  every field and checksum of the replies checked;
+* 24 datagrams back to back at the minimum gap (12 idle cycles and the
+  preamble), delivered complete and in order;
+* overflow: six 600-byte datagrams while the engine holds ``udp_rx_ready``
+  low; those that fit are delivered intact and in order once it resumes, at
+  least two and fewer than six, and the rest are counted as overflow;
+* datagrams of 1, 17, 400 and 1,472 bytes sent, with the headers checked,
+  one with a wrong length field and one of 1,473 bytes dropped, and four
+  echo requests meeting four datagrams in the transmitter;
+* the register window: addresses, read-only writes, unmapped addresses, no
+  answer outside the window, the PHY reset after power-on, the PHY reset
+  pulse started by a register write, which must end without another access
+  after exactly 2^``POWER_ON_BITS`` core cycles (2,048 in the testbench),
+  an MDIO write, a refused command while busy, an MDIO read, and the MDC
+  period;
+* resets: eth_rx alone in the middle of a frame, eth_tx alone while
+  datagrams are delivered and sent, core, and both Ethernet domains together,
+  each followed by traffic or an access at once;
+* eth_tx alone from byte 100 to about byte 300 of a 546-byte datagram frame,
+  expecting exactly one overflow count, no other count, nothing delivered or
+  sent, and the next datagram delivered;
+* a write of ``PHY_RESET`` and one of ``MDIO_COMMAND`` with the core reset
+  asserted at each edge from three cycles before the node's ack edge to two
+  cycles after it. The testbench models the branch register of the response
+  tree and measures the ack edge on an access without reset. A write that
+  reaches the branch register without ``err`` must have been carried out in
+  full (pulse started, command stored and sent to the PHY model), and any
+  other write must have left no trace. The reset in the cycle after the ack
+  edge must give an answered write, and the reset one cycle earlier no
+  answer;
+* the counters, read through a snapshot after each group.
+
+A second run (``+loopback``) connects the RGMII outputs to the inputs with
+the receive clock 2 ns late and sends three datagrams from the engine to the
+board's own address, which come back through the receive checks.
+
+``make unit-eth-mutants`` plants eighteen faults in copies of the RTL (FCS
+ignored, broadcast refused, ARP padding kept, a wrong header checksum term,
+a wrong ICMP update constant, padding to 59 bytes, a gap of 10 cycles, the
+send length not checked, MDIO read data sampled from one bit late, the
+window decoded on too few bits, the frame buffer's reset not shared, the
+eth_tx snapshot not copied, no PHY reset at power-on, the buffer not full
+during a write reset, a register PHY reset that never ends, a register PHY
+reset of half length, the response register on the core reset, the MDIO
+master on the core reset) and fails unless the unit test catches each one.
+Two first choices turned out not to be faults, and were
+replaced. A gap of 11 cycles still leaves the 12 idle cycles that
+the standard asks for, because the return through the idle state adds a
+cycle to ``GAP_CYCLES``. Sampling MDIO from one bit early only shifts the
+turnaround bit through the 16-bit read register and out again.
+
+.. list-table:: Results
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``make unit-eth``, PHY run and loopback run
+     - 1,079 passed, 0 failed, and 39 passed, 0 failed, in about 40 s with the build
+   * - the same testbench on the RTL before the fixes
+     - 781 passed, 19 failed (the PHY reset never ends, the MDIO write is
+       lost or its ack is taken back by a core reset right after the ack
+       edge, and the tail of the frame cut by the eth_tx reset is delivered
+       to the engine as a datagram and counted as received)
+   * - ``make unit-eth-mutants``
+     - all eighteen faults caught, in about 12 minutes
+   * - ``make lint-eth``
+     - clean
+   * - ``make synth-eth``
+     - 2,652 LUT4, 431 CCU2C, 2,490 flip-flops, 2 DP16KD, 5 IDDRX1F, 6 ODDRX1F for ``eth_port``
+   * - ``make ooc-eth``, nextpnr 0.11.1, seed 1, ``eth_mac`` without the RGMII cells
+     - eth_tx 173.4 MHz, eth_rx 198.5 MHz, core 171.0 MHz against 167 MHz
+
+.. list-table:: Resources by unit (each synthesized alone)
+   :header-rows: 1
+
+   * - unit
+     - LUT4
+     - CCU2C
+     - flip-flops
+     - DP16KD
+   * - ``eth_rx_check``
+     - 662
+     - 194
+     - 797
+     - 0
+   * - ``eth_frame_fifo``
+     - 170
+     - 29
+     - 202
+     - 1
+   * - ``eth_stack``
+     - 978
+     - 183
+     - 1,007
+     - 1
+   * - ``eth_mac_tx``
+     - 147
+     - 6
+     - 91
+     - 0
+   * - ``eth_regs`` with ``eth_mdio``
+     - 734
+     - 19
+     - 374
+     - 0
+
+Counting a CCU2C as two LUT4, the port takes about 3,500 LUTs and 2 of the
+4 block RAMs that the estimate gives the Ethernet MAC, the UDP register bus
+and the spy readout together (3,600 LUTs). The estimate is therefore not
+met once the protocol engine is added. Most of the logic goes into the 13
+counters and their snapshot, the two checksum sums, the header multiplexer
+and the registers added to reach 167 MHz.
+
+Not run or not covered:
+
+* the four-state run in Icarus, and any run of the port inside ``board_top``;
+* the RGMII and MDIO pins in a routed design, so the clock insertion delay
+  of ``eth_rxc`` and the output skew in the timing budget are still assumed;
+* a PHY's own delay settings, which must put the PHY in the mode with the
+  transmit delay on and the receive delay off (by strap or by MDIO);
+* an ICMP payload underrun, which needs the receive clock to stop during an
+  echo request, and the stale receive counters of a snapshot without
+  ``eth_rxc``;
+* out-of-context seeds other than 1, where eth_tx and core have only 2 to 4 %
+  of margin.
