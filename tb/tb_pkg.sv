@@ -38,6 +38,32 @@ package tb_pkg;
   longint       slot_time_fs[$];    // first bit of pair 0
   logic [125:0] slot_message[$];
 
+  // READOUT FRAMES SEEN AT THE PINS
+  logic [23:0]  readout_number[$];
+  bit           readout_marker[$];
+  longint       readout_time_fs[$];    // first bit of the header
+  logic [27:0]  readout_words[$];      // 18 a frame, events only
+  int           readout_first[$];
+  string        readout_faults[$];     // framing faults, with their time
+  longint       readout_fault_fs[$];
+
+  // CHECK COUNTS
+  int           passed;
+  int           failed;
+  int           reported;
+  int           report_limit = 40;
+
+  function automatic void check(bit ok, string what);
+    if (ok) begin
+      passed++;
+    end else begin
+      failed++;
+      reported++;
+      if (reported <= report_limit) $display("FAIL %s", what);
+      else if (reported == report_limit + 1) $display("FAIL ... further failures not listed");
+    end
+  endfunction
+
   // TOKENS OF THE LAST LINE SPLIT
   string        tokens[$];
 

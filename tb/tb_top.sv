@@ -25,8 +25,8 @@ module tb_top;
   wire  [3:0]  led;
   logic        eth_clk125 = 1'b0;
   logic        eth_rxc    = 1'b0;
-  logic [3:0]  eth_rxd    = 4'h0;
-  logic        eth_rx_ctl = 1'b0;
+  wire  [3:0]  eth_rxd;
+  wire         eth_rx_ctl;
   wire         eth_txc;
   wire  [3:0]  eth_txd;
   wire         eth_tx_ctl;
@@ -71,22 +71,16 @@ module tb_top;
 
   message_rx u_rx (.pins(msg_tx_p));
 
-  // CHECKS
-  int passed;
-  int failed;
-  int reported;
-  int report_limit;
+  readout_rx u_readout (.pins(ro_tx_p));
 
-  task automatic check(bit ok, string what);
-    if (ok) begin
-      passed++;
-    end else begin
-      failed++;
-      reported++;
-      if (reported <= report_limit) $display("FAIL %s", what);
-      else if (reported == report_limit + 1) $display("FAIL ... further failures not listed");
-    end
-  endtask
+  eth_host u_eth (
+    .txc    (eth_txc),
+    .txd    (eth_txd),
+    .tx_ctl (eth_tx_ctl),
+    .rxc    (eth_rxc),
+    .rxd    (eth_rxd),
+    .rx_ctl (eth_rx_ctl)
+  );
 
   function automatic longint now_fs();
     real now;
@@ -120,6 +114,10 @@ module tb_top;
   endfunction
 
   // SETTINGS
+  bit              use_eth;          // register access over Ethernet
+  bit              readout_check;
+  longint          eth_tests_at = -1;
+  int              eth_resolved = 0;
   longint unsigned seed;
   string           stimulus_dir;
   string           output_dir;
@@ -170,12 +168,17 @@ module tb_top;
   localparam int ITEM_COMMISSION    = 6;
   localparam int ITEM_COUNTERS      = 7;
   localparam int ITEM_FALLBACK      = 8;
+  localparam int ITEM_READ          = 9;
+  localparam int ITEM_READERR       = 10;
+  localparam int ITEM_ETH_TESTS     = 11;
 
   longint item_crossing [$];
   int     item_kind [$];
   longint item_a [$];
   longint item_b [$];
   longint item_fraction_fs [$];
+  int     item_line [$];
+  int     current_line;
   int     item_order [];
 
   bit     load_ok;
@@ -187,8 +190,12 @@ module tb_top;
 
   function automatic int item_priority(int kind);
     if (kind <= ITEM_SNAPSHOT) return 0;
-    if (kind <= ITEM_COMMISSION) return 1;
+    if (kind <= ITEM_COMMISSION || kind == ITEM_READ || kind == ITEM_READERR) return 1;
     return 2;
+  endfunction
+
+  function automatic bit register_line(int kind);
+    return (kind >= ITEM_WRITE && kind <= ITEM_COMMISSION) || kind == ITEM_READ || kind == ITEM_READERR;
   endfunction
 
   task automatic add_item(longint crossing, int kind, longint a, longint b, longint fraction_fs);
@@ -197,6 +204,7 @@ module tb_top;
     item_a.push_back(a);
     item_b.push_back(b);
     item_fraction_fs.push_back(fraction_fs);
+    item_line.push_back(current_line);
   endtask
 
   // STIMULUS FILES
@@ -505,7 +513,7 @@ module tb_top;
     longint       n;
     string        line;
     logic [64:0]  decimal;
-    logic [128:0] address, data;
+    logic [128:0] address, data, mask;
 
     open_file("regs.txt", fd);
     if (fd == 0) return;
@@ -521,7 +529,21 @@ module tb_top;
         load_error($sformatf("regs.txt line %0d: bad crossing", line_number));
         continue;
       end
-      if (tokens.size() == 2 && tokens[1] == "commission") begin
+      current_line = line_number;
+      if ((tokens.size() == 4 || tokens.size() == 5) && tokens[1] == "read") begin
+        address = parse_hex(tokens[2]);
+        data = parse_hex(tokens[3]);
+        mask = tokens.size() == 5 ? parse_hex(tokens[4]) : {1'b1, 128'hFFFF_FFFF};
+        if (!address[128] || !data[128] || !mask[128] || address[127:20] != 0 || data[127:32] != 0 ||
+            mask[127:32] != 0)
+          load_error($sformatf("regs.txt line %0d: bad read '%s'", line_number, line));
+        else add_item(n, ITEM_READ, address[19:0], {mask[31:0], data[31:0]}, 0);
+      end else if (tokens.size() == 3 && tokens[1] == "readerr") begin
+        address = parse_hex(tokens[2]);
+        if (!address[128] || address[127:20] != 0)
+          load_error($sformatf("regs.txt line %0d: bad address '%s'", line_number, line));
+        else add_item(n, ITEM_READERR, address[19:0], 0, 0);
+      end else if (tokens.size() == 2 && tokens[1] == "commission") begin
         add_item(n, ITEM_COMMISSION, 0, 0, 0);
       end else if (tokens.size() == 3 && tokens[1] == "wait_lock") begin
         data = parse_hex(tokens[2]);
@@ -760,18 +782,22 @@ module tb_top;
 
   task automatic load_stimulus();
     load_ok = 1;
+    current_line = 0;
     load_links();
     if (!load_ok) return;
     load_ttc();
     load_delays();
     load_events();
     load_regs();
+    current_line = 0;
     load_expected();
     load_counters();
     foreach (link_disturbed[k])
       for (longint n = 0; n < crossings; n++)
         if (!plain_word(n, k)) link_disturbed[k] = 1;
     if (!counters_given) add_item(crossings > 64 ? crossings - 64 : 0, ITEM_FALLBACK, 0, 0, 0);
+    if (eth_tests_at >= 0) add_item(eth_tests_at, ITEM_ETH_TESTS, 0, 0, 0);
+    load_readout();
     order_items();
     set_deadlines();
   endtask
@@ -788,8 +814,7 @@ module tb_top;
       deadline = crossings;
       for (int j = i + 1; j < item_order.size(); j++) begin
         later = item_order[j];
-        if (item_kind[later] >= ITEM_WRITE && item_kind[later] <= ITEM_COMMISSION &&
-            item_crossing[later] > item_crossing[item]) begin
+        if (register_line(item_kind[later]) && item_crossing[later] > item_crossing[item]) begin
           deadline = item_crossing[later];
           break;
         end
@@ -901,6 +926,7 @@ module tb_top;
   localparam logic [19:0] REG_LINK_ENABLE = 20'h00008;
   localparam logic [19:0] REG_SNAPSHOT    = 20'h0000A;
   localparam logic [19:0] REG_SNAP_STATUS = 20'h0000B;
+  localparam logic [19:0] REG_TTC_STABLE  = 20'h00009;
   localparam logic [19:0] REG_L0_DEPTH    = 20'h00018;
   localparam logic [19:0] LINK_BASE       = 20'h01000;
   localparam logic [5:0]  LINK_LAG_WINDOW = 6'h01;
@@ -922,12 +948,26 @@ module tb_top;
   logic [19:0] host_addr  = '0;
   logic [31:0] host_wdata = '0;
 
+  // While the Ethernet host owns the bus, the forced request side follows the
+  // board's own bridge. The port is taken only for the RESET writes that the
+  // Ethernet cannot carry itself, between two requests.
+  bit port_active = 1'b1;
+
   initial begin
     force `TB_HOST.sim_req   = host_req;
     force `TB_HOST.sim_we    = host_we;
     force `TB_HOST.sim_addr  = host_addr;
     force `TB_HOST.sim_wdata = host_wdata;
   end
+
+  always @(port_active or `TB_HOST.bridge_req or `TB_HOST.bridge_we or `TB_HOST.bridge_addr or
+           `TB_HOST.bridge_wdata)
+    if (!port_active) begin
+      host_req = `TB_HOST.bridge_req;
+      host_we = `TB_HOST.bridge_we;
+      host_addr = `TB_HOST.bridge_addr;
+      host_wdata = `TB_HOST.bridge_wdata;
+    end
 
   // Requests change 100 ps after a core edge and answers are read at the
   // falling edge, away from every core edge.
@@ -973,20 +1013,134 @@ module tb_top;
   // not compared, because their latency belongs to the old setting.
   longint delay_change_fs = 0;
 
+  task automatic port_write(input logic [19:0] address, input logic [31:0] data, output bit ok);
+    logic [31:0] unused;
+    bit          error, acked;
+    port_active = 1'b1;
+    host_req = 1'b0;
+    host_align();
+    host_transfer(1, address, data, unused, error, acked);
+    port_active = !use_eth;
+    ok = acked && !error;
+  endtask
+
   task automatic host_write(input logic [19:0] address, input logic [31:0] data, output bit ok);
     logic [31:0] unused;
     bit          error, acked;
-    host_align();
-    host_transfer(1, address, data, unused, error, acked);
-    ok = acked && !error;
+    if (use_eth) begin
+      eth_write(address, data, ok);
+    end else begin
+      host_align();
+      host_transfer(1, address, data, unused, error, acked);
+      ok = acked && !error;
+    end
     if (ok && address == REG_READ_DELAY) delay_change_fs = now_fs();
   endtask
 
   task automatic host_read(input logic [19:0] address, output logic [31:0] data, output bit ok);
     bit error, acked;
-    host_align();
-    host_transfer(0, address, '0, data, error, acked);
-    ok = acked && !error;
+    if (use_eth) begin
+      eth_read(address, data, ok);
+    end else begin
+      host_align();
+      host_transfer(0, address, '0, data, error, acked);
+      ok = acked && !error;
+    end
+  endtask
+
+  // ETHERNET ACCESS
+  // A single read or write is one request. A write whose request may have run
+  // before an Ethernet reset is read back and sent again only when the
+  // register does not hold its value.
+  task automatic eth_read(input logic [19:0] address, output logic [31:0] data, output bit ok);
+    bit done;
+    u_eth.clear_operations();
+    u_eth.add_read(address);
+    u_eth.exchange(done);
+    ok = done && u_eth.result_status[0] == 0;
+    data = done ? u_eth.result_word[0] : '0;
+  endtask
+
+  task automatic eth_write(input logic [19:0] address, input logic [31:0] data, output bit ok);
+    logic [31:0] value;
+    bit          done, read_ok;
+    ok = 0;
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      u_eth.clear_operations();
+      u_eth.add_write(address, data);
+      u_eth.exchange(done);
+      if (done) begin
+        ok = u_eth.result_status[0] == 0;
+        return;
+      end
+      if (!u_eth.ambiguous) return;
+      eth_read(address, value, read_ok);
+      eth_resolved++;
+      if (read_ok && value == data) begin
+        ok = 1;
+        return;
+      end
+    end
+  endtask
+
+
+  // READ BATCHES
+  // Over Ethernet, runs of consecutive addresses become block reads and a
+  // request carries as many operations as its response can hold.
+  logic [19:0] batch_address [$];
+  logic [31:0] batch_value [$];
+  bit          batch_ok [$];
+
+  task automatic eth_flush_batch(int first, int count);
+    bit done;
+    int word, index;
+    u_eth.exchange(done);
+    word = 0;
+    index = first;
+    for (int op = 0; op < u_eth.op_header.size(); op++) begin
+      for (int w = 0; w < u_eth.operation_words(u_eth.op_header[op]); w++) begin
+        batch_ok[index] = done && u_eth.result_status[op] == 0;
+        batch_value[index] = done ? u_eth.result_word[word] : '0;
+        word++;
+        index++;
+      end
+    end
+    u_eth.clear_operations();
+  endtask
+
+  task automatic host_read_batch();
+    int          i, run, first;
+    logic [31:0] value;
+    bit          ok;
+    batch_value.delete();
+    batch_ok.delete();
+    foreach (batch_address[k]) begin
+      batch_value.push_back('0);
+      batch_ok.push_back(0);
+    end
+    if (!use_eth) begin
+      foreach (batch_address[k]) begin
+        host_read(batch_address[k], value, ok);
+        batch_value[k] = value;
+        batch_ok[k] = ok;
+      end
+      return;
+    end
+    u_eth.clear_operations();
+    first = 0;
+    i = 0;
+    while (i < batch_address.size()) begin
+      run = 1;
+      while (run < 256 && i + run < batch_address.size() && batch_address[i + run] == batch_address[i] + run) run++;
+      if (!u_eth.fits(run)) begin
+        eth_flush_batch(first, i - first);
+        first = i;
+      end
+      if (run == 1) u_eth.add_read(batch_address[i]);
+      else u_eth.add_block(batch_address[i], run);
+      i += run;
+    end
+    if (u_eth.op_header.size() > 0) eth_flush_batch(first, i - first);
   endtask
 
   // Register contents the sequence must restore or keep
@@ -995,11 +1149,17 @@ module tb_top;
   logic [31:0] lag_window [NUM_LINKS];
   logic [31:0] l0_depth     = 32'd160;
   logic [5:0]  read_delay   = 6'd30;
+  logic [31:0] ttc_stable   = 32'd256;
+  logic [31:0] outage_value = 32'd256;   // TTC_STABLE as the outage traffic last wrote it
 
   task automatic track_write(logic [19:0] address, logic [31:0] data);
     if (address == REG_RESET) reset_levels = data & 32'hE;
     if (address == REG_LINK_ENABLE) link_enable = data[13:0];
     if (address == REG_L0_DEPTH) l0_depth = data;
+    if (address == REG_TTC_STABLE) begin
+      ttc_stable = data;
+      outage_value = data;
+    end
     if (address == REG_READ_DELAY) read_delay = data[5:0];
     for (int link = 0; link < NUM_LINKS; link++)
       if (address == link_register(link, LINK_LAG_WINDOW)) lag_window[link] = data;
@@ -1010,8 +1170,61 @@ module tb_top;
   int     outage_polls;
   int     pending [$];          // counter lines still to be read
 
-  // Waits for a crossing and, while ttc is stopped, reads STATUS every 128
-  // crossings to show that the register bus keeps answering.
+  // OUTAGE TRAFFIC
+  // While ttc is stopped and for 512 crossings after it starts again, every
+  // 128 crossings the sequence reads STATUS and TTC_STABLE and writes
+  // TTC_STABLE. The register bus runs on core, which stops while PLL C
+  // relocks and answers err while core is in reset, so an access may wait or
+  // be refused. The read must return the last value written, which shows
+  // that no command was lost or ran twice. The value toggles its low bit
+  // only while ttc is stopped and more than 192 crossings from its start, so
+  // the switch back counts the configured TTC_STABLE.
+  int          outage_reads;
+  int          outage_writes;
+
+  function automatic bit outage_window(longint n);
+    if (ttc_stopped(n)) return 1;
+    foreach (start_crossing[i]) if (n >= start_crossing[i] && n < start_crossing[i] + 512) return 1;
+    return 0;
+  endfunction
+
+  function automatic bit start_within(longint n, longint distance);
+    foreach (start_crossing[i]) if (start_crossing[i] >= n && start_crossing[i] - n < distance) return 1;
+    return 0;
+  endfunction
+
+  task automatic outage_poll(longint n);
+    logic [31:0] data, value, next;
+    bit          error, acked, read_ok, write_ok, done;
+    next = ttc_stopped(n) && !start_within(n, 192) ? outage_value ^ 32'h1 : ttc_stable;
+    if (use_eth) begin
+      u_eth.clear_operations();
+      u_eth.add_read(REG_STATUS);
+      u_eth.add_read(REG_TTC_STABLE);
+      u_eth.add_write(REG_TTC_STABLE, next);
+      u_eth.exchange(done);
+      acked = done;
+      read_ok = done && u_eth.result_status[1] == 0;
+      value = done ? u_eth.result_word[1] : '0;
+      write_ok = done && u_eth.result_status[2] == 0;
+    end else begin
+      host_align();
+      host_transfer(0, REG_STATUS, '0, data, error, acked);
+      host_read(REG_TTC_STABLE, value, read_ok);
+      host_write(REG_TTC_STABLE, next, write_ok);
+    end
+    check(acked, $sformatf("register bus answers during the ttc outage (crossing %0d)", n));
+    if (read_ok)
+      check(value == outage_value, $sformatf("TTC_STABLE reads %0d at crossing %0d of the ttc outage, last written %0d",
+                                             value, n, outage_value));
+    if (write_ok) outage_value = next;
+    outage_polls++;
+    if (read_ok) outage_reads++;
+    if (write_ok) outage_writes++;
+  endtask
+
+  // Waits for a crossing and, around a ttc outage, polls the register bus
+  // every 128 crossings.
   longint refused_at = -1;
 
   function automatic bit refused_in(longint n);
@@ -1025,12 +1238,13 @@ module tb_top;
     forever begin
       now = current_crossing();
       if (now >= n) return;
-      if (ttc_stopped(now) && now >= next_poll) begin
-        host_align();
-        host_transfer(0, REG_STATUS, '0, data, error, acked);
-        check(acked, $sformatf("register bus answers during the ttc outage (crossing %0d)", now));
-        outage_polls++;
+      if (outage_window(now) && now >= next_poll) begin
+        outage_poll(now);
         next_poll = now + 128;
+      end else if (!outage_window(now) && outage_value != ttc_stable) begin
+        host_write(REG_TTC_STABLE, ttc_stable, taken);
+        check(taken, $sformatf("TTC_STABLE restored after the ttc outage (crossing %0d)", now));
+        outage_value = ttc_stable;
       end else if (pending.size() > 0 && n - now > 8 && !refused_in(now)) begin
         read_pending(taken);
         if (!taken) refused_at = now;
@@ -1080,10 +1294,13 @@ module tb_top;
     forever begin
       pass = current_crossing();
       all = 1;
-      for (int link = 0; link < NUM_LINKS && all; link++) begin
-        if (!mask[link]) continue;
-        host_read(link_register(link, LINK_STATUS), status, ok);
-        if (!ok || !status[4]) all = 0;
+      batch_address.delete();
+      for (int link = 0; link < NUM_LINKS; link++)
+        if (mask[link]) batch_address.push_back(link_register(link, LINK_STATUS));
+      host_read_batch();
+      foreach (batch_value[i]) begin
+        status = batch_value[i];
+        if (!batch_ok[i] || !status[4]) all = 0;
       end
       if (all || current_crossing() >= deadline) break;
       wait_crossing(current_crossing() + 16);
@@ -1098,13 +1315,19 @@ module tb_top;
   task automatic read_link_counters(input logic [5:0] offset, output bit ok);
     logic [31:0] status, value;
     bit          done;
+    int          index;
     snapshot(ok, status);
+    batch_address.delete();
+    for (int link = 0; link < NUM_LINKS; link++)
+      if (link_enable[link]) batch_address.push_back(link_register(link, offset));
+    host_read_batch();
+    index = 0;
     for (int link = 0; link < NUM_LINKS; link++) begin
       link_values[link] = '0;
       if (!link_enable[link]) continue;
-      host_read(link_register(link, offset), value, done);
-      link_values[link] = value;
-      if (!done) ok = 0;
+      link_values[link] = batch_value[index];
+      if (!batch_ok[index]) ok = 0;
+      index++;
     end
   endtask
 
@@ -1241,39 +1464,58 @@ module tb_top;
 
   // The access that follows a reset is made in the first core cycle after
   // the reset signal falls: a write, then a read of the same register.
+  // After a core reset this is TTC_STABLE with its low byte changed, which
+  // matters only while ttc is stopped, and the value is restored at once. Over
+  // Ethernet the request leaves at that instant and reaches the bus later.
   int resets_checked;
 
   task automatic access_after_reset(string domain, logic [19:0] address, logic [31:0] data, longint n);
     logic [31:0] read_back;
     bit          error, acked, ok_write, ok_read;
-    #(DRIVE_DELAY);
-    host_transfer(1, address, data, read_back, error, acked);
-    ok_write = acked && !error;
-    host_transfer(0, address, '0, read_back, error, acked);
-    ok_read = acked && !error && read_back == data;
+    if (use_eth) begin
+      host_write(address, data, ok_write);
+      host_read(address, read_back, ok_read);
+      ok_read = ok_read && read_back == data;
+    end else begin
+      #(DRIVE_DELAY);
+      host_transfer(1, address, data, read_back, error, acked);
+      ok_write = acked && !error;
+      host_transfer(0, address, '0, read_back, error, acked);
+      ok_read = acked && !error && read_back == data;
+    end
     check(ok_write && ok_read,
           $sformatf("access in the first cycle after the %s reset of crossing %0d (read %08h)", domain, n, read_back));
     resets_checked++;
   endtask
 
+  // The core reset pulse can be over before the answer to its RESET write
+  // comes back over Ethernet, so its edges are recorded as they happen.
+  longint core_reset_rise_fs = -1;
+  longint core_reset_fall_fs = -1;
+
+  always @(posedge `TB_CORE_RESET) core_reset_rise_fs = now_fs();
+  always @(negedge `TB_CORE_RESET) core_reset_fall_fs = now_fs();
+
   task automatic do_reset_core(longint n, longint fraction_fs);
     bit     ok, seen;
-    longint limit;
+    longint limit, start;
     limit = 64 * CROSSING_FS;
     check(current_crossing() <= n, $sformatf("core reset of crossing %0d applied in time", n));
     wait_until(timeline_fs(n) + fraction_fs);
+    start = now_fs();
     host_write(REG_RESET, reset_levels | 32'h1, ok);
     check(ok, $sformatf("RESET write for the core reset of crossing %0d", n));
-    while (`TB_CORE_RESET !== 1'b1 && now_fs() < timeline_fs(n) + limit) #1;
-    if (`TB_CORE_RESET !== 1'b1) begin
+    while (core_reset_rise_fs < start && now_fs() < timeline_fs(n) + limit) #1;
+    if (core_reset_rise_fs < start) begin
       check(0, $sformatf("core reset of crossing %0d seen", n));
       return;
     end
-    @(negedge `TB_CORE_RESET);
-    access_after_reset("core", REG_L0_DEPTH, {24'd0, l0_depth[7:0] ^ 8'h5A}, n);
-    host_write(REG_L0_DEPTH, l0_depth, ok);
-    check(ok, $sformatf("L0_DEPTH restored after the core reset of crossing %0d", n));
+    if (core_reset_fall_fs < core_reset_rise_fs) @(negedge `TB_CORE_RESET);
+    access_after_reset("core", REG_TTC_STABLE, ttc_stable ^ 32'h5A, n);
+    host_write(REG_TTC_STABLE, ttc_stable, ok);
+    check(ok, $sformatf("TTC_STABLE restored after the core reset of crossing %0d", n));
   endtask
+
 
   task automatic do_reset_frame(bit right, longint n, longint length, longint fraction_fs);
     logic [31:0] bit_mask;
@@ -1322,20 +1564,24 @@ module tb_top;
     bit          done;
     logic [31:0] value;
     logic [32:0] base;
-    int          index;
-    index = pending.pop_front();
-    host_read(counter_address[index], value, done);
-    taken = done;
-    if (!done) begin
-      pending.push_front(index);
-      return;
+    int          index, count;
+    count = use_eth ? (pending.size() < 64 ? pending.size() : 64) : 1;
+    batch_address.delete();
+    for (int i = 0; i < count; i++) batch_address.push_back(counter_address[pending[i]]);
+    host_read_batch();
+    taken = 0;
+    for (int i = 0; i < count; i++) begin
+      if (!batch_ok[i]) return;
+      index = pending.pop_front();
+      taken = 1;
+      value = batch_value[i];
+      base = counter_base(counter_address[index]);
+      if (base[32]) value = value - base[31:0];
+      check(value >= counter_low[index] && value <= counter_high[index],
+            $sformatf("%s at crossing %0d reads %0d%s, expected %0d to %0d", counter_name[index],
+                      counter_crossing[index], value, base[32] ? " since commissioning" : "",
+                      counter_low[index], counter_high[index]));
     end
-    base = counter_base(counter_address[index]);
-    if (base[32]) value = value - base[31:0];
-    check(value >= counter_low[index] && value <= counter_high[index],
-          $sformatf("%s at crossing %0d reads %0d%s, expected %0d to %0d", counter_name[index],
-                    counter_crossing[index], value, base[32] ? " since commissioning" : "",
-                    counter_low[index], counter_high[index]));
   endtask
 
   task automatic flush_pending();
@@ -1413,18 +1659,88 @@ module tb_top;
     end
   endtask
 
+  // READ LINES
+  // Read lines of one crossing are read as one batch, in file order.
+  int reads_checked;
+
+  task automatic do_reads(int first, int last);
+    int          item;
+    logic [31:0] expected, mask;
+    batch_address.delete();
+    for (int i = first; i <= last; i++) batch_address.push_back(item_a[item_order[i]]);
+    host_read_batch();
+    for (int i = first; i <= last; i++) begin
+      item = item_order[i];
+      {mask, expected} = item_b[item];
+      if (!batch_ok[i - first])
+        check(0, $sformatf("regs.txt line %0d: read %05h refused with err", item_line[item], item_a[item]));
+      else
+        check((batch_value[i - first] & mask) == (expected & mask),
+              $sformatf("regs.txt line %0d: read %05h gives %08h, expected %08h under mask %08h", item_line[item],
+                        item_a[item], batch_value[i - first], expected, mask));
+      reads_checked++;
+    end
+  endtask
+
+  // Over Ethernet the writes of one crossing share a request. A write that
+  // the board refuses is then repeated alone, as in do_write.
+  task automatic do_writes(int first, int last);
+    int  item;
+    bit  done;
+    u_eth.clear_operations();
+    for (int i = first; i <= last; i++) u_eth.add_write(item_a[item_order[i]], item_b[item_order[i]]);
+    u_eth.exchange(done);
+    for (int i = first; i <= last; i++) begin
+      item = item_order[i];
+      if (done && u_eth.result_status[i - first] == 0) begin
+        check(1, "write");
+        track_write(item_a[item], item_b[item]);
+        if (item_a[item] == REG_READ_DELAY) delay_change_fs = now_fs();
+      end else begin
+        do_write(item_crossing[item], item_a[item], item_b[item]);
+      end
+    end
+  endtask
+
+  task automatic do_readerr(int item);
+    logic [31:0] value;
+    bit          ok;
+    host_read(item_a[item], value, ok);
+    check(!ok, $sformatf("regs.txt line %0d: read %05h answers %08h without err", item_line[item], item_a[item],
+                         value));
+    reads_checked++;
+  endtask
+
   bit host_done;
 
   task automatic run_host_sequence();
-    int     item;
+    int     item, last;
     longint n;
     next_poll = 0;
     outage_polls = 0;
     resets_checked = 0;
-    foreach (item_order[i]) begin
+    for (int i = 0; i < item_order.size(); i++) begin
       item = item_order[i];
       n = item_crossing[item];
       wait_crossing(n);
+      if (item_kind[item] == ITEM_READ) begin
+        last = i;
+        while (last + 1 < item_order.size() && item_kind[item_order[last + 1]] == ITEM_READ &&
+               item_crossing[item_order[last + 1]] == n)
+          last++;
+        do_reads(i, last);
+        i = last;
+        continue;
+      end
+      if (item_kind[item] == ITEM_WRITE && use_eth) begin
+        last = i;
+        while (last + 1 < item_order.size() && last - i < 59 && item_kind[item_order[last + 1]] == ITEM_WRITE &&
+               item_crossing[item_order[last + 1]] == n)
+          last++;
+        do_writes(i, last);
+        i = last;
+        continue;
+      end
       case (item_kind[item])
         ITEM_RESET_CORE:    do_reset_core(n, item_fraction_fs[item]);
         ITEM_RESET_FRAME_L: do_reset_frame(0, n, item_a[item], item_fraction_fs[item]);
@@ -1435,11 +1751,329 @@ module tb_top;
         ITEM_COMMISSION:    do_commission(n, item_b[item]);
         ITEM_COUNTERS:      do_counters(int'(item_a[item]));
         ITEM_FALLBACK:      do_fallback(n);
+        ITEM_READERR:       do_readerr(item);
+        ITEM_ETH_TESTS:     run_eth_tests(n);
         default:            check(0, "unknown host item");
       endcase
     end
     flush_pending();
     host_done = 1;
+  endtask
+
+  // PROTOCOL TESTS
+  // Directed tests of the register protocol over Ethernet. Each probe is a
+  // request that reads TTC_STABLE and then writes a new value to it, so a
+  // response whose read does not return the value before the probe shows a
+  // command that ran twice, and the next read shows one that was lost.
+  logic [31:0] probe_value;
+  int          eth_tests_passed;
+  logic [31:0] table_words [$];
+
+  task automatic probe(logic [31:0] next);
+    u_eth.clear_operations();
+    u_eth.add_read(REG_TTC_STABLE);
+    u_eth.add_write(REG_TTC_STABLE, next);
+  endtask
+
+  function automatic bit probe_read(logic [31:0] expected);
+    return u_eth.result_status.size() == 2 && u_eth.result_status[0] == 0 && u_eth.result_status[1] == 0 &&
+           u_eth.result_word[0] == expected;
+  endfunction
+
+  function automatic logic [31:0] fresh_sequence();
+    logic [31:0] serial;
+    serial = u_eth.sequence_number;
+    u_eth.sequence_number++;
+    return serial;
+  endfunction
+
+  task automatic probe_holds(logic [31:0] expected, string test);
+    logic [31:0] value;
+    bit          ok;
+    eth_read(REG_TTC_STABLE, value, ok);
+    check(ok && value == expected, $sformatf("%s: TTC_STABLE holds %0d afterwards, expected %0d", test, value, expected));
+  endtask
+
+  task automatic eth_test(bit ok, string what);
+    check(ok, what);
+    if (ok) eth_tests_passed++;
+  endtask
+
+  // Sends one request and waits for its first answer; index is -1 without one.
+  task automatic raw_request(logic [31:0] serial, logic [15:0] boot, output int index, output bit ok);
+    u_eth.send(serial, boot);
+    u_eth.receive(serial, index, ok);
+  endtask
+
+  task automatic run_eth_tests(longint n);
+    logic [31:0] serial, other;
+    logic [15:0] old_boot, new_boot;
+    int          index, second, retries, dropped;
+    bit          done, ok, same;
+    logic [31:0] value;
+    eth_tests_passed = 0;
+    if (!use_eth) begin
+      check(0, $sformatf("protocol tests at crossing %0d need the Ethernet host (+host=eth)", n));
+      return;
+    end
+    eth_read(REG_TTC_STABLE, probe_value, ok);
+    eth_test(ok && probe_value == ttc_stable, $sformatf("TTC_STABLE reads %0d before the protocol tests", probe_value));
+
+    // Lost request
+    retries = u_eth.retries;
+    u_eth.drop_requests = 1;
+    probe(probe_value + 1);
+    u_eth.exchange(done);
+    eth_test(done && u_eth.retries == retries + 1 && probe_read(probe_value),
+             "lost request: the retry executes it once");
+    probe_value++;
+    probe_holds(probe_value, "lost request");
+
+    // Lost response
+    retries = u_eth.retries;
+    u_eth.drop_responses = 1;
+    probe(probe_value + 1);
+    u_eth.exchange(done);
+    eth_test(done && u_eth.retries == retries + 1 && probe_read(probe_value),
+             $sformatf("lost response: the retry is answered from the cache (read %0d, expected %0d)",
+                       done ? u_eth.result_word[0] : 0, probe_value));
+    probe_value++;
+    probe_holds(probe_value, "lost response");
+
+    // Duplicated request
+    serial = fresh_sequence();
+    probe(probe_value + 1);
+    u_eth.duplicate_requests = 1;
+    u_eth.send(serial, u_eth.boot_number);
+    u_eth.duplicate_requests = 0;
+    u_eth.receive(serial, index, ok);
+    ok = ok && probe_read(probe_value);
+    u_eth.receive(serial, second, same);
+    same = same && probe_read(probe_value);
+    eth_test(ok && same && u_eth.count_responses(serial) == 2,
+             $sformatf("duplicated request: two answers, both of the first execution (%0d answers)",
+                       u_eth.count_responses(serial)));
+    probe_value++;
+    probe_holds(probe_value, "duplicated request");
+
+    // Old duplicate after its successor
+    serial = fresh_sequence();
+    probe(probe_value + 1);
+    raw_request(serial, u_eth.boot_number, index, ok);
+    eth_test(ok && u_eth.last_status == 0 && probe_read(probe_value), "reordered duplicate: first request executes");
+    probe_value++;
+    other = fresh_sequence();
+    probe(probe_value + 1);
+    raw_request(other, u_eth.boot_number, index, ok);
+    eth_test(ok && u_eth.last_status == 0 && probe_read(probe_value), "reordered duplicate: second request executes");
+    probe_value++;
+    probe(probe_value - 1);
+    raw_request(serial, u_eth.boot_number, index, ok);
+    eth_test(index < 0, "reordered duplicate: the old request is dropped unanswered");
+    probe_holds(probe_value, "reordered duplicate");
+
+    // Stale boot number
+    serial = fresh_sequence();
+    probe(probe_value + 1);
+    old_boot = u_eth.boot_number == 16'd1 ? 16'hFFFF : u_eth.boot_number - 16'd1;
+    raw_request(serial, old_boot, index, ok);
+    eth_test(ok && u_eth.last_status == 1 && u_eth.last_boot == u_eth.boot_number,
+             $sformatf("stale boot number %0d: refused with boot %0d", old_boot, u_eth.boot_number));
+    u_eth.sequence_number = serial;
+    probe_holds(probe_value, "stale boot number");
+
+    // Malformed request: its response would exceed 1,472 bytes
+    serial = fresh_sequence();
+    probe(probe_value + 1);
+    u_eth.add_block(20'h10000, 256);
+    u_eth.add_block(20'h10000, 256);
+    raw_request(serial, u_eth.boot_number, index, ok);
+    eth_test(ok && u_eth.last_status == 2, "oversized request: refused as malformed");
+
+    // Whether the malformed answer took the sequence number is not stated, so
+    // the same number is sent once more with a read: the cached malformed
+    // answer or an execution are both accepted.
+    u_eth.clear_operations();
+    u_eth.add_read(REG_TTC_STABLE);
+    raw_request(serial, u_eth.boot_number, index, ok);
+    eth_test(ok && (u_eth.last_status == 2 || u_eth.last_status == 0 && u_eth.result_word[0] == probe_value),
+             $sformatf("oversized request: nothing executed (status %0d on its number again)", u_eth.last_status));
+    if (ok) $display("a malformed request %0s its sequence number", u_eth.last_status == 2 ? "takes" : "does not take");
+    probe_holds(probe_value, "oversized request");
+
+    // Ethernet reset between a request and its retry
+    serial = fresh_sequence();
+    old_boot = u_eth.boot_number;
+    dropped = u_eth.responses_dropped;
+    probe(probe_value + 1);
+    u_eth.drop_responses = 1;
+    raw_request(serial, old_boot, index, ok);
+    eth_test(index < 0 && u_eth.responses_dropped == dropped + 1, "Ethernet reset: first try executed, answer lost");
+    port_write(REG_RESET, reset_levels | 32'h8, ok);
+    check(ok, "RESET bit 3 set through the host port");
+    wait_crossing(current_crossing() + 32);
+    port_write(REG_RESET, reset_levels, ok);
+    check(ok, "RESET bit 3 cleared through the host port");
+    index = -1;
+    for (int attempt = 0; attempt < u_eth.max_tries && index < 0; attempt++)
+      raw_request(serial, old_boot, index, ok);
+    new_boot = old_boot == 16'hFFFF ? 16'd1 : old_boot + 16'd1;
+    eth_test(ok && u_eth.last_status == 1 && u_eth.last_boot == new_boot,
+             $sformatf("Ethernet reset: the retry is refused with boot %0d (seen %0d, status %0d)", new_boot,
+                       u_eth.last_boot, u_eth.last_status));
+    if (ok && u_eth.last_status == 1) u_eth.boot_number = u_eth.last_boot;
+    probe_value++;
+    probe_holds(probe_value, "Ethernet reset, the command ran once before it");
+
+    // Block reads: 256 words (count 0) against four blocks of 64 and single reads
+    u_eth.clear_operations();
+    u_eth.add_block(20'h10000, 256);
+    u_eth.exchange(done);
+    table_words.delete();
+    for (int i = 0; done && i < u_eth.result_word.size(); i++) table_words.push_back(u_eth.result_word[i]);
+    eth_test(done && u_eth.result_status[0] == 0 && table_words.size() == 256, "block read of 256 words");
+    u_eth.clear_operations();
+    for (int block = 0; block < 4; block++) u_eth.add_block(20'h10000 + 20'(64 * block), 64);
+    u_eth.exchange(done);
+    same = done && table_words.size() == 256 && u_eth.result_word.size() == 256;
+    for (int i = 0; same && i < 256; i++) if (u_eth.result_word[i] != table_words[i]) same = 0;
+    eth_test(same, "four blocks of 64 words read the same as one of 256");
+    u_eth.clear_operations();
+    for (int i = 0; i < 32; i++) u_eth.add_read(20'h10000 + 20'(i));
+    u_eth.exchange(done);
+    same = done && table_words.size() == 256;
+    for (int i = 0; same && i < 32; i++) if (u_eth.result_word[i] != table_words[i]) same = 0;
+    eth_test(same, "single reads give the words of the block read");
+
+    host_write(REG_TTC_STABLE, ttc_stable, ok);
+    check(ok, "TTC_STABLE restored after the protocol tests");
+    $display("protocol tests at crossing %0d: %0d passed, boot number %0d", n, eth_tests_passed, u_eth.boot_number);
+  endtask
+
+  // READOUT CHECK
+  // Frames are compared in order with readout.txt. Framing faults inside a
+  // frame_r reset or a ttc outage, with 64 crossings of margin, are only
+  // counted, because the sequenceizer may stop there in any word.
+  logic [23:0] expected_readout_number [$];
+  byte         expected_readout_kind [$];
+  int          expected_readout_line [$];
+  int          expected_readout_first [$];
+  logic [27:0] expected_readout_words [$];
+
+  task automatic load_readout();
+    int           fd, line_number, code, first;
+    logic [27:0]  control;
+    string        line, word;
+    logic [128:0] number, value;
+    bit           ok;
+    byte          kind;
+    if (!readout_check) return;
+    open_file("readout.txt", fd);
+    if (fd == 0) return;
+    line_number = 0;
+    while (!$feof(fd)) begin
+      code = $fgets(line, fd);
+      if (code == 0) break;
+      line_number++;
+      if (split(line) == 0) continue;
+      number = parse_hex(tokens[0]);
+      kind = 0;
+      if (tokens.size() >= 2) begin
+        word = tokens[1];
+        if (word.len() == 1) kind = word[0];
+      end
+      ok = number[128] && number[127:24] == 0 &&
+           ((kind == "M" || kind == "U") ? tokens.size() == 2 : kind == "E" && tokens.size() == 21);
+      if (ok && kind == "E") begin
+        value = parse_hex(tokens[2]);
+        if (!value[128] || value[127:12] != 0) ok = 0;
+      end
+      for (int i = 3; ok && i < tokens.size(); i++) begin
+        word = tokens[i];
+        value = parse_hex(word);
+        if (!value[128] || value[127:28] != 0) ok = 0;
+      end
+      if (!ok) begin
+        load_error($sformatf("readout.txt line %0d: cannot read '%s'", line_number, line));
+        continue;
+      end
+      expected_readout_number.push_back(number[23:0]);
+      expected_readout_kind.push_back(kind);
+      expected_readout_line.push_back(line_number);
+      expected_readout_first.push_back(expected_readout_words.size());
+      for (int i = 3; i < tokens.size(); i++) begin
+        value = parse_hex(tokens[i]);
+        expected_readout_words.push_back(value[27:0]);
+      end
+      if (kind == "E") begin
+        value = parse_hex(tokens[2]);
+        first = expected_readout_first[expected_readout_first.size() - 1];
+        control = expected_readout_words[first + 1];
+        if (control[27:16] != value[11:0])
+          load_error($sformatf("readout.txt line %0d: BCID %s differs from control word 1", line_number, tokens[2]));
+      end
+    end
+    $fclose(fd);
+  endtask
+
+  function automatic bit readout_excused(longint time_fs);
+    longint n;
+    n = nearest_crossing(time_fs);
+    foreach (item_kind[i])
+      if (item_kind[i] == ITEM_RESET_FRAME_R && n >= item_crossing[i] - 64 && n <= item_crossing[i] + item_a[i] + 64)
+        return 1;
+    foreach (stop_crossing[i])
+      if (n >= stop_crossing[i] - 64 && (i >= start_crossing.size() || n <= start_crossing[i] + 512)) return 1;
+    return 0;
+  endfunction
+
+  task automatic compare_readout();
+    int     expected_count, received_count, excused, differ;
+    byte    kind;
+    string  where;
+    $display("readout: %0d framings, %0d events, %0d markers, %0d IDLE words, %0d framing faults",
+             u_readout.framings, u_readout.events, u_readout.markers, u_readout.idle_words, readout_faults.size());
+    if (!readout_check) begin
+      $display("readout not compared (neither +readout=check nor readout_check in scenario.json)");
+      return;
+    end
+    check(u_readout.framings > 0 && u_readout.idle_words > 0, "readout pairs carry readout IDLE words");
+    excused = 0;
+    foreach (readout_faults[i]) begin
+      if (readout_excused(readout_fault_fs[i])) excused++;
+      else check(0, $sformatf("readout: %s at %s ps", readout_faults[i], ps_text(readout_fault_fs[i])));
+    end
+    expected_count = expected_readout_number.size();
+    received_count = readout_number.size();
+    for (int i = 0; i < expected_count || i < received_count; i++) begin
+      if (i >= received_count) begin
+        check(0, $sformatf("readout.txt line %0d: frame %06h not received", expected_readout_line[i],
+                           expected_readout_number[i]));
+        continue;
+      end
+      where = $sformatf("readout frame %0d (%06h%s at %s ps)", i, readout_number[i], readout_marker[i] ? " M" : "",
+                        ps_text(readout_time_fs[i]));
+      if (i >= expected_count) begin
+        check(0, $sformatf("%s received after the last line of readout.txt", where));
+        continue;
+      end
+      kind = expected_readout_kind[i];
+      if (readout_number[i] != expected_readout_number[i] || readout_marker[i] != (kind == "M") && kind != "U") begin
+        check(0, $sformatf("%s, readout.txt line %0d expects %06h %c", where, expected_readout_line[i],
+                           expected_readout_number[i], kind));
+        continue;
+      end
+      differ = -1;
+      if (kind == "E")
+        for (int w = 17; w >= 0; w--)
+          if (readout_words[readout_first[i] + w] != expected_readout_words[expected_readout_first[i] + w]) differ = w;
+      check(differ < 0, $sformatf("%s, readout.txt line %0d: word %0d is %07h, expected %07h", where,
+                                  expected_readout_line[i], differ,
+                                  differ < 0 ? 0 : readout_words[readout_first[i] + differ],
+                                  differ < 0 ? 0 : expected_readout_words[expected_readout_first[i] + differ]));
+    end
+    $display("readout: %0d frames compared with %0d lines, %0d framing faults inside resets or outages", received_count,
+             expected_count, excused);
   endtask
 
   // UNKNOWN OUTPUTS
@@ -1700,6 +2334,56 @@ module tb_top;
     $fclose(fd);
   endtask
 
+  // CASE OPTIONS
+  // A plusarg wins over the key of the same meaning in scenario.json.
+
+  function automatic string json_value(string text, string key);
+    string pattern, value;
+    int    position;
+    pattern = {"\"", key, "\":"};
+    for (int i = 0; i + pattern.len() <= text.len(); i++)
+      if (text.substr(i, i + pattern.len() - 1) == pattern) begin
+        position = i + pattern.len();
+        while (position < text.len() && (text[position] == " " || text[position] == "\"")) position++;
+        value = "";
+        while (position < text.len() && text[position] != "," && text[position] != "}" &&
+               text[position] != "\"" && text[position] != 8'd10) begin
+          value = {value, string'(text[position])};
+          position++;
+        end
+        return value;
+      end
+    return "";
+  endfunction
+
+  task automatic read_scenario_options();
+    int          fd, code;
+    string       line, text, option;
+    logic [64:0] decimal;
+    text = "";
+    fd = $fopen({stimulus_dir, "/scenario.json"}, "r");
+    if (fd != 0) begin
+      while (!$feof(fd)) begin
+        code = $fgets(line, fd);
+        if (code == 0) break;
+        text = {text, line};
+      end
+      $fclose(fd);
+    end
+    if (!$value$plusargs("host=%s", option)) option = json_value(text, "host");
+    use_eth = option == "eth";
+    if (option != "" && option != "eth" && option != "port") check(0, $sformatf("unknown host %s", option));
+    if (!$value$plusargs("readout=%s", option)) option = json_value(text, "readout_check") == "true" ? "check" : "skip";
+    readout_check = option == "check";
+    if (option != "check" && option != "skip") check(0, $sformatf("unknown readout option %s", option));
+    if (!$value$plusargs("eth_tests=%s", option)) option = json_value(text, "eth_tests");
+    if (option != "" && option != "null") begin
+      decimal = parse_decimal(option);
+      if (decimal[64]) eth_tests_at = decimal[63:0];
+      else check(0, $sformatf("eth_tests needs a crossing, not %s", option));
+    end
+  endtask
+
   // MAIN
   initial begin
     longint end_fs, limit_fs;
@@ -1722,7 +2406,9 @@ module tb_top;
     if (!$value$plusargs("tail=%d", tail)) tail = 20;
     if (!$value$plusargs("xcheck_from=%d", xcheck_from)) xcheck_from = 2048;
     if (!$value$plusargs("report_limit=%d", report_limit)) report_limit = 40;
+    read_scenario_options();
     if ($value$plusargs("board_addr=%h", value)) board_addr = value[3:0];
+    u_eth.board_addr = board_addr;
     verbose = $test$plusargs("tb_verbose");
     $display("seed %0d", seed);
     $display("stimulus %s, osc offset %0.3f ppm", stimulus_dir, osc_ppm);
@@ -1732,6 +2418,9 @@ module tb_top;
     if (load_ok) begin
       $display("%0d crossings, %0d expected lines, %0d host items", crossings, expected_lines, item_kind.size());
       stimulus_loaded = 1;
+      $display("register access through the %0s, readout %0s", use_eth ? "Ethernet host" : "host port",
+               readout_check ? "compared" : "not compared");
+      port_active = !use_eth;
       fork
         run_ttc_clock();
         run_ttc_commands();
@@ -1755,7 +2444,14 @@ module tb_top;
                                             xcheck_from, unknown_outputs, first_unknown));
       $display("%0d message slots (%0d before the last READ_DELAY change), %0d framings, %0d framing losses",
                slot_time_fs.size(), unsettled, u_rx.framings, u_rx.lost_framings);
-      $display("%0d register reads during ttc outages, %0d accesses after resets", outage_polls, resets_checked);
+      $display("%0d register polls during ttc outages (%0d reads, %0d writes), %0d accesses after resets",
+               outage_polls, outage_reads, outage_writes, resets_checked);
+      $display("%0d read lines checked", reads_checked);
+      if (use_eth)
+        $display("Ethernet: %0d frames sent, %0d received, %0d requests (%0d dropped), %0d retries, %0d refusals, %0d late answers, %0d writes read back",
+                 u_eth.frames_sent, u_eth.frames_received, u_eth.requests_sent, u_eth.requests_dropped,
+                 u_eth.retries, u_eth.refusals, u_eth.stray_responses, eth_resolved);
+      compare_readout();
     end
 
     if (passed + failed == 0) $display("no check ran");

@@ -11,6 +11,10 @@ module mock_host (
   input  logic [31:0] rdata_in
 );
 
+  logic        bridge_req = 1'b0;
+  logic        bridge_we = 1'b0;
+  logic [19:0] bridge_addr = '0;
+  logic [31:0] bridge_wdata = '0;
   logic        sim_req;
   logic        sim_we;
   logic [19:0] sim_addr;
@@ -180,11 +184,8 @@ module board_top (
     end
   endtask
 
-  assign ro_tx_p = 2'b00;
   assign led = unknown_led ? 4'bxxxx : 4'h0;
   assign eth_txc = eth_clk125;
-  assign eth_txd = 4'h0;
-  assign eth_tx_ctl = 1'b0;
   assign eth_mdc = 1'b0;
   assign eth_mdio = 1'bz;
   assign eth_rst_n = 1'b0;
@@ -255,6 +256,10 @@ module board_top (
   logic [6:0]  lag_window [NUM_LINKS];
   logic [9:0]  link_ctrl [NUM_LINKS];
   logic [31:0] snap_status = 32'h0;
+  logic [15:0] ttc_stable = 16'd256;
+  logic        eth_reset = 1'b0;
+  logic [3:0]  tx_nibble = 4'h0;
+  logic        tx_enable = 1'b0;
 
   // LINKS
   logic [13:0] segment [2*NUM_LINKS];
@@ -418,6 +423,7 @@ module board_top (
 
   // Core edges follow the reference edge by a fixed phase, three a crossing.
   logic [125:0] send_message [$];
+  logic [27:0]  send_readout [$];
   longint       send_fs [$];
   event         send_ready;
 
@@ -439,6 +445,7 @@ module board_top (
       end
 
       send_fs.push_back(crossing_fs + 22 * UI_FS + core_shift_fs);
+      send_readout.push_back(readout_word(crossing_count));
       if (!ttc_lost && out_valid[crossing_count % 8]) send_message.push_back(out_message[crossing_count % 8]);
       else send_message.push_back(idle);
       out_valid[crossing_count % 8] = 0;
@@ -477,18 +484,63 @@ module board_top (
     core_rst = 0;
   endtask
 
+  // READOUT
+  // From crossing 300 on, one frame every 50 crossings: every fifth a marker,
+  // the others an event of 18 words. The body words are a hash of the event
+  // number and the word index with bit 27 clear and even parity, so none of
+  // them is a header or the readout IDLE word.
+  localparam logic [27:0] READOUT_IDLE = 28'hE4FC6FC;
+  int readout_events = 0;
+
+  function automatic logic [27:0] readout_header(int number, bit marker);
+    logic [27:0] word;
+    word = {2'b11, marker, 24'(number), 1'b0};
+    word[0] = ~^word;
+    return word;
+  endfunction
+
+  function automatic logic [27:0] readout_body(int number, int index);
+    longint      hash;
+    logic [27:0] word;
+    hash = longint'(number) * 64'd2654435761 + longint'(index) * 64'd40503;
+    word = 28'((hash >> 4) & 64'h7FF_FFFF);
+    word[0] = 1'b0;
+    word[0] = ^word;
+    return word;
+  endfunction
+
+  function automatic logic [27:0] readout_word(longint crossing);
+    int number, offset;
+    logic [27:0] word;
+    if (crossing < 300) return READOUT_IDLE;
+    number = int'((crossing - 300) / 50);
+    offset = int'((crossing - 300) % 50);
+    if (number >= readout_events) return READOUT_IDLE;
+    if (number % 5 == 4) return offset == 0 ? readout_header(number, 1) : READOUT_IDLE;
+    if (offset == 0) return readout_header(number, 0);
+    if (offset >= 18) return READOUT_IDLE;
+    word = readout_body(number, offset);
+    if (bug == "readout" && number == 5 && offset == 7) word[12] = ~word[12];
+    return word;
+  endfunction
+
   // SERIALIZER
   initial begin
     logic [125:0] message;
+    logic [27:0]  readout;
     longint       start;
     msg_tx_p = '0;
+    ro_tx_p = '0;
     forever begin
       while (send_fs.size() == 0) @(send_ready);
       start = send_fs.pop_front();
       message = send_message.pop_front();
+      readout = send_readout.pop_front();
       for (int i = 0; i < 14; i++) begin
         wait_until(start + i * UI_FS);
         for (int k = 0; k < 9; k++) msg_tx_p[k] = message[125 - 14 * k - i];
+        ro_tx_p[0] = readout[27 - i];
+        ro_tx_p[1] = readout[13 - i];
       end
     end
   end
@@ -524,6 +576,7 @@ module board_top (
         default: return {1'b1, 32'd0};
       endcase
     end
+    if (address >= 20'h10000 && address < 20'h10000 + 20'h200 * NUM_LINKS) return {1'b0, 32'd0};
     case (address)
       20'h00000: return {1'b0, 24'h4C3053, 4'd0, board_addr};
       20'h00002: return {1'b0, reset_levels};
@@ -531,6 +584,7 @@ module board_top (
       20'h00004: return {1'b0, 26'd0, read_delay};
       20'h00006: return {1'b0, 20'd0, bcid_preset};
       20'h00008: return {1'b0, 18'd0, link_enable};
+      20'h00009: return {1'b0, 16'd0, ttc_stable};
       20'h0000A: return {1'b0, 32'd0};
       20'h0000B: return {1'b0, snap_status};
       20'h00018: return {1'b0, 24'd0, l0_depth};
@@ -546,11 +600,13 @@ module board_top (
         reset_levels = data & 32'hE;
         frame_l_reset = data[1];
         frame_r_reset = data[2];
+        eth_reset = data[3];
         if (data[0]) fork pulse_core_reset(); join_none
       end
       20'h00004: read_delay = data[5:0];
       20'h00006: bcid_preset = data[11:0];
       20'h00008: link_enable = data[13:0];
+      20'h00009: if (!(bug == "outage_write" && ttc_lost)) ttc_stable = data[15:0];
       20'h0000A: begin
         for (int k = 0; k < NUM_LINKS; k++) begin
           snap_words[k] = words[k];
@@ -599,6 +655,7 @@ module board_top (
   initial begin
     if (!$value$plusargs("mock_bug=%s", bug)) bug = "";
     if (!$value$plusargs("mock_bug_crossing=%d", bug_crossing)) bug_crossing = -1;
+    if (!$value$plusargs("mock_readout=%d", readout_events)) readout_events = 0;
     if (bug == "slow") pipeline = 6;
     for (int k = 0; k < NUM_LINKS; k++) begin
       lag_window[k] = 7'h70;
@@ -617,6 +674,310 @@ module board_top (
       end
     end
     for (int i = 0; i < 8; i++) out_valid[i] = 0;
+  end
+
+  // ETHERNET
+  // Behavioural MAC and register protocol. Frames are taken at both eth_rxc
+  // edges and sent edge-aligned on eth_txc.
+  localparam logic [47:0] BROADCAST = 48'hFF_FF_FF_FF_FF_FF;
+  localparam logic [15:0] REGISTER_PORT = 16'd50000;
+
+  logic [15:0] boot = 16'd1;
+  bit          cache_valid = 0;
+  logic [31:0] cache_serial;
+  logic [7:0]  cache [$];
+  logic [7:0]  frame_in [$];
+  logic [7:0]  frame_out [$];
+  logic [7:0]  payload [$];
+  int          responses_sent = 0;
+
+  assign eth_txd = tx_nibble;
+  assign eth_tx_ctl = tx_enable;
+
+  always @(negedge eth_reset) begin
+    boot = boot == 16'hFFFF ? 16'd1 : boot + 16'd1;
+    cache_valid = 0;
+  end
+
+  function automatic logic [31:0] mock_crc(logic [31:0] crc, logic [7:0] data);
+    crc ^= {24'd0, data};
+    for (int i = 0; i < 8; i++) crc = crc[0] ? (crc >> 1) ^ 32'hEDB8_8320 : crc >> 1;
+    return crc;
+  endfunction
+
+  function automatic logic [47:0] mock_mac();
+    return {40'h02_4C_30_53_00, 4'h0, board_addr};
+  endfunction
+
+  function automatic logic [31:0] mock_ip();
+    return {24'h0A_4C_30, 8'd16 + {4'h0, board_addr}};
+  endfunction
+
+  function automatic logic [31:0] in32(int position);
+    return {frame_in[position], frame_in[position + 1], frame_in[position + 2], frame_in[position + 3]};
+  endfunction
+
+  function automatic logic [15:0] in16(int position);
+    return {frame_in[position], frame_in[position + 1]};
+  endfunction
+
+  function automatic logic [47:0] in48(int position);
+    return {in16(position), in32(position + 2)};
+  endfunction
+
+  task automatic out8(logic [7:0] value);
+    frame_out.push_back(value);
+  endtask
+
+  task automatic out16(logic [15:0] value);
+    out8(value[15:8]);
+    out8(value[7:0]);
+  endtask
+
+  task automatic out32(logic [31:0] value);
+    out16(value[31:16]);
+    out16(value[15:0]);
+  endtask
+
+  task automatic out48(logic [47:0] value);
+    out16(value[47:32]);
+    out32(value[31:0]);
+  endtask
+
+  function automatic logic [15:0] out_checksum(int first, int count);
+    logic [31:0] sum;
+    sum = 0;
+    for (int i = 0; i < count; i += 2)
+      sum += {16'd0, frame_out[first + i], i + 1 < count ? frame_out[first + i + 1] : 8'h00};
+    while (sum[31:16] != 0) sum = {16'd0, sum[15:0]} + {16'd0, sum[31:16]};
+    return ~sum[15:0];
+  endfunction
+
+  task automatic transmit(bit spoil);
+    logic [31:0] crc;
+    logic [7:0]  line [$];
+    logic [7:0]  octet;
+    while (frame_out.size() < 60) frame_out.push_back(8'h00);
+    crc = 32'hFFFF_FFFF;
+    foreach (frame_out[i]) crc = mock_crc(crc, frame_out[i]);
+    crc = ~crc;
+    if (spoil) crc[3] = ~crc[3];
+    repeat (7) line.push_back(8'h55);
+    line.push_back(8'hD5);
+    foreach (frame_out[i]) line.push_back(frame_out[i]);
+    for (int i = 0; i < 4; i++) line.push_back(crc[8 * i +: 8]);
+    foreach (line[i]) begin
+      octet = line[i];
+      @(posedge eth_clk125);
+      tx_nibble = octet[3:0];
+      tx_enable = 1'b1;
+      @(negedge eth_clk125);
+      tx_nibble = octet[7:4];
+    end
+    @(posedge eth_clk125);
+    tx_nibble = 4'h0;
+    tx_enable = 1'b0;
+    repeat (12) @(posedge eth_clk125);
+  endtask
+
+  task automatic ip_out(logic [47:0] mac, logic [31:0] ip, int length, logic [7:0] protocol);
+    logic [15:0] checksum;
+    frame_out.delete();
+    out48(mac);
+    out48(mock_mac());
+    out16(16'h0800);
+    out16(16'h4500);
+    out16(16'(20 + length));
+    out16(16'h0000);
+    out16(16'h4000);
+    out8(8'd64);
+    out8(protocol);
+    out16(16'h0000);
+    out32(mock_ip());
+    out32(ip);
+    checksum = out_checksum(14, 20);
+    frame_out[24] = checksum[15:8];
+    frame_out[25] = checksum[7:0];
+  endtask
+
+  // REGISTER PROTOCOL
+  task automatic answer_header(logic [31:0] serial, logic [7:0] status);
+    payload.delete();
+    for (int i = 24; i >= 0; i -= 8) payload.push_back(serial[i +: 8]);
+    payload.push_back(boot[15:8]);
+    payload.push_back(boot[7:0]);
+    payload.push_back(status);
+    payload.push_back(8'd0);
+  endtask
+
+  task automatic execute(logic [31:0] serial, output bit send);
+    int          count, words, size, position;
+    logic [31:0] header, value;
+    logic [32:0] result;
+    bit          error;
+    send = 1;
+    count = int'(in16(48));
+    if (in16(46) != boot) begin
+      answer_header(serial, 8'd1);
+      return;
+    end
+    if (cache_valid && serial == cache_serial && bug != "repeat") begin
+      payload = cache;
+      return;
+    end
+    if (cache_valid && serial != cache_serial + 1 && bug != "repeat") begin
+      send = 0;
+      return;
+    end
+    size = 8;
+    position = 50;
+    for (int op = 0; op < count; op++) begin
+      header = in32(position);
+      words = header[31:28] == 4'd1 ? 1 : header[31:28] == 4'd3 ? (header[27:20] == 0 ? 256 : int'(header[27:20])) : 0;
+      size += 8 + 4 * words;
+      position += header[31:28] == 4'd2 ? 8 : 4;
+    end
+    if (size > 1472 || count < 1 || count > 64) begin
+      answer_header(serial, 8'd2);
+      return;
+    end
+    answer_header(serial, 8'd0);
+    position = 50;
+    for (int op = 0; op < count; op++) begin
+      header = in32(position);
+      words = header[31:28] == 4'd1 ? 1 : header[31:28] == 4'd3 ? (header[27:20] == 0 ? 256 : int'(header[27:20])) : 0;
+      error = 0;
+      frame_out.delete();
+      if (header[31:28] == 4'd2) begin
+        value = in32(position + 4);
+        result = read_register(header[19:0]);
+        error = core_rst || (result[32] && header[19:0] != 20'h0000A);
+        if (!error) write_register(header[19:0], value);
+      end
+      for (int w = 0; w < words; w++) begin
+        result = read_register(header[19:0] + 20'(w));
+        if (core_rst || result[32]) error = 1;
+        out32(core_rst || result[32] ? 32'd0 : result[31:0]);
+      end
+      for (int i = 24; i >= 0; i -= 8) payload.push_back(header[i +: 8]);
+      for (int i = 24; i >= 0; i -= 8) payload.push_back(i == 0 ? {7'd0, error} : 8'd0);
+      foreach (frame_out[i]) payload.push_back(frame_out[i]);
+      position += header[31:28] == 4'd2 ? 8 : 4;
+    end
+    cache = payload;
+    cache_serial = serial;
+    cache_valid = 1;
+  endtask
+
+  task automatic answer_frame();
+    int          size;
+    logic [31:0] crc;
+    logic [15:0] checksum;
+    bit          send;
+    size = frame_in.size();
+    if (size < 64) return;
+    crc = 32'hFFFF_FFFF;
+    for (int i = 0; i < size - 4; i++) crc = mock_crc(crc, frame_in[i]);
+    crc = ~crc;
+    if ({frame_in[size - 1], frame_in[size - 2], frame_in[size - 3], frame_in[size - 4]} != crc) return;
+    if (in48(0) != mock_mac() && in48(0) != BROADCAST) return;
+
+    // ARP request for the board
+    if (in16(12) == 16'h0806 && in16(20) == 16'd1 && in32(38) == mock_ip()) begin
+      frame_out.delete();
+      out48(in48(22));
+      out48(mock_mac());
+      out16(16'h0806);
+      out16(16'd1);
+      out16(16'h0800);
+      out8(8'd6);
+      out8(8'd4);
+      out16(16'd2);
+      out48(mock_mac());
+      out32(mock_ip());
+      out48(in48(22));
+      out32(in32(28));
+      transmit(0);
+      return;
+    end
+    if (in16(12) != 16'h0800 || in32(30) != mock_ip()) return;
+
+    // ICMP echo
+    if (frame_in[23] == 8'd1 && frame_in[34] == 8'd8) begin
+      size = int'(in16(16)) - 20;
+      ip_out(in48(6), in32(26), size, 8'd1);
+      out16(16'h0000);
+      out16(16'h0000);
+      for (int i = 4; i < size; i++) out8(frame_in[34 + i]);
+      checksum = out_checksum(34, size);
+      frame_out[36] = checksum[15:8];
+      frame_out[37] = checksum[7:0];
+      transmit(0);
+      return;
+    end
+
+    // Register port
+    if (frame_in[23] != 8'd17 || in16(36) != REGISTER_PORT) return;
+    execute(in32(42), send);
+    if (!send) return;
+    if (bug == "mute" && in32(42) == 32'd5) return;
+    ip_out(in48(6), in32(26), 8 + payload.size(), 8'd17);
+    out16(REGISTER_PORT);
+    out16(in16(34));
+    out16(16'(8 + payload.size()));
+    out16(16'h0000);
+    foreach (payload[i]) out8(payload[i]);
+    responses_sent++;
+    transmit(bug == "fcs" && responses_sent == 3);
+  endtask
+
+  // Received frames wait in one byte list, without preamble and SFD, so the
+  // receiver never stops while an answer is sent.
+  logic [7:0] arrived [$];
+  int         arrived_size [$];
+  int         arrived_frames = 0;
+  int         answered_frames = 0;
+
+  initial begin
+    logic [3:0] low;
+    logic       valid;
+    int         count;
+    bit         good;
+    count = -1;
+    forever begin
+      @(posedge eth_rxc);
+      low = eth_rxd;
+      valid = eth_rx_ctl;
+      @(negedge eth_rxc);
+      if (valid === 1'b1) begin
+        if (count < 0) begin
+          count = 0;
+          good = 1;
+        end
+        if (count < 7 && {eth_rxd, low} != 8'h55 || count == 7 && {eth_rxd, low} != 8'hD5) good = 0;
+        if (count >= 8) arrived.push_back({eth_rxd, low});
+        count++;
+      end else if (count >= 0) begin
+        if (good && !eth_reset && count > 8) begin
+          arrived_size.push_back(count - 8);
+          arrived_frames++;
+        end else repeat (count > 8 ? count - 8 : 0) void'(arrived.pop_back());
+        count = -1;
+      end
+    end
+  end
+
+  initial begin
+    int size;
+    forever begin
+      wait (arrived_frames > answered_frames);
+      size = arrived_size[0];
+      frame_in.delete();
+      for (int i = 0; i < size; i++) frame_in.push_back(arrived.pop_front());
+      void'(arrived_size.pop_front());
+      answered_frames++;
+      answer_frame();
+    end
   end
 
 endmodule

@@ -52,6 +52,34 @@ def with_crc(message):
 IDLE_MESSAGE = with_crc(0b01 << 124)
 
 
+# READOUT
+# The mock sends one frame every 50 crossings from crossing 300 on, every
+# fifth a marker, and this many frames in the basic case.
+READOUT_FRAMES = 18
+
+
+def readout_header(number, marker):
+    word = (0b11 << 26) | (int(marker) << 25) | ((number & 0xFFFFFF) << 1)
+    return word | (parity28(word) ^ 1)
+
+
+def readout_body(number, index):
+    word = (((number * 2654435761 + index * 40503) & ((1 << 64) - 1)) >> 4) & 0x7FFFFFF
+    word &= ~1
+    return word | parity28(word)
+
+
+def readout_lines(frames):
+    lines = ["# readout frames of the mock"]
+    for number in range(frames):
+        if number % 5 == 4:
+            lines.append(f"{number:06x} M")
+            continue
+        words = [readout_header(number, False)] + [readout_body(number, index) for index in range(1, 18)]
+        lines.append(f"{number:06x} E {(words[1] >> 16) & 0xFFF:03x} " + " ".join(f"{word:07x}" for word in words))
+    return lines
+
+
 # The mock's message: the XOR of the valid words, the word of link (BCID mod
 # 14), the energy sum and SPD count of the valid non-IDLE words and the number
 # of invalid links.
@@ -172,6 +200,10 @@ class Case:
         self.windows.append((dead - 12, dead + 30 + 120, "-"))
         snapshot = self.crossings - 100
         self.events.append((snapshot, "snapshot"))
+        self.regs.append((snapshot + 10, "read 00000 4c305303"))
+        self.regs.append((snapshot + 10, "read 00004 00000015"))
+        self.regs.append((snapshot + 10, "read 00009 00000100 0000ffff"))
+        self.regs.append((snapshot + 10, "readerr 00005"))
         counts = {}
         for n, text in self.events:
             words = text.split()
@@ -302,6 +334,9 @@ class Case:
             commission = list(self.commission) if self.commission else [0, 0]
             json.dump({"name": self.name, "crossings": self.crossings, "bcid0": self.bcid0,
                        "commission": commission}, handle, indent=1)
+        with open(os.path.join(directory, "readout.txt"), "w") as handle:
+            frames = READOUT_FRAMES if self.name == "basic" else 0
+            handle.write("\n".join(readout_lines(frames)) + "\n")
         if self.counters:
             with open(os.path.join(directory, "counters.txt"), "w") as handle:
                 for line in self.counters:

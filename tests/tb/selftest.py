@@ -107,6 +107,24 @@ def to_idle(lines, first_only):
     return lines
 
 
+def spoil_read(lines):
+    for index, line in enumerate(lines):
+        fields = line.split()
+        if len(fields) == 4 and fields[1] == "read" and fields[2] == "00004":
+            lines[index] = f"{fields[0]} read 00004 00000016"
+            return lines
+    raise SystemExit("no read line to spoil")
+
+
+def drop_last_event(lines):
+    for index in range(len(lines) - 1, -1, -1):
+        fields = lines[index].split()
+        if len(fields) > 1 and fields[1] == "E":
+            del lines[index]
+            return lines
+    raise SystemExit("no readout event to drop")
+
+
 def first_data_crossing(directory):
     with open(os.path.join(directory, "expected.txt")) as handle:
         for line in handle:
@@ -224,6 +242,41 @@ def main():
     spoil(basic, target, "regs.txt", lambda lines: lines + ["1 00004 00000015"])
     runner.run("wait-lock-deadline", "verilator", "tb_mock", [f"+stimulus={target}"],
                must_fail="locked between crossings 0 and 1")
+
+    # READOUT, READ LINES AND ETHERNET
+    readout = ["+mock_readout=18", "+readout=check"]
+    ethernet = ["+host=eth", "+eth_timeout_us=3"]
+    runner.run("readout", "verilator", "tb_mock", stimulus("basic") + readout)
+    runner.run("readout-bit", "verilator", "tb_mock", stimulus("basic") + readout + ["+mock_bug=readout"],
+               must_fail="word 7 is")
+    target = os.path.join(spoiled, "readout-short")
+    spoil(basic, target, "readout.txt", drop_last_event)
+    runner.run("readout-extra", "verilator", "tb_mock", [f"+stimulus={target}"] + readout,
+               must_fail="received after the last line of readout.txt")
+    runner.run("readout-missing", "verilator", "tb_mock", stimulus("basic") + ["+mock_readout=17", "+readout=check"],
+               must_fail="not received")
+
+    target = os.path.join(spoiled, "wrong-read")
+    spoil(basic, target, "regs.txt", spoil_read)
+    runner.run("read-value", "verilator", "tb_mock", [f"+stimulus={target}"], must_fail="read 00004 gives 00000015")
+    target = os.path.join(spoiled, "read-no-err")
+    spoil(basic, target, "regs.txt", lambda lines: lines + ["1310 readerr 00004"])
+    runner.run("read-err", "verilator", "tb_mock", [f"+stimulus={target}"], must_fail="read 00004 answers")
+
+    runner.run("ethernet", "verilator", "tb_mock", stimulus("basic") + ethernet + readout)
+    runner.run("ethernet-tests", "verilator", "tb_mock", stimulus("resets") + ethernet + ["+eth_tests=300"])
+    runner.run("ethernet-ttc", "verilator", "tb_mock", stimulus("ttc") + ethernet)
+    runner.run("outage-write", "verilator", "tb_mock", stimulus("ttc") + ["+mock_bug=outage_write"],
+               must_fail="of the ttc outage, last written")
+    runner.run("ethernet-fcs", "verilator", "tb_mock", stimulus("basic") + ethernet + ["+mock_bug=fcs"],
+               must_fail="FCS")
+    runner.run("ethernet-mute", "verilator", "tb_mock", stimulus("basic") + ethernet + ["+mock_bug=mute", "+eth_tries=2"],
+               must_fail="no executed answer to register request 5")
+    runner.run("ethernet-repeat", "verilator", "tb_mock",
+               stimulus("resets") + ethernet + ["+eth_tests=300", "+mock_bug=repeat"],
+               must_fail="the retry is answered from the cache")
+    if not arguments.quick:
+        runner.run("ethernet", "icarus", "tb_mock", stimulus("basic") + ethernet + readout)
 
     print(f"{runner.passed} passed, {runner.failed} failed")
     return 0 if runner.failed == 0 and runner.passed > 0 else 1
