@@ -16,7 +16,7 @@ hierarchy -check -top $top
 # KEEP THE CROSSING REGISTERS
 # The crossing check finds these registers by the suffixes of the specification.
 # Without keep, a register that drives a port or merges with a twin loses its name.
-setattr -set keep 1 w:*_meta w:*_xfer w:*_rbuf w:*_hold w:*_phase w:*_cmd
+setattr -set keep 1 w:*_meta w:*_xfer w:*_rbuf w:*_hold w:*_phase w:*_cmd w:*_miso
 
 # SYNTHESIZE
 synth_ecp5 -top $top -json [file join $out_dir $top.json]

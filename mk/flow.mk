@@ -175,3 +175,17 @@ flow-full: pnr cdc-check ooc bitstream flash-image
 # SELF TEST
 flow-selftest:
 	bash scripts/flow_selftest.sh $(FLOW_DIR)/selftest
+
+# USE PER UNIT
+# A second synthesis that keeps the hierarchy, only for the table of use per
+# unit beside the estimates; the flattened netlist is the one that is placed.
+UNITS_DIR := $(FLOW_DIR)/units
+
+.PHONY: unit-use
+
+unit-use:
+	@mkdir -p $(UNITS_DIR)
+	yosys -q -l $(UNITS_DIR)/synth.log -p "read_slang --top $(FLOW_TOP) -f $(FLOW_FILES) \
+	  -v $$(yosys-config --datdir)/ecp5/cells_bb.v --empty-blackboxes; hierarchy -check -top $(FLOW_TOP); \
+	  synth_ecp5 -noflatten -top $(FLOW_TOP) -json $(UNITS_DIR)/$(FLOW_TOP).json"
+	$(FLOW_PY) scripts/unit_use.py --netlist $(UNITS_DIR)/$(FLOW_TOP).json --out $(UNITS_DIR)/unit_use.md

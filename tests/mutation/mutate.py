@@ -39,6 +39,10 @@ TARGETS = [
     ("rtl/realign.sv", ["negate-equality", "swap-and-or", "invert-condition"], "unit-core"),
     ("rtl/frame_phase_cal.sv", ["negate-equality", "off-by-one"], "unit-clocks"),
     ("constraints/board.lpf", ["io-type", "frequency"], "ci-synth"),
+    ("rtl/readout_core.sv", ["negate-equality", "swap-and-or", "off-by-one"], "unit-readout"),
+    ("rtl/reg_protocol.sv", ["negate-equality", "swap-and-or", "invert-condition"], "unit-regproto"),
+    ("rtl/histogram.sv", ["negate-equality", "swap-and-or", "off-by-one"], "unit-spy"),
+    ("rtl/eth_rx_check.sv", ["negate-equality", "swap-and-or", "invert-condition"], "unit-eth"),
 ]
 
 
@@ -75,13 +79,17 @@ def load():
         return list(csv.DictReader((row for row in handle if not row.startswith("#")), delimiter="\t"))
 
 
-def draw(count, seed):
+def draw(count, seed, only=None):
     rows = load()
     used = {(row["file"], row["line"]) for row in rows}
     rng = random.Random(seed)
     added = 0
-    # every draw includes a constraint or flow fault
-    order = [t for t in TARGETS if t[0].endswith(".lpf")] + rng.sample([t for t in TARGETS if not t[0].endswith(".lpf")], k=len(TARGETS) - 1)
+    targets = [t for t in TARGETS if not only or t[0] in only]
+    if only and len(targets) != len(only):
+        sys.exit(f"mutate: not every file of {only} is a target")
+    # every draw includes a constraint or flow fault, unless it is limited
+    # to named files
+    order = [t for t in targets if t[0].endswith(".lpf")] + rng.sample([t for t in targets if not t[0].endswith(".lpf")], k=len([t for t in targets if not t[0].endswith(".lpf")]))
     for path, operators, check in order:
         if added >= count:
             break
@@ -157,12 +165,13 @@ def main():
     p_draw = sub.add_parser("draw")
     p_draw.add_argument("--count", type=int, default=3)
     p_draw.add_argument("--seed", type=int, required=True)
+    p_draw.add_argument("--only", nargs="+", help="draw only in these target files")
     p_run = sub.add_parser("run")
     p_run.add_argument("--build", default="build/mutation")
     p_run.add_argument("ids", nargs="*")
     args = parser.parse_args()
     if args.command == "draw":
-        draw(args.count, args.seed)
+        draw(args.count, args.seed, args.only)
         return 0
     return run(args.build, set(args.ids))
 
