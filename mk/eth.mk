@@ -40,7 +40,8 @@ unit-eth: $(ETH_BUILD)/verilator/tb_eth
 # Each mutant is a copy of the RTL with one fault, which the unit test must
 # catch in one of its two runs.
 ETH_MUTANTS ?= fcs_ignored no_broadcast arp_padding ip_checksum icmp_update short_pad short_gap \
-               send_length mdio_late window_alias fifo_reset snapshot_copy phy_power_on
+               send_length mdio_late window_alias fifo_reset snapshot_copy phy_power_on \
+               fifo_full_reset phy_pulse_level phy_pulse_short response_core_reset mdio_core_reset
 
 unit-eth-mutants:
 	@rm -rf $(ETH_BUILD)/mutants
@@ -59,7 +60,12 @@ unit-eth-mutants:
 	    window_alias)  sed -i "s/request.addr\[19:6\] == WINDOW_BASE\[19:6\]/request.addr[19:7] == WINDOW_BASE[19:7]/" $$dir/rtl/eth_regs.sv ;; \
 	    fifo_reset)    sed -i "s/assign read_reset  = read_rst | read_other_reset;/assign read_reset  = read_rst;/" $$dir/rtl/eth_frame_fifo.sv ;; \
 	    snapshot_copy) sed -i "s/if (!snap_copied) counter_hold <= counters;/if (1'b0) counter_hold <= counters;/" $$dir/rtl/eth_stack.sv ;; \
-	    phy_power_on)  sed -i "s/eth_rst_n <= !(power_on_hold || phy_hold);/eth_rst_n <= !phy_hold;/" $$dir/rtl/eth_regs.sv ;; \
+	    phy_power_on)  sed -i "s/if (rst_por) *hold_count <= '0;/if (rst_por) hold_count <= {1'b1, {POWER_ON_BITS{1'b0}}};/" $$dir/rtl/eth_regs.sv ;; \
+	    fifo_full_reset)     sed -i "s/if (write_reset) write_full <= 1'b1;/if (write_reset) write_full <= 1'b0;/" $$dir/rtl/eth_frame_fifo.sv ;; \
+	    phy_pulse_level)     sed -i "s/else if (phy_hold) *hold_count/else if (phy_hold \&\& !phy_pulse) hold_count/" $$dir/rtl/eth_regs.sv ;; \
+	    phy_pulse_short)     sed -i "s/else if (write_phy \&\& write_value\[0\]) hold_count <= '0;/else if (write_phy \&\& write_value[0]) hold_count <= {2'b01, {(POWER_ON_BITS - 1){1'b0}}};/" $$dir/rtl/eth_regs.sv ;; \
+	    response_core_reset) sed -i "/RESPONSE/,\$$ s/rst_por/rst/g" $$dir/rtl/eth_regs.sv ;; \
+	    mdio_core_reset)     sed -i "s/.clk(clk), .rst(rst_por), .start(mdio_start),/.clk(clk), .rst(rst), .start(mdio_start),/" $$dir/rtl/eth_regs.sv ;; \
 	    *) echo "mutant $$mutant: unknown"; exit 1 ;; \
 	  esac; \
 	  changed=0; for file in $(ETH_RTL); do cmp -s $$file $$dir/$$file || changed=1; done; \

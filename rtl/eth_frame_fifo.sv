@@ -87,8 +87,11 @@ module eth_frame_fifo
 
   // Full is registered one word early, so the pointer arithmetic stays out of
   // the write enable. The buffer then holds 2,047 bytes.
+  // Full reads 1 during a write reset, so that the receive checks, which run
+  // on through a reset of eth_tx alone, drop the frame in flight as overflow
+  // instead of committing its tail.
   always_ff @(posedge write_clk or posedge write_reset) begin
-    if (write_reset) write_full <= 1'b0;
+    if (write_reset) write_full <= 1'b1;
     else             write_full <= (write_pointer - read_pointer_seen) >= pointer_t'(DEPTH - 2);
   end
 

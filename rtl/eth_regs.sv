@@ -3,7 +3,7 @@ module eth_regs
   import board_pkg::*;
   import eth_pkg::*;
 #(
-  parameter int POWER_ON_BITS = 21         // PHY reset held 2^21 cycles (17.4 ms) after power-on
+  parameter int POWER_ON_BITS = 21         // PHY reset pulse of 2^21 cycles (17.4 ms)
 ) (
   input  logic              clk,              // core
   input  logic              rst,
@@ -58,22 +58,32 @@ module eth_regs
   assign in_window = request.valid && request.addr[19:6] == WINDOW_BASE[19:6];
 
   // PHY RESET
-  // eth_rst_n is low from power-on until the hold time has passed, and
-  // whenever PHY_RESET.hold is set.
+  // A write of 1 to PHY_RESET.pulse restarts the power-on count, so the pulse
+  // ends by itself. A level held by a register could only be ended by another
+  // access, and the port may be the only way to reach the board.
+  logic                   write_phy;
+  logic [26:0]            write_value;
+  logic [POWER_ON_BITS:0] hold_count;
   logic                   phy_hold;
-  logic [POWER_ON_BITS:0] power_on_count;
-  logic                   power_on_hold;
+  logic                   phy_pulse;      // pulse started by the register
 
-  assign power_on_hold = !power_on_count[POWER_ON_BITS];
+  assign phy_hold = !hold_count[POWER_ON_BITS];
 
   always_ff @(posedge clk or posedge rst_por) begin
-    if (rst_por)            power_on_count <= '0;
-    else if (power_on_hold) power_on_count <= power_on_count + 1'b1;
+    if (rst_por)                          hold_count <= '0;
+    else if (write_phy && write_value[0]) hold_count <= '0;
+    else if (phy_hold)                    hold_count <= hold_count + 1'b1;
   end
 
   always_ff @(posedge clk or posedge rst_por) begin
-    if (rst_por) eth_rst_n <= 1'b0;
-    else         eth_rst_n <= !(power_on_hold || phy_hold);
+    if (rst_por) begin
+      eth_rst_n <= 1'b0;
+      phy_pulse <= 1'b0;
+    end else begin
+      eth_rst_n <= !phy_hold;
+      if (write_phy && write_value[0]) phy_pulse <= 1'b1;
+      else if (!phy_hold)              phy_pulse <= 1'b0;
+    end
   end
 
   // MDIO
@@ -82,9 +92,11 @@ module eth_regs
   logic [15:0] mdio_read_data;
   logic [26:0] mdio_command;
 
+  // The master runs on power-on reset, so a frame started by an answered
+  // write is not cut by a core reset.
   eth_mdio u_mdio (
-    .clk(clk), .rst(rst),
-    .start(mdio_start), .read(mdio_command[26]), .phy_address(mdio_command[25:21]),
+    .clk(clk), .rst(rst_por), .start(mdio_start),
+    .read(mdio_command[26]), .phy_address(mdio_command[25:21]),
     .register_address(mdio_command[20:16]), .write_data(mdio_command[15:0]),
     .busy(mdio_busy), .read_data(mdio_read_data),
     .mdc(eth_mdc), .mdio_out(mdio_out), .mdio_enable(mdio_enable), .mdio_in(mdio_in)
@@ -111,7 +123,7 @@ module eth_regs
       6'h03: read_value = {16'd0, REGISTER_PORT};
       6'h04: read_value = {16'd0, boot_synced};
       6'h05: begin
-        read_value = {30'd0, !eth_rst_n, phy_hold};
+        read_value = {30'd0, !eth_rst_n, phy_pulse};
         writable   = 1'b1;
       end
       6'h06: begin
@@ -132,9 +144,7 @@ module eth_regs
   // A write to MDIO_COMMAND while a frame is running is refused.
   // The write takes effect a cycle after the decode, from registered strobes.
   logic        refused;
-  logic        write_phy;
   logic        write_mdio;
-  logic [26:0] write_value;
 
   assign refused  = !mapped || (request.we && !writable) || (request.we && offset == 6'h06 && mdio_busy);
 
@@ -150,19 +160,16 @@ module eth_regs
     end
   end
 
+  // The start strobe follows the ack edge, so it must outlive a core reset
+  // asserted just after that edge, as the stored command does.
   always_ff @(posedge clk or posedge rst_por) begin
     if (rst_por) begin
-      phy_hold     <= 1'b0;
       mdio_command <= '0;
+      mdio_start   <= 1'b0;
     end else begin
-      if (write_phy)  phy_hold <= write_value[0];
       if (write_mdio) mdio_command <= write_value;
+      mdio_start <= write_mdio;
     end
-  end
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) mdio_start <= 1'b0;
-    else     mdio_start <= write_mdio;
   end
 
   // RESPONSE
@@ -180,13 +187,20 @@ module eth_regs
       answer_err  <= 1'b0;
       answer_read <= 1'b0;
       answer_hold <= '0;
-      node_rsp    <= '0;
     end else begin
       answer      <= in_window;
       answer_err  <= refused;
       answer_read <= !request.we;
       answer_hold <= read_value;
+    end
+  end
 
+  // The response register is cleared by power-on only. The write lands on the
+  // ack edge, and a core reset asserted in the next cycle must not take back
+  // the ack of a write that has already been executed.
+  always_ff @(posedge clk or posedge rst_por) begin
+    if (rst_por) node_rsp <= '0;
+    else begin
       node_rsp.ack   <= answer;
       node_rsp.err   <= answer && answer_err;
       node_rsp.rdata <= (answer && !answer_err && answer_read) ? answer_hold : 32'd0;

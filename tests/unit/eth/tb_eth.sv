@@ -408,6 +408,24 @@ module tb_eth;
   always @(posedge core_clk)
     if (node_rsp.ack && !bus_busy) extra_acks++;
 
+  // The first register of the response OR tree, which samples the node on
+  // the edge after its ack edge.
+  reg_rsp_t branch_rsp = '0;
+
+  always @(posedge core_clk) branch_rsp <= node_rsp;
+
+  // Length of the last completed low pulse of eth_rst_n, in core cycles
+  int phy_low_run = 0;
+  int phy_low_last = 0;
+
+  always @(negedge core_clk) begin
+    if (eth_rst_n === 1'b0) phy_low_run++;
+    else if (phy_low_run != 0) begin
+      phy_low_last = phy_low_run;
+      phy_low_run  = 0;
+    end
+  end
+
   task automatic bus_access(input logic we, input logic [19:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output logic err, output bit answered);
     int acks = 0;
@@ -807,15 +825,21 @@ module tb_eth;
     bus_access(1'b0, 20'h001FF, '0, data, err, answered);
     check(!answered, "no answer below the window");
 
-    // PHY reset
+    // PHY reset pulse, which must end without another access
     check(eth_rst_n === 1'b1, "PHY reset released after the power-on hold");
-    reg_write(20'h00205, 32'h1, err);
-    repeat (3) @(posedge core_clk);
-    check(!err && eth_rst_n === 1'b0, "PHY reset held by register");
-    expect_read(20'h00205, 32'h3, "PHY reset status");
     reg_write(20'h00205, 32'h0, err);
     repeat (3) @(posedge core_clk);
-    check(eth_rst_n === 1'b1, "PHY reset released by register");
+    check(!err && eth_rst_n === 1'b1, "PHY reset untouched by a write of 0");
+    reg_write(20'h00205, 32'h1, err);
+    repeat (3) @(posedge core_clk);
+    check(!err && eth_rst_n === 1'b0, "PHY reset pulse started by register");
+    expect_read(20'h00205, 32'h3, "PHY reset status during the pulse");
+    for (int i = 0; i < (1 << POWER_ON_BITS) + 100 && eth_rst_n !== 1'b1; i++) @(posedge core_clk);
+    check(eth_rst_n === 1'b1, "PHY reset pulse ended by itself");
+    repeat (2) @(posedge core_clk);
+    check(phy_low_last == (1 << POWER_ON_BITS),
+          $sformatf("PHY reset pulse of %0d core cycles, expected %0d", phy_low_last, 1 << POWER_ON_BITS));
+    expect_read(20'h00205, 32'h0, "PHY reset status after the pulse");
 
     // MDIO
     reg_write(20'h00206, {5'd0, 1'b0, 5'd3, 5'd9, 16'hA55A}, err);
@@ -841,6 +865,81 @@ module tb_eth;
     check(data == 32'h0000_A55A, $sformatf("MDIO read back of the written register 0x%08x", data));
     expect_read(20'h00206, {5'd0, 1'b1, 5'd3, 5'd9, 16'h0000}, "MDIO command readback");
     check(mdc_period_min >= 400000, $sformatf("MDC period %0d ps, at least 400 ns", mdc_period_min));
+  endtask
+
+  // A write with the core reset asserted a given number of edges after the
+  // edge that presents the request. Samples are taken at the falling edge to
+  // stay clear of the node's own edges.
+  task automatic write_with_core_reset(input logic [19:0] addr, input logic [31:0] wdata, input int reset_edge,
+                                       output bit answered, output logic err, output int ack_edge);
+    bus_busy = 1;
+    answered = 0;
+    err = 1'b0;
+    ack_edge = -1;
+    @(posedge core_clk);
+    node_req <= '{valid: 1'b1, we: 1'b1, addr: addr, wdata: wdata};
+    if (reset_edge == 0) rst_core <= 1'b1;
+    for (int edge_count = 1; edge_count < 32; edge_count++) begin
+      @(posedge core_clk);
+      node_req.valid <= 1'b0;
+      if (edge_count == reset_edge) rst_core <= 1'b1;
+      @(negedge core_clk);
+      if (node_rsp.ack && ack_edge < 0) ack_edge = edge_count;
+      if (branch_rsp.ack) begin
+        answered = 1;
+        err = branch_rsp.err;
+      end
+    end
+    repeat (5) @(posedge core_clk);
+    rst_core <= 1'b0;
+    repeat (4) @(posedge core_clk);
+    bus_busy = 0;
+  endtask
+
+  task automatic core_reset_at_ack();
+    bit          answered;
+    logic        err;
+    int          ack_edge;
+    int          measured;
+    int          unused;
+    logic [31:0] command;
+    logic [31:0] data;
+    bit          executed;
+    bit          untouched;
+
+    write_with_core_reset(20'h00205, 32'h0, 99, answered, err, measured);
+    check(answered && !err && measured > 0, $sformatf("ack edge of a write measured (%0d)", measured));
+    $display("core reset around the ack edge: ack on edge %0d after the request", measured);
+
+    for (int reset_edge = (measured > 3) ? measured - 3 : 0; reset_edge <= measured + 2; reset_edge++) begin
+      // PHY reset pulse
+      for (int i = 0; i < (1 << POWER_ON_BITS) + 100 && eth_rst_n !== 1'b1; i++) @(posedge core_clk);
+      write_with_core_reset(20'h00205, 32'h1, reset_edge, answered, err, unused);
+      executed = eth_rst_n === 1'b0;
+      check(answered && !err ? executed : !executed,
+            $sformatf("PHY_RESET write, core reset %0d edges after the request: answered %0d err %0d, executed %0d",
+                      reset_edge, answered, err, executed));
+      if (reset_edge == measured) check(answered && !err && executed, "PHY_RESET write, core reset right after the ack edge");
+      if (reset_edge == measured - 1) check(!answered && !executed, "PHY_RESET write, core reset one cycle before the ack edge");
+
+      // MDIO write of a value that is new for every trial
+      command = {5'd0, 1'b0, 5'd3, 5'd12, 16'hC000 + 16'(reset_edge + 8)};
+      phy_registers[12] = 16'h0BAD;
+      write_with_core_reset(20'h00206, command, reset_edge, answered, err, unused);
+      for (int i = 0; i < 200; i++) begin
+        reg_read(20'h00207, data, err);
+        if (!data[16]) break;
+      end
+      reg_read(20'h00206, data, err);
+      executed  = data == command && phy_registers[12] == command[15:0];
+      untouched = data != command && phy_registers[12] == 16'h0BAD;
+      check(answered && !err ? executed : untouched,
+            $sformatf("MDIO_COMMAND write, core reset %0d edges after the request: answered %0d, command 0x%08x, PHY 0x%04x",
+                      reset_edge, answered, data, phy_registers[12]));
+      if (reset_edge == measured) check(answered && executed, "MDIO_COMMAND write, core reset right after the ack edge");
+      if (reset_edge == measured - 1) check(!answered && untouched, "MDIO_COMMAND write, core reset one cycle before the ack edge");
+    end
+    for (int i = 0; i < (1 << POWER_ON_BITS) + 100 && eth_rst_n !== 1'b1; i++) @(posedge core_clk);
   endtask
 
   task automatic reset_cases();
@@ -891,6 +990,9 @@ module tb_eth;
     rst_core <= 1'b0;
     expect_read(20'h00202, BOARD_IP, "first access after a core reset");
 
+    // core reset around the ack edge of a write
+    core_reset_at_ack();
+
     // Ethernet reset clears the counters of both domains
     @(negedge tx_clk);
     rst_tx = 1'b1;
@@ -901,6 +1003,31 @@ module tb_eth;
     repeat (20) @(posedge tx_clk);
     foreach (expected_count[i]) expected_count[i] = 0;
     check_counters("after an Ethernet reset");
+
+    // transmit reset alone from byte 100 to about byte 300 of a datagram
+    ready_percent = 100;
+    wire_frames.delete();
+    phy_send(host_udp(pattern(500, 99)));
+    repeat (108) @(posedge rxc_phy);
+    @(negedge tx_clk) rst_tx = 1'b1;
+    repeat (200) @(posedge tx_clk);
+    @(posedge tx_clk) rst_tx <= 1'b0;
+    wait_rx_drained();
+    repeat (3000) @(posedge tx_clk);
+    check(udp_received.size() == 0 && wire_frames.size() == 0,
+          $sformatf("nothing of a frame cut by an eth_tx reset is published (%0d delivered, %0d sent)",
+                    udp_received.size(), wire_frames.size()));
+    udp_received.delete();
+    wire_frames.delete();
+    expected_count[6]++;
+    check_counters("eth_tx reset in the middle of a datagram");
+    payload = pattern(64, 100);
+    phy_send(host_udp(payload));
+    expect_datagram(payload, "first frame after an eth_tx reset in a datagram");
+    expected_count[0]++;
+    expected_count[7]++;
+    check_counters("after an eth_tx reset in a datagram");
+    ready_percent = 70;
   endtask
 
   task automatic loopback_cases();
