@@ -186,6 +186,6 @@ UNITS_DIR := $(FLOW_DIR)/units
 unit-use:
 	@mkdir -p $(UNITS_DIR)
 	yosys -q -l $(UNITS_DIR)/synth.log -p "read_slang --top $(FLOW_TOP) -f $(FLOW_FILES) \
-	  -v $$(yosys-config --datdir)/ecp5/cells_bb.v --empty-blackboxes; hierarchy -check -top $(FLOW_TOP); \
+	  -v $$(yosys-config --datdir)/ecp5/cells_bb.v --empty-blackboxes --best-effort-hierarchy; hierarchy -check -top $(FLOW_TOP); \
 	  synth_ecp5 -noflatten -top $(FLOW_TOP) -json $(UNITS_DIR)/$(FLOW_TOP).json"
 	$(FLOW_PY) scripts/unit_use.py --netlist $(UNITS_DIR)/$(FLOW_TOP).json --out $(UNITS_DIR)/unit_use.md

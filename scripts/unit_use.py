@@ -9,7 +9,8 @@ from collections import Counter
 # Rows of the estimate table and the instances that make each one up, as
 # regular expressions on the instance path under board_top.
 ROWS = [
-    ("Link receiver", 15400, 0, [r"^g_link\[\d+\]\.u_link$", r"^g_link\[\d+\]\.u_link_io$"]),
+    ("Link receiver (with its register node)", 15400, 0,
+     [r"^g_link\[\d+\]\.u_link$", r"^g_link\[\d+\]\.u_link_io$", r"^u_core\.g_link_regs"]),
     ("Latency alignment (buffer, BCID compare, L0 buffer)", 9100, 14, [r"^u_core\.u_realign$", r"^u_core\.u_readout$"]),
     ("Cell path (tables, mask, histogram)", 4200, 28, [r"^u_core\.u_cell_path$"]),
     ("Spy capture and playback", 2800, 56, [r"^u_core\.u_spy$"]),
@@ -19,7 +20,7 @@ ROWS = [
     ("TTC, BCID, fast commands, clock and link monitors", 1200, 0, [r"^u_core\.u_ttc$", r"^u_clocks$"]),
     ("Ethernet, UDP register bus, spy readout", 3600, 4,
      [r"^u_eth$", r"^u_reg_protocol$", r"^u_reg_bridge$", r"^u_bus_arbiter$", r"^u_host$", r"^u_jtag_bridge$",
-      r"^u_core\.u_regs$", r"^u_core\.u_global$", r"^u_core\.u_table$", r"^u_core\.g_link_regs", r"^u_flash$"]),
+      r"^u_core\.u_regs$", r"^u_core\.u_global$", r"^u_core\.u_table$", r"^u_flash$"]),
 ]
 
 
@@ -40,6 +41,10 @@ def main():
     if args.top not in modules:
         sys.exit(f"unit_use: no module {args.top} in {args.netlist}")
 
+    # Library cells come in as blackbox modules; only the project's own
+    # modules are walked.
+    user = {name for name, module in modules.items()
+            if int(str(module.get("attributes", {}).get("blackbox", "0")), 2) == 0}
     totals = {}
 
     def total(name):
@@ -47,7 +52,7 @@ def main():
             return totals[name]
         counts = Counter()
         for cell in modules[name]["cells"].values():
-            if cell["type"] in modules:
+            if cell["type"] in user:
                 counts += total(cell["type"])
             else:
                 counts[cell["type"]] += 1
@@ -57,20 +62,20 @@ def main():
     # Instances below the top, two levels deep into u_core
     instances = {}
     for cell_name, cell in modules[args.top]["cells"].items():
-        if cell["type"] not in modules:
+        if cell["type"] not in user:
             continue
         if cell_name == "u_core":
             for inner_name, inner in modules[cell["type"]]["cells"].items():
-                if inner["type"] in modules:
+                if inner["type"] in user:
                     instances["u_core." + inner_name] = total(inner["type"])
             own = Counter()
             for inner in modules[cell["type"]]["cells"].values():
-                if inner["type"] not in modules:
+                if inner["type"] not in user:
                     own[inner["type"]] += 1
             instances["u_core (own logic)"] = own
         else:
             instances[cell_name] = total(cell["type"])
-    own = Counter(cell["type"] for cell in modules[args.top]["cells"].values() if cell["type"] not in modules)
+    own = Counter(cell["type"] for cell in modules[args.top]["cells"].values() if cell["type"] not in user)
     instances["board_top (own logic)"] = own
 
     def luts(counts):
