@@ -1,21 +1,25 @@
 -- Register protocol over UDP: request and response messages with loss,
--- duplication and reordering, Ethernet resets and a client that retries.
+-- duplication and reordering, Ethernet resets and a client that retries and restarts.
 
 const
-  NUM_OPS     : 2;    -- non-idempotent commands the client issues in order
-  NUM_BOOTS   : 3;    -- boot numbers, counted modulo
-  MAX_RESETS  : 2;    -- Ethernet resets the environment may cause
-  CHANNEL     : 2;    -- places in each direction
-  USE_VALID   : true; -- cache valid bit (false shows the power-on case)
-  RESOLVE     : true; -- client reads back after a boot change (false: blind retry)
-  IN_ORDER    : true; -- only the successor of the cached sequence runs
+  NUM_OPS      : 2;    -- non-idempotent commands the client issues in order
+  NUM_SEQ      : 4;    -- sequence numbers, counted modulo
+  NUM_BOOTS    : 3;    -- boot numbers, counted modulo
+  MAX_RESETS   : 2;    -- Ethernet resets the environment may cause
+  MAX_RESTARTS : 1;    -- client restarts, each from any sequence number
+  CHANNEL      : 2;    -- places in each direction
+  USE_VALID    : true; -- cache valid bit (false shows the power-on case)
+  RESOLVE      : true; -- client reads back after a boot change (false: blind retry)
+  IN_ORDER     : true; -- only the successor of the cached sequence runs
+  ANSWER_ORDER : true; -- out-of-sequence requests answered, last sequence carried (false: dropped)
 
 type
   op_t    : 0 .. NUM_OPS - 1;
-  seq_t   : 0 .. NUM_OPS;          -- NUM_OPS is never sent
+  index_t : 0 .. NUM_OPS;          -- NUM_OPS: every command done
+  seq_t   : 0 .. NUM_SEQ - 1;
   boot_t  : 0 .. NUM_BOOTS;        -- NUM_BOOTS means "not known"
   count_t : 0 .. 3;
-  kind_t  : enum { RESP_OK, RESP_STALE };
+  kind_t  : enum { RESP_OK, RESP_STALE, RESP_ORDER };
 
   slot_t : 0 .. CHANNEL - 1;
 
@@ -23,6 +27,7 @@ type
     full : boolean;
     seq  : seq_t;
     boot : boot_t;
+    op   : op_t;                   -- the command the operations encode
   end;
 
   response_t : record
@@ -30,9 +35,10 @@ type
     kind : kind_t;
     seq  : seq_t;
     boot : boot_t;
+    last : seq_t;                  -- third word of a refusal or an out-of-sequence answer
   end;
 
-  client_state_t : enum { C_SEND, C_WAIT, C_RESOLVE, C_DONE };
+  client_state_t : enum { C_SEND, C_WAIT, C_RESOLVE, C_DRAIN, C_DONE };
 
 var
   -- BOARD
@@ -45,7 +51,9 @@ var
   -- CLIENT
   client      : client_state_t;
   current     : seq_t;
+  next_op     : index_t;
   known_boot  : boot_t;
+  restarts    : 0 .. MAX_RESTARTS;
   completed   : array [op_t] of boolean;
 
   -- CHANNELS
@@ -53,7 +61,7 @@ var
   to_client   : array [slot_t] of response_t;
 
 -- A full channel drops the new message, which is one more way to lose it
-procedure respond(kind : kind_t; seq : seq_t);
+procedure respond(kind : kind_t; seq : seq_t; last : seq_t);
 var placed : boolean;
 begin
   placed := false;
@@ -63,6 +71,7 @@ begin
       to_client[s].kind := kind;
       to_client[s].seq := seq;
       to_client[s].boot := boot;
+      if kind != RESP_OK then to_client[s].last := last; end;
       placed := true;
     end;
   end;
@@ -73,6 +82,7 @@ begin
   to_board[s].full := false;
   undefine to_board[s].seq;
   undefine to_board[s].boot;
+  undefine to_board[s].op;
 end;
 
 procedure clear_response(s : slot_t);
@@ -81,6 +91,23 @@ begin
   undefine to_client[s].kind;
   undefine to_client[s].seq;
   undefine to_client[s].boot;
+  undefine to_client[s].last;
+end;
+
+procedure advance();
+begin
+  completed[next_op] := true;
+  next_op := next_op + 1;
+  current := (current + 1) % NUM_SEQ;
+  if next_op = NUM_OPS then client := C_DONE; else client := C_SEND; end;
+end;
+
+function requests_in_flight() : boolean;
+begin
+  for s : slot_t do
+    if to_board[s].full then return true; end;
+  end;
+  return false;
 end;
 
 startstate
@@ -92,7 +119,9 @@ begin
   for o : op_t do executed[o] := 0; completed[o] := false; end;
   client := C_SEND;
   current := 0;
+  next_op := 0;
   known_boot := NUM_BOOTS;
+  restarts := 0;
   for s : slot_t do clear_request(s); clear_response(s); end;
 end;
 
@@ -105,37 +134,44 @@ ruleset s : slot_t do
     to_board[s].full := true;
     to_board[s].seq := current;
     to_board[s].boot := known_boot;
+    to_board[s].op := next_op;
     client := C_WAIT;
   end;
 end;
 
 -- BOARD HANDLES A REQUEST
+-- The third word gives the last sequence number taken: the cached one, or
+-- the one before the request while the cache is empty.
 ruleset i : slot_t do
   rule "board handles request"
     to_board[i].full
   ==>
   var q : request_t;
+  var last : seq_t;
   begin
     q := to_board[i];
     clear_request(i);
+    if cache_valid then last := cache_seq; else last := (q.seq + NUM_SEQ - 1) % NUM_SEQ; end;
     if q.boot != boot then
-      respond(RESP_STALE, q.seq);
+      respond(RESP_STALE, q.seq, last);
     elsif (cache_valid | !USE_VALID) & cache_seq = q.seq then
-      respond(RESP_OK, q.seq);
-    elsif (cache_valid | !USE_VALID) & q.seq != cache_seq + 1 & IN_ORDER then
-      -- an old duplicate that arrives after its successor: drop it unanswered
+      respond(RESP_OK, q.seq, last);
+    elsif (cache_valid | !USE_VALID) & q.seq != (cache_seq + 1) % NUM_SEQ & IN_ORDER then
+      if ANSWER_ORDER then respond(RESP_ORDER, q.seq, last); end;
     else
-      if q.seq < NUM_OPS & executed[q.seq] < 3 then
-        executed[q.seq] := executed[q.seq] + 1;
+      if executed[q.op] < 3 then
+        executed[q.op] := executed[q.op] + 1;
       end;
       cache_valid := true;
       cache_seq := q.seq;
-      respond(RESP_OK, q.seq);
+      respond(RESP_OK, q.seq, last);
     end;
   end;
 end;
 
 -- CLIENT TAKES A RESPONSE
+-- At first contact the client goes on after the last sequence number
+-- taken. After a boot change it reads back, as before.
 ruleset i : slot_t do
   rule "client takes response"
     to_client[i].full
@@ -151,11 +187,16 @@ ruleset i : slot_t do
         else
           client := C_SEND;
         end;
+        if known_boot = NUM_BOOTS & ANSWER_ORDER then
+          current := (r.last + 1) % NUM_SEQ;
+        end;
         known_boot := r.boot;
+      elsif r.kind = RESP_ORDER then
+        -- Not expected after a first contact; start over as after a restart
+        known_boot := NUM_BOOTS;
+        client := C_DRAIN;
       elsif r.boot = known_boot then
-        completed[current] := true;
-        current := current + 1;
-        if current = NUM_OPS then client := C_DONE; else client := C_SEND; end;
+        advance();
       end;
     end;
   end;
@@ -167,13 +208,31 @@ rule "client resolves"
   client = C_RESOLVE
 ==>
 begin
-  if executed[current] > 0 then
-    completed[current] := true;
-    current := current + 1;
-    if current = NUM_OPS then client := C_DONE; else client := C_SEND; end;
-  else
-    client := C_SEND;
+  if executed[next_op] > 0 then advance(); else client := C_SEND; end;
+end;
+
+-- A restarted client knows neither the boot nor the sequence. It sends
+-- nothing until the requests of its previous run have left the network,
+-- then reads back its last command and starts with boot 0.
+ruleset s : seq_t do
+  rule "client restarts"
+    restarts < MAX_RESTARTS & client != C_DONE
+  ==>
+  begin
+    restarts := restarts + 1;
+    current := s;
+    known_boot := NUM_BOOTS;
+    client := C_DRAIN;
+    for j : slot_t do clear_response(j); end;
   end;
+end;
+
+rule "client drained"
+  client = C_DRAIN & !requests_in_flight()
+==>
+begin
+  if executed[next_op] > 0 then advance(); else client := C_SEND; end;
+  for j : slot_t do clear_response(j); end;
 end;
 
 -- ENVIRONMENT

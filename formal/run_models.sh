@@ -25,7 +25,7 @@ run() {
   else
     cp "$source" "$model"
   fi
-  if ! rumur --deadlock-detection stuck "$model" --output "$out/$name.c" > "$out/$name.gen.log" 2>&1 ||
+  if ! rumur --threads 2 --deadlock-detection stuck "$model" --output "$out/$name.c" > "$out/$name.gen.log" 2>&1 ||
      ! gcc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread > "$out/$name.cc.log" 2>&1; then
     echo "FAIL $name: could not build the verifier"; failed=$((failed + 1)); return
   fi
@@ -50,14 +50,23 @@ run() {
   fi
 }
 
+# Each counterexample is a directed test of tests/unit/regproto/tb_regproto.sv:
+#   messages_no_valid  "sequence 0 after power-on" (and the no_valid mutant)
+#   messages_retry     "retry after a reset refused", then "read back after a reset"
+#   messages_any_seq   "old duplicate answered out of sequence" (and the any_sequence mutant)
+#   messages_no_order  "restarted client" (and the no_order_answer mutant)
+#   pipeline_overlap   "back-to-back duplicate"
+#   pipeline_old_boot  "same sequence in the new boot", after a request cut by an eth_tx reset
 messages=formal/regproto_messages.m
 pipeline=formal/regproto_pipeline.m
 
 run messages          $messages clean
-run messages_large    $messages clean 's/CHANNEL     : 2;/CHANNEL     : 3;/; s/NUM_OPS     : 2;/NUM_OPS     : 3;/'
-run messages_no_valid $messages error 's/USE_VALID   : true/USE_VALID   : false/'
-run messages_retry    $messages error 's/RESOLVE     : true/RESOLVE     : false/'
-run messages_any_seq  $messages error 's/IN_ORDER    : true/IN_ORDER    : false/'
+run messages_ops3     $messages clean 's/NUM_OPS      : 2;/NUM_OPS      : 3;/'
+run messages_channel3 $messages clean 's/CHANNEL      : 2;/CHANNEL      : 3;/; s/MAX_RESETS   : 2;/MAX_RESETS   : 1;/'
+run messages_no_valid $messages error 's/USE_VALID    : true/USE_VALID    : false/'
+run messages_retry    $messages error 's/RESOLVE      : true/RESOLVE      : false/'
+run messages_any_seq  $messages error 's/IN_ORDER     : true/IN_ORDER     : false/'
+run messages_no_order $messages error 's/ANSWER_ORDER : true/ANSWER_ORDER : false/'
 run pipeline          $pipeline clean
 run pipeline_large    $pipeline clean 's/MAX_ARRIVALS: 4;/MAX_ARRIVALS: 6;/; s/MAX_RESETS  : 1;/MAX_RESETS  : 2;/'
 run pipeline_overlap  $pipeline error 's/INTERLOCK   : true/INTERLOCK   : false/'

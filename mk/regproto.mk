@@ -66,10 +66,13 @@ unit-regproto-flash: $(REGPROTO_BUILD)/flash/tb_flash
 # PLANTED FAULTS
 # Each mutant is a copy of one file with one fault, which its unit test
 # must catch on the first seed. The Murphi counterexamples are among them:
-# no_valid, any_sequence and no_boot_check remove a rule of the protocol.
+# no_valid, any_sequence, no_boot_check and drop_out_of_order remove a rule
+# of the protocol.
 REGPROTO_MUTANTS ?= no_valid any_sequence no_boot_check boot_on_eth_reset early_requests response_limit \
-                    timeout_to_idle no_timeout fixed_priority \
-                    no_protection one_key no_write_enable no_polling short_deselect
+                    drop_out_of_order no_last_word \
+                    timeout_to_idle no_timeout fixed_priority eth_reset_write no_pair_check no_claim \
+                    no_protection one_key no_write_enable no_polling short_deselect no_ready_poll no_enable_check \
+                    answer_on_core_reset
 
 unit-regproto-mutants:
 	@rm -rf $(REGPROTO_BUILD)/mutants
@@ -81,14 +84,22 @@ unit-regproto-mutants:
 	    boot_on_eth_reset) file=rtl/reg_protocol.sv; edit='s/\.in(rst_por), \.out(por)/.in(rst_por || rst), .out(por)/' ;; \
 	    early_requests)    file=rtl/reg_protocol.sv; edit='s/ \&\& running \&\& !release_pending;/ \&\& running;/' ;; \
 	    response_limit)    file=rtl/reg_protocol.sv; edit='s/|| response_words > 15.(MAX_RESPONSE);/|| response_words > 15'"'"'(MAX_RESPONSE + 1);/' ;; \
+	    drop_out_of_order) file=rtl/reg_protocol.sv; edit='s/end else if (cache_valid \&\& !sequence_next) begin/end else if (cache_valid \&\& !sequence_next) begin state <= RECEIVE; end else if (1'"'"'b0) begin/' ;; \
+	    no_last_word)      file=rtl/reg_protocol.sv; edit='s/send_words   <= 9.d3;/send_words   <= 9'"'"'d2;/' ;; \
 	    timeout_to_idle)   file=rtl/reg_bridge.sv;   edit='s/^              eth_state         <= ETH_LOST;/              eth_state         <= ETH_IDLE;/' ;; \
 	    no_timeout)        file=rtl/reg_bridge.sv;   edit='s/assign timer_expired = timer == TIMER_BITS.(TIMEOUT_CYCLES);/assign timer_expired = 1'"'"'b0;/' ;; \
-	    fixed_priority)    file=rtl/bus_arbiter.sv;  edit='s/if (eth_req \&\& (!jtag_req || last_jtag)) owner/if (eth_req) owner/' ;; \
+	    fixed_priority)    file=rtl/bus_arbiter.sv;  edit='s/owner == OWNER_NONE \&\& eth_req \&\& (!jtag_req || last_jtag);/owner == OWNER_NONE \&\& eth_req;/' ;; \
+	    eth_reset_write)   file=rtl/bus_arbiter.sv;  edit='s/(!jtag \&\& we \&\& addr == RESET_REGISTER \&\& wdata\[RESET_ETH_BIT\])/1'"'"'b0/' ;; \
+	    no_pair_check)     file=rtl/bus_arbiter.sv;  edit='s/|| (paired \&\& addr\[0\] \&\& !pair_match)//' ;; \
+	    no_claim)          file=rtl/bus_arbiter.sv;  edit='s/|| foreign;/;/' ;; \
 	    no_protection)     file=rtl/flash_ctrl.sv;   edit='s/assign protected_target = .*/assign protected_target = 1'"'"'b0;/' ;; \
-	    one_key)           file=rtl/flash_ctrl.sv;   edit='s/end else if (unlock_armed \&\& request.wdata == UNLOCK_SECOND) begin/end else if (request.wdata == UNLOCK_SECOND) begin/' ;; \
-	    no_write_enable)   file=rtl/flash_ctrl.sv;   edit='s/? CMD_WREN : start_command;/? start_command : start_command;/' ;; \
+	    one_key)           file=rtl/flash_ctrl.sv;   edit='s/if (unlock_armed \&\& request.wdata == UNLOCK_SECOND) begin/if (request.wdata == UNLOCK_SECOND) begin/' ;; \
+	    no_write_enable)   file=rtl/flash_ctrl.sv;   edit='s/transfer_opcode <= CMD_WREN;/transfer_opcode <= CMD_STATUS;/' ;; \
 	    no_polling)        file=rtl/flash_ctrl.sv;   edit='s/if (!received\[0\]) begin/if (1'"'"'b1) begin/' ;; \
 	    short_deselect)    file=rtl/flash_ctrl.sv;   edit='s/localparam int DESELECT   = 16;/localparam int DESELECT   = 4;/' ;; \
+	    no_ready_poll)     file=rtl/flash_ctrl.sv;   edit='s/end else if (received\[0\]) begin/end else if (1'"'"'b0) begin/' ;; \
+	    no_enable_check)   file=rtl/flash_ctrl.sv;   edit='s/if (received\[1\]) begin/if (1'"'"'b1) begin/' ;; \
+	    answer_on_core_reset) file=rtl/flash_ctrl.sv; edit='s/^  always_ff @(posedge clk or posedge rst_por)$$/  always_ff @(posedge clk or posedge rst_por or posedge rst)/; s/if (rst_por) node_rsp <= /if (rst_por || rst) node_rsp <= /' ;; \
 	    *)                 echo "mutant $$mutant: unknown"; exit 1 ;; \
 	  esac; \
 	  dir=$(REGPROTO_BUILD)/mutants/$$mutant; mkdir -p $$dir; \

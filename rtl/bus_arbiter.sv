@@ -1,6 +1,6 @@
 // Shares the host port between the Ethernet and JTAG register bridges.
 module bus_arbiter #(
-  parameter int CLAIM_CYCLES = 1 << 27   // idle core cycles before a page buffer claim lapses (1.1 s)
+  parameter int CLAIM_BITS = 27          // a page buffer claim lapses after 2^CLAIM_BITS idle core cycles (1.1 s)
 ) (
   input  logic        clk,              // core
   input  logic        rst,              // power-on
@@ -35,7 +35,6 @@ module bus_arbiter #(
 
   localparam logic [19:0] RESET_REGISTER = 20'h00002;
   localparam int          RESET_ETH_BIT  = 3;
-  localparam int          CLAIM_BITS     = $clog2(CLAIM_CYCLES + 1);
 
   // OWNER
   // A master owns the port from its grant to the ack of its transfer. With
@@ -49,32 +48,11 @@ module bus_arbiter #(
   owner_t owner;
   logic   last_jtag;
   logic   refuse;                       // answered err here, never reaches the host port
+  logic   grant_eth;
+  logic   grant_jtag;
 
-  // GRANT
-  logic        grant_eth;
-  logic        grant_jtag;
-  logic        grant_we;
-  logic [19:0] grant_addr;
-  logic [31:0] grant_wdata;
-
-  assign grant_eth   = owner == OWNER_NONE && eth_req && (!jtag_req || last_jtag);
-  assign grant_jtag  = owner == OWNER_NONE && jtag_req && !grant_eth;
-  assign grant_we    = grant_eth ? eth_we : jtag_we;
-  assign grant_addr  = grant_eth ? eth_addr : jtag_addr;
-  assign grant_wdata = grant_eth ? eth_wdata : jtag_wdata;
-
-  // ACCESS CLASSES
-  logic grant_paired;                   // tables and spy memories, two words an entry
-  logic grant_high;
-  logic grant_buffer;
-  logic grant_flash_setup;              // FLASH_COMMAND, FLASH_ADDRESS, FLASH_LENGTH
-  logic grant_flash;
-
-  assign grant_paired      = grant_addr[19:16] == 4'h1 || grant_addr[19:16] == 4'h4;
-  assign grant_high        = grant_addr[0];
-  assign grant_buffer      = grant_addr[19:8] == 12'h030;
-  assign grant_flash_setup = grant_addr[19:2] == 18'h00090 && grant_addr[1:0] != 2'd3;
-  assign grant_flash       = grant_buffer || grant_addr[19:6] == 14'h0009;
+  assign grant_eth  = owner == OWNER_NONE && eth_req && (!jtag_req || last_jtag);
+  assign grant_jtag = owner == OWNER_NONE && jtag_req && !grant_eth;
 
   // STAGED LOW WORDS
   // The nodes keep one staged low word for writes and one latched high word
@@ -87,32 +65,57 @@ module bus_arbiter #(
   logic        read_pair_valid;
   logic        read_pair_jtag;
   logic [18:0] read_pair_entry;
-  logic        pair_match;
-
-  assign pair_match = grant_we
-    ? write_pair_valid && write_pair_jtag == grant_jtag && write_pair_entry == grant_addr[19:1]
-    : read_pair_valid && read_pair_jtag == grant_jtag && read_pair_entry == grant_addr[19:1];
 
   // PAGE BUFFER CLAIM
   // A write of the page buffer claims the buffer and the flash setup for its
   // master until that master writes FLASH_COMMAND, or until it has left the
-  // flash alone for CLAIM_CYCLES, so that a stopped client cannot lock out
-  // the other master for good.
-  logic                  claim_valid;
-  logic                  claim_jtag;
-  logic [CLAIM_BITS-1:0] claim_idle;
-  logic                  claim_foreign;
+  // flash alone for 2^CLAIM_BITS cycles, so that a stopped client cannot
+  // lock out the other master for good.
+  logic                claim_valid;
+  logic                claim_jtag;
+  logic [CLAIM_BITS:0] claim_idle;
 
-  assign claim_foreign = claim_valid && claim_jtag != grant_jtag && (grant_buffer || (grant_we && grant_flash_setup));
+  // CHECKS
+  // Each master is checked on its own fields in parallel, and the grant only
+  // selects a result, to keep the grant out of the compare paths.
+  typedef struct packed {
+    logic refused;
+    logic low_write;                    // low word of a two-word entry
+    logic low_read;
+    logic claim;                        // page buffer write
+    logic flash;                        // any flash access
+    logic release_claim;                // FLASH_COMMAND write
+  } check_t;
 
-  // REFUSALS
+  function automatic check_t check(input logic we, input logic [19:0] addr, input logic [31:0] wdata,
+                                   input logic jtag);
+    logic paired, buffer, setup, pair_match, foreign;
+    check_t result;
+    paired     = addr[19:16] == 4'h1 || addr[19:16] == 4'h4;
+    buffer     = addr[19:8] == 12'h030;
+    setup      = addr[19:2] == 18'h00090 && addr[1:0] != 2'd3;
+    pair_match = we ? write_pair_valid && write_pair_jtag == jtag && write_pair_entry == addr[19:1]
+                    : read_pair_valid && read_pair_jtag == jtag && read_pair_entry == addr[19:1];
+    foreign    = claim_valid && claim_jtag != jtag && (buffer || (we && setup));
+
+    result.refused       = (!jtag && we && addr == RESET_REGISTER && wdata[RESET_ETH_BIT])
+                           || (paired && addr[0] && !pair_match)
+                           || foreign;
+    result.low_write     = paired && !addr[0] && we;
+    result.low_read      = paired && !addr[0] && !we;
+    result.claim         = buffer && we && !foreign;
+    result.flash         = buffer || addr[19:6] == 14'h0009;
+    result.release_claim = we && addr[19:0] == 20'h00240;
+    return result;
+  endfunction
+
   // An Ethernet write that sets RESET.eth would cut off its own answer and
   // every later request, so only JTAG may hold that reset.
-  logic grant_refused;
+  check_t eth_check;
+  check_t jtag_check;
 
-  assign grant_refused = (grant_eth && grant_we && grant_addr == RESET_REGISTER && grant_wdata[RESET_ETH_BIT])
-                         || (grant_paired && grant_high && !pair_match)
-                         || claim_foreign;
+  assign eth_check  = check(eth_we, eth_addr, eth_wdata, 1'b0);
+  assign jtag_check = check(jtag_we, jtag_addr, jtag_wdata, 1'b1);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -124,7 +127,7 @@ module bus_arbiter #(
         OWNER_NONE: begin
           if (grant_eth)       owner <= OWNER_ETH;
           else if (grant_jtag) owner <= OWNER_JTAG;
-          refuse <= (grant_eth || grant_jtag) && grant_refused;
+          refuse <= (grant_eth && eth_check.refused) || (grant_jtag && jtag_check.refused);
         end
         default: begin
           if (host_ack || refuse) begin
@@ -138,9 +141,17 @@ module bus_arbiter #(
   end
 
   // TRACKING
-  logic granted;
+  logic        pass_eth;
+  logic        pass_jtag;
+  logic [18:0] granted_entry;
+  logic        granted_flash;
+  logic        granted_release;
 
-  assign granted = (grant_eth || grant_jtag) && !grant_refused;
+  assign pass_eth      = grant_eth && !eth_check.refused;
+  assign pass_jtag     = grant_jtag && !jtag_check.refused;
+  assign granted_entry   = grant_eth ? eth_addr[19:1] : jtag_addr[19:1];
+  assign granted_flash   = grant_eth ? eth_check.flash : jtag_check.flash;
+  assign granted_release = grant_eth ? eth_check.release_claim : jtag_check.release_claim;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -154,28 +165,27 @@ module bus_arbiter #(
       claim_jtag       <= 1'b0;
       claim_idle       <= '0;
     end else begin
-      if (granted && grant_paired && !grant_high) begin
-        if (grant_we) begin
-          write_pair_valid <= 1'b1;
-          write_pair_jtag  <= grant_jtag;
-          write_pair_entry <= grant_addr[19:1];
-        end else begin
-          read_pair_valid <= 1'b1;
-          read_pair_jtag  <= grant_jtag;
-          read_pair_entry <= grant_addr[19:1];
-        end
+      if ((pass_eth && eth_check.low_write) || (pass_jtag && jtag_check.low_write)) begin
+        write_pair_valid <= 1'b1;
+        write_pair_jtag  <= !grant_eth;
+        write_pair_entry <= granted_entry;
+      end
+      if ((pass_eth && eth_check.low_read) || (pass_jtag && jtag_check.low_read)) begin
+        read_pair_valid <= 1'b1;
+        read_pair_jtag  <= !grant_eth;
+        read_pair_entry <= granted_entry;
       end
 
       if (claim_valid) claim_idle <= claim_idle + 1'b1;
 
-      if (granted && grant_buffer && grant_we && (!claim_valid || claim_jtag == grant_jtag)) begin
+      if ((pass_eth && eth_check.claim) || (pass_jtag && jtag_check.claim)) begin
         claim_valid <= 1'b1;
-        claim_jtag  <= grant_jtag;
+        claim_jtag  <= !grant_eth;
         claim_idle  <= '0;
-      end else if (granted && claim_valid && claim_jtag == grant_jtag && grant_flash) begin
+      end else if (((pass_eth && !claim_jtag) || (pass_jtag && claim_jtag)) && granted_flash) begin
         claim_idle <= '0;
-        if (grant_we && grant_addr[5:0] == 6'd0 && !grant_buffer) claim_valid <= 1'b0;
-      end else if (claim_valid && claim_idle == CLAIM_BITS'(CLAIM_CYCLES - 1)) begin
+        if (granted_release) claim_valid <= 1'b0;
+      end else if (claim_idle[CLAIM_BITS]) begin
         claim_valid <= 1'b0;
       end
     end

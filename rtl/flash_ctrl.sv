@@ -81,6 +81,7 @@ module flash_ctrl
   logic        busy;
   logic        refused;
   logic        poll_timeout;
+  logic        enable_failed;            // WEL still 0 after the write enable
   logic        unlocked;
   logic        unlock_armed;
   logic [7:0]  flash_status;
@@ -108,9 +109,68 @@ module flash_ctrl
     end
   end
 
+  // The answer is registered on power-on only, so that an ack raised just
+  // before a core reset still leaves the node. A write lands at the edge
+  // that raises its ack, so nothing else has to outlive the reset.
+  reg_rsp_t answer;
+
+  always_comb begin
+    answer = '0;
+
+    if (buffer_read_pending) begin
+      answer.ack   = 1'b1;
+      answer.rdata = buffer_rdata;
+    end
+
+    if (request.valid && in_buffer) begin
+      if (busy || !buffer_word) begin
+        answer.ack = 1'b1;
+        answer.err = 1'b1;
+      end else if (request.we) begin
+        answer.ack = 1'b1;
+      end
+    end else if (request.valid && in_registers) begin
+      answer.ack = 1'b1;
+      case (request.addr[5:0])
+        REG_COMMAND: begin
+          if (!request.we) answer.rdata = {24'd0, last_command};
+          else if (busy)   answer.err   = 1'b1;
+          else case (request.wdata[7:0])
+            CMD_READ_ID, CMD_READ, CMD_WREN, CMD_STATUS: ;
+            CMD_ERASE, CMD_PROGRAM: answer.err = protected_target;
+            default: answer.err = 1'b1;
+          endcase
+        end
+        REG_ADDRESS: begin
+          if (request.we) answer.err   = busy;
+          else            answer.rdata = {8'd0, flash_address};
+        end
+        REG_LENGTH: begin
+          if (request.we) answer.err   = busy;
+          else            answer.rdata = {24'd0, flash_length};
+        end
+        REG_STATUS: begin
+          if (request.we) answer.err   = 1'b1;
+          else answer.rdata = {16'd0, flash_status, 3'd0, enable_failed, unlocked, poll_timeout, refused, busy};
+        end
+        REG_DATA: begin
+          if (request.we) answer.err   = 1'b1;
+          else            answer.rdata = {8'd0, flash_data};
+        end
+        REG_UNLOCK: begin
+          if (!request.we) answer.rdata = {31'd0, unlocked};
+        end
+        default: answer.err = 1'b1;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst_por)
+    if (rst_por) node_rsp <= '0;
+    else         node_rsp <= answer;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      node_rsp            <= '0;
       start               <= 1'b0;
       start_command       <= '0;
       buffer_read_pending <= 1'b0;
@@ -118,96 +178,59 @@ module flash_ctrl
       unlocked            <= 1'b0;
       unlock_armed        <= 1'b0;
     end else begin
-      node_rsp            <= '0;
       start               <= 1'b0;
-      buffer_read_pending <= 1'b0;
+      buffer_read_pending <= request.valid && in_buffer && !busy && buffer_word && !request.we;
 
-      if (buffer_read_pending) begin
-        node_rsp.ack   <= 1'b1;
-        node_rsp.rdata <= buffer_rdata;
-      end
+      if (request.valid && in_registers && request.we) begin
+        if (request.addr[5:0] != REG_UNLOCK) unlock_armed <= 1'b0;
 
-      if (request.valid && (in_registers || in_buffer)) begin
-        if (in_registers && request.we && request.addr[5:0] != REG_UNLOCK) unlock_armed <= 1'b0;
-
-        if (in_buffer) begin
-          if (busy || !buffer_word) begin
-            node_rsp.ack <= 1'b1;
-            node_rsp.err <= 1'b1;
-          end else if (request.we) begin
-            node_rsp.ack <= 1'b1;
-          end else begin
-            buffer_read_pending <= 1'b1;
-          end
-        end else begin
-          node_rsp.ack <= 1'b1;
-          case (request.addr[5:0])
-            REG_COMMAND: begin
-              if (!request.we) begin
-                node_rsp.rdata <= {24'd0, last_command};
-              end else if (busy) begin
-                node_rsp.err <= 1'b1;
-              end else begin
-                case (request.wdata[7:0])
-                  CMD_READ_ID, CMD_READ, CMD_WREN, CMD_STATUS: begin
+        case (request.addr[5:0])
+          REG_COMMAND: begin
+            if (!busy) begin
+              case (request.wdata[7:0])
+                CMD_READ_ID, CMD_READ, CMD_WREN, CMD_STATUS: begin
+                  start         <= 1'b1;
+                  start_command <= request.wdata[7:0];
+                  refused       <= 1'b0;
+                end
+                CMD_ERASE, CMD_PROGRAM: begin
+                  if (protected_target) begin
+                    refused <= 1'b1;
+                  end else begin
                     start         <= 1'b1;
                     start_command <= request.wdata[7:0];
                     refused       <= 1'b0;
                   end
-                  CMD_ERASE, CMD_PROGRAM: begin
-                    if (protected_target) begin
-                      node_rsp.err <= 1'b1;
-                      refused      <= 1'b1;
-                    end else begin
-                      start         <= 1'b1;
-                      start_command <= request.wdata[7:0];
-                      refused       <= 1'b0;
-                    end
-                  end
-                  default: node_rsp.err <= 1'b1;
-                endcase
-              end
+                end
+                default: ;
+              endcase
             end
-            REG_ADDRESS: begin
-              if (request.we) node_rsp.err <= busy;
-              else            node_rsp.rdata <= {8'd0, flash_address};
+          end
+          REG_UNLOCK: begin
+            if (unlock_armed && request.wdata == UNLOCK_SECOND) begin
+              unlocked     <= 1'b1;
+              unlock_armed <= 1'b0;
+            end else begin
+              unlocked     <= 1'b0;
+              unlock_armed <= request.wdata == UNLOCK_FIRST;
             end
-            REG_LENGTH: begin
-              if (request.we) node_rsp.err <= busy;
-              else            node_rsp.rdata <= {24'd0, flash_length};
-            end
-            REG_STATUS: begin
-              if (request.we) node_rsp.err <= 1'b1;
-              else node_rsp.rdata <= {16'd0, flash_status, 4'd0, unlocked, poll_timeout, refused, busy};
-            end
-            REG_DATA: begin
-              if (request.we) node_rsp.err <= 1'b1;
-              else            node_rsp.rdata <= {8'd0, flash_data};
-            end
-            REG_UNLOCK: begin
-              if (!request.we) begin
-                node_rsp.rdata <= {31'd0, unlocked};
-              end else if (unlock_armed && request.wdata == UNLOCK_SECOND) begin
-                unlocked     <= 1'b1;
-                unlock_armed <= 1'b0;
-              end else begin
-                unlocked     <= 1'b0;
-                unlock_armed <= request.wdata == UNLOCK_FIRST;
-              end
-            end
-            default: node_rsp.err <= 1'b1;
-          endcase
-        end
+          end
+          default: ;
+        endcase
       end
     end
   end
 
   // COMMAND SEQUENCE
-  // Erase and program are each preceded by a write enable and followed by
-  // status reads until the flash is no longer busy.
+  // Erase and program first read the status until the flash is idle, because
+  // the flash ignores every command but 0x05 while busy, for example after a
+  // core reset in an erase. The write enable is then read back, so that a
+  // command the flash would ignore is reported instead of sent.
   typedef enum logic [2:0] {
     STEP_IDLE,
+    STEP_READY,
     STEP_ENABLE,
+    STEP_CHECK,
     STEP_MAIN,
     STEP_POLL,
     STEP_DONE
@@ -227,9 +250,13 @@ module flash_ctrl
   logic [23:0] received;
 
   logic        erase_or_program;
+  logic        start_writes;
   logic [8:0]  length_bytes;
+  logic        polls_out;
 
   assign erase_or_program = command == CMD_ERASE || command == CMD_PROGRAM;
+  assign start_writes     = start_command == CMD_ERASE || start_command == CMD_PROGRAM;
+  assign polls_out        = polls == POLL_BITS'(POLL_LIMIT - 1);
   assign length_bytes     = flash_length == 8'd0 ? 9'd256 : {1'b0, flash_length};
 
   always_ff @(posedge clk or posedge rst) begin
@@ -239,6 +266,7 @@ module flash_ctrl
       command          <= '0;
       polls            <= '0;
       poll_timeout     <= 1'b0;
+      enable_failed    <= 1'b0;
       flash_status     <= '0;
       flash_data       <= '0;
       transfer_start   <= 1'b0;
@@ -255,28 +283,62 @@ module flash_ctrl
             busy             <= 1'b1;
             command          <= start_command;
             poll_timeout     <= 1'b0;
+            enable_failed    <= 1'b0;
             polls            <= '0;
             transfer_start   <= 1'b1;
-            transfer_opcode  <= start_command == CMD_ERASE || start_command == CMD_PROGRAM
-                                ? CMD_WREN : start_command;
+            transfer_opcode  <= start_writes ? CMD_STATUS : start_command;
             transfer_address <= start_command == CMD_READ;
             transfer_count   <= start_command == CMD_READ_ID ? 9'd3 :
                                 start_command == CMD_STATUS  ? 9'd1 :
-                                start_command == CMD_READ    ? length_bytes : 9'd0;
+                                start_command == CMD_READ    ? length_bytes :
+                                start_writes                 ? 9'd1 : 9'd0;
             transfer_write   <= 1'b0;
-            step             <= start_command == CMD_ERASE || start_command == CMD_PROGRAM
-                                ? STEP_ENABLE : STEP_MAIN;
+            step             <= start_writes ? STEP_READY : STEP_MAIN;
+          end
+        end
+
+        STEP_READY: begin
+          if (transfer_done) begin
+            flash_status <= received[7:0];
+            polls        <= polls + 1'b1;
+            if (received[0] && polls_out) begin
+              poll_timeout <= 1'b1;
+              step         <= STEP_DONE;
+            end else if (received[0]) begin
+              transfer_start <= 1'b1;
+            end else begin
+              polls           <= '0;
+              transfer_start  <= 1'b1;
+              transfer_opcode <= CMD_WREN;
+              transfer_count  <= 9'd0;
+              step            <= STEP_ENABLE;
+            end
           end
         end
 
         STEP_ENABLE: begin
           if (transfer_done) begin
-            transfer_start   <= 1'b1;
-            transfer_opcode  <= command;
-            transfer_address <= 1'b1;
-            transfer_count   <= command == CMD_PROGRAM ? length_bytes : 9'd0;
-            transfer_write   <= command == CMD_PROGRAM;
-            step             <= STEP_MAIN;
+            transfer_start  <= 1'b1;
+            transfer_opcode <= CMD_STATUS;
+            transfer_count  <= 9'd1;
+            step            <= STEP_CHECK;
+          end
+        end
+
+        STEP_CHECK: begin
+          if (transfer_done) begin
+            flash_status <= received[7:0];
+            if (received[1]) begin
+              transfer_start   <= 1'b1;
+              transfer_opcode  <= command;
+              transfer_address <= 1'b1;
+              transfer_count   <= command == CMD_PROGRAM ? length_bytes : 9'd0;
+              transfer_write   <= command == CMD_PROGRAM;
+              step             <= STEP_MAIN;
+            end else begin
+              enable_failed <= 1'b1;
+              step          <= STEP_DONE;
+            end
           end
         end
 
@@ -306,7 +368,7 @@ module flash_ctrl
             polls        <= polls + 1'b1;
             if (!received[0]) begin
               step <= STEP_DONE;
-            end else if (polls == POLL_BITS'(POLL_LIMIT - 1)) begin
+            end else if (polls_out) begin
               poll_timeout <= 1'b1;
               step         <= STEP_DONE;
             end else begin

@@ -19,6 +19,9 @@ module spi_flash #(
   bit         write_enable = 1'b0;
   bit         in_progress = 1'b0;
   bit         stuck_busy = 1'b0;                      // the testbench holds the flash busy
+  bit         ignore_busy = 1'b0;                     // commands while busy are ignored, as by the part
+  bit         enable_stuck = 1'b0;                    // write enable never latches
+  int         ignored = 0;
   int         violations = 0;
   int         erases = 0;
   int         programs = 0;
@@ -87,8 +90,10 @@ module spi_flash #(
         number = bits / 8 - 1;
         if (number == 0) begin
           opcode = in_byte;
-          if ((in_progress || stuck_busy) && opcode != 8'h05)
-            violation($sformatf("command %h while busy", opcode));
+          if ((in_progress || stuck_busy) && opcode != 8'h05) begin
+            if (ignore_busy) ignored++;
+            else violation($sformatf("command %h while busy", opcode));
+          end
         end else if (number <= 3) begin
           address[8 * (3 - number) +: 8] = in_byte;
         end else if (opcode == 8'h02) begin
@@ -116,7 +121,7 @@ module spi_flash #(
       // an incomplete byte voids the command
     end else if (bits >= 8 && !(in_progress || stuck_busy)) begin
       case (opcode)
-        8'h06: if (bits == 8) write_enable = 1'b1;
+        8'h06: if (bits == 8 && !enable_stuck) write_enable = 1'b1;
         8'h20: begin
           if (bits != 32) violation("erase with a wrong length");
           else if (!write_enable) violation("erase without write enable");

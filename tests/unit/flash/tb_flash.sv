@@ -368,6 +368,91 @@ module tb_flash;
     read(FLASH_DATA, value, "read ID after a reset");
     check(value == 32'h00EF4018, "read ID after a reset");
 
+    // CORE RESET IN AN ERASE
+    // The flash ignores commands while busy, as the part does. A core reset
+    // ends an erase on the controller side only, and the program that
+    // follows at once must either wait for the flash or report an error.
+    fill_buffer(14);
+    u_model.ignore_busy = 1'b1;
+    write_ok(FLASH_ADDRESS, 32'h005000, "erase cut by a reset");
+    write_ok(FLASH_COMMAND, 32'h20, "erase cut by a reset");
+    while (!u_model.in_progress) @(posedge clk);
+    rst <= 1'b1;
+    repeat (4) @(posedge clk);
+    rst <= 1'b0;
+    write_ok(FLASH_LENGTH, 32'd0, "program after the cut erase");
+    write_ok(FLASH_ADDRESS, 32'h006100, "program after the cut erase");
+    write_ok(FLASH_COMMAND, 32'h02, "program after the cut erase");
+    check(u_model.in_progress, "the erase is still running when the program starts");
+    wait_idle("program after the cut erase");
+    read(FLASH_STATUS, value, "status after the program");
+    begin
+      int bad;
+      bad = 0;
+      for (int i = 0; i < 256; i++) if (u_model.memory[24'h006100 + 24'(i)] != buffer_byte(14, i)) bad++;
+      check(bad == 0 || value[4] || value[2],
+            $sformatf("program after a cut erase: %0d bytes wrong and no error bit, status %h", bad, value));
+      check(bad == 0, $sformatf("program after a cut erase waited for the flash: %0d bytes wrong", bad));
+    end
+    check(u_model.ignored == 0, $sformatf("%0d commands sent to a busy flash", u_model.ignored));
+
+    // WRITE ENABLE NOT LATCHED
+    u_model.enable_stuck = 1'b1;
+    programs = u_model.programs;
+    write_ok(FLASH_ADDRESS, 32'h006200, "program without write enable");
+    write_ok(FLASH_COMMAND, 32'h02, "program without write enable");
+    wait_idle("program without write enable");
+    read(FLASH_STATUS, value, "status after the failed write enable");
+    check(value[4] && !value[2], $sformatf("failed write enable reported, status %h", value));
+    check(u_model.programs == programs && u_model.memory[24'h006200] == 8'hFF, "program sent without write enable");
+    u_model.enable_stuck = 1'b0;
+    u_model.ignore_busy = 1'b0;
+    command(8'h05, 24'h0, 0, "status after the failed write enable");
+    read(FLASH_STATUS, value, "error bit cleared");
+    check(!value[4], "failed write enable bit cleared by the next command");
+
+    // CORE RESET AROUND THE ACK
+    // A reset asserted in the cycle after the ack edge keeps the answer
+    // until the next edge, where the branch register takes it, and the
+    // write has landed. Asserted in the cycle before, it cancels the access.
+    begin
+      bit got;
+      for (int early = 0; early < 2; early++) begin
+        @(posedge clk);
+        node_req.valid <= 1'b1;
+        node_req.we    <= 1'b1;
+        node_req.addr  <= FLASH_ADDRESS;
+        node_req.wdata <= early ? 32'h00ABCD : 32'h001234;
+        fork
+          begin
+            @(posedge clk);
+            node_req.valid <= 1'b0;
+          end
+          begin
+            int cycles;
+            cycles = 0;
+            got = 1'b0;
+            if (early) begin
+              do begin @(negedge clk); cycles++; end while (!u_flash.request.valid && cycles < 8);
+              rst = 1'b1;
+              @(posedge clk);
+              #1 got = node_rsp.ack;
+            end else begin
+              do begin @(negedge clk); cycles++; end while (!node_rsp.ack && cycles < 8);
+              rst = 1'b1;
+              #1 got = node_rsp.ack && !node_rsp.err;
+            end
+          end
+        join
+        repeat (3) @(posedge clk);
+        rst <= 1'b0;
+        repeat (2) @(posedge clk);
+        read(FLASH_ADDRESS, value, "address after a reset at the ack");
+        if (early) check(!got && value == 32'h001234, $sformatf("reset before the ack edge: ack %0d, address %h", got, value));
+        else       check(got && value == 32'h001234, $sformatf("reset after the ack edge: ack %0d, address %h", got, value));
+      end
+    end
+
     // SPI TIMING
     check(u_model.violations == 0, $sformatf("%0d flash protocol violations", u_model.violations));
 

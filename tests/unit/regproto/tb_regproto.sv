@@ -4,7 +4,8 @@ module tb_regproto;
 
   localparam int NODE_WORDS = 4096;           // node answers 0x00000 to 0x00FFF
   localparam int JTAG_BASE  = 'h800;          // words the JTAG master uses
-  localparam int STATUS_OK  = 0, STATUS_STALE = 1, STATUS_BAD = 2;
+  localparam int STATUS_OK  = 0, STATUS_STALE = 1, STATUS_BAD = 2, STATUS_ORDER = 3;
+  localparam int CLAIM_BITS = 12;             // page buffer claim of 4,096 cycles
 
   int passed = 0;
   int failed = 0;
@@ -116,7 +117,7 @@ module tb_regproto;
     .bridge_ack(eth_ack), .bridge_err(eth_err), .bridge_rdata(eth_rdata)
   );
 
-  bus_arbiter u_arbiter (
+  bus_arbiter #(.CLAIM_BITS(CLAIM_BITS)) u_arbiter (
     .clk(core_clk), .rst(rst_por),
     .eth_req(eth_req), .eth_we(eth_we), .eth_addr(eth_addr), .eth_wdata(eth_wdata),
     .eth_ack(eth_ack), .eth_err(eth_err), .eth_rdata(eth_rdata),
@@ -155,6 +156,65 @@ module tb_regproto;
     return 32'hC0DE0000 ^ (address * 32'h9E3779B1);
   endfunction
 
+  // Two-word entries at 0x10000 (table) and 0x40000 (spy), each region with
+  // one staged low word for writes and one latched high word for reads, as
+  // in the nodes. A high-word access checks that its other half came from
+  // the same master and the same entry. The page buffer at 0x03000 is plain.
+  logic [35:0] pair_memory [2][2048];
+  logic [31:0] staged_low [2];
+  int          staged_entry [2] = '{-1, -1};
+  bit          staged_jtag [2];
+  logic [3:0]  latched_high [2];
+  int          latched_entry [2] = '{-1, -1};
+  bit          latched_jtag [2];
+  int          pair_commits = 0;
+  logic [31:0] buffer_memory [64];
+
+  initial begin
+    for (int r = 0; r < 2; r++)
+      for (int e = 0; e < 2048; e++) pair_memory[r][e] = {4'(e), initial_word(e + 'h10000 * r)};
+    for (int w = 0; w < 64; w++) buffer_memory[w] = initial_word(w + 'h3000);
+  end
+
+  function automatic string master_name(input bit jtag);
+    return jtag ? "JTAG" : "Ethernet";
+  endfunction
+
+  function automatic int pair_region(input logic [19:0] address);
+    if (address[19:12] == 8'h10) return 0;
+    if (address[19:12] == 8'h40) return 1;
+    return -1;
+  endfunction
+
+  task automatic pair_access(input logic [19:0] address, input bit we, input logic [31:0] wdata, input bit jtag,
+                             output logic [31:0] rdata);
+    int region, entry;
+    region = pair_region(address);
+    entry  = int'(address[11:1]);
+    rdata  = '0;
+    if (we && !address[0]) begin
+      staged_low[region]   = wdata;
+      staged_entry[region] = entry;
+      staged_jtag[region]  = jtag;
+    end else if (we) begin
+      if (staged_entry[region] != entry || staged_jtag[region] != jtag)
+        check(1'b0, $sformatf("entry %h written with the low word of entry %h from the %s master",
+                              address, staged_entry[region], master_name(staged_jtag[region])));
+      pair_memory[region][entry] = {wdata[3:0], staged_low[region]};
+      pair_commits++;
+    end else if (!address[0]) begin
+      rdata = pair_memory[region][entry][31:0];
+      latched_high[region]  = pair_memory[region][entry][35:32];
+      latched_entry[region] = entry;
+      latched_jtag[region]  = jtag;
+    end else begin
+      if (latched_entry[region] != entry || latched_jtag[region] != jtag)
+        check(1'b0, $sformatf("high word of %h read from the latch of entry %h from the %s master",
+                              address, latched_entry[region], master_name(latched_jtag[region])));
+      rdata = {28'd0, latched_high[region]};
+    end
+  endtask
+
   initial begin
     for (int a = 0; a < NODE_WORDS; a++) begin
       node_memory[a] = initial_word(a);
@@ -183,7 +243,7 @@ module tb_regproto;
         node_busy <= 1'b0;
         bus_ack   <= 1'b1;
         bus_accesses++;
-        if (u_arbiter.owner == u_arbiter.OWNER_ETH) begin
+        if (u_arbiter.owner == 2'd1) begin
           if (eth_accesses == 0) eth_first_time = $realtime;
           eth_last_time = $realtime;
           eth_accesses++;
@@ -198,6 +258,13 @@ module tb_regproto;
             bus_rdata <= node_memory[bus_addr];
             node_reads[bus_addr]++;
           end
+        end else if (pair_region(bus_addr) >= 0) begin
+          logic [31:0] value;
+          pair_access(bus_addr, bus_we, bus_wdata, u_arbiter.owner == 2'd2, value);
+          bus_rdata <= value;
+        end else if (bus_addr[19:6] == 14'h00C0) begin
+          if (bus_we) buffer_memory[bus_addr[5:0]] = bus_wdata;
+          else        bus_rdata <= buffer_memory[bus_addr[5:0]];
         end else begin
           bus_err <= 1'b1;
         end
@@ -237,7 +304,7 @@ module tb_regproto;
       end
       contested = 1'b0;
       last_jtag = jtag_ack;
-    end else if (!contested && u_arbiter.owner == u_arbiter.OWNER_NONE && eth_req && jtag_req) begin
+    end else if (!contested && u_arbiter.owner == 2'd0 && eth_req && jtag_req) begin
       contested   = 1'b1;
       expect_jtag = !last_jtag;
     end
@@ -247,6 +314,19 @@ module tb_regproto;
   // Writes and reads back words of its own area while enabled, with the
   // same request hold as the JTAG bridge.
   bit          jtag_enable = 1'b0;
+  bit          jtag_pairs = 1'b0;             // entry pairs in the two-word regions
+  bit          jtag_direct = 1'b0;            // one transfer from the test sequence
+  bit          jtag_direct_go = 1'b0;
+  bit          jtag_direct_we;
+  logic [19:0] jtag_direct_addr;
+  logic [31:0] jtag_direct_wdata;
+  bit          jtag_last_err;
+  logic [31:0] jtag_last_rdata;
+  int          jtag_step = 0;
+  bit          jtag_pair_issued = 1'b0;
+  logic [19:0] jtag_entry;
+  logic [35:0] jtag_written;
+  bit          jtag_write_ok;
   int          jtag_done = 0;
   int          jtag_errors = 0;
   logic [31:0] jtag_shadow [16];
@@ -259,7 +339,24 @@ module tb_regproto;
   always @(posedge core_clk) begin
     if (jtag_req) begin
       jtag_wait = jtag_wait + 1;
-      if (jtag_ack) begin
+      if (jtag_ack && (jtag_direct || jtag_pair_issued)) begin
+        jtag_last_err   = jtag_err;
+        jtag_last_rdata = jtag_rdata;
+        if (jtag_pair_issued) begin
+          jtag_pair_issued = 1'b0;
+          if (jtag_we && jtag_addr[0] && !jtag_err && pair_memory[pair_region(jtag_addr)][jtag_addr[11:1]] != jtag_written)
+            check(1'b0, $sformatf("JTAG entry %h holds %h, wrote %h", jtag_addr,
+                                  pair_memory[pair_region(jtag_addr)][jtag_addr[11:1]], jtag_written));
+          if (jtag_we && jtag_addr[0]) jtag_write_ok = !jtag_err;
+          if (!jtag_we && !jtag_err && jtag_write_ok
+              && jtag_rdata != (jtag_addr[0] ? 32'(jtag_written[35:32]) : jtag_written[31:0]))
+            check(1'b0, $sformatf("JTAG read of %h gave %h, wrote %h", jtag_addr, jtag_rdata, jtag_written));
+          if (jtag_err) jtag_errors++;
+          jtag_step = (jtag_step + 1) % 4;
+        end
+        jtag_done++;
+        jtag_req <= 1'b0;
+      end else if (jtag_ack) begin
         if (jtag_err) jtag_errors++;
         if (!jtag_we && !jtag_err && jtag_rdata != jtag_shadow[jtag_addr - JTAG_BASE])
           check(1'b0, $sformatf("JTAG read of %h gave %h, expected %h", jtag_addr, jtag_rdata,
@@ -269,8 +366,27 @@ module tb_regproto;
         jtag_done++;
         jtag_req <= 1'b0;
       end
+    end else if (jtag_direct_go) begin
+      jtag_direct_go = 1'b0;
+      jtag_req   <= 1'b1;
+      jtag_we    <= jtag_direct_we;
+      jtag_addr  <= jtag_direct_addr;
+      jtag_wdata <= jtag_direct_wdata;
     end else if (jtag_gap != 0) begin
       jtag_gap = jtag_gap - 1;
+    end else if (jtag_pairs && !core_rst) begin
+      // write low, write high, read low, read high of one entry of its own
+      jtag_gap  = draw(6);
+      jtag_wait = 0;
+      if (jtag_step == 0) begin
+        jtag_entry   = 20'(draw(2) == 0 ? 'h10000 : 'h40000) + 20'(2 * ('h400 + draw(256)));
+        jtag_written = {4'(draw(16)), 32'(draw(32'h7FFFFFFF))};
+      end
+      jtag_pair_issued = 1'b1;
+      jtag_req   <= 1'b1;
+      jtag_we    <= jtag_step < 2;
+      jtag_addr  <= jtag_entry + 20'(jtag_step % 2);
+      jtag_wdata <= jtag_step == 0 ? jtag_written[31:0] : 32'(jtag_written[35:32]);
     end else if (jtag_enable && !core_rst) begin
       jtag_gap   = draw(24);
       jtag_wait  = 0;
@@ -392,6 +508,26 @@ module tb_regproto;
     expected.delete();
     put_expected(sequence_number);
     put_expected({boot, status[7:0], 8'd0});
+  endtask
+
+  // A refusal or an out-of-sequence answer carries the last sequence number taken
+  task automatic expect_refusal(input logic [31:0] sequence_number, input logic [15:0] boot, input int status,
+                                input logic [31:0] last);
+    expect_short(sequence_number, boot, status);
+    put_expected(last);
+  endtask
+
+  task automatic jtag_transfer(input bit we, input logic [19:0] addr, input logic [31:0] wdata,
+                               output bit err, output logic [31:0] rdata);
+    jtag_direct_we    = we;
+    jtag_direct_addr  = addr;
+    jtag_direct_wdata = wdata;
+    jtag_direct       = 1'b1;
+    jtag_direct_go    = 1'b1;
+    do @(posedge core_clk); while (jtag_direct_go || jtag_req);
+    err   = jtag_last_err;
+    rdata = jtag_last_rdata;
+    jtag_direct = 1'b0;
   endtask
 
   // Builds the executed response and applies the writes to the shadow
@@ -518,7 +654,7 @@ module tb_regproto;
     clear_ops();
     add_op(2, 0, 20'h10, 32'h1111_0001);
     build(32'd0, 16'd0, 1);
-    expect_short(32'd0, boot, STATUS_STALE);
+    expect_refusal(32'd0, boot, STATUS_STALE, 32'hFFFF_FFFF);
     exchange("boot 0 refused", 0);
 
     // The first request after power-on with sequence 0 executes, and is
@@ -564,18 +700,21 @@ module tb_regproto;
     exchange("retry after a lost response", 0);
     check(node_writes[20'h30] == 1, "retried write ran once");
 
-    // An old duplicate that arrives after its successor is dropped
+    // An old duplicate that arrives after its successor is answered out of
+    // sequence and not executed
     clear_ops();
     add_op(2, 0, 20'h10, 32'h0BAD_0001);
     build(32'd1, boot, 1);
-    expect_silence("old duplicate dropped", 3000);
+    expect_refusal(32'd1, boot, STATUS_ORDER, 32'd2);
+    exchange("old duplicate answered out of sequence", 0);
 
-    // Sequence numbers other than the cached one plus 1 are dropped
+    // So is any sequence number other than the cached one plus 1
     clear_ops();
     add_op(2, 0, 20'h31, 32'h0BAD_0002);
     build(32'd4, boot, 1);
-    expect_silence("sequence gap dropped", 3000);
-    check(node_writes[20'h31] == 0, "dropped request wrote nothing");
+    expect_refusal(32'd4, boot, STATUS_ORDER, 32'd2);
+    exchange("sequence gap answered out of sequence", 0);
+    check(node_writes[20'h31] == 0, "request out of sequence wrote nothing");
 
     // A duplicate that follows its original at once, queued behind it,
     // runs once and gets the cached answer
@@ -687,7 +826,7 @@ module tb_regproto;
 
     // BUS ERRORS
     clear_ops();
-    add_op(1, 0, 20'h1_0000, 0);
+    add_op(1, 0, 20'h3_0000, 0);
     add_op(3, 3, 20'h0FFE, 0);
     add_op(2, 0, 20'h2_0000, 32'h1);
     build(sequence_number, boot, 3);
@@ -781,7 +920,7 @@ module tb_regproto;
     eth_reset_pulse();
     settle(40);
     check(boot_number == boot + 16'd1, $sformatf("boot number %0d after a reset", boot_number));
-    expect_short(sequence_number, boot_number, STATUS_STALE);
+    expect_refusal(sequence_number, boot_number, STATUS_STALE, sequence_number - 1);
     exchange("retry after a reset refused", 0);
     check(node_writes[20'h70] == 1, "write before the reset ran once");
     boot = boot_number;
@@ -851,6 +990,211 @@ module tb_regproto;
       wait_response(20000, got);
       check(got, "request at the reset release: no response");
       if (got) compare_response("request at the reset release");
+      sequence_number++;
+    end
+
+    // RESTARTED CLIENT
+    // The cache holds the last request when the client restarts from
+    // sequence 1. The refusal of boot 0 and the out-of-sequence answer both
+    // carry the cached number, and the client goes on after it. A second
+    // client on another port does the same.
+    begin
+      logic [31:0] cached;
+      cached = sequence_number - 1;
+      clear_ops();
+      add_op(2, 0, 20'hC0, 32'h0000_00C0);
+      build(32'd1, 16'd0, 1);
+      expect_refusal(32'd1, boot, STATUS_STALE, cached);
+      exchange("restarted client, boot 0", 0);
+      build(32'd1, boot, 1);
+      expect_refusal(32'd1, boot, STATUS_ORDER, cached);
+      for (int retry = 0; retry < 3; retry++)
+        exchange($sformatf("restarted client, sequence 1, try %0d", retry), 0);
+      check(node_writes[20'hC0] == 0, "request out of sequence of the restarted client wrote");
+      build(cached + 32'd1, boot, 1);
+      expect_executed(cached + 32'd1, boot);
+      exchange("restarted client after the cached number", 1);
+      sequence_number = cached + 2;
+
+      src_port = 16'd40001;
+      clear_ops();
+      add_op(1, 0, 20'hC0, 0);
+      build(32'h7000_0000, 16'd0, 1);
+      expect_refusal(32'h7000_0000, boot, STATUS_STALE, sequence_number - 1);
+      exchange("second client, boot 0", 0);
+      build(sequence_number, boot, 1);
+      expect_executed(sequence_number, boot);
+      exchange("second client after the cached number", 1);
+      sequence_number++;
+      src_port = 16'd40000;
+    end
+
+    // RESET.eth FROM ETHERNET
+    // A UDP write that sets RESET bit 3 is answered err and never reaches
+    // the bus, the board stays reachable, and JTAG may still set the bit.
+    begin
+      bit          err;
+      logic [31:0] rdata;
+      int          writes;
+      writes = node_writes[2];
+      clear_ops();
+      add_op(2, 0, 20'h00002, 32'h0000_0008);
+      build(sequence_number, boot, 1);
+      expected.delete();
+      put_expected(sequence_number);
+      put_expected({boot, 16'd0});
+      put_expected(op_header(0)); put_expected(32'd1);
+      exchange("UDP write of RESET.eth", 0);
+      sequence_number++;
+      check(node_writes[2] == writes, "UDP write of RESET.eth reached the bus");
+      clear_ops();
+      add_op(2, 0, 20'h00002, 32'h0000_0007);
+      add_op(1, 0, 20'h00002, 0);
+      build(sequence_number, boot, 2);
+      expect_executed(sequence_number, boot);
+      exchange("UDP write of the other RESET bits and read after it", 2);
+      sequence_number++;
+      jtag_transfer(1'b1, 20'h00002, 32'h0000_0008, err, rdata);
+      check(!err && node_memory[2] == 32'h8, "JTAG write of RESET.eth refused");
+      jtag_transfer(1'b1, 20'h00002, 32'h0000_0000, err, rdata);
+      for (int a = 0; a < NODE_WORDS; a++) shadow[a] = node_memory[a];
+    end
+
+    // TWO-WORD ENTRIES SHARED BY THE MASTERS
+    // A UDP request writes and reads table and spy entries while JTAG
+    // writes and reads entries of its own. No entry may pair halves from
+    // two masters or two entries; a refused high word is answered err.
+    begin
+      bit got;
+      int refused_words, start_errors;
+      logic [35:0] wrote [2][8];
+      logic [31:0] header, status, word;
+      refused_words = 0;
+      start_errors = jtag_errors;
+      clear_ops();
+      for (int r = 0; r < 2; r++)
+        for (int k = 0; k < 8; k++) begin
+          logic [19:0] base;
+          base = 20'(r == 0 ? 'h10000 : 'h40000) + 20'(2 * (16 + k));
+          wrote[r][k] = {4'(draw(16)), 32'(draw(32'h7FFFFFFF))};
+          add_op(2, 0, base, wrote[r][k][31:0]);
+          add_op(2, 0, base + 20'd1, 32'(wrote[r][k][35:32]));
+          add_op(1, 0, base, 0);
+          add_op(1, 0, base + 20'd1, 0);
+        end
+      build(sequence_number, boot, op_codes.size());
+      jtag_pairs = 1'b1;
+      send_request();
+      wait_response(80000, got);
+      jtag_pairs = 1'b0;
+      while (jtag_req) @(posedge core_clk);
+      jtag_step = 0;
+      check(got, "entries beside JTAG: no response");
+      if (got) begin
+        int length, position;
+        byte unsigned bytes [$];
+        length = response_lengths.pop_front();
+        repeat (length) bytes.push_back(response_bytes.pop_front());
+        position = 8;
+        for (int i = 0; i < op_codes.size() && position + 8 <= length; i++) begin
+          int r, k;
+          r = i / 32;
+          k = (i % 32) / 4;
+          header = {bytes[position], bytes[position + 1], bytes[position + 2], bytes[position + 3]};
+          status = {bytes[position + 4], bytes[position + 5], bytes[position + 6], bytes[position + 7]};
+          position += 8;
+          check(header == op_header(i), $sformatf("entries beside JTAG: header %0d", i));
+          if (status != 0) refused_words++;
+          if (op_codes[i] == 1) begin
+            word = {bytes[position], bytes[position + 1], bytes[position + 2], bytes[position + 3]};
+            position += 4;
+            if (status == 0 && i % 4 == 3 && pair_memory[r][16 + k] == wrote[r][k] && word != 32'(wrote[r][k][35:32]))
+              check(1'b0, $sformatf("entries beside JTAG: high word of entry %0d.%0d reads %h", r, k, word));
+          end
+          if (i % 4 == 1 && status == 0)
+            check(pair_memory[r][16 + k] == wrote[r][k],
+                  $sformatf("entries beside JTAG: entry %0d.%0d holds %h, wrote %h", r, k, pair_memory[r][16 + k],
+                            wrote[r][k]));
+          if (i % 4 == 0 || i % 4 == 2) check(status == 0, $sformatf("entries beside JTAG: low word %0d refused", i));
+        end
+        check(position == length, "entries beside JTAG: response length");
+      end
+      $display("entries beside JTAG: %0d Ethernet and %0d JTAG high words refused", refused_words,
+               jtag_errors - start_errors);
+      check(refused_words + jtag_errors - start_errors > 0, "entries beside JTAG: no interleaving exercised");
+      jtag_errors = start_errors;
+      sequence_number++;
+
+      // Alone, every operation succeeds
+      build(sequence_number, boot, op_codes.size());
+      expected.delete();
+      put_expected(sequence_number);
+      put_expected({boot, 16'd0});
+      for (int i = 0; i < op_codes.size(); i++) begin
+        put_expected(op_header(i));
+        put_expected(32'd0);
+        if (op_codes[i] == 1) put_expected(i % 4 == 2 ? wrote[i / 32][(i % 32) / 4][31:0]
+                                                      : 32'(wrote[i / 32][(i % 32) / 4][35:32]));
+      end
+      exchange("entries without JTAG", 64);
+      sequence_number++;
+    end
+
+    // PAGE BUFFER CLAIM
+    // A page buffer write claims the buffer and the flash setup for its
+    // master until it writes FLASH_COMMAND or leaves them for 2^CLAIM_BITS cycles.
+    begin
+      bit          err;
+      logic [31:0] rdata;
+      clear_ops();
+      for (int w = 0; w < 4; w++) add_op(2, 0, 20'h03000 + 20'(w), 32'hB0F0_0000 + 32'(w));
+      build(sequence_number, boot, 4);
+      expected.delete();
+      put_expected(sequence_number);
+      put_expected({boot, 16'd0});
+      for (int w = 0; w < 4; w++) begin put_expected(op_header(w)); put_expected(32'd0); end
+      exchange("page buffer filled over UDP", 4);
+      sequence_number++;
+      jtag_transfer(1'b1, 20'h03001, 32'h0BAD_0001, err, rdata);
+      check(err && buffer_memory[1] == 32'hB0F0_0001, "JTAG buffer write during the UDP claim");
+      jtag_transfer(1'b0, 20'h03002, 0, err, rdata);
+      check(err, "JTAG buffer read during the UDP claim");
+      jtag_transfer(1'b1, 20'h00240, 32'h02, err, rdata);
+      check(err, "JTAG FLASH_COMMAND write during the UDP claim");
+      jtag_transfer(1'b1, 20'h00241, 32'h0, err, rdata);
+      check(err, "JTAG FLASH_ADDRESS write during the UDP claim");
+      jtag_transfer(1'b0, 20'h00243, 0, err, rdata);
+      check(!err, "JTAG FLASH_STATUS read during the UDP claim");
+
+      clear_ops();
+      add_op(2, 0, 20'h00240, 32'h02);
+      build(sequence_number, boot, 1);
+      expected.delete();
+      put_expected(sequence_number);
+      put_expected({boot, 16'd0});
+      put_expected(op_header(0)); put_expected(32'd0);
+      exchange("FLASH_COMMAND over UDP ends the claim", 1);
+      sequence_number++;
+      jtag_transfer(1'b1, 20'h03001, 32'h0000_0A01, err, rdata);
+      check(!err && buffer_memory[1] == 32'h0A01, "JTAG buffer write after the command");
+
+      // Now JTAG holds the claim, until it lapses
+      clear_ops();
+      add_op(2, 0, 20'h03002, 32'h0BAD_0002);
+      build(sequence_number, boot, 1);
+      expected.delete();
+      put_expected(sequence_number);
+      put_expected({boot, 16'd0});
+      put_expected(op_header(0)); put_expected(32'd1);
+      exchange("UDP buffer write during the JTAG claim", 0);
+      sequence_number++;
+      repeat ((1 << CLAIM_BITS) + 1) @(posedge core_clk);
+      build(sequence_number, boot, 1);
+      expected.delete();
+      put_expected(sequence_number);
+      put_expected({boot, 16'd0});
+      put_expected(op_header(0)); put_expected(32'd0);
+      exchange("UDP buffer write after the JTAG claim lapsed", 1);
       sequence_number++;
     end
 
