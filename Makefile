@@ -35,4 +35,4 @@ tb-cases:
 mutation:
 	python3 tests/mutation/mutate.py run --build $(abspath $(BUILD))/mutation
 
-full: flow-full ooc-sel ooc-core tb-cases model
+full: flow-full ooc-sel ooc-core tb-cases model coverage tb-netlist link-training
