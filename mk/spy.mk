@@ -4,14 +4,15 @@ SPY_BUILD   := $(BUILD)/spy
 SPY_PKG     := rtl/board_pkg.sv
 SPY_RTL     := rtl/histogram.sv rtl/cell_path.sv rtl/spy.sv rtl/output_spy.sv
 SPY_TB      := tests/unit/spy/tb_spy.sv
+SPY_SPACING_TB := tests/unit/spy/tb_histogram_spacing.sv
 SPY_MODULES := histogram cell_path spy output_spy
 SPY_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs 2
 
 SPY_SUMMARY_OK = grep -qE '^[0-9]+ passed, 0 failed$$'
 
-.PHONY: unit-spy unit-spy-verilator unit-spy-icarus unit-spy-mutants lint-spy synth-spy ooc-spy
+.PHONY: unit-spy unit-spy-verilator unit-spy-icarus unit-spy-spacing unit-spy-mutants lint-spy synth-spy ooc-spy
 
-unit-spy: unit-spy-verilator unit-spy-icarus
+unit-spy: unit-spy-verilator unit-spy-icarus unit-spy-spacing
 
 # UNIT TEST
 # Verilator runs the whole test, Icarus the short form with four-state values.
@@ -33,6 +34,27 @@ unit-spy-icarus:
 	timeout 900 vvp -n $(SPY_BUILD)/icarus/tb_spy.vvp +short > $(SPY_BUILD)/unit_icarus.log 2>&1; \
 	  status=$$?; grep -E "^[0-9]+ passed|FAIL" $(SPY_BUILD)/unit_icarus.log | head -20; test $$status -eq 0
 	$(SPY_SUMMARY_OK) $(SPY_BUILD)/unit_icarus.log
+
+# COUNT SPACING ASSERTION
+# The histogram assertion must stop a run whose updates come 1 or 2 cycles
+# apart and stay quiet at 3.
+unit-spy-spacing:
+	rm -rf $(SPY_BUILD)/spacing && mkdir -p $(SPY_BUILD)/spacing
+	$(SPY_VERILATOR) --top-module tb_histogram_spacing --Mdir $(SPY_BUILD)/spacing/obj -o tb_histogram_spacing \
+	  $(SPY_PKG) rtl/histogram.sv $(SPY_SPACING_TB) > $(SPY_BUILD)/spacing/build.log 2>&1 \
+	  || { tail -20 $(SPY_BUILD)/spacing/build.log; exit 1; }
+	@for gap in 1 2 3; do \
+	  log=$(SPY_BUILD)/spacing/gap$$gap.log; \
+	  timeout 60 $(SPY_BUILD)/spacing/obj/tb_histogram_spacing +gap=$$gap > $$log 2>&1; status=$$?; \
+	  if [ $$gap -lt 3 ]; then \
+	    test $$status -ne 0 && grep -q "count updates $$gap cycles apart" $$log \
+	      || { echo "unit-spy-spacing: no assertion at $$gap cycles"; cat $$log; exit 1; }; \
+	  else \
+	    test $$status -eq 0 && grep -q "spacing 3: no assertion" $$log && ! grep -q "count updates" $$log \
+	      || { echo "unit-spy-spacing: run at 3 cycles failed"; cat $$log; exit 1; }; \
+	  fi; \
+	  echo "spacing $$gap: $$(grep -m1 -oE 'count updates [0-9] cycles apart|no assertion' $$log)"; \
+	done
 
 # LINT
 lint-spy:
@@ -67,6 +89,7 @@ synth-spy:
 # OUT-OF-CONTEXT TIMING
 # Each unit alone a third above the core clock. Two threads, one unit at a time.
 SPY_OOC_FREQ := 160
+SPY_OOC_SEED ?= 1
 
 ooc-spy:
 	@mkdir -p $(SPY_BUILD)/ooc
@@ -74,7 +97,7 @@ ooc-spy:
 	  TMPDIR=/tmp yosys -q -l $(SPY_BUILD)/ooc/$$module.synth.log \
 	    -p "read_slang $(SPY_PKG) $(SPY_RTL) --top $$module; synth_ecp5 -top $$module -json $(SPY_BUILD)/ooc/$$module.json" \
 	    > /dev/null || exit 1; \
-	  nextpnr-ecp5 --out-of-context --85k --package CABGA381 --speed 8 --freq $(SPY_OOC_FREQ) --seed 1 --threads 2 \
+	  nextpnr-ecp5 --out-of-context --85k --package CABGA381 --speed 8 --freq $(SPY_OOC_FREQ) --seed $(SPY_OOC_SEED) --threads 2 \
 	    --json $(SPY_BUILD)/ooc/$$module.json -l $(SPY_BUILD)/ooc/$$module.pnr.log > /dev/null 2>&1 \
 	    || { grep -E "ERROR|Max frequency" $(SPY_BUILD)/ooc/$$module.pnr.log | tail -4; exit 1; }; \
 	  line=$$(grep -E 'Max frequency for clock' $(SPY_BUILD)/ooc/$$module.pnr.log | tail -1); \
@@ -88,7 +111,8 @@ ooc-spy:
 # PLANTED FAULTS
 # Each mutant is a copy of the RTL with one fault, which the Verilator test
 # must catch.
-SPY_MUTANTS ?= no_bypass near_bypass middle_bypass plus_value no_saturate count_idle read_while_capture live_lookup high_word bcid_any
+SPY_MUTANTS ?= no_bypass near_bypass middle_bypass plus_value no_saturate count_idle read_while_capture live_lookup high_word bcid_any \
+               response_core_reset write_core_reset run_state_kept other_bin_sweep
 
 unit-spy-mutants:
 	@rm -rf $(SPY_BUILD)/mutants
@@ -105,6 +129,10 @@ unit-spy-mutants:
 	    live_lookup)        sed -i "s/assign cell_lookup_address\[link\] = played ? fetched\[A_MSB:A_LSB\] : lookup_address\[link\];/assign cell_lookup_address[link] = lookup_address[link];/" $$dir/rtl/spy.sv ;; \
 	    high_word)          sed -i "s/respond_data = access_high ? {28'd0, access_or\[35:32\]} : access_or\[31:0\];/respond_data = access_high ? {28'd0, access_or[31:28]} : access_or[31:0];/" $$dir/rtl/spy.sv ;; \
 	    bcid_any)           sed -i "s/bcid == start_bcid \&\& bcid\[7:0\] == message_byte;/bcid == start_bcid;/" $$dir/rtl/output_spy.sv ;; \
+	    response_core_reset) sed -i "/Cleared by power-on only/,/^  end$$/ s/rst_por/rst/g" $$dir/rtl/output_spy.sv ;; \
+	    write_core_reset)   sed -i "/outlive a core reset that follows/,/^  end$$/ s/rst_por/rst/g" $$dir/rtl/spy.sv ;; \
+	    run_state_kept)     sed -i "/^      state       <= STATE_IDLE;$$/d" $$dir/rtl/spy.sv ;; \
+	    other_bin_sweep)    sed -i "s/else if (bin_access)    other_bin <= request.addr\[7:0\];/else if (bin_access)    other_bin <= sweep_bin_next;/" $$dir/rtl/histogram.sv ;; \
 	  esac; \
 	  changed=0; for file in $(SPY_PKG) $(SPY_RTL); do cmp -s $$file $$dir/$$file || changed=1; done; \
 	  test $$changed -eq 1 || { echo "mutant $$mutant: the fault was not planted"; exit 1; }; \

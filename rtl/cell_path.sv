@@ -104,19 +104,21 @@ module cell_path
 
   // The tables that a control read does not address clear their outputs in
   // the same edge (block RAM output reset), so the read data is the OR of all
-  // outputs. The lookup has already taken its data by then. Every block RAM
-  // output goes to one register only, table_capture, because it is slow, and
-  // both the lookup and the control read take their data from there.
-  logic [NUM_LINKS-1:0][35:0] table_capture;
+  // outputs. The lookup has already taken its data by then. The block RAM
+  // output is slow, so it goes only to capture registers, one for the lookup
+  // and one for the control read. Separate registers keep the OR of the 14
+  // tables from pulling the lookup capture away from its block RAM. The
+  // control capture has an enable, so synthesis cannot merge the two.
+  logic [NUM_LINKS-1:0][35:0] control_capture;
   logic [35:0]                read_or;
 
   always_comb begin
     read_or = '0;
-    for (int link = 0; link < NUM_LINKS; link++) read_or |= table_capture[link];
+    for (int link = 0; link < NUM_LINKS; link++) read_or |= control_capture[link];
   end
 
   always_ff @(posedge clk) begin
-    table_capture <= table_data;
+    if (control_issued) control_capture <= table_data;
     if (control_captured) control_read_data <= read_or;
   end
 
@@ -150,6 +152,12 @@ module cell_path
       else if (read_enable) table_data[link] <= table_memory[read_address];
     end
 
+    logic [14:0] table_capture;
+
+    always_ff @(posedge clk) begin
+      table_capture <= table_data[link][14:0];
+    end
+
     // Write bypass
     // A write committed at the edge that latches the lookup address is not
     // seen by the block RAM read, so its entry is taken from the write data.
@@ -167,7 +175,7 @@ module cell_path
       end
     end
 
-    assign lookup_data[link] = lookup_bypass ? lookup_bypass_data : table_capture[link][14:0];
+    assign lookup_data[link] = lookup_bypass ? lookup_bypass_data : table_capture;
   end
 
   // OCCUPANCY HISTOGRAMS

@@ -98,6 +98,25 @@ module histogram
     end
   end
 
+  // Bin of a waiting control operation, or else of the sweep, formed one
+  // cycle ahead from the next register values. One register then drives the
+  // address multiplexers of all 14 block RAMs, with no select logic before
+  // the long route.
+  logic       pending_next;
+  logic [7:0] sweep_bin_next;
+  logic [7:0] other_bin;
+
+  assign pending_next   = bin_access || (control_pending && !control_issue);
+  assign sweep_bin_next = (request.valid && request.we && request.addr == ADDR_CLEAR) ? 8'd0
+                        : sweep_issue ? sweep_bin + 8'd1 : sweep_bin;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)                other_bin <= '0;
+    else if (!pending_next) other_bin <= sweep_bin_next;
+    else if (bin_access)    other_bin <= request.addr[7:0];
+    else                    other_bin <= control_bin;
+  end
+
   // SET VALUE
   logic [31:0] set_value;
   logic [31:0] set_value_plus;      // for a count right after a set of the same bin
@@ -148,16 +167,16 @@ module histogram
     assign control_here = control_issue && (control_link == 4'(link));
     assign issue        = counts || control_here || sweep_issue;
 
+    // The select is form_strobe rather than counts, which keeps the enable,
+    // flag and type decode off the block RAM address. Nothing else issues
+    // in a form_strobe cycle, so the two give the same operations.
     always_comb begin
-      if (counts) begin
+      if (form_strobe) begin
         issue_op  = OP_COUNT;
         issue_bin = word.address;
-      end else if (control_issue) begin
-        issue_op  = control_op;
-        issue_bin = control_bin;
       end else begin
-        issue_op  = OP_SET;
-        issue_bin = sweep_bin;
+        issue_op  = control_issue ? control_op : OP_SET;
+        issue_bin = other_bin;
       end
     end
 
@@ -223,7 +242,7 @@ module histogram
     always_ff @(posedge clk) begin
       op_1     <= issue_op;
       bin_1    <= issue_bin;
-      sweep_1  <= !counts && !control_issue;
+      sweep_1  <= !form_strobe && !control_issue;
       op_2     <= op_1;
       bin_2    <= bin_1;
       sweep_2  <= sweep_1;
@@ -279,6 +298,25 @@ module histogram
     always_ff @(posedge clk) begin
       if (write_4) bin_memory[bin_4] <= ram_write_data;
     end
+
+`ifndef SYNTHESIS
+    // Count spacing
+    // data_4_plus needs the operation just ahead of a count not to be a
+    // count. Counts come once a crossing, so the check holds them to at
+    // least three cycles apart.
+    logic [1:0] recent_counts;
+
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) recent_counts <= '0;
+      else     recent_counts <= {recent_counts[0], counts};
+    end
+
+    always @(posedge clk) begin
+      if (counts && recent_counts != 2'b00)
+        $fatal(1, "histogram link %0d: count updates %0d cycles apart, at least 3 needed",
+               link, recent_counts[0] ? 1 : 2);
+    end
+`endif
   end
 
   // RESPONSE
@@ -314,9 +352,12 @@ module histogram
     end
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) node_rsp <= '0;
-    else     node_rsp <= {respond, respond_err, respond_data};
+  // Cleared by power-on only, so that an ack raised at the edge before a
+  // core reset still reaches the bus. Every write of this node lands at its
+  // ack edge.
+  always_ff @(posedge clk or posedge rst_por) begin
+    if (rst_por) node_rsp <= '0;
+    else         node_rsp <= {respond, respond_err, respond_data};
   end
 
 endmodule

@@ -211,9 +211,11 @@ module output_spy
     end
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) node_rsp <= '0;
-    else     node_rsp <= {respond, respond_err, respond_data};
+  // Cleared by power-on only, so that an ack raised at the edge before a
+  // core reset still reaches the bus.
+  always_ff @(posedge clk or posedge rst_por) begin
+    if (rst_por) node_rsp <= '0;
+    else         node_rsp <= {respond, respond_err, respond_data};
   end
 
 endmodule

@@ -222,13 +222,15 @@ module spy
   assign capture_entry = capture_start ? 11'd0 : entry_after;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      write_capture <= 1'b0;
-      write_control <= 1'b0;
-    end else begin
-      write_capture <= capture_now;
-      write_control <= memory_commit;
-    end
+    if (rst) write_capture <= 1'b0;
+    else     write_capture <= capture_now;
+  end
+
+  // A register write lands one cycle after its ack, so its strobe must
+  // outlive a core reset that follows the ack.
+  always_ff @(posedge clk or posedge rst_por) begin
+    if (rst_por) write_control <= 1'b0;
+    else         write_control <= memory_commit;
   end
 
   always_ff @(posedge clk) begin
@@ -319,9 +321,11 @@ module spy
     end
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) node_rsp <= '0;
-    else     node_rsp <= {respond, respond_err, respond_data};
+  // Cleared by power-on only, so that an ack raised at the edge before a
+  // core reset still reaches the bus.
+  always_ff @(posedge clk or posedge rst_por) begin
+    if (rst_por) node_rsp <= '0;
+    else         node_rsp <= {respond, respond_err, respond_data};
   end
 
 endmodule

@@ -372,6 +372,38 @@ module tb_spy #(parameter int MAX_CROSSINGS = 65536);
     check(!bus_acked, $sformatf("0x%05h lies outside every window and is not answered", addr));
   endtask
 
+  // The core reset is asserted just after the node's request edge (1) or its
+  // ack edge (2), for four cycles. No ack means that the root answers err.
+  int reset_cycle = -10;
+  int reset_pulses = 0;
+
+  always @(posedge clk) begin
+    if (cycle == reset_cycle) begin
+      rst <= 1'b1;
+      reset_pulses++;
+    end
+    if (cycle == reset_cycle + 4) rst <= 1'b0;
+  end
+
+  task automatic bus_reset(input bit we, input logic [19:0] addr, input logic [31:0] wdata, input int reset_edge);
+    int pulses;
+    pulses = reset_pulses;
+    @(negedge clk);
+    reset_cycle = cycle + reset_edge;
+    bus(we, addr, wdata);
+    while (rst || cycle <= reset_cycle + 4) @(negedge clk);
+    check(reset_pulses == pulses + 1, "core reset pulse around the access");
+    clear_model();
+  endtask
+
+  task automatic core_reset;
+    @(posedge clk);
+    #1 rst = 1'b1;
+    repeat (4) @(posedge clk);
+    #1 rst = 1'b0;
+    clear_model();
+  endtask
+
   task automatic crossings(input int count);
     int target;
     target = crossing + count;
@@ -768,6 +800,147 @@ module tb_spy #(parameter int MAX_CROSSINGS = 65536);
     end
   endtask
 
+  task automatic test_capture_reset;
+    logic [31:0] value;
+    logic [35:0] entry;
+    int          issue_crossing;
+    int          ack_crossing;
+    int          captured;
+    int          first;
+
+    $display("spy: core reset during a capture");
+    pattern = PATTERN_RANDOM;
+    write_ok(SPY_MODE, 32'h01);
+    write_ok(spy_address(0, ENTRIES - 1, 0), 32'hCAFE0123);
+    write_ok(spy_address(0, ENTRIES - 1, 1), 32'h5);
+    issue_crossing = crossing;
+    write_ok(SPY_START, 32'd0);
+    ack_crossing = crossing;
+    crossings(short_run ? 150 : 700);
+    read_ok(SPY_STATUS, value);
+    check(value[1:0] == 2'd2, "capture running before the core reset");
+    captured = value[27:16];
+    core_reset();
+
+    // First access right after the reset
+    expect_read(SPY_STATUS, 32'd0, "capture idle with no entries after a core reset");
+    expect_read(SPY_MODE, 32'h01, "SPY_MODE kept over a core reset");
+    crossings(10);
+    expect_read(SPY_STATUS, 32'd0, "capture stays idle after a core reset");
+
+    read_entry(0, 0, entry);
+    first = -1;
+    for (int t = issue_crossing; t <= ack_crossing + 1 && first < 0; t++)
+      if (spy_entry(live_log[ring(t)][0]) == entry) first = t;
+    check(first >= 0, "first crossing of the cut capture found");
+    if (first >= 0) begin
+      for (int link = 0; link < NUM_LINKS; link += 13)
+        for (int e = 0; e < captured; e += (short_run ? 13 : 3)) begin
+          read_entry(link, e, entry);
+          check(entry == spy_entry(live_log[ring(first + e)][link]),
+                $sformatf("entry %0d of link %0d captured before the core reset is kept", e, link));
+        end
+    end
+    read_entry(0, ENTRIES - 1, entry);
+    check(entry == 36'h5CAFE0123, "entry beyond the cut capture is unchanged");
+
+    write_ok(SPY_START, 32'd0);
+    if (short_run) begin
+      crossings(20);
+      read_ok(SPY_STATUS, value);
+      check(value[1:0] == 2'd2 && value[27:16] > 12'd15, "capture after a core reset runs");
+    end else begin
+      wait_state(SPY_STATUS, 2'd3, 2300);
+      expect_read(SPY_STATUS, {4'd0, 12'd2048, 16'd3}, "capture after a core reset runs to 2,048 entries");
+    end
+    write_ok(SPY_MODE, 32'd0);
+  endtask
+
+  // Link 9 holds the pattern of the looping playback above.
+  task automatic test_playback_reset;
+    logic [31:0] value;
+    logic [35:0] entry;
+    int          reset_crossing;
+    bit          live;
+
+    $display("spy: core reset during a playback");
+    pattern = PATTERN_RANDOM;
+    write_ok(SPY_LINKS, 32'h0200);
+    write_ok(SPY_MODE, 32'h22);
+    write_ok(SPY_START, 32'd0);
+    crossings(300);
+    read_ok(SPY_STATUS, value);
+    check(value[1:0] == 2'd2, "playback running before the core reset");
+    reset_crossing = crossing;
+    core_reset();
+
+    expect_read(SPY_STATUS, 32'd0, "playback idle with no entries after a core reset");
+    expect_read(SPY_MODE, 32'h22, "SPY_MODE kept over a core reset");
+    expect_read(SPY_LINKS, 32'h0200, "SPY_LINKS kept over a core reset");
+    crossings(100);
+    live = 1'b1;
+    for (int t = reset_crossing + 1; t < crossing; t++)
+      for (int link = 0; link < NUM_LINKS; link++)
+        if (!live_matches(t, link)) live = 1'b0;
+    check(live, "every crossing looked up after the core reset is live");
+    expect_read(SPY_STATUS, 32'd0, "playback stays idle after a core reset");
+    for (int e = 0; e < (short_run ? 64 : ENTRIES); e += 37) begin
+      read_entry(9, e, entry);
+      check(entry == pattern_memory[9][e], "pattern kept over a core reset");
+    end
+    write_ok(SPY_MODE, 32'd0);
+    write_ok(SPY_LINKS, 32'h3FFF);
+  endtask
+
+  // CORE RESET AROUND AN ACK
+  // A write whose ack was raised before the reset is executed and answered.
+  // One that the reset meets a cycle earlier is not answered and has no
+  // effect.
+  task automatic expect_reset_write(input logic [19:0] addr, input logic [31:0] wdata, input int reset_edge,
+                                    input logic [19:0] read_addr, input logic [31:0] expected, input string what);
+    bus_reset(1'b1, addr, wdata, reset_edge);
+    if (reset_edge == 2)
+      check(bus_acked && !bus_err, $sformatf("%s: write acknowledged before a core reset is answered without err", what));
+    else
+      check(!bus_acked, $sformatf("%s: write met by a core reset before its ack is not answered", what));
+    expect_read(read_addr, expected, $sformatf("%s, core reset %0s the ack", what, reset_edge == 2 ? "after" : "before"));
+  endtask
+
+  task automatic test_reset_around_ack;
+    logic [35:0] entry;
+
+    $display("core reset after and before the ack of a write");
+    pattern = PATTERN_QUIET;
+
+    write_ok(HIST_CTRL, 32'd1);
+    expect_reset_write(HIST_CTRL, 32'd3, 2, HIST_CTRL, 32'd3, "HIST_CTRL");
+    expect_reset_write(HIST_CTRL, 32'd0, 1, HIST_CTRL, 32'd3, "HIST_CTRL");
+    write_ok(HIST_CTRL, 32'd1);
+
+    write_ok(SPY_MODE, 32'd0);
+    expect_reset_write(SPY_MODE, 32'd2, 2, SPY_MODE, 32'd2, "SPY_MODE");
+    expect_reset_write(SPY_MODE, 32'd1, 1, SPY_MODE, 32'd2, "SPY_MODE");
+    write_ok(SPY_MODE, 32'd0);
+
+    write_ok(spy_address(4, 77, 0), 32'h11111111);
+    write_ok(spy_address(4, 77, 1), 32'h1);
+    write_ok(spy_address(4, 77, 0), 32'h22222222);
+    expect_reset_write(spy_address(4, 77, 1), 32'h2, 2, spy_address(4, 77, 0), 32'h22222222, "spy entry low word");
+    read_entry(4, 77, entry);
+    check(entry == 36'h222222222, "spy entry written by an access acknowledged before a core reset");
+    write_ok(spy_address(4, 77, 0), 32'h33333333);
+    expect_reset_write(spy_address(4, 77, 1), 32'h3, 1, spy_address(4, 77, 0), 32'h22222222, "spy entry low word");
+    read_entry(4, 77, entry);
+    check(entry == 36'h222222222, "spy entry not written by an access met by a core reset");
+
+    write_ok(OSPY_BCID, 32'd0);
+    expect_reset_write(OSPY_BCID, 32'd1234, 2, OSPY_BCID, 32'd1234, "OSPY_BCID");
+    expect_reset_write(OSPY_BCID, 32'd99, 1, OSPY_BCID, 32'd1234, "OSPY_BCID");
+
+    crossings(150);
+    expect_read(HIST_STATUS, 32'd0, "sweep after the core resets done");
+  endtask
+
   // OUTPUT SPY CHECKS
   task automatic test_output_spy(input bit at_bcid, input int phase);
     logic [31:0] words [4];
@@ -822,6 +995,48 @@ module tb_spy #(parameter int MAX_CROSSINGS = 65536);
     end
   endtask
 
+  task automatic test_output_spy_reset;
+    logic [31:0] words [4];
+    logic [31:0] value;
+    logic [MESSAGE_BITS-1:0] message;
+    int          captured;
+    int          first;
+
+    $display("output spy: core reset during a capture");
+    write_ok(OSPY_CTRL, 32'h0);
+    write_ok(OSPY_BCID, 32'd777);
+    write_ok(OSPY_START, 32'd0);
+    crossings(300);
+    read_ok(OSPY_STATUS, value);
+    check(value[1:0] == 2'd2, "output capture running before the core reset");
+    captured = value[27:16];
+    core_reset();
+
+    expect_read(OSPY_STATUS, 32'd0, "output capture idle with no messages after a core reset");
+    expect_read(OSPY_BCID, 32'd777, "OSPY_BCID kept over a core reset");
+    crossings(10);
+    expect_read(OSPY_STATUS, 32'd0, "output capture stays idle after a core reset");
+
+    for (int word = 0; word < 4; word++) begin
+      read_ok(output_address(0, word), value);
+      words[word] = value;
+    end
+    message = {words[3][29:0], words[2], words[1], words[0]};
+    first = -1;
+    for (int h = (handoff_count > 2000 ? handoff_count - 2000 : 0); h < handoff_count && first < 0; h++)
+      if (handoff_log[ring(h)] == message) first = h;
+    check(first >= 0, "first message of the cut output capture found");
+    if (first < 0) return;
+    for (int m = 0; m < captured; m += (short_run ? 29 : 7)) begin
+      for (int word = 0; word < 4; word++) begin
+        read_ok(output_address(m, word), value);
+        words[word] = value;
+      end
+      message = {words[3][29:0], words[2], words[1], words[0]};
+      check(message == handoff_log[ring(first + m)], $sformatf("message %0d captured before the core reset is kept", m));
+    end
+  endtask
+
   // SEQUENCE
   initial begin
     logic [31:0] value;
@@ -871,12 +1086,16 @@ module tb_spy #(parameter int MAX_CROSSINGS = 65536);
     check_bins(0, 8'h10, 8'h10, "bin after core reset");
     check_bins(7, 8'h99, 8'h99, "bin after core reset");
 
+    test_reset_around_ack();
     test_capture(1'b0);
     test_capture(1'b1);
     test_playback();
+    test_playback_reset();
+    test_capture_reset();
     test_output_spy(1'b0, 0);
     test_output_spy(1'b1, 1);
     test_output_spy(1'b1, 2);
+    test_output_spy_reset();
 
     repeat (40) @(posedge clk);
     check(ack_total == expected_acks, "no late answer");
