@@ -6,7 +6,7 @@ BUILD := build
 
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: help test tb-smoke tb-smoke-icarus tb-cases mutation full
+.PHONY: help test tb-smoke tb-smoke-icarus tb-cases tb-ci-cases mutation full
 
 help:
 	@echo "make test      the CI checks: lint, model, units, top-level smoke test, synthesis and packing, planted faults"
@@ -24,7 +24,23 @@ tb-smoke:
 tb-smoke-icarus:
 	$(MAKE) tb-icarus CASE=smoke
 
-TB_CASES := smoke orbit errors resets ttc_loss no_tables
+TB_CASES := smoke orbit errors resets ttc_loss no_tables readout_short burst depth readout_reset histogram spy
+TB_LONG_CASES := readout spy_full
+
+# The CI cases share one Verilator build and run side by side.
+TB_CI_CASES := smoke readout_short burst depth readout_reset
+
+tb-ci-cases:
+	$(MAKE) --no-print-directory $(BUILD)/tb/verilator/tb_top
+	@mkdir -p $(BUILD)/tb
+	@for case in $(TB_CI_CASES); do \
+	  ( $(MAKE) --no-print-directory tb-verilator CASE=$$case > $(BUILD)/tb/$$case.out 2>&1; \
+	    echo $$? > $(BUILD)/tb/$$case.status ) & \
+	done; wait; failed=0; \
+	for case in $(TB_CI_CASES); do \
+	  echo "$$case: exit $$(cat $(BUILD)/tb/$$case.status), $$(tail -n 1 $(BUILD)/tb/$$case/verilator/tb.log 2>/dev/null)"; \
+	  test "$$(cat $(BUILD)/tb/$$case.status)" = 0 || failed=1; \
+	done; test $$failed -eq 0
 
 tb-cases:
 	@failed=0; for case in $(TB_CASES); do \

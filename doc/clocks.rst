@@ -431,41 +431,97 @@ unmapped and read-only addresses, refused starts, no answer outside the
 window), checks both Ethernet counts within 2 of their expected values (the
 test receive clock runs at 126.6 MHz), scans all three references, and checks:
 
+* that the core sample pattern in ``PHASE_SCAN`` holds as many ones as the
+  core edges that sample 1, before and after the scans,
+* that the core has a phase before the scans when the offset is within
+  ±2,000 ps and none beyond ±2,160 ps, and a phase after them in every run,
 * that each scan ends centred and stores the halfway setting,
+* that the stored core setting cancels the offset within 1.2 steps, so the
+  window found is the one of the static phase,
 * that the sampling margin is at least 0.36 UI on the sides and at least
   2.08 ns less 1.2 steps in core,
 * that the crossing phase after the scans equals the one before them,
 * that a written setting moves the core reference by exactly its steps,
+* that a write acked in the cycle before a core reset is answered once
+  without ``err`` at the branch register (a power-on register in the
+  testbench) and still restarts the left calibration, and that a write cut
+  by a core reset one cycle earlier is not answered and changes nothing,
 * that after each of six relocks (three ttc outages) the crossing phase is
   the same and the margins are still centred.
 
-``make unit-clocks-scan`` runs it at offsets of −1,800, −1,350, −950, −500,
-0, 500, 950, 1,350 and 1,800 ps (more than 1 UI either side), once at
-700 ps with ``+pll_keep_dynamic_phase``, and once in Icarus at −950 ps with
-two relocks. ``make unit-clocks-mutants`` now also
-plants four faults for this test (the setting taken at the low edge, no
-re-apply after a lock, no calibration hold during a scan, an Ethernet count
-that ignores its previous value) and all ten faults are caught.
+With ``+write_sides=N`` both side settings are written with ``N`` instead of
+scanned. The run then checks that both calibrations restart, and that the A
+edges after each relock equal those after the write.
+
+``make unit-clocks-scan`` runs it at offsets of −3,500, −2,500, −1,800,
+−1,350, −950, −500, 0, 500, 950, 1,350, 1,800, 2,500 and 3,500 ps, once at
+700 ps with ``+pll_keep_dynamic_phase``, once at −880 ps with
+``+write_sides=-3``, and once in Icarus at −950 ps with two relocks. At
+±2,500 and ±3,500 ps the core reference starts outside its window. At
+−880 ps the power-on calibration at setting 0 finds A edge 1 with 0.011 ns of
+margin, while the written setting of −3 steps gives A edge 0.
+``make unit-clocks-mutants`` plants four more faults for this test (a seek
+downward only, no calibration restart, the restart request and the node
+answer each cleared by a core reset), and all fourteen faults are caught.
 
 .. list-table:: Results
    :header-rows: 1
 
    * - run
      - result
-   * - ``make unit-clocks-scan``, 10 runs
-     - 1,644 passed, 0 failed (11 runs with the Icarus one), about 2 minutes with the builds
+   * - ``make unit-clocks-scan``, 16 runs
+     - 2,695 passed, 0 failed, about 1.5 minutes with the builds
+   * - the same test on the RTL before the restart, the seek and the answer on power-on
+     - fails at ±2,500 and ±3,500 ps (16 or 17 failed: no core sample pattern,
+       the core scan ends with cause 1, no core phase after it, the acked write
+       answered by no ack) and at −880 ps with ``+write_sides=-3`` (11 failed:
+       no calibration restart, A edge 1 after the write and 0 after each relock)
    * - ``make unit-clocks``, 24 + 2 seeds
      - 4,838 passed, 0 failed, all seven start positions drawn on each side
    * - ``make unit-clocks-mutants``
-     - all ten faults caught, about 5 minutes
+     - all fourteen faults caught, about 7 minutes
    * - ``make prim-test``
-     - 84 passed, 0 failed, about 6 minutes
+     - 84 passed, 0 failed, about 8 minutes
    * - ``make flash-model-test``
      - 26 passed in each simulator, the planted fault caught
    * - ``make clocks-synth``
-     - 745 LUT4, 239 CCU2C, 1,083 flip-flops for ``board_clocks``
+     - 812 LUT4, 239 CCU2C, 1,101 flip-flops for ``board_clocks``
    * - ``make clocks-ooc`` (``phase_scan`` alone, seed 1)
-     - 161.3 MHz against 160 MHz
+     - 170.6 MHz against 160 MHz
+
+.. list-table:: Core scan from outside the window
+   :header-rows: 1
+
+   * - offset (ps)
+     - core phase before
+     - core edges (steps)
+     - core setting
+     - core margin after (ns)
+     - scan time (us)
+   * - −3,500
+     - none
+     - 7 and 26
+     - 16
+     - 1.906
+     - 36.7
+   * - −2,500
+     - none
+     - 3 and 22
+     - 12
+     - 2.074
+     - 25.3
+   * - 2,500
+     - none
+     - −22 and −3
+     - −12
+     - 2.074
+     - 25.3
+   * - 3,500
+     - none
+     - −26 and −7
+     - −16
+     - 1.906
+     - 34.5
 
 .. list-table:: Margins before and after the scans (ns, left side and core)
    :header-rows: 1

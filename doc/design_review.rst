@@ -62,9 +62,10 @@ Architecture review
        accept.
      - testbench case ``resets`` (IDLE until BC reset, access in the first
        cycle after the reset); readout part: unit test ``unit-readout`` (core
-       reset with 32 events queued and one being sent), testbench case
-       ``readout_reset``
-     - closed for the trigger path and in the readout unit test
+       reset with 32 events queued and one being sent, accepts during the
+       reset refused with markers), testbench case ``readout_reset``
+     - trigger path closed; readout closed in unit tests, top-level case
+       pending
    * - R5
      - A stopped ttc left PLLs unlocked, serializers static and the
        glitch-free DCSC stuck waiting for an edge.
@@ -97,23 +98,25 @@ Architecture review
        core cycles, control accesses through the update pipeline with a
        bypass.
      - table part: unit test ``unit-core`` (write meeting the lookup);
-       histogram: unit test ``unit-spy``, testbench case ``histogram``
-     - table closed; histogram built, its results not reviewed here
+       histogram: unit test ``unit-spy`` (control access racing the update,
+       exact sum), testbench case ``histogram``
+     - table closed; histogram closed in unit tests, top-level case pending
    * - R9
      - Readout frames could not be found: empty links looked like IDLE.
      - moderate
      - Header with odd parity, control words, empty words that are not IDLE.
-     - model tests (frames with all links empty); unit test ``unit-readout``
-       (every readout word compared with the model); testbench case
-       ``readout_short`` (crossings with every link IDLE)
-     - closed in the model and in the readout unit test
+     - model tests (decode of events with all links empty); unit test
+       ``unit-readout`` (every readout word compared with the model);
+       testbench case ``readout_short`` (crossings with every link IDLE)
+     - closed in unit tests, top-level case pending
    * - R10
      - With 16 places about 10 events an hour were lost at 1.1 MHz.
      - moderate
      - 1,024-entry rings and a 32-event derandomizer.
-     - model occupancy study (``make model-occupancy``), record in ``runs/``
-     - closed in the model; bursts of 45, 60 and 320 accepts in the readout
-       unit test
+     - model occupancy study (``make model-occupancy``), record in
+       ``runs/``; unit test ``unit-readout`` (bursts of 45, 60 and 320
+       accepts to a full derandomizer)
+     - closed in unit tests, top-level case pending
    * - R11
      - In PRBS mode random words reached the trees.
      - moderate
@@ -128,17 +131,19 @@ Architecture review
      - Boot number in every response, cache valid bit, stale requests
        refused.
      - ``make model`` (Murphi models and their failing variants); protocol
-       RTL: unit test ``unit-regproto``, protocol tests of the testbench over
-       Ethernet
-     - protocol model closed; RTL built, its results not reviewed here
+       RTL: unit test ``unit-regproto`` (retry across an Ethernet reset),
+       protocol tests of the testbench over Ethernet
+     - closed in unit tests, top-level case pending
    * - R13
      - A one-cycle snapshot pulse could be missed; the crossing table was
        incomplete.
      - moderate
-     - Snapshot by toggle and done toggle; crossing table completed.
-     - unit test ``unit-core`` (snapshot with a side in reset); crossing
-       check
-     - snapshot closed; crossing list in the crossing check run
+     - Snapshot by toggle and done toggle, which now include the Ethernet
+       domains; crossing table completed.
+     - unit test ``unit-core`` (snapshot with a side in reset); unit test
+       ``unit-eth`` (snapshot of both Ethernet domains); crossing check
+     - snapshot closed in unit tests, top-level case pending; crossing list
+       in the crossing check run
    * - R14
      - Block RAM tables read 0 after power-on, which is cell 0 and not
        masked.
@@ -235,6 +240,182 @@ Second review
        3 every crossing)
      - closed
 
+Review of the full-board design
+-------------------------------
+
+The register bus fabric, the readout, the spy memories, the Ethernet port,
+the register protocol, the flash controller and the phase adjust were
+reviewed again as built. These budgets were recomputed and hold, so they
+have no row:
+
+* ring depth, 160 + 31 x 19 + 97 x 2 + 3 = 946 of 1,024 crossings;
+* readout bandwidth, 19 crossings an event, 2.1 MHz against 1.1 MHz;
+* bus latency against the root time-out, 26 of 32 cycles;
+* UDP sizes, requests of at most 520 bytes and responses of at most 1,472
+  bytes in 368 cache words, 1,514 stored bytes in a 2,047-byte frame buffer;
+* the flash protection decode;
+* block RAMs, 133 of 208.
+
+The block read rate is 5.05 Mword/s at a bus latency of 9 cycles and
+4.52 Mword/s at the 12 cycles of a receiver word, which the stated condition
+allows. T15 and T16 came from the link training runs and the testbench
+cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - T1
+     - After a restart of the control software the cache holds a sequence
+       number that the client cannot learn, so every request is dropped
+       unanswered. A second client is never served.
+     - serious
+     - Status 3 (out of sequence) with the last sequence number. Nothing runs,
+       and the client goes on from that number plus 1.
+     - unit test ``unit-regproto`` (restarted client, second client); ``make
+       model`` (``messages_ops3``, ``messages_channel3``, and the variant
+       ``messages_no_order`` fails)
+     - closed
+   * - T2
+     - A core reset at 1.1 MHz of accepts misses one about half the time. The
+       accept takes no number, and later event numbers slip without a flag.
+     - serious
+     - Fast commands, crossing phase and event counters kept through a register
+       reset of core. Accepts in the reset are refused with markers, and
+       ``READOUT_STATUS`` bit 27 flags unseen accepts.
+     - unit test ``unit-readout`` (accept in every crossing of a core reset
+       window); unit test ``unit-sel`` (``tb_ttc_unit``, 24 register resets)
+     - closed
+   * - T3
+     - A UDP write of ``PHY_RESET`` = 1 or ``RESET`` = 0x8 leaves the board
+       unreachable until JTAG is used or the power is cycled.
+     - moderate
+     - ``PHY_RESET.pulse`` ends by itself after 17.4 ms. The arbiter refuses
+       Ethernet writes of ``RESET`` bit 3.
+     - unit test ``unit-regproto`` (Ethernet write of ``RESET`` bit 3 refused);
+       unit test ``unit-eth`` (PHY reset pulse of 17.4 ms, 2,048 cycles in the
+       testbench)
+     - closed
+   * - T4
+     - With the core reference 2.5 ns from its static phase no core phase is
+       found, the outputs send IDLE and a core scan fails with cause 1.
+     - moderate
+     - The core scan seeks a one-in-three window from setting 0 in both
+       directions, and ``PHASE_SCAN`` shows the core sample pattern.
+     - ``make unit-clocks-scan`` at ±2.5 and ±3.5 ns
+     - closed
+   * - T5
+     - A board near −890 ps can calibrate on one A edge at power-up and on the
+       other at a relock after its stored setting is written, which moves the
+       messages and readout by one UI in a run.
+     - moderate
+     - A write of ``PHASE_SETTING_L`` or ``PHASE_SETTING_R`` restarts the
+       calibration of its side, so every calibration uses the stored setting.
+     - ``make unit-clocks-scan`` at −880 ps with a written setting
+     - closed
+   * - T6
+     - An eth_tx reset released in the middle of a frame let the tail of the
+       frame through as a datagram of its own.
+     - moderate
+     - The frame buffer reads full while its write side is in reset, so the
+       frame is counted as overflow and rewound.
+     - unit test ``unit-eth`` (eth_tx reset in mid-datagram)
+     - closed
+   * - T7
+     - A core reset in the cycle after a node's ack edge took back the answer
+       of a write that had taken effect.
+     - minor
+     - Exit register, and write strobes that act after the ack, on the power-on
+       reset in the flash, phase scan, Ethernet, histogram, spy and output spy
+       nodes.
+     - the unit test of each of these units, with the core reset around the ack
+       edge
+     - closed in those nodes; open for the readout node, whose answer and
+       ``READOUT_CLEAR`` are still reset by core
+   * - T8
+     - The model bounded the ``RESET`` write by a transfer in flight of 15 core
+       cycles, but a transfer can take 32, so the testbench could report a
+       false miss.
+     - minor
+     - Bound derived from the bus, 37 core cycles (13 crossings) for a
+       ``RESET`` write.
+     - model test ``test_reset_bounds``
+     - closed
+   * - T9
+     - Control words 1 to 3 have no parity rule, so a receiver that resumes
+       inside the stream can take one of them as a header.
+     - minor
+     - Framing rule stated. A header is a candidate only after a readout IDLE
+       and is kept only when its CRC-8 checks.
+     - model test of a receiver starting at every word
+     - closed
+   * - T10
+     - After a core reset during an erase, the flash ignored a program sent
+       while WIP was set, and the command ended without an error bit.
+     - minor
+     - The controller waits for WIP to clear before 0x06 and sets an error bit
+       unless WEL is 1.
+     - unit test ``unit-regproto``, flash test with a busy flash and WEL held
+       low
+     - closed
+   * - T11
+     - The reference model had no 128-item bound, so it expected markers that
+       the RTL never sends.
+     - minor
+     - The 128-item bound and the lost marker are in the reference model.
+     - model test of 320 back-to-back accepts, compared with ``unit-readout``
+     - closed
+   * - T12
+     - The two bus masters shared the staged low word and the latched high
+       word, so an entry could be written or read with halves of two masters.
+       The flash page buffer had the same hazard.
+     - minor
+     - The arbiter refuses a high-word access that does not follow the same
+       master's low-word access to the same entry, and gives the page buffer to
+       one master from its first write until its command.
+     - unit test ``unit-regproto`` (both masters on two-word entries and the
+       page buffer)
+     - closed
+   * - T13
+     - The SPI flash had no timing budget, and nextpnr does not time the
+       USRMCLK path.
+     - minor
+     - Budget in the interface note ("SPI flash timing"), with the assumed
+       figures marked. The sampling point is kept.
+     - routed MISO input path against the budget, not yet checked
+     - open
+   * - T14
+     - The pairing check of T12 refuses a lone read of a spy high word and the
+       first word of a block read from an odd spy address, which the spy
+       section allowed.
+     - minor
+     - The documents state the paired access rule and the refusal as built.
+     - interface note, "Address tables", and specification, "Memory access"
+     - closed in the documents
+   * - T15
+     - Some links took more than 4,096 crossings to train. Label words mimicked
+       the alignment frame, good candidates were dropped for one repeated hit,
+       and sweeps ran long.
+     - moderate
+     - Blame rotation, one forgiven repeated hit and early drop of empty slips.
+     - ``make link-training``, 10,000 trainings: 2 to 7 of 10,000 still over
+       4,096 (best run 2), slowest 10,787 crossings
+     - open
+   * - T16
+     - After a frame_r reset in the ``resets`` case the testbench accepted
+       either class in a window without a bound.
+     - moderate
+     - Window derived from the receiver and realignment pipeline, and either
+       class only for crossings written before the reset.
+     - testbench case ``resets``, exact outside the window
+     - closed
+
 Protocol model findings
 -----------------------
 
@@ -252,8 +433,9 @@ and has a failing model variant in ``make model``.
    * - P1
      - A duplicate of request ``n`` that arrives after request ``n + 1``
        finds the cache holding ``n + 1`` and runs ``n`` again.
-     - Only the successor of the cached sequence number runs; other
-       requests are dropped unanswered.
+     - Only the successor of the cached sequence number runs. Any other
+       sequence number runs nothing and is answered with status 3 and the
+       last sequence number.
      - ``messages_any_seq``
    * - P2
      - A client that resends a command after learning the new boot number

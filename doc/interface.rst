@@ -368,7 +368,7 @@ is not listed, and a write to a read-only register, return ``err``.
    * - 0x00100
      - ``READOUT_STATUS``
      - RO
-     - 5:0 occupancy (0 to 32), 13:8 occupancy maximum, 23:16 items waiting (0 to 128), 24 ring ready for an accept in the current crossing, 25 BC reset taken since the last core reset, 26 a marker was lost
+     - 5:0 occupancy (0 to 32), 13:8 occupancy maximum, 23:16 items waiting (0 to 128), 24 ring ready for an accept in the current crossing, 25 BC reset taken since the last core reset, 26 a marker was lost, 27 event numbers in doubt (an accept may have gone unseen since the last event-counter reset)
    * - 0x00101
      - ``READOUT_CLEAR``
      - WO
@@ -403,8 +403,12 @@ is not listed, and a write to a read-only register, return ``err``.
      - 7:0 depth applied to accepts (1 to 160)
 
 The occupancy maximum and bit 26 are cleared by power-on and by
-``READOUT_CLEAR`` only. ``EVENT_COUNT`` and ``REFUSED_ACCEPTS`` are not
-cleared by a core reset.
+``READOUT_CLEAR`` only. Bit 27 is set by power-on and in every cycle in which
+the crossing phase is not calibrated, PLL C is unlocked or ttc is lost, and
+it is cleared only by an event-counter reset. A register reset of core does
+not set it. ``EVENT_COUNT`` and ``REFUSED_ACCEPTS`` are not cleared by a core
+reset, and they count the accepts and event-counter resets that arrive
+during one.
 
 Histograms
 ~~~~~~~~~~
@@ -468,11 +472,11 @@ Spy
    * - 0x40000 + 0x1000 n + 2e
      - entry ``e`` of link ``n``, low
      - RW
-     - entry bits 31:0; a write stages them
+     - entry bits 31:0. A write stages them
    * - 0x40000 + 0x1000 n + 2e + 1
      - entry ``e`` of link ``n``, high
      - RW
-     - 3:0 entry bits 35:32; a write writes the entry
+     - 3:0 entry bits 35:32. A write writes the entry. Only answered as the second half of a pair (see "Address tables")
 
 Other addresses from 0x00185 to 0x001BF answer ``err``.
 
@@ -675,9 +679,12 @@ The clock node answers at ``0x00280`` to ``0x002BF``.
      - write: 1:0 reference to scan (0 left, 1 right, 2 core). A write of 3 or a
        write while a scan runs gives ``err``. Read: 0 busy, 1 done (centred), 2
        failed, 5:4 reference of the last scan, 9:8 failure cause (1 reference
-       not calibrated, 2 no edge within 63 steps, 3 aborted), 18:16 stored setting
-       in force and no scan running (L, R, C), 22:20 stored setting applied since
-       the last lock (L, R, C)
+       not calibrated or its setting not in force, 2 no edge or no core window
+       within 63 steps, 3 aborted), 18:16 stored setting in force and no scan
+       or calibration restart pending (L, R, C), 22:20 stored setting applied
+       since the last lock (L, R, C), 26:24 core sample pattern, one bit per
+       core edge of a crossing in a free-running order (exactly one 1 when the
+       core reference is in its window)
    * - 0x00281
      - ``PHASE_EDGES``
      - RO
@@ -686,7 +693,8 @@ The clock node answers at ``0x00280`` to ``0x002BF``.
      - ``PHASE_SETTING_L``
      - RW
      - 7:0 signed steps of CLKOS of PLL L (0 after power-on). A write while a
-       scan runs gives ``err``
+       scan runs gives ``err``. A write restarts the frame calibration of the
+       left side once the reference has moved
    * - 0x00283
      - ``PHASE_SETTING_R``
      - RW
@@ -788,7 +796,20 @@ words: ``2e`` holds entry bits 31:0 and ``2e + 1`` holds bits 35:32 in bits
 3:0. A write of ``2e`` stages the low word, and a write of ``2e + 1`` commits
 the whole 36-bit entry in one table write. A read of ``2e`` returns the low
 word of the entry and latches its high bits for a following read of
-``2e + 1``.
+``2e + 1``. The spy memories use the same two words per entry at
+``0x40000 + 0x1000 n`` (see "Spy memories"), but a read of either word reads
+the memory itself.
+
+Both kinds of entry must be accessed in pairs, the low word first. The
+arbiter answers ``err``, and the access has no effect, to a read or write of
+a high word (odd address from 0x10000 to 0x1FFFF or from 0x40000 to
+0x4FFFF) unless the last low-word access of the same kind was made by the
+same master to the same entry. This holds for a spy memory although its high
+word is read from the memory, because the arbiter does not tell the two
+kinds apart. A lone read of a spy high word is therefore refused (0x4000B,
+bits 35:32 of entry 5 of link 0, without a read of 0x4000A just before it),
+and a block read that starts at an odd table or spy address gets ``err`` on
+its first word. Low words are never refused.
 
 Ordering on shared resources
 ----------------------------
@@ -874,19 +895,29 @@ Ordering on shared resources
    * - a client restarts while the cache holds the request of its previous run
      - its boot 0 request is refused with the last sequence number, and it goes on after that number
    * - two clients send at the same time
-     - not supported; each request is judged against the one cache, so a client can get status 3 or the cached response of the other
+     - not supported, because both are judged against the one cache and a client can get status 3 or the cached response of the other
    * - Ethernet write of ``RESET`` with bit 3 set
-     - ``err`` from the arbiter, no effect; JTAG writes of the bit take effect
+     - ``err`` from the arbiter and no effect, while JTAG writes of the bit take effect
    * - Ethernet and JTAG transfers on the same register
      - one transfer at a time in grant order; with both waiting, the master that did not have the last transfer goes first; a JTAG transfer can fall between two operations of one UDP request
    * - both masters on the low and high words of table or spy entries
-     - a high-word access whose low-word access of the same kind was not the last one, by the same master to the same entry, gets ``err`` from the arbiter and has no effect; an entry never pairs halves from two masters or two entries
+     - a high-word access gets ``err`` from the arbiter and has no effect unless the last low-word access of the same kind was by the same master to the same entry, so an entry never pairs halves from two masters or two entries
+   * - a lone read of a spy high word, or a block read from an odd table or spy address
+     - ``err`` from the arbiter on the high word, or on the first word of the block
+   * - accept during a register reset of core
+     - takes the next event number and is refused with its marker, which is sent after the reset
+   * - event-counter reset during a register reset of core
+     - clears ``EVENT_COUNT`` and ``REFUSED_ACCEPTS``, and an accept of the same crossing takes number 0
+   * - BC reset during a register reset of core
+     - not taken, the BCID stays 0 and ``BCR_COUNT`` does not count it
+   * - accept while the phase is not calibrated or ttc is lost
+     - not seen, ``READOUT_STATUS`` bit 27 is set
    * - the other master accesses the page buffer, or writes ``FLASH_COMMAND``, ``FLASH_ADDRESS`` or ``FLASH_LENGTH``, between the page buffer writes of one master and its ``FLASH_COMMAND``
      - ``err`` from the arbiter, no effect, until the claim lapses 1.1 s after the owner's last flash access
    * - a read of the flash into the buffer (0x03) and its read-back by one master, with the other master writing the buffer between them
-     - the order is free; the read-back returns the other master's words, because the claim starts only with a page buffer write
+     - the order is free and the read-back returns the other master's words, because the claim starts only with a page buffer write
    * - core reset in the cycle after the flash node's ack edge
-     - the write has taken effect and is answered without ``err``; one cycle earlier the access has no effect and the host port answers ``err``
+     - the write has taken effect and is answered without ``err``, while one cycle earlier the access has no effect and the host port answers ``err``
    * - eth_tx reset during a request
      - the access on the bus completes, the rest of the request does not run, nothing is answered, and the cache of the new boot is empty
    * - access while the core clock is stopped
@@ -898,8 +929,8 @@ Ordering on shared resources
    * - another flash register write between the two unlock keys
      - the sequence is cancelled and the flash stays locked
 
-Ethernet
---------
+Ethernet port
+-------------
 
 The behaviour of the port is given in the specification, "Ethernet port",
 and its registers under "Register map". This section gives its data

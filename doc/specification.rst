@@ -251,14 +251,17 @@ returns to 1, every link of that side reads as flagged. This covers the case
 of a stopped domain whose buffer still holds unflagged entries: their BCID
 bytes repeat every 256 crossings and would otherwise pass both checks.
 
-A reset of one frame domain alone reaches its receivers within 12 crossings
-of the crossing in which the ``RESET`` write is issued: one crossing for the
-instant within it, 7 crossings for one register transfer that may be in
-flight (at most 15 core cycles) and the write itself (6 core cycles), and 4
-osc cycles for the synchronizer and request register in osc. The receivers
-stop writing at once, and ``side_ok`` falls in core one crossing later (two
-core cycles of synchronizer, taken with the side flag at R+2), 13 crossings
-after the write was issued.
+A reset of one frame domain alone reaches its receivers within 18 crossings
+of the crossing in which the ``RESET`` write is issued. One crossing is for
+the instant within it. The write waits for at most one transfer in flight,
+which can be a read of an address that no node answers and ends with ``err``
+after 32 core cycles. The write starts in the next cycle and the global node
+takes it at the edge that ends its cycle 3, so it lands within
+32 + 1 + 4 = 37 core cycles, 13 crossings. The synchronizer and request
+register in osc add 4 osc cycles. The receivers stop writing at once, and
+``side_ok`` falls in core one crossing later (two core cycles of
+synchronizer, taken with the side flag at R+2), 19 crossings after the write
+was issued.
 
 A word reaches its buffer at least one crossing after the start of its
 crossing plus the link's skew (13 UI of the word and two frame cycles). For
@@ -273,12 +276,12 @@ side is therefore read:
    * - ``t <= s - dmax - 2``
      - as without the reset, because the three reads and the side flag of
        ``t`` end by local crossing ``t + dmax + 1``
-   * - ``s - dmax - 1 <= t <= s + 10 - skew_k``
+   * - ``s - dmax - 1 <= t <= s + 16 - skew_k``
      - flagged or not: the word may have been written before the receivers
        stopped, and ``side_ok`` may not have fallen yet
-   * - ``t >= s + 11 - skew_k``
+   * - ``t >= s + 17 - skew_k``
      - flagged: the word is never written, so the target read finds an older
-       crossing in its slot, and from ``s + 13 - dmin`` on the side is
+       crossing in its slot, and from ``s + 19 - dmin`` on the side is
        flagged as well
 
 Here ``dmin`` and ``dmax`` bound ``floor(D/3)``. The links of the other side
@@ -475,9 +478,12 @@ Memory access
 Entry ``e`` of link ``n`` takes two words at ``0x40000 + 0x1000 n``, like the
 tables: ``2e`` holds bits 31:0 and ``2e + 1`` bits 35:32 in bits 3:0. A
 write of ``2e`` stages the low word, and a write of ``2e + 1`` writes the
-whole entry. Every read reads the memory itself, so ``2e + 1`` can be read
-alone. Playback owns the read port in cycle R, where it fetches the entry of
-the next crossing, so a register read waits for another cycle.
+whole entry. Every read reads the memory itself. The arbiter still answers a
+read or write of ``2e + 1`` only as the second half of a pair, after the
+same master's access of the same kind to ``2e`` (see "Register bus
+masters"), so ``2e + 1`` cannot be read alone. Playback owns the read port in
+cycle R, where it fetches the entry of the next crossing, so a register read
+waits for another cycle.
 
 * A read while a capture is armed or running answers ``err``.
 * A write while any run is armed or running answers ``err``, so a pattern
@@ -744,10 +750,19 @@ Crossing phase of core
 
 The phase reference of PLL C rises 2.08 ns after ``E0`` and falls 12.475 ns
 later, so it is sampled as 0, 1, 0 at phases 0, 1, 2 with 2.08 ns of margin
-on each side. After every lock, and after every core reset, core samples it
+on each side. After power-on and after every lock of PLL C, core samples it
 for 8 crossings, loads ``ph`` from the single 1 (phase 1), and asserts
 ``core_phase_ok``. A sample pattern other than one 1 in three is an error
 that restarts the calibration and is counted.
+
+The crossing phase, the calibration and the sampling of the fast commands
+are reset by power-on only, and a loss of PLL C lock restarts the
+calibration. A register reset of core leaves PLL C locked, so ``ph`` runs on
+and every command is still sampled while core is in reset. The phase check
+goes on in every cycle, so a relock that moves the core edges against the
+reference is found in the next crossing. The lock level reaches
+``ttc_unit`` through its own two-flop synchronizer (``u_lock_sync``,
+``*_meta``), like the one of the readout.
 
 Phase of the frame clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -777,8 +792,9 @@ Swapping the A and B labels moves ``k`` by 7. The calibration:
 #. Check that the A samples read 0 for 16 frame cycles, assert
    ``frame_phase_ok`` and release the link receivers of the side.
 
-The calibration runs after every lock and every reset of the frame domain.
-Any later change of the A sample clears ``frame_phase_ok`` and restarts it.
+The calibration runs after every lock, every reset of the frame domain and
+every write of the side's phase setting. Any later change of the A sample
+clears ``frame_phase_ok`` and restarts it.
 
 Phase adjust of the references
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -834,19 +850,41 @@ after a lock of PLL C only once its setting is in force (4 core cycles per
 step plus 3 for the load).
 
 A write of a setting moves the reference at once. While a side's reference
-moves, its frame calibration neither starts nor checks its A samples. A
-written setting that puts a sample on the other side of a transition
-restarts the calibration of that side, or makes the core phase check fail,
-and can change the latency. Only settings found by a scan, or settings that
-lie inside the same window, should be written.
+moves, its frame calibration neither starts nor checks its A samples.
+
+A write of ``PHASE_SETTING_L`` or ``PHASE_SETTING_R`` also restarts the
+calibration of that side once the move is done, even when the value is
+unchanged. We do this because the A edge that a calibration finds depends on
+the setting in force. A board whose power-on calibration at setting 0 sits
+close to an A edge boundary can otherwise keep the edge found at setting 0
+after the stored setting is written, and move to the other edge at the next
+relock, which shifts the messages and readout pairs by one UI in the middle
+of a run. With the restart every calibration is taken at the stored setting.
+The side is down for one calibration (under 1,024 crossings), so its links
+are flagged as during any calibration. The commissioning procedure therefore
+writes the stored settings before any data is taken.
+
+The restart request is held in core from the write until 16 core cycles after
+the move and is cleared by power-on only, so a core reset that follows the
+ack of the write does not drop it. While it is held the side reads as not
+settled, so a scan of that side cannot start on the old calibration.
+
+A written core setting that puts a sample on the other side of a transition
+makes the core phase check fail and can change the latency. Only core
+settings found by a scan, or settings inside the same window, should be
+written.
 
 Commissioning scan
 ^^^^^^^^^^^^^^^^^^
 
 A write of the reference number (0 left, 1 right, 2 core) to ``PHASE_SCAN``
-starts a scan. It needs a calibrated reference: a side with
-``frame_phase_ok`` and its A sample 0 and B sample 1, or a core sample pattern
-with exactly one 1 in three. The scan then:
+starts a scan. The stored setting of the reference must be in force. A side
+must be calibrated, with ``frame_phase_ok`` and its A sample 0 and B sample
+1. The core reference is scanned from any sample pattern. When its pattern
+is not exactly one 1 in three, the scan first seeks a window from setting 0,
+trying 0, −1, +1, −2, +2 and so on up to ±63. Each setting is held for 32
+core cycles and then watched for 64, and the first one whose pattern stays
+one 1 in three becomes the start setting. The scan then:
 
 #. Records the samples at the setting in force.
 #. Steps down by one step at a time. After each step it waits 32 core cycles
@@ -864,8 +902,18 @@ calibration. In core the lower edge is reached when the rising edge of the
 reference passes the phase-0 core edge, and the upper one when the falling
 edge passes the phase-2 core edge. The centre gives 2.08 ns on both sides.
 
-A scan of a side takes about 53 us and a scan of core about 21 us. A scan
-gives up after 63 steps from its start without an edge. It is aborted when
+The one-in-three windows of core repeat every core cycle, with two-in-three
+patterns between them. Because the seek alternates directions it takes the
+nearest window, so a core reference up to 4.16 ns (half a core cycle) from
+its static phase is brought back into the window of its static phase and
+``ph`` reads 1 as designed. The nearest window is at most 10 steps away, so
+a seek visits at most 21 settings.
+
+A scan of a side takes about 53 us and a scan of core about 21 us, plus up to
+about 25 us when core first seeks its window (5 us at an offset of 2.5 ns,
+14 to 16 us at 3.5 ns). A scan gives up after 63 steps from its start without
+an edge, and a seek gives up at ±63 without a window, both with cause 2. It
+is aborted when
 the PLL loses lock, when a side loses ``frame_phase_ok`` or when core is
 reset. The setting is then left as it was.
 
@@ -933,13 +981,16 @@ pulse of 16 osc cycles, the others are levels held while their bit is 1.
    * - domain
      - a reset of this domain alone
    * - core
-     - Clears the data path, the crossing phase, the BCID counter and the
-       ``bcr_seen`` flag. Configuration registers and tables keep their
-       contents (they are cleared by power-on only). The outputs send IDLE
-       until a BC reset has been taken. The event counter and the count of
-       refused accepts are not cleared. The register bus returns an error for
-       every access while core is in reset, and accepts the first access in
-       the cycle after the reset ends.
+     - Clears the data path, the BCID counter and the ``bcr_seen`` flag.
+       The crossing phase and the fast command sampling run on while PLL C
+       stays locked. Configuration registers and tables keep their contents
+       (they are cleared by power-on only). The outputs send IDLE until a BC
+       reset has been taken, and a BC reset during the reset is not taken.
+       The event counter and the count of refused accepts are not cleared,
+       and an accept or event-counter reset during the reset is taken (see
+       "Resets and lost clocks" in "Readout"). The register bus returns an
+       error for every access while core is in reset, and accepts the first
+       access in the cycle after the reset ends.
    * - frame_l
      - Clears the link receivers 0 to 6, the frame calibration of the left
        side and the output serializers' data registers. The outputs send
@@ -1074,7 +1125,7 @@ domains that ends on any other flip-flop fails the check.
      - at most 1 core cycle
    * - core
      - frame_l, frame_r
-     - calibration hold while the reference moves, ``*_meta``
+     - calibration hold while the reference moves, and the calibration restart after a written setting (a level of at least 16 core cycles), ``*_meta``
      - at most 1 destination cycle
    * - osc
      - core
@@ -1147,10 +1198,8 @@ An accept taken in local crossing ``u`` selects the entry of crossing
 cleared.
 
 The ring of each link holds its aligned words and classes, and the control
-ring the message fields of each crossing. Both are written every crossing at
-the address of the target crossing count. An accept taken
-in local crossing ``u`` selects the crossing read in local crossing
-``u - L0_DEPTH``, which is target crossing ``u - L0_DEPTH - floor(D/3)``.
+ring the message fields of each crossing. The crossing read in local
+crossing ``u - L0_DEPTH`` is target crossing ``u - L0_DEPTH - floor(D/3)``.
 
 The readout uses ``L0_DEPTH`` as 1 to 160. A value of 0 is used as 1 and a
 value above 160 as 160, and the register reads back what was written. A
@@ -1169,7 +1218,10 @@ the events accepted and not yet sent to their readout IDLE word, the one
 being sent included, and it never exceeds 32.
 
 Core acts on the commands of a crossing in one step, in the first core cycle
-of the next crossing, in the order of the reference model:
+of the next crossing. Every crossing with a calibrated phase has a step, also
+while core is in reset. A step in reset sends nothing and ignores a BC reset,
+and its accept is refused because the ring is not ready. The step follows
+the order of the reference model:
 
 #. The serializer gives the word of the crossing. When no item is being
    sent, the oldest item starts. An event sends 18 words and one readout IDLE,
@@ -1202,10 +1254,10 @@ this sum. The read also comes after the control ring write of the newest
 crossing an accept can select (``L0_DEPTH`` 1, read at phase 2), which is
 written in the cycle before.
 
-The derandomizer queues ring addresses, 32 events deep. An event takes 18
-words and one readout IDLE word, 19 crossings in all, so the link carries at
-most 2.1 MHz of accepts. The ring holds an event until it is sent:
-160 + 32 x 19 = 768 crossings, within the 1,024 entries.
+An event takes 18 words and one readout IDLE word, 19 crossings in all, so
+the link carries at most 2.1 MHz of accepts. The figure of
+160 + 32 x 19 = 768 crossings in the architecture was an estimate that left
+out the markers.
 
 The queue is judged once a crossing, after the serializer has taken the word
 of that crossing:
@@ -1217,8 +1269,9 @@ of that crossing:
   readout IDLE word, the one being sent included. An event leaves it in the
   crossing of its readout IDLE word, before the accept of that crossing is
   judged.
-* An accept that finds an occupancy of 32 is refused. It increments the
-  refused count and queues a marker behind the newest queued entry, or sends
+* An accept that finds an occupancy of 32, or 128 items waiting, is refused.
+  It increments the refused count and queues a marker behind the newest
+  queued entry, or sends
   the marker at once when nothing is queued. A marker is the header with the
   marker flag and the refused event's number, followed by one readout IDLE
   word.
@@ -1242,9 +1295,13 @@ from before the reset, so it is never served.
 Readout words
 ~~~~~~~~~~~~~
 
-The readout link carries one 28-bit word a crossing. Every link word has
-even parity, so the header is the only odd-parity word a receiver needs to
-look for.
+The readout link carries one 28-bit word a crossing. The header has odd
+parity and every link word has even parity, but control words 1 to 3 have
+no parity rule. Control word 1 of an event at a BCID above 3,071 has bits
+27:26 = 11 and is odd in about half the events (0xC1C0300 at BCID 3,100,
+occupancy 3, refused byte 0), and so is control word 2 when link 13 is
+flagged. A receiver must therefore frame by the rule below and never by the
+parity alone.
 
 .. list-table::
    :header-rows: 1
@@ -1268,9 +1325,20 @@ The CRC-8 is the message CRC (polynomial 0x07, initial value 0, no
 reflection, no final XOR) over the 496 bits of the header, control words 1
 and 2, bits 27:8 of control word 3 and the 14 cluster words, each most
 significant bit first in sending order. A marker is a header with the marker
-flag set, followed by a readout IDLE. A receiver frames events by the header
-and the word count, and the event numbers stay consecutive across refused
-accepts.
+flag set, followed by a readout IDLE. A receiver frames as follows:
+
+* A word is a header candidate only when it follows a readout IDLE word and
+  has bits 27:26 = 11 and odd parity.
+* A candidate with the marker flag is kept when a readout IDLE follows it.
+* A candidate without the flag is kept as an event when its 18 words pass
+  the CRC-8 and a readout IDLE follows them.
+* A candidate that fails is dropped, and the search goes on from the word
+  after it.
+
+Control word 2 can equal the readout IDLE, so control word 3 can be a
+candidate. Its 18 words then fail the CRC-8 or the closing IDLE. The event
+numbers stay consecutive across refused accepts, and they jump only where
+markers were lost (see "Derandomizer").
 
 Core reset and readout
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1284,8 +1352,8 @@ A core reset alone affects the readout as follows:
   its own number once core runs again, in number order and ahead of the
   markers of later refused accepts. These markers are not counted as refused
   accepts.
-* Accepts are not sampled while core is in reset and during the phase
-  calibration that follows, so they take no event number.
+* An accept that arrives while core is in reset takes its event number and
+  is refused with a marker (see "Resets and lost clocks").
 
 A receiver finds a cut frame by a readout IDLE word inside it. Cluster words,
 empty words and control words 1 and 3 never equal the readout IDLE word
@@ -1313,8 +1381,8 @@ calibrated or the clock monitor reports ttc lost. Core marks the word as
 not valid from a ttc loss or a PLL C unlock until the crossing phase is
 calibrated again, because the hand-off edge is then unknown.
 
-Latency
-~~~~~~~
+Readout latency
+~~~~~~~~~~~~~~~
 
 The first bit of the word of local crossing ``k`` (the word the reference
 model gives in its step ``k``) leaves the pins at ``E0`` of crossing ``k + 2``
@@ -1327,12 +1395,23 @@ the reset history.
 Resets and lost clocks
 ~~~~~~~~~~~~~~~~~~~~~~
 
-* A reset of core cuts the event being sent, which is followed by readout
-  IDLE words, and turns every queued event into a marker. The readout sends
-  IDLE and takes no command while core is in reset and until its crossing
-  phase is calibrated again. The markers and new items follow. The event
-  counter and the refused-accept count are kept. Accepts are then refused
-  with markers until the ring is ready.
+* A register reset of core cuts the event being sent, which is followed by
+  readout IDLE words, and turns every queued event into a marker. The
+  readout sends IDLE while core is in reset, but it still takes the
+  commands of every crossing. An accept takes its number and is refused
+  with a marker, and an event-counter reset clears the counters. The
+  markers and new items follow the reset. The event counter and the
+  refused-accept count are kept. Accepts are refused with markers until the
+  ring is ready. Every accept therefore has its number, and ``EVENT_COUNT``
+  equals the accepts since the last event-counter reset.
+* Accepts cannot be seen while the crossing phase is not calibrated (after
+  power-on, a PLL C relock or a phase error, and during a core phase scan)
+  or while the clock monitor reports ttc lost. The readout then takes no
+  command, and ``READOUT_STATUS`` bit 27 is set to show that the event
+  numbers may have slipped against the accepts sent. Only an event-counter
+  reset clears it. The header has no free bit (bits 27:25 are the header
+  code and the marker flag, bits 24:1 the event number and bit 0 the
+  parity), so the flag is in the status register only.
 * An event-counter reset clears the event counter and the refused-accept
   count and acts before an accept of the same crossing, which takes event
   number 0.
@@ -1702,10 +1781,12 @@ block read.
 Size
 ~~~~
 
-Out of context, the engine takes 567 LUT4, 113 CCU2C, 604 flip-flops and
+Out of context, the engine takes 627 LUT4, 129 CCU2C, 636 flip-flops and
 one DP16KD, the bridge 94 LUT4, 5 CCU2C and 210 flip-flops, and the arbiter
-69 LUT4. With a CCU2C counted as two LUT4, the register protocol takes about
-1,000 LUT4 and one of the four block RAMs of the Ethernet share.
+375 LUT4, 14 CCU2C and 77 flip-flops. The arbiter checks both masters in
+parallel, which doubles its compares but keeps the grant out of them. With a
+CCU2C counted as two LUT4, the register protocol takes about 1,400 LUT4 and
+one of the four block RAMs of the Ethernet share.
 
 Register bus masters
 ~~~~~~~~~~~~~~~~~~~~
@@ -1742,7 +1823,8 @@ three cases:
   write and gives it up with its write of ``FLASH_COMMAND``, after which the
   flash controller itself refuses the buffer until the command ends. The
   claim lapses after 2^27 core cycles (1.1 s) without a flash access of its
-  master, so that a stopped client cannot lock out JTAG.
+  master, so that a stopped client cannot lock out JTAG. The length is the
+  ``CLAIM_BITS`` parameter (27).
 
 Low words, reads of every other register and writes of ``RESET`` without
 bit 3 are never refused. When both masters access two-word entries at full
@@ -1840,7 +1922,7 @@ therefore wait for the flash first. When bit 1 (write enable latch) reads 0
 after the write enable, the command ends there with bit 4 of
 ``FLASH_STATUS`` set, and the erase or program is not sent.
 
-The controller takes 749 LUT4, 36 CCU2C, 392 flip-flops and 32
+The controller takes 798 LUT4, 36 CCU2C, 395 flip-flops and 32
 TRELLIS_DPR16X4 for the page buffer, and no block RAM.
 
 Each of the two status loops of an erase or program gives up after

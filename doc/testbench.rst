@@ -376,7 +376,7 @@ test shows one that was lost. ``TTC_STABLE`` is restored at the end.
    * - duplicated request
      - both copies are answered, both with the read of the one execution
    * - old duplicate after its successor
-     - it is dropped unanswered and changes nothing
+     - it is answered with status 3 and the sequence number of its successor, and changes nothing
    * - stale boot number
      - refused with the current boot number, nothing executed
    * - oversized request

@@ -228,13 +228,22 @@ the window is widened to cover every value:
   of frame_l is ``X`` from the reset until 1,024 crossings after its
   release, because the pairs repeat frame A while it is held and the
   calibration slips the divider.
-* A frame reset reaches the receivers of its side at most 12 crossings
-  after the crossing of its event, and ``side_ok`` in core one crossing
-  later (specification, "Side status"). A link of the side may read as
-  flagged or not from ``dmax + 1`` crossings before the event to 10
-  crossings after it less the link's skew, and is flagged from then on. Each
-  link may count one read mismatch and one lag error in a read that falls
-  between the receiver reset and ``side_ok``.
+* The ``RESET`` write of a reset event waits for at most one transfer in
+  flight. That transfer can be a read of an address that no node answers,
+  which the root ends with ``err`` after 32 core cycles (see "Register bus
+  fabric" in the interface note). The write starts in the next cycle, and
+  the global node takes it at the edge that ends its cycle 3. The write
+  therefore lands within 32 + 1 + 4 = 37 core cycles, 13 crossings, of its
+  issue. A frame reset reaches ``side_ok`` in core at most 19 crossings after
+  the crossing of its event (the event crossing, the 13 crossings of the
+  write, the synchronizer and request register in osc, and the synchronizer
+  in core), and a core reset reaches the readout within 19 crossings. An
+  ``L0_DEPTH`` write lands within the same 13 crossings. A link of the side
+  may read as flagged or not from ``dmax + 1`` crossings before the event to
+  16 crossings after it less the link's skew, and is flagged from then on
+  (specification, "Side status"). Each link may count one read mismatch and
+  one lag error in a read that falls between the receiver reset and
+  ``side_ok``.
 * A link that retrains locks within 4,096 crossings of a clean stream, after
   the calibration of its side. The scenarios keep retraining links IDLE
   only, so that the alternatives differ only in the lost count.
@@ -247,18 +256,18 @@ the window is widened to cover every value:
   Bit errors of a PRBS stretch are therefore placed no earlier than
   96 crossings after the later of the stream start and the mode write, and
   no later than 16 crossings before the mode ends.
-* A core reset reaches core within 13 crossings of its event (the event
-  crossing, the ``RESET`` write of 7 crossings and 5 osc cycles for the
+* A core reset reaches core within 19 crossings of its event (the event
+  crossing, the ``RESET`` write of 13 crossings and 5 osc cycles for the
   toggle synchronizer, pulse counter and request register). The model runs
   the readout with the reset at the earliest and at the latest instant, and
   a frame that differs between the two runs, or that either run cuts, is
   written as lost (``L``).
-* No accept is placed from 2 crossings before a core reset to 25 crossings
+* No accept is placed from 2 crossings before a core reset to 31 crossings
   after its pulse ends, during a ttc loss until the board is ready again, or
-  from 2 crossings before to 14 crossings after an ``L0_DEPTH`` write. The
+  from 2 crossings before to 15 crossings after an ``L0_DEPTH`` write. The
   model drops the random accepts of these stretches and refuses a scenario
   that places an accept there.
-* A register line of the histograms and spy memories takes effect within 12
+* A register line of the histograms and spy memories takes effect within 13
   crossings of its crossing. A histogram clear sweeps for at most 256 more
   crossings, one bin in each crossing at worst. The model writes an exact
   expected value only where no counted word can fall in that uncertainty,
@@ -266,7 +275,7 @@ the window is widened to cover every value:
   asks for an unchecked read, and refuses a scenario that asks for an exact
   read of a bin that may still count.
 * A spy capture, playback or output spy capture started at a BCID begins at
-  the first crossing with that BCID at least 13 crossings after its line.
+  the first crossing with that BCID at least 14 crossings after its line.
   The crossing of that BCID an orbit earlier must lie more than
   ``dmax + 6`` crossings before the line, because a crossing is read
   ``floor(D/3)`` after it and its message handed off 4 crossings later. A
@@ -292,6 +301,358 @@ them is written by hand from the specification, and ``make model-flipcheck``
 runs each test once more with its first such value perturbed, which must
 make it fail.
 
+Line coverage
+-------------
+
+We measure line coverage of the RTL with the top-level testbench built by
+Verilator with ``--coverage-line``. Every testbench case runs on that build
+and writes its own coverage file, ``verilator_coverage`` merges the files and
+converts them to lcov, and ``scripts/coverage_report.py`` counts the lines of
+each file under ``rtl/``. Lines of ``tb/`` and ``sim/`` are left out of every
+figure. A line counts as covered when every coverage point on it was reached
+at least once in one instance or another, which is the rule that
+``verilator_coverage --annotate`` uses. The testbench ends through
+``tb_exit``, which calls ``exit()`` before the generated main can write the
+coverage file, so the coverage build links its own ``tb_exit`` that writes
+the file first.
+
+A file that the testbench does not reach at all must still count. A second
+Verilator model of every file in ``rtl/``, built with line coverage but never
+compiled or run, lists the coverable lines of each file, and a file with
+lines there but no data from the cases counts with all of them missed. A
+file without a single statement (instances and continuous assignments only)
+has no coverable line and is shown with a dash.
+
+The target is 90% of the RTL lines with all six cases merged. ``make
+coverage`` fails below the target, when a case fails, when a case leaves no
+coverage file, or when a line of the lcov file or of the line model cannot be
+parsed. The report gives the commit, the cases and their exit status, the
+figure of each file, and the missed lines of the six worst files. The source
+text of every missed line is written beside it.
+
+.. code-block:: sh
+
+   make BUILD=build/cover -j2 coverage
+   make BUILD=build/cover coverage COVER_CASES=smoke   # one case, fails
+
+The results are in ``build/cover/cover/coverage.txt`` and
+``uncovered.txt``. ``COVER_COMMIT`` names the commit where the checkout has
+no git metadata.
+
+Results
+~~~~~~~
+
+Seed 1, the six cases of ``tb-cases``. Every case passed on the coverage
+build at both commits, with the same number of checks as on the normal build
+(8,588, 16,023, 17,960, 25,813, 16,730 and 8,452). The target is **not met**
+at either commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - lines covered
+     - remarks
+   * - 0a23fa5
+     - 1,534 of 1,766 (86.9%)
+     - smoke alone 1,493 (84.5%)
+   * - e1005bc
+     - 2,527 of 3,472 (72.8%)
+     - Ethernet, flash and protocol units added without a case
+
+At e1005bc:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - covered
+     - lines
+     - percent
+   * - ``rtl/board_pkg.sv``
+     - 0
+     - 2
+     - 0.0%
+   * - ``rtl/eth_pkg.sv``
+     - 0
+     - 2
+     - 0.0%
+   * - ``rtl/flash_ctrl.sv``
+     - 83
+     - 248
+     - 33.5%
+   * - ``rtl/reg_protocol.sv``
+     - 87
+     - 234
+     - 37.2%
+   * - ``rtl/eth_mdio.sv``
+     - 16
+     - 40
+     - 40.0%
+   * - ``rtl/reg_bridge.sv``
+     - 42
+     - 92
+     - 45.7%
+   * - ``rtl/phase_scan.sv``
+     - 108
+     - 217
+     - 49.8%
+   * - ``rtl/eth_stack.sv``
+     - 118
+     - 232
+     - 50.9%
+   * - ``rtl/jtag_bridge.sv``
+     - 27
+     - 53
+     - 50.9%
+   * - ``rtl/eth_mac_tx.sv``
+     - 48
+     - 89
+     - 53.9%
+   * - ``rtl/bus_arbiter.sv``
+     - 36
+     - 64
+     - 56.2%
+   * - ``rtl/eth_rx_check.sv``
+     - 144
+     - 236
+     - 61.0%
+   * - ``rtl/eth_frame_fifo.sv``
+     - 34
+     - 46
+     - 73.9%
+   * - ``rtl/eth_regs.sv``
+     - 49
+     - 66
+     - 74.2%
+   * - ``rtl/message_build.sv``
+     - 58
+     - 70
+     - 82.9%
+   * - ``rtl/eth_read_ahead.sv``
+     - 16
+     - 19
+     - 84.2%
+   * - ``rtl/reg_table.sv``
+     - 28
+     - 33
+     - 84.8%
+   * - ``rtl/frame_phase_cal.sv``
+     - 84
+     - 98
+     - 85.7%
+   * - ``rtl/reg_global.sv``
+     - 83
+     - 95
+     - 87.4%
+   * - ``rtl/clock_monitor.sv``
+     - 125
+     - 140
+     - 89.3%
+   * - ``rtl/readout_core.sv``
+     - 260
+     - 291
+     - 89.3%
+   * - ``rtl/snapshot_ctrl.sv``
+     - 31
+     - 34
+     - 91.2%
+   * - ``rtl/ttc_unit.sv``
+     - 77
+     - 84
+     - 91.7%
+   * - ``rtl/prbs7_check.sv``
+     - 34
+     - 36
+     - 94.4%
+   * - ``rtl/link_pair.sv``
+     - 76
+     - 80
+     - 95.0%
+   * - ``rtl/reg_link.sv``
+     - 83
+     - 86
+     - 96.5%
+   * - ``rtl/cell_path.sv``
+     - 72
+     - 74
+     - 97.3%
+   * - ``rtl/link_rx.sv``
+     - 290
+     - 293
+     - 99.0%
+   * - 16 files at 100%
+     - 418
+     - 418
+     - 100.0%
+   * - **Total**
+     - 2,527
+     - 3,472
+     - 72.8%
+
+``board_core``, ``eth_mac`` and ``link_io`` hold no statement.
+
+Missed lines
+~~~~~~~~~~~~
+
+The 945 missed lines at e1005bc fall into these groups.
+
+* **Units with no case yet (693).** The committed testbench has no
+  Ethernet host and no flash traffic, so the Ethernet port (303 lines in the
+  ``eth_*`` files), the register protocol engine, its bridge and the arbiter
+  (225) and the flash controller (165) run only out of reset.
+* **Clock registers (108).** The clock node is on the bus at e1005bc (it was
+  tied off at 0a23fa5), but no case writes a phase setting, starts the
+  commissioning scan or reads the clock registers, so ``phase_scan`` runs
+  only its steppers.
+* **Registers that no case touches (41).** The readout node and its counter
+  clears (``readout_core``, 19), the writes of ``TTC_PHASE``,
+  ``BCID_PRESET``, ``LINK_ENABLE`` and ``TTC_STABLE`` and a few reads in
+  ``reg_global`` (12), the read-back of the address table (``reg_table`` and
+  ``cell_path``, 7), and an unmapped address and two reads in ``reg_link``
+  (3). No case reads an unmapped address in the global or link windows.
+* **Branches that no case reaches (39).** Recalibration after a failed frame
+  phase check (``frame_phase_cal``, 14), a TTC clock that flickers while the
+  monitor returns to it (``clock_monitor``, 10), TTC phase mismatch and the
+  TTC phase setting 1 (``ttc_unit``, 7), the snapshot time-out (3), a lock
+  loss while the PRBS count runs (2) and a wrong cable label (``link_rx``,
+  3).
+* **Lines that no run can count (33).** Verilator evaluates some function
+  bodies at elaboration and keeps no counter for them: the CRC masks of
+  ``message_build`` and ``readout_core`` (12 each), the search steps of
+  ``link_pair`` (4) and one ``default`` of a full case in ``phase_scan``.
+  It also writes no data for a package, so the two-line functions of
+  ``board_pkg`` and ``eth_pkg`` count as missed although they run.
+* **JTAG bridge (26).** The testbench forces the ``sim_*`` wires of the host
+  port and the JTAGG model never clocks the bridge.
+* **Runs too short (5).** The Ethernet clock gate of ``clock_monitor`` lasts
+  2\ :sup:`16` osc cycles (1.64 ms), longer than any case.
+
+At 0a23fa5 the same groups held the 232 missed lines as follows: 108 for the
+tied-off clock node, 53 for unreached branches and registers (among them an
+unmapped address and a core reset while an access is in flight in
+``host_port``, which is fully covered at e1005bc), 40 that no run can count
+(the address list function of the old ``core_regs`` added 21), 26 for the
+JTAG bridge and 5 for the Ethernet clock gate.
+
+The new cases (readout, burst, depth, histogram, spy and others) need a
+testbench that reads the readout pairs and drives Ethernet, which is not
+committed at e1005bc, so they are not merged. Without the units that have no
+case, the figure at e1005bc would be 2,527 of 2,779 lines (90.9%). A case
+that scans and reads the clock registers and one that writes the remaining
+global registers would add about 120 lines. Whether the target can be met
+depends on the cases of the Ethernet, protocol and flash units.
+
+Netlist smoke test
+------------------
+
+``make tb-netlist`` synthesizes ``board_top`` with yosys (``read_slang``,
+``synth_ecp5``) into a Verilog netlist and runs the smoke case on it in
+Verilator. The logic is mapped to ECP5 cells (LUT4, PFUMX, L6MUX21, CCU2C,
+TRELLIS_FF, TRELLIS_DPR16X4) and simulated with the cell models that come
+with yosys. Inferred block RAMs become DP16KD instances, and they and the
+clocking and I/O primitives (EHXPLLL, DCCA, DCSC, ECLKSYNCB, CLKDIVF,
+DELAYF, IDDR71B, IDDRX1F, ODDR71B, ODDRX1F, JTAGG, USRMCLK) stay instances served by
+the models in ``sim/ecp5``. ``cells_sim.v`` declares DP16KD itself, so the
+two files that it includes are read instead of it.
+
+The testbench reaches into ``u_host`` and ``u_clocks``. The netlist script
+reads the design with ``--best-effort-hierarchy``, keeps both units as their
+own modules (``keep_hierarchy``) and flattens the rest. The ``sim_*`` request wires of ``host_port`` are only aliases of the
+bridge ports and would be merged into them, which would leave the forces of
+the testbench without effect, so each of them is driven through a kept LUT4
+buffer (INIT ``16'hAAAA``, 54 LUTs) and the port logic reads the wire. The
+crossing registers are kept as in the release flow. The MDIO tristate is
+left by ``synth_ecp5`` as a yosys ``$_TBUF_`` cell, which has no ECP5 model,
+so it is mapped to a conditional assignment before the netlist is written.
+
+The target passes only when the testbench exits with status 0 and its last
+line reads ``N passed, 0 failed``. The netlist model is compiled at ``-O0``,
+one file at a time. Grouped into one file at ``-Os`` it was still compiling
+after 8 minutes, against 3 minutes on two jobs for the whole model this way.
+
+Result
+~~~~~~
+
+Seed 1, one core per step except where noted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - 0a23fa5
+     - e1005bc
+   * - Synthesis (yosys, 1.2 to 1.5 GB)
+     - 5 min 39 s
+     - 7 min 34 s
+   * - Verilation and compile (2.2 to 3.0 GB)
+     - 11 min 46 s (one job)
+     - 10 min 54 s (two jobs)
+   * - Smoke case
+     - 12 min 14 s
+     - 12 min 9 s
+   * - Result
+     - 8,588 passed, 0 failed
+     - 8,588 passed, 0 failed
+
+At 0a23fa5 the smoke case passed on the netlist with the same checks as on
+the RTL (8,588 passed, 0 failed, exit status 0), and the latency is the
+same, 338,608.5 ps (13.5714 crossings) from the ``ttc_clk`` edge. The links
+locked at crossing 2,290 instead of 2,116 and the message receiver saw 17
+framings instead of 19. We have not looked into the cause. Every message
+slot still matched the model.
+
+At e1005bc, with the Ethernet port, the register protocol engine and the
+flash controller in, the smoke case passed again (8,588 passed, 0 failed,
+exit status 0) with the same latency. The links locked at crossing 2,283.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - LUT4
+     - TRELLIS_FF
+     - CCU2C
+     - DP16KD
+     - TRELLIS_DPR16X4
+   * - 0a23fa5
+     - 20,185
+     - 27,314
+     - 3,296
+     - 14
+     - 140
+   * - e1005bc
+     - 27,156
+     - 34,687
+     - 4,065
+     - 49
+     - 172
+
+The counts are those of the whole simulation netlist, with ``board_clocks``
+and ``host_port`` included.
+
+A planted fault shows that the run checks the netlist. With the INIT of the
+LUT4 that drives bit 2 of the message CRC inverted in a copy of the 0a23fa5
+netlist, every data message failed (328 of 328, 8,256 passed and 329 failed,
+exit status 1), and ``make tb-netlist`` failed.
+
+What the netlist run does not cover
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* It is not the release netlist. ``host_port`` and ``board_clocks`` keep
+  their own modules, so nothing is optimized across their ports, and the 54
+  buffers are added. The release flow flattens everything.
+* It has no timing. The cell models have zero delay, and the routed netlist
+  is not simulated.
+* Verilator has two states, so an unknown value after reset cannot show. The
+  flip-flop models start at their reset value, as after configuration.
+* The clocking and I/O primitives are the project's behavioural models in
+  both the RTL and the netlist runs, so their use is checked no further than
+  in the RTL runs. The block RAMs are the exception: the RTL infers them, and
+  only the netlist run exercises the DP16KD model with the parameters that
+  yosys chose.
+* The JTAG bridge is bypassed by the forces, as in the RTL runs.
+* Only the smoke case is run, on one seed.
 
 Readout unit test
 -----------------
@@ -312,12 +673,13 @@ crossings of random accepts at 1.1 MHz at ``L0_DEPTH`` 160.
 The unit test drives the pipeline, the crossing phase and the TTC pulses
 directly. The reset and phase calibration of ttc_unit and the board's own
 read timing are covered only by the top-level testbench.
-``make unit-readout-mutants`` plants ten faults in copies of the RTL (ring
+``make unit-readout-mutants`` plants 13 faults in copies of the RTL (ring
 readiness one crossing early, no marker conversion at a core reset, no cut,
 a wrong CRC polynomial, the depth of the current crossing, the refused count
 kept through an event-counter reset, the parity of the empty word, the frame
 order of pair 1, a swapped snapshot register, the control ring address of
-the wrong crossing) and requires the short test to fail on each.
+the wrong crossing, and the three faults of the core reset change below) and
+requires the short test to fail on each.
 
 .. list-table:: Readout results
    :header-rows: 1
@@ -341,6 +703,27 @@ The core part closes by 3 % only. Its worst paths start at a DP16KD output
 without its output register (4.3 ns clock to output), so the next margin
 would come from enabling that register.
 
+Core reset and event numbering
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register reset of core no longer blinds the readout (specification,
+"Resets and lost clocks"). These runs cover that change and the model bounds
+above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - what it covers
+   * - ``make unit-readout``, short plan
+     - register resets of core with an accept in every crossing from 10 before to 14 after the reset, one with an event-counter reset and an accept inside it, one right after an event header, and ``EVENT_COUNT`` and ``READOUT_STATUS`` bit 27 read at five snapshots
+   * - ``make unit-readout-mutants``
+     - 13 planted faults, among them a step held in reset (``reset_blind``), bit 27 not set by a ttc loss (``doubt_ttc``) and not cleared by an event-counter reset (``doubt_kept``)
+   * - ``tb_ttc_unit`` in ``make unit-sel``
+     - 24 register resets at random phases with random commands, every pulse and ``ph`` compared in every cycle of the reset, and four PLL C relocks
+   * - ``make model-test``
+     - accept in every crossing of a reset, event-counter reset in a reset, blind crossings, 320 back-to-back accepts against the 128-item bound, a receiver started at every word of a stream with BCIDs above 3,071 and link 13 flagged, and the ``RESET`` write bound with a ``readerr`` of 0x00300 at each reset of the ``resets`` case
+
 Histogram and spy unit test
 ---------------------------
 
@@ -358,10 +741,12 @@ run (specification, "Mode changes"), it covers these cases:
   3 cycles apart (``make unit-spy-spacing``). It must stop the run at 1 and 2
   cycles and stay quiet at 3.
 
-Three planted faults cover these cases: the output spy exit register on
-the core reset (``response_core_reset``), the spy entry write strobe on the
-core reset (``write_core_reset``) and a spy run state that survives the core
-reset (``run_state_kept``).
+Four planted faults cover these cases and the new histogram address
+register: the output spy exit register on the core reset
+(``response_core_reset``), the spy entry write strobe on the core reset
+(``write_core_reset``), a spy run state that survives the core reset
+(``run_state_kept``) and a bin access addressed with the sweep bin
+(``other_bin_sweep``).
 
 Ethernet unit test
 ------------------
@@ -404,8 +789,9 @@ gaps, and a clause 22 PHY model answers MDIO. The cases are:
   expecting exactly one overflow count, no other count, nothing delivered or
   sent, and the next datagram delivered;
 * a write of ``PHY_RESET`` and one of ``MDIO_COMMAND`` with the core reset
-  asserted at each edge from three cycles before the node's ack edge to two
-  cycles after it. The testbench models the branch register of the response
+  asserted at each edge from the request edge (two cycles before the node's
+  ack edge) to two cycles after the ack edge. The testbench models the branch
+  register of the response
   tree and measures the ack edge on an access without reset. A write that
   reaches the branch register without ``err`` must have been carried out in
   full (pulse started, command stored and sent to the PHY model), and any
@@ -439,20 +825,24 @@ turnaround bit through the 16-bit read register and out again.
    * - run
      - result
    * - ``make unit-eth``, PHY run and loopback run
-     - 1,079 passed, 0 failed, and 39 passed, 0 failed, in about 40 s with the build
+     - 982 passed, 0 failed, and 39 passed, 0 failed, in about 40 s with the build
    * - the same testbench on the RTL before the fixes
-     - 781 passed, 19 failed (the PHY reset never ends, the MDIO write is
-       lost or its ack is taken back by a core reset right after the ack
-       edge, and the tail of the frame cut by the eth_tx reset is delivered
-       to the engine as a datagram and counted as received)
+     - 687 passed, 16 failed (the register PHY reset never ends, a write
+       right before a core reset is executed while its ack is taken back,
+       an MDIO frame is cut by the core reset, and the tail of the frame cut
+       by the eth_tx reset is delivered to the engine as a datagram and
+       counted as received)
    * - ``make unit-eth-mutants``
      - all eighteen faults caught, in about 12 minutes
    * - ``make lint-eth``
      - clean
    * - ``make synth-eth``
-     - 2,652 LUT4, 431 CCU2C, 2,490 flip-flops, 2 DP16KD, 5 IDDRX1F, 6 ODDRX1F for ``eth_port``
+     - 2,716 LUT4, 431 CCU2C, 2,490 flip-flops, 2 DP16KD, 5 IDDRX1F, 6 ODDRX1F for ``eth_port``
    * - ``make ooc-eth``, nextpnr 0.11.1, seed 1, ``eth_mac`` without the RGMII cells
-     - eth_tx 173.4 MHz, eth_rx 198.5 MHz, core 171.0 MHz against 167 MHz
+     - eth_tx 178.2 MHz, eth_rx 174.0 MHz, core 177.7 MHz against 167 MHz
+
+The table of resources by unit was not synthesized again after the fixes,
+which changed only ``eth_frame_fifo`` and ``eth_regs``.
 
 .. list-table:: Resources by unit (each synthesized alone)
    :header-rows: 1
@@ -488,7 +878,7 @@ turnaround bit through the 16-bit read register and out again.
      - 374
      - 0
 
-Counting a CCU2C as two LUT4, the port takes about 3,500 LUTs and 2 of the
+Counting a CCU2C as two LUT4, the port takes about 3,600 LUTs and 2 of the
 4 block RAMs that the estimate gives the Ethernet MAC, the UDP register bus
 and the spy readout together (3,600 LUTs). The estimate is therefore not
 met once the protocol engine is added. Most of the logic goes into the 13
