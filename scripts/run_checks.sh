@@ -18,6 +18,7 @@ checks=(
   unit-readout
   unit-spy
   unit-eth
+  unit-regproto
   unit-clocks
   unit-clocks-scan
   flash-model-test

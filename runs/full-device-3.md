@@ -58,3 +58,11 @@ on the same kind of path.
   whether the link regions crowd the core into the middle.
 
 The crossing check and the bitstream were not run on this netlist.
+
+## Without the floorplan
+
+Seeds 1 and 2 of the same netlist were placed without the link regions.
+Placement estimated core at 65.99 and 61.25 MHz, eth_tx at 123.90 and
+98.88 MHz and one frame clock below 80.17 MHz, and after 6 to 7 minutes of
+routing 81,000 to 129,000 arcs were still overused, worse than with the
+regions at the same point. Both runs were stopped, and the floorplan stays.
