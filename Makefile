@@ -22,9 +22,9 @@ tb-smoke:
 
 # The four-state run: Icarus, with the unknown-output check of the testbench
 tb-smoke-icarus:
-	$(MAKE) tb-icarus CASE=smoke
+	$(MAKE) tb-icarus CASE=smoke_port
 
-TB_CASES := smoke orbit errors resets ttc_loss no_tables readout_short burst depth readout_reset histogram spy
+TB_CASES := smoke smoke_port orbit errors resets ttc_loss no_tables readout_short burst depth readout_reset histogram spy
 TB_LONG_CASES := readout spy_full
 
 # The CI cases share one Verilator build and run side by side.

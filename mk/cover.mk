@@ -2,7 +2,7 @@
 # make coverage, make tb-netlist
 
 COVER_BUILD := $(BUILD)/cover
-COVER_CASES ?= smoke orbit errors resets ttc_loss no_tables
+COVER_CASES ?= smoke orbit errors resets ttc_loss no_tables readout_short burst depth readout_reset histogram spy
 COVER_TARGET ?= 90
 COVER_JOBS ?= 2
 COVER_DATA := $(foreach case,$(COVER_CASES),$(COVER_BUILD)/cases/$(case)/coverage.dat)
@@ -63,7 +63,7 @@ coverage: $(COVER_DATA) $(COVER_BUILD)/lines/stamp
 # come with yosys. cells_sim.v also declares DP16KD as a blackbox, which
 # clashes with the model in sim/ecp5, so only the files it includes are read.
 NETLIST_BUILD := $(COVER_BUILD)/netlist
-NETLIST_CASE ?= smoke
+NETLIST_CASE ?= smoke_port
 YOSYS_CELLS := $(shell yosys-config --datdir)/ecp5
 NETLIST_CELLS := $(YOSYS_CELLS)/common_sim.vh $(YOSYS_CELLS)/ccu2c_sim.vh
 
@@ -77,7 +77,7 @@ $(NETLIST_BUILD)/board_top.v: $$(TB_RTL) rtl/files.f tests/netlist/netlist.tcl t
 # the whole model this way on two jobs.
 $(NETLIST_BUILD)/verilator/tb_top: $(NETLIST_BUILD)/board_top.v $$(TB_PRIMS) $$(TB_SOURCES) $$(TB_HEADERS)
 	@mkdir -p $(@D)
-	verilator --binary --timing --timescale 1ns/1fs -Wno-fatal -j $(COVER_JOBS) -Itb -I$(YOSYS_CELLS) \
+	verilator --binary --timing --timescale 1ns/1fs -Wno-fatal -j $(COVER_JOBS) -Itb -I$(YOSYS_CELLS) -DTB_NO_FLASH_MODEL \
 	  --output-groups 0 -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0 \
 	  --top-module tb_top --Mdir $(NETLIST_BUILD)/verilator/obj -o ../tb_top \
 	  tb/tb.vlt $(TB_PRIMS) $(NETLIST_CELLS) $(NETLIST_BUILD)/board_top.v \

@@ -115,7 +115,7 @@ module eth_mac_tx
           if (!head_valid) starved <= 1'b1;
           if (head_valid && head_last) begin
             step  <= '0;
-            state <= (length >= 6'd59) ? TX_FCS : TX_PAD;
+            if (length >= 6'd59) state <= TX_FCS; else state <= TX_PAD;
           end
         end
 

@@ -120,7 +120,7 @@ module eth_stack
               6'd6, 6'd7, 6'd8, 6'd9, 6'd10, 6'd11:
                 peer_mac <= {peer_mac[39:0], read_data[7:0]};
               6'd13:
-                read_kind <= (read_data[7:0] == TYPE_ARP[7:0]) ? KIND_ARP : KIND_UDP;
+                if (read_data[7:0] == TYPE_ARP[7:0]) read_kind <= KIND_ARP; else read_kind <= KIND_UDP;
               6'd16, 6'd17:
                 peer_length <= {peer_length[7:0], read_data[7:0]};
               6'd23:

@@ -293,7 +293,7 @@ module flash_ctrl
                                 start_command == CMD_READ    ? length_bytes :
                                 start_writes                 ? 9'd1 : 9'd0;
             transfer_write   <= 1'b0;
-            step             <= start_writes ? STEP_READY : STEP_MAIN;
+            if (start_writes) step <= STEP_READY; else step <= STEP_MAIN;
           end
         end
 

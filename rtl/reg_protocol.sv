@@ -422,7 +422,7 @@ module reg_protocol (
           op_error       <= 1'b0;
           words_left     <= memory_word[31:28] != OP_BLOCK ? 9'd1 :
                             memory_word[27:20] == 8'd0    ? 9'd256 : {1'b0, memory_word[27:20]};
-          state          <= memory_word[31:28] == OP_WRITE ? EXEC_DATA : EXEC_ISSUE;
+          if (memory_word[31:28] == OP_WRITE) state <= EXEC_DATA; else state <= EXEC_ISSUE;
         end
 
         EXEC_DATA: begin
@@ -444,13 +444,13 @@ module reg_protocol (
             access_addr <= access_addr + 20'd1;
             words_left  <= words_left - 9'd1;
             if (op_reads) write_pointer <= write_pointer + 9'd1;
-            state <= words_left == 9'd1 ? EXEC_STATUS : EXEC_ISSUE;
+            if (words_left == 9'd1) state <= EXEC_STATUS; else state <= EXEC_ISSUE;
           end
         end
 
         EXEC_STATUS: begin
           op_done <= op_done + 16'd1;
-          state   <= op_done + 16'd1 == op_total ? WRITE_BACK : EXEC_FETCH;
+          if (op_done + 16'd1 == op_total) state <= WRITE_BACK; else state <= EXEC_FETCH;
         end
 
         WRITE_BACK: begin

@@ -24,7 +24,7 @@ checks=(
   flash-model-test
   unit-jtag
   tb-selftest
-  tb-smoke
+  tb-ci-cases
   tb-smoke-icarus
   ci-synth
   flow-selftest

@@ -56,7 +56,12 @@ module eth_host (
   int     retries = 0;
   int     refusals = 0;
   int     stray_responses = 0;
+  int     out_of_sequence = 0;
   bit     link_up = 0;
+  longint up_fs = -1;               // first ARP reply
+  longint exchange_max_fs = 0;
+  longint exchange_total_fs = 0;
+  int     exchanges = 0;
 
   function automatic longint now_fs();
     real now;
@@ -427,6 +432,7 @@ module eth_host (
     end
     check(arp_replies > replies, "the board answers ARP");
     if (arp_replies == replies) return;
+    up_fs = now_fs();
 
     echoes = echo_replies;
     send_echo(16'h4C30, 16'd1, 56);
@@ -452,6 +458,7 @@ module eth_host (
   logic [31:0] last_sequence;
   logic [15:0] last_boot;
   logic [7:0]  last_status;
+  logic [31:0] last_taken;              // third word of a refusal or an out-of-sequence answer
 
   function automatic logic [3:0] opcode(int index);
     logic [31:0] header;
@@ -591,14 +598,15 @@ module eth_host (
     end
     last_sequence = response_word(index, 0);
     {last_boot, last_status} = response_word(index, 4) >> 8;
-    if (response_bytes[response_start[index] + 7] != 8'd0 || last_status > 8'd2 || last_boot == 16'd0) begin
+    if (response_bytes[response_start[index] + 7] != 8'd0 || last_status > 8'd3 || last_boot == 16'd0) begin
       check(0, $sformatf("register response %0d: boot %0d, status %0d, byte 7 %0d", last_sequence, last_boot,
                          last_status, response_bytes[response_start[index] + 7]));
       return;
     end
     if (last_status != 8'd0) begin
-      ok = size == 8;
+      ok = size == (last_status == 8'd2 ? 8 : 12);
       check(ok, $sformatf("register response %0d with status %0d has %0d bytes", last_sequence, last_status, size));
+      last_taken = ok && last_status != 8'd2 ? response_word(index, 8) : '0;
       return;
     end
     if (size != response_bytes_needed()) begin
@@ -666,6 +674,25 @@ module eth_host (
         check(last_boot != boot_number, $sformatf("refusal of request %0d carries a new boot number (%0d)",
                                                   serial, last_boot));
         boot_number = last_boot;
+        sequence_number = last_taken + 32'd1;
+        refused++;
+        if (maybe_ran && has_writes()) begin
+          ambiguous = 1;
+          return;
+        end
+        if (refused > refusal_limit) break;
+        serial = sequence_number;
+        sequence_number++;
+        tries = 0;
+        maybe_ran = 0;
+        continue;
+      end
+
+      // Nothing ran, and the client goes on after the last number taken.
+      if (last_status == 8'd3) begin
+        out_of_sequence++;
+        check(0, $sformatf("register request %0d answered out of sequence, last taken %0d", serial, last_taken));
+        sequence_number = last_taken + 32'd1;
         refused++;
         if (maybe_ran && has_writes()) begin
           ambiguous = 1;
@@ -708,10 +735,17 @@ module eth_host (
   bit          command_ok;
 
   task automatic exchange(output bit done);
+    longint start_fs;
+    start_fs = now_fs();
     command_kind = DO_EXCHANGE;
     command_count++;
     wait (command_done == command_count);
     done = command_ok;
+    if (up_fs >= 0 && start_fs > up_fs) begin
+      exchanges++;
+      exchange_total_fs += now_fs() - start_fs;
+      if (now_fs() - start_fs > exchange_max_fs) exchange_max_fs = now_fs() - start_fs;
+    end
   endtask
 
   task automatic send(logic [31:0] serial, logic [15:0] boot);

@@ -35,7 +35,7 @@ module tb_top;
   wire         eth_rst_n;
   wire         flash_cs_n;
   wire         flash_mosi;
-  logic        flash_miso = 1'b0;
+  wire         flash_miso;
   wire         flash_wp_n;
   wire         flash_hold_n;
 
@@ -72,6 +72,29 @@ module tb_top;
   message_rx u_rx (.pins(msg_tx_p));
 
   readout_rx u_readout (.pins(ro_tx_p));
+
+  // SPI FLASH
+  // The flash clock has no pin of board_top, so it is taken from the MCLK net
+  // of the USRMCLK model. The netlist run has no such net and leaves the
+  // model out with TB_NO_FLASH_MODEL.
+`ifndef TB_NO_FLASH_MODEL
+  wire flash_sck = `TB_FLASH_CLK;
+  wire flash_data;
+
+  flash_model #(.STOP_ON_ERROR(1'b0)) u_flash_model (
+    .sck    (flash_sck),
+    .cs_n   (flash_cs_n),
+    .mosi   (flash_mosi),
+    .wp_n   (flash_wp_n),
+    .hold_n (flash_hold_n),
+    .miso   (flash_data)
+  );
+
+  // A released MISO reads 0, so no unknown value enters the controller.
+  assign flash_miso = flash_data === 1'b1;
+`else
+  assign flash_miso = 1'b0;
+`endif
 
   eth_host u_eth (
     .txc    (eth_txc),
@@ -117,6 +140,7 @@ module tb_top;
   bit              use_eth;          // register access over Ethernet
   bit              readout_check;
   longint          eth_tests_at = -1;
+  longint          flash_tests_at = -1;
   int              eth_resolved = 0;
   longint unsigned seed;
   string           stimulus_dir;
@@ -171,6 +195,7 @@ module tb_top;
   localparam int ITEM_READ          = 9;
   localparam int ITEM_READERR       = 10;
   localparam int ITEM_ETH_TESTS     = 11;
+  localparam int ITEM_FLASH_TESTS   = 12;
 
   longint item_crossing [$];
   int     item_kind [$];
@@ -797,6 +822,7 @@ module tb_top;
         if (!plain_word(n, k)) link_disturbed[k] = 1;
     if (!counters_given) add_item(crossings > 64 ? crossings - 64 : 0, ITEM_FALLBACK, 0, 0, 0);
     if (eth_tests_at >= 0) add_item(eth_tests_at, ITEM_ETH_TESTS, 0, 0, 0);
+    if (flash_tests_at >= 0) add_item(flash_tests_at, ITEM_FLASH_TESTS, 0, 0, 0);
     load_readout();
     order_items();
     set_deadlines();
@@ -983,6 +1009,9 @@ module tb_top;
     #(DRIVE_DELAY);
   endtask
 
+  // The host port answers at most 32 cycles after the request.
+  localparam int ACK_CYCLES = 32;
+
   // Starts in a cycle where the port may take a request, ends in the cycle
   // after the completion with the request low.
   task automatic host_transfer(input bit write, input logic [19:0] address, input logic [31:0] data,
@@ -994,7 +1023,7 @@ module tb_top;
     acked = 0;
     error = 1;
     read_data = '0;
-    for (int cycle = 0; cycle <= 16 && !acked; cycle++) begin
+    for (int cycle = 0; cycle <= ACK_CYCLES && !acked; cycle++) begin
       @(negedge `TB_HOST_CLK);
       if (`TB_HOST.sim_ack === 1'b1) begin
         acked = 1;
@@ -1193,9 +1222,17 @@ module tb_top;
     return 0;
   endfunction
 
+  // Over Ethernet the bridge answers a bus error when core does not answer in
+  // time, and such a write may still run when the core clock returns. Its
+  // value is held as a second possibility until a read settles it.
+  logic [31:0] outage_maybe;
+  bit          outage_unsure = 0;
+  int          outage_late_writes;
+
   task automatic outage_poll(longint n);
     logic [31:0] data, value, next;
-    bit          error, acked, read_ok, write_ok, done;
+    bit          error, acked, read_ok, write_ok, write_failed, done;
+    write_failed = 0;
     next = ttc_stopped(n) && !start_within(n, 192) ? outage_value ^ 32'h1 : ttc_stable;
     if (use_eth) begin
       u_eth.clear_operations();
@@ -1207,6 +1244,7 @@ module tb_top;
       read_ok = done && u_eth.result_status[1] == 0;
       value = done ? u_eth.result_word[1] : '0;
       write_ok = done && u_eth.result_status[2] == 0;
+      write_failed = done && u_eth.result_status[2] != 0;
     end else begin
       host_align();
       host_transfer(0, REG_STATUS, '0, data, error, acked);
@@ -1214,10 +1252,22 @@ module tb_top;
       host_write(REG_TTC_STABLE, next, write_ok);
     end
     check(acked, $sformatf("register bus answers during the ttc outage (crossing %0d)", n));
-    if (read_ok)
+    if (read_ok && outage_unsure && value == outage_maybe && value != outage_value) begin
+      outage_value = outage_maybe;
+      outage_late_writes++;
+    end
+    if (read_ok) begin
       check(value == outage_value, $sformatf("TTC_STABLE reads %0d at crossing %0d of the ttc outage, last written %0d",
                                              value, n, outage_value));
-    if (write_ok) outage_value = next;
+      outage_unsure = 0;
+    end
+    if (write_ok) begin
+      outage_value = next;
+      outage_unsure = 0;
+    end else if (write_failed && next != outage_value) begin
+      outage_maybe = next;
+      outage_unsure = 1;
+    end
     outage_polls++;
     if (read_ok) outage_reads++;
     if (write_ok) outage_writes++;
@@ -1245,6 +1295,7 @@ module tb_top;
         host_write(REG_TTC_STABLE, ttc_stable, taken);
         check(taken, $sformatf("TTC_STABLE restored after the ttc outage (crossing %0d)", now));
         outage_value = ttc_stable;
+        outage_unsure = 0;
       end else if (pending.size() > 0 && n - now > 8 && !refused_in(now)) begin
         read_pending(taken);
         if (!taken) refused_at = now;
@@ -1394,6 +1445,26 @@ module tb_top;
   // and the delay is set one core cycle higher. Then lag_lo = lag_hi steps
   // from 0 to 7 on all links at once, and each link keeps the first value at
   // which its lag error counter stays still.
+  // Over Ethernet the windows of all enabled links share one request.
+  task automatic write_lag_windows(int value, output bit ok);
+    bit done;
+    ok = 1;
+    if (!use_eth) begin
+      for (int link = 0; link < NUM_LINKS; link++) begin
+        if (!link_enable[link]) continue;
+        host_write(link_register(link, LINK_LAG_WINDOW), lag_setting(value, value), done);
+        if (!done) ok = 0;
+      end
+      return;
+    end
+    u_eth.clear_operations();
+    for (int link = 0; link < NUM_LINKS; link++)
+      if (link_enable[link]) u_eth.add_write(link_register(link, LINK_LAG_WINDOW), lag_setting(value, value));
+    u_eth.exchange(done);
+    ok = done;
+    for (int op = 0; op < u_eth.result_status.size(); op++) if (u_eth.result_status[op] != 0) ok = 0;
+  endtask
+
   task automatic do_commission(longint n, longint deadline);
     int     lag [NUM_LINKS];
     bit     ok, still, complete;
@@ -1432,11 +1503,8 @@ module tb_top;
 
     foreach (lag[link]) lag[link] = -1;
     for (int value = 0; value < 8; value++) begin
-      for (int link = 0; link < NUM_LINKS; link++) begin
-        if (!link_enable[link]) continue;
-        host_write(link_register(link, LINK_LAG_WINDOW), lag_setting(value, value), ok);
-        if (!ok) complete = 0;
-      end
+      write_lag_windows(value, ok);
+      if (!ok) complete = 0;
       commission_step(LINK_LAG_ERRORS, still, ok);
       if (!ok) complete = 0;
       foreach (lag[link])
@@ -1718,6 +1786,7 @@ module tb_top;
     longint n;
     next_poll = 0;
     outage_polls = 0;
+    outage_late_writes = 0;
     resets_checked = 0;
     for (int i = 0; i < item_order.size(); i++) begin
       item = item_order[i];
@@ -1753,11 +1822,170 @@ module tb_top;
         ITEM_FALLBACK:      do_fallback(n);
         ITEM_READERR:       do_readerr(item);
         ITEM_ETH_TESTS:     run_eth_tests(n);
+        ITEM_FLASH_TESTS:   run_flash_tests(n);
         default:            check(0, "unknown host item");
       endcase
     end
     flush_pending();
     host_done = 1;
+  endtask
+
+  // FLASH SEQUENCE
+  // A field upgrade in small: read the ID, erase a sector of the field
+  // region, program the first 64 bytes of a page from the buffer, read them
+  // back into the cleared buffer, and try an erase of the fallback region,
+  // which must be refused. The flash model is read directly to see what
+  // reached the flash. The page is cut to 64 bytes because a whole page
+  // takes 68 us to program and again to read at 30 MHz.
+  localparam logic [19:0] REG_FLASH_COMMAND = 20'h00240;
+  localparam logic [19:0] REG_FLASH_ADDRESS = 20'h00241;
+  localparam logic [19:0] REG_FLASH_LENGTH  = 20'h00242;
+  localparam logic [19:0] REG_FLASH_STATUS  = 20'h00243;
+  localparam logic [19:0] REG_FLASH_DATA    = 20'h00244;
+  localparam logic [19:0] FLASH_BUFFER      = 20'h03000;
+  localparam logic [23:0] FIELD_SECTOR      = 24'h3FF000;    // last sector of the field image
+  localparam logic [23:0] FALLBACK_SECTOR   = 24'h400000;
+  localparam longint      FLASH_BUSY_FS     = 64'd500_000_000_000;
+  localparam int          FLASH_BYTES       = 64;
+
+  int flash_checks;
+
+  task automatic flash_check(bit ok, string what);
+    check(ok, {"flash: ", what});
+    flash_checks++;
+  endtask
+
+  function automatic logic [7:0] page_byte(int index);
+    return 8'(index * 37 + 11);
+  endfunction
+
+  task automatic flash_words(logic [19:0] address, logic [31:0] words [$], output bit ok);
+    bit done;
+    ok = 1;
+    if (!use_eth) begin
+      foreach (words[w]) begin
+        host_write(address + 20'(w), words[w], done);
+        ok &= done;
+      end
+      return;
+    end
+    u_eth.clear_operations();
+    foreach (words[w]) u_eth.add_write(address + 20'(w), words[w]);
+    u_eth.exchange(done);
+    ok = done;
+    foreach (words[w]) if (done && u_eth.result_status[w] != 0) ok = 0;
+  endtask
+
+  // Polls FLASH_STATUS until busy clears
+  task automatic flash_idle(output logic [31:0] status, output bit ok);
+    longint deadline;
+    bit     read_ok;
+    deadline = now_fs() + FLASH_BUSY_FS;
+    ok = 0;
+    do begin
+      host_read(REG_FLASH_STATUS, status, read_ok);
+      if (read_ok && !status[0]) begin
+        ok = 1;
+        return;
+      end
+      wait_until(now_fs() + CROSSING_FS);
+    end while (now_fs() < deadline);
+  endtask
+
+  task automatic flash_command(logic [23:0] address, logic [7:0] length, logic [7:0] opcode, string what,
+                               output logic [31:0] status);
+    bit ok, idle;
+    status = '0;
+    host_write(REG_FLASH_ADDRESS, {8'd0, address}, ok);
+    if (ok) host_write(REG_FLASH_LENGTH, {24'd0, length}, ok);
+    if (ok) host_write(REG_FLASH_COMMAND, {24'd0, opcode}, ok);
+    flash_check(ok, $sformatf("%s: command %02h at %06h taken", what, opcode, address));
+    if (!ok) return;
+    flash_idle(status, idle);
+    flash_check(idle, $sformatf("%s: FLASH_STATUS busy clears (status %08h)", what, status));
+    flash_check(status[4:1] == 4'b0000, $sformatf("%s: FLASH_STATUS %08h, no refusal, time-out or lost enable",
+                                                  what, status));
+  endtask
+
+  task automatic run_flash_tests(longint n);
+    logic [31:0] status, value;
+    logic [31:0] words [$];
+    bit          ok, same;
+    int          erases, programs, errors;
+`ifdef TB_NO_FLASH_MODEL
+    check(0, "flash sequence needs the flash model");
+`else
+    flash_checks = 0;
+    for (int i = 0; i < 256; i++) begin
+      u_flash_model.poke(32'(FIELD_SECTOR) + 32'h100 + i, 8'h00);
+      u_flash_model.poke(32'(FALLBACK_SECTOR) + i, 8'h5A);
+    end
+    erases = u_flash_model.erases;
+    programs = u_flash_model.programs;
+    errors = u_flash_model.errors;
+
+    // Read ID
+    flash_command('0, 8'd0, 8'h9F, "read ID", status);
+    host_read(REG_FLASH_DATA, value, ok);
+    flash_check(ok && value[23:0] == u_flash_model.JEDEC_ID, $sformatf("FLASH_DATA %08h after 0x9F", value));
+
+    // Erase a field sector
+    flash_command(FIELD_SECTOR + 24'h456, 8'd0, 8'h20, "erase", status);
+    flash_check(u_flash_model.erases == erases + 1, $sformatf("%0d erases reach the flash, 1 expected",
+                                                              u_flash_model.erases - erases));
+    same = 1;
+    for (int i = 0; i < 256; i++) if (u_flash_model.peek(32'(FIELD_SECTOR) + 32'h100 + i) != 8'hFF) same = 0;
+    flash_check(same, "the erased sector reads 0xFF");
+
+    // Program a page
+    words.delete();
+    for (int w = 0; w < 64; w++)
+      words.push_back({page_byte(4 * w), page_byte(4 * w + 1), page_byte(4 * w + 2), page_byte(4 * w + 3)});
+    flash_words(FLASH_BUFFER, words, ok);
+    flash_check(ok, "64 page buffer words written");
+    flash_command(FIELD_SECTOR + 24'h100, 8'(FLASH_BYTES), 8'h02, "program", status);
+    flash_check(u_flash_model.programs == programs + 1, $sformatf("%0d programs reach the flash, 1 expected",
+                                                                  u_flash_model.programs - programs));
+    same = 1;
+    for (int i = 0; i < 256; i++)
+      if (u_flash_model.peek(32'(FIELD_SECTOR) + 32'h100 + i) != (i < FLASH_BYTES ? page_byte(i) : 8'hFF)) same = 0;
+    flash_check(same, $sformatf("the page holds the first %0d bytes of the buffer and the rest stays erased",
+                                FLASH_BYTES));
+
+    // Read back into a cleared buffer
+    words.delete();
+    for (int w = 0; w < 64; w++) words.push_back('0);
+    flash_words(FLASH_BUFFER, words, ok);
+    flash_check(ok, "page buffer cleared");
+    flash_command(FIELD_SECTOR + 24'h100, 8'(FLASH_BYTES), 8'h03, "read", status);
+    batch_address.delete();
+    for (int w = 0; w < 64; w++) batch_address.push_back(FLASH_BUFFER + 20'(w));
+    host_read_batch();
+    same = 1;
+    for (int w = 0; w < 64; w++)
+      if (!batch_ok[w] || batch_value[w] != (w < FLASH_BYTES / 4 ? {page_byte(4 * w), page_byte(4 * w + 1),
+                                                                   page_byte(4 * w + 2), page_byte(4 * w + 3)} : '0))
+      begin
+        if (same) flash_check(0, $sformatf("buffer word %0d reads %08h after the read (ok %0d)", w, batch_value[w],
+                                           batch_ok[w]));
+        same = 0;
+      end
+    if (same) flash_check(1, "the page reads back into the buffer");
+
+    // Refused erase of the fallback region
+    host_write(REG_FLASH_ADDRESS, {8'd0, FALLBACK_SECTOR}, ok);
+    flash_check(ok, "FLASH_ADDRESS of the fallback region written");
+    host_write(REG_FLASH_COMMAND, 32'h20, ok);
+    flash_check(!ok, "an erase of the fallback region answers err");
+    flash_idle(status, ok);
+    flash_check(ok && status[1:0] == 2'b10, $sformatf("FLASH_STATUS %08h shows the refusal", status));
+    flash_check(u_flash_model.erases == erases + 1 && u_flash_model.peek(32'(FALLBACK_SECTOR)) == 8'h5A,
+                "nothing reaches the fallback region");
+    flash_check(u_flash_model.errors == errors, $sformatf("%0d SPI protocol errors at the flash",
+                                                          u_flash_model.errors - errors));
+    $display("flash sequence at crossing %0d: %0d checks, ends at crossing %0d", n, flash_checks,
+             current_crossing());
+`endif
   endtask
 
   // PROTOCOL TESTS
@@ -1869,7 +2097,9 @@ module tb_top;
     probe_value++;
     probe(probe_value - 1);
     raw_request(serial, u_eth.boot_number, index, ok);
-    eth_test(index < 0, "reordered duplicate: the old request is dropped unanswered");
+    eth_test(ok && u_eth.last_status == 3 && u_eth.last_taken == other,
+             $sformatf("reordered duplicate: the old request is answered out of sequence (status %0d, last taken %0d)",
+                       u_eth.last_status, u_eth.last_taken));
     probe_holds(probe_value, "reordered duplicate");
 
     // Stale boot number
@@ -1877,8 +2107,9 @@ module tb_top;
     probe(probe_value + 1);
     old_boot = u_eth.boot_number == 16'd1 ? 16'hFFFF : u_eth.boot_number - 16'd1;
     raw_request(serial, old_boot, index, ok);
-    eth_test(ok && u_eth.last_status == 1 && u_eth.last_boot == u_eth.boot_number,
-             $sformatf("stale boot number %0d: refused with boot %0d", old_boot, u_eth.boot_number));
+    eth_test(ok && u_eth.last_status == 1 && u_eth.last_boot == u_eth.boot_number && u_eth.last_taken == serial - 1,
+             $sformatf("stale boot number %0d: refused with boot %0d, last taken %0d", old_boot, u_eth.boot_number,
+                       u_eth.last_taken));
     u_eth.sequence_number = serial;
     probe_holds(probe_value, "stale boot number");
 
@@ -1890,15 +2121,13 @@ module tb_top;
     raw_request(serial, u_eth.boot_number, index, ok);
     eth_test(ok && u_eth.last_status == 2, "oversized request: refused as malformed");
 
-    // Whether the malformed answer took the sequence number is not stated, so
-    // the same number is sent once more with a read: the cached malformed
-    // answer or an execution are both accepted.
+    // A malformed request leaves the cache alone, so its number runs when it
+    // is sent again with a read.
     u_eth.clear_operations();
     u_eth.add_read(REG_TTC_STABLE);
     raw_request(serial, u_eth.boot_number, index, ok);
-    eth_test(ok && (u_eth.last_status == 2 || u_eth.last_status == 0 && u_eth.result_word[0] == probe_value),
-             $sformatf("oversized request: nothing executed (status %0d on its number again)", u_eth.last_status));
-    if (ok) $display("a malformed request %0s its sequence number", u_eth.last_status == 2 ? "takes" : "does not take");
+    eth_test(ok && u_eth.last_status == 0 && u_eth.result_word[0] == probe_value,
+             $sformatf("oversized request: nothing executed, its number runs again (status %0d)", u_eth.last_status));
     probe_holds(probe_value, "oversized request");
 
     // Ethernet reset between a request and its retry
@@ -1918,9 +2147,9 @@ module tb_top;
     for (int attempt = 0; attempt < u_eth.max_tries && index < 0; attempt++)
       raw_request(serial, old_boot, index, ok);
     new_boot = old_boot == 16'hFFFF ? 16'd1 : old_boot + 16'd1;
-    eth_test(ok && u_eth.last_status == 1 && u_eth.last_boot == new_boot,
-             $sformatf("Ethernet reset: the retry is refused with boot %0d (seen %0d, status %0d)", new_boot,
-                       u_eth.last_boot, u_eth.last_status));
+    eth_test(ok && u_eth.last_status == 1 && u_eth.last_boot == new_boot && u_eth.last_taken == serial - 1,
+             $sformatf("Ethernet reset: the retry is refused with boot %0d (seen %0d, status %0d, last taken %0d)",
+                       new_boot, u_eth.last_boot, u_eth.last_status, u_eth.last_taken));
     if (ok && u_eth.last_status == 1) u_eth.boot_number = u_eth.last_boot;
     probe_value++;
     probe_holds(probe_value, "Ethernet reset, the command ran once before it");
@@ -1955,6 +2184,8 @@ module tb_top;
   // frame_r reset or a ttc outage, with 64 crossings of margin, are only
   // counted, because the sequenceizer may stop there in any word.
   logic [23:0] expected_readout_number [$];
+  longint      readout_window_first [$];   // crossings in which a frame may be cut or lost
+  longint      readout_window_last [$];
   byte         expected_readout_kind [$];
   int          expected_readout_line [$];
   int          expected_readout_first [$];
@@ -1965,6 +2196,7 @@ module tb_top;
     logic [27:0]  control;
     string        line, word;
     logic [128:0] number, value;
+    logic [64:0]  window_first, window_last;
     bit           ok;
     byte          kind;
     if (!readout_check) return;
@@ -1975,6 +2207,22 @@ module tb_top;
       code = $fgets(line, fd);
       if (code == 0) break;
       line_number++;
+
+      // Window comment: # L first to last: reason
+      if (line.len() > 4 && line.substr(0, 3) == "# L ") begin
+        void'(split(line.substr(4, line.len() - 1)));
+        window_first = tokens.size() >= 3 ? parse_decimal(tokens[0]) : '0;
+        window_last = tokens.size() >= 3 && tokens[2].len() > 1 ? parse_decimal(tokens[2].substr(0, tokens[2].len() - 2))
+                                                                : '0;
+        if (tokens.size() < 3 || tokens[1] != "to" || !window_first[64] || !window_last[64]) begin
+          load_error($sformatf("readout.txt line %0d: cannot read the window '%s'", line_number, line));
+          continue;
+        end
+        readout_window_first.push_back(window_first[63:0]);
+        readout_window_last.push_back(window_last[63:0]);
+        continue;
+      end
+
       if (split(line) == 0) continue;
       number = parse_hex(tokens[0]);
       kind = 0;
@@ -1983,7 +2231,7 @@ module tb_top;
         if (word.len() == 1) kind = word[0];
       end
       ok = number[128] && number[127:24] == 0 &&
-           ((kind == "M" || kind == "U") ? tokens.size() == 2 : kind == "E" && tokens.size() == 21);
+           ((kind == "M" || kind == "U" || kind == "L") ? tokens.size() == 2 : kind == "E" && tokens.size() == 21);
       if (ok && kind == "E") begin
         value = parse_hex(tokens[2]);
         if (!value[128] || value[127:12] != 0) ok = 0;
@@ -2024,11 +2272,13 @@ module tb_top;
         return 1;
     foreach (stop_crossing[i])
       if (n >= stop_crossing[i] - 64 && (i >= start_crossing.size() || n <= start_crossing[i] + 512)) return 1;
+    foreach (readout_window_first[i])
+      if (n >= readout_window_first[i] && n <= readout_window_last[i]) return 1;
     return 0;
   endfunction
 
   task automatic compare_readout();
-    int     expected_count, received_count, excused, differ;
+    int     expected_count, received_count, excused, differ, j, next, lost_taken;
     byte    kind;
     string  where;
     $display("readout: %0d framings, %0d events, %0d markers, %0d IDLE words, %0d framing faults",
@@ -2045,35 +2295,56 @@ module tb_top;
     end
     expected_count = expected_readout_number.size();
     received_count = readout_number.size();
-    for (int i = 0; i < expected_count || i < received_count; i++) begin
-      if (i >= received_count) begin
+    lost_taken = 0;
+    j = 0;
+    for (int i = 0; i < expected_count || j < received_count; i++) begin
+
+      // Lost frames
+      // A run of L lines takes the received frames that carry one of its
+      // numbers, in order, and nothing of them is compared.
+      if (i < expected_count && expected_readout_kind[i] == "L") begin
+        next = i;
+        while (next < expected_count && expected_readout_kind[next] == "L") next++;
+        for (int line = i; line < next && j < received_count; line++)
+          if (readout_number[j] == expected_readout_number[line]) begin
+            j++;
+            lost_taken++;
+          end
+        i = next - 1;
+        continue;
+      end
+
+      if (j >= received_count) begin
         check(0, $sformatf("readout.txt line %0d: frame %06h not received", expected_readout_line[i],
                            expected_readout_number[i]));
         continue;
       end
-      where = $sformatf("readout frame %0d (%06h%s at %s ps)", i, readout_number[i], readout_marker[i] ? " M" : "",
-                        ps_text(readout_time_fs[i]));
+      where = $sformatf("readout frame %0d (%06h%s at %s ps)", j, readout_number[j], readout_marker[j] ? " M" : "",
+                        ps_text(readout_time_fs[j]));
       if (i >= expected_count) begin
         check(0, $sformatf("%s received after the last line of readout.txt", where));
+        j++;
         continue;
       end
       kind = expected_readout_kind[i];
-      if (readout_number[i] != expected_readout_number[i] || readout_marker[i] != (kind == "M") && kind != "U") begin
+      if (readout_number[j] != expected_readout_number[i] || readout_marker[j] != (kind == "M") && kind != "U") begin
         check(0, $sformatf("%s, readout.txt line %0d expects %06h %c", where, expected_readout_line[i],
                            expected_readout_number[i], kind));
+        j++;
         continue;
       end
       differ = -1;
       if (kind == "E")
         for (int w = 17; w >= 0; w--)
-          if (readout_words[readout_first[i] + w] != expected_readout_words[expected_readout_first[i] + w]) differ = w;
+          if (readout_words[readout_first[j] + w] != expected_readout_words[expected_readout_first[i] + w]) differ = w;
       check(differ < 0, $sformatf("%s, readout.txt line %0d: word %0d is %07h, expected %07h", where,
                                   expected_readout_line[i], differ,
-                                  differ < 0 ? 0 : readout_words[readout_first[i] + differ],
+                                  differ < 0 ? 0 : readout_words[readout_first[j] + differ],
                                   differ < 0 ? 0 : expected_readout_words[expected_readout_first[i] + differ]));
+      j++;
     end
-    $display("readout: %0d frames compared with %0d lines, %0d framing faults inside resets or outages", received_count,
-             expected_count, excused);
+    $display("readout: %0d frames compared with %0d lines, %0d taken by L lines, %0d framing faults inside resets or outages",
+             received_count, expected_count, lost_taken, excused);
   endtask
 
   // UNKNOWN OUTPUTS
@@ -2376,6 +2647,12 @@ module tb_top;
     if (!$value$plusargs("readout=%s", option)) option = json_value(text, "readout_check") == "true" ? "check" : "skip";
     readout_check = option == "check";
     if (option != "check" && option != "skip") check(0, $sformatf("unknown readout option %s", option));
+    if (!$value$plusargs("flash_tests=%s", option)) option = json_value(text, "flash_tests");
+    if (option != "" && option != "null") begin
+      decimal = parse_decimal(option);
+      if (decimal[64]) flash_tests_at = decimal[63:0];
+      else check(0, $sformatf("flash_tests needs a crossing, not %s", option));
+    end
     if (!$value$plusargs("eth_tests=%s", option)) option = json_value(text, "eth_tests");
     if (option != "" && option != "null") begin
       decimal = parse_decimal(option);
@@ -2444,13 +2721,18 @@ module tb_top;
                                             xcheck_from, unknown_outputs, first_unknown));
       $display("%0d message slots (%0d before the last READ_DELAY change), %0d framings, %0d framing losses",
                slot_time_fs.size(), unsettled, u_rx.framings, u_rx.lost_framings);
-      $display("%0d register polls during ttc outages (%0d reads, %0d writes), %0d accesses after resets",
-               outage_polls, outage_reads, outage_writes, resets_checked);
+      $display("%0d register polls during ttc outages (%0d reads, %0d writes, %0d writes seen late), %0d accesses after resets",
+               outage_polls, outage_reads, outage_writes, outage_late_writes, resets_checked);
       $display("%0d read lines checked", reads_checked);
       if (use_eth)
-        $display("Ethernet: %0d frames sent, %0d received, %0d requests (%0d dropped), %0d retries, %0d refusals, %0d late answers, %0d writes read back",
+        $display("Ethernet: %0d frames sent, %0d received, %0d requests (%0d dropped), %0d retries, %0d refusals, %0d out of sequence, %0d late answers, %0d writes read back",
                  u_eth.frames_sent, u_eth.frames_received, u_eth.requests_sent, u_eth.requests_dropped,
-                 u_eth.retries, u_eth.refusals, u_eth.stray_responses, eth_resolved);
+                 u_eth.retries, u_eth.refusals, u_eth.out_of_sequence, u_eth.stray_responses, eth_resolved);
+      if (use_eth)
+        $display("Ethernet: first ARP reply at crossing %0d, %0d exchanges after it, mean %0.2f us, longest %0.2f us",
+                 u_eth.up_fs < 0 ? -1 : nearest_crossing(u_eth.up_fs), u_eth.exchanges,
+                 u_eth.exchanges == 0 ? 0.0 : real'(u_eth.exchange_total_fs) / real'(u_eth.exchanges) * 1e-9,
+                 real'(u_eth.exchange_max_fs) * 1e-9);
       compare_readout();
     end
 

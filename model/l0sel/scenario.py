@@ -65,6 +65,9 @@ DEFAULTS = {
     "events": [],
     "snapshot_at_end": True,
     "readout_check": False,
+    "host": "port",
+    "eth_tests": None,
+    "flash_tests": None,
 }
 
 REG_READ_DELAY = 0x00004

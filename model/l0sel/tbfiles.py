@@ -175,4 +175,7 @@ def _resolved(plan):
         "sizes": plan.scenario["sizes"],
         "timing": plan.scenario["timing"],
         "readout_check": plan.scenario["readout_check"],
+        "host": plan.scenario["host"],
+        "eth_tests": plan.scenario["eth_tests"],
+        "flash_tests": plan.scenario["flash_tests"],
     }

@@ -43,6 +43,15 @@ module mock_clocks (
   assign rst_frame_r = frame_r_in;
 endmodule
 
+// Flash controller stand-in with the clock net that the testbench reads
+module mock_mclk;
+  wire MCLK = 1'b0;
+endmodule
+
+module mock_flash;
+  mock_mclk u_mclk ();
+endmodule
+
 // PAIR RECEIVER
 // Edge-tracking sampler; the 14-bit boundary is taken from the head of the
 // alignment IDLE word.
@@ -193,6 +202,8 @@ module board_top (
   assign flash_mosi = 1'b0;
   assign flash_wp_n = 1'b1;
   assign flash_hold_n = 1'b1;
+
+  mock_flash u_flash ();
 
   // CLOCKS AND RESETS
   logic   core_clk = 1'b0;
@@ -810,6 +821,12 @@ module board_top (
     payload.push_back(8'd0);
   endtask
 
+  task automatic last_taken(logic [31:0] serial);
+    logic [31:0] taken;
+    taken = cache_valid ? cache_serial : serial - 32'd1;
+    for (int i = 24; i >= 0; i -= 8) payload.push_back(taken[i +: 8]);
+  endtask
+
   task automatic execute(logic [31:0] serial, output bit send);
     int          count, words, size, position;
     logic [31:0] header, value;
@@ -817,18 +834,6 @@ module board_top (
     bit          error;
     send = 1;
     count = int'(in16(48));
-    if (in16(46) != boot) begin
-      answer_header(serial, 8'd1);
-      return;
-    end
-    if (cache_valid && serial == cache_serial && bug != "repeat") begin
-      payload = cache;
-      return;
-    end
-    if (cache_valid && serial != cache_serial + 1 && bug != "repeat") begin
-      send = 0;
-      return;
-    end
     size = 8;
     position = 50;
     for (int op = 0; op < count; op++) begin
@@ -839,6 +844,24 @@ module board_top (
     end
     if (size > 1472 || count < 1 || count > 64) begin
       answer_header(serial, 8'd2);
+      return;
+    end
+    if (in16(46) != boot) begin
+      answer_header(serial, 8'd1);
+      if (bug != "short_refusal") last_taken(serial);
+      return;
+    end
+    if (cache_valid && serial == cache_serial && bug != "repeat") begin
+      payload = cache;
+      return;
+    end
+    if (cache_valid && serial != cache_serial + 1 && bug == "silent") begin
+      send = 0;
+      return;
+    end
+    if (cache_valid && serial != cache_serial + 1 && bug != "repeat") begin
+      answer_header(serial, 8'd3);
+      last_taken(serial);
       return;
     end
     answer_header(serial, 8'd0);

@@ -125,6 +125,17 @@ def drop_last_event(lines):
     raise SystemExit("no readout event to drop")
 
 
+def lose_event(number):
+    def spoil_lines(lines):
+        for index, line in enumerate(lines):
+            fields = line.split()
+            if len(fields) > 1 and fields[1] in ("E", "M") and int(fields[0], 16) == number:
+                lines[index] = f"{fields[0]} L"
+                return lines
+        raise SystemExit(f"no readout frame {number}")
+    return spoil_lines
+
+
 def first_data_crossing(directory):
     with open(os.path.join(directory, "expected.txt")) as handle:
         for line in handle:
@@ -256,6 +267,14 @@ def main():
     runner.run("readout-missing", "verilator", "tb_mock", stimulus("basic") + ["+mock_readout=17", "+readout=check"],
                must_fail="not received")
 
+    target = os.path.join(spoiled, "readout-lost-5")
+    spoil(basic, target, "readout.txt", lose_event(5))
+    runner.run("readout-lost", "verilator", "tb_mock", [f"+stimulus={target}"] + readout + ["+mock_bug=readout"])
+    target = os.path.join(spoiled, "readout-lost-4")
+    spoil(basic, target, "readout.txt", lose_event(4))
+    runner.run("readout-lost-next", "verilator", "tb_mock", [f"+stimulus={target}"] + readout + ["+mock_bug=readout"],
+               must_fail="word 7 is")
+
     target = os.path.join(spoiled, "wrong-read")
     spoil(basic, target, "regs.txt", spoil_read)
     runner.run("read-value", "verilator", "tb_mock", [f"+stimulus={target}"], must_fail="read 00004 gives 00000015")
@@ -275,6 +294,11 @@ def main():
     runner.run("ethernet-repeat", "verilator", "tb_mock",
                stimulus("resets") + ethernet + ["+eth_tests=300", "+mock_bug=repeat"],
                must_fail="the retry is answered from the cache")
+    runner.run("ethernet-silent", "verilator", "tb_mock",
+               stimulus("resets") + ethernet + ["+eth_tests=300", "+mock_bug=silent"],
+               must_fail="the old request is answered out of sequence")
+    runner.run("ethernet-short-refusal", "verilator", "tb_mock", stimulus("basic") + ethernet + ["+mock_bug=short_refusal"],
+               must_fail="with status 1 has 8 bytes")
     if not arguments.quick:
         runner.run("ethernet", "icarus", "tb_mock", stimulus("basic") + ethernet + readout)
 
