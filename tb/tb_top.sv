@@ -2619,7 +2619,9 @@ module tb_top;
         value = "";
         while (position < text.len() && text[position] != "," && text[position] != "}" &&
                text[position] != "\"" && text[position] != 8'd10) begin
-          value = {value, string'(text[position])};
+          // Icarus 13 reads string'(text[position]) as a queue element and crashes, so
+          // the character is copied with substr.
+          value = {value, text.substr(position, position)};
           position++;
         end
         return value;

@@ -333,7 +333,8 @@ class Case:
         with open(os.path.join(directory, "scenario.json"), "w") as handle:
             commission = list(self.commission) if self.commission else [0, 0]
             json.dump({"name": self.name, "crossings": self.crossings, "bcid0": self.bcid0,
-                       "commission": commission}, handle, indent=1)
+                       "commission": commission, "readout_check": False, "host": "port",
+                       "eth_tests": None, "flash_tests": None}, handle, indent=1)
         with open(os.path.join(directory, "readout.txt"), "w") as handle:
             frames = READOUT_FRAMES if self.name == "basic" else 0
             handle.write("\n".join(readout_lines(frames)) + "\n")
