@@ -6,7 +6,7 @@ BUILD := build
 
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: help test tb-smoke tb-smoke-icarus tb-cases tb-ci-cases mutation full
+.PHONY: help test tb-smoke tb-smoke-icarus tb-cases tb-ci-cases tb-fallback mutation full
 
 help:
 	@echo "make test      the CI checks: lint, model, units, top-level smoke test, synthesis and packing, planted faults"
@@ -29,6 +29,10 @@ TB_LONG_CASES := readout spy_full
 
 # The CI cases share one Verilator build and run side by side.
 TB_CI_CASES := smoke readout_short burst depth readout_reset
+
+# The smoke case on the fallback image, in a build folder of its own
+tb-fallback:
+	$(MAKE) --no-print-directory BUILD=$(BUILD)/fallback TB_PARAMS=-GIMAGE_FALLBACK=1 tb-verilator CASE=smoke_port
 
 tb-ci-cases:
 	$(MAKE) --no-print-directory $(BUILD)/tb/verilator/tb_top

@@ -19,7 +19,7 @@ CORE_PHASES := 4300:7100 11500:200 3100:9900
 
 CORE_SUMMARY_OK = grep -qE '^[0-9]+ passed, 0 failed$$'
 
-.PHONY: unit-core unit-core-verilator unit-core-icarus unit-core-mutants lint-core synth-core ooc-core
+.PHONY: unit-core unit-core-verilator unit-core-icarus unit-core-mutants lint-core synth-core ooc-core slack-core
 
 
 unit-core: unit-core-verilator unit-core-icarus
@@ -61,10 +61,10 @@ unit-core-mutants:
 	  dir=$(CORE_BUILD)/mutants/$$mutant; mkdir -p $$dir/rtl; cp $(CORE_RTL) $$dir/rtl/; \
 	  case $$mutant in \
 	    no_side_hold) sed -i "s/HOLD_CYCLES = 32 \* 3;/HOLD_CYCLES = 0;/" $$dir/rtl/realign.sv ;; \
-	    high_slot)    sed -i "s/offset_high          = {1'b0, lag_hi\[link\]} + 4'd1;/offset_high = {1'b0, lag_hi[link]};/" $$dir/rtl/realign.sv ;; \
+	    high_slot)    sed -i "s/offset_high  <= {1'b0, lag_data\[link\]\[5:3\]} + 4'd1;/offset_high  <= {1'b0, lag_data[link][5:3]};/" $$dir/rtl/realign.sv ;; \
 	    wrap_room)    sed -i "s/4'd11 - target\[3:0\]/4'd12 - target[3:0]/" $$dir/rtl/realign.sv ;; \
 	    no_enable)    sed -i "s/assign link_ok   = link_enable\[link\] \&\& /assign link_ok   = /" $$dir/rtl/realign.sv ;; \
-	    no_bypass)    sed -i "s/bypass_hit  <= lookup_strobe \&\& write_enable/bypass_hit  <= 1'b0 \&\& write_enable/" $$dir/rtl/cell_path.sv ;; \
+	    no_bypass)    sed -i "s/bypass_write <= lookup_strobe \&\& write_enable;/bypass_write <= 1'b0;/" $$dir/rtl/cell_path.sv ;; \
 	    port_clash)   sed -i "s/control_read \&\& !control_pending \&\& !lookup_strobe;/control_read \&\& !control_pending;/" $$dir/rtl/cell_path.sv ;; \
 	    early_refuse) sed -i "s/if (sim_req \&\& in_reset) port_state <= PORT_REFUSE;/if (sim_req \&\& in_reset) port_state <= PORT_ERROR;/" $$dir/rtl/host_port.sv ;; \
 	    frame_err)    sed -i -e "s/ || (in_frame \&\& !frame_up);/;/" \
@@ -124,7 +124,16 @@ ooc-core:
 	nextpnr-ecp5 --out-of-context --85k --package CABGA381 --speed 8 --freq $(CORE_OOC_FREQ) --seed 1 \
 	  --placer static --threads 1 \
 	  --json $(CORE_BUILD)/ooc/board_core.json --report $(CORE_BUILD)/ooc/report.json \
+	  --write $(CORE_BUILD)/ooc/routed.json --sdf $(CORE_BUILD)/ooc/routed.sdf \
 	  -l $(CORE_BUILD)/ooc/pnr.log > /dev/null 2>&1 \
 	  || { grep -E "ERROR|Max frequency" $(CORE_BUILD)/ooc/pnr.log | tail -4; exit 1; }
 	grep -E "Max frequency for clock" $(CORE_BUILD)/ooc/pnr.log | tail -1
 	grep -E "(TRELLIS_(COMB|FF|RAMW)|DP16KD):" $(CORE_BUILD)/ooc/pnr.log | tail -4
+
+# Failing core end points of the last ooc-core run, grouped by source and
+# sink instance with the worst path of each group.
+slack-core:
+	python3 scripts/slack_report.py --routed $(CORE_BUILD)/ooc/routed.json --sdf $(CORE_BUILD)/ooc/routed.sdf \
+	  --clock core:port:clk:$(CORE_OOC_FREQ) --clock frame_l:port:frame_l_clk:80.16 \
+	  --clock frame_r:port:frame_r_clk:80.16 --domain core --out $(CORE_BUILD)/ooc/slack.md > /dev/null
+	head -3 $(CORE_BUILD)/ooc/slack.md

@@ -5,6 +5,7 @@ TB_BUILD := $(BUILD)/tb
 TB_JOBS ?= 4
 SEED ?= 1
 TB_ARGS ?=
+TB_PARAMS ?=
 
 TB_PRIMS := $(sort $(wildcard sim/ecp5/*.sv))
 TB_RTL = $(shell sed -e 's/#.*//' -e '/^\s*$$/d' rtl/files.f)
@@ -19,7 +20,7 @@ TB_VERILATOR := verilator --binary --timing --timescale 1ns/1fs -Wno-fatal -j $(
 # BUILDS
 $(TB_BUILD)/verilator/tb_top: $(TB_PRIMS) $(TB_RTL) rtl/files.f $(TB_SOURCES) $(TB_HEADERS)
 	@mkdir -p $(dir $@)
-	$(TB_VERILATOR) --top-module tb_top --Mdir $(TB_BUILD)/verilator/obj -o ../tb_top \
+	$(TB_VERILATOR) $(TB_PARAMS) --top-module tb_top --Mdir $(TB_BUILD)/verilator/obj -o ../tb_top \
 	  tb/tb.vlt $(TB_PRIMS) $(TB_RTL) $(TB_SOURCES) tb/tb_exit.c > $@.log 2>&1 || { cat $@.log; exit 1; }
 
 $(TB_BUILD)/icarus/tb_exit.vpi: tb/tb_exit.c

@@ -142,6 +142,8 @@ module board_core
 
   // REALIGNMENT
   logic [5:0]           read_delay;
+  logic [NUM_LINKS-1:0] lag_write;
+  logic [5:0]           lag_data [NUM_LINKS];
   logic [2:0]           lag_lo [NUM_LINKS];
   logic [2:0]           lag_hi [NUM_LINKS];
   logic [NUM_LINKS-1:0] link_enable;
@@ -162,7 +164,8 @@ module board_core
     .frame_l_clk(frame_l_clk), .frame_r_clk(frame_r_clk),
     .buf_we(buf_we), .buf_addr(buf_addr), .buf_data(buf_data),
     .ph(ph), .bcid(bcid), .core_phase_ok(core_phase_ok), .bcr_seen(bcr_seen),
-    .read_delay(read_delay), .lag_lo(lag_lo), .lag_hi(lag_hi), .link_enable(link_enable),
+    .read_delay(read_delay), .lag_write(lag_write), .lag_data(lag_data),
+    .lag_lo(lag_lo), .lag_hi(lag_hi), .link_enable(link_enable),
     .side_up(side_up),
     .lookup_strobe(lookup_strobe), .lookup_address(lookup_address),
     .form_strobe(form_strobe), .form_bcid(form_bcid), .form_synced(form_synced),
@@ -176,6 +179,9 @@ module board_core
   logic        candidates_valid;
   logic [11:0] target_bcid;
   logic        target_synced;
+  logic [NUM_LINKS-1:0][2:0] candidate_member;
+  logic [NUM_LINKS-1:0]      candidate_full;
+  logic [NUM_LINKS/2-1:0]    candidate_higher;
   logic [3:0]  control_link;
   logic [7:0]  control_entry;
   logic        control_read;
@@ -211,6 +217,8 @@ module board_core
     .form_word(cell_word), .form_flagged(cell_flagged),
     .candidates(candidates), .candidates_valid(candidates_valid),
     .target_bcid(target_bcid), .target_synced(target_synced),
+    .candidate_member(candidate_member), .candidate_full(candidate_full),
+    .candidate_higher(candidate_higher),
     .control_link(control_link), .control_entry(control_entry),
     .control_read(control_read), .control_read_done(control_read_done),
     .control_read_data(control_read_data),
@@ -232,6 +240,8 @@ module board_core
   selection u_selection (
     .clk(clk), .rst(rst),
     .candidates(candidates), .candidates_valid(candidates_valid),
+    .candidate_member(candidate_member), .candidate_full(candidate_full),
+    .candidate_higher(candidate_higher),
     .target_bcid(target_bcid), .target_synced(target_synced),
     .electron(electron), .photon(photon), .pi0(pi0),
     .energy_sum(energy_sum), .spd_count(spd_count), .lost_count(lost_count),
@@ -369,7 +379,7 @@ module board_core
       .counters(snap_counters[link]),
       .mismatch_snapshot(mismatch_snapshot[link]), .lag_error_snapshot(lag_error_snapshot[link]),
       .cfg_label(cfg_label[link]), .cfg_prbs(cfg_prbs[link]), .retrain_toggle(retrain_toggle[link]),
-      .lag_lo(lag_lo[link]), .lag_hi(lag_hi[link])
+      .lag_write(lag_write[link]), .lag_data(lag_data[link]), .lag_lo(lag_lo[link]), .lag_hi(lag_hi[link])
     );
   end
 

@@ -22,6 +22,9 @@ module cell_path
   output logic                 candidates_valid,
   output logic [11:0]          target_bcid,
   output logic                 target_synced,
+  output logic [NUM_LINKS-1:0][2:0]   candidate_member,   // cluster of type k
+  output logic [NUM_LINKS-1:0]        candidate_full,     // cluster of energy 0xFF
+  output logic [NUM_LINKS/2-1:0]      candidate_higher,   // link 2n+1 above link 2n in energy
 
   // CONTROL PORT
   input  logic [3:0]           control_link,        // stable from the cycle before control_read or control_write
@@ -161,16 +164,20 @@ module cell_path
     // Write bypass
     // A write committed at the edge that latches the lookup address is not
     // seen by the block RAM read, so its entry is taken from the write data.
-    logic        bypass_hit;
+    // The entry compare is registered in two halves and joined in R+1, so
+    // that the lookup address reaches only the block RAM and one LUT level.
+    logic        bypass_write;
+    logic [1:0]  bypass_match;
     logic [14:0] bypass_data;
     logic        lookup_bypass;
     logic [14:0] lookup_bypass_data;
 
     always_ff @(posedge clk) begin
-      bypass_hit  <= lookup_strobe && write_enable && (write_entry == lookup_address[link]);
-      bypass_data <= write_data[14:0];
+      bypass_write <= lookup_strobe && write_enable;
+      bypass_match <= {write_entry[7:4] == lookup_address[link][7:4], write_entry[3:0] == lookup_address[link][3:0]};
+      bypass_data  <= write_data[14:0];
       if (lookup_latched) begin
-        lookup_bypass      <= bypass_hit;
+        lookup_bypass      <= bypass_write && (&bypass_match);
         lookup_bypass_data <= bypass_data;
       end
     end
@@ -211,18 +218,56 @@ module cell_path
     end
   end
 
+  // SELECTION LEAVES
+  // The type decode and the energy compare of each link pair are registered
+  // with the candidates, because the first level of the selection tree sits
+  // at the end of a long route from here.
+  logic [NUM_LINKS-1:0][2:0]   member_next;
+  logic [NUM_LINKS-1:0]        full_next;
+  logic [NUM_LINKS/2-1:0]      higher_next;
+
+  for (genvar link = 0; link < NUM_LINKS; link++) begin : g_leaf
+    /* verilator lint_off UNUSEDSIGNAL */  // only class, type and energy are decoded
+    candidate_t candidate;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign candidate       = formed[link];
+    assign full_next[link] = candidate.word_class == CLASS_CLUSTER && candidate.energy == 8'hFF;
+
+    for (genvar kind = 0; kind < 3; kind++) begin : g_kind
+      assign member_next[link][kind] = candidate.word_class == CLASS_CLUSTER && candidate.kind == 2'(kind);
+    end
+  end
+
+  for (genvar node = 0; node < NUM_LINKS / 2; node++) begin : g_pair
+    /* verilator lint_off UNUSEDSIGNAL */  // only the energies are compared
+    candidate_t low;
+    candidate_t high;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign low               = formed[2*node];
+    assign high              = formed[2*node+1];
+    assign higher_next[node] = high.energy > low.energy;
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       candidates_valid <= 1'b0;
       target_bcid      <= '0;
       target_synced    <= 1'b0;
       candidate_regs   <= {NUM_LINKS{FLAGGED_CANDIDATE}};
+      candidate_member <= '0;
+      candidate_full   <= '0;
+      candidate_higher <= '0;
     end else begin
       candidates_valid <= form_strobe;
       if (form_strobe) begin
-        target_bcid    <= form_bcid;
-        target_synced  <= form_synced;
-        candidate_regs <= formed;
+        target_bcid      <= form_bcid;
+        target_synced    <= form_synced;
+        candidate_regs   <= formed;
+        candidate_member <= member_next;
+        candidate_full   <= full_next;
+        candidate_higher <= higher_next;
       end
     end
   end

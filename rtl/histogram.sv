@@ -25,21 +25,36 @@ module histogram
   localparam logic [1:0] OP_SET   = 2'd2;
 
   // REQUEST
+  // The address is decoded on entry, because a bin access goes straight to
+  // the entry registers of all 14 links.
   reg_req_t request;
   logic     in_control;
   logic     in_bins;
+  logic     hit_ctrl;
+  logic     hit_clear;
   logic     bin_access;
-  logic     bin_link_ok;
+  logic     ctrl_write;
+  logic     clear_write;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) request <= '0;
-    else     request <= node_req;
+    if (rst) begin
+      request    <= '0;
+      in_control <= 1'b0;
+      in_bins    <= 1'b0;
+      hit_ctrl   <= 1'b0;
+      hit_clear  <= 1'b0;
+    end else begin
+      request    <= node_req;
+      in_control <= node_req.addr[19:6] == ADDR_CTRL[19:6];
+      in_bins    <= node_req.addr[19:12] == 8'h20 && node_req.addr[11:8] < 4'(NUM_LINKS);
+      hit_ctrl   <= node_req.addr == ADDR_CTRL;
+      hit_clear  <= node_req.addr == ADDR_CLEAR;
+    end
   end
 
-  assign in_control  = (request.addr[19:6] == ADDR_CTRL[19:6]);
-  assign bin_link_ok = (request.addr[11:8] < 4'(NUM_LINKS));
-  assign in_bins     = (request.addr[19:12] == 8'h20) && bin_link_ok;
   assign bin_access  = request.valid && in_bins;
+  assign ctrl_write  = request.valid && request.we && hit_ctrl;
+  assign clear_write = request.valid && request.we && hit_clear;
 
   // CONFIGURATION
   logic count_enable;
@@ -49,26 +64,31 @@ module histogram
     if (rst_por) begin
       count_enable <= 1'b1;
       read_clears  <= 1'b0;
-    end else if (request.valid && request.we && request.addr == ADDR_CTRL) begin
+    end else if (ctrl_write) begin
       count_enable <= request.wdata[0];
       read_clears  <= request.wdata[1];
     end
   end
 
   // CONTROL OPERATION
-  // A bin access waits for a cycle without a count update, and the clear
-  // sweep takes the cycles that neither uses.
+  // A bin access enters in its own cycle unless a count update has it, and
+  // then waits for the next one. The clear sweep takes the cycles that
+  // neither uses.
   logic       control_pending;
   logic       control_issue;
   logic [3:0] control_link;
   logic [7:0] control_bin;
   logic [1:0] control_op;
+  logic [3:0] issue_link;
+  logic [1:0] issue_control_op;
   logic       sweep_active;
   logic       sweep_issue;
   logic [7:0] sweep_bin;
 
-  assign control_issue = control_pending && !form_strobe;
-  assign sweep_issue   = sweep_active && !control_pending && !form_strobe;
+  assign control_issue    = (control_pending || bin_access) && !form_strobe;
+  assign sweep_issue      = sweep_active && !control_pending && !bin_access && !form_strobe;
+  assign issue_link       = control_pending ? control_link : request.addr[11:8];
+  assign issue_control_op = control_pending ? control_op : (request.we ? OP_SET : OP_READ);
 
   always_ff @(posedge clk) begin
     if (bin_access) begin
@@ -85,10 +105,10 @@ module histogram
       sweep_active    <= 1'b1;
       sweep_bin       <= '0;
     end else begin
-      if (bin_access)         control_pending <= 1'b1;
-      else if (control_issue) control_pending <= 1'b0;
+      if (bin_access && form_strobe) control_pending <= 1'b1;
+      else if (control_issue)        control_pending <= 1'b0;
 
-      if (request.valid && request.we && request.addr == ADDR_CLEAR) begin
+      if (clear_write) begin
         sweep_active <= 1'b1;
         sweep_bin    <= '0;
       end else if (sweep_issue) begin
@@ -99,16 +119,17 @@ module histogram
   end
 
   // Bin of a waiting control operation, or else of the sweep, formed one
-  // cycle ahead from the next register values. One register then drives the
-  // address multiplexers of all 14 block RAMs, with no select logic before
-  // the long route.
+  // cycle ahead from the next register values. With the bin of a new access
+  // it drives the entry multiplexers of all 14 links.
   logic       pending_next;
   logic [7:0] sweep_bin_next;
   logic [7:0] other_bin;
+  logic [7:0] control_issue_bin;
 
-  assign pending_next   = bin_access || (control_pending && !control_issue);
-  assign sweep_bin_next = (request.valid && request.we && request.addr == ADDR_CLEAR) ? 8'd0
-                        : sweep_issue ? sweep_bin + 8'd1 : sweep_bin;
+  assign pending_next      = (bin_access && form_strobe) || (control_pending && !control_issue);
+  assign control_issue_bin = bin_access ? request.addr[7:0] : other_bin;
+  assign sweep_bin_next    = clear_write ? 8'd0
+                           : sweep_issue ? sweep_bin + 8'd1 : sweep_bin;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)                other_bin <= '0;
@@ -129,16 +150,16 @@ module histogram
   end
 
   // Pipeline tags for the control result
-  logic [3:0] control_stage;        // stages 1 to 4 of a control operation
+  logic [4:0] control_stage;        // entry and stages 1 to 4 of a control operation
   logic       control_write;        // the operation in flight is a set
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) control_stage <= '0;
-    else     control_stage <= {control_stage[2:0], control_issue};
+    else     control_stage <= {control_stage[3:0], control_issue};
   end
 
   always_ff @(posedge clk) begin
-    if (control_issue) control_write <= (control_op == OP_SET);
+    if (control_issue) control_write <= (issue_control_op == OP_SET);
   end
 
   // BINS
@@ -158,49 +179,56 @@ module histogram
     /* verilator lint_on UNUSEDSIGNAL */
     logic       counts;
     logic       control_here;
-    logic       issue;
+    logic       entry_valid;
     logic [1:0] issue_op;
     logic [7:0] issue_bin;
 
     assign word         = form_word[link];
     assign counts       = form_strobe && count_enable && !form_flagged[link] && (word.kind != TYPE_IDLE);
-    assign control_here = control_issue && (control_link == 4'(link));
-    assign issue        = counts || control_here || sweep_issue;
+    assign control_here = control_issue && (issue_link == 4'(link));
+
+    // The flag of a count is applied one stage later, so that the entry
+    // register does not wait for the realignment checks. A flagged count
+    // enters, reads its bin and is dropped at stage 1.
+    assign entry_valid  = form_strobe ? count_enable && (word.kind != TYPE_IDLE) : control_here || sweep_issue;
 
     // The select is form_strobe rather than counts, which keeps the enable,
-    // flag and type decode off the block RAM address. Nothing else issues
-    // in a form_strobe cycle, so the two give the same operations.
+    // flag and type decode off the bin address. Nothing else issues in a
+    // form_strobe cycle, so the two give the same operations.
     always_comb begin
       if (form_strobe) begin
         issue_op  = OP_COUNT;
         issue_bin = word.address;
       end else begin
-        issue_op  = control_issue ? control_op : OP_SET;
-        issue_bin = other_bin;
+        issue_op  = control_issue ? issue_control_op : OP_SET;
+        issue_bin = control_issue_bin;
       end
     end
 
     // PIPELINE
-    // An operation reads its bin in stage 0, forms the new value in stage 3
-    // and writes it in stage 4, so the four operations before it may still
-    // be writing the bin it reads. The block RAM output is slow and stage 2
-    // only registers it.
+    // An operation is registered on entry, next to the block RAM, because
+    // the word address and the count enable come from the realignment and
+    // the spy in the same cycle. It reads its bin in stage 0, forms the new
+    // value in stage 3 and writes it in stage 4, so the four operations
+    // before it may still be writing the bin it reads. The block RAM output
+    // is slow and stage 2 only registers it.
     //
     // Stage 2 already merges the writes of the operations two to four
     // ahead, which are in data_4 to data_6 by then, and stage 3 only the
     // one just ahead. That operation is never a count when this one is, so
     // its value plus one is known in advance (data_4_plus), and no adder
     // sits in the bypass loop.
-    logic        valid_1, valid_2, valid_3;
-    logic [1:0]  op_1, op_2, op_3;
-    logic [7:0]  bin_1, bin_2, bin_3;
-    logic        sweep_1, sweep_2, sweep_3;
+    logic        valid_0, valid_1, valid_2, valid_3;
+    logic        flagged_0;
+    logic [1:0]  op_0, op_1, op_2, op_3;
+    logic [7:0]  bin_0, bin_1, bin_2, bin_3;
+    logic        sweep_0, sweep_1, sweep_2, sweep_3;
     logic [31:0] ram_data;
     logic [31:0] stored_2;
     logic        write_3;
 
     always_ff @(posedge clk) begin
-      ram_data <= bin_memory[issue_bin];
+      ram_data <= bin_memory[bin_0];
     end
 
     logic        write_4, write_5;
@@ -213,13 +241,15 @@ module histogram
 
     always_ff @(posedge clk or posedge rst) begin
       if (rst) begin
+        valid_0 <= 1'b0;
         valid_1 <= 1'b0;
         valid_2 <= 1'b0;
         valid_3 <= 1'b0;
         write_4 <= 1'b0;
         write_5 <= 1'b0;
       end else begin
-        valid_1 <= issue;
+        valid_0 <= entry_valid;
+        valid_1 <= valid_0 && !flagged_0;
         valid_2 <= valid_1;
         valid_3 <= valid_2;
         write_4 <= write_3;
@@ -239,10 +269,17 @@ module histogram
 
     assign take_next = {hit_4 && !hit_3 && !hit_2, hit_3 && !hit_2, hit_2, !hit_2 && !hit_3 && !hit_4};
 
+    // The operation and sweep tags take this link's entry, which keeps them
+    // distinct per link. Identical copies would be merged into one register
+    // whose fanout spans all 14 block RAMs. Both are read only when valid.
     always_ff @(posedge clk) begin
-      op_1     <= issue_op;
-      bin_1    <= issue_bin;
-      sweep_1  <= !form_strobe && !control_issue;
+      op_0      <= entry_valid ? issue_op : OP_READ;
+      bin_0     <= issue_bin;
+      sweep_0   <= entry_valid && !form_strobe && !control_here;
+      flagged_0 <= form_strobe && form_flagged[link];
+      op_1     <= op_0;
+      bin_1    <= bin_0;
+      sweep_1  <= sweep_0;
       op_2     <= op_1;
       bin_2    <= bin_1;
       sweep_2  <= sweep_1;
@@ -337,7 +374,7 @@ module histogram
     respond      = 1'b0;
     respond_err  = 1'b0;
     respond_data = '0;
-    if (control_stage[3]) begin
+    if (control_stage[4]) begin
       respond      = 1'b1;
       respond_data = control_write ? 32'd0 : result_or;
     end else if (request.valid && in_control) begin

@@ -37,27 +37,48 @@ module output_spy
   localparam logic [1:0] STATE_DONE    = 2'd3;
 
   // REQUEST
+  // The address is decoded on entry, so the capture state and the answer
+  // start from registers.
   reg_req_t request;
   logic     in_control;
   logic     in_memory;
+  logic     hit_ctrl;
+  logic     hit_start;
+  logic     hit_bcid;
+  logic     hit_status;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) request <= '0;
-    else     request <= node_req;
+    if (rst) begin
+      request    <= '0;
+      in_control <= 1'b0;
+      in_memory  <= 1'b0;
+      hit_ctrl   <= 1'b0;
+      hit_start  <= 1'b0;
+      hit_bcid   <= 1'b0;
+      hit_status <= 1'b0;
+    end else begin
+      request    <= node_req;
+      in_control <= node_req.addr[19:6] == ADDR_CTRL[19:6];
+      in_memory  <= node_req.addr[19:13] == 7'h28;
+      hit_ctrl   <= node_req.addr == ADDR_CTRL;
+      hit_start  <= node_req.addr == ADDR_START;
+      hit_bcid   <= node_req.addr == ADDR_BCID;
+      hit_status <= node_req.addr == ADDR_STATUS;
+    end
   end
-
-  assign in_control = (request.addr[19:6] == ADDR_CTRL[19:6]);
-  assign in_memory  = (request.addr[19:13] == 7'h28);
 
   logic ctrl_write;
   logic start_write;
 
-  assign ctrl_write  = request.valid && request.we && request.addr == ADDR_CTRL;
-  assign start_write = request.valid && request.we && request.addr == ADDR_START;
+  assign ctrl_write  = request.valid && request.we && hit_ctrl;
+  assign start_write = request.valid && request.we && hit_start;
 
   // CONFIGURATION
   logic        at_bcid;
   logic [11:0] start_bcid;
+  logic [11:0] start_bcid_next;
+
+  assign start_bcid_next = (request.valid && request.we && hit_bcid) ? request.wdata[11:0] : start_bcid;
 
   always_ff @(posedge clk or posedge rst_por) begin
     if (rst_por) begin
@@ -65,7 +86,7 @@ module output_spy
       start_bcid <= '0;
     end else begin
       if (ctrl_write) at_bcid <= request.wdata[4];
-      if (request.valid && request.we && request.addr == ADDR_BCID) start_bcid <= request.wdata[11:0];
+      start_bcid <= start_bcid_next;
     end
   end
 
@@ -75,15 +96,32 @@ module output_spy
   // the byte picks the full BCID.
   logic [HISTORY-1:0][11:0] history_bcid;
   logic [HISTORY-1:0]       history_synced;
+  logic [HISTORY-1:0][11:0] history_bcid_next;
+  logic [HISTORY-1:0]       history_synced_next;
+
+  assign history_bcid_next   = result_valid ? {history_bcid[HISTORY-2:0], result_bcid} : history_bcid;
+  assign history_synced_next = result_valid ? {history_synced[HISTORY-2:0], result_synced} : history_synced;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       history_bcid   <= '0;
       history_synced <= '0;
-    end else if (result_valid) begin
-      history_bcid   <= {history_bcid[HISTORY-2:0], result_bcid};
-      history_synced <= {history_synced[HISTORY-2:0], result_synced};
+    end else begin
+      history_bcid   <= history_bcid_next;
+      history_synced <= history_synced_next;
     end
+  end
+
+  // The compare with OSPY_BCID is registered from the next values of both
+  // sides, so only the byte compare with the message is left for the
+  // capture cycle.
+  logic [HISTORY-1:0] history_start;    // synced and equal to OSPY_BCID
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) history_start <= '0;
+    else
+      for (int index = 0; index < HISTORY; index++)
+        history_start[index] <= history_synced_next[index] && history_bcid_next[index] == start_bcid_next;
   end
 
   logic [7:0]         message_byte;
@@ -93,10 +131,10 @@ module output_spy
   assign message_byte = handoff_message[123:116];
 
   for (genvar index = 0; index < HISTORY; index++) begin : g_history
-    logic [11:0] bcid;
+    logic [7:0] bcid_byte;
 
-    assign bcid               = history_bcid[index];
-    assign history_hit[index] = history_synced[index] && bcid == start_bcid && bcid[7:0] == message_byte;
+    assign bcid_byte          = history_bcid[index][7:0];
+    assign history_hit[index] = history_start[index] && bcid_byte == message_byte;
   end
 
   assign bcid_hit = |history_hit;
@@ -200,14 +238,16 @@ module output_spy
       respond_err = 1'b1;
     end else if (request.valid && in_control) begin
       respond = 1'b1;
-      case (request.addr)
-        ADDR_CTRL:   if (!request.we) respond_data = {27'd0, at_bcid, 4'd0};
-        ADDR_START:  ;
-        ADDR_BCID:   if (!request.we) respond_data = {20'd0, start_bcid};
-        ADDR_STATUS: if (request.we) respond_err = 1'b1;
-                     else            respond_data = {4'd0, entry_count, 14'd0, state};
-        default:     respond_err = 1'b1;
-      endcase
+      if (hit_ctrl) begin
+        if (!request.we) respond_data = {27'd0, at_bcid, 4'd0};
+      end else if (hit_bcid) begin
+        if (!request.we) respond_data = {20'd0, start_bcid};
+      end else if (hit_status) begin
+        if (request.we) respond_err = 1'b1;
+        else            respond_data = {4'd0, entry_count, 14'd0, state};
+      end else if (!hit_start) begin
+        respond_err = 1'b1;
+      end
     end
   end
 

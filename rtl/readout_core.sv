@@ -191,8 +191,8 @@ module readout_core
   end
 
   // L0 RINGS
-  // The crossing read at R names the ring entry. Words are written at R+2,
-  // their classes at R+3 and the message fields of the crossing at R+8.
+  // The crossing read at R names the ring entry. Words and their classes are
+  // written at R+3 and the message fields of the crossing at R+8.
   logic [RING_BITS-1:0] read_crossing;
   logic [4:0][RING_BITS-1:0] tag_delay;
   logic                 fetch_read;                 // ring read of the next event
@@ -211,7 +211,7 @@ module readout_core
   for (genvar link = 0; link < NUM_LINKS; link++) begin : g_ring
     (* no_rw_check *) logic [17:0] ring_high [1 << RING_BITS];
     (* no_rw_check *) logic [11:0] ring_low  [1 << RING_BITS];
-    logic [9:0] low_bits;
+    logic [27:0] word_held;
     /* verilator lint_off UNUSEDSIGNAL */  // only the class of the candidate is kept
     candidate_t  candidate;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -222,12 +222,14 @@ module readout_core
     assign candidate  = candidates[link];
     assign link_class = candidate.word_class;
 
+    // The word is held and written with its class, so that the realigned
+    // word reaches only a register in its own cycle.
     always_ff @(posedge clk) begin
-      if (form_strobe) begin
-        ring_high[read_crossing] <= form_word[link][27:10];
-        low_bits                 <= form_word[link][9:0];
+      if (form_strobe) word_held <= form_word[link];
+      if (candidates_valid) begin
+        ring_high[read_crossing] <= word_held[27:10];
+        ring_low[read_crossing]  <= {link_class, word_held[9:0]};
       end
-      if (candidates_valid) ring_low[read_crossing] <= {link_class, low_bits};
     end
 
     // Read in every cycle from a plain copy of the event address. A read
@@ -397,8 +399,7 @@ module readout_core
 
   logic [1:0]  send_kind;
   logic [4:0]  send_index;
-  logic        send_marker;
-  logic [23:0] send_number;
+  logic [WORD_BITS-1:0] send_header;                // formed with its parity when the item starts
 
   logic        fetch_pending;
   logic        fetch_capture;
@@ -410,15 +411,13 @@ module readout_core
     if (rst_por) begin
       send_kind     <= SEND_IDLE;
       send_index    <= '0;
-      send_marker   <= 1'b0;
-      send_number   <= '0;
+      send_header   <= header_word(1'b0, 24'd0);
       fetch_pending <= 1'b0;
     end else if (step && !core_in_reset) begin
       if (start_item) begin
         send_kind     <= SEND_HEADER;
         send_index    <= '0;
-        send_marker   <= start_marker;
-        send_number   <= head.number;
+        send_header   <= header_word(start_marker, head.number);
         fetch_pending <= !start_marker;
       end else if (remaining > 5'd1 && current_event) begin
         send_kind     <= SEND_BODY;
@@ -550,7 +549,7 @@ module readout_core
   always_comb begin
     word_out = READOUT_IDLE;
     if (send_kind == SEND_HEADER) begin
-      word_out = header_word(send_marker, send_number);
+      word_out = send_header;
     end else if (send_kind == SEND_BODY) begin
       case (send_index)
         5'd1:    word_out = event_control1;

@@ -21,8 +21,10 @@ module realign
 
   // CONFIGURATION
   input  logic [5:0]           read_delay,
-  input  logic [2:0]           lag_lo [NUM_LINKS],
-  input  logic [2:0]           lag_hi [NUM_LINKS],
+  input  logic [NUM_LINKS-1:0] lag_write,           // from the link nodes, lands at the next edge
+  input  logic [5:0]           lag_data [NUM_LINKS],  // lag_hi, lag_lo
+  output logic [2:0]           lag_lo [NUM_LINKS],  // for the node readback
+  output logic [2:0]           lag_hi [NUM_LINKS],
   input  logic [NUM_LINKS-1:0] link_enable,
   input  logic [1:0]           side_up,             // left, right, synchronized
 
@@ -173,36 +175,83 @@ module realign
   end
 
   // SIDE STATUS
+  // hold_busy is hold_count != 0, kept as a register of its own so that the
+  // side flag is one LUT on registers where it meets the data path.
   logic [1:0] side_flag;
 
   for (genvar side = 0; side < 2; side++) begin : g_side
     logic [6:0] hold_count;
+    logic       hold_busy;
 
     always_ff @(posedge clk or posedge rst) begin
-      if (rst)                 hold_count <= 7'(HOLD_CYCLES);
-      else if (!side_up[side]) hold_count <= 7'(HOLD_CYCLES);
-      else if (hold_count != '0) hold_count <= hold_count - 7'd1;
+      if (rst) begin
+        hold_count <= 7'(HOLD_CYCLES);
+        hold_busy  <= HOLD_CYCLES != 0;
+      end else if (!side_up[side]) begin
+        hold_count <= 7'(HOLD_CYCLES);
+        hold_busy  <= HOLD_CYCLES != 0;
+      end else if (hold_count != '0) begin
+        hold_count <= hold_count - 7'd1;
+        hold_busy  <= hold_count != 7'd1;
+      end
     end
 
-    assign side_flag[side] = !side_up[side] || (hold_count != '0);
+    assign side_flag[side] = !side_up[side] || hold_busy;
   end
 
   // LINKS
-  assign lookup_strobe = (rbuf_step == STEP_TARGET);
-  assign form_strobe   = (rbuf_step == STEP_HIGH);
+  // The strobes are registers, loaded from the step one stage ahead, because
+  // they fan out to every link of the spy, cell path, histograms and readout.
+  logic lookup_strobe_r;
+  logic form_strobe_r;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      lookup_strobe_r <= 1'b0;
+      form_strobe_r   <= 1'b0;
+    end else begin
+      lookup_strobe_r <= (address_step == STEP_TARGET);
+      form_strobe_r   <= (address_step == STEP_HIGH);
+    end
+  end
+
+  assign lookup_strobe = lookup_strobe_r;
+  assign form_strobe   = form_strobe_r;
   assign form_bcid     = hold_bcid;
   assign form_synced   = hold_synced;
 
   for (genvar link = 0; link < NUM_LINKS; link++) begin : g_link
     localparam int SIDE = link / LINKS_PER_SIDE;
 
+    // Lag window of the link node, kept here with its derived offsets so that
+    // the read address logic starts from registers beside it. offset_high is
+    // lag_hi + 1, and the _wrapped forms have 0x14 added for a read past the
+    // orbit end.
+    logic [3:0] offset_high;
+    logic [4:0] low_wrapped;
+    logic [4:0] high_wrapped;
+
+    always_ff @(posedge clk or posedge rst_por) begin
+      if (rst_por) begin
+        lag_lo[link] <= 3'd0;
+        lag_hi[link] <= 3'd7;
+        offset_high  <= 4'd8;
+        low_wrapped  <= 5'h14;
+        high_wrapped <= 5'h1C;
+      end else if (lag_write[link]) begin
+        lag_lo[link] <= lag_data[link][2:0];
+        lag_hi[link] <= lag_data[link][5:3];
+        offset_high  <= {1'b0, lag_data[link][5:3]} + 4'd1;
+        low_wrapped  <= {1'b1, {1'b0, lag_data[link][2:0]} + 4'd4};
+        high_wrapped <= {1'b1, {1'b0, lag_data[link][5:3]} + 4'd5};
+      end
+    end
+
     // Expected byte of the crossing read in this step. Its low nibble is the
     // slot. Both window bounds are read in the low step, the upper one on the
     // byte port, so that a write landing between two core edges cannot put
     // a link outside every one-wide window.
-    logic [3:0] offset;
     logic [4:0] offset_adjusted;
-    logic [3:0] offset_high;
     logic [4:0] offset_high_adjusted;
     logic [7:0] read_byte;
     logic [7:0] check_byte;
@@ -212,13 +261,10 @@ module realign
     logic [7:0] high_rbuf;
 
     always_comb begin
-      case (sequence_step)
-        STEP_LOW: offset = {1'b0, lag_lo[link]};
-        default:  offset = 4'd0;
-      endcase
-      offset_high          = {1'b0, lag_hi[link]} + 4'd1;
-      offset_adjusted      = beyond[offset] ? {1'b1, offset + 4'd4} : {1'b0, offset};
-      offset_high_adjusted = beyond[offset_high] ? {1'b1, offset_high + 4'd4} : {1'b0, offset_high};
+      if (sequence_step != STEP_LOW)          offset_adjusted = 5'd0;
+      else if (beyond[{1'b0, lag_lo[link]}]) offset_adjusted = low_wrapped;
+      else                                    offset_adjusted = {2'b00, lag_lo[link]};
+      offset_high_adjusted = beyond[offset_high] ? high_wrapped : {1'b0, offset_high};
     end
 
     always_ff @(posedge clk or posedge rst) begin
@@ -261,6 +307,10 @@ module realign
 
     assign byte_match = (word_bcid(entry_rbuf.word) == check_byte);
 
+    // checks_ok joins the three reads at the edge of the low step, so that
+    // only the link and side terms are left for the cycle of form_strobe.
+    logic checks_ok;
+
     always_ff @(posedge clk) begin
       if (rbuf_step == STEP_TARGET) begin
         good         <= entry_rbuf.good;
@@ -270,6 +320,7 @@ module realign
       if (rbuf_step == STEP_LOW) begin
         ahead_low  <= byte_match;
         ahead_high <= (high_rbuf == check_byte_high);
+        checks_ok  <= good && target_match && byte_match && (high_rbuf != check_byte_high);
       end
     end
 
@@ -281,7 +332,7 @@ module realign
 
     assign lookup_address[link] = entry_rbuf.word.address;
     assign form_word[link]      = word;
-    assign form_flagged[link]   = !(good && target_match && in_window && link_ok);
+    assign form_flagged[link]   = !(checks_ok && link_ok);
 
     // Counters
     // Cleared by power-on only, so they keep their history across relocks.

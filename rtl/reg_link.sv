@@ -25,8 +25,12 @@ module reg_link
   output logic [7:0]      cfg_label,
   output logic            cfg_prbs,
   output logic            retrain_toggle,
-  output logic [2:0]      lag_lo,
-  output logic [2:0]      lag_hi
+
+  // LAG WINDOW, held in the realignment
+  output logic            lag_write,              // the write lands at the next edge
+  output logic [5:0]      lag_data,               // lag_hi, lag_lo
+  input  logic [2:0]      lag_lo,
+  input  logic [2:0]      lag_hi
 );
 
   localparam logic [19:0] BASE = 20'h01000 + 20'(LINK * 'h40);
@@ -206,22 +210,21 @@ module reg_link
   assign node_rsp = response;
 
   // WRITES
+  // The lag window registers sit in the realignment beside the reads that
+  // use them, and take the write at the same edge as the registers here.
+  assign lag_write = commit && offset == LAG_WINDOW;
+  assign lag_data  = {request_wdata[6:4], request_wdata[2:0]};
+
   always_ff @(posedge clk or posedge rst_por) begin
     if (rst_por) begin
       cfg_label      <= '0;
       cfg_prbs       <= 1'b0;
       retrain_toggle <= 1'b0;
-      lag_lo         <= 3'd0;
-      lag_hi         <= 3'd7;
     end else if (commit) begin
       if (offset == LINK_CTRL) begin
         cfg_label <= request_wdata[7:0];
         cfg_prbs  <= request_wdata[8];
         if (request_wdata[9]) retrain_toggle <= !retrain_toggle;
-      end
-      if (offset == LAG_WINDOW) begin
-        lag_lo <= request_wdata[2:0];
-        lag_hi <= request_wdata[6:4];
       end
     end
   end

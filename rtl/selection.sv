@@ -6,6 +6,9 @@ module selection
   input  logic        rst,
 
   input  candidate_t  candidates [NUM_LINKS],
+  input  logic [NUM_LINKS-1:0][2:0] candidate_member,   // cluster of type k, registered with the candidates
+  input  logic [NUM_LINKS-1:0]      candidate_full,     // cluster of energy 0xFF
+  input  logic [NUM_LINKS/2-1:0]    candidate_higher,   // link 2n+1 above link 2n in energy
   input  logic        candidates_valid,
   input  logic [11:0] target_bcid,
   input  logic        target_synced,
@@ -39,25 +42,25 @@ module selection
   logic [7:0]  energy [NUM_LINKS];
   logic [13:0] cell_address [NUM_LINKS];
   logic [7:0]  cluster_energy [NUM_LINKS];
-  logic        cluster_full [NUM_LINKS];
   logic        cluster_spd [NUM_LINKS];
   logic        flagged [NUM_LINKS];
 
   for (genvar link = 0; link < NUM_LINKS; link++) begin : g_leaf
+    /* verilator lint_off UNUSEDSIGNAL */  // the type comes decoded in candidate_member
     candidate_t candidate;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic       cluster;
 
     assign candidate = candidates[link];
     assign cluster   = candidate.word_class == CLASS_CLUSTER;
 
     for (genvar kind = 0; kind < TYPES; kind++) begin : g_type
-      assign member[kind][link] = cluster && candidate.kind == 2'(kind);
+      assign member[kind][link] = candidate_member[link][kind];
     end
 
     assign energy[link]         = candidate.energy;
     assign cell_address[link]   = candidate.cell_address;
     assign cluster_energy[link] = cluster ? candidate.energy : 8'd0;
-    assign cluster_full[link]   = cluster && candidate.energy == 8'hFF;
     assign cluster_spd[link]    = cluster && candidate.spd;
     assign flagged[link]        = candidate.word_class == CLASS_FLAGGED;
   end
@@ -67,12 +70,12 @@ module selection
   logic [8:0] sum_1 [WIDTH_1];
   logic [1:0] spd_1 [WIDTH_1];
   logic [1:0] lost_1 [WIDTH_1];
-  logic       full_1;
+  logic [WIDTH_1-1:0] full_1;         // per pair, so the OR of all links waits for level 2
 
   always_ff @(posedge clk) begin
     for (int node = 0; node < WIDTH_1; node++) begin
       for (int kind = 0; kind < TYPES; kind++) begin
-        if (member[kind][2*node+1] && (!member[kind][2*node] || energy[2*node+1] > energy[2*node]))
+        if (member[kind][2*node+1] && (!member[kind][2*node] || candidate_higher[node]))
           tree_1[kind][node] <= {energy[2*node+1], cell_address[2*node+1]};
         else
           tree_1[kind][node] <= {member[kind][2*node] ? energy[2*node] : 8'd0, cell_address[2*node]};
@@ -80,10 +83,8 @@ module selection
       sum_1[node]  <= 9'(cluster_energy[2*node]) + 9'(cluster_energy[2*node+1]);
       spd_1[node]  <= 2'(cluster_spd[2*node]) + 2'(cluster_spd[2*node+1]);
       lost_1[node] <= 2'(flagged[2*node]) + 2'(flagged[2*node+1]);
+      full_1[node] <= candidate_full[2*node] || candidate_full[2*node+1];
     end
-    full_1 <= 1'b0;
-    for (int link = 0; link < NUM_LINKS; link++)
-      if (cluster_full[link]) full_1 <= 1'b1;
   end
 
   // LEVEL 2, 7 TO 4
@@ -106,7 +107,7 @@ module selection
     sum_2[WIDTH_2-1]  <= 10'(sum_1[WIDTH_1-1]);
     spd_2[WIDTH_2-1]  <= 3'(spd_1[WIDTH_1-1]);
     lost_2[WIDTH_2-1] <= 3'(lost_1[WIDTH_1-1]);
-    full_2 <= full_1;
+    full_2 <= |full_1;
   end
 
   // LEVEL 3, 4 TO 2

@@ -212,14 +212,19 @@ module spy
   assign fetch_entry = play_now ? entry_after : 11'd0;
 
   // Writes are registered next to the memories, because the capture address
-  // and word reach all 56 block RAMs.
+  // and word reach all 56 block RAMs. The data select is form_strobe while a
+  // run is armed or running, which is one LUT on registers. It equals
+  // capture_now in every cycle that writes, because a register write is
+  // refused during a run and a capture needs one.
   logic [10:0] capture_entry;
+  logic        capture_select;
   logic        write_capture;
   logic        write_control;
   logic [3:0]  write_link;
   logic [10:0] write_entry;
 
-  assign capture_entry = capture_start ? 11'd0 : entry_after;
+  assign capture_entry  = capture_start ? 11'd0 : entry_after;
+  assign capture_select = form_strobe && busy;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) write_capture <= 1'b0;
@@ -235,7 +240,7 @@ module spy
 
   always_ff @(posedge clk) begin
     write_link  <= request.addr[15:12];
-    write_entry <= capture_now ? capture_entry : request.addr[11:1];
+    write_entry <= capture_select ? capture_entry : request.addr[11:1];
   end
 
   // MEMORIES
@@ -255,7 +260,7 @@ module spy
     logic        played;
 
     always_ff @(posedge clk) begin
-      write_data <= capture_now ? {7'd0, form_flagged[link], form_word[link]} : {request.wdata[3:0], staged_low};
+      write_data <= capture_select ? {7'd0, form_flagged[link], form_word[link]} : {request.wdata[3:0], staged_low};
     end
 
     assign access_here  = (access_link == 4'(link));

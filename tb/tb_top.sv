@@ -2,7 +2,9 @@
 `timescale 1ns/1fs
 `include "tb_paths.svh"
 
-module tb_top;
+module tb_top #(
+  parameter bit IMAGE_FALLBACK = 1'b0     // image type of the board under test
+);
 
   import board_pkg::*;
   import tb_pkg::*;
@@ -39,7 +41,7 @@ module tb_top;
   wire         flash_wp_n;
   wire         flash_hold_n;
 
-  board_top dut (
+  board_top #(.IMAGE_FALLBACK(IMAGE_FALLBACK)) dut (
     .link_rx_p    (link_rx_p),
     .msg_tx_p     (msg_tx_p),
     .ro_tx_p      (ro_tx_p),
@@ -1827,7 +1829,18 @@ module tb_top;
       endcase
     end
     flush_pending();
+    check_image_type();
     host_done = 1;
+  endtask
+
+  // IMAGE TYPE
+  // VERSION bit 0 tells the control system which image booted.
+  task automatic check_image_type();
+    logic [31:0] value;
+    bit          ok;
+    host_read(20'h00001, value, ok);
+    check(ok && value[0] == IMAGE_FALLBACK,
+          $sformatf("VERSION %08h reads image type %0d, built as %0d", value, value[0], IMAGE_FALLBACK));
   endtask
 
   // FLASH SEQUENCE

@@ -509,6 +509,19 @@ module tb_spy #(parameter int MAX_CROSSINGS = 65536);
     model[6][8'h33] = 32'h12345678;
     check_bins(6, 8'h33, 8'h33, "set bin");
 
+    // A bin access enters in its own cycle or, under a count update, in the
+    // next one, so the link of each is checked at every phase
+    $display("histogram: writes to alternating links at every cycle phase");
+    for (int round = 0; round < 12; round++) begin
+      repeat (round % 3) @(posedge clk);
+      write_ok(bin_address(3, 8'h40), 32'h100 + round);
+      write_ok(bin_address(9, 8'h40), 32'h200 + round);
+      model[3][8'h40] = 32'h100 + round;
+      model[9][8'h40] = 32'h200 + round;
+      check_bins(3, 8'h40, 8'h40, "alternating links");
+      check_bins(9, 8'h40, 8'h40, "alternating links");
+    end
+
     $display("histogram: saturation");
     write_ok(bin_address(0, 8'h10), 32'hFFFFFFFD);
     model[0][8'h10] = 32'hFFFFFFFD;
