@@ -121,6 +121,37 @@ Realignment and cell path to selection (core)
      - crossing ``t`` of these candidates
    * - ``target_synced``
      - the read took place after a BC reset since the last core reset
+   * - ``candidate_member[14][3]``
+     - the link's word is a cluster of type ``k``, registered with the candidates
+   * - ``candidate_full[14]``
+     - the link's word is a cluster of energy 0xFF, registered with the candidates
+   * - ``candidate_higher[7]``
+     - link ``2n + 1`` has more energy than link ``2n``, registered with the candidates
+
+The cell path decodes the last three before its candidate register, so the
+first level of the selection tree is a select and a multiplexer after the
+long route from the cell path.
+
+Link register node to realignment (core)
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - meaning
+   * - ``lag_write``
+     - 1 in the cycle before the ack edge of a ``LAG_WINDOW`` write, so the
+       realignment takes the value at that edge
+   * - ``lag_data[5:0]``
+     - ``lag_hi`` in 5:3, ``lag_lo`` in 2:0
+   * - ``lag_lo[2:0]``, ``lag_hi[2:0]``
+     - held in the realignment (cleared by power-on to 0 and 7), read back
+       by the node
+
+The lag window registers sit beside the read address logic that uses them.
+The link nodes are placed among the receivers of their side, and a register
+there left a route of more than a nanosecond in front of the read address
+adders.
 
 Selection to message (core), four cycles after the candidates
 
@@ -218,3 +249,27 @@ orbit end. We register the nine compare results (``beyond[k]`` is
 use them, in the cycles after the target step, and the target read has an
 offset of 0, which is never beyond. The slot address is then a 3-bit select
 and the byte adder, and no cycle of the data path changes.
+
+The lag window registers are written in the realignment together with
+``lag_hi + 1`` and both offsets with 0x14 already added, so the slot address
+is the ``beyond`` select, a choice between two registers and the byte adder.
+
+The realignment hands the cell path, the spy, the histograms and the readout
+their strobes and flags from registers or one LUT on registers:
+
+* ``lookup_strobe`` and ``form_strobe`` are registers loaded from the step
+  one stage ahead.
+* ``checks_ok`` joins the target, low and high reads at the edge of the low
+  step, and the side hold has a register of its own (``hold_busy``, which is
+  ``hold_count != 0``), so ``form_flagged`` is one LUT on registers.
+* The spy selects its capture data with ``form_strobe`` while a run is armed
+  or running. This equals the capture strobe in every cycle that writes,
+  because a register write to the memory is refused during a run.
+
+Identical pipeline tags on the 14 histogram links would be merged by
+synthesis into one register with a fanout over all 14 block RAMs, so each
+link's operation and sweep tags take its own entry condition. The output spy
+compares its four results with ``OSPY_BCID`` one cycle ahead, from the next
+values of both, and only the byte compare with the message is left in the
+capture cycle. The readout header word is formed with its parity when the
+item starts, so the hand-off word is a multiplexer of registers.

@@ -347,10 +347,15 @@ core cycle:
 * a register read or write of a bin in either of the two other cycles,
 * the clear sweep in cycles that neither of them uses.
 
-An operation reads its bin in the cycle it enters, forms the new value three
-cycles later and writes it in the fourth cycle. An operation that reads a bin
-which one of the four operations before it is still writing takes that
-operation's new value (bypass). Every operation therefore sees the effect of
+An operation is registered beside its block RAM in the cycle it enters,
+reads its bin in the next cycle, forms the new value three cycles after the
+read and writes it in the fourth. A register access enters in the cycle in
+which the node decodes it, unless that cycle holds the count update, and
+then in the next one. The flag of a word is applied one stage after entry,
+so a flagged word takes an entry slot that nothing else could use and is
+dropped before it reads a value. An operation that reads a bin which one of
+the four operations before it is still writing takes that operation's new
+value (bypass). Every operation therefore sees the effect of
 every operation that entered before it, and the outcome of any mix of counts,
 reads, writes and clears is fixed by the order in which they enter.
 
@@ -1179,19 +1184,20 @@ L0 buffer
 Each link has a ring of 1,024 entries in two DP16KD, and a control ring of
 the same depth takes two more. The entry of a crossing is named by the local
 crossing in which its read R falls, counted modulo 1,024. We write it in
-three steps as the pipeline delivers the fields:
+two steps as the pipeline delivers the fields:
 
 .. list-table::
    :header-rows: 1
 
    * - cycle
      - written
-   * - R+2
-     - link word bits 27:10 of each link
    * - R+3
-     - link word bits 9:0 and the word class of each link
+     - link word and word class of each link
    * - R+8
      - BCID of the crossing, energy sum, SPD count, lost count (control ring)
+
+The word of R+2 is held for one cycle and written with its class, so the
+realigned word goes to a register only in the cycle in which it is formed.
 
 An accept taken in local crossing ``u`` selects the entry of crossing
 ``u - L0_DEPTH``. The ring is written in every crossing and is never
