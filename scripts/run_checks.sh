@@ -3,32 +3,32 @@
 set -u -o pipefail
 
 build=${BUILD:-build}
-jobs=${CHECK_JOBS:-4}
+jobs=${CHECK_JOBS:-6}
 logs=$build/checks
 mkdir -p "$logs"
 
 checks=(
-  lint
-  model-test
-  model-flipcheck
-  prim-test
-  unit-sel
-  unit-link_rx
-  unit-core
-  unit-readout
-  unit-spy
-  unit-eth
-  unit-regproto
-  unit-clocks
-  unit-clocks-scan
-  flash-model-test
-  unit-jtag
-  tb-selftest
   tb-ci-cases
+  mutation
+  tb-selftest
   tb-smoke-icarus
   ci-synth
+  prim-test
+  model-flipcheck
+  unit-spy
+  unit-regproto
+  unit-core
+  unit-clocks-scan
+  unit-clocks
+  unit-link_rx
+  unit-readout
+  unit-eth
+  unit-sel
+  model-test
+  flash-model-test
+  unit-jtag
+  lint
   flow-selftest
-  mutation
 )
 
 run_one() {
