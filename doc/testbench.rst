@@ -20,16 +20,30 @@ Running it
    * - ``make tb-verilator CASE=name``
      - runs ``make tb-stimulus CASE=name``, then the Verilator build on ``build/tb/name/``
    * - ``make tb-icarus CASE=name``
-     - the same in Icarus, for the four-state run
+     - the same in Icarus
+   * - ``make tb-smoke-icarus``
+     - ``smoke_port`` in Icarus, the four-state run
+   * - ``make tb-ci-cases``
+     - ``smoke``, ``readout_short``, ``burst``, ``depth`` and ``readout_reset`` side by side on one shared Verilator build
+   * - ``make tb-fallback``
+     - ``smoke_port`` on a build with ``-GIMAGE_FALLBACK=1``, in a build folder of its own
    * - ``make tb-selftest``
      - the testbench against the mock board and the transmitter check, in both simulators
 
 The results go to ``build/tb/name/verilator/`` or ``build/tb/name/icarus/``:
 ``tb.log`` and ``captured.txt``. ``SEED`` (default 1) is passed as
 ``+seed``, which the primitive models read too, ``TB_ARGS`` adds plusargs and
-``TB_JOBS`` (default 4) sets the Verilator build jobs. The run prints the
-seed first and ends with the single line ``N passed, N failed``. It exits
-with 1 when a check failed or when no check ran.
+``TB_JOBS`` (default 4) sets the Verilator build jobs. ``TB_PARAMS`` adds
+parameters to the Verilator build. The run prints the seed first and ends
+with the single line ``N passed, N failed``. It exits with 1 when a check
+failed or when no check ran.
+
+``make tb-ci-cases`` builds the Verilator model once and then starts its five
+cases at the same time. The output of each goes to ``build/tb/name.out``, and
+the target prints the exit status and the last log line of every case. It
+fails when any case fails. ``make tb-fallback`` appends ``/fallback`` to
+``BUILD``, so its model and results do not mix with those of the field
+image.
 
 .. list-table:: Plusargs
    :header-rows: 1
@@ -62,10 +76,14 @@ with 1 when a check failed or when no check ran.
      - off
      - prints the counter differences of every commissioning step
 
+The testbench parameter ``IMAGE_FALLBACK`` (default 0) is passed to
+``board_top``, which is built with it. At the end of every run the testbench
+reads ``VERSION`` and checks that bit 0 equals ``IMAGE_FALLBACK``.
+
 Case options
 ------------
 
-Three options select what a case exercises. Each is a plusarg, and the same
+Four options select what a case exercises. Each is a plusarg, and the same
 key in the ``scenario.json`` of the stimulus folder is used when the plusarg
 is absent.
 
@@ -88,6 +106,10 @@ is absent.
      - ``"eth_tests": N``
      - none
      - run the directed protocol tests at crossing ``N`` (needs the Ethernet host)
+   * - ``+flash_tests=N``
+     - ``"flash_tests": N``
+     - none
+     - run the flash sequence at crossing ``N``
    * - ``+eth_timeout_us=N``
      -
      - 10
@@ -105,8 +127,17 @@ is absent.
      - 1000
      - time allowed for the first ARP reply
 
+The model copies ``host``, ``eth_tests`` and ``flash_tests`` from the case
+file into ``scenario.json``. ``smoke`` and ``ttc_loss`` set ``"host": "eth"``,
+so CI runs them over the RGMII pins, and ``smoke`` runs the flash sequence at
+crossing 100. ``+host=port`` runs them over the host port again.
+
 Cases
 -----
+
+``smoke_port`` is the smoke case over the host port. Because ``smoke`` runs
+over Ethernet with a flash sequence, the four-state run in Icarus and the
+netlist run use ``smoke_port``.
 
 The cases in ``tests/cases/`` that exercise the readout, the histograms and
 the spy memories are these.
@@ -155,8 +186,8 @@ are kept in femtoseconds as 64-bit integers, so no clock drifts by rounding.
 ``ttc_cmd`` takes the digit of ``ttc.hex`` 2 ns after the edge. ``osc_clk``
 runs at ``T / (1 + ppm 1e-6)`` from a random phase and changes its rate at
 each ``osc_ppm`` event. ``eth_clk125`` and ``eth_rxc`` run at 8 ns, each from
-its own random phase. ``flash_miso`` is held low, the RGMII inputs come from
-the Ethernet host, and ``board_addr`` is 3.
+its own random phase. ``flash_miso`` comes from the flash model, the RGMII
+inputs come from the Ethernet host, and ``board_addr`` is 3.
 
 Each of the 28 pairs has its own transmitter. The word of crossing ``n``
 leaves pair ``p`` of link ``k`` with its first bit at
@@ -197,7 +228,8 @@ Register sequence
 One process owns the host port. It forces ``dut.u_host.sim_req``,
 ``sim_we``, ``sim_addr`` and ``sim_wdata`` 100 ps after a core edge and reads
 ``sim_ack``, ``sim_err`` and ``sim_rdata`` at the falling edge. A transfer
-that has no ``ack`` within 16 cycles counts as failed. The signal paths are
+that has no ``ack`` within 32 cycles counts as failed, which is the bound of
+the register bus in the interface note ("Register bus"). The signal paths are
 in ``tb/tb_paths.svh``.
 
 The lines of ``regs.txt`` and the host events run in crossing order, events
@@ -227,6 +259,17 @@ first within a crossing:
   side, written with its current value.
 * While ttc is stopped, the register bus is polled as given in "Register
   traffic around a ttc outage".
+
+Over Ethernet the ``LAG_WINDOW`` writes of one commissioning step share one
+request. A step still takes about 1,300 crossings, because its snapshots,
+status polls and counter reads are separate requests of 4 to 5 us each, and
+the whole procedure took 19,700 crossings in ``smoke`` and ``ttc_loss``. The
+cases that run over Ethernet therefore give the commissioning 22,000
+crossings (``"sizes": {"commission": 22000}``). The 351 table and label
+writes of the setup end about 6,900 crossings after the first ARP reply
+(crossing 499), and the links are seen locked at crossing 7,413, so these
+cases also set ``"training"`` (7,700 in ``ttc_loss``) to leave room for them
+before the commissioning.
 
 Without ``counters.txt`` the testbench takes a snapshot 64 crossings before
 the end and checks, on every enabled link that no reset, ttc stop, dead
@@ -281,9 +324,8 @@ the board either makes an access wait or refuses it:
 
 * over the host port a transfer waits for the stopped core clock and is then
   answered, with or without ``err``,
-* over Ethernet the request waits in the bridge, the client times out and
-  sends it again, and the retry waits behind it and is answered from the
-  cache.
+* over Ethernet the bridge answers a bus error for an access that core does
+  not take within 4.1 us, and the request is answered with that status.
 
 Every poll must be answered. A read without ``err`` must return the value of
 the last write that was answered without ``err``, so a lost or repeated
@@ -291,6 +333,11 @@ command fails. The written value toggles the low bit of ``TTC_STABLE`` only
 while ttc is stopped and more than 192 crossings before its start, so the
 switch back counts the configured value, which is written again after the
 window.
+
+A write answered with a bus error over Ethernet may still run when core
+returns. Its value is then held as a second possibility, and the next read
+without ``err`` must return either it or the last value written without
+``err``. The log counts such writes as seen late.
 
 Ethernet host
 -------------
@@ -333,13 +380,19 @@ start at 0 and increase by one for every new request, and the boot number
 starts unknown (0), so the first request is refused and teaches the client
 the boot number. A request without an answer is sent again with the same
 sequence number after a timeout of 10 us plus 0.4 us per word, which doubles
-up to four times its first value, at most six tries in all. A refusal makes
-the client take the boot number of the answer and send the operations again
-under a new sequence number. When an earlier try of a request with writes
-went unanswered under a known boot number, the command may have run before
-the Ethernet reset, so the client does not resend it. It reads every written
-register back and sends the write again only when the register does not hold
-the value.
+up to four times its first value, at most six tries in all. When an earlier
+try of a request with writes went unanswered under a known boot number, the
+command may have run before the Ethernet reset, so the client does not
+resend it. It reads every written register back and sends the write again
+only when the register does not hold the value.
+
+The client follows the lookup of the register protocol in the specification.
+A refusal (status 1) and an out-of-sequence answer (status 3) are 12 bytes
+long and carry the last sequence number taken. After either, the client takes
+the boot number of the answer and sends the operations again under that
+number plus 1. A malformed answer (status 2) is 8 bytes long. An
+out-of-sequence answer to the client's own request fails, because the client
+keeps to the board's sequence.
 
 Every executed answer must carry the sequence number of the request, the
 boot number it was sent with, byte 7 equal to 0, each operation header
@@ -376,14 +429,14 @@ test shows one that was lost. ``TTC_STABLE`` is restored at the end.
    * - duplicated request
      - both copies are answered, both with the read of the one execution
    * - old duplicate after its successor
-     - it is answered with status 3 and the sequence number of its successor, and changes nothing
+     - it is answered with status 3 and the successor's number as the last taken, and changes nothing
    * - stale boot number
-     - refused with the current boot number, nothing executed
+     - refused with the current boot number and the cached number as the last taken, nothing executed
    * - oversized request
-     - refused as malformed, nothing executed
+     - refused as malformed, nothing executed, and its number runs when it is sent again with a read
    * - Ethernet reset between a request and its retry
-     - the retry is refused with the boot number one higher, and the read-back
-       shows that the first try ran once
+     - the retry is refused with the boot number one higher and the request's number less 1 as the last
+       taken, and the read-back shows that the first try ran once
    * - block reads
      - one block of 256 words (count 0), four blocks of 64 and 32 single reads
        of the address table of link 0 agree
@@ -466,6 +519,13 @@ framings, events, markers and IDLE words. With the check off these figures
 are printed and nothing is compared, which suits the image whose readout
 pairs send only the readout IDLE word.
 
+``readout.txt`` may hold ``L`` lines and ``# L first to last: reason``
+window comments, as the verification note gives them ("File formats"). A run
+of ``L`` lines takes the received frames that carry one of its numbers, in
+order, and nothing of those frames is compared. A frame of any other number
+is compared with the line after the run. A framing fault inside a window is
+not an error. The log gives the number of frames taken by ``L`` lines.
+
 Self-tests
 ----------
 
@@ -535,6 +595,11 @@ in about four minutes on three cores:
    * - mock that executes every retry again
      - fail the lost-response test
 
+The mock cases write the option keys of the model into ``scenario.json``
+(``"host": "port"``, ``"readout_check": false``, ``"eth_tests": null`` and
+``"flash_tests": null``). These are the defaults, so the mock runs behave as
+without them, but every Icarus run reads the case options from the file.
+
 The mock board also sends a readout stream when ``+mock_readout=N`` is given
 (one frame every 50 crossings from crossing 300 on, every fifth a marker),
 and ``mock_case.py`` writes the matching ``readout.txt`` for ``basic``. The
@@ -548,7 +613,8 @@ SPI flash model
 command set. It is written from that command set alone, not from the flash
 controller. It is connected to ``flash_cs_n``, ``flash_mosi``, ``flash_miso``,
 ``flash_wp_n`` and ``flash_hold_n`` of ``board_top``, and its clock is the
-``MCLK`` net of the USRMCLK model inside the flash controller.
+``MCLK`` net of the USRMCLK model inside the flash controller
+(``dut.u_flash.u_mclk``). MISO reads 0 while the model releases it.
 
 .. list-table::
    :header-rows: 1
@@ -598,11 +664,49 @@ Icarus (26 checks each, every command above, the page wrap with 300 bytes,
 each protocol error), and must fail on a copy of the model whose program sets
 bits as well as clearing them.
 
+Flash sequence
+--------------
+
+In the testbench the model does not stop the run on a protocol error, and
+the sequence counts its errors instead. A netlist run has no ``MCLK`` net by
+that name and is built with ``TB_NO_FLASH_MODEL``, which ties MISO low and
+fails a flash sequence.
+
+The sequence runs through the same register access as the rest of the case,
+so over Ethernet when the case uses it. Every command writes
+``FLASH_ADDRESS``, ``FLASH_LENGTH`` and ``FLASH_COMMAND`` and polls
+``FLASH_STATUS`` once a crossing until bit 0 reads 0, for at most 500 us.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - passes when
+   * - read ID (0x9F)
+     - ``FLASH_DATA`` 23:0 reads the model's ``JEDEC_ID`` (0xEF4018)
+   * - erase of the sector at 0x3FF000 (the last of the field region), preloaded with 0x00
+     - ``FLASH_STATUS`` bits 4:1 read 0, one erase reaches the flash, and the sector reads 0xFF
+   * - 64 buffer words written, 64 bytes programmed at 0x3FF100
+     - bits 4:1 read 0, one program reaches the flash, the first 64 bytes of the page hold the buffer and the rest reads 0xFF
+   * - buffer cleared, 64 bytes read from 0x3FF100, buffer read as one block
+     - words 0 to 15 hold the programmed bytes and words 16 to 63 read 0
+   * - erase with ``FLASH_ADDRESS`` 0x400000 (fallback region, locked)
+     - the ``FLASH_COMMAND`` write answers ``err``, ``FLASH_STATUS`` bits 1:0 read 2'b10 once busy is clear, no erase reaches the flash and the preloaded byte stays
+   * - the whole sequence
+     - the model counts no SPI protocol error
+
+The program and the read are cut to 64 bytes, because a whole page takes
+68 us each way at 30.06 MHz. Over Ethernet the sequence takes about 7,300
+crossings, so ``smoke`` sets ``"training"`` to 15,500 crossings, which
+leaves room for it between the lock of the links and the commissioning.
+
 What the testbench does not check
 ---------------------------------
 
-* The flash pins are only checked for unknown values. The readout pairs are
-  compared only in cases that ask for it.
+* The flash pins are checked against the flash model only in a case with a
+  flash sequence. The readout pairs are compared only in cases that ask for
+  it. Page wrap, a full 256-byte page and the unlock sequence are covered by
+  the flash unit test, not here.
 * Over Ethernet the access after a reset is not made in the first core cycle
   after it, and the protocol tests do not cover a retry that arrives while
   the original is still executing on the register bus.

@@ -547,10 +547,11 @@ Netlist smoke test
 ------------------
 
 ``make tb-netlist`` synthesizes ``board_top`` with yosys (``read_slang``,
-``synth_ecp5``) into a Verilog netlist and runs the smoke case on it in
-Verilator. The logic is mapped to ECP5 cells (LUT4, PFUMX, L6MUX21, CCU2C,
-TRELLIS_FF, TRELLIS_DPR16X4) and simulated with the cell models that come
-with yosys. Inferred block RAMs become DP16KD instances, and they and the
+``synth_ecp5``) into a Verilog netlist and runs the smoke case over the
+host port (``smoke_port``) on it in Verilator. The logic is mapped to ECP5
+cells (LUT4, PFUMX, L6MUX21, CCU2C, TRELLIS_FF, TRELLIS_DPR16X4) and
+simulated with the cell models that come with yosys. Inferred block RAMs
+become DP16KD instances, and they and the
 clocking and I/O primitives (EHXPLLL, DCCA, DCSC, ECLKSYNCB, CLKDIVF,
 DELAYF, IDDR71B, IDDRX1F, ODDR71B, ODDRX1F, JTAGG, USRMCLK) stay instances served by
 the models in ``sim/ecp5``. ``cells_sim.v`` declares DP16KD itself, so the
@@ -652,7 +653,7 @@ What the netlist run does not cover
   only the netlist run exercises the DP16KD model with the parameters that
   yosys chose.
 * The JTAG bridge is bypassed by the forces, as in the RTL runs.
-* Only the smoke case is run, on one seed.
+* Only ``smoke_port`` is run, on one seed.
 
 Readout unit test
 -----------------
