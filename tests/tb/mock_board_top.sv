@@ -137,7 +137,9 @@ module mock_pair_rx #(
 
 endmodule
 
-module board_top (
+module board_top #(
+  parameter logic IMAGE_FALLBACK = 1'b0
+) (
   input  logic [27:0] link_rx_p,
   output logic [8:0]  msg_tx_p,
   output logic [1:0]  ro_tx_p,
@@ -590,6 +592,7 @@ module board_top (
     if (address >= 20'h10000 && address < 20'h10000 + 20'h200 * NUM_LINKS) return {1'b0, 32'd0};
     case (address)
       20'h00000: return {1'b0, 24'h4C3053, 4'd0, board_addr};
+      20'h00001: return {1'b0, 16'h0001, 15'd0, IMAGE_FALLBACK};
       20'h00002: return {1'b0, reset_levels};
       20'h00003: return {1'b0, 21'd0, 1'b0, bcr_seen, 8'd0, ttc_lost};
       20'h00004: return {1'b0, 26'd0, read_delay};
