@@ -50,23 +50,24 @@ $(CLOCKS_BUILD)/scan/tb_phase_scan.vvp: $(CLOCKS_SCAN_TB) $(CLOCKS_RTL) $(CLOCKS
 # One run per insertion offset, one with the PLL keeping its dynamic phase
 # through a lock, one with side settings written instead of scanned at an
 # offset where the power-on calibration sits at the A edge boundary, and a
-# short one in Icarus.
+# short one in Icarus. The logs have a folder of their own, because unit-clocks
+# clears its own logs when it starts.
 unit-clocks-scan: $(CLOCKS_BUILD)/scan/Vtb_phase_scan $(CLOCKS_BUILD)/scan/tb_phase_scan.vvp
-	@rm -f $(CLOCKS_BUILD)/logs/scan_*.log
-	@mkdir -p $(CLOCKS_BUILD)/logs
+	@rm -f $(CLOCKS_BUILD)/scan/logs/scan_*.log
+	@mkdir -p $(CLOCKS_BUILD)/scan/logs
 	@for offset in $(CLOCKS_OFFSETS); do \
 	  timeout $(CLOCKS_TIMEOUT) $(CLOCKS_BUILD)/scan/Vtb_phase_scan +seed=$$((offset + 5000)) \
-	    +clock_insertion_ps=$$offset > $(CLOCKS_BUILD)/logs/scan_$$offset.log 2>&1; \
+	    +clock_insertion_ps=$$offset > $(CLOCKS_BUILD)/scan/logs/scan_$$offset.log 2>&1; \
 	done
 	@timeout $(CLOCKS_TIMEOUT) $(CLOCKS_BUILD)/scan/Vtb_phase_scan +seed=77 +clock_insertion_ps=700 \
-	  +pll_keep_dynamic_phase > $(CLOCKS_BUILD)/logs/scan_keep.log 2>&1
+	  +pll_keep_dynamic_phase > $(CLOCKS_BUILD)/scan/logs/scan_keep.log 2>&1
 	@timeout $(CLOCKS_TIMEOUT) $(CLOCKS_BUILD)/scan/Vtb_phase_scan +seed=4120 +clock_insertion_ps=-880 \
-	  +write_sides=-3 > $(CLOCKS_BUILD)/logs/scan_written.log 2>&1
+	  +write_sides=-3 > $(CLOCKS_BUILD)/scan/logs/scan_written.log 2>&1
 	@timeout $(CLOCKS_TIMEOUT) vvp -n $(CLOCKS_BUILD)/scan/tb_phase_scan.vvp +seed=3 +clock_insertion_ps=-950 \
-	  +relocks=2 > $(CLOCKS_BUILD)/logs/scan_icarus.log 2>&1
+	  +relocks=2 > $(CLOCKS_BUILD)/scan/logs/scan_icarus.log 2>&1
 	python3 tests/unit/clocks/summarize.py --closing-only \
-	  $(foreach offset,$(CLOCKS_OFFSETS),$(CLOCKS_BUILD)/logs/scan_$(offset).log) \
-	  $(CLOCKS_BUILD)/logs/scan_keep.log $(CLOCKS_BUILD)/logs/scan_written.log $(CLOCKS_BUILD)/logs/scan_icarus.log
+	  $(foreach offset,$(CLOCKS_OFFSETS),$(CLOCKS_BUILD)/scan/logs/scan_$(offset).log) \
+	  $(CLOCKS_BUILD)/scan/logs/scan_keep.log $(CLOCKS_BUILD)/scan/logs/scan_written.log $(CLOCKS_BUILD)/scan/logs/scan_icarus.log
 
 # Every seed runs to its end and the summary judges all of them, so a failing
 # seed never hides the others.
