@@ -33,6 +33,14 @@ is 14 crossings from the earliest link.
 Run times were 70 to 500 s each, with up to six runs side by side and a
 place and route beside them.
 
+## Fallback image
+
+`make tb-fallback` built the testbench with `-GIMAGE_FALLBACK=1` (the
+fallback image's parameter, passed to `board_top`) and ran `smoke_port` on
+seed 1: 8,589 passed, 0 failed, the same messages and latency as the field
+image, and `VERSION` bit 0 read 1. The image-type check was not seen to fail
+on a wrong image.
+
 ## Not run
 
 - `readout` (208,000 crossings of accepts at 1.1 MHz) and `spy_full`
