@@ -77,7 +77,7 @@ $(NETLIST_BUILD)/board_top.v: $$(TB_RTL) rtl/files.f tests/netlist/netlist.tcl t
 # the whole model this way on two jobs.
 $(NETLIST_BUILD)/verilator/tb_top: $(NETLIST_BUILD)/board_top.v $$(TB_PRIMS) $$(TB_SOURCES) $$(TB_HEADERS)
 	@mkdir -p $(@D)
-	verilator --binary --timing --timescale 1ns/1fs -Wno-fatal -j $(COVER_JOBS) -Itb -I$(YOSYS_CELLS) -DTB_NO_FLASH_MODEL \
+	verilator --binary --timing --timescale 1ns/1fs -Wno-fatal -j $(COVER_JOBS) -Itb -I$(YOSYS_CELLS) -DTB_NO_FLASH_MODEL -DTB_NETLIST \
 	  --output-groups 0 -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0 \
 	  --top-module tb_top --Mdir $(NETLIST_BUILD)/verilator/obj -o ../tb_top \
 	  tb/tb.vlt $(TB_PRIMS) $(NETLIST_CELLS) $(NETLIST_BUILD)/board_top.v \

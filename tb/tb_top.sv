@@ -41,7 +41,12 @@ module tb_top #(
   wire         flash_wp_n;
   wire         flash_hold_n;
 
+  // A synthesized netlist has its parameters resolved and takes none.
+`ifdef TB_NETLIST
+  board_top dut (
+`else
   board_top #(.IMAGE_FALLBACK(IMAGE_FALLBACK)) dut (
+`endif
     .link_rx_p    (link_rx_p),
     .msg_tx_p     (msg_tx_p),
     .ro_tx_p      (ro_tx_p),
