@@ -33,6 +33,14 @@ is 14 crossings from the earliest link.
 Run times were 70 to 500 s each, with up to six runs side by side and a
 place and route beside them.
 
+## The long readout case
+
+`readout` ran on seed 1: 207,793 crossings of random accepts at a mean of
+1.1 MHz, 5,363 events compared with the model frame for frame and bit for
+bit, none lost, no framing fault; 213,653 checks passed, 0 failed; latency
+13.5178 crossings from the earliest link, 338,608.5 ps from the ttc edge,
+as in the other cases.
+
 ## Fallback image
 
 `make tb-fallback` built the testbench with `-GIMAGE_FALLBACK=1` (the
@@ -43,8 +51,6 @@ on a wrong image.
 
 ## Not run
 
-- `readout` (208,000 crossings of accepts at 1.1 MHz) and `spy_full`
-  (383,000 crossings, a full spy of every link read back) are the long
-  cases. `readout` was started on seed 1 after these; `spy_full` was not
-  run.
+- `spy_full` (383,000 crossings, a full spy of every link read back) was
+  not run.
 - Icarus ran `smoke_port` only (the four-state run of CI).
