@@ -811,6 +811,27 @@ bits 35:32 of entry 5 of link 0, without a read of 0x4000A just before it),
 and a block read that starts at an odd table or spy address gets ``err`` on
 its first word. Low words are never refused.
 
+Field upgrade and recovery
+--------------------------
+
+The control system writes a new field image as follows:
+
+#. Read the ID (0x9F) and check it against the fitted flash.
+#. Erase every 4 KB sector of the field region that the new image covers
+   (0x20 with ``FLASH_ADDRESS`` in the sector), polling ``FLASH_STATUS``
+   until bit 0 reads 0, and check that bits 1 and 2 read 0.
+#. For each 256-byte page, write the 64 buffer words in one request, then
+   ``FLASH_ADDRESS``, ``FLASH_LENGTH`` = 0 (256 bytes) and 0x02 in a second
+   request, and poll until bit 0 reads 0.
+#. Verify every page with 0x03 and a 64-word block read of the buffer.
+#. Configure the device again (power cycle) and read ``VERSION``. Bit 0
+   reads 0 when the field image runs and 1 when the fallback image runs.
+
+If the new field image is incomplete or corrupt, for example after a power
+loss during the upgrade, the device configures from the fallback image. The
+fallback image contains the same register bus and flash controller, so the
+control system repeats the upgrade from step 2.
+
 Ordering on shared resources
 ----------------------------
 
