@@ -124,6 +124,9 @@ holds it.
 - **CI** (`.ci/run` from a fresh clone with an empty HOME, commit
   `aa89412`): 21 checks pass in 15 min 19 s, six at a time, beside a
   four-seed place and route on the same machine.
+- **Smoke case on the synthesized netlist** (`make tb-netlist`,
+  `smoke_port`): 8,589 passed, 0 failed at `9f0c95e`, the same latency as
+  the RTL run (`runs/coverage-and-netlist.md`).
 - **Pins.** Every port has its pin and I/O standard, checked by
   `scripts/pinplan.py` against the Trellis package data (`doc/pins.rst`).
 - **Derandomizer** occupancy from the model: loss 6.1e-18 per accept with
@@ -178,8 +181,6 @@ holds it.
   cases of that time, 86.9% at `0a23fa5` (`runs/coverage-and-netlist.md`).
   It was not measured again with the new cases. 33 lines can never count in
   Verilator's line coverage (functions evaluated at elaboration).
-- **Netlist smoke test** passes at `0a23fa5` and `e1005bc`, with the smoke
-  case over the host port of that time; not run at `9f0c95e`.
 - **Not run.** `spy_full` (383,000 crossings, about 65,500 register reads),
   the directed protocol tests of `eth_tests` against the
   real RTL (they ran against the mock board), a read of a full link spy and

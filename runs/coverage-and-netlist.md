@@ -66,3 +66,13 @@ against 2,116). The cause was not looked into.
 The first compile of the netlist model, at `-Os` with the generated files
 grouped into one, was still running after 8 minutes and was stopped.
 Compiled at `-O0` one file at a time it took 3 min 1 s on two jobs.
+
+## Netlist smoke test at 9f0c95e
+
+`make tb-netlist` with the case `smoke_port` (the smoke case over the host
+port; `smoke` now runs over Ethernet with a flash sequence, and the netlist
+has no flash clock net for the flash model). The first try failed to build:
+the testbench passed `IMAGE_FALLBACK` to `board_top`, and a netlist has its
+parameters resolved, so the testbench now leaves the parameter out when
+`TB_NETLIST` is defined. The second run passed: 8,589 checks, 0 failed,
+latency 338,608.5 ps from the ttc edge as in the RTL run.
