@@ -64,8 +64,7 @@ Architecture review
        cycle after the reset); readout part: unit test ``unit-readout`` (core
        reset with 32 events queued and one being sent, accepts during the
        reset refused with markers), testbench case ``readout_reset``
-     - trigger path closed; readout closed in unit tests, top-level case
-       pending
+     - closed (``readout_reset`` passes on seeds 1 to 3 at ``9f0c95e``)
    * - R5
      - A stopped ttc left PLLs unlocked, serializers static and the
        glitch-free DCSC stuck waiting for an edge.
@@ -100,7 +99,7 @@ Architecture review
      - table part: unit test ``unit-core`` (write meeting the lookup);
        histogram: unit test ``unit-spy`` (control access racing the update,
        exact sum), testbench case ``histogram``
-     - table closed; histogram closed in unit tests, top-level case pending
+     - closed (``histogram`` passes on seeds 1 to 3 at ``9f0c95e``)
    * - R9
      - Readout frames could not be found: empty links looked like IDLE.
      - moderate
@@ -108,15 +107,16 @@ Architecture review
      - model tests (decode of events with all links empty); unit test
        ``unit-readout`` (every readout word compared with the model);
        testbench case ``readout_short`` (crossings with every link IDLE)
-     - closed in unit tests, top-level case pending
+     - closed (``readout_short`` passes on seeds 1 to 3 at ``9f0c95e``)
    * - R10
      - With 16 places about 10 events an hour were lost at 1.1 MHz.
      - moderate
      - 1,024-entry rings and a 32-event derandomizer.
      - model occupancy study (``make model-occupancy``), record in
        ``runs/``; unit test ``unit-readout`` (bursts of 45, 60 and 320
-       accepts to a full derandomizer)
-     - closed in unit tests, top-level case pending
+       accepts to a full derandomizer); testbench cases ``burst`` and
+       ``readout`` (207,793 crossings at 1.1 MHz, none lost)
+     - closed (``burst`` on seeds 1 to 3, ``readout`` on seed 1, at ``9f0c95e``)
    * - R11
      - In PRBS mode random words reached the trees.
      - moderate
@@ -133,7 +133,8 @@ Architecture review
      - ``make model`` (Murphi models and their failing variants); protocol
        RTL: unit test ``unit-regproto`` (retry across an Ethernet reset),
        protocol tests of the testbench over Ethernet
-     - closed in unit tests, top-level case pending
+     - closed in unit tests; the protocol tests of the testbench ran against
+       the mock board only
    * - R13
      - A one-cycle snapshot pulse could be missed; the crossing table was
        incomplete.
@@ -142,8 +143,9 @@ Architecture review
        domains; crossing table completed.
      - unit test ``unit-core`` (snapshot with a side in reset); unit test
        ``unit-eth`` (snapshot of both Ethernet domains); crossing check
-     - snapshot closed in unit tests, top-level case pending; crossing list
-       in the crossing check run
+     - snapshot closed (``smoke`` over Ethernet takes snapshots with the
+       Ethernet domain, seeds 1 to 3); the crossing check of the routed board
+       with the new crossings has not run, because no seed meets timing
    * - R14
      - Block RAM tables read 0 after power-on, which is cell 0 and not
        masked.
