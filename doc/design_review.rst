@@ -143,9 +143,10 @@ Architecture review
        domains; crossing table completed.
      - unit test ``unit-core`` (snapshot with a side in reset); unit test
        ``unit-eth`` (snapshot of both Ethernet domains); crossing check
-     - snapshot closed (``smoke`` over Ethernet takes snapshots with the
-       Ethernet domain, seeds 1 to 3); the crossing check of the routed board
-       with the new crossings has not run, because no seed meets timing
+     - snapshot closed in the unit tests; the top-level cases take their
+       snapshots with the Ethernet port running but do not check its valid
+       bit; the crossing check of the routed board with the new crossings has
+       not run, because no seed meets timing
    * - R14
      - Block RAM tables read 0 after power-on, which is cell 0 and not
        masked.
