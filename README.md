@@ -122,8 +122,8 @@ holds it.
   constraints and two in new units (protocol engine, Ethernet receive
   checks), each caught by its check.
 - **CI** (`.ci/run` from a fresh clone with an empty HOME, commit
-  `aa89412`): 21 checks pass in 15 min 19 s, six at a time, beside a
-  four-seed place and route on the same machine.
+  `67b34bd`): 21 checks pass in 13 min 17 s, six at a time (15 min 19 s at
+  `aa89412` beside a four-seed place and route).
 - **Smoke case on the synthesized netlist** (`make tb-netlist`,
   `smoke_port`): 8,589 passed, 0 failed at `9f0c95e`, the same latency as
   the RTL run (`runs/coverage-and-netlist.md`).
