@@ -62,9 +62,8 @@ stage is keyed on the content of its inputs.
 
 The figures below are for commit `9f0c95e` (the RTL of this landing; the
 commits after it change documents, the testbench's netlist build and CI
-only) unless a line names another
-commit; each names the run record in `runs/` or the document section that
-holds it.
+only) unless a line names another commit. Each names the run record in
+`runs/` or the document section that holds it.
 
 ### Met
 
