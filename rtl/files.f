@@ -1,6 +1,7 @@
 rtl/board_pkg.sv
 rtl/eth_pkg.sv
 rtl/cdc.sv
+rtl/side_copy.sv
 rtl/reset_ctrl.sv
 rtl/clock_monitor.sv
 rtl/frame_phase_cal.sv
