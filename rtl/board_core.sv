@@ -106,6 +106,54 @@ module board_core
           frame_running, lock_synced})
   );
 
+  // FRAME CLOCK WATCH
+  // Each frame domain flips a toggle in every cycle, from power-on only, so
+  // that it keeps going through a reset of its domain. A side whose toggle
+  // has not changed for four core cycles is dropped, because a frame clock
+  // that stops with its lock and reset looking good would leave 16 frozen
+  // entries that match the target again every 256 crossings.
+  localparam int ALIVE_CYCLES = 4;
+
+  logic [1:0] frame_toggle;
+  logic [1:0] toggle_synced;
+  logic [1:0] toggle_seen;
+  logic [1:0] frame_alive;
+
+  always_ff @(posedge frame_l_clk or posedge rst_por) begin
+    if (rst_por) frame_toggle[0] <= 1'b0;
+    else         frame_toggle[0] <= !frame_toggle[0];
+  end
+
+  always_ff @(posedge frame_r_clk or posedge rst_por) begin
+    if (rst_por) frame_toggle[1] <= 1'b0;
+    else         frame_toggle[1] <= !frame_toggle[1];
+  end
+
+  sync_bit #(.WIDTH(2)) u_toggle_sync (.clk(clk), .rst(rst), .in(frame_toggle), .out(toggle_synced));
+
+  for (genvar side = 0; side < 2; side++) begin : g_watch
+    logic [2:0] quiet_cycles;
+
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        toggle_seen[side] <= 1'b0;
+        quiet_cycles      <= '0;
+        frame_alive[side] <= 1'b1;
+      end else begin
+        toggle_seen[side] <= toggle_synced[side];
+        if (toggle_synced[side] != toggle_seen[side]) begin
+          quiet_cycles      <= '0;
+          frame_alive[side] <= 1'b1;
+        end else if (quiet_cycles != 3'(ALIVE_CYCLES)) begin
+          quiet_cycles      <= quiet_cycles + 3'd1;
+          frame_alive[side] <= quiet_cycles != 3'(ALIVE_CYCLES - 1);
+        end else begin
+          frame_alive[side] <= 1'b0;
+        end
+      end
+    end
+  end
+
   // A frame domain runs when its PLL is locked and it is out of reset. Its
   // buffer entries are trusted only once its phase is calibrated as well,
   // because the receivers write nothing before.
@@ -113,7 +161,7 @@ module board_core
   logic [1:0] side_up;
 
   assign frame_up = lock_synced[1:0] & frame_running;
-  assign side_up  = frame_up & phase_ok_synced;
+  assign side_up  = frame_up & phase_ok_synced & frame_alive;
 
   // TTC
   logic [1:0]  ph;
