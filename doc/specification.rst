@@ -1807,6 +1807,13 @@ The Ethernet bridge and the JTAG bridge share the host port through
 * the grant takes one core cycle, so a master waits at most for one transfer
   of the other master.
 
+The JTAG request is registered in the arbiter before its checks and the
+grant, because the JTAG bridge sits beside the JTAGG primitive at the edge
+of the device. A JTAG request therefore takes part in the arbitration from
+the cycle after it is raised, and each JTAG transfer takes one core cycle
+more. The Ethernet bridge drives the arbiter from its own core registers, so
+its transfers keep the block-read rate above.
+
 The operations of one UDP request are separate transfers, so JTAG transfers
 can fall between them. A request is not atomic against JTAG.
 

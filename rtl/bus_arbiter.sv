@@ -45,14 +45,35 @@ module bus_arbiter #(
     OWNER_JTAG
   } owner_t;
 
+  // JTAG REQUEST REGISTER
+  // The JTAG bridge sits beside the JTAGG primitive, far from here, so its
+  // request is registered before the checks and the grant. It is cleared in
+  // its ack cycle, because the bridge drops it only at the next edge. The
+  // Ethernet bridge already drives these inputs from its own core registers
+  // beside the arbiter, and one more register there would cost a core cycle
+  // in every block-read word.
+  logic        jtag_req_q;
+  logic        jtag_we_q;
+  logic [19:0] jtag_addr_q;
+  logic [31:0] jtag_wdata_q;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) jtag_req_q <= 1'b0;
+    else     jtag_req_q <= jtag_req && !jtag_ack;
+  end
+
+  always_ff @(posedge clk) begin
+    {jtag_we_q, jtag_addr_q, jtag_wdata_q} <= {jtag_we, jtag_addr, jtag_wdata};
+  end
+
   owner_t owner;
   logic   last_jtag;
   logic   refuse;                       // answered err here, never reaches the host port
   logic   grant_eth;
   logic   grant_jtag;
 
-  assign grant_eth  = owner == OWNER_NONE && eth_req && (!jtag_req || last_jtag);
-  assign grant_jtag = owner == OWNER_NONE && jtag_req && !grant_eth;
+  assign grant_eth  = owner == OWNER_NONE && eth_req && (!jtag_req_q || last_jtag);
+  assign grant_jtag = owner == OWNER_NONE && jtag_req_q && !grant_eth;
 
   // STAGED LOW WORDS
   // The nodes keep one staged low word for writes and one latched high word
@@ -115,7 +136,7 @@ module bus_arbiter #(
   check_t jtag_check;
 
   assign eth_check  = check(eth_we, eth_addr, eth_wdata, 1'b0);
-  assign jtag_check = check(jtag_we, jtag_addr, jtag_wdata, 1'b1);
+  assign jtag_check = check(jtag_we_q, jtag_addr_q, jtag_wdata_q, 1'b1);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -149,7 +170,7 @@ module bus_arbiter #(
 
   assign pass_eth      = grant_eth && !eth_check.refused;
   assign pass_jtag     = grant_jtag && !jtag_check.refused;
-  assign granted_entry   = grant_eth ? eth_addr[19:1] : jtag_addr[19:1];
+  assign granted_entry   = grant_eth ? eth_addr[19:1] : jtag_addr_q[19:1];
   assign granted_flash   = grant_eth ? eth_check.flash : jtag_check.flash;
   assign granted_release = grant_eth ? eth_check.release_claim : jtag_check.release_claim;
 
@@ -200,10 +221,10 @@ module bus_arbiter #(
     if (owner == OWNER_ETH) begin
       host_req = eth_req && !refuse;
     end else if (owner == OWNER_JTAG) begin
-      host_req   = jtag_req && !refuse;
-      host_we    = jtag_we;
-      host_addr  = jtag_addr;
-      host_wdata = jtag_wdata;
+      host_req   = jtag_req_q && !refuse;
+      host_we    = jtag_we_q;
+      host_addr  = jtag_addr_q;
+      host_wdata = jtag_wdata_q;
     end
   end
 

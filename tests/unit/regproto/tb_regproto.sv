@@ -290,7 +290,8 @@ module tb_regproto;
 
   // ROUND ROBIN
   // When both masters wait at a free port, the grant goes to the one that
-  // did not have the last transfer.
+  // did not have the last transfer. The arbiter registers the JTAG request,
+  // so JTAG waits from the cycle after it raises its request.
   bit last_jtag = 1'b0;
   bit contested = 1'b0;
   bit expect_jtag;
@@ -304,7 +305,7 @@ module tb_regproto;
       end
       contested = 1'b0;
       last_jtag = jtag_ack;
-    end else if (!contested && u_arbiter.owner == 2'd0 && eth_req && jtag_req) begin
+    end else if (!contested && u_arbiter.owner == 2'd0 && eth_req && u_arbiter.jtag_req_q) begin
       contested   = 1'b1;
       expect_jtag = !last_jtag;
     end
