@@ -3,12 +3,14 @@ import re
 
 # READ THE REGIONS
 # Each line: region x0 y0 x1 y1 pattern, tiles inclusive, pattern a regular expression
-# matched against the start of the cell names.
+# matched against the start of the cell names. A region may take several lines with
+# the same rectangle. Lines are tried in order and the first match wins.
 table = os.environ.get("FLOW_FLOORPLAN")
 if not table or not os.path.isfile(table):
     raise RuntimeError("floorplan: FLOW_FLOORPLAN does not name a readable file (%s)" % table)
 
-regions = []
+rectangles = {}
+rules = []
 with open(table) as handle:
     for number, line in enumerate(handle, 1):
         text = line.split("#")[0].strip()
@@ -18,24 +20,56 @@ with open(table) as handle:
         if len(fields) != 6:
             raise RuntimeError("floorplan: %s:%d: expected 'region x0 y0 x1 y1 pattern'" % (table, number))
         name, x0, y0, x1, y1, pattern = fields
-        regions.append((name, int(x0), int(y0), int(x1), int(y1), re.compile(pattern)))
+        box = (int(x0), int(y0), int(x1), int(y1))
+        if rectangles.setdefault(name, box) != box:
+            raise RuntimeError("floorplan: %s:%d: region %s given two rectangles" % (table, number, name))
+        rules.append((name, re.compile(pattern)))
+
+# SITES
+# Logic and block RAM sites inside each rectangle, from the device database.
+KINDS = {"TRELLIS_COMB": "LUT4", "TRELLIS_FF": "FF", "TRELLIS_RAMW": "RAMW", "DP16KD": "DP16KD"}
+
+sites = {name: {kind: 0 for kind in KINDS.values()} for name in rectangles}
+for bel in ctx.getBels():
+    kind = KINDS.get(str(ctx.getBelType(bel)))
+    if kind is None:
+        continue
+    loc = ctx.getBelLocation(bel)
+    for name, (x0, y0, x1, y1) in rectangles.items():
+        if x0 <= loc.x <= x1 and y0 <= loc.y <= y1:
+            sites[name][kind] += 1
 
 # CONSTRAIN THE CELLS
-counts = {}
-for name, x0, y0, x1, y1, _ in regions:
+for name, (x0, y0, x1, y1) in rectangles.items():
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
-    counts[name] = 0
+
+used = {name: {kind: 0 for kind in KINDS.values()} for name in rectangles}
+matched_lines = [0] * len(rules)
 for cell_name, cell in ctx.cells:
-    if cell.type not in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD"):
+    kind = KINDS.get(str(cell.type))
+    if kind is None:
         continue
-    for name, _, _, _, _, pattern in regions:
+    for index, (name, pattern) in enumerate(rules):
         if pattern.match(cell_name):
             ctx.constrainCellToRegion(cell_name, name)
-            counts[name] += 1
+            used[name][kind] += 1
+            matched_lines[index] += 1
             break
 
-# A region that catches nothing means the floorplan no longer fits the netlist
-for name, count in counts.items():
-    print("floorplan: %d cells in region %s" % (count, name))
-    if count == 0:
-        raise RuntimeError("floorplan: region %s matches no cell" % name)
+# REPORT
+# A line that catches nothing means the floorplan no longer fits the netlist, and a
+# region that is too small would only fail late in placement.
+print("floorplan: region        x0  y0  x1  y1   LUT4 used/sites      FF used/sites   DP16KD used/sites")
+for name, (x0, y0, x1, y1) in rectangles.items():
+    fill = used[name]["LUT4"] / max(sites[name]["LUT4"], 1)
+    print("floorplan: %-12s %3d %3d %3d %3d  %6d/%6d %3.0f%%  %6d/%6d  %4d/%4d"
+          % (name, x0, y0, x1, y1, used[name]["LUT4"], sites[name]["LUT4"], 100 * fill,
+             used[name]["FF"], sites[name]["FF"], used[name]["DP16KD"], sites[name]["DP16KD"]))
+for index, (name, pattern) in enumerate(rules):
+    if matched_lines[index] == 0:
+        raise RuntimeError("floorplan: the line of region %s with pattern %s matches no cell" % (name, pattern.pattern))
+for name in rectangles:
+    for kind in KINDS.values():
+        if used[name][kind] > sites[name][kind]:
+            raise RuntimeError("floorplan: region %s holds %d %s cells on %d sites"
+                               % (name, used[name][kind], kind, sites[name][kind]))

@@ -60,6 +60,10 @@ good="$out/good/pnr"
 sed 's/(gray|lock)_/nothing_here_/' flow/selftest/floorplan.tsv > "$out/stale_floorplan.tsv"
 expect stop flow_stale_floorplan flow_make stale pnr PNR_FLOORPLAN="$out/stale_floorplan.tsv"
 
+# A region with fewer sites than its cells stops place and route before placement
+sed 's/^monitor_osc   60   1  80  20/monitor_osc   60   0  80   0/' flow/selftest/floorplan.tsv > "$out/small_floorplan.tsv"
+expect stop flow_small_floorplan flow_make small pnr PNR_FLOORPLAN="$out/small_floorplan.tsv"
+
 # A slower ttc FREQUENCY lowers every derived clock, which the sign-off compares with flow/clocks.tsv
 sed 's/"ttc_clk" 40.08 MHz/"ttc_clk" 30 MHz/' $lpf > "$out/slow_reference.lpf"
 expect stop flow_slow_reference flow_make slow pnr FLOW_LPF="$out/slow_reference.lpf"
