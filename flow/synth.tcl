@@ -18,6 +18,11 @@ hierarchy -check -top $top
 # Without keep, a register that drives a port or merges with a twin loses its name.
 setattr -set keep 1 w:*_meta w:*_xfer w:*_rbuf w:*_hold w:*_phase w:*_cmd w:*_miso
 
+# KEEP THE SIDE COPIES
+# Each side and each slice keeps its own copy of a register that drives many
+# links (rtl/side_copy.sv). Synthesis would merge copies with equal inputs.
+setattr -set keep 1 w:*.copy_q %ci1 c:* %i
+
 # SYNTHESIZE
 synth_ecp5 -top $top -json [file join $out_dir $top.json]
 

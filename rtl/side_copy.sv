@@ -1,5 +1,4 @@
 // Register of which each side of the device keeps a copy of its own.
-(* keep_hierarchy *)
 module side_copy #(
   parameter int              WIDTH       = 1,
   parameter logic [WIDTH-1:0] RESET_VALUE = '0
@@ -12,10 +11,15 @@ module side_copy #(
 );
 
   // Synthesis merges registers with equal inputs, which would leave one
-  // register driving both sides. The kept hierarchy stops that.
+  // register driving both sides. The flow scripts keep every register named
+  // copy_q, because read_slang flattens the hierarchy before synthesis.
+  logic [WIDTH-1:0] copy_q;
+
   always_ff @(posedge clk or posedge rst) begin
-    if (rst)         q <= RESET_VALUE;
-    else if (enable) q <= d;
+    if (rst)         copy_q <= RESET_VALUE;
+    else if (enable) copy_q <= d;
   end
+
+  assign q = copy_q;
 
 endmodule
