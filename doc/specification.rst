@@ -608,12 +608,15 @@ Pipeline
    * - bit 13 of the pair's word sampled, frame B leaves the IDDR71B
      - frame
      - S
-   * - word register, checks
+   * - word register, checks (once a crossing, on a B edge)
      - frame
-     - S + 1 frame
-   * - buffer write
+     - S + 1 frame when S is an A edge, S + 2 frames when S is a B edge
+   * - buffer address, data and write enable
      - frame
-     - S + 2 frames (W)
+     - word register + 1 frame
+   * - buffer write, a B edge (``E0`` + 8 UI)
+     - frame
+     - word register + 2 frames (W)
    * - buffer read of crossing ``t``
      - core
      - R = cycle ``3t + D``
@@ -656,37 +659,98 @@ Latency
 ~~~~~~~
 
 Arrival is the first bit of a word at the input pins and departure the first
-bit of the message at the output pins. The worst case takes the latest link
-4 crossings after the earliest one, the largest delay tap, and the arrival
-phase that just misses a frame edge and then a core edge.
+bit of the message at the output pins. The latest pair of a crossing sets the
+read delay, so we derive the latency from its first bit and then add the
+link skew, which we count from the earliest pair to the latest pair of the
+same crossing.
+
+Two facts of the RTL set the quantization:
+
+* The word register takes a word once a crossing, on a B edge. A word whose
+  frame B leaves the IDDR71B at a B edge (frame A at the A edge) waits a
+  whole crossing for it.
+* The buffer is written on a B edge (``E0`` + 8 UI with ``k`` = 1), and the
+  first core edge after it comes 1.33 UI (2.38 ns) later.
+
+Everything after the sample of the last bit therefore moves in whole
+crossings. The sample itself lies on an edge of the edge clock, so it moves
+in whole UI. The worst phase samples bit 13 of the latest pair 1 UI after an
+A edge, in the latest eye that the training can take. The best phase samples
+it on an A edge, in the earliest eye.
 
 .. list-table::
    :header-rows: 1
 
    * - step
      - UI, worst
-   * - last bit sampled and frame B out (S), from the latest link's first bit
-     - 22.3 (13.5 bits, 1.8 delay taps, 7 frame quantization)
+     - UI, best
+   * - last bit sampled, from the first bit of the latest pair
+     - 14.93 (13 bits and an eye that ends 1.93 UI after the bit)
+     - 13.93 (an eye that ends 0.93 UI after the bit)
+   * - to frame B out of the IDDR71B (S)
+     - 6 (the next B edge)
+     - 0 (the A edge itself)
+   * - to the word register
+     - 14 (S is a B edge)
+     - 7
    * - to the buffer write W
      - 14
-   * - to a clean read plus one core cycle of margin
-     - 9.3
-   * - read to message ready (12 core cycles)
+     - 14
+   * - to the first clean read (1.33) plus one core cycle of margin, R on ``E0``
+     - 6
+     - 6
+   * - read to message ready on ``E0`` (12 core cycles)
      - 56
-   * - to the hand-off edge ``E0``
-     - 9.3 (worst together with the read quantization: at most 14 from W plus margin)
+     - 56
    * - to the first bit at the pins
      - 22
-   * - total from the latest link
-     - 131 UI = 9.4 T
-   * - total from the earliest link (4 crossings of skew)
-     - 13.4 T
+     - 22
+   * - total from the latest pair
+     - 132.93 UI = 9.50 T
+     - 118.93 UI = 8.50 T
+   * - total from the earliest pair, 4 crossings of skew
+     - 13.50 T
+     - 12.50 T
 
-The limit is 14 crossings, so the worst case leaves about 0.6 crossing. The
-best arrival phase saves up to one crossing of quantization (about 12.4 T).
-The testbench measures both. Because the departure is a fixed time after
-``E0`` of a fixed local crossing, the latency depends only on ``D``, the link
-delays and the BCID preset, never on reset or lock history.
+The training keeps the eye that holds tap 64, or the one that holds tap 96
+when tap 64 sits inside the 60 ps sampling window of a transition. The end
+of that eye therefore lies between 64 taps plus 60 ps and one UI more
+(0.93 to 1.93 UI at 25 ps a tap). The eye that ends 1.93 UI after the bit
+arises only from a random sample inside the window. With the transition
+75 ps below tap 64, just outside the window, the eye ends 1.86 UI after the
+bit, which gives 9.49 T and 13.49 T.
+
+The limit is 14 crossings, so the worst phase leaves 0.50 crossing (7 UI).
+Best and worst phase differ by one crossing, and an arrival 150 ps later is
+enough to go from one to the other. The pair skew of a cable (under 3.5 UI)
+is part of the link skew as counted here. Where the 4 crossings are counted
+between the first bits of the links instead, the pair skew can add 3.5 UI,
+which gives 13.75 T. A run whose pairs are spread by more than 4 crossings
+adds its own spread, so its latency from the earliest pair is at most 9.50 T
+plus that spread.
+
+Because the departure is a fixed time after ``E0`` of a fixed local crossing,
+the latency depends only on ``D``, the link delays and the BCID preset, never
+on reset or lock history.
+
+Read after a B-edge write
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The table takes the first clean read at the core edge 1.33 UI (2.38 ns)
+after W. Simulation has no delay on this path and always reads there. On the
+board it does so only while the path from the write clock to the read
+register, clock skew and the LUT RAM write included, stays under 2.38 ns
+less setup, and only with ``k`` = 1. A side at ``k`` = 2 writes 0.33 UI
+(0.59 ns) before that core edge.
+
+Otherwise commissioning finds the next core edge, which is ``E0``. ``D`` is
+then one higher, the margin cycle moves R to ``E0`` + 1 core cycle, and the
+message waits two core cycles for the next ``E0``. This adds one crossing at
+every phase, 10.50 T from the latest pair and 14.50 T from the earliest at
+the worst phase (0.07 T less at ``k`` = 2). At the worst phase the design then breaks the 14-crossing
+limit, and so does about half of the phase range of a latest link at
+4 crossings of skew. The clock crossing check bounds this path at one core
+cycle, which keeps the read correct but does not hold the latency.
 
 Clocks
 ------

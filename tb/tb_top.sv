@@ -1824,7 +1824,7 @@ module tb_top #(
         ITEM_SNAPSHOT:      do_snapshot_event(n, item_fraction_fs[item], item_a[item]);
         ITEM_WRITE:         do_write(n, item_a[item], item_b[item]);
         ITEM_WAIT_LOCK:     do_wait_lock(n, item_a[item], item_b[item]);
-        ITEM_COMMISSION:    do_commission(n, item_b[item]);
+        ITEM_COMMISSION:    begin do_commission(n, item_b[item]); report_link_status(); end
         ITEM_COUNTERS:      do_counters(int'(item_a[item]));
         ITEM_FALLBACK:      do_fallback(n);
         ITEM_READERR:       do_readerr(item);
@@ -1836,6 +1836,23 @@ module tb_top #(
     flush_pending();
     check_image_type();
     host_done = 1;
+  endtask
+
+  // LINK STATUS REPORT
+  // With +link_status the trained tap, slip and frame of every enabled link
+  // are printed after the commissioning, while the links are still locked.
+  task automatic report_link_status();
+    logic [31:0] value;
+    bit          ok;
+    if (!$test$plusargs("link_status")) return;
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      if (!link_enable[link]) continue;
+      host_read(link_register(link, LINK_STATUS), value, ok);
+      if (!ok) $display("link %0d: LINK_STATUS not read", link);
+      else $display("link %0d: LINK_STATUS %08h, tap %0d and %0d, slip %0d and %0d, frame A at the %s and %s edge",
+                    link, value, value[14:8], value[22:16], value[26:24], value[30:28],
+                    value[27] ? "A" : "B", value[31] ? "A" : "B");
+    end
   endtask
 
   // IMAGE TYPE
@@ -2611,6 +2628,43 @@ module tb_top #(
              real'(link_max) / real'(CROSSING_FS));
   endtask
 
+  // LATENCY FROM THE LATEST LINK
+  // The latest pair sets the read delay, so its figure is the one the pipeline
+  // owns. The spread to the earliest pair is the link skew the case ran with.
+  function automatic longint latest_word_fs(longint n);
+    longint latest, start;
+    latest = word_start_fs(0, n);
+    for (int pair = 1; pair < 2 * NUM_LINKS; pair++) begin
+      start = word_start_fs(pair, n);
+      if (start > latest) latest = start;
+    end
+    return latest;
+  endfunction
+
+  task automatic report_latest_link();
+    longint n, from_latest, spread, latest_min, latest_max, spread_min, spread_max;
+    int     count;
+    count = 0;
+    foreach (slot_time_fs[i]) begin
+      if (!slot_data[i] || !slot_crc[i] || !slot_settled[i]) continue;
+      n = slot_crossing[i];
+      from_latest = slot_time_fs[i] - latest_word_fs(n);
+      spread = latest_word_fs(n) - earliest_word_fs(n);
+      if (count == 0 || from_latest < latest_min) latest_min = from_latest;
+      if (count == 0 || from_latest > latest_max) latest_max = from_latest;
+      if (count == 0 || spread < spread_min) spread_min = spread;
+      if (count == 0 || spread > spread_max) spread_max = spread;
+      count++;
+    end
+    if (count == 0) return;
+    $display("latency from the first bit of the latest link: %s to %s ps (%0.4f to %0.4f crossings)",
+             ps_text(latest_min), ps_text(latest_max), real'(latest_min) / real'(CROSSING_FS),
+             real'(latest_max) / real'(CROSSING_FS));
+    $display("link skew, earliest to latest first bit: %s to %s ps (%0.4f to %0.4f crossings)",
+             ps_text(spread_min), ps_text(spread_max), real'(spread_min) / real'(CROSSING_FS),
+             real'(spread_max) / real'(CROSSING_FS));
+  endtask
+
   task automatic write_captured();
     int fd;
     fd = $fopen({output_dir, "/captured.txt"}, "w");
@@ -2737,6 +2791,7 @@ module tb_top #(
       write_captured();
       check_messages();
       check_latency();
+      report_latest_link();
       check(unknown_outputs == 0, $sformatf("no unknown output from crossing %0d (%0d crossings, first %0d)",
                                             xcheck_from, unknown_outputs, first_unknown));
       $display("%0d message slots (%0d before the last READ_DELAY change), %0d framings, %0d framing losses",
