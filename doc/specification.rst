@@ -611,12 +611,10 @@ Pipeline
    * - word register, checks (once a crossing, on a B edge)
      - frame
      - S + 1 frame when S is an A edge, S + 2 frames when S is a B edge
-   * - buffer address, data and write enable
+   * - buffer write, an A edge (``E0`` + 1 UI), with address, data and write
+       enable taken straight from the word register and its checks
      - frame
-     - word register + 1 frame
-   * - buffer write, a B edge (``E0`` + 8 UI)
-     - frame
-     - word register + 2 frames (W)
+     - word register + 1 frame (W)
    * - buffer read of crossing ``t``
      - core
      - R = cycle ``3t + D``
@@ -669,8 +667,9 @@ Two facts of the RTL set the quantization:
 * The word register takes a word once a crossing, on a B edge. A word whose
   frame B leaves the IDDR71B at a B edge (frame A at the A edge) waits a
   whole crossing for it.
-* The buffer is written on a B edge (``E0`` + 8 UI with ``k`` = 1), and the
-  first core edge after it comes 1.33 UI (2.38 ns) later.
+* The buffer is written on the next A edge (``E0`` + 1 UI with ``k`` = 1),
+  and the message is handed off on an ``E0``. The core pipeline between
+  them therefore only decides on which ``E0`` the message leaves.
 
 Everything after the sample of the last bit therefore moves in whole
 crossings. The sample itself lies on an edge of the edge clock, so it moves
@@ -694,14 +693,17 @@ it on an A edge, in the earliest eye.
      - 14 (S is a B edge)
      - 7
    * - to the buffer write W
-     - 14
-     - 14
-   * - to the first clean read (1.33) plus one core cycle of margin, R on ``E0``
-     - 6
-     - 6
-   * - read to message ready on ``E0`` (12 core cycles)
+     - 7
+     - 7
+   * - to the first clean read (3.67) plus one core cycle of margin, R at phase 2
+     - 8.33
+     - 8.33
+   * - read to R+12 (12 core cycles)
      - 56
      - 56
+   * - to the hand-off on the next ``E0``
+     - 4.67
+     - 4.67
    * - to the first bit at the pins
      - 22
      - 22
@@ -733,24 +735,35 @@ Because the departure is a fixed time after ``E0`` of a fixed local crossing,
 the latency depends only on ``D``, the link delays and the BCID preset, never
 on reset or lock history.
 
-Read after a B-edge write
-^^^^^^^^^^^^^^^^^^^^^^^^^
+Read after the buffer write
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The table takes the first clean read at the core edge 1.33 UI (2.38 ns)
-after W. Simulation has no delay on this path and always reads there. On the
-board it does so only while the path from the write clock to the read
-register, clock skew and the LUT RAM write included, stays under 2.38 ns
-less setup, and only with ``k`` = 1. A side at ``k`` = 2 writes 0.33 UI
-(0.59 ns) before that core edge.
+The buffer is written on an A edge so that the first core read after the
+write has a wide margin. The margin is 3.67 UI (6.53 ns) at ``k`` = 1 and
+2.67 UI (4.75 ns) at ``k`` = 2. A write on the B edge a frame later would
+leave 1.33 UI (2.38 ns) and 0.33 UI (0.59 ns).
 
-Otherwise commissioning finds the next core edge, which is ``E0``. ``D`` is
-then one higher, the margin cycle moves R to ``E0`` + 1 core cycle, and the
-message waits two core cycles for the next ``E0``. This adds one crossing at
-every phase, 10.50 T from the latest pair and 14.50 T from the earliest at
-the worst phase (0.07 T less at ``k`` = 2). At the worst phase the design then breaks the 14-crossing
-limit, and so does about half of the phase range of a latest link at
-4 crossings of skew. The clock crossing check bounds this path at one core
-cycle, which keeps the read correct but does not hold the latency.
+Simulation has no delay on this path and always takes the first clean read
+at that edge, which is phase 1. R is then at phase 2 and the message waits
+one core cycle for ``E0``. On the board the read at phase 1 is clean only
+while the path from the write clock to the read register, clock skew and
+the LUT RAM write included, stays under the margin less setup. Otherwise
+commissioning finds the next core edge, ``D`` is one higher and R falls on
+``E0``. R+12 then falls on the same ``E0`` that the message waited for, so
+the message leaves in the same crossing and the latency does not change.
+
+The message would leave one crossing later only if the path were longer
+than the margin plus one core cycle, which is 14.85 ns at ``k`` = 1 and
+13.07 ns at ``k`` = 2. The clock crossing check bounds the path at one core
+cycle (8.3 ns) less setup. On a board that passes the check, the worst phase
+therefore stays at 132.93 UI / 14 + 4 = 9.50 + 4 = 13.50 T from the earliest
+pair, 0.50 T inside the 14-crossing limit. A side at ``k`` = 2 gives 1 UI
+(0.07 T) less.
+
+The write path from the word register through the checks into the LUT RAM
+must fit one frame cycle (12.475 ns). It is timed out of context with the
+buffer attached, at a third above the frame clock (107 MHz), and must meet
+that clock.
 
 Clocks
 ------

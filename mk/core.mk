@@ -3,15 +3,18 @@
 # units of the other areas that board_core instantiates.
 
 CORE_BUILD := $(BUILD)/core
-CORE_PKG   := rtl/board_pkg.sv rtl/cdc.sv
-CORE_OWN   := rtl/realign_buffer.sv rtl/realign.sv rtl/cell_path.sv rtl/snapshot_ctrl.sv \
+CORE_PKG   := rtl/board_pkg.sv rtl/cdc.sv rtl/side_copy.sv
+CORE_OWN   := rtl/realign_buffer.sv rtl/realign_seq.sv rtl/realign_link.sv rtl/realign.sv \
+              rtl/cell_ctrl.sv rtl/cell_link.sv rtl/cell_path.sv rtl/snapshot_ctrl.sv \
               rtl/reg_global.sv rtl/reg_link.sv rtl/reg_table.sv rtl/core_regs.sv rtl/host_port.sv \
-              rtl/board_core.sv
-CORE_UNITS := rtl/ttc_unit.sv rtl/selection.sv rtl/message_build.sv rtl/readout_core.sv \
-              rtl/histogram.sv rtl/spy.sv rtl/output_spy.sv
+              rtl/link_slice.sv rtl/board_core.sv
+CORE_UNITS := rtl/ttc_unit.sv rtl/select_side.sv rtl/select_middle.sv rtl/selection.sv rtl/message_build.sv \
+              rtl/l0_ring.sv rtl/readout_core.sv rtl/hist_ctrl.sv rtl/hist_link.sv rtl/histogram.sv \
+              rtl/spy_ctrl.sv rtl/spy_link.sv rtl/spy.sv rtl/output_spy.sv
 CORE_RTL   := $(CORE_PKG) $(CORE_UNITS) $(CORE_OWN)
 CORE_TB    := tests/unit/core/tb_core.sv
-CORE_MODULES := realign cell_path snapshot_ctrl reg_global reg_link reg_table core_regs host_port board_core
+CORE_MODULES := realign_seq realign_link realign cell_ctrl cell_link cell_path snapshot_ctrl reg_global reg_link \
+                reg_table core_regs host_port link_slice board_core
 
 # Frame clock phases against core, in ps after the first core edge. Each
 # pair keeps every frame edge at least 0.5 ns from a core edge.
@@ -60,17 +63,17 @@ unit-core-mutants:
 	@for mutant in $(CORE_MUTANTS); do \
 	  dir=$(CORE_BUILD)/mutants/$$mutant; mkdir -p $$dir/rtl; cp $(CORE_RTL) $$dir/rtl/; \
 	  case $$mutant in \
-	    no_side_hold) sed -i "s/HOLD_CYCLES = 32 \* 3;/HOLD_CYCLES = 0;/" $$dir/rtl/realign.sv ;; \
-	    high_slot)    sed -i "s/offset_high  <= {1'b0, lag_data\[link\]\[5:3\]} + 4'd1;/offset_high  <= {1'b0, lag_data[link][5:3]};/" $$dir/rtl/realign.sv ;; \
-	    wrap_room)    sed -i "s/4'd11 - target\[3:0\]/4'd12 - target[3:0]/" $$dir/rtl/realign.sv ;; \
-	    no_enable)    sed -i "s/assign link_ok   = link_enable\[link\] \&\& /assign link_ok   = /" $$dir/rtl/realign.sv ;; \
-	    no_bypass)    sed -i "s/bypass_write <= lookup_strobe \&\& write_enable;/bypass_write <= 1'b0;/" $$dir/rtl/cell_path.sv ;; \
-	    port_clash)   sed -i "s/control_read \&\& !control_pending \&\& !lookup_strobe;/control_read \&\& !control_pending;/" $$dir/rtl/cell_path.sv ;; \
+	    no_side_hold) sed -i "s/HOLD_CYCLES = 32 \* 3;/HOLD_CYCLES = 0;/" $$dir/rtl/realign_seq.sv ;; \
+	    high_slot)    sed -i "s/offset_high  <= {1'b0, lag_data\[5:3\]} + 4'd1;/offset_high  <= {1'b0, lag_data[5:3]};/" $$dir/rtl/realign_link.sv ;; \
+	    wrap_room)    sed -i "s/4'd11 - target\[3:0\]/4'd12 - target[3:0]/" $$dir/rtl/realign_seq.sv ;; \
+	    no_enable)    sed -i "s/assign link_ok   = link_enable \&\& /assign link_ok   = /" $$dir/rtl/realign_link.sv ;; \
+	    no_bypass)    sed -i "s/bypass_write <= lookup_strobe \&\& write_enable;/bypass_write <= 1'b0;/" $$dir/rtl/cell_link.sv ;; \
+	    port_clash)   sed -i "s/control_read \&\& !control_pending \&\& !lookup_strobe;/control_read \&\& !control_pending;/" $$dir/rtl/cell_ctrl.sv ;; \
 	    early_refuse) sed -i "s/if (sim_req \&\& in_reset) port_state <= PORT_REFUSE;/if (sim_req \&\& in_reset) port_state <= PORT_ERROR;/" $$dir/rtl/host_port.sv ;; \
 	    frame_err)    sed -i -e "s/ || (in_frame \&\& !frame_up);/;/" \
 	                    -e "s/finish ? finish_error : !frame_up;/finish ? finish_error : 1'b0;/" $$dir/rtl/reg_link.sv ;; \
 	    no_request)   sed -i "s/request_toggle <= request_toggle ^ joining;/request_toggle <= request_toggle;/" $$dir/rtl/snapshot_ctrl.sv ;; \
-	    delay_flag)   sed -i "s/else if (trigger)  /if (trigger)  /" $$dir/rtl/realign.sv ;; \
+	    delay_flag)   sed -i "s/else if (trigger)  /if (trigger)  /" $$dir/rtl/realign_seq.sv ;; \
 	    no_timeout)   sed -i "s/assign timed_out = wait_cycles == 6'(TIMEOUT_CYCLES - 1);/assign timed_out = 1'b0;/" $$dir/rtl/core_regs.sv ;; \
 	    reset_drop)   sed -i "s/      local_or <= local_any;/      local_or <= rst ? '0 : local_any;/" $$dir/rtl/core_regs.sv ;; \
 	  esac; \

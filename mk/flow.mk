@@ -113,7 +113,7 @@ cdc-check: $(PNR_DIR)/seed$(PNR_SEED)/status
 
 # OUT OF CONTEXT
 # unit:MHz, about a third above the unit's clock (core 120.24, frame 80.16)
-OOC_UNITS := selection:160 link_rx:107
+OOC_UNITS := selection:160 link_rx:107 link_slice:160 select_side:160 select_middle:160
 OOC_DIR   := $(FLOW_DIR)/ooc
 ooc_mhz    = $(word 2,$(subst :, ,$(filter $(1):%,$(OOC_UNITS))))
 

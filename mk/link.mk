@@ -54,6 +54,34 @@ ooc-link:
 	grep -E 'Max frequency for clock|Total LUT4s|logic LUTs|carry LUTs|Total DFFs|TRELLIS_COMB' $(LINK_BUILD)/pnr.log \
 	  | tee $(LINK_BUILD)/ooc_summary.txt
 
+# The buffer write comes straight from the word register and its checks, so
+# the frame-domain paths into the LUT RAM are timed with the buffer attached,
+# at the same third above the frame clock. The read side gets a clock of its
+# own and is not judged here.
+LINK_WRITE_RTL   := $(LINK_RTL) rtl/realign_buffer.sv tests/unit/link_rx/link_write_ooc.sv
+LINK_WRITE_BUILD := $(LINK_BUILD)/write
+
+.PHONY: ooc-link-write
+
+ooc-link-write:
+	mkdir -p $(LINK_WRITE_BUILD)
+	yosys -q -l $(LINK_WRITE_BUILD)/synth.log \
+	  -p "read_slang $(LINK_WRITE_RTL) --top link_write_ooc; synth_ecp5 -top link_write_ooc -json $(LINK_WRITE_BUILD)/link_write.json; tee -o $(LINK_WRITE_BUILD)/stat.txt stat"
+	@grep -qE '^ +10 +TRELLIS_DPR16X4$$' $(LINK_WRITE_BUILD)/stat.txt || { echo "ooc-link-write: the buffer is not 10 LUT RAMs"; exit 1; }
+	nextpnr-ecp5 --out-of-context --85k --package CABGA381 --speed 8 --freq $(LINK_FREQ) \
+	  --seed $(LINK_SEED) --placer static --threads 1 --json $(LINK_WRITE_BUILD)/link_write.json \
+	  --write $(LINK_WRITE_BUILD)/routed.json --sdf $(LINK_WRITE_BUILD)/routed.sdf \
+	  --report $(LINK_WRITE_BUILD)/report.json -l $(LINK_WRITE_BUILD)/pnr.log > /dev/null 2>&1 \
+	  || { grep -E 'ERROR|Max frequency' $(LINK_WRITE_BUILD)/pnr.log | tail -4; exit 1; }
+	python3 scripts/slack_report.py --routed $(LINK_WRITE_BUILD)/routed.json --sdf $(LINK_WRITE_BUILD)/routed.sdf \
+	  --clock frame:port:clk:$(LINK_FREQ) --clock core:port:read_clk:$(LINK_FREQ) --domain frame \
+	  --margin 100 --depth 1 --paths 40 --out $(LINK_WRITE_BUILD)/slack.md > /dev/null
+	grep -E 'Max frequency for clock' $(LINK_WRITE_BUILD)/pnr.log | tail -1
+	head -1 $(LINK_WRITE_BUILD)/slack.md
+	awk -F'|' '$$4 ~ /^ *u_link *$$/ && $$5 ~ /^ *u_buffer *$$/ { found = 1; print "buffer write: worst slack " $$2 "ns over" $$3 "end points"; \
+	  if ($$2 + 0 < 0) bad = 1 } END { if (!found) print "buffer write: no timed path into the LUT RAM"; exit !found || bad }' \
+	  $(LINK_WRITE_BUILD)/slack.md
+
 # TRAINING STATISTICS
 # Random trainings from reset against the specification's 4,096 crossings.
 # Outside CI: it takes about two minutes, and each training over the bound is

@@ -3,7 +3,7 @@
 
 RO_BUILD := $(BUILD)/readout
 RO_PKG   := rtl/board_pkg.sv rtl/cdc.sv
-RO_RTL   := rtl/readout_core.sv rtl/readout_tx.sv
+RO_RTL   := rtl/side_copy.sv rtl/l0_ring.sv rtl/readout_core.sv rtl/readout_tx.sv
 RO_TB    := tests/unit/readout/tb_readout.sv
 RO_GEN   := tests/unit/readout/gen_readout.py
 RO_MODEL := $(wildcard model/l0sel/*.py)
@@ -62,7 +62,7 @@ unit-readout-long: $(RO_BUILD)/obj/tb_readout $(RO_BUILD)/long/expected.txt
 # Each mutant is a copy of the RTL with one fault, which the short test must
 # catch at read phase 2.
 RO_MUTANTS ?= ready_early no_stale no_cut crc_poly late_depth refused_reset idle_parity frame_order snap_swap ring_tag \
-              reset_blind doubt_ttc doubt_kept
+              reset_blind doubt_ttc doubt_kept ack_reset clear_cut ring_early
 
 unit-readout-mutants: $(RO_BUILD)/short/expected.txt
 	@rm -rf $(RO_BUILD)/mutants
@@ -82,6 +82,9 @@ unit-readout-mutants: $(RO_BUILD)/short/expected.txt
 	    reset_blind)   sed -i "s/      step           <= core_phase_ok;/      step           <= core_phase_ok \&\& !core_in_reset;/" $$dir/rtl/readout_core.sv ;; \
 	    doubt_ttc)     sed -i "s/    else if (!core_phase_ok || ttc_lost_core || !lock_c_core)/    else if (!core_phase_ok || !lock_c_core)/" $$dir/rtl/readout_core.sv ;; \
 	    doubt_kept)    sed -i "s/    else if (step \&\& ecr_step)  /    else if (1'b0)  /" $$dir/rtl/readout_core.sv ;; \
+	    ack_reset)     sed -i "/that an access acked at the edge before a core reset/,/end else begin/ s/rst_por/rst/g" $$dir/rtl/readout_core.sv ;; \
+	    clear_cut)     sed -i "s/    end else if (clear_max) begin/    end else if (clear_max \&\& !rst) begin/" $$dir/rtl/readout_core.sv ;; \
+	    ring_early)    sed -i "s/      ring_capture  <= fetch_stage;/      ring_capture  <= fetch_capture;/" $$dir/rtl/readout_core.sv ;; \
 	  esac; \
 	  changed=0; for file in $(RO_RTL); do cmp -s $$file $$dir/$$file || changed=1; done; \
 	  test $$changed -eq 1 || { echo "mutant $$mutant: the fault was not planted"; exit 1; }; \
@@ -101,10 +104,12 @@ lint-readout:
 	@mkdir -p $(RO_BUILD)/lint
 	printf '`verilator_config\nlint_off -file "*rtl/board_pkg.sv"\nlint_off -file "*rtl/cdc.sv"\n' \
 	  > $(RO_BUILD)/lint/common.vlt
-	for module in readout_core readout_tx; do \
+	for module in l0_ring readout_core readout_tx; do \
 	  verilator --lint-only -Wall --timescale 1ns/1fs --top-module $$module \
-	    $(RO_BUILD)/lint/common.vlt $(RO_PKG) rtl/$$module.sv || exit 1; \
+	    $(RO_BUILD)/lint/common.vlt $(RO_PKG) $(RO_RTL) || exit 1; \
 	done
+	verilator --lint-only -Wall --timescale 1ns/1fs --top-module readout_core -GINTERNAL_RINGS=0 \
+	  $(RO_BUILD)/lint/common.vlt $(RO_PKG) $(RO_RTL)
 
 # SYNTHESIS
 # Every link ring takes two DP16KD and the control ring two more.
@@ -112,7 +117,7 @@ synth-readout:
 	@mkdir -p $(RO_BUILD)/synth
 	for module in readout_core readout_tx; do \
 	  TMPDIR=/tmp yosys -q -l $(RO_BUILD)/synth/$$module.log \
-	    -p "read_slang $(RO_PKG) rtl/$$module.sv --top $$module; synth_ecp5 -top $$module; tee -o $(RO_BUILD)/synth/$$module.stat stat" \
+	    -p "read_slang $(RO_PKG) $(RO_RTL) --top $$module; synth_ecp5 -top $$module; tee -o $(RO_BUILD)/synth/$$module.stat stat" \
 	    > /dev/null || exit 1; \
 	  grep -Eq "LUT4" $(RO_BUILD)/synth/$$module.stat || { echo "$$module: no LUT4 count"; exit 1; }; \
 	  ! grep -qiE "latch" $(RO_BUILD)/synth/$$module.stat || { echo "$$module: latch inferred"; exit 1; }; \
@@ -129,7 +134,7 @@ RO_OOC_FRAME := 107
 ooc-readout:
 	@mkdir -p $(RO_BUILD)/ooc
 	TMPDIR=/tmp yosys -q -l $(RO_BUILD)/ooc/core_synth.log \
-	  -p "read_slang $(RO_PKG) rtl/readout_core.sv --top readout_core; synth_ecp5 -top readout_core -json $(RO_BUILD)/ooc/core.json" > /dev/null
+	  -p "read_slang $(RO_PKG) $(RO_RTL) --top readout_core; synth_ecp5 -top readout_core -json $(RO_BUILD)/ooc/core.json" > /dev/null
 	nextpnr-ecp5 --out-of-context --85k --package CABGA381 --speed 8 --freq $(RO_OOC_CORE) --seed 1 --threads 2 \
 	  --json $(RO_BUILD)/ooc/core.json --report $(RO_BUILD)/ooc/core_report.json \
 	  -l $(RO_BUILD)/ooc/core_pnr.log > /dev/null 2>&1 \

@@ -2,11 +2,12 @@
 
 SEL_BUILD := $(BUILD)/sel
 SEL_PKG := rtl/board_pkg.sv rtl/cdc.sv
-SEL_RTL := rtl/ttc_unit.sv rtl/selection.sv rtl/message_build.sv rtl/message_tx.sv rtl/readout_tx.sv
-SEL_MODULES := ttc_unit selection message_build message_tx readout_tx
+SEL_TREE := rtl/select_side.sv rtl/select_middle.sv rtl/selection.sv
+SEL_RTL := rtl/ttc_unit.sv $(SEL_TREE) rtl/message_build.sv rtl/message_tx.sv rtl/readout_tx.sv
+SEL_MODULES := ttc_unit select_side select_middle selection message_build message_tx readout_tx
 SEL_VERILATOR := verilator --binary --timing -Wno-fatal --timescale 1ns/1fs --build-jobs 3
 
-SEL_RTL_selection := rtl/selection.sv
+SEL_RTL_selection := $(SEL_TREE)
 SEL_RTL_ttc_unit := rtl/ttc_unit.sv
 SEL_RTL_message := rtl/message_build.sv rtl/message_tx.sv rtl/readout_tx.sv
 SEL_RTL_four_state := $(SEL_RTL)
@@ -44,15 +45,17 @@ lint-sel:
 	printf '`verilator_config\nlint_off -file "*rtl/board_pkg.sv"\nlint_off -file "*rtl/cdc.sv"\n' \
 	  > $(SEL_BUILD)/lint/common.vlt
 	for module in $(SEL_MODULES); do \
+	  files=rtl/$$module.sv; test $$module = selection && files="$(SEL_TREE)"; \
 	  verilator --lint-only -Wall --timescale 1ns/1fs --top-module $$module \
-	    $(SEL_BUILD)/lint/common.vlt $(SEL_PKG) rtl/$$module.sv || exit 1; \
+	    $(SEL_BUILD)/lint/common.vlt $(SEL_PKG) $$files || exit 1; \
 	done
 
 synth-sel:
 	@mkdir -p $(SEL_BUILD)/synth
 	for module in $(SEL_MODULES); do \
+	  files=rtl/$$module.sv; test $$module = selection && files="$(SEL_TREE)"; \
 	  yosys -q -l $(SEL_BUILD)/synth/$$module.log \
-	    -p "read_slang $(SEL_PKG) rtl/$$module.sv --top $$module; synth_ecp5 -top $$module; tee -o $(SEL_BUILD)/synth/$$module.stat stat" \
+	    -p "read_slang $(SEL_PKG) $$files --top $$module; synth_ecp5 -top $$module; tee -o $(SEL_BUILD)/synth/$$module.stat stat" \
 	    > /dev/null || exit 1; \
 	  grep -Eq "LUT4" $(SEL_BUILD)/synth/$$module.stat || { echo "$$module: no LUT4 count"; exit 1; }; \
 	done
@@ -65,7 +68,7 @@ SEL_OOC_FREQ := 160
 ooc-sel:
 	@mkdir -p $(SEL_BUILD)/ooc
 	yosys -q -l $(SEL_BUILD)/ooc/selection_synth.log \
-	  -p "read_slang $(SEL_PKG) rtl/selection.sv --top selection; synth_ecp5 -top selection -json $(SEL_BUILD)/ooc/selection.json" > /dev/null
+	  -p "read_slang $(SEL_PKG) $(SEL_TREE) --top selection; synth_ecp5 -top selection -json $(SEL_BUILD)/ooc/selection.json" > /dev/null
 	nextpnr-ecp5 --out-of-context --85k --package CABGA381 --speed 8 --freq $(SEL_OOC_FREQ) --seed 1 --threads 3 \
 	  --json $(SEL_BUILD)/ooc/selection.json --report $(SEL_BUILD)/ooc/selection_report.json \
 	  -l $(SEL_BUILD)/ooc/selection_pnr.log > /dev/null 2>&1 \

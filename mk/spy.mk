@@ -2,10 +2,12 @@
 
 SPY_BUILD   := $(BUILD)/spy
 SPY_PKG     := rtl/board_pkg.sv
-SPY_RTL     := rtl/histogram.sv rtl/cell_path.sv rtl/spy.sv rtl/output_spy.sv
+SPY_HIST_RTL := rtl/side_copy.sv rtl/hist_ctrl.sv rtl/hist_link.sv rtl/histogram.sv
+SPY_RTL     := $(SPY_HIST_RTL) rtl/cell_ctrl.sv rtl/cell_link.sv rtl/cell_path.sv rtl/spy_ctrl.sv rtl/spy_link.sv rtl/spy.sv \
+               rtl/output_spy.sv
 SPY_TB      := tests/unit/spy/tb_spy.sv
 SPY_SPACING_TB := tests/unit/spy/tb_histogram_spacing.sv
-SPY_MODULES := histogram cell_path spy output_spy
+SPY_MODULES := hist_ctrl hist_link histogram cell_ctrl cell_link cell_path spy_ctrl spy_link spy output_spy
 SPY_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs 2
 
 SPY_SUMMARY_OK = grep -qE '^[0-9]+ passed, 0 failed$$'
@@ -41,7 +43,7 @@ unit-spy-icarus:
 unit-spy-spacing:
 	rm -rf $(SPY_BUILD)/spacing && mkdir -p $(SPY_BUILD)/spacing
 	$(SPY_VERILATOR) --top-module tb_histogram_spacing --Mdir $(SPY_BUILD)/spacing/obj -o tb_histogram_spacing \
-	  $(SPY_PKG) rtl/histogram.sv $(SPY_SPACING_TB) > $(SPY_BUILD)/spacing/build.log 2>&1 \
+	  $(SPY_PKG) $(SPY_HIST_RTL) $(SPY_SPACING_TB) > $(SPY_BUILD)/spacing/build.log 2>&1 \
 	  || { tail -20 $(SPY_BUILD)/spacing/build.log; exit 1; }
 	@for gap in 1 2 3; do \
 	  log=$(SPY_BUILD)/spacing/gap$$gap.log; \
@@ -119,20 +121,20 @@ unit-spy-mutants:
 	@for mutant in $(SPY_MUTANTS); do \
 	  dir=$(SPY_BUILD)/mutants/$$mutant; mkdir -p $$dir/rtl; cp $(SPY_PKG) $(SPY_RTL) $$dir/rtl/; \
 	  case $$mutant in \
-	    no_bypass)          sed -i "s/take_2   <= take_next;/take_2   <= 4'b0001;/" $$dir/rtl/histogram.sv ;; \
-	    near_bypass)        sed -i "s/take_3   <= write_3 \&\& bin_3 == bin_2;/take_3   <= 1'b0;/" $$dir/rtl/histogram.sv ;; \
-	    middle_bypass)      sed -i "s/assign hit_2 = write_3 \&\& bin_3 == bin_1;/assign hit_2 = 1'b0;/" $$dir/rtl/histogram.sv ;; \
-	    plus_value)         sed -i "s/set_value_plus : 32'd1;/set_value_plus : 32'd0;/" $$dir/rtl/histogram.sv ;; \
-	    no_saturate)        sed -i "s/else if (incremented\[32\]) counted = merged_3;/else if (1'b0) counted = merged_3;/" $$dir/rtl/histogram.sv ;; \
-	    count_idle)         sed -i "s/ \&\& (word.kind != TYPE_IDLE);/;/" $$dir/rtl/histogram.sv ;; \
-	    read_while_capture) sed -i "s/(request.we ? busy : (busy \&\& mode == MODE_CAPTURE));/(request.we \&\& busy);/" $$dir/rtl/spy.sv ;; \
-	    live_lookup)        sed -i "s/assign cell_lookup_address\[link\] = played ? fetched\[A_MSB:A_LSB\] : lookup_address\[link\];/assign cell_lookup_address[link] = lookup_address[link];/" $$dir/rtl/spy.sv ;; \
-	    high_word)          sed -i "s/respond_data = access_high ? {28'd0, access_or\[35:32\]} : access_or\[31:0\];/respond_data = access_high ? {28'd0, access_or[31:28]} : access_or[31:0];/" $$dir/rtl/spy.sv ;; \
+	    no_bypass)          sed -i "s/take_2   <= take_next;/take_2   <= 4'b0001;/" $$dir/rtl/hist_link.sv ;; \
+	    near_bypass)        sed -i "s/take_3   <= write_3 \&\& bin_3 == bin_2;/take_3   <= 1'b0;/" $$dir/rtl/hist_link.sv ;; \
+	    middle_bypass)      sed -i "s/assign hit_2 = write_3 \&\& bin_3 == bin_1;/assign hit_2 = 1'b0;/" $$dir/rtl/hist_link.sv ;; \
+	    plus_value)         sed -i "s/set_value_plus : 32'd1;/set_value_plus : 32'd0;/" $$dir/rtl/hist_link.sv ;; \
+	    no_saturate)        sed -i "s/else if (incremented\[32\]) counted = merged_3;/else if (1'b0) counted = merged_3;/" $$dir/rtl/hist_link.sv ;; \
+	    count_idle)         sed -i "s/ \&\& (word.kind != TYPE_IDLE);/;/" $$dir/rtl/hist_link.sv ;; \
+	    read_while_capture) sed -i "s/(request.we ? busy : (busy \&\& mode == MODE_CAPTURE));/(request.we \&\& busy);/" $$dir/rtl/spy_ctrl.sv ;; \
+	    live_lookup)        sed -i "s/assign cell_lookup_address = played ? fetched\[A_MSB:A_LSB\] : lookup_address;/assign cell_lookup_address = lookup_address;/" $$dir/rtl/spy_link.sv ;; \
+	    high_word)          sed -i "s/respond_data = access_high ? {28'd0, access_or\[35:32\]} : access_or\[31:0\];/respond_data = access_high ? {28'd0, access_or[31:28]} : access_or[31:0];/" $$dir/rtl/spy_ctrl.sv ;; \
 	    bcid_any)           sed -i "s/bcid == start_bcid \&\& bcid\[7:0\] == message_byte;/bcid == start_bcid;/" $$dir/rtl/output_spy.sv ;; \
 	    response_core_reset) sed -i "/Cleared by power-on only/,/^  end$$/ s/rst_por/rst/g" $$dir/rtl/output_spy.sv ;; \
-	    write_core_reset)   sed -i "/outlive a core reset that follows/,/^  end$$/ s/rst_por/rst/g" $$dir/rtl/spy.sv ;; \
-	    run_state_kept)     sed -i "/^      state       <= STATE_IDLE;$$/d" $$dir/rtl/spy.sv ;; \
-	    other_bin_sweep)    sed -i "s/else if (bin_access)    other_bin <= request.addr\[7:0\];/else if (bin_access)    other_bin <= sweep_bin_next;/" $$dir/rtl/histogram.sv ;; \
+	    write_core_reset)   sed -i "/outlive a core reset that follows/,/^  end$$/ s/rst_por/rst/g" $$dir/rtl/spy_ctrl.sv ;; \
+	    run_state_kept)     sed -i "/^      state       <= STATE_IDLE;$$/d" $$dir/rtl/spy_ctrl.sv ;; \
+	    other_bin_sweep)    sed -i "s/else if (bin_access)    other_bin_next = request.addr\[7:0\];/else if (bin_access)    other_bin_next = sweep_bin_next;/" $$dir/rtl/hist_ctrl.sv ;; \
 	  esac; \
 	  changed=0; for file in $(SPY_PKG) $(SPY_RTL); do cmp -s $$file $$dir/$$file || changed=1; done; \
 	  test $$changed -eq 1 || { echo "mutant $$mutant: the fault was not planted"; exit 1; }; \

@@ -1,4 +1,4 @@
-// Core of the board: realignment, cell path, selection, message and registers on the core clock.
+// Core of the board: the fourteen link slices and the shared logic between them on the core clock.
 module board_core
   import board_pkg::*;
 #(
@@ -114,22 +114,23 @@ module board_core
   // entries that match the target again every 256 crossings.
   localparam int ALIVE_CYCLES = 4;
 
-  logic [1:0] frame_toggle;
+  logic       frame_toggle_l;
+  logic       frame_toggle_r;
   logic [1:0] toggle_synced;
   logic [1:0] toggle_seen;
   logic [1:0] frame_alive;
 
   always_ff @(posedge frame_l_clk or posedge rst_por) begin
-    if (rst_por) frame_toggle[0] <= 1'b0;
-    else         frame_toggle[0] <= !frame_toggle[0];
+    if (rst_por) frame_toggle_l <= 1'b0;
+    else         frame_toggle_l <= !frame_toggle_l;
   end
 
   always_ff @(posedge frame_r_clk or posedge rst_por) begin
-    if (rst_por) frame_toggle[1] <= 1'b0;
-    else         frame_toggle[1] <= !frame_toggle[1];
+    if (rst_por) frame_toggle_r <= 1'b0;
+    else         frame_toggle_r <= !frame_toggle_r;
   end
 
-  sync_bit #(.WIDTH(2)) u_toggle_sync (.clk(clk), .rst(rst), .in(frame_toggle), .out(toggle_synced));
+  sync_bit #(.WIDTH(2)) u_toggle_sync (.clk(clk), .rst(rst), .in({frame_toggle_r, frame_toggle_l}), .out(toggle_synced));
 
   for (genvar side = 0; side < 2; side++) begin : g_watch
     logic [2:0] quiet_cycles;
@@ -177,7 +178,6 @@ module board_core
   logic [1:0]  ttc_phase;
   logic [11:0] bcid_preset;
 
-  // Accepts and event counter resets are for the readout, which is not built.
   /* verilator lint_off PINCONNECTEMPTY */
   ttc_unit u_ttc (
     .clk(clk), .rst(rst), .rst_por(rst_por), .pll_lock_c(pll_lock[2]),
@@ -188,48 +188,61 @@ module board_core
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // REALIGNMENT
-  logic [5:0]           read_delay;
-  logic [NUM_LINKS-1:0] lag_write;
-  logic [5:0]           lag_data [NUM_LINKS];
-  logic [2:0]           lag_lo [NUM_LINKS];
-  logic [2:0]           lag_hi [NUM_LINKS];
-  logic [NUM_LINKS-1:0] link_enable;
-  logic                 lookup_strobe;
-  logic [7:0]           lookup_address [NUM_LINKS];
-  logic                 form_strobe;
-  logic [11:0]          form_bcid;
-  logic                 form_synced;
-  link_word_t           form_word [NUM_LINKS];
-  logic [NUM_LINKS-1:0] form_flagged;
-  logic [11:0]          read_bcid;
-  logic                 core_copy;
-  logic [31:0]          mismatch_snapshot [NUM_LINKS];
-  logic [31:0]          lag_error_snapshot [NUM_LINKS];
+  // SIDE STATUS COPIES
+  // The side status enters the flag of every link in the cycle it is used,
+  // so each side takes it from a register of its own.
+  logic [1:0] side_up_q;
 
-  realign u_realign (
+  for (genvar side = 0; side < 2; side++) begin : g_side_up
+    side_copy u_copy (.clk(clk), .rst(rst), .enable(1'b1), .d(side_up[side]), .q(side_up_q[side]));
+  end
+
+  // REALIGNMENT SEQUENCE
+  logic [5:0]    read_delay;
+  logic          lookup_strobe;
+  logic          form_strobe;
+  logic [11:0]   form_bcid;
+  logic          form_synced;
+  logic [11:0]   read_bcid;
+  logic          core_copy;
+  realign_side_t realign_side [2];
+
+  realign_seq u_realign (
     .clk(clk), .rst(rst), .rst_por(rst_por),
-    .frame_l_clk(frame_l_clk), .frame_r_clk(frame_r_clk),
-    .buf_we(buf_we), .buf_addr(buf_addr), .buf_data(buf_data),
     .ph(ph), .bcid(bcid), .core_phase_ok(core_phase_ok), .bcr_seen(bcr_seen),
-    .read_delay(read_delay), .lag_write(lag_write), .lag_data(lag_data),
-    .lag_lo(lag_lo), .lag_hi(lag_hi), .link_enable(link_enable),
-    .side_up(side_up),
-    .lookup_strobe(lookup_strobe), .lookup_address(lookup_address),
-    .form_strobe(form_strobe), .form_bcid(form_bcid), .form_synced(form_synced),
-    .form_word(form_word), .form_flagged(form_flagged),
-    .read_bcid(read_bcid), .snap_pulse(core_copy),
-    .mismatch_snapshot(mismatch_snapshot), .lag_error_snapshot(lag_error_snapshot)
+    .read_delay(read_delay), .side_up(side_up_q), .snap_pulse(core_copy),
+    .lookup_strobe(lookup_strobe), .form_strobe(form_strobe), .form_bcid(form_bcid),
+    .form_synced(form_synced), .read_bcid(read_bcid),
+    .side_ctl(realign_side)
   );
 
-  // CELL PATH
-  candidate_t  candidates [NUM_LINKS];
+  // SHARED CONTROL OF THE SLICES
+  // The request of the local register branch is declared here, because the
+  // spy, the histograms and the output spy take their nodes from it.
+  reg_req_t   unit_req;
+  reg_rsp_t   histogram_rsp;
+  reg_rsp_t   spy_rsp;
+  reg_rsp_t   output_spy_rsp;
+  spy_side_t  spy_side [2];
+  cell_side_t [1:0] cell_side;
+  hist_side_t [1:0] hist_side;
+  readout_side_t    ring_side [2];
+  logic [35:0]      spy_data [NUM_LINKS];
+  logic [NUM_LINKS-1:0][35:0] table_data;
+  logic [NUM_LINKS-1:0][31:0] hist_data;
+  logic [29:0]      ring_word [NUM_LINKS];
+
+  spy_ctrl u_spy (
+    .clk(clk), .rst(rst), .rst_por(rst_por),
+    .lookup_strobe(lookup_strobe), .form_strobe(form_strobe),
+    .form_bcid(form_bcid), .form_synced(form_synced),
+    .side_ctl(spy_side), .access_data(spy_data),
+    .node_req(unit_req), .node_rsp(spy_rsp)
+  );
+
   logic        candidates_valid;
   logic [11:0] target_bcid;
   logic        target_synced;
-  logic [NUM_LINKS-1:0][2:0] candidate_member;
-  logic [NUM_LINKS-1:0]      candidate_full;
-  logic [NUM_LINKS/2-1:0]    candidate_higher;
   logic [3:0]  control_link;
   logic [7:0]  control_entry;
   logic        control_read;
@@ -238,59 +251,115 @@ module board_core
   logic        control_write;
   logic [35:0] control_write_data;
 
-  // SPY
-  // The request of the local register branch is declared here, because the
-  // spy and the cell path take their nodes from it.
-  reg_req_t             unit_req;
-  reg_rsp_t             histogram_rsp;
-  reg_rsp_t             spy_rsp;
-  reg_rsp_t             output_spy_rsp;
-  logic [7:0]           cell_lookup_address [NUM_LINKS];
-  link_word_t           cell_word [NUM_LINKS];
-  logic [NUM_LINKS-1:0] cell_flagged;
-
-  spy u_spy (
-    .clk(clk), .rst(rst), .rst_por(rst_por),
-    .lookup_strobe(lookup_strobe), .lookup_address(lookup_address),
-    .form_strobe(form_strobe), .form_bcid(form_bcid), .form_synced(form_synced),
-    .form_word(form_word), .form_flagged(form_flagged),
-    .cell_lookup_address(cell_lookup_address), .cell_word(cell_word), .cell_flagged(cell_flagged),
-    .node_req(unit_req), .node_rsp(spy_rsp)
-  );
-
-  cell_path u_cell_path (
-    .clk(clk), .rst(rst), .rst_por(rst_por),
-    .lookup_strobe(lookup_strobe), .lookup_address(cell_lookup_address),
-    .form_strobe(form_strobe), .form_bcid(form_bcid), .form_synced(form_synced),
-    .form_word(cell_word), .form_flagged(cell_flagged),
-    .candidates(candidates), .candidates_valid(candidates_valid),
-    .target_bcid(target_bcid), .target_synced(target_synced),
-    .candidate_member(candidate_member), .candidate_full(candidate_full),
-    .candidate_higher(candidate_higher),
+  cell_ctrl u_cell (
+    .clk(clk), .rst(rst),
+    .lookup_strobe(lookup_strobe), .form_strobe(form_strobe),
+    .form_bcid(form_bcid), .form_synced(form_synced),
+    .candidates_valid(candidates_valid), .target_bcid(target_bcid), .target_synced(target_synced),
     .control_link(control_link), .control_entry(control_entry),
     .control_read(control_read), .control_read_done(control_read_done),
     .control_read_data(control_read_data),
     .control_write(control_write), .control_write_data(control_write_data),
-    .hist_req(unit_req), .hist_rsp(histogram_rsp)
+    .side_ctl(cell_side), .control_capture(table_data)
   );
 
-  // SELECTION
-  winner_t     electron;
-  winner_t     photon;
-  winner_t     pi0;
-  logic [11:0] energy_sum;
-  logic [3:0]  spd_count;
-  logic [3:0]  lost_count;
-  logic        result_valid;
-  logic [11:0] result_bcid;
-  logic        result_synced;
+  hist_ctrl u_hist (
+    .clk(clk), .rst(rst), .rst_por(rst_por),
+    .form_strobe(form_strobe),
+    .node_req(unit_req), .node_rsp(histogram_rsp),
+    .side_ctl(hist_side), .read_result(hist_data)
+  );
 
-  selection u_selection (
+  // LINK SLICES
+  // Slices 0 to 6 sit on the left of the device and 7 to 13 on the right,
+  // each beside its receiver and its block RAMs.
+  reg_req_t             left_req;
+  reg_req_t             right_req;
+  reg_rsp_t             left_rsp  [LINKS_PER_SIDE];
+  reg_rsp_t             right_rsp [LINKS_PER_SIDE];
+  logic [NUM_LINKS-1:0] link_enable;
+  candidate_t           candidates [NUM_LINKS];
+  logic [NUM_LINKS-1:0][2:0] candidate_member;
+  logic [NUM_LINKS-1:0]      candidate_full;
+
+  for (genvar link = 0; link < NUM_LINKS; link++) begin : g_slice
+    localparam int SIDE = link / LINKS_PER_SIDE;
+    localparam int SLOT = link % LINKS_PER_SIDE;
+
+    logic     write_clk;
+    reg_req_t node_req;
+    reg_rsp_t node_rsp;
+
+    if (SIDE == 0) begin : g_left
+      assign write_clk      = frame_l_clk;
+      assign node_req       = left_req;
+      assign left_rsp[SLOT] = node_rsp;
+    end else begin : g_right
+      assign write_clk       = frame_r_clk;
+      assign node_req        = right_req;
+      assign right_rsp[SLOT] = node_rsp;
+    end
+
+    link_slice #(.LINK(link)) u_slice (
+      .clk(clk), .rst(rst), .rst_por(rst_por),
+      .write_clk(write_clk), .buf_we(buf_we[link]), .buf_addr(buf_addr[link]), .buf_data(buf_data[link]),
+      .realign_ctl(realign_side[SIDE]), .spy_ctl(spy_side[SIDE]), .cell_ctl(cell_side[SIDE]),
+      .hist_ctl(hist_side[SIDE]), .ring_ctl(ring_side[SIDE]),
+      .side_up(side_up_q[SIDE]), .frame_up(frame_up[SIDE]), .link_enable(link_enable[link]),
+      .candidate(candidates[link]), .candidate_member(candidate_member[link]),
+      .candidate_full(candidate_full[link]),
+      .ring_word(ring_word[link]), .spy_data(spy_data[link]), .table_data(table_data[link]),
+      .hist_data(hist_data[link]),
+      .node_req(node_req), .node_rsp(node_rsp),
+      .link_status(link_status[link]), .label_seen(label_seen[link]), .counters(snap_counters[link]),
+      .cfg_label(cfg_label[link]), .cfg_prbs(cfg_prbs[link]), .retrain_toggle(retrain_toggle[link])
+    );
+  end
+
+  assign cfg_enable = link_enable;
+
+  // SELECTION
+  // Each side reduces its own seven candidates, and the middle joins them.
+  side_result_t left_result;
+  side_result_t right_result;
+  winner_t      electron;
+  winner_t      photon;
+  winner_t      pi0;
+  logic [11:0]  energy_sum;
+  logic [3:0]   spd_count;
+  logic [3:0]   lost_count;
+  logic         result_valid;
+  logic [11:0]  result_bcid;
+  logic         result_synced;
+
+  // Icarus cannot connect a slice of an unpacked array to a port, so each
+  // side takes its own copy of the candidate wires.
+  candidate_t left_candidates  [LINKS_PER_SIDE];
+  candidate_t right_candidates [LINKS_PER_SIDE];
+
+  for (genvar slot = 0; slot < LINKS_PER_SIDE; slot++) begin : g_side_candidates
+    assign left_candidates[slot]  = candidates[slot];
+    assign right_candidates[slot] = candidates[LINKS_PER_SIDE + slot];
+  end
+
+  select_side u_sel_left (
+    .clk(clk), .candidates(left_candidates),
+    .candidate_member(candidate_member[LINKS_PER_SIDE-1:0]),
+    .candidate_full(candidate_full[LINKS_PER_SIDE-1:0]),
+    .result_q(left_result)
+  );
+
+  select_side u_sel_right (
+    .clk(clk), .candidates(right_candidates),
+    .candidate_member(candidate_member[NUM_LINKS-1:LINKS_PER_SIDE]),
+    .candidate_full(candidate_full[NUM_LINKS-1:LINKS_PER_SIDE]),
+    .result_q(right_result)
+  );
+
+  select_middle u_sel_middle (
     .clk(clk), .rst(rst),
-    .candidates(candidates), .candidates_valid(candidates_valid),
-    .candidate_member(candidate_member), .candidate_full(candidate_full),
-    .candidate_higher(candidate_higher),
-    .target_bcid(target_bcid), .target_synced(target_synced),
+    .left_result(left_result), .right_result(right_result),
+    .candidates_valid(candidates_valid), .target_bcid(target_bcid), .target_synced(target_synced),
     .electron(electron), .photon(photon), .pi0(pi0),
     .energy_sum(energy_sum), .spd_count(spd_count), .lost_count(lost_count),
     .result_valid(result_valid), .result_bcid(result_bcid), .result_synced(result_synced)
@@ -315,6 +384,7 @@ module board_core
     .handoff_message(handoff_message),
     .node_req(unit_req), .node_rsp(output_spy_rsp)
   );
+
 
   // SNAPSHOT
   // Domains in order frame_l, frame_r, eth, osc. The osc domain runs from
@@ -345,11 +415,7 @@ module board_core
   // output spy.
   localparam int LOCAL_NODES = 6;
 
-  reg_req_t left_req;
-  reg_req_t right_req;
   reg_rsp_t local_rsp [LOCAL_NODES];
-  reg_rsp_t left_rsp  [LINKS_PER_SIDE];
-  reg_rsp_t right_rsp [LINKS_PER_SIDE];
   reg_rsp_t global_rsp;
   reg_rsp_t table_rsp;
   reg_rsp_t readout_rsp;
@@ -404,46 +470,26 @@ module board_core
     .control_write(control_write), .control_write_data(control_write_data)
   );
 
-  // Link nodes
-  for (genvar link = 0; link < NUM_LINKS; link++) begin : g_link_regs
-    localparam int SIDE = link / LINKS_PER_SIDE;
-    localparam int SLOT = link % LINKS_PER_SIDE;
+  // READOUT
+  // The rings sit in the slices. The readout unit gives them their addresses
+  // through a register of each side and takes their words back.
+  link_word_t no_words [NUM_LINKS];
 
-    reg_req_t node_req;
-    reg_rsp_t node_rsp;
-
-    if (SIDE == 0) begin : g_left
-      assign node_req       = left_req;
-      assign left_rsp[SLOT] = node_rsp;
-    end else begin : g_right
-      assign node_req        = right_req;
-      assign right_rsp[SLOT] = node_rsp;
-    end
-
-    reg_link #(.LINK(link)) u_node (
-      .clk(clk), .rst(rst), .rst_por(rst_por),
-      .node_req(node_req), .node_rsp(node_rsp),
-      .frame_up(frame_up[SIDE]), .link_status(link_status[link]), .label_seen(label_seen[link]),
-      .counters(snap_counters[link]),
-      .mismatch_snapshot(mismatch_snapshot[link]), .lag_error_snapshot(lag_error_snapshot[link]),
-      .cfg_label(cfg_label[link]), .cfg_prbs(cfg_prbs[link]), .retrain_toggle(retrain_toggle[link]),
-      .lag_write(lag_write[link]), .lag_data(lag_data[link]), .lag_lo(lag_lo[link]), .lag_hi(lag_hi[link])
-    );
+  for (genvar link = 0; link < NUM_LINKS; link++) begin : g_no_word
+    assign no_words[link] = '0;
   end
 
-  assign cfg_enable = link_enable;
-
-  // READOUT
-  readout_core u_readout (
+  readout_core #(.INTERNAL_RINGS(1'b0)) u_readout (
     .clk(clk), .rst(rst), .rst_por(rst_por),
     .ph(ph), .core_phase_ok(core_phase_ok),
     .l0_accept(l0_accept), .bc_reset(bc_reset), .ec_reset(ec_reset),
     .l0_depth(l0_depth), .ttc_lost(ttc_lost), .pll_lock_c(pll_lock[2]),
-    .lookup_strobe(lookup_strobe), .form_strobe(form_strobe), .form_word(cell_word),
+    .lookup_strobe(lookup_strobe), .form_strobe(form_strobe), .form_word(no_words),
     .candidates_valid(candidates_valid), .candidates(candidates),
     .result_valid(result_valid), .result_bcid(result_bcid),
     .energy_sum(energy_sum), .spd_count(spd_count), .lost_count(lost_count),
     .snap_pulse(core_copy),
+    .side_ctl(ring_side), .ring_word(ring_word),
     .node_req(unit_req), .node_rsp(readout_rsp),
     .handoff_word(handoff_readout_word), .handoff_valid(handoff_readout_valid)
   );

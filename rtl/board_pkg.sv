@@ -137,4 +137,78 @@ package board_pkg;
     return sum[7:0];
   endfunction
 
+  // REALIGNMENT SIDE COPIES
+  // Registers of realign_seq that the link slices of one side read. The
+  // lookup and form fields serve the other units of the slice as well.
+  typedef struct packed {
+    logic [7:0]  target_byte;             // low byte of the target crossing
+    logic [8:0]  beyond;                  // beyond[k]: offset k crosses the orbit end
+    logic        sequence_low;            // cycle R-1, the low step's read address is formed
+    logic        rbuf_low;                // cycle R+1, the low step's entry is in the read registers
+    logic        lookup_strobe;           // cycle R, the target entry is in the read registers
+    logic        form_strobe;             // cycle R+2
+    logic [11:0] form_bcid;
+    logic        form_synced;
+    logic        hold_flag_all;           // first sequence after a read delay change
+    logic        hold_busy;               // side hold after the side comes up
+    logic        snap_late;               // snapshot copy pulse, one cycle late
+  } realign_side_t;
+
+  // SPY SIDE COPIES
+  typedef struct packed {
+    logic                      write_capture;
+    logic                      write_control;
+    logic [3:0]                write_link;
+    logic [10:0]               write_entry;
+    logic [3:0]                write_high;      // entry bits 35:32 of a register write
+    logic [31:0]               staged_low;
+    logic                      busy;            // capture or playback armed or running
+    logic                      play_now;
+    logic [10:0]               entry_after;
+    logic [LINKS_PER_SIDE-1:0] play_mask;       // links of this side only
+    logic [3:0]                access_link;
+    logic [10:0]               access_entry;
+    logic                      access_read;     // read_stage[1]
+  } spy_side_t;
+
+  // READOUT
+  // Ring addresses that readout_core registers once for each side
+  typedef struct packed {
+    logic [9:0] write_address;            // entry of the crossing read at R, written at R+3
+    logic [9:0] read_address;             // entry of the event whose header is out
+  } readout_side_t;
+
+  // CELL PATH SIDE COPIES
+  typedef struct packed {
+    logic        lookup_latched;      // cycle R+1
+    logic [3:0]  control_link;        // control port, one cycle late
+    logic [7:0]  control_entry;
+    logic        control_issued;      // the table outputs hold a control read
+    logic        write_commit;        // the entry is written at the end of this cycle
+    logic [7:0]  write_entry;
+    logic [35:0] write_data;
+  } cell_side_t;
+
+  // HISTOGRAM SIDE COPIES
+  typedef struct packed {
+    logic        count_enable;
+    logic        issue_ready;         // a bin operation waits to enter
+    logic        sweep_ready;         // the sweep may take a cycle without form_strobe
+    logic [3:0]  issue_link;
+    logic [1:0]  issue_op;
+    logic [7:0]  issue_bin;
+    logic [31:0] set_value;
+    logic [31:0] set_value_plus;
+    logic        read_writes;
+  } hist_side_t;
+
+  // SELECTION SIDES
+  typedef struct packed {
+    winner_t [2:0] best;                  // indexed by type code
+    logic [10:0]   energy_sum;
+    logic          full;                  // a cluster of energy 0xFF on this side
+    logic [2:0]    spd_count;
+    logic [2:0]    lost_count;
+  } side_result_t;
+
 endpackage

@@ -131,16 +131,22 @@ module core_regs
   always_ff @(posedge clk or posedge rst_por) begin
     if (rst_por) begin
       local_or <= '0;
-      left_or  <= '0;
-      right_or <= '0;
       ext_or   <= '0;
     end else begin
       local_or <= local_any;
-      left_or  <= left_any;
-      right_or <= right_any;
       ext_or   <= ext_any;
     end
   end
+
+  // The answer registers of the link branches are kept by name, so that the
+  // floorplan places them at the inner edge of their side.
+  side_copy #(.WIDTH($bits(reg_rsp_t))) u_left_or (
+    .clk(clk), .rst(rst_por), .enable(1'b1), .d(left_any), .q(left_or)
+  );
+
+  side_copy #(.WIDTH($bits(reg_rsp_t))) u_right_or (
+    .clk(clk), .rst(rst_por), .enable(1'b1), .d(right_any), .q(right_or)
+  );
 
   assign tree_rsp = local_or | left_or | right_or | ext_or;
 

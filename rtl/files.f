@@ -14,12 +14,21 @@ rtl/prbs7_check.sv
 rtl/link_pair.sv
 rtl/link_rx.sv
 rtl/realign_buffer.sv
+rtl/realign_seq.sv
+rtl/realign_link.sv
 rtl/realign.sv
+rtl/hist_ctrl.sv
+rtl/hist_link.sv
 rtl/histogram.sv
+rtl/cell_ctrl.sv
+rtl/cell_link.sv
 rtl/cell_path.sv
 rtl/ttc_unit.sv
+rtl/select_side.sv
+rtl/select_middle.sv
 rtl/selection.sv
 rtl/message_build.sv
+rtl/l0_ring.sv
 rtl/readout_core.sv
 rtl/snapshot_ctrl.sv
 rtl/reg_global.sv
@@ -27,8 +36,11 @@ rtl/reg_link.sv
 rtl/reg_table.sv
 rtl/core_regs.sv
 rtl/host_port.sv
+rtl/spy_ctrl.sv
+rtl/spy_link.sv
 rtl/spy.sv
 rtl/output_spy.sv
+rtl/link_slice.sv
 rtl/board_core.sv
 rtl/message_tx.sv
 rtl/readout_tx.sv

@@ -192,6 +192,20 @@ module link_rx
   end
 
   // BUFFER WRITE (S+2)
+  // The entry goes to the LUT RAM straight from the word register and its
+  // checks, so it is written on the A edge, 3.67 UI before the next core
+  // edge (2.67 UI at k = 2). A register here would move the write to the
+  // B edge, 1.33 UI before a core edge, which the core read cannot trust.
+  always_comb begin
+    buf_we = word_valid;
+    if (load_pending)  buf_addr = byte_now[3:0];
+    else if (wrap_now) buf_addr = 4'd0;
+    else               buf_addr = bcid_count[3:0];
+    buf_data.good = link_enabled && link_locked && !failed_now && !label_bad_now;
+    buf_data.word = word;
+  end
+
+  // CHECK REGISTERS (S+2)
   logic       checked_valid;
   logic       parity_error;
   logic       type_error;
@@ -210,9 +224,6 @@ module link_rx
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      buf_we         <= 1'b0;
-      buf_addr       <= '0;
-      buf_data       <= '0;
       checked_valid  <= 1'b0;
       parity_error   <= 1'b0;
       type_error     <= 1'b0;
@@ -229,15 +240,8 @@ module link_rx
       eye_error      <= '0;
       eye_judged     <= '0;
     end else begin
-      buf_we        <= word_valid;
       checked_valid <= word_valid;
       if (word_valid) begin
-        if (load_pending)  buf_addr <= byte_now[3:0];
-        else if (wrap_now) buf_addr <= 4'd0;
-        else               buf_addr <= bcid_count[3:0];
-        buf_data.good <= link_enabled && link_locked && !failed_now && !label_bad_now;
-        buf_data.word <= word;
-
         parity_error   <= !parity_ok;
         type_error     <= !type_ok;
         bcid_error     <= !bcid_ok;

@@ -55,23 +55,34 @@ module message_build
     end
   end
 
-  // FIELDS, R+8
-  message_t fields;
+  // UPGRADE CROSSING, R+8 TO R+10
+  // A plain delay of the results in this image. The global pi0 selection
+  // takes these three cycles and fills its field at R+11.
+  message_t delay_1;
+  message_t delay_2;
+  message_t delay_3;
 
   always_ff @(posedge clk) begin
-    fields.frame_code <= FRAME_DATA;
-    fields.bcid       <= result_bcid[7:0];
-    fields.electron   <= electron;
-    fields.photon     <= photon;
-    fields.pi0        <= pi0;
-    fields.global_pi0 <= '0;
-    fields.energy_sum <= energy_sum;
-    fields.spd_count  <= spd_count;
-    fields.lost_count <= lost_count;
-    fields.crc        <= '0;
+    delay_1.frame_code <= FRAME_DATA;
+    delay_1.bcid       <= result_bcid[7:0];
+    delay_1.electron   <= electron;
+    delay_1.photon     <= photon;
+    delay_1.pi0        <= pi0;
+    delay_1.global_pi0 <= '0;
+    delay_1.energy_sum <= energy_sum;
+    delay_1.spd_count  <= spd_count;
+    delay_1.lost_count <= lost_count;
+    delay_1.crc        <= '0;
+    delay_2 <= delay_1;
+    delay_3 <= delay_2;
   end
 
-  // CRC, R+9
+  // FIELDS, R+11
+  message_t fields;
+
+  always_ff @(posedge clk) fields <= delay_3;
+
+  // CRC, R+12
   // With a zero initial value the CRC is linear in the data, so each CRC bit
   // is the XOR of a fixed set of message bits. The sets are found by running
   // the serial CRC of board_pkg on bit masks instead of bits, which keeps the
@@ -100,11 +111,11 @@ module message_build
     assign crc[crc_bit] = ^(fields[MESSAGE_BITS-1:8] & MASK);
   end
 
-  message_t message;
+  message_t formed;
 
-  always_ff @(posedge clk) begin
-    message     <= fields;
-    message.crc <= crc;
+  always_comb begin
+    formed     = fields;
+    formed.crc = crc;
   end
 
   // CROSSING TAGS, R+8 TO R+11
@@ -124,56 +135,51 @@ module message_build
     end
   end
 
-  // UPGRADE CROSSING, R+10 TO R+12
-  // The last stage holds its message until the next one, because the
+  // The message register holds its message until the next one, because the
   // hand-off can come up to two cycles after R+12.
-  message_t delay_1;
-  message_t delay_2;
-  message_t delay_3;
-  logic     delay_3_fresh;                // loaded since the last hand-off
-  logic     delay_3_synced;
-  logic     delay_3_marker;
+  message_t message;
+  logic     message_fresh;                // loaded since the last hand-off
+  logic     message_synced;
+  logic     message_marker;
   logic     hand_off;
 
   assign hand_off = ph == 2'd2;
 
   always_ff @(posedge clk) begin
-    delay_1 <= message;
-    delay_2 <= delay_1;
-    if (valid_pipe[3]) delay_3 <= delay_2;
+    if (valid_pipe[3]) message <= formed;
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      delay_3_fresh  <= 1'b0;
-      delay_3_synced <= 1'b0;
-      delay_3_marker <= 1'b0;
+      message_fresh  <= 1'b0;
+      message_synced <= 1'b0;
+      message_marker <= 1'b0;
     end else begin
       if (valid_pipe[3]) begin
-        delay_3_synced <= synced_pipe[3];
-        delay_3_marker <= marker_pipe[3];
+        message_synced <= synced_pipe[3];
+        message_marker <= marker_pipe[3];
       end
 
-      if (hand_off)           delay_3_fresh <= 1'b0;
-      else if (valid_pipe[3]) delay_3_fresh <= 1'b1;
+      if (hand_off)           message_fresh <= 1'b0;
+      else if (valid_pipe[3]) message_fresh <= 1'b1;
     end
   end
 
   // HAND-OFF AT E0
-  // When R+12 falls on E0 itself, the message is taken from delay_2 in the
-  // same edge that loads delay_3.
+  // When R+12 falls on E0 itself, the message is taken from the CRC stage
+  // in the same edge that loads the message register.
   logic bypass;
   logic fresh;
   logic synced;
   logic marker;
 
   assign bypass = valid_pipe[3];
-  assign fresh  = bypass || delay_3_fresh;
-  assign synced = bypass ? synced_pipe[3] : delay_3_synced;
-  assign marker = bypass ? marker_pipe[3] : delay_3_marker;
+  assign fresh  = bypass || message_fresh;
+  assign synced = bypass ? synced_pipe[3] : message_synced;
+  assign marker = bypass ? marker_pipe[3] : message_marker;
 
   always_ff @(posedge clk) begin
-    if (hand_off) handoff_message <= bypass ? delay_2 : delay_3;
+    if (hand_off) handoff_message <= bypass ? formed : message;
   end
 
   always_ff @(posedge clk or posedge rst) begin

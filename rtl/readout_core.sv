@@ -1,7 +1,9 @@
 // L0 rings, derandomizer, event assembly and readout hand-off towards frame_r.
 module readout_core
   import board_pkg::*;
-(
+#(
+  parameter bit INTERNAL_RINGS = 1'b1               // 0 when the rings are placed in the link slices
+) (
   input  logic                 clk,                 // core
   input  logic                 rst,
   input  logic                 rst_por,
@@ -17,16 +19,26 @@ module readout_core
   input  logic                 pll_lock_c,          // unsynchronized
 
   // PIPELINE OF THE TRIGGER PATH
+  // The words and strobes of the rings are used only with INTERNAL_RINGS set,
+  // and the ring words of the slices only without it.
   input  logic                 lookup_strobe,       // R
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                 form_strobe,         // R+2
   input  link_word_t           form_word [NUM_LINKS],
   input  logic                 candidates_valid,    // R+3
   input  candidate_t           candidates [NUM_LINKS],
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                 result_valid,        // R+7
   input  logic [11:0]          result_bcid,
   input  logic [11:0]          energy_sum,
   input  logic [3:0]           spd_count,
   input  logic [3:0]           lost_count,
+
+  // RINGS IN THE LINK SLICES
+  output readout_side_t        side_ctl [2],        // left (links 0 to 6), right (7 to 13)
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [29:0]          ring_word [NUM_LINKS],
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // REGISTERS
   input  logic                 snap_pulse,
@@ -204,39 +216,30 @@ module readout_core
     tag_delay <= {tag_delay[3:0], read_crossing};
   end
 
-  // Packed, so that synthesis takes them as the output registers of the block RAMs
-  logic [NUM_LINKS-1:0][17:0] ring_high_q;
-  logic [NUM_LINKS-1:0][11:0] ring_low_q;
+  // Each link writes and reads its own ring. Its read word is registered in
+  // the slice and comes back three cycles after the side copy of the read
+  // address is loaded.
+  logic [29:0] ring_read [NUM_LINKS];
 
-  for (genvar link = 0; link < NUM_LINKS; link++) begin : g_ring
-    (* no_rw_check *) logic [17:0] ring_high [1 << RING_BITS];
-    (* no_rw_check *) logic [11:0] ring_low  [1 << RING_BITS];
-    logic [27:0] word_held;
-    /* verilator lint_off UNUSEDSIGNAL */  // only the class of the candidate is kept
-    candidate_t  candidate;
-    /* verilator lint_on UNUSEDSIGNAL */
-    word_class_t link_class;
+  if (INTERNAL_RINGS) begin : g_rings
+    for (genvar link = 0; link < NUM_LINKS; link++) begin : g_ring
+      /* verilator lint_off UNUSEDSIGNAL */  // only the class of the candidate is kept
+      candidate_t candidate;
+      /* verilator lint_on UNUSEDSIGNAL */
 
-    // Icarus cannot select a member of an array element here, so the
-    // candidate is copied first.
-    assign candidate  = candidates[link];
-    assign link_class = candidate.word_class;
+      // Icarus cannot select a member of an array element here, so the
+      // candidate is copied first.
+      assign candidate = candidates[link];
 
-    // The word is held and written with its class, so that the realigned
-    // word reaches only a register in its own cycle.
-    always_ff @(posedge clk) begin
-      if (form_strobe) word_held <= form_word[link];
-      if (candidates_valid) begin
-        ring_high[read_crossing] <= word_held[27:10];
-        ring_low[read_crossing]  <= {link_class, word_held[9:0]};
-      end
+      l0_ring #(.LINK(link)) u_ring (
+        .clk(clk), .form_strobe(form_strobe), .form_word(form_word[link]),
+        .candidates_valid(candidates_valid), .link_class(candidate.word_class),
+        .side_ctl(side_ctl[link / LINKS_PER_SIDE]), .ring_word(ring_read[link])
+      );
     end
-
-    // Read in every cycle from a plain copy of the event address. A read
-    // enable would put the step logic in front of all 28 address ports.
-    always_ff @(posedge clk) begin
-      ring_high_q[link] <= ring_high[fetch_addr];
-      ring_low_q[link]  <= ring_low[fetch_addr];
+  end else begin : g_rings
+    for (genvar link = 0; link < NUM_LINKS; link++) begin : g_ring
+      assign ring_read[link] = ring_word[link];
     end
   end
 
@@ -432,8 +435,12 @@ module readout_core
     end
   end
 
+  logic take_head;                                  // an event starts, its ring entry is loaded
+
+  assign take_head = step && start_item && !start_marker;
+
   always_ff @(posedge clk) begin
-    if (step && start_item && !start_marker) begin
+    if (take_head) begin
       event_addr      <= head.addr;
       event_number    <= head.number;
       event_occupancy <= head.occupancy;
@@ -441,35 +448,69 @@ module readout_core
     end
   end
 
+  // SIDE COPIES OF THE RING ADDRESSES
+  // Loaded like read_crossing and event_addr. The slices register them once
+  // more, so a ring reads at the same edge as the control ring, which uses
+  // fetch_addr.
+  for (genvar side = 0; side < 2; side++) begin : g_side
+    readout_side_t copy;
+
+    side_copy #(.WIDTH(RING_BITS)) u_write_address (
+      .clk(clk), .rst(1'b0), .enable(lookup_strobe), .d(crossing), .q(copy.write_address)
+    );
+
+    side_copy #(.WIDTH(RING_BITS)) u_read_address (
+      .clk(clk), .rst(1'b0), .enable(take_head), .d(head.addr), .q(copy.read_address)
+    );
+
+    assign side_ctl[side] = copy;
+  end
+
   // EVENT ASSEMBLY
   // The rings are read in the last cycle of the crossing after the header
   // step, which is after the control ring write of the newest crossing an
   // accept can select (depth 1, read phase 2). The block RAM outputs are
   // registered once before the words are formed, because they are slow.
+  // The link words come two cycles after the control word, through the
+  // register in their slice and the side stage. Control word 2 is still
+  // ready one cycle before its hand-off edge needs it, and the CRC two.
   assign fetch_read = fetch_pending && crossing_end;
 
   logic fetch_stage;
+  logic ring_capture;
+  logic ring_stage;
 
   always_ff @(posedge clk or posedge rst_por) begin
     if (rst_por) begin
       fetch_capture <= 1'b0;
       fetch_stage   <= 1'b0;
+      ring_capture  <= 1'b0;
+      ring_stage    <= 1'b0;
     end else begin
       fetch_capture <= fetch_read;
       fetch_stage   <= fetch_capture;
+      ring_capture  <= fetch_stage;
+      ring_stage    <= ring_capture;
     end
   end
 
-  logic [NUM_LINKS-1:0][17:0] ring_high_r;
-  logic [NUM_LINKS-1:0][11:0] ring_low_r;
+  // Side stage, links 0 to 6 on the left and 7 to 13 on the right. Each
+  // link has its own stage, named by link, so that the floorplan can place
+  // it at the inner edge of its side.
+  logic [NUM_LINKS-1:0][29:0] ring_side;
+
+  for (genvar link = 0; link < NUM_LINKS; link++) begin : g_side_stage
+    side_copy #(.WIDTH(30)) u_stage (
+      .clk(clk), .rst(1'b0), .enable(1'b1), .d(ring_read[link]), .q(ring_side[link])
+    );
+  end
+
+  logic [NUM_LINKS-1:0][29:0] ring_r;
   logic [31:0] control_r;
 
   always_ff @(posedge clk) begin
-    if (fetch_capture) begin
-      ring_high_r <= ring_high_q;
-      ring_low_r  <= ring_low_q;
-      control_r   <= control_q;
-    end
+    if (fetch_capture) control_r <= control_q;
+    if (ring_capture)  ring_r    <= ring_side;
   end
 
   logic [WORD_BITS-1:0] event_header;
@@ -483,13 +524,13 @@ module readout_core
       event_header   <= header_word(1'b0, event_number);
       event_control1 <= {control_r[31:20], 2'b00, event_occupancy, event_refused};
       event_control3 <= control_r[19:0];
+    end
+    if (ring_stage) begin
       for (int link = 0; link < NUM_LINKS; link++) begin
-        logic [11:0] low;
-        logic [17:0] high;
-        low  = ring_low_r[link];
-        high = ring_high_r[link];
-        event_control2[2*link +: 2] <= low[11:10];
-        event_clusters[link] <= (low[11:10] == CLASS_CLUSTER) ? {high, low[9:0]} : empty_word(control_r[27:20]);
+        logic [29:0] entry;
+        entry = ring_r[link];
+        event_control2[2*link +: 2] <= entry[29:28];
+        event_clusters[link] <= (entry[29:28] == CLASS_CLUSTER) ? entry[27:0] : empty_word(control_r[27:20]);
       end
     end
   end
@@ -656,12 +697,18 @@ module readout_core
                              2'd0, occupancy_max, 2'd0, occupancy};
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      request   <= '0;
+    if (rst) request <= '0;
+    else     request <= node_req;
+  end
+
+  // The exit register and the clear strobe are cleared by power-on only, so
+  // that an access acked at the edge before a core reset is still answered,
+  // and a clear acked then still acts one cycle later.
+  always_ff @(posedge clk or posedge rst_por) begin
+    if (rst_por) begin
       node_rsp  <= '0;
       clear_max <= 1'b0;
     end else begin
-      request   <= node_req;
       node_rsp  <= '0;
       clear_max <= 1'b0;
       if (in_window) begin

@@ -59,7 +59,7 @@ DEFAULTS = {
                 "addresses_per_link": 12, "unloaded_per_link": 2},
     "tables": {"load": True, "masked_fraction": 0.2},
     "hot_cell": None,
-    "accepts": {"rate_hz": 0.0, "read_delay": 24},
+    "accepts": {"rate_hz": 0.0, "read_delay": 23},
     "config": {"read_delay": "commission", "link_enable": 0x3FFF, "bcid_preset": 0, "l0_depth": 160},
     "osc_ppm": 0,
     "events": [],

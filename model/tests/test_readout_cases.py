@@ -9,8 +9,8 @@ from l0sel.words import ORBIT
 
 CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))), "tests", "cases")
 SHORT = {"training": 400, "commission": 60}
-# Commissioning has chosen READ_DELAY 24 in every testbench run so far
-READ_CROSSINGS = 8
+# Commissioning chooses READ_DELAY 23 in the testbench runs of the readout cases
+READ_CROSSINGS = 7
 LETTERS = {"event": "E", "marker": "M", "lost": "L", "unknown": "U"}
 
 

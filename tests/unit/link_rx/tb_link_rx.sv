@@ -204,7 +204,8 @@ module tb_link_rx;
 
   // PIPELINE TIMING
   // Frame B of the later pair leaves the IDDR71B in cycle S (the first A
-  // cycle at or after it), so the entry must be written in cycle S + 2.
+  // cycle at or after it), so the entry must be written in cycle S + 1, on
+  // the A edge that follows the word register.
 
   task automatic time_write();
     longint written;
@@ -216,7 +217,7 @@ module tb_link_rx;
         if (last_bit_cycle[1][int'(c % 256)] > start) start = last_bit_cycle[1][int'(c % 256)];
         if (!a_cycle[int'(start % 256)]) start++;
         timed_writes++;
-        if (written != start + 2) begin
+        if (written != start + 1) begin
           late_writes++;
           if (late_writes < 5)
             $display("entry of crossing %0d written in cycle %0d, frame B left in cycle %0d", c, written, start);
@@ -261,12 +262,21 @@ module tb_link_rx;
   bit     expect_locked = 1'b0;
   bit     watching      = 1'b1;    // start tracking at the next good entry
 
+  // An entry is formed in the cycle before its write edge, and the status
+  // outputs show that cycle's state only after the edge. The monitor
+  // therefore judges each entry against the receiver's own state.
+  logic       entry_locked;
+  logic [3:0] entry_state;
+
+  assign entry_locked = dut.link_locked;
+  assign entry_state  = dut.state;
+
   function automatic bit word_ok(longint crossing);
     return crossing >= MAX_CROSSINGS || error_kind[int'(crossing)] == 0;
   endfunction
 
   always @(posedge clk) begin
-    if (!rst && phase_ok && buf_we !== frame_a) begin
+    if (!rst && phase_ok && buf_we !== !frame_a) begin
       write_errors++;
       if (write_errors < 5) $display("write strobe out of step at %0t", $time);
     end
@@ -279,10 +289,10 @@ module tb_link_rx;
           end
       end
       if (tracking) begin
-        if ((locked && buf_addr !== 4'(bcid_of(next_crossing)))
-            || ((buf_data.good || (locked && !word_ok(next_crossing)))
+        if ((entry_locked && buf_addr !== 4'(bcid_of(next_crossing)))
+            || ((buf_data.good || (entry_locked && !word_ok(next_crossing)))
                 && buf_data.word !== tx_word(next_crossing))
-            || ((link_status[3:0] == 4'd2 || link_status[3:0] == 4'd3) && buf_addr !== last_addr + 4'd1)
+            || ((entry_state == 4'd2 || entry_state == 4'd3) && buf_addr !== last_addr + 4'd1)
             || (buf_data.good && !word_ok(next_crossing))) begin
           write_errors++;
           if (write_errors < 5)
@@ -293,7 +303,7 @@ module tb_link_rx;
         if (buf_data.good) good_writes++;
         else begin
           bad_writes++;
-          if (expect_locked && locked && word_ok(next_crossing)) begin
+          if (expect_locked && entry_locked && word_ok(next_crossing)) begin
             bad_good++;
             if (verbose) $display("%0t ps: clean word of crossing %0d flagged", $time, next_crossing);
           end
@@ -829,7 +839,7 @@ module tb_link_rx;
 
     check(write_errors == 0, $sformatf("every buffer write in its slot (%0d errors)", write_errors));
     check(timed_writes > 5000 && late_writes == 0,
-          $sformatf("entries written two frame cycles after frame B (%0d of %0d late)", late_writes,
+          $sformatf("entries written one frame cycle after frame B (%0d of %0d off)", late_writes,
                     timed_writes));
     check(bad_good == 0, $sformatf("no clean word flagged while locked (%0d)", bad_good));
 

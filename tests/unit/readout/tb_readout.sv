@@ -157,6 +157,9 @@ module tb_readout;
   // (words), R+3 (classes) and R+7 (message fields), with garbage in the
   // cycles between. The commands of a crossing pulse at command_phase.
   int cycle = -1;
+  int reset_from = -1;                               // core reset of a directed case, in cycles
+  int reset_until = -1;
+  int extra_accept = -1;                             // accept after the plan, in crossings
 
   function automatic int pipeline_crossing(int offset);
     int base;
@@ -174,13 +177,13 @@ module tb_readout;
     crossing = cycle / 3;
     phase    = cycle % 3;
     rst_por  = cycle < 2;
-    core_rst = cycle < 1 || flag((cycle - 1) / 3, F_RESET);
+    core_rst = cycle < 1 || flag((cycle - 1) / 3, F_RESET) || (cycle >= reset_from && cycle < reset_until);
     // The phase stays calibrated after the last crossing of the plan, where the status is read
     core_phase_ok = crossing >= crossings || flag(crossing, F_OK);
     ph = core_phase_ok ? 2'(phase) : 2'd0;
     if (crossing < crossings) l0_depth = phase == 0 && crossing > 0 ? depth_of[crossing - 1] : depth_of[crossing];
 
-    l0_accept = phase == command_phase && flag(crossing, F_ACCEPT);
+    l0_accept = phase == command_phase && (flag(crossing, F_ACCEPT) || crossing == extra_accept);
     bc_reset  = phase == command_phase && flag(crossing, F_BCR);
     ec_reset  = phase == command_phase && flag(crossing, F_ECR);
     snap_pulse = phase == 1 && flag(crossing, F_SNAP);
@@ -321,6 +324,43 @@ module tb_readout;
                  $sformatf("%s of the snapshot in crossing %0d", names[value], snapshot_at[index]));
   endtask
 
+  // CORE RESET AROUND THE ACK EDGE
+  // The request is high in cycle 0 and the node raises its ack at the edge
+  // that ends cycle 1. The reset is asserted in cycle reset_cycle and lasts
+  // 16 crossings. The response is sampled in the middle of each cycle, after
+  // the reset of that cycle, as the branch register would take it at the
+  // next edge.
+  localparam int DIRECTED_RESET_CYCLES = 48;
+
+  task automatic access_reset(input bit write, input logic [19:0] address, input int reset_cycle,
+                              output bit acked, output bit error, output logic [31:0] value);
+    @(posedge core_clk);
+    #(SETTLE);
+    reset_from     = cycle + reset_cycle;
+    reset_until    = reset_from + DIRECTED_RESET_CYCLES;
+    node_req.valid = 1'b1;
+    node_req.we    = write;
+    node_req.addr  = address;
+    node_req.wdata = 32'h1;
+    acked = 0;
+    error = 0;
+    value = '0;
+    for (int wait_cycles = 0; wait_cycles < 32 && !acked; wait_cycles++) begin
+      @(posedge core_clk);
+      #(SETTLE);
+      node_req.valid = 1'b0;
+      #(CROSSING / 12);
+      if (node_rsp.ack) begin
+        acked = 1;
+        error = node_rsp.err;
+        value = node_rsp.rdata;
+      end
+    end
+    node_req = '0;
+    // Leave room for the status read that follows the end of the reset
+    wait (cycle >= reset_until + 40);
+  endtask
+
   // First cycle after each core reset ends: the node answers.
   always @(negedge core_rst) begin
     if (cycle > 3) begin
@@ -385,6 +425,35 @@ module tb_readout;
     check(acked && error && value == 0, "read of an unmapped address in the window gives err");
     access(0, 20'h00140, 32'h0, acked, error, value);
     check(!acked, "no answer outside the window");
+
+    // Core reset around the ack edge. An accept after the plan leaves an
+    // occupancy maximum of 1, which only READOUT_CLEAR and power-on clear.
+    extra_accept = cycle / 3 + 2;
+    wait (cycle >= 3 * (extra_accept + 25));
+    access(0, 20'h00100, '0, acked, error, value);
+    check(acked && !error && value[13:8] == 6'd1,
+          $sformatf("occupancy maximum after the accept past the plan: ack %0d err %0d data %08h", acked, error, value));
+
+    access_reset(0, 20'h00100, 2, acked, error, value);
+    check(acked && !error && value[13:8] == 6'd1,
+          $sformatf("READOUT_STATUS read with a core reset in the cycle after the ack edge: ack %0d err %0d data %08h",
+                    acked, error, value));
+
+    access_reset(1, 20'h00101, 1, acked, error, value);
+    check(!acked, "READOUT_CLEAR with a core reset in the cycle before the ack edge is not answered");
+    access(0, 20'h00100, '0, acked, error, value);
+    check(acked && !error && value[13:8] == 6'd1,
+          $sformatf("READOUT_CLEAR met by the reset before its ack has no effect: ack %0d err %0d data %08h",
+                    acked, error, value));
+
+    access_reset(1, 20'h00101, 2, acked, error, value);
+    check(acked && !error && value == 0,
+          $sformatf("READOUT_CLEAR with a core reset in the cycle after the ack edge: ack %0d err %0d data %08h",
+                    acked, error, value));
+    access(0, 20'h00100, '0, acked, error, value);
+    check(acked && !error && value[13:8] == 6'd0 && !value[26],
+          $sformatf("READOUT_CLEAR acked before the reset has cleared the maximum: ack %0d err %0d data %08h",
+                    acked, error, value));
 
     check(words_checked == crossings, $sformatf("%0d of %0d words reached the pins", words_checked, crossings));
     check(word_failures == 0, $sformatf("%0d of %0d pin words differ from the model", word_failures, words_checked));

@@ -90,7 +90,6 @@ module tb_four_state;
 
   logic [NUM_LINKS-1:0][2:0] candidate_member;
   logic [NUM_LINKS-1:0]      candidate_full;
-  logic [NUM_LINKS/2-1:0]    candidate_higher;
 
   for (genvar link = 0; link < NUM_LINKS; link++) begin : g_link
     assign candidates[link] = {CLASS_CLUSTER, 2'(link % 3), 8'(10 * link), 14'(link), 1'b1};
@@ -100,13 +99,11 @@ module tb_four_state;
     assign candidate_full[link] = 1'b0;
   end
 
-  assign candidate_higher = '1;               // energy 10 n rises with the link
-
   assign candidates_valid = core_phase_ok && ph == 2'd1;
 
   selection u_selection (
     .clk(core_clk), .rst(core_rst), .candidates, .candidates_valid,
-    .candidate_member, .candidate_full, .candidate_higher,
+    .candidate_member, .candidate_full,
     .target_bcid(bcid), .target_synced(bcr_seen),
     .electron, .photon, .pi0, .energy_sum, .spd_count, .lost_count,
     .result_valid, .result_bcid, .result_synced

@@ -24,7 +24,6 @@ module tb_selection;
   // Leaf decode as the cell path registers it with the candidates
   logic [NUM_LINKS-1:0][2:0] candidate_member;
   logic [NUM_LINKS-1:0]      candidate_full;
-  logic [NUM_LINKS/2-1:0]    candidate_higher;
 
   for (genvar link = 0; link < NUM_LINKS; link++) begin : g_leaf
     candidate_t candidate;
@@ -33,14 +32,6 @@ module tb_selection;
       assign candidate_member[link][kind] = candidate.word_class == CLASS_CLUSTER && candidate.kind == 2'(kind);
     end
     assign candidate_full[link] = candidate.word_class == CLASS_CLUSTER && candidate.energy == 8'hFF;
-  end
-
-  for (genvar node = 0; node < NUM_LINKS / 2; node++) begin : g_pair
-    candidate_t low;
-    candidate_t high;
-    assign low  = candidates[2*node];
-    assign high = candidates[2*node+1];
-    assign candidate_higher[node] = high.energy > low.energy;
   end
 
   selection dut (.*);
