@@ -13,7 +13,9 @@ small state machine slips that divider until the frame clock sits at the
 phase that the specification states.
 
 All of this lives in ``board_clocks``, together with the clock monitor and
-the reset controller, which run on the oscillator.
+the reset controller, which run on the oscillator. Every clock crossing, with
+its method and the bound on its routed path, is listed in the
+specification, "Clock crossings".
 
 Clocks
 ------
@@ -348,6 +350,37 @@ Points to note:
 * A reset of frame_l or frame_r restarts the calibration of that side from
   wherever the divider is. The divider itself is reset only while its PLL is
   unlocked, so a relock starts it at a new random position.
+* ``rst_core`` and ``rst_por`` are not registered per side. They reach the
+  link slices as they reach the middle of core, without a register on the
+  way, so every slice leaves and enters reset in the same cycle as the
+  middle.
+
+Frame clock watch
+-----------------
+
+A frame clock can stop while its PLL still reports lock and its reset is
+released. The buffers of that side then keep entries that match the target
+again 256 crossings later, so ``board_core`` watches both frame clocks. Each
+frame domain flips a toggle in every frame cycle. The toggle is reset by
+``rst_por`` only, so it keeps running through a reset of its own domain.
+Core takes it through a two-flop synchronizer (``u_toggle_sync``) and drops
+the side status of a side whose synchronized toggle has not changed for
+4 core cycles (``g_watch``). The side comes back as soon as the toggle moves
+again, and the side hold of 32 crossings follows.
+
+A running frame clock changes the synchronized toggle at least every second
+core cycle (12.475 ns against 8.317 ns), so it never stays still for 4. The
+side status falls within 8 core cycles of the last frame edge, and the first
+flagged word follows within 12 (specification, "Side status").
+
+The toggle flip-flops are released by ``rst_por`` on the core clock and not
+on their frame clock. A release close to a frame edge can only delay the
+first flip by one frame cycle, and the side is down then anyway until its
+PLL locks and its phase is calibrated.
+
+The top-level case ``side_loss``, which is being written, stops a side with
+its lock and reset good. No unit test does so yet. The unit test of
+``board_core`` stops a side together with its lock and reset.
 
 Undefined output window
 -----------------------

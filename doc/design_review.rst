@@ -86,9 +86,11 @@ Architecture review
      - The latency table counted best-case phases.
      - moderate
      - Worst-phase budget in cycles, read delay in core cycles.
-     - testbench latency measurement at the scenario's arrival phases, figure
-       in the README
-     - closed at the scenarios' phases (12.13 to 13.46 crossings); no constructed worst-phase case
+     - testbench cases ``latency_worst`` and ``latency_best`` (every link at
+       one arrival phase, exactly 4 crossings of skew): 13.4897 and 12.4957
+       crossings from the earliest pair on seeds 1 to 3, with the buffer
+       written on the A edge (``runs/latency-phase.md``)
+     - closed
    * - R8
      - The histogram needed a true dual-port 36-bit RAM, and control reads
        raced the update.
@@ -209,7 +211,7 @@ Second review
        unflagged entries whose BCID bytes pass both checks again 256
        crossings later.
      - serious
-     - ``side_ok`` from the frame reset and PLL lock, and 32 crossings of
+     - Side status from the frame reset and PLL lock, and 32 crossings of
        flagged reads after the side returns.
      - unit test ``unit-core`` (stopped side after 256 crossings); testbench
        case ``resets`` (frame_r reset)
@@ -335,12 +337,14 @@ cases.
        of a write that had taken effect.
      - minor
      - Exit register, and write strobes that act after the ack, on the power-on
-       reset in the flash, phase scan, Ethernet, histogram, spy and output spy
-       nodes.
+       reset in the flash, phase scan, Ethernet, histogram, spy, output spy
+       and readout nodes. The readout node now answers across a core reset,
+       and a ``READOUT_CLEAR`` acked before it still clears.
      - the unit test of each of these units, with the core reset around the ack
-       edge
-     - closed in those nodes; open for the readout node, whose answer and
-       ``READOUT_CLEAR`` are still reset by core
+       edge; for the readout node ``unit-readout``, with a directed case
+       (reset in the cycle before and after the ack edge of a read and of
+       ``READOUT_CLEAR``) that fails 3 of its 9 checks without the fix
+     - closed
    * - T8
      - The model bounded the ``RESET`` write by a transfer in flight of 15 core
        cycles, but a transfer can take 32, so the testbench could report a
@@ -381,9 +385,14 @@ cases.
      - minor
      - The arbiter refuses a high-word access that does not follow the same
        master's low-word access to the same entry, and gives the page buffer to
-       one master from its first write until its command.
-     - unit test ``unit-regproto`` (both masters on two-word entries and the
-       page buffer)
+       one master from its first write until its command. The JTAG request is
+       registered in the arbiter, because the JTAG bridge sits at the edge of
+       the device. The Ethernet bridge drives the arbiter from its own core
+       registers, because one more register there would cost a core cycle in
+       every block-read word.
+     - unit tests ``unit-regproto`` (both masters on two-word entries and the
+       page buffer, three seeds) and ``unit-jtag``, both passing with the
+       registered JTAG request
      - closed
    * - T13
      - The SPI flash had no timing budget, and nextpnr does not time the
@@ -418,6 +427,117 @@ cases.
        class only for crossings written before the reset.
      - testbench case ``resets``, exact outside the window
      - closed
+
+Review of the floorplan change
+------------------------------
+
+Cutting the board into link slices (floorplan note) changes the
+architecture, so it was reviewed in the same way. Each row names the test or
+the run record that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - F1
+     - frame_r held in reset, or PLL R relocking late, for 300 crossings
+       while core runs. The 16 frozen entries of links 7 to 13 keep BCIDs
+       ``b - 15`` to ``b`` with their flags, and 256 crossings later the
+       8-bit target matches them again, so old clusters reach the trees and
+       the message. The side status of S3 covers reset and lock, but not a
+       frame clock that stops while both look good.
+     - serious
+     - The side status also needs the calibrated phase and a running frame
+       clock. Each frame domain flips a toggle in every frame cycle from
+       power-on, and core drops a side whose synchronized toggle is quiet
+       for 4 core cycles (frame clock watch in ``board_core``).
+     - testbench case ``side_loss`` (being written): frame_r, then frame_l,
+       held in reset, PLL R unlocked, and the frame_r clock stopped with its
+       lock and reset good, each for more than 600 crossings in mid-traffic
+     - open
+   * - F2
+     - The ring read address from the middle to the ring of link 6 spanned
+       about 87 tiles (7.8 ns) before the block RAM setup, and the core
+       reset the same distance. The floorplan's table also left out the
+       message and readout hand-offs, the link lock summary and the
+       upgrade's transport.
+     - moderate
+     - The ring addresses leave ``readout_core`` from its side copies and
+       are registered again in each slice. There is no link select, because
+       the rings are read in parallel (F3). The core reset is not registered
+       per side. It reaches the slices as it reaches the middle, without a
+       register on the way, so the reset behaviour of the slices is that of
+       the middle. The floorplan table lists the signals between the middle
+       and the slices.
+     - full-device run record ``runs/full-device-5.md``; testbench case
+       ``resets`` (an access in the first cycle after each reset)
+     - open: the hand-offs, the link lock summary and the upgrade's
+       transport are not yet in the floorplan table
+   * - F3
+     - One register a side collecting the seven ring outputs across 60 rows
+       left under 2.3 ns after the block RAM clock-to-output. One side copy of
+       the read target driving seven slices gave about 7.9 ns with the LUT
+       RAM read and the BCID compare.
+     - moderate
+     - Each ring word is registered in its slice and again in a side stage
+       of its own at the inner edge. The read target, the read steps and the
+       strobes are side copies of ``realign_seq``, one copy a side and not one
+       a slice, loaded from the same logic so that no cycle moves. Their long
+       route ends at the read address register of each slice, so the LUT RAM
+       read and the BCID compare start from registers in the slice.
+     - out-of-context runs in ``runs/full-device-5.md``: ``link_slice``
+       190.88 MHz and ``select_side`` 263.23 MHz against 160 MHz;
+       full-device run
+     - closed out of context; open in the full device
+   * - F4
+     - The CRC covers the pi0 field, but the reserved delay sat after the
+       CRC, so the upgrade would have had to move the message and CRC
+       stages. Pairing all 14 candidates takes 91 pair sums and 4,200 to
+       5,100 LUTs, and transport from a corner slice takes two stages.
+     - moderate
+     - The shipping image has the reserved delay between the trees and the
+       message fields (R+8 to R+10), so the upgrade fills its field before
+       the CRC. The upgrade pairs only links whose cells can touch, inside
+       each side where it can, with two transport stages, and gets its own
+       review.
+     - unit test ``unit-sel`` (every message unchanged after the delay
+       moved); the latency of the top-level cases
+     - closed for the shipping image; the upgrade is not built
+   * - F5
+     - At 38 columns a side was 77% full in flip-flops, and its 14 block RAMs
+       a row fitted one slice of 8, so three slices would span two rows.
+     - minor
+     - Side regions of 42 logic columns on the left and 44 on the right.
+     - use per region in the floorplan note, from the run in
+       ``runs/full-device-5.md`` (at most 59% of a side's flip-flops)
+     - closed
+   * - F6
+     - The floorplan counted 19 block RAMs in the middle, but synthesis has
+       133 in all, which leaves 21 for it.
+     - minor
+     - Middle count taken from synthesis, 21 of the 64 sites of the middle
+       region.
+     - use per region in the floorplan note, from the run in
+       ``runs/full-device-5.md``
+     - closed
+   * - F7
+     - With the subtree output registers placed far from the inner edge, the
+       long route to the middle level, its 8-bit compare and its select did
+       not fit one stage.
+     - minor
+     - The result registers of ``select_side`` are placed at the inner edge
+       of their side (floorplan regions ``left_edge`` and ``right_edge``). A
+       fifth stage, at one core cycle of latency, is the fallback and is not
+       built.
+     - full-device run record ``runs/full-device-5.md``; the latency of the
+       top-level cases
+     - open
 
 Protocol model findings
 -----------------------

@@ -155,7 +155,7 @@ Structure
      - global (``u_global``, ``reg_global``), table (``u_table``, ``reg_table``), readout, histograms, spy, output spy
      - 0x00000 to 0x000FF, 0x10000 to 0x1FFFF, and the units' own windows
    * - left
-     - link nodes 0 to 6 (``g_link_regs[n].u_node``, ``reg_link``)
+     - link nodes 0 to 6 (``g_slice[n].u_slice.u_node``, ``reg_link``, in the link slices)
      - 0x01000 + 0x40 ``n``
    * - right
      - link nodes 7 to 13
@@ -164,7 +164,9 @@ Structure
      - Ethernet, flash, clocks
      - their windows of the address map
 
-Every branch has one request register and one response register. The root
+Every branch has one request register and one response register. The
+response registers of the left and right branches (``u_regs.u_left_or`` and
+``u_regs.u_right_or``) sit at the inner edge of their side. The root
 loads only the branch register whose windows hold the address (left and
 right take 0x01000 to 0x011BF and 0x011C0 to 0x01FFF, board_top takes
 0x00200 to 0x002FF and 0x03000 to 0x030FF, local takes the rest). A node
@@ -409,6 +411,12 @@ it is cleared only by an event-counter reset. A register reset of core does
 not set it. ``EVENT_COUNT`` and ``REFUSED_ACCEPTS`` are not cleared by a core
 reset, and they count the accepts and event-counter resets that arrive
 during one.
+
+The exit register of the readout node and its ``READOUT_CLEAR`` strobe are
+cleared by power-on only, as "Writes and core reset" requires, and its
+request register by core. A read or a ``READOUT_CLEAR`` whose ack edge came
+before a core reset is therefore answered without ``err`` (see "Ordering on
+shared resources").
 
 Histograms
 ~~~~~~~~~~
@@ -862,6 +870,37 @@ Ordering on shared resources
      - a read while the capture is armed or running answers ``err``
    * - core reset in the cycle after the ack edge of a histogram, spy or output spy write (for example ``HIST_CTRL``, ``SPY_MODE``, a spy entry high word, ``OSPY_BCID``)
      - the write has taken effect and is answered without ``err``; one cycle earlier the access has no effect and the host port answers ``err``
+   * - core reset asserted in any cycle after the readout node's ack edge of a read or of a ``READOUT_CLEAR`` write
+     - The access is answered without ``err``. A read returns the value of
+       the ack edge, and ``READOUT_CLEAR`` clears the occupancy maximum and
+       bit 26 one cycle after its ack edge.
+   * - core reset asserted in the cycle before the readout node's ack edge, or earlier
+     - The access has no effect and the node does not answer, so the host
+       port answers ``err``.
+   * - ``HIST_CLEAR`` written while a sweep runs
+     - The sweep starts again from bin 0 of every link, and
+       ``HIST_STATUS.clearing`` reads 1 until the new sweep ends.
+   * - bin write and the clear sweep
+     - They enter the pipeline in order. A bin that the sweep has not
+       reached yet is cleared when the sweep passes it, so a written value
+       stays only in a bin that the sweep has already passed.
+   * - ``HIST_CTRL`` write and count updates
+     - The new enable applies from the write's ack edge. A crossing counts
+       with the enable in force in its cycle R+2, and a bin read after the
+       write clears or keeps its bin by the new ``read_clears``.
+   * - ``SPY_LINKS`` write during a playback
+     - The links played change at the next crossing boundary, and each
+       crossing of a link is played or live as a whole.
+   * - ``SPY_START`` write during a run
+     - The run is armed again and starts as after a first start, with its
+       entry count at 0.
+   * - ``SPY_BCID`` write while a run is armed at a BCID
+     - The run compares with the new value from the first crossing boundary
+       after the ack edge, also between the passes of a looping playback.
+   * - ``OSPY_CTRL`` or ``OSPY_START`` write during an output spy capture
+     - ``OSPY_CTRL`` ends the capture at its ack edge. ``OSPY_START`` arms it
+       again, and the next capture starts at message 0. The messages already
+       written stay until they are overwritten.
    * - core reset during a spy capture or playback
      - the run ends at once and ``SPY_STATUS`` reads 0; the entries captured before the reset are kept, and every crossing looked up after the reset is asserted is live
    * - counter snapshot and counting
@@ -870,6 +909,43 @@ Ordering on shared resources
      - ``err``, no effect, including the first cycle of the reset
    * - ``LINK_CTRL`` write while the link trains
      - the new label and mode take effect at the next crossing; a retrain starts from step 1
+   * - link retrain and ``LAG_WINDOW`` write
+     - The order is free. A retrain leaves the lag window as it is, and a
+       window written during the training takes effect at its ack edge. The
+       link is flagged until it locks, whatever the window.
+   * - ``LAG_WINDOW`` write and the read of a crossing
+     - Each crossing takes both bounds of its window from one value. The new
+       window applies from the first crossing whose low-step address (cycle
+       R-1) is formed after the ack edge.
+   * - ``LINK_ENABLE`` write and the read of a crossing
+     - A crossing whose word is formed (cycle R+2) after the ack edge takes
+       the new bit for its flag, its word class and its realignment counters,
+       so a cleared bit flags the link at once. A link that is enabled again
+       also needs entries written with its bit set, so it reads as flagged
+       until the first crossing that its receiver writes after the bit has
+       passed the receiver's static synchronizer.
+   * - BC reset and a ``BCID_PRESET`` write
+     - The BCID counter takes the value in force in the last core cycle of
+       the crossing of the BC reset. The BC reset marker for frame_l and the
+       ``BCR_ERRORS`` check take the value in force in the cycle of the
+       command, the cycle whose phase is ``TTC_PHASE``. With ``TTC_PHASE`` 2
+       both are one cycle. With 0 or 1, a write that lands between them gives
+       the counter the new value and the marker and the check the old one.
+       A frame_l that waits for a marker after its reset then starts at the
+       crossing whose BCID is the old preset. ``BCID_PRESET`` is therefore
+       written while no BC reset is sent.
+   * - ``TTC_PHASE`` write and the fast commands
+     - The sampling edge moves at the ack edge. In the crossing of the change
+       a command can be taken twice or lost, so ``TTC_PHASE`` is written
+       while no command is sent.
+   * - ``SNAPSHOT`` write while ``SNAP_STATUS.busy`` is 1
+     - The write is answered without ``err`` and ignored. The running
+       snapshot completes as it started.
+   * - ``RESET`` write with bit 0 (core) and the next transfer
+     - The write is answered without ``err``, because the core reset follows
+       its ack edge by at least 3 osc cycles. The next transfer of either
+       master completes before the reset or meets it, and then ends as
+       "Writes and core reset" gives.
    * - ``READ_DELAY`` write
      - takes effect at the next crossing start; the crossing in which it changes may be read twice or skipped, and is flagged on every link
    * - ``L0_DEPTH`` write and an accept
@@ -880,6 +956,11 @@ Ordering on shared resources
      - the status is live; the occupancy and the items waiting read after the step, the maximum one cycle later
    * - ``READOUT_CLEAR`` and a new maximum
      - the clear wins in its cycle, and the maximum follows the occupancy again from the next cycle
+   * - ``READOUT_CLEAR`` and an event being sent
+     - The clear acts on the occupancy maximum and bit 26 only. The event,
+       the queue, the occupancy and the counters go on unchanged. A marker
+       lost in the cycle of the clear is counted in ``MARKERS_LOST`` but does
+       not set bit 26.
    * - event-counter reset and accept in one crossing
      - the reset acts first, and the accept takes event number 0
    * - BC reset and accept in one crossing
@@ -921,6 +1002,10 @@ Ordering on shared resources
      - ``err`` from the arbiter and no effect, while JTAG writes of the bit take effect
    * - Ethernet and JTAG transfers on the same register
      - one transfer at a time in grant order; with both waiting, the master that did not have the last transfer goes first; a JTAG transfer can fall between two operations of one UDP request
+   * - Ethernet and JTAG requests raised in the same cycle at an idle host port
+     - The Ethernet transfer goes first, because the arbiter registers the
+       JTAG request and sees it one cycle later. The JTAG transfer follows
+       it.
    * - both masters on the low and high words of table or spy entries
      - a high-word access gets ``err`` from the arbiter and has no effect unless the last low-word access of the same kind was by the same master to the same entry, so an entry never pairs halves from two masters or two entries
    * - a lone read of a spy high word, or a block read from an odd table or spy address

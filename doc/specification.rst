@@ -245,11 +245,25 @@ counted as a read mismatch.
 Side status
 ~~~~~~~~~~~
 
-Core keeps, for each side, a ``side_ok`` bit synchronized from that frame
-domain's reset and its PLL lock. While it is 0, and for 32 crossings after it
-returns to 1, every link of that side reads as flagged. This covers the case
-of a stopped domain whose buffer still holds unflagged entries: their BCID
-bytes repeat every 256 crossings and would otherwise pass both checks.
+Core keeps, for each side, a side status ``side_up``. It is 1 while the PLL
+of the side is locked, the frame domain is out of reset, its phase is
+calibrated (``frame_phase_ok``) and its frame clock runs. The status is
+registered once a side. While it is 0, and for 32 crossings after it returns
+to 1, every link of that side reads as flagged. A stopped domain can leave
+unflagged entries in its buffer, and their BCID bytes repeat every 256
+crossings, so they would otherwise pass both checks again.
+
+A frame clock can stop while its PLL still reports lock and its reset is
+released. Each frame domain therefore flips a toggle in every frame cycle,
+from power-on and through resets of its own domain, and core drops the side
+whose synchronized toggle has not changed for 4 core cycles. A running frame
+clock changes the synchronized toggle at least every second core cycle
+(12.475 ns against 8.317 ns), so a running side is never dropped. After the
+last frame edge the side status falls within 8 core cycles (the synchronizer,
+the compare register and the 4 quiet cycles), and the first flagged word is
+registered within 12 core cycles, 4 crossings. The frozen entries hold
+crossings ``b - 15`` to ``b``, and the first read that could match one of
+them is that of crossing ``b + 241``.
 
 A reset of one frame domain alone reaches its receivers within 18 crossings
 of the crossing in which the ``RESET`` write is issued. One crossing is for
@@ -258,10 +272,11 @@ which can be a read of an address that no node answers and ends with ``err``
 after 32 core cycles. The write starts in the next cycle and the global node
 takes it at the edge that ends its cycle 3, so it lands within
 32 + 1 + 4 = 37 core cycles, 13 crossings. The synchronizer and request
-register in osc add 4 osc cycles. The receivers stop writing at once, and
-``side_ok`` falls in core one crossing later (two core cycles of
-synchronizer, taken with the side flag at R+2), 19 crossings after the write
-was issued.
+register in osc add 4 osc cycles. The receivers stop writing at once. The
+side status takes two core cycles of synchronizer and one of its side
+register, and the side flag uses it at the next R+2, at most two cycles
+later. The 37 + 5 = 42 core cycles are 14 crossings, so the side is flagged
+1 + 14 + 4 = 19 crossings after the crossing in which the write was issued.
 
 A word reaches its buffer at least one crossing after the start of its
 crossing plus the link's skew (13 UI of the word and two frame cycles). For
@@ -278,15 +293,15 @@ side is therefore read:
        ``t`` end by local crossing ``t + dmax + 1``
    * - ``s - dmax - 1 <= t <= s + 16 - skew_k``
      - flagged or not: the word may have been written before the receivers
-       stopped, and ``side_ok`` may not have fallen yet
+       stopped, and the side status may not have fallen yet
    * - ``t >= s + 17 - skew_k``
      - flagged: the word is never written, so the target read finds an older
        crossing in its slot, and from ``s + 19 - dmin`` on the side is
        flagged as well
 
 Here ``dmin`` and ``dmax`` bound ``floor(D/3)``. The links of the other side
-are not affected. A read that falls between the receiver reset and
-``side_ok`` may count one read mismatch and one lag error.
+are not affected. A read that falls between the receiver reset and the fall
+of the side status may count one read mismatch and one lag error.
 
 Read delay and lag
 ~~~~~~~~~~~~~~~~~~
@@ -405,8 +420,11 @@ Only cluster words take part in the selection. For each type (electron,
 photon, local pi0) a tree reduces the 14 candidates of that type to one by
 energy, and on equal energy the lower link wins. A word of another type, or
 not a cluster, enters the tree as energy 0. A winner of energy 0 is reported
-as an all-zero candidate field. Each of the four tree levels (14, 7, 4, 2, 1)
-has its own register stage.
+as an all-zero candidate field. Each side reduces its seven candidates in
+three levels (7, 4, 2, 1), and a fourth level in the middle joins the two
+sides. Each level has its own register stage. On equal energy a side keeps
+its lower link and the middle keeps the left side, so the lower link wins
+every tie.
 
 The energy sum adds the energies of all cluster words of any type. If any of
 them has energy 255 the sum is 4,095, otherwise it is the plain sum (at most
@@ -630,15 +648,15 @@ Pipeline
    * - tree levels, sums
      - core
      - R+4 to R+7
-   * - message fields
-     - core
-     - R+8
-   * - CRC
-     - core
-     - R+9
    * - upgrade crossing (plain delay in this image)
      - core
-     - R+10 to R+12
+     - R+8 to R+10
+   * - message fields
+     - core
+     - R+11
+   * - CRC and message register
+     - core
+     - R+12
    * - hand-off register
      - core
      - first ``E0`` at or after R+12
@@ -651,7 +669,10 @@ Pipeline
 
 The upgrade crossing is a real delay of three core cycles in the shipping
 and the fallback image. The global pi0 selection replaces it with its own
-logic, so every image sends its message on the same crossing.
+logic, so every image sends its message on the same crossing. It sits
+between the trees and the message fields, so the upgrade fills its field at
+R+11, before the CRC that covers it, and the message and CRC stages stay
+where they are.
 
 Latency
 ~~~~~~~
@@ -1123,7 +1144,7 @@ domains that ends on any other flip-flop fails the check.
      - at most 1 destination cycle
    * - frame
      - core
-     - lock state, side status, two-flop synchronizer ``*_meta``
+     - lock state, side status, frame clock toggle (flipped in every frame cycle), two-flop synchronizer ``*_meta``
      - at most 1 destination cycle
    * - frame, osc
      - core
@@ -1275,6 +1296,10 @@ two steps as the pipeline delivers the fields:
 
 The word of R+2 is held for one cycle and written with its class, so the
 realigned word goes to a register only in the cycle in which it is formed.
+The ring of each link sits in its link slice (RTL structure note, "L0
+rings"). Its words reach the event assembly two core cycles after the
+control word, which the assembly absorbs, so neither the readout stream nor
+its latency changes.
 
 An accept taken in local crossing ``u`` selects the entry of crossing
 ``u - L0_DEPTH``. The ring is written in every crossing and is never
@@ -1437,6 +1462,12 @@ A core reset alone affects the readout as follows:
   accepts.
 * An accept that arrives while core is in reset takes its event number and
   is refused with a marker (see "Resets and lost clocks").
+* The register node keeps its answer register and the ``READOUT_CLEAR``
+  strobe on the power-on reset. An access whose ack edge came before the
+  reset is answered without ``err``, and a ``READOUT_CLEAR`` acked then still
+  clears the occupancy maximum and bit 26 one cycle after its ack edge. An
+  access that the reset meets before its ack edge has no effect and is not
+  answered (interface note, "Readout").
 
 A receiver finds a cut frame by a readout IDLE word inside it. Cluster words,
 empty words and control words 1 and 3 never equal the readout IDLE word

@@ -75,6 +75,10 @@ image.
    * - ``+tb_verbose``
      - off
      - prints the counter differences of every commissioning step
+   * - ``+link_status``
+     - off
+     - reads ``LINK_STATUS`` of every enabled link after the commissioning and
+       prints its taps, slips and frames
 
 The testbench parameter ``IMAGE_FALLBACK`` (default 0) is passed to
 ``board_top``, which is built with it. At the end of every run the testbench
@@ -176,6 +180,26 @@ the spy memories are these.
 The readout cases compare every readout frame only when the testbench
 readout check is on and the commissioned ``READ_DELAY`` gives the model's
 ``floor(D/3)``.
+
+Two cases place every link at one arrival phase, with whole skews of 0 to 4
+crossings and no pair offset, so the skew is exactly 4 crossings. Each has
+three read lines on ``LINK_STATUS`` of the latest links that pin the frame
+and the tap range of the phase.
+
+.. list-table:: Latency cases
+   :header-rows: 1
+
+   * - case
+     - crossings
+     - what it checks
+   * - ``latency_worst``
+     - 9,300
+     - every link 2,039.3 ps into its crossing, the last bit sampled 1 UI
+       after an A edge in the latest eye (tap 64 to 95, frame A at the A edge)
+   * - ``latency_best``
+     - 9,300
+     - every link 1,889.3 ps into its crossing, the last bit sampled on an A
+       edge (tap 32 to 63, frame A at the B edge)
 
 Stimulus
 --------
@@ -489,7 +513,10 @@ The latency checks use every placed data message with a good CRC:
   or by ``k + 20`` across an orbit wrap.
 
 The log gives ``L`` in ps and crossings, and the range of the latency from
-the earliest link at the scenario's arrival phases and drift. In a
+the earliest link at the scenario's arrival phases and drift. It also gives
+the latency from the first bit of the latest pair, which sets the read
+delay, and the link skew of the run, from the earliest to the latest first
+bit of a crossing. Neither is checked. In a
 four-state simulator no output except ``eth_mdio`` may be unknown in the
 middle of any crossing from ``+xcheck_from`` on.
 

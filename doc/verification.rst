@@ -234,16 +234,17 @@ the window is widened to cover every value:
   fabric" in the interface note). The write starts in the next cycle, and
   the global node takes it at the edge that ends its cycle 3. The write
   therefore lands within 32 + 1 + 4 = 37 core cycles, 13 crossings, of its
-  issue. A frame reset reaches ``side_ok`` in core at most 19 crossings after
+  issue. A frame reset flags its side in core at most 19 crossings after
   the crossing of its event (the event crossing, the 13 crossings of the
   write, the synchronizer and request register in osc, and the synchronizer
-  in core), and a core reset reaches the readout within 19 crossings. An
+  and side register in core), and a core reset reaches the readout within
+  19 crossings. An
   ``L0_DEPTH`` write lands within the same 13 crossings. A link of the side
   may read as flagged or not from ``dmax + 1`` crossings before the event to
   16 crossings after it less the link's skew, and is flagged from then on
   (specification, "Side status"). Each link may count one read mismatch and
-  one lag error in a read that falls between the receiver reset and
-  ``side_ok``.
+  one lag error in a read that falls between the receiver reset and the fall
+  of the side status.
 * A link that retrains locks within 4,096 crossings of a clean stream, after
   the calibration of its side. The scenarios keep retraining links IDLE
   only, so that the alternatives differ only in the lost count.
@@ -281,11 +282,12 @@ the window is widened to cover every value:
   ``floor(D/3)`` after it and its message handed off 4 crossings later. A
   looping playback is stopped only between two passes.
 * The event of each accept is the crossing read ``floor(D/3)`` after it.
-  The model assumes ``READ_DELAY`` 24 (``accepts.read_delay`` in a scenario,
+  The model assumes ``READ_DELAY`` 23 (``accepts.read_delay`` in a scenario,
   or ``config.read_delay`` when it is fixed), which is the value the
-  commissioning has chosen in every testbench run. The first line of
-  ``readout.txt`` states it, and the readout check is valid only when the
-  commissioned ``READ_DELAY`` gives the same ``floor(D/3)``.
+  commissioning chooses in the readout cases since the buffer is written on
+  the A edge (it was 24 before). The first line of ``readout.txt`` states
+  it, and the readout check is valid only when the commissioned
+  ``READ_DELAY`` gives the same ``floor(D/3)``.
 
 Checks
 ------
@@ -674,35 +676,55 @@ crossings of random accepts at 1.1 MHz at ``L0_DEPTH`` 160.
 The unit test drives the pipeline, the crossing phase and the TTC pulses
 directly. The reset and phase calibration of ttc_unit and the board's own
 read timing are covered only by the top-level testbench.
-``make unit-readout-mutants`` plants 13 faults in copies of the RTL (ring
+The unit test builds ``readout_core`` with its rings inside
+(``INTERNAL_RINGS`` = 1), so it runs the same ``l0_ring`` and the same side
+copies as the board, without the slice around them.
+
+The short test ends with the core reset around the ack edge of the readout
+node. One accept after the plan leaves an occupancy maximum of 1. A read of
+``READOUT_STATUS`` with the reset asserted in the cycle after the ack edge
+must be answered with that maximum. A ``READOUT_CLEAR`` met by the reset in
+the cycle before its ack edge must not be answered and must leave the
+maximum, and one met in the cycle after must be answered and clear it. The
+response is sampled in the middle of each cycle, after the reset of that
+cycle. Each reset lasts 16 crossings and is followed by the usual access in
+its first cycle.
+
+``make unit-readout-mutants`` plants 16 faults in copies of the RTL (ring
 readiness one crossing early, no marker conversion at a core reset, no cut,
 a wrong CRC polynomial, the depth of the current crossing, the refused count
 kept through an event-counter reset, the parity of the empty word, the frame
 order of pair 1, a swapped snapshot register, the control ring address of
-the wrong crossing, and the three faults of the core reset change below) and
-requires the short test to fail on each.
+the wrong crossing, the three faults of the core reset change below, the
+exit register and clear strobe back on the core reset (``ack_reset``), the
+clear cut by the reset (``clear_cut``) and the link words taken one cycle
+early (``ring_early``)) and requires the short test to fail on each.
 
-.. list-table:: Readout results
+.. list-table:: Readout results with the rings in the slices
    :header-rows: 1
 
    * - run
      - result
    * - ``unit-readout``, Verilator, read phases 0, 1, 2
-     - 8,229 checks each, 0 failed (8,200 words with 252 events, 179 markers, 1 cut event and 175 lost markers)
+     - 8,257 checks each, 0 failed
    * - ``unit-readout``, Icarus, read phase 1
-     - 8,229 checks, 0 failed
+     - 8,257 checks, 0 failed
    * - ``unit-readout-long``
-     - 200,022 checks, 0 failed (200,000 words with 5,460 events and 6 markers)
+     - 200,033 checks, 0 failed
    * - ``unit-readout-mutants``
-     - 10 of 10 faults caught
-   * - out of context, readout_core at 160 MHz
+     - 16 of 16 faults caught
+   * - the new core reset cases on the RTL before the node fix
+     - 3 of 9 new checks failed at each read phase (read not answered, clear
+       not answered, clear lost)
+   * - out of context, readout_core at 160 MHz, before the rings moved to the slices
      - 165.2 MHz (seed 1), 1,787 LUT4 and 148 CCU2C (2,165 logic cells placed), 2,095 flip-flops, 32 DP16KD
    * - out of context, readout_tx at 107 MHz
      - 518.7 MHz, 70 LUT4, 30 flip-flops
 
-The core part closes by 3 % only. Its worst paths start at a DP16KD output
-without its output register (4.3 ns clock to output), so the next margin
-would come from enabling that register.
+The out-of-context run of ``readout_core`` has not been repeated since the
+rings moved to the slices. Before, it closed by 3 % only, and its worst paths
+started at a ring DP16KD output without its output register (4.3 ns clock to
+output). The ring word is now registered in its slice first.
 
 Core reset and event numbering
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -719,7 +741,7 @@ above.
    * - ``make unit-readout``, short plan
      - register resets of core with an accept in every crossing from 10 before to 14 after the reset, one with an event-counter reset and an accept inside it, one right after an event header, and ``EVENT_COUNT`` and ``READOUT_STATUS`` bit 27 read at five snapshots
    * - ``make unit-readout-mutants``
-     - 13 planted faults, among them a step held in reset (``reset_blind``), bit 27 not set by a ttc loss (``doubt_ttc``) and not cleared by an event-counter reset (``doubt_kept``)
+     - 16 planted faults, among them a step held in reset (``reset_blind``), bit 27 not set by a ttc loss (``doubt_ttc``) and not cleared by an event-counter reset (``doubt_kept``)
    * - ``tb_ttc_unit`` in ``make unit-sel``
      - 24 register resets at random phases with random commands, every pulse and ``ph`` compared in every cycle of the reset, and four PLL C relocks
    * - ``make model-test``
@@ -748,6 +770,50 @@ register: the output spy exit register on the core reset
 (``write_core_reset``), a spy run state that survives the core reset
 (``run_state_kept``) and a bin access addressed with the sweep bin
 (``other_bin_sweep``).
+
+Unit tests of the link slices
+-----------------------------
+
+The cut into link slices (RTL structure note, "Link slices") kept the ports
+and cycles of every unit, so the unit tests kept their cases:
+
+* ``unit-core`` runs ``board_core`` with its 14 slices. The faults of ``make
+  unit-core-mutants`` are the same, and each now follows its statement into
+  ``realign_seq``, ``realign_link``, ``cell_ctrl`` or ``cell_link``.
+* ``unit-spy`` runs the wrappers ``cell_path``, ``histogram`` and ``spy``.
+  The faults of ``make unit-spy-mutants`` follow their statements into
+  ``hist_ctrl``, ``hist_link``, ``spy_ctrl`` and ``spy_link``.
+* ``unit-sel`` runs ``selection`` with its two side subtrees and the middle
+  level. Its testbenches no longer drive ``candidate_higher``. The message
+  test compares every message after the upgrade crossing moved ahead of the
+  message fields.
+* Rows M2 and M3 of ``tests/mutation/mutants.tsv`` follow their statements
+  to ``rtl/realign_link.sv`` line 170 (the power-on reset of the realignment
+  counters inverted) and ``rtl/select_side.sv`` line 104 (a wrong index in a
+  sum level of the subtree).
+
+``lint``, ``unit-sel``, ``unit-core`` (Verilator and Icarus), ``unit-spy``,
+``unit-readout``, ``unit-link_rx``, ``model-test`` and the ``smoke`` case
+passed at the commit that brought the slices (``ab5ee7d``).
+
+The flow times the new parts out of context at 160 MHz (``make
+ooc-link_slice``, ``ooc-select_side``, ``ooc-select_middle``). Each run
+places the part alone, so the routes from the middle to the farthest slice
+of a side and from the inner edge to the middle are covered only by the
+full-device run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``make ooc-link_slice``
+     - 190.88 MHz against 160 MHz (``runs/full-device-5.md``)
+   * - ``make ooc-select_side``
+     - 263.23 MHz against 160 MHz (``runs/full-device-5.md``)
+   * - ``make ooc-link-write``, the receiver with its buffer at 107 MHz
+     - 137.36 MHz, worst slack into the LUT RAM 2.820 ns
+       (``runs/latency-phase.md``)
 
 Ethernet unit test
 ------------------

@@ -22,6 +22,7 @@ setattr -set keep 1 w:*_meta w:*_xfer w:*_rbuf w:*_hold w:*_phase w:*_cmd w:*_mi
 # Each side and each slice keeps its own copy of a register that drives many
 # links (rtl/side_copy.sv). Synthesis would merge copies with equal inputs.
 setattr -set keep 1 w:*.copy_q %ci1 c:* %i
+setattr -set keep 1 w:*.copy_q
 
 # SYNTHESIZE
 synth_ecp5 -top $top -json [file join $out_dir $top.json]

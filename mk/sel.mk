@@ -61,17 +61,23 @@ synth-sel:
 	done
 
 # OUT-OF-CONTEXT TIMING
-# The selection must close a third above the core clock, so the stage
-# budget leaves room for the routing of the full board.
+# The selection and the message stage must close a third above the core
+# clock, so the stage budget leaves room for the routing of the full board.
 SEL_OOC_FREQ := 160
+SEL_OOC_UNITS := selection message_build
 
 ooc-sel:
 	@mkdir -p $(SEL_BUILD)/ooc
-	yosys -q -l $(SEL_BUILD)/ooc/selection_synth.log \
-	  -p "read_slang $(SEL_PKG) $(SEL_TREE) --top selection; synth_ecp5 -top selection -json $(SEL_BUILD)/ooc/selection.json" > /dev/null
-	nextpnr-ecp5 --out-of-context --85k --package CABGA381 --speed 8 --freq $(SEL_OOC_FREQ) --seed 1 --threads 3 \
-	  --json $(SEL_BUILD)/ooc/selection.json --report $(SEL_BUILD)/ooc/selection_report.json \
-	  -l $(SEL_BUILD)/ooc/selection_pnr.log > /dev/null 2>&1 \
-	  || { grep -E "ERROR|Max frequency" $(SEL_BUILD)/ooc/selection_pnr.log | tail -4; exit 1; }
-	grep -E "Max frequency for clock" $(SEL_BUILD)/ooc/selection_pnr.log | tail -1
-	grep -E "TRELLIS_(COMB|FF):" $(SEL_BUILD)/ooc/selection_pnr.log | tail -2
+	for unit in $(SEL_OOC_UNITS); do \
+	  files=rtl/$$unit.sv; test $$unit = selection && files="$(SEL_TREE)"; \
+	  yosys -q -l $(SEL_BUILD)/ooc/$${unit}_synth.log \
+	    -p "read_slang $(SEL_PKG) $$files --top $$unit; synth_ecp5 -top $$unit -json $(SEL_BUILD)/ooc/$$unit.json" \
+	    > /dev/null || exit 1; \
+	  nextpnr-ecp5 --out-of-context --85k --package CABGA381 --speed 8 --freq $(SEL_OOC_FREQ) --seed 1 --threads 3 \
+	    --json $(SEL_BUILD)/ooc/$$unit.json --report $(SEL_BUILD)/ooc/$${unit}_report.json \
+	    -l $(SEL_BUILD)/ooc/$${unit}_pnr.log > /dev/null 2>&1 \
+	    || { grep -E "ERROR|Max frequency" $(SEL_BUILD)/ooc/$${unit}_pnr.log | tail -4; exit 1; }; \
+	  echo "$$unit:"; \
+	  grep -E "Max frequency for clock" $(SEL_BUILD)/ooc/$${unit}_pnr.log | tail -1 | grep . || exit 1; \
+	  grep -E "TRELLIS_(COMB|FF):" $(SEL_BUILD)/ooc/$${unit}_pnr.log | tail -2 | grep . || exit 1; \
+	done

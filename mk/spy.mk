@@ -126,11 +126,11 @@ unit-spy-mutants:
 	    middle_bypass)      sed -i "s/assign hit_2 = write_3 \&\& bin_3 == bin_1;/assign hit_2 = 1'b0;/" $$dir/rtl/hist_link.sv ;; \
 	    plus_value)         sed -i "s/set_value_plus : 32'd1;/set_value_plus : 32'd0;/" $$dir/rtl/hist_link.sv ;; \
 	    no_saturate)        sed -i "s/else if (incremented\[32\]) counted = merged_3;/else if (1'b0) counted = merged_3;/" $$dir/rtl/hist_link.sv ;; \
-	    count_idle)         sed -i "s/ \&\& (word.kind != TYPE_IDLE);/;/" $$dir/rtl/hist_link.sv ;; \
+	    count_idle)         sed -i "s/side_ctl.count_enable \&\& (word.kind != TYPE_IDLE) : control_here/side_ctl.count_enable : control_here/" $$dir/rtl/hist_link.sv ;; \
 	    read_while_capture) sed -i "s/(request.we ? busy : (busy \&\& mode == MODE_CAPTURE));/(request.we \&\& busy);/" $$dir/rtl/spy_ctrl.sv ;; \
 	    live_lookup)        sed -i "s/assign cell_lookup_address = played ? fetched\[A_MSB:A_LSB\] : lookup_address;/assign cell_lookup_address = lookup_address;/" $$dir/rtl/spy_link.sv ;; \
 	    high_word)          sed -i "s/respond_data = access_high ? {28'd0, access_or\[35:32\]} : access_or\[31:0\];/respond_data = access_high ? {28'd0, access_or[31:28]} : access_or[31:0];/" $$dir/rtl/spy_ctrl.sv ;; \
-	    bcid_any)           sed -i "s/bcid == start_bcid \&\& bcid\[7:0\] == message_byte;/bcid == start_bcid;/" $$dir/rtl/output_spy.sv ;; \
+	    bcid_any)           sed -i "s/assign history_hit\[index\] = history_start\[index\] \&\& bcid_byte == message_byte;/assign history_hit[index] = history_start[index];/" $$dir/rtl/output_spy.sv ;; \
 	    response_core_reset) sed -i "/Cleared by power-on only/,/^  end$$/ s/rst_por/rst/g" $$dir/rtl/output_spy.sv ;; \
 	    write_core_reset)   sed -i "/outlive a core reset that follows/,/^  end$$/ s/rst_por/rst/g" $$dir/rtl/spy_ctrl.sv ;; \
 	    run_state_kept)     sed -i "/^      state       <= STATE_IDLE;$$/d" $$dir/rtl/spy_ctrl.sv ;; \

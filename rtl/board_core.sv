@@ -107,28 +107,28 @@ module board_core
   );
 
   // FRAME CLOCK WATCH
-  // Each frame domain flips a toggle in every cycle, from power-on only, so
-  // that it keeps going through a reset of its domain. A side whose toggle
+  // Each frame domain flips a toggle in every cycle, with no reset, so that
+  // it keeps going through a reset of its domain. A side whose toggle
   // has not changed for four core cycles is dropped, because a frame clock
   // that stops with its lock and reset looking good would leave 16 frozen
   // entries that match the target again every 256 crossings.
   localparam int ALIVE_CYCLES = 4;
 
+  // The toggles take their start value from the configuration, not from a
+  // reset, which would be a reset from another clock domain.
   logic       frame_toggle_l;
   logic       frame_toggle_r;
   logic [1:0] toggle_synced;
   logic [1:0] toggle_seen;
   logic [1:0] frame_alive;
 
-  always_ff @(posedge frame_l_clk or posedge rst_por) begin
-    if (rst_por) frame_toggle_l <= 1'b0;
-    else         frame_toggle_l <= !frame_toggle_l;
+  initial begin
+    frame_toggle_l = 1'b0;
+    frame_toggle_r = 1'b0;
   end
 
-  always_ff @(posedge frame_r_clk or posedge rst_por) begin
-    if (rst_por) frame_toggle_r <= 1'b0;
-    else         frame_toggle_r <= !frame_toggle_r;
-  end
+  always_ff @(posedge frame_l_clk) frame_toggle_l <= !frame_toggle_l;
+  always_ff @(posedge frame_r_clk) frame_toggle_r <= !frame_toggle_r;
 
   sync_bit #(.WIDTH(2)) u_toggle_sync (.clk(clk), .rst(rst), .in({frame_toggle_r, frame_toggle_l}), .out(toggle_synced));
 
@@ -192,9 +192,13 @@ module board_core
   // The side status enters the flag of every link in the cycle it is used,
   // so each side takes it from a register of its own.
   logic [1:0] side_up_q;
+  logic [1:0] frame_up_q;
 
   for (genvar side = 0; side < 2; side++) begin : g_side_up
-    side_copy u_copy (.clk(clk), .rst(rst), .enable(1'b1), .d(side_up[side]), .q(side_up_q[side]));
+    side_copy #(.WIDTH(2)) u_copy (
+      .clk(clk), .rst(rst), .enable(1'b1), .d({frame_up[side], side_up[side]}),
+      .q({frame_up_q[side], side_up_q[side]})
+    );
   end
 
   // REALIGNMENT SEQUENCE
@@ -305,7 +309,7 @@ module board_core
       .write_clk(write_clk), .buf_we(buf_we[link]), .buf_addr(buf_addr[link]), .buf_data(buf_data[link]),
       .realign_ctl(realign_side[SIDE]), .spy_ctl(spy_side[SIDE]), .cell_ctl(cell_side[SIDE]),
       .hist_ctl(hist_side[SIDE]), .ring_ctl(ring_side[SIDE]),
-      .side_up(side_up_q[SIDE]), .frame_up(frame_up[SIDE]), .link_enable(link_enable[link]),
+      .side_up(side_up_q[SIDE]), .frame_up(frame_up_q[SIDE]), .link_enable(link_enable[link]),
       .candidate(candidates[link]), .candidate_member(candidate_member[link]),
       .candidate_full(candidate_full[link]),
       .ring_word(ring_word[link]), .spy_data(spy_data[link]), .table_data(table_data[link]),

@@ -82,7 +82,7 @@ module message_build
 
   always_ff @(posedge clk) fields <= delay_3;
 
-  // CRC, R+12
+  // CRC
   // With a zero initial value the CRC is linear in the data, so each CRC bit
   // is the XOR of a fixed set of message bits. The sets are found by running
   // the serial CRC of board_pkg on bit masks instead of bits, which keeps the
@@ -135,6 +135,7 @@ module message_build
     end
   end
 
+  // MESSAGE, R+12
   // The message register holds its message until the next one, because the
   // hand-off can come up to two cycles after R+12.
   message_t message;
@@ -167,7 +168,8 @@ module message_build
 
   // HAND-OFF AT E0
   // When R+12 falls on E0 itself, the message is taken from the CRC stage
-  // in the same edge that loads the message register.
+  // in the same edge that loads the message register. The CRC trees then
+  // also drive the hand-off register, which is the longest path of the unit.
   logic bypass;
   logic fresh;
   logic synced;

@@ -140,8 +140,6 @@ module realign_link
     end
   end
 
-  // side_up comes from the status synchronizers and not from a side copy,
-  // because a copy would flag the side one cycle late.
   logic in_window;
   logic side_flag;
   logic link_ok;

@@ -32,16 +32,19 @@ OPERATORS = {
 
 # Which operators may be drawn where, and the check that must catch the fault
 TARGETS = [
-    ("rtl/selection.sv", ["negate-equality", "off-by-one", "invert-condition"], "unit-sel"),
+    ("rtl/select_side.sv", ["negate-equality", "off-by-one", "invert-condition"], "unit-sel"),
+    ("rtl/select_middle.sv", ["negate-equality", "off-by-one", "invert-condition"], "unit-sel"),
     ("rtl/message_build.sv", ["negate-equality", "swap-and-or", "off-by-one"], "unit-sel"),
     ("rtl/ttc_unit.sv", ["negate-equality", "swap-and-or", "off-by-one"], "unit-sel"),
     ("rtl/link_rx.sv", ["negate-equality", "swap-and-or", "off-by-one"], "unit-link_rx"),
-    ("rtl/realign.sv", ["negate-equality", "swap-and-or", "invert-condition"], "unit-core"),
+    ("rtl/realign_seq.sv", ["negate-equality", "swap-and-or", "invert-condition"], "unit-core"),
+    ("rtl/realign_link.sv", ["negate-equality", "swap-and-or", "invert-condition"], "unit-core"),
     ("rtl/frame_phase_cal.sv", ["negate-equality", "off-by-one"], "unit-clocks"),
     ("constraints/board.lpf", ["io-type", "frequency"], "ci-synth"),
     ("rtl/readout_core.sv", ["negate-equality", "swap-and-or", "off-by-one"], "unit-readout"),
     ("rtl/reg_protocol.sv", ["negate-equality", "swap-and-or", "invert-condition"], "unit-regproto"),
-    ("rtl/histogram.sv", ["negate-equality", "swap-and-or", "off-by-one"], "unit-spy"),
+    ("rtl/hist_ctrl.sv", ["negate-equality", "swap-and-or", "off-by-one"], "unit-spy"),
+    ("rtl/hist_link.sv", ["negate-equality", "swap-and-or", "off-by-one"], "unit-spy"),
     ("rtl/eth_rx_check.sv", ["negate-equality", "swap-and-or", "invert-condition"], "unit-eth"),
 ]
 
