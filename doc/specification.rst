@@ -1119,6 +1119,12 @@ path that ends on such a flip-flop, or on the read register of a realignment
 buffer, and checks it against the bound of its method. A path between two
 domains that ends on any other flip-flop fails the check.
 
+nextpnr counts global clock routing as 0 ns, so the check adds an assumed
+1.0 ns of clock insertion skew between the two domains to every path before
+it compares it with its bound (and takes it off every margin of the TTC
+input rows). The figure is our assumption, not a data-sheet value, and the
+bounds below are met with it included.
+
 .. list-table::
    :header-rows: 1
 

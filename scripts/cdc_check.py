@@ -27,6 +27,12 @@ DOMAIN_GROUPS = {
 }
 
 
+# Assumed difference of global clock insertion between any two domains. nextpnr
+# counts global clock routing as 0 ns, so every bound is checked with this much
+# added against it. The figure is our own assumption, not a data sheet figure.
+INSERTION_SKEW_NS = 1.0
+
+
 class SpecError(Exception):
     pass
 
@@ -151,15 +157,16 @@ def family(domain):
     return "frame" if domain.startswith("frame") else domain
 
 
-def evaluate(design, crossing, rule):
+def evaluate(design, crossing, rule, skew_ns=INSERTION_SKEW_NS):
     """Measure one crossing under one rule: value and limit in ns, and whether it passes."""
+    skew = skew_ns * 1000
     endpoint = crossing["endpoint"]
     arrival = crossing["arrival"]
     capture_insertion = design.insertion(endpoint["clock_pin"])
     kind = rule["kind"]
     if kind == "ns":
-        value = arrival["max"] / 1000
-        return {"value": value, "limit": rule["ns"], "measure": "path", "ok": value <= rule["ns"]}
+        value = (arrival["max"] + skew) / 1000
+        return {"value": value, "limit": rule["ns"], "measure": "path + skew", "ok": value <= rule["ns"]}
     if kind == "cycles":
         domain = crossing["capture"] if rule["of"] == "capture" else rule["of"]
         limit = rule["cycles"] * design.period_ps(domain) / 1000
@@ -169,15 +176,15 @@ def evaluate(design, crossing, rule):
             value += design.insertion(launch_pin)[1] - capture_insertion[0]
         if rule.get("setup"):
             value += endpoint["setup"][1]
-        value /= 1000
-        return {"value": value, "limit": limit, "measure": "path" + (" + setup" if rule.get("setup") else ""),
+        value = (value + skew) / 1000
+        return {"value": value, "limit": limit, "measure": "path" + (" + setup" if rule.get("setup") else "") + " + skew",
                 "ok": value <= limit}
     if kind == "window":
         limit = rule["core"] if family(crossing["capture"]) == "core" else rule["frame"]
         early = arrival["min"] - capture_insertion[1]
         late = arrival["max"] - capture_insertion[0]
-        value = max(abs(early), abs(late)) / 1000
-        return {"value": value, "limit": limit, "measure": "offset from the capture edge", "ok": value <= limit}
+        value = (max(abs(early), abs(late)) + skew) / 1000
+        return {"value": value, "limit": limit, "measure": "offset from the capture edge + skew", "ok": value <= limit}
     if kind == "input":
         # The pin changes between earliest and latest after the ttc edge; the register
         # may sample at any of the core edges of a crossing, counted from the edge
@@ -191,8 +198,9 @@ def evaluate(design, crossing, rule):
             capture_insertion = (capture_insertion[0] + reference[0], capture_insertion[1] + reference[1])
         margins = []
         for phase in range(int(round(crossing_ps / period))):
-            setup_margin = capture_insertion[0] + phase * period - (latest + arrival["max"] + endpoint["setup"][1])
-            hold_margin = crossing_ps + earliest + arrival["min"] - (capture_insertion[1] + phase * period + endpoint["hold"][1])
+            setup_margin = capture_insertion[0] + phase * period - (latest + arrival["max"] + endpoint["setup"][1]) - skew
+            hold_margin = (crossing_ps + earliest + arrival["min"]
+                           - (capture_insertion[1] + phase * period + endpoint["hold"][1]) - skew)
             margins.append(min(setup_margin, hold_margin))
         best = max(range(len(margins)), key=lambda p: margins[p])
         fits = [p for p, m in enumerate(margins) if m >= 0]
@@ -210,6 +218,8 @@ def main():
     parser.add_argument("--spec", default=str(SPEC))
     parser.add_argument("--clocks", default=str(CLOCK_TABLE))
     parser.add_argument("--out", required=True, help="folder for crossings.txt and crossings.json")
+    parser.add_argument("--insertion-skew", type=float, default=INSERTION_SKEW_NS,
+                        help="assumed clock insertion skew between two domains, ns (default %(default)s)")
     args = parser.parse_args()
 
     try:
@@ -277,7 +287,7 @@ def main():
         if "rule" not in crossing:
             continue
         if crossing["rule"]["kind"] != "skew":
-            crossing.update(evaluate(design, crossing, crossing["rule"]))
+            crossing.update(evaluate(design, crossing, crossing["rule"], args.insertion_skew))
         crossing["status"] = "PASS" if crossing["ok"] else "FAIL"
         if crossing["status"] == "FAIL":
             failures.append(crossing)
@@ -315,8 +325,10 @@ def main():
              % (len(crossings), len(failures), len(missed), len(holes)),
              "# value and limit in ns (for _cmd the value is the best setup or hold margin);"
              " an asterisk marks a path through a distributed RAM write,",
-             "# whose write-to-output delay is assumed (%.1f ns) because nextpnr has no such arc"
-             % (RAM_WRITE_TO_OUTPUT_PS / 1000), ""]
+             "# whose write-to-output delay is assumed (%.1f ns) because nextpnr has no such arc;"
+             % (RAM_WRITE_TO_OUTPUT_PS / 1000),
+             "# every value includes an assumed %.1f ns of clock insertion skew between the two domains"
+             % args.insertion_skew, ""]
     header = "%-12s %-10s %-10s %-8s %8s %8s  %-6s %s" % ("status", "from", "to", "suffix", "value",
                                                           "limit", "", "register (start)")
     lines.append(header)
