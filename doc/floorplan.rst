@@ -69,9 +69,10 @@ input stays in the middle, where both copies take it from.
    * - ring write and read addresses
      - middle to slice
      - ``readout_core`` side copies, then a register in each slice
-   * - side status
+   * - side status and frame status
      - middle to slice
-     - one register a side (``g_side_up``)
+     - one register a side (``g_side_up``), placed with the slices of its
+       side, whose nets it takes its name from
    * - register requests of the link nodes
      - middle to slice
      - the branch register of the root, then the node's request register
@@ -180,16 +181,20 @@ LUT4 counted as packed logic cells:
      - FF used
      - block RAM used
    * - left
-     - 15,284 of 28,560 (54%)
-     - 16,918 of 28,560 (59%)
+     - 15,070 of 28,560 (53%)
+     - 16,610 of 28,560 (58%)
      - 56 of 72
    * - right
-     - 15,134 of 29,920 (51%)
-     - 16,899 of 29,920 (56%)
+     - 15,066 of 29,920 (50%)
+     - 16,598 of 29,920 (55%)
      - 56 of 72
    * - middle
-     - 9,934 of 25,160 (39%)
-     - 8,122 of 25,160 (32%)
+     - 10,125 of 25,160 (40%)
+     - 8,139 of 25,160 (32%)
      - 21 of 64
+   * - each inner edge (inside its side)
+     - 310 of 4,080
+     - 552 of 4,080
+     - 0 of 8
 
 Each side stays below 70% of its LUT4 and flip-flop sites.
