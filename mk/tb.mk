@@ -15,7 +15,7 @@ TB_HEADERS := tb/tb_paths.svh tb/tb.vlt tb/tb_exit.c
 # Verilator stops on lint warnings by default; the RTL is linted by make lint.
 TB_VERILATOR := verilator --binary --timing --timescale 1ns/1fs -Wno-fatal -j $(TB_JOBS) -Itb
 
-.PHONY: tb-verilator tb-icarus tb-build tb-selftest
+.PHONY: tb-verilator tb-icarus tb-build tb-selftest tb-side-loss-mutants
 
 # BUILDS
 $(TB_BUILD)/verilator/tb_top: $(TB_PRIMS) $(TB_RTL) rtl/files.f $(TB_SOURCES) $(TB_HEADERS)
@@ -59,7 +59,7 @@ TB_TX_SOURCES := rtl/board_pkg.sv tb/tb_pkg.sv tb/pair_tx.sv tests/tb/tx_check.s
 
 $(TB_SELF)/verilator/tb_mock: rtl/board_pkg.sv $(TB_SOURCES) $(TB_HEADERS) $(TB_MOCK)
 	@mkdir -p $(dir $@)
-	$(TB_VERILATOR) --top-module tb_top --Mdir $(TB_SELF)/verilator/mock -o ../tb_mock \
+	$(TB_VERILATOR) -DTB_MOCK_BOARD --top-module tb_top --Mdir $(TB_SELF)/verilator/mock -o ../tb_mock \
 	  tb/tb.vlt rtl/board_pkg.sv tb/tb_pkg.sv tb/pair_tx.sv tb/message_rx.sv tb/readout_rx.sv tb/eth_host.sv \
 	  tb/flash_model.sv $(TB_MOCK) tb/tb_top.sv tb/tb_exit.c > $@.log 2>&1 || { cat $@.log; exit 1; }
 
@@ -70,7 +70,7 @@ $(TB_SELF)/verilator/tx_check: $(TB_TX_SOURCES) $(TB_HEADERS)
 
 $(TB_SELF)/icarus/tb_mock.vvp: rtl/board_pkg.sv $(TB_SOURCES) tb/tb_paths.svh $(TB_MOCK)
 	@mkdir -p $(dir $@)
-	iverilog -g2012 -Itb -s tb_top -o $@ rtl/board_pkg.sv tb/tb_pkg.sv tb/pair_tx.sv tb/message_rx.sv \
+	iverilog -g2012 -Itb -DTB_MOCK_BOARD -s tb_top -o $@ rtl/board_pkg.sv tb/tb_pkg.sv tb/pair_tx.sv tb/message_rx.sv \
 	  tb/readout_rx.sv tb/eth_host.sv tb/flash_model.sv $(TB_MOCK) tb/tb_top.sv
 
 $(TB_SELF)/icarus/tx_check.vvp: $(TB_TX_SOURCES)
@@ -82,3 +82,44 @@ PYTHON ?= python3
 tb-selftest: $(TB_SELF)/verilator/tb_mock $(TB_SELF)/verilator/tx_check $(TB_SELF)/icarus/tb_mock.vvp \
              $(TB_SELF)/icarus/tx_check.vvp $(TB_BUILD)/icarus/tb_exit.vpi
 	$(PYTHON) tests/tb/selftest.py --build $(TB_SELF) --vpi $(TB_BUILD)/icarus
+
+# SIDE STATUS FAULTS
+# The side_loss case must fail on a copy of the RTL whose side status ignores
+# the frame clock watch, and on one whose side status is the watch alone,
+# with at least one message slot or readout frame that differs. Counter
+# failures alone do not count, because they do not show a stale cluster.
+TB_SIDE_CASE    := side_loss
+TB_SIDE_MUTANTS := no_clock_watch no_side_status
+TB_SIDE_BUILD   := $(TB_BUILD)/side_mutants
+TB_SIDE_FILE    := rtl/board_core.sv
+TB_SIDE_LINE    := assign side_up  = frame_up & phase_ok_synced & frame_alive;
+
+tb-side-loss-mutants:
+	$(MAKE) --no-print-directory tb-stimulus CASE=$(TB_SIDE_CASE)
+	@rm -rf $(TB_SIDE_BUILD)
+	@for mutant in $(TB_SIDE_MUTANTS); do \
+	  dir=$(TB_SIDE_BUILD)/$$mutant; \
+	  for file in $(TB_RTL); do mkdir -p $$dir/$$(dirname $$file); cp $$file $$dir/$$file; done; \
+	  case $$mutant in \
+	    no_clock_watch) sed -i "s/$(TB_SIDE_LINE)/assign side_up  = frame_up \& phase_ok_synced \& 2'b11;/" $$dir/$(TB_SIDE_FILE) ;; \
+	    no_side_status) sed -i "s/$(TB_SIDE_LINE)/assign side_up  = frame_alive;/" $$dir/$(TB_SIDE_FILE) ;; \
+	    *) echo "mutant $$mutant: unknown"; exit 1 ;; \
+	  esac; \
+	  cmp -s $(TB_SIDE_FILE) $$dir/$(TB_SIDE_FILE) && { echo "mutant $$mutant: the fault was not planted"; exit 1; }; \
+	  echo "mutant $$mutant: building"; \
+	  $(TB_VERILATOR) $(TB_PARAMS) --top-module tb_top --Mdir $$dir/obj -o ../tb_top tb/tb.vlt $(TB_PRIMS) \
+	    $(addprefix $$dir/,$(TB_RTL)) $(TB_SOURCES) tb/tb_exit.c > $$dir/build.log 2>&1 \
+	    || { echo "mutant $$mutant: does not build"; tail -20 $$dir/build.log; exit 1; }; \
+	  $$dir/tb_top +stimulus=$(TB_BUILD)/$(TB_SIDE_CASE) +out=$$dir +seed=$(SEED) +report_limit=1000 $(TB_ARGS) \
+	    > $$dir/tb.log 2>&1; \
+	  status=$$?; \
+	  slots=$$(grep -c '^FAIL crossing' $$dir/tb.log); frames=$$(grep -cE '^FAIL (readout frame|readout.txt line)' $$dir/tb.log); \
+	  if [ $$status -eq 0 ] && grep -qE '^[0-9]+ passed, 0 failed$$' $$dir/tb.log; then \
+	    echo "mutant $$mutant: not caught"; exit 1; \
+	  fi; \
+	  if [ $$slots -eq 0 ] && [ $$frames -eq 0 ]; then \
+	    echo "mutant $$mutant: fails, but no message or readout frame differs"; exit 1; \
+	  fi; \
+	  echo "mutant $$mutant: caught (exit $$status, $$(tail -n 1 $$dir/tb.log)), $$slots message slots and" \
+	    "$$frames readout frames differ"; \
+	done

@@ -9,4 +9,30 @@
 `define TB_FRAME_R_RESET dut.u_clocks.rst_frame_r
 `define TB_FLASH_CLK     dut.u_flash.u_mclk.MCLK
 
+// CLOCK FAULTS
+// The frame clocks are forced at the divider output, because Icarus cannot
+// force the board_top variable that a port drives. The mock board has no PLL
+// or divider models, and the netlist run has not been tried with them, so a
+// case with clock faults fails in both. A build may give other paths, which
+// is how the checks of the clock faults are shown to fail.
+`ifndef TB_PLL_L
+`define TB_PLL_L         dut.u_clocks.u_pll_l
+`endif
+`ifndef TB_PLL_R
+`define TB_PLL_R         dut.u_clocks.u_pll_r
+`endif
+`ifndef TB_FRAME_L_CLK
+`define TB_FRAME_L_CLK   dut.u_clocks.u_frame_l_div.CDIVX
+`endif
+`ifndef TB_FRAME_R_CLK
+`define TB_FRAME_R_CLK   dut.u_clocks.u_frame_r_div.CDIVX
+`endif
+
+`ifdef TB_NETLIST
+`define TB_NO_CLOCK_FAULTS
+`endif
+`ifdef TB_MOCK_BOARD
+`define TB_NO_CLOCK_FAULTS
+`endif
+
 `endif

@@ -203,6 +203,8 @@ module tb_top #(
   localparam int ITEM_READERR       = 10;
   localparam int ITEM_ETH_TESTS     = 11;
   localparam int ITEM_FLASH_TESTS   = 12;
+  localparam int ITEM_PLL_UNLOCK    = 13;
+  localparam int ITEM_CLOCK_STOP    = 14;
 
   longint item_crossing [$];
   int     item_kind [$];
@@ -221,7 +223,7 @@ module tb_top #(
   endtask
 
   function automatic int item_priority(int kind);
-    if (kind <= ITEM_SNAPSHOT) return 0;
+    if (kind <= ITEM_SNAPSHOT || kind == ITEM_PLL_UNLOCK || kind == ITEM_CLOCK_STOP) return 0;
     if (kind <= ITEM_COMMISSION || kind == ITEM_READ || kind == ITEM_READERR) return 1;
     return 2;
   endfunction
@@ -484,6 +486,8 @@ module tb_top #(
         disturbance_name.push_back({"reset ", tokens[2]});
         for (int k = 0; k < LINKS_PER_SIDE; k++)
           link_disturbed[tokens[2] == "frame_l" ? k : k + LINKS_PER_SIDE] = 1;
+      end else if ((what == "pll_unlock" || what == "clock_stop") && tokens.size() == 4) begin
+        load_clock_fault(n, what, tokens[2], tokens[3], fraction, line_number);
       end else if (what == "ttc" && tokens.size() == 3 && tokens[2] == "stop") begin
         stop_crossing.push_back(n);
         stop_fraction_fs.push_back(fraction);
@@ -1620,6 +1624,97 @@ module tb_top #(
     access_after_reset(domain, link_register(link, LINK_LAG_WINDOW), lag_window[link], n);
   endtask
 
+  // CLOCK FAULTS
+  // A PLL unlock blocks the reference edges in the model of PLL L or R, so
+  // the PLL drops its lock after one and a half missing periods and the
+  // reset controller sees a real loss of lock. A clock stop forces the frame
+  // clock low while its PLL stays locked and its domain out of reset.
+  task automatic load_clock_fault(longint n, string what, string domain, string length_text, longint fraction_fs,
+                                  int line_number);
+    logic [64:0] length;
+    bit          right;
+    length = parse_decimal(length_text);
+    if ((domain != "frame_l" && domain != "frame_r") || !length[64] || length[63:0] < 1) begin
+      load_error($sformatf("events.txt line %0d: %s takes frame_l or frame_r and a length", line_number, what));
+      return;
+    end
+    right = domain == "frame_r";
+    add_item(n, what == "pll_unlock" ? ITEM_PLL_UNLOCK : ITEM_CLOCK_STOP, right, length[63:0], fraction_fs);
+    disturbance_crossing.push_back(n);
+    disturbance_name.push_back({what, " ", domain});
+    for (int k = 0; k < LINKS_PER_SIDE; k++) link_disturbed[right ? k + LINKS_PER_SIDE : k] = 1;
+  endtask
+
+  task automatic do_pll_unlock(bit right, longint n, longint length, longint fraction_fs);
+    string  domain;
+    longint limit;
+    bit     lost;
+    domain = right ? "frame_r" : "frame_l";
+    check(current_crossing() <= n, $sformatf("PLL unlock of %s at crossing %0d applied in time", domain, n));
+`ifdef TB_NO_CLOCK_FAULTS
+    check(0, "a PLL unlock needs the PLL models of board_top");
+`else
+    wait_until(timeline_fs(n) + fraction_fs);
+    if (right) `TB_PLL_R.reference_blocked = 1'b1;
+    else       `TB_PLL_L.reference_blocked = 1'b1;
+
+    wait_until(timeline_fs(n + 8));
+    lost = right ? `TB_PLL_R.LOCK === 1'b0 && `TB_FRAME_R_RESET === 1'b1
+                 : `TB_PLL_L.LOCK === 1'b0 && `TB_FRAME_L_RESET === 1'b1;
+    check(lost, $sformatf("PLL of %s unlocked and the side in reset 8 crossings after crossing %0d", domain, n));
+
+    wait_until(timeline_fs(n + length) + random_below(CROSSING_FS));
+    if (right) `TB_PLL_R.reference_blocked = 1'b0;
+    else       `TB_PLL_L.reference_blocked = 1'b0;
+
+    // Access after the lock-driven reset
+    limit = current_crossing() + 1024;
+    do @(posedge `TB_HOST_CLK);
+    while ((right ? `TB_FRAME_R_RESET : `TB_FRAME_L_RESET) !== 1'b0 && current_crossing() < limit);
+    if ((right ? `TB_FRAME_R_RESET : `TB_FRAME_L_RESET) !== 1'b0) begin
+      check(0, $sformatf("%s leaves reset within 1,024 crossings of the relock after crossing %0d", domain,
+                         n + length));
+      return;
+    end
+    access_after_reset({domain, " lock"}, link_register(right ? LINKS_PER_SIDE : 0, LINK_LAG_WINDOW),
+                       lag_window[right ? LINKS_PER_SIDE : 0], n);
+`endif
+  endtask
+
+  // The clock is stopped 1 ns after a falling edge and released a whole
+  // number of crossings later, when the divider output is low again, so the
+  // domain resumes in its own frame phase.
+  task automatic do_clock_stop(bit right, longint n, longint length, longint fraction_fs);
+    string  domain;
+    longint stop_fs;
+    bit     good;
+    domain = right ? "frame_r" : "frame_l";
+    check(current_crossing() <= n, $sformatf("clock stop of %s at crossing %0d applied in time", domain, n));
+`ifdef TB_NO_CLOCK_FAULTS
+    check(0, "a clock stop needs the frame clock dividers of board_top");
+`else
+    wait_until(timeline_fs(n) + fraction_fs);
+    if (right) @(negedge `TB_FRAME_R_CLK);
+    else       @(negedge `TB_FRAME_L_CLK);
+    #1;
+    stop_fs = now_fs();
+    if (right) force `TB_FRAME_R_CLK = 1'b0;
+    else       force `TB_FRAME_L_CLK = 1'b0;
+
+    good = 1;
+    for (longint k = 0; k < length; k++) begin
+      wait_until(stop_fs + k * CROSSING_FS + CROSSING_FS / 2);
+      if (right) good &= `TB_PLL_R.LOCK === 1'b1 && `TB_FRAME_R_RESET === 1'b0;
+      else       good &= `TB_PLL_L.LOCK === 1'b1 && `TB_FRAME_L_RESET === 1'b0;
+    end
+    wait_until(stop_fs + length * CROSSING_FS);
+    if (right) release `TB_FRAME_R_CLK;
+    else       release `TB_FRAME_L_CLK;
+    check(good, $sformatf("PLL of %s locked and the side out of reset while its clock is stopped from crossing %0d",
+                          domain, n));
+`endif
+  endtask
+
   // Counter reads after a snapshot are queued and made while the sequence
   // waits for its next item, because the snapshot registers hold still until
   // the next SNAPSHOT. A read refused while a domain is in reset is tried
@@ -1830,6 +1925,8 @@ module tb_top #(
         ITEM_READERR:       do_readerr(item);
         ITEM_ETH_TESTS:     run_eth_tests(n);
         ITEM_FLASH_TESTS:   run_flash_tests(n);
+        ITEM_PLL_UNLOCK:    do_pll_unlock(item_a[item] == 1, n, item_b[item], item_fraction_fs[item]);
+        ITEM_CLOCK_STOP:    do_clock_stop(item_a[item] == 1, n, item_b[item], item_fraction_fs[item]);
         default:            check(0, "unknown host item");
       endcase
     end

@@ -8,8 +8,8 @@ from .readout import EVENT_WORDS, Readout, decode_stream
 from .realign import RealignmentBuffer, SideStatus, read_status
 from .receiver import (BcidSequence, LinkCounters, LockedReceiver, UnknownOrbitSequence, check_word)
 from .scenario import (CALIBRATION_BOUND, CORE_RESET_PULSE, CORE_RESET_SPREAD, FRAME_RESET_DELAY, MAX_LATENCY,
-                       MONITOR_DETECT, PHASE_CALIBRATION, REGISTER_SETTLE, SIDE_DOWN_BOUND, TRAINING_BOUND,
-                       WRITE_AFTER_WORD, ScenarioError)
+                       MONITOR_DETECT, PHASE_CALIBRATION, REGISTER_SETTLE, SIDE_DOWN_BOUND, STOP_SIDE_DOWN,
+                       TRAINING_BOUND, UNLOCK_SIDE_DOWN, WRITE_AFTER_WORD, ScenarioError)
 from .selection import CLUSTER, FLAGGED, IDLE_CLASS, AddressTable, classify, select
 from .spy import CellPlan
 from .ttc import CMD_BC_RESET, CMD_EC_RESET, CMD_L0_ACCEPT
@@ -23,8 +23,10 @@ CORE_COUNTERS = ("READ_MISMATCHES", "LAG_ERRORS")
 
 
 class Window:
-    def __init__(self, start, end, kind, reason):
+    def __init__(self, start, end, kind, reason, pins_only=False):
         self.start, self.end, self.kind, self.reason = start, end, kind, reason
+        # Only the message pins are undefined, and core reads the crossing as usual.
+        self.pins_only = pins_only
 
 
 class LinkModel:
@@ -85,6 +87,22 @@ class LinkModel:
         word = plan.wire_word(self.link, crossing)
 
         in_phase = self.label(crossing) & 0xFF
+        if forced == "stopped":
+            if self.state != "stopped":
+                if self.state == "prbs":
+                    raise ScenarioError(f"link {self.link} is in PRBS mode when its clock stops at {crossing}")
+                self.stopped_state = self.state
+                self.state = "stopped"
+                self.receiver = None
+            return False, 0, False, word, in_phase
+        if self.state == "stopped":
+            # Up to four failing words on the stale count end the lock, and the first may be
+            # assembled from frames on both sides of the stop.
+            if self.stopped_state in ("locked", "maybe", "label_error"):
+                self.count("LOCK_LOSSES", crossing, certain=self.stopped_state == "locked")
+                for name in ("PARITY_ERRORS", "TYPE_ERRORS", "BCID_ERRORS", "LABEL_ERRORS", "WORDS"):
+                    self.count(name, crossing, certain=False, amount=4)
+            self.state = "reset"
         if forced == "reset":
             if self.state != "reset":
                 self._leave(crossing, "reset")
@@ -230,6 +248,7 @@ class BoardModel:
         self.side_unsure = [[False] * count for _ in range(NUM_LINKS)]
         self.never_written = [[False] * count for _ in range(NUM_LINKS)]
         self.side_windows = []
+        self.side_either = {}
         self.lo = np.zeros((NUM_LINKS, len(LINK_COUNTERS), count + 1), dtype=np.int64)
         self.hi = np.zeros((NUM_LINKS, len(LINK_COUNTERS), count + 1), dtype=np.int64)
         self.clears = {link: {"frame": [], "core": []} for link in range(NUM_LINKS)}
@@ -239,10 +258,10 @@ class BoardModel:
         self.cells.apply()
 
     # OUTPUT WINDOWS
-    def window(self, start, end, kind, reason):
+    def window(self, start, end, kind, reason, pins_only=False):
         start, end = max(start, 0), min(end, self.count)
         if start < end:
-            self.windows.append(Window(start, end, kind, reason))
+            self.windows.append(Window(start, end, kind, reason, pins_only))
 
     def _first_bcr_after(self, earliest, what):
         plan = self.plan
@@ -286,13 +305,18 @@ class BoardModel:
             elif reset["domain"] == "frame_l":
                 ready = end + CALIBRATION_BOUND
                 self.window(start - MAX_LATENCY, ready + MAX_LATENCY, "X",
-                            f"frame_l reset at {start}, held and then calibrating (no valid message)")
+                            f"frame_l reset at {start}, held and then calibrating (no valid message)", pins_only=True)
                 bcr = self._resume_at_bcr(end, ready, f"the frame_l reset at {start}")
                 self.window(ready + MAX_LATENCY, bcr + 1 - self.dmax - 1, "I",
                             f"frame_l reset at {start} until a BC reset marker")
                 self._side_change(reset, "frame_l")
             else:
                 self._side_change(reset, "frame_r")
+
+        for fault in plan.pll_unlocks:
+            self._unlock_edge(fault)
+        for fault in plan.clock_stops:
+            self._stop_edge(fault)
 
         for loss in plan.ttc_losses:
             start, end = loss["start"], loss["end"]
@@ -327,8 +351,13 @@ class BoardModel:
                         f"{side} reset at {start}, links {links[0]} to {links[-1]} flagged or not until the side "
                         f"status has fallen in core or their words are no longer written (link k up to crossing "
                         f"{start + FRAME_RESET_DELAY - WRITE_AFTER_WORD - 1} less its skew)")
-        window.side = side
+        window.side, window.counts = side, True
         self.side_windows.append(window)
+        if reset["quiet"] is not True:
+            # Seven links that each may or may not be flagged, with clusters, give too many
+            # messages to list, so the window is not compared.
+            self.window(first, max(ends.values()), "X",
+                        f"{side} reset at {start} with clusters in flight, links flagged or not (resets window)")
         for link in links:
             self._uncertain(link, first, side_end)
             for crossing in range(first, side_end):
@@ -340,6 +369,38 @@ class BoardModel:
             # synchronized into core within a crossing, and count a read mismatch or a lag error.
             for name in CORE_COUNTERS:
                 self.hi[link, LINK_COUNTERS.index(name), first] += 1
+
+    def _unlock_edge(self, fault):
+        """Reads around a PLL unlock see the whole side either as before or flagged.
+
+        The side status falls in core before the lock-driven reset reaches the receivers, so a
+        read that still finds the side up reads entries written as usual.
+        """
+        plan = self.plan
+        side, start = fault["domain"], fault["start"]
+        first, end = max(start - self.dmax - 1, 0), min(start + UNLOCK_SIDE_DOWN - self.dmin, self.count)
+        links = list(plan.side_links(side))
+        for crossing in range(first, end):
+            self.side_either[crossing] = links
+        window = Window(first, end, "A", f"PLL unlock of {side} at {start}, links {links[0]} to {links[-1]} "
+                                         f"all as before or all flagged until the side status has fallen in core")
+        window.side, window.counts = side, False
+        self.side_windows.append(window)
+
+    def _stop_edge(self, fault):
+        """Reads around a frame clock stop: the receivers stop at once and the side status falls
+        a few core cycles later, so each link may read as before or miss its entry."""
+        plan = self.plan
+        side, start = fault["domain"], fault["start"]
+        first, end = start - self.dmax - 1, start + STOP_SIDE_DOWN - self.dmin
+        self.window(first, end, "X", f"{side} clock stops at {start} with clusters in flight, links flagged "
+                                     f"or not until the side status has fallen in core")
+        # Up to three reads fall between the stop and the side status, and each may count a read
+        # mismatch and a lag error.
+        for link in plan.side_links(side):
+            self._uncertain(link, first, end)
+            for name in CORE_COUNTERS:
+                self.hi[link, LINK_COUNTERS.index(name), max(first, 0)] += 3
 
     def _uncertain(self, link, start, end):
         for crossing in range(max(start, 0), min(end, self.count)):
@@ -391,6 +452,25 @@ class BoardModel:
                 force(link, loss["start"], down_end, "reset", down_end + TRAINING_BOUND)
                 self.clears[link]["frame"].append(loss["start"] - plan.skew[link])
                 self.clears[link]["core"].append(loss["start"])
+        # A PLL unlock stops writes only once the side reads flagged, so the reads that may still
+        # see the side up find the usual entries. A clock stop freezes the receivers, which lose
+        # their lock when the clock returns, and the side status holds until they have written
+        # every slot again.
+        for fault in plan.pll_unlocks:
+            side = fault["domain"]
+            down = fault["start"] + UNLOCK_SIDE_DOWN - self.dmin + READ_LAG
+            back = fault["end"] + plan.pll_lock + CALIBRATION_BOUND
+            self.side_down[side].append((down, back))
+            for link in plan.side_links(side):
+                force(link, down, back, "reset", back + TRAINING_BOUND)
+                self.clears[link]["frame"].append(fault["start"] - plan.skew[link])
+        for fault in plan.clock_stops:
+            side = fault["domain"]
+            down = fault["start"] + STOP_SIDE_DOWN - self.dmin + READ_LAG
+            stop, back = fault["start"] + 2, fault["end"] + 2
+            self.side_down[side].append((down, back))
+            for link in plan.side_links(side):
+                force(link, stop, back, "stopped", back + 8 + TRAINING_BOUND)
         for prbs in plan.prbs:
             force(prbs["link"], prbs["mode_on"], prbs["mode_off"], "prbs", None)
         return forced, resume
@@ -466,10 +546,11 @@ class BoardModel:
                         flag = None
                 else:
                     flag, counts = read_status(read, enabled, side_flagged)
+                either = link in self.side_either.get(crossing, ())
                 for name, certain in counts:
                     index = LINK_COUNTERS.index(name)
                     self.hi[link, index, crossing] += 1
-                    if certain and not shaky:
+                    if certain and not shaky and not either:
                         self.lo[link, index, crossing] += 1
                 if unsure and read["good"] is not False and enabled and not side_flagged:
                     self.hi[link, LINK_COUNTERS.index("LAG_ERRORS"), crossing] += 1
@@ -481,12 +562,22 @@ class BoardModel:
     # EXPECTATIONS
     def messages(self, crossing):
         """Every message the board may send for this crossing when it sends data."""
+        results, fixed = self._messages(crossing, ())
+        either = self.side_either.get(crossing)
+        if either:
+            flagged, _ = self._messages(crossing, either)
+            results += [message for message in flagged if message not in results]
+            if len(results) > MAX_ALTERNATIVES:
+                raise ScenarioError(f"crossing {crossing} has {len(results)} possible messages")
+        return results, fixed
+
+    def _messages(self, crossing, flagged_links):
         reads = self.reads[crossing]
         byte = self.plan.bcid(crossing) & 0xFF
         fixed = []
         data_links, count_links = [], []
         for link, (flag, word) in enumerate(reads):
-            if flag is True:
+            if flag is True or link in flagged_links:
                 fixed.append((FLAGGED, None))
                 continue
             included = classify(word, False, self.tables[link])
@@ -565,6 +656,8 @@ class BoardModel:
         losses_before = sum(1 for loss in plan.ttc_losses if loss["start"] < snapshot - 8)
         losses_by = sum(1 for loss in plan.ttc_losses if loss["start"] < snapshot + 4)
         resets_by = sum(1 for start in core_resets if start < snapshot + 4)
+        unlocks_before = sum(1 for fault in plan.pll_unlocks if fault["start"] < snapshot - 8)
+        unlocks_by = sum(1 for fault in plan.pll_unlocks if fault["start"] < snapshot + 4)
         return {
             "BCR_COUNT": (sum(1 for bcr in taken if since + CORE_RESET_PULSE <= bcr < snapshot - 8),
                           sum(1 for bcr in taken if bcr < snapshot + 4)),
@@ -572,7 +665,7 @@ class BoardModel:
             "TTC_LOSSES": (losses_before, losses_by),
             "PHASE_ERRORS": (0, 4 * losses_by),
             "LOCK_LOSSES_L": (0, 2 * losses_by),
-            "LOCK_LOSSES_R": (0, 2 * losses_by),
+            "LOCK_LOSSES_R": (unlocks_before, 2 * losses_by + unlocks_by),
             "LOCK_LOSSES_C": (0, 2 * losses_by),
         }
 
@@ -621,6 +714,13 @@ class BoardModel:
         for loss in plan.ttc_losses:
             windows.append((loss["start"] - 4, loss["end"] + plan.ttc_stable + plan.pll_lock + CALIBRATION_BOUND + 8,
                             f"ttc loss at {loss['start']}, readout pairs undefined until relock and calibration"))
+        for fault in plan.pll_unlocks:
+            windows.append((fault["start"] - 4, fault["end"] + plan.pll_lock + CALIBRATION_BOUND + 8,
+                            f"PLL unlock of frame_r at {fault['start']}, readout serializer stopped until relock "
+                            f"and calibration"))
+        for fault in plan.clock_stops:
+            windows.append((fault["start"] - 4, fault["end"] + 8,
+                            f"frame_r clock stopped at {fault['start']}, readout serializer stopped"))
         return windows
 
     def _readout_run(self, read_delay_crossings, delay):
@@ -675,12 +775,13 @@ class BoardModel:
     def _readout_record(self, crossing):
         """Ring record of one crossing; unknown where the message itself is not fixed."""
         plan = self.plan
-        kind, _ = self.output_kind(crossing)
+        core_unknown = any(window.kind == "X" and not window.pins_only and window.start <= crossing < window.end
+                           for window in self.windows)
         try:
             messages, classes = self.messages(crossing)
         except ScenarioError:
             messages, classes = [], None
-        if kind == "X" or len(messages) != 1:
+        if core_unknown or len(messages) != 1:
             return {"bcid": plan.bcid(crossing), "classes": [IDLE_CLASS] * NUM_LINKS, "words": [0] * NUM_LINKS,
                     "energy_sum": 0, "spd_count": 0, "lost_count": 0, "unknown": True}
         return {"bcid": plan.bcid(crossing), "classes": [word_class for word_class, _ in classes],

@@ -35,6 +35,14 @@ FRAME_RESET_DELAY = 1 + RESET_WRITE + 4
 SIDE_DOWN_BOUND = FRAME_RESET_DELAY + 1
 # A word's buffer write comes at least 13 UI and two frame cycles after its first bit.
 WRITE_AFTER_WORD = 1
+# From a PLL unlock event to the side status in core: the instant within the event's crossing,
+# one and a half missing reference periods before the PLL drops its lock, and the synchronizer
+# in core. The receivers stop later, after the lock synchronizer and request register in osc.
+UNLOCK_SIDE_DOWN = 4
+# From a frame clock stop event to the side status in core: the instant and the falling clock
+# edge the stop waits for, then the last toggle through its synchronizer and four quiet core
+# cycles (8 core cycles at most).
+STOP_SIDE_DOWN = 5
 # From a core reset event to rst_core: the event's own crossing, the write, and the toggle
 # synchronizer, pulse counter and request register in osc (5 osc cycles).
 CORE_RESET_SPREAD = 1 + RESET_WRITE + 5
@@ -141,6 +149,8 @@ class Plan:
         self.windows = []
         self.resets = []
         self.ttc_losses = []
+        self.pll_unlocks = []
+        self.clock_stops = []
         self.prbs = []
         self.snapshots = []
         self.quiet_requests = []
@@ -226,9 +236,23 @@ class Plan:
                 if domain not in ("core", "frame_l", "frame_r"):
                     raise ScenarioError(f"no reset of {domain} in a scenario")
                 length = CORE_RESET_PULSE if domain == "core" else int(self.draw(event.get("length", 20)))
-                self.resets.append({"domain": domain, "start": at, "end": at + length,
-                                    "quiet": bool(event.get("quiet_links", True))})
+                quiet = event.get("quiet_links", True)
+                if quiet not in (True, False, "release"):
+                    raise ScenarioError("quiet_links is true, false or \"release\"")
+                self.resets.append({"domain": domain, "start": at, "end": at + length, "quiet": quiet})
                 self._event_ends.append(at + length + CALIBRATION_BOUND + max(ORBIT, TRAINING_BOUND) + 64)
+            elif kind in ("pll_unlock", "clock_stop"):
+                if event.get("domain") != "frame_r":
+                    raise ScenarioError(f"a {kind} is modelled for frame_r only, because frame_l carries the message")
+                length = int(self.draw(event["length"]))
+                fault = {"domain": "frame_r", "start": at, "end": at + length}
+                if kind == "pll_unlock":
+                    self.pll_unlocks.append(fault)
+                    self._event_ends.append(at + length + self.pll_lock + CALIBRATION_BOUND + TRAINING_BOUND + 64)
+                else:
+                    self._check_stop_length(at, length)
+                    self.clock_stops.append(fault)
+                    self._event_ends.append(at + length + TRAINING_BOUND + 64)
             elif kind == "ttc_loss":
                 length = int(self.draw(event["length"]))
                 phase = int(self.draw(event.get("phase_ps", "random 1000 20000")))
@@ -279,6 +303,17 @@ class Plan:
             if later - earlier < SNAPSHOT_READ:
                 raise ScenarioError(f"snapshots at {earlier} and {later} are closer than the {SNAPSHOT_READ} "
                                     f"crossings that reading the first one takes")
+
+    def _check_stop_length(self, at, length):
+        """A stopped receiver resumes with the count of the crossing after the stop and must lose its
+        lock on the first words. A length that brings back the same BCID bytes would keep it locked."""
+        for last in range(at - 8, at + 2):
+            for shift in range(length - 2, length + 3):
+                for word in range(8):
+                    expected = self.bcid(last + 1 + word) & 0xFF
+                    if expected == self.bcid(last + 1 + word + shift) & 0xFF:
+                        raise ScenarioError(f"a clock stop of {length} crossings at {at} brings back the BCID "
+                                            f"bytes the receivers expect; choose another length")
 
     # LINK TIMING AND LABELS
     def _resolve_links(self):
@@ -348,10 +383,17 @@ class Plan:
                 self._mark_quiet(link, start, count if end is None else end)
         for reset in self.resets:
             if reset["domain"] != "core" and reset["quiet"]:
-                side = range(LINKS_PER_SIDE) if reset["domain"] == "frame_l" else range(LINKS_PER_SIDE, NUM_LINKS)
-                for link in side:
-                    self._mark_quiet(link, reset["start"] - self.read_delay[1] - 8,
-                                     reset["end"] + CALIBRATION_BOUND + TRAINING_BOUND + 64)
+                # From the release only, the words frozen in the buffers during the reset carry clusters
+                first = reset["end"] if reset["quiet"] == "release" else reset["start"] - self.read_delay[1] - 8
+                for link in self.side_links(reset["domain"]):
+                    self._mark_quiet(link, first, reset["end"] + CALIBRATION_BOUND + TRAINING_BOUND + 64)
+        for fault in self.pll_unlocks:
+            for link in self.side_links(fault["domain"]):
+                self._mark_quiet(link, fault["end"],
+                                 fault["end"] + self.pll_lock + CALIBRATION_BOUND + TRAINING_BOUND + 64)
+        for fault in self.clock_stops:
+            for link in self.side_links(fault["domain"]):
+                self._mark_quiet(link, fault["end"] - 8, fault["end"] + TRAINING_BOUND + 64)
         for loss in self.ttc_losses:
             for link in range(NUM_LINKS):
                 self._mark_quiet(link, loss["start"] - MAX_LATENCY - 8,

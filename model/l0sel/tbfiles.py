@@ -74,6 +74,10 @@ def _events(plan, directory):
     for loss in plan.ttc_losses:
         events.append((loss["start"], "ttc stop"))
         events.append((loss["end"], f"ttc start {loss['phase_ps']}"))
+    for fault in plan.pll_unlocks:
+        events.append((fault["start"], f"pll_unlock {fault['domain']} {fault['end'] - fault['start']}"))
+    for fault in plan.clock_stops:
+        events.append((fault["start"], f"clock_stop {fault['domain']} {fault['end'] - fault['start']}"))
     for crossing in plan.snapshots + [_final_snapshot(plan)]:
         if crossing is not None:
             events.append((crossing, "snapshot"))
@@ -115,7 +119,7 @@ def _expected(plan, model, lines, directory):
 def _counters(plan, model, directory):
     out = [f"# READ_MISMATCHES and LAG_ERRORS may count one more on each link of the {window.side} "
            f"side from crossing {window.start}, in a read between the receiver reset and side_ok"
-           for window in model.side_windows]
+           for window in model.side_windows if window.counts]
     for snapshot in plan.snapshots + [_final_snapshot(plan)]:
         if snapshot is None:
             continue
@@ -168,6 +172,8 @@ def _resolved(plan):
         "pair_offset_ps": plan.pair_offsets,
         "resets": plan.resets,
         "ttc_losses": plan.ttc_losses,
+        "pll_unlocks": plan.pll_unlocks,
+        "clock_stops": plan.clock_stops,
         "deaths": plan.deaths,
         "offsets": plan.offsets,
         "errors": plan.errors,

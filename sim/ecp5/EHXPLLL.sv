@@ -196,6 +196,7 @@ module EHXPLLL #(
   bit         tracking = 1'b0;      // reference edges follow the loop's prediction
   int         schedule_id = 0;      // changes on every lock decision and reset
   bit         engine_running = 1'b0;
+  bit         reference_blocked = 1'b0;   // testbench hook, edges ignored as on a lost reference
 
   bit         pending_valid = 1'b0; // lock decided, not yet taken over by the divider engine
   int         pending_id;
@@ -303,7 +304,7 @@ module EHXPLLL #(
     longint interval;
     real    deviation;
     now = now_fs();
-    if (!in_reset) begin
+    if (!in_reset && !reference_blocked) begin
       if (tracking) begin
         deviation = real'(now - previous_edge) - reference_period;
         if (deviation > TOLERANCE_FS || deviation < -TOLERANCE_FS) begin
