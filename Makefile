@@ -6,7 +6,7 @@ BUILD := build
 
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: help test tb-smoke tb-smoke-icarus tb-cases tb-ci-cases tb-fallback mutation full
+.PHONY: packages help test tb-smoke tb-smoke-icarus tb-cases tb-ci-cases tb-fallback mutation full
 
 help:
 	@echo "make test      the CI checks: lint, model, units, top-level smoke test, synthesis and packing, planted faults"
@@ -53,7 +53,10 @@ tb-cases:
 	  echo "$$case: $$(tail -n 1 $(BUILD)/tb/$$case/verilator/tb.log)"; \
 	done; test $$failed -eq 0
 
+packages:
+	scripts/install_packages.sh
+
 mutation:
 	python3 tests/mutation/mutate.py run --build $(abspath $(BUILD))/mutation
 
-full: flow-full ooc-sel ooc-core tb-cases model coverage tb-netlist link-training
+full: packages flow-full ooc-sel ooc-core tb-cases model coverage tb-netlist link-training

@@ -82,6 +82,252 @@ Ports
      - LVCMOS33
      - SPI flash, clock through USRMCLK
 
+I/O timing
+----------
+
+Every external pin has a budget, given per interface in the tables below and,
+for the RGMII and SPI flash pins, under "RGMII timing" and "SPI flash timing".
+The basis column says where each figure comes from, and the check reads it
+as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - basis
+     - meaning
+   * - routed path
+     - The worst pin of the row must be at most the value, from the pad to its
+       first register with that register's setup (inputs), or from the clock
+       of its last register to the pad (outputs).
+   * - routed skew
+     - The spread of the same paths over the pins of the row, each taken
+       against the clock edge at its own register, must be at most the value.
+   * - routed skew against a pin
+     - The edge of the named clock pin comes later than each pin of the row
+       (at the register for inputs, at the pad for outputs) by at most the
+       value in size, or by an amount inside the window given.
+   * - no path
+     - The pin reaches no register.
+   * - clock input
+     - The pin drives clock cells only.
+   * - specification
+     - The figure is the specification's.
+   * - derived
+     - The arithmetic in parentheses gives the value, and a margin is not
+       negative.
+   * - assumed
+     - The figure is neither from this design's reports nor from the data
+       sheet of a chosen part. The reason follows in the same cell.
+
+A checked row names its pins in double back quotes, and a port name without a
+bit covers every bit of the port. A routed path row whose value is "not
+bounded" lists its paths without a limit.
+
+``make io-timing`` runs ``scripts/io_timing.py`` on the routed netlist and
+SDF of the committed seed. It fails when a routed figure is over its row or
+the arithmetic of a derived row does not hold, and it stops with an error
+when a pin has no row or no path, or when a row cannot be read. Each margin
+is computed from the limits of the routed rows, not from the figures of one
+run, so it holds for every routed design that passes the check.
+
+nextpnr has no delay for the I/O buffers, the global and edge clock networks
+or the DELAYF taps, and it gives the dedicated wires between a pad and its I/O
+register fixed figures (0.05 ns in, 0.1 ns out). The routed rows therefore
+hold what nextpnr models, and the rest of each path is carried in assumed
+rows.
+
+Link inputs
+~~~~~~~~~~~
+
+The training centres every pair on its own eye with the DELAYF taps and
+takes up whole bits with the slip and the frame choice, so static delay
+differences cost no sampling margin. What the pairs of one link must keep is
+the skew that the training can take, less than half a frame.
+
+.. list-table:: Link inputs
+   :header-rows: 1
+
+   * - item
+     - value
+     - basis
+   * - bit period, 1 UI at 561.12 Mb/s
+     - 1.78 ns
+     - specification
+   * - eye at the pins
+     - 0.89 ns (0.5 UI)
+     - assumed, front-end serializer, cable and board not yet measured
+   * - IDDR71B sampling window
+     - 0.06 ns
+     - assumed, the figure of the latency derivation in the specification
+   * - DELAYF tap step
+     - 0.025 ns
+     - assumed, nominal step as in the specification, not from a data sheet
+   * - DELAYF range (128 * 0.025)
+     - 3.2 ns
+     - derived
+   * - range margin over one bit period, so that the eye scan always meets an edge (3.2 - 1.78)
+     - 1.42 ns
+     - derived
+   * - sampling margin on each side of the eye centre ((0.89 - 0.06 - 0.025) / 2)
+     - 0.40 ns
+     - derived
+   * - routed path, ``link_rx_p`` pad to the IDDR71B through the DELAYF
+     - at most 0.30 ns
+     - routed path
+   * - routed skew between the pairs of the left side, ``link_rx_p[13:0]``
+     - at most 0.20 ns
+     - routed skew
+   * - routed skew between the pairs of the right side, ``link_rx_p[27:14]``
+     - at most 0.20 ns
+     - routed skew
+   * - pair skew that the training takes, half a frame (3.5 UI)
+     - 6.24 ns
+     - specification
+   * - skew between the two pairs of a cable and front end
+     - 2.0 ns
+     - assumed, front-end card and cable not yet measured
+   * - board traces between the two pairs of a link
+     - 0.1 ns
+     - assumed, pairs matched in length
+   * - pair skew margin (6.24 - 2.0 - 0.1 - 0.2)
+     - 3.94 ns
+     - derived
+
+Message and readout outputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 9 message pairs and the 2 readout pairs leave from ODDR71B cells on the
+edge clock of their side. The message pairs use banks 6 and 7, whose edge
+clocks come from one PLL output through two ECLKSYNCB cells.
+
+.. list-table:: Message and readout outputs
+   :header-rows: 1
+
+   * - item
+     - value
+     - basis
+   * - bit period, 1 UI at 561.12 Mb/s
+     - 1.78 ns
+     - specification
+   * - routed path, ``msg_tx_p`` and ``ro_tx_p`` from the ODDR71B to the pad
+     - at most 0.30 ns
+     - routed path
+   * - routed skew between the message pairs, ``msg_tx_p``
+     - at most 0.20 ns
+     - routed skew
+   * - routed skew between the readout pairs, ``ro_tx_p``
+     - at most 0.20 ns
+     - routed skew
+   * - edge clock skew between banks 6 and 7
+     - 0.3 ns
+     - assumed, not in nextpnr's model and no data sheet figure taken
+   * - board traces
+     - 0.1 ns
+     - assumed, pairs matched in length
+   * - pair skew at the connector (0.2 + 0.3 + 0.1)
+     - 0.6 ns
+     - derived
+   * - pair skew that the receiving end takes (3.5 UI)
+     - 6.24 ns
+     - assumed, the decision unit and the readout receiver are taken to train each pair as this board does
+   * - pair skew margin (6.24 - 0.6)
+     - 5.64 ns
+     - derived
+
+TTC fast commands
+~~~~~~~~~~~~~~~~~
+
+The fast commands change after the ttc rising edge and are held for one
+crossing. Core samples them at the edge of the crossing that ``TTC_PHASE``
+selects, counted from ``E0``, the core edge that PLL C aligns to the ttc
+edge. A phase ``k`` may be used when the command has settled before its edge
+and has not yet changed for the next crossing:
+
+* For setup, ``k`` * 8.317 ns must be at least the latest clock-to-output
+  plus the routed path with setup and the insertion skew.
+* For hold, 24.95 ns plus the earliest clock-to-output must be at least
+  ``k`` * 8.317 ns plus the insertion skew and the register's hold.
+
+With the figures below only phase 2, the default, fits. Phase 1 comes before
+the latest change, and phase 0 meets the command of the crossing before.
+``TTC_PHASE`` therefore stays at 2 unless a TTC receiver with a shorter
+clock-to-output is used. The crossing check applies the same rule to each
+pin with the routed insertion of the PLL C reference.
+
+.. list-table:: TTC fast commands
+   :header-rows: 1
+
+   * - item
+     - value
+     - basis
+   * - crossing period
+     - 24.95 ns
+     - specification
+   * - core cycle
+     - 8.317 ns
+     - specification
+   * - TTC receiver clock-to-output after the ttc rising edge
+     - 2.0 to 10.0 ns
+     - assumed, as in the crossing table of the specification, no receiver data sheet taken
+   * - clock insertion skew between ttc and core
+     - 1.0 ns
+     - assumed, as in the specification, because nextpnr counts global clock routing as 0 ns
+   * - routed path, ``ttc_cmd[2:0]`` pad to the sampling register, with its setup
+     - at most 4.0 ns
+     - routed path
+   * - ``ttc_cmd[3]``, spare and not read
+     - none
+     - no path
+   * - sampling edge at phase 2 (2 * 8.317)
+     - 16.63 ns
+     - derived
+   * - setup margin at phase 2 (16.63 - 10.0 - 4.0 - 1.0)
+     - 1.63 ns
+     - derived
+   * - hold margin at phase 2 before the register's hold (24.95 + 2.0 - 16.63 - 1.0)
+     - 9.32 ns
+     - derived
+
+Management and static pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+MDC runs at 50 core cycles a period. MDIO changes 8 ns after the falling
+edge of MDC, and the read data is sampled one MDC period after the edge that
+launched it. ``board_addr`` reaches every domain through synchronizers that
+the crossing check covers, and the LEDs and the PHY reset are levels, so
+their paths are listed without a limit.
+
+.. list-table:: Management and static pins
+   :header-rows: 1
+
+   * - item
+     - value
+     - basis
+   * - MDC period, 50 core cycles (50 * 8.317)
+     - 415.85 ns
+     - derived
+   * - routed path, ``eth_mdc`` and ``eth_mdio`` in both directions
+     - at most 10.0 ns
+     - routed path
+   * - PHY setup and hold on MDIO
+     - 10 ns each
+     - assumed, the clause 22 figure, no PHY data sheet taken
+   * - PHY output delay of MDIO after the rising edge of MDC
+     - 300 ns
+     - assumed, the clause 22 maximum, no PHY data sheet taken
+   * - write setup margin at the PHY, half a period after the launch (207.9 - 8 - 10.0 - 10)
+     - 179.9 ns
+     - derived
+   * - read margin, through both pads (415.85 - 10.0 - 300 - 10.0)
+     - 95.85 ns
+     - derived
+   * - routed path, ``board_addr``, ``led`` and ``eth_rst_n``
+     - not bounded
+     - routed path
+   * - ``ttc_clk``, ``osc_clk`` and ``eth_clk125``, dedicated clock pins
+     - none
+     - clock input
+
 Register bus
 ------------
 
@@ -1089,50 +1335,85 @@ RGMII timing
 ~~~~~~~~~~~~
 
 The PHY runs in RGMII mode with its internal delay on the transmit clock and
-without a delay on the receive clock. On receive the board's own clock
-insertion delay moves the sampling point into the data eye. Figures marked
-assumed are not from this design's reports and must be checked against the
-routed design and the PHY's data sheet.
+without a delay on the receive clock. On transmit ``eth_txc`` and the data
+leave from ODDRX1F cells on the same eth_tx edge, so they must reach the PHY
+pins together. On receive the insertion delay of ``eth_rxc`` (pin D11) through
+the primary clock network moves the sampling point into the data eye. Only
+the route from the pad to its DCCA is in nextpnr's model, so the rest of the
+insertion stays assumed until it is measured on a board.
 
-.. list-table:: Transmit, board to PHY, skew at the PHY pins
+.. list-table:: RGMII transmit
    :header-rows: 1
 
    * - item
      - value
-   * - launch of ``eth_txc`` and the data from ODDRX1F cells on the same eth_tx edge, bank 1
-     - skew ±0.3 ns (assumed, output paths of the I/O cells)
-   * - board traces, matched
-     - ±0.1 ns (assumed)
-   * - skew at the PHY pins
-     - ±0.4 ns
+     - basis
+   * - routed path, ``eth_txc``, ``eth_txd`` and ``eth_tx_ctl`` from the ODDRX1F to the pad
+     - at most 0.30 ns
+     - routed path
+   * - routed skew of ``eth_txd`` and ``eth_tx_ctl`` against ``eth_txc`` at the pads
+     - at most 0.05 ns
+     - routed skew against ``eth_txc``
+   * - output skew of the I/O cells
+     - ±0.3 ns
+     - assumed, not in nextpnr's model and no data sheet figure taken
+   * - board traces
+     - ±0.1 ns
+     - assumed, matched in length
+   * - skew at the PHY pins (0.05 + 0.3 + 0.1)
+     - 0.45 ns
+     - derived
    * - PHY requirement with internal delay (RGMII 2.0, TskewT)
      - ±0.5 ns
-   * - margin
-     - 0.1 ns
+     - assumed, the RGMII limit, no PHY data sheet taken
+   * - margin (0.5 - 0.45)
+     - 0.05 ns
+     - derived
 
-.. list-table:: Receive, PHY to board, at the IDDRX1F
+.. list-table:: RGMII receive
    :header-rows: 1
 
    * - item
      - value
-   * - PHY output skew of data to ``eth_rxc`` (RGMII 2.0, TskewT)
-     - ±0.5 ns (assumed PHY figure)
-   * - board traces, matched
-     - ±0.1 ns (assumed)
-   * - shortest half period (45 % duty cycle at 125 MHz)
+     - basis
+   * - shortest half period, 45 % duty cycle at 125 MHz (8.0 * 0.45)
      - 3.6 ns
-   * - clock insertion, pin D11 through the primary clock network to the IDDRX1F, less the data input delay
-     - 1.5 to 2.3 ns (assumed, to be read from the routed design)
+     - derived
+   * - PHY output skew of the data to ``eth_rxc`` (RGMII 2.0, TskewT)
+     - ±0.5 ns
+     - assumed, the RGMII limit, no PHY data sheet taken
+   * - board traces
+     - ±0.1 ns
+     - assumed, matched in length
+   * - routed path, ``eth_rxd`` and ``eth_rx_ctl`` pad to the IDDRX1F
+     - at most 0.30 ns
+     - routed path
+   * - ``eth_rxc``, dedicated clock pin into the primary clock network
+     - none
+     - clock input
+   * - routed delay of ``eth_rxc`` to each IDDRX1F less that of its data pin, ``eth_rxd`` and ``eth_rx_ctl``
+     - 0.3 to 0.7 ns
+     - routed skew against ``eth_rxc``
+   * - clock insertion beyond the routed figures, I/O buffers and primary clock network
+     - 1.2 to 1.6 ns
+     - assumed, nextpnr counts both as 0 ns and no data sheet figure was taken
+   * - earliest clock edge after the data at the IDDRX1F (0.3 + 1.2)
+     - 1.5 ns
+     - derived
+   * - latest clock edge after the data at the IDDRX1F (0.7 + 1.6)
+     - 2.3 ns
+     - derived
    * - IDDRX1F setup and hold
-     - 0.2 ns each (assumed)
-   * - setup margin (1.5 - 0.6 - 0.2)
+     - 0.2 ns each
+     - assumed, not in nextpnr's model
+   * - setup margin (1.5 - 0.5 - 0.1 - 0.2)
      - 0.7 ns
-   * - hold margin (3.6 - 2.3 - 0.6 - 0.2)
+     - derived
+   * - hold margin (3.6 - 2.3 - 0.5 - 0.1 - 0.2)
      - 0.5 ns
+     - derived
 
-MDIO and MDC are slow enough (MDC period 416 ns, MDIO changes 8 ns after the
-falling edge and read data is sampled 416 ns after the edge that launched it)
-that their budget is met by construction for any clause 22 PHY.
+MDIO and MDC are budgeted under "I/O timing".
 
 Configuration flash
 -------------------
@@ -1145,35 +1426,69 @@ SPI flash timing
 
 The flash clock is ``flash_clock`` (a core register) through USRMCLK to the
 MCLK pin, four core cycles a bit. The flash launches a MISO bit at the
-falling clock edge, and the controller registers it 3 core cycles later,
-one core cycle after the rising edge. The next bit is launched 4 core cycles
-after the first, so hold is met by a whole core cycle whatever the minimum
-delays are. Setup is the budget below. Figures marked assumed are not from
-this design's reports. nextpnr does not time the USRMCLK path, and the MISO
-input path comes from the routed crossing check.
+falling clock edge, and the controller registers it in ``sample_miso`` 3 core
+cycles later, one core cycle after the rising edge. The next bit is launched
+4 core cycles after the first, so hold is met by a whole core cycle whatever
+the minimum delays are. ``flash_mosi`` and ``flash_cs_n`` change with the
+falling clock edge and are sampled by the flash 2 core cycles later. nextpnr
+does not time USRMCLK, so its routed figure ends at the USRMCLK input and the
+cell's own delay to the pad is assumed.
 
-.. list-table:: Read data, flash to the ``sample_miso`` register
+.. list-table:: SPI flash
    :header-rows: 1
 
    * - item
      - value
-   * - internal falling edge to the register that samples (3 core cycles at 120.24 MHz)
+     - basis
+   * - flash clock period, 4 core cycles (4 * 8.317)
+     - 33.27 ns
+     - derived
+   * - internal falling edge to the sampling register, 3 core cycles (3 * 8.317)
      - 24.95 ns
-   * - ``flash_clock`` clock-to-out, route to USRMCLK and MCLK output pad
-     - 8.0 ns (assumed)
+     - derived
+   * - routed path, ``USRMCLK`` input from its register, with the clock-to-output
+     - at most 4.5 ns
+     - routed path
+   * - USRMCLK to the MCLK pad
+     - 3.5 ns
+     - assumed, nextpnr does not time USRMCLK and no data sheet figure was taken
    * - board trace to the flash and back, 0.5 ns each way
-     - 1.0 ns (assumed)
-   * - flash clock low to output valid (tCLQV, common 128 Mbit parts at 30 pF)
-     - 7.0 ns (assumed)
-   * - MISO input pad and route to the register, with its setup
-     - 3.2 ns (assumed)
-   * - setup margin (24.95 - 8.0 - 1.0 - 7.0 - 3.2)
-     - 5.75 ns
+     - 1.0 ns
+     - assumed, board not yet laid out
+   * - flash clock low to output valid (tCLQV of common 128 Mbit parts at 30 pF)
+     - 7.0 ns
+     - assumed, not from the data sheet of a chosen part
+   * - input buffer of the MISO pad
+     - 0.5 ns
+     - assumed, not in nextpnr's model
+   * - routed path, ``flash_miso`` pad to the sampling register, with its setup
+     - at most 3.2 ns
+     - routed path
+   * - setup margin of the read data (24.95 - 4.5 - 3.5 - 1.0 - 7.0 - 0.5 - 3.2)
+     - 5.25 ns
+     - derived
+   * - routed path, ``flash_mosi`` and ``flash_cs_n`` from their registers to the pad
+     - at most 5.0 ns
+     - routed path
+   * - flash setup and hold on MOSI and select
+     - 3.0 ns each
+     - assumed, common 128 Mbit parts, not from the data sheet of a chosen part
+   * - MOSI setup margin at the flash (16.63 - 5.0 - 3.0)
+     - 8.63 ns
+     - derived
+   * - MOSI hold margin at the flash, against the whole clock path (16.63 - 4.5 - 3.5 - 3.0)
+     - 5.63 ns
+     - derived
+   * - ``flash_wp_n`` and ``flash_hold_n``, held high
+     - none
+     - no path
 
-The sampling point stays where it is while the USRMCLK path and the MISO
-input path together stay below 16.9 ns. Above that it moves one core cycle
-later, to the internal falling edge, which leaves a hold margin of only the
-minimum of those paths and of the flash output hold.
+The sampling point stays where it is while the clock path (routed and
+USRMCLK) and the MISO input path (buffer and routed) together stay below
+16.95 ns, the 24.95 ns less the board trace and tCLQV. The budget uses 11.7 ns
+of it. Above that the sample moves one core cycle later, to the internal
+falling edge, which leaves a hold margin of only the minimum of those paths
+and of the flash output hold.
 
 Register protocol
 -----------------

@@ -111,6 +111,18 @@ cdc-check: $(PNR_DIR)/seed$(PNR_SEED)/status
 	  --sdf $(PNR_DIR)/seed$(PNR_SEED)/routed.sdf --report $(PNR_DIR)/seed$(PNR_SEED)/report.json \
 	  --netlist $(SYNTH_JSON) --clocks $(FLOW_CLOCKS) --out $(FLOW_DIR)/cdc
 
+# I/O TIMING
+# Routed pad paths of the committed seed against the budget tables of the interface note.
+IO_TIMING_DOC := doc/interface.rst
+IO_TIMING_DIR := $(FLOW_DIR)/io-timing
+
+.PHONY: io-timing
+
+io-timing: $(PNR_DIR)/seed$(PNR_SEED)/status
+	$(FLOW_PY) scripts/io_timing.py --routed $(PNR_DIR)/seed$(PNR_SEED)/routed.json \
+	  --sdf $(PNR_DIR)/seed$(PNR_SEED)/routed.sdf --doc $(IO_TIMING_DOC) --clocks $(FLOW_CLOCKS) \
+	  --out $(IO_TIMING_DIR)
+
 # OUT OF CONTEXT
 # unit:MHz, about a third above the unit's clock (core 120.24, frame 80.16)
 OOC_UNITS := selection:160 link_rx:107 link_slice:160 select_side:160 select_middle:160

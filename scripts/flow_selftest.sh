@@ -159,5 +159,58 @@ mkdir -p "$out/ooc_empty"
 echo 0 > "$out/ooc_empty/exit_code"
 expect error ooc_report_missing python3 scripts/report_flow.py ooc --dir "$out/ooc_empty" --unit none --target 100 --out "$out/ooc_empty/summary.txt"
 
+# I/O TIMING
+# The self-test design reads all four ttc_cmd pins, where the board leaves ttc_cmd[3] spare.
+io_ports='ttc_cmd[2:0],led,ttc_clk,osc_clk'
+io() {
+    python3 scripts/io_timing.py --routed "$1/seed1/routed.json" --sdf "$1/seed1/routed.sdf" \
+      --doc "${2:-doc/interface.rst}" --ports "${3:-$io_ports}" --out "$1/io"
+}
+note=doc/interface.rst
+expect pass io_committed_budgets io "$good"
+expect error io_design_without_most_pins python3 scripts/io_timing.py --routed "$good/seed1/routed.json" \
+  --sdf "$good/seed1/routed.sdf" --out "$out/io_all"
+
+sed '/routed path, ``ttc_cmd\[2:0\]``/{n;s/at most 4.0 ns/at most 0.5 ns/}' $note > "$out/tight_ttc.rst"
+expect fail io_path_over_budget io "$good" "$out/tight_ttc.rst"
+sed 's/^     - 1.63 ns$/     - 2.63 ns/' $note > "$out/wrong_margin.rst"
+expect fail io_margin_arithmetic io "$good" "$out/wrong_margin.rst"
+python3 - "$note" "$out/led_skew.rst" <<'EOF'
+import sys
+text = open(sys.argv[1]).read()
+marker = "   * - ``ttc_clk``, ``osc_clk`` and ``eth_clk125``, dedicated clock pins\n"
+assert marker in text, "clock pin row not found"
+row = "   * - routed skew between the LEDs, ``led``\n     - at most 0.01 ns\n     - routed skew\n"
+open(sys.argv[2], "w").write(text.replace(marker, row + marker))
+EOF
+expect fail io_skew_over_budget io "$good" "$out/led_skew.rst"
+
+dir=$(mutant io_no_sdf)
+rm "$dir/seed1/routed.sdf"
+expect error io_sdf_missing io "$dir"
+sed '/routed path, ``ttc_cmd\[2:0\]``/{n;s/at most 4.0 ns/about 4 ns/}' $note > "$out/vague_limit.rst"
+expect error io_limit_unreadable io "$good" "$out/vague_limit.rst"
+sed 's/^     - assumed, as in the specification, because nextpnr counts global clock routing as 0 ns$/     - assumed/' \
+  $note > "$out/no_reason.rst"
+expect error io_assumed_without_reason io "$good" "$out/no_reason.rst"
+sed 's/^   \* - routed path, ``board_addr``, ``led`` and ``eth_rst_n``$/   * - routed path, ``board_addr`` and ``eth_rst_n``/' \
+  $note > "$out/led_unbudgeted.rst"
+expect error io_pin_without_row io "$good" "$out/led_unbudgeted.rst"
+expect fail io_spare_pin_read io "$good" $note "$io_ports,ttc_cmd[3]"
+
+dir=$(mutant io_cut_input)
+python3 - "$dir/seed1/routed.json" <<'EOF'
+import json, sys
+design = json.load(open(sys.argv[1]))
+cells = next(iter(design["modules"].values()))["cells"]
+pad = cells["ttc_cmd[0]$tr_io"]["connections"]["O"][0]
+cut = [c for c in cells.values() if c["type"] == "TRELLIS_FF" and c["connections"].get("M") == [pad]]
+assert cut, "no register on ttc_cmd[0]"
+for cell in cut:
+    cell["connections"]["M"] = ["x"]
+json.dump(design, open(sys.argv[1], "w"))
+EOF
+expect error io_pin_without_path io "$dir"
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
