@@ -39,22 +39,84 @@ for bel in ctx.getBels():
         if x0 <= loc.x <= x1 and y0 <= loc.y <= y1:
             sites[name][kind] += 1
 
+# GROUPS THAT ARE PLACED TOGETHER
+# nextpnr places a LUT with the register it feeds through DI, the two halves of
+# a carry chain, a wide-function mux with its LUTs and a distributed RAM with its
+# write port at fixed places to each other. A group whose cells were given two
+# regions has no legal place, and the static placer's legaliser then never ends,
+# so each group takes the region of its member matched by the earliest line.
+TIED = {("F", "DI"), ("OFX", "DI"), ("OFX", "FXA"), ("OFX", "FXB"), ("FCO", "FCI")}
+TIED_RAM_SOURCES = {"WADO0", "WADO1", "WADO2", "WADO3", "WDO0", "WDO1", "WDO2", "WDO3", "WCKO", "WREO"}
+
+parent = {}
+
+def root(name):
+    while parent.get(name, name) != name:
+        parent[name] = parent.get(parent[name], parent[name])
+        name = parent[name]
+    return name
+
+def join(a, b):
+    a, b = root(a), root(b)
+    if a != b:
+        parent[b] = a
+
+for net_name, net in ctx.nets:
+    driver = net.driver
+    if driver.cell is None:
+        continue
+    source = str(driver.port)
+    for user in net.users:
+        if user.cell is None:
+            continue
+        if (source, str(user.port)) in TIED or source in TIED_RAM_SOURCES:
+            join(str(driver.cell.name), str(user.cell.name))
+
+def first_line(cell_name):
+    for index, (name, pattern) in enumerate(rules):
+        if pattern.match(cell_name):
+            return index
+    return None
+
+line_of = {}
+members = {}
+matched_lines = [0] * len(rules)
+for cell_name, cell in ctx.cells:
+    if KINDS.get(str(cell.type)) is None:
+        continue
+    cell_name = str(cell_name)
+    line_of[cell_name] = first_line(cell_name)
+    if line_of[cell_name] is not None:
+        matched_lines[line_of[cell_name]] += 1
+    members.setdefault(root(cell_name), []).append(cell_name)
+
+moved = 0
+for group in members.values():
+    lines = [line_of[c] for c in group if line_of[c] is not None]
+    if not lines:
+        continue
+    best = min(lines)
+    for c in group:
+        if line_of[c] is None or rules[line_of[c]][0] != rules[best][0]:
+            moved += 1
+        line_of[c] = best
+
 # CONSTRAIN THE CELLS
 for name, (x0, y0, x1, y1) in rectangles.items():
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
 used = {name: {kind: 0 for kind in KINDS.values()} for name in rectangles}
-matched_lines = [0] * len(rules)
 for cell_name, cell in ctx.cells:
     kind = KINDS.get(str(cell.type))
     if kind is None:
         continue
-    for index, (name, pattern) in enumerate(rules):
-        if pattern.match(cell_name):
-            ctx.constrainCellToRegion(cell_name, name)
-            used[name][kind] += 1
-            matched_lines[index] += 1
-            break
+    index = line_of[str(cell_name)]
+    if index is None:
+        continue
+    name = rules[index][0]
+    ctx.constrainCellToRegion(cell_name, name)
+    used[name][kind] += 1
+print("floorplan: %d cells take the region of the group they are placed with" % moved)
 
 # REPORT
 # A line that catches nothing means the floorplan no longer fits the netlist, and a
