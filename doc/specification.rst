@@ -1123,7 +1123,9 @@ nextpnr counts global clock routing as 0 ns, so the check adds an assumed
 1.0 ns of clock insertion skew between the two domains to every path before
 it compares it with its bound (and takes it off every margin of the TTC
 input rows). The figure is our assumption, not a data-sheet value, and the
-bounds below are met with it included.
+bounds below are met with it included. The ``flash_miso`` row is the
+exception: the flash clock and the MISO register are both in core, so its
+bound is the pin budget of the SPI flash timing, without that skew.
 
 .. list-table::
    :header-rows: 1

@@ -165,8 +165,10 @@ def evaluate(design, crossing, rule, skew_ns=INSERTION_SKEW_NS):
     capture_insertion = design.insertion(endpoint["clock_pin"])
     kind = rule["kind"]
     if kind == "ns":
-        value = (arrival["max"] + skew) / 1000
-        return {"value": value, "limit": rule["ns"], "measure": "path + skew", "ok": value <= rule["ns"]}
+        # A pin budget in the capture's own clock (the flash clock and its MISO
+        # register are both core), so no insertion skew between two domains.
+        value = arrival["max"] / 1000
+        return {"value": value, "limit": rule["ns"], "measure": "pin path, one clock", "ok": value <= rule["ns"]}
     if kind == "cycles":
         domain = crossing["capture"] if rule["of"] == "capture" else rule["of"]
         limit = rule["cycles"] * design.period_ps(domain) / 1000

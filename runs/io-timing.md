@@ -56,7 +56,8 @@ receive 0.7 ns setup and 0.5 ns hold, RGMII transmit 0.05 ns, link pair skew 3.9
   specification's crossing table, and so reports 4.103 ns against the same 3.2 ns on
   seed 4 (run of `scripts/cdc_check.py` on the same design). The flash clock and
   `sample_miso` are both on core, so that skew does not apply between them. The
-  crossing table row and this budget have to be brought to one rule.
+  crossing check now leaves the skew out of its pin-budget rows (the MISO row
+  alone), so both checks hold the routed path to the same 3.2 ns.
 - nextpnr routes `eth_rxc` from its pad to the DCCA in 0.55 ns, while a data pad reaches
   its IDDRX1F in 0.05 ns. We split the assumed 1.5 to 2.3 ns of the receive budget into
   this routed part and an assumed 1.2 to 1.6 ns for the I/O buffers and the primary
