@@ -107,6 +107,14 @@ from the device database, prints the use against the sites, and stops the run
 if a region holds more cells than sites or if a line of the table catches no
 cell.
 
+nextpnr places some cells at fixed places to each other: a LUT with the
+flip-flop it feeds through DI, the halves of a carry chain, a wide-function
+mux with its LUTs, and a distributed RAM with its write port. Such a group
+takes the region of its member matched by the earliest line of the table, so
+the LUT in front of a side copy goes with the copy to its side. Without this
+rule 2,421 cells had two regions in one group, and the static placer's
+legaliser found no legal place and did not finish.
+
 The block RAMs of the LFE5U-85F sit in four tile rows (22, 46, 70 and 82) of
 52 each, at 52 columns. Each column of logic tiles holds 680 LUT4 and 680
 flip-flops. A slice needs 8 block RAMs (ring 2, spy 4, table 1, histogram 1),
@@ -181,19 +189,19 @@ LUT4 counted as packed logic cells:
      - FF used
      - block RAM used
    * - left
-     - 15,070 of 28,560 (53%)
+     - 15,788 of 28,560 (55%)
      - 16,610 of 28,560 (58%)
      - 56 of 72
    * - right
-     - 15,066 of 29,920 (50%)
-     - 16,598 of 29,920 (55%)
+     - 15,914 of 29,920 (53%)
+     - 16,601 of 29,920 (55%)
      - 56 of 72
    * - middle
-     - 10,125 of 25,160 (40%)
-     - 8,139 of 25,160 (32%)
+     - 10,538 of 25,160 (42%)
+     - 8,169 of 25,160 (32%)
      - 21 of 64
    * - each inner edge (inside its side)
-     - 310 of 4,080
+     - 380 of 4,080
      - 552 of 4,080
      - 0 of 8
 
