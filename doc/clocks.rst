@@ -350,10 +350,13 @@ Points to note:
 * A reset of frame_l or frame_r restarts the calibration of that side from
   wherever the divider is. The divider itself is reset only while its PLL is
   unlocked, so a relock starts it at a new random position.
-* ``rst_core`` and ``rst_por`` are not registered per side. They reach the
-  link slices as they reach the middle of core, without a register on the
-  way, so every slice leaves and enters reset in the same cycle as the
-  middle.
+* ``rst_core`` and ``rst_por`` reach the link slices through one register a
+  side and one in the slice, and the middle of core through two, so every
+  slice leaves reset in the same cycle as the middle, two core cycles after
+  the reset controller. The Ethernet port, the flash controller and the host
+  port take the core reset after the middle's two registers as well. Each
+  stage is set by its input at once and clears on the clock, so a reset
+  asserts without a clock.
 
 Frame clock watch
 -----------------

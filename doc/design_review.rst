@@ -457,10 +457,12 @@ the run record that covers it.
        clock. Each frame domain flips a toggle in every frame cycle from
        power-on, and core drops a side whose synchronized toggle is quiet
        for 4 core cycles (frame clock watch in ``board_core``).
-     - testbench case ``side_loss`` (being written): frame_r, then frame_l,
-       held in reset, PLL R unlocked, and the frame_r clock stopped with its
-       lock and reset good, each for more than 600 crossings in mid-traffic
-     - open
+     - testbench case ``side_loss``: frame_r, then frame_l, held in reset,
+       PLL R unlocked, and the frame_r clock stopped with its lock and reset
+       good, each for more than 600 crossings in mid-traffic. It fails on the
+       RTL without the clock watch and without the side status
+       (``make tb-side-loss-mutants``)
+     - closed
    * - F2
      - The ring read address from the middle to the ring of link 6 spanned
        about 87 tiles (7.8 ns) before the block RAM setup, and the core
@@ -470,11 +472,11 @@ the run record that covers it.
      - moderate
      - The ring addresses leave ``readout_core`` from its side copies and
        are registered again in each slice. There is no link select, because
-       the rings are read in parallel (F3). The core reset is not registered
-       per side. It reaches the slices as it reaches the middle, without a
-       register on the way, so the reset behaviour of the slices is that of
-       the middle. The floorplan table lists the signals between the middle
-       and the slices.
+       the rings are read in parallel (F3). The core and power-on resets are
+       registered once a side and again in each slice, and twice in the
+       middle, so every part leaves reset in the same cycle. A stage sets at
+       once and clears on the clock. The floorplan table lists the signals
+       between the middle and the slices.
      - full-device run record ``runs/full-device-5.md``; testbench case
        ``resets`` (an access in the first cycle after each reset)
      - open: the hand-offs, the link lock summary and the upgrade's

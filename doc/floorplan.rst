@@ -94,9 +94,13 @@ input stays in the middle, where both copies take it from.
      - not in the shipping image; the upgrade places its transport stages
        with its own review
 
-The core reset reaches the slices without a side stage. nextpnr promotes it
-to a global network, and the reset behaviour is therefore the same in every
-slice and in the middle.
+The core and power-on resets go through a register a side
+(``g_reset_side``, placed with its side) and one in each slice, and through
+two registers in the middle, so every part leaves reset in the same cycle.
+Each stage sets at once and clears on the clock, so the resets still assert
+without a clock. nextpnr does not put a reset on a global network, and
+without the stages the core reset ran 9.8 ns from the clock unit to the
+slices (router2 run of the previous netlist, ``runs/full-device-5.md``).
 
 Regions
 -------

@@ -24,6 +24,13 @@ setattr -set keep 1 w:*_meta w:*_xfer w:*_rbuf w:*_hold w:*_phase w:*_cmd w:*_mi
 setattr -set keep 1 w:*.copy_q %ci1 c:* %i
 setattr -set keep 1 w:*.copy_q
 
+# A register of a shared control unit has the same inputs as its side copies,
+# and synthesis would merge it into one of them, so that the middle reads the
+# copy of one side across the device. The units keep their own registers too.
+foreach unit {u_realign u_spy u_cell u_hist u_readout u_regs} {
+  setattr -set keep 1 w:u_core.$unit.* %ci1 c:* %i t:\$*dff* %i
+}
+
 # SYNTHESIZE
 synth_ecp5 -top $top -json [file join $out_dir $top.json]
 

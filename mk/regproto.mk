@@ -88,7 +88,7 @@ unit-regproto-mutants:
 	    no_last_word)      file=rtl/reg_protocol.sv; edit='s/send_words   <= 9.d3;/send_words   <= 9'"'"'d2;/' ;; \
 	    timeout_to_idle)   file=rtl/reg_bridge.sv;   edit='s/^              eth_state         <= ETH_LOST;/              eth_state         <= ETH_IDLE;/' ;; \
 	    no_timeout)        file=rtl/reg_bridge.sv;   edit='s/assign timer_expired = timer == TIMER_BITS.(TIMEOUT_CYCLES);/assign timer_expired = 1'"'"'b0;/' ;; \
-	    fixed_priority)    file=rtl/bus_arbiter.sv;  edit='s/owner == OWNER_NONE \&\& eth_req \&\& (!jtag_req || last_jtag);/owner == OWNER_NONE \&\& eth_req;/' ;; \
+	    fixed_priority)    file=rtl/bus_arbiter.sv;  edit='s/owner == OWNER_NONE \&\& eth_req \&\& (!jtag_ready || last_jtag);/owner == OWNER_NONE \&\& eth_req;/' ;; \
 	    eth_reset_write)   file=rtl/bus_arbiter.sv;  edit='s/(!jtag \&\& we \&\& addr == RESET_REGISTER \&\& wdata\[RESET_ETH_BIT\])/1'"'"'b0/' ;; \
 	    no_pair_check)     file=rtl/bus_arbiter.sv;  edit='s/|| (paired \&\& addr\[0\] \&\& !pair_match)//' ;; \
 	    no_claim)          file=rtl/bus_arbiter.sv;  edit='s/|| foreign;/;/' ;; \

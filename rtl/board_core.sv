@@ -9,6 +9,7 @@ module board_core
   input  logic                    clk,                    // core, 120.24 MHz
   input  logic                    rst,                    // data path
   input  logic                    rst_por,                // configuration, power-on only
+  output logic                    rst_mid,                // rst through the two stages of the middle
 
   // FRAME CLOCKS AND RESETS
   input  logic                    frame_l_clk,
@@ -98,8 +99,32 @@ module board_core
   logic       on_osc_synced;
   logic       sending_synced;
 
+  // RESET TREE
+  // The slices take the core and power-on resets through one register a side
+  // and one in the slice, and the middle through two, so that every part
+  // leaves reset in the same cycle. A stage sets at once and clears on the
+  // clock, so the resets still assert without a clock.
+  logic       rst_early, rst_por_early, rst_por_mid;
+  logic [1:0] rst_side, rst_por_side;
+
+  side_copy #(.RESET_VALUE(1'b1)) u_rst_early (.clk(clk), .rst(rst), .enable(1'b1), .d(1'b0), .q(rst_early));
+  side_copy #(.RESET_VALUE(1'b1)) u_rst_mid (.clk(clk), .rst(rst_early), .enable(1'b1), .d(1'b0), .q(rst_mid));
+  side_copy #(.RESET_VALUE(1'b1)) u_rst_por_early (
+    .clk(clk), .rst(rst_por), .enable(1'b1), .d(1'b0), .q(rst_por_early)
+  );
+  side_copy #(.RESET_VALUE(1'b1)) u_rst_por_mid (
+    .clk(clk), .rst(rst_por_early), .enable(1'b1), .d(1'b0), .q(rst_por_mid)
+  );
+
+  for (genvar side = 0; side < 2; side++) begin : g_reset_side
+    side_copy #(.RESET_VALUE(1'b1)) u_rst (.clk(clk), .rst(rst), .enable(1'b1), .d(1'b0), .q(rst_side[side]));
+    side_copy #(.RESET_VALUE(1'b1)) u_rst_por (
+      .clk(clk), .rst(rst_por), .enable(1'b1), .d(1'b0), .q(rst_por_side[side])
+    );
+  end
+
   sync_bit #(.WIDTH(11)) u_status_sync (
-    .clk(clk), .rst(rst),
+    .clk(clk), .rst(rst_mid),
     .in({sending_data, on_osc, ttc_lost, frame_phase_ok_r, frame_phase_ok_l,
          !frame_r_rst, !frame_l_rst, pll_lock}),
     .out({sending_synced, on_osc_synced, ttc_lost_synced, phase_ok_synced,
@@ -130,13 +155,13 @@ module board_core
   always_ff @(posedge frame_l_clk) frame_toggle_l <= !frame_toggle_l;
   always_ff @(posedge frame_r_clk) frame_toggle_r <= !frame_toggle_r;
 
-  sync_bit #(.WIDTH(2)) u_toggle_sync (.clk(clk), .rst(rst), .in({frame_toggle_r, frame_toggle_l}), .out(toggle_synced));
+  sync_bit #(.WIDTH(2)) u_toggle_sync (.clk(clk), .rst(rst_mid), .in({frame_toggle_r, frame_toggle_l}), .out(toggle_synced));
 
   for (genvar side = 0; side < 2; side++) begin : g_watch
     logic [2:0] quiet_cycles;
 
-    always_ff @(posedge clk or posedge rst) begin
-      if (rst) begin
+    always_ff @(posedge clk or posedge rst_mid) begin
+      if (rst_mid) begin
         toggle_seen[side] <= 1'b0;
         quiet_cycles      <= '0;
         frame_alive[side] <= 1'b1;
@@ -180,7 +205,7 @@ module board_core
 
   /* verilator lint_off PINCONNECTEMPTY */
   ttc_unit u_ttc (
-    .clk(clk), .rst(rst), .rst_por(rst_por), .pll_lock_c(pll_lock[2]),
+    .clk(clk), .rst(rst_mid), .rst_por(rst_por_mid), .pll_lock_c(pll_lock[2]),
     .phase_ref(phase_ref_c), .ttc_cmd(ttc_cmd), .ttc_phase(ttc_phase), .bcid_preset(bcid_preset),
     .ph(ph), .crossing_start(), .bcid(bcid), .core_phase_ok(core_phase_ok), .bcr_seen(bcr_seen),
     .l0_accept(l0_accept), .bc_reset(bc_reset), .ec_reset(ec_reset),
@@ -196,7 +221,7 @@ module board_core
 
   for (genvar side = 0; side < 2; side++) begin : g_side_up
     side_copy #(.WIDTH(2)) u_copy (
-      .clk(clk), .rst(rst), .enable(1'b1), .d({frame_up[side], side_up[side]}),
+      .clk(clk), .rst(rst_mid), .enable(1'b1), .d({frame_up[side], side_up[side]}),
       .q({frame_up_q[side], side_up_q[side]})
     );
   end
@@ -212,7 +237,7 @@ module board_core
   realign_side_t realign_side [2];
 
   realign_seq u_realign (
-    .clk(clk), .rst(rst), .rst_por(rst_por),
+    .clk(clk), .rst(rst_mid), .rst_por(rst_por_mid),
     .ph(ph), .bcid(bcid), .core_phase_ok(core_phase_ok), .bcr_seen(bcr_seen),
     .read_delay(read_delay), .side_up(side_up_q), .snap_pulse(core_copy),
     .lookup_strobe(lookup_strobe), .form_strobe(form_strobe), .form_bcid(form_bcid),
@@ -237,7 +262,7 @@ module board_core
   logic [29:0]      ring_word [NUM_LINKS];
 
   spy_ctrl u_spy (
-    .clk(clk), .rst(rst), .rst_por(rst_por),
+    .clk(clk), .rst(rst_mid), .rst_por(rst_por_mid),
     .lookup_strobe(lookup_strobe), .form_strobe(form_strobe),
     .form_bcid(form_bcid), .form_synced(form_synced),
     .side_ctl(spy_side), .access_data(spy_data),
@@ -256,7 +281,7 @@ module board_core
   logic [35:0] control_write_data;
 
   cell_ctrl u_cell (
-    .clk(clk), .rst(rst),
+    .clk(clk), .rst(rst_mid),
     .lookup_strobe(lookup_strobe), .form_strobe(form_strobe),
     .form_bcid(form_bcid), .form_synced(form_synced),
     .candidates_valid(candidates_valid), .target_bcid(target_bcid), .target_synced(target_synced),
@@ -268,7 +293,7 @@ module board_core
   );
 
   hist_ctrl u_hist (
-    .clk(clk), .rst(rst), .rst_por(rst_por),
+    .clk(clk), .rst(rst_mid), .rst_por(rst_por_mid),
     .form_strobe(form_strobe),
     .node_req(unit_req), .node_rsp(histogram_rsp),
     .side_ctl(hist_side), .read_result(hist_data)
@@ -305,7 +330,7 @@ module board_core
     end
 
     link_slice #(.LINK(link)) u_slice (
-      .clk(clk), .rst(rst), .rst_por(rst_por),
+      .clk(clk), .rst_side(rst_side[SIDE]), .rst_por_side(rst_por_side[SIDE]),
       .write_clk(write_clk), .buf_we(buf_we[link]), .buf_addr(buf_addr[link]), .buf_data(buf_data[link]),
       .realign_ctl(realign_side[SIDE]), .spy_ctl(spy_side[SIDE]), .cell_ctl(cell_side[SIDE]),
       .hist_ctl(hist_side[SIDE]), .ring_ctl(ring_side[SIDE]),
@@ -361,7 +386,7 @@ module board_core
   );
 
   select_middle u_sel_middle (
-    .clk(clk), .rst(rst),
+    .clk(clk), .rst(rst_mid),
     .left_result(left_result), .right_result(right_result),
     .candidates_valid(candidates_valid), .target_bcid(target_bcid), .target_synced(target_synced),
     .electron(electron), .photon(photon), .pi0(pi0),
@@ -371,7 +396,7 @@ module board_core
 
   // MESSAGE
   message_build u_message (
-    .clk(clk), .rst(rst),
+    .clk(clk), .rst(rst_mid),
     .ph(ph), .core_phase_ok(core_phase_ok), .ttc_lost(ttc_lost), .bc_reset(bc_reset),
     .bcid_preset(bcid_preset),
     .electron(electron), .photon(photon), .pi0(pi0),
@@ -382,7 +407,7 @@ module board_core
 
   // OUTPUT SPY
   output_spy u_output_spy (
-    .clk(clk), .rst(rst), .rst_por(rst_por),
+    .clk(clk), .rst(rst_mid), .rst_por(rst_por_mid),
     .ph(ph), .core_phase_ok(core_phase_ok),
     .result_valid(result_valid), .result_bcid(result_bcid), .result_synced(result_synced),
     .handoff_message(handoff_message),
@@ -399,7 +424,7 @@ module board_core
   logic [3:0] request_toggle;
 
   snapshot_ctrl u_snapshot (
-    .clk(clk), .rst(rst), .rst_por(rst_por),
+    .clk(clk), .rst(rst_mid), .rst_por(rst_por_mid),
     .start(snapshot_start), .core_copy(core_copy),
     .domain_up({1'b1, eth_running, frame_up}),
     .request_toggle(request_toggle),
@@ -432,7 +457,7 @@ module board_core
   assign local_rsp[5] = output_spy_rsp;
 
   core_regs #(.LOCAL_NODES(LOCAL_NODES), .EXT_NODES(3)) u_regs (
-    .clk(clk), .rst(rst), .rst_por(rst_por),
+    .clk(clk), .rst(rst_mid), .rst_por(rst_por_mid),
     .bus_req(bus_req), .bus_we(bus_we), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
     .bus_ack(bus_ack), .bus_err(bus_err), .bus_rdata(bus_rdata),
     .local_req(unit_req), .local_rsp(local_rsp),
@@ -451,7 +476,7 @@ module board_core
   reg_global #(
     .FIRMWARE_VERSION(FIRMWARE_VERSION), .IMAGE_FALLBACK(IMAGE_FALLBACK)
   ) u_global (
-    .clk(clk), .rst(rst), .rst_por(rst_por),
+    .clk(clk), .rst(rst_mid), .rst_por(rst_por_mid),
     .node_req(unit_req), .node_rsp(global_rsp),
     .board_addr(board_addr), .status(status), .read_bcid(read_bcid),
     .bcr_count(bcr_count), .bcr_errors(bcr_errors), .phase_errors(phase_errors),
@@ -466,7 +491,7 @@ module board_core
 
   // Table node
   reg_table u_table (
-    .clk(clk), .rst(rst), .rst_por(rst_por),
+    .clk(clk), .rst(rst_mid), .rst_por(rst_por_mid),
     .node_req(unit_req), .node_rsp(table_rsp),
     .control_link(control_link), .control_entry(control_entry),
     .control_read(control_read), .control_read_done(control_read_done),
@@ -484,7 +509,7 @@ module board_core
   end
 
   readout_core #(.INTERNAL_RINGS(1'b0)) u_readout (
-    .clk(clk), .rst(rst), .rst_por(rst_por),
+    .clk(clk), .rst(rst_mid), .rst_por(rst_por_mid),
     .ph(ph), .core_phase_ok(core_phase_ok),
     .l0_accept(l0_accept), .bc_reset(bc_reset), .ec_reset(ec_reset),
     .l0_depth(l0_depth), .ttc_lost(ttc_lost), .pll_lock_c(pll_lock[2]),

@@ -56,6 +56,7 @@ module board_top
   logic        rst_osc, rst_por, rst_frame_l, rst_frame_r, rst_eth_tx, rst_eth_rx;
   /* verilator lint_off SYNCASYNCNET */  // host_port reads the core reset as a level to answer err
   logic        rst_core;
+  logic        rst_core_mid;                     // rst_core as the core units see it
   /* verilator lint_on SYNCASYNCNET */
 
   logic        reset_core_toggle;
@@ -251,7 +252,7 @@ module board_top
   logic [31:0] bus_wdata, bus_rdata;
 
   host_port u_host (
-    .clk(core_clk), .rst(rst_por), .core_rst(rst_core),
+    .clk(core_clk), .rst(rst_por), .core_rst(rst_core_mid),
     .bridge_req(host_req), .bridge_we(host_we), .bridge_addr(host_addr), .bridge_wdata(host_wdata),
     .bridge_ack(sim_ack), .bridge_err(sim_err), .bridge_rdata(sim_rdata),
     .bus_req(bus_req), .bus_we(bus_we), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
@@ -267,7 +268,7 @@ module board_top
   logic                    handoff_readout_valid;
 
   board_core #(.FIRMWARE_VERSION(FIRMWARE_VERSION), .IMAGE_FALLBACK(IMAGE_FALLBACK)) u_core (
-    .clk(core_clk), .rst(rst_core), .rst_por(rst_por),
+    .clk(core_clk), .rst(rst_core), .rst_por(rst_por), .rst_mid(rst_core_mid),
     .frame_l_clk(frame_l_clk), .frame_l_rst(rst_frame_l),
     .frame_r_clk(frame_r_clk), .frame_r_rst(rst_frame_r),
     .buf_we(buf_we), .buf_addr(buf_addr), .buf_data(buf_data),
@@ -353,7 +354,7 @@ module board_top
   // ETHERNET
   eth_port u_eth (
     .tx_clk(eth_tx_clk), .rst_tx(rst_eth_tx), .rst_rx(rst_eth_rx),
-    .core_clk(core_clk), .rst_core(rst_core), .rst_por(rst_por), .board_addr(board_addr),
+    .core_clk(core_clk), .rst_core(rst_core_mid), .rst_por(rst_por), .board_addr(board_addr),
     .node_req(ext_req), .node_rsp(ext_rsp[0]),
     .snap_req_toggle(eth_snap_req_toggle), .snap_done_toggle(eth_snap_done_toggle),
     .eth_running(eth_running), .boot_number(boot_number),
@@ -370,7 +371,7 @@ module board_top
 
   // CONFIGURATION FLASH
   flash_ctrl u_flash (
-    .clk(core_clk), .rst(rst_core), .rst_por(rst_por),
+    .clk(core_clk), .rst(rst_core_mid), .rst_por(rst_por),
     .node_req(ext_req), .node_rsp(ext_rsp[1]),
     .flash_cs_n(flash_cs_n), .flash_mosi(flash_mosi), .flash_miso(flash_miso),
     .flash_wp_n(flash_wp_n), .flash_hold_n(flash_hold_n)

@@ -69,11 +69,12 @@ module bus_arbiter #(
   owner_t owner;
   logic   last_jtag;
   logic   refuse;                       // answered err here, never reaches the host port
+  logic   jtag_ready;                   // registered request with its registered check
   logic   grant_eth;
   logic   grant_jtag;
 
-  assign grant_eth  = owner == OWNER_NONE && eth_req && (!jtag_req_q || last_jtag);
-  assign grant_jtag = owner == OWNER_NONE && jtag_req_q && !grant_eth;
+  assign grant_eth  = owner == OWNER_NONE && eth_req && (!jtag_ready || last_jtag);
+  assign grant_jtag = owner == OWNER_NONE && jtag_ready && !grant_eth;
 
   // STAGED LOW WORDS
   // The nodes keep one staged low word for writes and one latched high word
@@ -135,8 +136,24 @@ module bus_arbiter #(
   check_t eth_check;
   check_t jtag_check;
 
-  assign eth_check  = check(eth_we, eth_addr, eth_wdata, 1'b0);
-  assign jtag_check = check(jtag_we_q, jtag_addr_q, jtag_wdata_q, 1'b1);
+  assign eth_check = check(eth_we, eth_addr, eth_wdata, 1'b0);
+
+  // The JTAG check is registered as well, and the request waits for it. The
+  // tracked pairs and the claim change in a grant cycle, after which the port
+  // is owned, or when a claim lapses, after which the JTAG request waits one
+  // more cycle, so a registered check always saw the state of its grant.
+  logic jtag_fresh;
+
+  always_ff @(posedge clk) begin
+    jtag_check <= check(jtag_we_q, jtag_addr_q, jtag_wdata_q, 1'b1);
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) jtag_fresh <= 1'b0;
+    else     jtag_fresh <= jtag_req_q && !jtag_ack && !(claim_valid && claim_idle[CLAIM_BITS]);
+  end
+
+  assign jtag_ready = jtag_req_q && jtag_fresh;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -213,19 +230,19 @@ module bus_arbiter #(
   end
 
   // PORT
-  always_comb begin
-    host_req   = 1'b0;
-    host_we    = eth_we;
-    host_addr  = eth_addr;
-    host_wdata = eth_wdata;
-    if (owner == OWNER_ETH) begin
-      host_req = eth_req && !refuse;
-    end else if (owner == OWNER_JTAG) begin
-      host_req   = jtag_req_q && !refuse;
-      host_we    = jtag_we_q;
-      host_addr  = jtag_addr_q;
-      host_wdata = jtag_wdata_q;
+  // The transfer of a grant is registered in the grant cycle, so the host
+  // port and the bus root decode a register, not the owner's mux.
+  always_ff @(posedge clk) begin
+    if (owner == OWNER_NONE) begin
+      if (grant_eth) {host_we, host_addr, host_wdata} <= {eth_we, eth_addr, eth_wdata};
+      else           {host_we, host_addr, host_wdata} <= {jtag_we_q, jtag_addr_q, jtag_wdata_q};
     end
+  end
+
+  always_comb begin
+    host_req = 1'b0;
+    if (owner == OWNER_ETH)       host_req = eth_req && !refuse;
+    else if (owner == OWNER_JTAG) host_req = jtag_req_q && !refuse;
   end
 
   assign eth_ack    = owner == OWNER_ETH && (host_ack || refuse);

@@ -5,8 +5,8 @@ module link_slice
   parameter int LINK = 0
 ) (
   input  logic            clk,                    // core
-  input  logic            rst,
-  input  logic            rst_por,
+  input  logic            rst_side,               // registered once a side
+  input  logic            rst_por_side,
 
   // BUFFER WRITE PORT, frame clock of the link's side
   input  logic            write_clk,
@@ -45,6 +45,12 @@ module link_slice
   output logic            cfg_prbs,
   output logic            retrain_toggle
 );
+
+  // RESET STAGE
+  logic rst, rst_por;
+
+  side_copy #(.RESET_VALUE(1'b1)) u_rst (.clk(clk), .rst(rst_side), .enable(1'b1), .d(1'b0), .q(rst));
+  side_copy #(.RESET_VALUE(1'b1)) u_rst_por (.clk(clk), .rst(rst_por_side), .enable(1'b1), .d(1'b0), .q(rst_por));
 
   // REALIGNMENT
   logic        lag_write;

@@ -7,3 +7,5 @@ lint_off -rule DECLFILENAME -file "*rtl/cdc.sv"
 lint_off -rule UNUSEDPARAM -file "*rtl/board_pkg.sv"
 // The package helpers take whole words and use some of their fields
 lint_off -rule UNUSEDSIGNAL -file "*rtl/board_pkg.sv"
+// A reset stage is a side copy, and the bus root also samples its reset as data to see it in reset
+lint_off -rule SYNCASYNCNET -file "*rtl/side_copy.sv"

@@ -135,7 +135,7 @@ module tb_core;
   );
 
   board_core u_core (
-    .clk(clk), .rst(rst), .rst_por(rst_por),
+    .clk(clk), .rst(rst), .rst_por(rst_por), .rst_mid(),
     .frame_l_clk(frame_clk[0]), .frame_l_rst(frame_rst[0]),
     .frame_r_clk(frame_clk[1]), .frame_r_rst(frame_rst[1]),
     .buf_we(buf_we), .buf_addr(buf_addr), .buf_data(buf_data),

@@ -305,7 +305,7 @@ module tb_regproto;
       end
       contested = 1'b0;
       last_jtag = jtag_ack;
-    end else if (!contested && u_arbiter.owner == 2'd0 && eth_req && u_arbiter.jtag_req_q) begin
+    end else if (!contested && u_arbiter.owner == 2'd0 && eth_req && u_arbiter.jtag_ready) begin
       contested   = 1'b1;
       expect_jtag = !last_jtag;
     end
