@@ -144,6 +144,14 @@ takes up whole bits with the slip and the frame choice, so static delay
 differences cost no sampling margin. What the pairs of one link must keep is
 the skew that the training can take, less than half a frame.
 
+The sending end of every link is our validation card. The training bound of
+4,096 crossings holds only for a card that keeps the sending rules of the
+specification ("Link word"): IDLE in every empty crossing and in the abort
+gap, alignment words on odd BCID bytes, label words with their guard bits on
+even ones, and only IDLE for 4,096 crossings after a transmitter restart. A
+card that sends a label word without its guard bits is seen as type errors,
+and the link does not lock.
+
 .. list-table:: Link inputs
    :header-rows: 1
 
@@ -989,7 +997,7 @@ Link ``n`` (0 to 13) has its block at ``0x01000 + 0x40 * n``.
    * - 0x00
      - ``LINK_CTRL``
      - RW
-     - 7:0 expected label, 8 PRBS mode, 9 retrain (write 1 to start a retrain, reads 0)
+     - 7:0 expected label (0 to 255), 8 PRBS mode, 9 retrain (write 1 to start a retrain, reads 0)
    * - 0x01
      - ``LAG_WINDOW``
      - RW
@@ -1001,7 +1009,7 @@ Link ``n`` (0 to 13) has its block at ``0x01000 + 0x40 * n``.
    * - 0x03
      - ``LABEL_SEEN``
      - RO
-     - 7:0 last label received
+     - 7:0 label of the last label word received, its ``{E[5:3], A[6:2]}``
    * - 0x08
      - ``PARITY_ERRORS``
      - RO, snapshot

@@ -92,22 +92,46 @@ parity of its own BCID byte:
      - ``K_A`` = 0x1B
    * - label
      - even
-     - cable label ``L``
-     - ``~L``
+     - ``{2'b11, L[7:5], 3'b110}``
+     - ``{1'b1, L[4:0], 2'b00}``
 
 ``K_E[7:1]`` is the 7-bit Barker sequence 1110010 and ``K_A[7:1]`` its
 complement, so each pair opens every alignment IDLE with a fixed 7-bit frame
-that matches none of its own shifts in more than four places. A type-3 word
-with any other content is a type error. Cable labels 0xE4 and 0xE5 are
-never assigned, because their label words would open with the alignment
-frame in every crossing and the slip search would reject the right
-candidate.
+that matches none of its own shifts in more than four places. The cable
+label ``L`` is any value from 0 to 255, and the receiver reads it back as
+``{E[5:3], A[6:2]}``. A type-3 word with any other content is a type error.
+
+The eight guard bits of a label word are placed so that no IDLE word can
+mimic an alignment frame. In a stream of IDLE words, no 7-bit window that
+starts at another bit than frame A of an alignment word equals the alignment
+frame of its pair, for any label and any BCID byte. The rule is checked for
+all 256 labels and all BCID bytes by the model test
+``test_no_label_word_shows_an_alignment_frame``. With the label carried as
+``E`` = ``L`` and ``A`` = ``~L``, 234 of the 256 labels failed it, mostly
+where the label shifted by one or two bits, or the type code followed by the
+BCID bits, formed the alignment frame. Such a label could give a false slip
+candidate, and each one cost an eye scan of both pairs and a word check. A
+cluster word shows an alignment frame only through its
+data (an energy of 0xE4 or 0xE5 on pair 0, an address of 0x1A or 0x1B on
+pair 1), once in 128 cluster words at random, which the candidate rules of
+the slip search absorb.
 
 Every word carries its BCID byte. The BCID counts 0 to 3,563, so the byte
-steps from 235 to 0 at the orbit wrap. The validation card sends IDLE in
-every crossing without a cluster and for the whole abort gap (the last 119
-crossings of the orbit), and sends only IDLE for 4,096 crossings after any
-restart of its transmitter.
+steps from 235 to 0 at the orbit wrap.
+
+The validation card is the sending end of every link, and it must keep to
+these rules:
+
+* It sends IDLE in every crossing without a cluster and for the whole abort
+  gap (the last 119 crossings of the orbit).
+* An IDLE word is an alignment word on an odd BCID byte and a label word on
+  an even one, with the guard bits of the table above and the card's own
+  cable label.
+* A cluster word has type 0, 1 or 2, and every word has even parity.
+* It sends only IDLE for 4,096 crossings after any restart of its
+  transmitter.
+* The two pairs of a cable leave the card skewed by less than the 3.5 UI
+  that the training takes, together with the cable.
 
 PRBS mode
 ~~~~~~~~~
@@ -160,9 +184,9 @@ Clocks) and runs for each pair on its own, then for the link as a whole:
    of them must be label IDLE words. Any failure restarts the slip search
    from the next candidate of the pair whose frame A last failed, or from
    pair 0. After two restarts of the same pair in a row the other pair is
-   restarted instead. A label that mimics the alignment frame at another
-   slip puts one pair on the wrong crossing parity, and the evidence then
-   points at the good pair at every failure.
+   restarted instead. A false candidate at another slip can put one pair on
+   the wrong crossing parity, and the evidence then points at the good pair
+   at every failure.
 #. Label check. A label IDLE word whose ``L`` differs from the link's
    expected label (register ``LINK_CTRL.label``) moves the link to the
    ``label_error`` state, in which it stays flagged and keeps checking. The

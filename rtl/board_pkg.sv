@@ -28,6 +28,19 @@ package board_pkg;
   localparam logic [7:0] K_E = 8'hE4;
   localparam logic [7:0] K_A = 8'h1B;
 
+  // Label IDLE contents: E = 11 L[7:5] 110 and A = 1 L[4:0] 00. The guard
+  // bits keep every label word, at every slip, off the alignment frames.
+  localparam logic [7:0] LABEL_E_GUARD = 8'hC6, LABEL_E_MASK = 8'hC7;
+  localparam logic [7:0] LABEL_A_GUARD = 8'h80, LABEL_A_MASK = 8'h83;
+
+  function automatic logic [7:0] label_energy(logic [7:0] label);
+    return LABEL_E_GUARD | {2'b00, label[7:5], 3'b000};
+  endfunction
+
+  function automatic logic [7:0] label_address(logic [7:0] label);
+    return LABEL_A_GUARD | {1'b0, label[4:0], 2'b00};
+  endfunction
+
   typedef struct packed {
     logic [7:0] energy;
     logic [1:0] kind;
@@ -108,6 +121,14 @@ package board_pkg;
 
   function automatic logic word_parity_ok(link_word_t word);
     return ~^word;
+  endfunction
+
+  function automatic logic label_guards_ok(link_word_t word);
+    return (word.energy & LABEL_E_MASK) == LABEL_E_GUARD && (word.address & LABEL_A_MASK) == LABEL_A_GUARD;
+  endfunction
+
+  function automatic logic [7:0] word_label(link_word_t word);
+    return {word.energy[5:3], word.address[6:2]};
   endfunction
 
   // CRC-8, polynomial 0x07, initial 0, MSB first over message bits 125:8

@@ -173,12 +173,12 @@ module link_rx
     if (word.kind != TYPE_IDLE)   type_ok = 1'b1;
     else if (word.spd)            type_ok = 1'b0;
     else if (byte_now[0])         type_ok = word.energy == K_E && word.address == K_A;
-    else                          type_ok = word.address == ~word.energy;
+    else                          type_ok = label_guards_ok(word);
 
     wrap_now       = checking && !load_pending && wrap_allowed && byte_now == 8'd0 && parity_ok && type_ok;
     bcid_ok        = load_pending || byte_now == bcid_count[7:0] || wrap_now;
     label_word_now = word.kind == TYPE_IDLE && !byte_now[0] && parity_ok && type_ok;
-    label_bad_now  = label_word_now && word.energy != label_expected;
+    label_bad_now  = label_word_now && word_label(word) != label_expected;
     failed_now     = !parity_ok || !type_ok || !bcid_ok;
 
     // An alignment IDLE word is recognised from the pair that is not being
@@ -248,7 +248,7 @@ module link_rx
         word_failed    <= failed_now;
         label_word     <= label_word_now;
         label_error    <= label_bad_now;
-        label_value    <= word.energy;
+        label_value    <= word_label(word);
         orbit_wrap     <= wrap_now;
         checked_byte   <= byte_now;
         checked_load   <= load_pending;
@@ -337,10 +337,10 @@ module link_rx
     else if (checked_valid && eye_error[1]) blame_evidence = 1'b1;
     else                                    blame_evidence = blame;
 
-    // A label that mimics the alignment frame at another slip places one
-    // pair on the wrong crossing parity, and the evidence then blames the
-    // good pair at every failure. After two restarts of one pair in a row
-    // the other pair is restarted, so both candidate lists are searched.
+    // A false candidate at another slip can place one pair on the wrong
+    // crossing parity, and the evidence then blames the good pair at every
+    // failure. After two restarts of one pair in a row the other pair is
+    // restarted, so both candidate lists are searched.
     blame_pair = blame_repeats == 2'd2 && blame_evidence == last_blamed ? !blame_evidence : blame_evidence;
 
     restart_pair[0] = !calibration_lost && !mode_change && training_failed && !blame_pair;

@@ -400,7 +400,7 @@ module tb_top #(
   function automatic bit idle_content_ok(logic [27:0] word);
     if (word[SPD_BIT]) return 0;
     if (word[BCLO_LSB]) return word[E_MSB:E_LSB] == K_E && word[A_MSB:A_LSB] == K_A;
-    return word[A_MSB:A_LSB] == ~word[E_MSB:E_LSB];
+    return label_guards_ok(link_word_t'(word));
   endfunction
 
   function automatic bit bcid_follows(logic [7:0] previous, logic [7:0] next);

@@ -14,7 +14,7 @@ from .selection import CLUSTER, FLAGGED, IDLE_CLASS, AddressTable, classify, sel
 from .spy import CellPlan
 from .ttc import CMD_BC_RESET, CMD_EC_RESET, CMD_L0_ACCEPT
 from .words import (BUFFER_DEPTH, LINKS_PER_SIDE, NUM_LINKS, ORBIT, PrbsChecker, is_alignment_word,
-                    is_label_word, pair_frames, word_bcid)
+                    is_label_word, pair_frames, word_bcid, word_label)
 
 READ_LAG = 7
 MAX_ALTERNATIVES = 32
@@ -140,7 +140,7 @@ class LinkModel:
             self._merge_counters(crossing)
             self.slot = slot
             if is_label_word(word):
-                self.label_run = self.label_run + 1 if word >> 20 == plan.labels[self.link] else 0
+                self.label_run = self.label_run + 1 if word_label(word) == plan.labels[self.link] else 0
                 if self.label_run >= 4:
                     self.state = "locked"
                     self.receiver.relock()

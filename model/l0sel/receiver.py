@@ -1,6 +1,6 @@
 from collections import deque
 
-from .words import (IDLE, ORBIT, BUFFER_DEPTH, decode_word, idle_content_ok, parity28, word_bcid, word_type)
+from .words import (IDLE, ORBIT, BUFFER_DEPTH, idle_content_ok, parity28, word_bcid, word_label, word_type)
 
 CONSECUTIVE_FAILURES = 4
 WINDOW_FAILURES = 32
@@ -112,7 +112,7 @@ def check_word(word, sequence, expected_label):
     if word_type(word) == IDLE:
         if not idle_content_ok(word):
             failures.add("type")
-        elif not byte & 1 and decode_word(word)["energy"] != expected_label:
+        elif not byte & 1 and word_label(word) != expected_label:
             label_error = True
     return failures, label_error, slot
 

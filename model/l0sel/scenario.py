@@ -336,12 +336,10 @@ class Plan:
         if any(abs(a - b) >= 3.5 * UI_PS for a, b in self.pair_offsets):
             raise ScenarioError("the pairs of one cable are skewed by less than 3.5 UI")
         labels = self.scenario["labels"]
-        # Labels 0xE4 and 0xE5 are never assigned (specification, "Link word")
-        reserved = (0xE4, 0xE5)
         if labels == "random":
-            labels = self.rng.sample([value for value in range(256) if value not in reserved], NUM_LINKS)
-        if any(label in reserved for label in labels):
-            raise ScenarioError(f"cable labels {reserved} are reserved")
+            labels = self.rng.sample(range(256), NUM_LINKS)
+        if any(not 0 <= label < 256 for label in labels):
+            raise ScenarioError("cable labels are 8 bits")
         self.labels = list(labels)
 
     # ADDRESS TABLES

@@ -69,8 +69,26 @@ def alignment_idle(byte):
     return encode_word(K_E, IDLE, byte, K_A)
 
 
+# Label IDLE fields: E = 11 L[7:5] 110 and A = 1 L[4:0] 00. The guard bits
+# keep every label word off both alignment frames at every false slip.
+LABEL_E_GUARD, LABEL_E_MASK = 0xC6, 0xC7
+LABEL_A_GUARD, LABEL_A_MASK = 0x80, 0x83
+
+
+def label_fields(label):
+    if not 0 <= label < 0x100:
+        raise WordError(f"label {label} does not fit in 8 bits")
+    return LABEL_E_GUARD | (label >> 5) << 3, LABEL_A_GUARD | (label & 0x1F) << 2
+
+
 def label_idle(byte, label):
-    return encode_word(label, IDLE, byte, ~label & 0xFF)
+    energy, address = label_fields(label)
+    return encode_word(energy, IDLE, byte, address)
+
+
+def word_label(word):
+    fields = decode_word(word)
+    return ((fields["energy"] >> 3) & 0x7) << 5 | (fields["address"] >> 2) & 0x1F
 
 
 def idle_word(byte, label):
@@ -91,7 +109,7 @@ def idle_content_ok(word):
         return False
     if fields["bcid"] & 1:
         return fields["energy"] == K_E and fields["address"] == K_A
-    return fields["address"] == (~fields["energy"] & 0xFF)
+    return (fields["energy"] & LABEL_E_MASK) == LABEL_E_GUARD and (fields["address"] & LABEL_A_MASK) == LABEL_A_GUARD
 
 
 def is_label_word(word):
@@ -100,6 +118,30 @@ def is_label_word(word):
 
 def is_alignment_word(word):
     return word_type(word) == IDLE and word_bcid(word) & 1 and idle_content_ok(word)
+
+
+# ALIGNMENT FRAME MIMICS
+def alignment_mimics(label, label_word=label_idle):
+    """Places where an all-IDLE stream shows a pair's alignment frame at a false slip.
+
+    Returns (pair, bit offset, BCID byte) for every 7-bit window that starts in
+    the word of that byte, at an offset other than frame A of an alignment
+    word, and equals the pair's alignment frame. Clusters are left out, since
+    their fields are data. Labels and alignment words alternate, so one pass
+    over the bytes of an orbit covers every neighbour.
+    """
+    frames = (K_E >> 1, K_A >> 1)
+    found = []
+    for byte in range(236):
+        following = 0 if byte == 235 else byte + 1
+        words = [alignment_idle(b) if b & 1 else label_word(b, label) for b in (byte, following)]
+        for pair in (0, 1):
+            shift = 14 if pair == 0 else 0
+            stream = ((words[0] >> shift) & 0x3FFF) << 14 | (words[1] >> shift) & 0x3FFF
+            for offset in range(1 if byte & 1 else 0, 14):
+                if (stream >> (21 - offset)) & 0x7F == frames[pair]:
+                    found.append((pair, offset, byte))
+    return found
 
 
 # READOUT WORDS

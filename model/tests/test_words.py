@@ -1,8 +1,8 @@
 from handcheck import HandTestCase
 
-from l0sel.words import (K_A, K_E, READOUT_IDLE, PrbsChecker, Prbs7, alignment_idle, decode_word, empty_word,
-                         encode_word, idle_content_ok, idle_word, label_idle, pair_frames, parity28,
-                         prbs_crossing_word)
+from l0sel.words import (IDLE, K_A, K_E, READOUT_IDLE, PrbsChecker, Prbs7, alignment_idle, alignment_mimics,
+                         decode_word, empty_word, encode_word, idle_content_ok, idle_word, label_fields, label_idle,
+                         pair_frames, parity28, prbs_crossing_word, word_label)
 
 
 class LinkWordTests(HandTestCase):
@@ -24,8 +24,27 @@ class LinkWordTests(HandTestCase):
         self.assertEqual(idle_word(0x01, 0x5C), self.hand(0xE4C06C5))
 
     def test_label_idle_on_even_byte(self):
-        self.assertEqual(label_idle(0x02, 0x5C), self.hand(0x5CC28C9))
-        self.assertEqual(idle_word(0x02, 0x5C), self.hand(0x5CC28C9))
+        self.assertEqual(label_idle(0x02, 0x5C), self.hand(0xD6C3C08))
+        self.assertEqual(idle_word(0x02, 0x5C), self.hand(0xD6C3C08))
+
+    def test_label_fields_and_guards(self):
+        self.assertEqual(label_fields(0x5C), self.hand((0xD6, 0xF0)))
+        self.assertEqual(label_fields(0x00), self.hand((0xC6, 0x80)))
+        self.assertEqual(label_fields(0xFF), self.hand((0xFE, 0xFC)))
+        self.assertEqual([word_label(label_idle(0x40, label)) for label in range(256)], self.hand(list(range(256))))
+
+    def test_no_label_word_shows_an_alignment_frame(self):
+        failing = [label for label in range(256) if alignment_mimics(label)]
+        self.assertEqual(len(failing), self.hand(0), f"labels that mimic an alignment frame: {failing}")
+
+    def test_mimic_check_catches_complement_labels(self):
+        # The earlier label word (E = L, A = ~L) with label 0xC9 shows both
+        # alignment frames one bit early.
+        def complement(byte, label):
+            return encode_word(label, IDLE, byte, ~label & 0xFF)
+        offsets = sorted({(pair, offset) for pair, offset, _ in alignment_mimics(0xC9, complement)})
+        self.assertEqual(offsets, self.hand([(0, 7), (0, 13), (1, 13)]))
+        self.assertEqual(len([label for label in range(256) if alignment_mimics(label, complement)]), self.hand(234))
 
     def test_alignment_frames_are_barker_and_complement(self):
         (pair0_a, _), (pair1_a, _) = pair_frames(alignment_idle(0x33))
@@ -38,8 +57,9 @@ class LinkWordTests(HandTestCase):
         self.assertEqual(idle_content_ok(label_idle(0x08, 0x11) ^ (0x3 << 6)), self.hand(False))
         # Label content on an odd byte is a type error.
         self.assertEqual(idle_content_ok(encode_word(0x11, 3, 0x09, 0xEE)), self.hand(False))
-        # K_A is the complement of K_E, so alignment content on an even byte reads as label 0xE4.
-        self.assertEqual(idle_content_ok(encode_word(K_E, 3, 0x08, K_A)), self.hand(True))
+        # Alignment content on an even byte fails the label guards.
+        self.assertEqual(idle_content_ok(encode_word(K_E, 3, 0x08, K_A)), self.hand(False))
+        self.assertEqual(idle_content_ok(encode_word(0xC6, 3, 0x08, 0x81)), self.hand(False))
 
     def test_empty_and_readout_idle_words(self):
         self.assertEqual(empty_word(0x10), self.hand(0xC4001))

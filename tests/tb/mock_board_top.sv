@@ -306,7 +306,7 @@ module board_top #(
     if (word[19:18] != 2'd3) return 1;
     if (word[1]) return 0;
     if (word[2]) return word[27:20] == K_E && word[13:6] == K_A;
-    return word[13:6] == ~word[27:20];
+    return label_guards_ok(link_word_t'(word));
   endfunction
 
   task automatic take_word(int link, logic [27:0] word);

@@ -29,7 +29,7 @@ def encode(energy, kind, byte, address, spd):
 def idle_word(byte, label):
     if byte & 1:
         return encode(K_E, 3, byte, K_A, 0)
-    return encode(label, 3, byte, ~label & 0xFF, 0)
+    return encode(0xC6 | (label >> 5) << 3, 3, byte, 0x80 | (label & 0x1F) << 2, 0)
 
 
 def word_byte(word):

@@ -110,8 +110,8 @@ module tb_link_rx;
       word.spd     = mix(crossing, 5) % 2 == 1;
     end else begin
       word.kind    = TYPE_IDLE;
-      word.energy  = bcid_byte[0] ? K_E : label_tx;
-      word.address = bcid_byte[0] ? K_A : ~label_tx;
+      word.energy  = bcid_byte[0] ? K_E : label_energy(label_tx);
+      word.address = bcid_byte[0] ? K_A : label_address(label_tx);
     end
     {word.bcid_high, word.bcid_low} = bcid_byte;
     word.parity = ^word[27:1];
@@ -412,9 +412,9 @@ module tb_link_rx;
   int slow_trainings = 0;
 
   // A good candidate can be rejected by the rule against hits in consecutive
-  // crossings, or a label can mimic the alignment frame at another slip. The
-  // training then takes longer than 4096 crossings, so these trials are held
-  // to a looser limit and the long ones are only counted.
+  // crossings, or an eye cut by the end of the tap range can place a pair
+  // badly. The training then takes longer than 4096 crossings, so these
+  // trials are held to a looser limit and the long ones are only counted.
   task automatic training(input string kind, input int number, input int limit);
     int    taken;
     int    errors_before;
@@ -471,16 +471,17 @@ module tb_link_rx;
 
   // TRAINING STATISTICS
   // Random trainings from reset: pair phases, skew, frame parity, eye width,
-  // occupancy and any label but the two reserved ones. Each lock time is
-  // recorded, and every training over the specification's 4096 crossings is
-  // listed with its conditions.
+  // occupancy and any label. Each lock time is recorded, and every training
+  // over the specification's 4096 crossings is listed with its conditions.
   task automatic training_statistics(input int count);
     int taken;
     int slowest;
     int over;
     int buckets [8];
+    longint total;
     slowest = 0;
     over    = 0;
+    total   = 0;
     for (int i = 0; i < 8; i++) buckets[i] = 0;
     for (int trial = 0; trial < count; trial++) begin
       hold_reset();
@@ -489,7 +490,7 @@ module tb_link_rx;
       a_phase   = int'($urandom_range(0, 1));
       eye_width = 0.45 + 0.05 * real'($urandom_range(0, 5));
       occupancy = int'($urandom_range(0, 50));
-      do label_tx = 8'($urandom_range(0, 255)); while (label_tx[7:1] == K_E[7:1]);
+      label_tx  = 8'($urandom_range(0, 255));
       cfg_label = label_tx;
       bcid0     = int'($urandom_range(0, 3563));
       trace_on = trial == trace_from;
@@ -497,6 +498,7 @@ module tb_link_rx;
       wait_state(6, 16384, taken);
       buckets[taken >= 16384 ? 7 : taken / 1024 > 6 ? 6 : taken / 1024]++;
       if (taken > slowest) slowest = taken;
+      total += longint'(taken);
       if (taken >= 4096) begin
         over++;
         $display("slow training %0d: %0d crossings, phases %0d/%0d ps, frame %0d, eye %0.2f, occupancy %0d, label %h, bcid0 %0d, slips %0d/%0d, taps %0d/%0d",
@@ -516,7 +518,8 @@ module tb_link_rx;
     end
     $display("lock time in crossings: %0d under 1024, %0d to 2047, %0d to 3071, %0d to 4095, %0d to 5119, %0d to 6143, %0d to 16383, %0d never",
              buckets[0], buckets[1], buckets[2], buckets[3], buckets[4], buckets[5], buckets[6], buckets[7]);
-    $display("trainings: %0d, slowest %0d crossings, over 4096: %0d", count, slowest, over);
+    $display("trainings: %0d, slowest %0d crossings, mean %0.1f, over 4096: %0d", count, slowest,
+             real'(total) / real'(count), over);
     check(over == 0, $sformatf("every training within 4096 crossings (%0d of %0d over, slowest %0d)",
                                over, count, slowest));
   endtask
@@ -830,8 +833,7 @@ module tb_link_rx;
       a_phase   = int'($urandom_range(0, 1));
       eye_width = 0.45 + 0.05 * real'($urandom_range(0, 5));
       occupancy = int'($urandom_range(0, 50));
-      label_tx  = 8'($urandom_range(0, 253));
-      if (label_tx[7:1] == K_E[7:1]) label_tx = 8'h5A;
+      label_tx  = 8'($urandom_range(0, 255));
       cfg_label = label_tx;
       bcid0     = int'($urandom_range(0, 3563));
       training("random", trial, 16384);
