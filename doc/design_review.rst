@@ -412,12 +412,19 @@ cases.
      - closed in the documents
    * - T15
      - Some links took more than 4,096 crossings to train. Label words mimicked
-       the alignment frame, good candidates were dropped for one repeated hit,
-       and sweeps ran long.
+       the alignment frame (234 of the 256 labels at some slip and BCID), good
+       candidates were dropped for one repeated hit, and sweeps ran long.
      - moderate
-     - Blame rotation, one forgiven repeated hit and early drop of empty slips.
-     - ``make link-training``, 10,000 trainings: 2 to 7 of 10,000 still over
-       4,096 (best run 2), slowest 10,787 crossings
+     - Blame rotation, one forgiven repeated hit and early drop of empty
+       slips. The label word carries the label between guard bits, so no
+       IDLE word shows an alignment frame at a false slip, and every label
+       can be assigned.
+     - model test ``test_no_label_word_shows_an_alignment_frame``; ``make
+       link-training``, 10,000 trainings on seeds 1 to 5: 0 or 1 of 10,000
+       over 4,096 (17 in all before the guard bits, 2 after), slowest 5,459
+       crossings. The two left come from the slip search and the eye scan
+       (a right candidate dropped for two repeated hits, an eye cut by the
+       end of the tap range).
      - open
    * - T16
      - After a frame_r reset in the ``resets`` case the testbench accepted

@@ -172,10 +172,12 @@ only) unless a line names another commit. Each names the run record in
   the device), 42,611 flip-flops and 133 of 208 block RAMs, within the
   43,000-LUT budget; the hierarchical count is 50,148 because nothing is
   optimized across module ports.
-- **Training time.** `make link-training`: 2 to 7 of 10,000 trainings still
-  take longer than the specification's 4,096 crossings (10,787 at most on
-  seed 5), down from about 40 with no trainings that never lock
-  (`runs/training-statistics.md`).
+- **Training time.** `make link-training`: 1 of 10,000 trainings on seeds 1
+  and 2, and none on seeds 3 to 5, still take longer than the
+  specification's 4,096 crossings (5,459 at most). The guard bits of the
+  label word took out the label mimics (2 to 7 of 10,000 before), and the two
+  left come from the slip search and the eye scan
+  (`runs/training-statistics.md`, `runs/link-training-format.md`).
 - **Line coverage** below the 90% target: 72.8% at `e1005bc` with the six
   cases of that time, 86.9% at `0a23fa5` (`runs/coverage-and-netlist.md`).
   It was not measured again with the new cases. 33 lines can never count in
