@@ -103,18 +103,18 @@ label ``L`` is any value from 0 to 255, and the receiver reads it back as
 
 The eight guard bits of a label word are placed so that no IDLE word can
 mimic an alignment frame. In a stream of IDLE words, no 7-bit window that
-starts at another bit than frame A of an alignment word equals the alignment
-frame of its pair, for any label and any BCID byte. The rule is checked for
-all 256 labels and all BCID bytes by the model test
-``test_no_label_word_shows_an_alignment_frame``. With the label carried as
-``E`` = ``L`` and ``A`` = ``~L``, 234 of the 256 labels failed it, mostly
-where the label shifted by one or two bits, or the type code followed by the
-BCID bits, formed the alignment frame. Such a label could give a false slip
-candidate, and each one cost an eye scan of both pairs and a word check. A
-cluster word shows an alignment frame only through its
-data (an energy of 0xE4 or 0xE5 on pair 0, an address of 0x1A or 0x1B on
-pair 1), once in 128 cluster words at random, which the candidate rules of
-the slip search absorb.
+starts anywhere but frame A of an alignment word equals the alignment frame
+of its pair, for any label and any BCID byte. The model test
+``test_no_label_word_shows_an_alignment_frame`` checks this for all 256
+labels and all BCID bytes. Without the guards (``E`` = ``L``, ``A`` =
+``~L``) 234 labels gave such windows, and each false candidate cost an eye
+scan of both pairs and a word check.
+
+A cluster word shows an alignment frame only through its data (an energy of
+0xE4 or 0xE5 on pair 0, an address of 0x1A or 0x1B on pair 1), once in 128
+cluster words at random. The slip search forgives one repeated hit per
+candidate, so two such clusters next to alignment words within one watch
+can still drop the right slip.
 
 Every word carries its BCID byte. The BCID counts 0 to 3,563, so the byte
 steps from 235 to 0 at the orbit wrap.
