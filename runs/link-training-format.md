@@ -50,6 +50,8 @@ LINK_TRAINING_SEED=n` runs (Verilator 5.046). Before is `a264fca` with only
 the mean added to the testbench printout, after is `018e3f1`. The label
 draw no longer skips 0xE4 and 0xE5, so the two columns of one seed follow
 different random sequences from the first training that drew one of them.
+Through make, `make link-training LINK_TRAINING_SEED=3` exits 0 and seed 1
+exits 2 on its one slow training.
 
 | seed | over 4,096, before | over 4,096, after | slowest, before | slowest, after | mean, before | mean, after |
 |---|---|---|---|---|---|---|
