@@ -120,6 +120,7 @@ fields.
 | `resets`, seed 1 | 25,814 passed, 0 failed |
 | `ttc_loss`, seed 1 | 40,823 passed, 0 failed |
 | `readout_short`, `burst`, `depth`, `readout_reset`, seed 1 | 18,563, 14,436, 20,621 and 16,481 passed, 0 failed |
+| `make tb-smoke-icarus` (`smoke_port` in Icarus) | 8,589 passed, 0 failed |
 
 Not run: the other top-level cases and seeds, `make test` as a whole,
 `model-flipcheck` beyond the word tests, the netlist smoke run and the
