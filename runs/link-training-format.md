@@ -109,10 +109,12 @@ fields.
 
 ## Other checks at `018e3f1`
 
+The commits after it change documents only.
+
 | check | result |
 |---|---|
 | `make unit-link_rx`, Verilator and Icarus | 234 passed, 0 failed in each |
-| `make model-test` | 162 passed; the five changed word tests each fail with their hand value perturbed |
+| `make model-test`, `make model-flipcheck` | 162 passed; each of the 162 fails with its hand value perturbed |
 | `make lint`, `make lint-link` | pass |
 | `make tb-selftest` | 48 passed, 0 failed |
 | `smoke`, seed 1 | 39,348 passed, 0 failed |
@@ -121,8 +123,10 @@ fields.
 | `ttc_loss`, seed 1 | 40,823 passed, 0 failed |
 | `readout_short`, `burst`, `depth`, `readout_reset`, seed 1 | 18,563, 14,436, 20,621 and 16,481 passed, 0 failed |
 | `make tb-smoke-icarus` (`smoke_port` in Icarus) | 8,589 passed, 0 failed |
+| `make ci-synth` (whole board, synthesis and packing) | passes; 41,318 LUT4 plus two per CCU2C against 41,364 at `a264fca`, 44,607 LUT4 packed against 44,653 |
 
-Not run: the other top-level cases and seeds, `make test` as a whole,
-`model-flipcheck` beyond the word tests, the netlist smoke run and the
-full-device place and route. The full-device runs of this period use the
-RTL before this change.
+Not run: the other top-level cases and seeds, the rest of `make test`
+(mutation, prim-test and the unit tests of other blocks, none of which
+instantiates `link_rx`, and the mutation table has no row in it), the
+netlist smoke run and the full-device place and route. The full-device runs
+of this period use the RTL before this change.
