@@ -2,12 +2,17 @@
 # make coverage, make tb-netlist
 
 COVER_BUILD := $(BUILD)/cover
-COVER_CASES ?= smoke orbit errors resets ttc_loss no_tables readout_short burst depth readout_reset histogram spy
 COVER_TARGET ?= 90
 COVER_JOBS ?= 2
-COVER_DATA := $(foreach case,$(COVER_CASES),$(COVER_BUILD)/cases/$(case)/coverage.dat)
+COVER_UNCOUNTABLE ?= tests/cover/uncountable.txt
 
-.PHONY: coverage coverage-build tb-netlist
+# Every case of TB_CASES in the Makefile, so that a new case is merged
+# without an edit here. TB_CASES is set after this file is read, so both
+# lists stay recursive.
+COVER_CASES ?= $(TB_CASES)
+COVER_DATA = $(foreach case,$(COVER_CASES),$(COVER_BUILD)/cases/$(case)/coverage.dat)
+
+.PHONY: coverage coverage-build coverage-report coverage-selftest tb-netlist
 
 # The lists of tb.mk are read after this file, so prerequisites that use
 # them are expanded a second time.
@@ -49,14 +54,35 @@ $(COVER_BUILD)/lines/stamp: $$(TB_PRIMS) $(wildcard rtl/*.sv) rtl/files.f
 # REPORT
 COVER_COMMIT ?= $(shell git rev-parse --short HEAD 2>/dev/null)$(shell git status --porcelain -- rtl tb 2>/dev/null | grep -q . && echo ' with local changes in rtl/ or tb/')
 
-coverage: $(COVER_DATA) $(COVER_BUILD)/lines/stamp
+coverage: $$(COVER_DATA) $(COVER_BUILD)/lines/stamp
+	@$(MAKE) --no-print-directory coverage-report
+
+# The report step reads only what the cases left, so a data file that is
+# missing here fails the report instead of being made again.
+coverage-report:
 	@test -n "$(COVER_COMMIT)" || { echo "coverage: no commit found, give COVER_COMMIT"; exit 1; }
+	@test -n "$(strip $(COVER_CASES))" || { echo "coverage: no case given"; exit 1; }
+	@missing=0; for case in $(COVER_CASES); do \
+	  dir=$(COVER_BUILD)/cases/$$case; \
+	  test -s $$dir/coverage.dat || { echo "coverage: $$case left no coverage data ($$dir/coverage.dat)"; missing=1; }; \
+	  test -s $$dir/status || { echo "coverage: $$case left no exit status ($$dir/status)"; missing=1; }; \
+	done; test $$missing -eq 0
+	@test -f $(COVER_BUILD)/lines/stamp || { echo "coverage: no line model in $(COVER_BUILD)/lines"; exit 1; }
+	$(PYTHON) tests/cover/coverage_report.py --check-data --data $(COVER_DATA)
 	verilator_coverage --write $(COVER_BUILD)/merged.dat $(COVER_DATA)
 	verilator_coverage --write-info $(COVER_BUILD)/merged.info $(COVER_BUILD)/merged.dat
-	$(PYTHON) scripts/coverage_report.py --info $(COVER_BUILD)/merged.info --lines-model $(COVER_BUILD)/lines \
+	$(PYTHON) tests/cover/coverage_report.py --info $(COVER_BUILD)/merged.info --lines-model $(COVER_BUILD)/lines \
+	  --tb-model $(COVER_BUILD)/verilator/obj \
 	  --cases $(foreach case,$(COVER_CASES),$(case)=$$(cat $(COVER_BUILD)/cases/$(case)/status)) \
+	  --data $(COVER_DATA) --uncountable $(COVER_UNCOUNTABLE) \
 	  --commit "$(COVER_COMMIT)" --target $(COVER_TARGET) \
 	  --out $(COVER_BUILD)/coverage.txt --details $(COVER_BUILD)/uncovered.txt
+
+# REPORT SELF-TEST
+# Planted faults in copies of the results of the last make coverage, each of
+# which must fail the report with its own message.
+coverage-selftest:
+	$(PYTHON) tests/cover/selftest.py --cover-build $(COVER_BUILD) --cases $(COVER_CASES)
 
 # NETLIST SMOKE TEST
 # The logic is mapped to ECP5 cells and simulated with the cell models that
