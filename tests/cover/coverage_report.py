@@ -287,7 +287,12 @@ def main():
         assigns = sum(1 for number, line in enumerate(text, 1) if ASSIGN.match(line) and number not in lines)
         covered = sum(1 for count in lines.values() if count > 0)
         missed = sorted(line for line, count in lines.items() if count == 0)
-        uncountable = (no_counter | dead_lines.get(name, set())) & set(missed)
+        dead = dead_lines.get(name, set())
+        counted_dead = sorted(line for line in dead if lines.get(line, 0) > 0)
+        if counted_dead:
+            failures.append(f'{name} {line_ranges(counted_dead)}: counted although the model has no increment '
+                            f'for them, so the increments were not all recognised')
+        uncountable = (no_counter | dead) & set(missed)
         rows[name] = dict(covered=covered, lines=len(lines), missed=missed, source=source,
                           no_counter=no_counter, uncountable=uncountable, assigns=assigns, text=text, reasons={},
                           functions=package_functions(name, text, set(lines)))

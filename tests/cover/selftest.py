@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -20,12 +21,19 @@ def run_report(cover_build, cases, extra=()):
 # Each fault is planted in a copy of the case folders, so the real results
 # stay as they are. The two models are large and only read, so they are
 # linked.
-def copy_results(source, target, cases):
+def copy_results(source, target, cases, copy_model=False):
     os.makedirs(os.path.join(target, 'cases'))
     for case in cases:
         shutil.copytree(os.path.join(source, 'cases', case), os.path.join(target, 'cases', case))
-    for folder in ('lines', 'verilator'):
-        os.symlink(os.path.abspath(os.path.join(source, folder)), os.path.join(target, folder))
+    os.symlink(os.path.abspath(os.path.join(source, 'lines')), os.path.join(target, 'lines'))
+    if not copy_model:
+        os.symlink(os.path.abspath(os.path.join(source, 'verilator')), os.path.join(target, 'verilator'))
+        return
+    model = os.path.join(source, 'verilator', 'obj')
+    os.makedirs(os.path.join(target, 'verilator', 'obj'))
+    for name in os.listdir(model):
+        if name.endswith('.cpp'):
+            shutil.copy(os.path.join(model, name), os.path.join(target, 'verilator', 'obj', name))
 
 
 def main():
@@ -70,6 +78,26 @@ def main():
         with open(os.path.join(folder, 'cases', second, 'coverage.dat'), 'a') as data:
             data.write('C truncated\n')
 
+    def hidden_increments(folder):
+        # The increments of select_side's counters take another form, which
+        # the report must not read as counters that are never raised
+        model = os.path.join(folder, 'verilator', 'obj')
+        indices = set()
+        for name in os.listdir(model):
+            with open(os.path.join(model, name)) as source:
+                for line in source:
+                    match = re.search(r'__Vcoverage\[(\d+)\]\), first, "rtl/select_side.sv"', line)
+                    if match:
+                        indices.add(match.group(1))
+        for name in os.listdir(model):
+            path = os.path.join(model, name)
+            with open(path) as source:
+                text = source.read()
+            for index in indices:
+                text = text.replace(f'++(vlSymsp->__Vcoverage[{index}]);', f'vlSymsp->__Vcoverage[{index}] += 1;')
+            with open(path, 'w') as source:
+                source.write(text)
+
     def reasons(text):
         def plant(folder):
             with open(os.path.join(folder, 'uncountable.txt'), 'w') as listing:
@@ -97,6 +125,8 @@ def main():
          'no no_such_function in'),
         ('lines that no run can count without a reason', no_reasons, ['COVER_UNCOUNTABLE={folder}/uncountable.txt'],
          'gives no reason'),
+        ('counter increments in a form the report does not read', hidden_increments, [],
+         'increments were not all recognised'),
     ]
     listed = (counted_function, missing_function, no_reasons)
 
@@ -114,7 +144,7 @@ def main():
     caught = 0
     for name, plant, extra, expected in plants:
         with tempfile.TemporaryDirectory(prefix='cover_selftest_') as folder:
-            copy_results(source, os.path.join(folder, 'cover'), cases)
+            copy_results(source, os.path.join(folder, 'cover'), cases, plant is hidden_increments)
             if plant:
                 plant(folder if plant in listed else os.path.join(folder, 'cover'))
             status, output = run_report(os.path.join(folder, 'cover'), cases,
