@@ -59,4 +59,4 @@ packages:
 mutation:
 	python3 tests/mutation/mutate.py run --build $(abspath $(BUILD))/mutation
 
-full: packages flow-full ooc-sel ooc-core tb-cases model coverage tb-netlist link-training
+full: packages flow-full ooc-sel ooc-core tb-cases model coverage coverage-selftest tb-netlist link-training

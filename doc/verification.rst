@@ -307,64 +307,93 @@ Line coverage
 -------------
 
 We measure line coverage of the RTL with the top-level testbench built by
-Verilator with ``--coverage-line``. Every testbench case runs on that build
-and writes its own coverage file, ``verilator_coverage`` merges the files and
-converts them to lcov, and ``scripts/coverage_report.py`` counts the lines of
-each file under ``rtl/``. Lines of ``tb/`` and ``sim/`` are left out of every
-figure. A line counts as covered when every coverage point on it was reached
-at least once in one instance or another, which is the rule that
-``verilator_coverage --annotate`` uses. The testbench ends through
-``tb_exit``, which calls ``exit()`` before the generated main can write the
-coverage file, so the coverage build links its own ``tb_exit`` that writes
-the file first.
+Verilator with ``--coverage-line``. Every case of ``TB_CASES`` in the
+Makefile runs on that build and writes its own coverage file, so a case
+added to the list joins without an edit of ``mk/cover.mk``.
+``verilator_coverage`` merges the files and converts them to lcov, and
+``tests/cover/coverage_report.py`` counts the lines of each file under
+``rtl/``. Lines of ``tb/`` and ``sim/`` are left out of every figure. A line
+counts as covered when any counter that names it was raised in any
+instance, which is the lcov rule (the count of a line is the largest count
+of its counters).
 
-A file that the testbench does not reach at all must still count. A second
-Verilator model of every file in ``rtl/``, built with line coverage but never
-compiled or run, lists the coverable lines of each file, and a file with
-lines there but no data from the cases counts with all of them missed. A
-file without a single statement (instances and continuous assignments only)
-has no coverable line and is shown with a dash.
+Verilator counts statements of procedural blocks only. A second Verilator
+model of every file in ``rtl/``, built with line coverage but never
+compiled or run, lists the lines that have a counter. A line that it lists
+and the testbench build does not counts as missed, and so does every line
+of a file that the testbench does not reach. A file without a single
+statement (instances and continuous assignments only) has no line in the
+figure and is shown with a dash. Three kinds of line are treated apart:
 
-The target is 90% of the RTL lines with all six cases merged. ``make
-coverage`` fails below the target, when a case fails, when a case leaves no
-coverage file, or when a line of the lcov file or of the line model cannot be
-parsed. The report gives the commit, the cases and their exit status, the
-figure of each file, and the missed lines of the six worst files. The source
-text of every missed line is written beside it.
+* Lines that no run can count. These have a counter that is never raised:
+  a line of the unrun model without a counter in the testbench build, or a
+  counter that the generated C++ of the testbench build never increments
+  (a function evaluated for a parameter, a case that Verilator turns into a
+  table). The report finds them itself and keeps them in the figure as
+  missed. ``tests/cover/uncountable.txt`` gives a reason for each group, by
+  function name or by the quoted text of the line, and the report fails
+  when such a line has no reason or a reason names lines that can be
+  counted.
+* Continuous assignments. They have no counter in any build and are not in
+  the figure. The report gives their count for each file.
+* Package functions after the first of their package. Their bodies have no
+  counter in any build and are not in the figure. The report names each of
+  them.
+
+The target is 90% of the RTL lines, with no case left out. ``make
+coverage`` runs the cases that have no data for the current build, and its
+report step fails below the target, when a case failed, when a case left
+no coverage file or exit status, when a coverage file is empty, holds no
+RTL point that was reached or has a line that cannot be parsed (checked
+before the merge, because ``verilator_coverage`` merges a garbled file
+without a complaint), and when a line of the lcov file or of either model
+cannot be parsed. ``make coverage-report`` runs the report step alone on
+the data that is there, so a deleted file fails it instead of being made
+again. ``make coverage-selftest`` plants eleven such faults in copies of
+the results, and each must fail the report with its own message. One of
+them writes the counter increments of a file in another form, and the
+report must then fail rather than take those lines as uncountable.
 
 .. code-block:: sh
 
-   make BUILD=build/cover -j2 coverage
-   make BUILD=build/cover coverage COVER_CASES=smoke   # one case, fails
+   make -j3 COVER_JOBS=3 coverage
+   make coverage-selftest
+   make coverage-report COVER_CASES="smoke_port orbit"   # two cases, fails
 
-The results are in ``build/cover/cover/coverage.txt`` and
-``uncovered.txt``. ``COVER_COMMIT`` names the commit where the checkout has
-no git metadata.
+The results are in ``build/cover/coverage.txt`` (figure of each file, the
+missed lines of the six worst files and the groups that no run can count)
+and ``build/cover/uncovered.txt`` (the source text of every missed line,
+marked ``U`` where no run can count it). ``COVER_COMMIT`` names the commit
+where the checkout has no git metadata.
 
 Results
 ~~~~~~~
 
-Seed 1, the six cases of ``tb-cases``. Every case passed on the coverage
-build at both commits, with the same number of checks as on the normal build
-(8,588, 16,023, 17,960, 25,813, 16,730 and 8,452). The target is **not met**
-at either commit.
+Seed 1, every case of ``TB_CASES`` (18 cases), at ``de45cf6`` with the RTL
+and testbench of ``a264fca`` (``make -j3 COVER_JOBS=3 coverage``). Every
+case passed on the coverage build. The target is met.
 
 .. list-table::
    :header-rows: 1
 
-   * - commit
+   * - run
+     - cases
      - lines covered
-     - remarks
-   * - 0a23fa5
-     - 1,534 of 1,766 (86.9%)
-     - smoke alone 1,493 (84.5%)
-   * - e1005bc
-     - 2,527 of 3,472 (72.8%)
-     - Ethernet, flash and protocol units added without a case
+   * - ``a264fca``, the cases of that commit
+     - 16
+     - 3,606 of 3,972 (90.8%)
+   * - ``de45cf6``, with ``registers`` and ``link_disable``
+     - 18
+     - 3,690 of 3,972 (92.9%)
+   * - ``de45cf6``, ``smoke_port`` and ``orbit`` only
+     - 2
+     - 2,826 of 3,972 (71.1%), fails as it must
 
-At e1005bc:
+The 33 lines that no run can count are in the figure. Without them it
+would be 93.7%. Not in the figure are 388 continuous assignments and 24
+body lines of seven package functions.
 
-.. list-table::
+.. list-table:: Files below 100% at de45cf6
    :header-rows: 1
 
    * - file
@@ -379,90 +408,42 @@ At e1005bc:
      - 0
      - 2
      - 0.0%
-   * - ``rtl/flash_ctrl.sv``
-     - 83
-     - 248
-     - 33.5%
-   * - ``rtl/reg_protocol.sv``
-     - 87
-     - 234
-     - 37.2%
-   * - ``rtl/eth_mdio.sv``
-     - 16
-     - 40
-     - 40.0%
-   * - ``rtl/reg_bridge.sv``
-     - 42
-     - 92
-     - 45.7%
-   * - ``rtl/phase_scan.sv``
-     - 108
-     - 217
-     - 49.8%
-   * - ``rtl/eth_stack.sv``
-     - 118
-     - 232
-     - 50.9%
    * - ``rtl/jtag_bridge.sv``
      - 27
      - 53
      - 50.9%
-   * - ``rtl/eth_mac_tx.sv``
-     - 48
-     - 89
-     - 53.9%
-   * - ``rtl/bus_arbiter.sv``
-     - 36
-     - 64
-     - 56.2%
-   * - ``rtl/eth_rx_check.sv``
-     - 144
-     - 236
-     - 61.0%
-   * - ``rtl/eth_frame_fifo.sv``
-     - 34
-     - 46
-     - 73.9%
-   * - ``rtl/eth_regs.sv``
-     - 49
-     - 66
-     - 74.2%
+   * - ``rtl/phase_scan.sv``
+     - 135
+     - 252
+     - 53.6%
+   * - ``rtl/reg_bridge.sv``
+     - 76
+     - 92
+     - 82.6%
    * - ``rtl/message_build.sv``
-     - 58
-     - 70
-     - 82.9%
-   * - ``rtl/eth_read_ahead.sv``
-     - 16
-     - 19
-     - 84.2%
-   * - ``rtl/reg_table.sv``
-     - 28
-     - 33
-     - 84.8%
+     - 59
+     - 71
+     - 83.1%
    * - ``rtl/frame_phase_cal.sv``
-     - 84
-     - 98
-     - 85.7%
-   * - ``rtl/reg_global.sv``
-     - 83
-     - 95
-     - 87.4%
+     - 85
+     - 102
+     - 83.3%
    * - ``rtl/clock_monitor.sv``
      - 125
      - 140
      - 89.3%
-   * - ``rtl/readout_core.sv``
-     - 260
-     - 291
-     - 89.3%
+   * - ``rtl/bus_arbiter.sv``
+     - 75
+     - 83
+     - 90.4%
    * - ``rtl/snapshot_ctrl.sv``
      - 31
      - 34
      - 91.2%
    * - ``rtl/ttc_unit.sv``
-     - 77
-     - 84
-     - 91.7%
+     - 86
+     - 92
+     - 93.5%
    * - ``rtl/prbs7_check.sv``
      - 34
      - 36
@@ -471,79 +452,127 @@ At e1005bc:
      - 76
      - 80
      - 95.0%
-   * - ``rtl/reg_link.sv``
-     - 83
-     - 86
-     - 96.5%
-   * - ``rtl/cell_path.sv``
-     - 72
-     - 74
-     - 97.3%
-   * - ``rtl/link_rx.sv``
-     - 290
-     - 293
-     - 99.0%
-   * - 16 files at 100%
-     - 418
-     - 418
+   * - ``rtl/eth_rx_check.sv``
+     - 225
+     - 236
+     - 95.3%
+   * - ``rtl/readout_core.sv``
+     - 273
+     - 286
+     - 95.5%
+   * - ``rtl/eth_frame_fifo.sv``
+     - 44
+     - 46
+     - 95.7%
+   * - ``rtl/reg_protocol.sv``
+     - 224
+     - 234
+     - 95.7%
+   * - ``rtl/flash_ctrl.sv``
+     - 269
+     - 280
+     - 96.1%
+   * - ``rtl/spy_ctrl.sv``
+     - 99
+     - 102
+     - 97.1%
+   * - ``rtl/hist_ctrl.sv``
+     - 79
+     - 80
+     - 98.8%
+   * - ``rtl/eth_stack.sv``
+     - 231
+     - 232
+     - 99.6%
+   * - 34 files at 100%
+     - 1,437
+     - 1,437
      - 100.0%
    * - **Total**
-     - 2,527
-     - 3,472
-     - 72.8%
-
-``board_core``, ``eth_mac`` and ``link_io`` hold no statement.
+     - 3,690
+     - 3,972
+     - 92.9%
 
 Missed lines
 ~~~~~~~~~~~~
 
-The 945 missed lines at e1005bc fall into these groups.
+The 282 missed lines at ``de45cf6`` fall into these groups.
 
-* **Units with no case yet (693).** The committed testbench has no
-  Ethernet host and no flash traffic, so the Ethernet port (303 lines in the
-  ``eth_*`` files), the register protocol engine, its bridge and the arbiter
-  (225) and the flash controller (165) run only out of reset.
-* **Clock registers (108).** The clock node is on the bus at e1005bc (it was
-  tied off at 0a23fa5), but no case writes a phase setting, starts the
-  commissioning scan or reads the clock registers, so ``phase_scan`` runs
-  only its steppers.
-* **Registers that no case touches (41).** The readout node and its counter
-  clears (``readout_core``, 19), the writes of ``TTC_PHASE``,
-  ``BCID_PRESET``, ``LINK_ENABLE`` and ``TTC_STABLE`` and a few reads in
-  ``reg_global`` (12), the read-back of the address table (``reg_table`` and
-  ``cell_path``, 7), and an unmapped address and two reads in ``reg_link``
-  (3). No case reads an unmapped address in the global or link windows.
-* **Branches that no case reaches (39).** Recalibration after a failed frame
-  phase check (``frame_phase_cal``, 14), a TTC clock that flickers while the
-  monitor returns to it (``clock_monitor``, 10), TTC phase mismatch and the
-  TTC phase setting 1 (``ttc_unit``, 7), the snapshot time-out (3), a lock
-  loss while the PRBS count runs (2) and a wrong cable label (``link_rx``,
-  3).
-* **Lines that no run can count (33).** Verilator evaluates some function
-  bodies at elaboration and keeps no counter for them: the CRC masks of
-  ``message_build`` and ``readout_core`` (12 each), the search steps of
-  ``link_pair`` (4) and one ``default`` of a full case in ``phase_scan``.
-  It also writes no data for a package, so the two-line functions of
-  ``board_pkg`` and ``eth_pkg`` count as missed although they run.
-* **JTAG bridge (26).** The testbench forces the ``sim_*`` wires of the host
-  port and the JTAGG model never clocks the bridge.
-* **Runs too short (5).** The Ethernet clock gate of ``clock_monitor`` lasts
-  2\ :sup:`16` osc cycles (1.64 ms), longer than any case.
+.. list-table::
+   :header-rows: 1
 
-At 0a23fa5 the same groups held the 232 missed lines as follows: 108 for the
-tied-off clock node, 53 for unreached branches and registers (among them an
-unmapped address and a core reset while an access is in flight in
-``host_port``, which is fully covered at e1005bc), 40 that no run can count
-(the address list function of the old ``core_regs`` added 21), 26 for the
-JTAG bridge and 5 for the Ethernet clock gate.
+   * - group
+     - lines
+     - reason
+   * - no run can count them
+     - 33
+     - ``crc_mask`` of ``message_build`` and ``readout_core`` (12 each) is evaluated for a localparam only, the case of ``search_step`` in ``link_pair`` (4) becomes a constant table, ``word_bcid`` and ``board_mac`` (2 each) get no data as package functions, and the ``default`` of the full scan state case of ``phase_scan`` (1) is dropped
+   * - phase scan and phase settings
+     - 116
+     - no case starts a scan of ``PHASE_SCAN`` or writes ``PHASE_SETTING_*``, so only the steppers and the register reads of ``phase_scan`` run
+   * - JTAG bridge
+     - 30
+     - the testbench forces the host port and the JTAGG model is never clocked (``jtag_bridge`` 26, the JTAG request mux of ``bus_arbiter`` 4). The unit test of ``make unit-jtag`` drives the bridge, but its coverage is not merged.
+   * - Ethernet error paths
+     - 40
+     - time-outs and link loss of ``reg_bridge`` (16), frames with a bad preamble, FCS, length, address, header or protocol in ``eth_rx_check`` (11), repeated, stale and malformed requests in ``reg_protocol`` (10), a discarded frame in ``eth_frame_fifo`` (2) and a dropped datagram in ``eth_stack`` (1)
+   * - clock and phase faults
+     - 33
+     - a frame phase check that fails and recalibrates (``frame_phase_cal``, 17), a ttc clock that stops again while the monitor returns to it (``clock_monitor``, 10), a core phase mismatch after calibration (``ttc_unit``, 6)
+   * - flash faults
+     - 9
+     - status polls that run out and a write enable that does not latch in ``flash_ctrl``, which the flash model never gives
+   * - refused writes
+     - 3
+     - an unknown flash command and a write to a read-only readout register answer ``err``, and no register line can expect a refused write, because the testbench repeats it
+   * - run too short
+     - 5
+     - the Ethernet frequency gate of ``clock_monitor`` is 2\ :sup:`16` osc cycles (1.64 ms), longer than any case
+   * - other branches
+     - 13
+     - a looping playback armed without a BCID (``spy_ctrl``, 3), a snapshot that times out on a domain that stays up without answering (``snapshot_ctrl``, 3), a table or spy low-word read over Ethernet and a flash claim that expires (``bus_arbiter``, 4), a lock loss while the PRBS count runs (``prbs7_check``, 2), a control bin access waiting behind the sweep (``hist_ctrl``, 1)
 
-The new cases (readout, burst, depth, histogram, spy and others) need a
-testbench that reads the readout pairs and drives Ethernet, which is not
-committed at e1005bc, so they are not merged. Without the units that have no
-case, the figure at e1005bc would be 2,527 of 2,779 lines (90.9%). A case
-that scans and reads the clock registers and one that writes the remaining
-global registers would add about 120 lines. Whether the target can be met
-depends on the cases of the Ethernet, protocol and flash units.
+The groups of the phase scan and of the Ethernet error paths are the
+subject of cases still to come. The flash faults, the refused writes and
+the run length need a faulty flash model, a register line that expects a
+refused write, or a case longer than 65,536 crossings.
+
+Cases for coverage
+~~~~~~~~~~~~~~~~~~
+
+Two cases were written to reach registers and branches that no other case
+touches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - crossings
+     - what it checks
+   * - ``registers``
+     - 16,800
+     - every global register read, ``TTC_PHASE`` 1 and 0 and ``BCID_PRESET`` written where no fast command arrives and restored, an event-counter reset alone with bit 27 of ``READOUT_STATUS`` set before and clear after, the fixed words of the readout, histogram, spy, output spy, Ethernet, flash and clock nodes, an unmapped word of every window answering ``err``, an MDIO read and write frame with the busy bit, the PHY reset pulse, the flash unlock sequence and two flash status commands
+   * - ``link_disable``
+     - 16,800
+     - link 5 disabled in ``LINK_ENABLE`` and flagged in every message, retrained under a wrong expected label into the label error state with the true label in ``LABEL_SEEN``, and locked again once the right label is written
+
+In ``registers`` the address table, ``BCID``, ``LOCK_LOSSES_E``, the boot
+number, the MDIO read data and the clock frequency words are read with mask
+0, so only the answer is checked. The ``TTC_PHASE`` settings 0 and 1 are in
+force only where no fast command arrives. ``link_disable`` leaves out the
+counter snapshot at the end, because the model does not know of the wrong
+label.
+
+What the coverage figure does not show
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* It is line coverage on seed 1. Branches and expressions are not counted,
+  and a line with a ternary counts as covered by either outcome.
+* The long cases ``readout`` and ``spy_full`` are not in ``TB_CASES`` and
+  are not merged.
+* The unit tests are not merged, so the JTAG bridge and the Ethernet
+  frequency gate count as missed although the unit tests of ``make
+  unit-jtag`` and ``make unit-clocks-scan`` drive them.
 
 Netlist smoke test
 ------------------

@@ -79,9 +79,10 @@ coverage-report:
 	  --out $(COVER_BUILD)/coverage.txt --details $(COVER_BUILD)/uncovered.txt
 
 # REPORT SELF-TEST
-# Planted faults in copies of the results of the last make coverage, each of
-# which must fail the report with its own message.
-coverage-selftest:
+# Planted faults in copies of the case results, each of which must fail the
+# report with its own message. It needs the results but not a passing
+# report, so it waits for the data only.
+coverage-selftest: $$(COVER_DATA) $(COVER_BUILD)/lines/stamp
 	$(PYTHON) tests/cover/selftest.py --cover-build $(COVER_BUILD) --cases $(COVER_CASES)
 
 # NETLIST SMOKE TEST

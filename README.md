@@ -35,12 +35,12 @@ the placement picture Debian's `librsvg2-bin`.
 | command | what it runs |
 |---|---|
 | `make test` | the CI checks (below), a few at a time, ending with `N passed, N failed`; `.ci/run` installs what it needs and calls it |
-| `make full` | full-size runs outside CI: four-seed place and route with the sign-off report, the crossing check, the bitstream, the fallback image and the flash file, out-of-context timing, all testbench cases, the protocol models, line coverage, the netlist smoke run and the training statistics |
+| `make full` | full-size runs outside CI: four-seed place and route with the sign-off report, the crossing check, the bitstream, the fallback image and the flash file, out-of-context timing, all testbench cases, the protocol models, line coverage with its report self-test, the netlist smoke run and the training statistics |
 | `make tb-verilator CASE=name` | one top-level testbench case (`tests/cases/*.json`) |
 | `make model` | the Murphi models of the register protocol and their failing variants |
 | `make unit-use` | use per unit beside the estimate table, from a synthesis that keeps the hierarchy |
 | `make link-training` | 10,000 trainings of one link receiver against the 4,096-crossing bound |
-| `make coverage`, `make tb-netlist` | line coverage of the RTL by the cases, the smoke case on the synthesized netlist |
+| `make coverage`, `make coverage-selftest`, `make tb-netlist` | line coverage of the RTL by the cases, planted faults in the inputs of the coverage report, the smoke case on the synthesized netlist |
 | `make fallback`, `make flash-image` | the fallback image and the flash file (field image, fallback image, jump) |
 | `make model-occupancy` | the derandomizer occupancy study |
 
@@ -123,6 +123,12 @@ only) unless a line names another commit. Each names the run record in
 - **CI** (`.ci/run` from a fresh clone with an empty HOME, commit
   `67b34bd`): 21 checks pass in 13 min 17 s, six at a time (15 min 19 s at
   `aa89412` beside a four-seed place and route).
+- **Line coverage** of `rtl/` by the 18 cases of `TB_CASES`: 3,690 of
+  3,972 lines (92.9%) at `de45cf6` on seed 1, against the 90% target
+  (`make coverage`, `runs/coverage.md`). The 33 lines that no run can count
+  stay in the figure as missed. Continuous assignments and the bodies of
+  seven package functions have no counter and are not in it. The phase
+  scan, the JTAG bridge and the Ethernet error paths are the largest gaps.
 - **Smoke case on the synthesized netlist** (`make tb-netlist`,
   `smoke_port`): 8,589 passed, 0 failed at `9f0c95e`, the same latency as
   the RTL run (`runs/coverage-and-netlist.md`).
@@ -176,10 +182,6 @@ only) unless a line names another commit. Each names the run record in
   take longer than the specification's 4,096 crossings (10,787 at most on
   seed 5), down from about 40 with no trainings that never lock
   (`runs/training-statistics.md`).
-- **Line coverage** below the 90% target: 72.8% at `e1005bc` with the six
-  cases of that time, 86.9% at `0a23fa5` (`runs/coverage-and-netlist.md`).
-  It was not measured again with the new cases. 33 lines can never count in
-  Verilator's line coverage (functions evaluated at elaboration).
 - **Not run.** `spy_full` (383,000 crossings, about 65,500 register reads),
   the directed protocol tests of `eth_tests` against the
   real RTL (they ran against the mock board), a read of a full link spy and
