@@ -89,6 +89,45 @@ The second unmapped global read of `registers` (0x000FF) still answered
 `err` on the planted copy, because the node refuses every address with
 bits 7:5 set in a separate check that the fault leaves in place.
 
+## Per file
+
+From `build/cover/coverage.txt` at `de45cf6`, with the figure of the first
+measurement beside it. The column "no run" counts the missed lines that no
+run can count.
+
+| file | covered | lines | percent | no run | at `a264fca` |
+|---|---|---|---|---|---|
+| `rtl/board_pkg.sv` | 0 | 2 | 0.0% | 2 | 0 of 2 |
+| `rtl/eth_pkg.sv` | 0 | 2 | 0.0% | 2 | 0 of 2 |
+| `rtl/jtag_bridge.sv` | 27 | 53 | 50.9% | 0 | 27 of 53 |
+| `rtl/phase_scan.sv` | 135 | 252 | 53.6% | 1 | 135 of 252 |
+| `rtl/reg_bridge.sv` | 76 | 92 | 82.6% | 0 | 76 of 92 |
+| `rtl/message_build.sv` | 59 | 71 | 83.1% | 12 | 59 of 71 |
+| `rtl/frame_phase_cal.sv` | 85 | 102 | 83.3% | 0 | 85 of 102 |
+| `rtl/clock_monitor.sv` | 125 | 140 | 89.3% | 0 | 125 of 140 |
+| `rtl/bus_arbiter.sv` | 75 | 83 | 90.4% | 0 | 75 of 83 |
+| `rtl/snapshot_ctrl.sv` | 31 | 34 | 91.2% | 0 | 31 of 34 |
+| `rtl/ttc_unit.sv` | 86 | 92 | 93.5% | 0 | 85 of 92 |
+| `rtl/prbs7_check.sv` | 34 | 36 | 94.4% | 0 | 34 of 36 |
+| `rtl/link_pair.sv` | 76 | 80 | 95.0% | 4 | 76 of 80 |
+| `rtl/eth_rx_check.sv` | 225 | 236 | 95.3% | 0 | 225 of 236 |
+| `rtl/readout_core.sv` | 273 | 286 | 95.5% | 12 | 260 of 286 |
+| `rtl/eth_frame_fifo.sv` | 44 | 46 | 95.7% | 0 | 44 of 46 |
+| `rtl/reg_protocol.sv` | 224 | 234 | 95.7% | 0 | 224 of 234 |
+| `rtl/flash_ctrl.sv` | 269 | 280 | 96.1% | 0 | 251 of 280 |
+| `rtl/spy_ctrl.sv` | 99 | 102 | 97.1% | 0 | 98 of 102 |
+| `rtl/hist_ctrl.sv` | 79 | 80 | 98.8% | 0 | 78 of 80 |
+| `rtl/eth_stack.sv` | 231 | 232 | 99.6% | 0 | 231 of 232 |
+| 34 files at 100% | 1,437 | 1,437 | 100.0% | 0 | |
+| **total** | **3,690** | **3,972** | **92.9%** | **33** | 3,606 of 3,972 |
+
+The new cases brought eight files to 100%: `eth_mdio` (16 of 40 before),
+`reg_table` (28 of 33), `reg_global` (87 of 95), `output_spy` (92 of 96),
+`cell_ctrl` (26 of 27), `reg_link` (78 of 81), `eth_regs` (69 of 71) and
+`link_rx` (288 of 291). Eight files hold no statement (`cell_path`,
+`eth_mac`, `histogram`, `link_io`, `link_slice`, `realign`, `selection`,
+`spy`) and have no line in the figure.
+
 ## Lines Verilator cannot count
 
 Verilator counts statements of procedural blocks only. The figure holds
