@@ -187,6 +187,19 @@ than call those lines uncountable). The unplanted copy passed. `verilator_covera
 merges a file with a garbled line without a complaint, which is why the
 files are checked before the merge.
 
+## Repeat from an empty build folder
+
+At `00ca6be` the whole flow ran again into a new build folder
+(`make BUILD=<new folder> -j3 COVER_JOBS=3 coverage`): coverage build, all
+18 cases, the line model and the report in 24 min 15 s. Every case passed
+and the figure of every file was the same as at `de45cf6`.
+
+```
+commit: 00ca6be
+total                            3690    3972    92.9%      33     388
+result: PASS
+```
+
 ## Times
 
 The coverage build took 9 min 6 s on three jobs beside place-and-route runs.
