@@ -548,6 +548,55 @@ the run record that covers it.
        top-level cases
      - open
 
+   * - F8
+     - Synthesis merged registers of the shared control units into one
+       side's copy, because the copies were kept and the originals were
+       not. The middle then read the copy of one side, across the device
+       (20 registers, for example the held BCID with 34 loads in the middle
+       and 7 in the other side).
+     - moderate
+     - The flow keeps the registers of the shared control units as it keeps
+       the copies.
+     - run A of ``runs/full-device-5.md`` (loads of every side copy
+       followed in the routed netlist); run C
+     - closed
+   * - F9
+     - The placer spread each slice over the whole height of its side, so
+       the worst core paths ran inside one slice, from the spy's playback
+       copy through the cell path into the histogram, with up to 3.3 ns of
+       routing between parts of the same slice.
+     - moderate
+     - One region a slice beside its block RAM row and its link's pins, and
+       the calibration unit of each frame clock in its side.
+     - runs B and C of ``runs/full-device-5.md``
+     - «F9»
+   * - F10
+     - The arbiter's JTAG check and the owner's multiplexer fed the bus
+       root's decode in one cycle, 6 to 8 LUTs from the JTAG request
+       register to the branch registers (T12 follow-up).
+     - moderate
+     - The JTAG check is registered, and the request waits one cycle for
+       it. The granted transfer is registered in the grant cycle, so the
+       host port and the root decode a register, with no cycle added to an
+       Ethernet access. The Ethernet bridge drives the arbiter from its own
+       registers.
+     - ``unit-regproto`` seeds 1 to 3 and its 22 planted faults; run C of
+       ``runs/full-device-5.md``
+     - «F10»
+
+   * - F11
+     - The crossing check adds an assumed 1.0 ns of insertion skew between
+       any two domains, and the sample of each phase reference by its frame
+       calibration must lie within 0.89 ns of the nominal edge. The skew
+       alone exceeds the window, so the check fails on every layout.
+     - moderate
+     - Not fixed. Either the skew between a phase reference and the frame
+       clock of the same PLL is bounded below 0.89 ns with a stated source,
+       or the calibration is shown to take a static skew of 1 ns out.
+     - ``make cdc-check`` on run C of ``runs/full-device-5.md`` (two failing
+       end points, ``u_cal_l.sample_phase`` and ``u_cal_r.sample_phase``)
+     - open
+
 Protocol model findings
 -----------------------
 

@@ -20,8 +20,10 @@ playback multiplexer, the address table with its bypass, the occupancy
 histogram, the word classes and the registered candidate, the L0 ring and the
 link's register node. The receiver stays in ``board_top`` so that
 ``board_core`` keeps the buffer write port as its interface and is tested
-alone (``make unit-core``). The floorplan places both parts of a slice in the
-same region.
+alone (``make unit-core``). The floorplan places the core part of each slice
+in a region of its own, beside its block RAM row and its link's pins, and the
+receiver anywhere in its side, so that it can sit between its pins and its
+slice.
 
 The middle holds the shared control of the slices (``realign_seq``,
 ``spy_ctrl``, ``cell_ctrl``, ``hist_ctrl``), the middle level of the selection
@@ -34,9 +36,12 @@ side. Each shared control unit keeps two copies of such a register, one a
 side, loaded from the same logic in the same cycle, so no cycle of the
 trigger path, the register bus or the readout changes. The copies are
 ``side_copy`` instances, whose register ``copy_q`` the flow keeps by name
-because synthesis would otherwise merge copies with equal inputs. The
-floorplan places each copy by its register alone. The logic that forms its
-input stays in the middle, where both copies take it from.
+because synthesis would otherwise merge copies with equal inputs. The shared
+units keep their own registers in the same way, because synthesis would
+otherwise merge the middle's register into one side's copy and the middle
+would read across the device. The floorplan places each copy by its
+register alone. The logic that forms its input stays in the middle, where
+both copies take it from.
 
 .. list-table::
    :header-rows: 1
@@ -176,14 +181,58 @@ The boundaries follow from these counts.
   so the long route from a side to the middle starts within six columns of
   the boundary.
 
-The message serializer (frame_l, at the left pins), the readout serializer
-(frame_r, at the right pins) and the clock units are not constrained.
+Within each side, every slice has a region of its own. A slice needs 8
+block RAMs, and the 18 of a side in one block RAM row are split at x = 21
+(left) and x = 103 (right) into 8 and 10, so two slices share each of the
+rows at y = 22 and 46. The rows at y = 70 and 82 are 12 tiles apart, so the
+lower band (y = 59 to 94) holds three slices side by side, each with both
+rows. Each slice goes to the band of its link's pins (links 0 and 1, and 7
+and 8, at y = 11 to 20; links 2 and 3, and 9 and 10, at y = 35 to 44; the
+others lower), the first link of a pair at the outer edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slices
+     - tiles (x, y)
+     - block RAM sites
+   * - 0, 1
+     - 1 to 21 and 22 to 43, y 1 to 34
+     - 8 and 10
+   * - 2, 3
+     - 1 to 21 and 22 to 43, y 35 to 58
+     - 8 and 10
+   * - 4, 5, 6
+     - 1 to 14, 15 to 28 and 29 to 43, y 59 to 94
+     - 10, 14 and 12
+   * - 7, 8
+     - 103 to 124 and 81 to 102, y 1 to 34
+     - 8 and 10
+   * - 9, 10
+     - 103 to 124 and 81 to 102, y 35 to 58
+     - 8 and 10
+   * - 11, 12, 13
+     - 110 to 124, 96 to 109 and 81 to 95, y 59 to 94
+     - 10, 14 and 12
+
+A slice region holds 17% to 28% of its LUT4 sites, so the placer keeps a
+slice together without crowding it. Before these regions the placer spread a
+slice over the whole height of its side (the histogram of slice 0 at rows 73
+to 84, its cell path at rows 27 to 44), and the worst core paths ran inside
+one slice (``runs/full-device-5.md``).
+
+The calibration unit of each frame clock (``u_clocks.u_cal_l``,
+``u_clocks.u_cal_r``) is placed in its side, because its phase status goes
+to the training of every link of that side. The message serializer (frame_l,
+at the left pins), the readout serializer (frame_r, at the right pins) and
+the rest of the clock units are not constrained.
 
 Use by region
 -------------
 
-From the pre-placement report of the run in ``runs/full-device-5.md``, with
-LUT4 counted as packed logic cells:
+From the pre-placement report of run C in ``runs/full-device-5.md``
+(netlist of ``60f9ec0``), with LUT4 counted as packed logic cells. A side's
+figures include its slices and its inner edge.
 
 .. list-table::
    :header-rows: 1
@@ -193,20 +242,24 @@ LUT4 counted as packed logic cells:
      - FF used
      - block RAM used
    * - left
-     - 15,788 of 28,560 (55%)
-     - 16,610 of 28,560 (58%)
+     - 16,231 of 28,560 (57%)
+     - 17,205 of 28,560 (60%)
      - 56 of 72
    * - right
-     - 15,914 of 29,920 (53%)
-     - 16,601 of 29,920 (55%)
+     - 16,106 of 29,920 (54%)
+     - 17,210 of 29,920 (58%)
      - 56 of 72
    * - middle
-     - 10,538 of 25,160 (42%)
-     - 8,169 of 25,160 (32%)
+     - 10,200 of 25,160 (41%)
+     - 8,299 of 25,160 (33%)
      - 21 of 64
    * - each inner edge (inside its side)
      - 380 of 4,080
      - 552 of 4,080
      - 0 of 8
+   * - each slice region (inside its side)
+     - 910 to 1,075
+     - 1,029 to 1,162
+     - 8
 
 Each side stays below 70% of its LUT4 and flip-flop sites.

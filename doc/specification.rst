@@ -1242,6 +1242,10 @@ bound is the pin budget of the SPI flash timing, without that skew.
      - core
      - static pins, ``*_meta``
      - at most 1 core cycle
+   * - ``eth_mdio`` pin
+     - core
+     - MDIO read data, taken one MDC period after the rising edge that launches it, two-flop synchronizer ``*_meta``
+     - at most 1 core cycle
    * - jtck
      - core
      - JTAG register bridge, request toggle ``*_meta`` with the request held stable, ``*_hold``

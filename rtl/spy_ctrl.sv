@@ -39,23 +39,30 @@ module spy_ctrl
   localparam logic [1:0] STATE_DONE    = 2'd3;
 
   // REQUEST
+  // The address decodes are registered beside the request, from the same
+  // input, so they hold the values they would have as functions of it while
+  // the run state logic starts from registers.
   reg_req_t request;
   logic     in_control;
   logic     in_memory;
+  logic     mode_write;
+  logic     start_write;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) request <= '0;
-    else     request <= node_req;
+    if (rst) begin
+      request     <= '0;
+      in_control  <= (14'd0 == ADDR_MODE[19:6]);
+      in_memory   <= 1'b0;
+      mode_write  <= 1'b0;
+      start_write <= 1'b0;
+    end else begin
+      request     <= node_req;
+      in_control  <= (node_req.addr[19:6] == ADDR_MODE[19:6]);
+      in_memory   <= (node_req.addr[19:16] == 4'h4) && (node_req.addr[15:12] < 4'(NUM_LINKS));
+      mode_write  <= node_req.valid && node_req.we && node_req.addr == ADDR_MODE;
+      start_write <= node_req.valid && node_req.we && node_req.addr == ADDR_START;
+    end
   end
-
-  assign in_control = (request.addr[19:6] == ADDR_MODE[19:6]);
-  assign in_memory  = (request.addr[19:16] == 4'h4) && (request.addr[15:12] < 4'(NUM_LINKS));
-
-  logic mode_write;
-  logic start_write;
-
-  assign mode_write  = request.valid && request.we && request.addr == ADDR_MODE;
-  assign start_write = request.valid && request.we && request.addr == ADDR_START;
 
   // CONFIGURATION
   logic [1:0]           mode;

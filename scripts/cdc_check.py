@@ -22,6 +22,7 @@ DOMAIN_GROUPS = {
     "pll locks": ["lock:*"],
     "ttc pins": ["pin:ttc_cmd*"],
     "board_addr pins": ["pin:board_addr*"],
+    "eth_mdio pin": ["pin:eth_mdio*"],
     "flash_miso": ["pin:flash_miso*"],
     "every domain": ["ttc", "osc", "core", "frame_l", "frame_r", "eth_tx", "eth_rx", "jtck"],
 }
