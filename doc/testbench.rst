@@ -201,6 +201,26 @@ and the tap range of the phase.
      - every link 1,889.3 ps into its crossing, the last bit sampled on an A
        edge (tap 32 to 63, frame A at the B edge)
 
+One case covers a side whose frame domain stops writing while core runs.
+
+.. list-table:: Side loss case
+   :header-rows: 1
+
+   * - case
+     - crossings
+     - what it checks
+   * - ``side_loss``
+     - 25,000
+     - frame_r, then frame_l, held in reset, PLL R unlocked, and the frame_r
+       clock stopped with its lock and reset good, each for 600 to 700
+       crossings with clusters on every link up to the hold; bursts of
+       accepts around the crossings where the 16 frozen entries of a side
+       would match the 8-bit target again take the other side into readout
+       events. No cluster of the stopped side may reach a message or an
+       event, and the other side stays exact. ``make tb-side-loss-mutants``
+       runs it on the RTL without the frame clock watch and without the
+       side status, and both must fail.
+
 Stimulus
 --------
 
@@ -235,6 +255,12 @@ Events are applied at their crossing plus a random time within it:
   (or ``frame_r``) sets its level bit and clears it ``CROSSINGS`` crossings
   later, at another random instant. A frame reset without a length is held
   20 crossings.
+* ``pll_unlock frame_r CROSSINGS`` (or ``frame_l``) blocks the reference of
+  that side's PLL model for the given crossings (the ``reference_blocked``
+  hook of the EHXPLLL model), so the PLL loses lock and the side goes into
+  reset. ``clock_stop frame_r CROSSINGS`` stops that side's frame clock just
+  after a falling edge with lock and reset good, and releases it a whole
+  number of crossings later in its own frame phase.
 * ``osc_ppm PPM`` changes the osc rate from that crossing on.
 * ``snapshot`` writes ``SNAPSHOT``, waits for ``SNAP_STATUS`` busy to clear,
   and reads the counters that ``counters.txt`` gives for that crossing.

@@ -180,7 +180,7 @@ flash-image: bitstream fallback
 	  --golden $(FLASH_GOLDEN) --spare $(FLASH_SPARE) --out $(FLOW_DIR)/flash/board_flash.bin \
 	  | tee $(FLOW_DIR)/flash/layout.txt
 
-flow-full: pnr cdc-check ooc bitstream flash-image
+flow-full: pnr cdc-check io-timing ooc bitstream flash-image
 
 .PRECIOUS: $(PNR_DIR)/seed%/key $(PNR_DIR)/seed%/status $(OOC_DIR)/%/key $(OOC_DIR)/%/summary.txt
 
