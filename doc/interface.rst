@@ -1258,8 +1258,9 @@ Ordering on shared resources
      - one transfer at a time in grant order; with both waiting, the master that did not have the last transfer goes first; a JTAG transfer can fall between two operations of one UDP request
    * - Ethernet and JTAG requests raised in the same cycle at an idle host port
      - The Ethernet transfer goes first, because the arbiter registers the
-       JTAG request and sees it one cycle later. The JTAG transfer follows
-       it.
+       JTAG request and then its check, and takes it two cycles later. The
+       JTAG transfer follows it. An Ethernet request that arrives while the
+       JTAG check is being registered also goes first.
    * - both masters on the low and high words of table or spy entries
      - a high-word access gets ``err`` from the arbiter and has no effect unless the last low-word access of the same kind was by the same master to the same entry, so an entry never pairs halves from two masters or two entries
    * - a lone read of a spy high word, or a block read from an odd table or spy address
