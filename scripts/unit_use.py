@@ -10,11 +10,13 @@ from collections import Counter
 # regular expressions on the instance path under board_top.
 ROWS = [
     ("Link receiver (with its register node)", 15400, 0,
-     [r"^g_link\[\d+\]\.u_link$", r"^g_link\[\d+\]\.u_link_io$", r"^u_core\.g_link_regs"]),
-    ("Latency alignment (buffer, BCID compare, L0 buffer)", 9100, 14, [r"^u_core\.u_realign$", r"^u_core\.u_readout$"]),
-    ("Cell path (tables, mask, histogram)", 4200, 28, [r"^u_core\.u_cell_path$"]),
-    ("Spy capture and playback", 2800, 56, [r"^u_core\.u_spy$"]),
-    ("Selection, energy sum, hit count", 3500, 0, [r"^u_core\.u_selection$"]),
+     [r"^g_link\[\d+\]\.u_link$", r"^g_link\[\d+\]\.u_link_io$", r"^u_core\.g_slice\[\d+\]\.u_slice\.u_node$"]),
+    ("Latency alignment (buffer, BCID compare, L0 buffer)", 9100, 14,
+     [r"^u_core\.u_realign$", r"^u_core\.u_readout$", r"^u_core\.g_slice\[\d+\]\.u_slice\.u_(realign|ring|written)$"]),
+    ("Cell path (tables, mask, histogram)", 4200, 28,
+     [r"^u_core\.u_(cell|hist)$", r"^u_core\.g_slice\[\d+\]\.u_slice\.u_(cell|hist)$"]),
+    ("Spy capture and playback", 2800, 56, [r"^u_core\.u_spy$", r"^u_core\.g_slice\[\d+\]\.u_slice\.u_spy$"]),
+    ("Selection, energy sum, hit count", 3500, 0, [r"^u_core\.u_sel_(left|right|middle)$"]),
     ("Message, derandomizer, output links, output spy", 3000, 9,
      [r"^u_core\.u_message$", r"^u_core\.u_output_spy$", r"^u_message_tx$", r"^u_readout_tx$", r"^g_msg_pair", r"^g_ro_pair"]),
     ("TTC, BCID, fast commands, clock and link monitors", 1200, 0, [r"^u_core\.u_ttc$", r"^u_clocks$"]),
@@ -66,7 +68,17 @@ def main():
             continue
         if cell_name == "u_core":
             for inner_name, inner in modules[cell["type"]]["cells"].items():
-                if inner["type"] in user:
+                if inner["type"] not in user:
+                    continue
+                if inner_name.startswith("g_slice["):
+                    # A link slice is split into its units, each counted with its own row
+                    for part_name, part in modules[inner["type"]]["cells"].items():
+                        if part["type"] in user:
+                            instances[f"u_core.{inner_name}.{part_name}"] = total(part["type"])
+                    slice_own = Counter(part["type"] for part in modules[inner["type"]]["cells"].values()
+                                        if part["type"] not in user)
+                    instances[f"u_core.{inner_name} (own logic)"] = slice_own
+                else:
                     instances["u_core." + inner_name] = total(inner["type"])
             own = Counter()
             for inner in modules[cell["type"]]["cells"].values():
@@ -104,7 +116,8 @@ def main():
     for name in rest_names:
         rest += instances[name]
     grand += rest
-    lines.append(f"| other ({', '.join(sorted(rest_names))}) | | {luts(rest):,} | | {rams(rest)} | "
+    rest_kinds = sorted({re.sub(r"\[\d+\]", "[*]", name) for name in rest_names})
+    lines.append(f"| other ({', '.join(rest_kinds)}) | | {luts(rest):,} | | {rams(rest)} | "
                  f"{rest['TRELLIS_FF']:,} | {len(rest_names)} |")
     lines.append(f"| total | 42,800 | {luts(grand):,} | 132 | {rams(grand)} | {grand['TRELLIS_FF']:,} | |")
     lines.append("")
