@@ -182,6 +182,95 @@ package tb_pkg;
     return message;
   endfunction
 
+  // ETHERNET FRAMES
+  // Frames are dynamic arrays, because Icarus passes no queue to a function.
+  // Every field is big-endian, and each put returns the frame with the field
+  // appended.
+  typedef logic [7:0] octets_t [];
+
+  function automatic octets_t put8(octets_t data, logic [7:0] value);
+    octets_t grown;
+    grown = new[data.size() + 1](data);
+    grown[data.size()] = value;
+    return grown;
+  endfunction
+
+  function automatic octets_t put16(octets_t data, logic [15:0] value);
+    octets_t grown;
+    grown = new[data.size() + 2](data);
+    grown[data.size()] = value[15:8];
+    grown[data.size() + 1] = value[7:0];
+    return grown;
+  endfunction
+
+  function automatic octets_t put32(octets_t data, logic [31:0] value);
+    return put16(put16(data, value[31:16]), value[15:0]);
+  endfunction
+
+  function automatic octets_t put48(octets_t data, logic [47:0] value);
+    return put32(put16(data, value[47:32]), value[31:0]);
+  endfunction
+
+  function automatic octets_t patch16(octets_t data, int position, logic [15:0] value);
+    data[position] = value[15:8];
+    data[position + 1] = value[7:0];
+    return data;
+  endfunction
+
+  function automatic logic [15:0] get16(octets_t data, int position);
+    return {data[position], data[position + 1]};
+  endfunction
+
+  function automatic logic [31:0] get32(octets_t data, int position);
+    return {data[position], data[position + 1], data[position + 2], data[position + 3]};
+  endfunction
+
+  function automatic logic [47:0] get48(octets_t data, int position);
+    return {get16(data, position), get32(data, position + 2)};
+  endfunction
+
+  // Ones' complement sum of 16-bit words, an odd last byte padded with 0
+  function automatic logic [31:0] octet_sum(octets_t data, int first, int count);
+    logic [31:0] sum;
+    sum = 0;
+    for (int i = 0; i < count; i += 2)
+      sum += {16'd0, data[first + i], (i + 1 < count) ? data[first + i + 1] : 8'h00};
+    return sum;
+  endfunction
+
+  function automatic logic [15:0] fold(logic [31:0] sum);
+    while (sum[31:16] != 0) sum = {16'd0, sum[15:0]} + {16'd0, sum[31:16]};
+    return sum[15:0];
+  endfunction
+
+  function automatic logic [31:0] crc32_step(logic [31:0] crc, logic [7:0] data);
+    crc ^= {24'd0, data};
+    for (int i = 0; i < 8; i++) crc = crc[0] ? (crc >> 1) ^ 32'hEDB8_8320 : crc >> 1;
+    return crc;
+  endfunction
+
+  // FCS over the first count bytes, in the order it is sent (low byte first)
+  function automatic logic [31:0] frame_fcs(octets_t data, int count);
+    logic [31:0] crc;
+    crc = 32'hFFFF_FFFF;
+    for (int i = 0; i < count; i++) crc = crc32_step(crc, data[i]);
+    return ~crc;
+  endfunction
+
+  // Padded to the 60 bytes of a minimum frame, then preamble, SFD and FCS
+  function automatic octets_t wire_frame(octets_t data);
+    octets_t line;
+    logic [31:0] fcs;
+    while (data.size() < 60) data = put8(data, 8'h00);
+    fcs = frame_fcs(data, data.size());
+    line = new[data.size() + 12];
+    for (int i = 0; i < 7; i++) line[i] = 8'h55;
+    line[7] = 8'hD5;
+    foreach (data[i]) line[8 + i] = data[i];
+    for (int i = 0; i < 4; i++) line[8 + data.size() + i] = fcs[8 * i +: 8];
+    return line;
+  endfunction
+
   // TEXT
   function automatic int split(string line);
     string word;

@@ -166,6 +166,9 @@ module board_top #(
 );
 
   import board_pkg::*;
+  import tb_pkg::octets_t, tb_pkg::put8, tb_pkg::put16, tb_pkg::put32, tb_pkg::put48, tb_pkg::patch16,
+         tb_pkg::get16, tb_pkg::get32, tb_pkg::get48, tb_pkg::octet_sum, tb_pkg::fold, tb_pkg::frame_fcs,
+         tb_pkg::wire_frame;
 
   localparam longint CROSSING_FS = 64'd24_950_100;
   localparam longint UI_FS       = CROSSING_FS / 14;
@@ -700,8 +703,8 @@ module board_top #(
   bit          cache_valid = 0;
   logic [31:0] cache_serial;
   logic [7:0]  cache [$];
-  logic [7:0]  frame_in [$];
-  logic [7:0]  frame_out [$];
+  octets_t     frame_in;
+  octets_t     frame_out;
   logic [7:0]  payload [$];
   int          responses_sent = 0;
 
@@ -713,12 +716,6 @@ module board_top #(
     cache_valid = 0;
   end
 
-  function automatic logic [31:0] mock_crc(logic [31:0] crc, logic [7:0] data);
-    crc ^= {24'd0, data};
-    for (int i = 0; i < 8; i++) crc = crc[0] ? (crc >> 1) ^ 32'hEDB8_8320 : crc >> 1;
-    return crc;
-  endfunction
-
   function automatic logic [47:0] mock_mac();
     return {40'h02_4C_30_53_00, 4'h0, board_addr};
   endfunction
@@ -727,59 +724,11 @@ module board_top #(
     return {24'h0A_4C_30, 8'd16 + {4'h0, board_addr}};
   endfunction
 
-  function automatic logic [31:0] in32(int position);
-    return {frame_in[position], frame_in[position + 1], frame_in[position + 2], frame_in[position + 3]};
-  endfunction
-
-  function automatic logic [15:0] in16(int position);
-    return {frame_in[position], frame_in[position + 1]};
-  endfunction
-
-  function automatic logic [47:0] in48(int position);
-    return {in16(position), in32(position + 2)};
-  endfunction
-
-  task automatic out8(logic [7:0] value);
-    frame_out.push_back(value);
-  endtask
-
-  task automatic out16(logic [15:0] value);
-    out8(value[15:8]);
-    out8(value[7:0]);
-  endtask
-
-  task automatic out32(logic [31:0] value);
-    out16(value[31:16]);
-    out16(value[15:0]);
-  endtask
-
-  task automatic out48(logic [47:0] value);
-    out16(value[47:32]);
-    out32(value[31:0]);
-  endtask
-
-  function automatic logic [15:0] out_checksum(int first, int count);
-    logic [31:0] sum;
-    sum = 0;
-    for (int i = 0; i < count; i += 2)
-      sum += {16'd0, frame_out[first + i], i + 1 < count ? frame_out[first + i + 1] : 8'h00};
-    while (sum[31:16] != 0) sum = {16'd0, sum[15:0]} + {16'd0, sum[31:16]};
-    return ~sum[15:0];
-  endfunction
-
   task automatic transmit(bit spoil);
-    logic [31:0] crc;
-    logic [7:0]  line [$];
-    logic [7:0]  octet;
-    while (frame_out.size() < 60) frame_out.push_back(8'h00);
-    crc = 32'hFFFF_FFFF;
-    foreach (frame_out[i]) crc = mock_crc(crc, frame_out[i]);
-    crc = ~crc;
-    if (spoil) crc[3] = ~crc[3];
-    repeat (7) line.push_back(8'h55);
-    line.push_back(8'hD5);
-    foreach (frame_out[i]) line.push_back(frame_out[i]);
-    for (int i = 0; i < 4; i++) line.push_back(crc[8 * i +: 8]);
+    octets_t    line;
+    logic [7:0] octet;
+    line = wire_frame(frame_out);
+    if (spoil) line[line.size() - 4] = line[line.size() - 4] ^ 8'h08;
     foreach (line[i]) begin
       octet = line[i];
       @(posedge eth_clk125);
@@ -795,23 +744,20 @@ module board_top #(
   endtask
 
   task automatic ip_out(logic [47:0] mac, logic [31:0] ip, int length, logic [7:0] protocol);
-    logic [15:0] checksum;
     frame_out.delete();
-    out48(mac);
-    out48(mock_mac());
-    out16(16'h0800);
-    out16(16'h4500);
-    out16(16'(20 + length));
-    out16(16'h0000);
-    out16(16'h4000);
-    out8(8'd64);
-    out8(protocol);
-    out16(16'h0000);
-    out32(mock_ip());
-    out32(ip);
-    checksum = out_checksum(14, 20);
-    frame_out[24] = checksum[15:8];
-    frame_out[25] = checksum[7:0];
+    frame_out = put48(frame_out, mac);
+    frame_out = put48(frame_out, mock_mac());
+    frame_out = put16(frame_out, 16'h0800);
+    frame_out = put16(frame_out, 16'h4500);
+    frame_out = put16(frame_out, 16'(20 + length));
+    frame_out = put16(frame_out, 16'h0000);
+    frame_out = put16(frame_out, 16'h4000);
+    frame_out = put8(frame_out, 8'd64);
+    frame_out = put8(frame_out, protocol);
+    frame_out = put16(frame_out, 16'h0000);
+    frame_out = put32(frame_out, mock_ip());
+    frame_out = put32(frame_out, ip);
+    frame_out = patch16(frame_out, 24, ~fold(octet_sum(frame_out, 14, 20)));
   endtask
 
   // REGISTER PROTOCOL
@@ -836,11 +782,11 @@ module board_top #(
     logic [32:0] result;
     bit          error;
     send = 1;
-    count = int'(in16(48));
+    count = int'(get16(frame_in, 48));
     size = 8;
     position = 50;
     for (int op = 0; op < count; op++) begin
-      header = in32(position);
+      header = get32(frame_in, position);
       words = header[31:28] == 4'd1 ? 1 : header[31:28] == 4'd3 ? (header[27:20] == 0 ? 256 : int'(header[27:20])) : 0;
       size += 8 + 4 * words;
       position += header[31:28] == 4'd2 ? 8 : 4;
@@ -849,7 +795,7 @@ module board_top #(
       answer_header(serial, 8'd2);
       return;
     end
-    if (in16(46) != boot) begin
+    if (get16(frame_in, 46) != boot) begin
       answer_header(serial, 8'd1);
       if (bug != "short_refusal") last_taken(serial);
       return;
@@ -870,12 +816,12 @@ module board_top #(
     answer_header(serial, 8'd0);
     position = 50;
     for (int op = 0; op < count; op++) begin
-      header = in32(position);
+      header = get32(frame_in, position);
       words = header[31:28] == 4'd1 ? 1 : header[31:28] == 4'd3 ? (header[27:20] == 0 ? 256 : int'(header[27:20])) : 0;
       error = 0;
       frame_out.delete();
       if (header[31:28] == 4'd2) begin
-        value = in32(position + 4);
+        value = get32(frame_in, position + 4);
         result = read_register(header[19:0]);
         error = core_rst || (result[32] && header[19:0] != 20'h0000A);
         if (!error) write_register(header[19:0], value);
@@ -883,7 +829,7 @@ module board_top #(
       for (int w = 0; w < words; w++) begin
         result = read_register(header[19:0] + 20'(w));
         if (core_rst || result[32]) error = 1;
-        out32(core_rst || result[32] ? 32'd0 : result[31:0]);
+        frame_out = put32(frame_out, core_rst || result[32] ? 32'd0 : result[31:0]);
       end
       for (int i = 24; i >= 0; i -= 8) payload.push_back(header[i +: 8]);
       for (int i = 24; i >= 0; i -= 8) payload.push_back(i == 0 ? {7'd0, error} : 8'd0);
@@ -898,61 +844,56 @@ module board_top #(
   task automatic answer_frame();
     int          size;
     logic [31:0] crc;
-    logic [15:0] checksum;
     bit          send;
     size = frame_in.size();
     if (size < 64) return;
-    crc = 32'hFFFF_FFFF;
-    for (int i = 0; i < size - 4; i++) crc = mock_crc(crc, frame_in[i]);
-    crc = ~crc;
+    crc = frame_fcs(frame_in, size - 4);
     if ({frame_in[size - 1], frame_in[size - 2], frame_in[size - 3], frame_in[size - 4]} != crc) return;
-    if (in48(0) != mock_mac() && in48(0) != BROADCAST) return;
+    if (get48(frame_in, 0) != mock_mac() && get48(frame_in, 0) != BROADCAST) return;
 
     // ARP request for the board
-    if (in16(12) == 16'h0806 && in16(20) == 16'd1 && in32(38) == mock_ip()) begin
+    if (get16(frame_in, 12) == 16'h0806 && get16(frame_in, 20) == 16'd1 && get32(frame_in, 38) == mock_ip()) begin
       frame_out.delete();
-      out48(in48(22));
-      out48(mock_mac());
-      out16(16'h0806);
-      out16(16'd1);
-      out16(16'h0800);
-      out8(8'd6);
-      out8(8'd4);
-      out16(16'd2);
-      out48(mock_mac());
-      out32(mock_ip());
-      out48(in48(22));
-      out32(in32(28));
+      frame_out = put48(frame_out, get48(frame_in, 22));
+      frame_out = put48(frame_out, mock_mac());
+      frame_out = put16(frame_out, 16'h0806);
+      frame_out = put16(frame_out, 16'd1);
+      frame_out = put16(frame_out, 16'h0800);
+      frame_out = put8(frame_out, 8'd6);
+      frame_out = put8(frame_out, 8'd4);
+      frame_out = put16(frame_out, 16'd2);
+      frame_out = put48(frame_out, mock_mac());
+      frame_out = put32(frame_out, mock_ip());
+      frame_out = put48(frame_out, get48(frame_in, 22));
+      frame_out = put32(frame_out, get32(frame_in, 28));
       transmit(0);
       return;
     end
-    if (in16(12) != 16'h0800 || in32(30) != mock_ip()) return;
+    if (get16(frame_in, 12) != 16'h0800 || get32(frame_in, 30) != mock_ip()) return;
 
     // ICMP echo
     if (frame_in[23] == 8'd1 && frame_in[34] == 8'd8) begin
-      size = int'(in16(16)) - 20;
-      ip_out(in48(6), in32(26), size, 8'd1);
-      out16(16'h0000);
-      out16(16'h0000);
-      for (int i = 4; i < size; i++) out8(frame_in[34 + i]);
-      checksum = out_checksum(34, size);
-      frame_out[36] = checksum[15:8];
-      frame_out[37] = checksum[7:0];
+      size = int'(get16(frame_in, 16)) - 20;
+      ip_out(get48(frame_in, 6), get32(frame_in, 26), size, 8'd1);
+      frame_out = put16(frame_out, 16'h0000);
+      frame_out = put16(frame_out, 16'h0000);
+      for (int i = 4; i < size; i++) frame_out = put8(frame_out, frame_in[34 + i]);
+      frame_out = patch16(frame_out, 36, ~fold(octet_sum(frame_out, 34, size)));
       transmit(0);
       return;
     end
 
     // Register port
-    if (frame_in[23] != 8'd17 || in16(36) != REGISTER_PORT) return;
-    execute(in32(42), send);
+    if (frame_in[23] != 8'd17 || get16(frame_in, 36) != REGISTER_PORT) return;
+    execute(get32(frame_in, 42), send);
     if (!send) return;
-    if (bug == "mute" && in32(42) == 32'd5) return;
-    ip_out(in48(6), in32(26), 8 + payload.size(), 8'd17);
-    out16(REGISTER_PORT);
-    out16(in16(34));
-    out16(16'(8 + payload.size()));
-    out16(16'h0000);
-    foreach (payload[i]) out8(payload[i]);
+    if (bug == "mute" && get32(frame_in, 42) == 32'd5) return;
+    ip_out(get48(frame_in, 6), get32(frame_in, 26), 8 + payload.size(), 8'd17);
+    frame_out = put16(frame_out, REGISTER_PORT);
+    frame_out = put16(frame_out, get16(frame_in, 34));
+    frame_out = put16(frame_out, 16'(8 + payload.size()));
+    frame_out = put16(frame_out, 16'h0000);
+    foreach (payload[i]) frame_out = put8(frame_out, payload[i]);
     responses_sent++;
     transmit(bug == "fcs" && responses_sent == 3);
   endtask
@@ -998,8 +939,8 @@ module board_top #(
     forever begin
       wait (arrived_frames > answered_frames);
       size = arrived_size[0];
-      frame_in.delete();
-      for (int i = 0; i < size; i++) frame_in.push_back(arrived.pop_front());
+      frame_in = new[size];
+      foreach (frame_in[i]) frame_in[i] = arrived.pop_front();
       void'(arrived_size.pop_front());
       answered_frames++;
       answer_frame();
