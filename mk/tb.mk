@@ -10,12 +10,12 @@ TB_PARAMS ?=
 TB_PRIMS := $(sort $(wildcard sim/ecp5/*.sv))
 TB_RTL = $(shell sed -e 's/#.*//' -e '/^\s*$$/d' rtl/files.f)
 TB_SOURCES := tb/tb_pkg.sv tb/pair_tx.sv tb/message_rx.sv tb/readout_rx.sv tb/eth_host.sv tb/flash_model.sv tb/tb_top.sv
-TB_HEADERS := tb/tb_paths.svh tb/tb.vlt tb/tb_exit.c
+TB_HEADERS := tb/tb_paths.svh tb/eth_tests.svh tb/tb.vlt tb/tb_exit.c
 
 # Verilator stops on lint warnings by default; the RTL is linted by make lint.
 TB_VERILATOR := verilator --binary --timing --timescale 1ns/1fs -Wno-fatal -j $(TB_JOBS) -Itb
 
-.PHONY: tb-verilator tb-icarus tb-build tb-selftest tb-side-loss-mutants
+.PHONY: tb-verilator tb-icarus tb-build tb-selftest tb-side-loss-mutants tb-eth-faults tb-eth-mutants
 
 # BUILDS
 $(TB_BUILD)/verilator/tb_top: $(TB_PRIMS) $(TB_RTL) rtl/files.f $(TB_SOURCES) $(TB_HEADERS)
@@ -27,7 +27,7 @@ $(TB_BUILD)/icarus/tb_exit.vpi: tb/tb_exit.c
 	@mkdir -p $(dir $@)
 	cd $(dir $@) && iverilog-vpi -DTB_EXIT_VPI $(abspath $<) > tb_exit.log 2>&1 || { cat tb_exit.log; exit 1; }
 
-$(TB_BUILD)/icarus/tb_top.vvp: $(TB_PRIMS) $(TB_RTL) rtl/files.f $(TB_SOURCES) tb/tb_paths.svh
+$(TB_BUILD)/icarus/tb_top.vvp: $(TB_PRIMS) $(TB_RTL) rtl/files.f $(TB_SOURCES) tb/tb_paths.svh tb/eth_tests.svh
 	@mkdir -p $(dir $@)
 	iverilog -g2012 -Itb -s tb_top -o $@ $(TB_PRIMS) $(TB_RTL) $(TB_SOURCES)
 
@@ -68,7 +68,7 @@ $(TB_SELF)/verilator/tx_check: $(TB_TX_SOURCES) $(TB_HEADERS)
 	$(TB_VERILATOR) --top-module tx_check --Mdir $(TB_SELF)/verilator/tx -o ../tx_check \
 	  tb/tb.vlt $(TB_TX_SOURCES) tb/tb_exit.c > $@.log 2>&1 || { cat $@.log; exit 1; }
 
-$(TB_SELF)/icarus/tb_mock.vvp: rtl/board_pkg.sv $(TB_SOURCES) tb/tb_paths.svh $(TB_MOCK)
+$(TB_SELF)/icarus/tb_mock.vvp: rtl/board_pkg.sv $(TB_SOURCES) tb/tb_paths.svh tb/eth_tests.svh $(TB_MOCK)
 	@mkdir -p $(dir $@)
 	iverilog -g2012 -Itb -DTB_MOCK_BOARD -s tb_top -o $@ rtl/board_pkg.sv tb/tb_pkg.sv tb/pair_tx.sv tb/message_rx.sv \
 	  tb/readout_rx.sv tb/eth_host.sv tb/flash_model.sv $(TB_MOCK) tb/tb_top.sv
@@ -122,4 +122,73 @@ tb-side-loss-mutants:
 	  fi; \
 	  echo "mutant $$mutant: caught (exit $$status, $$(tail -n 1 $$dir/tb.log)), $$slots message slots and" \
 	    "$$frames readout frames differ"; \
+	done
+
+# ETHERNET CHECK FAULTS
+# Each fault is planted in the Ethernet host by +eth_fault and must fail its
+# case on the board with a FAIL line of the check that should catch it.
+TB_ETH_FAULTS := reply_byte drop_retry spy_word
+TB_ETH_FAULT_BUILD := $(TB_BUILD)/eth_faults
+
+tb-eth-faults: $(TB_BUILD)/verilator/tb_top
+	@for case in eth_protocol spy; do $(MAKE) --no-print-directory tb-stimulus CASE=$$case > /dev/null || exit 1; done
+	@rm -rf $(TB_ETH_FAULT_BUILD)
+	@for fault in $(TB_ETH_FAULTS); do \
+	  case $$fault in \
+	    reply_byte) case=eth_protocol ;; \
+	    drop_retry) case=eth_protocol ;; \
+	    spy_word)   case=spy ;; \
+	    *) echo "fault $$fault: unknown"; exit 1 ;; \
+	  esac; \
+	  dir=$(TB_ETH_FAULT_BUILD)/$$fault; mkdir -p $$dir; \
+	  $(TB_BUILD)/verilator/tb_top +stimulus=$(TB_BUILD)/$$case +out=$$dir +seed=$(SEED) +report_limit=1000 \
+	    +eth_fault=$$fault > $$dir/tb.log 2>&1; echo $$? > $$dir/status; \
+	done
+	@failed=0; for fault in $(TB_ETH_FAULTS); do \
+	  case $$fault in \
+	    reply_byte) expect='^FAIL register answer to request [0-9]+ under boot [0-9]+, rule cached' ;; \
+	    drop_retry) expect='^FAIL lost request: the retry executes it once' ;; \
+	    spy_word)   expect='^FAIL regs.txt line [0-9]+: read [45][0-9a-f]{4} gives' ;; \
+	  esac; \
+	  log=$(TB_ETH_FAULT_BUILD)/$$fault/tb.log; \
+	  if [ "$$(cat $(TB_ETH_FAULT_BUILD)/$$fault/status)" != 0 ] && grep -qE "$$expect" $$log; then \
+	    echo "fault $$fault: caught (exit $$(cat $(TB_ETH_FAULT_BUILD)/$$fault/status), $$(tail -n 1 $$log)): $$(grep -m1 -E "$$expect" $$log)"; \
+	  else \
+	    echo "fault $$fault: not caught (exit $$(cat $(TB_ETH_FAULT_BUILD)/$$fault/status), $$(tail -n 1 $$log))"; failed=1; \
+	  fi; \
+	done; test $$failed -eq 0
+
+# REGISTER PROTOCOL FAULTS ON THE BOARD
+# Copies of the RTL with one rule of the protocol engine removed, the same
+# edits as unit-regproto-mutants, must fail eth_protocol with an answer that
+# breaks the lookup rules. Each mutant is a full testbench build.
+TB_PROTO_MUTANTS ?= no_valid any_sequence no_boot_check
+TB_PROTO_BUILD   := $(TB_BUILD)/proto_mutants
+
+tb-eth-mutants:
+	$(MAKE) --no-print-directory tb-stimulus CASE=eth_protocol
+	@rm -rf $(TB_PROTO_BUILD)
+	@for mutant in $(TB_PROTO_MUTANTS); do \
+	  dir=$(TB_PROTO_BUILD)/$$mutant; \
+	  for file in $(TB_RTL); do mkdir -p $$dir/$$(dirname $$file); cp $$file $$dir/$$file; done; \
+	  case $$mutant in \
+	    no_valid)      sed -i 's/end else if (cache_valid \&\& sequence_equal) begin/end else if (sequence_equal) begin/' $$dir/rtl/reg_protocol.sv ;; \
+	    any_sequence)  sed -i "s/end else if (cache_valid \&\& !sequence_next) begin/end else if (1'b0) begin/" $$dir/rtl/reg_protocol.sv ;; \
+	    no_boot_check) sed -i "s/end else if (boot_stale) begin/end else if (1'b0) begin/" $$dir/rtl/reg_protocol.sv ;; \
+	    *) echo "mutant $$mutant: unknown"; exit 1 ;; \
+	  esac; \
+	  cmp -s rtl/reg_protocol.sv $$dir/rtl/reg_protocol.sv && { echo "mutant $$mutant: the fault was not planted"; exit 1; }; \
+	  echo "mutant $$mutant: building"; \
+	  $(TB_VERILATOR) $(TB_PARAMS) --top-module tb_top --Mdir $$dir/obj -o ../tb_top tb/tb.vlt $(TB_PRIMS) \
+	    $(addprefix $$dir/,$(TB_RTL)) $(TB_SOURCES) tb/tb_exit.c > $$dir/build.log 2>&1 \
+	    || { echo "mutant $$mutant: does not build"; tail -20 $$dir/build.log; exit 1; }; \
+	  $$dir/tb_top +stimulus=$(TB_BUILD)/eth_protocol +out=$$dir +seed=$(SEED) +report_limit=1000 $(TB_ARGS) \
+	    > $$dir/tb.log 2>&1; \
+	  status=$$?; \
+	  rules=$$(grep -c '^FAIL register answer to request' $$dir/tb.log); \
+	  if [ $$status -eq 0 ] && grep -qE '^[0-9]+ passed, 0 failed$$' $$dir/tb.log; then \
+	    echo "mutant $$mutant: not caught"; exit 1; \
+	  fi; \
+	  echo "mutant $$mutant: caught (exit $$status, $$(tail -n 1 $$dir/tb.log)), $$rules answers against the rules," \
+	    "first: $$(grep -m1 '^FAIL' $$dir/tb.log)"; \
 	done

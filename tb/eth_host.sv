@@ -44,6 +44,14 @@ module eth_host (
   int     drop_responses = 0;       // next awaited responses lost on the wire
   bit     duplicate_requests = 0;   // every request frame sent twice
 
+  // PLANTED FAULTS
+  // +eth_fault=reply_byte flips the last byte of the first executed answer
+  // that repeats the number of the executed answer before it, drop_retry loses the
+  // second try of every request on the wire, and spy_word flips bit 0 of the
+  // first word that a block read brings from a spy memory or the output spy.
+  string  fault = "";
+  bit     fault_done = 0;
+
   // STATISTICS
   int     frames_sent = 0;
   int     frames_received = 0;
@@ -79,17 +87,6 @@ module eth_host (
     end
   endtask
 
-  function automatic logic [31:0] crc_step(logic [31:0] crc, logic [7:0] data);
-    crc ^= {24'd0, data};
-    for (int i = 0; i < 8; i++) crc = crc[0] ? (crc >> 1) ^ 32'hEDB8_8320 : crc >> 1;
-    return crc;
-  endfunction
-
-  function automatic logic [15:0] fold(logic [31:0] sum);
-    while (sum[31:16] != 0) sum = {16'd0, sum[15:0]} + {16'd0, sum[31:16]};
-    return sum[15:0];
-  endfunction
-
   // Pseudo-header of the UDP checksum without the length
   function automatic logic [31:0] address_sum();
     logic [31:0] board;
@@ -98,62 +95,22 @@ module eth_host (
   endfunction
 
   // TRANSMIT (host to board)
-  logic [7:0] outgoing [$];
-  bit         transmitting = 0;
+  octets_t outgoing;
+  bit      transmitting = 0;
 
   initial begin
     rxd = 4'h0;
     rx_ctl = 1'b0;
   end
 
-  task automatic put8(logic [7:0] value);
-    outgoing.push_back(value);
-  endtask
-
-  task automatic put16(logic [15:0] value);
-    put8(value[15:8]);
-    put8(value[7:0]);
-  endtask
-
-  task automatic put32(logic [31:0] value);
-    put16(value[31:16]);
-    put16(value[15:0]);
-  endtask
-
-  task automatic put48(logic [47:0] value);
-    put16(value[47:32]);
-    put32(value[31:0]);
-  endtask
-
-  task automatic patch16(int position, logic [15:0] value);
-    outgoing[position] = value[15:8];
-    outgoing[position + 1] = value[7:0];
-  endtask
-
-  function automatic logic [31:0] outgoing_sum(int first, int count);
-    logic [31:0] sum;
-    sum = 0;
-    for (int i = 0; i < count; i += 2)
-      sum += {16'd0, outgoing[first + i], (i + 1 < count) ? outgoing[first + i + 1] : 8'h00};
-    return sum;
-  endfunction
-
   // The data nibble changes midway between eth_rxc edges, as from a PHY with
   // its receive clock delay on, so the board may sample at either edge.
   task automatic send_outgoing();
-    logic [31:0] crc;
-    logic [7:0]  line [$];
-    logic [7:0]  octet;
+    octets_t    line;
+    logic [7:0] octet;
     wait (!transmitting);
     transmitting = 1;
-    while (outgoing.size() < 60) outgoing.push_back(8'h00);
-    crc = 32'hFFFF_FFFF;
-    foreach (outgoing[i]) crc = crc_step(crc, outgoing[i]);
-    crc = ~crc;
-    repeat (7) line.push_back(8'h55);
-    line.push_back(8'hD5);
-    foreach (outgoing[i]) line.push_back(outgoing[i]);
-    for (int i = 0; i < 4; i++) line.push_back(crc[8 * i +: 8]);
+    line = wire_frame(outgoing);
     outgoing.delete();
     foreach (line[i]) begin
       octet = line[i];
@@ -177,48 +134,48 @@ module eth_host (
 
   task automatic ethernet_header(logic [47:0] destination, logic [15:0] ethertype);
     outgoing.delete();
-    put48(destination);
-    put48(HOST_MAC);
-    put16(ethertype);
+    outgoing = put48(outgoing, destination);
+    outgoing = put48(outgoing, HOST_MAC);
+    outgoing = put16(outgoing, ethertype);
   endtask
 
   logic [15:0] ip_identification = 16'h1000;
 
   task automatic ip_header(int payload_bytes, logic [7:0] protocol);
-    put16(16'h4500);
-    put16(16'(20 + payload_bytes));
-    put16(ip_identification);
+    outgoing = put16(outgoing, 16'h4500);
+    outgoing = put16(outgoing, 16'(20 + payload_bytes));
+    outgoing = put16(outgoing, ip_identification);
     ip_identification++;
-    put16(16'h4000);
-    put8(8'd64);
-    put8(protocol);
-    put16(16'h0000);
-    put32(HOST_IP);
-    put32(board_ip());
-    patch16(24, ~fold(outgoing_sum(14, 20)));
+    outgoing = put16(outgoing, 16'h4000);
+    outgoing = put8(outgoing, 8'd64);
+    outgoing = put8(outgoing, protocol);
+    outgoing = put16(outgoing, 16'h0000);
+    outgoing = put32(outgoing, HOST_IP);
+    outgoing = put32(outgoing, board_ip());
+    outgoing = patch16(outgoing, 24, ~fold(octet_sum(outgoing, 14, 20)));
   endtask
 
   task automatic udp_header(int payload_bytes, logic [15:0] destination_port);
     ethernet_header(board_mac(), 16'h0800);
     ip_header(8 + payload_bytes, 8'd17);
-    put16(HOST_PORT);
-    put16(destination_port);
-    put16(16'(8 + payload_bytes));
-    put16(16'h0000);
+    outgoing = put16(outgoing, HOST_PORT);
+    outgoing = put16(outgoing, destination_port);
+    outgoing = put16(outgoing, 16'(8 + payload_bytes));
+    outgoing = put16(outgoing, 16'h0000);
   endtask
 
   task automatic udp_checksum();
     logic [31:0] sum;
     logic [15:0] length, checksum;
-    length = {outgoing[38], outgoing[39]};
-    sum = outgoing_sum(34, int'(length)) + address_sum() + {16'd0, length};
+    length = get16(outgoing, 38);
+    sum = octet_sum(outgoing, 34, int'(length)) + address_sum() + {16'd0, length};
     checksum = ~fold(sum);
-    patch16(40, checksum == 16'h0000 ? 16'hFFFF : checksum);
+    outgoing = patch16(outgoing, 40, checksum == 16'h0000 ? 16'hFFFF : checksum);
   endtask
 
   // RECEIVE (board to host)
   logic [7:0] incoming [$];
-  logic [7:0] frame [$];
+  octets_t    frame;
   bit         in_frame = 0;
   longint     last_byte_fs = -1;
   longint     last_end_fs = -1;
@@ -233,26 +190,6 @@ module eth_host (
   logic [15:0] echo_sequence;
   logic [7:0]  echo_data [$];
 
-  function automatic logic [15:0] get16(int position);
-    return {frame[position], frame[position + 1]};
-  endfunction
-
-  function automatic logic [31:0] get32(int position);
-    return {get16(position), get16(position + 2)};
-  endfunction
-
-  function automatic logic [47:0] get48(int position);
-    return {get16(position), get32(position + 2)};
-  endfunction
-
-  function automatic logic [31:0] frame_sum(int first, int count);
-    logic [31:0] sum;
-    sum = 0;
-    for (int i = 0; i < count; i += 2)
-      sum += {16'd0, frame[first + i], (i + 1 < count) ? frame[first + i + 1] : 8'h00};
-    return sum;
-  endfunction
-
   function automatic bit frame_fault(bit bad, string what);
     if (bad) check(0, $sformatf("Ethernet frame %0d from the board: %s", frames_received, what));
     return bad;
@@ -260,11 +197,11 @@ module eth_host (
 
   task automatic take_arp();
     if (frame_fault(frame.size() < 42, "ARP frame too short")) return;
-    if (frame_fault(get16(14) != 16'd1 || get16(16) != 16'h0800 || frame[18] != 8'd6 || frame[19] != 8'd4,
+    if (frame_fault(get16(frame, 14) != 16'd1 || get16(frame, 16) != 16'h0800 || frame[18] != 8'd6 || frame[19] != 8'd4,
                     "ARP hardware or protocol fields")) return;
-    if (frame_fault(get16(20) != 16'd2, $sformatf("ARP opcode %0d, the board only replies", get16(20)))) return;
-    if (frame_fault(get48(22) != board_mac() || get32(28) != board_ip(), "ARP sender is not the board")) return;
-    if (frame_fault(get48(32) != HOST_MAC || get32(38) != HOST_IP || get48(0) != HOST_MAC,
+    if (frame_fault(get16(frame, 20) != 16'd2, $sformatf("ARP opcode %0d, the board only replies", get16(frame, 20)))) return;
+    if (frame_fault(get48(frame, 22) != board_mac() || get32(frame, 28) != board_ip(), "ARP sender is not the board")) return;
+    if (frame_fault(get48(frame, 32) != HOST_MAC || get32(frame, 38) != HOST_IP || get48(frame, 0) != HOST_MAC,
                     "ARP reply not addressed to the host")) return;
     arp_replies++;
     check(1, "ARP reply");
@@ -273,13 +210,13 @@ module eth_host (
   task automatic take_udp(int length);
     logic [31:0] sum;
     int          udp_length;
-    udp_length = int'(get16(38));
-    if (frame_fault(get16(34) != REGISTER_PORT || get16(36) != HOST_PORT,
-                    $sformatf("UDP ports %0d to %0d", get16(34), get16(36)))) return;
+    udp_length = int'(get16(frame, 38));
+    if (frame_fault(get16(frame, 34) != REGISTER_PORT || get16(frame, 36) != HOST_PORT,
+                    $sformatf("UDP ports %0d to %0d", get16(frame, 34), get16(frame, 36)))) return;
     if (frame_fault(udp_length != length - 20 || udp_length < 8,
                     $sformatf("UDP length %0d in an IP datagram of %0d bytes", udp_length, length))) return;
-    if (get16(40) != 16'h0000) begin
-      sum = frame_sum(34, udp_length) + address_sum() + 32'(udp_length);
+    if (get16(frame, 40) != 16'h0000) begin
+      sum = octet_sum(frame, 34, udp_length) + address_sum() + 32'(udp_length);
       if (frame_fault(fold(sum) != 16'hFFFF, "UDP checksum")) return;
     end
     if (frame_fault(udp_length - 8 > MAX_RESPONSE, $sformatf("UDP payload of %0d bytes", udp_length - 8))) return;
@@ -288,14 +225,16 @@ module eth_host (
     response_taken.push_back(0);
     for (int i = 42; i < 34 + udp_length; i++) response_bytes.push_back(frame[i]);
     check(1, "UDP frame");
+    plant_reply_fault(response_size.size() - 1);
+    judge_answer(response_size.size() - 1);
   endtask
 
   task automatic take_icmp(int length);
     if (frame_fault(frame[34] != 8'd0 || frame[35] != 8'd0,
                     $sformatf("ICMP type %0d code %0d, the board only replies", frame[34], frame[35]))) return;
-    if (frame_fault(fold(frame_sum(34, length - 20)) != 16'hFFFF, "ICMP checksum")) return;
-    echo_identifier = get16(38);
-    echo_sequence = get16(40);
+    if (frame_fault(fold(octet_sum(frame, 34, length - 20)) != 16'hFFFF, "ICMP checksum")) return;
+    echo_identifier = get16(frame, 38);
+    echo_sequence = get16(frame, 40);
     echo_data.delete();
     for (int i = 42; i < 14 + length; i++) echo_data.push_back(frame[i]);
     echo_replies++;
@@ -305,14 +244,14 @@ module eth_host (
   task automatic take_ip();
     int length;
     if (frame_fault(frame.size() < 34 || frame[14] != 8'h45, "IPv4 version and header length")) return;
-    length = int'(get16(16));
+    length = int'(get16(frame, 16));
     if (frame_fault(length < 20 || length > frame.size() - 14 || (frame.size() > 60 && length != frame.size() - 14),
                     $sformatf("IP total length %0d in a frame of %0d bytes", length, frame.size() + 4))) return;
-    if (frame_fault(fold(frame_sum(14, 20)) != 16'hFFFF, "IP header checksum")) return;
-    if (frame_fault((get16(20) & 16'h3FFF) != 0, "IP fragment")) return;
+    if (frame_fault(fold(octet_sum(frame, 14, 20)) != 16'hFFFF, "IP header checksum")) return;
+    if (frame_fault((get16(frame, 20) & 16'h3FFF) != 0, "IP fragment")) return;
     if (frame_fault(frame[22] == 8'd0, "IP time to live 0")) return;
-    if (frame_fault(get32(26) != board_ip() || get32(30) != HOST_IP || get48(0) != HOST_MAC,
-                    $sformatf("IP %08h to %08h, MAC %012h", get32(26), get32(30), get48(0)))) return;
+    if (frame_fault(get32(frame, 26) != board_ip() || get32(frame, 30) != HOST_IP || get48(frame, 0) != HOST_MAC,
+                    $sformatf("IP %08h to %08h, MAC %012h", get32(frame, 26), get32(frame, 30), get48(frame, 0)))) return;
     case (frame[23])
       8'd1:    take_icmp(length);
       8'd17:   take_udp(length);
@@ -331,22 +270,18 @@ module eth_host (
                     $sformatf("preamble of %0d bytes 55 and no D5 after it", first))) return;
     first++;
     if (frame_fault(size - first < 64 || size - first > 1518, $sformatf("length %0d", size - first))) return;
-    crc = 32'hFFFF_FFFF;
-    frame.delete();
-    for (int i = first; i < size - 4; i++) begin
-      crc = crc_step(crc, incoming[i]);
-      frame.push_back(incoming[i]);
-    end
-    crc = ~crc;
+    frame = new[size - 4 - first];
+    foreach (frame[i]) frame[i] = incoming[first + i];
+    crc = frame_fcs(frame, frame.size());
     sent = {incoming[size - 1], incoming[size - 2], incoming[size - 3], incoming[size - 4]};
     if (frame_fault(sent != crc, $sformatf("FCS %08h, computed %08h", sent, crc))) return;
-    if (frame_fault(get48(6) != board_mac(), $sformatf("source MAC %012h", get48(6)))) return;
-    if (frame_fault(get48(0) != HOST_MAC && get48(0) != BROADCAST, $sformatf("destination MAC %012h", get48(0))))
+    if (frame_fault(get48(frame, 6) != board_mac(), $sformatf("source MAC %012h", get48(frame, 6)))) return;
+    if (frame_fault(get48(frame, 0) != HOST_MAC && get48(frame, 0) != BROADCAST, $sformatf("destination MAC %012h", get48(frame, 0))))
       return;
-    case (get16(12))
+    case (get16(frame, 12))
       16'h0806: take_arp();
       16'h0800: take_ip();
-      default:  void'(frame_fault(1, $sformatf("ethertype %04h", get16(12))));
+      default:  void'(frame_fault(1, $sformatf("ethertype %04h", get16(frame, 12))));
     endcase
   endtask
 
@@ -390,28 +325,28 @@ module eth_host (
   // ARP AND ECHO
   task automatic send_arp_request();
     ethernet_header(BROADCAST, 16'h0806);
-    put16(16'd1);
-    put16(16'h0800);
-    put8(8'd6);
-    put8(8'd4);
-    put16(16'd1);
-    put48(HOST_MAC);
-    put32(HOST_IP);
-    put48(48'd0);
-    put32(board_ip());
+    outgoing = put16(outgoing, 16'd1);
+    outgoing = put16(outgoing, 16'h0800);
+    outgoing = put8(outgoing, 8'd6);
+    outgoing = put8(outgoing, 8'd4);
+    outgoing = put16(outgoing, 16'd1);
+    outgoing = put48(outgoing, HOST_MAC);
+    outgoing = put32(outgoing, HOST_IP);
+    outgoing = put48(outgoing, 48'd0);
+    outgoing = put32(outgoing, board_ip());
     send_outgoing();
   endtask
 
   task automatic send_echo(logic [15:0] identifier, logic [15:0] serial, int bytes);
     ethernet_header(board_mac(), 16'h0800);
     ip_header(8 + bytes, 8'd1);
-    put8(8'd8);
-    put8(8'd0);
-    put16(16'h0000);
-    put16(identifier);
-    put16(serial);
-    for (int i = 0; i < bytes; i++) put8(8'(i * 7 + serial));
-    patch16(36, ~fold(outgoing_sum(34, 8 + bytes)));
+    outgoing = put8(outgoing, 8'd8);
+    outgoing = put8(outgoing, 8'd0);
+    outgoing = put16(outgoing, 16'h0000);
+    outgoing = put16(outgoing, identifier);
+    outgoing = put16(outgoing, serial);
+    for (int i = 0; i < bytes; i++) outgoing = put8(outgoing, 8'(i * 7 + serial));
+    outgoing = patch16(outgoing, 36, ~fold(octet_sum(outgoing, 34, 8 + bytes)));
     send_outgoing();
   endtask
 
@@ -509,31 +444,38 @@ module eth_host (
     return op_header.size() < MAX_OPERATIONS && response_bytes_needed() + 8 + 4 * words <= MAX_RESPONSE;
   endfunction
 
+  logic [31:0] try_serial = '1;
+  int          try_count = 0;
+
   task automatic send_request(logic [31:0] serial, logic [15:0] boot);
-    logic [7:0] copy [$];
+    octets_t    copy;
     int         length;
     length = 8;
     foreach (op_header[i]) length += opcode(i) == 4'd2 ? 8 : 4;
     udp_header(length, REGISTER_PORT);
-    put32(serial);
-    put16(boot);
-    put16(16'(op_header.size()));
+    outgoing = put32(outgoing, serial);
+    outgoing = put16(outgoing, boot);
+    outgoing = put16(outgoing, 16'(op_header.size()));
     foreach (op_header[i]) begin
-      put32(op_header[i]);
-      if (opcode(i) == 4'd2) put32(op_data[i]);
+      outgoing = put32(outgoing, op_header[i]);
+      if (opcode(i) == 4'd2) outgoing = put32(outgoing, op_data[i]);
     end
     udp_checksum();
     requests_sent++;
-    if (drop_requests > 0) begin
-      drop_requests--;
+    try_count = serial == try_serial ? try_count + 1 : 1;
+    try_serial = serial;
+    if (drop_requests > 0 || (fault == "drop_retry" && try_count == 2)) begin
+      if (drop_requests > 0) drop_requests--;
       requests_dropped++;
       outgoing.delete();
       return;
     end
     copy = outgoing;
+    on_wire(serial, boot);
     send_outgoing();
     if (duplicate_requests) begin
       outgoing = copy;
+      on_wire(serial, boot);
       send_outgoing();
     end
   endtask
@@ -576,6 +518,159 @@ module eth_host (
     end
   endtask
 
+
+  // PROTOCOL RULES
+  // Every answer is judged by the lookup of the register protocol against the
+  // state that the rules give the board: its boot number, the cache valid
+  // bit, the cached sequence number and the cached bytes. The board takes
+  // the requests in arrival order and answers each before it takes the next,
+  // so an answer belongs to the oldest request on the wire.
+  logic [15:0] rule_boot = 16'd1;          // the first boot after power-on
+  bit          rule_valid = 0;
+  logic [31:0] rule_serial = '0;
+  logic [7:0]  rule_cache [$];
+  int          rule_answers = 0;
+  int          rule_count [5];             // answers by rule: malformed, stale boot, cached, out of sequence, executed
+  int          rule_unanswered = 0;        // requests on the wire at an Ethernet reset, or lost just after it
+  bit          rule_settling = 0;          // from an Ethernet reset to the first answer after it
+
+  logic [31:0] wire_serial [$];
+  logic [15:0] wire_boot [$];
+  int          wire_bytes [$];             // answer length if executed, -1 for a malformed request
+  int          wire_operations [$];
+  logic [31:0] wire_headers [$];
+
+  task automatic on_wire(logic [31:0] serial, logic [15:0] boot);
+    int bytes;
+    bytes = response_bytes_needed();
+    if (op_header.size() < 1 || op_header.size() > MAX_OPERATIONS || bytes > MAX_RESPONSE) bytes = -1;
+    wire_serial.push_back(serial);
+    wire_boot.push_back(boot);
+    wire_bytes.push_back(bytes);
+    wire_operations.push_back(op_header.size());
+    foreach (op_header[i]) wire_headers.push_back(op_header[i]);
+  endtask
+
+  // An Ethernet reset ends the request in progress without an answer, clears
+  // the cache valid bit and moves the boot number on when it is released.
+  // Tries sent before the first answer after it may be lost as well, so that
+  // answer is taken for the newest try of its number.
+  task automatic rule_reset();
+    rule_unanswered += wire_serial.size();
+    wire_serial.delete();
+    wire_boot.delete();
+    wire_bytes.delete();
+    wire_operations.delete();
+    wire_headers.delete();
+    rule_valid = 0;
+    rule_settling = 1;
+    rule_boot = rule_boot == 16'hFFFF ? 16'd1 : rule_boot + 16'd1;
+  endtask
+
+  task automatic judge_answer(int index);
+    logic [31:0] serial, sent, taken, header;
+    logic [15:0] boot, sent_boot;
+    logic [7:0]  status;
+    int          size, start, bytes, operations, position, rule, newest;
+    bit          ok;
+    string       name;
+    logic [31:0] headers [$];
+    size = response_size[index];
+    start = response_start[index];
+    rule_answers++;
+    serial = size >= 4 ? response_word(index, 0) : '0;
+    newest = -1;
+    foreach (wire_serial[i]) if (wire_serial[i] == serial) newest = i;
+    if (!rule_settling || newest < 0) newest = 0;
+    while (wire_serial.size() > 0 && (newest > 0 || wire_serial[0] != serial)) begin
+      check(rule_settling, $sformatf("request %0d got no answer, and the next answer is to request %0d",
+                                     wire_serial[0], serial));
+      rule_unanswered++;
+      newest--;
+      operations = wire_operations[0];
+      void'(wire_serial.pop_front());
+      void'(wire_boot.pop_front());
+      void'(wire_bytes.pop_front());
+      void'(wire_operations.pop_front());
+      repeat (operations) void'(wire_headers.pop_front());
+    end
+    rule_settling = 0;
+    if (wire_serial.size() == 0) begin
+      check(0, $sformatf("register answer %0d, to request %0d, has no request on the wire", rule_answers, serial));
+      return;
+    end
+    sent = wire_serial.pop_front();
+    sent_boot = wire_boot.pop_front();
+    bytes = wire_bytes.pop_front();
+    operations = wire_operations.pop_front();
+    for (int i = 0; i < operations; i++) headers.push_back(wire_headers.pop_front());
+    if (size < 8) begin
+      check(0, $sformatf("register answer to request %0d has %0d bytes", sent, size));
+      return;
+    end
+    {boot, status} = response_word(index, 4) >> 8;
+    taken = size >= 12 ? response_word(index, 8) : '0;
+    ok = serial == sent && response_bytes[start + 7] == 8'd0;
+
+    // Lookup, first match
+    if (bytes < 0) begin
+      rule = 0;
+      name = "malformed: status 2, 8 bytes";
+      ok = ok && status == 8'd2 && size == 8 && boot == rule_boot;
+    end else if (sent_boot != rule_boot) begin
+      rule = 1;
+      name = $sformatf("stale boot %0d: status 1 with boot %0d and last taken %0d", sent_boot, rule_boot,
+                       rule_valid ? rule_serial : sent - 32'd1);
+      ok = ok && status == 8'd1 && size == 12 && boot == rule_boot && taken == (rule_valid ? rule_serial : sent - 32'd1);
+    end else if (rule_valid && sent == rule_serial) begin
+      rule = 2;
+      name = "cached: the bytes of the cached answer";
+      ok = ok && size == rule_cache.size();
+      for (int i = 0; ok && i < size; i++) if (response_bytes[start + i] != rule_cache[i]) ok = 0;
+    end else if (rule_valid && sent != rule_serial + 32'd1) begin
+      rule = 3;
+      name = $sformatf("out of sequence: status 3 with last taken %0d", rule_serial);
+      ok = ok && status == 8'd3 && size == 12 && boot == rule_boot && taken == rule_serial;
+    end else begin
+      rule = 4;
+      name = $sformatf("executed: status 0, %0d bytes, headers as sent", bytes);
+      ok = ok && status == 8'd0 && size == bytes && boot == rule_boot;
+      position = 8;
+      foreach (headers[i]) begin
+        header = headers[i];
+        if (!ok) break;
+        if (response_word(index, position) != header) ok = 0;
+        position += 8 + 4 * (header[31:28] == 4'd1 ? 1 : header[31:28] == 4'd3 ? (header[27:20] == 0 ? 256 : int'(header[27:20])) : 0);
+      end
+      if (ok) begin
+        rule_valid = 1;
+        rule_serial = sent;
+        rule_cache.delete();
+        for (int i = 0; i < size; i++) rule_cache.push_back(response_bytes[start + i]);
+      end
+    end
+    rule_count[rule]++;
+    check(ok, $sformatf("register answer to request %0d under boot %0d, rule %s; seen number %0d, status %0d, boot %0d, %0d bytes, last taken %0d",
+                        sent, sent_boot, name, serial, status, boot, size, taken));
+  endtask
+
+  logic [31:0] executed_serial;
+  bit          executed_seen = 0;
+
+  task automatic plant_reply_fault(int index);
+    int last;
+    if (fault != "reply_byte" || fault_done || response_size[index] < 8) return;
+    if (response_bytes[response_start[index] + 6] != 8'd0) return;
+    if (executed_seen && response_word(index, 0) == executed_serial) begin
+      last = response_start[index] + response_size[index] - 1;
+      response_bytes[last] = ~response_bytes[last];
+      fault_done = 1;
+      $display("planted fault: last byte of the answer to request %0d flipped", executed_serial);
+    end
+    executed_serial = response_word(index, 0);
+    executed_seen = 1;
+  endtask
+
   function automatic longint response_timeout(int tries);
     longint words, timeout;
     words = 0;
@@ -587,7 +682,7 @@ module eth_host (
   // Checks one response against the operations sent and fills the results.
   task automatic decode_response(int index, logic [31:0] serial, output bit ok);
     int          size, position, words;
-    logic [31:0] header, status;
+    logic [31:0] header, status, word;
     size = response_size[index];
     ok = 0;
     result_status.delete();
@@ -627,7 +722,13 @@ module eth_host (
       end
       result_status.push_back(status);
       for (int w = 0; w < words; w++) begin
-        result_word.push_back(response_word(index, position));
+        word = response_word(index, position);
+        if (fault == "spy_word" && !fault_done && opcode(i) == 4'd3 && header[19:16] >= 4'h4 && header[19:16] <= 4'h5) begin
+          word ^= 32'h1;
+          fault_done = 1;
+          $display("planted fault: bit 0 of word %0d of the block read from %05h flipped", w, header[19:0]);
+        end
+        result_word.push_back(word);
         if (opcode(i) == 4'd1 && status != 0 && response_word(index, position) != 0) begin
           check(0, $sformatf("register response %0d: read with a bus error returns %08h", last_sequence,
                              response_word(index, position)));
@@ -789,6 +890,7 @@ module eth_host (
     if ($value$plusargs("eth_tries=%d", value)) max_tries = int'(value);
     if ($value$plusargs("eth_timeout_us=%d", value)) timeout_base_fs = value * 64'd1_000_000_000;
     if ($value$plusargs("eth_bringup_us=%d", value)) bringup_fs = value * 64'd1_000_000_000;
+    if ($value$plusargs("eth_fault=%s", fault)) $display("planted fault in the Ethernet host: %s", fault);
   end
 
 endmodule

@@ -299,6 +299,12 @@ def main():
                must_fail="the old request is answered out of sequence")
     runner.run("ethernet-short-refusal", "verilator", "tb_mock", stimulus("basic") + ethernet + ["+mock_bug=short_refusal"],
                must_fail="with status 1 has 8 bytes")
+    runner.run("ethernet-reply-byte", "verilator", "tb_mock",
+               stimulus("resets") + ethernet + ["+eth_tests=300", "+eth_fault=reply_byte"],
+               must_fail="rule cached")
+    runner.run("ethernet-drop-retry", "verilator", "tb_mock",
+               stimulus("resets") + ethernet + ["+eth_tests=300", "+eth_fault=drop_retry"],
+               must_fail="lost request: the retry executes it once")
     if not arguments.quick:
         runner.run("ethernet", "icarus", "tb_mock", stimulus("basic") + ethernet + readout)
 
