@@ -129,7 +129,7 @@ class Case:
         elif self.name == "commission":
             self.crossings = 4200
         elif self.name == "resets":
-            self.crossings = second_bcr + 700
+            self.crossings = second_bcr + ORBIT + 700
         elif self.name == "ttc":
             self.crossings = second_bcr + 400
         else:
@@ -235,13 +235,16 @@ class Case:
         self.commission = (at, end)
         self.windows.append((self.first_bcr - 12, end, "-"))
 
+    # The resets come an orbit after the second BC reset, after the protocol
+    # tests that the Ethernet runs make from crossing 300.
     def resets(self, second_bcr):
-        core = second_bcr - 300
+        bcr = second_bcr + ORBIT
+        core = bcr - 300
         self.events.append((core, "reset core"))
         self.windows.append((core - 11, core + 30, "X"))
-        self.windows.append((core + 31, second_bcr - 8, "I"))
-        self.windows.append((second_bcr - 7, second_bcr - 5, "X"))
-        frame = second_bcr + 150
+        self.windows.append((core + 31, bcr - 8, "I"))
+        self.windows.append((bcr - 7, bcr - 5, "X"))
+        frame = bcr + 150
         self.events.append((frame, "reset frame_l 20"))
         self.windows.append((frame - 10, frame + 20 + 200, "-"))
 
