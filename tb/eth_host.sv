@@ -46,9 +46,10 @@ module eth_host (
 
   // PLANTED FAULTS
   // +eth_fault=reply_byte flips the last byte of the first executed answer
-  // that repeats the number of the executed answer before it, drop_retry loses the
-  // second try of every request on the wire, and spy_word flips bit 0 of the
-  // first word that a block read brings from a spy memory or the output spy.
+  // that repeats the number of the executed answer before it, drop_retry
+  // loses the second try of every request on the wire, and spy_word flips
+  // bit 0 of the first word that a block read brings from a spy memory or
+  // the output spy.
   string  fault = "";
   bit     fault_done = 0;
 
