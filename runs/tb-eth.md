@@ -35,9 +35,16 @@ MAC while its domains were still leaving reset, which the specification
 allows (a frame in flight at an Ethernet reset is lost), but the timing of
 those tries against the release was not measured.
 
+The counters of `eth_protocol` are compared at a snapshot (see below). It
+was first at crossing 19,679, 900 crossings after the tests ended on seed 3,
+but each try left unanswered after a reset costs about 900 crossings of
+timeout, so the snapshot moved to crossing 23,243 and the body to 22,000
+crossings. The results below are from that version, and the three RTL
+mutants ran on the former one.
+
     protocol tests from crossing 6000 to 18779: 19 passed, boot number 3
     Ethernet: 44 answers judged by the protocol rules (1 malformed, 5 stale boot, 2 from the cache, 1 out of sequence, 35 executed), 2 requests unanswered at Ethernet resets
-    readout: 548 frames compared with 548 lines, 0 taken by L lines, 0 framing faults inside resets or outages
+    readout: 578 frames compared with 578 lines, 0 taken by L lines, 0 framing faults inside resets or outages
 
 ## Counters at the end of an Ethernet case
 
@@ -90,7 +97,7 @@ status read.
 
 | case | crossings | checks, seeds 1, 2, 3 | result | run time | note |
 |---|---|---|---|---|---|
-| `eth_protocol` | 23,793 | 24,823, 24,824, 24,824 | 0 failed | 174 to 181 s | the protocol tests in traffic, readout compared |
+| `eth_protocol` | 27,793 | 28,853, 28,854, 28,854 | 0 failed | 230 to 242 s | the protocol tests in traffic, readout compared |
 | `smoke` | 38,281 | 39,528, 39,528, 39,528 | 0 failed | 310 to 350 s | unchanged, run again for the host changes |
 | `ttc_loss` | 39,863 | 40,968, 40,968, 40,968 | 0 failed | 312 to 361 s | unchanged, run again for the host changes |
 | `histogram` | 81,781 | 86,565, 86,565, 86,565 | 0 failed | 613 to 683 s | now over Ethernet |
@@ -108,9 +115,17 @@ looks for the `FAIL` line of the check that should catch it:
     fault drop_retry: caught (exit 1, 24805 passed, 19 failed): FAIL lost request: the retry executes it once
     fault spy_word: caught (exit 1, 73728 passed, 1 failed): FAIL regs.txt line 358: read 40000 gives 0d5f8aa1, expected 0d5f8aa0 under mask ffffffff
 
+These runs were on the former `eth_protocol`. On the final one the two
+faults were run again with the target's command
+(`tb_top +stimulus=build/tb/eth_protocol +seed=1 +report_limit=1000
++eth_fault=NAME`): `reply_byte` gave 28,850 passed and 3 failed, first the
+cached-answer rule on request 8, and `drop_retry` 28,836 passed and 18
+failed, first the lost-request test.
+
 `make tb-eth-mutants` builds the testbench on copies of the RTL whose
 protocol engine lacks one rule, with the edits of `unit-regproto-mutants`,
-and runs `eth_protocol` on seed 1:
+and runs `eth_protocol` on seed 1 (its former version, with the snapshot at
+crossing 19,679):
 
 | mutant | result | first failure |
 |---|---|---|
