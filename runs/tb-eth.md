@@ -137,9 +137,10 @@ With `no_valid` the first request after the boot refusal carries number 0,
 which equals the reset value of the cached number, so the board answers it
 from the empty cache, and no answer left the board (3 frames received in the
 whole run: the ARP reply, the echo reply and the boot refusal). None of its
-six tries was answered,
-the tries took the rest of the run, `READ_DELAY` was never written and every
-message failed. The rule check judged no answer, because none came.
+six tries was answered, the tries took the rest of the run, `READ_DELAY` was
+never written and every message failed. The rule check judged no answer,
+because none came. The three mutant builds and runs took about 50 minutes
+with one compile job.
 
 `make tb-selftest` passed (50 runs), with the two new runs `ethernet-reply-byte`
 and `ethernet-drop-retry` failing on the mock board with the same lines. Its
@@ -158,6 +159,8 @@ its resets an orbit later.
   compared with the Murphi models.
 - A request that the board drops without an answer is tolerated only
   between an Ethernet reset and the first answer after it.
+- Not tested over the pins: an Ethernet reset while a request executes, the
+  arbiter's refusal of an Ethernet write of `RESET` bit 3, and two clients.
 - `tests/unit/eth/tb_eth.sv` keeps its own frame builder on byte queues.
 - The four-state run in Icarus (`tb-smoke-icarus`) was not run again. The
   Icarus builds of `tb_top` and of the mock testbench compile, and the
