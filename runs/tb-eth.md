@@ -162,10 +162,11 @@ its resets an orbit later.
 - Not tested over the pins: an Ethernet reset while a request executes, the
   arbiter's refusal of an Ethernet write of `RESET` bit 3, and two clients.
 - `tests/unit/eth/tb_eth.sv` keeps its own frame builder on byte queues.
-- The four-state run in Icarus (`tb-smoke-icarus`) was not run again. The
-  Icarus builds of `tb_top` and of the mock testbench compile, and the
-  self-test runs the Ethernet case of the mock board in Icarus.
-- `unit-regproto` and `unit-eth` compile none of the changed files and were
-  not run again.
+- `tb-smoke-icarus` (the four-state run of `smoke_port`) passed, 8,589
+  passed and 0 failed in 7 min 26 s, but it makes no Ethernet access. Icarus
+  runs the Ethernet host only in the self-test, on the mock board.
+- `unit-eth` (982 and 39 passed) and `unit-regproto-protocol` (seeds 1 to 3,
+  and `+mutate` caught) passed, although they compile none of the changed
+  files. `unit-regproto-flash` and the mutants of both units were not run.
 - `make coverage` runs every case of `TB_CASES`, which now holds three more
   cases, and `histogram` and `spy` are about twice as long as before.
