@@ -9,7 +9,7 @@ TB_PARAMS ?=
 
 TB_PRIMS := $(sort $(wildcard sim/ecp5/*.sv))
 TB_RTL = $(shell sed -e 's/#.*//' -e '/^\s*$$/d' rtl/files.f)
-TB_SOURCES := tb/tb_pkg.sv tb/pair_tx.sv tb/message_rx.sv tb/readout_rx.sv tb/eth_host.sv tb/flash_model.sv tb/tb_top.sv
+TB_SOURCES := tb/tb_pkg.sv tb/pair_tx.sv tb/pair_rx.sv tb/message_rx.sv tb/readout_rx.sv tb/eth_host.sv tb/flash_model.sv tb/tb_top.sv
 TB_HEADERS := tb/tb_paths.svh tb/tb.vlt tb/tb_exit.c
 
 # Verilator stops on lint warnings by default; the RTL is linted by make lint.
@@ -60,7 +60,7 @@ TB_TX_SOURCES := rtl/board_pkg.sv tb/tb_pkg.sv tb/pair_tx.sv tests/tb/tx_check.s
 $(TB_SELF)/verilator/tb_mock: rtl/board_pkg.sv $(TB_SOURCES) $(TB_HEADERS) $(TB_MOCK)
 	@mkdir -p $(dir $@)
 	$(TB_VERILATOR) -DTB_MOCK_BOARD --top-module tb_top --Mdir $(TB_SELF)/verilator/mock -o ../tb_mock \
-	  tb/tb.vlt rtl/board_pkg.sv tb/tb_pkg.sv tb/pair_tx.sv tb/message_rx.sv tb/readout_rx.sv tb/eth_host.sv \
+	  tb/tb.vlt rtl/board_pkg.sv tb/tb_pkg.sv tb/pair_tx.sv tb/pair_rx.sv tb/message_rx.sv tb/readout_rx.sv tb/eth_host.sv \
 	  tb/flash_model.sv $(TB_MOCK) tb/tb_top.sv tb/tb_exit.c > $@.log 2>&1 || { cat $@.log; exit 1; }
 
 $(TB_SELF)/verilator/tx_check: $(TB_TX_SOURCES) $(TB_HEADERS)
@@ -70,7 +70,7 @@ $(TB_SELF)/verilator/tx_check: $(TB_TX_SOURCES) $(TB_HEADERS)
 
 $(TB_SELF)/icarus/tb_mock.vvp: rtl/board_pkg.sv $(TB_SOURCES) tb/tb_paths.svh $(TB_MOCK)
 	@mkdir -p $(dir $@)
-	iverilog -g2012 -Itb -DTB_MOCK_BOARD -s tb_top -o $@ rtl/board_pkg.sv tb/tb_pkg.sv tb/pair_tx.sv tb/message_rx.sv \
+	iverilog -g2012 -Itb -DTB_MOCK_BOARD -s tb_top -o $@ rtl/board_pkg.sv tb/tb_pkg.sv tb/pair_tx.sv tb/pair_rx.sv tb/message_rx.sv \
 	  tb/readout_rx.sv tb/eth_host.sv tb/flash_model.sv $(TB_MOCK) tb/tb_top.sv
 
 $(TB_SELF)/icarus/tx_check.vvp: $(TB_TX_SOURCES)

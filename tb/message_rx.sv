@@ -8,29 +8,11 @@ module message_rx (
   import board_pkg::*;
   import tb_pkg::*;
 
-  longint edge_fs;          // last transition of pair 0
-
   // Statistics for the report
   int     framings;
   int     lost_framings;
 
-  function automatic longint now_fs();
-    real now;
-    now = $realtime;
-    return longint'(now * 1e6);
-  endfunction
-
-  task automatic wait_until(longint target_fs);
-    real delay;
-    longint now;
-    now = now_fs();
-    if (target_fs > now) begin
-      delay = real'(target_fs - now) * 1e-6;
-      #(delay);
-    end
-  endtask
-
-  always @(posedge pins[0] or negedge pins[0]) edge_fs = now_fs();
+  pair_rx #(.PAIRS(9), .TRACK(9'b1)) u_pairs (.pins(pins));
 
   // FRAMING STATE
   logic [13:0]  shift [9];
@@ -124,10 +106,10 @@ module message_rx (
   endtask
 
   // SAMPLING
-  // Samples are kept in the middle of the bit by re-centring on every edge
-  // of pair 0, which also follows the osc time base while ttc is lost.
+  // Pair 0 re-centres the sampler.
   initial begin
-    longint sample_fs, previous_fs, start_fs, bits_since_edge;
+    logic [8:0] sample;
+    longint     start_fs;
 
     framed = 0;
     foreach (phase_runs[i]) phase_runs[i] = 0;
@@ -136,23 +118,9 @@ module message_rx (
     lost_framings = 0;
     for (int k = 0; k < 9; k++) shift[k] = '0;
 
-    @(pins[0]);
-    previous_fs = now_fs();
-    sample_fs = previous_fs + UI_FS / 2;
-
     forever begin
-      wait_until(sample_fs);
-      if (edge_fs > previous_fs) begin
-        bits_since_edge = (sample_fs - edge_fs) / UI_FS;
-        start_fs = edge_fs + bits_since_edge * UI_FS;
-      end else begin
-        bits_since_edge = -1;
-        start_fs = sample_fs - UI_FS / 2;
-      end
-      take_bit(pins, start_fs);
-      previous_fs = sample_fs;
-      if (bits_since_edge >= 0) sample_fs = edge_fs + (bits_since_edge + 1) * UI_FS + UI_FS / 2;
-      else sample_fs = sample_fs + UI_FS;
+      u_pairs.next_bit(sample, start_fs);
+      take_bit(sample, start_fs);
     end
   end
 

@@ -11,35 +11,17 @@ module readout_rx (
   localparam logic [27:0] IDLE_WORD = 28'hE4FC6FC;   // alignment IDLE, BCID byte 0xFF
   localparam int          EVENT_WORDS = 18;
 
-  longint edge_fs;
-
   // Statistics for the report
   int     framings;
   int     idle_words;
   int     events;
   int     markers;
 
-  function automatic longint now_fs();
-    real now;
-    now = $realtime;
-    return longint'(now * 1e6);
-  endfunction
-
-  task automatic wait_until(longint target_fs);
-    real delay;
-    longint now;
-    now = now_fs();
-    if (target_fs > now) begin
-      delay = real'(target_fs - now) * 1e-6;
-      #(delay);
-    end
-  endtask
-
   function automatic bit is_header(logic [27:0] word);
     return word[27:26] == 2'b11 && ^word == 1'b1;
   endfunction
 
-  always @(posedge pins[0] or negedge pins[0]) edge_fs = now_fs();
+  pair_rx #(.PAIRS(2), .TRACK(2'b11)) u_pairs (.pins(pins));
 
   // FRAMING STATE
   logic [13:0]  shift [2];
@@ -170,11 +152,10 @@ module readout_rx (
   endtask
 
   // SAMPLING
-  // Samples re-centre on every edge of either pair and run free between them.
-  always @(posedge pins[1] or negedge pins[1]) edge_fs = now_fs();
-
+  // Either pair re-centres the sampler.
   initial begin
-    longint sample_fs, previous_fs, start_fs, bits_since_edge;
+    logic [1:0] sample;
+    longint     start_fs;
 
     framed = 0;
     foreach (idle_runs[i]) idle_runs[i] = 0;
@@ -189,23 +170,9 @@ module readout_rx (
     settled = 0;
     for (int k = 0; k < 2; k++) shift[k] = '0;
 
-    @(pins);
-    previous_fs = now_fs();
-    sample_fs = previous_fs + UI_FS / 2;
-
     forever begin
-      wait_until(sample_fs);
-      if (edge_fs > previous_fs) begin
-        bits_since_edge = (sample_fs - edge_fs) / UI_FS;
-        start_fs = edge_fs + bits_since_edge * UI_FS;
-      end else begin
-        bits_since_edge = -1;
-        start_fs = sample_fs - UI_FS / 2;
-      end
-      take_bit(pins, start_fs);
-      previous_fs = sample_fs;
-      if (bits_since_edge >= 0) sample_fs = edge_fs + (bits_since_edge + 1) * UI_FS + UI_FS / 2;
-      else sample_fs = sample_fs + UI_FS;
+      u_pairs.next_bit(sample, start_fs);
+      take_bit(sample, start_fs);
     end
   end
 
