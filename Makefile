@@ -25,7 +25,7 @@ tb-smoke-icarus:
 	$(MAKE) tb-icarus CASE=smoke_port
 
 TB_CASES := smoke smoke_port orbit errors resets ttc_loss no_tables readout_short burst depth readout_reset histogram spy \
-            latency_worst latency_best side_loss
+            latency_worst latency_best side_loss phase_scan
 TB_LONG_CASES := readout spy_full
 
 # The CI cases share one Verilator build and run side by side.
@@ -59,4 +59,4 @@ packages:
 mutation:
 	python3 tests/mutation/mutate.py run --build $(abspath $(BUILD))/mutation
 
-full: packages flow-full ooc-sel ooc-core tb-cases model coverage tb-netlist link-training
+full: packages flow-full ooc-sel ooc-core tb-cases tb-phase-scan model coverage tb-netlist link-training

@@ -344,6 +344,14 @@ kept, each with the tap in force when it entered. An edge is never let past
 the edge before it, so a tap that drops while edges are in flight cannot
 leave Z at a stale level. More than 63 edges in flight stop the simulation.
 
+Each instance also has an insertion offset ``insertion_fs`` (0 unless a
+testbench sets it), a fixed delay from A to the tap chain that stands for
+the part of the pad-to-IDDR71B path that nextpnr does not model. The
+top-level testbench sets it per side with ``+link_insertion_ps_left=N`` and
+``+link_insertion_ps_right=N`` to move the arrival of the pairs against the
+edge clock. It must not be negative and applies to edges that enter after it
+is set.
+
 IDDR71B
 -------
 

@@ -9,7 +9,8 @@ TB_PARAMS ?=
 
 TB_PRIMS := $(sort $(wildcard sim/ecp5/*.sv))
 TB_RTL = $(shell sed -e 's/#.*//' -e '/^\s*$$/d' rtl/files.f)
-TB_SOURCES := tb/tb_pkg.sv tb/pair_tx.sv tb/pair_rx.sv tb/message_rx.sv tb/readout_rx.sv tb/eth_host.sv tb/flash_model.sv tb/tb_top.sv
+TB_SOURCES := tb/tb_pkg.sv tb/pair_tx.sv tb/pair_rx.sv tb/message_rx.sv tb/readout_rx.sv tb/link_eye.sv tb/eth_host.sv \
+              tb/flash_model.sv tb/tb_top.sv
 TB_HEADERS := tb/tb_paths.svh tb/tb.vlt tb/tb_exit.c
 
 # Verilator stops on lint warnings by default; the RTL is linted by make lint.
@@ -122,4 +123,77 @@ tb-side-loss-mutants:
 	  fi; \
 	  echo "mutant $$mutant: caught (exit $$status, $$(tail -n 1 $$dir/tb.log)), $$slots message slots and" \
 	    "$$frames readout frames differ"; \
+	done
+
+# PHASE SCAN SWEEP
+# The phase_scan case once for every insertion offset below, on the left side
+# in rising and on the right side in falling order, so each side sees every
+# offset once. The runs share the tb_top build, TB_SCAN_JOBS at a time, and
+# the summary fails on any run that fails, times out or leaves a log it cannot
+# read, and on an offset list that covers less than a UI a side.
+TB_SCAN_CASE    := phase_scan
+TB_SCAN_OFFSETS := 0 255 510 765 1020 1275 1530 1785
+TB_SCAN_JOBS    ?= 3
+TB_SCAN_TIMEOUT := 3600
+TB_SCAN_BUILD    = $(TB_BUILD)/$(TB_SCAN_CASE)/sweep_seed$(SEED)
+TB_SCAN_SUMMARY := $(PYTHON) scripts/phase_scan_summary.py
+
+.PHONY: tb-phase-scan tb-phase-scan-faults
+
+tb-phase-scan: $(TB_BUILD)/verilator/tb_top
+	@rm -rf $(TB_SCAN_BUILD)
+	$(MODEL_RUN) -m l0sel stimulus tests/cases/$(TB_SCAN_CASE).json $(TB_SCAN_BUILD)/stimulus
+	@offsets=($(TB_SCAN_OFFSETS)); count=$${#offsets[@]}; \
+	for index in $${!offsets[@]}; do \
+	  echo "$${offsets[$$index]} $${offsets[$$((count - 1 - index))]}"; \
+	done | xargs -P $(TB_SCAN_JOBS) -L 1 sh -c 'dir=$(TB_SCAN_BUILD)/left$$0_right$$1; mkdir -p $$dir; \
+	  timeout $(TB_SCAN_TIMEOUT) $(TB_BUILD)/verilator/tb_top +stimulus=$(TB_SCAN_BUILD)/stimulus +out=$$dir \
+	    +seed=$(SEED) +link_insertion_ps_left=$$0 +link_insertion_ps_right=$$1 $(TB_ARGS) > $$dir/tb.log 2>&1; \
+	  echo $$? > $$dir/status; echo "left $$0 ps, right $$1 ps: exit $$(cat $$dir/status), $$(tail -n 1 $$dir/tb.log)"'
+	$(TB_SCAN_SUMMARY) --seed $(SEED) --offsets "$(TB_SCAN_OFFSETS)" --out $(TB_SCAN_BUILD)/summary.md $(TB_SCAN_BUILD)
+
+# PHASE SCAN FAULTS
+# The phase_scan case must fail on a copy of the RTL whose eye scan sets the
+# tap 10 above the centre (off_centre), on one whose frame calibration skips
+# the label swap, so that a relock can land the frame clock 1 UI later
+# (relock_phase), and on a DELAYF model that drops the insertion offset
+# (no_insertion), each with the failure it plants and a failing summary.
+TB_SCAN_MUTANTS := off_centre relock_phase no_insertion
+TB_SCAN_FAULTS  := $(TB_BUILD)/$(TB_SCAN_CASE)/faults
+
+tb-phase-scan-faults:
+	@for mutant in $(TB_SCAN_MUTANTS); do \
+	  dir=$(TB_SCAN_FAULTS)/$$mutant; rm -rf $$dir; \
+	  $(MODEL_RUN) -m l0sel stimulus tests/cases/$(TB_SCAN_CASE).json $$dir/stimulus > /dev/null \
+	    || { echo "mutant $$mutant: no stimulus"; exit 1; }; \
+	  for file in $(TB_RTL) $(TB_PRIMS); do mkdir -p $$dir/$$(dirname $$file); cp $$file $$dir/$$file; done; \
+	  left=900; right=1350; \
+	  case $$mutant in \
+	    off_centre)   file=rtl/link_rx.sv; pattern='^FAIL eye link .* (is the eye scan result|lies within)'; \
+	                  sed -i "s/assign centre    = 7'(edge_sum >> 1);/assign centre    = 7'((edge_sum >> 1) + 8'd10);/" $$dir/$$file ;; \
+	    relock_phase) file=rtl/frame_phase_cal.sv; pattern='^FAIL latency (after the ttc start|of [0-9]+ data messages)'; \
+	                  sed -i "s/swap_labels <= 1'b1;/swap_labels <= 1'b0;/" $$dir/$$file ;; \
+	    no_insertion) file=sim/ecp5/DELAYF.sv; pattern='^FAIL eye link .* (is the eye scan result|lies within)'; \
+	                  sed -i "s/arrival = now_fs() + insertion_fs + /arrival = now_fs() + /" $$dir/$$file ;; \
+	    *) echo "mutant $$mutant: unknown"; exit 1 ;; \
+	  esac; \
+	  cmp -s $$file $$dir/$$file && { echo "mutant $$mutant: the fault was not planted"; exit 1; }; \
+	  echo "mutant $$mutant: building"; \
+	  $(TB_VERILATOR) $(TB_PARAMS) --top-module tb_top --Mdir $$dir/obj -o ../tb_top tb/tb.vlt \
+	    $(addprefix $$dir/,$(TB_PRIMS)) $(addprefix $$dir/,$(TB_RTL)) $(TB_SOURCES) tb/tb_exit.c > $$dir/build.log 2>&1 \
+	    || { echo "mutant $$mutant: does not build"; tail -20 $$dir/build.log; exit 1; }; \
+	  run=$$dir/left$${left}_right$${right}; mkdir -p $$run; \
+	  timeout $(TB_SCAN_TIMEOUT) $$dir/tb_top +stimulus=$$dir/stimulus +out=$$run +seed=$(SEED) \
+	    +link_insertion_ps_left=$$left +link_insertion_ps_right=$$right +report_limit=1000 $(TB_ARGS) > $$run/tb.log 2>&1; \
+	  status=$$?; echo $$status > $$run/status; \
+	  if [ $$status -eq 0 ] && grep -qE '^[0-9]+ passed, 0 failed$$' $$run/tb.log; then \
+	    echo "mutant $$mutant: not caught"; exit 1; \
+	  fi; \
+	  hits=$$(grep -cE "$$pattern" $$run/tb.log); \
+	  if [ $$hits -eq 0 ]; then echo "mutant $$mutant: fails, but not with the planted failure"; exit 1; fi; \
+	  if $(TB_SCAN_SUMMARY) --seed $(SEED) --offsets "$$left $$right" --single $$run > $$run/summary.txt 2>&1; then \
+	    echo "mutant $$mutant: the summary passes"; exit 1; \
+	  fi; \
+	  echo "mutant $$mutant: caught (exit $$status, $$(tail -n 1 $$run/tb.log)), $$hits planted failures, first:"; \
+	  grep -m1 -E "$$pattern" $$run/tb.log; \
 	done

@@ -28,11 +28,16 @@
 `define TB_FRAME_R_CLK   dut.u_clocks.u_frame_r_div.CDIVX
 `endif
 
+// LINK EYES
+// The eye check reads the DELAYF, the edge clock and the lock of every link
+// by name, which only the RTL of board_top has.
 `ifdef TB_NETLIST
 `define TB_NO_CLOCK_FAULTS
+`define TB_NO_LINK_EYES
 `endif
 `ifdef TB_MOCK_BOARD
 `define TB_NO_CLOCK_FAULTS
+`define TB_NO_LINK_EYES
 `endif
 
 `endif

@@ -80,6 +80,35 @@ module tb_top #(
 
   readout_rx u_readout (.pins(ro_tx_p));
 
+  // LINK EYES
+  // Each pair gets an insertion offset in its DELAYF, one value a side, and
+  // its trained tap is checked against the eye at every lock of its link.
+  bit     eye_check;
+  bit     options_read;
+  longint insertion_fs [2];              // left, right
+  int     eye_checks [NUM_LINKS][2];
+
+`ifndef TB_NO_LINK_EYES
+  for (genvar link = 0; link < NUM_LINKS; link++) begin : g_eye
+    for (genvar pair = 0; pair < 2; pair++) begin : g_pair
+      localparam int SIDE = link < LINKS_PER_SIDE ? 0 : 1;
+
+      link_eye #(.LINK(link), .PAIR(pair)) u_eye (
+        .enabled(eye_check), .insertion_fs(insertion_fs[SIDE]), .pin(link_rx_p[2 * link + pair]),
+        .sample_clk(dut.g_link[link].edge_clk), .locked(dut.link_locked[link]),
+        .tap(dut.g_link[link].u_link_io.g_pair[pair].u_delay.tap),
+        .status_tap(dut.link_status[link][8 * pair + 14 -: 7]),
+        .start_step(dut.g_link[link].u_link.g_pair[pair].u_pair.found_step), .checks(eye_checks[link][pair])
+      );
+
+      initial begin
+        wait (options_read);
+        dut.g_link[link].u_link_io.g_pair[pair].u_delay.insertion_fs = insertion_fs[SIDE];
+      end
+    end
+  end
+`endif
+
   // SPI FLASH
   // The flash clock has no pin of board_top, so it is taken from the MCLK net
   // of the USRMCLK model. The netlist run has no such net and leaves the
@@ -2709,6 +2738,10 @@ module tb_top #(
           continue;
         found = 1;
         error = absolute(slot_time_fs[i] - timeline_fs(slot_crossing[i]) - latency_fs);
+        $display("latency after the %s of crossing %0d: first data crossing %0d, %s ps from the ttc_clk edge, %s ps from the earliest link",
+                 disturbance_name[e], disturbance_crossing[e], slot_crossing[i],
+                 ps_text(slot_time_fs[i] - timeline_fs(slot_crossing[i])),
+                 ps_text(slot_time_fs[i] - earliest_word_fs(slot_crossing[i])));
         check(error <= TOLERANCE_FS,
               $sformatf("latency after the %s of crossing %0d (first data crossing %0d, %s ps off)",
                         disturbance_name[e], disturbance_crossing[e], slot_crossing[i], ps_text(error)));
@@ -2723,6 +2756,33 @@ module tb_top #(
     $display("latency from the first bit of the earliest link: %s to %s ps (%0.4f to %0.4f crossings)",
              ps_text(link_min), ps_text(link_max), real'(link_min) / real'(CROSSING_FS),
              real'(link_max) / real'(CROSSING_FS));
+  endtask
+
+  // EYE CHECK COUNTS
+  // Every enabled pair is checked at its first lock and again after each
+  // ttc outage and each reset or PLL unlock of its side.
+  task automatic check_eye_counts();
+    int trainings [2];
+    int fewest;
+    trainings[0] = 1 + start_crossing.size();
+    trainings[1] = trainings[0];
+    foreach (item_kind[i]) begin
+      if (item_kind[i] == ITEM_RESET_FRAME_L) trainings[0]++;
+      if (item_kind[i] == ITEM_RESET_FRAME_R) trainings[1]++;
+      if (item_kind[i] == ITEM_PLL_UNLOCK) trainings[item_a[i] == 1 ? 1 : 0]++;
+    end
+    fewest = -1;
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      if (!link_enable[link]) continue;
+      for (int pair = 0; pair < 2; pair++) begin
+        check(eye_checks[link][pair] >= trainings[link < LINKS_PER_SIDE ? 0 : 1],
+              $sformatf("eye link %0d pair %0d checked at %0d locks, at least %0d expected", link, pair,
+                        eye_checks[link][pair], trainings[link < LINKS_PER_SIDE ? 0 : 1]));
+        if (fewest < 0 || eye_checks[link][pair] < fewest) fewest = eye_checks[link][pair];
+      end
+    end
+    $display("eye checks: at least %0d locks on every enabled pair, %0d and %0d trainings expected left and right",
+             fewest, trainings[0], trainings[1]);
   endtask
 
   // LATENCY FROM THE LATEST LINK
@@ -2798,6 +2858,14 @@ module tb_top #(
     return "";
   endfunction
 
+  task automatic read_insertion(string plusarg, int side);
+    int offset_ps;
+    offset_ps = 0;
+    void'($value$plusargs(plusarg, offset_ps));
+    if (offset_ps < 0) check(0, $sformatf("insertion offset %0d ps is negative", offset_ps));
+    insertion_fs[side] = offset_ps < 0 ? 0 : longint'(offset_ps) * 1000;
+  endtask
+
   task automatic read_scenario_options();
     int          fd, code;
     string       line, text, option;
@@ -2824,6 +2892,15 @@ module tb_top #(
       if (decimal[64]) flash_tests_at = decimal[63:0];
       else check(0, $sformatf("flash_tests needs a crossing, not %s", option));
     end
+    if (!$value$plusargs("eye_check=%s", option)) option = json_value(text, "eye_check") == "true" ? "on" : "off";
+    eye_check = option == "on";
+    if (option != "on" && option != "off") check(0, $sformatf("unknown eye_check option %s", option));
+    read_insertion("link_insertion_ps_left=%d", 0);
+    read_insertion("link_insertion_ps_right=%d", 1);
+`ifdef TB_NO_LINK_EYES
+    if (eye_check || insertion_fs[0] != 0 || insertion_fs[1] != 0)
+      check(0, "the eye check and the insertion offsets need the DELAYF models of board_top");
+`endif
     if (!$value$plusargs("eth_tests=%s", option)) option = json_value(text, "eth_tests");
     if (option != "" && option != "null") begin
       decimal = parse_decimal(option);
@@ -2855,6 +2932,7 @@ module tb_top #(
     if (!$value$plusargs("xcheck_from=%d", xcheck_from)) xcheck_from = 2048;
     if (!$value$plusargs("report_limit=%d", report_limit)) report_limit = 40;
     read_scenario_options();
+    options_read = 1;
     if ($value$plusargs("board_addr=%h", value)) board_addr = value[3:0];
     u_eth.board_addr = board_addr;
     verbose = $test$plusargs("tb_verbose");
@@ -2868,6 +2946,9 @@ module tb_top #(
       stimulus_loaded = 1;
       $display("register access through the %0s, readout %0s", use_eth ? "Ethernet host" : "host port",
                readout_check ? "compared" : "not compared");
+      if (eye_check || insertion_fs[0] != 0 || insertion_fs[1] != 0)
+        $display("link insertion offset %0d ps left, %0d ps right, eye check %0s", insertion_fs[0] / 1000,
+                 insertion_fs[1] / 1000, eye_check ? "on" : "off");
       port_active = !use_eth;
       fork
         run_ttc_clock();
@@ -2889,6 +2970,7 @@ module tb_top #(
       check_messages();
       check_latency();
       report_latest_link();
+      if (eye_check) check_eye_counts();
       check(unknown_outputs == 0, $sformatf("no unknown output from crossing %0d (%0d crossings, first %0d)",
                                             xcheck_from, unknown_outputs, first_unknown));
       $display("%0d message slots (%0d before the last READ_DELAY change), %0d framings, %0d framing losses",

@@ -73,6 +73,7 @@ DEFAULTS = {
     "events": [],
     "snapshot_at_end": True,
     "readout_check": False,
+    "eye_check": False,
     "host": "port",
     "eth_tests": None,
     "flash_tests": None,

@@ -181,6 +181,7 @@ def _resolved(plan):
         "sizes": plan.scenario["sizes"],
         "timing": plan.scenario["timing"],
         "readout_check": plan.scenario["readout_check"],
+        "eye_check": plan.scenario["eye_check"],
         "host": plan.scenario["host"],
         "eth_tests": plan.scenario["eth_tests"],
         "flash_tests": plan.scenario["flash_tests"],

@@ -237,7 +237,7 @@ class ScenarioFileTests(HandTestCase):
     def test_every_case_loads(self):
         names = sorted(name[:-5] for name in os.listdir(CASES) if name.endswith(".json"))
         self.assertEqual(names, self.hand(["burst", "depth", "errors", "histogram", "latency_best", "latency_worst", "no_tables",
-                                        "orbit", "readout", "readout_reset", "readout_short", "resets", "side_loss", "smoke",
+                                        "orbit", "phase_scan", "readout", "readout_reset", "readout_short", "resets", "side_loss", "smoke",
                                         "smoke_port", "spy", "spy_full", "ttc_loss"]))
         for name in names:
             with open(os.path.join(CASES, f"{name}.json")) as handle:

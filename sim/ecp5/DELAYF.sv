@@ -44,6 +44,13 @@ module DELAYF #(
     end
   end
 
+  // INSERTION OFFSET
+  // Delay from the pin to the tap chain, which the routed design does not
+  // show. A testbench sets it per instance to move the arrival of a pair
+  // against the edge clock. It must not be negative, and a change applies to
+  // the edges that enter after it.
+  longint insertion_fs = 0;
+
   // DELAY LINE
   // Transport delay: every edge of A reaches Z with the tap in force when it
   // entered. An edge is never let past the one before it, so a tap that
@@ -67,7 +74,7 @@ module DELAYF #(
 
   always @(A) begin : enter
     longint arrival;
-    arrival = now_fs() + longint'(tap) * TAP_FS;
+    arrival = now_fs() + insertion_fs + longint'(tap) * TAP_FS;
     if (arrival < last_arrival)
       arrival = last_arrival;
     last_arrival = arrival;
