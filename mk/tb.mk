@@ -184,7 +184,7 @@ tb-phase-scan-faults:
 	    || { echo "mutant $$mutant: does not build"; tail -20 $$dir/build.log; exit 1; }; \
 	  run=$$dir/left$${left}_right$${right}; mkdir -p $$run; \
 	  timeout $(TB_SCAN_TIMEOUT) $$dir/tb_top +stimulus=$$dir/stimulus +out=$$run +seed=$(SEED) \
-	    +link_insertion_ps_left=$$left +link_insertion_ps_right=$$right +report_limit=1000 $(TB_ARGS) > $$run/tb.log 2>&1; \
+	    +link_insertion_ps_left=$$left +link_insertion_ps_right=$$right +report_limit=1000000 $(TB_ARGS) > $$run/tb.log 2>&1; \
 	  status=$$?; echo $$status > $$run/status; \
 	  if [ $$status -eq 0 ] && grep -qE '^[0-9]+ passed, 0 failed$$' $$run/tb.log; then \
 	    echo "mutant $$mutant: not caught"; exit 1; \

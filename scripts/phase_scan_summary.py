@@ -35,7 +35,7 @@ def side(link):
 def judge_run(path, left, right):
     """Returns (row, problems) for one run folder."""
     problems = []
-    row = {"left": left, "right": right, "checks": "", "eyes": 0, "taps": ["", ""], "moved": 0, "starts": 0, "window_starts": 0,
+    row = {"left": left, "right": right, "checks": "", "eyes": 0, "taps": ["", ""], "moved": 0, "starts": 0, "window_starts": 0, "tracked": ["", ""],
            "worst_offset": None, "latency": "", "relocks": [], "earliest": "", "result": "fail"}
 
     status_path = os.path.join(path, "status")
@@ -114,6 +114,9 @@ def judge_run(path, left, right):
         if first_taps:
             row["taps"][number] = f"{min(first_taps)} to {max(first_taps)}"
     row["moved"] = sum(1 for values in taps.values() if len(set(values)) > 1)
+    for number, link in enumerate((0, LINKS_PER_SIDE)):
+        values = taps.get((link, 0), [])
+        row["tracked"][number] = "/".join(str(value) for value in sorted(set(values)))
 
     # Latency after every relock
     main = [LATENCY.match(line) for line in lines if line.startswith("latency ") and "from the ttc_clk edge of" in line]
@@ -183,15 +186,17 @@ def main():
         rows.append(row)
         problems += found
 
-    table = ["| left, ps | right, ps | checks | eye checks | first taps, left | first taps, right | pairs whose tap "
+    table = ["| left, ps | right, ps | checks | eye checks | taps, link 0 pair 0 | taps, link 7 pair 0 | first taps, left "
+             "| first taps, right | pairs whose tap "
              "moved | scans not from tap 64 | scans from inside the window | worst sample offset, ps | latency from the ttc edge | relocks at that latency | from the "
              "earliest link, crossings | result |",
-             "|---|---|---|---|---|---|---|---|---|---|---|---|---|---|"]
+             "|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|"]
     for row in rows:
         same = sum(1 for from_edge, _ in row["relocks"]
                    if row["latency"] and abs(from_edge - float(row["latency"][:-3].replace(",", ""))) <= LATENCY_TOLERANCE_PS)
         worst = "" if row["worst_offset"] is None else f"{row['worst_offset']:.1f}"
-        table.append(f"| {row['left']} | {row['right']} | {row['checks']} | {row['eyes']} | {row['taps'][0]} | "
+        table.append(f"| {row['left']} | {row['right']} | {row['checks']} | {row['eyes']} | {row['tracked'][0]} | "
+                     f"{row['tracked'][1]} | {row['taps'][0]} | "
                      f"{row['taps'][1]} | {row['moved']} | {row['starts']} | {row['window_starts']} | {worst} | {row['latency']} | {same} of "
                      f"{len(row['relocks'])} | {row['earliest']} | {row['result']} |")
     text = f"seed {args.seed}\n\n" + "\n".join(table) + "\n"
