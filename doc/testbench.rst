@@ -221,6 +221,36 @@ One case covers a side whose frame domain stops writing while core runs.
        runs it on the RTL without the frame clock watch and without the
        side status, and both must fail.
 
+The phase scan case and its targets are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case or target
+     - crossings
+     - what it checks
+   * - ``phase_scan``
+     - 49,144
+     - the phase scans of the left and right references end centred, then
+       five ttc outages two orbits apart relock PLL L, R and C; the eye
+       check at every lock and the latency after every relock
+   * - ``make tb-phase-scan``
+     - 8 runs
+     - ``phase_scan`` at insertion offsets of 0 to 1,785 ps in steps of
+       255 ps, rising on the left while falling on the right,
+       ``TB_SCAN_JOBS`` (3) at a time, judged again by
+       ``scripts/phase_scan_summary.py``, which fails on a failing or
+       missing run, an unreadable log line, a pair with fewer checks than
+       locks, a relock at another latency, or fewer than 8 offsets or less
+       than one UI on a side
+   * - ``make tb-phase-scan-faults``
+     - 3 builds
+     - the case at 900 ps left and 1,350 ps right must fail with the
+       planted failure and a failing summary on a copy of the design
+       whose scan centre is 10 taps high (``off_centre``), whose frame
+       calibration never swaps the labels (``relock_phase``), and whose
+       DELAYF model drops the insertion offset (``no_insertion``)
+
 Stimulus
 --------
 
@@ -752,6 +782,240 @@ The program and the read are cut to 64 bytes, because a whole page takes
 68 us each way at 30.06 MHz. Over Ethernet the sequence takes about 7,300
 crossings, so ``smoke`` sets ``"training"`` to 15,500 crossings, which
 leaves room for it between the lock of the links and the commissioning.
+
+Bit recovery
+------------
+
+``message_rx`` and ``readout_rx`` take their bits from one sampler,
+``pair_rx``. It samples its pairs in the middle of each bit and re-centres
+on every edge of the pairs it tracks (pair 0 of the message, either readout
+pair), running free between edges. The two receivers keep only their own
+framing. Against a build of the testbench before the change, the logs and
+``captured.txt`` files of ``smoke_port`` and ``readout_short`` (seed 1,
+Verilator) are identical, readout statistics included, and every case of
+``TB_CASES`` passed on seed 1 with its earlier check count.
+
+Eye check
+---------
+
+With the eye check on, ``link_eye`` watches each of the 28 pairs. At every
+rising edge of a link's lock it takes the phase of the pair from the next
+edge of the IDDR71B edge clock and the next pin edge, and checks:
+
+* that the ``LINK_STATUS`` tap is the DELAYF tap,
+* that the tap is the result of the eye scan of the specification, started
+  at the tap of the search round that found the pair, with a step failing
+  inside the 60 ps window of the IDDR71B model and wherever the sample edge
+  takes another bit than at the start (both bits beside the window are
+  allowed when the start lies inside it),
+* that the tap lies within 2.5 taps of the middle of the clean taps around
+  it, or 5 taps when the scan started inside the window.
+
+The 4-tap steps place each edge up to 3 taps beyond the last clean tap (on
+it at tap 0 or 127) and the centre is rounded down, which gives the
+2.5 taps. A start inside the window puts the edge on its own side at the
+next step, up to 9 taps beyond the last clean tap, which gives 5 taps. At
+the end of the run every pair of an enabled link must have been checked at
+its first lock and again after every ttc outage and every reset or PLL
+unlock of its side. Each check prints one line:
+
+.. code-block:: text
+
+   eye link 13 pair 0 crossing 1732: tap 97, register 97, scan from tap 96 gives 97 or 97, start         clean, clean taps 69 to 127, sample 125.3 ps from the bit centre
+
+The word after "start" is padded to the width of "in the window" by
+Verilator. The sample offset is positive when the sample edge lies late in
+the bit.
+The check reads ``found_step`` of ``link_pair`` for the start, and the
+drift of the case must be 0. It needs the RTL of ``board_top`` and is left
+out of the mock and netlist builds (``TB_NO_LINK_EYES``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusarg
+     - ``scenario.json`` key
+     - default
+     - meaning
+   * - ``+eye_check=on`` or ``off``
+     - ``"eye_check": true``
+     - off
+     - check the trained taps at every lock
+   * - ``+link_insertion_ps_left=N``, ``+link_insertion_ps_right=N``
+     -
+     - 0
+     - insertion offset of the DELAYF models of links 0 to 6 or 7 to 13 (not negative)
+
+For every reset, ttc start and PLL unlock the log also gives the latency
+of the first data message after it, from the ttc edge and from the first
+bit of the earliest link.
+
+Register protocol over the RGMII pins
+-------------------------------------
+
+
+Frame helpers
+~~~~~~~~~~~~~
+
+The Ethernet host and the mock MAC build and parse their frames with one
+set of functions in ``tb_pkg``: ``put8`` to ``put48``, ``get16`` to
+``get48``, ``patch16``, ``octet_sum`` and ``fold`` (the ones' complement
+sum of the IPv4, UDP and ICMP checksums), ``frame_fcs`` and ``wire_frame``
+(padding, preamble, SFD and FCS). A frame is a dynamic array of bytes
+(``octets_t``), and each ``put`` returns the frame with the field appended,
+because Icarus 13 passes no queue to a function. The unit test of
+``eth_port`` keeps its own frame builder.
+
+Protocol rules
+~~~~~~~~~~~~~~
+
+The host judges every answer it receives over the pins by the lookup of the
+register protocol in the specification ("Register protocol"), whatever
+request or test made it. It keeps the state that the rules give the board:
+
+* the boot number, 1 after power-on and one higher at every release of an
+  Ethernet reset (65,535 is followed by 1);
+* the cache valid bit, cleared by an Ethernet reset;
+* the cached sequence number and the bytes of the cached answer.
+
+Every request that goes onto the wire, each copy of a duplicate included,
+is queued with its number, boot number and operations. The board answers
+in arrival order, so an answer belongs to the oldest request in the queue.
+The first rule that applies gives the answer that must come:
+
+.. list-table::
+   :header-rows: 1
+
+   * - request
+     - answer
+   * - no operation, more than 64, or an answer over 1,472 bytes
+     - status 2, 8 bytes
+   * - boot number other than the board's
+     - status 1, 12 bytes, the board's boot number, and the cached number
+       as the last taken (the request's number less 1 while the cache is
+       empty)
+   * - cache valid and the cached number
+     - the cached answer, byte for byte
+   * - cache valid and a number other than the cached one plus 1
+     - status 3, 12 bytes, the cached number as the last taken
+   * - otherwise
+     - status 0, the length of its operations, each header as sent; the
+       answer becomes the cached one
+
+Every answer must also carry the request's number and byte 7 equal to 0. A
+request left without an answer fails, except between an Ethernet reset and
+the first answer after it. There the answer is taken for the newest try of
+its number and the older tries are counted as unanswered. The log gives the
+answers judged under each rule.
+
+Protocol tests on the board
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tests of the table under "Protocol tests" run on the board in the case
+``eth_protocol``, from the file ``tb/eth_tests.svh``, and two tests are
+added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - passes when
+   * - client restart (boot number 0 from a sequence number 1,000 ahead)
+     - refused once with the cached number as the last taken, and the
+       command runs once under that number plus 1
+   * - Ethernet reset after a lost request
+     - the retry is refused with the boot number one higher and the
+       request's number less 1 as the last taken, the read-back shows that
+       nothing ran, and the command sent again under a new number runs once
+
+``RESET`` bit 3 is set and cleared through the forced host port, because
+the arbiter refuses it over Ethernet, and the host then takes the new boot
+number into its rules.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+``+eth_fault=NAME`` plants a fault in the Ethernet host. Each must make its
+case fail, with a ``FAIL`` line of the check that should catch it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - what it does
+     - caught by
+   * - ``reply_byte``
+     - flips the last byte of the first executed answer whose number repeats
+       the executed answer before it (the retry of the lost-response test)
+     - the rule for a cached answer
+   * - ``drop_retry``
+     - loses the second try of every request
+     - the lost-request test
+   * - ``spy_word``
+     - flips bit 0 of the first word that a block read brings from a spy
+       memory or the output spy
+     - the read line of that word
+
+``make tb-eth-faults`` runs ``reply_byte`` and ``drop_retry`` on
+``eth_protocol`` and ``spy_word`` on ``spy``, one after the other, and
+fails unless each run fails with its line. ``make tb-eth-mutants`` builds the
+testbench on copies of the RTL whose protocol engine lacks one rule
+(``no_valid``, ``any_sequence``, ``no_boot_check``, the edits of
+``unit-regproto-mutants``) and fails unless ``eth_protocol`` fails on each.
+The self-test runs ``reply_byte`` and ``drop_retry`` on the mock board as
+well, and must see the same lines. Its mock case ``resets`` now places the
+core and frame resets an orbit after the second BC reset, so that the
+protocol tests, which run from crossing 300 to 3,883 on the mock board, end
+before them.
+
+Cases over Ethernet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - crossings
+     - what it checks
+   * - ``eth_protocol``
+     - 27,800
+     - the protocol tests from crossing 6,000 in traffic with accepts at
+       1.1 MHz, readout compared, counters at a snapshot of crossing 23,243;
+       ``READ_DELAY`` written (23), not commissioned, and 4 table cells a link
+   * - ``histogram``
+     - 81,800
+     - the histogram case over Ethernet, with its steps 200 to 900 crossings
+       apart and all 3,584 bins read with block reads
+   * - ``spy``
+     - 71,800
+     - the spy case over Ethernet, with every start 500 or more crossings
+       ahead of its BCID and the steps an orbit or more apart
+   * - ``spy_eth``
+     - 164,800
+     - all 2,048 entries of link 6 after a capture on all links, and all
+       2,048 messages of an output spy capture, read with block reads and
+       compared word for word (outside CI, in ``TB_LONG_CASES``)
+   * - ``histogram_port``, ``spy_port``
+     - 37,800, 35,800
+     - the former ``histogram`` and ``spy`` over the host port, unchanged
+
+Over the pins a request of one read and one write took 2.7 us (108
+crossings) and a request of 256 words 63 us (2,517 crossings) in
+``eth_protocol``. ``histogram_port`` reads its hot bin every 15 crossings
+while the cell counts, which only the host port can do, and so keeps the
+former timing.
+
+The testbench has no JTAG driver. The host port is forced at
+``dut.u_host``, behind the arbiter, so the JTAG bridge and the arbiter's
+pairing rule for JTAG are covered by their unit tests only.
+
+An Ethernet case compares its counters at a ``snapshot`` event inside the
+body and sets ``"snapshot_at_end": false``. The end-of-run snapshot is
+taken 30 crossings before the link stimulus stops. Over Ethernet the
+``SNAPSHOT`` write reached the bus more than 40 crossings after its crossing
+(after the lock loss at crossing 21,803 in ``eth_protocol``, for a snapshot
+of crossing 21,763), when the links had already counted the BCID errors and
+the lock loss of the stopped inputs.
 
 What the testbench does not check
 ---------------------------------

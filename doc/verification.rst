@@ -993,3 +993,232 @@ Not run or not covered:
   ``eth_rxc``;
 * out-of-context seeds other than 1, where eth_tx and core have only 2 to 4 %
   of margin.
+
+Results over Ethernet
+---------------------
+
+Each case ran on seeds 1, 2 and 3 in Verilator 5.046, on one build of
+``make build/tb/verilator/tb_top`` from the testbench sources of commit
+``c55921c`` (later commits change only a comment in them), with the case
+files of ``a59d369`` and stimulus from ``make tb-stimulus CASE=name``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - crossings
+     - checks, seeds 1, 2, 3
+     - result
+     - run time
+   * - ``eth_protocol``
+     - 27,793
+     - 28,853, 28,854, 28,854
+     - 0 failed
+     - 230 to 242 s
+   * - ``smoke``
+     - 38,281
+     - 39,528, 39,528, 39,528
+     - 0 failed
+     - 310 to 350 s
+   * - ``ttc_loss``
+     - 39,863
+     - 40,968, 40,968, 40,968
+     - 0 failed
+     - 312 to 361 s
+   * - ``histogram``
+     - 81,781
+     - 86,565, 86,565, 86,565
+     - 0 failed
+     - 613 to 683 s
+   * - ``spy``
+     - 71,781
+     - 73,729, 73,729, 73,729
+     - 0 failed
+     - 573 to 659 s
+   * - ``spy_eth``
+     - 164,781
+     - 178,314, 178,314, 178,314
+     - 0 failed
+     - 1191 to 1262 s
+   * - ``histogram_port``
+     - 37,793
+     - 41,895, 41,895, 41,895
+     - 0 failed
+     - 288 to 295 s
+   * - ``spy_port``
+     - 35,793
+     - 37,139, 37,139, 37,139
+     - 0 failed
+     - 266 to 289 s
+
+In ``eth_protocol`` the host judged 44 answers on every seed (1 malformed,
+5 stale boot, 2 from the cache, 1 out of sequence, 35 executed), and 578
+readout frames were compared. ``spy_eth`` compared 4,096 words of link 6 and
+8,192 words of the output spy. The Ethernet cases judged every answer by the
+protocol rules without a failure.
+
+.. list-table:: Planted faults, seed 1
+   :header-rows: 1
+
+   * - fault
+     - result
+   * - ``reply_byte`` in ``eth_protocol``
+     - caught, 3 failed: the cached-answer rule on request 8
+   * - ``drop_retry`` in ``eth_protocol``
+     - caught, 18 failed, first the lost-request test
+   * - ``spy_word`` in ``spy``
+     - caught, 1 failed: the read line of spy word 0x40000
+   * - RTL mutant ``no_valid``
+     - caught, 18,573 failed: no answer left the board after the boot
+       refusal, so the register sequence never completed
+   * - RTL mutant ``any_sequence``
+     - caught, 7 failed, first the out-of-sequence rule
+   * - RTL mutant ``no_boot_check``
+     - caught, 82 failed, 42 of them answers against the stale-boot rule
+
+The mutants ran on ``eth_protocol`` before its snapshot moved from crossing
+19,679 to 23,243. ``make tb-selftest`` passed its 50 runs, the two new ones
+among them, and ``make tb-smoke-icarus`` passed (8,589 checks).
+
+Not covered over Ethernet: an Ethernet reset while a request executes, the
+arbiter's refusal of an Ethernet write of ``RESET`` bit 3, two clients, and
+any JTAG access, since the testbench has no JTAG driver. The Python model
+has no register protocol, so the lookup rules of the host are written from
+the specification alone.
+
+Phase scan at the top level
+---------------------------
+
+``phase_scan`` runs the commissioning of the link inputs on ``board_top``:
+link training, the scans of the left and right phase references, and five
+relocks through ttc outages, with an insertion offset in the DELAYF models
+that moves the arrival of the pairs against the edge clock. Verilator
+5.046, commit ``5871b65``, ``make tb-phase-scan SEED=1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - left, ps
+     - right, ps
+     - checks
+     - tap, link 0 pair 0
+     - tap, link 7 pair 0
+     - worst sample offset from the bit centre, ps
+     - result
+   * - 0
+     - 1,785
+     - 50,226 passed, 0 failed
+     - 86
+     - 91
+     - 57.5
+     - pass
+   * - 255
+     - 1,530
+     - 50,226 passed, 0 failed
+     - 76
+     - 34
+     - 165.1
+     - pass
+   * - 510
+     - 1,275
+     - 50,224 passed, 2 failed
+     - 66
+     - 40
+     - 175.3
+     - fail
+   * - 765
+     - 1,020
+     - 50,226 passed, 0 failed
+     - 56
+     - 52
+     - 124.0
+     - pass
+   * - 1,020
+     - 765
+     - 50,226 passed, 0 failed
+     - 46
+     - 62
+     - 46.4
+     - pass
+   * - 1,275
+     - 510
+     - 50,226 passed, 0 failed
+     - 36
+     - 72
+     - 202.0
+     - pass
+   * - 1,530
+     - 255
+     - 50,226 passed, 0 failed
+     - 93
+     - 82
+     - 237.4
+     - pass
+   * - 1,785
+     - 0
+     - 50,226 passed, 0 failed
+     - 86
+     - 91
+     - 342.4
+     - pass
+
+Each run made 168 eye checks (28 pairs at 6 locks). The taps follow the
+offset by about 10 taps per 255 ps and wrap by one UI (71.3 taps).
+
+Every run kept the latency of the case, 313,658.4 ps (12.5714 crossings)
+from the ttc edge and 12.2893 crossings from the first bit of the earliest
+link, after all five relocks and at every offset. The run at 510 ps left
+fails two eye checks. Pair 1 of link 13 was found at tap 64 inside its
+sampling window, and because ``link_rx`` judges the eye scan of one pair
+on the alignment words that the other pair recognises, the scan of pair 0
+took its lower edge one step late (tap 95 where the rule gives 97). The
+specification has each pair trained on its own. The RTL is unchanged and
+the failure is a listed miss (run record "Phase scan of the link inputs on the whole board").
+
+The same sweep on seeds 2 and 3 (the command lines of the target, run from
+one queue of three) passed 5 and 6 of its 8 runs, and the case at zero
+offset passed on seeds 1 and 2 and failed on seed 3. Every
+failing run fails the two eye checks of one pair at one lock, always while
+the other pair of the link was found at tap 64 inside its window, and all
+26 runs kept the same latency after all five relocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - runs passed
+     - failing offsets, left / right
+   * - sweep, seed 1
+     - 7 of 8
+     - 510 / 1,275 ps
+   * - sweep, seed 2
+     - 5 of 8
+     - 510 / 1,275, 1,275 / 510 and 1,530 / 255 ps
+   * - sweep, seed 3
+     - 6 of 8
+     - 510 / 1,275 and 1,785 / 0 ps
+   * - case at 0 / 0 ps, seeds 1, 2, 3
+     - 2 of 3
+     - seed 3 (link 9 pair 0, tap 58 where the rule gives 52)
+
+``make tb-phase-scan-faults SEED=1``, ``off_centre`` at ``5871b65`` and the
+other two at ``17bbadb``, which only raised the report limit of the target:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - result
+   * - ``off_centre``
+     - caught, 49,890 passed, 336 failed (both eye checks at all 168 locks, no message failure)
+   * - ``relock_phase``
+     - caught, 47,382 passed, 2,886 failed, the latency 1,782.15 ps (one UI) longer after the first relock only
+   * - ``no_insertion``
+     - caught, 49,890 passed, 336 failed
+
+Not covered: a core reference scan, reference insertion offsets at the
+top level, PLL unlocks of one side, link drift and Icarus runs of the
+case. Where the scan reaches tap 127, or starts at tap 96 after a failed
+word check, it centres on the taps it can reach, and the sample sat up to
+409 ps from the bit centre in the model, whose eye is the UI less 120 ps.
+The effect on the 0.89 ns eye of the interface note was not studied.
