@@ -434,6 +434,21 @@ cases.
        class only for crossings written before the reset.
      - testbench case ``resets``, exact outside the window
      - closed
+   * - T17
+     - When the slip search accepts one pair at tap 64 while that tap lies
+       inside its sampling window, the pair passes on random bits. The
+       receiver judges the other pair's eye scan only on words the first
+       pair recognises as alignment words, so that pair's edge is found a
+       step late or a step counts a false error, and its tap ends 2 to 14
+       taps from where the scan rule puts it (up to 355 ps off the bit
+       centre).
+     - moderate
+     - Not fixed. Each pair's scan must be judged on its own words, as the
+       specification's training describes.
+     - testbench case ``phase_scan`` (eye check of every trained tap): fails
+       on seed 3 at zero offset, and in 6 of 24 runs of ``make
+       tb-phase-scan`` (``runs/tb-phase-scan.md``)
+     - open
 
 Review of the floorplan change
 ------------------------------
