@@ -146,5 +146,114 @@ points with 4 failing:
 
 ## Run D
 
-«RUND»
+Netlist of `5051ca3` (41,125 LUT4 plus two per CCU2C, 43,972 flip-flops,
+133 block RAMs), the RTL of the landing: the spy control registers its
+address decodes beside the request, and the flash registers at the pins are
+placed at the lower left corner.
+
+| seed | core (120.25) | eth_tx (125) | eth_rx (125) | frame_l (80.17) | frame_r (80.17) | osc | ttc | jtck | hold | run time |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 1 | **103.83** | 147.86 | 169.84 | 96.84 | 99.61 | 147.41 | 728.86 | 199.96 | pass | 33.9 min |
+| 2 | **108.87** | 154.92 | 189.14 | 100.47 | 97.99 | 139.39 | 750.75 | 169.81 | pass | 78.2 min |
+| 3 | **113.42** | 156.67 | 169.95 | 96.06 | 92.05 | 149.45 | 728.86 | 190.88 | pass | 43.9 min |
+| 4 | **108.27** | 151.47 | 183.99 | 100.98 | 92.44 | 142.82 | 628.54 | 209.12 | pass | 32.6 min |
+
+`scripts/slack_report.py`, core:
+
+| seed | end points below 0 | worst groups |
+|---|---|---|
+| 1 | 45 | held BCID of the realignment through the spy's capture start into its side copies, -1.314 ns (14); arbiter into the branch registers, -0.732 ns (17) |
+| 3 | 37 | the same spy path, -0.500 ns; spy control into its side copies, -0.261 ns (9); phase scan into the side hold registers, -0.198 ns (7); flash pin registers into the flash controller, -0.174 ns (8) |
+| 4 | 24 | the same spy path, -0.919 ns (12), and into the spy answer, -0.545 ns (11) |
+| 2 | 30 | the same spy path, -0.868 ns (12); spy playback copy into a slice, -0.706 ns; right register answer into the bridge, -0.282 ns |
+
+    u_core.u_realign -> u_core.u_spy.g_side[*]: -0.919 ns
+           0.40  +0.40  u_core.u_realign.hold_bcid/Q
+           1.49  +0.18  u_core.u_spy.state_next/F
+           2.12  +0.18  u_core.u_realign.hold_synced/F
+
+The registered decodes removed the request path of run C, and the spy's
+worst path now starts at the held BCID: its compare with the start BCID,
+the capture start, the next state and the entry counters, into the side
+copies. Run D is no better than run C; the best core figure of the four
+attempts stays 115.37 MHz (run C, seed 2). What is left is one unit's run
+state logic, 6 to 8 LUTs between registers and then a long route to the
+sides, and the bus root's branch enables. Registering the BCID compares of
+the spy (their operands change only at a hold load and a register write),
+and predecoding the branch of a request before the root, are the next
+changes. They were not made in this landing.
+
+The crossing check of seed 1 (`make cdc-check`) lists 2,345 end points
+with 2 failing, the two phase reference samples of review finding F11:
+
+    FAIL         phase_l    frame_l    _phase      1.000    0.890         u_clocks.u_cal_l.sample_phase
+    FAIL         phase_r    frame_r    _phase      1.000    0.890         u_clocks.u_cal_r.sample_phase
+    PASS         pin:eth_mdio core       _meta       5.481    8.317         u_eth.u_mac.u_regs.u_mdio.u_mdio_in.sync_meta
+    PASS         pin:flash_miso core       _miso       1.557    3.200         u_flash.sample_miso
+
+The I/O timing check of seed 1 (`make io-timing`) passes: 75 pins, 73
+budget rows, 0 failing. With the flash registers at the pins, the MISO path
+went from 3.214 to 1.557 ns against 3.2, and the flash clock register to
+USRMCLK from 3.738 (previous layout) to 1.878 ns against 4.5.
+
+## Fallback image
+
+The fallback image (`make fallback`, `IMAGE_FALLBACK=1`, seed 1 alone) was
+placed and routed on the netlists of runs C and D. Core failed both times,
+at 107.71 and 104.67 MHz, with every other clock passing, so `make
+bitstream` refused it.
+
+## Packing and the flash file
+
+No seed meets every clock, so there is no bitstream of a closed seed and
+`make flash-image` stops at the bitstream. To see that the routed design
+packs and that the flash file assembles, `ecppack --compress` was run by
+hand on the text configuration of run D seed 4 and of the fallback run D,
+and `scripts/flash_image.py` put the two together. These files fail core
+timing and are not images to load:
+
+    field image    0x000000 to 0x221f6e
+    fallback image 0x400000 to 0x621f6e
+    jump           0xffff00, to 0x400000
+
+## Out of context
+
+`make ooc` at `60f9ec0` (the units' RTL is that of `5051ca3`), seed 1:
+
+| unit | target MHz | Fmax MHz |
+|---|---|---|
+| `link_slice` | 160 | 193.95 |
+| `select_side` | 160 | 263.23 |
+| `select_middle` | 160 | 1041.67 |
+| `selection` | 160 | 224.47 |
+| `link_rx` | 107 | 135.12 |
+
+`select_middle` registers its outputs only, and an out-of-context run does
+not time paths from ports, so its figure is of its output registers alone.
+Its compare and select are timed in the full device.
+
+## Use per region
+
+From the pre-placement report of run C (doc/floorplan.rst). Per unit, see
+`runs/unit-use.md`.
+
+| region | LUT4 used | FF used | block RAM used |
+|---|---|---|---|
+| left, with its slices and edge | 16,231 of 28,560 (57%) | 17,205 of 28,560 (60%) | 56 of 72 |
+| right, with its slices and edge | 16,106 of 29,920 (54%) | 17,210 of 29,920 (58%) | 56 of 72 |
+| middle | 10,200 of 25,160 (41%) | 8,299 of 25,160 (33%) | 21 of 64 |
+| each slice region | 910 to 1,075 | 1,029 to 1,162 | 8 |
+
+## Before and after
+
+| | `9f0c95e` (runs/full-device-4.md) | run C | run D |
+|---|---|---|---|
+| seeds routed | 2 of 4 | 4 of 4 | 4 of 4 |
+| best core, MHz | 104.04 | 115.37 | 113.42 |
+| worst core, MHz | 79.74 | 103.20 | 103.83 |
+| other clocks | pass on the routed seeds | pass on every seed | pass on every seed |
+| crossing check, failing end points | not run | 4 of 2,345 | 2 of 2,345 |
+
+The placement of run D seed 1 is in `full-device-5.png`.
+
 
