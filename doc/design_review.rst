@@ -584,7 +584,7 @@ the run record that covers it.
      - One region a slice beside its block RAM row and its link's pins, and
        the calibration unit of each frame clock in its side.
      - runs B and C of ``runs/full-device-5.md``
-     - «F9»
+     - closed: no slice-internal path fails in runs C and D
    * - F10
      - The arbiter's JTAG check and the owner's multiplexer fed the bus
        root's decode in one cycle, 6 to 8 LUTs from the JTAG request
@@ -597,7 +597,7 @@ the run record that covers it.
        registers.
      - ``unit-regproto`` seeds 1 to 3 and its 22 planted faults; run C of
        ``runs/full-device-5.md``
-     - «F10»
+     - open: the arbiter owner through the host port into the branch enables still fails on one seed of four in runs C and D
 
    * - F11
      - The crossing check adds an assumed 1.0 ns of insertion skew between
