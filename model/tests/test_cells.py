@@ -41,7 +41,7 @@ def lines_at(lines, crossing):
 class HistogramTests(HandTestCase):
     @classmethod
     def setUpClass(cls):
-        cls.plan, cls.model, cls.lines = build("histogram")
+        cls.plan, cls.model, cls.lines = build("histogram_port")
         cls.check = {text.split()[1]: text.split()[2] for text in lines_at(cls.lines, cls.plan.body + 6100)}
 
     def test_every_bin_of_every_link_is_read_after_the_run(self):
@@ -87,14 +87,14 @@ class HistogramTests(HandTestCase):
                                   {"at": 300, "do": "histogram_clear"},
                                   {"at": 1000, "do": "histogram_read", "link": 5, "bin": "hot"}]
         with self.assertRaisesRegex(ScenarioError, "is not fixed"):
-            build("histogram", read_in_traffic)
+            build("histogram_port", read_in_traffic)
         self.assertEqual(self.hand(True), True)
 
 
 class SpyTests(HandTestCase):
     @classmethod
     def setUpClass(cls):
-        cls.plan, cls.model, cls.lines = build("spy")
+        cls.plan, cls.model, cls.lines = build("spy_port")
         cls.start = orbit_start(cls.plan)
 
     def test_capture_holds_the_words_from_the_bcid(self):
@@ -146,7 +146,7 @@ class SpyTests(HandTestCase):
                 {"at": {"whole_orbit": 0, "bcid": 2000}, "do": "spy_playback", "links": [2], "bcid": 2600, "loop": True},
                 {"at": {"whole_orbit": 1, "bcid": 200}, "do": "spy_stop"}]
         with self.assertRaisesRegex(ScenarioError, "meets the pass"):
-            build("spy", stop_in_pass)
+            build("spy_port", stop_in_pass)
         self.assertEqual(self.hand(True), True)
 
     def test_capture_bcid_right_after_its_line_is_refused(self):
@@ -154,5 +154,5 @@ class SpyTests(HandTestCase):
             scenario["sizes"]["body"] = 2 * ORBIT
             scenario["events"] = [{"at": {"whole_orbit": 0, "bcid": 100}, "do": "spy_capture", "bcid": 110}]
         with self.assertRaisesRegex(ScenarioError, "comes too soon"):
-            build("spy", early_bcid)
+            build("spy_port", early_bcid)
         self.assertEqual(self.hand(True), True)

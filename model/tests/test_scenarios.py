@@ -236,9 +236,11 @@ class NoTablesTests(HandTestCase):
 class ScenarioFileTests(HandTestCase):
     def test_every_case_loads(self):
         names = sorted(name[:-5] for name in os.listdir(CASES) if name.endswith(".json"))
-        self.assertEqual(names, self.hand(["burst", "depth", "errors", "histogram", "latency_best", "latency_worst", "no_tables",
-                                        "orbit", "phase_scan", "readout", "readout_reset", "readout_short", "resets", "side_loss", "smoke",
-                                        "smoke_port", "spy", "spy_full", "ttc_loss"]))
+        self.assertEqual(names, self.hand(["burst", "depth", "errors", "eth_protocol", "histogram", "histogram_port",
+                                        "latency_best", "latency_worst", "link_disable", "no_tables", "orbit",
+                                        "phase_scan", "readout", "readout_reset", "readout_short", "registers",
+                                        "resets", "side_loss", "smoke", "smoke_port", "spy", "spy_eth", "spy_full",
+                                        "spy_port", "ttc_loss"]))
         for name in names:
             with open(os.path.join(CASES, f"{name}.json")) as handle:
                 self.assertIn("purpose", json.load(handle))
