@@ -222,3 +222,23 @@ cases at a time. `registers` runs in 2 min 42 s and `link_disable` in
 * A case added to `TB_CASES` joins the coverage run without an edit, but
   the figure above does not include the Ethernet protocol and phase scan
   cases that are still to come.
+
+## At the final commit
+
+`make -j4 COVER_JOBS=4 coverage` at `780dbf1` (RTL of `5051ca3`), with the
+23 cases of `TB_CASES` after the Ethernet and phase scan cases joined:
+
+```
+total                            3801    3983    95.4%      33     384
+no run: 33 missed lines that no run can count, kept in the figure (96.2% of the other 3950 lines)
+result: FAIL, failing cases: eth_protocol
+```
+
+The figure is above the 90% target, but the report fails, as it must,
+because `eth_protocol` fails 2 of its checks on the coverage build as on the
+normal build (`runs/tb-cases-3.md`). The largest gaps left are the phase
+scan's error paths, the JTAG bridge (the testbench drives the host port),
+and the Ethernet bridge's error answers. The label word change moved the
+uncountable package lines from `word_bcid` to `label_energy`, which only the
+link receiver's unit testbench calls; `tests/cover/uncountable.txt` follows
+it.
