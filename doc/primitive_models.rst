@@ -432,8 +432,10 @@ Writes and reads take place on the rising clock edge (CLKxMUX "INV" takes
 the falling edge) when CE is 1 and the chip selects equal CSDECODE. Without
 the output register (REGMODE "NOREG") the read word appears at the clock
 edge. With "OUTREG" it moves on to the output at the next clock edge with OCE
-high. RST clears the output latch and register on the clock edge
-(RESETMODE "SYNC") or at once ("ASYNC"). A read of bits that the other port
+high. The DP16KD pins follow 1 ps after the edge, so a flip-flop on the same
+clock takes the word of the previous read, as the clock-to-output delay of
+the device ensures (see the simulator notes). RST clears the output latch
+and register on the clock edge (RESETMODE "SYNC") or at once ("ASYNC"). A read of bits that the other port
 writes on the same edge gives X in those bits, and bits that both ports of a
 DP16KD write on the same edge become X (assumed). GSR, INIT_DATA, WID and the
 per-pin MUX settings other than the clock inversion are ignored.
@@ -511,7 +513,8 @@ The run ends with its own ``N passed, N failed`` line over all of these.
        read-write collision
    * - ``tb_dp16kd``
      - the yosys netlist of ``ram_shapes`` against its RTL for widths 1, 4,
-       9, 18 and 36, the three write modes, output register, chip select,
+       9, 18 and 36, its 36-bit pins unchanged until the nonblocking updates
+       of each edge, the three write modes, output register, chip select,
        both resets, a read-write collision
 
 ``make prim-bench`` runs 28 pairs at 561.12 Mb/s, each through a DELAYF into
@@ -522,7 +525,7 @@ simulated time a second).
 Simulator notes
 ---------------
 
-Three behaviours of Verilator 5.046 shaped the models and matter for every
+Four behaviours of Verilator 5.046 shaped the models and matter for every
 testbench of the project:
 
 * ``$realtime * 1e6`` inside a larger expression is converted to an integer
@@ -534,6 +537,14 @@ testbench of the project:
   testbench that drives ALIGNWD or another synchronous input that way races
   the models. The unit tests drive such inputs from a register clocked by
   the same clock, or 1 ns after the edge.
+* The block RAM models keep their port state with blocking assignments.
+  When their pins followed that state in the same time step, a TRELLIS_FF
+  behind a DP16KD on the same clock was run after the RAM and took the new
+  word a cycle early, which the standard allows. The DP16KD pins are
+  therefore delayed by 1 ps. The same delay on PDPW16KD made 46 of 3,000
+  reads of its own test wrong in Verilator (none in Icarus), for a reason we
+  have not found, so PDPW16KD keeps the hazard. yosys maps every block RAM
+  of the project to DP16KD, so no netlist has a PDPW16KD.
 
 Icarus in turn changes the seed argument of ``$urandom`` and Verilator does
 not, which is why every model and test steps its own seed.

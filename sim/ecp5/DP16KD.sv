@@ -563,9 +563,16 @@ module DP16KD #(
   end
 
   // OUTPUTS
+  // The port state is kept with blocking assignments, so the pins follow it
+  // 1 ps late, as the clock-to-output delay of the device does. Without the
+  // delay, a flop on the same clock that the simulator runs after the RAM
+  // takes the new word instead of the old one.
   // A 36-bit port B reads onto DOA (bits 17 to 0) and DOB (bits 35 to 18).
-  wire [35:0] out_a = OUTPUT_REGISTER_A ? register_q[0] : latch[0];
-  wire [35:0] out_b = OUTPUT_REGISTER_B ? register_q[1] : latch[1];
+  wire [35:0] out_a;
+  wire [35:0] out_b;
+
+  assign #0.001 out_a = OUTPUT_REGISTER_A ? register_q[0] : latch[0];
+  assign #0.001 out_b = OUTPUT_REGISTER_B ? register_q[1] : latch[1];
 
   assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = (DATA_WIDTH_B == 36) ? out_b[17:0] : out_a[17:0];
   assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = (DATA_WIDTH_B == 36) ? out_b[35:18] : out_b[17:0];

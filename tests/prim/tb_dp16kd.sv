@@ -34,6 +34,20 @@ module tb_dp16kd;
     .data_1(net_1), .data_4(net_4), .data_9(net_9), .data_18(net_18), .data_36(net_36)
   );
 
+  // A flop on the same clock behind the RAM must take the word of the
+  // previous read, whichever process the simulator runs first. So the pins
+  // must keep their old value until the nonblocking updates of the edge,
+  // and #0 looks at them after every process woken by the edge has run.
+  logic [35:0] before_edge = '0;
+  int          early_changes = 0;
+
+  always @(negedge clock) before_edge = net_36;
+
+  always @(posedge clock) begin
+    #0;
+    early_changes += int'(net_36 !== before_edge);
+  end
+
   // TRUE DUAL PORT
   // Three 18-bit memories, one for each write mode of port A. Port B of the
   // first has its output register, the second resets asynchronously, the
@@ -169,6 +183,7 @@ module tb_dp16kd;
     check(mismatches[2] == 0, $sformatf("x9 netlist matches its RTL (%0d differ)", mismatches[2]));
     check(mismatches[3] == 0, $sformatf("x18 netlist with byte enables matches its RTL (%0d differ)", mismatches[3]));
     check(mismatches[4] == 0, $sformatf("x36 netlist with byte enables matches its RTL (%0d differ)", mismatches[4]));
+    check(early_changes == 0, $sformatf("x36 netlist pins keep their value until the nonblocking updates of the edge (%0d edges changed them earlier)", early_changes));
 
     // Write modes: word 5 holds 0x00555, then port A writes 0x2aaaa to it.
     @(negedge clock);
