@@ -668,12 +668,24 @@ LUT4 that drives bit 2 of the message CRC inverted in a copy of the 0a23fa5
 netlist, every data message failed (328 of 328, 8,256 passed and 329 failed,
 exit status 1), and ``make tb-netlist`` failed.
 
+On the link slices (netlist of 9c648ed) the run first failed with 8,266
+passed and 323 failed, every data message after commissioning wrong. The
+cause was the DP16KD model and not the netlist. Its pins followed the read
+in the same time step, and Verilator ran the TRELLIS_FF behind each address
+table after the RAM, so the flop took the next cycle's control read instead
+of the lookup. With the model's pins delayed by 1 ps the same netlist gives
+8,589 passed and 0 failed, exit status 0, with the latency of the RTL run
+(``runs/netlist-block-ram-race.md``).
+
 What the netlist run does not cover
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * It is not the release netlist. ``host_port`` and ``board_clocks`` keep
   their own modules, so nothing is optimized across their ports, and the 54
   buffers are added. The release flow flattens everything.
+* The netlist script does not keep the side copies, so synthesis merges
+  copies with equal inputs (one lookup strobe register drives all 14
+  slices). The copies of the release netlist are not simulated.
 * It has no timing. The cell models have zero delay, and the routed netlist
   is not simulated.
 * Verilator has two states, so an unknown value after reset cannot show. The

@@ -124,8 +124,9 @@ only) unless a line names another commit. Each names the run record in
   `67b34bd`): 21 checks pass in 13 min 17 s, six at a time (15 min 19 s at
   `aa89412` beside a four-seed place and route).
 - **Smoke case on the synthesized netlist** (`make tb-netlist`,
-  `smoke_port`): 8,589 passed, 0 failed at `9f0c95e`, the same latency as
-  the RTL run (`runs/coverage-and-netlist.md`).
+  `smoke_port`): 8,589 passed, 0 failed on the link slices at `9c648ed`
+  with the DP16KD model fixed, the same latency as the RTL run
+  (`runs/netlist-block-ram-race.md`).
 - **Pins.** Every port has its pin and I/O standard, checked by
   `scripts/pinplan.py` against the Trellis package data (`doc/pins.rst`).
 - **Derandomizer** occupancy from the model: loss 6.1e-18 per accept with
