@@ -55,7 +55,7 @@ edge against the value at the falling edge).
 | run | before | after |
 |---|---|---|
 | `tb_dp16kd`, Verilator, seeds 1 and 2 | 16 passed, 1 failed (19,381 edges) | 17 passed, 0 failed |
-| `tb_dp16kd`, Icarus, seeds 1 and 2 | 16 passed, 1 failed (19,377 edges) | 17 passed, 0 failed |
+| `tb_dp16kd`, Icarus, seeds 1 and 2 | 16 passed, 1 failed (19,377 edges, seed 1 only) | 17 passed, 0 failed |
 | `tb_dp16kd +mutate`, both simulators | | 16 passed, 1 failed (caught) |
 | `tb_pdpw16kd`, both simulators, seeds 1 and 2 | | 10 passed, 0 failed |
 | `make prim-test` (all models, both simulators, seeds 1 and 2, planted faults) | | 84 passed, 0 failed (5 min 39 s) |
