@@ -23,6 +23,7 @@ The design is described in `doc/`:
 | `doc/rtl_structure.rst` | RTL hierarchy and internal interfaces |
 | `doc/verification.rst`, `doc/testbench.rst` | reference model, unit tests, coverage and the top-level testbench |
 | `doc/primitive_models.rst` | behavioural models of the ECP5 primitives used in simulation |
+| `doc/floorplan.rst` | floorplan by link slice: regions, their reasons and use, signals between the slices and the middle |
 | `doc/design_review.rst` | review findings, their fixes and the tests that cover them |
 
 ## Building and testing
@@ -30,18 +31,21 @@ The design is described in `doc/`:
 The tools are those of the machine image: yosys 0.69 with `read_slang`,
 nextpnr-ecp5 0.11.1, ecppack and ecpmulti, Verilator 5.046, Icarus Verilog
 13 and the Trellis database. `make model` also needs Debian's `rumur`, and
-the placement picture Debian's `librsvg2-bin`.
+the placement picture Debian's `librsvg2-bin`. `scripts/install_packages.sh`
+installs both where they are missing.
 
 | command | what it runs |
 |---|---|
 | `make test` | the CI checks (below), a few at a time, ending with `N passed, N failed`; `.ci/run` installs what it needs and calls it |
-| `make full` | full-size runs outside CI: four-seed place and route with the sign-off report, the crossing check, the bitstream, the fallback image and the flash file, out-of-context timing, all testbench cases, the protocol models, line coverage, the netlist smoke run and the training statistics |
+| `make full` | full-size runs outside CI: four-seed place and route with the sign-off report, the crossing check, the bitstream, the fallback image and the flash file, out-of-context timing, all testbench cases, the protocol models, line coverage with its report self-test, the netlist smoke run and the training statistics |
 | `make tb-verilator CASE=name` | one top-level testbench case (`tests/cases/*.json`) |
 | `make model` | the Murphi models of the register protocol and their failing variants |
 | `make unit-use` | use per unit beside the estimate table, from a synthesis that keeps the hierarchy |
 | `make link-training` | 10,000 trainings of one link receiver against the 4,096-crossing bound |
-| `make coverage`, `make tb-netlist` | line coverage of the RTL by the cases, the smoke case on the synthesized netlist |
+| `make coverage`, `make coverage-selftest`, `make tb-netlist` | line coverage of the RTL by the cases, planted faults in the inputs of the coverage report, the smoke case on the synthesized netlist |
 | `make fallback`, `make flash-image` | the fallback image and the flash file (field image, fallback image, jump) |
+| `make cdc-check`, `make io-timing` | the crossing check and the I/O timing budgets against the routed committed seed |
+| `make packages` | the Debian packages of the checks and full runs (`scripts/install_packages.sh`, also run by `.ci/run` and `make full`) |
 | `make model-occupancy` | the derandomizer occupancy study |
 
 The CI checks are: Verilator lint of all RTL, the model's unit tests and
@@ -60,151 +64,141 @@ stage is keyed on the content of its inputs.
 
 ## Status
 
-The figures below are for commit `9f0c95e` (the RTL of this landing; the
-commits after it change documents, the testbench's netlist build and CI
-only) unless a line names another commit. Each names the run record in
-`runs/` or the document section that holds it.
+The figures below are for the RTL and flow of commit `5051ca3`, with the
+testbench, model tests and documents of the commits after it, unless a line
+names another commit. Each names the run record in `runs/` or the document
+section that holds it.
+The board does not yet close timing: core misses its clock on every seed
+(first item of the open list), so there is no shipping bitstream and no
+release.
 
 ### Met
 
-- **Every unit built at full size (14 links).** Register-bus fabric of
-  local nodes; L0 buffers (1,024 x 36 per link), 32-event derandomizer and
-  readout serializer; occupancy histograms (256 bins per link); spy capture
-  and playback (2,048 crossings per link); output spy (2,048 messages);
-  RGMII MAC with ARP, ICMP, IPv4, UDP and MDIO; register protocol engine
-  with the last-response cache, boot number and block reads; bridge and
-  arbiter between the Ethernet and JTAG masters; SPI flash controller
-  through USRMCLK with a protected fallback region; run-time phase adjust
-  of the phase references with a commissioning scan; Ethernet clock
-  measurement.
-- **Unit tests of the new units**, each with planted faults that it
-  catches (`doc/verification.rst`): readout against the model word for word
-  (200,000 crossings at 1.1 MHz of accepts, bursts to a full derandomizer,
-  `L0_DEPTH` 1, 80 and 160 and changes, core resets with events queued, 13
-  faults); histograms (R8 race exact), spy and output spy (14 faults);
-  Ethernet port (18 faults); protocol engine with every Murphi
-  counterexample as a directed test, bridge, arbiter and flash controller
-  (24 faults); phase scan at insertion offsets of ±3.5 ns and six relocks
-  each (14 faults); register fabric (every register of the map, time-out,
-  first access after a core reset, 12 faults).
-- **Readout at 1.1 MHz over 207,793 crossings** (`readout`, seed 1): 5,363
-  events compared with the model bit for bit, none lost
-  (`runs/tb-cases-2.md`).
-- **Every testbench case on seeds 1, 2 and 3**: the thirteen cases
-  (`smoke` and `ttc_loss` over Ethernet, `smoke_port`, `orbit`, `errors`,
-  `resets`, `no_tables`, `readout_short`, `burst`, `depth`, `readout_reset`,
-  `histogram`, `spy`) pass with every message bit, readout frame and read
-  line compared with the model; `smoke_port` also passes in Icarus with no
-  unknown output after reset, and on the fallback image with `VERSION`
-  bit 0 reading 1 (`runs/tb-cases-2.md`, `runs/four-state-run.md`,
-  `runs/fallback-image.md`).
-- **Latency.** 13.5610 crossings at most from the first bit of the earliest
-  link to the first message bit, 12.1275 at least, over the arrival phases
-  of the thirteen cases (4 crossings of link skew in `smoke` and `errors`);
-  identical on every data message of a run, on all three seeds, across core,
-  frame_l and frame_r resets and a ttc stop and return. The limit is 14
-  (`runs/tb-cases-2.md`).
-- **Register traffic through a ttc outage** over Ethernet: 12 polls during
-  the outage of `ttc_loss`, none lost or run twice, the same latency after
-  the switch back (`runs/tb-cases-2.md`).
-- **Fixed-latency readout.** The first bit of a header accepted into an
-  empty derandomizer leaves 4.57 crossings after the start of its crossing,
-  whatever the read delay, TTC phase or reset history (`doc/specification.rst`,
-  "Readout latency").
-- **Register protocol model-checked** after the review changes: both Murphi
-  models pass and every variant that drops a rule fails (`make model`, 11
-  runs, at `4ab0926`).
-- **Review of the full-board design**: 14 findings, each with its failing
-  case; 12 fixed with a test that fails without the fix, T7 in every node
-  but the readout node, T13 in part (`doc/design_review.rst`).
-- **Planted faults** (`tests/mutation/mutants.tsv`): six rows, one in the
-  constraints and two in new units (protocol engine, Ethernet receive
-  checks), each caught by its check.
-- **CI** (`.ci/run` from a fresh clone with an empty HOME, commit
-  `67b34bd`): 21 checks pass in 13 min 17 s, six at a time (15 min 19 s at
-  `aa89412` beside a four-seed place and route).
+- **Every unit built at full size (14 links), cut into link slices.** Each
+  link's realignment, spy, cell path, histogram, L0 ring and register node
+  sit in its slice; the shared control is registered once a side; selection
+  runs through side subtrees and a middle level; the core and power-on
+  resets pass one register a side and one a slice
+  (`doc/rtl_structure.rst`, `doc/floorplan.rst`).
+- **Every clock but core on the full device.** On all four seeds of the
+  last place and route, eth_tx, eth_rx, frame_l, frame_r, osc, ttc and jtck
+  meet their constraints, and hold is met in every domain
+  (`runs/full-device-5.md`, run D, and run C before it).
+- **Testbench cases**, with every message slot, readout frame and read line
+  compared with the model: the cases of `TB_CASES` ran at the final
+  testbench: 21 of 22 pass on seeds 1 and 2, and every seed-3 run that
+  finished passed but `eth_protocol`, which misses two checks on every seed
+  (open list). At
+  `860654b`, the 18 cases of that time passed on seeds 1, 2 and 3 with the
+  same check counts and latencies on every seed (`runs/tb-cases-3.md`). The new
+  cases run the register protocol tests over the RGMII pins
+  (`eth_protocol`), `histogram` and `spy` over Ethernet, the phase scan of
+  the link inputs at the top level (`phase_scan`), every register window
+  (`registers`) and a disabled link retrained under a wrong label
+  (`link_disable`). `smoke_port` passes in Icarus
+  with no unknown control output after reset (`make tb-smoke-icarus`,
+  8,589 passed at `60f9ec0`).
+- **Latency at the worst and best arrival phase.** `latency_worst` (latest
+  link 4 crossings after the earliest, largest delay tap, an arrival that
+  just misses a frame edge and then a core edge, the smallest read offset
+  the commissioning rule allows) measures 13.4897 crossings from the first
+  bit of the earliest link to the first message bit, and `latency_best`
+  12.4957, the same on seeds 1 to 3 (`runs/latency-phase.md`, and again at
+  `860654b` in `runs/tb-cases-3.md`). The corrected derivation of the
+  specification's "Latency" section bounds every measured figure, with
+  13.50 crossings at the worst phase on the board against the limit of 14.
+  The 13.5610 of `burst` comes from a case whose links spread over 4.7
+  crossings, outside the stated skew of 4.
+- **Line coverage** of `rtl/` by the cases of `TB_CASES`: 3,801 of 3,983 lines (95.4%) at `780dbf1` on seed 1, against the 90% target; the report still fails, because `eth_protocol` fails
+  (`make coverage`, `runs/coverage.md`). The 33 lines that no run can count
+  stay in the figure as missed.
+- **Out of context** at `60f9ec0` (`make ooc`): `link_slice` 193.95 MHz and
+  `select_side` 263.23 MHz against 160, `selection` 224.47 MHz against 160,
+  `link_rx` 135.12 MHz against 107 (`runs/full-device-5.md`).
+- **I/O timing budgets** for every external interface in the interface
+  note, each assumed figure marked with its reason, checked against the
+  routed pad paths by `make io-timing` (`runs/io-timing.md`): 75 pins against 73 rows, 0 failing, on seed 1 of the committed netlist; the MISO path takes 1.557 of its 3.2 ns and the flash clock 1.878 of its 4.5 ns.
+- **Link training format.** Label words carry the label between guard bits,
+  so no IDLE word can show an alignment frame at a false slip; trainings
+  over 4,096 crossings went from 17 to 2 in 50,000
+  (`runs/link-training-format.md`).
+- **Review findings of the floorplan change** F1 to F11 in
+  `doc/design_review.rst`, each with its test or run. F1 (stale entries of
+  a side in reset) is closed by the case `side_loss`, which fails on the RTL
+  without the clock watch and without the side status
+  (`make tb-side-loss-mutants`).
 - **Smoke case on the synthesized netlist** (`make tb-netlist`,
-  `smoke_port`): 8,589 passed, 0 failed on the link slices at `9c648ed`
-  with the DP16KD model fixed, the same latency as the RTL run
+  `smoke_port`): 8,589 passed, 0 failed on the netlist of `9c648ed` (RTL of
+  `5051ca3`), the same latency as the RTL run, with the DP16KD model fixed
   (`runs/netlist-block-ram-race.md`).
 - **Pins.** Every port has its pin and I/O standard, checked by
   `scripts/pinplan.py` against the Trellis package data (`doc/pins.rst`).
+- **Register protocol model-checked**: both Murphi models pass and every
+  variant that drops a rule fails (`make model`, at `4ab0926`).
 - **Derandomizer** occupancy from the model: loss 6.1e-18 per accept with
   32 places at 1.1 MHz (`runs/derandomizer_occupancy.md`).
+- **CI** (`.ci/run` from a fresh clone with an empty HOME, at `88d4fbd`):
+  21 checks pass in 14 min 3 s, six at a time, beside testbench runs.
 
 ### Open and known issues
 
-- **Full device: core does not close.** At `0278286` the first full-board
-  place and route met every clock but core, which reached 89.10 and
-  94.41 MHz on seeds 1 and 2 against 120.25; seeds 3 and 4 were stopped
-  while routing with 140,000 to 173,000 arcs overused, and a run without the
-  link regions placed and routed worse (`runs/full-device-3.md`). The
-  closure changes of `9f0c95e` (`runs/core-closure-2.md`) took `board_core`
-  alone from 108.23 to 141.92 MHz against the 160 MHz rule; 78 end points
-  still fail there, all around R+2, where 4 to 5 ns of each path is routing
-  between the realignment, the spy's 56 block RAMs and the cell path.
-  At `9f0c95e` seed 3 routed with core at 79.74 MHz and every other clock
-  passing (eth_tx 133.82, eth_rx 154.01, frame_l 108.42, frame_r
-  114.60 MHz); seeds 1 and 2 were stopped after 31 minutes of routing with
-  about 205,000 arcs still overused; seed 4 routed with core at
-  104.04 MHz, the best of three attempts at the full device, and every
-  other clock passing. The worst path is new: the JTAG bridge's held
-  request through the arbiter's per-master staging check (review finding
-  T12) into its owner register, -4.22 ns with 10.6 ns of routing, then the
-  R+2 area at -0.6 to -1.1 ns (`runs/full-device-4.md`, placement in
-  `runs/full-device-4.png`). Without a seed that meets every clock there is
-  no bitstream, no crossing check of the routed design and no flash file at
-  this commit; the last ones that passed are of `1119ec5`
-  (`runs/full-device-2.md`), before the new units.
-- **Out-of-context margins.** `board_core` 141.92 MHz against 160 (three
-  attempts: 164.04 before the units were added, 135.50 after the review
-  fixes, 141.92 after the closure changes); `cell_path` alone 162.84,
-  157.48 and 164.80 MHz on seeds 1 to 3; the protocol engine 172.9 MHz and
-  the Ethernet MAC 174 to 178 MHz against 167, only on seed 1. The next step
-  is the block RAM output register (PDPW16KD instantiated directly), which
-  yosys does not infer.
-- **Utilisation over the estimate in places** (`make unit-use`, hierarchy
-  kept, `runs/unit-use.md`): the link receivers with their register nodes
-  take 25,010 LUTs against 15,400, the cell path with the histograms 6,243
-  against 4,200, and the Ethernet port, protocol engine, bus fabric and
-  flash controller 7,822 against 3,600; the output spy needs 14 block RAMs
-  for 2,048 x 126 bits where its row of the estimate has 9. The flattened
-  synthesis that is placed counts 41,303 LUT4 plus two per CCU2C (49.4% of
-  the device), 42,611 flip-flops and 133 of 208 block RAMs, within the
-  43,000-LUT budget; the hierarchical count is 50,148 because nothing is
-  optimized across module ports.
-- **Training time.** `make link-training`: 1 of 10,000 trainings on seeds 1
-  and 2, and none on seeds 3 to 5, still take longer than the
-  specification's 4,096 crossings (5,459 at most). The guard bits of the
-  label word took out the label mimics (2 to 7 of 10,000 before), and the two
-  left come from the slip search and the eye scan
-  (`runs/training-statistics.md`, `runs/link-training-format.md`).
-- **Line coverage** below the 90% target: 72.8% at `e1005bc` with the six
-  cases of that time, 86.9% at `0a23fa5` (`runs/coverage-and-netlist.md`).
-  It was not measured again with the new cases. 33 lines can never count in
-  Verilator's line coverage (functions evaluated at elaboration).
-- **Not run.** `spy_full` (383,000 crossings, about 65,500 register reads),
-  the directed protocol tests of `eth_tests` against the
-  real RTL (they ran against the mock board), a read of a full link spy and
-  of the output spy over Ethernet in a top-level case, and the top-level
-  `histogram` and `spy` cases over Ethernet (they read over the host port).
-  The phase scan was not run at the top level, and nothing ran on a board.
-- **Readout node and core reset.** The readout node's answer and
-  `READOUT_CLEAR` are still reset by core, so an access acknowledged in the
-  cycle before a core reset answers `err` (review finding T7, this node
-  only).
-- **SPI flash MISO path** is budgeted with assumed USRMCLK and pad delays
-  (5.75 ns of margin); the routed input path was not checked (T13).
+- **Core does not close on the full device.** The best seed reaches
+  115.37 MHz (run C, seed 2) against 120.25 MHz (the committed netlist reaches 103.83, 108.87, 113.42 and 108.27 MHz on seeds 1 to 4 in run D). Every other clock passes.
+  The worst paths left are the spy control's run state logic into its side
+  copies (6 to 8 LUTs and about 2 ns of routing to the side) and the
+  register request from the arbiter through the host port into the branch
+  register enables of the bus root. Since the link slices, four attempts
+  were made (runs A to D of `runs/full-device-5.md`): one region per group of
+  cells placed together (the static placer no longer hangs), reset stages
+  and kept control registers, one region per slice, the arbiter's
+  registered check and transfer, and the spy's registered decodes. The
+  next step is to pipeline the spy's run state, so that its side copies load
+  from registers, and to predecode the branch of a request before the bus
+  root.
+- **No bitstream, fallback image or flash file of a closed seed.** `make
+  bitstream` refuses a seed that fails timing. The fallback image, placed and
+  routed on its own, fails core in the same way (`runs/full-device-5.md`).
+  `ecppack` packs the routed, failing seeds, and `scripts/flash_image.py` assembles them, which shows the flow but gives no image to load.
+- **Crossing check fails on four end points** of the routed committed seed
+  (`make cdc-check`, 2,345 end points, 2 failing): the sample of each phase reference by
+  its frame calibration has a window of 0.89 ns, which the assumed 1.0 ns
+  of clock insertion skew alone exceeds (review finding F11, open).
+- **Training time.** 2 of 50,000 trainings still take longer than the
+  specification's 4,096 crossings (5,459 at most), from the slip search
+  and the eye scan, not from label words (`runs/link-training-format.md`).
+- **Top-level cases that fail.** `eth_protocol` misses the last two
+  readout frames of its run (2 of 28,853 checks, seeds 1 to 3): they leave
+  the board after the testbench's fixed 20-crossing tail, and the same run
+  with `+tail=2000` passes. The testbench should wait for every expected
+  frame. `phase_scan` fails its
+  eye check on seed 3 and in 6 of 24 runs of the offset sweep, from the
+  receiver judging one pair's eye scan on the other pair's words (review
+  finding T17, `runs/tb-phase-scan.md`). `spy_full` (seed 1, `5051ca3`)
+  reads back every link spy exactly (443,974 checks) but the output spy
+  memory answers `err` where the model expects its capture to be done
+  (13,061 checks); the model and the RTL disagree on when that capture
+  ends, and the cause was not traced. `spy_eth` ran only on the branch
+  that added it, and `readout` (long) last passed at `ab5ee7d`.
+- **Netlist smoke run** rests on a fix of the simulation model: the
+  DP16KD model changed its output pins in the same time step as its clock
+  edge, so a register behind a table read took the next word in the
+  netlist model (323 failed checks at `5051ca3` and `60f9ec0`). With the
+  pins 1 ps after the edge it passes, but the PDPW16KD model has the same
+  hazard and was left as it is, and the netlist script does not keep the
+  side copies that the release flow keeps (`runs/netlist-block-ram-race.md`).
+- **`select_middle` out of context** reports 1041.67 MHz because its
+  inputs are ports, which an out-of-context run does not time; its compare
+  and select are timed only in the full device.
 - **Register protocol limits.** One client at a time; a timed-out write
   over Ethernet may still run when core returns, reported as a bus error;
   Ethernet answers nothing while the core clock has not started after
   power-up. Arbiter refusals of paired high words under load from both
-  masters (17 of 32 in the unit test) need a retry of the pair.
+  masters need a retry of the pair. A JTAG access waits one core cycle
+  more than before, for its registered check.
 - **Phase scan.** A core scan sends IDLE until the next BC reset, so it must
   run without beam; whole-UI offsets of a reference cannot be seen by the
   scan; writing a side setting drops that side for one calibration.
-- **Crossing bounds rest on nextpnr's model.** Global clock routing counts
-  as 0 ns, so the insertion delays are not in the crossing check's figures;
+- **Crossing bounds rest on nextpnr's model** and an assumed insertion skew;
   the phase scan is the answer on a board.
 - **Assumed primitive behaviour.** The ECP5 models were written without the
   vendor documents at hand (IDDR71B, ODDR71B, IDDRX1F, CLKDIVF, DCSC,
@@ -215,8 +209,19 @@ only) unless a line names another commit. Each names the run record in
   both, the cause was not traced (`runs/four-state-run.md`).
 - **Checks with known gaps.** The snapshot's four-cycle guard is not
   exercised by any failing case. A pair in PRBS mode that never finds the
-  sequence counts no errors and has no status bit for it. The crossing
-  check adds an assumed 1.0 ns for a distributed RAM write to its output.
+  sequence counts no errors and has no status bit for it. The crossing check
+  adds an assumed 1.0 ns for a distributed RAM write to its output.
+  `side_loss` cannot tell the lock and reset terms of the side status from
+  the phase term. Coverage ran on seed 1 only and leaves out the long cases
+  `readout` and `spy_full`; several reads of `registers` check the answer
+  and not the value.
+- **Structure left as it is.** The shared control is registered once a
+  side and not again in each slice (only the ring addresses and the resets
+  are); the read target has one copy a side. The selection subtrees cost
+  2,965 LUTs against 1,654 before the split (`runs/unit-use.md`).
+  `realign`, `spy` and `histogram` remain as compositions linted and unit
+  tested through their parts. The message unit test does not exercise its
+  hold enable.
 - **Defined but unusual behaviour.** A change of `BCID_PRESET` counts one
   BC reset error at the next BC reset. While frame_l is held in reset with
   its clock running, the message pairs repeat frame A of the IDLE message.
