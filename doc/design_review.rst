@@ -445,9 +445,12 @@ cases.
      - moderate
      - Not fixed. Each pair's scan must be judged on its own words, as the
        specification's training describes.
-     - testbench case ``phase_scan`` (eye check of every trained tap): fails
-       on seed 3 at zero offset, and in 6 of 24 runs of ``make
-       tb-phase-scan`` (``runs/tb-phase-scan.md``)
+     - testbench case ``phase_scan`` (eye check of every trained tap): on
+       the RTL before the label guard bits it failed on seed 3 at zero offset
+       and in 6 of 24 runs of ``make tb-phase-scan``
+       (``runs/tb-phase-scan.md``); with the guard bits it passes on seeds 1
+       to 3 at zero offset (``runs/tb-cases-3.md``), and the sweep was not
+       run again
      - open
 
 Review of the floorplan change

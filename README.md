@@ -78,26 +78,25 @@ release.
   link's realignment, spy, cell path, histogram, L0 ring and register node
   sit in its slice; the shared control is registered once a side; selection
   runs through side subtrees and a middle level; the core and power-on
-  resets pass one register a side and one a slice
-  (`doc/rtl_structure.rst`, `doc/floorplan.rst`).
-- **Every clock but core on the full device.** On all four seeds of the
-  last place and route, eth_tx, eth_rx, frame_l, frame_r, osc, ttc and jtck
-  meet their constraints, and hold is met in every domain
+  resets pass one register a side and one a slice (`doc/rtl_structure.rst`,
+  `doc/floorplan.rst`).
+- **Every clock but core on the full device.** On all four seeds of the last
+  place and route, eth_tx, eth_rx, frame_l, frame_r, osc, ttc and jtck meet
+  their constraints, and hold is met in every domain
   (`runs/full-device-5.md`, run D, and run C before it).
 - **Testbench cases**, with every message slot, readout frame and read line
   compared with the model: the cases of `TB_CASES` ran at the final
   testbench: 21 of 22 pass on seeds 1 and 2, and every seed-3 run that
   finished passed but `eth_protocol`, which misses two checks on every seed
-  (open list). At
-  `860654b`, the 18 cases of that time passed on seeds 1, 2 and 3 with the
-  same check counts and latencies on every seed (`runs/tb-cases-3.md`). The new
-  cases run the register protocol tests over the RGMII pins
-  (`eth_protocol`), `histogram` and `spy` over Ethernet, the phase scan of
-  the link inputs at the top level (`phase_scan`), every register window
-  (`registers`) and a disabled link retrained under a wrong label
-  (`link_disable`). `smoke_port` passes in Icarus
-  with no unknown control output after reset (`make tb-smoke-icarus`,
-  8,589 passed at `60f9ec0`).
+  (open list). At `860654b`, the 18 cases of that time passed on seeds 1, 2
+  and 3 with the same check counts and latencies on every seed
+  (`runs/tb-cases-3.md`). The new cases run the register protocol tests over
+  the RGMII pins (`eth_protocol`), `histogram` and `spy` over Ethernet, the
+  phase scan of the link inputs at the top level (`phase_scan`), every
+  register window (`registers`) and a disabled link retrained under a wrong
+  label (`link_disable`). `smoke_port` passes in Icarus with no unknown
+  control output after reset (`make tb-smoke-icarus`, 8,589 passed at
+  `60f9ec0`).
 - **Latency at the worst and best arrival phase.** `latency_worst` (latest
   link 4 crossings after the earliest, largest delay tap, an arrival that
   just misses a frame edge and then a core edge, the smallest read offset
@@ -105,28 +104,32 @@ release.
   bit of the earliest link to the first message bit, and `latency_best`
   12.4957, the same on seeds 1 to 3 (`runs/latency-phase.md`, and again at
   `860654b` in `runs/tb-cases-3.md`). The corrected derivation of the
-  specification's "Latency" section bounds every measured figure, with
-  13.50 crossings at the worst phase on the board against the limit of 14.
-  The 13.5610 of `burst` comes from a case whose links spread over 4.7
+  specification's "Latency" section bounds every measured figure, with 13.50
+  crossings at the worst phase on the board against the limit of 14. The
+  13.5610 of `burst` comes from a case whose links spread over 4.7
   crossings, outside the stated skew of 4.
-- **Line coverage** of `rtl/` by the cases of `TB_CASES`: 3,801 of 3,983 lines (95.4%) at `780dbf1` on seed 1, against the 90% target; the report still fails, because `eth_protocol` fails
-  (`make coverage`, `runs/coverage.md`). The 33 lines that no run can count
-  stay in the figure as missed.
+- **Line coverage** of `rtl/` by the cases of `TB_CASES`: 3,801 of 3,983
+  lines (95.4%) at `780dbf1` on seed 1, against the 90% target; the report
+  still fails, because `eth_protocol` fails (`make coverage`,
+  `runs/coverage.md`). The 33 lines that no run can count stay in the figure
+  as missed.
 - **Out of context** at `60f9ec0` (`make ooc`): `link_slice` 193.95 MHz and
   `select_side` 263.23 MHz against 160, `selection` 224.47 MHz against 160,
   `link_rx` 135.12 MHz against 107 (`runs/full-device-5.md`).
-- **I/O timing budgets** for every external interface in the interface
-  note, each assumed figure marked with its reason, checked against the
-  routed pad paths by `make io-timing` (`runs/io-timing.md`): 75 pins against 73 rows, 0 failing, on seed 1 of the committed netlist; the MISO path takes 1.557 of its 3.2 ns and the flash clock 1.878 of its 4.5 ns.
+- **I/O timing budgets** for every external interface in the interface note,
+  each assumed figure marked with its reason, checked against the routed pad
+  paths by `make io-timing` (`runs/io-timing.md`): 75 pins against 73 rows,
+  0 failing, on seed 1 of the committed netlist; the MISO path takes 1.557
+  of its 3.2 ns and the flash clock 1.878 of its 4.5 ns.
 - **Link training format.** Label words carry the label between guard bits,
   so no IDLE word can show an alignment frame at a false slip; trainings
   over 4,096 crossings went from 17 to 2 in 50,000
   (`runs/link-training-format.md`).
 - **Review findings of the floorplan change** F1 to F11 in
-  `doc/design_review.rst`, each with its test or run. F1 (stale entries of
-  a side in reset) is closed by the case `side_loss`, which fails on the RTL
-  without the clock watch and without the side status
-  (`make tb-side-loss-mutants`).
+  `doc/design_review.rst`, each with its test or run. F1 (stale entries of a
+  side in reset) is closed by the case `side_loss`, which fails on the RTL
+  without the clock watch and without the side status (`make
+  tb-side-loss-mutants`).
 - **Smoke case on the synthesized netlist** (`make tb-netlist`,
   `smoke_port`): 8,589 passed, 0 failed on the netlist of `9c648ed` (RTL of
   `5051ca3`), the same latency as the RTL run, with the DP16KD model fixed
@@ -135,66 +138,72 @@ release.
   `scripts/pinplan.py` against the Trellis package data (`doc/pins.rst`).
 - **Register protocol model-checked**: both Murphi models pass and every
   variant that drops a rule fails (`make model`, at `4ab0926`).
-- **Derandomizer** occupancy from the model: loss 6.1e-18 per accept with
-  32 places at 1.1 MHz (`runs/derandomizer_occupancy.md`).
-- **CI** (`.ci/run` from a fresh clone with an empty HOME, at `88d4fbd`):
-  21 checks pass in 14 min 3 s, six at a time, beside testbench runs.
+- **Derandomizer** occupancy from the model: loss 6.1e-18 per accept with 32
+  places at 1.1 MHz (`runs/derandomizer_occupancy.md`).
+- **CI** (`.ci/run` from a fresh clone with an empty HOME, at `88d4fbd`): 21
+  checks pass in 14 min 3 s, six at a time, beside testbench runs.
 
 ### Open and known issues
 
-- **Core does not close on the full device.** The best seed reaches
-  115.37 MHz (run C, seed 2) against 120.25 MHz (the committed netlist reaches 103.83, 108.87, 113.42 and 108.27 MHz on seeds 1 to 4 in run D). Every other clock passes.
-  The worst paths left are the spy control's run state logic into its side
-  copies (6 to 8 LUTs and about 2 ns of routing to the side) and the
-  register request from the arbiter through the host port into the branch
-  register enables of the bus root. Since the link slices, four attempts
-  were made (runs A to D of `runs/full-device-5.md`): one region per group of
-  cells placed together (the static placer no longer hangs), reset stages
-  and kept control registers, one region per slice, the arbiter's
-  registered check and transfer, and the spy's registered decodes. The
-  next step is to pipeline the spy's run state, so that its side copies load
-  from registers, and to predecode the branch of a request before the bus
-  root.
+- **Core does not close on the full device.** The best seed reaches 115.37
+  MHz (run C, seed 2) against 120.25 MHz (the committed netlist reaches
+  103.83, 108.87, 113.42 and 108.27 MHz on seeds 1 to 4 in run D). Every
+  other clock passes. The worst paths left are the spy control's run state
+  logic into its side copies (6 to 8 LUTs and about 2 ns of routing to the
+  side) and the register request from the arbiter through the host port into
+  the branch register enables of the bus root. Since the link slices, four
+  attempts were made (runs A to D of `runs/full-device-5.md`): one region
+  per group of cells placed together (the static placer no longer hangs),
+  reset stages and kept control registers, one region per slice, the
+  arbiter's registered check and transfer, and the spy's registered decodes.
+  The next step is to pipeline the spy's run state, so that its side copies
+  load from registers, and to predecode the branch of a request before the
+  bus root.
 - **No bitstream, fallback image or flash file of a closed seed.** `make
-  bitstream` refuses a seed that fails timing. The fallback image, placed and
-  routed on its own, fails core in the same way (`runs/full-device-5.md`).
-  `ecppack` packs the routed, failing seeds, and `scripts/flash_image.py` assembles them, which shows the flow but gives no image to load.
-- **Crossing check fails on four end points** of the routed committed seed
-  (`make cdc-check`, 2,345 end points, 2 failing): the sample of each phase reference by
-  its frame calibration has a window of 0.89 ns, which the assumed 1.0 ns
-  of clock insertion skew alone exceeds (review finding F11, open).
+  bitstream` refuses a seed that fails timing. The fallback image, placed
+  and routed on its own, fails core in the same way
+  (`runs/full-device-5.md`). `ecppack` packs the routed, failing seeds, and
+  `scripts/flash_image.py` assembles them, which shows the flow but gives no
+  image to load.
+- **Crossing check fails on two end points** of the routed committed seed
+  (`make cdc-check`, 2,345 end points, 2 failing): the sample of each phase
+  reference by its frame calibration has a window of 0.89 ns, which the
+  assumed 1.0 ns of clock insertion skew alone exceeds (review finding F11,
+  open).
 - **Training time.** 2 of 50,000 trainings still take longer than the
-  specification's 4,096 crossings (5,459 at most), from the slip search
-  and the eye scan, not from label words (`runs/link-training-format.md`).
-- **Top-level cases that fail.** `eth_protocol` misses the last two
-  readout frames of its run (2 of 28,853 checks, seeds 1 to 3): they leave
-  the board after the testbench's fixed 20-crossing tail, and the same run
-  with `+tail=2000` passes. The testbench should wait for every expected
-  frame. `phase_scan` fails its
-  eye check on seed 3 and in 6 of 24 runs of the offset sweep, from the
-  receiver judging one pair's eye scan on the other pair's words (review
-  finding T17, `runs/tb-phase-scan.md`). `spy_full` (seed 1, `5051ca3`)
-  reads back every link spy exactly (443,974 checks) but the output spy
-  memory answers `err` where the model expects its capture to be done
-  (13,061 checks); the model and the RTL disagree on when that capture
-  ends, and the cause was not traced. `spy_eth` ran only on the branch
-  that added it, and `readout` (long) last passed at `ab5ee7d`.
-- **Netlist smoke run** rests on a fix of the simulation model: the
-  DP16KD model changed its output pins in the same time step as its clock
-  edge, so a register behind a table read took the next word in the
-  netlist model (323 failed checks at `5051ca3` and `60f9ec0`). With the
-  pins 1 ps after the edge it passes, but the PDPW16KD model has the same
-  hazard and was left as it is, and the netlist script does not keep the
-  side copies that the release flow keeps (`runs/netlist-block-ram-race.md`).
-- **`select_middle` out of context** reports 1041.67 MHz because its
-  inputs are ports, which an out-of-context run does not time; its compare
-  and select are timed only in the full device.
-- **Register protocol limits.** One client at a time; a timed-out write
-  over Ethernet may still run when core returns, reported as a bus error;
+  specification's 4,096 crossings (5,459 at most), from the slip search and
+  the eye scan, not from label words (`runs/link-training-format.md`).
+- **Top-level cases that fail.** `eth_protocol` misses the last two readout
+  frames of its run (2 of 28,853 checks, seeds 1 to 3): they leave the board
+  after the testbench's fixed 20-crossing tail, and the same run with
+  `+tail=2000` passes. The testbench should wait for every expected frame.
+  `phase_scan` passes on seeds 1 to 3 at the final commit, but on the RTL
+  before the label word change it failed its eye check on seed 3 and in 6 of
+  24 runs of the offset sweep, from the receiver judging one pair's eye scan
+  on the other pair's words (review finding T17, open,
+  `runs/tb-phase-scan.md`); the sweep was not run again at the final commit.
+  `spy_full` (seed 1, `5051ca3`) reads back every link spy exactly (443,974
+  checks) but the output spy memory answers `err` where the model expects
+  its capture to be done (13,061 checks); the model and the RTL disagree on
+  when that capture ends, and the cause was not traced. `spy_eth` ran only
+  on the branch that added it, and `readout` (long) last passed at
+  `ab5ee7d`.
+- **Netlist smoke run** rests on a fix of the simulation model: the DP16KD
+  model changed its output pins in the same time step as its clock edge, so
+  a register behind a table read took the next word in the netlist model
+  (323 failed checks at `5051ca3` and `60f9ec0`). With the pins 1 ps after
+  the edge it passes, but the PDPW16KD model has the same hazard and was
+  left as it is, and the netlist script does not keep the side copies that
+  the release flow keeps (`runs/netlist-block-ram-race.md`).
+- **`select_middle` out of context** reports 1041.67 MHz because its inputs
+  are ports, which an out-of-context run does not time; its compare and
+  select are timed only in the full device.
+- **Register protocol limits.** One client at a time; a timed-out write over
+  Ethernet may still run when core returns, reported as a bus error;
   Ethernet answers nothing while the core clock has not started after
   power-up. Arbiter refusals of paired high words under load from both
-  masters need a retry of the pair. A JTAG access waits one core cycle
-  more than before, for its registered check.
+  masters need a retry of the pair. A JTAG access waits one core cycle more
+  than before, for its registered check.
 - **Phase scan.** A core scan sends IDLE until the next BC reset, so it must
   run without beam; whole-UI offsets of a reference cannot be seen by the
   scan; writing a side setting drops that side for one calibration.
@@ -215,13 +224,20 @@ release.
   the phase term. Coverage ran on seed 1 only and leaves out the long cases
   `readout` and `spy_full`; several reads of `registers` check the answer
   and not the value.
-- **Structure left as it is.** The shared control is registered once a
-  side and not again in each slice (only the ring addresses and the resets
-  are); the read target has one copy a side. The selection subtrees cost
-  2,965 LUTs against 1,654 before the split (`runs/unit-use.md`).
-  `realign`, `spy` and `histogram` remain as compositions linted and unit
-  tested through their parts. The message unit test does not exercise its
-  hold enable.
-- **Defined but unusual behaviour.** A change of `BCID_PRESET` counts one
-  BC reset error at the next BC reset. While frame_l is held in reset with
-  its clock running, the message pairs repeat frame A of the IDLE message.
+- **Use over the estimate in places** (`runs/unit-use.md`, hierarchy kept):
+  the receivers with their register nodes take 24,574 LUTs against 15,400,
+  the Ethernet port, protocol engine, bus fabric and flash controller 7,942
+  against 3,600, and the cell path with the histograms 6,512 against 4,200.
+  The flattened synthesis that is placed counts 41,125 LUT4 plus two per
+  CCU2C (49.2%), within the 43,000-LUT budget.
+- **`make full` stops at place and route**, because the sign-off fails on
+  core; the stages after it were run one by one for this landing.
+- **Structure left as it is.** The shared control is registered once a side
+  and not again in each slice (only the ring addresses and the resets are);
+  the read target has one copy a side. The selection subtrees cost 2,965
+  LUTs against 1,654 before the split (`runs/unit-use.md`). `realign`, `spy`
+  and `histogram` remain as compositions linted and unit tested through
+  their parts. The message unit test does not exercise its hold enable.
+- **Defined but unusual behaviour.** A change of `BCID_PRESET` counts one BC
+  reset error at the next BC reset. While frame_l is held in reset with its
+  clock running, the message pairs repeat frame A of the IDLE message.
