@@ -2,7 +2,7 @@
 
 Place and route of the whole board after the board core was cut into link
 slices, nextpnr-ecp5 0.11.1, `--placer static`, four seeds side by side
-beside testbench runs on the same machine. Three netlists and three
+beside testbench runs on the same machine. Four netlists and three
 floorplans were placed in turn. Each change below came from the failing
 paths of the run before it, read with `scripts/slack_report.py` on the routed
 design.
@@ -14,14 +14,15 @@ design.
 | B | reset stages and kept control registers, old arbiter | sides and middle | router1, seeds 1 and 2 |
 | B-slices | the same | one region a slice | router1, seeds 1 and 2 (3 and 4 stopped) |
 | C | `60f9ec0` | one region a slice, calibration units with their side | router1, seeds 1 to 4 |
+| D | `5051ca3` | the same, flash pin registers at the pins | router1, seeds 1 to 4 |
 
 ## Static placer hang
 
 The first attempt on the link slices (before this record) stopped for more
 than 40 minutes at "Strict legalising 56192 cells" on both static-placer
 seeds. nextpnr places a LUT and the flip-flop it feeds through DI at a fixed
-place to each other, and the floorplan had given 2,421 such groups two
-regions: the side copies matched their side, while the LUT in front of each
+place to each other, and the floorplan had given 2,421 cells in such groups a second
+region: the side copies matched their side, while the LUT in front of each
 copy matched the middle. `flow/floorplan.py` now gives every group the
 region of the member matched by the earliest line. Legalisation then took
 under a minute.
