@@ -140,8 +140,9 @@ release.
   variant that drops a rule fails (`make model`, at `4ab0926`).
 - **Derandomizer** occupancy from the model: loss 6.1e-18 per accept with 32
   places at 1.1 MHz (`runs/derandomizer_occupancy.md`).
-- **CI** (`.ci/run` from a fresh clone with an empty HOME, at `88d4fbd`): 21
-  checks pass in 14 min 3 s, six at a time, beside testbench runs.
+- **CI** (`.ci/run` from a fresh clone with an empty HOME, at `fc7021a`):
+  21 checks pass in 10 min 9 s, six at a time, beside testbench runs (14
+  min 3 s at `88d4fbd`).
 
 ### Open and known issues
 
