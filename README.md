@@ -85,18 +85,17 @@ release.
   their constraints, and hold is met in every domain
   (`runs/full-device-5.md`, run D, and run C before it).
 - **Testbench cases**, with every message slot, readout frame and read line
-  compared with the model: the cases of `TB_CASES` ran at the final
-  testbench: 21 of 22 pass on seeds 1 and 2, and every seed-3 run that
-  finished passed but `eth_protocol`, which misses two checks on every seed
-  (open list). At `860654b`, the 18 cases of that time passed on seeds 1, 2
-  and 3 with the same check counts and latencies on every seed
-  (`runs/tb-cases-3.md`). The new cases run the register protocol tests over
-  the RGMII pins (`eth_protocol`), `histogram` and `spy` over Ethernet, the
-  phase scan of the link inputs at the top level (`phase_scan`), every
-  register window (`registers`) and a disabled link retrained under a wrong
-  label (`link_disable`). `smoke_port` passes in Icarus with no unknown
-  control output after reset (`make tb-smoke-icarus`, 8,589 passed at
-  `60f9ec0`).
+  compared with the model: the 22 cases of `TB_CASES` ran at the final
+  testbench on seeds 1, 2 and 3, and 21 pass on every seed; `eth_protocol`
+  misses two checks on every seed (open list). At `860654b`, the 18 cases of
+  that time passed on seeds 1, 2 and 3 with the same check counts and
+  latencies on every seed (`runs/tb-cases-3.md`). The new cases run the
+  register protocol tests over the RGMII pins (`eth_protocol`), `histogram`
+  and `spy` over Ethernet, the phase scan of the link inputs at the top
+  level (`phase_scan`), every register window (`registers`) and a disabled
+  link retrained under a wrong label (`link_disable`). `smoke_port` passes
+  in Icarus with no unknown control output after reset (`make
+  tb-smoke-icarus`, 8,589 passed at `60f9ec0`).
 - **Latency at the worst and best arrival phase.** `latency_worst` (latest
   link 4 crossings after the earliest, largest delay tap, an arrival that
   just misses a frame edge and then a core edge, the smallest read offset

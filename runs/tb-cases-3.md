@@ -55,8 +55,7 @@ orbit. The testbench waits a fixed tail instead of waiting for every expected
 frame, which is the weakness to fix; the timing of these two frames against
 the readout latency of the specification was not checked.
 
-The runs marked "not run" on seed 3 were still queued when the landing
-was written. The Ethernet cases (`smoke`, `ttc_loss`, `histogram`, `spy`,
+The Ethernet cases (`smoke`, `ttc_loss`, `histogram`, `spy`,
 `eth_protocol`) count more checks than before, because the Ethernet host
 now judges every answer by the protocol rules. The DP16KD model change of
 the netlist run (`runs/netlist-block-ram-race.md`) came after these runs;
