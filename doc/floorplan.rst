@@ -221,6 +221,14 @@ slice over the whole height of its side (the histogram of slice 0 at rows 73
 to 84, its cell path at rows 27 to 44), and the worst core paths ran inside
 one slice (``runs/full-device-5.md``).
 
+The flash registers at the pins (``sample_miso``, the flash clock
+register, MOSI and chip select) are placed in ``flash_pins``, tiles x 2 to
+20 and y 85 to 94, beside the flash pins and USRMCLK at the lower left
+corner, for the MISO and flash clock budgets of the interface note. Placed
+with the flash controller in the middle, the MISO path was 14 ps over its
+3.2 ns budget (run C of ``runs/full-device-5.md``), and beside the pins it
+takes 1.557 ns (run D).
+
 The calibration unit of each frame clock (``u_clocks.u_cal_l``,
 ``u_clocks.u_cal_r``) is placed in its side, because its phase status goes
 to the training of every link of that side. The message serializer (frame_l,
