@@ -95,7 +95,8 @@ release.
   level (`phase_scan`), every register window (`registers`) and a disabled
   link retrained under a wrong label (`link_disable`). `smoke_port` passes
   in Icarus with no unknown control output after reset (`make
-  tb-smoke-icarus`, 8,589 passed at `60f9ec0`).
+  tb-smoke-icarus`, 8,589 passed at `60f9ec0`, and passed again in CI at
+  `fc7021a`).
 - **Latency at the worst and best arrival phase.** `latency_worst` (latest
   link 4 crossings after the earliest, largest delay tap, an arrival that
   just misses a frame edge and then a core edge, the smallest read offset
@@ -108,7 +109,7 @@ release.
   13.5610 of `burst` comes from a case whose links spread over 4.7
   crossings, outside the stated skew of 4.
 - **Line coverage** of `rtl/` by the cases of `TB_CASES`: 3,801 of 3,983
-  lines (95.4%) at `780dbf1` on seed 1, against the 90% target; the report
+  lines (95.4%) at `9c648ed` on seed 1, against the 90% target; the report
   still fails, because `eth_protocol` fails (`make coverage`,
   `runs/coverage.md`). The 33 lines that no run can count stay in the figure
   as missed.

@@ -225,7 +225,7 @@ cases at a time. `registers` runs in 2 min 42 s and `link_disable` in
 
 ## At the final commit
 
-`make -j4 COVER_JOBS=4 coverage` at `780dbf1` (RTL of `5051ca3`), with the
+`make -j4 COVER_JOBS=4 coverage` at `9c648ed` (RTL of `5051ca3`), with the
 22 cases of `TB_CASES` after the Ethernet and phase scan cases joined:
 
 ```
