@@ -590,7 +590,7 @@ Global
    * - 0x00011
      - ``BCR_ERRORS``
      - RO, snapshot
-     - BC resets after the first that found the local BCID other than ``BCID_PRESET - 1`` (modulo 3,564), that is, where the counter would not have reached the preset by itself
+     - BC resets taken while ``bcr_seen`` is 1 that found the local BCID other than ``BCID_PRESET - 1`` (modulo 3,564), that is, where the counter would not have reached the preset by itself. The first BC reset after power-on, a core reset or a phase error is never counted
    * - 0x00012
      - ``PHASE_ERRORS``
      - RO, snapshot
@@ -598,7 +598,7 @@ Global
    * - 0x00013
      - ``TTC_LOSSES``
      - RO, snapshot
-     - ttc losses seen by the monitor
+     - ttc losses seen by the monitor. A ttc clock that is absent from power-on counts as one loss, and its arrival as a return like any other
    * - 0x00014 to 0x00017
      - ``LOCK_LOSSES_L``, ``_R``, ``_C``, ``_E``
      - RO, snapshot
@@ -652,7 +652,7 @@ is not listed, and a write to a read-only register, return ``err``.
    * - 0x00107
      - ``MARKERS_LOST``
      - RO, snapshot
-     - refused accepts that found 128 items waiting and left no marker, since the last core reset
+     - refused accepts that found 128 items waiting and left no marker, counted from the end of the last core reset. A marker lost during a core reset is not counted, but bit 26 of ``READOUT_STATUS`` shows it
    * - 0x00108
      - ``L0_DEPTH_USED``
      - RO
@@ -730,7 +730,7 @@ Spy
    * - 0x00184
      - ``SPY_STATUS``
      - RO
-     - 1:0 state (0 idle, 1 armed, 2 running, 3 done), 27:16 entries captured or played in the current pass (0 to 2,048)
+     - 1:0 state (0 idle, 1 armed, 2 running, 3 done), 27:16 entries captured or played in the current pass (0 to 2,048). A ``SPY_MODE`` write that ends a run keeps the count of the pass it ended, and a core reset clears it
    * - 0x40000 + 0x1000 n + 2e
      - entry ``e`` of link ``n``, low
      - RW
@@ -942,11 +942,14 @@ The clock node answers at ``0x00280`` to ``0x002BF``.
        write while a scan runs gives ``err``. Read: 0 busy, 1 done (centred), 2
        failed, 5:4 reference of the last scan, 9:8 failure cause (1 reference
        not calibrated or its setting not in force, 2 no edge or no core window
-       within 63 steps, 3 aborted), 18:16 stored setting in force and no scan
+       within 63 steps, 3 aborted by a loss of lock or of ``frame_phase_ok``),
+       18:16 stored setting in force and no scan
        or calibration restart pending (L, R, C), 22:20 stored setting applied
        since the last lock (L, R, C), 26:24 core sample pattern, one bit per
        core edge of a crossing in a free-running order (exactly one 1 when the
-       core reference is in its window)
+       core reference is in its window). A core reset, also the one that
+       follows a loss of PLL C lock, ends a scan and clears bits 2:0, 5:4
+       and 9:8, so the register reads neither done nor failed
    * - 0x00281
      - ``PHASE_EDGES``
      - RO
@@ -997,7 +1000,7 @@ Link ``n`` (0 to 13) has its block at ``0x01000 + 0x40 * n``.
    * - 0x00
      - ``LINK_CTRL``
      - RW
-     - 7:0 expected label (0 to 255), 8 PRBS mode, 9 retrain (write 1 to start a retrain, reads 0)
+     - 7:0 expected label (0 to 255), 8 PRBS mode, 9 retrain (write 1 to start a retrain, reads 0). Clearing bit 8 starts a fresh training from IDLE, and bit 9 is not needed for it
    * - 0x01
      - ``LAG_WINDOW``
      - RW
@@ -1037,11 +1040,11 @@ Link ``n`` (0 to 13) has its block at ``0x01000 + 0x40 * n``.
    * - 0x0E
      - ``READ_MISMATCHES``
      - RO, snapshot
-     - target reads whose BCID byte differed (counted only while ``good``)
+     - counted crossings whose target read found another BCID byte
    * - 0x0F
      - ``LAG_ERRORS``
      - RO, snapshot
-     - crossings outside the lag window (counted only while ``good``)
+     - counted crossings outside the lag window
    * - 0x10
      - ``WORDS``
      - RO, snapshot
@@ -1049,6 +1052,11 @@ Link ``n`` (0 to 13) has its block at ``0x01000 + 0x40 * n``.
 
 The receiver states are 0 reset, 1 wait for calibration, 2 slip search,
 3 eye scan, 4 word check, 5 label check, 6 locked, 7 label error, 8 PRBS.
+
+The two realignment counters count a crossing only when it was read after a
+BC reset (synced), its entry is ``good``, the link is enabled, its side is up
+and out of its 32-crossing hold, and it is not the first read after a
+``READ_DELAY`` change.
 
 Address tables
 ~~~~~~~~~~~~~~
@@ -1103,7 +1111,7 @@ Ordering on shared resources
    * - meeting
      - outcome
    * - table write and lookup of the same entry
-     - the lookup in cycle R+1 sees a write committed in or before that cycle (bypass), and the old entry otherwise
+     - the lookup reads the table at the edge that ends cycle R and sees a write whose ack edge is that edge (through the bypass) or earlier, and the old entry otherwise
    * - table control read and lookup
      - never meet: the lookup owns the read port in cycle R+1, control reads wait for another cycle
    * - histogram read, write or clear and count update
@@ -1160,7 +1168,13 @@ Ordering on shared resources
    * - counter snapshot and counting
      - every count made before the domain's copy is in the snapshot, every later one is not; the copy is taken in one cycle
    * - register access to a domain in reset
-     - ``err``, no effect, including the first cycle of the reset
+     - ``err``, no effect, including the first cycle of the reset. For a link
+       whose side is in reset (PLL unlocked or frame domain reset) only the
+       receiver words (``LINK_STATUS``, ``LABEL_SEEN``, the six receiver
+       counters and ``WORDS``) answer ``err``. ``LINK_CTRL``, ``LAG_WINDOW``
+       and the realignment counters are answered, a ``LAG_WINDOW`` write takes
+       effect, and the receiver takes a written ``LINK_CTRL`` once its side
+       runs again.
    * - ``LINK_CTRL`` write while the link trains
      - the new label and mode take effect at the next crossing; a retrain starts from step 1
    * - link retrain and ``LAG_WINDOW`` write
@@ -1201,7 +1215,10 @@ Ordering on shared resources
        master completes before the reset or meets it, and then ends as
        "Writes and core reset" gives.
    * - ``READ_DELAY`` write
-     - takes effect at the next crossing start; the crossing in which it changes may be read twice or skipped, and is flagged on every link
+     - The read sequences that start from the next crossing start use the
+       new ``D``, so the first read at the new ``D`` falls in the crossing
+       after it. The crossing of the change can be read twice or skipped,
+       and the first read at the new ``D`` is flagged on every link.
    * - ``L0_DEPTH`` write and an accept
      - an accept uses the value that ``L0_DEPTH`` held in the last core cycle of the crossing before it, so a write takes effect for accepts from the crossing after the one in which it commits
    * - readout counter read and counting

@@ -719,6 +719,27 @@ Link register node to realignment (core)
 The lag window registers sit in ``realign_link`` beside the read address
 logic that uses them, and the node that writes them sits in the same slice.
 
+Table node to cell path (core)
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - meaning
+   * - ``control_link[3:0]``, ``control_entry[7:0]``
+     - link and entry of the access
+   * - ``control_read``
+     - held until ``control_read_done``, with ``control_link`` and
+       ``control_entry`` stable from the cycle before it
+   * - ``control_read_done``, ``control_read_data[35:0]``
+     - one-cycle end of a read, with the entry
+   * - ``control_write``, ``control_write_data[35:0]``
+     - ``control_write`` in cycle ``c``, with ``control_link`` and
+       ``control_entry`` valid in that cycle, writes the entry at the edge
+       that ends ``c + 1``, the ack edge of the table node. A lookup that reads
+       the table at that edge (the edge that ends its cycle R) takes the new
+       entry through the bypass.
+
 Selection to message (core), four cycles after the candidates
 
 .. list-table::

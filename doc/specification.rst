@@ -140,8 +140,9 @@ For qualification the front end replaces the words with a PRBS-7
 (x\ :sup:`7` + x\ :sup:`6` + 1) stream on each pair. In PRBS mode each pair
 returns to the delay tap of its last eye scan (64 if it has none). Once the
 tap is still, the checker synchronizes when four consecutive frames follow the
-sequence predicted from the frame before, and then counts every bit that
-differs from the sequence it predicts. Four consecutive frames with errors
+sequence predicted from the frame before. From then on it runs its own
+sequence, predicting each frame from its last prediction, so one wrong bit
+counts one error. Four consecutive frames with errors
 mean a lost sequence (a slipped bit or a restarted front end). They are not
 counted, and the checker synchronizes again. It counts nothing while
 unsynchronized, so a pair that receives no sequence counts nothing. A link
@@ -266,6 +267,18 @@ took the BC reset a crossing early, is flagged for that crossing and its lag
 error counter increments. A BCID mismatch at the target read is flagged and
 counted as a read mismatch.
 
+While the local count is in step with the front ends, a BC reset finds it at
+``BCID_PRESET - 1``. A BC reset out of place finds another count and moves
+the local count against the front ends. Until a BC reset in place moves it
+back, every read compares with the moved target. A link is then flagged,
+unless its buffer holds a front-end crossing with the byte of the moved
+target that also lies inside the link's lag window. That crossing is then
+sent unflagged in place of the right one, at a moved latency. With the
+one-wide window that commissioning sets, only a shift by a multiple of 256
+crossings can pass, and the right crossing is then sent at its usual latency
+under a wrong BCID. ``BCR_ERRORS`` counts the BC reset out of place and also
+the next one in place, which finds the moved count.
+
 Side status
 ~~~~~~~~~~~
 
@@ -273,7 +286,9 @@ Core keeps, for each side, a side status ``side_up``. It is 1 while the PLL
 of the side is locked, the frame domain is out of reset, its phase is
 calibrated (``frame_phase_ok``) and its frame clock runs. The status is
 registered once a side. While it is 0, and for 32 crossings after it returns
-to 1, every link of that side reads as flagged. A stopped domain can leave
+to 1, every link of that side reads as flagged. A core reset also starts
+this hold on both sides, so every link reads as flagged for 32 crossings
+after the reset ends. A stopped domain can leave
 unflagged entries in its buffer, and their BCID bytes repeat every 256
 crossings, so they would otherwise pass both checks again.
 
@@ -341,6 +356,11 @@ mismatch and sets ``D`` one core cycle higher, which leaves at least one core
 cycle (8.3 ns) for the write-to-read path in the routed design. It then
 steps ``lag_lo`` = ``lag_hi`` from 0 to 7 and keeps, for each link, the value
 at which its lag error counter stays still.
+
+Commissioning runs with BC resets, at least one taken since the last core
+reset or phase error, because both counters count only synced crossings.
+Without one every ``D`` reads clean, the search returns the lowest ``D`` it
+tries, and every link is then flagged.
 
 Cell path
 ---------
@@ -1065,7 +1085,12 @@ A scan of core moves the reference outside its window for one setting at
 each edge. The core phase check then clears ``core_phase_ok`` and
 ``bcr_seen`` and counts phase errors. Core recalibrates from the same window,
 so ``ph`` does not change, but the outputs send IDLE until the next BC
-reset. The core reference must therefore be scanned without beam.
+reset. Accepts are not seen while the phase check holds ``core_phase_ok`` at
+0 after each edge. The accepts seen after it are judged as before the scan,
+because only a core reset clears the ring readiness, so an accept that selects
+a crossing not read while ``core_phase_ok`` was 0 is sent with the older
+crossing that its ring entry still holds. The core reference must therefore
+be scanned without beam.
 
 Clock monitor and DCSC
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1090,8 +1115,10 @@ counter in its own domain, osc samples it through ``sync_bit`` and adds up
 the steps over a gate of 65,536 osc cycles (1.635 ms). At the end of a gate
 the totals are copied, a toggle tells core, and core copies them into the
 registers. A clock at 125 MHz reads 204,391, one count is 611 Hz (4.9 ppm), and
-a clock that is stopped or held in reset reads 0. The first gate ends 1.6 ms
-after the osc reset, and the registers read 0 until then.
+a clock that is stopped or held in reset reads 0. The first gate starts at
+the osc reset, before the Ethernet clocks leave reset, so its counts are
+short. The registers read 0 until it ends 1.6 ms after the osc reset, and
+the figure holds from the second gate.
 
 Resets
 ------
@@ -1555,7 +1582,7 @@ Resets and lost clocks
   ring is ready. Every accept therefore has its number, and ``EVENT_COUNT``
   equals the accepts since the last event-counter reset.
 * Accepts cannot be seen while the crossing phase is not calibrated (after
-  power-on, a PLL C relock or a phase error, and during a core phase scan)
+  power-on, a PLL C relock or a phase error, as at each edge of a core scan)
   or while the clock monitor reports ttc lost. The readout then takes no
   command, and ``READOUT_STATUS`` bit 27 is set to show that the event
   numbers may have slipped against the accepts sent. Only an event-counter
@@ -1630,6 +1657,10 @@ A frame is committed when all of the following hold:
   total length less 20, whose payload is at least one byte, and whose
   checksum is correct or zero;
 * the buffer had room for the whole frame.
+
+A checksum is correct when the one's complement sum over the words it
+covers, its own field included, is 0xFFFF (RFC 1071). An ICMP checksum field
+of 0xFFFF where 0x0000 is computed is therefore taken.
 
 Every frame is counted once, as received or under the first reason that
 applies in this order: FCS, length, destination MAC, protocol (neither ARP
@@ -1758,7 +1789,8 @@ Resets and snapshot
 An Ethernet reset clears the MAC, the stack and both frame buffers and the
 counters of both Ethernet domains. A frame in flight is lost uncounted.
 While eth_tx is in reset ``udp_tx_ready`` and ``udp_rx_valid`` are low. A
-reset of eth_tx alone (PLL E out of lock) also empties the frame buffer. A
+reset of eth_tx alone (PLL E out of lock) restarts the eth_tx counters, keeps
+the eth_rx counters and empties the frame buffer. A
 frame that is on the wire while the write side of the buffer is held by that
 reset is counted once as ``RX_DROP_OVERFLOW`` and nothing of it reaches the
 stack.
