@@ -124,11 +124,13 @@ bit covers every bit of the port. A routed path row whose value is "not
 bounded" lists its paths without a limit.
 
 ``make io-timing`` runs ``scripts/io_timing.py`` on the routed netlist and
-SDF of the committed seed. It fails when a routed figure is over its row or
-the arithmetic of a derived row does not hold, and it stops with an error
-when a pin has no row or no path, or when a row cannot be read. Each margin
-is computed from the limits of the routed rows, not from the figures of one
-run, so it holds for every routed design that passes the check.
+SDF of the committed seed, for the field image and for the fallback image,
+and neither image is packed unless it passes. It fails when a routed figure
+is over its row or the arithmetic of a derived row does not hold, and it
+stops with an error when a pin has no row or no path, or when a row cannot
+be read. Each margin is computed from the limits of the routed rows, not
+from the figures of one run, so it holds for every routed design that passes
+the check.
 
 nextpnr has no delay for the I/O buffers, the global and edge clock networks
 or the DELAYF taps, and it gives the dedicated wires between a pad and its I/O

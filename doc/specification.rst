@@ -1147,9 +1147,16 @@ nextpnr counts global clock routing as 0 ns, so the check adds an assumed
 1.0 ns of clock insertion skew between the two domains to every path before
 it compares it with its bound (and takes it off every margin of the TTC
 input rows). The figure is our assumption, not a data-sheet value, and the
-bounds below are met with it included. The ``flash_miso`` row is the
-exception: the flash clock and the MISO register are both in core, so its
+bounds below are met with it included. The ``flash_miso`` row is the one
+exception. The flash clock and the MISO register are both in core, so its
 bound is the pin budget of the SPI flash timing, without that skew.
+
+Where a bound includes setup, the check takes the setup of each capturing
+flip-flop from the routed SDF. In the speed-8 timing data that nextpnr uses,
+a slice flip-flop has a setup of 0 ns at its M and DI inputs. A bound in
+cycles adds the routed insertion delays of the two clocks. The hand-off
+bound runs from ``E0`` at the launching register to the capture edge at the
+capturing register, so it adds none.
 
 .. list-table::
    :header-rows: 1
@@ -1165,7 +1172,7 @@ bound is the pin budget of the SPI flash timing, without that skew.
    * - core
      - frame_l, frame_r
      - hand-off register, held for one crossing, captured at ``E0`` + 8 UI, ``*_xfer``
-     - at most 13.5 ns (14.26 ns less setup and skew); the next launch comes 10.7 ns after the capture, so hold needs no bound
+     - path with setup and skew at most 14.26 ns (8 UI), which leaves 14.26 - 0 - 1.0 = 13.26 ns for the path alone. Hold needs no bound, because the next launch comes 10.7 ns after the capture.
    * - core
      - frame, eth, osc
      - configuration held static while used (``TTC_STABLE`` and the ``RESET`` bits into osc), two-flop synchronizer ``*_meta``

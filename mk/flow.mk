@@ -91,37 +91,64 @@ $(PNR_DIR)/seed%/status: $(PNR_DIR)/seed%/key
 	@mv $(@D)/exit_code $@
 
 PNR_STATUS := $(addprefix $(PNR_DIR)/seed,$(addsuffix /status,$(PNR_SEEDS)))
+COMMITTED  := $(PNR_DIR)/seed$(PNR_SEED)
 
 pnr-seeds: $(PNR_STATUS)
 
-# The sign-off report comes first so that it is written even when the picture fails.
-pnr:
+# VERDICTS
+# Each check of a routed image leaves its exit status in a verdict file, which
+# bitstream reads. The checks rerun whenever a verdict is asked for, so a
+# verdict never belongs to an older layout, and the file is removed first so
+# that a check that dies leaves none.
+SIGNOFF_VERDICT := $(PNR_DIR)/signoff.status
+CDC_DIR         := $(FLOW_DIR)/cdc
+CDC_VERDICT     := $(CDC_DIR)/status
+IO_TIMING_DIR   := $(FLOW_DIR)/io-timing
+IO_VERDICT      := $(IO_TIMING_DIR)/status
+VERDICTS        := $(SIGNOFF_VERDICT) $(CDC_VERDICT) $(IO_VERDICT)
+
+# SIGN-OFF REPORT
+$(SIGNOFF_VERDICT): FORCE
+	@rm -f $@
 	+$(MAKE) --no-print-directory -j$(words $(PNR_SEEDS)) pnr-seeds
 	$(FLOW_PY) scripts/report_flow.py pnr --clocks $(FLOW_CLOCKS) --committed $(PNR_SEED) \
-	  --out $(PNR_DIR)/signoff.md $(addprefix $(PNR_DIR)/seed,$(PNR_SEEDS)); verdict=$$?; \
-	$(FLOW_PY) scripts/report_placement.py --routed $(PNR_DIR)/seed$(PNR_SEED)/routed.json \
-	  --out $(PNR_DIR)/seed$(PNR_SEED)/placement.png --title "$(FLOW_TOP), seed $(PNR_SEED)" || verdict=1; \
-	exit $$verdict
+	  --out $(PNR_DIR)/signoff.md $(addprefix $(PNR_DIR)/seed,$(PNR_SEEDS)); echo $$? > $@
+
+# The picture comes after the sign-off report so that the report is written even when it fails.
+pnr: $(SIGNOFF_VERDICT)
+	$(FLOW_PY) scripts/report_placement.py --routed $(COMMITTED)/routed.json \
+	  --out $(COMMITTED)/placement.png --title "$(FLOW_TOP), seed $(PNR_SEED)"
+	@test "$$(cat $<)" = 0 || { echo "pnr: sign-off fails, see $(PNR_DIR)/signoff.md"; exit 1; }
 
 signoff: pnr
 
 # CLOCK CROSSINGS
-cdc-check: $(PNR_DIR)/seed$(PNR_SEED)/status
-	$(FLOW_PY) scripts/cdc_check.py --routed $(PNR_DIR)/seed$(PNR_SEED)/routed.json \
-	  --sdf $(PNR_DIR)/seed$(PNR_SEED)/routed.sdf --report $(PNR_DIR)/seed$(PNR_SEED)/report.json \
-	  --netlist $(SYNTH_JSON) --clocks $(FLOW_CLOCKS) --out $(FLOW_DIR)/cdc
+# The sign-off comes first because it routes every seed side by side.
+$(CDC_VERDICT): $(SIGNOFF_VERDICT)
+	@rm -f $@
+	$(FLOW_PY) scripts/cdc_check.py --routed $(COMMITTED)/routed.json \
+	  --sdf $(COMMITTED)/routed.sdf --report $(COMMITTED)/report.json \
+	  --netlist $(SYNTH_JSON) --clocks $(FLOW_CLOCKS) --out $(CDC_DIR); echo $$? > $@
+
+cdc-check: $(CDC_VERDICT)
+	@test "$$(cat $<)" = 0 || { echo "cdc-check: crossing check fails, see $(CDC_DIR)/crossings.txt"; exit 1; }
 
 # I/O TIMING
 # Routed pad paths of the committed seed against the budget tables of the interface note.
-IO_TIMING_DOC := doc/interface.rst
-IO_TIMING_DIR := $(FLOW_DIR)/io-timing
+# IO_TIMING_PORTS limits the check to the ports of a reduced design.
+IO_TIMING_DOC   := doc/interface.rst
+IO_TIMING_PORTS ?=
 
 .PHONY: io-timing
 
-io-timing: $(PNR_DIR)/seed$(PNR_SEED)/status
-	$(FLOW_PY) scripts/io_timing.py --routed $(PNR_DIR)/seed$(PNR_SEED)/routed.json \
-	  --sdf $(PNR_DIR)/seed$(PNR_SEED)/routed.sdf --doc $(IO_TIMING_DOC) --clocks $(FLOW_CLOCKS) \
-	  --out $(IO_TIMING_DIR)
+$(IO_VERDICT): $(SIGNOFF_VERDICT)
+	@rm -f $@
+	$(FLOW_PY) scripts/io_timing.py --routed $(COMMITTED)/routed.json \
+	  --sdf $(COMMITTED)/routed.sdf --doc $(IO_TIMING_DOC) --clocks $(FLOW_CLOCKS) \
+	  $(if $(IO_TIMING_PORTS),--ports '$(IO_TIMING_PORTS)') --out $(IO_TIMING_DIR); echo $$? > $@
+
+io-timing: $(IO_VERDICT)
+	@test "$$(cat $<)" = 0 || { echo "io-timing: I/O timing check fails, see $(IO_TIMING_DIR)"; exit 1; }
 
 # OUT OF CONTEXT
 # unit:MHz, about a third above the unit's clock (core 120.24, frame 80.16)
@@ -150,32 +177,41 @@ ooc: $(addprefix ooc-,$(foreach unit,$(OOC_UNITS),$(firstword $(subst :, ,$(unit
 # BITSTREAM
 BITSTREAM_DIR := $(FLOW_DIR)/bitstream
 
-bitstream: $(PNR_DIR)/seed$(PNR_SEED)/status
-	@test "$$(cat $<)" = 0 || { echo "bitstream: seed $(PNR_SEED) did not route cleanly"; exit 1; }
+# A missing or failing verdict stops the packing and leaves no bitstream.
+bitstream: $(VERDICTS)
+	@rm -f $(BITSTREAM_DIR)/$(FLOW_TOP).bit
+	@for verdict in $(VERDICTS); do \
+	  test "$$(cat $$verdict 2>/dev/null)" = 0 || { echo "bitstream: $$verdict is missing or not 0"; exit 1; }; \
+	done
+	@test "$$(cat $(COMMITTED)/status)" = 0 || { echo "bitstream: seed $(PNR_SEED) did not route cleanly"; exit 1; }
 	@mkdir -p $(BITSTREAM_DIR)
-	ecppack --compress --input $(PNR_DIR)/seed$(PNR_SEED)/board.config --bit $(BITSTREAM_DIR)/$(FLOW_TOP).bit
+	ecppack --compress --input $(COMMITTED)/board.config --bit $(BITSTREAM_DIR)/$(FLOW_TOP).bit
 
 # FALLBACK IMAGE AND FLASH FILE
 # The fallback image is the same design with IMAGE_FALLBACK set, placed and
-# routed on the committed seed alone in a folder of its own (nextpnr fails the
-# seed unless every clock meets timing, and the bitstream needs a clean seed).
-# The flash file has
-# the field image at the boot address, the fallback image at the golden
-# address and the jump to it at the end of the flash.
-FALLBACK_DIR   := $(BUILD)/flow-fallback
-FLASH_MBIT     := 128
-FLASH_GOLDEN   := 0x400000
-FLASH_SPARE    := 0x800000
+# routed on the same seeds in a folder of its own, and it is packed only
+# when it passes the same sign-off report, crossing check and I/O timing
+# check as the field image. The flash file has the field image at the boot
+# address, the fallback image at the golden address and the jump to it at
+# the end of the flash.
+FALLBACK_DIR      := $(BUILD)/flow-fallback
+FALLBACK_VERDICTS := $(patsubst $(FLOW_DIR)/%,$(FALLBACK_DIR)/%,$(VERDICTS))
+FLASH_MBIT        := 128
+FLASH_GOLDEN      := 0x400000
+FLASH_SPARE       := 0x800000
 
 .PHONY: fallback flash-image
 
 fallback:
-	+$(MAKE) --no-print-directory FLOW_DIR=$(FALLBACK_DIR) FLOW_PARAMS="-G IMAGE_FALLBACK=1" \
-	  PNR_OTHER_SEEDS= pnr-seeds bitstream
+	+$(MAKE) --no-print-directory FLOW_DIR=$(FALLBACK_DIR) FLOW_PARAMS="-G IMAGE_FALLBACK=1" bitstream
 
 flash-image: bitstream fallback
+	@rm -f $(FLOW_DIR)/flash/board_flash.bin
+	@for verdict in $(VERDICTS) $(FALLBACK_VERDICTS); do \
+	  test "$$(cat $$verdict 2>/dev/null)" = 0 || { echo "flash-image: $$verdict is missing or not 0"; exit 1; }; \
+	done
 	@mkdir -p $(FLOW_DIR)/flash
-	$(FLOW_PY) scripts/flash_image.py --field $(BITSTREAM_DIR)/$(FLOW_TOP).bit \
+	set -o pipefail; $(FLOW_PY) scripts/flash_image.py --field $(BITSTREAM_DIR)/$(FLOW_TOP).bit \
 	  --fallback $(FALLBACK_DIR)/bitstream/$(FLOW_TOP).bit --flash-mbit $(FLASH_MBIT) \
 	  --golden $(FLASH_GOLDEN) --spare $(FLASH_SPARE) --out $(FLOW_DIR)/flash/board_flash.bin \
 	  | tee $(FLOW_DIR)/flash/layout.txt

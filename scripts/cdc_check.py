@@ -112,9 +112,12 @@ def parse_bound(text, suffixes):
         of = "capture" if match.group(2) == "destination" else match.group(2)
         rule = {"kind": "cycles", "of": of, "cycles": int(match.group(1)), "setup": bool(match.group(3))}
         return {suffix: rule for suffix in suffixes}
+    match = re.search(r"path with setup and skew at most ([\d.]+) ns", plain)
+    if match:
+        return {suffix: {"kind": "ns", "ns": float(match.group(1)), "setup": True} for suffix in suffixes}
     match = re.search(r"at most ([\d.]+) ns", plain)
     if match:
-        return {suffix: {"kind": "ns", "ns": float(match.group(1))} for suffix in suffixes}
+        return {suffix: {"kind": "ns", "ns": float(match.group(1)), "setup": False} for suffix in suffixes}
     raise SpecError("cannot read bound '%s'" % text)
 
 
@@ -133,7 +136,14 @@ def read_methods(spec_path):
         if not suffixes:
             raise SpecError("no register suffix in method '%s'" % method)
         rules = parse_bound(bound, suffixes)
+        # The flash clock and its MISO register are both core, so the flash_miso
+        # row alone is a pin budget without the skew between two domains.
+        skew_free = source.replace("``", "").strip().lower() == "flash_miso"
         for suffix in suffixes:
+            if rules[suffix]["kind"] == "ns":
+                rules[suffix] = dict(rules[suffix], skew=not skew_free)
+            elif skew_free:
+                raise SpecError("the flash_miso row needs a bound in ns, not '%s'" % bound)
             methods.append({"from": parse_domains(source), "to": parse_domains(target),
                             "suffix": suffix, "method": re.sub(r",?\s*``[^`]*``", "", method).strip(),
                             "rule": rules[suffix], "bound_text": bound})
@@ -165,18 +175,21 @@ def evaluate(design, crossing, rule, skew_ns=INSERTION_SKEW_NS):
     arrival = crossing["arrival"]
     capture_insertion = design.insertion(endpoint["clock_pin"])
     kind = rule["kind"]
-    if kind == "ns":
-        # A pin budget in the capture's own clock (the flash clock and its MISO
-        # register are both core), so no insertion skew between two domains.
+    if kind == "ns" and not rule["skew"]:
         value = arrival["max"] / 1000
         return {"value": value, "limit": rule["ns"], "measure": "pin path, one clock", "ok": value <= rule["ns"]}
-    if kind == "cycles":
-        domain = crossing["capture"] if rule["of"] == "capture" else rule["of"]
-        limit = rule["cycles"] * design.period_ps(domain) / 1000
+    if kind in ("ns", "cycles"):
         value = arrival["max"]
-        launch_pin = arrival["start"]["launch"]
-        if launch_pin in design.clock_pin_set:
-            value += design.insertion(launch_pin)[1] - capture_insertion[0]
+        if kind == "ns":
+            # The bound runs from edge to edge at the two registers, so the
+            # insertion delays are inside it and only the assumed skew is added.
+            limit = rule["ns"]
+        else:
+            domain = crossing["capture"] if rule["of"] == "capture" else rule["of"]
+            limit = rule["cycles"] * design.period_ps(domain) / 1000
+            launch_pin = arrival["start"]["launch"]
+            if launch_pin in design.clock_pin_set:
+                value += design.insertion(launch_pin)[1] - capture_insertion[0]
         if rule.get("setup"):
             value += endpoint["setup"][1]
         value = (value + skew) / 1000
@@ -330,8 +343,8 @@ def main():
              " an asterisk marks a path through a distributed RAM write,",
              "# whose write-to-output delay is assumed (%.1f ns) because nextpnr has no such arc;"
              % (RAM_WRITE_TO_OUTPUT_PS / 1000),
-             "# every value includes an assumed %.1f ns of clock insertion skew between the two domains"
-             % args.insertion_skew, ""]
+             "# every value but the flash_miso pin budget includes an assumed %.1f ns of clock insertion skew"
+             " between the two domains" % args.insertion_skew, ""]
     header = "%-12s %-10s %-10s %-8s %8s %8s  %-6s %s" % ("status", "from", "to", "suffix", "value",
                                                           "limit", "", "register (start)")
     lines.append(header)

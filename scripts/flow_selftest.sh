@@ -154,6 +154,33 @@ expect error cdc_sdf_of_another_run cdc "$dir"
 grep -v '^osc ' flow/clocks.tsv > "$out/no_osc.tsv"
 expect error cdc_clock_not_in_table cdc "$good" "$spec" "$out/no_osc.tsv"
 
+# The hand-off bound is 14.26 ns with setup and skew, 13.26 ns for the bare
+# path. A path of 13.4 ns would pass a bare 13.5 ns bound without them.
+late_handoff() {
+    python3 - "$1/seed1" "$2" <<'EOF'
+import re, sys
+sys.path.insert(0, "scripts")
+from flow_timing import Design, read_clock_table
+folder, target = sys.argv[1], int(sys.argv[2])
+design = Design(folder + "/routed.json", folder + "/routed.sdf", read_clock_table("flow/clocks.tsv"))
+arrival = design.propagate()
+endpoint = next(e["pin"] for e in design.endpoints if e["pin"][0].startswith("handoff_xfer"))
+source = arrival[endpoint]["core"]["from_max"]
+delay = design.interconnect[(source, endpoint)][1] + target - arrival[endpoint]["core"]["max"]
+text = open(folder + "/routed.sdf").read()
+arc = r"(\(INTERCONNECT %s/%s %s/%s )\(\d+:\d+:\d+\) \(\d+:\d+:\d+\)" % tuple(map(re.escape, source + endpoint))
+text, count = re.subn(arc, r"\g<1>(%d:%d:%d) (%d:%d:%d)" % ((delay,) * 6), text)
+assert count == 1, "no hand-off interconnect in the SDF"
+open(folder + "/routed.sdf", "w").write(text)
+EOF
+}
+dir=$(mutant handoff_13400)
+expect pass cdc_handoff_planted_13400 late_handoff "$dir" 13400
+expect fail cdc_handoff_over_bound cdc "$dir"
+dir=$(mutant handoff_13200)
+expect pass cdc_handoff_planted_13200 late_handoff "$dir" 13200
+expect pass cdc_handoff_within_bound cdc "$dir"
+
 # OUT OF CONTEXT REPORT
 mkdir -p "$out/ooc_empty"
 echo 0 > "$out/ooc_empty/exit_code"
@@ -211,6 +238,37 @@ for cell in cut:
 json.dump(design, open(sys.argv[1], "w"))
 EOF
 expect error io_pin_without_path io "$dir"
+
+# BITSTREAM AND FALLBACK IMAGE
+# A run that must stop and leave FILE unwritten; a file left behind counts as a pass.
+without() {
+    local file=$1
+    shift
+    rm -f "$file"
+    "$@"
+    local code=$?
+    if [ -e "$file" ]; then echo "$file was written"; return 0; fi
+    return $code
+}
+image_make() { flow_make good FALLBACK_DIR="$out/fallback" IO_TIMING_PORTS="$io_ports" "$@"; }
+bit=board_top.bit
+
+expect pass flow_bitstream image_make bitstream
+expect stop bitstream_io_fails without "$out/good/bitstream/$bit" image_make bitstream IO_TIMING_PORTS="$io_ports,ttc_cmd[3]"
+rm -f "$out/good/cdc/status"
+expect stop bitstream_verdict_missing without "$out/good/bitstream/$bit" image_make bitstream -o "$out/good/cdc/status"
+expect pass flow_flash_image image_make flash-image
+
+# The fallback image on the committed seed alone fails the sign-off
+expect stop fallback_one_seed without "$out/fallback_one/bitstream/$bit" \
+  image_make fallback FALLBACK_DIR="$out/fallback_one" PNR_OTHER_SEEDS=
+
+# A fallback layout whose crossing register lost its suffix stops the flash file
+sed -i 's/status_meta/status_first/g' "$out/fallback/pnr/seed1/routed.json" "$out/fallback/pnr/seed1/routed.sdf" \
+  "$out/fallback/pnr/seed1/report.json"
+expect stop flash_image_fallback_cdc_fails without "$out/good/flash/board_flash.bin" image_make flash-image
+verdicts=$(cat "$out"/{good,fallback}/{pnr/signoff.status,cdc/status,io-timing/status} 2>/dev/null | tr -d '\n')
+expect pass flash_image_verdicts test "$verdicts" = 000010
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

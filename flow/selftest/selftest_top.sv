@@ -1,5 +1,7 @@
-// Small two-clock design on which the flow's checks are shown to pass and to fail.
-module board_top (
+// Small design with core and frame clocks on which the flow's checks are shown to pass and to fail.
+module board_top #(
+  parameter logic IMAGE_FALLBACK = 1'b0
+) (
   input  logic       ttc_clk, osc_clk,
   input  logic [3:0] ttc_cmd,
   output logic [3:0] led
@@ -15,6 +17,19 @@ module board_top (
              .LOCK(locked), .RST(1'b0), .STDBY(1'b0), .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b0),
              .PHASESTEP(1'b0), .PHASELOADREG(1'b0), .PLLWAKESYNC(1'b0), .ENCLKOP(1'b0), .ENCLKOS(1'b0),
              .ENCLKOS2(1'b0), .ENCLKOS3(1'b0));
+
+  // PLL L AND THE FRAME CLOCK
+  logic edge_pll, edge_clk, frame_clk, feedback_l;
+  (* BEL = "X2/Y94/EHXPLL_LL" *)
+  EHXPLLL #(.CLKI_DIV(1), .CLKFB_DIV(1), .CLKOP_DIV(2), .CLKOS2_DIV(14),
+            .CLKOP_ENABLE("ENABLED"), .CLKOS2_ENABLE("ENABLED"),
+            .CLKOP_CPHASE(1), .CLKOS2_CPHASE(13), .FEEDBK_PATH("INT_OS2"))
+    u_pll_l (.CLKI(ttc_clk), .CLKFB(feedback_l), .CLKINTFB(feedback_l), .CLKOP(edge_pll),
+             .RST(1'b0), .STDBY(1'b0), .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b0),
+             .PHASESTEP(1'b0), .PHASELOADREG(1'b0), .PLLWAKESYNC(1'b0), .ENCLKOP(1'b0), .ENCLKOS(1'b0),
+             .ENCLKOS2(1'b0), .ENCLKOS3(1'b0));
+  ECLKSYNCB u_eclk (.ECLKI(edge_pll), .STOP(1'b0), .ECLKO(edge_clk));
+  CLKDIVF #(.DIV("3.5")) u_frame_div (.CLKI(edge_clk), .RST(1'b0), .ALIGNWD(1'b0), .CDIVX(frame_clk));
 
   // The phase reference travels on a global like the clock that samples it.
   logic phase_global;
@@ -52,6 +67,13 @@ module board_top (
     count           <= count + {7'd0, command_cmd[0] ^ reference_phase[2]};
   end
 
-  assign led = {lock_sync, status_sync, count[7], count[0]};
+  // FRAME
+  logic handoff_xfer, frame_word;
+  always_ff @(posedge frame_clk) begin
+    handoff_xfer <= count[0];
+    frame_word   <= handoff_xfer ^ IMAGE_FALLBACK;
+  end
+
+  assign led = {lock_sync, status_sync, count[7], frame_word};
 
 endmodule

@@ -43,8 +43,8 @@ installs both where they are missing.
 | `make unit-use` | use per unit beside the estimate table, from a synthesis that keeps the hierarchy |
 | `make link-training` | 10,000 trainings of one link receiver against the 4,096-crossing bound |
 | `make coverage`, `make coverage-selftest`, `make tb-netlist` | line coverage of the RTL by the cases, planted faults in the inputs of the coverage report, the smoke case on the synthesized netlist |
-| `make fallback`, `make flash-image` | the fallback image and the flash file (field image, fallback image, jump) |
-| `make cdc-check`, `make io-timing` | the crossing check and the I/O timing budgets against the routed committed seed |
+| `make fallback`, `make flash-image` | the fallback image, routed on the same four seeds and packed only when it passes the same sign-off report, crossing check and I/O timing check as the field image, and the flash file (field image, fallback image, jump) |
+| `make cdc-check`, `make io-timing` | the crossing check and the I/O timing budgets against the routed committed seed, after the sign-off report; `make bitstream` packs only when all three pass |
 | `make packages` | the Debian packages of the checks and full runs (`scripts/install_packages.sh`, also run by `.ci/run` and `make full`) |
 | `make model-occupancy` | the derandomizer occupancy study |
 
@@ -170,7 +170,10 @@ release.
   (`make cdc-check`, 2,345 end points, 2 failing): the sample of each phase
   reference by its frame calibration has a window of 0.89 ns, which the
   assumed 1.0 ns of clock insertion skew alone exceeds (review finding F11,
-  open).
+  open). That run held the hand-off paths into `*_xfer` to a bare 13.5 ns,
+  and they have not yet been checked against the present hand-off bound of
+  the specification on a full-size layout. The fallback image has not yet
+  been through the three checks either.
 - **Training time.** 2 of 50,000 trainings still take longer than the
   specification's 4,096 crossings (5,459 at most), from the slip search and
   the eye scan, not from label words (`runs/link-training-format.md`).
