@@ -1117,7 +1117,7 @@ Ordering on shared resources
    * - spy write and a run
      - a write while a capture or playback is armed or running answers ``err``
    * - spy read and playback
-     - playback reads in cycle R, the register read waits for another cycle
+     - playback reads in cycle R+1, the register read waits for another cycle
    * - spy mode change, start or end of a pass
      - at a crossing boundary; each crossing of a link is played or live as a whole, with no flagged window
    * - output spy read and capture

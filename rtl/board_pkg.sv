@@ -185,6 +185,7 @@ package board_pkg;
     logic [31:0]               staged_low;
     logic                      busy;            // capture or playback armed or running
     logic                      play_now;
+    logic                      fetch_first;     // fetch entry 0, a pass may start
     logic [10:0]               entry_after;
     logic [LINKS_PER_SIDE-1:0] play_mask;       // links of this side only
     logic [3:0]                access_link;

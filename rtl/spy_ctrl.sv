@@ -47,6 +47,7 @@ module spy_ctrl
   logic     in_memory;
   logic     mode_write;
   logic     start_write;
+  logic     start_request;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -60,9 +61,11 @@ module spy_ctrl
       in_control  <= (node_req.addr[19:6] == ADDR_MODE[19:6]);
       in_memory   <= (node_req.addr[19:16] == 4'h4) && (node_req.addr[15:12] < 4'(NUM_LINKS));
       mode_write  <= node_req.valid && node_req.we && node_req.addr == ADDR_MODE;
-      start_write <= node_req.valid && node_req.we && node_req.addr == ADDR_START;
+      start_write <= start_request;
     end
   end
+
+  assign start_request = node_req.valid && node_req.we && node_req.addr == ADDR_START;
 
   // CONFIGURATION
   logic [1:0]           mode;
@@ -183,8 +186,9 @@ module spy_ctrl
   end
 
   // MEMORY ACCESS
-  // A read waits for a cycle other than R, where playback owns the read
+  // A read waits for a cycle other than R+1, where playback owns the read
   // port.
+  logic        fetch_strobe;
   logic        access_pending;
   logic        access_issue;
   logic        access_high;
@@ -201,10 +205,11 @@ module spy_ctrl
                           && (request.we ? busy : (busy && mode == MODE_CAPTURE));
   assign memory_stage   = request.valid && in_memory && request.we && !memory_refused && !request.addr[0];
   assign memory_commit  = request.valid && in_memory && request.we && !memory_refused && request.addr[0];
-  assign access_issue   = access_pending && !lookup_strobe;
+  assign access_issue   = access_pending && !fetch_strobe;
 
   always_ff @(posedge clk) begin
     if (memory_access) access_high <= request.addr[0];
+    fetch_strobe <= lookup_strobe;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -263,6 +268,12 @@ module spy_ctrl
 
     side_copy #(.WIDTH(1)) u_play_now (
       .clk, .rst, .enable(form_strobe), .d(play_now_next), .q(copy.play_now)
+    );
+
+    // A start written in R or R+1, or a run already armed, fetches entry 0
+    // in R+1, because the crossing after it may be the first of a new pass.
+    side_copy #(.WIDTH(1), .RESET_VALUE(1'b1)) u_fetch_first (
+      .clk, .rst, .enable(1'b1), .d(start_request || start_write || state == STATE_ARMED), .q(copy.fetch_first)
     );
 
     side_copy #(.WIDTH(11), .RESET_VALUE(11'd1)) u_entry_after (

@@ -49,27 +49,28 @@ module spy_link
   end
 
   // READ
-  // Playback owns the read port in cycle R and fetches the entry of the
-  // next crossing, which reaches fetched in R+3, the next crossing's R. The
+  // Playback owns the read port in cycle R+1 and fetches the entry of the
+  // next crossing, which reaches read_held in the next crossing's R. A start
+  // written up to R+1 still gets entry 0 for the crossing after it. The
   // first register after the memory takes only the slow block RAM output.
+  logic        fetch_strobe;                // cycle R+1
   logic [10:0] fetch_entry;
   logic [10:0] read_entry;
   logic [35:0] read_data;
-  logic [35:0] read_held;
-  logic [35:0] fetched;                     // entry of this crossing in cycle R
+  logic [35:0] read_held;                   // entry of this crossing in cycle R
   logic [35:0] play_word;
 
-  assign fetch_entry = side_ctl.play_now ? side_ctl.entry_after : 11'd0;
-  assign read_entry  = lookup_strobe ? fetch_entry : side_ctl.access_entry;
+  assign fetch_entry = (side_ctl.play_now && !side_ctl.fetch_first) ? side_ctl.entry_after : 11'd0;
+  assign read_entry  = fetch_strobe ? fetch_entry : side_ctl.access_entry;
 
   always_ff @(posedge clk) begin
-    read_data <= memory[read_entry];
+    fetch_strobe <= lookup_strobe;
+    read_data    <= memory[read_entry];
   end
 
   always_ff @(posedge clk) begin
     read_held <= read_data;
-    fetched   <= read_held;
-    if (lookup_strobe) play_word <= fetched;
+    if (lookup_strobe) play_word <= read_held;
     access_data <= (side_ctl.access_read && side_ctl.access_link == 4'(LINK)) ? read_held : 36'd0;
   end
 
@@ -78,7 +79,7 @@ module spy_link
 
   assign played = side_ctl.play_now && side_ctl.play_mask[LINK % LINKS_PER_SIDE];
 
-  assign cell_lookup_address = played ? fetched[A_MSB:A_LSB] : lookup_address;
+  assign cell_lookup_address = played ? read_held[A_MSB:A_LSB] : lookup_address;
   assign cell_word           = played ? play_word[WORD_BITS-1:0] : form_word;
   assign cell_flagged        = played ? play_word[FLAG_BIT] : form_flagged;
 
