@@ -206,7 +206,7 @@ module board_core
   /* verilator lint_off PINCONNECTEMPTY */
   ttc_unit u_ttc (
     .clk(clk), .rst(rst_mid), .rst_por(rst_por_mid), .pll_lock_c(pll_lock[2]),
-    .phase_ref(phase_ref_c), .ttc_cmd(ttc_cmd), .ttc_phase(ttc_phase), .bcid_preset(bcid_preset),
+    .phase_ref(phase_ref_c), .ttc_cmd(ttc_cmd), .ttc_lost(ttc_lost), .ttc_phase(ttc_phase), .bcid_preset(bcid_preset),
     .ph(ph), .crossing_start(), .bcid(bcid), .core_phase_ok(core_phase_ok), .bcr_seen(bcr_seen),
     .l0_accept(l0_accept), .bc_reset(bc_reset), .ec_reset(ec_reset),
     .bcr_count(bcr_count), .bcr_errors(bcr_errors), .phase_errors(phase_errors)

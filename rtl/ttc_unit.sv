@@ -9,6 +9,7 @@ module ttc_unit
   input  logic        phase_ref,          // PLL C phase reference, sampled as data
   input  logic        pll_lock_c,         // unsynchronized
   input  logic [2:0]  ttc_cmd,            // pins, ttc clock
+  input  logic        ttc_lost,           // osc, clock monitor
   input  logic [1:0]  ttc_phase,          // TTC_PHASE
   input  logic [11:0] bcid_preset,        // BCID_PRESET
 
@@ -150,7 +151,16 @@ module ttc_unit
     endcase
   end
 
-  assign command_load = core_phase_ok && ph == load_ph;
+  // A TTC receiver without its clock gives no defined command, and a BC
+  // reset taken from it would move the count, so nothing is loaded from the
+  // loss until the monitor is back on ttc.
+  logic ttc_lost_core;
+
+  sync_bit #(.WIDTH(1), .RESET_VALUE(1'b1)) u_lost_sync (
+    .clk(clk), .rst(rst_por), .in(ttc_lost), .out(ttc_lost_core)
+  );
+
+  assign command_load = core_phase_ok && !ttc_lost_core && ph == load_ph;
 
   always_ff @(posedge clk or posedge rst_por) begin
     if (rst_por) begin

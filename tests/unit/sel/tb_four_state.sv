@@ -74,7 +74,7 @@ module tb_four_state;
   logic [31:0] bcr_count, bcr_errors, phase_errors;
 
   ttc_unit u_ttc (
-    .clk(core_clk), .rst(core_rst), .rst_por, .pll_lock_c(1'b1), .phase_ref, .ttc_cmd, .ttc_phase(2'd2),
+    .clk(core_clk), .rst(core_rst), .rst_por, .pll_lock_c(1'b1), .phase_ref, .ttc_cmd, .ttc_lost(1'b0), .ttc_phase(2'd2),
     .bcid_preset(12'd0), .ph, .crossing_start, .bcid, .core_phase_ok, .bcr_seen,
     .l0_accept, .bc_reset, .ec_reset, .bcr_count, .bcr_errors, .phase_errors
   );

@@ -18,6 +18,7 @@ module tb_ttc_unit;
   logic phase_ref = 1'b0;
   logic pll_lock_c = 1'b1;
   logic [2:0] ttc_cmd = '0;
+  logic ttc_lost = 1'b0;
   logic [1:0] ttc_phase = 2'd2;
   logic [11:0] bcid_preset = '0;
 
