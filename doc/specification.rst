@@ -517,7 +517,9 @@ each start and stop with either the live or the played word.
 
 A write of ``SPY_MODE`` ends any run at the next crossing boundary and
 returns the state to idle. A write of ``SPY_START`` during a run starts it
-again. ``SPY_LINKS`` is taken at every crossing boundary.
+again as a first start does. The new pass plays entry 0 in its first
+crossing, then 1, 2 and on, also when the write lands while a crossing is
+played or a looping pass runs. ``SPY_LINKS`` is taken at every crossing boundary.
 
 Memory access
 ~~~~~~~~~~~~~
@@ -529,7 +531,7 @@ whole entry. Every read reads the memory itself. The arbiter still answers a
 read or write of ``2e + 1`` only as the second half of a pair, after the
 same master's access of the same kind to ``2e`` (see "Register bus
 masters"), so ``2e + 1`` cannot be read alone. Playback owns the read port in
-cycle R, where it fetches the entry of the next crossing, so a register read
+cycle R+1, where it fetches the entry of the next crossing, so a register read
 waits for another cycle.
 
 * A read while a capture is armed or running answers ``err``.
@@ -623,14 +625,34 @@ The board sends the IDLE message:
 * while the clock monitor reports ttc lost,
 * after a reset of core until a BC reset has been taken, for every crossing
   read before that BC reset,
-* after a reset of frame_l until core has passed it the marker of a BC reset,
-* while frame_l is not calibrated.
+* after a reset of frame_l until core has passed it the marker of a BC reset.
+
+While frame_l is in reset or not calibrated the pairs carry frame A of the
+IDLE message in every frame instead (below).
 
 The output register that selects the IDLE message is not cleared by the
 lock-driven reset, so the pins carry IDLE whenever frame_l runs and is
-calibrated. While frame_l is held in reset with its clock running, every
-pair repeats frame A of the IDLE message, which carries the IDLE frame code
-in every frame and never forms a data message. While PLL L
+calibrated. From a reset of frame_l to the marker the pins carry:
+
+* the message in flight when the reset asserts, cut at a frame boundary.
+  The frames already loaded into the ODDR71B leave as they are and every
+  later frame is frame A of the IDLE message, so a receiver gets one
+  message whose second frames are replaced and whose CRC field no longer
+  covers its bits,
+* frame A of the IDLE message in every frame, on every pair, while frame_l
+  is held in reset with its clock running and while it calibrates (after
+  the reset, a lock of PLL L, a write of ``PHASE_SETTING_L`` or a change of
+  the A sample),
+* the IDLE message from the end of the calibration until the first crossing
+  that follows the marker.
+
+The frame edges move while frame_l calibrates, so a receiver at the
+calibrated phase sees the pairs at any offset. The repeated frame A forms no
+data message at any of the 14 offsets, also with a slip of the divider
+inside the message (model test ``test_calibration_pattern_never_decodes_as_data``),
+whereas the whole IDLE message read 1 UI early is a data message of BCID 0
+with a correct CRC. The readout pairs of frame_r do the same with frame A of
+the readout IDLE word. While PLL L
 is out of lock the frame clock stops and the pins hold their last state.
 This window is undefined. It lasts from the loss of lock until the lock time
 of the PLL plus the calibration of frame_l (under 1,024 crossings after lock).
@@ -1557,7 +1579,10 @@ Resets and lost clocks
 * Accepts cannot be seen while the crossing phase is not calibrated (after
   power-on, a PLL C relock or a phase error, and during a core phase scan)
   or while the clock monitor reports ttc lost. The readout then takes no
-  command, and ``READOUT_STATUS`` bit 27 is set to show that the event
+  command. While ttc is lost, from the report of the loss until the monitor
+  is back on ttc, no BC reset or event-counter reset is taken either, so
+  ``EVENT_COUNT``, ``REFUSED_ACCEPTS`` and ``BCR_COUNT`` stay as they are
+  and the local count runs on. ``READOUT_STATUS`` bit 27 is set to show that the event
   numbers may have slipped against the accepts sent. Only an event-counter
   reset clears it. The header has no free bit (bits 27:25 are the header
   code and the marker flag, bits 24:1 the event number and bit 0 the
@@ -1566,7 +1591,7 @@ Resets and lost clocks
   count and acts before an accept of the same crossing, which takes event
   number 0.
 * A reset of frame_r alone repeats frame A of the readout IDLE on both pairs
-  while it lasts, and IDLE follows until its phase is calibrated. Core does
+  while it lasts and until its phase is calibrated, and IDLE follows. Core does
   not stop, so the words of those crossings are lost and an event can be cut.
 * While ttc is lost both sides send IDLE and the words are lost.
 

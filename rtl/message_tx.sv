@@ -45,13 +45,21 @@ module message_tx
   end
 
   // ODDR71B DATA
-  // The reset loads IDLE frames rather than zeros, so no data and no
-  // all-zero frame reaches the pins through a reset of frame_l.
+  // The reset and the calibration repeat frame A of the IDLE message in
+  // every frame. The frame edges move while frame_l calibrates, and the
+  // whole IDLE message read one UI early is a valid data message, whereas
+  // the repeated frame A never decodes as data at any offset.
   logic [6:0] hold_xfer [MESSAGE_PAIRS];
   logic [6:0] frames_xfer [MESSAGE_PAIRS];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      for (int pair = 0; pair < MESSAGE_PAIRS; pair++) begin
+        frames_xfer[pair] <= frame_bits(IDLE, pair, 0);
+        hold_xfer[pair]   <= frame_bits(IDLE, pair, 1);
+      end
+      send_xfer <= 1'b0;
+    end else if (!phase_ok) begin
       for (int pair = 0; pair < MESSAGE_PAIRS; pair++) begin
         frames_xfer[pair] <= frame_bits(IDLE, pair, 0);
         hold_xfer[pair]   <= frame_bits(IDLE, pair, 1);

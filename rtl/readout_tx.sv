@@ -26,8 +26,9 @@ module readout_tx
 
   // ODDR71B DATA
   // The word is chosen once per crossing at the B edge, where frame A is
-  // loaded, and frame B follows at the A edge. The reset loads IDLE frames,
-  // so the pairs repeat frame A of the readout IDLE while frame_r is held.
+  // loaded, and frame B follows at the A edge. The reset and the
+  // calibration load IDLE frames, so the pairs repeat frame A of the readout
+  // IDLE while frame_r is held and while its frame edges move.
   logic                 send;
   logic [WORD_BITS-1:0] word;
   logic [6:0]           frames_xfer [2];
@@ -38,6 +39,11 @@ module readout_tx
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      frames_xfer[0] <= READOUT_IDLE[27:21];
+      frames_xfer[1] <= READOUT_IDLE[13:7];
+      hold_xfer[0]   <= READOUT_IDLE[20:14];
+      hold_xfer[1]   <= READOUT_IDLE[6:0];
+    end else if (!phase_ok) begin
       frames_xfer[0] <= READOUT_IDLE[27:21];
       frames_xfer[1] <= READOUT_IDLE[13:7];
       hold_xfer[0]   <= READOUT_IDLE[20:14];

@@ -41,3 +41,27 @@ class MessageTests(HandTestCase):
     def test_output_pairs(self):
         self.assertEqual(pair_bits(IDLE_MESSAGE, 0), self.hand([0, 1] + [0] * 12))
         self.assertEqual(pair_bits(IDLE_MESSAGE, 8), self.hand([0] * 6 + [0, 1, 1, 0, 0, 0, 0, 1]))
+
+    def test_calibration_pattern_never_decodes_as_data(self):
+        # Every pair repeats frame A of the IDLE message while frame_l is in
+        # reset or calibrates. A receiver may see it at any of the 14 UI
+        # offsets, and a slip of the divider may move the offset inside a
+        # message.
+        def decode(pairs):
+            value = 0
+            for bits in pairs:
+                for bit in bits:
+                    value = value << 1 | bit
+            return value >> 124 == FRAME_DATA and crc_ok(value)
+
+        repeated = [pair_bits(IDLE_MESSAGE, pair)[:7] * 6 for pair in range(9)]
+        whole = [pair_bits(IDLE_MESSAGE, pair) * 3 for pair in range(9)]
+        data_repeated = 0
+        for before in range(14):
+            for after in range(14):
+                for cut in range(15):
+                    pairs = [stream[before:before + cut] + stream[after + cut:after + 14] for stream in repeated]
+                    data_repeated += decode(pairs)
+        data_whole = [offset for offset in range(14) if decode([stream[offset:offset + 14] for stream in whole])]
+        self.assertEqual(data_repeated, self.hand(0))
+        self.assertEqual(data_whole, self.hand([1]))

@@ -16,6 +16,20 @@ module tb_message;
   localparam logic [MESSAGE_BITS-1:0] IDLE_MESSAGE = {2'b01, 116'd0, 8'h61};
   localparam logic [27:0]             READOUT_IDLE = 28'hE4FC6FC;
 
+  // Frame A of each pair in both frames, sent while the frame domain calibrates
+  function automatic logic [MESSAGE_BITS-1:0] frame_a_repeated(logic [MESSAGE_BITS-1:0] message);
+    logic [MESSAGE_BITS-1:0] repeated;
+    for (int pair = 0; pair < MESSAGE_PAIRS; pair++) begin
+      repeated[125 - 14 * pair -: 7] = message[125 - 14 * pair -: 7];
+      repeated[118 - 14 * pair -: 7] = message[125 - 14 * pair -: 7];
+    end
+    return repeated;
+  endfunction
+
+  localparam logic [MESSAGE_BITS-1:0] IDLE_CALIBRATING   = frame_a_repeated(IDLE_MESSAGE);
+  localparam logic [27:0]             READOUT_CALIBRATING = {READOUT_IDLE[27:21], READOUT_IDLE[27:21],
+                                                             READOUT_IDLE[13:7], READOUT_IDLE[13:7]};
+
   logic core_clk = 1'b0;
   logic frame_clk = 1'b0;
 
@@ -298,11 +312,11 @@ module tb_message;
     if (blocked) started = 0;
     send = !blocked && !frame_ttc_lost_at[slot] && core_data && (started || marker_at[target]);
     if (!blocked && core_data && marker_at[target]) started = 1;
-    expected = send ? message_of[target] : IDLE_MESSAGE;
+    expected = send ? message_of[target] : (frame_ok_at[slot] ? IDLE_MESSAGE : IDLE_CALIBRATING);
 
     // a frame reset tears the slot in flight
     if (frame_reset_at[slot - 1] || frame_reset_at[slot] || frame_reset_at[slot + 1]) return;
-    check(readout === READOUT_IDLE, $sformatf("readout word %h", readout));
+    check(readout === READOUT_CALIBRATING, $sformatf("readout word %h", readout));
     if (!settled(slot, target)) return;
     check(seen === expected, $sformatf("slot of crossing %0d: %h, expected %h", target, seen, expected));
     if (send) data_slots++;
