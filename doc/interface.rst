@@ -939,11 +939,12 @@ The clock node answers at ``0x00280`` to ``0x002BF``.
      - ``PHASE_SCAN``
      - RW
      - write: 1:0 reference to scan (0 left, 1 right, 2 core). A write of 3 or a
-       write while a scan runs gives ``err``. Read: 0 busy, 1 done (centred), 2
-       failed, 5:4 reference of the last scan, 9:8 failure cause (1 reference
-       not calibrated or its setting not in force, 2 no edge or no core window
-       within 63 steps, 3 aborted), 18:16 stored setting in force and no scan
-       or calibration restart pending (L, R, C), 22:20 stored setting applied
+       write while a scan runs gives ``err``. Read: 0 busy, 1 done (centred
+       and settled), 2 failed, 5:4 reference of the last scan, 9:8 failure
+       cause (1 reference not calibrated or not settled, 2 no edge or no core
+       window within 63 steps, 3 aborted), 18:16 settled flag of L, R and C (a
+       side's frame calibration is held while its flag is 0, see the
+       specification, "Commissioning scan"), 22:20 stored setting applied
        since the last lock (L, R, C), 26:24 core sample pattern, one bit per
        core edge of a crossing in a free-running order (exactly one 1 when the
        core reference is in its window)

@@ -1044,16 +1044,32 @@ is aborted when
 the PLL loses lock, when a side loses ``frame_phase_ok`` or when core is
 reset. The setting is then left as it was.
 
+Each reference has a settled flag, a core register that the frame
+calibration of its side takes as the inverse of its hold. The flag clears in
+the cycle that a scan of the reference makes its start checks, on a write of
+the reference's setting and while its stepper is reset. It sets again 33
+core cycles after the stepper has come to rest at the stored setting, with
+no scan of the reference running and no calibration restart pending. This
+holds however the scan ends: centred, given up, aborted, cut by a core reset
+or refused at its start, which clears the flag for 33 core cycles. A centred
+scan reports done only once the flag is set. The flag is a register because
+a glitch of the stepper compare must never reach the frame synchronizer, and
+it counts its own cycles because the stepper reads as arrived at the last
+scan position for one cycle after a scan releases it.
+
 The scan never changes the latency when it ends at a centred setting:
 
 * It moves only CLKOS. The edge clocks, the core clock, the CLKDIVF and the
   frame labels are never touched, and the A-sample check of a side is held
-  while its reference moves.
+  from the start of the scan until its settled flag is set again.
 * It starts from a setting that the calibration used and ends halfway between
   the last settings that still gave the same samples. Every setting on the
   way back lies inside that window, so each sample that placed the frame
   clock (``k``) or the core phase (``ph``) reads the same at the end, and any
   later calibration or relock lands on the same edge.
+
+A scan of a side therefore leaves the side calibrated. ``frame_phase_ok``
+stays set, no link of the side is flagged and the messages do not change.
 
 The scan cannot see a whole-UI part of the offset, because no sample tells
 the reference edge from the frame edges. A side whose reference arrives

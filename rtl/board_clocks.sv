@@ -260,19 +260,20 @@ module board_clocks
 
   // FRAME CALIBRATION
   // While its reference moves, a side neither starts a calibration nor
-  // checks its A samples. A written setting also restarts it.
+  // checks its A samples. A written setting also restarts it. The settled
+  // flags cross as plain register outputs and are inverted on the frame side.
+  logic settled_l;
+  logic settled_r;
   logic hold_l;
   logic hold_r;
   logic restart_l;
   logic restart_r;
 
-  sync_bit #(.RESET_VALUE(1'b1)) u_hold_l (
-    .clk(frame_l_clk), .rst(rst_frame_l), .in(!ref_settled[0]), .out(hold_l)
-  );
+  sync_bit u_hold_l (.clk(frame_l_clk), .rst(rst_frame_l), .in(ref_settled[0]), .out(settled_l));
+  sync_bit u_hold_r (.clk(frame_r_clk), .rst(rst_frame_r), .in(ref_settled[1]), .out(settled_r));
 
-  sync_bit #(.RESET_VALUE(1'b1)) u_hold_r (
-    .clk(frame_r_clk), .rst(rst_frame_r), .in(!ref_settled[1]), .out(hold_r)
-  );
+  assign hold_l = !settled_l;
+  assign hold_r = !settled_r;
 
   sync_bit u_restart_l (.clk(frame_l_clk), .rst(rst_frame_l), .in(restart_cal[0]), .out(restart_l));
   sync_bit u_restart_r (.clk(frame_r_clk), .rst(rst_frame_r), .in(restart_cal[1]), .out(restart_r));

@@ -19,7 +19,7 @@ module phase_scan
   output logic [2:0]  phase_dir,          // 1 advance
   output logic [2:0]  phase_step,
   output logic [2:0]  phase_load,
-  output logic [2:0]  ref_settled,        // stored setting in force and no scan running
+  output logic [2:0]  ref_settled,        // stored setting in force for SETTLE cycles, no scan
   output logic [1:0]  restart_cal,        // L, R, calibration restart after a written setting
   output logic        applied_c,          // stored setting of PLL C in force since its lock
 
@@ -72,6 +72,7 @@ module phase_scan
   logic signed [7:0] scan_position;
   logic [1:0]        scan_ref;
   logic              scanning;
+  logic [2:0]        scan_hold;
   logic              write_setting;
   logic [1:0]        write_ref;
   logic [7:0]        write_value;
@@ -158,8 +159,34 @@ module phase_scan
     assign phase_load[p] = load;
     assign applied[p]    = done;
 
-    assign at_target[p]   = (state == STEP_IDLE) && (position == target_q);
-    assign ref_settled[p] = at_target[p] && !(scanning && scan_ref == 2'(p)) && !restart_hold[p];
+    assign at_target[p] = (state == STEP_IDLE) && (position == target_q);
+
+    // SETTLED FLAG
+    // The flag drives the frame calibration hold, so it is a register and no
+    // glitch of the stepper compare reaches the frame synchronizer. It rises
+    // only after SETTLE cycles at target. at_target alone would release the
+    // hold too early, because target_q lags a new target by one cycle and
+    // then reads as arrived at the old one, such as the last scan position.
+    logic [6:0] settle_count;
+    logic       settled;
+    logic       settle_hold;
+
+    assign settle_hold = scan_hold[p] || (write_setting && write_ref == 2'(p));
+
+    always_ff @(posedge clk or posedge step_rst[p]) begin
+      if (step_rst[p]) begin
+        settle_count <= 7'(SETTLE);
+        settled      <= 1'b0;
+      end else if (!at_target[p] || settle_hold) begin
+        settle_count <= 7'(SETTLE);
+        settled      <= 1'b0;
+      end else begin
+        if (settle_count != '0) settle_count <= settle_count - 7'd1;
+        settled <= (settle_count == '0) && !restart_hold[p];
+      end
+    end
+
+    assign ref_settled[p] = settled;
   end
 
   // CALIBRATION RESTART
@@ -251,6 +278,11 @@ module phase_scan
 
   assign scan_lost = step_rst[scan_ref] || (scan_ref != 2'd2 && !phase_ok_core[scan_ref[0]]);
 
+  // Taken from the start checks, because the settled register adds a cycle
+  for (genvar p = 0; p < 3; p++) begin : g_scan_hold
+    assign scan_hold[p] = (scanning || scan_state == SCAN_STEP) && scan_ref == 2'(p);
+  end
+
   // Halfway between the last good settings. A tie goes toward the setting
   // the scan started from.
   always_comb begin
@@ -294,7 +326,9 @@ module phase_scan
         end
 
         // The start checks wait one cycle, so that scan_ref selects the
-        // samples of the new reference.
+        // samples of the new reference. A started scan passes here once
+        // more, so that SCAN_MOVE sees the stepper after target_q has taken
+        // the first position.
         SCAN_STEP: begin
           if (!scanning) begin
             if (!ref_settled[scan_ref] || (!calibrated && scan_ref != 2'd2)) begin
@@ -312,7 +346,6 @@ module phase_scan
               going_up      <= 1'b0;
               scan_origin   <= setting[scan_ref];
               scan_position <= setting[scan_ref] - 8'sd1;
-              scan_state    <= SCAN_MOVE;
             end
           end else if (!seeking && scan_steps == 7'(RANGE)) begin
             scanning    <= 1'b0;
@@ -383,15 +416,14 @@ module phase_scan
           scan_state <= SCAN_STORE;
         end
 
-        // The stepper sees the new target two cycles later
         SCAN_STORE: begin
           scanning   <= 1'b0;
-          scan_timer <= 7'd2;
           scan_state <= SCAN_CENTRE;
         end
 
+        // Done once the reference has settled at the stored centre
         SCAN_CENTRE: begin
-          if (scan_timer == '0 && at_target[scan_ref]) begin
+          if (ref_settled[scan_ref]) begin
             scan_done  <= 1'b1;
             scan_state <= SCAN_IDLE;
           end
