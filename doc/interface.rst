@@ -666,6 +666,13 @@ not set it. ``EVENT_COUNT`` and ``REFUSED_ACCEPTS`` are not cleared by a core
 reset, and they count the accepts and event-counter resets that arrive
 during one.
 
+Bit 24 tells whether an accept in the current local crossing ``u`` finds the
+ring ready. After a core reset it reads 0 until ``u = c + L0_DEPTH + 2``,
+where ``c`` is the crossing of the first BC reset taken since the reset and
+``L0_DEPTH`` is the value that the accept uses. The accept in
+``c + L0_DEPTH + 1`` selects the read of ``c + 1``, whose target was formed
+from the BCID count before the BC reset, and it is refused with a marker.
+
 The exit register of the readout node and its ``READOUT_CLEAR`` strobe are
 cleared by power-on only, as "Writes and core reset" requires, and its
 request register by core. A read or a ``READOUT_CLEAR`` whose ack edge came
@@ -1270,7 +1277,9 @@ Ordering on shared resources
    * - event-counter reset during a register reset of core
      - clears ``EVENT_COUNT`` and ``REFUSED_ACCEPTS``, and an accept of the same crossing takes number 0
    * - BC reset during a register reset of core
-     - not taken, the BCID stays 0 and ``BCR_COUNT`` does not count it
+     - Not taken when core is in reset in the cycle of the command (the
+       cycle whose phase is ``TTC_PHASE``), by the BCID counter and the
+       readout alike. The BCID stays 0 and ``BCR_COUNT`` does not count it.
    * - accept while the phase is not calibrated or ttc is lost
      - not seen, ``READOUT_STATUS`` bit 27 is set
    * - the other master accesses the page buffer, or writes ``FLASH_COMMAND``, ``FLASH_ADDRESS`` or ``FLASH_LENGTH``, between the page buffer writes of one master and its ``FLASH_COMMAND``

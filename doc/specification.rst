@@ -266,6 +266,13 @@ took the BC reset a crossing early, is flagged for that crossing and its lag
 error counter increments. A BCID mismatch at the target read is flagged and
 counted as a read mismatch.
 
+The target is formed at R-3 from the local count of that cycle, which lies
+in the crossing before the read. A BC reset loads the count at the end of
+its own crossing, so the read in the next crossing still has its target
+from the count before the BC reset and is not synced. The first read with a
+target from the new count, and the first synced one, is in the second
+crossing after the BC reset.
+
 Side status
 ~~~~~~~~~~~
 
@@ -622,7 +629,7 @@ The board sends the IDLE message:
 
 * while the clock monitor reports ttc lost,
 * after a reset of core until a BC reset has been taken, for every crossing
-  read before that BC reset,
+  whose target was formed before that BC reset (see "Read"),
 * after a reset of frame_l until core has passed it the marker of a BC reset,
 * while frame_l is not calibrated.
 
@@ -1379,9 +1386,13 @@ the order of the reference model:
    count increments, and a marker is queued behind the newest item.
 #. The first BC reset after a core reset is noted.
 
-The ring is ready for an accept when its selected crossing was read after
-the first BC reset that followed the last core reset, that is when the accept
-comes more than ``L0_DEPTH`` crossings after that BC reset.
+The ring is ready for an accept when its selected crossing was read with a
+target from the count after the first BC reset that followed the last core
+reset. With that BC reset in local crossing ``c``, the first such read is in
+``c + 2`` (see "Read"), so an accept in local crossing ``u`` is served from
+``u = c + L0_DEPTH + 2`` on, with the ``L0_DEPTH`` that the accept uses. The
+accept in ``c + L0_DEPTH + 1`` selects the read of ``c + 1``, and it is
+refused with a marker like every earlier accept since the core reset.
 
 An accept that finds 128 items waiting is refused and counted, but its
 marker is lost and the event numbers seen by a receiver jump. At least 96
@@ -1428,13 +1439,6 @@ event counter and the refused count are cleared by power-on and by the event
 counter reset, and by nothing else. An event counter reset and an accept in
 the same crossing give that accept number 0 and a refused count of 0 in its
 control word 1.
-
-After a core reset every accept is refused, with a marker, until the
-crossing it selects was read after the first BC reset taken since the reset.
-With ``L0_DEPTH`` unchanged this is the same as a ring rewritten for
-``L0_DEPTH`` crossings after the crossing that takes the BC reset. The
-crossing read in the crossing of the BC reset itself still uses the count
-from before the reset, so it is never served.
 
 Readout words
 ~~~~~~~~~~~~~

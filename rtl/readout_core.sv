@@ -138,10 +138,8 @@ module readout_core
   always_ff @(posedge clk or posedge rst_por) begin
     if (rst_por) begin
       accept_pending <= 1'b0;
-      bcr_pending    <= 1'b0;
       ecr_pending    <= 1'b0;
       accept_step    <= 1'b0;
-      bcr_step       <= 1'b0;
       ecr_step       <= 1'b0;
       crossing_start <= 1'b0;
       step           <= 1'b0;
@@ -150,7 +148,6 @@ module readout_core
       selected       <= '0;
     end else if (crossing_end) begin
       accept_step    <= accept_pending || l0_accept;
-      bcr_step       <= bcr_pending || bc_reset;
       ecr_step       <= ecr_pending || ec_reset;
       crossing_start <= 1'b1;
       step           <= core_phase_ok;
@@ -158,24 +155,39 @@ module readout_core
       depth_step     <= depth_next;
       selected       <= crossing - RING_BITS'(depth_next);
       accept_pending <= 1'b0;
-      bcr_pending    <= 1'b0;
       ecr_pending    <= 1'b0;
     end else begin
       crossing_start <= 1'b0;
       step           <= 1'b0;
       if (l0_accept) accept_pending <= 1'b1;
-      if (bc_reset)  bcr_pending    <= 1'b1;
       if (ec_reset)  ecr_pending    <= 1'b1;
     end
   end
 
+  // The BC reset is gathered on the core reset, as in the BCID counter, so
+  // that a command met by the end of a reset is taken by both or by neither.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      bcr_pending <= 1'b0;
+      bcr_step    <= 1'b0;
+    end else if (crossing_end) begin
+      bcr_pending <= 1'b0;
+      bcr_step    <= bcr_pending || bc_reset;
+    end else if (bc_reset) begin
+      bcr_pending <= 1'b1;
+    end
+  end
+
   // RING READINESS
-  // After a core reset only crossings read after the first BC reset are
-  // served, that is an accept is refused until it comes more than L0_DEPTH
-  // crossings after that BC reset. The count saturates above the largest
-  // depth, so the rule holds across L0_DEPTH writes.
+  // After a core reset only crossings read with a target of the new BCID
+  // count are served. The target is formed at R-3, in the crossing before
+  // the read, so the read in the crossing after the BC reset still has a
+  // target of the old count. The count therefore starts at 0 for a BC reset
+  // in c, and an accept in u is ready from u = c + L0_DEPTH + 2 on. It
+  // saturates above the largest depth, so the rule holds across L0_DEPTH
+  // writes.
   logic       bcr_taken;
-  logic [7:0] since_bcr;                            // crossings from the BC reset to the next step
+  logic [7:0] since_bcr;                            // u - c - 1 at the end of crossing u
   logic       ring_ready;                           // for an accept of the current crossing
   logic       ready_step;
 
@@ -195,7 +207,7 @@ module readout_core
     end else if (step) begin
       if (!bcr_taken && bcr_step) begin
         bcr_taken <= 1'b1;
-        since_bcr <= 8'd1;
+        since_bcr <= 8'd0;
       end else if (bcr_taken && since_bcr != 8'hFF) begin
         since_bcr <= since_bcr + 8'd1;
       end

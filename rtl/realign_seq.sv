@@ -81,6 +81,10 @@ module realign_seq
   // The trigger comes in cycle R-3, the cycle of phase D mod 3 in crossing
   // t + floor(D/3) - 1. The target and both window slots are read into the
   // _rbuf registers at edges R and R+1; the step at R+2 only forms the result.
+  // A BC reset loads the count at the end of its crossing, after the trigger
+  // in it, so the read in the next crossing still has a target of the old
+  // count and is not synced. After a core reset the readout serves no accept
+  // that selects it.
   logic [12:0] target_sum;
   logic [12:0] target_wrapped;
   logic [11:0] target_next;

@@ -225,7 +225,8 @@ class Readout:
                 self._accept()
             if bc_reset and not held and not self.bcr_seen:
                 self.bcr_seen = True
-                self.valid_after = self.crossing
+                # The read of the next crossing still has its target from the old count
+                self.valid_after = self.crossing + 1
         if self.pending_depth is not None:
             self.l0_depth, self.pending_depth = self.pending_depth, None
         self.crossing += 1
@@ -255,7 +256,7 @@ class Readout:
         return self.events_queued
 
     def ready(self, selected):
-        """After a core reset only crossings read after the first BC reset are served."""
+        """After a core reset only crossings read from the second crossing after the first BC reset are served."""
         if not self.bcr_seen:
             return False
         return self.valid_after is None or selected > self.valid_after

@@ -83,12 +83,12 @@ class DerandomizerTests(HandTestCase):
     def test_accepts_refused_after_core_reset_until_ring_rewritten(self):
         unit = Readout(depth=32, l0_depth=10)
         unit.core_reset()
-        accepts = {3, 25, 30, 31}
+        accepts = {3, 25, 30, 31, 32}
         frames = decode_stream(run(unit, accepts, 120, bc_resets={20}))
-        # The accept of 30 selects crossing 20, read before the BC reset was taken
+        # The accepts of 30 and 31 select the reads of 20 and 21, whose targets come from the count before the BC reset
         self.assertEqual([(frame["marker"], frame["number"]) for frame in frames],
-                         self.hand([(True, 0), (True, 1), (True, 2), (False, 3)]))
-        self.assertEqual(frames[3]["bcid"], self.hand(21))
+                         self.hand([(True, 0), (True, 1), (True, 2), (True, 3), (False, 4)]))
+        self.assertEqual(frames[4]["bcid"], self.hand(22))
 
     def test_queued_events_become_markers_at_core_reset(self):
         unit = Readout(depth=32, l0_depth=1)

@@ -96,8 +96,8 @@ class ResetCaseTests(HandTestCase):
         # 34 of the 40 burst accepts are taken, event 10 is on the link when the reset comes,
         # and 11 to 13 may start within the 19 crossings the reset takes to arrive behind a bus
         # time-out, so they are unknown. 14 to 39 leave as markers, and the accepts every 30
-        # crossings are refused until one selects a crossing read after the BC reset (BCID 160
-        # of the next orbit).
+        # crossings are refused until one selects a read whose target comes from the count after
+        # the BC reset (an accept from BCID 161 of the next orbit on).
         pattern = "".join(LETTERS[frame["kind"]] for frame in self.frames)
         self.assertEqual(pattern, self.hand("E" * 10 + "L" * 4 + "M" * 107 + "U" + "E" * 68))
         self.assertEqual([frame["number"] for frame in self.frames], self.hand(list(range(190))))

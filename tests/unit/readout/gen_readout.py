@@ -110,7 +110,7 @@ def short_plan(seed):
     plan.set(40, FLAG_BC_RESET)
     plan.random_accepts(41, 1400)
     plan.burst(100, 3)                       # refused before the ring is ready
-    plan.burst(120, 2)                       # the last refused and the first served at depth 80
+    plan.burst(121, 2)                       # the last refused and the first served at depth 80
     plan.clear_accepts(600, 700)
     plan.set(700, FLAG_ACCEPT)               # its header goes out in 701, the reset cuts the rest
     plan.core_reset(CUT_AFTER_HEADER)
@@ -133,7 +133,7 @@ def short_plan(seed):
     plan.set(4520, FLAG_BC_RESET | FLAG_ACCEPT)
     plan.random_accepts(4495, 5600)
     plan.burst(4600, 4)
-    plan.burst(4680, 2)                      # the last refused and the first served at depth 160
+    plan.burst(4681, 2)                      # the last refused and the first served at depth 160
     plan.set(5000, FLAG_SNAPSHOT)
     plan.depth_from(5600, 80)
     plan.burst(5600, 320)                    # more items than the queue holds
