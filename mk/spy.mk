@@ -7,12 +7,14 @@ SPY_RTL     := $(SPY_HIST_RTL) rtl/cell_ctrl.sv rtl/cell_link.sv rtl/cell_path.s
                rtl/output_spy.sv
 SPY_TB      := tests/unit/spy/tb_spy.sv
 SPY_SPACING_TB := tests/unit/spy/tb_histogram_spacing.sv
+SPY_RESTART_TB := tests/unit/spy/tb_spy_restart.sv
 SPY_MODULES := hist_ctrl hist_link histogram cell_ctrl cell_link cell_path spy_ctrl spy_link spy output_spy
 SPY_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs 2
 
 SPY_SUMMARY_OK = grep -qE '^[0-9]+ passed, 0 failed$$'
 
-.PHONY: unit-spy unit-spy-verilator unit-spy-icarus unit-spy-spacing unit-spy-mutants lint-spy synth-spy ooc-spy
+.PHONY: unit-spy unit-spy-verilator unit-spy-icarus unit-spy-spacing unit-spy-restart unit-spy-mutants lint-spy synth-spy \
+        ooc-spy
 
 unit-spy: unit-spy-verilator unit-spy-icarus unit-spy-spacing
 
@@ -36,6 +38,20 @@ unit-spy-icarus:
 	timeout 900 vvp -n $(SPY_BUILD)/icarus/tb_spy.vvp +short > $(SPY_BUILD)/unit_icarus.log 2>&1; \
 	  status=$$?; grep -E "^[0-9]+ passed|FAIL" $(SPY_BUILD)/unit_icarus.log | head -20; test $$status -eq 0
 	$(SPY_SUMMARY_OK) $(SPY_BUILD)/unit_icarus.log
+
+# RESTART DURING A PLAYBACK
+# A check of its own in CI, so that a failure here does not make unit-spy
+# fail and count as catching a planted fault.
+$(SPY_BUILD)/restart/tb_spy_restart: $(SPY_PKG) $(SPY_RTL) $(SPY_RESTART_TB)
+	rm -rf $(SPY_BUILD)/restart && mkdir -p $(SPY_BUILD)/restart
+	$(SPY_VERILATOR) --top-module tb_spy_restart --Mdir $(SPY_BUILD)/restart -o tb_spy_restart \
+	  $(SPY_PKG) $(SPY_RTL) $(SPY_RESTART_TB) > $(SPY_BUILD)/restart_build.log 2>&1 \
+	  || { tail -20 $(SPY_BUILD)/restart_build.log; exit 1; }
+
+unit-spy-restart: $(SPY_BUILD)/restart/tb_spy_restart
+	timeout 300 $(SPY_BUILD)/restart/tb_spy_restart > $(SPY_BUILD)/unit_restart.log 2>&1; \
+	  status=$$?; grep -E "^[0-9]+ passed|FAIL" $(SPY_BUILD)/unit_restart.log | head -24; test $$status -eq 0
+	$(SPY_SUMMARY_OK) $(SPY_BUILD)/unit_restart.log
 
 # COUNT SPACING ASSERTION
 # The histogram assertion must stop a run whose updates come 1 or 2 cycles
