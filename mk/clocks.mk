@@ -20,7 +20,11 @@ CLOCKS_SCAN_TB := tests/unit/clocks/tb_phase_scan.sv
 # outside its window.
 CLOCKS_OFFSETS ?= -3500 -2500 -1800 -1350 -950 -500 0 500 950 1350 1800 2500 3500
 
-.PHONY: unit-clocks unit-clocks-scan unit-clocks-mutants clocks-lint clocks-synth
+CLOCKS_IDLE_TB    := tests/unit/clocks/tb_message_idle.sv
+CLOCKS_IDLE_RTL   := rtl/message_tx.sv
+CLOCKS_IDLE_SEEDS ?= 1 2 3 4 5 6
+
+.PHONY: unit-clocks unit-clocks-scan unit-clocks-idle unit-clocks-mutants clocks-lint clocks-synth
 
 # UNIT TEST
 $(CLOCKS_BUILD)/verilator/Vtb_board_clocks: $(CLOCKS_TB) $(CLOCKS_RTL) $(CLOCKS_MODELS)
@@ -68,6 +72,31 @@ unit-clocks-scan: $(CLOCKS_BUILD)/scan/Vtb_phase_scan $(CLOCKS_BUILD)/scan/tb_ph
 	python3 tests/unit/clocks/summarize.py --closing-only \
 	  $(foreach offset,$(CLOCKS_OFFSETS),$(CLOCKS_BUILD)/scan/logs/scan_$(offset).log) \
 	  $(CLOCKS_BUILD)/scan/logs/scan_keep.log $(CLOCKS_BUILD)/scan/logs/scan_written.log $(CLOCKS_BUILD)/scan/logs/scan_icarus.log
+
+# MESSAGE PINS DURING FRAME_L CALIBRATION
+# board_clocks, message_tx and the ODDR71B models, with the pins read at the
+# calibrated phase and at every offset. Each seed starts the dividers at other
+# positions. Every seed runs, and each log must end with no failure. A check
+# of its own in CI, so that a failure here does not make unit-clocks fail and
+# count as catching a planted fault.
+$(CLOCKS_BUILD)/idle/Vtb_message_idle: $(CLOCKS_IDLE_TB) $(CLOCKS_RTL) $(CLOCKS_IDLE_RTL) $(CLOCKS_MODELS) sim/ecp5/ODDR71B.sv
+	@mkdir -p $(CLOCKS_BUILD)/idle
+	verilator --binary --timing -j 2 --timescale 1ns/1fs -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-ZERODLY --top-module tb_message_idle --Mdir $(CLOCKS_BUILD)/idle \
+	  $(CLOCKS_RTL) $(CLOCKS_IDLE_RTL) $(CLOCKS_MODELS) sim/ecp5/ODDR71B.sv $(CLOCKS_IDLE_TB) \
+	  > $(CLOCKS_BUILD)/idle/build.log 2>&1 || { cat $(CLOCKS_BUILD)/idle/build.log; exit 1; }
+
+unit-clocks-idle: $(CLOCKS_BUILD)/idle/Vtb_message_idle
+	@rm -f $(CLOCKS_BUILD)/idle/seed_*.log
+	@for seed in $(CLOCKS_IDLE_SEEDS); do \
+	  timeout $(CLOCKS_TIMEOUT) $(CLOCKS_BUILD)/idle/Vtb_message_idle +seed=$$seed \
+	    > $(CLOCKS_BUILD)/idle/seed_$$seed.log 2>&1; \
+	done
+	@failed=0; for seed in $(CLOCKS_IDLE_SEEDS); do \
+	  log=$(CLOCKS_BUILD)/idle/seed_$$seed.log; \
+	  echo "seed $$seed: $$(grep -E '^data messages' $$log) $$(grep -E '^[0-9]+ passed' $$log)"; \
+	  grep -qE '^[0-9]+ passed, 0 failed$$' $$log || { failed=1; grep -m 8 FAIL $$log; }; \
+	done; test $$failed -eq 0
 
 # Every seed runs to its end and the summary judges all of them, so a failing
 # seed never hides the others.
