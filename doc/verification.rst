@@ -68,6 +68,11 @@ are comments.
      * - ``ec_reset``
        -
        - event counter reset command in that crossing
+     * - ``lost_commands``
+       - ``commands`` (``accept``, ``bc_reset``, ``ec_reset``), ``count``, ``every``, ``width``
+       - the commands on ``ttc_cmd`` for ``width`` crossings, ``count`` times, while ttc is lost and core runs on
+         osc (from the monitor's 4 crossings, the PLL lock time and 8 crossings of phase calibration after the
+         loss starts), of which the model takes none
      * - ``l0_depth``
        - ``value``
        - ``L0_DEPTH`` write, with the accepts around it dropped

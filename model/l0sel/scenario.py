@@ -90,6 +90,7 @@ TABLE_BASE = 0x10000
 TABLE_STRIDE = 0x200
 PRBS_BIT = 1 << 8
 RETRAIN_BIT = 1 << 9
+LOST_COMMAND_BITS = {"accept": CMD_L0_ACCEPT, "bc_reset": CMD_BC_RESET, "ec_reset": CMD_EC_RESET}
 
 
 # Events of the histograms and spy memories, resolved by the spy module once the reads are known
@@ -156,6 +157,7 @@ class Plan:
         self.snapshots = []
         self.quiet_requests = []
         self.accept_bursts = []
+        self.lost_commands = []
         self.ec_resets = []
         self.depth_changes = []
         self.reg_lines = []
@@ -279,6 +281,19 @@ class Plan:
                 self._event_ends.append(at + every * count + 64)
             elif kind == "ec_reset":
                 self.ec_resets.append(at)
+            elif kind == "lost_commands":
+                bits = 0
+                for name in event["commands"]:
+                    if name not in LOST_COMMAND_BITS:
+                        raise ScenarioError(f"no fast command {name!r}; use {sorted(LOST_COMMAND_BITS)}")
+                    bits |= LOST_COMMAND_BITS[name]
+                count, every = int(event.get("count", 1)), int(event.get("every", 1))
+                width = int(event.get("width", 1))
+                if width < 1 or (count > 1 and every <= width):
+                    raise ScenarioError("lost commands are at least one crossing wide, with a gap between them")
+                crossings = [at + every * index + offset for index in range(count) for offset in range(width)]
+                self.lost_commands.append((crossings, bits))
+                self._event_ends.append(crossings[-1] + 64)
             elif kind == "l0_depth":
                 value = int(event["value"])
                 if not 0 <= value <= 0xFF:
@@ -537,6 +552,16 @@ class Plan:
         for crossing in range(count):
             if not self.ttc_running[crossing]:
                 self.ttc[crossing] = 0
+        # Commands on ttc_cmd once core runs on osc with its crossing phase calibrated again. The
+        # readout model is blind for the whole loss, so none of them is taken.
+        settled = MONITOR_DETECT + self.pll_lock + PHASE_CALIBRATION
+        for crossings, bits in self.lost_commands:
+            for crossing in crossings:
+                loss = next((loss for loss in self.ttc_losses if loss["start"] <= crossing < loss["end"]), None)
+                if loss is None or crossing < loss["start"] + settled:
+                    raise ScenarioError(f"lost command at {crossing} must fall in a ttc loss, at least {settled} "
+                                        f"crossings after its start")
+                self.ttc[crossing] |= bits
 
     def accept_guards(self):
         """Stretches in which an accept would be taken or lost depending on sub-crossing timing."""

@@ -221,6 +221,42 @@ class SnapshotSpacingTests(HandTestCase):
         self.assertEqual(final - plan.snapshots[-1] >= 600, self.hand(True))
 
 
+class LostCommandTests(HandTestCase):
+    @classmethod
+    def setUpClass(cls):
+        # Full sizes, because the BC resets must fall clear of the return of ttc
+        scenario = load(os.path.join(CASES, "ttc_loss_commands.json"))
+        cls.plan = Plan(scenario)
+        scenario["events"] = [event for event in scenario["events"] if event["do"] != "lost_commands"]
+        cls.quiet_plan = Plan(scenario)
+
+    def test_commands_reach_the_pins_only_inside_the_loss(self):
+        loss = self.plan.ttc_losses[0]
+        driven = [crossing for crossing in range(loss["start"], loss["end"]) if self.plan.ttc[crossing]]
+        self.assertEqual(len(driven), self.hand(820))
+        self.assertEqual(self.plan.ttc[:loss["start"]] == self.quiet_plan.ttc[:loss["start"]], self.hand(True))
+
+    def test_readout_takes_none_of_them(self):
+        frames = [(frame["number"], frame["kind"]) for frame in BoardModel(self.plan).readout(7)]
+        quiet = [(frame["number"], frame["kind"]) for frame in BoardModel(self.quiet_plan).readout(7)]
+        self.assertEqual((frames == quiet, len(frames)), self.hand((True, 60)))
+
+    @staticmethod
+    def refused(at):
+        scenario = load(os.path.join(CASES, "ttc_loss_commands.json"))
+        scenario["events"].append({"at": at, "do": "lost_commands", "commands": ["accept"]})
+        try:
+            Plan(scenario)
+        except ScenarioError:
+            return True
+        return False
+
+    def test_command_before_the_relock_on_osc_or_after_the_loss_is_refused(self):
+        # The loss lasts from body + 1,400 to body + 3,000, and core may take 140 crossings from its start
+        # (monitor, PLL C lock, phase calibration) to run on osc with a calibrated phase.
+        self.assertEqual((self.refused(1500), self.refused(1600), self.refused(3000)), self.hand((True, False, True)))
+
+
 class NoTablesTests(HandTestCase):
     def test_no_candidate_without_tables(self):
         plan = short_plan("no_tables")
@@ -240,7 +276,7 @@ class ScenarioFileTests(HandTestCase):
                                         "latency_best", "latency_worst", "link_disable", "no_tables", "orbit",
                                         "phase_scan", "readout", "readout_reset", "readout_short", "registers",
                                         "resets", "side_loss", "smoke", "smoke_port", "spy", "spy_eth", "spy_full",
-                                        "spy_port", "ttc_loss"]))
+                                        "spy_port", "ttc_loss", "ttc_loss_commands"]))
         for name in names:
             with open(os.path.join(CASES, f"{name}.json")) as handle:
                 self.assertIn("purpose", json.load(handle))
