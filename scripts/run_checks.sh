@@ -16,10 +16,12 @@ checks=(
   prim-test
   model-flipcheck
   unit-spy
+  unit-spy-restart
   unit-regproto
   unit-core
   unit-clocks-scan
   unit-clocks
+  unit-clocks-idle
   unit-link_rx
   unit-readout
   unit-eth
