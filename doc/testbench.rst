@@ -87,7 +87,7 @@ reads ``VERSION`` and checks that bit 0 equals ``IMAGE_FALLBACK``.
 Case options
 ------------
 
-Four options select what a case exercises. Each is a plusarg, and the same
+Five options select what a case exercises. Each is a plusarg, and the same
 key in the ``scenario.json`` of the stimulus folder is used when the plusarg
 is absent.
 
@@ -106,6 +106,10 @@ is absent.
      - ``"readout_check": true``
      - skip
      - compare the readout pairs with ``readout.txt``
+   * - ``+messages=check`` or ``+messages=skip``
+     - ``"message_check": false``
+     - check
+     - compare the message slots with ``expected.txt`` and check the latency
    * - ``+eth_tests=N``
      - ``"eth_tests": N``
      - none
@@ -131,8 +135,11 @@ is absent.
      - 1000
      - time allowed for the first ARP reply
 
-The model copies ``host``, ``eth_tests`` and ``flash_tests`` from the case
-file into ``scenario.json``. ``smoke`` and ``ttc_loss`` set ``"host": "eth"``,
+The model copies ``host``, ``eth_tests``, ``flash_tests`` and
+``message_check`` from the case file into ``scenario.json``. A case turns the
+message check off only where its ``READ_DELAY`` puts the messages beyond the
+latency limit, so that no slot can be placed. ``captured.txt`` is written
+all the same. ``smoke`` and ``ttc_loss`` set ``"host": "eth"``,
 so CI runs them over the RGMII pins, and ``smoke`` runs the flash sequence at
 crossing 100. ``+host=port`` runs them over the host port again.
 
@@ -595,8 +602,11 @@ power-on.
 With the check on, the frames are compared in order with ``readout.txt``.
 An ``E`` line must be an event of that number, equal in all 18 words, an
 ``M`` line a marker of that number, and a ``U`` line a frame of that number
-of either kind. A missing, extra or reordered frame fails, and so does every
-framing fault outside a frame_r reset or a ttc outage (with 64 crossings of
+of either kind. An event on a ``U`` line that gives a BCID must carry that
+BCID in control word 1, so an event served from a crossing whose message is
+not fixed is still checked against the count of its crossing. A missing,
+extra or reordered frame fails, and so does every framing fault outside a
+frame_r reset or a ttc outage (with 64 crossings of
 margin before, and 512 after a ttc start). The log gives the numbers of
 framings, events, markers and IDLE words. With the check off these figures
 are printed and nothing is compared, which suits the image whose readout

@@ -189,8 +189,10 @@ are comments.
 
   * ``number E bcid`` and the 18 words of the event (hexadecimal).
   * ``number M``: a marker.
-  * ``number U``: an event whose words are not compared, because the message
-    of its crossing is not fixed. The header and the framing are compared.
+  * ``number U bcid``: an event whose words are not compared, because the
+    message of its crossing is not fixed. The header, the framing and the
+    BCID in control word 1 are compared. The testbench also takes a marker
+    for it, and a line without ``bcid`` leaves the BCID unchecked.
   * ``number L``: a frame that may be missing, a marker, a complete event or
     an event cut short, because a reset or the undefined readout pairs meet
     it. Nothing of it is compared, and the receiver takes up the next frame
@@ -203,7 +205,8 @@ are comments.
   crossings, and a framing fault inside one is not an error. A scenario
   with ``"readout_check": true`` asks the testbench to compare the readout,
   and the model copies the key to the ``scenario.json`` of the stimulus
-  folder.
+  folder. ``"message_check": false`` likewise turns off the comparison of
+  the message slots.
 
 ``captured.txt`` (testbench output)
   One line per message slot at the pins: departure time (ps, decimal), the

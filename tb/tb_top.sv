@@ -175,6 +175,7 @@ module tb_top #(
   // SETTINGS
   bit              use_eth;          // register access over Ethernet
   bit              readout_check;
+  bit              message_check;
   longint          eth_tests_at = -1;
   longint          flash_tests_at = -1;
   int              eth_resolved = 0;
@@ -2162,6 +2163,7 @@ module tb_top #(
   int          expected_readout_line [$];
   int          expected_readout_first [$];
   logic [27:0] expected_readout_words [$];
+  int          expected_readout_bcid [$];    // BCID of a U line, -1 when it gives none
 
   task automatic load_readout();
     int           fd, line_number, code, first;
@@ -2203,8 +2205,9 @@ module tb_top #(
         if (word.len() == 1) kind = word[0];
       end
       ok = number[128] && number[127:24] == 0 &&
-           ((kind == "M" || kind == "U" || kind == "L") ? tokens.size() == 2 : kind == "E" && tokens.size() == 21);
-      if (ok && kind == "E") begin
+           ((kind == "M" || kind == "L") ? tokens.size() == 2 :
+            kind == "U" ? tokens.size() == 2 || tokens.size() == 3 : kind == "E" && tokens.size() == 21);
+      if (ok && (kind == "E" || kind == "U" && tokens.size() == 3)) begin
         value = parse_hex(tokens[2]);
         if (!value[128] || value[127:12] != 0) ok = 0;
       end
@@ -2221,6 +2224,7 @@ module tb_top #(
       expected_readout_kind.push_back(kind);
       expected_readout_line.push_back(line_number);
       expected_readout_first.push_back(expected_readout_words.size());
+      expected_readout_bcid.push_back(kind == "U" && tokens.size() == 3 ? int'(value[11:0]) : -1);
       for (int i = 3; i < tokens.size(); i++) begin
         value = parse_hex(tokens[i]);
         expected_readout_words.push_back(value[27:0]);
@@ -2250,9 +2254,11 @@ module tb_top #(
   endfunction
 
   task automatic compare_readout();
-    int     expected_count, received_count, excused, differ, j, next, lost_taken;
-    byte    kind;
-    string  where;
+    int          expected_count, received_count, excused, differ, j, next, lost_taken;
+    logic [27:0] control;
+    logic [11:0] bcid;
+    byte         kind;
+    string       where;
     $display("readout: %0d framings, %0d events, %0d markers, %0d IDLE words, %0d framing faults",
              u_readout.framings, u_readout.events, u_readout.markers, u_readout.idle_words, readout_faults.size());
     if (!readout_check) begin
@@ -2313,6 +2319,14 @@ module tb_top #(
                                   expected_readout_line[i], differ,
                                   differ < 0 ? 0 : readout_words[readout_first[j] + differ],
                                   differ < 0 ? 0 : expected_readout_words[expected_readout_first[i] + differ]));
+
+      // An event of a U line must still carry the BCID of its crossing
+      if (kind == "U" && !readout_marker[j] && expected_readout_bcid[i] >= 0) begin
+        control = readout_words[readout_first[j] + 1];
+        bcid = 12'(expected_readout_bcid[i]);
+        check(control[27:16] == bcid, $sformatf("%s, readout.txt line %0d: BCID %03h, expected %03h", where,
+                                                expected_readout_line[i], control[27:16], bcid));
+      end
       j++;
     end
     $display("readout: %0d frames compared with %0d lines, %0d taken by L lines, %0d framing faults inside resets or outages",
@@ -2415,7 +2429,7 @@ module tb_top #(
       slot_crossing[i] = n;
       if (n < 0 || n >= size || !slot_settled[i]) continue;
       if (slot_of[n] >= 0) begin
-        if (!ttc_stopped(n))
+        if (!ttc_stopped(n) && message_check)
           check(expected_kind[n] == "X" || expected_kind[n] == 0, $sformatf("two message slots for crossing %0d", n));
         continue;
       end
@@ -2697,6 +2711,9 @@ module tb_top #(
     if (!$value$plusargs("readout=%s", option)) option = json_value(text, "readout_check") == "true" ? "check" : "skip";
     readout_check = option == "check";
     if (option != "check" && option != "skip") check(0, $sformatf("unknown readout option %s", option));
+    if (!$value$plusargs("messages=%s", option)) option = json_value(text, "message_check") == "false" ? "skip" : "check";
+    message_check = option == "check";
+    if (option != "check" && option != "skip") check(0, $sformatf("unknown messages option %s", option));
     if (!$value$plusargs("flash_tests=%s", option)) option = json_value(text, "flash_tests");
     if (option != "" && option != "null") begin
       decimal = parse_decimal(option);
@@ -2778,9 +2795,13 @@ module tb_top #(
 
       map_slots();
       write_captured();
-      check_messages();
-      check_latency();
-      report_latest_link();
+      if (message_check) begin
+        check_messages();
+        check_latency();
+        report_latest_link();
+      end else begin
+        $display("messages not compared (message_check false in scenario.json or +messages=skip)");
+      end
       if (eye_check) check_eye_counts();
       check(unknown_outputs == 0, $sformatf("no unknown output from crossing %0d (%0d crossings, first %0d)",
                                             xcheck_from, unknown_outputs, first_unknown));

@@ -73,6 +73,7 @@ DEFAULTS = {
     "events": [],
     "snapshot_at_end": True,
     "readout_check": False,
+    "message_check": True,
     "eye_check": False,
     "host": "port",
     "eth_tests": None,

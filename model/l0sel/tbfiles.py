@@ -151,7 +151,7 @@ def _readout(plan, model, directory):
             out.append(f"{number} L")
         elif frame["kind"] == "unknown":
             out.append(f"# {number} crossing {frame['crossing']}: {frame['reason']}")
-            out.append(f"{number} U")
+            out.append(f"{number} U {frame['bcid']:03x}")
         else:
             out.append(f"{number} E {frame['bcid']:03x} " + " ".join(f"{word:07x}" for word in frame["words"]))
     _write(directory, "readout.txt", out)
@@ -181,6 +181,7 @@ def _resolved(plan):
         "sizes": plan.scenario["sizes"],
         "timing": plan.scenario["timing"],
         "readout_check": plan.scenario["readout_check"],
+        "message_check": plan.scenario["message_check"],
         "eye_check": plan.scenario["eye_check"],
         "host": plan.scenario["host"],
         "eth_tests": plan.scenario["eth_tests"],
