@@ -489,10 +489,24 @@ With ``+write_sides=N`` both side settings are written with ``N`` instead of
 scanned. The run then checks that both calibrations restart, and that the A
 edges after each relock equal those after the write.
 
+Every side scan also watches the hold of that side's frame calibration
+(``hold`` of ``frame_phase_cal``) at each frame edge. It must be asserted from
+the first falling edge of ``PHASESTEP`` in the scan to the last, and for the
+32 core cycles after it that a scan step is given to settle, and
+``frame_phase_ok`` of the side must not fall. With ``+scan_end`` a run does
+only this after power-on: three scans of each side, each started from
+another core edge after a reference edge, three scans that give up (cause 2)
+because the samples seen by ``phase_scan`` are forced to the record, and three
+scans aborted by a 16-cycle core reset forced after each core edge. Each
+must leave the setting as it was, and the crossing phase of both sides must
+be the same as before.
+
 ``make unit-clocks-scan`` runs it at offsets of −3,500, −2,500, −1,800,
-−1,350, −950, −500, 0, 500, 950, 1,350, 1,800, 2,500 and 3,500 ps, once at
-700 ps with ``+pll_keep_dynamic_phase``, once at −880 ps with
-``+write_sides=-3``, and once in Icarus at −950 ps with two relocks. At
+−1,350, −950, −500, 0, 500, 950, 1,350, 1,800, 2,500 and 3,500 ps, with
+``+scan_end`` at −1,350, 0 and 950 ps, once at 700 ps with
+``+pll_keep_dynamic_phase``, once at −880 ps with ``+write_sides=-3``, and
+once in Icarus at −950 ps with two relocks. Every run goes to its end, and
+the summary judges each log by its closing line. At
 ±2,500 and ±3,500 ps the core reference starts outside its window. At
 −880 ps the power-on calibration at setting 0 finds A edge 1 with 0.011 ns of
 margin, while the written setting of −3 steps gives A edge 0.
@@ -507,6 +521,8 @@ answer each cleared by a core reset), and all fourteen faults are caught.
      - result
    * - ``make unit-clocks-scan``, 16 runs
      - 2,695 passed, 0 failed, about 1.5 minutes with the builds
+   * - ``make unit-clocks-scan``, 19 runs with the hold checks, RTL of ``e75cdde``
+     - 3,838 passed, 126 failed in 18 of the 19 runs, 25 s without the builds (run record "Scan endings and the first accept after a BC reset")
    * - the same test on the RTL before the restart, the seek and the answer on power-on
      - fails at ±2,500 and ±3,500 ps (16 or 17 failed: no core sample pattern,
        the core scan ends with cause 1, no core phase after it, the acked write

@@ -19,6 +19,9 @@ CLOCKS_SCAN_TB := tests/unit/clocks/tb_phase_scan.sv
 # one UI (1,782 ps) on either side. Beyond 2,079 ps the core reference starts
 # outside its window.
 CLOCKS_OFFSETS ?= -3500 -2500 -1800 -1350 -950 -500 0 500 950 1350 1800 2500 3500
+# Offsets of the runs whose side scans end from each core edge of a crossing,
+# give up and are aborted by a core reset
+CLOCKS_END_OFFSETS ?= -1350 0 950
 
 .PHONY: unit-clocks unit-clocks-scan unit-clocks-mutants clocks-lint clocks-synth
 
@@ -49,24 +52,30 @@ $(CLOCKS_BUILD)/scan/tb_phase_scan.vvp: $(CLOCKS_SCAN_TB) $(CLOCKS_RTL) $(CLOCKS
 # PHASE SCAN
 # One run per insertion offset, one with the PLL keeping its dynamic phase
 # through a lock, one with side settings written instead of scanned at an
-# offset where the power-on calibration sits at the A edge boundary, and a
-# short one in Icarus. The logs have a folder of their own, because unit-clocks
-# clears its own logs when it starts.
+# offset where the power-on calibration sits at the A edge boundary, the scan
+# endings at a few offsets, and a short one in Icarus. The logs have a folder
+# of their own, because unit-clocks clears its own logs when it starts. Every
+# run goes to its end, and the summary judges each by its closing line.
 unit-clocks-scan: $(CLOCKS_BUILD)/scan/Vtb_phase_scan $(CLOCKS_BUILD)/scan/tb_phase_scan.vvp
 	@rm -f $(CLOCKS_BUILD)/scan/logs/scan_*.log
 	@mkdir -p $(CLOCKS_BUILD)/scan/logs
 	@for offset in $(CLOCKS_OFFSETS); do \
 	  timeout $(CLOCKS_TIMEOUT) $(CLOCKS_BUILD)/scan/Vtb_phase_scan +seed=$$((offset + 5000)) \
-	    +clock_insertion_ps=$$offset > $(CLOCKS_BUILD)/scan/logs/scan_$$offset.log 2>&1; \
+	    +clock_insertion_ps=$$offset > $(CLOCKS_BUILD)/scan/logs/scan_$$offset.log 2>&1 || true; \
+	done
+	@for offset in $(CLOCKS_END_OFFSETS); do \
+	  timeout $(CLOCKS_TIMEOUT) $(CLOCKS_BUILD)/scan/Vtb_phase_scan +seed=$$((offset + 7000)) \
+	    +clock_insertion_ps=$$offset +scan_end > $(CLOCKS_BUILD)/scan/logs/scan_end_$$offset.log 2>&1 || true; \
 	done
 	@timeout $(CLOCKS_TIMEOUT) $(CLOCKS_BUILD)/scan/Vtb_phase_scan +seed=77 +clock_insertion_ps=700 \
-	  +pll_keep_dynamic_phase > $(CLOCKS_BUILD)/scan/logs/scan_keep.log 2>&1
+	  +pll_keep_dynamic_phase > $(CLOCKS_BUILD)/scan/logs/scan_keep.log 2>&1 || true
 	@timeout $(CLOCKS_TIMEOUT) $(CLOCKS_BUILD)/scan/Vtb_phase_scan +seed=4120 +clock_insertion_ps=-880 \
-	  +write_sides=-3 > $(CLOCKS_BUILD)/scan/logs/scan_written.log 2>&1
+	  +write_sides=-3 > $(CLOCKS_BUILD)/scan/logs/scan_written.log 2>&1 || true
 	@timeout $(CLOCKS_TIMEOUT) vvp -n $(CLOCKS_BUILD)/scan/tb_phase_scan.vvp +seed=3 +clock_insertion_ps=-950 \
-	  +relocks=2 > $(CLOCKS_BUILD)/scan/logs/scan_icarus.log 2>&1
+	  +relocks=2 > $(CLOCKS_BUILD)/scan/logs/scan_icarus.log 2>&1 || true
 	python3 tests/unit/clocks/summarize.py --closing-only \
 	  $(foreach offset,$(CLOCKS_OFFSETS),$(CLOCKS_BUILD)/scan/logs/scan_$(offset).log) \
+	  $(foreach offset,$(CLOCKS_END_OFFSETS),$(CLOCKS_BUILD)/scan/logs/scan_end_$(offset).log) \
 	  $(CLOCKS_BUILD)/scan/logs/scan_keep.log $(CLOCKS_BUILD)/scan/logs/scan_written.log $(CLOCKS_BUILD)/scan/logs/scan_icarus.log
 
 # Every seed runs to its end and the summary judges all of them, so a failing

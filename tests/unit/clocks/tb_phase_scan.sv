@@ -25,6 +25,7 @@ module tb_phase_scan;
   int relocks = 6;
   int side_setting = 0;
   bit write_sides = 1'b0;                    // sides written with side_setting instead of scanned
+  bit scan_end = 1'b0;                       // only the scans that end, give up or are aborted
 
   // RANDOM STREAM
   int unsigned seed = 1;
@@ -75,6 +76,7 @@ module tb_phase_scan;
     void'($value$plusargs("clock_insertion_ps=%d", offset_ps));
     void'($value$plusargs("relocks=%d", relocks));
     write_sides = $value$plusargs("write_sides=%d", side_setting);
+    scan_end = $test$plusargs("scan_end");
     random_state = 32'h5bd1_e995 ^ (seed * 32'h9e37_79b9);
     if (random_state == 0) random_state = 1;
     osc_period = T * (1.0 + draw_real(-50.0e-6, 50.0e-6));
@@ -266,6 +268,90 @@ module tb_phase_scan;
                     $countones(status[26:24]), view_core_ones[view]));
   endtask
 
+  // HOLD OF THE SIDE CALIBRATION
+  // From the first step of a side scan until the reference has rested at its
+  // setting for the 32 core cycles that a scan step takes to settle, the
+  // calibration of that side must find its hold asserted at every frame edge.
+  // The hold is sampled at the falling edge, for the rising edge after it.
+  localparam real SETTLE_NS = 32.0 * CORE_T;
+
+  bit  hold_watch [2];
+  real watch_from [2];
+  real first_step [2];
+  real last_step [2];
+  real hold_low_l [$];
+  real hold_low_r [$];
+  int  phase_ok_falls [2];
+
+  always @(negedge frame_l_clk)
+    if (hold_watch[0] && rst_frame_l === 1'b0 && dut.u_cal_l.hold !== 1'b1) hold_low_l.push_back($realtime);
+  always @(negedge frame_r_clk)
+    if (hold_watch[1] && rst_frame_r === 1'b0 && dut.u_cal_r.hold !== 1'b1) hold_low_r.push_back($realtime);
+
+  // The PLL takes a step at the falling edge of PHASESTEP
+  always @(negedge dut.phase_step[0])
+    if (hold_watch[0]) begin
+      if (first_step[0] < 0.0) first_step[0] = $realtime;
+      last_step[0] = $realtime;
+    end
+  always @(negedge dut.phase_step[1])
+    if (hold_watch[1]) begin
+      if (first_step[1] < 0.0) first_step[1] = $realtime;
+      last_step[1] = $realtime;
+    end
+  always @(negedge phase_ok_l) if (hold_watch[0]) phase_ok_falls[0]++;
+  always @(negedge phase_ok_r) if (hold_watch[1]) phase_ok_falls[1]++;
+
+  task automatic watch_start(input int side);
+    if (side == 0) hold_low_l.delete();
+    else           hold_low_r.delete();
+    watch_from[side] = $realtime;
+    first_step[side] = -1.0;
+    last_step[side] = -1.0;
+    phase_ok_falls[side] = 0;
+    hold_watch[side] = 1'b1;
+  endtask
+
+  // Ends once the reference has not stepped for 2 us, or has not moved at
+  // all within 100 us
+  task automatic watch_end(input int side, input string what);
+    int  moving_gaps;
+    int  settling_gaps;
+    real first_gap;
+    real release_time;
+    real low [$];
+    while (last_step[side] < 0.0 ? $realtime - watch_from[side] < 100000.0 : $realtime - last_step[side] < 2000.0)
+      #(100.0);
+    hold_watch[side] = 1'b0;
+    check(first_step[side] >= 0.0, $sformatf("%s: the reference of side %0d moved", what, side));
+    if (side == 0) low = hold_low_l;
+    else           low = hold_low_r;
+    moving_gaps = 0;
+    settling_gaps = 0;
+    first_gap = -1.0;
+    release_time = -1.0;
+    foreach (low[i]) begin
+      if (low[i] >= first_step[side] && low[i] <= last_step[side]) begin
+        moving_gaps++;
+        if (first_gap < 0.0) first_gap = low[i];
+      end
+      if (low[i] > last_step[side] && low[i] <= last_step[side] + SETTLE_NS) settling_gaps++;
+      if (low[i] > last_step[side] && release_time < 0.0) release_time = low[i];
+    end
+    check(moving_gaps == 0,
+          $sformatf("%s: hold of side %0d asserted from the first step to the last (%0d frame cycles without it, %s)",
+                    what, side, moving_gaps,
+                    $sformatf("the first %0.1f ns before the last step", last_step[side] - first_gap)));
+    check(settling_gaps == 0,
+          $sformatf("%s: hold of side %0d still asserted %0.0f ns after the last step (released after %0.1f ns)",
+                    what, side, SETTLE_NS, release_time - last_step[side]));
+    check(phase_ok_falls[side] == 0,
+          $sformatf("%s: side %0d stays calibrated (frame_phase_ok fell %0d times)", what, side, phase_ok_falls[side]));
+    $display("%s: reference moved for %0.1f us, hold released %0.1f ns after the last step", what,
+             (last_step[side] - first_step[side]) / 1000.0,
+             release_time < 0.0 ? -1.0 : release_time - last_step[side]);
+  endtask
+
   // REGISTER ACCESS
   // The request is driven 1 ns after a core edge, and the answer is taken
   // from the cycle that shows ack. Every access counts its acks over 32 cycles.
@@ -365,11 +451,25 @@ module tb_phase_scan;
     #(8.0 * T);
   endtask
 
+  // Waits for the given core edge (0 to 2) after a reference edge, so that a
+  // scan or a reset starts at a chosen phase of the crossing.
+  task automatic align(input int phase);
+    @(posedge dut.ref_clk);
+    repeat (phase) @(posedge core_clk);
+  endtask
+
   // A scan of one reference, with its result
   task automatic scan(input int reference, output logic signed [7:0] low, output logic signed [7:0] high);
+    scan_at(reference, -1, 3'b010, 2'd0, low, high);
+  endtask
+
+  task automatic scan_at(input int reference, input int phase, input logic [2:0] outcome, input logic [1:0] cause,
+                         output logic signed [7:0] low, output logic signed [7:0] high);
     logic [31:0] status;
     logic [31:0] edges;
     real         start_time;
+    if (reference < 2) watch_start(reference);
+    if (phase >= 0) align(phase);
     reg_write(BASE + 20'h0, 32'(reference), 1'b0, $sformatf("scan start of reference %0d", reference));
     reg_write(BASE + 20'h0, 32'(reference), 1'b1, "a second start while the scan runs is refused");
     start_time = $realtime;
@@ -381,10 +481,84 @@ module tb_phase_scan;
     reg_read(BASE + 20'h1, edges, 1'b0, "scan edges");
     low = edges[7:0];
     high = edges[15:8];
-    check(status[2:0] == 3'b010 && status[5:4] == 2'(reference),
-          $sformatf("scan of reference %0d ends centred (status 0x%08h)", reference, status));
+    check(status[2:0] == outcome && status[5:4] == 2'(reference) && status[9:8] == cause,
+          $sformatf("scan of reference %0d ends with status %03b and cause %0d (status 0x%08h)", reference, outcome,
+                    cause, status));
     $display("scan of reference %0d: edges %0d and %0d steps, %0.1f us", reference, low, high,
              ($realtime - start_time) / 1000.0);
+    if (reference < 2 && phase >= 0)
+      watch_end(reference, $sformatf("scan of side %0d from core edge %0d", reference, phase));
+    else if (reference < 2)
+      watch_end(reference, $sformatf("scan of side %0d", reference));
+  endtask
+
+  // A side scan cut on its way down by a core reset of 16 cycles, forced
+  // from 1 ns after the given core edge of a crossing.
+  task automatic abort_scan(input int side, input int phase);
+    logic [31:0] status;
+    logic [31:0] setting_before;
+    logic [31:0] setting_after;
+    reg_read(BASE + 20'(2 + side), setting_before, 1'b0, "setting before the aborted scan");
+    watch_start(side);
+    reg_write(BASE + 20'h0, 32'(side), 1'b0, $sformatf("scan start of side %0d", side));
+    #(15000.0);
+    align(phase);
+    #1;
+    force dut.rst_core = 1'b1;
+    repeat (16) @(posedge core_clk);
+    #1;
+    release dut.rst_core;
+    `WAIT_FOR(rst_core === 1'b0, 1000.0, "core reset ends")
+    reg_read(BASE + 20'h0, status, 1'b0, "status after the core reset");
+    check(status[0] == 1'b0, $sformatf("a core reset ends the scan of side %0d (status 0x%08h)", side, status));
+    watch_end(side, $sformatf("scan of side %0d aborted at core edge %0d", side, phase));
+    reg_read(BASE + 20'(2 + side), setting_after, 1'b0, "setting after the aborted scan");
+    check(setting_after == setting_before,
+          $sformatf("an aborted scan leaves setting %0d as it was (%0d, before %0d)", side,
+                    $signed(setting_after[7:0]), $signed(setting_before[7:0])));
+    reg_read(BASE + 20'h0, status, 1'b0, "status after the return");
+    check(status[16 + side], $sformatf("setting %0d in force after the aborted scan (status 0x%08h)", side, status));
+  endtask
+
+  // Scans that end centred from every core edge of a crossing, a scan that
+  // gives up because its samples never change, and scans aborted by a core
+  // reset. The side must stay calibrated through each of them.
+  task automatic scan_endings();
+    logic signed [7:0] edge_low;
+    logic signed [7:0] edge_high;
+    logic [31:0]       setting;
+    logic [31:0]       read_back;
+    logic [31:0]       status;
+    for (int side = 0; side < 2; side++)
+      for (int phase = 0; phase < 3; phase++) begin
+        wait_calibrated("before a scan");
+        scan_at(side, phase, 3'b010, 2'd0, edge_low, edge_high);
+      end
+
+    // With its samples held at the record, a scan walks 63 steps down and
+    // gives up.
+    for (int phase = 0; phase < 3; phase++) begin
+      int side;
+      side = (phase == 1) ? 1 : 0;
+      wait_calibrated("before a scan that gives up");
+      reg_read(BASE + 20'(2 + side), setting, 1'b0, "setting before the scan that gives up");
+      if (side == 0) force dut.u_phase_scan.samples_l = 2'b10;
+      else           force dut.u_phase_scan.samples_r = 2'b10;
+      scan_at(side, phase, 3'b100, 2'd2, edge_low, edge_high);
+      release dut.u_phase_scan.samples_l;
+      release dut.u_phase_scan.samples_r;
+      reg_read(BASE + 20'(2 + side), read_back, 1'b0, "setting after the scan that gives up");
+      check(read_back == setting, $sformatf("a scan that gives up leaves setting %0d as it was (%0d, before %0d)", side,
+                                            $signed(read_back[7:0]), $signed(setting[7:0])));
+      reg_read(BASE + 20'h0, status, 1'b0, "status after the scan that gives up");
+      check(status[16 + side], $sformatf("setting %0d in force after the scan that gives up (status 0x%08h)", side,
+                                         status));
+    end
+
+    for (int phase = 0; phase < 3; phase++) begin
+      wait_calibrated("before an aborted scan");
+      abort_scan(phase % 2 == 0 ? 1 : 0, phase);
+    end
   endtask
 
   // TEST SEQUENCE
@@ -410,6 +584,18 @@ module tb_phase_scan;
       check(view_core[BEFORE] < 0 && view_core_ones[BEFORE] == 2,
             $sformatf("core reference outside its window before the scans (%0d ones)", view_core_ones[BEFORE]));
     check_pattern(BEFORE);
+
+    if (scan_end) begin
+      scan_endings();
+      wait_calibrated("after the scan endings");
+      observe(AFTER);
+      check(view_side[AFTER][0] == view_side[BEFORE][0] && view_side[AFTER][1] == view_side[BEFORE][1],
+            "the scan endings keep the crossing phase of each side");
+      $display("offset %0d ps: %0d passed, %0d failed", offset_ps, passed, failed);
+      $display("%0d passed, %0d failed", passed, failed);
+      if (failed != 0) $fatal(1, "phase scan unit test failed");
+      $finish;
+    end
 
     // Register node
     for (int p = 0; p < 3; p++) begin
