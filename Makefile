@@ -25,7 +25,9 @@ tb-smoke-icarus:
 	$(MAKE) tb-icarus CASE=smoke_port
 
 TB_CASES := smoke smoke_port orbit errors resets ttc_loss no_tables readout_short burst depth readout_reset histogram spy \
-            latency_worst latency_best side_loss registers link_disable eth_protocol histogram_port spy_port phase_scan
+            latency_worst latency_best side_loss registers link_disable eth_protocol histogram_port spy_port phase_scan \
+            side_scan first_accept_30_160 first_accept_30_20 first_accept_31_160 first_accept_31_20 \
+            first_accept_32_160 first_accept_32_20 first_accept_33_160 first_accept_33_20
 TB_LONG_CASES := readout spy_full spy_eth
 
 # The CI cases share one Verilator build and run side by side.

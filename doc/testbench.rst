@@ -183,6 +183,9 @@ the spy memories are these.
    * - ``spy_full``
      - 383,000
      - every spy entry of every link read back, a 2,048-entry pattern, all 2,048 output spy messages, outside CI
+   * - ``first_accept_D_P``
+     - 14,300
+     - eight cases, ``READ_DELAY`` ``D`` of 30 to 33 from before the first BC reset and ``L0_DEPTH`` ``P`` of 160 or 20: accepts at ``L0_DEPTH`` - 2 to ``L0_DEPTH`` + 4 crossings after the first BC reset that follows power-on, a core reset at ``P`` and a core reset at the other depth, each accept of a crossing read at or before the BC reset refused with a marker and every event checked for the BCID of its crossing, with the messages not compared
 
 The readout cases compare every readout frame only when the testbench
 readout check is on and the commissioned ``READ_DELAY`` gives the model's
@@ -241,6 +244,9 @@ The phase scan case and its targets are these.
      - the phase scans of the left and right references end centred, then
        five ttc outages two orbits apart relock PLL L, R and C; the eye
        check at every lock and the latency after every relock
+   * - ``side_scan``
+     - 33,300
+     - three scans of each side reference that end centred, each from another core edge of its crossing (set by 0 to 2 ``HIST_STATUS`` reads of 5 core cycles before the ``PHASE_SCAN`` write), and a scan of each side aborted by a core reset, with ``STATUS`` bits 7 and 8 read every 32 crossings, every message compared and no lock loss counted
    * - ``make tb-phase-scan``
      - 8 runs
      - ``phase_scan`` at insertion offsets of 0 to 1,785 ps in steps of

@@ -236,11 +236,14 @@ class NoTablesTests(HandTestCase):
 class ScenarioFileTests(HandTestCase):
     def test_every_case_loads(self):
         names = sorted(name[:-5] for name in os.listdir(CASES) if name.endswith(".json"))
-        self.assertEqual(names, self.hand(["burst", "depth", "errors", "eth_protocol", "histogram", "histogram_port",
+        self.assertEqual(names, self.hand(["burst", "depth", "errors", "eth_protocol", "first_accept_30_160",
+                                        "first_accept_30_20", "first_accept_31_160", "first_accept_31_20",
+                                        "first_accept_32_160", "first_accept_32_20", "first_accept_33_160",
+                                        "first_accept_33_20", "histogram", "histogram_port",
                                         "latency_best", "latency_worst", "link_disable", "no_tables", "orbit",
                                         "phase_scan", "readout", "readout_reset", "readout_short", "registers",
-                                        "resets", "side_loss", "smoke", "smoke_port", "spy", "spy_eth", "spy_full",
-                                        "spy_port", "ttc_loss"]))
+                                        "resets", "side_loss", "side_scan", "smoke", "smoke_port", "spy", "spy_eth",
+                                        "spy_full", "spy_port", "ttc_loss"]))
         for name in names:
             with open(os.path.join(CASES, f"{name}.json")) as handle:
                 self.assertIn("purpose", json.load(handle))
