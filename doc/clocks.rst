@@ -519,9 +519,9 @@ answer each cleared by a core reset), and all fourteen faults are caught.
 
    * - run
      - result
-   * - ``make unit-clocks-scan``, 16 runs
-     - 2,695 passed, 0 failed, about 1.5 minutes with the builds
-   * - ``make unit-clocks-scan``, 19 runs with the hold checks, RTL of ``e75cdde``
+   * - ``make unit-clocks-scan``, 19 runs with the hold checks, RTL of ``1999e20``
+     - 3,965 passed, 0 failed
+   * - the same 19 runs on the RTL of ``e75cdde``, before the settled register
      - 3,838 passed, 126 failed in 18 of the 19 runs, 25 s without the builds (run record "Scan endings and the first accept after a BC reset")
    * - the same test on the RTL before the restart, the seek and the answer on power-on
      - fails at ±2,500 and ±3,500 ps (16 or 17 failed: no core sample pattern,
@@ -537,9 +537,9 @@ answer each cleared by a core reset), and all fourteen faults are caught.
    * - ``make flash-model-test``
      - 26 passed in each simulator, the planted fault caught
    * - ``make clocks-synth``
-     - 812 LUT4, 239 CCU2C, 1,101 flip-flops for ``board_clocks``
-   * - ``make clocks-ooc`` (``phase_scan`` alone, seed 1)
-     - 170.6 MHz against 160 MHz
+     - 838 LUT4, 251 CCU2C, 1,125 flip-flops for ``board_clocks`` (RTL of ``1999e20``)
+   * - ``make clocks-ooc`` (``phase_scan`` alone, seeds 1 to 3, RTL of ``1999e20``)
+     - 196.5, 191.7 and 189.5 MHz against 160 MHz
 
 .. list-table:: Core scan from outside the window
    :header-rows: 1

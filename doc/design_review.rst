@@ -615,6 +615,96 @@ the run record that covers it.
        end points, ``u_cal_l.sample_phase`` and ``u_cal_r.sample_phase``)
      - open
 
+Faults found after the first layout
+----------------------------------
+
+These faults of the RTL and of the flow checks were found on the placed and
+routed board. Each RTL fault has a test that fails on the RTL before its fix
+(figures in ``runs/scan-end-first-accept.md`` and the commit messages), and
+the fixes were laid out together in run E of ``runs/full-device-6.md``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - L1
+     - A ``SPY_START`` written while a playback crossing is played left the
+       old pass's fetch in flight. The new pass played the previous entry
+       again, then 1, 2 and on, and never entry 0.
+     - moderate
+     - The playback fetch moves to R+1, and a side copy selects entry 0
+       when a start was written in R or R+1 or a run is armed.
+     - ``make unit-spy-restart`` (24 restarts at each core cycle of a
+       crossing, single and looping passes)
+     - closed
+   * - L2
+     - While frame_l calibrates its frame edges move, and the whole IDLE
+       message read 1 UI early is a data message of BCID 0 with a correct
+       CRC, which the decision unit takes as this board's data.
+     - serious
+     - message_tx and readout_tx repeat frame A of their IDLE in every frame
+       while the domain is not calibrated, as the held reset does.
+     - ``make unit-clocks-idle`` (frame_l resets, setting writes and PLL L
+       relocks, every bit offset, seeds 1 to 6); model test
+       ``test_calibration_pattern_never_decodes_as_data``
+     - closed
+   * - L3
+     - The end of a side scan released the calibration hold for one core
+       cycle with the reference at the last scan position, so the side
+       could recalibrate, flag its links and retrain them.
+     - serious
+     - The hold comes from a settled register per reference, set 33 core
+       cycles after the stepper rests at the stored setting with no scan
+       or restart pending, however the scan ends.
+     - ``make unit-clocks-scan`` (hold watched at every frame edge, scans
+       that end, give up and are aborted); case ``side_scan``
+     - closed
+   * - L4
+     - The first accept served after the first BC reset that follows a core
+       reset selected the crossing read in ``b + 1``, whose target still
+       came from the count before the BC reset.
+     - serious
+     - The ring is ready from ``b + L0_DEPTH + 2``; the accept before is
+       refused with a marker. The model follows the same rule.
+     - cases ``first_accept_D_P`` (``READ_DELAY`` 30 to 33, ``L0_DEPTH``
+       160 and 20, after power-on and two core resets)
+     - closed
+   * - L5
+     - Accepts, BC resets and event-counter resets were taken while the
+       clock monitor reported ttc lost, so the counters moved and a BC reset
+       moved the local count.
+     - serious
+     - The command load is gated by the monitor's ttc-lost level through a
+       synchronizer on the power-on reset.
+     - case ``ttc_loss_commands``
+     - closed
+   * - L6
+     - The crossing check held every "at most N ns" bound without the
+       insertion skew, so the hand-off path was checked against 13.5 ns
+       instead of 14.26 ns less setup and skew.
+     - moderate
+     - Only the ``flash_miso`` row is skew-free; the hand-off bound is
+       14.26 ns with the setup from the routed SDF and the 1.0 ns skew.
+     - ``make flow-selftest`` rows with hand-off paths of 13.4 and 13.2 ns;
+       ``make cdc-check`` on run E (worst hand-off 5.565 ns)
+     - closed
+   * - L7
+     - The fallback image was packed on nextpnr's exit status alone, without
+       the sign-off report, the crossing check or the I/O timing check.
+     - moderate
+     - The fallback image routes the same seeds and passes the same three
+       checks, and ``bitstream`` and ``flash-image`` read all their verdicts.
+     - ``make flow-selftest`` rows (missing and failing verdicts, one-seed
+       fallback, failing fallback crossing check); run E of both images
+     - closed for the flow; the fallback image fails core like the field
+       image
+
 Protocol model findings
 -----------------------
 
