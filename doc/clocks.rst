@@ -501,6 +501,13 @@ scans aborted by a 16-cycle core reset forced after each core edge. Each
 must leave the setting as it was, and the crossing phase of both sides must
 be the same as before.
 
+``make unit-clocks-idle`` runs the clock unit with ``message_tx`` and the
+output serializer models through frame_l resets, ``PHASE_SETTING_L`` writes
+and PLL L relocks, on seeds 1 to 6. It decodes the message pins at every bit
+offset from the start of each calibration to its last divider slip, and at
+the calibrated phase until the marker, and fails on any data message with a
+correct CRC.
+
 ``make unit-clocks-scan`` runs it at offsets of −3,500, −2,500, −1,800,
 −1,350, −950, −500, 0, 500, 950, 1,350, 1,800, 2,500 and 3,500 ps, with
 ``+scan_end`` at −1,350, 0 and 950 ps, once at 700 ps with

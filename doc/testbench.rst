@@ -185,7 +185,10 @@ the spy memories are these.
      - every spy entry of every link read back, a 2,048-entry pattern, all 2,048 output spy messages, outside CI
    * - ``first_accept_D_P``
      - 14,300
-     - eight cases, ``READ_DELAY`` ``D`` of 30 to 33 from before the first BC reset and ``L0_DEPTH`` ``P`` of 160 or 20: accepts at ``L0_DEPTH`` - 2 to ``L0_DEPTH`` + 4 crossings after the first BC reset that follows power-on, a core reset at ``P`` and a core reset at the other depth, each accept of a crossing read at or before the BC reset refused with a marker and every event checked for the BCID of its crossing, with the messages not compared
+     - eight cases, ``READ_DELAY`` ``D`` of 30 to 33 from before the first BC reset and ``L0_DEPTH`` ``P`` of 160 or 20: accepts at ``L0_DEPTH`` - 2 to ``L0_DEPTH`` + 4 crossings after the first BC reset that follows power-on, a core reset at ``P`` and a core reset at the other depth, each accept whose crossing was read before the second crossing after the BC reset refused with a marker, and every event checked for the BCID of its crossing, with the messages not compared
+   * - ``ttc_loss_commands``
+     - 6,000
+     - while ttc is lost and core runs calibrated on osc, ``ttc_cmd`` carries 20 single accepts, an accept held for 400 crossings, then BC and event-counter resets held for 400 crossings; none may be taken (``BCR_COUNT``, ``EVENT_COUNT`` and ``REFUSED_ACCEPTS`` unchanged), and the readout frames and messages after the return follow the model
 
 The readout cases compare every readout frame only when the testbench
 readout check is on and the commissioned ``READ_DELAY`` gives the model's

@@ -813,6 +813,12 @@ run (specification, "Mode changes"), it covers these cases:
   3 cycles apart (``make unit-spy-spacing``). It must stop the run at 1 and 2
   cycles and stay quiet at 3.
 
+``make unit-spy-restart`` writes ``SPY_START`` during a playback, 24 times in
+single and looping passes, with the write in each of the three core cycles
+of a crossing. Every crossing must be played or live as a whole, and the new
+pass must play entry 0 in the first crossing that the specification allows,
+then 1, 2 and on.
+
 Four planted faults cover these cases and the new histogram address
 register: the output spy exit register on the core reset
 (``response_core_reset``), the spy entry write strobe on the core reset

@@ -26,8 +26,8 @@ module cell_path
   output logic [NUM_LINKS-1:0]        candidate_full,     // cluster of energy 0xFF
 
   // CONTROL PORT
-  input  logic [3:0]           control_link,        // stable from the cycle before control_read or control_write
-  input  logic [7:0]           control_entry,       // stable from the cycle before control_read or control_write
+  input  logic [3:0]           control_link,        // with control_write, or stable from the cycle before control_read
+  input  logic [7:0]           control_entry,       // with control_write, or stable from the cycle before control_read
   input  logic                 control_read,        // held until control_read_done
   output logic                 control_read_done,
   output logic [35:0]          control_read_data,
