@@ -51,8 +51,9 @@ installs both where they are missing.
 The CI checks are: Verilator lint of all RTL, the model's unit tests and
 their flipped-expectation check, the primitive models' tests, the unit
 tests of the link receiver, core and register bus, readout, histograms and
-spy, Ethernet port, register protocol and flash controller, selection and
-message, clocks and phase scan, flash model and JTAG bridge, the testbench
+spy (with the restart during playback), Ethernet port, register protocol and
+flash controller, selection and message, clocks and phase scan (with the
+message pins during a frame_l calibration), flash model and JTAG bridge, the testbench
 self-tests, the top-level cases `smoke` (over Ethernet), `readout_short`,
 `burst`, `depth` and `readout_reset`, the four-state run of `smoke_port` in
 Icarus, synthesis and packing for the LFE5U-85F with the committed pin
@@ -64,10 +65,11 @@ stage is keyed on the content of its inputs.
 
 ## Status
 
-The figures below are for the RTL and flow of commit `5051ca3`, with the
+The figures below are for the RTL and flow of commit `1999e20`, with the
 testbench, model tests and documents of the commits after it, unless a line
 names another commit. Each names the run record in `runs/` or the document
-section that holds it.
+section that holds it. The RTL changed after `1999e20` only in two port
+comments of the cell path.
 The board does not yet close timing: core misses its clock on every seed
 (first item of the open list), so there is no shipping bitstream and no
 release.
@@ -80,47 +82,65 @@ release.
   runs through side subtrees and a middle level; the core and power-on
   resets pass one register a side and one a slice (`doc/rtl_structure.rst`,
   `doc/floorplan.rst`).
-- **Every clock but core on the full device.** On all four seeds of the last
-  place and route, eth_tx, eth_rx, frame_l, frame_r, osc, ttc and jtck meet
-  their constraints, and hold is met in every domain
-  (`runs/full-device-5.md`, run D, and run C before it).
+- **Repairs after the first layout** (rows L1 to L7 of
+  `doc/design_review.rst`). A `SPY_START` during a playback plays entry 0
+  first. The message and readout pairs repeat frame A of their IDLE while
+  their frame domain calibrates, which no frame offset turns into a data
+  message. The end of a side scan keeps the side calibrated. The first
+  accept after the first BC reset that follows a core reset is served only
+  from `b + L0_DEPTH + 2`. No TTC command is taken while ttc is lost. The
+  crossing check holds the hand-off paths to 14.26 ns with setup and skew and
+  leaves only the `flash_miso` row without skew, and the fallback image goes
+  through the same sign-off report, crossing check and I/O timing check as
+  the field image before either is packed. Each RTL repair has a test that
+  fails on the RTL before it and passes on `1999e20`: `make
+  unit-spy-restart`, `make unit-clocks-idle`, `make unit-clocks-scan` with
+  the case `side_scan`, the eight cases `first_accept_D_P`, and
+  `ttc_loss_commands` (`runs/scan-end-first-accept.md`,
+  `runs/tb-cases-4.md`); each flow repair has rows in `make flow-selftest`
+  that the old check lets through.
+- **Every clock but core on the full device, both images.** On all four
+  seeds of the field image and all four of the fallback image (run E),
+  eth_tx, eth_rx, frame_l, frame_r, osc, ttc and jtck meet their
+  constraints, and hold is met in every domain (`runs/full-device-6.md`).
 - **Testbench cases**, with every message slot, readout frame and read line
-  compared with the model: the 22 cases of `TB_CASES` ran at the final
-  testbench on seeds 1, 2 and 3, and 21 pass on every seed; `eth_protocol`
-  misses two checks on every seed (open list). At `860654b`, the 18 cases of
-  that time passed on seeds 1, 2 and 3 with the same check counts and
-  latencies on every seed (`runs/tb-cases-3.md`). The new cases run the
-  register protocol tests over the RGMII pins (`eth_protocol`), `histogram`
-  and `spy` over Ethernet, the phase scan of the link inputs at the top
-  level (`phase_scan`), every register window (`registers`) and a disabled
-  link retrained under a wrong label (`link_disable`). `smoke_port` passes
-  in Icarus with no unknown control output after reset (`make
-  tb-smoke-icarus`, 8,589 passed at `60f9ec0`, and passed again in CI at
-  `fc7021a`).
+  compared with the model: the 32 cases of `TB_CASES` at `66acdcf` (RTL of
+  `1999e20`) on seeds 1, 2 and 3, and 31 pass on every seed; `eth_protocol`
+  misses two checks on every seed (open list, `runs/tb-cases-4.md`). The
+  cases run the register protocol tests over the RGMII pins
+  (`eth_protocol`), `histogram` and `spy` over Ethernet, the phase scan of
+  the link inputs at the top level (`phase_scan`), every register window
+  (`registers`), a disabled link retrained under a wrong label
+  (`link_disable`), scans of both side references on a running board
+  (`side_scan`), the first accepts after the first BC reset
+  (`first_accept_D_P`) and TTC commands while ttc is lost
+  (`ttc_loss_commands`). `smoke_port` passes in Icarus with no unknown
+  control output after reset (`make tb-smoke-icarus`, in CI at `2896669`).
 - **Latency at the worst and best arrival phase.** `latency_worst` (latest
   link 4 crossings after the earliest, largest delay tap, an arrival that
   just misses a frame edge and then a core edge, the smallest read offset
   the commissioning rule allows) measures 13.4897 crossings from the first
   bit of the earliest link to the first message bit, and `latency_best`
   12.4957, the same on seeds 1 to 3 (`runs/latency-phase.md`, and again at
-  `860654b` in `runs/tb-cases-3.md`). The corrected derivation of the
+  `66acdcf` in `runs/tb-cases-4.md`). The corrected derivation of the
   specification's "Latency" section bounds every measured figure, with 13.50
   crossings at the worst phase on the board against the limit of 14. The
   13.5610 of `burst` comes from a case whose links spread over 4.7
   crossings, outside the stated skew of 4.
-- **Line coverage** of `rtl/` by the cases of `TB_CASES`: 3,801 of 3,983
-  lines (95.4%) at `9c648ed` on seed 1, against the 90% target; the report
-  still fails, because `eth_protocol` fails (`make coverage`,
-  `runs/coverage.md`). The 33 lines that no run can count stay in the figure
-  as missed.
+- **Line coverage** of `rtl/` by the 22 cases that `TB_CASES` had then:
+  3,801 of 3,983 lines (95.4%) at `9c648ed` on seed 1, against the 90%
+  target; the report still fails, because `eth_protocol` fails (`make
+  coverage`, `runs/coverage.md`). The 33 lines that no run can count stay in
+  the figure as missed. Coverage was not run again on the mended RTL.
 - **Out of context** at `60f9ec0` (`make ooc`): `link_slice` 193.95 MHz and
   `select_side` 263.23 MHz against 160, `selection` 224.47 MHz against 160,
   `link_rx` 135.12 MHz against 107 (`runs/full-device-5.md`).
 - **I/O timing budgets** for every external interface in the interface note,
   each assumed figure marked with its reason, checked against the routed pad
-  paths by `make io-timing` (`runs/io-timing.md`): 75 pins against 73 rows,
-  0 failing, on seed 1 of the committed netlist; the MISO path takes 1.557
-  of its 3.2 ns and the flash clock 1.878 of its 4.5 ns.
+  paths by `make io-timing` (`runs/io-timing.md`): 75 pins, 0 failing, on
+  seed 1 of run E of both images (`runs/full-device-6.md`); in the field
+  image the MISO path takes 1.555 of its 3.2 ns and the flash clock 2.104 of
+  its 4.5 ns.
 - **Link training format.** Label words carry the label between guard bits,
   so no IDLE word can show an alignment frame at a false slip; trainings
   over 4,096 crossings went from 17 to 2 in 50,000
@@ -140,40 +160,38 @@ release.
   variant that drops a rule fails (`make model`, at `4ab0926`).
 - **Derandomizer** occupancy from the model: loss 6.1e-18 per accept with 32
   places at 1.1 MHz (`runs/derandomizer_occupancy.md`).
-- **CI** (`.ci/run` from a fresh clone with an empty HOME, at `fc7021a`):
-  21 checks pass in 10 min 9 s, six at a time, beside testbench runs (14
-  min 3 s at `88d4fbd`).
+- **CI** (`.ci/run` from a fresh clone with an empty HOME, at `2896669`):
+  23 checks pass in 7 min 1 s, six at a time, beside testbench runs.
 
 ### Open and known issues
 
-- **Core does not close on the full device.** The best seed reaches 115.37
-  MHz (run C, seed 2) against 120.25 MHz (the committed netlist reaches
-  103.83, 108.87, 113.42 and 108.27 MHz on seeds 1 to 4 in run D). Every
-  other clock passes. The worst paths left are the spy control's run state
-  logic into its side copies (6 to 8 LUTs and about 2 ns of routing to the
-  side) and the register request from the arbiter through the host port into
-  the branch register enables of the bus root. Since the link slices, four
-  attempts were made (runs A to D of `runs/full-device-5.md`): one region
-  per group of cells placed together (the static placer no longer hangs),
-  reset stages and kept control registers, one region per slice, the
-  arbiter's registered check and transfer, and the spy's registered decodes.
-  The next step is to pipeline the spy's run state, so that its side copies
-  load from registers, and to predecode the branch of a request before the
-  bus root.
+- **Core does not close on the full device.** The committed RTL reaches
+  111.97, 109.11, 109.53 and 112.33 MHz on seeds 1 to 4 of the field image
+  and 106.35, 107.75, 116.62 and 110.35 MHz on the fallback image (run E of
+  `runs/full-device-6.md`) against 120.25 MHz; the best field seed so far
+  is 115.37 MHz (run C of `runs/full-device-5.md`). Every other clock
+  passes. The worst paths are the spy's start compare and run state into
+  its side copies (8 LUT levels and about 2 ns of routing to the side) and,
+  once those are registered, the arbiter's Ethernet pair and claim checks
+  into its tracking registers and the arbiter into the bus root (review
+  finding F10). Since the link slices, five attempts were made (runs A to D
+  of `runs/full-device-5.md`, and trial F of `runs/full-device-6.md`, which
+  registered the spy compares, met every clock on one fallback seed at
+  121.18 MHz, made three field seeds worse and was not merged). The next
+  step is the registered spy compares together with the arbiter's Ethernet
+  check taken out of the grant cycle.
 - **No bitstream, fallback image or flash file of a closed seed.** `make
-  bitstream` refuses a seed that fails timing. The fallback image, placed
-  and routed on its own, fails core in the same way
-  (`runs/full-device-5.md`). `ecppack` packs the routed, failing seeds, and
-  `scripts/flash_image.py` assembles them, which shows the flow but gives no
-  image to load.
+  bitstream` packs only when the sign-off report, the crossing check and the
+  I/O timing check of the image all pass, and the sign-off fails on core
+  for both images (run E). A failing fallback image stops `make
+  flash-image` before it removes the flash file of an earlier run, so an
+  old `board_flash.bin` can stay in the build folder.
 - **Crossing check fails on two end points** of the routed committed seed
-  (`make cdc-check`, 2,345 end points, 2 failing): the sample of each phase
-  reference by its frame calibration has a window of 0.89 ns, which the
-  assumed 1.0 ns of clock insertion skew alone exceeds (review finding F11,
-  open). That run held the hand-off paths into `*_xfer` to a bare 13.5 ns,
-  and they have not yet been checked against the present hand-off bound of
-  the specification on a full-size layout. The fallback image has not yet
-  been through the three checks either.
+  of both images in run E (`make cdc-check`, 2,345 end points, 2 failing in
+  each): the sample of each phase reference by its frame calibration has a
+  window of 0.89 ns, which the assumed 1.0 ns of clock insertion skew alone
+  exceeds (review finding F11, open). Every hand-off path meets its bound
+  (worst 5.565 ns with setup and skew against 14.26 ns).
 - **Training time.** 2 of 50,000 trainings still take longer than the
   specification's 4,096 crossings (5,459 at most), from the slip search and
   the eye scan, not from label words (`runs/link-training-format.md`).
@@ -192,6 +210,28 @@ release.
   when that capture ends, and the cause was not traced. `spy_eth` ran only
   on the branch that added it, and `readout` (long) last passed at
   `ab5ee7d`.
+- **Left open by the repairs.** A phase error without a core reset (each
+  edge of a core scan among them) leaves the ring ready, so an accept that
+  selects a crossing not read while `core_phase_ok` was 0 is sent with the
+  older crossing that its ring entry still holds (specification,
+  "Commissioning scan"); no test covers it. The readiness rule covers the
+  first BC reset after a core reset only, so after a BC reset out of place
+  the read in the next crossing still carries a target of the old count.
+  The readout's BC reset registers now leave reset with the BCID counter,
+  and no test places a BC reset in the last cycles of a core reset. After a
+  PLL L relock the first message can be the one cut by the loss of lock and
+  can read as data (seen once in `unit-clocks-idle`, which does not fail on
+  it because the specification leaves that window undefined). The settled
+  flag of the scan counts from signals that a core reset clears
+  asynchronously, and at a scan start the hold reaches the frame domain
+  about one frame cycle before the first step, which the routed delays do
+  not check.
+- **What the new tests leave out.** The `first_accept_D_P` cases do not
+  compare messages, because `READ_DELAY` 30 to 33 puts them beyond the
+  15 crossings in which the testbench looks for the latency.
+  `ttc_loss_commands` checks the latency after the return only through the
+  usual message checks. A scan that gives up is tested only in the unit
+  test, and leds 0 and 2 are not watched at the pins.
 - **Netlist smoke run** rests on a fix of the simulation model: the DP16KD
   model changed its output pins in the same time step as its clock edge, so
   a register behind a table read took the next word in the netlist model
@@ -244,4 +284,5 @@ release.
   their parts. The message unit test does not exercise its hold enable.
 - **Defined but unusual behaviour.** A change of `BCID_PRESET` counts one BC
   reset error at the next BC reset. While frame_l is held in reset with its
-  clock running, the message pairs repeat frame A of the IDLE message.
+  clock running or calibrates, the message pairs repeat frame A of the IDLE
+  message, and the readout pairs do the same in frame_r.
