@@ -127,11 +127,11 @@ release.
   crossings at the worst phase on the board against the limit of 14. The
   13.5610 of `burst` comes from a case whose links spread over 4.7
   crossings, outside the stated skew of 4.
-- **Line coverage** of `rtl/` by the 22 cases that `TB_CASES` had then:
-  3,801 of 3,983 lines (95.4%) at `9c648ed` on seed 1, against the 90%
-  target; the report still fails, because `eth_protocol` fails (`make
-  coverage`, `runs/coverage.md`). The 33 lines that no run can count stay in
-  the figure as missed. Coverage was not run again on the mended RTL.
+- **Line coverage** of `rtl/` by the 32 cases of `TB_CASES`: 3,823 of
+  4,006 lines (95.4%) at `2085c87` on seed 1, against the 90% target; the
+  report still fails, because `eth_protocol` fails (`make coverage`,
+  `runs/coverage.md`). The 33 lines that no run can count stay in the
+  figure as missed.
 - **Out of context** at `60f9ec0` (`make ooc`): `link_slice` 193.95 MHz and
   `select_side` 263.23 MHz against 160, `selection` 224.47 MHz against 160,
   `link_rx` 135.12 MHz against 107 (`runs/full-device-5.md`).
@@ -151,9 +151,9 @@ release.
   without the clock watch and without the side status (`make
   tb-side-loss-mutants`).
 - **Smoke case on the synthesized netlist** (`make tb-netlist`,
-  `smoke_port`): 8,589 passed, 0 failed on the netlist of `9c648ed` (RTL of
-  `5051ca3`), the same latency as the RTL run, with the DP16KD model fixed
-  (`runs/netlist-block-ram-race.md`).
+  `smoke_port`): 8,589 passed, 0 failed on the netlist of `82c6025` (RTL of
+  `1999e20` with the comment change), as on `9c648ed` before the repairs,
+  with the DP16KD model fixed (`runs/netlist-block-ram-race.md`).
 - **Pins.** Every port has its pin and I/O standard, checked by
   `scripts/pinplan.py` against the Trellis package data (`doc/pins.rst`).
 - **Register protocol model-checked**: both Murphi models pass and every

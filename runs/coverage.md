@@ -242,3 +242,22 @@ and the Ethernet bridge's error answers. The label word change moved the
 uncountable package lines from `word_bcid` to `label_energy`, which only the
 link receiver's unit testbench calls; `tests/cover/uncountable.txt` follows
 it.
+
+## After the repairs of the first layout
+
+`make -j6 COVER_JOBS=6 coverage` at `2085c87` (RTL of `1999e20` with a
+comment change), with the 32 cases of `TB_CASES`, 16 min:
+
+```
+total                            3823    4006    95.4%      33     389
+no run: 33 missed lines that no run can count, kept in the figure (96.2% of the other 3973 lines)
+result: FAIL, failing cases: eth_protocol
+```
+
+The repairs added 23 lines. Every line of `spy_link`, `message_tx` and
+`readout_tx` is covered, `spy_ctrl` 110 of 113, `ttc_unit` 86 of 92 and
+`readout_core` 276 of 290 (12 of them the uncountable CRC mask).
+`phase_scan` stays the least covered RTL file with cases (215 of 260): its
+give-up, seek and abort paths are run only by its unit test. The report
+fails again only because `eth_protocol` fails. `make coverage-selftest` was
+not run again.
