@@ -204,12 +204,12 @@ release.
   24 runs of the offset sweep, from the receiver judging one pair's eye scan
   on the other pair's words (review finding T17, open,
   `runs/tb-phase-scan.md`); the sweep was not run again at the final commit.
-  `spy_full` (seed 1, `5051ca3`) reads back every link spy exactly (443,974
-  checks) but the output spy memory answers `err` where the model expects
-  its capture to be done (13,061 checks); the model and the RTL disagree on
-  when that capture ends, and the cause was not traced. `spy_eth` ran only
-  on the branch that added it, and `readout` (long) last passed at
-  `ab5ee7d`.
+  `spy_full` (seed 1, at `5051ca3` and again at `2085c87`) reads back every
+  link spy exactly (443,974 checks) but the output spy memory answers `err`
+  where the model expects its capture to be done (13,061 checks, the same
+  on both commits); the model and the RTL disagree on when that capture
+  ends, and the cause was not traced. The long cases `readout` (213,662
+  checks) and `spy_eth` (178,314) pass at `2085c87`, seed 1.
 - **Left open by the repairs.** A phase error without a core reset (each
   edge of a core scan among them) leaves the ring ready, so an accept that
   selects a crossing not read while `core_phase_ok` was 0 is sent with the

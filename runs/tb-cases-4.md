@@ -63,5 +63,14 @@ The CI checks passed from a fresh clone of `2896669` with an empty HOME:
 23 checks in 7 min 1 s, among them `unit-spy-restart`, `unit-clocks-idle`
 and `unit-clocks-scan` on the mended RTL.
 
-Not run at this commit: the long cases `readout`, `spy_full` and `spy_eth`,
-line coverage, the phase scan offset sweep and the training statistics.
+The long cases ran at `2085c87` (same RTL and testbench), seed 1:
+
+| case | result |
+|---|---|
+| `readout` | 213,662 passed, 0 failed |
+| `spy_eth` | 178,314 passed, 0 failed |
+| `spy_full` | 443,974 passed, 13,061 failed, the output spy reads refused with `err` as at `5051ca3` |
+
+The smoke case on the synthesized netlist (`make tb-netlist`) passed 8,589
+checks at `82c6025`. Not run at this commit: seeds 2 and 3 of the long
+cases, the phase scan offset sweep and the training statistics.
