@@ -160,8 +160,9 @@ release.
   variant that drops a rule fails (`make model`, at `4ab0926`).
 - **Derandomizer** occupancy from the model: loss 6.1e-18 per accept with 32
   places at 1.1 MHz (`runs/derandomizer_occupancy.md`).
-- **CI** (`.ci/run` from a fresh clone with an empty HOME, at `2896669`):
-  23 checks pass in 7 min 1 s, six at a time, beside testbench runs.
+- **CI** (`.ci/run` from a fresh clone with an empty HOME, at `17d3d53`):
+  23 checks pass in 7 min 6 s, six at a time (and at `2896669` in 7 min 1 s,
+  beside testbench runs).
 
 ### Open and known issues
 
