@@ -112,11 +112,14 @@ module readout_core
   end
 
   // LOCAL CROSSING COUNT
+  // The count stands while the phase is not calibrated, because no crossing
+  // is read and no step sends a word then. An event queued before a phase
+  // loss therefore keeps its ring entry however long the loss lasts.
   logic [RING_BITS-1:0] crossing;
 
   always_ff @(posedge clk or posedge rst_por) begin
-    if (rst_por)           crossing <= '0;
-    else if (crossing_end) crossing <= crossing + 1'b1;
+    if (rst_por)                            crossing <= '0;
+    else if (crossing_end && core_phase_ok) crossing <= crossing + 1'b1;
   end
 
   // COMMANDS OF THE CROSSING
@@ -179,13 +182,14 @@ module readout_core
   end
 
   // RING READINESS
-  // After a core reset only crossings read with a target of the new BCID
-  // count are served. The target is formed at R-3, in the crossing before
-  // the read, so the read in the crossing after the BC reset still has a
-  // target of the old count. The count therefore starts at 0 for a BC reset
-  // in c, and an accept in u is ready from u = c + L0_DEPTH + 2 on. It
-  // saturates above the largest depth, so the rule holds across L0_DEPTH
-  // writes.
+  // After a core reset or a phase loss only crossings read with a target of
+  // the new BCID count are served. A phase loss leaves the crossings of its
+  // gap unread and may move the count, so it clears the readiness like a
+  // reset. The target is formed at R-3, in the crossing before the read, so
+  // the read in the crossing after the BC reset still has a target of the
+  // old count. The count therefore starts at 0 for a BC reset in c, and an
+  // accept in u is ready from u = c + L0_DEPTH + 2 on. It saturates above the
+  // largest depth, so the rule holds across L0_DEPTH writes.
   logic       bcr_taken;
   logic [7:0] since_bcr;                            // u - c - 1 at the end of crossing u
   logic       ring_ready;                           // for an accept of the current crossing
@@ -202,6 +206,9 @@ module readout_core
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      bcr_taken <= 1'b0;
+      since_bcr <= '0;
+    end else if (!core_phase_ok) begin
       bcr_taken <= 1'b0;
       since_bcr <= '0;
     end else if (step) begin

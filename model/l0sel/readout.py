@@ -204,12 +204,25 @@ class Readout:
         """A register write; accepts use the new depth from the next crossing on."""
         self.pending_depth = used_depth(value)
 
-    def step(self, record=None, accept=False, bc_reset=False, ec_reset=False):
-        """One crossing: store the record read in it, send one word, take the commands."""
+    def step(self, record=None, accept=False, bc_reset=False, ec_reset=False, calibrated=True):
+        """One crossing: store the record read in it, send one word, take the commands.
+
+        A crossing without a calibrated phase has no step. Nothing is read,
+        sent or taken, the local count stands, and the readiness waits for a
+        BC reset as after a core reset.
+        """
         held = self.held > 0
         blind = self.blind > 0
         self.held -= held
         self.blind -= blind
+
+        if not calibrated:
+            self.numbers_doubtful = True
+            self.bcr_seen = False
+            self.valid_after = None
+            if self.pending_depth is not None:
+                self.l0_depth, self.pending_depth = self.pending_depth, None
+            return READOUT_IDLE
 
         if record is not None and not held:
             self.ring[self.crossing % RING_ENTRIES] = (self.crossing, record)
@@ -256,7 +269,7 @@ class Readout:
         return self.events_queued
 
     def ready(self, selected):
-        """After a core reset only crossings read from the second crossing after the first BC reset are served."""
+        """After a core reset or a phase loss only crossings read from the second crossing after the next BC reset are served."""
         if not self.bcr_seen:
             return False
         return self.valid_after is None or selected > self.valid_after

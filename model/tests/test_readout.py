@@ -90,6 +90,27 @@ class DerandomizerTests(HandTestCase):
                          self.hand([(True, 0), (True, 1), (True, 2), (True, 3), (False, 4)]))
         self.assertEqual(frames[4]["bcid"], self.hand(22))
 
+    def test_accepts_refused_after_a_phase_loss_until_the_ring_is_rewritten(self):
+        unit = Readout(depth=32, l0_depth=5)
+        stream = []
+        for crossing in range(120):
+            stream.append(unit.step(record(bcid=crossing), crossing in {10, 40, 66, 67}, crossing == 60,
+                                    calibrated=not 30 <= crossing < 35))
+        # The local count stands in the gap, so the BC reset of 60 is c = 55 and 67 is c + L0_DEPTH + 2
+        frames = decode_stream(stream)
+        self.assertEqual([(kind(frame), frame["number"]) for frame in frames],
+                         self.hand([("event", 0), ("marker", 1), ("marker", 2), ("event", 3)]))
+        self.assertEqual((frames[0]["bcid"], frames[3]["bcid"]), self.hand((5, 62)))
+
+    def test_phase_loss_pauses_the_event_being_sent_and_keeps_the_queued_ones(self):
+        # Four words of event 0 leave before the gap and 14 after it, then its IDLE
+        unit = Readout(depth=32, l0_depth=1)
+        stream = [unit.step(record(bcid=crossing), crossing in (10, 11), calibrated=not 15 <= crossing < 2015)
+                  for crossing in range(2100)]
+        frames = decode_stream(stream)
+        self.assertEqual([(kind(frame), frame["number"]) for frame in frames], self.hand([("cut", 0), ("event", 1)]))
+        self.assertEqual((frames[1]["bcid"], frames[1]["start"]), self.hand((10, 2030)))
+
     def test_queued_events_become_markers_at_core_reset(self):
         unit = Readout(depth=32, l0_depth=1)
         stream = [unit.step(record(), crossing in (2, 3)) for crossing in range(5)]

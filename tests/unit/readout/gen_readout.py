@@ -35,11 +35,11 @@ class BoardReadout(Readout):
         self.taken = False
         self.started = None
 
-    def step(self, record=None, accept=False, bc_reset=False, ec_reset=False):
+    def step(self, record=None, accept=False, bc_reset=False, ec_reset=False, calibrated=True):
         """One crossing; started tells whether it opened an event or a marker."""
         self.taken = False
-        between = not self.held and not self.sending
-        word = super().step(record, accept, bc_reset, ec_reset)
+        between = not self.held and not self.sending and calibrated
+        word = super().step(record, accept, bc_reset, ec_reset, calibrated)
         self.started = None
         if between and word != READOUT_IDLE:
             self.started = "marker" if (word >> 25) & 1 else "event"
@@ -81,6 +81,15 @@ class Plan:
             if start <= crossing < start + RESET_CROSSINGS:
                 self.set(crossing, FLAG_RESET)
 
+    def phase_loss(self, start, length):
+        """The crossing phase is lost without a core reset: no read, step or command in the gap."""
+        for crossing in range(start, min(start + length, self.crossings)):
+            self.clear(crossing, FLAG_PHASE_OK | FLAG_READ | FLAG_ACCEPT | FLAG_BC_RESET | FLAG_EC_RESET)
+
+    def accepts_every(self, start, end, every):
+        for crossing in range(start, end, every):
+            self.set(crossing, FLAG_ACCEPT)
+
     def depth_from(self, start, depth):
         for crossing in range(start, self.crossings):
             self.depth[crossing] = depth
@@ -103,7 +112,7 @@ class Plan:
 
 
 def short_plan(seed):
-    plan = Plan(8200, seed)
+    plan = Plan(10600, seed)
     plan.core_reset(0, power_on=True)
     plan.set(1000, FLAG_SNAPSHOT)
     plan.depth_from(0, 80)
@@ -146,6 +155,29 @@ def short_plan(seed):
     plan.set(6310, FLAG_EC_RESET)            # inside the reset, with an accept
     plan.set(6400, FLAG_BC_RESET)
     plan.quiet(6500)
+
+    # Phase losses without a core reset. The accepts after the first select
+    # crossings of its gap and older ones until the BC reset at 6900, and
+    # 6921 and 6922 straddle the first served accept at L0_DEPTH 20. The
+    # second comes with a full derandomizer and lasts longer than the ring
+    # margin, so the queued events must still find their entries.
+    plan.depth_from(6550, 20)
+    plan.accepts_every(6600, 6900, 20)
+    plan.phase_loss(6713, 8)
+    plan.phase_loss(6811, 3)
+    plan.set(6900, FLAG_BC_RESET)
+    plan.burst(6915, 1)
+    plan.burst(6921, 2)
+    plan.accepts_every(6940, 7100, 20)
+    plan.depth_from(7100, 160)
+    plan.burst(7400, 34)
+    plan.phase_loss(7445, 500)
+    plan.set(8000, FLAG_BC_RESET)
+    plan.accepts_every(8010, 8300, 13)
+    plan.random_accepts(8300, 9800)
+    plan.set(9000, FLAG_SNAPSHOT)
+    plan.set(9500, FLAG_EC_RESET)
+    plan.quiet(9800)
     plan.set(plan.crossings - 40, FLAG_SNAPSHOT)
     return plan
 
@@ -209,7 +241,7 @@ def run(plan, seed):
         record = make_record(rng, crossing)
         lost_before = unit.lost
         word = unit.step(record if flags & FLAG_READ else None, bool(flags & FLAG_ACCEPT),
-                         bool(flags & FLAG_BC_RESET), bool(flags & FLAG_EC_RESET))
+                         bool(flags & FLAG_BC_RESET), bool(flags & FLAG_EC_RESET), bool(flags & FLAG_PHASE_OK))
         words.append(word)
         occupancy_max = max(occupancy_max, unit.occupancy())
         counters["accepts"] += unit.taken
