@@ -620,8 +620,10 @@ Faults found after the first layout
 
 These faults of the RTL and of the flow checks were found on the placed and
 routed board. Each RTL fault has a test that fails on the RTL before its fix
-(figures in ``runs/scan-end-first-accept.md`` and the commit messages), and
-the fixes were laid out together in run E of ``runs/full-device-6.md``.
+(figures in ``runs/scan-end-first-accept.md`` and the commit messages). The
+fixes of L1 to L7 were laid out together in run E of
+``runs/full-device-6.md``, and that of L8 in run G of
+``runs/full-device-7.md``.
 
 .. list-table::
    :header-rows: 1
@@ -704,6 +706,23 @@ the fixes were laid out together in run E of ``runs/full-device-6.md``.
        fallback, failing fallback crossing check); run E of both images
      - closed for the flow; the fallback image fails core like the field
        image
+   * - L8
+     - After a phase loss of core without a core reset (each edge of a core
+       scan) the ring stayed ready, so an accept that selected a crossing of
+       the gap, never read, was sent with the entry of a crossing about 984
+       crossings older. The local count also ran through the gap, so a gap
+       longer than 78 crossings let new reads overwrite the entries of
+       queued events.
+     - serious
+     - The readiness is cleared while ``core_phase_ok`` is 0 and is set
+       again ``L0_DEPTH`` + 2 crossings after the next BC reset. The local
+       count advances only in calibrated crossings.
+     - ``make unit-readout`` (an 8-crossing and a 3-crossing gap with
+       accepts every 20 crossings, a 500-crossing gap with a full
+       derandomizer) and its planted faults ``phase_ready`` and
+       ``phase_count``; model tests of the phase loss; case
+       ``core_scan_accepts``
+     - closed
 
 Protocol model findings
 -----------------------

@@ -626,7 +626,7 @@ is not listed, and a write to a read-only register, return ``err``.
    * - 0x00100
      - ``READOUT_STATUS``
      - RO
-     - 5:0 occupancy (0 to 32), 13:8 occupancy maximum, 23:16 items waiting (0 to 128), 24 ring ready for an accept in the current crossing, 25 BC reset taken since the last core reset, 26 a marker was lost, 27 event numbers in doubt (an accept may have gone unseen since the last event-counter reset)
+     - 5:0 occupancy (0 to 32), 13:8 occupancy maximum, 23:16 items waiting (0 to 128), 24 ring ready for an accept in the current crossing (cleared by a core reset and while ``core_phase_ok`` is 0, set again ``L0_DEPTH`` + 2 crossings after the next BC reset), 25 BC reset taken since the last core reset or loss of ``core_phase_ok``, 26 a marker was lost, 27 event numbers in doubt (an accept may have gone unseen since the last event-counter reset)
    * - 0x00101
      - ``READOUT_CLEAR``
      - WO

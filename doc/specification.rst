@@ -1131,11 +1131,9 @@ each edge. The core phase check then clears ``core_phase_ok`` and
 ``bcr_seen`` and counts phase errors. Core recalibrates from the same window,
 so ``ph`` does not change, but the outputs send IDLE until the next BC
 reset. Accepts are not seen while the phase check holds ``core_phase_ok`` at
-0 after each edge. The accepts seen after it are judged as before the scan,
-because only a core reset clears the ring readiness, so an accept that selects
-a crossing not read while ``core_phase_ok`` was 0 is sent with the older
-crossing that its ring entry still holds. The core reference must therefore
-be scanned without beam.
+0 after each edge, and the accepts after it are refused with markers until
+the ring is ready again after the next BC reset (see "Derandomizer"). The
+core reference must therefore be scanned without beam.
 
 Clock monitor and DCSC
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1456,15 +1454,27 @@ the order of the reference model:
    It is queued as an event when the ring is ready, the occupancy is below 32
    and fewer than 128 items wait. Otherwise it is refused, the refused-accept
    count increments, and a marker is queued behind the newest item.
-#. The first BC reset after a core reset is noted.
+#. The first BC reset after a core reset or a phase loss is noted.
 
 The ring is ready for an accept when its selected crossing was read with a
 target from the count after the first BC reset that followed the last core
-reset. With that BC reset in local crossing ``c``, the first such read is in
-``c + 2`` (see "Read"), so an accept in local crossing ``u`` is served from
-``u = c + L0_DEPTH + 2`` on, with the ``L0_DEPTH`` that the accept uses. The
-accept in ``c + L0_DEPTH + 1`` selects the read of ``c + 1``, and it is
-refused with a marker like every earlier accept since the core reset.
+reset or the last loss of ``core_phase_ok``. With that BC reset in local
+crossing ``c``, the first such read is in ``c + 2`` (see "Read"), so an
+accept in local crossing ``u`` is served from ``u = c + L0_DEPTH + 2`` on,
+with the ``L0_DEPTH`` that the accept uses. The accept in
+``c + L0_DEPTH + 1`` selects the read of ``c + 1``, and it is refused with a
+marker like every earlier accept since the core reset or the phase loss.
+
+A phase loss without a core reset (each edge of a core scan, a core setting
+written outside its window, a slip of the reference) leaves the crossings of
+its gap unread and may move the BCID count, so it clears the readiness like a
+core reset. While ``core_phase_ok`` is 0 there is no step and the local
+crossing count stands. Nothing is read or sent, the serializer holds its
+place and hands off readout IDLE words, and the queued events keep their
+ring entries however long the gap lasts. An event whose header went out
+before the gap is therefore cut for a receiver, and its remaining words
+follow the gap before the next item starts. The queue is not turned into
+markers, so the events accepted before the loss are still sent.
 
 An accept that finds 128 items waiting is refused and counted, but its
 marker is lost and the event numbers seen by a receiver jump. At least 96
@@ -1476,7 +1486,8 @@ The ring holds an entry for 1,024 crossings. An event is read from the ring
 in the last core cycle of the crossing that holds its header step, and with
 at most 31 events and 97 markers ahead of it that is at most
 160 + 31 x 19 + 97 x 2 + 3 = 946 crossings after its selected crossing was
-written, within the 1,024. The 128-item limit is what bounds the markers in
+written, within the 1,024. These are calibrated crossings, because the local
+count that addresses the ring stands in a phase loss. The 128-item limit is what bounds the markers in
 this sum. The read also comes after the control ring write of the newest
 crossing an accept can select (``L0_DEPTH`` 1, read at phase 2), which is
 written in the cycle before.
@@ -1633,11 +1644,13 @@ Resets and lost clocks
 * Accepts cannot be seen while the crossing phase is not calibrated (after
   power-on, a PLL C relock or a phase error, as at each edge of a core scan)
   or while the clock monitor reports ttc lost. The readout then takes no
-  command. While ttc is lost, from the report of the loss until the monitor
-  is back on ttc, no BC reset or event-counter reset is taken either, so
-  ``EVENT_COUNT``, ``REFUSED_ACCEPTS`` and ``BCR_COUNT`` stay as they are
-  and the local count runs on. ``READOUT_STATUS`` bit 27 is set to show that the event
-  numbers may have slipped against the accepts sent. Only an event-counter
+  command. After a phase error the accepts are refused with markers until
+  the ring is ready again (see "Derandomizer"). While ttc is lost, from the
+  report of the loss until the monitor is back on ttc, no BC reset or
+  event-counter reset is taken either, so ``EVENT_COUNT``,
+  ``REFUSED_ACCEPTS`` and ``BCR_COUNT`` stay as they are and the local count
+  runs on. ``READOUT_STATUS`` bit 27 is set to show that the event numbers
+  may have slipped against the accepts sent. Only an event-counter
   reset clears it. The header has no free bit (bits 27:25 are the header
   code and the marker flag, bits 24:1 the event number and bit 0 the
   parity), so the flag is in the status register only.

@@ -712,14 +712,18 @@ Readout unit test
 ``make unit-readout`` drives the core side of the readout from a stimulus
 written by the reference model and compares every word at the readout pairs
 with the model, with the fixed delay of two crossings from step to hand-off.
-The short form runs 8,200 crossings at read phases 0, 1 and 2 in Verilator
+The short form runs 10,600 crossings at read phases 0, 1 and 2 in Verilator
 and once in Icarus. It covers random accepts at 1.1 MHz at ``L0_DEPTH`` 80, 1
 and 160 with changes while running, accepts before the ring is ready, bursts
 of 45 and 60 back-to-back accepts that fill the derandomizer, a burst of 320
 that overflows the 128 items, two event-counter resets, a core reset with 32
 events queued and one being sent, a frame_r reset and a ttc loss in
-mid-traffic, three counter snapshots, and a register access in the first
-cycle after each core reset. ``make unit-readout-long`` runs 200,000
+mid-traffic, four counter snapshots, and a register access in the first
+cycle after each core reset. Three phase losses without a core reset follow
+at ``L0_DEPTH`` 20 and 160. Gaps of 8 and 3 crossings meet accepts every 20
+crossings, with accepts in the crossing before and in the crossing of the
+first one served after the next BC reset. A gap of 500 crossings, longer than
+the ring's margin, comes with 32 events queued and one being sent. ``make unit-readout-long`` runs 200,000
 crossings of random accepts at 1.1 MHz at ``L0_DEPTH`` 160.
 
 The unit test drives the pipeline, the crossing phase and the TTC pulses
@@ -739,15 +743,20 @@ response is sampled in the middle of each cycle, after the reset of that
 cycle. Each reset lasts 16 crossings and is followed by the usual access in
 its first cycle.
 
-``make unit-readout-mutants`` plants 16 faults in copies of the RTL (ring
+``make unit-readout-mutants`` plants 18 faults in copies of the RTL (ring
 readiness one crossing early, no marker conversion at a core reset, no cut,
 a wrong CRC polynomial, the depth of the current crossing, the refused count
 kept through an event-counter reset, the parity of the empty word, the frame
 order of pair 1, a swapped snapshot register, the control ring address of
 the wrong crossing, the three faults of the core reset change below, the
 exit register and clear strobe back on the core reset (``ack_reset``), the
-clear cut by the reset (``clear_cut``) and the link words taken one cycle
-early (``ring_early``)) and requires the short test to fail on each.
+clear cut by the reset (``clear_cut``), the link words taken one cycle
+early (``ring_early``), the readiness kept through a phase loss
+(``phase_ready``) and the local count running through it (``phase_count``))
+and requires the short test to fail on each.
+
+The ``unit-readout``, ``unit-readout-long`` and mutant rows were run at
+``ad5e5f5``.
 
 .. list-table:: Readout results with the rings in the slices
    :header-rows: 1
@@ -755,13 +764,16 @@ early (``ring_early``)) and requires the short test to fail on each.
    * - run
      - result
    * - ``unit-readout``, Verilator, read phases 0, 1, 2
-     - 8,257 checks each, 0 failed
+     - 10,664 checks each, 0 failed
    * - ``unit-readout``, Icarus, read phase 1
-     - 8,257 checks, 0 failed
+     - 10,664 checks, 0 failed
+   * - ``unit-readout``, read phase 0, on the RTL before the phase loss fix
+     - 1,841 of 10,664 checks failed, the first at the accept after the
+       8-crossing gap, sent as an event where a marker is due
    * - ``unit-readout-long``
      - 200,033 checks, 0 failed
    * - ``unit-readout-mutants``
-     - 16 of 16 faults caught
+     - 18 of 18 faults caught
    * - the new core reset cases on the RTL before the node fix
      - 3 of 9 new checks failed at each read phase (read not answered, clear
        not answered, clear lost)
