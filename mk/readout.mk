@@ -62,7 +62,7 @@ unit-readout-long: $(RO_BUILD)/obj/tb_readout $(RO_BUILD)/long/expected.txt
 # Each mutant is a copy of the RTL with one fault, which the short test must
 # catch at read phase 2.
 RO_MUTANTS ?= ready_early no_stale no_cut crc_poly late_depth refused_reset idle_parity frame_order snap_swap ring_tag \
-              reset_blind doubt_ttc doubt_kept ack_reset clear_cut ring_early phase_ready phase_count
+              reset_blind doubt_ttc doubt_kept ack_reset clear_cut ring_early phase_ready phase_send
 
 unit-readout-mutants: $(RO_BUILD)/short/expected.txt
 	@rm -rf $(RO_BUILD)/mutants
@@ -86,7 +86,7 @@ unit-readout-mutants: $(RO_BUILD)/short/expected.txt
 	    clear_cut)     sed -i "s/    end else if (clear_max) begin/    end else if (clear_max \&\& !rst) begin/" $$dir/rtl/readout_core.sv ;; \
 	    ring_early)    sed -i "s/      ring_capture  <= fetch_stage;/      ring_capture  <= fetch_capture;/" $$dir/rtl/readout_core.sv ;; \
 	    phase_ready)   sed -i "s/    end else if (!core_phase_ok) begin/    end else if (1'b0) begin/" $$dir/rtl/readout_core.sv ;; \
-	    phase_count)   sed -i "s/    else if (crossing_end \&\& core_phase_ok) crossing <= crossing + 1'b1;/    else if (crossing_end) crossing <= crossing + 1'b1;/" $$dir/rtl/readout_core.sv ;; \
+	    phase_send)    sed -i "s/  assign finishing     = crossing_start \&\& /  assign finishing     = step \&\& /; s/      end else if (crossing_start) begin/      end else if (step) begin/" $$dir/rtl/readout_core.sv ;; \
 	  esac; \
 	  changed=0; for file in $(RO_RTL); do cmp -s $$file $$dir/$$file || changed=1; done; \
 	  test $$changed -eq 1 || { echo "mutant $$mutant: the fault was not planted"; exit 1; }; \

@@ -112,22 +112,21 @@ module readout_core
   end
 
   // LOCAL CROSSING COUNT
-  // The count stands while the phase is not calibrated, because no crossing
-  // is read and no step sends a word then. An event queued before a phase
-  // loss therefore keeps its ring entry however long the loss lasts.
   logic [RING_BITS-1:0] crossing;
 
   always_ff @(posedge clk or posedge rst_por) begin
-    if (rst_por)                            crossing <= '0;
-    else if (crossing_end && core_phase_ok) crossing <= crossing + 1'b1;
+    if (rst_por)           crossing <= '0;
+    else if (crossing_end) crossing <= crossing + 1'b1;
   end
 
   // COMMANDS OF THE CROSSING
   // The pulses of a crossing are gathered and acted on in the step, the
   // first cycle of the next crossing. Every calibrated crossing has a step,
   // also during a register reset of core, so that an accept then takes its
-  // number and leaves a marker. A step in reset sends nothing. An accept
-  // uses the L0_DEPTH of the crossing before it.
+  // number and leaves a marker. An accept uses the L0_DEPTH of the crossing
+  // before it. The serializer sends one word at every crossing start, also
+  // while the phase is lost, so that an event in flight stays whole. Nothing
+  // is sent in reset.
   logic       accept_pending, bcr_pending, ecr_pending;
   logic       accept_step, bcr_step, ecr_step;
   logic       step;
@@ -315,8 +314,8 @@ module readout_core
   end
 
   // SEQUENCER
-  // In every step one word goes out, then the accept is judged, as in the
-  // reference model. A core reset cuts the item being sent and turns every
+  // In every crossing one word goes out, then the accept of the step is
+  // judged, as in the reference model. A core reset cuts the item being sent and turns every
   // queued event into a marker, so the event numbers stay aligned.
   logic [4:0]  remaining;                           // words of the item after this one
   logic        in_event;                            // an event is out and its IDLE word is still to come
@@ -339,10 +338,10 @@ module readout_core
 
   // The occupancy changes only when an event is taken or sends its IDLE
   // word, so the accept does not wait for the head of the queue.
-  assign start_item    = step && !core_in_reset && remaining == 5'd0 && item_count != '0;
+  assign start_item    = crossing_start && !core_in_reset && remaining == 5'd0 && item_count != '0;
   assign start_marker  = head.marker || stale_count != '0;
   assign pop           = start_item;
-  assign finishing     = step && remaining == 5'd1 && in_event;
+  assign finishing     = crossing_start && remaining == 5'd1 && in_event;
   assign occupancy_now = occupancy - 6'(finishing);
 
   // The occupancy never exceeds 32 and the queue never holds more than 128
@@ -381,7 +380,7 @@ module readout_core
         remaining     <= '0;
         in_event      <= 1'b0;
         current_event <= 1'b0;
-      end else if (step) begin
+      end else if (crossing_start) begin
         if (start_item) begin
           remaining     <= start_marker ? 5'd1 : 5'(EVENT_WORDS);
           word_index    <= '0;
@@ -410,7 +409,7 @@ module readout_core
       else if (pop && stale_count != '0)   stale_count <= stale_count - 1'b1;
 
       if (core_in_reset) occupancy <= '0;
-      else if (step)     occupancy <= occupancy_next;
+      else if (crossing_start) occupancy <= occupancy_next;
     end
   end
 
@@ -435,7 +434,7 @@ module readout_core
       send_index    <= '0;
       send_header   <= header_word(1'b0, 24'd0);
       fetch_pending <= 1'b0;
-    end else if (step && !core_in_reset) begin
+    end else if (crossing_start && !core_in_reset) begin
       if (start_item) begin
         send_kind     <= SEND_HEADER;
         send_index    <= '0;
@@ -456,7 +455,7 @@ module readout_core
 
   logic take_head;                                  // an event starts, its ring entry is loaded
 
-  assign take_head = step && start_item && !start_marker;
+  assign take_head = start_item && !start_marker;
 
   always_ff @(posedge clk) begin
     if (take_head) begin

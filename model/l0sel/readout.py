@@ -207,8 +207,8 @@ class Readout:
     def step(self, record=None, accept=False, bc_reset=False, ec_reset=False, calibrated=True):
         """One crossing: store the record read in it, send one word, take the commands.
 
-        A crossing without a calibrated phase has no step. Nothing is read,
-        sent or taken, the local count stands, and the readiness waits for a
+        A crossing without a calibrated phase still sends its word, but it
+        has no step. Nothing is read or taken, and the readiness waits for a
         BC reset as after a core reset.
         """
         held = self.held > 0
@@ -217,12 +217,14 @@ class Readout:
         self.blind -= blind
 
         if not calibrated:
+            word = READOUT_IDLE if held else self._send()
             self.numbers_doubtful = True
             self.bcr_seen = False
             self.valid_after = None
             if self.pending_depth is not None:
                 self.l0_depth, self.pending_depth = self.pending_depth, None
-            return READOUT_IDLE
+            self.crossing += 1
+            return word
 
         if record is not None and not held:
             self.ring[self.crossing % RING_ENTRIES] = (self.crossing, record)

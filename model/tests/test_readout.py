@@ -96,20 +96,20 @@ class DerandomizerTests(HandTestCase):
         for crossing in range(120):
             stream.append(unit.step(record(bcid=crossing), crossing in {10, 40, 66, 67}, crossing == 60,
                                     calibrated=not 30 <= crossing < 35))
-        # The local count stands in the gap, so the BC reset of 60 is c = 55 and 67 is c + L0_DEPTH + 2
+        # With the BC reset in c = 60, the accept in 67 is the first in c + L0_DEPTH + 2
         frames = decode_stream(stream)
         self.assertEqual([(kind(frame), frame["number"]) for frame in frames],
                          self.hand([("event", 0), ("marker", 1), ("marker", 2), ("event", 3)]))
         self.assertEqual((frames[0]["bcid"], frames[3]["bcid"]), self.hand((5, 62)))
 
-    def test_phase_loss_pauses_the_event_being_sent_and_keeps_the_queued_ones(self):
-        # Four words of event 0 leave before the gap and 14 after it, then its IDLE
+    def test_phase_loss_sends_the_event_in_flight_and_the_queued_ones_whole(self):
+        # Event 0 goes out from 11 to 29 across the gap, event 1 from 30
         unit = Readout(depth=32, l0_depth=1)
         stream = [unit.step(record(bcid=crossing), crossing in (10, 11), calibrated=not 15 <= crossing < 2015)
                   for crossing in range(2100)]
         frames = decode_stream(stream)
-        self.assertEqual([(kind(frame), frame["number"]) for frame in frames], self.hand([("cut", 0), ("event", 1)]))
-        self.assertEqual((frames[1]["bcid"], frames[1]["start"]), self.hand((10, 2030)))
+        self.assertEqual([(kind(frame), frame["number"]) for frame in frames], self.hand([("event", 0), ("event", 1)]))
+        self.assertEqual((frames[0]["bcid"], frames[1]["bcid"], frames[1]["start"]), self.hand((9, 10, 30)))
 
     def test_queued_events_become_markers_at_core_reset(self):
         unit = Readout(depth=32, l0_depth=1)

@@ -38,7 +38,7 @@ class BoardReadout(Readout):
     def step(self, record=None, accept=False, bc_reset=False, ec_reset=False, calibrated=True):
         """One crossing; started tells whether it opened an event or a marker."""
         self.taken = False
-        between = not self.held and not self.sending and calibrated
+        between = not self.held and not self.sending
         word = super().step(record, accept, bc_reset, ec_reset, calibrated)
         self.started = None
         if between and word != READOUT_IDLE:
@@ -156,11 +156,12 @@ def short_plan(seed):
     plan.set(6400, FLAG_BC_RESET)
     plan.quiet(6500)
 
-    # Phase losses without a core reset. The accepts after the first select
-    # crossings of its gap and older ones until the BC reset at 6900, and
-    # 6921 and 6922 straddle the first served accept at L0_DEPTH 20. The
-    # second comes with a full derandomizer and lasts longer than the ring
-    # margin, so the queued events must still find their entries.
+    # Phase losses without a core reset. The first starts inside an event,
+    # which must go on whole. The accepts after it select crossings of its
+    # gap and older ones until the BC reset at 6900, and 6921 and 6922
+    # straddle the first served accept at L0_DEPTH 20. The last comes with a
+    # full derandomizer and lasts 500 crossings, and the queued events must
+    # go out during it and after it.
     plan.depth_from(6550, 20)
     plan.accepts_every(6600, 6900, 20)
     plan.phase_loss(6713, 8)
