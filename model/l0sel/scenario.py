@@ -75,6 +75,7 @@ DEFAULTS = {
     "readout_check": False,
     "message_check": True,
     "eye_check": False,
+    "phase_watch": False,
     "host": "port",
     "eth_tests": None,
     "flash_tests": None,

@@ -183,6 +183,7 @@ def _resolved(plan):
         "readout_check": plan.scenario["readout_check"],
         "message_check": plan.scenario["message_check"],
         "eye_check": plan.scenario["eye_check"],
+        "phase_watch": plan.scenario["phase_watch"],
         "host": plan.scenario["host"],
         "eth_tests": plan.scenario["eth_tests"],
         "flash_tests": plan.scenario["flash_tests"],
