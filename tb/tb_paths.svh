@@ -28,16 +28,26 @@
 `define TB_FRAME_R_CLK   dut.u_clocks.u_frame_r_div.CDIVX
 `endif
 
+// CORE PHASE
+// The readout check of a core scan takes the stretches in which core could
+// not see its accepts from the phase flag of the board.
+`ifndef TB_CORE_PHASE_OK
+`define TB_CORE_PHASE_OK dut.u_core.core_phase_ok
+`endif
+
 // LINK EYES
 // The eye check reads the DELAYF, the edge clock and the lock of every link
-// by name, which only the RTL of board_top has.
+// by name, and the phase watch the flag above, which only the RTL of
+// board_top has.
 `ifdef TB_NETLIST
 `define TB_NO_CLOCK_FAULTS
 `define TB_NO_LINK_EYES
+`define TB_NO_CORE_PHASE_WATCH
 `endif
 `ifdef TB_MOCK_BOARD
 `define TB_NO_CLOCK_FAULTS
 `define TB_NO_LINK_EYES
+`define TB_NO_CORE_PHASE_WATCH
 `endif
 
 `endif

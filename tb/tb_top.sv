@@ -176,6 +176,7 @@ module tb_top #(
   bit              use_eth;          // register access over Ethernet
   bit              readout_check;
   bit              message_check;
+  bit              phase_watch;      // core_phase_ok of the board judges the readout
   longint          eth_tests_at = -1;
   longint          flash_tests_at = -1;
   int              eth_resolved = 0;
@@ -865,6 +866,7 @@ module tb_top #(
     if (eth_tests_at >= 0) add_item(eth_tests_at, ITEM_ETH_TESTS, 0, 0, 0);
     if (flash_tests_at >= 0) add_item(flash_tests_at, ITEM_FLASH_TESTS, 0, 0, 0);
     load_readout();
+    load_phase_watch();
     order_items();
     set_deadlines();
   endtask
@@ -2271,6 +2273,10 @@ module tb_top #(
       if (readout_excused(readout_fault_fs[i])) excused++;
       else check(0, $sformatf("readout: %s at %s ps", readout_faults[i], ps_text(readout_fault_fs[i])));
     end
+    if (phase_watch) begin
+      compare_watched_readout();
+      return;
+    end
     expected_count = expected_readout_number.size();
     received_count = readout_number.size();
     lost_taken = 0;
@@ -2331,6 +2337,290 @@ module tb_top #(
     end
     $display("readout: %0d frames compared with %0d lines, %0d taken by L lines, %0d framing faults inside resets or outages",
              received_count, expected_count, lost_taken, excused);
+  endtask
+
+  // CORE PHASE WATCH
+  // The model does not know where the edges of a core scan fall, so a case
+  // with the watch takes the stretches in which core_phase_ok is low from the
+  // board. An accept is judged on its crossing widened by one crossing on
+  // each side: wholly inside a low stretch it is unseen, wholly outside it is
+  // seen, and across an edge it may be either.
+  localparam int PHASE_HIGH = 0;
+  localparam int PHASE_LOW  = 1;
+  localparam int PHASE_EDGE = 2;
+
+  // The header of an accept that finds the derandomizer empty leaves 3 T +
+  // 22 UI after its crossing starts (specification, "Readout latency"). The
+  // frame of an accept is taken to leave no earlier than 3 T of calibrated
+  // time after its ttc edge, which leaves 22 UI for the core phase and the
+  // command sampling. Accepts 20 or more crossings apart keep the
+  // derandomizer at one event outside a phase loss.
+  localparam longint FRAME_EARLIEST_FS = 3 * CROSSING_FS;
+  localparam int     ACCEPT_SPACING    = 20;
+
+  longint phase_low_from_fs [$];
+  longint phase_low_until_fs [$];          // -1 while still low
+  longint watch_accept [$];                // crossing of every accept of ttc.hex
+  int     watch_depth;                     // L0_DEPTH of the accepts, as the readout uses it
+
+  task automatic watch_core_phase();
+`ifndef TB_NO_CORE_PHASE_WATCH
+    phase_low_from_fs.push_back(0);
+    phase_low_until_fs.push_back(-1);
+    forever begin
+      wait (`TB_CORE_PHASE_OK === 1'b1);
+      phase_low_until_fs[phase_low_until_fs.size() - 1] = now_fs();
+      wait (`TB_CORE_PHASE_OK !== 1'b1);
+      phase_low_from_fs.push_back(now_fs());
+      phase_low_until_fs.push_back(-1);
+    end
+`endif
+  endtask
+
+  task automatic load_phase_watch();
+    longint first;
+    int     line;
+    logic [3:0] command;
+    logic [17:0][27:0] words;
+    if (!phase_watch) return;
+    if (!readout_check) load_error("the phase watch judges the readout, which is not compared");
+    foreach (item_kind[i])
+      if (item_kind[i] <= ITEM_RESET_FRAME_R || item_kind[i] == ITEM_PLL_UNLOCK || item_kind[i] == ITEM_CLOCK_STOP)
+        load_error("the phase watch takes no reset, PLL unlock or clock stop");
+    if (stop_crossing.size() > 0) load_error("the phase watch takes no ttc outage");
+
+    for (longint n = 0; n < crossings; n++) begin
+      command = ttc_command[n];
+      if (command[0]) begin
+        if (watch_accept.size() > 0 && n - watch_accept[watch_accept.size() - 1] < ACCEPT_SPACING)
+          load_error($sformatf("phase watch: the accept at crossing %0d is less than %0d crossings after the one before",
+                               n, ACCEPT_SPACING));
+        watch_accept.push_back(n);
+      end
+      if (command[2] && watch_accept.size() > 0)
+        load_error($sformatf("phase watch: event counter reset at crossing %0d after the first accept", n));
+    end
+    if (watch_accept.size() != expected_readout_number.size())
+      load_error($sformatf("phase watch: readout.txt has %0d lines for %0d accepts", expected_readout_number.size(),
+                           watch_accept.size()));
+
+    foreach (expected_readout_kind[i]) begin
+      line = expected_readout_line[i];
+      if (expected_readout_kind[i] != "E" && expected_readout_kind[i] != "M") begin
+        load_error($sformatf("phase watch: readout.txt line %0d is neither E nor M", line));
+        continue;
+      end
+      if (expected_readout_kind[i] != "E") continue;
+      for (int w = 0; w < 18; w++) words[w] = expected_readout_words[expected_readout_first[i] + w];
+      if (readout_crc(words) != words[3][7:0])
+        load_error($sformatf("phase watch: readout.txt line %0d fails its CRC-8", line));
+    end
+
+    // L0_DEPTH
+    first = watch_accept.size() > 0 ? watch_accept[0] : crossings;
+    watch_depth = 160;
+    foreach (item_kind[i])
+      if (item_kind[i] == ITEM_WRITE && item_a[i] == REG_L0_DEPTH) begin
+        if (item_crossing[i] > first) load_error("phase watch: L0_DEPTH is written after the first accept");
+        watch_depth = item_b[i] == 0 ? 1 : item_b[i] > 160 ? 160 : int'(item_b[i]);
+      end
+  endtask
+
+  function automatic logic [7:0] readout_crc(logic [17:0][27:0] words);
+    logic [495:0] data;
+    logic [7:0]   crc;
+    logic         feedback;
+    data = {words[0], words[1], words[2], words[3][27:8], words[4], words[5], words[6], words[7], words[8],
+            words[9], words[10], words[11], words[12], words[13], words[14], words[15], words[16], words[17]};
+    crc = 8'h00;
+    for (int i = 495; i >= 0; i--) begin
+      feedback = crc[7] ^ data[i];
+      crc = {crc[6:0], 1'b0} ^ (feedback ? 8'h07 : 8'h00);
+    end
+    return crc;
+  endfunction
+
+  function automatic bit phase_low_at(longint time_fs);
+    foreach (phase_low_from_fs[i])
+      if (time_fs >= phase_low_from_fs[i] && (phase_low_until_fs[i] < 0 || time_fs < phase_low_until_fs[i]))
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic int phase_around(longint n);
+    longint first_fs, last_fs, end_fs;
+    bit     touched;
+    first_fs = timeline_fs(n - 1);
+    last_fs = timeline_fs(n + 2);
+    touched = 0;
+    foreach (phase_low_from_fs[i]) begin
+      end_fs = phase_low_until_fs[i] < 0 ? last_fs : phase_low_until_fs[i];
+      if (phase_low_from_fs[i] <= first_fs && end_fs >= last_fs) return PHASE_LOW;
+      if (phase_low_from_fs[i] < last_fs && end_fs > first_fs) touched = 1;
+    end
+    return touched ? PHASE_EDGE : PHASE_HIGH;
+  endfunction
+
+  // Readiness of an accept in crossing a that core takes at a time when
+  // core_phase_ok is high. The last rise before that time ends the last loss,
+  // and the first BC reset that core takes after it opens the ring L0_DEPTH + 2
+  // crossings later. A BC reset across an edge may or may not be taken, so it
+  // gives the earliest opening, and the first one clear of every edge the
+  // latest.
+  task automatic ring_opening(input longint a, input longint time_fs, output longint rise_fs,
+                              output longint earliest, output longint latest);
+    logic [3:0] command;
+    rise_fs = 0;
+    foreach (phase_low_until_fs[i])
+      if (phase_low_until_fs[i] >= 0 && phase_low_until_fs[i] <= time_fs) rise_fs = phase_low_until_fs[i];
+    earliest = -1;
+    latest = -1;
+    for (longint b = nearest_crossing(rise_fs) - 2; b < a && latest < 0; b++) begin
+      if (b < 0) continue;
+      command = ttc_command[b];
+      if (!command[1]) continue;
+      case (phase_around(b))
+        PHASE_HIGH: if (timeline_fs(b - 1) >= rise_fs) latest = b;
+        PHASE_EDGE: if (earliest < 0) earliest = b;
+        default: ;
+      endcase
+    end
+    if (earliest < 0) earliest = latest;
+  endtask
+
+  // Bit 0: the accept may be served, bit 1: it may be refused
+  task automatic accept_outcomes(input int i, input longint time_fs, inout logic [1:0] outcomes, inout string why);
+    longint a, rise_fs, earliest, latest;
+    a = watch_accept[i];
+    ring_opening(a, time_fs, rise_fs, earliest, latest);
+    if (earliest >= 0 && a >= earliest + watch_depth + 2 && expected_readout_kind[i] == "E") outcomes[0] = 1;
+    if (latest < 0 || a <= latest + watch_depth + 1 || expected_readout_kind[i] == "M") outcomes[1] = 1;
+    why = {why, latest < 0 ? $sformatf(" (core_phase_ok rose at crossing %0d, no BC reset taken since)",
+                                       nearest_crossing(rise_fs)) :
+                             $sformatf(" (core_phase_ok rose at crossing %0d, BC reset at crossing %0d)",
+                                       nearest_crossing(rise_fs), latest)};
+  endtask
+
+  // Time at which core has run calibrated for span_fs from start_fs on
+  function automatic longint calibrated_after(longint start_fs, longint span_fs);
+    longint time_fs, need_fs;
+    time_fs = start_fs;
+    need_fs = span_fs;
+    foreach (phase_low_from_fs[i]) begin
+      if (phase_low_until_fs[i] >= 0 && phase_low_until_fs[i] <= time_fs) continue;
+      if (phase_low_from_fs[i] > time_fs) begin
+        if (phase_low_from_fs[i] - time_fs >= need_fs) return time_fs + need_fs;
+        need_fs -= phase_low_from_fs[i] - time_fs;
+      end
+      if (phase_low_until_fs[i] < 0) return timeline_fs(crossings + tail);
+      time_fs = phase_low_until_fs[i];
+    end
+    return time_fs + need_fs;
+  endfunction
+
+  // Frames are taken in order. The frame of an accept must leave before the
+  // earliest frame of the next accept that core may see, which sends nothing
+  // until it has run calibrated for FRAME_EARLIEST_FS after that accept. An
+  // accept that core saw takes the next event number whether or not its
+  // frame arrives, and an unseen one takes none.
+  task automatic compare_watched_readout();
+    int          received, j, next, state, unseen, edges, edge_frames, markers;
+    longint      a, limit, latency, latency_min, latency_max;
+    logic [1:0]  outcomes;
+    logic [23:0] number;
+    logic [17:0][27:0] expected;
+    logic [27:0] control;
+    int          first, differ;
+    string       where, why;
+
+    received = readout_number.size();
+    $display("phase watch: core_phase_ok low in %0d stretches after power-on, L0_DEPTH %0d",
+             phase_low_from_fs.size() - 1, watch_depth);
+    for (int i = 1; i < phase_low_from_fs.size(); i++)
+      $display("phase watch: core_phase_ok low from crossing %0d to %0d", nearest_crossing(phase_low_from_fs[i]),
+               phase_low_until_fs[i] < 0 ? -1 : nearest_crossing(phase_low_until_fs[i]));
+    j = 0;
+    number = received > 0 ? expected_readout_number[0] : 24'd0;
+    unseen = 0;
+    edges = 0;
+    edge_frames = 0;
+    markers = 0;
+    latency_min = -1;
+    latency_max = -1;
+    for (int i = 0; i < watch_accept.size(); i++) begin
+      a = watch_accept[i];
+      where = $sformatf("accept %0d at crossing %0d", i, a);
+      state = phase_around(a);
+      if (state == PHASE_LOW) begin
+        unseen++;
+        continue;
+      end
+      next = i + 1;
+      while (next < watch_accept.size() && phase_around(watch_accept[next]) == PHASE_LOW) next++;
+      limit = next < watch_accept.size() ? calibrated_after(timeline_fs(watch_accept[next]), FRAME_EARLIEST_FS)
+                                         : timeline_fs(crossings + tail);
+
+      // Frame of the accept
+      if (state == PHASE_EDGE) begin
+        edges++;
+        if (j >= received || readout_time_fs[j] >= limit) continue;
+        edge_frames++;
+      end
+      if (j >= received || readout_time_fs[j] >= limit) begin
+        check(0, $sformatf("%s: no frame, but core_phase_ok was high around it", where));
+        number++;
+        continue;
+      end
+      latency = readout_time_fs[j] - timeline_fs(a);
+      if (latency_min < 0 || latency < latency_min) latency_min = latency;
+      if (latency > latency_max) latency_max = latency;
+      where = $sformatf("%s, frame %0d (%06h%s at %s ps)", where, j, readout_number[j], readout_marker[j] ? " M" : "",
+                        ps_text(readout_time_fs[j]));
+
+      // Event number
+      check(readout_number[j] == number, $sformatf("%s: number %06h expected", where, number));
+      number = readout_number[j] + 24'd1;
+
+      // Event or marker
+      outcomes = 2'b00;
+      why = "";
+      if (!phase_low_at(timeline_fs(a - 1))) accept_outcomes(i, timeline_fs(a - 1), outcomes, why);
+      if (state == PHASE_EDGE) accept_outcomes(i, timeline_fs(a + 2), outcomes, why);
+      if (readout_marker[j]) begin
+        check(outcomes[1], $sformatf("%s: refused, but the ring is ready%s", where, why));
+        markers++;
+        j++;
+        continue;
+      end
+      check(outcomes[0], $sformatf("%s: served, but the ring is not ready%s", where, why));
+
+      // Event words, with the number and the refused-accept byte of the board
+      if (expected_readout_kind[i] == "E") begin
+        first = expected_readout_first[i];
+        for (int w = 0; w < 18; w++) expected[w] = expected_readout_words[first + w];
+        control = readout_words[readout_first[j] + 1];
+        check(control[27:16] == expected[1][27:16], $sformatf("%s: BCID %03h, expected %03h, readout.txt line %0d",
+                                                              where, control[27:16], expected[1][27:16],
+                                                              expected_readout_line[i]));
+        expected[0] = {2'b11, 1'b0, readout_number[j], ~^{2'b11, 1'b0, readout_number[j]}};
+        expected[1][7:0] = 8'(markers);
+        expected[3][7:0] = readout_crc(expected);
+        differ = -1;
+        for (int w = 17; w >= 0; w--) if (readout_words[readout_first[j] + w] != expected[w]) differ = w;
+        check(differ < 0, $sformatf("%s: word %0d is %07h, expected %07h, readout.txt line %0d", where, differ,
+                                    differ < 0 ? 0 : readout_words[readout_first[j] + differ],
+                                    differ < 0 ? 0 : expected[differ], expected_readout_line[i]));
+      end
+      j++;
+    end
+    for (; j < received; j++)
+      check(0, $sformatf("readout frame %0d (%06h at %s ps) has no accept", j, readout_number[j],
+                         ps_text(readout_time_fs[j])));
+    $display("phase watch: %0d accepts, %0d unseen, %0d at an edge of core_phase_ok (%0d with a frame), %0d frames, %0d markers",
+             watch_accept.size(), unseen, edges, edge_frames, received, markers);
+    $display("phase watch: frames leave %0d.%03d to %0d.%03d crossings after the ttc edge of their accept",
+             latency_min / CROSSING_FS, (latency_min % CROSSING_FS) * 1000 / CROSSING_FS,
+             latency_max / CROSSING_FS, (latency_max % CROSSING_FS) * 1000 / CROSSING_FS);
   endtask
 
   // UNKNOWN OUTPUTS
@@ -2723,6 +3013,12 @@ module tb_top #(
     if (!$value$plusargs("eye_check=%s", option)) option = json_value(text, "eye_check") == "true" ? "on" : "off";
     eye_check = option == "on";
     if (option != "on" && option != "off") check(0, $sformatf("unknown eye_check option %s", option));
+    if (!$value$plusargs("phase_watch=%s", option)) option = json_value(text, "phase_watch") == "true" ? "on" : "off";
+    phase_watch = option == "on";
+    if (option != "on" && option != "off") check(0, $sformatf("unknown phase_watch option %s", option));
+`ifdef TB_NO_CORE_PHASE_WATCH
+    if (phase_watch) check(0, "the phase watch needs core_phase_ok of board_core");
+`endif
     read_insertion("link_insertion_ps_left=%d", 0);
     read_insertion("link_insertion_ps_right=%d", 1);
 `ifdef TB_NO_LINK_EYES
@@ -2785,6 +3081,7 @@ module tb_top #(
         run_eth_clocks();
         run_host_sequence();
         watch_outputs();
+        if (phase_watch) watch_core_phase();
       join_none
 
       end_fs = timeline_fs(crossings + tail);
