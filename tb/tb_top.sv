@@ -2525,6 +2525,7 @@ module tb_top #(
   // frame arrives, and an unseen one takes none.
   task automatic compare_watched_readout();
     int          received, j, next, state, unseen, edges, edge_frames, markers;
+    logic [7:0]  refused;
     longint      a, limit, latency, latency_min, latency_max;
     logic [1:0]  outcomes;
     logic [23:0] number;
@@ -2545,6 +2546,7 @@ module tb_top #(
     edges = 0;
     edge_frames = 0;
     markers = 0;
+    refused = 8'd0;
     latency_min = -1;
     latency_max = -1;
     for (int i = 0; i < watch_accept.size(); i++) begin
@@ -2589,12 +2591,15 @@ module tb_top #(
       if (readout_marker[j]) begin
         check(outcomes[1], $sformatf("%s: refused, but the ring is ready%s", where, why));
         markers++;
+        refused++;
         j++;
         continue;
       end
       check(outcomes[0], $sformatf("%s: served, but the ring is not ready%s", where, why));
 
-      // Event words, with the number and the refused-accept byte of the board
+      // Event words, with the number of the board. The refused-accept byte
+      // counts the markers since the last event from the byte that event
+      // carried, so a marker lost by the receiver fails one event only.
       if (expected_readout_kind[i] == "E") begin
         first = expected_readout_first[i];
         for (int w = 0; w < 18; w++) expected[w] = expected_readout_words[first + w];
@@ -2603,13 +2608,14 @@ module tb_top #(
                                                               where, control[27:16], expected[1][27:16],
                                                               expected_readout_line[i]));
         expected[0] = {2'b11, 1'b0, readout_number[j], ~^{2'b11, 1'b0, readout_number[j]}};
-        expected[1][7:0] = 8'(markers);
+        expected[1][7:0] = refused;
         expected[3][7:0] = readout_crc(expected);
         differ = -1;
         for (int w = 17; w >= 0; w--) if (readout_words[readout_first[j] + w] != expected[w]) differ = w;
         check(differ < 0, $sformatf("%s: word %0d is %07h, expected %07h, readout.txt line %0d", where, differ,
                                     differ < 0 ? 0 : readout_words[readout_first[j] + differ],
                                     differ < 0 ? 0 : expected[differ], expected_readout_line[i]));
+        refused = control[7:0];
       end
       j++;
     end
