@@ -87,7 +87,7 @@ reads ``VERSION`` and checks that bit 0 equals ``IMAGE_FALLBACK``.
 Case options
 ------------
 
-Five options select what a case exercises. Each is a plusarg, and the same
+Six options select what a case exercises. Each is a plusarg, and the same
 key in the ``scenario.json`` of the stimulus folder is used when the plusarg
 is absent.
 
@@ -118,6 +118,10 @@ is absent.
      - ``"flash_tests": N``
      - none
      - run the flash sequence at crossing ``N``
+   * - ``+phase_watch=on`` or ``off``
+     - ``"phase_watch": true``
+     - off
+     - judge the readout by the board's own ``core_phase_ok`` (see "Core phase watch")
    * - ``+eth_timeout_us=N``
      -
      - 10
@@ -135,8 +139,8 @@ is absent.
      - 1000
      - time allowed for the first ARP reply
 
-The model copies ``host``, ``eth_tests``, ``flash_tests`` and
-``message_check`` from the case file into ``scenario.json``. A case turns the
+The model copies ``host``, ``eth_tests``, ``flash_tests``, ``message_check``
+and ``phase_watch`` from the case file into ``scenario.json``. A case turns the
 message check off only where its ``READ_DELAY`` puts the messages beyond the
 latency limit, so that no slot can be placed. ``captured.txt`` is written
 all the same. ``smoke`` and ``ttc_loss`` set ``"host": "eth"``,
@@ -250,6 +254,17 @@ The phase scan case and its targets are these.
    * - ``side_scan``
      - 33,300
      - three scans of each side reference that end centred, each from another core edge of its crossing (set by 0 to 2 ``HIST_STATUS`` reads of 5 core cycles before the ``PHASE_SCAN`` write), and a scan of each side aborted by a core reset, with ``STATUS`` bits 7 and 8 read every 32 crossings, every message compared and no lock loss counted
+   * - ``core_scan``
+     - 18,300
+     - four scans of the core reference that must end done and centred
+       (``PHASE_SCAN`` read 1,150 crossings after each write), in traffic
+       with ``READ_DELAY`` 30 and ``L0_DEPTH`` 20 and a BC reset every
+       orbit; accepts every 20 crossings from 100 crossings before each
+       write to about 500 after the scan, shifted by 0, 5, 10 and 15
+       crossings from one scan to the next, judged by the core phase watch;
+       the messages are not compared, because ``READ_DELAY`` 30 puts them
+       beyond the latency limit, and no end snapshot is taken, because the
+       model does not know the phase errors of a scan
    * - ``make tb-phase-scan``
      - 8 runs
      - ``phase_scan`` at insertion offsets of 0 to 1,785 ps in steps of
@@ -627,6 +642,92 @@ of ``L`` lines takes the received frames that carry one of its numbers, in
 order, and nothing of those frames is compared. A frame of any other number
 is compared with the line after the run. A framing fault inside a window is
 not an error. The log gives the number of frames taken by ``L`` lines.
+
+Core phase watch
+----------------
+
+A scan of the core reference clears ``core_phase_ok`` at each of its edges,
+and core then sees no command until it has calibrated again. The model does
+not know where these edges fall, so a case with the phase watch takes them
+from the board. The testbench follows ``core_phase_ok`` of ``board_core`` by
+a hierarchical reference (``TB_CORE_PHASE_OK`` in ``tb/tb_paths.svh``,
+``dut.u_core.core_phase_ok``) and records every stretch in which it is not 1.
+This observes the design under test itself. The watch trusts the flag to
+tell when core could take a command, and judges the readout against it. The
+netlist and mock builds have no such signal, and a case with the watch fails
+there. Power-on counts as the first low stretch.
+
+Every accept of ``ttc.hex`` is judged on its crossing ``n`` widened by one
+crossing on each side, which covers the command sampling and the phase of
+core against the ttc edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossings ``n - 1`` to ``n + 1``
+     - the accept
+   * - inside one low stretch
+     - is unseen and takes no event number
+   * - clear of every low stretch
+     - is seen, takes the next event number and must have exactly one frame
+   * - across an edge of a stretch
+     - may be either, and is judged as seen when a frame comes for it
+
+A seen accept must be refused with a marker from the end of the last low
+stretch before it until the ring is ready again, and served from then on.
+The ring is ready ``L0_DEPTH`` + 2 crossings after the first BC reset that
+core takes after the stretch, as after a core reset (specification,
+"Derandomizer"). The accept and the BC reset reach core by the same path,
+so this boundary is exact in crossings of ``ttc.hex``. A BC reset counts as
+taken when its widened crossing is clear of every stretch. One across an
+edge may or may not be taken, so from the readiness it would give to the
+readiness of the next clear BC reset an accept may be either served or
+refused. An accept across an edge is judged
+once as seen before the edge and once as seen after it, and passes when
+either holds.
+
+The frames are taken in order. The frame of an accept must leave before the
+earliest frame of the next accept that core can see. We take that as 3 T of
+calibrated time after the ttc edge of that accept, because the header leaves
+3 T + 22 UI after the start of its crossing when the derandomizer is empty
+(specification, "Readout latency") and the queue sends nothing while the
+phase is lost. The checks on each frame are these:
+
+* Its number is the next in the count of seen accepts, which starts at the
+  number of the first line of ``readout.txt``. A seen accept whose frame is
+  missing still takes its number.
+* A marker is allowed only where the accept may be refused, and an event
+  only where it may be served and its line is an ``E`` line.
+* An event carries the BCID of its line in control word 1 bits 27:16.
+* An event equals its ``E`` line in all 18 words, with the board's number in
+  the header and the CRC-8 formed again. Its refused-accept byte is the one
+  of the event before it plus the markers received since, or the markers
+  received before it for the first event, so a marker that the receiver
+  misses fails one event only. Before the first loss these are the model's
+  own values, so there the comparison is the one of the readout check.
+* A frame left after the last accept fails.
+
+The case must give one line of ``readout.txt`` for each accept, each an
+``E`` or ``M`` line whose CRC-8 agrees with the watch's own, accepts 20 or
+more crossings apart, no event-counter reset after the first accept, no
+reset, ttc outage, PLL unlock or clock stop, and ``L0_DEPTH`` written before
+the first accept only. Anything else fails the load. The log lists every low
+stretch, the accepts that were unseen or across an edge, the frames and
+markers, and the range of the time from each accept's ttc edge to its
+header at the pins.
+
+The watch has these limits:
+
+* The occupancy byte is the model's, which holds only when the
+  derandomizer is empty at every served accept. An event held by a phase
+  loss counts in the occupancy of an accept taken while it waits.
+* A framing fault is not excused at a phase loss. No step sends a word while
+  the phase is lost, so an event being sent at the loss is split by readout
+  IDLE words, which the receiver takes as an event cut short, and its
+  accept fails as seen without a frame.
+* The receiver frames again only on two readout IDLE words in a row. After
+  a split event in a stream of events one IDLE word apart, the frames up to
+  the next two IDLE words are lost as well.
 
 Self-tests
 ----------
@@ -1064,3 +1165,6 @@ What the testbench does not check
   that ``events.txt`` and ``links.hex`` agree.
 * Nothing is checked at the pins during the undefined output window of a
   PLL relock beyond what the ``X`` lines allow.
+* A case with the phase watch takes the stretches of a lost core phase from
+  ``core_phase_ok`` of the board. The testbench does not check that the flag
+  falls where the core reference leaves its window.

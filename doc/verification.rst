@@ -211,7 +211,11 @@ are comments.
   with ``"readout_check": true`` asks the testbench to compare the readout,
   and the model copies the key to the ``scenario.json`` of the stimulus
   folder. ``"message_check": false`` likewise turns off the comparison of
-  the message slots.
+  the message slots. ``"phase_watch": true`` is copied in the same way. It
+  makes the testbench judge the readout by the board's own
+  ``core_phase_ok`` instead of the numbers of ``readout.txt``, because the
+  model does not know where a scan of the core reference loses the phase
+  (testbench note, "Core phase watch").
 
 ``captured.txt`` (testbench output)
   One line per message slot at the pins: departure time (ps, decimal), the
@@ -1242,9 +1246,91 @@ other two at ``17bbadb``, which only raised the report limit of the target:
    * - ``no_insertion``
      - caught, 49,890 passed, 336 failed
 
-Not covered: a core reference scan, reference insertion offsets at the
-top level, PLL unlocks of one side, link drift and Icarus runs of the
-case. Where the scan reaches tap 127, or starts at tap 96 after a failed
-word check, it centres on the taps it can reach, and the sample sat up to
+Not covered: reference insertion offsets at the top level, PLL unlocks of
+one side, link drift and Icarus runs of the case. Scans of the core
+reference run in ``core_scan`` (see "Core scan at the top level"). Where
+the scan reaches tap 127, or starts at tap 96 after a failed word check, it
+centres on the taps it can reach, and the sample sat up to
 409 ps from the bit centre in the model, whose eye is the UI less 120 ps.
 The effect on the 0.89 ns eye of the interface note was not studied.
+
+Core scan at the top level
+--------------------------
+
+``core_scan`` scans the core reference four times in traffic and judges
+every readout frame by the core phase watch of the testbench. Its purpose
+is the readout after a phase loss without a core reset. Every accept that
+core saw must have exactly one frame with the next event number, an accept
+seen after a loss must be refused until ``L0_DEPTH`` + 2 crossings after
+the next BC reset that core takes, and every event must carry the BCID and
+the words of the crossing its accept selects.
+
+We state plainly that the case takes the stretches of a lost phase from the
+board. The testbench reads ``core_phase_ok`` of ``board_core`` by a
+hierarchical reference, as it sets the DELAYF insertion offsets, and judges
+each accept against that flag with one crossing of tolerance at each of its
+edges (testbench note, "Core phase watch"). A fault that lowered the flag in
+the wrong crossings would therefore move the expectation with it. The
+``PHASE_SCAN`` reads only show that each scan ended done and centred.
+
+Each edge of a scan held ``core_phase_ok`` low for 48 crossings on every
+seed (for the first scan from crossing 6,258 to 6,306 and from 6,652 to
+6,700), so two or three accepts of each edge go unseen. Each ``PHASE_SCAN``
+read, 1,150 crossings after its write, gave 0x00770022 under the mask
+0x00770337.
+
+Verilator 5.046, testbench of ``fba9f6c``, stimulus of ``8382196``, seeds 1
+to 3. The RTL before the mend is the tree of ``3c422c7`` with the same
+testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - result, every seed
+     - failures
+   * - ``3c422c7``, before the mend
+     - 1,275 passed, 200 failed
+     - 124 accepts served while the ring was not ready, 4 events with the
+       BCID of a crossing 1,024 crossings older (8 checks), 12 more events
+       whose control word 1 carries an occupancy of 2, 6 events split at
+       an edge (18 framing faults, 6 accepts without a frame), 30 frames
+       that the receiver lost behind them, 2 event numbers
+   * - ``ad5e5f5`` (merged at ``411b783``)
+     - 1,236 passed, 16 failed
+     - 3 events split at the first edge of scans 1 to 3 (9 framing faults,
+       3 seen accepts without a frame), and behind them 2 markers that the
+       receiver missed (1 accept without a frame, 1 event number) and the
+       refused-accept byte of the next event after each (2)
+
+The mend removes every stale event and every event served before the ring
+was ready. The split events remain. No step sends a word while the phase is
+lost, so an event that is being sent at the loss leaves as its first words,
+48 readout IDLE words and its last words. Neither the receiver of the
+testbench nor one that frames by the rule of the specification ("Readout
+words") can take it. At the first edge of the fourth scan no event words
+were on the way. The case is a listed miss until the readout keeps a frame
+whole across a phase loss or the specification states what a receiver gets
+there.
+
+The checks were also shown to fail on bad input:
+
+* seven stimulus folders of ``core_scan`` with one edit each (a cluster
+  word of one ``E`` line, the last line of ``readout.txt`` dropped, an extra
+  accept 5 crossings after another, an ``L0_DEPTH`` write after the first
+  accept, a core reset, an event-counter reset after the first accept, a
+  ttc outage) fail the load with their own line, and so does
+  ``+readout=skip``;
+* a build whose watch follows ``bcr_seen`` instead of ``core_phase_ok``
+  (``TB_PARAMS=+define+TB_CORE_PHASE_OK=dut.u_core.bcr_seen``) gives 697
+  passed and 257 failed on seed 1, among them 150 frames without an
+  accept, 48 BCIDs and 2 event numbers;
+* a build whose watch reads a constant 1 gives 1,070 passed and 201 failed
+  on seed 1, among them 157 markers where the ring is ready and 23 accepts
+  without a frame.
+
+Not covered: an accept at ``b + L0_DEPTH + 1``, with ``b`` the first BC
+reset after a loss (the accept at ``b + L0_DEPTH + 2`` is served in the
+second scan), a BC reset across an edge of the flag, a loss with more than
+one event queued, the counters after a scan, the messages, and Icarus runs
+of the case.
