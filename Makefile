@@ -27,7 +27,7 @@ tb-smoke-icarus:
 TB_CASES := smoke smoke_port orbit errors resets ttc_loss no_tables readout_short burst depth readout_reset histogram spy \
             latency_worst latency_best side_loss registers link_disable eth_protocol histogram_port spy_port phase_scan \
             ttc_loss_commands side_scan first_accept_30_160 first_accept_30_20 first_accept_31_160 first_accept_31_20 \
-            first_accept_32_160 first_accept_32_20 first_accept_33_160 first_accept_33_20 core_scan
+            first_accept_32_160 first_accept_32_20 first_accept_33_160 first_accept_33_20 core_scan_accepts
 TB_LONG_CASES := readout spy_full spy_eth
 
 # The CI cases share one Verilator build and run side by side.

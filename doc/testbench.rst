@@ -254,7 +254,7 @@ The phase scan case and its targets are these.
    * - ``side_scan``
      - 33,300
      - three scans of each side reference that end centred, each from another core edge of its crossing (set by 0 to 2 ``HIST_STATUS`` reads of 5 core cycles before the ``PHASE_SCAN`` write), and a scan of each side aborted by a core reset, with ``STATUS`` bits 7 and 8 read every 32 crossings, every message compared and no lock loss counted
-   * - ``core_scan``
+   * - ``core_scan_accepts``
      - 18,300
      - four scans of the core reference that must end done and centred
        (``PHASE_SCAN`` read 1,150 crossings after each write), in traffic
@@ -724,7 +724,9 @@ The watch has these limits:
 * A framing fault is not excused at a phase loss. No step sends a word while
   the phase is lost, so an event being sent at the loss is split by readout
   IDLE words, which the receiver takes as an event cut short, and its
-  accept fails as seen without a frame.
+  accept fails as seen without a frame. The specification ("Derandomizer")
+  states this cut, but the watch holds to the requirement that every
+  accept's clusters and control words go to readout.
 * The receiver frames again only on two readout IDLE words in a row. After
   a split event in a stream of events one IDLE word apart, the frames up to
   the next two IDLE words are lost as well.

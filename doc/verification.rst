@@ -1260,17 +1260,17 @@ other two at ``17bbadb``, which only raised the report limit of the target:
 
 Not covered: reference insertion offsets at the top level, PLL unlocks of
 one side, link drift and Icarus runs of the case. Scans of the core
-reference run in ``core_scan`` (see "Core scan at the top level"). Where
-the scan reaches tap 127, or starts at tap 96 after a failed word check, it
-centres on the taps it can reach, and the sample sat up to
-409 ps from the bit centre in the model, whose eye is the UI less 120 ps.
+reference run in ``core_scan_accepts`` (see "Core scan at the top level").
+Where the scan reaches tap 127, or starts at tap 96 after a failed word
+check, it centres on the taps it can reach, and the sample sat up to 409 ps
+from the bit centre in the model, whose eye is the UI less 120 ps.
 The effect on the 0.89 ns eye of the interface note was not studied.
 
 Core scan at the top level
 --------------------------
 
-``core_scan`` scans the core reference four times in traffic and judges
-every readout frame by the core phase watch of the testbench. Its purpose
+``core_scan_accepts`` scans the core reference four times in traffic and
+judges every readout frame by the core phase watch of the testbench. Its purpose
 is the readout after a phase loss without a core reset. Every accept that
 core saw must have exactly one frame with the next event number, an accept
 seen after a loss must be refused until ``L0_DEPTH`` + 2 crossings after
@@ -1291,8 +1291,9 @@ seed (for the first scan from crossing 6,258 to 6,306 and from 6,652 to
 read, 1,150 crossings after its write, gave 0x00770022 under the mask
 0x00770337.
 
-Verilator 5.046, testbench of ``fba9f6c``, stimulus of ``8382196``, seeds 1
-to 3. The RTL before the mend is the tree of ``3c422c7`` with the same
+Verilator 5.046, testbench of ``fba9f6c``, stimulus of ``8382196``
+(written as ``core_scan``, a name that differs only in the ``name`` field of
+``scenario.json``), seeds 1 to 3. The RTL before the mend is the tree of ``3c422c7`` with the same
 testbench.
 
 .. list-table::
@@ -1321,14 +1322,16 @@ lost, so an event that is being sent at the loss leaves as its first words,
 48 readout IDLE words and its last words. Neither the receiver of the
 testbench nor one that frames by the rule of the specification ("Readout
 words") can take it. At the first edge of the fourth scan no event words
-were on the way. The case is a listed miss until the readout keeps a frame
-whole across a phase loss or the specification states what a receiver gets
-there.
+were on the way. The specification ("Derandomizer") now states this cut.
+The case holds to the requirement that the clusters and control words of
+every accept go to readout, so it stays a listed miss on these events until
+the readout keeps a frame whole across a phase loss or the requirement is
+read otherwise for a core scan, which must be made without beam.
 
 The checks were also shown to fail on bad input:
 
-* seven stimulus folders of ``core_scan`` with one edit each (a cluster
-  word of one ``E`` line, the last line of ``readout.txt`` dropped, an extra
+* seven stimulus folders of the case with one edit each (a cluster word of
+  one ``E`` line, the last line of ``readout.txt`` dropped, an extra
   accept 5 crossings after another, an ``L0_DEPTH`` write after the first
   accept, a core reset, an event-counter reset after the first accept, a
   ttc outage) fail the load with their own line, and so does

@@ -272,7 +272,7 @@ class NoTablesTests(HandTestCase):
 class ScenarioFileTests(HandTestCase):
     def test_every_case_loads(self):
         names = sorted(name[:-5] for name in os.listdir(CASES) if name.endswith(".json"))
-        self.assertEqual(names, self.hand(["burst", "core_scan", "depth", "errors", "eth_protocol", "first_accept_30_160",
+        self.assertEqual(names, self.hand(["burst", "core_scan_accepts", "depth", "errors", "eth_protocol", "first_accept_30_160",
                                         "first_accept_30_20", "first_accept_31_160", "first_accept_31_20",
                                         "first_accept_32_160", "first_accept_32_20", "first_accept_33_160",
                                         "first_accept_33_20", "histogram", "histogram_port",

@@ -1,6 +1,6 @@
 # Readout through a scan of the core reference
 
-The top-level case `core_scan` reproduces the readout fault after a loss
+The top-level case `core_scan_accepts` reproduces the readout fault after a loss
 of `core_phase_ok` without a core reset and checks the mend of
 `readout_core` at `ad5e5f5`. It runs four scans of the core reference
 (`PHASE_SCAN` = 2) on a running board with clusters on all 14 links, a BC
@@ -34,8 +34,10 @@ crossings after each write) passed in all runs below.
 
 ## Runs
 
-Verilator 5.046, stimulus of `8382196` (`make tb-stimulus CASE=core_scan`,
-unchanged by the merge), testbench of `fba9f6c`. The RTL before the mend
+Verilator 5.046, stimulus of `8382196` (`make tb-stimulus`, unchanged by
+the merges), testbench of `fba9f6c`. The case was called `core_scan` in
+these runs. The files written under the new name differ only in the `name`
+field of `scenario.json`, which the testbench does not read. The RTL before the mend
 was built from the tree of `3c422c7` with that testbench.
 
 | RTL | seed 1 | seed 2 | seed 3 |
@@ -100,11 +102,17 @@ it. At the first edge of the fourth scan no event words were on the way,
 so nothing was split there. The second edge of each scan meets only markers, whose two words are not
 harmed by the IDLE words between them.
 
-Two ways out are left to the owner of `readout_core`: keep the serializer
-stepping on the free-running phase through a loss, since the words of the
-event are already assembled, or cut the event and treat it as at a core
-reset, with the specification and the model giving the frame as lost. The
-case stays a listed miss until then. The RTL was not changed here.
+The specification ("Derandomizer", as updated at `56e754e`) now states this
+cut: an event whose header went out before the gap is cut for a receiver,
+and its last words follow the gap. The requirement says that the clusters
+and control words of every accept go to readout, and the case holds to it,
+so it stays a listed miss on these three events. One way to meet both is to
+keep the serializer stepping on the free-running phase through a loss,
+since the words of the event are already assembled. If the cut is accepted
+instead, the watch needs a window per loss in which the event being sent
+may be missing and the framing faults of its last words are excused, as the
+`L` windows do at a core reset. Neither was done here, and the RTL was not
+changed.
 
 ## Checks against bad input
 
@@ -145,6 +153,7 @@ merge: 168 passed, 0 failed.
   one queued event.
 - The counters are not compared after the scans (no end snapshot), and the
   messages are not compared.
-- The specification ("Commissioning scan") still says that only a core
-  reset clears the ring readiness. The RTL since `ad5e5f5` and this case
-  follow the rule of the testbench note.
+- The receiver of the testbench frames again only on two readout IDLE
+  words in a row, so it loses the marker that follows the last words of a
+  split event. A receiver that frames by the specification's rule would
+  take it. Four of the 16 failures after the mend come from this.
