@@ -687,11 +687,11 @@ once as seen before the edge and once as seen after it, and passes when
 either holds.
 
 The frames are taken in order. The frame of an accept must leave before the
-earliest frame of the next accept that core can see. We take that as 3 T of
-calibrated time after the ttc edge of that accept, because the header leaves
-3 T + 22 UI after the start of its crossing when the derandomizer is empty
-(specification, "Readout latency") and the queue sends nothing while the
-phase is lost. The checks on each frame are these:
+earliest frame of the next accept that core can see. We take that as 3 T
+after the ttc edge of that accept, because the header leaves 3 T + 22 UI
+after the start of its crossing when the derandomizer is empty
+(specification, "Readout latency"), and the serializer goes on through a
+phase loss. The checks on each frame are these:
 
 * Its number is the next in the count of seen accepts, which starts at the
   number of the first line of ``readout.txt``. A seen accept whose frame is
@@ -719,17 +719,13 @@ header at the pins.
 The watch has these limits:
 
 * The occupancy byte is the model's, which holds only when the
-  derandomizer is empty at every served accept. An event held by a phase
-  loss counts in the occupancy of an accept taken while it waits.
-* A framing fault is not excused at a phase loss. No step sends a word while
-  the phase is lost, so an event being sent at the loss is split by readout
-  IDLE words, which the receiver takes as an event cut short, and its
-  accept fails as seen without a frame. The specification ("Derandomizer")
-  states this cut, but the watch holds to the requirement that every
-  accept's clusters and control words go to readout.
-* The receiver frames again only on two readout IDLE words in a row. After
-  a split event in a stream of events one IDLE word apart, the frames up to
-  the next two IDLE words are lost as well.
+  derandomizer is empty at every served accept, as the 20-crossing spacing
+  ensures.
+* A framing fault is not excused at a phase loss, because the
+  specification keeps every frame whole through it ("Derandomizer").
+* The receiver frames again only on two readout IDLE words in a row, so
+  after a split event in a stream of events one IDLE word apart the frames
+  up to the next two IDLE words would be lost as well.
 
 Self-tests
 ----------

@@ -2351,9 +2351,10 @@ module tb_top #(
 
   // The header of an accept that finds the derandomizer empty leaves 3 T +
   // 22 UI after its crossing starts (specification, "Readout latency"). The
-  // frame of an accept is taken to leave no earlier than 3 T of calibrated
-  // time after its ttc edge, which leaves 22 UI for the core phase and the
-  // command sampling. Accepts 20 or more crossings apart keep the
+  // frame of an accept is taken to leave no earlier than 3 T after its ttc
+  // edge, which leaves 22 UI for the core phase and the command sampling.
+  // The serializer goes on through a phase loss, so the loss does not delay
+  // it. Accepts 20 or more crossings apart keep the
   // derandomizer at one event outside a phase loss.
   localparam longint FRAME_EARLIEST_FS = 3 * CROSSING_FS;
   localparam int     ACCEPT_SPACING    = 20;
@@ -2501,26 +2502,8 @@ module tb_top #(
                                        nearest_crossing(rise_fs), latest)};
   endtask
 
-  // Time at which core has run calibrated for span_fs from start_fs on
-  function automatic longint calibrated_after(longint start_fs, longint span_fs);
-    longint time_fs, need_fs;
-    time_fs = start_fs;
-    need_fs = span_fs;
-    foreach (phase_low_from_fs[i]) begin
-      if (phase_low_until_fs[i] >= 0 && phase_low_until_fs[i] <= time_fs) continue;
-      if (phase_low_from_fs[i] > time_fs) begin
-        if (phase_low_from_fs[i] - time_fs >= need_fs) return time_fs + need_fs;
-        need_fs -= phase_low_from_fs[i] - time_fs;
-      end
-      if (phase_low_until_fs[i] < 0) return timeline_fs(crossings + tail);
-      time_fs = phase_low_until_fs[i];
-    end
-    return time_fs + need_fs;
-  endfunction
-
   // Frames are taken in order. The frame of an accept must leave before the
-  // earliest frame of the next accept that core may see, which sends nothing
-  // until it has run calibrated for FRAME_EARLIEST_FS after that accept. An
+  // earliest frame of the next accept that core may see. An
   // accept that core saw takes the next event number whether or not its
   // frame arrives, and an unseen one takes none.
   task automatic compare_watched_readout();
@@ -2559,7 +2542,7 @@ module tb_top #(
       end
       next = i + 1;
       while (next < watch_accept.size() && phase_around(watch_accept[next]) == PHASE_LOW) next++;
-      limit = next < watch_accept.size() ? calibrated_after(timeline_fs(watch_accept[next]), FRAME_EARLIEST_FS)
+      limit = next < watch_accept.size() ? timeline_fs(watch_accept[next]) + FRAME_EARLIEST_FS
                                          : timeline_fs(crossings + tail);
 
       // Frame of the accept
