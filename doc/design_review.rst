@@ -622,7 +622,7 @@ These faults of the RTL and of the flow checks were found on the placed and
 routed board. Each RTL fault has a test that fails on the RTL before its fix
 (figures in ``runs/scan-end-first-accept.md`` and the commit messages). The
 fixes of L1 to L7 were laid out together in run E of
-``runs/full-device-6.md``, and that of L8 in run G of
+``runs/full-device-6.md``, and that of L8 in run H of
 ``runs/full-device-7.md``.
 
 .. list-table::
@@ -709,18 +709,19 @@ fixes of L1 to L7 were laid out together in run E of
    * - L8
      - After a phase loss of core without a core reset (each edge of a core
        scan) the ring stayed ready, so an accept that selected a crossing of
-       the gap, never read, was sent with the entry of a crossing about 984
-       crossings older. The local count also ran through the gap, so a gap
-       longer than 78 crossings let new reads overwrite the entries of
-       queued events.
+       the gap, never read, was sent with the entry of an older crossing.
+       The serializer also stood through the gap with IDLE words, so the
+       event being sent was split and lost, and the queue waited while the
+       ring went on being addressed.
      - serious
      - The readiness is cleared while ``core_phase_ok`` is 0 and is set
-       again ``L0_DEPTH`` + 2 crossings after the next BC reset. The local
-       count advances only in calibrated crossings.
+       again ``L0_DEPTH`` + 2 crossings after the next BC reset. The
+       serializer sends a word in every crossing, also while the phase is
+       lost.
      - ``make unit-readout`` (an 8-crossing and a 3-crossing gap with
        accepts every 20 crossings, a 500-crossing gap with a full
        derandomizer) and its planted faults ``phase_ready`` and
-       ``phase_count``; model tests of the phase loss; case
+       ``phase_send``; model tests of the phase loss; case
        ``core_scan_accepts``
      - closed
 

@@ -1468,13 +1468,10 @@ marker like every earlier accept since the core reset or the phase loss.
 A phase loss without a core reset (each edge of a core scan, a core setting
 written outside its window, a slip of the reference) leaves the crossings of
 its gap unread and may move the BCID count, so it clears the readiness like a
-core reset. While ``core_phase_ok`` is 0 there is no step and the local
-crossing count stands. Nothing is read or sent, the serializer holds its
-place and hands off readout IDLE words, and the queued events keep their
-ring entries however long the gap lasts. An event whose header went out
-before the gap is therefore cut for a receiver, and its remaining words
-follow the gap before the next item starts. The queue is not turned into
-markers, so the events accepted before the loss are still sent.
+core reset. While ``core_phase_ok`` is 0 there is no step, so no crossing is
+read and no command is taken. The serializer still sends one word in every
+crossing of the free-running crossing phase, so the event being sent and the
+queued items go out whole, in their usual order and timing.
 
 An accept that finds 128 items waiting is refused and counted, but its
 marker is lost and the event numbers seen by a receiver jump. At least 96
@@ -1486,8 +1483,8 @@ The ring holds an entry for 1,024 crossings. An event is read from the ring
 in the last core cycle of the crossing that holds its header step, and with
 at most 31 events and 97 markers ahead of it that is at most
 160 + 31 x 19 + 97 x 2 + 3 = 946 crossings after its selected crossing was
-written, within the 1,024. These are calibrated crossings, because the local
-count that addresses the ring stands in a phase loss. The 128-item limit is what bounds the markers in
+written, within the 1,024. A phase loss does not lengthen it, because the
+serializer goes on through the loss. The 128-item limit is what bounds the markers in
 this sum. The read also comes after the control ring write of the newest
 crossing an accept can select (``L0_DEPTH`` 1, read at phase 2), which is
 written in the cycle before.

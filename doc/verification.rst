@@ -726,8 +726,9 @@ mid-traffic, four counter snapshots, and a register access in the first
 cycle after each core reset. Three phase losses without a core reset follow
 at ``L0_DEPTH`` 20 and 160. Gaps of 8 and 3 crossings meet accepts every 20
 crossings, with accepts in the crossing before and in the crossing of the
-first one served after the next BC reset. A gap of 500 crossings, longer than
-the ring's margin, comes with 32 events queued and one being sent. ``make unit-readout-long`` runs 200,000
+first one served after the next BC reset, and the first gap starts inside an
+event. A gap of 500 crossings comes with 32 events queued and one being
+sent. ``make unit-readout-long`` runs 200,000
 crossings of random accepts at 1.1 MHz at ``L0_DEPTH`` 160.
 
 The unit test drives the pipeline, the crossing phase and the TTC pulses
@@ -756,11 +757,11 @@ the wrong crossing, the three faults of the core reset change below, the
 exit register and clear strobe back on the core reset (``ack_reset``), the
 clear cut by the reset (``clear_cut``), the link words taken one cycle
 early (``ring_early``), the readiness kept through a phase loss
-(``phase_ready``) and the local count running through it (``phase_count``))
+(``phase_ready``) and the sequencer standing through it (``phase_send``))
 and requires the short test to fail on each.
 
 The ``unit-readout``, ``unit-readout-long`` and mutant rows were run at
-``ad5e5f5``.
+``6547b66``.
 
 .. list-table:: Readout results with the rings in the slices
    :header-rows: 1
@@ -771,9 +772,12 @@ The ``unit-readout``, ``unit-readout-long`` and mutant rows were run at
      - 10,664 checks each, 0 failed
    * - ``unit-readout``, Icarus, read phase 1
      - 10,664 checks, 0 failed
-   * - ``unit-readout``, read phase 0, on the RTL before the phase loss fix
-     - 1,841 of 10,664 checks failed, the first at the accept after the
-       8-crossing gap, sent as an event where a marker is due
+   * - ``unit-readout`` on the RTL of ``3c422c7``, before the phase loss fix
+     - 2,629 of 10,664 checks failed at each read phase, the first at the
+       event split by the 8-crossing gap
+   * - ``unit-readout`` on the RTL of ``ad5e5f5``, readiness fixed only
+     - 1,594 of 10,664 checks failed at each read phase, from the same
+       split event
    * - ``unit-readout-long``
      - 200,033 checks, 0 failed
    * - ``unit-readout-mutants``
@@ -1291,10 +1295,11 @@ seed (for the first scan from crossing 6,258 to 6,306 and from 6,652 to
 read, 1,150 crossings after its write, gave 0x00770022 under the mask
 0x00770337.
 
-Verilator 5.046, testbench of ``fba9f6c``, stimulus of ``8382196``
-(written as ``core_scan``, a name that differs only in the ``name`` field of
-``scenario.json``), seeds 1 to 3. The RTL before the mend is the tree of ``3c422c7`` with the same
-testbench.
+Verilator 5.046, seeds 1 to 3. The first two rows ran the testbench of
+``fba9f6c`` with the stimulus of ``8382196`` (written as ``core_scan``, a
+name that differs only in the ``name`` field of ``scenario.json``), the RTL
+before the mend being the tree of ``3c422c7``. The last row ran the case
+under its own name.
 
 .. list-table::
    :header-rows: 1
@@ -1309,24 +1314,22 @@ testbench.
        whose control word 1 carries an occupancy of 2, 6 events split at
        an edge (18 framing faults, 6 accepts without a frame), 30 frames
        that the receiver lost behind them, 2 event numbers
-   * - ``ad5e5f5`` (merged at ``411b783``)
+   * - ``ad5e5f5`` (merged at ``411b783``), readiness fixed only
      - 1,236 passed, 16 failed
      - 3 events split at the first edge of scans 1 to 3 (9 framing faults,
        3 seen accepts without a frame), and behind them 2 markers that the
        receiver missed (1 accept without a frame, 1 event number) and the
        refused-accept byte of the next event after each (2)
+   * - ``6547b66``, testbench of ``d66e213``
+     - 1,255 passed, 0 failed
+     - none: 320 accepts, 18 unseen, 302 frames (159 markers)
 
-The mend removes every stale event and every event served before the ring
-was ready. The split events remain. No step sends a word while the phase is
-lost, so an event that is being sent at the loss leaves as its first words,
-48 readout IDLE words and its last words. Neither the receiver of the
-testbench nor one that frames by the rule of the specification ("Readout
-words") can take it. At the first edge of the fourth scan no event words
-were on the way. The specification ("Derandomizer") now states this cut.
-The case holds to the requirement that the clusters and control words of
-every accept go to readout, so it stays a listed miss on these events until
-the readout keeps a frame whole across a phase loss or the requirement is
-read otherwise for a core scan, which must be made without beam.
+The readiness fix removed every stale event and every event served before
+the ring was ready. The split events came from the sequencer, which sent
+nothing but readout IDLE words while the phase was lost, so an event being
+sent at the loss left as its first words, 48 readout IDLE words and its
+last words, which no receiver can take. At ``6547b66`` the serializer goes
+on through the loss, and the case passes on every seed.
 
 The checks were also shown to fail on bad input:
 

@@ -2,7 +2,7 @@
 
 The top-level case `core_scan_accepts` reproduces the readout fault after a loss
 of `core_phase_ok` without a core reset and checks the mend of
-`readout_core` at `ad5e5f5`. It runs four scans of the core reference
+`readout_core` at `ad5e5f5` and `6547b66`. It runs four scans of the core reference
 (`PHASE_SCAN` = 2) on a running board with clusters on all 14 links, a BC
 reset every orbit, `READ_DELAY` 30 and `L0_DEPTH` 20. Accepts one crossing
 wide come every 20 crossings from 100 crossings before each write to about
@@ -89,30 +89,30 @@ across the edge and so shows as a number one short at accept 104, and the
 marker of accept 183), and the refused-accept byte of the next event is one
 higher than the markers received (accepts 145 and 225).
 
-## Cause of the remaining failure
+## Cause of the remaining failure, and its fix
 
-The sequencer takes a step only while `core_phase_ok` is 1, and in a
-crossing without a step the hand-off register loads the readout IDLE word.
-An event that is being sent when the phase is lost therefore leaves as its
-first words, 48 readout IDLE words and its last words. The mend keeps the
-ring entry of a queued event across the gap but does not change this. No
-receiver that frames by the rule of the specification ("Readout words")
-can take such an event, so the accept loses its event although core took
-it. At the first edge of the fourth scan no event words were on the way,
-so nothing was split there. The second edge of each scan meets only markers, whose two words are not
-harmed by the IDLE words between them.
+The sequencer took a step only while `core_phase_ok` was 1, and in a
+crossing without a step the hand-off register loaded the readout IDLE word.
+An event that was being sent when the phase was lost therefore left as its
+first words, 48 readout IDLE words and its last words, and no receiver that
+frames by the rule of the specification ("Readout words") can take it. The
+requirement that the clusters and control words of every accept go to
+readout makes that a fault, so the case kept it as a failure.
 
-The specification ("Derandomizer", as updated at `56e754e`) now states this
-cut: an event whose header went out before the gap is cut for a receiver,
-and its last words follow the gap. The requirement says that the clusters
-and control words of every accept go to readout, and the case holds to it,
-so it stays a listed miss on these three events. One way to meet both is to
-keep the serializer stepping on the free-running phase through a loss,
-since the words of the event are already assembled. If the cut is accepted
-instead, the watch needs a window per loss in which the event being sent
-may be missing and the framing faults of its last words are excused, as the
-`L` windows do at a core reset. Neither was done here, and the RTL was not
-changed.
+At `6547b66` the sequencer, the serializer and the occupancy advance at
+every crossing start, which runs on the free crossing phase while the phase
+is lost; only the commands and the readiness wait for a step. The case then
+passes on every seed:
+
+| RTL | seed 1 | seed 2 | seed 3 |
+|---|---|---|---|
+| `6547b66`, testbench of `88d895a` | 1,255 passed, 0 failed | 1,255 passed, 0 failed | 1,255 passed, 0 failed |
+
+    phase watch: 320 accepts, 18 unseen, 4 at an edge of core_phase_ok (4 with a frame), 302 frames, 159 markers
+    phase watch: frames leave 4.571 to 4.571 crossings after the ttc edge of their accept
+
+The low stretches of `core_phase_ok` are the same eight as before, 48
+crossings each.
 
 ## Checks against bad input
 
@@ -156,4 +156,5 @@ merge: 168 passed, 0 failed.
 - The receiver of the testbench frames again only on two readout IDLE
   words in a row, so it loses the marker that follows the last words of a
   split event. A receiver that frames by the specification's rule would
-  take it. Four of the 16 failures after the mend come from this.
+  take it. Four of the 16 failures at `ad5e5f5` came from this; no event is
+  split at `6547b66`, so the case no longer reaches it.
