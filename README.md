@@ -65,11 +65,12 @@ stage is keyed on the content of its inputs.
 
 ## Status
 
-The figures below are for the RTL and flow of commit `1999e20`, with the
+The figures below are for the RTL and flow of commit `6547b66`, with the
 testbench, model tests and documents of the commits after it, unless a line
 names another commit. Each names the run record in `runs/` or the document
-section that holds it. The RTL changed after `1999e20` only in two port
-comments of the cell path.
+section that holds it. Against `1999e20`, where several figures were taken,
+the RTL changed only in the readout's phase loss fix (`ad5e5f5` and
+`6547b66`) and in two port comments of the cell path.
 The board does not yet close timing: core misses its clock on every seed
 (first item of the open list), so there is no shipping bitstream and no
 release.
@@ -82,7 +83,7 @@ release.
   runs through side subtrees and a middle level; the core and power-on
   resets pass one register a side and one a slice (`doc/rtl_structure.rst`,
   `doc/floorplan.rst`).
-- **Repairs after the first layout** (rows L1 to L7 of
+- **Repairs after the first layout** (rows L1 to L8 of
   `doc/design_review.rst`). A `SPY_START` during a playback plays entry 0
   first. The message and readout pairs repeat frame A of their IDLE while
   their frame domain calibrates, which no frame offset turns into a data
@@ -92,37 +93,51 @@ release.
   crossing check holds the hand-off paths to 14.26 ns with setup and skew and
   leaves only the `flash_miso` row without skew, and the fallback image goes
   through the same sign-off report, crossing check and I/O timing check as
-  the field image before either is packed. Each RTL repair has a test that
-  fails on the RTL before it and passes on `1999e20`: `make
+  the field image before either is packed. A phase loss of core without a
+  core reset (each edge of a core scan) clears the ring readiness, so the
+  accepts after it are refused with markers until `L0_DEPTH` + 2 crossings
+  after the next BC reset, and the serializer goes on through the gap, so
+  the event being sent and the queued ones go out whole. Each RTL repair has
+  a test that fails on the RTL before it and passes after: `make
   unit-spy-restart`, `make unit-clocks-idle`, `make unit-clocks-scan` with
   the case `side_scan`, the eight cases `first_accept_D_P`, and
-  `ttc_loss_commands` (`runs/scan-end-first-accept.md`,
-  `runs/tb-cases-4.md`); each flow repair has rows in `make flow-selftest`
-  that the old check lets through.
+  `ttc_loss_commands` (on `1999e20`, `runs/scan-end-first-accept.md`,
+  `runs/tb-cases-4.md`), and `make unit-readout` with its phase losses
+  (2,629 of 10,664 checks fail on `3c422c7` and 1,594 with the readiness
+  fix alone, 0 on `6547b66`, planted faults `phase_ready` and `phase_send`;
+  `doc/verification.rst`, "Readout unit test") and the case
+  `core_scan_accepts`, four core scans in traffic (200 of 1,475 checks fail
+  on `3c422c7` and 16 with the readiness fix alone, 1,255 passed, 0 failed
+  on seeds 1 to 3 at `6547b66`, `runs/tb-core-scan.md`); each flow repair
+  has rows in `make flow-selftest` that the old check lets through.
 - **Every clock but core on the full device, both images.** On all four
-  seeds of the field image and all four of the fallback image (run E),
-  eth_tx, eth_rx, frame_l, frame_r, osc, ttc and jtck meet their
-  constraints, and hold is met in every domain (`runs/full-device-6.md`).
+  seeds of the field image and all four of the fallback image (run H, RTL
+  of `6547b66`), eth_tx, eth_rx, frame_l, frame_r, osc, ttc and jtck meet
+  their constraints, and hold is met in every domain
+  (`runs/full-device-7.md`).
 - **Testbench cases**, with every message slot, readout frame and read line
-  compared with the model: the 32 cases of `TB_CASES` at `66acdcf` (RTL of
-  `1999e20`) on seeds 1, 2 and 3, and 31 pass on every seed; `eth_protocol`
-  misses two checks on every seed (open list, `runs/tb-cases-4.md`). The
+  compared with the model: the 33 cases of `TB_CASES` at the RTL of
+  `6547b66` on seeds 1, 2 and 3, and 32 pass on every seed; `eth_protocol`
+  misses two checks on every seed (open list, `runs/tb-cases-5.md`). The
+  other 31 cases give the same check counts as at `1999e20` and at
+  `ad5e5f5`. The
   cases run the register protocol tests over the RGMII pins
   (`eth_protocol`), `histogram` and `spy` over Ethernet, the phase scan of
   the link inputs at the top level (`phase_scan`), every register window
   (`registers`), a disabled link retrained under a wrong label
   (`link_disable`), scans of both side references on a running board
   (`side_scan`), the first accepts after the first BC reset
-  (`first_accept_D_P`) and TTC commands while ttc is lost
-  (`ttc_loss_commands`). `smoke_port` passes in Icarus with no unknown
-  control output after reset (`make tb-smoke-icarus`, in CI at `2896669`).
+  (`first_accept_D_P`), TTC commands while ttc is lost
+  (`ttc_loss_commands`) and four core scans in traffic
+  (`core_scan_accepts`). `smoke_port` passes in Icarus with no unknown
+  control output after reset (`make tb-smoke-icarus`, in CI at `47a3b2d`).
 - **Latency at the worst and best arrival phase.** `latency_worst` (latest
   link 4 crossings after the earliest, largest delay tap, an arrival that
   just misses a frame edge and then a core edge, the smallest read offset
   the commissioning rule allows) measures 13.4897 crossings from the first
   bit of the earliest link to the first message bit, and `latency_best`
   12.4957, the same on seeds 1 to 3 (`runs/latency-phase.md`, and again at
-  `66acdcf` in `runs/tb-cases-4.md`). The corrected derivation of the
+  the RTL of `6547b66` in `runs/tb-cases-5.md`). The corrected derivation of the
   specification's "Latency" section bounds every measured figure, with 13.50
   crossings at the worst phase on the board against the limit of 14. The
   13.5610 of `burst` comes from a case whose links spread over 4.7
@@ -138,8 +153,8 @@ release.
 - **I/O timing budgets** for every external interface in the interface note,
   each assumed figure marked with its reason, checked against the routed pad
   paths by `make io-timing` (`runs/io-timing.md`): 75 pins, 0 failing, on
-  seed 1 of run E of both images (`runs/full-device-6.md`); in the field
-  image the MISO path takes 1.555 of its 3.2 ns and the flash clock 2.104 of
+  seed 1 of run H of both images (`runs/full-device-7.md`); in the field
+  image the MISO path takes 1.592 of its 3.2 ns and the flash clock 2.121 of
   its 4.5 ns.
 - **Link training format.** Label words carry the label between guard bits,
   so no IDLE word can show an alignment frame at a false slip; trainings
@@ -160,20 +175,24 @@ release.
   variant that drops a rule fails (`make model`, at `4ab0926`).
 - **Derandomizer** occupancy from the model: loss 6.1e-18 per accept with 32
   places at 1.1 MHz (`runs/derandomizer_occupancy.md`).
-- **CI** (`.ci/run` from a fresh clone with an empty HOME, at `17d3d53`):
-  23 checks pass in 7 min 6 s, six at a time (and at `2896669` in 7 min 1 s,
-  beside testbench runs).
+- **CI** (`.ci/run` from a fresh clone with an empty HOME, at `47a3b2d`):
+  23 checks pass in 17 min 40 s, six at a time, beside place-and-route and
+  testbench runs on the same machine (at `17d3d53`, on a quiet machine, in
+  7 min 6 s).
 
 ### Open and known issues
 
 - **Core does not close on the full device.** The committed RTL reaches
-  111.97, 109.11, 109.53 and 112.33 MHz on seeds 1 to 4 of the field image
-  and 106.35, 107.75, 116.62 and 110.35 MHz on the fallback image (run E of
-  `runs/full-device-6.md`) against 120.25 MHz; the best field seed so far
-  is 115.37 MHz (run C of `runs/full-device-5.md`). Every other clock
-  passes. The worst paths are the spy's start compare and run state into
-  its side copies (8 LUT levels and about 2 ns of routing to the side) and,
-  once those are registered, the arbiter's Ethernet pair and claim checks
+  113.21, 109.49, 115.92 and 115.74 MHz on seeds 1 to 4 of the field image
+  and 119.67, 107.15, 115.70 and 116.71 MHz on the fallback image (run H of
+  `runs/full-device-7.md`) against 120.25 MHz, with 1 to 16 failing end
+  points a seed; fallback seed 1 misses by one end point at -0.039 ns. The
+  best field seed so far is 119.37 MHz (run G, RTL of `ad5e5f5`). Every
+  other clock passes. The spread between seeds of one netlist is 12 to
+  14 MHz. The worst paths are the realignment's BCID hold and the spy's
+  start compare and run state into the spy's side copies (8 LUT levels and
+  about 2 ns of routing to the side), the register root and, once the spy
+  compares are registered, the arbiter's Ethernet pair and claim checks
   into its tracking registers and the arbiter into the bus root (review
   finding F10). Since the link slices, five attempts were made (runs A to D
   of `runs/full-device-5.md`, and trial F of `runs/full-device-6.md`, which
@@ -184,15 +203,15 @@ release.
 - **No bitstream, fallback image or flash file of a closed seed.** `make
   bitstream` packs only when the sign-off report, the crossing check and the
   I/O timing check of the image all pass, and the sign-off fails on core
-  for both images (run E). A failing fallback image stops `make
+  for both images (run H). A failing fallback image stops `make
   flash-image` before it removes the flash file of an earlier run, so an
   old `board_flash.bin` can stay in the build folder.
 - **Crossing check fails on two end points** of the routed committed seed
-  of both images in run E (`make cdc-check`, 2,345 end points, 2 failing in
+  of both images in run H (`make cdc-check`, 2,345 end points, 2 failing in
   each): the sample of each phase reference by its frame calibration has a
   window of 0.89 ns, which the assumed 1.0 ns of clock insertion skew alone
   exceeds (review finding F11, open). Every hand-off path meets its bound
-  (worst 5.565 ns with setup and skew against 14.26 ns).
+  (worst 5.549 ns with setup and skew against 14.26 ns).
 - **Training time.** 2 of 50,000 trainings still take longer than the
   specification's 4,096 crossings (5,459 at most), from the slip search and
   the eye scan, not from label words (`runs/link-training-format.md`).
@@ -210,14 +229,12 @@ release.
   where the model expects its capture to be done (13,061 checks, the same
   on both commits); the model and the RTL disagree on when that capture
   ends, and the cause was not traced. The long cases `readout` (213,662
-  checks) and `spy_eth` (178,314) pass at `2085c87`, seed 1.
-- **Left open by the repairs.** A phase error without a core reset (each
-  edge of a core scan among them) leaves the ring ready, so an accept that
-  selects a crossing not read while `core_phase_ok` was 0 is sent with the
-  older crossing that its ring entry still holds (specification,
-  "Commissioning scan"); no test covers it. The readiness rule covers the
-  first BC reset after a core reset only, so after a BC reset out of place
-  the read in the next crossing still carries a target of the old count.
+  checks) and `spy_eth` (178,314) pass at the RTL of `ad5e5f5`, seed 1, and
+  were not run again at `6547b66`.
+- **Left open by the repairs.** The readiness rule covers the first BC
+  reset after a core reset or a phase loss only, so after a BC reset out of
+  place the read in the next crossing still carries a target of the old
+  count.
   The readout's BC reset registers now leave reset with the BCID counter,
   and no test places a BC reset in the last cycles of a core reset. After a
   PLL L relock the first message can be the one cut by the loss of lock and
@@ -232,7 +249,18 @@ release.
   15 crossings in which the testbench looks for the latency.
   `ttc_loss_commands` checks the latency after the return only through the
   usual message checks. A scan that gives up is tested only in the unit
-  test, and leds 0 and 2 are not watched at the pins.
+  test, and leds 0 and 2 are not watched at the pins. `core_scan_accepts`
+  takes the stretches of a lost core phase from the board's own
+  `core_phase_ok`, so a fault in that flag would move its expectation with
+  it; it has no accept at `b + L0_DEPTH + 1` after a loss (the unit test
+  has), no BC reset across an edge of the flag, never more than one event
+  queued at a loss, and it compares neither messages nor counters. It was
+  compiled in Icarus but not run there. Each edge of a core scan holds
+  `core_phase_ok` low for 48 crossings, not the 8 of one calibration, and
+  the cause was not traced. The testbench's readout receiver frames again
+  only after two readout IDLE words in a row, so it would lose the frame
+  after a split event, where a receiver by the specification's rule would
+  not.
 - **Netlist smoke run** rests on a fix of the simulation model: the DP16KD
   model changed its output pins in the same time step as its clock edge, so
   a register behind a table read took the next word in the netlist model
@@ -249,8 +277,8 @@ release.
   power-up. Arbiter refusals of paired high words under load from both
   masters need a retry of the pair. A JTAG access waits one core cycle more
   than before, for its registered check.
-- **Phase scan.** A core scan sends IDLE until the next BC reset, so it must
-  run without beam; whole-UI offsets of a reference cannot be seen by the
+- **Phase scan.** A core scan sends IDLE until the next BC reset and refuses
+  accepts until the ring is ready again, so it must run without beam; whole-UI offsets of a reference cannot be seen by the
   scan; writing a side setting drops that side for one calibration.
 - **Crossing bounds rest on nextpnr's model** and an assumed insertion skew;
   the phase scan is the answer on a board.

@@ -112,7 +112,10 @@ passes on every seed:
     phase watch: frames leave 4.571 to 4.571 crossings after the ttc edge of their accept
 
 The low stretches of `core_phase_ok` are the same eight as before, 48
-crossings each.
+crossings each. With the watch's frame limit in plain time (`d66e213`) the
+case passes again on seeds 1 to 3 (1,255 passed, 0 failed each), and on the
+`readout_core` of `3c422c7` with that testbench it still fails, 1,275
+passed, 200 failed on seed 1.
 
 ## Checks against bad input
 
