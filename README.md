@@ -229,8 +229,8 @@ release.
   where the model expects its capture to be done (13,061 checks, the same
   on both commits); the model and the RTL disagree on when that capture
   ends, and the cause was not traced. The long cases `readout` (213,662
-  checks) and `spy_eth` (178,314) pass at the RTL of `ad5e5f5`, seed 1, and
-  were not run again at `6547b66`.
+  checks) and `spy_eth` (178,314) pass at the RTL of `6547b66`, seed 1
+  (`runs/tb-cases-5.md`).
 - **Left open by the repairs.** The readiness rule covers the first BC
   reset after a core reset or a phase loss only, so after a BC reset out of
   place the read in the next crossing still carries a target of the old

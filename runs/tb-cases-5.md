@@ -62,7 +62,7 @@ The fixes themselves are tested by `make unit-readout` (phase losses of 8,
 `core_scan_accepts`.
 
 The long cases `readout` (213,662 passed, 0 failed) and `spy_eth` (178,314
-passed, 0 failed) ran at the RTL of `ad5e5f5` on seed 1, with the same
-counts as at `2085c87`. Not run at `6547b66`: `spy_full` and seeds 2 and 3
-of the long cases. Not run at either: line coverage, the netlist smoke
+passed, 0 failed) ran on seed 1 at the RTL of `ad5e5f5` and again at
+`6547b66` (testbench of `88d895a`), with the same counts as at `2085c87`.
+Not run at `6547b66`: `spy_full` and seeds 2 and 3 of the long cases. Not run at either: line coverage, the netlist smoke
 case, the phase scan offset sweep and the training statistics.
