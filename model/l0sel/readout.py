@@ -216,22 +216,16 @@ class Readout:
         self.held -= held
         self.blind -= blind
 
-        if not calibrated:
-            word = READOUT_IDLE if held else self._send()
-            self.numbers_doubtful = True
-            self.bcr_seen = False
-            self.valid_after = None
-            if self.pending_depth is not None:
-                self.l0_depth, self.pending_depth = self.pending_depth, None
-            self.crossing += 1
-            return word
-
-        if record is not None and not held:
+        if record is not None and not held and calibrated:
             self.ring[self.crossing % RING_ENTRIES] = (self.crossing, record)
 
         word = READOUT_IDLE if held else self._send()
 
-        if blind:
+        if not calibrated:
+            self.numbers_doubtful = True
+            self.bcr_seen = False
+            self.valid_after = None
+        elif blind:
             self.numbers_doubtful = True
         else:
             if ec_reset:
